@@ -349,10 +349,10 @@ and the set goes live exactly at its own boundary.
 12.2 Overrun
 ------------
 
-The datapath starts reading set k into the interpolators' reload registers
-at sample 250k - 21, so the completion for update k-1 must arrive before that
-sample, 9.16 us after the request and well after the 8 us (600 cycles) that
-the coefficient domain may use. If it has not arrived, set k is missing. The
+The datapath decides at sample 250k - 21 whether set k is complete, so the
+completion for update k-1 must arrive before that sample, 9.16 us after the
+request and well after the 8 us (600 cycles) that the coefficient domain may
+use. If it has not arrived, set k is missing. The
 datapath then counts an overrun, sets the sticky overrun bit and starts a
 restart of the active profile at boundary k (section 13.3), which holds every
 output at zero from sample 250k, so the coefficients of interval k never

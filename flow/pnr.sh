@@ -13,12 +13,16 @@ mkdir -p "$out"
 lpf_args=()
 for lpf in "$@"; do lpf_args+=(--lpf "$lpf"); done
 
-# Placement and routing
+# Placement and routing. A timing miss still writes the routed design, and
+# the report check below decides the outcome.
 nextpnr-ecp5 --85k --package CABGA756 --speed 8 --json "$json" "${lpf_args[@]}" \
-  --placer static --router router2 --threads 3 --seed "$seed" \
+  --placer static --router router2 --threads 3 --seed "$seed" --timing-allow-fail \
   --report "$out/report.json" --detailed-timing-report \
   --write "$out/routed.json" --textcfg "$out/fce_top.config" \
   --log "$out/pnr.log"
 
 # Bitstream
 ecppack --compress "$out/fce_top.config" "$out/fce_top.bit"
+
+# Clocks, crossings and utilization against their limits
+python3 "$(dirname "$0")/../tools/pnr_report.py" "$out/report.json" "$out/pnr.log" | tee "$out/summary.txt"

@@ -243,7 +243,7 @@ module fce_top
 
   // Parameters of the active profile
   logic [95:0][11:0] delay;
-  logic [95:0][33:0] coef;
+  logic [19:0][33:0] coef_stream;
   logic [3:0][17:0]  gain, noise_level;
   logic              noise_reseed, output_zero;
   logic [63:0]       seed;
@@ -273,7 +273,7 @@ module fce_top
     .pm_rd_addr            (dp_pm_addr),
     .pm_rd_data            (dp_pm_data),
     .delay                 (delay),
-    .coef                  (coef),
+    .coef_stream           (coef_stream),
     .gain                  (gain),
     .noise_level           (noise_level),
     .noise_reseed          (noise_reseed),
@@ -299,7 +299,7 @@ module fce_top
     .in_sample    (in_sample),
     .in_count     (in_count),
     .delay        (delay),
-    .coef         (coef),
+    .coef_stream  (coef_stream),
     .gain         (gain),
     .noise_level  (noise_level),
     .noise_reseed (noise_reseed),

@@ -1,140 +1,197 @@
 // ============================================================================
-// coef_interp.sv  Time-shared coefficient interpolators
+// coef_interp.sv  Coefficient set memory and time-shared interpolators
 // ============================================================================
+//
+// One unit per tap multiplier, u = 5 j + m. Multiplier m < 4 of output j
+// takes taps 0 to 4 of input m in slots 0 to 4; multiplier 4 takes tap 5 of
+// input c in slot c and is idle in slot 4. Each unit keeps the two set halves
+// of its own five coefficients in distributed RAM, written from the
+// coefficient domain, and interpolates the real and the imaginary parts in
+// two lanes, one slot a cycle, with the values and slopes in distributed RAM.
+//
+// Stream timing, in cycles after tick n: slot c of sample n is computed in
+// cycle 4 + c and leaves on coef_stream in cycle 7 + c. The tap trees register
+// it once more, so that the multiplier takes it in cycle 8 + c, together with
+// its sample.
+//
+// The reload and hold controls below are the interpolators' window decisions
+// delayed by exactly ten cycles (two samples), so that every value leaves the
+// lanes just before its multiplier needs it; the window itself and the set
+// decision at the prefetch sample are not moved.
 
 module coef_interp
   import fce_pkg::*;
 (
   input  logic               clk,
   input  logic               reset,
+  input  logic [2:0]         phase,
   input  logic               window_early,
-  input  logic               present_early,
   input  logic               set_ready,
   input  logic               prefetch_go,
   input  logic               prefetch_half,
-  output logic [7:0]         cm_rd_addr,
-  input  logic [75:0]        cm_rd_data,
-  output logic [95:0][33:0]  coef
+
+  input  logic               cm_wr_clk,
+  input  logic               cm_wr_en,
+  input  logic [7:0]         cm_wr_addr,     // {half, e}
+  input  logic [75:0]        cm_wr_data,     // {re H, im H, re slope, im slope}
+
+  output logic [19:0][33:0]  coef_stream     // {re, im}, unit 5 j + m
 );
 
-  // Each lane serves five components of one part, one per cycle of the
-  // sample, so real and imaginary parts take 20 lanes each.
-  localparam int SLOTS = DP_CYCLES;
-  localparam int LANES = (COEFS + SLOTS - 1) / SLOTS;
+  localparam int UNITS       = 20;
+  localparam int SLOTS       = DP_CYCLES;
+  localparam int CONTROL_LAG = 2 * DP_CYCLES;
 
-  // Prefetch of the next set, one entry a cycle
-  logic        fetching    = 1'b0;
-  logic        fetch_half  = 1'b0;
-  logic [6:0]  fetch_entry = '0;
-  logic [75:0] fetched     = '0;
+  // --------------------------------------------------------------------------
+  // Placement of a coefficient: e = 24 j + 6 i + l goes to unit 5 j + i in
+  // slot l for taps 0 to 4, and to unit 5 j + 4 in slot i for tap 5.
+  // --------------------------------------------------------------------------
+  typedef logic [7:0] place_t;     // {unit[4:0], slot[2:0]}
 
-  assign cm_rd_addr = {fetch_half, fetch_entry};
+  function automatic place_t place_of(input int e);
+    int j, i, l;
+    j = e / 24;
+    i = (e % 24) / 6;
+    l = e % 6;
+    if (l < 5) return {5'(5 * j + i), 3'(l)};
+    else       return {5'(5 * j + 4), 3'(i)};
+  endfunction
+
+  function automatic logic [127:0][7:0] place_table();
+    logic [127:0][7:0] table_out;
+    for (int e = 0; e < 128; e++) table_out[e] = (e < COEFS) ? place_of(e) : 8'hFF;
+    return table_out;
+  endfunction
+
+  localparam logic [127:0][7:0] PLACE = place_table();
+
+  place_t wr_place;
+  assign wr_place = PLACE[cm_wr_addr[6:0]];
+
+  // --------------------------------------------------------------------------
+  // Half of the next set, chosen at the prefetch sample
+  // --------------------------------------------------------------------------
+  // The half is not written again before the reload that reads it: the set
+  // after it goes to the other half, and the one after that is asked for only
+  // at the boundary after the reload.
+  logic load_half = 1'b0;
 
   always_ff @(posedge clk) begin
-    if (reset) begin
-      fetching <= 1'b0;
-    end else begin
-      if (prefetch_go) begin
-        fetching    <= 1'b1;
-        fetch_half  <= prefetch_half;
-        fetch_entry <= '0;
-      end else if (fetching) begin
-        fetch_entry <= fetch_entry + 7'd1;
-        if (fetch_entry == 7'(COEFS - 1)) fetching <= 1'b0;
-      end
-    end
-
-    fetched <= cm_rd_data;
+    if (prefetch_go) load_half <= prefetch_half;
   end
 
+  // --------------------------------------------------------------------------
+  // Window decisions
+  // --------------------------------------------------------------------------
   // Slopes stay cleared from a reset until the first reload
   logic frozen = 1'b1;
+  logic reload = 1'b0;
+  logic hold   = 1'b1;
 
   always_ff @(posedge clk) begin
     if (reset)                           frozen <= 1'b1;
     else if (window_early && set_ready)  frozen <= 1'b0;
+
+    reload <= window_early && set_ready;
+    hold   <= window_early || frozen;
   end
 
-  // Strobes
-  logic reload  = 1'b0;
-  logic hold    = 1'b0;
-  logic present = 1'b0;
-
-  always_ff @(posedge clk) begin
-    reload  <= window_early && set_ready;
-    hold    <= window_early || frozen;
-    present <= present_early;
-  end
-
-  // Shadow chains of {H, slope}. They shift every cycle and need no enable,
-  // so the prefetch must begin exactly 99 cycles ahead of the reload window.
-  // Entry 5L + c then meets the head of lane L in cycle c of the window.
-  logic [1:0][37:0] fetched_part;
-
-  assign fetched_part[0] = {fetched[75:59], fetched[41:21]};
-  assign fetched_part[1] = {fetched[58:42], fetched[20:0]};
-
-  for (genvar p = 0; p < 2; p++) begin : chain
-    logic [COEFS-1:0][37:0] links = '0;
-
-    always_ff @(posedge clk) begin
-      links <= {fetched_part[p], links[COEFS-1:1]};
-    end
-  end
-
-  // Lanes
+  // --------------------------------------------------------------------------
+  // Units
+  // --------------------------------------------------------------------------
   function automatic logic [16:0] clamp17(input logic [18:0] whole);
     if (whole[18:16] == {3{whole[16]}}) return whole[16:0];
     return {whole[18], {16{!whole[18]}}};
   endfunction
 
-  for (genvar p = 0; p < 2; p++) begin : part
-    for (genvar lane = 0; lane < LANES; lane++) begin : lanes
-      // Ring of five values and slopes, the head at index 0
-      logic [SLOTS-1:0][28:0] value = '0;
-      logic [SLOTS-1:0][20:0] slope = '0;
-      logic [SLOTS-2:0][16:0] stage = '0;
-      logic [28:0]            next_value;
-      logic [20:0]            next_slope;
-      logic [16:0]            newest;
-      logic [37:0]            load;
+  // Slot of the next cycle and of the one after, from the phase of this one.
+  // Slot c is computed in phase (c + 4) mod 5.
+  function automatic logic [2:0] slot_after(input logic [2:0] p, input int cycles);
+    return 3'((int'(p) + 1 + cycles) % SLOTS);
+  endfunction
 
-      assign load = chain[p].links[SLOTS * lane];
+  for (genvar u = 0; u < UNITS; u++) begin : unit
 
-      assign next_value = reload ? {{2{load[37]}}, load[37:21], 10'h200}
-                                 : value[0] + {{8{slope[0][20]}}, slope[0]};
-      assign next_slope = reload ? load[20:0] : hold ? '0 : slope[0];
+    // Delayed window controls, one copy per unit for fanout
+    logic [CONTROL_LAG-1:0] reload_line = '0;
+    logic [CONTROL_LAG-1:0] hold_line   = '1;
+    logic [2:0]             slot        = '0;
+    logic [2:0]             read_slot   = '0;
 
-      assign newest = clamp17(value[SLOTS-1][28:10]);
+    (* keep *)
+    always_ff @(posedge clk) begin
+      reload_line <= {reload_line[CONTROL_LAG-2:0], reload};
+      hold_line   <= {hold_line[CONTROL_LAG-2:0], hold};
+      slot        <= slot_after(phase, 1);
+      read_slot   <= slot_after(phase, 2);
+    end
 
-      always_ff @(posedge clk) begin
-        value <= {next_value, value[SLOTS-1:1]};
-        slope <= {next_slope, slope[SLOTS-1:1]};
-        stage <= {newest, stage[SLOTS-2:1]};
+    logic unit_reload;
+    logic unit_hold;
+
+    assign unit_reload = reload_line[CONTROL_LAG-1];
+    assign unit_hold   = hold_line[CONTROL_LAG-1];
+
+    // Set memory: {half, slot}
+    logic [75:0] sets [16];
+    logic [75:0] load = '0;
+
+    initial begin
+      for (int a = 0; a < 16; a++) sets[a] = '0;
+    end
+
+    always_ff @(posedge cm_wr_clk) begin
+      if (cm_wr_en && wr_place[7:3] == 5'(u)) sets[{cm_wr_addr[7], wr_place[2:0]}] <= cm_wr_data;
+    end
+
+    // Read a cycle ahead, so that the entry of slot c is ready in its cycle
+    always_ff @(posedge clk) begin
+      load <= sets[{load_half, read_slot}];
+    end
+
+    logic [1:0][37:0] load_part;
+
+    assign load_part[0] = {load[75:59], load[41:21]};
+    assign load_part[1] = {load[58:42], load[20:0]};
+
+    // Real and imaginary lanes
+    for (genvar p = 0; p < 2; p++) begin : lane
+      logic [28:0] values [8];
+      logic [20:0] slopes [8];
+      logic [28:0] value;
+      logic [20:0] slope;
+      logic [28:0] next_value;
+      logic [20:0] next_slope;
+      logic [18:0] value_reg = '0;     // the value's bits above the rounding
+      logic [16:0] clamped   = '0;
+      logic [16:0] out       = '0;
+
+      initial begin
+        for (int a = 0; a < 8; a++) begin
+          values[a] = '0;
+          slopes[a] = '0;
+        end
       end
 
-      // Outputs, all loaded on the edge before the tick
-      for (genvar c = 0; c < SLOTS; c++) begin : slot
-        if (SLOTS * lane + c < COEFS) begin : used
-          logic [16:0] out = '0;
-          logic [16:0] ready;
+      assign value = values[slot];
+      assign slope = slopes[slot];
 
-          if (c == SLOTS - 1) begin : last
-            assign ready = newest;
-          end else begin : staged
-            assign ready = stage[c];
-          end
+      assign next_value = unit_reload ? {{2{load_part[p][37]}}, load_part[p][37:21], 10'h200}
+                                      : value + {{8{slope[20]}}, slope};
+      assign next_slope = unit_reload ? load_part[p][20:0] : unit_hold ? '0 : slope;
 
-          always_ff @(posedge clk) begin
-            if (present) out <= ready;
-          end
+      always_ff @(posedge clk) begin
+        values[slot] <= next_value;
+        slopes[slot] <= next_slope;
+        value_reg    <= next_value[28:10];
+        clamped      <= clamp17(value_reg);
+        out          <= clamped;
+      end
 
-          if (p == 0) begin : real_part
-            assign coef[SLOTS * lane + c][33:17] = out;
-          end else begin : imaginary_part
-            assign coef[SLOTS * lane + c][16:0] = out;
-          end
-        end
+      if (p == 0) begin : real_part
+        assign coef_stream[u][33:17] = out;
+      end else begin : imaginary_part
+        assign coef_stream[u][16:0] = out;
       end
     end
   end

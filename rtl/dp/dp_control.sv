@@ -31,7 +31,7 @@ module dp_control
   input  logic [31:0]       pm_rd_data,
 
   output logic [95:0][11:0] delay,
-  output logic [95:0][33:0] coef,
+  output logic [19:0][33:0] coef_stream,
   output logic [3:0][17:0]  gain,
   output logic [3:0][17:0]  noise_level,
   output logic              noise_reseed,
@@ -57,7 +57,6 @@ module dp_control
   // Tick and counters
   logic        boundary_early;
   logic        window_early;
-  logic        present_early;
   logic        prefetch_start;
   logic [31:0] update_index;
 
@@ -65,7 +64,7 @@ module dp_control
     .clk(clk), .reset(sync_reset), .anchor(anchor),
     .phase(phase), .tick(tick),
     .boundary_early(boundary_early),
-    .window_early(window_early), .present_early(present_early),
+    .window_early(window_early),
     .prefetch_start(prefetch_start), .update_index(update_index), .anchor_fault(anchor_fault)
   );
 
@@ -102,22 +101,13 @@ module dp_control
     .delay(delay), .gain(gain), .noise_level(noise_level), .seed(seed)
   );
 
-  // Coefficient memory and interpolators
-  logic [7:0]  cm_rd_addr;
-  logic [75:0] cm_rd_data;
-
-  coef_mem sets (
-    .wr_clk(cm_wr_clk), .wr_en(cm_wr_en), .wr_addr(cm_wr_addr), .wr_data(cm_wr_data),
-    .rd_clk(clk), .rd_addr(cm_rd_addr), .rd_data(cm_rd_data)
-  );
-
+  // Coefficient set memory and interpolators
   coef_interp interpolators (
-    .clk(clk), .reset(sync_reset),
-    .window_early(window_early), .present_early(present_early),
-    .set_ready(set_ready),
+    .clk(clk), .reset(sync_reset), .phase(phase),
+    .window_early(window_early), .set_ready(set_ready),
     .prefetch_go(prefetch_go), .prefetch_half(update_index[0]),
-    .cm_rd_addr(cm_rd_addr), .cm_rd_data(cm_rd_data),
-    .coef(coef)
+    .cm_wr_clk(cm_wr_clk), .cm_wr_en(cm_wr_en), .cm_wr_addr(cm_wr_addr), .cm_wr_data(cm_wr_data),
+    .coef_stream(coef_stream)
   );
 
 endmodule

@@ -12,7 +12,7 @@ module dp_core #(
   input  logic [3:0][31:0]   in_sample,
   input  logic [3:0][11:0]   in_count,
   input  logic [95:0][11:0]  delay,
-  input  logic [95:0][33:0]  coef,
+  input  logic [19:0][33:0]  coef_stream,
   input  logic [3:0][17:0]   gain,
   input  logic [3:0][17:0]   noise_level,
   input  logic               noise_reseed,
@@ -115,7 +115,7 @@ module dp_core #(
       .in_sample (in_sample),
       .in_count  (in_count),
       .delay     (delay[24*j +: 24]),
-      .coef      (coef[24*j +: 24]),
+      .coef_stream (coef_stream[5*j +: 5]),
       .sum_i     (sum_i),
       .sum_q     (sum_q)
     );

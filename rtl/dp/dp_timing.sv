@@ -10,14 +10,14 @@ module dp_timing (
   output logic        tick,
   output logic        boundary_early,
   output logic        window_early,
-  output logic        present_early,
   output logic        prefetch_start,
   output logic [31:0] update_index,
   output logic        anchor_fault
 );
 
-  // The prefetch starts 99 cycles ahead of the reload window, which the
-  // interpolators' shadow chains need exactly (96 entries and 3 of latency).
+  // The set for the next boundary counts only if it is complete at this
+  // sample, 21 samples ahead of the boundary (the specification's overrun
+  // rule); its half is chosen here too.
   localparam logic [7:0] PREFETCH_SAMPLE = 8'd229;
 
   logic       anchor_synced;
@@ -33,7 +33,6 @@ module dp_timing (
     phase          = '0;
     tick           = 1'b0;
     window_early   = 1'b0;
-    present_early  = 1'b0;
     prefetch_start = 1'b0;
   end
 
@@ -89,12 +88,10 @@ module dp_timing (
       tick           <= 1'b0;
       boundary_soon  <= 1'b0;
       window_early   <= 1'b0;
-      present_early  <= 1'b0;
       prefetch_start <= 1'b0;
     end else begin
       tick           <= (phase == 3'd4);
       boundary_soon  <= (phase == 3'd1) && (sample == 8'd249);
-      present_early  <= (phase == 3'd2);
       prefetch_start <= (phase == 3'd4) && (sample == PREFETCH_SAMPLE - 8'd1);
 
       // Five cycles that compute the values for the boundary sample

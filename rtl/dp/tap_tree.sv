@@ -11,7 +11,7 @@ module tap_tree #(
   input  logic [3:0][31:0]   in_sample,
   input  logic [3:0][11:0]   in_count,
   input  logic [23:0][11:0]  delay,      // 6 i + l
-  input  logic [23:0][33:0]  coef,       // 6 i + l
+  input  logic [4:0][33:0]   coef_stream,  // multiplier m, slot c in cycle 7 + c
   output logic signed [17:0] sum_i,
   output logic signed [17:0] sum_q
 );
@@ -30,7 +30,6 @@ module tap_tree #(
   localparam int SAMPLE_DELAY  = 6;
   localparam int HOLD_LOAD     = 9;
   localparam int OPERAND_FIRST = 7;
-  localparam int COEF_LOAD     = 4;
   localparam int ACCUMULATE    = 15;
   localparam int SUM_LOAD      = 20;
 
@@ -252,26 +251,10 @@ module tap_tree #(
       end
     end
 
-    // Coefficients, loaded while still valid and shifted one slot a cycle.
-    // Three head registers bridge the cycles in which the next sample's
-    // coefficients are already loaded.
-    logic [4:0][33:0] chain;
-    logic [2:0][33:0] head;
-
+    // Coefficient of slot c, streamed by the interpolators in cycle 7 + c
     always_ff @(posedge clk) begin
-      if (line[COEF_LOAD]) begin
-        for (int c = 0; c < 5; c++) begin
-          if (m < 4)      chain[c] <= coef[6*m + c];
-          else if (c < 4) chain[c] <= coef[6*c + 5];
-          else            chain[c] <= '0;
-        end
-      end else begin
-        chain[3:0] <= chain[4:1];
-      end
-      head <= {head[1:0], chain[0]};
+      coef_operand[m] <= coef_stream[m];
     end
-
-    assign coef_operand[m] = head[2];
   end
 
   // --------------------------------------------------------------------------

@@ -11,7 +11,7 @@ mkdir -p "$out"
 export TMPDIR=/tmp
 
 sources="$root/rtl/common/fce_pkg.sv $root/rtl/common/cdc_sync.sv $root/rtl/common/toggle_rx.sv"
-for name in coef_mem dp_timing switch_ctrl param_regs coef_interp dp_control; do
+for name in dp_timing switch_ctrl param_regs coef_interp dp_control; do
   sources="$sources $root/rtl/dp/$name.sv"
 done
 
