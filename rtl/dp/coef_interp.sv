@@ -39,7 +39,6 @@ module coef_interp
 );
 
   localparam int UNITS       = 20;
-  localparam int SLOTS       = DP_CYCLES;
   localparam int CONTROL_LAG = 2 * DP_CYCLES;
 
   // --------------------------------------------------------------------------
@@ -57,16 +56,16 @@ module coef_interp
     else       return {5'(5 * j + 4), 3'(i)};
   endfunction
 
-  function automatic logic [127:0][7:0] place_table();
-    logic [127:0][7:0] table_out;
-    for (int e = 0; e < 128; e++) table_out[e] = (e < COEFS) ? place_of(e) : 8'hFF;
+  function automatic logic [1023:0] place_table();
+    logic [1023:0] table_out;
+    for (int e = 0; e < 128; e++) table_out[8*e +: 8] = (e < COEFS) ? place_of(e) : 8'hFF;
     return table_out;
   endfunction
 
-  localparam logic [127:0][7:0] PLACE = place_table();
+  localparam logic [1023:0] PLACE = place_table();
 
   place_t wr_place;
-  assign wr_place = PLACE[cm_wr_addr[6:0]];
+  assign wr_place = PLACE[8*cm_wr_addr[6:0] +: 8];
 
   // --------------------------------------------------------------------------
   // Half of the next set, chosen at the prefetch sample
@@ -104,11 +103,29 @@ module coef_interp
     return {whole[18], {16{!whole[18]}}};
   endfunction
 
-  // Slot of the next cycle and of the one after, from the phase of this one.
-  // Slot c is computed in phase (c + 4) mod 5.
-  function automatic logic [2:0] slot_after(input logic [2:0] p, input int cycles);
-    return 3'((int'(p) + 1 + cycles) % SLOTS);
+  // Slot c is computed in phase (c + 4) mod 5. The slot counts are decoded
+  // from the phase here and copied once more in every unit, so each unit has
+  // them from its own flops.
+  function automatic logic [2:0] slot_in(input logic [2:0] p, input int cycles);
+    logic [2:0] s;
+    case (p)
+      3'd0:    s = 3'd1;
+      3'd1:    s = 3'd2;
+      3'd2:    s = 3'd3;
+      3'd3:    s = 3'd4;
+      default: s = 3'd0;
+    endcase
+    for (int k = 0; k < cycles; k++) s = (s == 3'd4) ? 3'd0 : s + 3'd1;
+    return s;
   endfunction
+
+  logic [2:0] slot_soon      = '0;
+  logic [2:0] read_slot_soon = '0;
+
+  always_ff @(posedge clk) begin
+    slot_soon      <= slot_in(phase, 2);
+    read_slot_soon <= slot_in(phase, 3);
+  end
 
   for (genvar u = 0; u < UNITS; u++) begin : unit
 
@@ -122,8 +139,8 @@ module coef_interp
     always_ff @(posedge clk) begin
       reload_line <= {reload_line[CONTROL_LAG-2:0], reload};
       hold_line   <= {hold_line[CONTROL_LAG-2:0], hold};
-      slot        <= slot_after(phase, 1);
-      read_slot   <= slot_after(phase, 2);
+      slot        <= slot_soon;
+      read_slot   <= read_slot_soon;
     end
 
     logic unit_reload;

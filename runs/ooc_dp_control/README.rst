@@ -39,10 +39,49 @@ F     E, same netlist, run twice with other cell names      3,958   26,314  3   
                                                                                     177.4, 151.8, 192.5
 G     Per-pair delay enables, shadow chain without enable   4,025   26,378  3       164.9, 155.9, 153.2
 H     G with the boundary decided two cycles ahead          4,024   26,379  3       191.1, 190.0, 189.1
+I     One unit per tap multiplier, state and sets in        10,125  7,179   0       140.5, 140.9
+      distributed RAM, coefficients streamed
+J     I with the slot decoded from the phase in flops       10,125  7,179   0       175.2, 169.9, 169.4
 ====  ====================================================  ======  ======  ======  =======================
 
-Run H is the current design. It meets 167 MHz on seeds 1, 2 and 3, and its
-worst path of 5.3 ns leaves 2.7 ns of the 8 ns datapath period.
+Run J is the current design (commit after ``7c52393``). It meets 167 MHz on
+seeds 1, 2 and 3, and its worst path of 5.9 ns leaves 2.1 ns of the 8 ns
+datapath period. From run I on, the LUT column includes the 940 distributed
+RAM blocks (TRELLIS_RAMW 940), each of which takes the logic cells of one
+slice pair. Run I was synthesized from the same sources except the slot
+decode, and its log was overwritten by run J, so its LUT and FF figures are
+those of J.
+
+3.1 Runs I and J
+----------------
+
+The full design of run H held 65,900 flip-flops and did not route (full
+place and route record, run 1). Run I keeps the interpolator values and
+slopes of each lane in distributed RAM, addressed by the slot, and the two
+set halves of each multiplier's five coefficients in distributed RAM written
+from the coefficient clock. Each unit streams slot c of sample n to its
+multiplier in cycle 7 + c, so the shadow chains, the staged and parallel
+output registers and the coefficient chains of the tap trees are gone.
+dp_control fell from 26,379 to 7,179 flip-flops.
+
+Run I failed on the slot count, which was computed from the phase with an
+integer modulo. That became a carry chain whose result fanned out to every
+unit.
+
+.. code-block:: text
+
+   Info: routing  2.41  7.12 Net timing.phase_TRELLIS_FF_Q_1_DI_CCU2C_B0_S1_CCU2C_A1_S1_LUT4_D_Z[1] (67,39) -> (38,54)
+   ERROR: Max frequency for clock 'clk': 140.51 MHz (FAIL at 167.00 MHz)
+
+Run J decodes the slot from the phase with a case table into two flops and
+copies them once more in every unit. Its worst paths are the lanes' own
+read, add and write of the value RAM.
+
+.. code-block:: text
+
+   Info:   clk-to-q  0.40  0.40 Source interpolators.unit[12].slot_TRELLIS_FF_Q_1.Q
+   Info:      setup  0.00  5.89 Source interpolators.unit[12].lane[1].values.0.5$DPRAM_COMB3.WD
+   Info: 2.02 ns logic, 3.87 ns routing
 
 3 Cause and Fix
 ===============
@@ -116,12 +155,31 @@ the device. They are made up of the lane rings (10,000), the shadow chains
 parameter copies (2,720). The shadow chains hold the next set, because the
 memory delivers one entry a cycle and the reload needs all 96 at once.
 
+Run J changes the balance, as the table below shows (``tools/unit_usage.py``
+on the out-of-context netlist, a carry cell counted as two LUT4 and a
+distributed RAM block as four).
+
+============================  ======  ======  ======
+Unit                          LUT4    FF      DP16KD
+============================  ======  ======  ======
+Interpolators and set memory  7,730   4,171   0
+Parameter registers           94      2,812   0
+Switch and request control    183     144     0
+Timing                        28      51      0
+============================  ======  ======  ======
+
+The interpolators now exceed the LUT estimate by 2,100, mostly the 940
+distributed RAM blocks (3,760 LUT4), and save the three block RAMs of the
+estimate's eight that run H used.
+
 5 Not Checked
 =============
 
 nextpnr-ecp5 reports no hold figures, so hold was not checked. The memory
 crossing from the coefficient clock is not timed. It is safe only because the
 coefficient domain writes a half completely before its completion toggle, and
-dp_control reads that half only after the toggle. Out of context the outputs
+dp_control reads that half only after the toggle. From run I on, the half is
+read at the reload, 21 samples after the decision, and the protocol keeps it
+unwritten until the boundary after that reload. Out of context the outputs
 to dp_core and the parameter-memory port have no location, so those routes
 are not represented here.

@@ -9,8 +9,7 @@ COMMON := $(ROOT)/rtl/common/fce_pkg.sv \
           $(ROOT)/rtl/common/cdc_sync.sv \
           $(ROOT)/rtl/common/toggle_rx.sv \
           $(ROOT)/rtl/common/reset_sync.sv
-DP     := $(ROOT)/rtl/dp/coef_mem.sv \
-          $(ROOT)/rtl/dp/dp_timing.sv \
+DP     := $(ROOT)/rtl/dp/dp_timing.sv \
           $(ROOT)/rtl/dp/switch_ctrl.sv \
           $(ROOT)/rtl/dp/param_regs.sv \
           $(ROOT)/rtl/dp/coef_interp.sv \

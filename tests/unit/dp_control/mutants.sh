@@ -27,8 +27,8 @@ PY
     --top-module tb_dp_control -Mdir "$dir/obj" -o Vtb \
     "$root"/rtl/common/fce_pkg.sv "$root"/rtl/common/cdc_sync.sv \
     "$root"/rtl/common/toggle_rx.sv "$root"/rtl/common/reset_sync.sv \
-    "$dir"/rtl/coef_mem.sv "$dir"/rtl/dp_timing.sv "$dir"/rtl/switch_ctrl.sv \
-    "$dir"/rtl/param_regs.sv "$dir"/rtl/coef_interp.sv "$dir"/rtl/dp_control.sv \
+    "$dir"/rtl/dp_timing.sv "$dir"/rtl/switch_ctrl.sv "$dir"/rtl/param_regs.sv \
+    "$dir"/rtl/coef_interp.sv "$dir"/rtl/dp_control.sv \
     "$here/tb_dp_control.sv" > "$dir/build.log" 2>&1 || { echo "$name BUILD-FAILED" | tee "$dir/result"; return 0; }
   if "$dir/obj/Vtb" > "$dir/sim.log" 2>&1; then
     echo "$name MISSED" | tee "$dir/result"

@@ -62,7 +62,7 @@ module tb_dp_control;
   logic              req_bank;
   logic [8:0]        pm_rd_addr;
   logic [95:0][11:0] delay;
-  logic [95:0][33:0] coef;
+  logic [19:0][33:0] coef_stream;
   logic [3:0][17:0]  gain, noise_level;
   logic              noise_reseed, output_zero;
   logic [63:0]       seed;
@@ -76,7 +76,7 @@ module tb_dp_control;
     .done_toggle(done_toggle), .done_index(done_index),
     .cm_wr_clk(cm_clk), .cm_wr_en(cm_wr_en), .cm_wr_addr(cm_wr_addr), .cm_wr_data(cm_wr_data),
     .pm_rd_addr(pm_rd_addr), .pm_rd_data(pm_rd_data),
-    .delay(delay), .coef(coef), .gain(gain), .noise_level(noise_level),
+    .delay(delay), .coef_stream(coef_stream), .gain(gain), .noise_level(noise_level),
     .noise_reseed(noise_reseed), .seed(seed), .output_zero(output_zero),
     .update_count(update_count), .overrun_count(overrun_count), .profile_start(profile_start),
     .restarting(restarting), .anchor_fault(anchor_fault),
@@ -178,13 +178,23 @@ module tb_dp_control;
   logic        req_seen    = 1'b0;
 
   function automatic int job_latency(input int ep, input int k);
-    if (ep == 3 && k == 3) return 620;
+    if (ep == 3 && k == 3) return 540;
     if (ep == 2 && k == 0) return 520;
     return 150 + (k * 53) % 250;
   endfunction
 
   function automatic bit withheld(input int ep, input int k);
     return ep == 1 && k == 22;
+  endfunction
+
+  // Completions placed on either side of the decision for set k + 1 at
+  // sample 229 of update k. The late one follows the tick of that sample.
+  // The one in time comes 26 ns after the tick of sample 227, so a decision
+  // one sample early cannot have seen it.
+  function automatic int placed_after(input int ep, input int k);
+    if (ep == 3 && k == 3) return 229;
+    if (ep == 4 && k == 3) return 227;
+    return -1;
   endfunction
 
   always @(posedge cm_clk) req_sync <= {req_sync[0], req_toggle};
@@ -216,6 +226,11 @@ module tb_dp_control;
         @(negedge cm_clk);
         cm_wr_en = 1'b0;
         set_tag[ep][k + 1] = tag;
+
+        if (placed_after(ep, k) >= 0) begin
+          wait (epoch != ep || n >= SAMPLES_PER_UPD * k + placed_after(ep, k));
+          if (placed_after(ep, k) < 229) #26;
+        end
 
         if (!withheld(ep, k)) begin
           done_index = 32'(k);
@@ -340,37 +355,71 @@ module tb_dp_control;
   localparam int MODE_RELOAD = 1;
   localparam int MODE_HOLD   = 2;
 
-  int          mode;
-  int          last_mode;
-  logic [75:0] current_set [COEFS];
-  logic [75:0] previous_set [COEFS];
-  logic [33:0] held [COEFS];
-  logic [33:0] sample_coef [COEFS];
-  realtime     prefetch_time [int][int];
-  realtime     tick_offset    = -1.0;
-  bit          offset_checked = 1'b1;
-  int          requests       = 0;
-  int          reseeds        = 0;
-  int          cancels [int];
-  int          saturated      = 0;
-  int          reloads        = 0;
-  int          holds          = 0;
-  logic        last_ack       = 1'b0;
-  realtime     ack_time [$];
-  realtime     bank_time [$];
-  logic        last_bank      = 1'b0;
-  logic [31:0] last_index;
-  logic [1:0]  last_cmd;
-  logic        last_req_bank;
-  logic        last_req_toggle = 1'b0;
-  logic [2:0]  last_phase;
-  bit          anchored_seen  = 1'b0;
-  realtime     tick_time      = 0.0;
+  // What the stream must carry for one sample. A captured sample only records
+  // the held value, and a held sample must repeat it.
+  localparam int WANT_EXACT   = 0;
+  localparam int WANT_CAPTURE = 1;
+  localparam int WANT_HELD    = 2;
+
+  localparam int STREAM_FIRST = 7;     // cycle of slot 0 after the tick
+
+  typedef struct {
+    int                      sample;
+    int                      t;
+    int                      mode;
+    int                      kind;
+    longint                  tick_cycle;
+    logic [COEFS-1:0][33:0]  want;
+  } stream_sample_t;
+
+  // Coefficient in slot c of stream unit 5 j + m, -1 for the idle slot
+  function automatic int coef_index(input int unit_index, input int c);
+    int j, m;
+    j = unit_index / 5;
+    m = unit_index % 5;
+    if (m < 4) return 24 * j + 6 * m + c;
+    if (c < 4) return 24 * j + 6 * c + 5;
+    return -1;
+  endfunction
+
+  int             mode;
+  int             last_mode;
+  logic [75:0]    current_set [COEFS];
+  logic [75:0]    previous_set [COEFS];
+  logic [33:0]    held [COEFS];
+  logic [33:0]    hold_end [COEFS];
+  stream_sample_t pending [$];
+  longint         cycle_count    = 0;
+  int             stream_words   = 0;
+  int             stream_samples = 0;
+  int             ticks_seen     = 0;
+  realtime        prefetch_time [int][int];
+  realtime        tick_offset    = -1.0;
+  bit             offset_checked = 1'b1;
+  int             requests       = 0;
+  int             reseeds        = 0;
+  int             cancels [int];
+  int             saturated      = 0;
+  int             reloads        = 0;
+  int             holds          = 0;
+  logic           last_ack       = 1'b0;
+  realtime        ack_time [$];
+  realtime        bank_time [$];
+  logic           last_bank      = 1'b0;
+  logic [31:0]    last_index;
+  logic [1:0]     last_cmd;
+  logic           last_req_bank;
+  logic           last_req_toggle = 1'b0;
+  logic [2:0]     last_phase;
+  bit             anchored_seen  = 1'b0;
+  realtime        tick_time      = 0.0;
 
   task automatic check_tick();
     int k, t, bank;
+    stream_sample_t entry;
     k = n / SAMPLES_PER_UPD;
     t = n % SAMPLES_PER_UPD;
+    ticks_seen++;
 
     // Anchor relation
     if (offset_checked) begin
@@ -424,38 +473,78 @@ module tb_dp_control;
       end
       if (mode == MODE_RELOAD) reloads++;
       else holds++;
-      for (int e = 0; e < COEFS; e++) held[e] = coef[e];
-      if (mode == MODE_HOLD && last_mode == MODE_RELOAD)
-        for (int e = 0; e < COEFS; e++)
-          if (held[e] != {interpolate(previous_set[e][75:59], previous_set[e][41:21], 250),
-                          interpolate(previous_set[e][58:42], previous_set[e][20:0], 250)})
-            fail($sformatf("coef[%0d] does not hold the end of the previous set", e));
+      for (int e = 0; e < COEFS; e++)
+        hold_end[e] = {interpolate(previous_set[e][75:59], previous_set[e][41:21], 250),
+                       interpolate(previous_set[e][58:42], previous_set[e][20:0], 250)};
     end
-
-    // After a reset the first presented value may still carry one old step
-    if (t == 1 && mode == MODE_FREE)
-      for (int e = 0; e < COEFS; e++) held[e] = coef[e];
 
     if (t == 229) prefetch_time[epoch][k] = $realtime;
 
-    for (int e = 0; e < COEFS; e++) begin
-      logic [33:0] want;
-      if (mode == MODE_RELOAD) begin
-        want = {interpolate(current_set[e][75:59], current_set[e][41:21], t),
-                interpolate(current_set[e][58:42], current_set[e][20:0], t)};
-        if (want[33:17] == 17'h0FFFF || want[33:17] == 17'h10000) saturated++;
-      end else begin
-        want = held[e];
+    // Expected stream of this sample. An overrun after a reloaded update
+    // holds the end of the previous set. Otherwise the held value is taken
+    // from the stream, and after a reset the first presented value may still
+    // carry one old step.
+    entry.sample     = n;
+    entry.t          = t;
+    entry.mode       = mode;
+    entry.tick_cycle = cycle_count;
+    entry.want       = '0;
+    if (mode == MODE_RELOAD) begin
+      entry.kind = WANT_EXACT;
+      for (int e = 0; e < COEFS; e++) begin
+        entry.want[e] = {interpolate(current_set[e][75:59], current_set[e][41:21], t),
+                         interpolate(current_set[e][58:42], current_set[e][20:0], t)};
+        if (entry.want[e][33:17] == 17'h0FFFF || entry.want[e][33:17] == 17'h10000) saturated++;
       end
-      if (coef[e] != want) begin
-        fail($sformatf("coef[%0d] %h, expected %h (mode %0d, t %0d)", e, coef[e], want, mode, t));
+    end else if (mode == MODE_HOLD && last_mode == MODE_RELOAD) begin
+      entry.kind = WANT_EXACT;
+      for (int e = 0; e < COEFS; e++) entry.want[e] = hold_end[e];
+    end else if (t == 0 || (t == 1 && mode == MODE_FREE)) begin
+      entry.kind = WANT_CAPTURE;
+    end else begin
+      entry.kind = WANT_HELD;
+    end
+    pending.push_back(entry);
+  endtask
+
+  // Slot c of sample n is on the stream in cycle 7 + c after its tick, and
+  // exactly one sample is on it in every cycle.
+  task automatic check_stream();
+    int c;
+    while (pending.size() > 0 && int'(cycle_count - pending[0].tick_cycle) > STREAM_FIRST + 4)
+      void'(pending.pop_front());
+    if (pending.size() == 0) return;
+    c = int'(cycle_count - pending[0].tick_cycle) - STREAM_FIRST;
+    if (c < 0) return;
+
+    for (int u = 0; u < 20; u++) begin
+      int          e;
+      logic [33:0] want;
+      e = coef_index(u, c);
+      if (e < 0) continue;
+      if (pending[0].kind == WANT_CAPTURE) begin
+        held[e] = coef_stream[u];
+        continue;
+      end
+      want = (pending[0].kind == WANT_HELD) ? held[e] : pending[0].want[e];
+      stream_words++;
+      if (coef_stream[u] != want) begin
+        if (pending[0].mode == MODE_HOLD && pending[0].kind == WANT_EXACT)
+          fail($sformatf("sample %0d coef %0d (unit %0d slot %0d) does not hold the end of the previous set",
+                         pending[0].sample, e, u, c));
+        else
+          fail($sformatf("sample %0d coef %0d (unit %0d slot %0d) %h, expected %h (mode %0d, t %0d)",
+                         pending[0].sample, e, u, c, coef_stream[u], want, pending[0].mode, pending[0].t));
         break;
       end
-      sample_coef[e] = coef[e];
     end
+    if (c == 4) stream_samples++;
   endtask
 
   always @(posedge clk) begin
+    // Coefficient stream
+    if (!rst) check_stream();
+
     // Phase sequence and tick
     if (tick && !rst) begin
       anchored_seen = 1'b1;
@@ -467,12 +556,6 @@ module tb_dp_control;
       if (tick != (phase == 3'd0)) fail("tick differs from phase 0");
       if (n > 0 && phase != ((last_phase == 3'd4) ? 3'd0 : last_phase + 3'd1) && offset_checked)
         fail($sformatf("phase %0d after %0d", phase, last_phase));
-      if (!tick && n >= 0)
-        for (int e = 0; e < COEFS; e++)
-          if (coef[e] != sample_coef[e]) begin
-            fail($sformatf("coef[%0d] changed within a sample", e));
-            break;
-          end
       if (noise_reseed && !tick) fail("noise_reseed outside a tick");
     end
     last_phase = phase;
@@ -505,6 +588,8 @@ module tb_dp_control;
       if (cancels.exists(epoch)) cancels[epoch]++;
       else cancels[epoch] = 1;
     end
+
+    cycle_count++;
   end
 
   // ==========================================================================
@@ -522,6 +607,7 @@ module tb_dp_control;
     requests      = 0;
     anchored_seen = 1'b0;
     mode          = MODE_FREE;
+    pending.delete();
     repeat (cycles / 2) @(posedge clk);
     if (toggle_inside) #2.9 switch_toggle = ~switch_toggle;
     repeat (cycles - cycles / 2) @(posedge clk);
@@ -598,9 +684,18 @@ module tb_dp_control;
     if (saturated == 0) fail("testbench never saturated a coefficient");
     if (stale_time < 0.0 || stale_time > prefetch_time[2][0] - 40.0)
       fail("testbench: no stale completion ahead of the prefetch in epoch 2");
+    if (done_time[3][3] <= prefetch_time[3][3] || done_time[3][3] >= prefetch_time[3][3] + 40.0)
+      fail("testbench: late completion not within sample 229");
+    if (done_time[4][3] <= prefetch_time[4][3] - 80.0 || done_time[4][3] >= prefetch_time[4][3] - 40.0)
+      fail("testbench: completion in time not within sample 227");
+
+    // A reset or the end of the run cuts at most three samples off the stream
+    if (stream_samples < ticks_seen - 3 * epoch)
+      fail($sformatf("stream checked for %0d of %0d samples", stream_samples, ticks_seen));
 
     $display("updates reloaded %0d, held %0d, saturated coefficient samples %0d, reseeds %0d",
              reloads, holds, saturated, reseeds);
+    $display("coefficient stream checked for %0d samples, %0d words compared", stream_samples, stream_words);
     $display("tick cycle ends %0.1f ns after the anchor's rising edge", tick_offset);
     if (errors == 0) begin
       $display("PASS tb_dp_control");

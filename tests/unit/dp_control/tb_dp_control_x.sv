@@ -35,7 +35,7 @@ module tb_dp_control_x;
   logic [1:0]        req_cmd;
   logic [8:0]        pm_rd_addr;
   logic [95:0][11:0] delay;
-  logic [95:0][33:0] coef;
+  logic [19:0][33:0] coef_stream;
   logic [3:0][17:0]  gain, noise_level;
   logic              noise_reseed, output_zero, restarting, anchor_fault, switch_cancelled_event;
   logic [63:0]       seed;
@@ -48,7 +48,7 @@ module tb_dp_control_x;
     .done_toggle(1'b0), .done_index(32'd0),
     .cm_wr_clk(cm_clk), .cm_wr_en(1'b0), .cm_wr_addr(8'd0), .cm_wr_data(76'd0),
     .pm_rd_addr(pm_rd_addr), .pm_rd_data(32'd0),
-    .delay(delay), .coef(coef), .gain(gain), .noise_level(noise_level),
+    .delay(delay), .coef_stream(coef_stream), .gain(gain), .noise_level(noise_level),
     .noise_reseed(noise_reseed), .seed(seed), .output_zero(output_zero),
     .update_count(update_count), .overrun_count(overrun_count), .profile_start(profile_start),
     .restarting(restarting), .anchor_fault(anchor_fault),
@@ -65,7 +65,7 @@ module tb_dp_control_x;
       if ($isunknown({phase, tick, ack_toggle, active_bank, req_toggle, req_index, req_cmd, req_bank,
                       pm_rd_addr, noise_reseed, output_zero, restarting, anchor_fault,
                       switch_cancelled_event, update_count, overrun_count, profile_start}) ||
-          $isunknown(delay) || $isunknown(coef) || $isunknown({gain, noise_level, seed})) begin
+          $isunknown(delay) || $isunknown(coef_stream) || $isunknown({gain, noise_level, seed})) begin
         unknown++;
         if (unknown <= 5) $display("%t unknown control output", $realtime);
       end

@@ -40,7 +40,7 @@ module tb_dp_core;
   logic [3:0][31:0]  in_sample;
   logic [3:0][11:0]  in_count;
   logic [95:0][11:0] delay;
-  logic [95:0][33:0] coef;
+  logic [19:0][33:0] coef_stream;
   logic [3:0][17:0]  gain;
   logic [3:0][17:0]  noise_level;
   logic              noise_reseed;
@@ -51,6 +51,9 @@ module tb_dp_core;
   logic [3:0]        out_saturated;
 
   dp_core #(.GAUSS_TABLE(GAUSS_TABLE)) dut (.*);
+
+  // Coefficients of the sample being driven, 24 j + 6 i + l
+  logic [95:0][33:0] coef;
 
   // --------------------------------------------------------------------------
   // Reference computation
@@ -283,6 +286,41 @@ module tb_dp_core;
   endtask
 
   // --------------------------------------------------------------------------
+  // Coefficient stream
+  // --------------------------------------------------------------------------
+  // Slot c of sample n is driven in cycle 7 + c after its tick. Unit 5 j + m
+  // carries taps 0 to 4 of input m for m < 4, and tap 5 of input c for m = 4.
+  // The idle slot and every cycle without a sample carry random words.
+  localparam int STREAM_FIRST = 7;
+
+  typedef struct {
+    longint            tick_cycle;
+    logic [95:0][33:0] value;
+  } stream_entry_t;
+
+  stream_entry_t stream_queue [$];
+
+  function automatic int coef_index(input int unit_index, input int c);
+    int j = unit_index / 5;
+    int m = unit_index % 5;
+    if (m < 4) return 24 * j + 6 * m + c;
+    if (c < 4) return 24 * j + 6 * c + 5;
+    return -1;
+  endfunction
+
+  always @(negedge clk) begin
+    int c;
+    int e;
+    while (stream_queue.size() > 0 && int'(cycle - stream_queue[0].tick_cycle) > STREAM_FIRST + 4)
+      void'(stream_queue.pop_front());
+    c = (stream_queue.size() > 0) ? int'(cycle - stream_queue[0].tick_cycle) - STREAM_FIRST : -1;
+    for (int u = 0; u < 20; u++) begin
+      e = (c >= 0) ? coef_index(u, c) : -1;
+      coef_stream[u] = (e >= 0) ? stream_queue[0].value[e] : {2'($urandom), $urandom};
+    end
+  end
+
+  // --------------------------------------------------------------------------
   // Checks
   // --------------------------------------------------------------------------
   int errors = 0;
@@ -356,6 +394,7 @@ module tb_dp_core;
       if (phase == 3'd0) begin
         drive_sample(ticks);
         predict(ticks, cycle);
+        stream_queue.push_back('{tick_cycle: cycle, value: coef});
         ticks++;
       end else begin
         scramble();
