@@ -76,7 +76,7 @@ pack: synth
 	bash flow/pack.sh $(BUILD)/pack $(BUILD)/synth/fce_top.json $(LPF)
 
 pnr: synth
-	$(PYTHON) tools/stage.py $(BUILD)/pnr/seed$(SEED)/stamp --in $(BUILD)/synth/fce_top.json $(LPF) flow/pnr.sh \
+	$(PYTHON) tools/stage.py $(BUILD)/pnr/seed$(SEED)/stamp --in $(BUILD)/synth/fce_top.json $(LPF) flow/pnr.sh flow/floorplan.py tools/pnr_report.py \
 	  --out $(BUILD)/pnr/seed$(SEED)/report.json -- \
 	  bash flow/pnr.sh $(BUILD)/pnr/seed$(SEED) $(SEED) $(BUILD)/synth/fce_top.json $(LPF)
 
