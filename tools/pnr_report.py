@@ -47,7 +47,7 @@ BOUNDS = [
     ("host", "tx", r".", 10.0),
     (r"dp|coef|tx|rx\d", "host", r".", 16.7),
     (r"rx(\d)fast", r"rx\d", r".", 4.5),
-    (r"rx\d", r"rx\dfast", r"toggle_seen", 2.0),
+    (r"rx\d", r"rx\dfast", r"toggle_seen|toggle_changed", 2.0),
     (r"rx\d", r"rx\dfast", r"\$IOL|rst|delay", None),
     (r".*", "async", r".", None),
     (r"dp|coef|host", r"rx\d|tx", r"sync_reset|reset|\.rst_", None),

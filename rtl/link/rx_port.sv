@@ -183,18 +183,21 @@ module rx_port #(
     // The word toggle is sampled on the falling 200 MHz edge, 2.5 ns from its
     // change, so the gearbox knows which 200 MHz edges coincide with word
     // clock edges. Words are updated on the other edges, midway between two
-    // word clock edges, and are held for 10 ns.
-    logic                  toggle_seen;
-    logic                  toggle_last;
+    // word clock edges, and are held for 10 ns. The change is decided on the
+    // falling edge too, so that only a flop output crosses the half cycle.
+    logic                  toggle_seen = 1'b0;
+    logic                  toggle_changed = 1'b0;
     logic [LANES-1:0][1:0] pair_last;
     logic [LANES-1:0][3:0] gear_word;
 
-    always_ff @(negedge fast_clk) toggle_seen <= toggle;
+    always_ff @(negedge fast_clk) begin
+      toggle_seen    <= toggle;
+      toggle_changed <= toggle != toggle_seen;
+    end
 
     always_ff @(posedge fast_clk) begin
-      toggle_last <= toggle_seen;
-      pair_last   <= pair;
-      if (toggle_seen != toggle_last)
+      pair_last <= pair;
+      if (toggle_changed)
         for (int lane = 0; lane < LANES; lane++) gear_word[lane] <= {pair[lane], pair_last[lane]};
     end
 

@@ -152,14 +152,19 @@ module rx_release
   logic [11:0] held_count;
   logic [31:0] held_sample;
 
-  // The release cycle and the comparisons against the last check are
-  // registered a cycle ahead, as phase steps by one every cycle
+  // The release cycle is decoded two cycles ahead and registered twice, as
+  // phase steps by one every cycle. The second flop can then sit beside the
+  // registers it enables, away from the phase counter. The comparisons
+  // against the last check are registered a cycle ahead.
+  logic check_early;
+
   assign check_next = release_valid &&
-                      release_used == ((phase == 3'(DP_CYCLES - 1)) ? 3'd0 : phase + 3'd1);
+                      release_used == ((phase >= 3'(DP_CYCLES - 2)) ? phase - 3'(DP_CYCLES - 2) : phase + 3'd2);
   assign good       = pointer_used == expected && entry[32] && locked_sync && !clock_lost;
 
   always_ff @(posedge clk) begin
-    check      <= check_next;
+    check_early <= check_next;
+    check      <= check_early;
     run_full   <= good_run >= 5'(ENABLE_RUN - 1);
     count_full <= held_count == 12'(COUNT_MAX);
     expected   <= checked + 5'd1;
