@@ -108,16 +108,26 @@ module param_regs
     end
   end
 
+  // The other words pass one more register, because the block RAM's
+  // clock-to-output leaves too little of the cycle for the decode.
+  logic        word_valid = 1'b0;
+  logic [6:0]  word_step  = '0;
+  logic [31:0] data_word  = '0;
+
   always_ff @(posedge clk) begin
-    if (captured && !read_delay) begin
-      if (captured_step < NOISE_STEP) begin
-        next_gain[2'(captured_step - GAIN_STEP)] <= pm_rd_data[17:0];
-      end else if (captured_step < SEED_STEP) begin
-        next_noise[2'(captured_step - NOISE_STEP)] <= pm_rd_data[17:0];
-      end else if (captured_step == SEED_STEP) begin
-        next_seed[31:0] <= pm_rd_data;
+    word_valid <= captured && !read_delay;
+    word_step  <= captured_step;
+    data_word  <= pm_rd_data;
+
+    if (word_valid) begin
+      if (word_step < NOISE_STEP) begin
+        next_gain[2'(word_step - GAIN_STEP)] <= data_word[17:0];
+      end else if (word_step < SEED_STEP) begin
+        next_noise[2'(word_step - NOISE_STEP)] <= data_word[17:0];
+      end else if (word_step == SEED_STEP) begin
+        next_seed[31:0] <= data_word;
       end else begin
-        next_seed[63:32] <= pm_rd_data;
+        next_seed[63:32] <= data_word;
       end
     end
   end

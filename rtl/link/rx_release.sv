@@ -64,9 +64,8 @@ module rx_release
   logic [4:0]  pointer;
   logic [4:0]  pointer_used;
   logic [4:0]  pointer_last;
-  logic [32:0] entry;
+  logic [31:0] entry;
   logic [4:0] checked;
-  logic [4:0] expected;
   logic       release_valid;
   logic [2:0] distance;
 
@@ -74,7 +73,7 @@ module rx_release
     pointer      <= from_gray(pointer_gray);
     rd_addr      <= 4'(from_gray(pointer_gray) - 5'd1);
     pointer_used <= pointer;
-    entry        <= rd_data;
+    entry        <= rd_data[31:0];
     pointer_last <= pointer_used;
   end
 
@@ -160,14 +159,18 @@ module rx_release
 
   assign check_next = release_valid &&
                       release_used == ((phase >= 3'(DP_CYCLES - 2)) ? phase - 3'(DP_CYCLES - 2) : phase + 3'd2);
-  assign good       = pointer_used == expected && entry[32] && locked_sync && !clock_lost;
+  // The entry's own checks are taken from the values that pointer_used and
+  // entry load on the same edge, so they equal the checks of those registers.
+  logic good_entry;
+
+  assign good = good_entry && locked_sync && !clock_lost;
 
   always_ff @(posedge clk) begin
     check_early <= check_next;
     check      <= check_early;
     run_full   <= good_run >= 5'(ENABLE_RUN - 1);
     count_full <= held_count == 12'(COUNT_MAX);
-    expected   <= checked + 5'd1;
+    good_entry <= pointer == checked + 5'd1 && rd_data[32];
   end
 
   always_comb begin
