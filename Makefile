@@ -43,11 +43,15 @@ check-tables:
 # serve both as a synchronous and as an asynchronous reset.
 LINT_FLAGS  := -Wall -Wno-PROCASSINIT -Wno-SYNCASYNCNET --timing --timescale 1ps/1ps
 
-# The report tool must reject a report with a missed clock, an exceeded and an
-# unlisted crossing and no edge-clock promotion
+# The report tools must reject a report with a missed clock, an exceeded and
+# an unlisted crossing and no edge-clock promotion, and a delay file with a
+# malformed and a missing route
 check-tools:
 	! $(PYTHON) tools/pnr_report.py tests/cases/pnr_report_bad.json tests/cases/pnr_report_bad.log > $(BUILD)/pnr_report_bad.txt
 	grep -q "has no bound" $(BUILD)/pnr_report_bad.txt
+	! $(PYTHON) tools/sdf_routes.py tests/cases/sdf_routes_bad.sdf > $(BUILD)/sdf_routes_bad.txt 2>&1
+	grep -q "cannot parse" $(BUILD)/sdf_routes_bad.txt
+	grep -q "route missing: PLL B CLKOS" $(BUILD)/sdf_routes_bad.txt
 
 check-docs:
 	for doc in doc/*.rst runs/*/README.rst tests/mutants/README.rst; do $(PYTHON) -m docutils --halt=warning $$doc /dev/null || exit 1; done

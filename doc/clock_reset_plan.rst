@@ -269,9 +269,15 @@ counts.
 Every crossing is listed below with its synchronizer and the bound on routed
 delay and skew that it needs. nextpnr times each clock alone, so every bound
 is checked from the routed design. The last column is filled from the routed
-design of each release by ``tools/pnr_report.py``. It reads open because the
-full design has not finished routing yet (full place and route record, run
-1); the figures of the link placement run are in section 7.2.
+design of each release by ``tools/pnr_report.py``, which gives the worst
+routed path of each domain pair. That path bounds the delay and the skew of
+every signal of the pair, so one figure stands for all rows of a pair.
+nextpnr has no timing arc from a memory's write clock to its read data, so
+the memory rows rest on their publication rule alone. The
+present figures are from seed 2 of the full place and route record, run 3.
+The anchor routes have clocks as sources and come from its delay file
+(``tools/sdf_routes.py``). Whether they leave the margin of section 4.1
+depends on the phase parameters, which are not yet set from this design.
 
 .. list-table::
    :header-rows: 1
@@ -286,17 +292,17 @@ full design has not finished routing yet (full place and route record, run
      - ring write pointer, 5 bits
      - Gray code, two flops, then registered
      - max delay 8 ns, bit skew 4 ns
-     - open
+     - 1.70 ns
    * - rx_i, dp
      - ring entries, 33 bits
      - published two word cycles after the write, read after the pointer
      - write to read 20 ns
-     - open
+     - not timed (memory write clock to read data)
    * - rx_i, dp
      - locked level, word-clock toggle
      - two flops
      - max delay 8 ns
-     - open
+     - 1.70 ns
    * - dp, rx_i
      - clock lost
      - asynchronous reset assert, synchronized release
@@ -311,12 +317,12 @@ full design has not finished routing yet (full place and route record, run
      - trims, 21 bits
      - two flops, used once two samples agree
      - bit skew 10 ns
-     - open
+     - 3.00 ns
    * - host, dp
      - release cycles, 3 bits per port
      - two flops, used once two samples agree
      - bit skew 8 ns
-     - open
+     - 1.74 ns
    * - host, all
      - soft resets, PLL lock
      - asynchronous assert, synchronized release
@@ -326,17 +332,17 @@ full design has not finished routing yet (full place and route record, run
      - frame errors, lock count, delay, slip, lock
      - handshake snapshot
      - bus skew 16.7 ns
-     - open
+     - 1.65 ns
    * - rx2, rx3 200 MHz, word clock
      - gearbox words
      - updated midway between word edges, held 10 ns
      - delay plus clock skew 4.5 ns, clock skew 4.5 ns
-     - open
+     - 1.65 ns
    * - rx2, rx3 word clock, 200 MHz
      - word-clock toggle to the falling-edge detector
      - one flop, 2.5 ns from the change
      - delay plus clock skew 2.0 ns
-     - open
+     - 1.42 ns
    * - rx_i word clock, hard cells
      - ALIGNWD, PHASESTEP, LOADN, MOVE, IDDR reset
      - asynchronous controls, results ignored for 16 word cycles
@@ -351,57 +357,57 @@ full design has not finished routing yet (full place and route record, run
      - output ring pointer, 5 bits
      - Gray code, two flops, then registered
      - max delay 10 ns, bit skew 5 ns
-     - open
+     - 0.94 ns
    * - dp, tx
      - output ring entries, 128 bits
      - published two datapath cycles after the write
      - write to read 16 ns
-     - open
+     - not timed (memory write clock to read data)
    * - PLL A, tx
      - transmit anchor
      - sampled on both word-clock edges
      - 1 ns from every word-clock edge at the flops
-     - open
+     - route 2.28 to 3.04 ns, margin not shown
    * - PLL B, dp
      - datapath anchor
      - sampled by the tick logic
      - 1 ns from every datapath edge at the flop
-     - open
+     - route 4.26 to 4.72 ns, margin not shown
    * - host, dp
      - switch request toggle
      - toggle receiver
      - max delay 8 ns
-     - open
+     - 1.74 ns
    * - dp, host
      - acknowledge toggle, active bank
      - toggle receiver, bank stable before the toggle flips
      - bank to toggle skew 16.7 ns
-     - open
+     - 5.86 ns
    * - dp, coef
      - update request toggle, index, command, bank
      - toggle receiver, fields stable before the toggle flips
      - field to toggle skew 13.3 ns
-     - open
+     - 1.35 ns
    * - coef, dp
      - completion toggle and index
      - toggle receiver, index stable before the toggle flips
      - field to toggle skew 8 ns
-     - open
+     - 5.03 ns
    * - coef, dp
      - coefficient memory
      - inactive half written before the completion toggle
      - write to read 16 ns
-     - open
+     - not timed (memory write clock to read data)
    * - host, coef and dp
      - profile memories
      - only the inactive bank is written, then the switch request
      - write to read 8 ns
-     - open
+     - not timed (memory write clock to read data)
    * - all, host
      - status and counters
      - handshake snapshots
      - bus skew 16.7 ns
-     - open
+     - 5.86 ns
 
 The bounds follow from the receiver's period and synchronizer depth. A Gray
 pointer changes once per 40 ns sample, so its bits may spread by far more

@@ -42,11 +42,12 @@ H     G with the boundary decided two cycles ahead          4,024   26,379  3   
 I     One unit per tap multiplier, state and sets in        10,125  7,179   0       140.5, 140.9
       distributed RAM, coefficients streamed
 J     I with the slot decoded from the phase in flops       10,125  7,179   0       175.2, 169.9, 169.4
+K     J with the profile words registered after the block   10,086  7,207   0       174.1, 172.8, 172.8
+      RAM (commit ``5ebea6a``)
 ====  ====================================================  ======  ======  ======  =======================
 
-Run J is the current design (commit after ``7c52393``). It meets 167 MHz on
-seeds 1, 2 and 3, and its worst path of 5.9 ns leaves 2.1 ns of the 8 ns
-datapath period. From run I on, the LUT column includes the 940 distributed
+Run K is the current design. It meets 167 MHz on seeds 1, 2 and 3, and its
+worst path of 5.8 ns leaves 2.2 ns of the 8 ns datapath period. From run I on, the LUT column includes the 940 distributed
 RAM blocks (TRELLIS_RAMW 940), each of which takes the logic cells of one
 slice pair. Run I was synthesized from the same sources except the slot
 decode, and its log was overwritten by run J, so its LUT and FF figures are

@@ -37,6 +37,12 @@ dp_core      3     174.40        noise seed register to seed mixing
 These lines are from the dp_core run with seed 1 and the tap tree run with
 seed 3.
 
+The tap tree now takes each coefficient from the interpolators' stream
+instead of loading all 24 in parallel (commit ``7c52393``). Seed 1 of both
+tops was run again on that commit: dp_core reached 181.13 MHz (a path ending
+at the reset input of a noise start register) and the tap tree 194.74 MHz
+(block RAM output to its first register), both above 167 MHz.
+
 .. code-block:: text
 
    Info: Max frequency for clock 'clk': 181.72 MHz (PASS at 167.00 MHz)
