@@ -20,7 +20,7 @@ SIM_PRIMS   := $(sort $(wildcard sim/prims/*.sv))
 TABLES      := rtl/tables/sine_quarter.mem rtl/tables/gauss_icdf.mem
 LPF         := constraints/pins.lpf
 
-.PHONY: all ci check-pins check-tables check-tools check-docs lint model model-test unit tb synth pack pnr pnr-seeds stats clean
+.PHONY: all ci check-pins check-tables check-tools check-docs lint model model-test unit tb synth pack pnr pnr-seeds sdf stats clean
 
 all: ci
 
@@ -86,6 +86,12 @@ pnr: synth
 
 pnr-seeds: synth
 	for s in $(SEEDS); do $(MAKE) --no-print-directory pnr SEED=$$s & done; wait
+
+# Reference and anchor routes, which nextpnr does not time, from the delay file
+sdf: pnr
+	$(PYTHON) tools/stage.py $(BUILD)/pnr/seed$(SEED)/sdf.stamp --in $(BUILD)/pnr/seed$(SEED)/routed.json \
+	  $(LPF) flow/sdf.sh tools/sdf_routes.py --out $(BUILD)/pnr/seed$(SEED)/routes.txt -- \
+	  bash flow/sdf.sh $(BUILD)/pnr/seed$(SEED) $(LPF)
 
 # ----------------------------------------------------------------------------
 # CI

@@ -274,7 +274,7 @@ routed path of each domain pair. That path bounds the delay and the skew of
 every signal of the pair, so one figure stands for all rows of a pair.
 nextpnr has no timing arc from a memory's write clock to its read data, so
 the memory rows rest on their publication rule alone. The
-present figures are from seed 2 of the full place and route record, run 3.
+present figures are from seed 1 of the full place and route record, run 4.
 The anchor routes have clocks as sources and come from its delay file
 (``tools/sdf_routes.py``). Whether they leave the margin of section 4.1
 depends on the phase parameters, which are not yet set from this design.
@@ -292,7 +292,7 @@ depends on the phase parameters, which are not yet set from this design.
      - ring write pointer, 5 bits
      - Gray code, two flops, then registered
      - max delay 8 ns, bit skew 4 ns
-     - 1.70 ns
+     - 2.10 ns
    * - rx_i, dp
      - ring entries, 33 bits
      - published two word cycles after the write, read after the pointer
@@ -302,7 +302,7 @@ depends on the phase parameters, which are not yet set from this design.
      - locked level, word-clock toggle
      - two flops
      - max delay 8 ns
-     - 1.70 ns
+     - 2.10 ns
    * - dp, rx_i
      - clock lost
      - asynchronous reset assert, synchronized release
@@ -317,12 +317,12 @@ depends on the phase parameters, which are not yet set from this design.
      - trims, 21 bits
      - two flops, used once two samples agree
      - bit skew 10 ns
-     - 3.00 ns
+     - 3.06 ns
    * - host, dp
      - release cycles, 3 bits per port
      - two flops, used once two samples agree
      - bit skew 8 ns
-     - 1.74 ns
+     - 2.53 ns
    * - host, all
      - soft resets, PLL lock
      - asynchronous assert, synchronized release
@@ -332,17 +332,17 @@ depends on the phase parameters, which are not yet set from this design.
      - frame errors, lock count, delay, slip, lock
      - handshake snapshot
      - bus skew 16.7 ns
-     - 1.65 ns
+     - 1.49 ns
    * - rx2, rx3 200 MHz, word clock
      - gearbox words
      - updated midway between word edges, held 10 ns
      - delay plus clock skew 4.5 ns, clock skew 4.5 ns
-     - 1.65 ns
+     - 1.43 ns
    * - rx2, rx3 word clock, 200 MHz
      - word-clock toggle to the falling-edge detector
      - one flop, 2.5 ns from the change
      - delay plus clock skew 2.0 ns
-     - 1.42 ns
+     - 1.10 ns
    * - rx_i word clock, hard cells
      - ALIGNWD, PHASESTEP, LOADN, MOVE, IDDR reset
      - asynchronous controls, results ignored for 16 word cycles
@@ -367,32 +367,32 @@ depends on the phase parameters, which are not yet set from this design.
      - transmit anchor
      - sampled on both word-clock edges
      - 1 ns from every word-clock edge at the flops
-     - route 2.28 to 3.04 ns, margin not shown
+     - route 2.61 to 3.05 ns, margin not shown
    * - PLL B, dp
      - datapath anchor
      - sampled by the tick logic
      - 1 ns from every datapath edge at the flop
-     - route 4.26 to 4.72 ns, margin not shown
+     - route 3.72 to 4.13 ns, margin not shown
    * - host, dp
      - switch request toggle
      - toggle receiver
      - max delay 8 ns
-     - 1.74 ns
+     - 2.53 ns
    * - dp, host
      - acknowledge toggle, active bank
      - toggle receiver, bank stable before the toggle flips
      - bank to toggle skew 16.7 ns
-     - 5.86 ns
+     - 6.36 ns
    * - dp, coef
      - update request toggle, index, command, bank
      - toggle receiver, fields stable before the toggle flips
      - field to toggle skew 13.3 ns
-     - 1.35 ns
+     - 1.16 ns
    * - coef, dp
      - completion toggle and index
      - toggle receiver, index stable before the toggle flips
      - field to toggle skew 8 ns
-     - 5.03 ns
+     - 4.71 ns
    * - coef, dp
      - coefficient memory
      - inactive half written before the completion toggle
@@ -407,7 +407,7 @@ depends on the phase parameters, which are not yet set from this design.
      - status and counters
      - handshake snapshots
      - bus skew 16.7 ns
-     - 5.86 ns
+     - 6.36 ns
 
 The bounds follow from the receiver's period and synchronizer depth. A Gray
 pointer changes once per 40 ns sample, so its bits may spread by far more
