@@ -46,8 +46,9 @@ Other targets:
 
 | Target | What it does |
 |---|---|
-| `make pnr SEED=n` | full place and route, timing report and bitstream on one seed (outside CI) |
+| `make pnr SEED=n` | full place and route with the block regions, report check and bitstream on one seed (outside CI) |
 | `make pnr-seeds` | the committed seed and three others side by side |
+| `make sdf SEED=n` | delay file of a routed seed and the reference and anchor routes that nextpnr does not time |
 | `make stats` | long-run statistics of the model (outside CI) |
 
 `build/` is scratch space. Each flow stage reruns only when the content of
@@ -55,10 +56,9 @@ its inputs changes.
 
 ## Status
 
-Figures below come from commit `c90f727` (RTL unchanged since) and the
-commits after it, unless a run record names another. `.ci/run` passed on a
-clean clone of commit `35c47cd` in 10 minutes with `ci: 10 passed, 0
-failed`.
+Figures below come from the RTL of commit `5ebea6a` unless a run record
+names another commit. `.ci/run` passed on a clean clone of commit
+`121e9fb` in 11 minutes with `ci: 10 passed, 0 failed`.
 
 ### Met
 
@@ -69,36 +69,44 @@ failed`.
 | Bit-exact C++ model, 51 unit tests written from the specification | `make model-test` |
 | Long-run statistics: envelope, Clarke autocorrelation, cross-correlation, spatial correlation, no miss | `runs/model_stats/` |
 | Full-width RTL on the real top level: four ports, six taps, 2,048-sample delays, 1,536 oscillators, 96 multipliers | `rtl/`, `build/synth/stat.txt` |
-| Top-level testbench bit-exact on all four outputs against the model, with drifting transmitter clocks, bridge stalls, switches, every domain reset, link faults and an overrun | `make tb`: 9 passed, 0 failed |
+| Top-level testbench bit-exact on all four outputs against the model, with drifting transmitter clocks, bridge stalls, switches, every domain reset, link faults and an overrun | `make tb`: 9 passed, 0 failed; `make top-all`: 79 passed, 0 failed |
 | Latency 569.8 ns (14.245 samples) on every input, identical after every reset and relock; inter-port skew 0 ps at the transmit pins | `make tb` log, case switch_short |
-| Out-of-context timing a third above each unit's clock | `runs/ooc_dp_core/` (174 to 182 MHz), `runs/ooc_dp_control/` (189 to 191 MHz), `runs/ooc_coef/` (126 MHz against 100), `runs/ooc_link/`, `runs/ooc_host/` (122 MHz against 80) |
-| Whole design synthesizes and packs for the LFE5U-85F-8 CABGA756 | `make pack` in CI |
+| Out-of-context timing a third above each unit's clock | `runs/ooc_dp_core/` (174 to 182 MHz, 181.1 MHz again on `7c52393`), `runs/ooc_dp_control/` (run K, 172.8 to 174.1 MHz), `runs/ooc_coef/` (126 MHz against 100), `runs/ooc_link/`, `runs/ooc_host/` (122 MHz against 80) |
+| Whole design placed and routed on the LFE5U-85F-8 CABGA756 with every clock constrained, bitstream written | `runs/pnr_full_4/` (`5ebea6a`): seeds 1, 3 and 4 meet every clock (datapath 135.4 to 142.0 MHz against 125) and every bounded crossing; `runs/pnr_full_3/` (`d97ed59`): all four seeds, datapath 127.0 to 132.3 MHz; `make pnr-seeds` |
+| Clock structure as planned: R8 edge-clock binding, transmit edge clock in bank 3, four PLLs on their bels | `runs/pnr_full_2/` to `runs/pnr_full_4/` |
+| Routed crossing figures in the clock and reset plan | `doc/clock_reset_plan.rst`, section 6, from run 4 seed 1 |
+| Whole design synthesizes and packs for the device in CI | `make pack` |
 | Planted faults: two RTL rows, one constraint row, one flow row, each caught by CI | `make mutants`, `tests/mutants/table.txt` |
 
 ### Open
 
 | Item | Reason |
 |---|---|
-| Routed full design | router2 had not converged after ten iterations (overuse 20,900 wires and barely falling); the record `runs/pnr_full/README.rst` gives the utilization, the clock structure, the placer's estimates (datapath 80 to 86 MHz against 125) and the cause, 78 % flip-flop use |
-| Timing closure and sign-off runs (committed seed plus three, hold, all clocks met, bitstream) | depends on a routed design; the planned fix is to move interpolator state, set prefetch and coefficient registers out of flip-flops, then floorplan the I/O units |
-| Routed figures for the crossing table of the clock and reset plan | `tools/pnr_report.py` fills them once a run completes |
+| Sign-off on the committed seed plus three for the current RTL | seeds 1, 3 and 4 of run 4 meet every clock; seed 2 had not finished routing when the record was written (run 3, on `d97ed59`, met every clock on all four seeds) |
+| Hold timing | nextpnr-ecp5 reports no hold figures |
+| Crossings through memories (receive and output rings, coefficient set memory, profile memories) | nextpnr has no arc from a memory's write clock to its read data; these rest on their publication rules |
+| Anchor phase parameters, receive release cycles and transmit read cycle from the routed design | the routed anchor routes are known (run 4 seed 1, 2.61 to 3.05 ns and 3.72 to 4.13 ns), the setting against them and the board is not done |
 | 90 % line coverage, netlist smoke test, four-state Icarus run of the top level | not built; Icarus cannot elaborate `corr_product.sv` |
 
 ### Known issues
 
 1. Receive ports 2 and 3 use the plan's fallback gearing (IDDRX1F on the receive PLL's 200 MHz output and a two-to-one fabric gearbox), because the transfer between a PLL output used as the IDDRX2F system clock and its edge clock is neither documented nor timed by nextpnr.
-2. The receive release cycles (1, 1, 3, 2) and the transmit read cycle (1) are set from the arrivals seen in the testbench with its transmitter phases and the behavioural PLL models. On a routed design the anchor paths add 3 to 4 ns (link placement run), so these constants and the anchor phase parameters `TX_EDGE_PHASE` and `DP_EDGE_PHASE` must be set again from the routed design and the board.
+2. The receive release cycles (1, 1, 3, 2) and the transmit read cycle (1) are set from the arrivals seen in the testbench with its transmitter phases and the behavioural PLL models. On the routed design (run 4, seed 1) the anchor routes are 2.61 to 3.05 ns (transmit) and 3.72 to 4.13 ns (datapath), so these constants and the anchor phase parameters `TX_EDGE_PHASE` and `DP_EDGE_PHASE` must be set again from the routed design and the board.
 3. nextpnr models clock insertion delay as zero and does not check the IDDRX2F and ODDRX2F edge-clock to system-clock transfer; both rely on the device's documented configuration.
 4. The USB pin timing budget (`doc/usb_timing.rst`) is hand arithmetic with assumed ECP5 and board figures; the input hold margin is 0.75 ns.
 5. The DELAYF control and PLL dynamic phase-step semantics in `sim/prims/` were written from a reading of the Lattice documents that the search tool could not return in full; a 25 ps delay step is assumed, so half a bit is taken as 50 steps.
-6. The design holds 65,900 flip-flops (78 % of the device), mainly interpolator state and coefficient chains; placement and routing are dense.
-7. If the datapath clock stops without a reset, SWITCH_BUSY stays set; a truncated host command has no resynchronization other than padding or power-up.
-8. A domain reset that clears a counter also sets that counter's sticky bit, and events during a host reset are dropped.
-9. On an overrun the interpolators freeze rather than reload set k-1; outputs are zero in that interval, so the difference is not visible.
-10. A coefficient reset that falls between a completion and the next request is seen one boundary later than one during an update.
-11. Saturation is never provoked in the top-level testbench (its profile peaks at 0.46 of full scale); saturation counters are only checked at zero there, and in the dp_core unit bench.
-12. The testbench transmitter models have no jitter, duty-cycle error or lane skew.
-13. `make tb` takes the RTL's lint warnings off in its Verilator build; `make lint` checks them separately.
+6. The datapath's worst paths are routing-dominated control enables (run 4 seed 1: profile word decode into the gain registers, 7.19 ns, 5.70 ns of it routing), so its margin over 125 MHz (0.61 to 0.96 ns on run 4) depends on placement.
+7. Routing depends on the block regions of `flow/floorplan.py` and on router1. Without the regions router2 stalled at 15,000 to 19,000 overused wires; with them router2 still circled between 260 and 3,000, and logic-cell regions stopped the static placer in strict legalisation. router1 spends most of its time on the last few hundred arcs, and how long varies by seed (1,300 to 4,550 s in run 3; seed 2 of run 4 unfinished after 4,867 s).
+8. If the datapath clock stops without a reset, SWITCH_BUSY stays set; a truncated host command has no resynchronization other than padding or power-up.
+9. A domain reset that clears a counter also sets that counter's sticky bit, and events during a host reset are dropped.
+10. On an overrun the interpolators freeze rather than reload set k-1; outputs are zero in that interval, so the difference is not visible.
+11. A coefficient reset that falls between a completion and the next request is seen one boundary later than one during an update.
+12. Saturation is never provoked in the top-level testbench (its profile peaks at 0.46 of full scale); saturation counters are only checked at zero there, and in the dp_core unit bench.
+13. The testbench transmitter models have no jitter, duty-cycle error or lane skew.
+14. `make tb` takes the RTL's lint warnings off in its Verilator build; `make lint` checks them separately.
+15. The coefficient set memory is read at the reload, 21 samples after the set was declared complete, so a write into that half after the decision would reach the interpolators. The coefficient domain serves one request at a time and the next write to that half is asked for only at the boundary after the reload, so this cannot happen in normal operation; it is not exercised by a test.
+16. A new receive release cycle written by the host takes effect one cycle later in the check decode than in the mute logic, because the decode is registered twice. The difference lasts one cycle after a change.
+17. The dp_control unit bench and its planted faults take the stream mapping and timing from the same interface description as the RTL; a misreading common to both would show only in the top-level bit-exact test.
 
 ## Tools
 
