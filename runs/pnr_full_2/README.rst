@@ -212,8 +212,9 @@ on the left, the transmit path (cream) on the right edge.
 8 Not Checked
 =============
 
-nextpnr-ecp5 reports no hold figures, so hold was not checked. Only the
-worst path of each domain pair is reported, so the write-to-read path of the
-coefficient set memory (distributed RAM written on the coefficient clock)
-is covered only if it is the worst of its pair. The bitstream was not loaded
+nextpnr-ecp5 reports no hold figures, so hold was not checked. nextpnr has
+no timing arc from a memory's write clock to its read data (the delay file
+holds no such path), so the crossings through the receive and output rings,
+the coefficient set memory and the profile memories are not timed and rest
+on their publication rules. The bitstream was not loaded
 on a board.
