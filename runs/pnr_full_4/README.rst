@@ -42,8 +42,8 @@ usb_clk                 60          111.9   111.1   118.4
 Router1 time (s)                    1,796   2,976   2,738 
 ======================  ==========  ======  ======  ======
 
-Seed 2 was still in router1's last arcs when this record was written (183
-arcs left after 4,867 s), so it has no figures here.
+Seed 2 stayed in router1's last arcs and was stopped after 5,777 s with 134
+arcs still to route, so it has no figures here.
 
 On the same seeds the datapath gained 3.1 to 14.5 MHz over run 3. Its worst path on seed 1 is the
 profile word decode into the enables of the gain registers, mostly routing.

@@ -82,7 +82,7 @@ names another commit. `.ci/run` passed on a clean clone of commit
 
 | Item | Reason |
 |---|---|
-| Sign-off on the committed seed plus three for the current RTL | seeds 1, 3 and 4 of run 4 meet every clock; seed 2 had not finished routing when the record was written (run 3, on `d97ed59`, met every clock on all four seeds) |
+| Sign-off on the committed seed plus three for the current RTL | seeds 1, 3 and 4 of run 4 meet every clock; seed 2 was stopped in router1's last arcs (run 3, on `d97ed59`, met every clock on all four seeds) |
 | Hold timing | nextpnr-ecp5 reports no hold figures |
 | Crossings through memories (receive and output rings, coefficient set memory, profile memories) | nextpnr has no arc from a memory's write clock to its read data; these rest on their publication rules |
 | Anchor phase parameters, receive release cycles and transmit read cycle from the routed design | the routed anchor routes are known (run 4 seed 1, 2.61 to 3.05 ns and 3.72 to 4.13 ns), the setting against them and the board is not done |
@@ -96,7 +96,7 @@ names another commit. `.ci/run` passed on a clean clone of commit
 4. The USB pin timing budget (`doc/usb_timing.rst`) is hand arithmetic with assumed ECP5 and board figures; the input hold margin is 0.75 ns.
 5. The DELAYF control and PLL dynamic phase-step semantics in `sim/prims/` were written from a reading of the Lattice documents that the search tool could not return in full; a 25 ps delay step is assumed, so half a bit is taken as 50 steps.
 6. The datapath's worst paths are routing-dominated control enables (run 4 seed 1: profile word decode into the gain registers, 7.19 ns, 5.70 ns of it routing), so its margin over 125 MHz (0.61 to 0.96 ns on run 4) depends on placement.
-7. Routing depends on the block regions of `flow/floorplan.py` and on router1. Without the regions router2 stalled at 15,000 to 19,000 overused wires; with them router2 still circled between 260 and 3,000, and logic-cell regions stopped the static placer in strict legalisation. router1 spends most of its time on the last few hundred arcs, and how long varies by seed (1,300 to 4,550 s in run 3; seed 2 of run 4 unfinished after 4,867 s).
+7. Routing depends on the block regions of `flow/floorplan.py` and on router1. Without the regions router2 stalled at 15,000 to 19,000 overused wires; with them router2 still circled between 260 and 3,000, and logic-cell regions stopped the static placer in strict legalisation. router1 spends most of its time on the last few hundred arcs, and how long varies by seed (1,300 to 4,550 s in run 3; seed 2 of run 4 stopped after 5,777 s with 134 arcs left).
 8. If the datapath clock stops without a reset, SWITCH_BUSY stays set; a truncated host command has no resynchronization other than padding or power-up.
 9. A domain reset that clears a counter also sets that counter's sticky bit, and events during a host reset are dropped.
 10. On an overrun the interpolators freeze rather than reload set k-1; outputs are zero in that interval, so the difference is not visible.
