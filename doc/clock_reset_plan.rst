@@ -54,9 +54,11 @@ above DIV - 1, FPHASE eighths).
 PLL         Bel                 Input  Feedback  VCO     Output               Phase after feedback output
 ==========  ==================  =====  ========  ======  ===================  ===========================
 core A      X125/Y4/EHXPLL_UR   25     CLKOS2    600     CLKOP 200 (/3)       TX_EDGE_PHASE, default 21
+                                                                              plus dynamic steps
                                                          CLKOS 75 (/8)        0
                                                          CLKOS2 25 (/24)      feedback
 core B      X124/Y94/EHXPLL_LR  25     CLKOS     625     CLKOP 125 (/5)       DP_EDGE_PHASE, default 35
+                                                                              plus dynamic steps
                                                          CLKOS 25 (/25)       feedback
 rx2         X1/Y4/EHXPLL_UL     200    CLKOP     600     CLKOP 200 (/3)       feedback
                                                          CLKOS 100 (/6)       0, plus dynamic steps
@@ -203,17 +205,24 @@ of the two. Its word clock passes through the edge-clock synchronizer and
 CLKDIVF before the primary network, so its insertion delay can exceed the
 datapath clock's, and on run 6, seed 1 the value holds only while that
 delay stays below 1.88 ns. The anchor fault bits show an anchor
-that crosses a sampling edge on the board, and a new value then needs a new
-image, because the core PLLs have no dynamic phase step wired. Every routed
-image must have its anchor delays read from its own delay file and checked
-against the last row.
+that crosses a sampling edge on the board, and the host then moves the
+sampling clock with dynamic phase steps (section 4.5), so a board outside
+the window needs no new image. Every routed image must have its anchor
+delays read from its own delay file and checked against the last row,
+because the static values remain the power-up defaults.
 
 The behavioural PLL models take the reference and anchor routes of run 4,
 seed 1, midway in each range, and the insertion delays (zero by default)
 from the top-level testbench. For any anchor route inside the last row's
 window they capture the anchor on the same edge as with no route at all,
 so the anchor set of the testbench runs both ends of the range and the
-assumed insertion delay, and expects the same latency.
+assumed insertion delay, and expects the same latency. A testbench flop
+samples without a setup or hold window, so the models can also be given a
+capture keep-out (``+anchor_keepout_ps``). An anchor edge that reaches its
+flops within the keep-out of a sampling edge is then moved to one side of
+that edge at random, edge by edge, which makes the anchor fault bits behave
+as on a board whose anchor sits in the keep-out. The anchor calibration
+cases use 1 ns.
 
 4.2 Receive word clock
 ----------------------
@@ -286,6 +295,79 @@ The first stays legal for a route from 0 to 10 ns and is the board constant.
 The second would fault on port 2 from 7 ns, where port 2 arrives in cycle
 3. A board's own arrivals are found and stored by the bring-up procedure
 (Wobbegong FCE Interface Specification, section 8).
+
+
+4.5 Anchor Phase Steps
+----------------------
+
+The CLKOP output of each core PLL can be moved by dynamic phase steps,
+which move the sampling clock of that PLL's anchor (the transmit edge clock
+and word clock for PLL A, the datapath clock for PLL B). The anchor output
+itself is the feedback output and is never stepped, so the anchors stay
+locked to the reference and only the sampling edges move. The host requests
+steps through PHASE_STEP, and PHASE_OFFSET counts them (Wobbegong FCE
+Interface Specification, sections 4 and 8). The feedback output and the
+75 MHz CLKOS of PLL A are never selected.
+
+The inputs are described in the Lattice ECP5 and ECP5-5G sysCLOCK PLL/DLL
+Design and Usage Guide, section Dynamic Phase Adjustment. Its text could not
+be read for this release. The readings below come from the port descriptions
+that the Project Trellis PLL tool (``ecppll``) writes into its generated
+modules, which summarise the guide, and each is an assumption. The table
+gives each open point, the reading that the design and the simulation model
+take, and how the design stays safe if the reading is wrong.
+
+=====================  ================================  ================================================
+Open point             Reading taken                     Protection
+=====================  ================================  ================================================
+PHASESEL code of each  output index minus one, so 11 is  11 is CLKOP, or the unused CLKOS3 under a direct
+output                 CLKOP                             reading. It never selects the feedback output
+                                                         (CLKOS2 of PLL A, CLKOS of PLL B) or the
+                                                         75 MHz CLKOS. A wrong reading shows in the
+                                                         bring-up as a fault pattern that does not move.
+Edge that takes a      falling edge                      PHASESTEP idles high from configuration, and
+step                                                     each pulse has one falling and one rising edge
+                                                         with select and direction held across both, so
+                                                         either reading gives one step per pulse.
+Step size              an eighth of the VCO period       The search covers one sampling period and takes
+                       (208.3 ps for PLL A, 200 ps for   the window from the fault bits, so another size
+                       PLL B)                            changes the count of good steps, not the result.
+PHASEDIR               0 later, 1 earlier                The search counts in steps and moves back by the
+                                                         same count, so a reversed reading mirrors the
+                                                         pattern and lands on the same window.
+Pulse width and setup  5 ns high and low, select and     133.3 ns for each (section 6), over 26 times the
+                       direction 5 ns before the step    assumed figures.
+Output during a step   not stated                        Steps are made only while the domain of the
+                                                         stepped clock is held in soft reset, and the
+                                                         host re-anchors after the last one.
+PHASELOADREG           a falling edge loads a phase      Held high and never pulsed, so it cannot undo
+                       setting, 10 ns minimum            counted steps. If the device needs a load edge
+                                                         before steps take effect, the fault pattern does
+                                                         not move and a new image is needed.
+Steps after a loss of  not stated, the model returns to  PHASE_OFFSET then no longer gives the phase. The
+lock                   the static phase                  host repeats the bring-up search after a core
+                                                         PLL's PLL_LOCK bit has dropped.
+=====================  ================================  ================================================
+
+The sequencer (``phase_step``) runs in the host domain at 60 MHz from the
+power-up reset alone, so a host reset neither cuts a pulse short nor loses
+the count. On a request it loads PHASESEL (11) and PHASEDIR, waits 8 host
+cycles, then drives the selected PLL's PHASESTEP low for 8 cycles and high
+for 8 cycles once per step. PHASESEL and PHASEDIR hold until a new request,
+which is accepted only after the high time of the last pulse. All four
+controls come straight from flops (PHASELOADREG from a constant), so no
+decode glitch reaches a PLL pin. A request of 31 steps takes 504 host cycles
+(8.4 us).
+
+The search that the host runs covers one sampling period, 24 steps for
+PLL A and 40 steps for PLL B, and takes the middle of the longest run of
+phases without a fault. With a 1 ns keep-out the good run spans 3 ns of
+the transmit anchor's 5 ns and 6 ns of the datapath anchor's 8 ns, so the
+middle lies 1.5 ns and 3.0 ns from the keep-out, less one step for the
+rounding of the middle, whatever the insertion delay. The frame and the
+tick then load at the same time against the reference on every board, so
+the pin latency is the same to within one step and the rounding of the
+middle (0.42 ns at most for the transmit side).
 
 
 5 Resets
@@ -415,6 +497,13 @@ and section 4.1 checks them against the keep-out.
      - asynchronous assert, synchronized release
      - none (reset, see below)
      - not bounded
+   * - host, core PLL A and B
+     - PHASESEL, PHASEDIR, PHASESTEP
+     - host-domain flops, select and direction 133.3 ns before each falling
+       step edge and after each rising one, step 133.3 ns low and high
+     - skew between the three nets under 128 ns, against an assumed 5 ns
+       (section 4.5)
+     - not routed for this release
    * - rx_i, host
      - frame errors, lock count, delay, slip, lock
      - handshake snapshot
@@ -495,6 +584,14 @@ and section 4.1 checks them against the keep-out.
      - handshake snapshots
      - bus skew 16.7 ns
      - 6.66 ns
+
+The PLL phase controls have no clock at the PLL. Each of their edges is 8
+host cycles (133.3 ns) from the nearest edge of the others, so the nets may
+differ in routed delay by up to 128 ns before the assumed 5 ns setup and
+pulse width are lost. A net across the die is a few nanoseconds long, so
+the bound is expected to hold by a wide margin. No image with the phase
+controls has been placed and routed yet, and ``tools/sdf_routes.py`` does
+not read these nets, so the bound is not checked from a delay file.
 
 The rows without a bound are resets and asynchronous controls. A reset is
 asserted asynchronously and released through the receiving domain's own

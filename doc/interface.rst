@@ -141,12 +141,26 @@ Address        Name              Access  Content
 0x0020         COEF_SATURATIONS  RO      coefficient clamps
 0x0021         TX_SLIPS          RO      transmit frames without exactly one new sample
 0x0022         COEF_MAX_CYCLES   RO      most coefficient cycles used by one update
+0x0028         PHASE_STEP        RW      bit 0 PLL (0 core PLL A, transmit anchor; 1 core
+                                         PLL B, datapath anchor), bit 1 direction (0
+                                         later, 1 earlier), bits 12:8 step count N (1 to
+                                         31). A write starts N steps of that PLL's CLKOP.
+                                         A read returns the last accepted request, with
+                                         bit 31 set while the steps run
+0x0029         PHASE_OFFSET      RO      net steps since power-up, signed: bits 15:0 core
+                                         PLL A, bits 31:16 core PLL B
 0x1000-0x10FF  PROFILE           RW      the shadow bank, word by word (section 5)
 =============  ================  ======  ================================================
 
 Every counter is 32 bits and wraps. Unlisted addresses read as zero and
-ignore writes. The reset value of RX_RELEASE bits 2:0 is the board constant
-of the port (0, 0, 1 and 1 for ports 0 to 3, section 8.3) and of RX_TRIM zero.
+ignore writes. A step moves CLKOP by an eighth of the VCO period (208.3 ps
+for core PLL A, 200 ps for core PLL B), later for direction 0, as the clock
+and reset plan assumes (Wobbegong FCE Clock and Reset Plan, section 4.5). A
+PHASE_STEP write with N = 0 is stored and steps nothing. A write while
+PHASE_STEP_BUSY is set is ignored and sets PHASE_STEP_REFUSED. PHASE_STEP
+and PHASE_OFFSET hold through every reset but power-up, as the PLL phases
+do. The reset value of RX_RELEASE bits 2:0 is the board constant of the port
+(0, 0, 1 and 1 for ports 0 to 3, section 8.3) and of RX_TRIM zero.
 
 4.2 Status
 ----------
@@ -164,6 +178,7 @@ Bit    Name                Meaning
 16     TX_MARGIN_FAULT     transmit read margin rule not met
 17     RESTARTING          outputs held at zero by a restart
 18     PREPARING           coefficient domain is preparing a profile
+19     PHASE_STEP_BUSY     a PHASE_STEP request is running
 27:24  PLL_LOCK            core PLL A, core PLL B, upper-left PLL, lower-left PLL
 =====  ==================  ========================================================
 
@@ -187,6 +202,7 @@ Bit    Name                Set when
 7      DP_ANCHOR_FAULT     the datapath tick disagreed with the reference anchor
 8      TX_ANCHOR_FAULT     the transmit frame disagreed with the reference anchor
 9      PROTOCOL_ERROR      an unknown opcode was discarded
+11     PHASE_STEP_REFUSED  a PHASE_STEP write arrived while PHASE_STEP_BUSY was set
 15:12  MUTE_EVENT          input i was muted
 =====  ==================  ========================================================
 
@@ -260,16 +276,23 @@ RX_RELEASE or RX_TRIM write while the port runs        R takes effect at the nex
 Host soft reset written inside a transfer              takes effect after that command completes, and
                                                        the next byte is parsed as an opcode
 Write to a read-only or unlisted address               ignored
+PHASE_STEP write while PHASE_STEP_BUSY                 refused, PHASE_STEP_REFUSED set, the running
+                                                       request completes
+Host reset while PHASE_STEP_BUSY                       the request completes, PHASE_OFFSET counts it
+Soft reset of tx or dp while PHASE_STEP_BUSY           both go ahead, and the reset holds the domain
+                                                       while its clock moves
 =====================================================  ==================================================
 
 8 Board Bring-Up
 ================
 
 The image anchors the datapath tick and the transmit frame to the 25 MHz
-reference, but the arrival cycle of each receive port depends on the
-transmitter board's clocks and traces. Each board is therefore calibrated
-once per image. The host stores the four release cycles that result and
-writes them after every power-up.
+reference, but where each anchor falls against its sampling clock depends
+on the device's clock insertion delays, and the arrival cycle of each
+receive port depends on the transmitter board's clocks and traces. Each
+board is therefore calibrated once per image. The host stores the two phase
+offsets and the release cycles that result, and restores them after every
+power-up.
 
 8.1 Registers
 -------------
@@ -291,26 +314,60 @@ RX_RELEASE[i]   10:8 arrival cycle a        measured arrival of port i
 RX_RELEASE[i]   2:0 release cycle R         written by the host
 RX_RELEASE[i]   16 margin fault             R is not 2 or 3 cycles after a
 TX_SLIPS        count                       constant while traffic runs
+STATUS          19 PHASE_STEP_BUSY          clear before the next PHASE_STEP write
+PHASE_STEP      0 PLL, 1 direction, 12:8 N  steps of one anchor's sampling clock
+PHASE_OFFSET    15:0 PLL A, 31:16 PLL B     offsets to store
 ==============  ==========================  ==================================================
 
-8.2 Anchor and Transmit Check
------------------------------
+8.2 Anchor Phases and Transmit Check
+------------------------------------
 
 The anchor phases (TX_EDGE_PHASE and DP_EDGE_PHASE) and the transmit read
 cycle (TX_READ_CYCLE) are fixed in the image from its routed delays and an
-assumed clock insertion delay. They are checked on the board as follows.
+assumed clock insertion delay. The host moves each anchor's sampling clock
+to the middle of the phases that the anchor fault bits accept, searching
+one sampling period of each core PLL. The two searches use the figures
+below.
 
-1. Wait until STATUS.PLL_LOCK reads 0xF, then clear STICKY.
-2. Reset the datapath and the transmit domain 16 times each (SOFT_RESET bit
+=======================  =========================  =========================
+Quantity                 Core PLL A                 Core PLL B
+=======================  =========================  =========================
+Anchor                   transmit, TX_ANCHOR_FAULT  datapath, DP_ANCHOR_FAULT
+Domain held in reset     SOFT_RESET bit 4 (tx)      SOFT_RESET bit 5 (dp)
+Steps per period         24 (5 ns)                  40 (8 ns)
+Steps per trial          1                          2
+Trials                   24                         20
+=======================  =========================  =========================
+
+1. Wait until STATUS.PLL_LOCK reads 0xF.
+2. For core PLL A, then core PLL B, run every trial in turn. A trial holds
+   the domain in reset, writes PHASE_STEP with the steps per trial (no
+   write in the first trial), waits until PHASE_STEP_BUSY is clear and then
+   1 us, clears the anchor fault bit in STICKY, releases the reset, waits
+   4 us and reads the fault bit. The steps are made only in reset, because
+   the clock's behaviour during a step is not known.
+3. Find the longest run of trials without a fault, where the first trial
+   follows the last. If every trial faults, no phase suits the device and
+   the procedure stops.
+4. Step to the middle of that run, counted from the phase before step 2 and
+   taken within half a period of it, in writes of at most 31 steps.
+5. Reset the datapath and the transmit domain together (SOFT_RESET bits 5
+   and 4 written 1, then 0), clear STICKY, and wait until STATUS.RESTARTING
+   is clear and every port reads LOCKED and ENABLED.
+6. Reset the datapath and the transmit domain 16 times each (SOFT_RESET bit
    5, then bit 4, written 1 and then 0), and wait after each datapath reset
    until STATUS.RESTARTING is clear.
-3. STICKY.DP_ANCHOR_FAULT and STICKY.TX_ANCHOR_FAULT must stay clear, and
-   STATUS.TX_MARGIN_FAULT must read 0.
-4. With the inputs running, TX_SLIPS must not change over one second.
+7. STICKY.DP_ANCHOR_FAULT and STICKY.TX_ANCHOR_FAULT must stay clear,
+   STATUS.TX_MARGIN_FAULT must read 0, and with the inputs running TX_SLIPS
+   must not change over one second.
+8. Read PHASE_OFFSET and store it.
 
-A failure in steps 3 or 4 means that the image's anchor phases or transmit
-read cycle do not suit the device. No register changes them, so the image is
-rebuilt with new values (Wobbegong FCE Clock and Reset Plan, section 4).
+The search moves each sampling clock by the device's insertion delay, so
+the frame and the tick load at the same time against the reference on every
+board, and the pin latency is the same to within about 0.4 ns. A failure in
+step 7 with the anchor faults clear means that the transmit read cycle does
+not suit the device, and the image is rebuilt with a new value (Wobbegong
+FCE Clock and Reset Plan, section 4).
 
 8.3 Receive Release Cycles
 --------------------------
@@ -319,7 +376,8 @@ A sample that a port releases in cycle R joins the datapath at the next
 tick. For a fixed latency, R must be two or three cycles after the port's
 arrival cycle a. For equal latency on every input, the samples that reach
 the four ports together must also be released into the same tick. The host
-finds the release cycles as follows.
+finds the release cycles as follows, after section 8.2, because a step of
+core PLL B moves the arrivals.
 
 1. Connect the transmitter board and wait until STATUS.LOCKED and
    STATUS.ENABLED read 0xF.
@@ -369,11 +427,33 @@ after this step, because a new R moves that input's latency by one sample.
 8.4 Storing and Restoring a Calibration
 ---------------------------------------
 
-The host stores the four release cycles together with its own identifier of
-the image and the board. After every power-up, and after every host reset,
-which returns RX_RELEASE to the board constants, the host writes the stored
-values before it uses the outputs and then checks bit 16 of each
-RX_RELEASE. Receive, transmit, datapath and coefficient resets keep R. A new
-image can move the arrivals and the transmit read point, so a stored
-calibration is used only with the image it was made on, and sections 8.2
-and 8.3 are repeated for every new image.
+The host stores PHASE_OFFSET and the four release cycles together with its
+own identifier of the image and the board. At power-up the tick and the
+frame load from the static phases, which may lie in the keep-out, so that
+they can land on either of two edges. After every power-up the host
+therefore restores the calibration as follows before it uses the outputs.
+
+1. Wait until STATUS.PLL_LOCK reads 0xF, then hold the datapath and the
+   transmit domain in reset (SOFT_RESET bits 5 and 4).
+2. Step core PLL A by the stored bits 15:0 and core PLL B by the stored
+   bits 31:16, with direction 0 for a positive count and 1 for a negative
+   one, in writes of at most 31 steps, each after PHASE_STEP_BUSY has
+   cleared. PHASE_OFFSET must then read the stored value.
+3. Clear STICKY and release both resets, which anchors the tick and the
+   frame again on the stepped phases. Wait until STATUS.RESTARTING is clear
+   and every port reads LOCKED and ENABLED.
+4. STICKY.DP_ANCHOR_FAULT and STICKY.TX_ANCHOR_FAULT must stay clear for
+   10 us and STATUS.TX_MARGIN_FAULT must read 0. Otherwise the stored
+   offsets do not suit this device and image, and sections 8.2 and 8.3 are
+   repeated.
+5. Only then write the stored release cycles into RX_RELEASE and check bit
+   16 of each, because the arrivals depend on the datapath phase.
+
+After a host reset, which returns RX_RELEASE to the board constants and
+keeps the PLL phases, only step 5 is repeated. Receive, transmit, datapath
+and coefficient resets keep both the phases and R, and the tick and the
+frame load on the stepped phases again. A core PLL that loses lock may
+return to its static phase, so after its PLL_LOCK bit has dropped the host
+repeats section 8.2. A new image can move the anchors, the arrivals and the
+transmit read point, so a stored calibration is used only with the image it
+was made on, and sections 8.2 and 8.3 are repeated for every new image.

@@ -63,7 +63,10 @@ The behavioural PLLs take the routed clock routes of the reference and the
 anchors (``+ref_route_a_ps``, ``+ref_route_b_ps``, ``+tx_anchor_route_ps``,
 ``+dp_anchor_route_ps``) and the assumed insertion delays
 (``+tx_insertion_ps``, ``+dp_insertion_ps``). The defaults are the middle of
-the routed ranges of run 4, seed 1.
+the routed ranges of run 4, seed 1. ``+anchor_keepout_ps`` gives both core
+PLL models a capture keep-out around the anchors' sampling edges, inside
+which the captured edge is drawn at random (Wobbegong FCE Clock and Reset
+Plan, section 4.1). It is zero unless a case sets it.
 
 Each transmitter sends zero samples until the sequence enables its data.
 From then on it sends full-scale pseudo-random I and Q, a fixed function of
@@ -433,6 +436,43 @@ switches. Status "run" means the case has been executed against
      - S6
      - anchor
      - run
+   * - anchor_restore_2100
+     - power-up with 2.1 ns transmit insertion delay and the transmit anchor
+       route at the low end of the sign-off run (2.25 ns), inside the 1 ns
+       keep-out; the host restores the stored phase offsets (PLL A -9,
+       PLL B 4), re-anchors, checks both anchor fault bits and
+       TX_MARGIN_FAULT, then writes the stored release cycles
+     - R11
+     - ci
+     - run
+   * - anchor_cal_tx_0000 to anchor_cal_tx_5000, anchor_cal_dp_0500 to
+       anchor_cal_dp_5000, anchor_cal_tx_2100
+     - bring-up of interface section 8.2 through the bridge: PHASE_STEP
+       refused while busy and PHASE_OFFSET counted, the search over one
+       period of each core PLL, the re-anchor with both fault bits clear,
+       then the release cycles; transmit or datapath insertion delay 0 to
+       5 ns in 0.5 ns steps, 1 ns keep-out; one latency group with the four
+       power-ups below
+     - R11
+     - anchor_cal
+     - run
+   * - anchor_restore_2100_p1 to _p4
+     - anchor_restore_2100 with four simulator seeds and transmitter start
+       times, in the latency group of the sweep
+     - R11
+     - anchor_cal
+     - run
+   * - anchor_restore_unstepped
+     - the restore at 2.1 ns with no steps; TX_ANCHOR_FAULT must be shown
+     - R11, the restore check
+     - anchor_cal
+     - run (expected failure)
+   * - anchor_step_setup_short
+     - the restore with the PLL models' setup requirement raised to 200 ns;
+       the phase control timing check must fail the case
+     - the PLL model's step timing check
+     - anchor_cal
+     - run (expected failure)
    * - anchor_equal_arrival_35000
      - all four inputs at the pins together at 35 ns; equal latency
      - S8
@@ -491,27 +531,87 @@ on the bridge set of the switch.
        and 16 once RESTARTING had cleared, bank 0 active after the
        acknowledge. 7,202 samples per output matched after the reset.
 
+4.4 Anchor calibration results
+------------------------------
+
+``make top-anchor-cal`` ran the anchor_cal set with four cases at a time in
+8 min 43 s and gave ``29 passed, 0 failed``, the latency group over 26 runs
+included. Every case used the transmit anchor route at the low end of the
+sign-off run (2.25 ns) and a 1 ns keep-out, so that without calibration the
+transmit anchor is in the keep-out for insertion delays from 1.88 to 3.88 ns
+and the datapath anchor from 3.93 to 5.93 ns. The table below gives the
+offsets that the search stored and the latency of input 0. The spread
+between the four inputs was at most 0.024 ns in every case.
+
+==========================  =========  =========  ==========  ==========  ==========
+Case                        tx insert  dp insert  PLL A step  PLL B step  Latency
+==========================  =========  =========  ==========  ==========  ==========
+anchor_cal_tx_0000          0 ns       0 ns       2           4           572.336 ns
+anchor_cal_tx_0500          0.5 ns     0 ns       -1          4           572.211 ns
+anchor_cal_tx_1000          1.0 ns     0 ns       -3          4           572.294 ns
+anchor_cal_tx_1500          1.5 ns     0 ns       -6          4           572.169 ns
+anchor_cal_tx_2000          2.0 ns     0 ns       -8          4           572.252 ns
+anchor_cal_tx_2100          2.1 ns     0 ns       -9          4           572.149 ns
+anchor_cal_tx_2500          2.5 ns     0 ns       -10         4           572.341 ns
+anchor_cal_tx_3000          3.0 ns     0 ns       11          4           572.209 ns
+anchor_cal_tx_3500          3.5 ns     0 ns       9           4           572.296 ns
+anchor_cal_tx_4000          4.0 ns     0 ns       6           4           572.171 ns
+anchor_cal_tx_4500          4.5 ns     0 ns       4           4           572.252 ns
+anchor_cal_tx_5000          5.0 ns     0 ns       2           4           572.336 ns
+anchor_cal_dp_0500          0 ns       0.5 ns     2           2           572.337 ns
+anchor_cal_dp_1000          0 ns       1.0 ns     2           0           572.341 ns
+anchor_cal_dp_1500          0 ns       1.5 ns     2           -2          572.338 ns
+anchor_cal_dp_2000          0 ns       2.0 ns     2           -6          572.340 ns
+anchor_cal_dp_2500          0 ns       2.5 ns     2           -8          572.341 ns
+anchor_cal_dp_3000          0 ns       3.0 ns     2           -10         572.341 ns
+anchor_cal_dp_3500          0 ns       3.5 ns     2           -12         572.334 ns
+anchor_cal_dp_4000          0 ns       4.0 ns     2           -16         572.344 ns
+anchor_cal_dp_4500          0 ns       4.5 ns     2           -18         572.334 ns
+anchor_cal_dp_5000          0 ns       5.0 ns     2           20          572.341 ns
+anchor_restore_2100_p1-p4   2.1 ns     0 ns       -9          4           572.156 ns
+anchor_restore_unstepped    2.1 ns     0 ns       0           0           fails
+==========================  =========  =========  ==========  ==========  ==========
+
+The latency of every calibrated case lies between 572.149 and 572.344 ns,
+within one PLL A step (208 ps) of the others, and the four power-ups with
+the restore gave 572.156 ns each. Without the steps the restore case
+reported TX_ANCHOR_FAULT after the re-anchor, frame pattern errors and a
+transmit sample period 5 ns off, which is the fault of review finding R11.
+With the PLL models' setup requirement raised to 200 ns the sequencer's
+133.3 ns setup was reported at both core PLLs and the case failed.
+
+The ci set with anchor_restore_2100 gave ``15 passed, 0 failed``, the new
+case in 25 s.
+
+In anchor_cal_tx_1500 the fourth trial of PLL A read no fault although the
+anchor lay 0.25 ns inside the keep-out, while its neighbours faulted. The
+cause was not traced. The longest run of clear trials was not affected.
+The testbench runs steps 1 to 5, 7 (without the one-second TX_SLIPS watch)
+and 8 of the bring-up, not the 16 resets of step 6. No case steps a PLL
+while its domain carries traffic.
+
 5 Running
 =========
 
 The targets below are defined in ``tests/top/top.mk`` and run from the
 repository root.
 
-======================  ==============================================================
-Target                  Runs
-======================  ==============================================================
-``make tb``             the ci and selftest sets, as called by ``make ci``
-``make top-ci``         the ci and selftest sets, about 3 minutes
-``make top-selftest``   the selftest set, which passes only when each case fails with its expected message
-``make top-long``       the long set, outside CI
-``make top-sweep``      the power_up and sweep sets, about 25 minutes, outside CI
-``make top-build``      the Verilator build into ``build/tb/obj``
-``make top-rates``      the rates set, about 10 minutes, outside CI
-``make coverage``       line coverage over every set but selftest, outside CI
-``make fourstate``      the four-state Icarus run of the whole top level, outside CI
-``make netlist-smoke``  the short case on the synthesized netlist, outside CI
-``make mutants``        the planted faults, in CI
-======================  ==============================================================
+========================  ==============================================================
+Target                    Runs
+========================  ==============================================================
+``make tb``               the ci and selftest sets, as called by ``make ci``
+``make top-ci``           the ci and selftest sets, about 3 minutes
+``make top-selftest``     the selftest set, which passes only when each case fails with its expected message
+``make top-long``         the long set, outside CI
+``make top-sweep``        the power_up and sweep sets, about 25 minutes, outside CI
+``make top-build``        the Verilator build into ``build/tb/obj``
+``make top-rates``        the rates set, about 10 minutes, outside CI
+``make top-anchor-cal``   the anchor_cal set, about 10 minutes, outside CI
+``make coverage``         line coverage over every set but selftest, outside CI
+``make fourstate``        the four-state Icarus run of the whole top level, outside CI
+``make netlist-smoke``    the short case on the synthesized netlist, outside CI
+``make mutants``          the planted faults, in CI
+========================  ==============================================================
 
 ``tests/top/run_top.py`` reads the cases from ``tests/top/top_cases.txt``,
 writes one log per case into ``build/tb/logs/``, prints the latency and

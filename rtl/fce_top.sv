@@ -41,16 +41,22 @@ module fce_top
 
   logic tx_eclk, coef_clk, tx_anchor, pll_a_locked;
   logic dp_clk, dp_anchor, pll_b_locked;
+  logic [1:0] phase_select, phase_step_n;
+  logic       phase_direction, phase_load_n;
 
   fce_clocks clocks (
-    .ref_clk      (ref_clk),
-    .tx_eclk      (tx_eclk),
-    .coef_clk     (coef_clk),
-    .tx_anchor    (tx_anchor),
-    .pll_a_locked (pll_a_locked),
-    .dp_clk       (dp_clk),
-    .dp_anchor    (dp_anchor),
-    .pll_b_locked (pll_b_locked)
+    .ref_clk         (ref_clk),
+    .tx_eclk         (tx_eclk),
+    .coef_clk        (coef_clk),
+    .tx_anchor       (tx_anchor),
+    .pll_a_locked    (pll_a_locked),
+    .dp_clk          (dp_clk),
+    .dp_anchor       (dp_anchor),
+    .pll_b_locked    (pll_b_locked),
+    .phase_select    (phase_select),
+    .phase_direction (phase_direction),
+    .phase_step_n    (phase_step_n),
+    .phase_load_n    (phase_load_n)
   );
 
   // ==========================================================================
@@ -100,6 +106,10 @@ module fce_top
     .soft_reset    (soft_reset),
     .release_cycle (release_cycle),
     .trim          (trim),
+    .phase_select    (phase_select),
+    .phase_direction (phase_direction),
+    .phase_step_n    (phase_step_n),
+    .phase_load_n    (phase_load_n),
     .switch_toggle (switch_toggle),
     .ack_toggle    (ack_toggle),
     .active_bank   (active_bank),

@@ -25,6 +25,14 @@ module host_regs #(
   output logic [3:0][2:0]  release_cycle,
   output logic [3:0][20:0] trim,
 
+  // Anchor phase steps
+  output logic             phase_step_start,
+  output logic             phase_step_pll,
+  output logic             phase_step_direction,
+  output logic [4:0]       phase_step_count,
+  input  logic             phase_step_busy,
+  input  logic [1:0][15:0] phase_offset,
+
   // Profile switch
   output logic             switch_toggle,
   input  logic             ack_level,         // synchronized ack_toggle
@@ -73,6 +81,8 @@ module host_regs #(
   localparam logic [15:0] A_COEF_SATURATIONS = 16'h0020;
   localparam logic [15:0] A_TX_SLIPS         = 16'h0021;
   localparam logic [15:0] A_COEF_MAX_CYCLES  = 16'h0022;
+  localparam logic [15:0] A_PHASE_STEP       = 16'h0028;
+  localparam logic [15:0] A_PHASE_OFFSET     = 16'h0029;
 
   localparam logic [13:0] A_RX_RELEASE       = 14'h0002;   // 0x0008 to 0x000B
   localparam logic [13:0] A_RX_TRIM          = 14'h0003;   // 0x000C to 0x000F
@@ -89,6 +99,7 @@ module host_regs #(
   localparam int S_WRITE_REFUSED    = 0;
   localparam int S_SWITCH_REFUSED   = 1;
   localparam int S_PROTOCOL_ERROR   = 9;
+  localparam int S_PHASE_REFUSED    = 11;
 
   // ==========================================================================
   // Decode
@@ -98,6 +109,7 @@ module host_regs #(
   logic       profile_window;
   logic       write_control, write_soft_reset, write_sticky;
   logic       write_release, write_trim, write_profile;
+  logic       write_phase_step, phase_refused;
 
   assign port             = bus_address[1:0];
   assign profile_window   = (bus_address[15:8] == A_PROFILE);
@@ -192,7 +204,8 @@ module host_regs #(
               | sticky_set
               | (16'(write_refused)  << S_WRITE_REFUSED)
               | (16'(switch_refused) << S_SWITCH_REFUSED)
-              | (16'(protocol_error) << S_PROTOCOL_ERROR);
+              | (16'(protocol_error) << S_PROTOCOL_ERROR)
+              | (16'(phase_refused)  << S_PHASE_REFUSED);
     end
   end
 
@@ -206,6 +219,26 @@ module host_regs #(
       if (write_release) release_cycle[port] <= bus_write_data[2:0];
       if (write_trim)    trim[port] <= {bus_write_data[22:16], bus_write_data[14:8], bus_write_data[6:0]};
     end
+  end
+
+  // ==========================================================================
+  // Anchor phase steps
+  // ==========================================================================
+
+  // The last request and the offsets hold through a host reset, because the
+  // PLL phases do
+  logic [6:0] phase_request = '0;
+
+  assign write_phase_step     = bus_write && (bus_address == A_PHASE_STEP);
+  assign phase_refused        = write_phase_step && phase_step_busy;
+  assign phase_step_start     = write_phase_step && !phase_step_busy;
+  assign phase_step_pll       = bus_write_data[0];
+  assign phase_step_direction = bus_write_data[1];
+  assign phase_step_count     = bus_write_data[12:8];
+
+  always_ff @(posedge clk or posedge por_rst) begin
+    if (por_rst)               phase_request <= '0;
+    else if (phase_step_start) phase_request <= {bus_write_data[12:8], bus_write_data[1:0]};
   end
 
   // ==========================================================================
@@ -240,7 +273,7 @@ module host_regs #(
           case (read_address)
             A_ID:               read_value = ID_VALUE;
             A_SOFT_RESET:       read_value = {25'd0, soft_reset_q};
-            A_STATUS:           read_value = {4'd0, pll_lock, 5'd0, preparing, restarting, tx_margin_fault,
+            A_STATUS:           read_value = {4'd0, pll_lock, 4'd0, phase_step_busy, preparing, restarting, tx_margin_fault,
                                               margin_fault, enabled, locked, 2'd0, switch_busy, active_bank};
             A_STICKY:           read_value = {16'd0, sticky};
             A_COEF_OVERRUNS:    read_value = coef_overruns;
@@ -250,6 +283,8 @@ module host_regs #(
             A_COEF_SATURATIONS: read_value = coef_saturations;
             A_TX_SLIPS:         read_value = tx_slips;
             A_COEF_MAX_CYCLES:  read_value = {16'd0, coef_max_cycles};
+            A_PHASE_STEP:       read_value = {phase_step_busy, 18'd0, phase_request[6:2], 6'd0, phase_request[1:0]};
+            A_PHASE_OFFSET:     read_value = phase_offset;
             default:            read_value = '0;
           endcase
         end

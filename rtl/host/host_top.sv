@@ -22,6 +22,12 @@ module host_top #(
   output logic [3:0][2:0]  release_cycle,
   output logic [3:0][20:0] trim,
 
+  // Core PLL phase controls, registered, PHASESTEP per PLL (A, B)
+  output logic [1:0]       phase_select,
+  output logic             phase_direction,
+  output logic [1:0]       phase_step_n,
+  output logic             phase_load_n,
+
   // Profile switch
   output logic             switch_toggle,   // power-up-only flop
   input  logic             ack_toggle,
@@ -353,6 +359,24 @@ module host_top #(
     end
   end
 
+  // ==========================================================================
+  // Anchor phase sequencer
+  // ==========================================================================
+
+  // Power-up reset only, so that a host reset neither cuts a step pulse nor
+  // loses the offsets
+  logic             phase_step_start, phase_step_pll, phase_step_direction, phase_step_busy;
+  logic [4:0]       phase_step_count;
+  logic [1:0][15:0] phase_offset;
+
+  phase_step sequencer (
+    .clk(usb_clk), .rst(por_rst),
+    .start(phase_step_start), .pll(phase_step_pll), .direction(phase_step_direction),
+    .count(phase_step_count), .busy(phase_step_busy), .offset(phase_offset),
+    .phase_select(phase_select), .phase_direction(phase_direction),
+    .phase_step_n(phase_step_n), .phase_load_n(phase_load_n)
+  );
+
   host_regs #(.RELEASE_DEFAULT(RELEASE_DEFAULT)) registers (
     .clk(usb_clk), .rst(host_rst), .por_rst(por_rst),
     .bus_write(bus_write), .bus_read(bus_read), .bus_address(bus_address),
@@ -361,6 +385,9 @@ module host_top #(
     .protocol_error(protocol_error), .command_done(command_done),
     .host_reset_request(host_reset_request),
     .soft_reset(soft_reset), .release_cycle(release_cycle), .trim(trim),
+    .phase_step_start(phase_step_start), .phase_step_pll(phase_step_pll),
+    .phase_step_direction(phase_step_direction), .phase_step_count(phase_step_count),
+    .phase_step_busy(phase_step_busy), .phase_offset(phase_offset),
     .switch_toggle(switch_toggle), .ack_level(ack_level), .active_level(active_level),
     .pm_write(pm_write), .pm_address(pm_address), .pm_write_data(pm_write_data),
     .pm_read_data(pm_read_data),

@@ -124,6 +124,16 @@ module EHXPLLL #(
   realtime input_route = 0;
   realtime output_route [OUTPUTS] = '{0.0, 0.0, 0.0, 0.0};
 
+  // Capture keep-out, written by the testbench
+  // An edge of output keepout_output that reaches its flops within
+  // keepout_ps of a rising edge of output keepout_sampler is moved to
+  // keepout_ps before or after that edge at random, so that a flop sampling
+  // it in the keep-out takes either value. Routes apply to both outputs.
+  realtime keepout_ps      = 0;
+  integer  keepout_output  = -1;
+  integer  keepout_sampler = 0;
+  realtime last_rise [OUTPUTS] = '{-1.0, -1.0, -1.0, -1.0};
+
   initial begin
     feedback = feedback_index(FEEDBK_PATH);
     if (feedback < 0) $fatal(1, "%m: FEEDBK_PATH %s is not modelled", FEEDBK_PATH);
@@ -195,7 +205,59 @@ module EHXPLLL #(
 
   // Dynamic phase
   // A falling edge of PHASESTEP moves the output chosen by PHASESEL by one
-  // tick, later when PHASEDIR is 0 and earlier when it is 1.
+  // tick, later when PHASEDIR is 0 and earlier when it is 1 (Lattice ECP5
+  // and ECP5-5G sysCLOCK PLL/DLL Design and Usage Guide, section Dynamic
+  // Phase Adjustment, as summarised by the Project Trellis ecppll tool).
+  // Because the acting edge is not settled, PHASESTEP must be high and low for
+  // step_width_ps each, and PHASESEL and PHASEDIR must be stable from
+  // step_setup_ps before the falling edge to step_setup_ps after the rising
+  // one. A violation prints a FAIL line and counts in phase_violations, which
+  // the top-level testbench fails on.
+  realtime step_width_ps    = 5000;
+  realtime step_setup_ps    = 5000;
+  realtime control_change   = -1.0;
+  realtime step_fall        = -1.0;
+  realtime step_rise        = -1.0;
+  integer  phase_violations = 0;
+
+  initial begin
+    void'($value$plusargs("pll_step_width_ps=%f", step_width_ps));
+    void'($value$plusargs("pll_step_setup_ps=%f", step_setup_ps));
+  end
+
+  function automatic void phase_violation(input string text);
+    phase_violations = phase_violations + 1;
+    $display("FAIL: %m: %s (at %0d ns)", text, $time / 1000);
+  endfunction
+
+  always @(PHASESEL1 or PHASESEL0 or PHASEDIR) begin
+    if (DPHASE_SOURCE == "ENABLED" && locked) begin
+      if (PHASESTEP === 1'b0)
+        phase_violation("PHASESEL or PHASEDIR changed during a PHASESTEP pulse");
+      else if (step_rise >= 0 && $realtime - step_rise < step_setup_ps)
+        phase_violation($sformatf("PHASESEL or PHASEDIR changed %0.0f ps after a PHASESTEP pulse",
+                                  $realtime - step_rise));
+    end
+    control_change = $realtime;
+  end
+
+  always @(posedge PHASESTEP) begin
+    if (DPHASE_SOURCE == "ENABLED" && locked && step_fall >= 0 && $realtime - step_fall < step_width_ps)
+      phase_violation($sformatf("PHASESTEP low for %0.0f ps", $realtime - step_fall));
+    step_rise = $realtime;
+  end
+
+  always @(negedge PHASESTEP) begin
+    if (DPHASE_SOURCE == "ENABLED" && locked) begin
+      if (step_rise >= 0 && $realtime - step_rise < step_width_ps)
+        phase_violation($sformatf("PHASESTEP high for %0.0f ps before its falling edge", $realtime - step_rise));
+      if (control_change >= 0 && $realtime - control_change < step_setup_ps)
+        phase_violation($sformatf("PHASESEL or PHASEDIR set up %0.0f ps before PHASESTEP fell",
+                                  $realtime - control_change));
+    end
+    step_fall = $realtime;
+  end
+
   always @(negedge PHASESTEP) begin
     if (DPHASE_SOURCE == "ENABLED" && locked) begin : step
       integer target;
@@ -239,9 +301,22 @@ module EHXPLLL #(
       next       = tick + half - floor_mod(tick - shift, half);
       while (locked && mine == generation) begin
         due = anchor_time + real'(next - (window_count - 1) * window_ticks) * tick_ps + output_route[k];
+        if (k == keepout_output && keepout_ps > 0 && last_rise[keepout_sampler] >= 0) begin : keepout
+          realtime period;
+          realtime after;
+          realtime sampling_edge;
+          period = 8.0 * real'(divider[keepout_sampler]) * tick_ps;
+          after  = due - last_rise[keepout_sampler];
+          after  = after - period * real'(longint'($floor(after / period)));
+          if (after < keepout_ps || period - after < keepout_ps) begin
+            sampling_edge = (after < keepout_ps) ? due - after : due + period - after;
+            due = ($urandom % 2 == 0) ? sampling_edge - keepout_ps : sampling_edge + keepout_ps;
+          end
+        end
         if (due > $realtime) #(due - $realtime);
         if (!locked || mine != generation) break;
         level[k] = enabled[k] && (floor_mod(next - shift, 2 * half) == 0);
+        if (level[k]) last_rise[k] = $realtime;
         tick       = next;
         shift      = 64'(offset[k] + dynamic[k]);
         next       = tick + half + (shift - shift_last);

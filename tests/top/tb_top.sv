@@ -48,6 +48,8 @@ module tb_top;
   localparam logic [15:0] REG_COEF_SATURATIONS    = 16'h0020;
   localparam logic [15:0] REG_TX_SLIPS            = 16'h0021;
   localparam logic [15:0] REG_COEF_MAX_CYCLES     = 16'h0022;
+  localparam logic [15:0] REG_PHASE_STEP          = 16'h0028;
+  localparam logic [15:0] REG_PHASE_OFFSET        = 16'h0029;
   localparam logic [15:0] REG_PROFILE             = 16'h1000;
 
   localparam logic [7:0]  OP_WRITE                = 8'hA1;
@@ -60,12 +62,16 @@ module tb_top;
   localparam int          STATUS_TX_MARGIN        = 16;
   localparam int          STATUS_RESTARTING       = 17;
   localparam int          STATUS_PREPARING        = 18;
+  localparam int          STATUS_PHASE_BUSY       = 19;
   localparam int          STICKY_WRITE_REFUSED    = 0;
   localparam int          STICKY_SWITCH_REFUSED   = 1;
   localparam int          STICKY_SWITCH_CANCELLED = 2;
   localparam int          STICKY_COEF_OVERRUN     = 3;
   localparam int          STICKY_TX_SLIP          = 6;
+  localparam int          STICKY_DP_ANCHOR        = 7;
+  localparam int          STICKY_TX_ANCHOR        = 8;
   localparam int          STICKY_PROTOCOL_ERROR   = 9;
+  localparam int          STICKY_PHASE_REFUSED    = 11;
   localparam int          STICKY_MUTE_EVENT       = 12;
   localparam logic [7:0]  RESET_TX                = 8'h10;
   localparam logic [7:0]  RESET_DP                = 8'h20;
@@ -101,6 +107,7 @@ module tb_top;
     int dp_anchor_route   = 3925;
     int tx_insertion      = 0;
     int dp_insertion      = 0;
+    int keepout           = 0;
 
     void'($value$plusargs("ref_route_a_ps=%d", ref_route_a));
     void'($value$plusargs("ref_route_b_ps=%d", ref_route_b));
@@ -108,6 +115,7 @@ module tb_top;
     void'($value$plusargs("dp_anchor_route_ps=%d", dp_anchor_route));
     void'($value$plusargs("tx_insertion_ps=%d", tx_insertion));
     void'($value$plusargs("dp_insertion_ps=%d", dp_insertion));
+    void'($value$plusargs("anchor_keepout_ps=%d", keepout));
 
 `ifdef NETLIST
     // The synthesized netlist is flat, so the PLLs go by escaped names
@@ -117,6 +125,10 @@ module tb_top;
     dut.\clocks.pll_b .input_route     = real'(ref_route_b);
     dut.\clocks.pll_b .output_route[0] = real'(dp_insertion);
     dut.\clocks.pll_b .output_route[1] = real'(dp_anchor_route);
+    dut.\clocks.pll_a .keepout_ps      = real'(keepout);
+    dut.\clocks.pll_a .keepout_output  = 2;
+    dut.\clocks.pll_b .keepout_ps      = real'(keepout);
+    dut.\clocks.pll_b .keepout_output  = 1;
 `else
     dut.clocks.pll_a.input_route     = real'(ref_route_a);
     dut.clocks.pll_a.output_route[0] = real'(tx_insertion);
@@ -124,9 +136,13 @@ module tb_top;
     dut.clocks.pll_b.input_route     = real'(ref_route_b);
     dut.clocks.pll_b.output_route[0] = real'(dp_insertion);
     dut.clocks.pll_b.output_route[1] = real'(dp_anchor_route);
+    dut.clocks.pll_a.keepout_ps      = real'(keepout);
+    dut.clocks.pll_a.keepout_output  = 2;
+    dut.clocks.pll_b.keepout_ps      = real'(keepout);
+    dut.clocks.pll_b.keepout_output  = 1;
 `endif
-    $display("clock routes: reference %0d and %0d ps, anchors %0d and %0d ps, insertion %0d and %0d ps",
-             ref_route_a, ref_route_b, tx_anchor_route, dp_anchor_route, tx_insertion, dp_insertion);
+    $display("clock routes: reference %0d and %0d ps, anchors %0d and %0d ps, insertion %0d and %0d ps, keep-out %0d ps",
+             ref_route_a, ref_route_b, tx_anchor_route, dp_anchor_route, tx_insertion, dp_insertion, keepout);
   end
 
   wire  [7:0] usb_data;
@@ -212,6 +228,12 @@ module tb_top;
     if (finishing) return;
     finishing = 1'b1;
     if (fifo.protocol_errors != 0) fail($sformatf("%0d bridge protocol errors", fifo.protocol_errors));
+`ifdef NETLIST
+    if (dut.\clocks.pll_a .phase_violations + dut.\clocks.pll_b .phase_violations != 0)
+`else
+    if (dut.clocks.pll_a.phase_violations + dut.clocks.pll_b.phase_violations != 0)
+`endif
+      fail("dynamic phase control timing violated at a core PLL");
     $display("RESULT %s: %s, %0d failures, %0d us simulated", test_name,
              failures == 0 ? "PASS" : "FAIL", failures, $time / US);
     if (failures != 0) $fatal(1, "test %s failed", test_name);
@@ -648,6 +670,184 @@ module tb_top;
       if (i < 3) #(longint'(stagger) * SAMPLE_PS);
     end
     note("all inputs sending data");
+  endtask
+
+  // ==========================================================================
+  // Anchor calibration
+  // ==========================================================================
+
+  // Steps per sampling period of each anchor: the transmit anchor is sampled
+  // every 5 ns in steps of 208.3 ps, the datapath anchor every 8 ns in steps
+  // of 200 ps. The datapath search takes every other step.
+  localparam int PHASE_PERIOD_A = 24;
+  localparam int PHASE_PERIOD_B = 40;
+  localparam int PHASE_STRIDE_B = 2;
+
+  int anchor_trial_us = 4;
+
+  // Net steps on one PLL, positive later, in requests of at most 31 steps
+  task automatic phase_step(input int pll, input int steps);
+    int     left = steps < 0 ? -steps : steps;
+    int     count;
+    longint deadline;
+    while (left > 0) begin
+      count = left > 31 ? 31 : left;
+      reg_write(REG_PHASE_STEP, {19'd0, 5'(count), 6'd0, 1'(steps < 0), 1'(pll)});
+      deadline = $time + 20 * US;
+      do begin
+        reg_read(REG_STATUS, status);
+        if ($time > deadline) begin
+          fail($sformatf("PHASE_STEP_BUSY still set 20 us after a request, STATUS %08h", status));
+          finish_test();
+        end
+      end while (status[STATUS_PHASE_BUSY]);
+      left -= count;
+    end
+  endtask
+
+  // A second request in the same transfer is refused while the first runs,
+  // and PHASE_OFFSET counts only the first
+  task automatic check_phase_registers();
+    logic [31:0] value, offset_before;
+    reg_read(REG_PHASE_OFFSET, offset_before);
+    send_write(REG_PHASE_STEP, 32'h0000_1F00);
+    send_write(REG_PHASE_STEP, 32'h0000_0302);
+    reg_read(REG_PHASE_STEP, value);
+    if (value != 32'h8000_1F00) fail($sformatf("PHASE_STEP reads %08h during a 31-step request", value));
+    do reg_read(REG_STATUS, status); while (status[STATUS_PHASE_BUSY]);
+    expect_register(REG_PHASE_STEP, 32'h0000_1F00, "PHASE_STEP after the request");
+    expect_register(REG_PHASE_OFFSET, offset_before + 32'd31, "PHASE_OFFSET after 31 steps of PLL A");
+    reg_read(REG_STICKY, value);
+    if (!value[STICKY_PHASE_REFUSED]) fail($sformatf("STICKY %08h after a PHASE_STEP write while busy", value));
+    reg_write(REG_STICKY, 32'h1 << STICKY_PHASE_REFUSED);
+    phase_step(0, -31);
+    expect_register(REG_PHASE_OFFSET, offset_before, "PHASE_OFFSET after 31 steps back");
+    note("PHASE_STEP refused while busy, PHASE_OFFSET counted");
+  endtask
+
+  // One trial of the search. The domain is held in reset while its PLL
+  // steps, then runs with its anchor fault bit cleared.
+  task automatic anchor_trial(input int pll, input int steps, output bit fault);
+    logic [31:0] sticky;
+    int          fault_bit = pll ? STICKY_DP_ANCHOR : STICKY_TX_ANCHOR;
+    reg_write(REG_SOFT_RESET, pll ? 32'(RESET_DP) : 32'(RESET_TX));
+    phase_step(pll, steps);
+    #(1 * US);
+    reg_write(REG_STICKY, 32'h1 << fault_bit);
+    reg_write(REG_SOFT_RESET, 32'h0);
+    #(longint'(anchor_trial_us) * US);
+    reg_read(REG_STICKY, sticky);
+    fault = sticky[fault_bit];
+  endtask
+
+  // Bring-up search over one sampling period. The phase is left at the
+  // middle of the longest circular run of trials without a fault.
+  task automatic anchor_search(input int pll);
+    int    period = pll ? PHASE_PERIOD_B : PHASE_PERIOD_A;
+    int    stride = pll ? PHASE_STRIDE_B : 1;
+    int    trials = period / stride;
+    bit    good [PHASE_PERIOD_A + PHASE_PERIOD_B];
+    bit    fault;
+    int    best_start = -1, best_length = 0, length, good_count = 0;
+    int    here, middle, move;
+    string map = "";
+
+    for (int t = 0; t < trials; t++) begin
+      anchor_trial(pll, t == 0 ? 0 : stride, fault);
+      good[t] = !fault;
+      good_count += int'(good[t]);
+      map = {map, fault ? "x" : "."};
+    end
+    here = (trials - 1) * stride;
+
+    for (int t = 0; t < trials; t++) begin
+      if (!good[t] || (good[(t + trials - 1) % trials] && good_count != trials)) continue;
+      length = 0;
+      while (length < trials && good[(t + length) % trials]) length++;
+      if (length > best_length) begin
+        best_length = length;
+        best_start  = t;
+      end
+    end
+    note($sformatf("anchor search PLL %s, one trial per %0d steps from the present phase: %s",
+                   pll ? "B" : "A", stride, map));
+    if (best_length == 0) begin
+      fail($sformatf("no phase of PLL %s clears its anchor fault", pll ? "B" : "A"));
+      finish_test();
+    end
+
+    // The stored offset is kept within half a period of the search start
+    middle = ((2 * best_start + best_length - 1) * stride) / 2;
+    if (middle > period / 2) middle -= period;
+    move = middle - here;
+    phase_step(pll, move);
+    note($sformatf("PLL %s: %0d good trials from trial %0d, phase moved %0d steps to the middle",
+                   pll ? "B" : "A", best_length, best_start, move));
+  endtask
+
+  // Both domains reset together, so the tick and the frame load on anchors
+  // that are clear of the keep-out, then the fault bits must stay clear
+  task automatic anchor_reanchor();
+    logic [31:0] sticky;
+    reg_write(REG_SOFT_RESET, 32'(RESET_TX | RESET_DP));
+    #(2 * US);
+    reg_write(REG_STICKY, 32'hFFFF_FFFF);
+    reg_write(REG_SOFT_RESET, 32'h0);
+    wait_ready(200);
+    #(10 * US);
+    reg_read(REG_STICKY, sticky);
+    reg_read(REG_STATUS, status);
+    note($sformatf("after the re-anchor STICKY %08h STATUS %08h", sticky, status));
+    if (sticky[STICKY_TX_ANCHOR]) fail("TX_ANCHOR_FAULT after the re-anchor");
+    if (sticky[STICKY_DP_ANCHOR]) fail("DP_ANCHOR_FAULT after the re-anchor");
+    if (status[STATUS_TX_MARGIN]) fail("TX_MARGIN_FAULT after the re-anchor");
+  endtask
+
+  // Bring-up (+test=anchor_cal) or restore (+test=anchor_restore) as the host
+  // runs them before it uses the outputs. The release cycles are written
+  // last, by record_link_state or from +restore_release, because a datapath
+  // phase step moves the receive arrivals.
+  task automatic anchor_calibration();
+    logic [31:0] offset;
+    longint      quiet_from;
+    int          restore_a = 0, restore_b = 0;
+    logic [15:0] restore_release;
+
+    if (test_name != "anchor_cal" && test_name != "anchor_restore") return;
+    sinks_armed = 1'b0;
+    quiet_from  = $time;
+
+    if (test_name == "anchor_cal") begin
+      reg_write(REG_SOFT_RESET, 32'(RESET_TX));
+      check_phase_registers();
+      anchor_search(0);
+      anchor_search(1);
+    end else begin
+      void'($value$plusargs("restore_offset_a=%d", restore_a));
+      void'($value$plusargs("restore_offset_b=%d", restore_b));
+      reg_write(REG_SOFT_RESET, 32'(RESET_TX | RESET_DP));
+      phase_step(0, restore_a);
+      phase_step(1, restore_b);
+    end
+    anchor_reanchor();
+
+    reg_read(REG_PHASE_OFFSET, offset);
+    note($sformatf("PHASE_OFFSET %08h: PLL A %0d steps, PLL B %0d steps", offset,
+                   $signed(offset[15:0]), $signed(offset[31:16])));
+    if (test_name == "anchor_restore" &&
+        ($signed(offset[15:0]) != restore_a || $signed(offset[31:16]) != restore_b))
+      fail($sformatf("PHASE_OFFSET %08h after restoring %0d and %0d steps", offset, restore_a, restore_b));
+
+    if ($value$plusargs("restore_release=%h", restore_release)) begin
+      for (int i = 0; i < 4; i++) reg_write(REG_RX_RELEASE + 16'(i), 32'(restore_release[4 * i +: 3]));
+      note($sformatf("release cycles %0d %0d %0d %0d restored", restore_release[2:0], restore_release[6:4],
+                     restore_release[10:8], restore_release[14:12]));
+      #(1 * US);
+    end
+
+    #(2 * SAMPLE_PS);
+    sinks_armed = 1'b1;
+    tb_blank(quiet_from, $time);
   endtask
 
   // ==========================================================================
@@ -1616,6 +1816,7 @@ module tb_top;
     check_profile_window(0);
 
     wait_ready(400);
+    anchor_calibration();
     record_link_state();
     check_power_up_sticky();
 
@@ -1629,6 +1830,7 @@ module tb_top;
 
     case (test_name)
       "switch":     ;
+      "anchor_cal", "anchor_restore": ;
       "host_reset": host_reset();
       "tx_reset":   tx_reset();
       "link_loss":  link_loss(1);

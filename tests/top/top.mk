@@ -56,9 +56,16 @@ top-sweep: $(TOP_BINARY)
 	$(TOP_PYTHON) tests/top/run_top.py --jobs $(TOP_RUN_JOBS) --binary $(TOP_BINARY) --logs $(TOP_BUILD)/logs \
 	    --set power_up --set sweep
 
+# Anchor calibration: insertion-delay sweep with the bring-up search, and
+# power-ups with the restore, about 10 minutes, outside CI
+.PHONY: top-anchor-cal
+top-anchor-cal: $(TOP_BINARY)
+	$(TOP_PYTHON) tests/top/run_top.py --jobs $(TOP_RUN_JOBS) --binary $(TOP_BINARY) --logs $(TOP_BUILD)/logs \
+	    --set anchor_cal
+
 top-all: $(TOP_BINARY)
 	$(TOP_PYTHON) tests/top/run_top.py --jobs $(TOP_RUN_JOBS) --binary $(TOP_BINARY) --logs $(TOP_BUILD)/logs \
-	    --set ci --set selftest --set long --set power_up --set sweep
+	    --set ci --set selftest --set long --set power_up --set sweep --set anchor_cal
 
 # Full-length rate run over 1,000 updates and its planted busy limit, about
 # 10 minutes, outside CI
