@@ -47,7 +47,8 @@ LINT_FLAGS  := -Wall -Wno-PROCASSINIT -Wno-SYNCASYNCNET --timing --timescale 1ps
 # an unlisted crossing and no edge-clock promotion, a log with a hold
 # violation or cut short, a delay file with a malformed and a missing route,
 # and a memory crossing over its separation or unparsed, and pass the clean
-# cases
+# cases. The receive release rule must hold for every arrival combination,
+# and fail without the gearing offsets and on arrivals beyond the skew.
 MEMORY_CASES := --expect "receive ring 0" --expect "profile copy, datapath"
 check-tools: check-coverage-table
 	! $(PYTHON) tools/pnr_report.py tests/cases/pnr_report_bad.json tests/cases/pnr_report_bad.log > $(BUILD)/pnr_report_bad.txt
@@ -68,6 +69,12 @@ check-tools: check-coverage-table
 	grep -q "receive ring 0: 45.28 ns exceeds its separation of 44.00 ns" $(BUILD)/memory_crossings_slow.txt
 	! $(PYTHON) tools/memory_crossings.py tests/cases/memory_crossings_bad.sdf $(MEMORY_CASES) > $(BUILD)/memory_crossings_bad.txt 2>&1
 	grep -q "line 16: cannot parse" $(BUILD)/memory_crossings_bad.txt
+	$(PYTHON) tools/release_rule.py --check > $(BUILD)/release_rule.txt
+	grep -q "combinations, 0 failed" $(BUILD)/release_rule.txt
+	! $(PYTHON) tools/release_rule.py --check --offsets 0 0 0 0 > $(BUILD)/release_rule_offsets.txt
+	grep -q "beyond the accepted skew" $(BUILD)/release_rule_offsets.txt
+	! $(PYTHON) tools/release_rule.py 0 1 3 4 > $(BUILD)/release_rule_spread.txt 2>&1
+	grep -q "span 3 cycles, beyond the accepted skew" $(BUILD)/release_rule_spread.txt
 
 check-docs:
 	for doc in doc/*.rst runs/*/README.rst tests/mutants/README.rst; do $(PYTHON) -m docutils --halt=warning $$doc /dev/null || exit 1; done

@@ -251,8 +251,11 @@ falling edge first, sets the anchor fault and repeats the alignment.
 The receive release cycle R and the transmit read cycle (READ_CYCLE of
 tx_path) must be two or three datapath cycles, and exactly two transmit
 cycles, after the measured arrival, and the margin fault outputs flag a
-wrong choice. The top level passes both as parameters of ``fce_top``
-(RELEASE_DEFAULT and TX_READ_CYCLE).
+wrong choice. A receive port with sample age d = 1 releases in cycle R the
+entry one sample older than the newest, so its samples join the datapath one
+tick later. The top level passes the board constants as parameters of
+``fce_top`` (RELEASE_DEFAULT and AGE_DEFAULT for R and d of each port, and
+TX_READ_CYCLE).
 
 The reference reaches core PLL A after 0.25 ns and core PLL B after 4.77 to
 5.48 ns on run 4, seed 1 (4.47 to 5.09 ns on the sign-off run 6, seed 1),
@@ -288,13 +291,20 @@ anchor set of the top-level testbench runs both ends of the window.
 
 The receive arrivals are those of the testbench's sources, which present a
 sample at the four ports' pins together. Ports 2 and 3 reach the datapath
-one or two cycles after ports 0 and 1. Both R = 0, 0, 1, 1 and the set that
-the calibration rule of the interface specification gives, R = 0, 0, 2, 1,
-are legal at the routed figures and release every port into the same tick.
-The first stays legal for a route from 0 to 10 ns and is the board constant.
-The second would fault on port 2 from 7 ns, where port 2 arrives in cycle
-3. A board's own arrivals are found and stored by the bring-up procedure
-(Wobbegong FCE Interface Specification, section 8).
+one or two cycles after ports 0 and 1. The rows above place the change of
+each port's arrival at a route between 2.0 and 2.5 ns for port 0, 2.5 and
+3.0 ns for port 1, 6.0 and 7.0 ns for port 2 and 4.0 and 4.5 ns for port 3,
+so beyond their whole-cycle gearing offset ports 1 to 3 trail port 0 by 0
+to 1.0 ns, 3.5 to 5.0 ns and 1.5 to 2.5 ns. At the routed figures of run 6
+(arrivals 2, 2, 4, 3), both R = 0, 0, 1, 1 and the set that the calibration
+rule of the interface specification gives, R = 0, 0, 2, 1, are legal with
+d = 0 on every port and release every port into the same tick. The first
+stays legal for a route from 0 to 10 ns and is the board constant, with
+d = 0, 0, 0, 0. The second would fault on port 2 from 7 ns, where port 2
+arrives in cycle 3. From 11 to 12 ns, where the board constants fault on
+ports 0 and 1, the rule gives R = 4, 4, 1, 1 with d = 1, 1, 0, 0, which
+shares one tick. A board's own arrivals are found and its R and d stored by
+the bring-up procedure (Wobbegong FCE Interface Specification, section 8).
 
 
 4.5 Anchor Phase Steps

@@ -124,9 +124,9 @@ Address        Name              Access  Content
                                          Bit 7 host: writing 1 resets the host domain once
 0x0003         STATUS            RO      section 4.2
 0x0004         STICKY            R/W1C   section 4.3
-0x0008-0x000B  RX_RELEASE[i]     RW      bits 2:0 release cycle R (RW), bits 10:8 arrival
-                                         cycle a (RO), bit 16 margin fault (RO), bit 17
-                                         arrival measured (RO)
+0x0008-0x000B  RX_RELEASE[i]     RW      bits 2:0 release cycle R (RW), bit 4 sample age
+                                         d (RW), bits 10:8 arrival cycle a (RO), bit 16
+                                         margin fault (RO), bit 17 arrival measured (RO)
 0x000C-0x000F  RX_TRIM[i]        RW      signed delay trims in steps: bits 6:0 frame,
                                          bits 14:8 data_i, bits 22:16 data_q
 0x0010-0x0013  RX_STATE[i]       RO      bits 6:0 frame-lane delay, bits 9:8 bit slip,
@@ -159,8 +159,9 @@ and reset plan assumes (Wobbegong FCE Clock and Reset Plan, section 4.5). A
 PHASE_STEP write with N = 0 is stored and steps nothing. A write while
 PHASE_STEP_BUSY is set is ignored and sets PHASE_STEP_REFUSED. PHASE_STEP
 and PHASE_OFFSET hold through every reset but power-up, as the PLL phases
-do. The reset value of RX_RELEASE bits 2:0 is the board constant of the port
-(0, 0, 1 and 1 for ports 0 to 3, section 8.3) and of RX_TRIM zero.
+do. RX_RELEASE bits 2:0 and bit 4 take the board constants of the port at
+power-up only (R of 0, 0, 1 and 1 and d of 0 for ports 0 to 3, section 8.3),
+and RX_TRIM is zero.
 
 4.2 Status
 ----------
@@ -291,8 +292,8 @@ reference, but where each anchor falls against its sampling clock depends
 on the device's clock insertion delays, and the arrival cycle of each
 receive port depends on the transmitter board's clocks and traces. Each
 board is therefore calibrated once per image. The host stores the two phase
-offsets and the release cycles that result, and restores them after every
-power-up.
+offsets and the four release cycles and sample ages that result, and
+restores them after every power-up.
 
 8.1 Registers
 -------------
@@ -312,6 +313,7 @@ SOFT_RESET      bits 0-3, 4, 5              relocks and domain resets of the che
 RX_RELEASE[i]   17 arrival measured         the arrival below is valid
 RX_RELEASE[i]   10:8 arrival cycle a        measured arrival of port i
 RX_RELEASE[i]   2:0 release cycle R         written by the host
+RX_RELEASE[i]   4 sample age d              written by the host
 RX_RELEASE[i]   16 margin fault             R is not 2 or 3 cycles after a
 TX_SLIPS        count                       constant while traffic runs
 STATUS          19 PHASE_STEP_BUSY          clear before the next PHASE_STEP write
@@ -369,51 +371,81 @@ step 7 with the anchor faults clear means that the transmit read cycle does
 not suit the device, and the image is rebuilt with a new value (Wobbegong
 FCE Clock and Reset Plan, section 4).
 
-8.3 Receive Release Cycles
---------------------------
+8.3 Receive Release Settings
+----------------------------
 
 A sample that a port releases in cycle R joins the datapath at the next
-tick. For a fixed latency, R must be two or three cycles after the port's
-arrival cycle a. For equal latency on every input, the samples that reach
-the four ports together must also be released into the same tick. The host
-finds the release cycles as follows, after section 8.2, because a step of
-core PLL B moves the arrivals.
+tick, or one tick later with sample age d = 1. For a fixed latency, R must be
+two or three cycles after the port's arrival cycle a. For equal latency on
+every input, the samples that reach the four ports' pins together, within
+the accepted skew of the Wobbegong FCE Functional Specification, section
+14.2, must also join the datapath at the same tick. The host finds R and d
+for every port as follows, after section 8.2, because a step of core PLL B
+moves the arrivals.
 
 1. Connect the transmitter board and wait until STATUS.LOCKED and
    STATUS.ENABLED read 0xF.
 2. Read RX_RELEASE of every port. Bit 17 must be set, and bits 10:8 give a.
 3. Relock every port 16 times (SOFT_RESET bit i written 1 and then 0, then
    wait for LOCKED and ENABLED) and read a after each relock. A port whose
-   arrival reads two adjacent values a and a + 1 (modulo 5) sits on a cycle
-   border. It takes a as its arrival, and its R must be (a + 3) mod 5, the
-   only value legal for both, so where step 4 gives it (a + 2) mod 5 it
-   cannot share the tick. A port that shows more than two values is not
-   locked to the reference, and the procedure stops.
-4. Order the arrivals around the circle of five cycles and let f be the
-   arrival that follows the widest gap. Each port's position is
-   p = f + ((a - f) mod 5), and L is the largest p. With the target
-   T = floor((L + 3) / 5), every port takes R = (p + 3) mod 5 when
-   floor((p + 3) / 5) equals T, and otherwise R = (p + 2) mod 5 when
-   floor((p + 2) / 5) equals T. If a port fits neither, the step is repeated
-   with T = floor((L + 2) / 5). A port that fits neither target cannot share
-   the tick, and its latency stays one sample away from the others while
-   remaining fixed. This happens, for example, when the arrivals span three
-   cycles and the earliest port arrives in cycle 1.
-5. Write RX_RELEASE[i] bits 2:0 with each R. Bit 16 of each port and
-   STATUS.MARGIN_FAULT must then read 0. The new R takes effect at the next
-   sample and can mute the input briefly, so MUTE_EVENT is cleared after the
-   write.
+   readings hold two adjacent values x and x + 1 (modulo 5) sits on a cycle
+   border. A port with one value x does not. In both cases x is the port's
+   arrival. A port with any other set of readings is not locked to the
+   reference, and the procedure stops.
+4. Refer every reading to the pins as ``(a - q) mod 5``, with the gearing
+   offset q of 0, 0, 1 and 1 cycles for ports 0 to 3.
+5. Place the referred readings of all ports on the circle of five cycles.
+   Let f be the reading that follows the widest gap between neighbouring
+   readings. If that gap is shorter than three cycles, the readings span
+   more than three adjacent cycles, the skew at the pins exceeds the
+   accepted skew, and the procedure stops.
+6. Give each port the position ``p = f + ((x - q - f) mod 5) + q`` and the
+   latest position h, which is p + 1 on a cycle border and p otherwise.
+7. Let the target tick be ``T = max over the ports of floor((h + 2) / 5)``,
+   the first tick that the latest port reaches with d = 0.
+8. For each port, take r = p + 3, or, if the port is not on a cycle border
+   and ``T - floor((p + 3) / 5)`` is not 0 or 1, r = p + 2. Then R = r mod 5
+   and ``d = T - floor(r / 5)``, which is 0 or 1.
+9. Write RX_RELEASE[i] with R in bits 2:0 and d in bit 4. Bit 16 of each
+   port and STATUS.MARGIN_FAULT must then read 0. A new R or d takes effect
+   at the next sample and mutes the input for 16 samples, so MUTE_EVENT is
+   cleared after the write.
 
-The example below applies step 4 to the arrivals of the top-level
-testbench's sources on the routed design.
+Step 8 gives a border port R = (x + 3) mod 5, the only cycle that is legal
+for both of its readings. Steps 4 to 8 are implemented by
+``tools/release_rule.py``, which takes the readings of the four ports (a
+border port as x,x+1) and prints R and d.
+
+The first example below applies the procedure to arrivals that release 1.0
+could not serve, with port 2 on a cycle border. Here f = 1 and T = 1.
+
+=========================  ======  ======  ======  ======
+Quantity                   Port 0  Port 1  Port 2  Port 3
+=========================  ======  ======  ======  ======
+Readings a                 1       1       3, 4    3
+Referred readings          1       1       2, 3    2
+Position p (h)             1       1       3 (4)   3
+r                          4       4       6       6
+Release R                  4       4       1       1
+Sample age d               1       1       0       0
+=========================  ======  ======  ======  ======
+
+Ports 0 and 1 release in cycle 4 and hold the sample for one more tick, and
+ports 2 and 3 release the same pin sample in cycle 1 of the next sample, so
+all four join the datapath at the same tick.
+
+The second example applies the procedure to the arrivals of the top-level
+testbench's sources on the routed design, for which f = 2 and T = 1.
 
 =======================  ======  ======  ======  ======
 Quantity                 Port 0  Port 1  Port 2  Port 3
 =======================  ======  ======  ======  ======
 Arrival a                2       2       4       3
-Position p (f = 2)       2       2       4       3
-Release R, step 4        0       0       2       1
+Position p               2       2       4       3
+Release R, step 8        0       0       2       1
+Sample age d, step 8     0       0       0       0
 Board constant R         0       0       1       1
+Board constant d         0       0       0       0
 =======================  ======  ======  ======  ======
 
 Both sets are legal and release every port into the same tick. The board
@@ -422,15 +454,16 @@ widest range of the reference route to core PLL B (Wobbegong FCE Clock and
 Reset Plan, section 4.4).
 
 Any inter-port phase calibration that the user makes on the outputs is made
-after this step, because a new R moves that input's latency by one sample.
+after this step, because a new R or d moves that input's latency by one
+sample.
 
 8.4 Storing and Restoring a Calibration
 ---------------------------------------
 
-The host stores PHASE_OFFSET and the four release cycles together with its
-own identifier of the image and the board. At power-up the tick and the
-frame load from the static phases, which may lie in the keep-out, so that
-they can land on either of two edges. After every power-up the host
+The host stores PHASE_OFFSET and the release cycles and sample ages of the
+four ports together with its own identifier of the image and the board. At
+power-up the tick and the frame load from the static phases, which may lie
+in the keep-out, so that they can land on either of two edges. After every power-up the host
 therefore restores the calibration as follows before it uses the outputs.
 
 1. Wait until STATUS.PLL_LOCK reads 0xF, then hold the datapath and the
@@ -446,13 +479,15 @@ therefore restores the calibration as follows before it uses the outputs.
    10 us and STATUS.TX_MARGIN_FAULT must read 0. Otherwise the stored
    offsets do not suit this device and image, and sections 8.2 and 8.3 are
    repeated.
-5. Only then write the stored release cycles into RX_RELEASE and check bit
-   16 of each, because the arrivals depend on the datapath phase.
+5. Only then write the stored R and d of each port in one write to
+   RX_RELEASE[i], because the arrivals depend on the datapath phase. Wait
+   until STATUS.ENABLED reads 0xF, and check that bit 16 of each RX_RELEASE
+   and STATUS.MARGIN_FAULT read 0.
 
-After a host reset, which returns RX_RELEASE to the board constants and
-keeps the PLL phases, only step 5 is repeated. Receive, transmit, datapath
-and coefficient resets keep both the phases and R, and the tick and the
-frame load on the stepped phases again. A core PLL that loses lock may
+A host reset keeps the PLL phases, R and d, so nothing need be restored
+after it. Receive, transmit, datapath and coefficient resets keep the
+phases, R and d as well, and the tick and the frame load on the stepped
+phases again. A core PLL that loses lock may
 return to its static phase, so after its PLL_LOCK bit has dropped the host
 repeats section 8.2. A new image can move the anchors, the arrivals and the
 transmit read point, so a stored calibration is used only with the image it

@@ -452,6 +452,9 @@ limit holds for every update.
 14 Latency and Receive Release
 ==============================
 
+14.1 Release point
+------------------
+
 Each receive port writes complete samples into a 16-entry dual-clock ring in
 its own 100 MHz domain and advances a Gray-coded write pointer. The datapath
 synchronizes the pointer with two flops and notes the dp cycle within the
@@ -460,10 +463,12 @@ cycle a is fixed by the board, because every clock derives from the 25 MHz
 reference and each divider phase is aligned (clock and reset plan, section
 4).
 
-Each port has a release cycle R (0 to 4). In cycle R of every sample the
-datapath takes the newest complete entry of the ring, and at the next tick
-that sample is written into the delay lines as x_i[n]. The default of R is a
-board constant that is in force from power-up. The host may overwrite it.
+Each port has a release cycle R (0 to 4) and a sample age d (0 or 1). In
+cycle R of every sample the datapath takes the entry d samples older than
+the newest complete entry of the ring, and at the next tick that sample is
+written into the delay lines as x_i[n]. A port with d = 1 therefore delivers
+each sample one tick later than with d = 0. R and d default to board
+constants that are in force from power-up, and the host may overwrite them.
 The measured a is reported, and a margin fault is flagged unless
 ``(R - a) mod 5`` is 2 or 3, because then a synchronizer that resolves one
 cycle early or late cannot move the sample to another tick. The release
@@ -477,6 +482,60 @@ fixed cycle of its frame, with the same two-cycle margin rule, so the outputs
 are sample-aligned by construction and their latency does not depend on
 either side's reset history. The input-to-output latency and the inter-port
 skew are measured by the top-level testbench.
+
+14.2 Equal latency and inter-port skew
+--------------------------------------
+
+Samples that reach the four input pins together must enter the delay lines
+at the same tick. Ports 2 and 3 reach the datapath one or two cycles after
+ports 0 and 1 for such samples, because their X1 gearing and gearbox (clock
+and reset plan, section 3.2) add between 8 and 16 ns. Each port's arrival is
+therefore referred back to the pins by a whole-cycle offset q of 0, 0, 1 and
+1 cycles for ports 0 to 3, and what remains of the ports' internal offsets
+spreads over less than one cycle. A single R per port then cannot serve
+every arrival phase. With arrivals 1, 1, 3 and 3, for one, ports 0 and 1 must
+release in cycle 3 or 4 and ports 2 and 3 in cycle 0 or 1 of the following
+sample. The sample age lets ports 0 and 1 hold their sample for one more
+tick, so that all four share the later one.
+
+The host sees each arrival modulo 5. It places the pin-referred readings
+``(a - q) mod 5`` on the circle of five cycles and counts from the reading
+that follows the widest gap. This identifies the readings of one pin sample
+when they span at most three adjacent cycles, because the gap outside them is
+then at least three cycles and every gap between them at most two. Readings
+taken within an interval shorter than 16 ns span at most three adjacent
+cycles, so the pin skew that the design accepts follows from the figures
+below.
+
+==============================================  ==============  =========================================
+Quantity                                        Value           Source
+==============================================  ==============  =========================================
+Interval that spans three adjacent cycles       below 16.0 ns   two datapath cycles
+Internal offsets beyond q, spread over ports    below 8.0 ns    ports 2 and 3 one or two cycles later
+Synchronizer band, each side                    0.5 ns          assumed
+Accepted pin skew                               7.0 ns          16.0 - 8.0 - 2 x 0.5
+==============================================  ==============  =========================================
+
+The accepted pin skew is the largest difference between the times at which
+the four ports' pins present one sample, in either order. On the testbench's
+models the internal offsets beyond q spread over 3.5 to 5.0 ns (clock and
+reset plan, section 4.4), so that design has 3 ns or more in hand. A port
+whose pointer change falls within the synchronizer band of a datapath clock
+edge reads two adjacent arrival cycles across relocks, and it sits on a cycle
+border.
+
+Once the readings are ordered, the sample age is not the limit. With R two
+or three cycles after the arrival and d of 0 or 1, every arrival spread up
+to six cycles has a common tick at every phase, while the arrivals of one
+sample within the accepted skew spread over three cycles at most (two across
+the pin-referred readings and one for q). The calibration rule that picks R
+and d for each port from the readings, border ports included, is the host
+procedure of the Wobbegong FCE Interface Specification, section 8.3.
+``tools/release_rule.py`` implements it, and ``make check-tools`` runs it
+over every pin-referred combination within three adjacent cycles, every
+border port and every phase, 3,125 in all. Each must keep the margin rule
+for every reading and put all four ports into the earliest tick that they
+can share. Without the sample age, 784 of them fail.
 
 15 Receive Training and Link Monitor
 ====================================
@@ -522,14 +581,28 @@ is out of lock.
 15.3 Mute and enable
 --------------------
 
-In cycle R of every sample the datapath checks the ring. The sample is good
-if exactly one entry arrived since the previous check, its frame-good flag is
-set and the port is locked. A sample that is not good mutes the input at
-once: zero is written into its delay lines, its count is cleared and a
-MUTE_EVENT is raised. A muted input is enabled again after 16 consecutive
-good samples, and its count starts from there. A stopped clock, a lost frame
-or a ring slip are therefore all muted within one sample of being seen, well
-inside the 100-sample limit.
+In cycle R of every sample the datapath checks the ring. The newest entry is
+good if exactly one entry arrived since the previous check, its frame-good
+flag is set, the port is locked and d has not changed since the previous
+check. An entry that is not good mutes the input at once: zero is written
+into its delay lines, its count is cleared and a MUTE_EVENT is raised. A
+muted input is enabled again after 16 consecutive good entries, and its
+count starts from there. A stopped clock, a lost frame or a ring slip are
+therefore all muted within one sample of being seen, well inside the
+100-sample limit.
+
+Each entry thus receives an enable and a count at the check where it is the
+newest. With d = 1 the datapath releases the entry that was the newest at
+the previous check, which it keeps in a register, together with the enable
+and count that this entry received there, and only while the current check
+is good. An entry is therefore released only if it is itself the 16th or a
+later good entry since the relock, and the count counts the entries written
+after the relock up to the one released. No entry written before a relock
+or a receive reset reaches an output after it, whatever its frame flag,
+because the failed checks of the loss restart the run. A failed check mutes with either age, so with d = 1 the good entry
+from the previous check is dropped as well. A change of d fails one check,
+so that the input runs through its 16 good entries again and no sample is
+written twice or skipped.
 
 15.4 Receive tolerance
 ----------------------

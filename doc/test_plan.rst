@@ -57,7 +57,10 @@ impairments are zero by default and set by ``+skew_iP`` and ``+skew_qP``
 (data lane against the frame lane, ps), ``+jitterP`` (uniform peak to peak,
 seeded by ``+jitter_seed``) and ``+clock_dutyP`` (added to the clock's high
 time). ``+rx_trimP`` writes RX_TRIM and retrains the port before the
-profile load.
+profile load. With ``+corrupt_loss`` an input sends every sample with its
+bits inverted from 16 samples before each loss (framing loss, clock loss or
+receive reset) until the loss ends, and the model takes the same words, so
+the last entries written before the loss are corrupt.
 
 The behavioural PLLs take the routed clock routes of the reference and the
 anchors (``+ref_route_a_ps``, ``+ref_route_b_ps``, ``+tx_anchor_route_ps``,
@@ -138,8 +141,11 @@ Datapath reset gap                        an output sample between a datapath re
 Output alignment                          the outputs start on different slots
 Input alignment                           no offset or more than one matches an input
 Latency                                   the input latencies differ by more than half
-                                          a sample when the arrivals are equal, or the
-                                          output latency moves after a gap
+                                          a sample when the arrivals are equal or the
+                                          case gives ``+equal_latency``, or the output
+                                          latency moves after a gap
+Sample age                                the ages chosen by the calibration differ
+                                          from ``+sample_age``
 Transmit pins                             skew between ports above 100 ps, a sample
                                           period off by more than 100 ps, a missing
                                           sample, a wrong frame pattern, the clock low
@@ -191,6 +197,22 @@ cycle one off its power-up value after a relock, are reported without
 failing, because within the wander of a cycle border the measured arrival
 moves by one cycle while the latency stays the same. Mutes and latency
 changes fail in every mode.
+
+With ``+calibration=procedure`` the sequence then follows the host
+procedure of the interface specification, section 8.3, whatever the
+margin faults. It reads every port's arrival 20 times over 80 us, which
+spans the wander of every source, in place of the procedure's 16 relocks,
+takes a port that reads two adjacent cycles as a border port, and writes
+R and d of every port by steps 4 to 8. After a relock such a port may read
+either of its two cycles. The rule was checked against
+``tools/release_rule.py`` over all 10,000 combinations of one or two
+adjacent readings per port through a Python transcription of the
+testbench code, not through the SystemVerilog itself.
+
+For staggered inputs (``+equal_latency``) the half-sample limit is exact as
+long as the stagger stays below half a sample. Inputs released into one
+tick then differ by the stagger alone, and inputs one tick apart by at
+least half a sample.
 
 4 Cases
 =======
@@ -478,6 +500,56 @@ switches. Status "run" means the case has been executed against
      - S8
      - anchor
      - run, fails (listed miss)
+   * - equal_arrival_00 to equal_arrival_39
+     - all four inputs together at the pins at 0 to 39 ns in 1 ns steps,
+       R and d by the host procedure, margin faults fail, equal latency
+     - architecture section 14.2, S8
+     - arrival
+     - run
+   * - skew_late23, skew_late01, skew_late13 at 0 to 35 ns
+     - two inputs 7.0 ns after the other two (ports 2 and 3, ports 0 and 1,
+       ports 1 and 3), the accepted pin skew, at eight phases 5 ns apart;
+       equal latency
+     - specification section 14.2
+     - arrival
+     - run
+   * - resets_arrival_35, _03, _12, _26 and their power_up_arrival cases
+     - at four phases, every domain's reset in one run and two more
+       power-ups with the transmitters starting 1,237 and 2,473 ns late, one
+       latency group per phase, latency identical within 1 ns
+     - R2, requirements on latency
+     - arrival
+     - run
+   * - resets_skew_late23_35, power_up_skew_late23_35
+     - the same with ports 2 and 3 7.0 ns late
+     - R2, specification section 14.2
+     - arrival
+     - run
+   * - age_link_loss_35, age_rx_reset_35
+     - ports 0 and 1 at d = 1 (checked), framing loss and clock loss on
+       input 1 and a receive reset of every input, the last entries before
+       each loss inverted; bit-exact with the mute and enable search
+     - R9
+     - arrival
+     - run
+   * - one_reading_equal_arrival_14, _22, _30, _38, one_reading_skew_late23_30,
+       _late01_15, _late13_30, one_reading_resets_arrival_12
+     - the same phases with the testbench's own calibration, which takes one
+       arrival reading per port
+     - the border step of the host procedure
+     - arrival
+     - run, fail (listed misses)
+   * - skew_late23_35_short, age_rx_reset_35_short
+     - short forms of the stagger and receive-reset cases at 35 ns
+     - R9, specification section 14.2
+     - ci
+     - run
+   * - bad_sample_age
+     - d of port 2 inverted after the calibration; the case must fail on
+       the latency check
+     - the latency check
+     - selftest
+     - run
    * - host_protocol
      - NOPs and an unknown opcode followed by a READ in one transfer, writes
        to unlisted and read-only addresses, two SWITCH writes in one
@@ -543,9 +615,7 @@ and the datapath anchor from 3.93 to 5.93 ns. The table below gives the
 offsets that the search stored and the latency of input 0. The spread
 between the four inputs was at most 0.024 ns in every case.
 
-==========================  =========  =========  ==========  ==========  ==========
 Case                        tx insert  dp insert  PLL A step  PLL B step  Latency
-==========================  =========  =========  ==========  ==========  ==========
 anchor_cal_tx_0000          0 ns       0 ns       2           4           572.336 ns
 anchor_cal_tx_0500          0.5 ns     0 ns       -1          4           572.211 ns
 anchor_cal_tx_1000          1.0 ns     0 ns       -3          4           572.294 ns
@@ -570,7 +640,6 @@ anchor_cal_dp_4500          0 ns       4.5 ns     2           -18         572.33
 anchor_cal_dp_5000          0 ns       5.0 ns     2           20          572.341 ns
 anchor_restore_2100_p1-p4   2.1 ns     0 ns       -9          4           572.156 ns
 anchor_restore_unstepped    2.1 ns     0 ns       0           0           fails
-==========================  =========  =========  ==========  ==========  ==========
 
 The latency of every calibrated case lies between 572.149 and 572.344 ns,
 within one PLL A step (208 ps) of the others, and the four power-ups with
@@ -589,6 +658,77 @@ cause was not traced. The longest run of clear trials was not affected.
 The testbench runs steps 1 to 5, 7 (without the one-second TX_SLIPS watch)
 and 8 of the bring-up, not the 16 resets of step 6. No case steps a PLL
 while its domain carries traffic.
+4.5 Arrival results
+-------------------
+
+The arrival set was first run in full with the testbench's one-reading
+calibration (80 cases and 5 latency groups, 77 passed). Every equal-arrival
+phase released all four inputs into one tick. The latency of input 0 falls
+by 1 ns per 1 ns of phase, from 580.9 ns at 34 ns to 541.9 ns at 33 ns, so
+it wraps once per sample, and ports 0 and 1 take d = 1 from 34 to 37 ns.
+The eight failures were margin faults on a border port (rx0 at 14, 22, 30
+and 38 ns, rx3 in resets_arrival_12), because one reading per port cannot
+find a cycle border. These cases are kept as the one_reading cases.
+
+With ``+calibration=procedure`` the cases below were run on the final
+testbench, and the rest of the set was not run again with it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 30 14 10 22
+
+   * - Case
+     - Readings (port 0 to 3)
+     - R
+     - d
+     - Result
+   * - equal_arrival_14
+     - 3 or 4, 4, 0, 0
+     - 1 2 3 3
+     - 0 0 0 0
+     - pass
+   * - equal_arrival_22
+     - 0 or 4, 0, 1, 1
+     - 2 3 4 4
+     - 0 0 0 0
+     - pass
+   * - equal_arrival_30
+     - 0 or 1, 1, 2, 2
+     - 3 4 4 4
+     - 0 0 0 0
+     - pass
+   * - equal_arrival_35
+     - 1, 1, 3, 2
+     - 4 4 1 0
+     - 1 1 0 0
+     - pass
+   * - equal_arrival_38
+     - 1 or 2, 2, 3, 3
+     - 4 0 1 1
+     - 1 0 0 0
+     - pass
+   * - skew_late23_30, skew_late01_15, skew_late13_30, skew_late23_35_short
+     - a border port on rx0 in the first three, and on rx1 too in skew_late13_30
+     - by the procedure
+     - by the procedure
+     - pass
+   * - age_link_loss_35, age_rx_reset_35_short
+     - 1, 1, 3, 2
+     - 4 4 1 0
+     - 1 1 0 0
+     - pass
+
+Two bad inputs were shown to fail. In bad_sample_age port 2 takes d = 1
+against the calibration, and the case fails with ``latency differs between
+inputs by 39.994 ns``. For R9, a
+copy of ``rx_release`` that releases, at d = 1, the raw entry that was
+newest at the previous check, with the enable of the current check and an
+enable run of one entry, fails age_rx_reset_35 with ``input 0: no enable
+point after the receive reset matches`` and mismatches on output 0 from the
+first sample after the enable. With the enable run of 16 entries such a
+copy would release only entries written after the relock, so the R9 cases
+cannot tell it from the design at that run length. The design's own
+rx_release with a run of one entry was not run.
 
 5 Running
 =========
@@ -596,9 +736,7 @@ while its domain carries traffic.
 The targets below are defined in ``tests/top/top.mk`` and run from the
 repository root.
 
-========================  ==============================================================
 Target                    Runs
-========================  ==============================================================
 ``make tb``               the ci and selftest sets, as called by ``make ci``
 ``make top-ci``           the ci and selftest sets, about 3 minutes
 ``make top-selftest``     the selftest set, which passes only when each case fails with its expected message
@@ -611,7 +749,19 @@ Target                    Runs
 ``make fourstate``        the four-state Icarus run of the whole top level, outside CI
 ``make netlist-smoke``    the short case on the synthesized netlist, outside CI
 ``make mutants``          the planted faults, in CI
-========================  ==============================================================
+Target                  Runs
+``make tb``             the ci and selftest sets, as called by ``make ci``
+``make top-ci``         the ci and selftest sets, about 3 minutes
+``make top-selftest``   the selftest set, which passes only when each case fails with its expected message
+``make top-long``       the long set, outside CI
+``make top-sweep``      the power_up and sweep sets, about 25 minutes, outside CI
+``make top-arrival``    the arrival set, about 12 minutes with four cases at a time, outside CI
+``make top-build``      the Verilator build into ``build/tb/obj``
+``make top-rates``      the rates set, about 10 minutes, outside CI
+``make coverage``       line coverage over every set but selftest, outside CI
+``make fourstate``      the four-state Icarus run of the whole top level, outside CI
+``make netlist-smoke``  the short case on the synthesized netlist, outside CI
+``make mutants``        the planted faults, in CI
 
 ``tests/top/run_top.py`` reads the cases from ``tests/top/top_cases.txt``,
 writes one log per case into ``build/tb/logs/``, prints the latency and
@@ -621,6 +771,9 @@ including a case that produced no result line or ran past its wall-time
 limit.
 The power_up cases carry a ``+latency_group`` plusarg, and the runner
 compares the latency of every input across the runs of each group.
+The arrival cases are generated by ``tests/top/arrival_cases.py`` into a
+marked block of the case list, and ``make top-ci`` and ``make top-arrival``
+fail unless the block matches the generator.
 
 6 Limits
 ========

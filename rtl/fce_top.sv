@@ -5,12 +5,13 @@
 module fce_top
   import fce_pkg::*;
 #(
-  // Receive release cycles, port 3 to 0, and the transmit read cycle, from
-  // the arrivals of the testbench's sources with the routed reference and
-  // anchor routes. Of the legal release cycles, these stay legal over the
-  // widest range of the reference route to core PLL B. A board overwrites
-  // the release cycles with its own.
+  // Receive release cycles and sample ages, port 3 to 0, and the transmit
+  // read cycle, from the arrivals of the testbench's sources with the routed
+  // reference and anchor routes. Of the settings that release every port
+  // into one tick, these stay legal over the widest range of the reference
+  // route to core PLL B. A board overwrites the release settings with its own.
   parameter logic [11:0]     RELEASE_DEFAULT = {3'd1, 3'd1, 3'd0, 3'd0},
+  parameter logic [3:0]      AGE_DEFAULT     = 4'b0000,
   parameter int              TX_READ_CYCLE   = 2
 ) (
   input  logic       ref_clk,
@@ -79,6 +80,7 @@ module fce_top
 
   logic [6:0]       soft_reset;
   logic [3:0][2:0]  release_cycle;
+  logic [3:0]       release_age;
   logic [3:0][20:0] trim;
   logic             switch_toggle, ack_toggle, active_bank;
 
@@ -93,7 +95,7 @@ module fce_top
   logic             tx_word_clk;
   logic [3:0]       rx_word_clk;
 
-  host_top #(.RELEASE_DEFAULT(RELEASE_DEFAULT)) host (
+  host_top #(.RELEASE_DEFAULT(RELEASE_DEFAULT), .AGE_DEFAULT(AGE_DEFAULT)) host (
     .usb_clk       (usb_clk),
     .por           (host_por),
     .usb_data      (usb_data),
@@ -105,6 +107,7 @@ module fce_top
     .usb_siwu_n    (usb_siwu_n),
     .soft_reset    (soft_reset),
     .release_cycle (release_cycle),
+    .release_age   (release_age),
     .trim          (trim),
     .phase_select    (phase_select),
     .phase_direction (phase_direction),
@@ -230,6 +233,7 @@ module fce_top
       .phase        (phase),
       .tick         (tick),
       .release_cycle(release_cycle[port]),
+      .release_age  (release_age[port]),
       .wr_ptr_gray  (wr_ptr_gray[port]),
       .rd_addr      (rd_addr[port]),
       .rd_data      (rd_data[port]),

@@ -3,7 +3,8 @@
 // ============================================================================
 
 module host_regs #(
-  parameter logic [11:0]     RELEASE_DEFAULT = {4{3'd2}}   // board constants, port 3 to 0
+  parameter logic [11:0]     RELEASE_DEFAULT = {4{3'd2}},  // board constants, port 3 to 0
+  parameter logic [3:0]      AGE_DEFAULT     = 4'b0000
 ) (
   input  logic             clk,
   input  logic             rst,               // host domain reset
@@ -23,6 +24,7 @@ module host_regs #(
   // Controls
   output logic [6:0]       soft_reset,
   output logic [3:0][2:0]  release_cycle,
+  output logic [3:0]       release_age,
   output logic [3:0][20:0] trim,
 
   // Anchor phase steps
@@ -93,6 +95,7 @@ module host_regs #(
 
   localparam logic [31:0] ID_VALUE           = 32'h46434531;
   localparam int          SOFT_RESET_DP      = 5;
+  localparam int          RELEASE_AGE_BIT    = 4;
   localparam int          HOST_RESET_BIT     = 7;
 
   // Sticky bit positions
@@ -214,9 +217,11 @@ module host_regs #(
   always_ff @(posedge clk or posedge por_rst) begin
     if (por_rst) begin
       release_cycle <= RELEASE_DEFAULT;
+      release_age   <= AGE_DEFAULT;
       trim          <= '0;
     end else begin
       if (write_release) release_cycle[port] <= bus_write_data[2:0];
+      if (write_release) release_age[port]   <= bus_write_data[RELEASE_AGE_BIT];
       if (write_trim)    trim[port] <= {bus_write_data[22:16], bus_write_data[14:8], bus_write_data[6:0]};
     end
   end
@@ -263,7 +268,8 @@ module host_regs #(
     end else begin
       case (read_address[15:2])
         A_RX_RELEASE:      read_value = {14'd0, arrival_valid[read_port], margin_fault[read_port],
-                                         5'd0, arrival[read_port], 5'd0, release_cycle[read_port]};
+                                         5'd0, arrival[read_port], 3'd0, release_age[read_port], 1'b0,
+                                         release_cycle[read_port]};
         A_RX_TRIM:         read_value = {9'd0, read_trim[20:14], 1'b0, read_trim[13:7], 1'b0, read_trim[6:0]};
         A_RX_STATE:        read_value = {lock_count[read_port], 2'd0, enabled[read_port], locked[read_port],
                                          2'd0, slip[read_port], 1'b0, delay_setting[read_port]};

@@ -4,7 +4,8 @@
 
 module host_top #(
   parameter bit               USB_INPUT_DELAY = 1'b1,          // zero-hold input delay on the bridge pins
-  parameter logic [11:0]      RELEASE_DEFAULT = {4{3'd2}}      // board constants, port 3 to 0
+  parameter logic [11:0]      RELEASE_DEFAULT = {4{3'd2}},     // board constants, port 3 to 0
+  parameter logic [3:0]       AGE_DEFAULT     = 4'b0000
 ) (
   // USB bridge
   input  logic             usb_clk,
@@ -20,6 +21,7 @@ module host_top #(
   // Quasi-static controls
   output logic [6:0]       soft_reset,      // rx0 to rx3, tx, dp, coef
   output logic [3:0][2:0]  release_cycle,
+  output logic [3:0]       release_age,
   output logic [3:0][20:0] trim,
 
   // Core PLL phase controls, registered, PHASESTEP per PLL (A, B)
@@ -377,14 +379,14 @@ module host_top #(
     .phase_step_n(phase_step_n), .phase_load_n(phase_load_n)
   );
 
-  host_regs #(.RELEASE_DEFAULT(RELEASE_DEFAULT)) registers (
+  host_regs #(.RELEASE_DEFAULT(RELEASE_DEFAULT), .AGE_DEFAULT(AGE_DEFAULT)) registers (
     .clk(usb_clk), .rst(host_rst), .por_rst(por_rst),
     .bus_write(bus_write), .bus_read(bus_read), .bus_address(bus_address),
     .bus_write_data(bus_write_data), .bus_read_data(bus_read_data),
     .bus_read_valid(bus_read_valid),
     .protocol_error(protocol_error), .command_done(command_done),
     .host_reset_request(host_reset_request),
-    .soft_reset(soft_reset), .release_cycle(release_cycle), .trim(trim),
+    .soft_reset(soft_reset), .release_cycle(release_cycle), .release_age(release_age), .trim(trim),
     .phase_step_start(phase_step_start), .phase_step_pll(phase_step_pll),
     .phase_step_direction(phase_step_direction), .phase_step_count(phase_step_count),
     .phase_step_busy(phase_step_busy), .phase_offset(phase_offset),

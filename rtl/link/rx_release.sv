@@ -11,6 +11,7 @@ module rx_release
   input  logic [2:0]  phase,
   input  logic        tick,
   input  logic [2:0]  release_cycle,     // quasi-static
+  input  logic        release_age,       // quasi-static
   input  logic [4:0]  wr_ptr_gray,       // async
   output logic [3:0]  rd_addr,
   input  logic [32:0] rd_data,
@@ -38,20 +39,22 @@ module rx_release
   logic [4:0] pointer_gray;
   logic       locked_sync;
   logic       toggle_sync;
-  logic [2:0] release_sync;
-  logic [2:0] release_last = '0;
+  logic [3:0] release_sync;
+  logic [3:0] release_last = '0;
   logic [2:0] release_used = '0;
+  logic       age_used     = 1'b0;
 
   cdc_sync #(.WIDTH(5), .STAGES(2)) sync_pointer (.clk(clk), .d(wr_ptr_gray), .q(pointer_gray));
   cdc_sync #(.WIDTH(1), .STAGES(2)) sync_locked  (.clk(clk), .d(locked),      .q(locked_sync));
   cdc_sync #(.WIDTH(1), .STAGES(2)) sync_toggle  (.clk(clk), .d(clock_toggle), .q(toggle_sync));
-  cdc_sync #(.WIDTH(3), .STAGES(2)) sync_release (.clk(clk), .d(release_cycle), .q(release_sync));
+  cdc_sync #(.WIDTH(4), .STAGES(2)) sync_release (.clk(clk), .d({release_age, release_cycle}),
+                                                    .q(release_sync));
 
-  // The release cycle crosses raw from the host, so a new value is taken
-  // only once two synchronized samples agree
+  // The release cycle and age cross raw from the host, so a new pair is
+  // taken only once two synchronized samples agree
   always_ff @(posedge clk) begin
     release_last <= release_sync;
-    if (release_sync == release_last) release_used <= release_sync;
+    if (release_sync == release_last) {age_used, release_used} <= release_sync;
   end
 
   // ==========================================================================
@@ -154,6 +157,13 @@ module rx_release
   logic        held_enabled;
   logic [11:0] held_count;
   logic [31:0] held_sample;
+  logic        age_checked;
+  logic        taken_enabled;
+  logic [11:0] taken_count;
+  logic [31:0] taken_sample;
+  logic        kept_enabled;
+  logic [11:0] kept_count;
+  logic [31:0] kept_sample;
 
   // The release cycle is decoded two cycles ahead and registered twice, as
   // phase steps by one every cycle. The second flop can then sit beside the
@@ -167,7 +177,9 @@ module rx_release
   // entry load on the same edge, so they equal the checks of those registers.
   logic good_entry;
 
-  assign good = good_entry && locked_sync && !clock_lost;
+  // A new age is a new stream, so the first check after a change fails and
+  // the input passes through its enable run again
+  assign good = good_entry && locked_sync && !clock_lost && age_used == age_checked;
 
   always_ff @(posedge clk) begin
     check_early <= check_next;
@@ -184,27 +196,48 @@ module rx_release
     sample_next  = enabled_next ? entry[31:0] : '0;
   end
 
+  // Sample age. With age 1 the entry taken is the one that was newest at the
+  // previous check, and it is released with the enable and count that it had
+  // there. An entry from before a relock therefore never passes, because its
+  // own enable run did not complete. A failed check still mutes at once.
+  always_comb begin
+    taken_enabled = age_used ? good && held_enabled : enabled_next;
+    taken_count   = !taken_enabled ? '0 : age_used ? held_count  : count_next;
+    taken_sample  = !taken_enabled ? '0 : age_used ? held_sample : sample_next;
+  end
+
   always_ff @(posedge clk) begin
     mute_event <= 1'b0;
     if (rst) begin
       checked      <= pointer_used;
+      age_checked  <= age_used;
       good_run     <= '0;
       held_enabled <= 1'b0;
       held_count   <= '0;
       held_sample  <= '0;
+      kept_enabled <= 1'b0;
+      kept_count   <= '0;
+      kept_sample  <= '0;
     end else if (check) begin
       checked      <= pointer_used;
+      age_checked  <= age_used;
       good_run     <= run_next;
       held_enabled <= enabled_next;
       held_count   <= count_next;
       held_sample  <= sample_next;
-      if (held_enabled && !enabled_next) mute_event <= 1'b1;
+      kept_enabled <= taken_enabled;
+      kept_count   <= taken_count;
+      kept_sample  <= taken_sample;
+      if (kept_enabled && !taken_enabled) mute_event <= 1'b1;
     end else if (!release_valid && phase == 3'(DP_CYCLES - 1)) begin
       good_run     <= '0;
       held_enabled <= 1'b0;
       held_count   <= '0;
       held_sample  <= '0;
-      if (held_enabled) mute_event <= 1'b1;
+      kept_enabled <= 1'b0;
+      kept_count   <= '0;
+      kept_sample  <= '0;
+      if (kept_enabled) mute_event <= 1'b1;
     end
   end
 
@@ -215,9 +248,9 @@ module rx_release
       count   <= '0;
       sample  <= '0;
     end else if (phase == 3'(DP_CYCLES - 1)) begin
-      enabled <= check ? enabled_next : (release_valid && held_enabled);
-      count   <= check ? count_next   : (release_valid ? held_count  : '0);
-      sample  <= check ? sample_next  : (release_valid ? held_sample : '0);
+      enabled <= check ? taken_enabled : (release_valid && kept_enabled);
+      count   <= check ? taken_count   : (release_valid ? kept_count  : '0);
+      sample  <= check ? taken_sample  : (release_valid ? kept_sample : '0);
     end
   end
 

@@ -62,7 +62,8 @@ def run_case(binary, logs, name, expect, plusargs, limit):
         reason = f"reported as expected: {seen.group(0)}" if passed else f"'{pattern}' not reported"
 
     lines = [f"    {line}" for line in re.findall(
-        r"^(?:(?:after the datapath reset )?input \d: offset.*|transmit pins:.*|latency spread.*|epoch \d output \d: \d+ samples.*)$",
+        r"^(?:(?:after the datapath reset )?input \d: offset.*|transmit pins:.*|latency spread.*|epoch \d output \d: \d+ samples.*"
+        r"|\d+ ns: (?:arrivals \d.*|procedure: .*|sample ages.*))$",
         text, re.M)]
     lines.append(f"{'PASS' if passed else 'FAIL'}  {name}  {seconds:.0f} s  {reason}".rstrip())
     print("\n".join(lines), flush=True)

@@ -84,6 +84,7 @@ struct Bench {
   std::array<int, kPorts> data_request{};                      // 1 start, 2 stop
   std::array<std::vector<Range>, kPorts> data;
   std::array<std::vector<int64_t>, kPorts> source_time;
+  std::array<std::vector<int64_t>, kPorts> inverted;          // sample indices sent inverted, ascending
   std::array<std::vector<Output>, kPorts> outputs;
   int64_t first_nonzero_ps = -1;
   int64_t nonzero_after_ps = 0;
@@ -198,10 +199,12 @@ uint64_t mix(uint64_t x) {
 }
 
 uint32_t source_word(int port, int64_t k) {
+  const auto& inverted = bench.inverted[port];
+  const uint32_t mask = std::binary_search(inverted.begin(), inverted.end(), k) ? 0xFFFFFFFFu : 0u;
   for (const Range& r : bench.data[port])
     if (k >= r.start && k < r.stop)
-      return uint32_t(mix(bench.data_seed ^ (uint64_t(port) << 56) ^ uint64_t(k)));
-  return 0;
+      return uint32_t(mix(bench.data_seed ^ (uint64_t(port) << 56) ^ uint64_t(k))) ^ mask;
+  return mask;
 }
 
 bool sends_data(int port, int64_t k) {
@@ -915,6 +918,11 @@ unsigned tb_source_word(int port, long long index, long long time_ps) {
   if (bench.data_request[port] == 2 && !ranges.empty() && ranges.back().stop == kNever) ranges.back().stop = index;
   bench.data_request[port] = 0;
   return source_word(port, index);
+}
+
+void tb_source_corrupt(int port, long long index) {
+  auto& inverted = bench.inverted[size_t(port)];
+  if (inverted.empty() || inverted.back() < index) inverted.push_back(index);
 }
 
 void tb_source_data(int port) {

@@ -10,6 +10,7 @@ module tb_link_source #(
   input  logic start,
   input  logic clock_stop,
   input  logic frame_break,
+  input  logic corrupt,
   output logic clk,
   output logic frame,
   output logic data_i,
@@ -18,6 +19,7 @@ module tb_link_source #(
 
   import "DPI-C" function int unsigned tb_source_word(input int port, input longint index,
                                                       input longint time_ps);
+  import "DPI-C" function void tb_source_corrupt(input int port, input longint index);
 
   localparam longint BIT_PS   = 2500;
   localparam int     LANES    = 3;           // frame, data_i, data_q
@@ -110,6 +112,7 @@ module tb_link_source #(
     forever begin
       nominal = edge_time(fetched * 16);
       if (nominal - lead > $time) #(nominal - lead - $time);
+      if (corrupt) tb_source_corrupt(PORT, fetched);
       words[fetched % WORDS] = tb_source_word(PORT, fetched, nominal > $time ? nominal : $time);
       sample_index = fetched;
       fetched++;

@@ -154,6 +154,7 @@ module tb_top;
   logic [3:0] source_start = '0;
   logic [3:0] clock_stop   = '0;
   logic [3:0] frame_break  = '0;
+  logic [3:0] corrupt      = '0;
   logic       sinks_armed  = 1'b0;
 
   fce_top dut (
@@ -192,6 +193,7 @@ module tb_top;
       .start       (source_start[p]),
       .clock_stop  (clock_stop[p]),
       .frame_break (frame_break[p]),
+      .corrupt     (corrupt[p]),
       .clk         (rx_clk[p]),
       .frame       (rx_frame[p]),
       .data_i      (rx_data_i[p]),
@@ -330,6 +332,7 @@ module tb_top;
   logic [31:0] frame_errors [4];
   logic [2:0]  arrival_cycle [4];
   logic [2:0]  release_cycle [4];
+  logic [3:0]  release_age;
   logic [3:0]  release_fault;
   logic [31:0] tx_slips;
   logic [31:0] coef_overruns = 0;
@@ -398,9 +401,9 @@ module tb_top;
       reg_read(REG_RX_RELEASE + 16'(i), release_word);
       reg_read(REG_RX_STATE + 16'(i), state);
       reg_read(REG_RX_FRAME_ERRORS + 16'(i), frame_errors[i]);
-      note($sformatf("rx%0d: release %0d, arrival %0d, delay %0d, slip %0d, locks %0d, frame errors %0d",
-                     i, release_word[2:0], release_word[10:8], state[6:0], state[9:8], state[31:16],
-                     frame_errors[i]));
+      note($sformatf("rx%0d: release %0d, age %0d, arrival %0d, delay %0d, slip %0d, locks %0d, frame errors %0d",
+                     i, release_word[2:0], release_word[4], release_word[10:8], state[6:0], state[9:8],
+                     state[31:16], frame_errors[i]));
       arrival_cycle[i] = release_word[10:8];
       release_fault[i] = release_word[16];
       if (!release_word[17]) fail($sformatf("rx%0d arrival not measured", i));
@@ -408,11 +411,13 @@ module tb_top;
     end
 
     if (release_fault != '0 && calibrate) begin
-      choose_releases(release_cycle);
-      for (int i = 0; i < 4; i++) reg_write(REG_RX_RELEASE + 16'(i), 32'(release_cycle[i]));
-      note($sformatf("arrivals %0d %0d %0d %0d do not suit the releases, releases set to %0d %0d %0d %0d",
+      choose_releases(release_cycle, release_age);
+      for (int i = 0; i < 4; i++)
+        reg_write(REG_RX_RELEASE + 16'(i), {27'd0, release_age[i], 1'b0, release_cycle[i]});
+      note($sformatf("arrivals %0d %0d %0d %0d do not suit the releases, releases set to %0d %0d %0d %0d, ages %0d %0d %0d %0d",
                      arrival_cycle[0], arrival_cycle[1], arrival_cycle[2], arrival_cycle[3],
-                     release_cycle[0], release_cycle[1], release_cycle[2], release_cycle[3]));
+                     release_cycle[0], release_cycle[1], release_cycle[2], release_cycle[3],
+                     release_age[0], release_age[1], release_age[2], release_age[3]));
       #(1 * US);
       for (int i = 0; i < 4; i++) begin
         reg_read(REG_RX_RELEASE + 16'(i), release_word);
@@ -428,44 +433,185 @@ module tb_top;
     reg_read(REG_TX_SLIPS, tx_slips);
   endtask
 
-  // Release rule of the bring-up procedure. The arrivals are counted from the
-  // one after the widest gap, and every port releases three cycles after its
-  // arrival, or two where three would take it past the tick of the latest
-  // port, so that samples that enter together share a tick.
-  task automatic choose_releases(output logic [2:0] release_cycle [4]);
-    int first = 0, widest = -1, gap, latest = 0, block, position;
-    bit common = 1'b1;
+  // Release rule of the bring-up procedure, with one arrival reading per
+  // port. Ports 2 and 3 are referred back to the pins by their one-cycle
+  // gearing offset, the readings are ordered from the one after the widest
+  // gap, and every port reaches the first tick that the latest port reaches
+  // with age 0, taking age 1 where its own release falls a tick early.
+  task automatic choose_releases(output logic [2:0] release_cycle [4], output logic [3:0] release_age);
+    int  offset [4] = '{0, 0, 1, 1};
+    int  referred [4];
+    int  position [4];
+    int  first = 0, widest = 0, gap, target = 0, taken;
+    bit  placed;
 
+    for (int i = 0; i < 4; i++) referred[i] = (int'(arrival_cycle[i]) - offset[i] + 5) % 5;
     for (int i = 0; i < 4; i++) begin
       gap = 5;
       for (int j = 0; j < 4; j++)
-        if ((arrival_cycle[i] + 5 - arrival_cycle[j]) % 5 != 0 && (arrival_cycle[i] + 5 - arrival_cycle[j]) % 5 < gap)
-          gap = (arrival_cycle[i] + 5 - arrival_cycle[j]) % 5;
+        if ((referred[j] - referred[i] + 5) % 5 != 0 && (referred[j] - referred[i] + 5) % 5 < gap)
+          gap = (referred[j] - referred[i] + 5) % 5;
       if (gap > widest) begin
         widest = gap;
-        first  = arrival_cycle[i];
+        first  = (referred[i] + gap) % 5;
+      end
+    end
+
+    release_age = '0;
+    if (5 - widest > 2) begin
+      for (int i = 0; i < 4; i++) release_cycle[i] = 3'((arrival_cycle[i] + 3) % 5);
+      note("arrivals spread beyond the accepted skew, no common tick");
+      return;
+    end
+
+    for (int i = 0; i < 4; i++) begin
+      position[i] = first + (referred[i] - first + 5) % 5 + offset[i];
+      if ((position[i] + 2) / 5 > target) target = (position[i] + 2) / 5;
+    end
+
+    for (int i = 0; i < 4; i++) begin
+      placed = 1'b0;
+      for (int margin = 3; margin >= 2 && !placed; margin--) begin
+        taken = position[i] + margin;
+        if (target - taken / 5 inside {[0:1]}) begin
+          release_cycle[i] = 3'(taken % 5);
+          release_age[i]   = 1'(target - taken / 5);
+          placed           = 1'b1;
+        end
+      end
+      if (!placed) begin
+        release_cycle[i] = 3'((position[i] + 3) % 5);
+        note($sformatf("rx%0d cannot reach the common tick", i));
+      end
+    end
+  endtask
+
+  // Bring-up procedure of the interface specification (+calibration=procedure).
+  // The arrivals are read 20 times over 80 us instead of across 16 relocks,
+  // which spans the wander of every source. A port that reads two adjacent
+  // cycles is on a cycle border, and either reading is accepted after it.
+  logic [4:0] arrival_seen [4] = '{default: '0};
+  logic [3:0] margin_mask_procedure;
+
+  function automatic bit procedure_calibration();
+    string calibration;
+    return $value$plusargs("calibration=%s", calibration) && calibration == "procedure";
+  endfunction
+
+  task automatic calibrate_procedure();
+    int          offset [4] = '{0, 0, 1, 1};
+    int          low [4], border [4], position [4], latest [4];
+    int          first = 0, widest = 0, gap, target = 0, taken, age;
+    logic [4:0]  referred = '0;
+    logic [31:0] release_word;
+    bit          placed;
+
+    if (!procedure_calibration()) return;
+
+    // Readings
+    for (int k = 0; k < 20; k++) begin
+      for (int i = 0; i < 4; i++) begin
+        reg_read(REG_RX_RELEASE + 16'(i), release_word);
+        if (release_word[10:8] < 3'd5) arrival_seen[i][release_word[10:8]] = 1'b1;
+        else fail($sformatf("rx%0d arrival cycle %0d", i, release_word[10:8]));
+      end
+      #(4 * US);
+    end
+
+    // Border ports
+    for (int i = 0; i < 4; i++) begin
+      low[i] = -1;
+      for (int a = 0; a < 5; a++) begin
+        if (arrival_seen[i] == 5'(1 << a)) begin
+          low[i]    = a;
+          border[i] = 0;
+        end else if (arrival_seen[i] == 5'((1 << a) | (1 << ((a + 1) % 5)))) begin
+          low[i]    = a;
+          border[i] = 1;
+        end
+      end
+      if (low[i] < 0) begin
+        fail($sformatf("rx%0d arrival readings %05b are neither one cycle nor two adjacent ones", i, arrival_seen[i]));
+        return;
+      end
+    end
+
+    // Pin-referred readings, counted from the one after the widest gap
+    for (int i = 0; i < 4; i++)
+      for (int step = 0; step <= border[i]; step++) referred[(low[i] - offset[i] + step + 5) % 5] = 1'b1;
+    for (int v = 0; v < 5; v++)
+      if (referred[v]) begin
+        gap = 1;
+        while (!referred[(v + gap) % 5]) gap++;
+        if (gap > widest) begin
+          widest = gap;
+          first  = (v + gap) % 5;
+        end
+      end
+    if (5 - widest > 2) begin
+      fail($sformatf("pin-referred arrivals %05b span beyond the accepted skew", referred));
+      return;
+    end
+
+    // Target tick, then R and d per port
+    for (int i = 0; i < 4; i++) begin
+      position[i] = first + (low[i] - offset[i] - first + 10) % 5 + offset[i];
+      latest[i]   = position[i] + border[i];
+      if ((latest[i] + 2) / 5 > target) target = (latest[i] + 2) / 5;
+    end
+    for (int i = 0; i < 4; i++) begin
+      placed = 1'b0;
+      for (int margin = 3; margin >= 2 && !placed; margin--) begin
+        taken = (margin == 3) ? position[i] + 3 : latest[i] + 2;
+        age   = target - taken / 5;
+        if (taken - latest[i] >= 2 && taken - position[i] <= 3 && age inside {[0:1]}) begin
+          release_cycle[i] = 3'(taken % 5);
+          release_age[i]   = 1'(age);
+          placed           = 1'b1;
+        end
+      end
+      if (!placed) begin
+        fail($sformatf("rx%0d: no release cycle and age reach tick %0d", i, target));
+        return;
       end
     end
 
     for (int i = 0; i < 4; i++)
-      if ((arrival_cycle[i] + 5 - first) % 5 > latest) latest = (arrival_cycle[i] + 5 - first) % 5;
-
-    // The tick that the latest port reaches three cycles on, else two
-    for (int lead = 3; lead >= 2; lead--) begin
-      block  = (first + latest + lead) / 5;
-      common = 1'b1;
-      for (int i = 0; i < 4; i++) begin
-        position = first + (arrival_cycle[i] + 5 - first) % 5;
-        if ((position + 3) / 5 == block)      release_cycle[i] = 3'((position + 3) % 5);
-        else if ((position + 2) / 5 == block) release_cycle[i] = 3'((position + 2) % 5);
-        else begin
-          release_cycle[i] = 3'((position + 3) % 5);
-          common = 1'b0;
-        end
-      end
-      if (common) break;
+      reg_write(REG_RX_RELEASE + 16'(i), {27'd0, release_age[i], 1'b0, release_cycle[i]});
+    margin_mask = margin_mask_procedure;
+    note($sformatf("procedure: readings %05b %05b %05b %05b, releases %0d %0d %0d %0d, ages %0d %0d %0d %0d",
+                   arrival_seen[0], arrival_seen[1], arrival_seen[2], arrival_seen[3],
+                   release_cycle[0], release_cycle[1], release_cycle[2], release_cycle[3],
+                   release_age[0], release_age[1], release_age[2], release_age[3]));
+    #(2 * US);
+    for (int i = 0; i < 4; i++) begin
+      reg_read(REG_RX_RELEASE + 16'(i), release_word);
+      if (release_word[16]) fail($sformatf("rx%0d release margin fault after the procedure", i));
     end
-    if (!common) note("arrivals spread too far for one common tick");
+  endtask
+
+  // +sample_age gives the ages that the calibration must choose, port 3
+  // first. +wrong_age inverts one port's age afterwards, so that the latency
+  // check can be seen to fail.
+  task automatic check_release_ages();
+    logic [31:0] release_word;
+    logic [3:0]  ages, expected;
+    int          wrong;
+
+    for (int i = 0; i < 4; i++) begin
+      reg_read(REG_RX_RELEASE + 16'(i), release_word);
+      ages[i] = release_word[4];
+    end
+    note($sformatf("sample ages %04b", ages));
+    if ($value$plusargs("sample_age=%b", expected) && ages != expected)
+      fail($sformatf("sample ages %04b, %04b expected", ages, expected));
+
+    if ($value$plusargs("wrong_age=%d", wrong)) begin
+      reg_read(REG_RX_RELEASE + 16'(wrong), release_word);
+      reg_write(REG_RX_RELEASE + 16'(wrong), {27'd0, ~release_word[4], 1'b0, release_word[2:0]});
+      note($sformatf("rx%0d: sample age set to %0d against the calibration", wrong, !release_word[4]));
+      #(2 * US);
+    end
   endtask
 
   // A profile write in the same transfer as the switch request must be refused,
@@ -571,7 +717,9 @@ module tb_top;
     reg_read(REG_RX_RELEASE + 16'(port_index), release_word);
     text = $sformatf("rx%0d after %s: arrival %0d (%0d at power-up), margin fault %0d", port_index,
                      event_name, release_word[10:8], arrival_cycle[port_index], release_word[16]);
-    if (release_word[10:8] == arrival_cycle[port_index] && !release_word[16]) return;
+    if ((release_word[10:8] == arrival_cycle[port_index] || arrival_seen[port_index][release_word[10:8]]) &&
+        !release_word[16])
+      return;
     if (margin_mask[port_index] || ((release_word[10:8] + 5 - arrival_cycle[port_index]) % 5 inside {[2:3]}))
       fail(text);
     else
@@ -939,6 +1087,17 @@ module tb_top;
     reg_read(REG_TX_SLIPS, tx_slips);
   endtask
 
+  // With +corrupt_loss an input sends every sample inverted from 16 samples
+  // before a loss until the loss ends, and the model takes the same words.
+  // The last entry written before the loss is then corrupt, so an entry from
+  // before a relock that is released after it shows on the outputs.
+  task automatic corrupt_before_loss(input int port_index);
+    if (!$test$plusargs("corrupt_loss")) return;
+    corrupt[port_index] = 1'b1;
+    note($sformatf("rx%0d: samples sent inverted until the loss ends", port_index));
+    #(16 * SAMPLE_PS);
+  endtask
+
   task automatic record_fault(input int port_index, input longint from_ps, input string kind);
     tb_fault(port_index, from_ps, $time, kind);
     note($sformatf("rx%0d %s from %0d to %0d ns", port_index, kind, from_ps / 1000, $time / 1000));
@@ -948,10 +1107,12 @@ module tb_top;
   task automatic link_loss(input int port_index);
     longint from_ps;
     #(400 * SAMPLE_PS);
+    corrupt_before_loss(port_index);
     frame_break[port_index] = 1'b1;
     from_ps = $time;
     #(200 * SAMPLE_PS);
     frame_break[port_index] = 1'b0;
+    corrupt[port_index]     = 1'b0;
     record_fault(port_index, from_ps, "framing loss");
     wait_enabled(port_index, 300, "framing loss");
     expect_sticky(32'h1 << (STICKY_MUTE_EVENT + port_index), "framing loss");
@@ -964,10 +1125,12 @@ module tb_top;
   task automatic clock_loss(input int port_index);
     longint from_ps;
     #(400 * SAMPLE_PS);
+    corrupt_before_loss(port_index);
     clock_stop[port_index] = 1'b1;
     from_ps = $time;
     #(200 * SAMPLE_PS);
     clock_stop[port_index] = 1'b0;
+    corrupt[port_index]    = 1'b0;
     record_fault(port_index, from_ps, "clock loss");
     wait_enabled(port_index, 300, "clock loss");
     expect_sticky(32'h1 << (STICKY_MUTE_EVENT + port_index), "clock loss");
@@ -980,10 +1143,12 @@ module tb_top;
     logic [31:0] state;
     longint      from_ps;
     #(400 * SAMPLE_PS);
+    corrupt_before_loss(port_index);
     from_ps = $time;
     send_write(REG_SOFT_RESET, 32'h1 << port_index);
     #(2 * US);
     send_write(REG_SOFT_RESET, 32'h0);
+    corrupt[port_index] = 1'b0;
     send_read(REG_RX_STATE + 16'(port_index));
     take_reply(state);
     if (state[12] || state[13]) fail($sformatf("rx%0d reads RX_STATE %08h right after its reset", port_index, state));
@@ -1817,7 +1982,16 @@ module tb_top;
 
     wait_ready(400);
     anchor_calibration();
+    // The board constants may break the margin rule until the procedure has
+    // written its settings, so margin faults before that are only noted
+    if (procedure_calibration()) begin
+      margin_mask_procedure = margin_mask;
+      margin_mask           = 4'h0;
+      calibrate             = 1'b0;
+    end
     record_link_state();
+    calibrate_procedure();
+    check_release_ages();
     check_power_up_sticky();
 
     // Switch, then the noise start marks the output alignment. A rate run
@@ -1867,7 +2041,8 @@ module tb_top;
 
     final_checks();
     check_sinks();
-    failures += tb_check(int'(port[0].source.arrival_ps == port[1].source.arrival_ps &&
+    failures += tb_check(int'($test$plusargs("equal_latency") ||
+                              port[0].source.arrival_ps == port[1].source.arrival_ps &&
                               port[0].source.arrival_ps == port[2].source.arrival_ps &&
                               port[0].source.arrival_ps == port[3].source.arrival_ps));
     if ($test$plusargs("rate_updates")) check_rates();

@@ -25,7 +25,7 @@ TOP_FLAGS      := --binary --timing --timescale 1ps/1ps --top-module tb_top \
                   -CFLAGS "-std=c++17 -O2 -I$(abspath model)" \
                   --Mdir $(TOP_OBJ) -o tb_top
 
-.PHONY: tb top-build top-ci top-long top-selftest top-sweep top-all
+.PHONY: tb top-build top-ci top-long top-selftest top-sweep top-all top-arrival
 
 tb: top-ci
 
@@ -41,6 +41,7 @@ $(TOP_BINARY): $(TOP_RTL) $(TOP_PRIMS) $(TOP_BENCH) $(TOP_CPP) model/fce_model.h
 
 # CI cases and the planted faults they must report, a few minutes
 top-ci: $(TOP_BINARY)
+	$(TOP_PYTHON) tests/top/arrival_cases.py --check
 	$(TOP_PYTHON) tests/top/run_top.py --jobs $(TOP_RUN_JOBS) --binary $(TOP_BINARY) --logs $(TOP_BUILD)/logs --set ci --set selftest
 
 # Longer runs and directed cases, outside CI
@@ -63,9 +64,15 @@ top-anchor-cal: $(TOP_BINARY)
 	$(TOP_PYTHON) tests/top/run_top.py --jobs $(TOP_RUN_JOBS) --binary $(TOP_BINARY) --logs $(TOP_BUILD)/logs \
 	    --set anchor_cal
 
+# Every arrival phase, the accepted pin skew, resets and power-ups per phase
+# and the sample-age relocks, about 12 minutes, outside CI
+top-arrival: $(TOP_BINARY)
+	$(TOP_PYTHON) tests/top/arrival_cases.py --check
+	$(TOP_PYTHON) tests/top/run_top.py --jobs $(TOP_RUN_JOBS) --binary $(TOP_BINARY) --logs $(TOP_BUILD)/logs --set arrival
+
 top-all: $(TOP_BINARY)
 	$(TOP_PYTHON) tests/top/run_top.py --jobs $(TOP_RUN_JOBS) --binary $(TOP_BINARY) --logs $(TOP_BUILD)/logs \
-	    --set ci --set selftest --set long --set power_up --set sweep --set anchor_cal
+	    --set ci --set selftest --set long --set power_up --set sweep --set anchor_cal --set arrival
 
 # Full-length rate run over 1,000 updates and its planted busy limit, about
 # 10 minutes, outside CI

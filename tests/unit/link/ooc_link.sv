@@ -55,7 +55,7 @@ module ooc_rx (
   );
 
   rx_release release_ring (
-    .clk(dp_clk), .rst(dp_rst), .phase(phase), .tick(tick), .release_cycle(release_cycle),
+    .clk(dp_clk), .rst(dp_rst), .phase(phase), .tick(tick), .release_cycle(release_cycle), .release_age(1'b0),
     .wr_ptr_gray(wr_ptr_gray), .rd_addr(rd_addr), .rd_data(rd_data), .locked(locked),
     .clock_toggle(clock_toggle), .clock_lost(clock_lost), .sample(sample), .count(count),
     .enabled(enabled), .arrival(arrival), .arrival_valid(arrival_valid),

@@ -133,7 +133,7 @@ module tb_link;
     );
 
     rx_release release_ring (
-      .clk(dp_clk), .rst(dp_rst), .phase(phase), .tick(tick), .release_cycle(release_cycle[p]),
+      .clk(dp_clk), .rst(dp_rst), .phase(phase), .tick(tick), .release_cycle(release_cycle[p]), .release_age(1'b0),
       .wr_ptr_gray(wr_ptr_gray[p]), .rd_addr(rd_addr[p]), .rd_data(rd_data[p]),
       .locked(locked[p]), .clock_toggle(clock_toggle[p]), .clock_lost(clock_lost[p]),
       .sample(sample[p]), .count(count[p]), .enabled(enabled[p]), .arrival(arrival[p]),
