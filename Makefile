@@ -87,6 +87,7 @@ lint:
 # ----------------------------------------------------------------------------
 include model/model.mk
 include tests/model/tests.mk
+include tests/model/digest/digest.mk
 include tests/top/top.mk
 include tests/mutants/mutants.mk
 include tests/coverage/coverage.mk
@@ -136,7 +137,7 @@ release:
 # ----------------------------------------------------------------------------
 # CI
 # ----------------------------------------------------------------------------
-ci: check-pins check-flow check-tables check-tools check-docs lint model-test tb mutants pack
+ci: check-pins check-flow check-tables check-tools check-docs lint model-test model-digest check-profiles tb mutants pack
 
 clean:
 	rm -rf $(BUILD)/*

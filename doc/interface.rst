@@ -149,7 +149,7 @@ Address        Name              Access  Content
                                          bit 31 set while the steps run
 0x0029         PHASE_OFFSET      RO      net steps since power-up, signed: bits 15:0 core
                                          PLL A, bits 31:16 core PLL B
-0x1000-0x10FF  PROFILE           RW      the shadow bank, word by word (section 5)
+0x1000-0x11FF  PROFILE           RW      the shadow bank, word by word (section 5)
 =============  ================  ======  ================================================
 
 Every counter is 32 bits and wraps. Unlisted addresses read as zero and
@@ -210,9 +210,17 @@ Bit    Name                Set when
 5 Profile Format
 ================
 
-A profile bank is 256 words. The host writes the shadow bank through the
-profile window, and a read of the window returns the shadow bank. Fields sit
-in the low bits of their word, and the upper bits are stored but unused.
+5.1 Words
+---------
+
+A profile bank is 512 words. The host writes the shadow bank through the
+profile window, and a read of the window returns the shadow bank. Window
+address 0x1000 + w reaches word w, and the profile memories take
+{bank, w[8:0]} as their address. Words 0x000 to 0x0FF are held in the
+profile memory, 32 bits wide, and words 0x100 to 0x1FF in the LOS memory,
+18 bits wide, which only the coefficient domain reads. Fields sit in the low
+bits of their word. In the profile memory the upper bits are stored but
+unused. A read of the LOS memory returns bits 17:0 with bits 31:18 zero.
 Formats are those of the functional specification, section 3.
 
 =================================  ======  ================================================
@@ -225,13 +233,83 @@ Word                               Bits    Field
 0x50 + j                           17:0    g_j, output gain (2^-14)
 0x54 + j                           17:0    s_j, noise level (unsigned, 2^-16)
 0x58, 0x59                         31:0    seed bits 31:0, 63:32
+0x60 + l                           26:0    Phi_l, LOS increment (signed),
+                                           round(f_los x 2^32 / 100 kHz)
 0x80 + 8 (4 j + i) + l             11:0    d_jil, delay of tap l from input i to output j
+0x100 + 2 (16 l + 4 r + t), + 1    17:0    L_l[r][t] real, imaginary (2^-16)
 =================================  ======  ================================================
 
-Here l = 0 to 5, r and c = 0 to 3, and j and i = 0 to 3. Words not listed
-are stored and unused. Both banks are zero after power-up, which is a valid
-profile whose outputs are zero. The profile memories keep their contents
-through every reset but power-up.
+Here l = 0 to 5, r and c = 0 to 3, and j and i = 0 to 3. In L_l[r][t], r is
+the receive port (output j) and t the transmit port (input i), as for the
+coefficient H_l[j][i]. Words of the profile memory not listed are stored
+and unused. Words 0x1C0 to 0x1FF are unused and read as zero. Both banks
+are zero after power-up, which is a valid Rayleigh profile (L = 0, Phi = 0)
+whose outputs are zero. The profile memories keep their contents through
+every reset but power-up. A profile that leaves L_l and Phi_l at zero gives
+the outputs of release 1.0 bit for bit.
+
+5.2 Line-of-Sight Fields
+------------------------
+
+The host sets the amplitude and the LOS fields of a Rician tap from its
+power P per port pair, its K-factor and the array phases. For a LOS
+Doppler frequency f_los (at most 1 kHz in magnitude), a receive array phase
+theta_r of output r and a transmit array phase phi_t of input t, the fields
+are
+
+.. code-block:: text
+
+   a_l          = round( 2^16 sqrt( P / (K + 1) ) )
+   |L|          = sqrt( P K / (K + 1) )
+   L_l[r][t]    = round( 2^16 |L| cos(theta_r + phi_t) ) + j round( 2^16 |L| sin(theta_r + phi_t) )
+   Phi_l        = round( f_los x 2^32 / 100 kHz ),  written as 27-bit two's complement
+
+so the diffuse part carries P / (K + 1) of the power of every pair and the
+LOS part P K / (K + 1). This split holds when Rrx Rrx^H and Rtx^H Rtx have
+unit diagonals, as correlation-matrix square roots do. For half-wavelength
+linear arrays ``theta_r = pi r sin(AoA)`` and ``phi_t = pi t sin(AoD)``. K = 0
+gives L = 0, a Rayleigh tap. Each part of L must lie in [-131072, 131071],
+so ``|L|`` stays below 2. The coefficient saturates at 4 in each part,
+which bounds the sum of the diffuse and the LOS part.
+
+The example below is tap 2 with P = 0.25, K = 3, f_los = -250 Hz and an
+arrival and departure angle of +30 and -30 degrees, so that
+``theta_r + phi_t = (r - t) pi / 2``. Then a_2 = 0.25 and ``|L|`` = 0.43301
+(28,378 at 2^-16), and the entries of L_2 take four values by ``(r - t) mod 4``.
+
+========================  ===============  ==========  ================
+Field                     Word             Value       Word contents
+========================  ===============  ==========  ================
+a_2                       0x002            16,384      0x00004000
+Phi_2                     0x062            -10737418   0x075C28F6
+L_2[0][0] real, imag      0x140, 0x141     28,378, 0   0x6EDA, 0x0
+L_2[1][0] real, imag      0x148, 0x149     0, 28,378   0x0, 0x6EDA
+L_2[0][1] real, imag      0x142, 0x143     0, -28,378  0x0, 0x39126
+L_2[2][0] real, imag      0x150, 0x151     -28,378, 0  0x39126, 0x0
+========================  ===============  ==========  ================
+
+Phi_2 gives -249.999994 Hz. The LOS power per pair is ``(28378 / 2^16)^2``
+= 0.18750 and the diffuse power a_2^2 = 0.0625, so K is 3.0000.
+
+5.3 Profile Text Files
+----------------------
+
+The top-level testbench reads profiles from text files in ``tests/cases/``,
+one field group per line, with ``#`` starting a comment, and loads each
+into the profile window and into the model. The two LOS line kinds are
+below. A file without them is a Rayleigh profile.
+
+================================  =====================================================
+Line                              Fields
+================================  =====================================================
+``los l f_los_hz``                Phi_l = round(f_los x 2^32 / 100 kHz), signed,
+                                  at most 1 kHz in magnitude
+``lmat l r t re im``              L_l[r][t], each part an integer at 2^-16 in
+                                  [-131072, 131071]
+================================  =====================================================
+
+A line out of range, with a missing or extra field or a field that does
+not parse is refused with its line number, and the case fails.
 
 6 Switching a Profile
 =====================

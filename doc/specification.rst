@@ -27,14 +27,20 @@ s_j the noise level and w_j a complex Gaussian sequence. For each tap the
 
 .. code-block:: text
 
-   H_l = a_l * Rrx * G_l * Rtx        H_l[j][i] = h_jil at the update boundary
+   H_l = a_l * Rrx * G_l * Rtx  +  e_l * L_l        H_l[j][i] = h_jil at the update boundary
+   e_l = exp( j 2 pi (psi_l + s * Phi_l) / 2^32 )
 
 with G_l holding sixteen sum-of-sinusoids gains, a_l the tap amplitude and
 Rrx, Rtx the receive-side and transmit-side correlation-matrix square roots
-loaded by the host. H_l is recomputed every 10 us and linearly interpolated
-to the sample rate. The profile and its 64-bit seed fix every coefficient and
-every noise value, so a profile replays bit for bit. The bit-exact C++ model
-in ``model/`` follows every rounding given here, and the RTL matches it.
+loaded by the host. The second term is the Rician line-of-sight component of
+the tap. L_l is a complex 4x4 matrix loaded by the host, e_l rotates at the
+tap's LOS Doppler frequency (increment Phi_l per update from a seeded phase
+psi_l) and s counts updates from the profile start. A profile with L_l = 0
+is a Rayleigh profile. H_l is recomputed every 10 us and linearly
+interpolated to the sample rate. The profile and its 64-bit seed fix every
+coefficient and every noise value, so a profile replays bit for bit. The
+bit-exact C++ model in ``model/`` follows every rounding given here, and the
+RTL matches it.
 
 2 Rates and Schedules
 =====================
@@ -73,10 +79,13 @@ h (coefficient)     17     2^-14     [-4, 4)                               inter
 G (Doppler gain)    18     2^-14     [-8, 8)                               Doppler engine
 A, B (products)     18     2^-14     [-8, 8)                               correlation unit
 Rrx, Rtx entries    18     2^-16     [-2, 2)                               profile
+L_l entries         18     2^-16     [-2, 2)                               profile (LOS memory)
+Phi_l (LOS)         27     2^-32     phase turns per update                profile
 a_l (amplitude)     18 u   2^-16     [0, 4)                                profile
 D_l (Doppler)       26 u   2^-32     phase turns per update                profile
 phase p, Delta      32     2^-32     turns, modulo 1                       oscillators
 z, r (rotations)    18     2^-16     [-2, 2)                               oscillators
+e_l (LOS phasor)    18     2^-16     [-2, 2)                               coefficient unit
 slope               21     2^-24     per sample                            coefficient set
 interpolator v      29     2^-24                                           interpolator
 tap sum S           18     2^-14     [-8, 8)                               adder tree
@@ -113,6 +122,12 @@ in order. The upper 32 bits of the draw are the oscillator's initial phase
 phi_o and the lower 32 bits its angle offset theta_o. The oscillator index is
 ``o = 16 g + m`` for sinusoid m of gain g, and the gain index is
 ``g = 16 l + 4 r + t`` for tap l, receive row r and transmit column t of G_l.
+
+The generator then draws six more values, 1536 + l for l = 0 to 5. The
+upper 32 bits of draw 1536 + l are the LOS phase psi_l of tap l (section
+6.2), and the lower 32 bits are unused. Because the LOS phases follow the
+last oscillator draw, every oscillator keeps the draw that it had in
+release 1.0, and no LOS phase reuses a draw of the diffuse part.
 
 The noise generator of output j is seeded with ``seed XOR (C0 * (j + 1) mod
 2^64)`` (zero again replaced by C0) at the start of a profile and steps once
@@ -222,22 +237,90 @@ cycles. Smaller M was not run. K = 16 keeps the loop error below -50 dB
 while the anchors cost three multiplies instead of four. An 18-bit z is the widest that an
 18 x 18 multiplier takes directly.
 
-6 Gains and Correlation Product
-===============================
+6 Gains, Correlation Product and Line of Sight
+==============================================
+
+6.1 Diffuse part
+----------------
 
 The Doppler engines sum the oscillators of each gain, and the correlation
-unit forms each tap's matrix, rounding at the points below only.
+unit forms each tap's diffuse product, rounding at the points below only.
 
 .. code-block:: text
 
    G_g  = rnd( sum over m of z_16g+m , 4 )                             weight 2^-14
    A    = Rrx * G_l :  A[r][t] = sat18( rnd( sum_k Rrx[r][k] G_l[k][t], 16 ) )
    B    = A * Rtx   :  B[r][t] = sat18( rnd( sum_k A[r][k] Rtx[k][t], 16 ) )
-   H_l[r][t] = sat17( rnd( a_l * B[r][t], 16 ) )   for the real and the imaginary part
 
-Every z component stays within 65,586, so G needs no clamp. Each clamp of A, B or H
-that changes a real or an imaginary part counts once in the coefficient
-saturation counter. H_l[j][i] is the coefficient from input i to output j.
+Every z component stays within 65,586, so G needs no clamp. B is combined
+with the line-of-sight term of section 6.2 before the only rounding of H.
+Each clamp of A, B or H that changes a real or an imaginary part counts once
+in the coefficient saturation counter. H_l[j][i] is the coefficient from
+input i to output j.
+
+6.2 Line-of-sight term
+----------------------
+
+Each tap carries a line-of-sight (LOS) component with its own Doppler
+rotation. The host loads the complex matrix L_l, which holds the LOS
+amplitude and the array phase of every port pair, and the signed increment
+``Phi_l = round(f_los * 2^32 / 100 kHz)``. The LOS Doppler frequency f_los
+is limited to 1 kHz in magnitude, so ``|Phi_l| <= 42,949,673 < 2^26`` and
+Phi_l is held in 27 bits. Row r of L_l is the receive port (output j) and
+column t the transmit port (input i), as for H_l. The LOS term does not pass
+through Rrx and Rtx, because L_l already holds the array response.
+
+.. code-block:: text
+
+   p_l(s)     = ( psi_l + s * Phi_l ) mod 2^32              Phi_l sign-extended, exact
+   (ec, es)   = cs( p_l(s) )                                section 5.2, 18 bits at 2^-16
+   E_l[r][t]  = (ec Lr - es Li) + j (ec Li + es Lr)         exact, weight 2^-32
+   H_l[r][t]  = sat17( rnd( 4 a_l B[r][t] + E_l[r][t], 18 ) )   real and imaginary part
+
+Here Lr and Li are the parts of L_l[r][t], psi_l is the LOS phase of section
+4 and s is the step index of section 5.1 (s = k - S for update boundary k
+and profile start S). a_l B has weight 2^-30, so ``4 a_l B`` and E share the
+weight 2^-32, and their sum is rounded once to 2^-14 and clamped once. A
+clamp counts once per part as in section 6.1.
+
+With L_l = 0 the sum is ``4 a_l B``, and ``rnd(4 a_l B, 18)`` equals
+``rnd(a_l B, 16)``, the coefficient of release 1.0. A Rayleigh profile
+therefore gives the coefficients and outputs of release 1.0 bit for bit.
+Every profile start sets p_l to psi_l, so a switch or a restart begins the
+LOS phase afresh and a seed and profile replay the same channel. Section
+12.4 gives the order in which the coefficient domain forms the phasors and
+the products.
+
+The widths that the sum needs are given below.
+
+==================  ================  =========================================
+Quantity            Largest value     Width
+==================  ================  =========================================
+ec, es              65,536            18 bits signed
+one product ec Lr   2^33              36 bits signed, one MULT18X18D
+E part              2^34              35 bits signed
+4 a_l B             2^37              38 bits signed (a_l 18 bits unsigned)
+sum before rnd      2^37 + 2^34       39 bits signed
+==================  ================  =========================================
+
+6.3 LOS error budget
+--------------------
+
+The LOS phase accumulator is exact, and e_l is read from the table at every
+step, not rotated recursively, so the LOS term has no feedback error and
+no drift over any run length. The line's frequency is quantized to 2^-32
+of the update rate (23 uHz). Each component of e_l is within 1.1 LSB of
+2^-16 of ``exp(j 2 pi p_l / 2^32)`` (section 5.2), and E is exact, so each
+part of E is within ``1.1 (|Lr| + |Li|)`` at 2^-32 of its exact value. With
+the single rounding, each part of H_l[r][t] is within
+
+.. code-block:: text
+
+   0.5 + 1.1 (|Lr| + |Li|) / 2^18    LSB of 2^-14
+
+of ``4 a_l B + L exp(j 2 pi p_l / 2^32)``. For ``|L|`` up to 1 this is at most
+0.89 LSB (5.4e-5), and for the largest L (each part at full scale) at most
+1.6 LSB. This is small against the error of the diffuse gains (section 5.5).
 
 7 Coefficient Sets and Interpolation
 ====================================
@@ -371,17 +454,66 @@ Request crossing (dp to coef)          4            toggle, 2-flop synchronizer
 Oscillator steps and gain sums         384          1,536 x 4 multiplies / 16
 Correlation product, amplitude         384 + 24     768 x 4 / 8, plus 192 / 8
 Slopes and set write                   24           192 multiplies / 8, overlapped
+LOS products e L                       384          96 x 4 / 1, beside the correlation product
 Pipeline fill and drain                about 40
 Completion crossing (coef to dp)       4
 Total, correlation one tap behind      530          limit 600 of 750
+LOS phasors for the next update        14           after the completion (section 12.4)
 =====================================  ===========  ================================
 
 The correlation product runs one tap behind the Doppler engines, so the two
-384-cycle phases overlap except for one tap (64 cycles). The limit of 600
+384-cycle phases overlap except for one tap (64 cycles). The LOS products
+take one multiplier for 64 cycles per tap in step with the correlation
+product, so they add no cycle to the total. The LOS phasors of the next
+update are formed after the completion, in cycles that the table path
+leaves free until the next request. The limit of 600
 leaves 150 cycles for the crossings and for skew between the domains. The
 coefficient domain keeps the largest count of any update in COEF_MAX_CYCLES,
 which the top-level testbench reads at the end of every case and fails above
 600, and the coefficient unit bench checks every update.
+
+12.4 Line-of-sight schedule
+---------------------------
+
+The line-of-sight products of section 6 run on one MULT18X18D beside the
+correlation product. Entry (r, t) of tap l takes four cycles, with the
+products ``c Lr``, ``s Li``, ``c Li`` and ``s Lr`` in that order, so a tap
+takes 64 cycles. They start with the tap's A segment and end before the
+tap's H, which follows the next tap's A segment or the gap after the last B
+segment. Each sum is kept as ``E + 2^17`` in one of four column memories
+that hold two taps, and the H stage forms ``4 a B + E + 2^17`` in two adds
+and shifts it by 18. The line-of-sight products therefore add no cycle to
+the schedule of section 12.3.
+
+The phasors of update k+1 are formed after the correlation product of update
+k has finished, on the table path of engine 0, lane 0, which is idle from
+then to the next request. Each tap takes ``p(s+1) = p(s) + Phi`` and
+``e(s+1) = cs(p(s+1))``. The step takes 14 cycles and holds the next request
+until it ends, which delays no request in normal operation.
+
+The preparation of section 5.3 reads the increments Phi_l after its other
+words, draws psi_l on the even cycles of its drain after the last oscillator
+and passes each psi_l through its own table path. The anchors cs(psi_l) of
+the new profile are therefore held before the SWITCH request. The step-zero
+update takes its phasors from them, and its phasor step starts from psi_l.
+The preparation takes 3,095 cycles.
+
+The phasor memories are distributed RAMs of the coefficient domain, listed
+below.
+
+=================  ==========  ===========  =================================
+Memory             Words       Width        Written by
+=================  ==========  ===========  =================================
+Phi_l              2 x 6       27           preparation, shadow half
+psi_l              6           32           preparation
+cs(psi_l)          6           2 x 18       preparation
+p_l(s)             6           32           phasor step
+e_l(s)             6           2 x 18       phasor step
+E + 2^17           4 x 2 x 4   2 x 36       product sums, one memory per column
+=================  ==========  ===========  =================================
+
+L_l of both banks is held in one DP16KD, written and read back by the host
+in its own domain and read by the coefficient domain on the other port.
 
 13 Profiles and Switching
 =========================

@@ -241,6 +241,32 @@ gains 3 to 5, so a few percent of the samples saturate) and
 ``tests/cases/profile_clamp.txt`` (correlation rows at 1.9 and a tap
 amplitude of 4.0, which reach the coefficient clamps).
 
+The line-of-sight cases load Rician profiles written by
+``tools/rician_profile.py`` from the short and the alternate profile. Each
+tap of total amplitude A and K-factor K gets a_l = A / sqrt(K + 1) and
+L_l[r][t] = A sqrt(K / (K + 1)) exp(j pi (r sin(aoa) + t sin(aod))), so
+every port pair of a tap has its own phase and every tap its own angles.
+The profiles below are used.
+
+============================  ==================================================
+Profile                       Content
+============================  ==================================================
+``profile_rician_a.txt``      fields of the short profile, own seed, K of 10, 1,
+                              10, 1, 10, 1 and f_los of +1 kHz, -500 Hz, 0,
+                              +1 kHz, -500 Hz, 0 on taps 0 to 5
+``profile_rician_b.txt``      fields of the alternate profile, own seed, K and
+                              f_los moved one tap on
+``profile_rician_clamp.txt``  taps 0 and 1 at a total amplitude of 2.8 and
+                              K = 1, so a_l and every LOS entry are 1.98, and
+                              output gains of 0.06. The model counts 86 H clamps
+                              in 13,000 samples, and none with L set to zero
+============================  ==================================================
+
+A profile with LOS words also sends words 0x100 to 0x1BF as one BURST to
+0x1100, and the LOS window is read back up to 0x1FF (18 bits in bits 17:0,
+zero above 0x1BF). A Rayleigh profile sends them only into a bank that held
+a LOS profile before, so every release 1.0 case keeps its command timing.
+
 The profile is sent as five BURST commands (1, 37, 90, 128 and 256 words,
 the last with a count of zero) while both bridge ready lines stall a
 quarter of the time, and the whole window is read back.
@@ -658,6 +684,7 @@ cause was not traced. The longest run of clear trials was not affected.
 The testbench runs steps 1 to 5, 7 (without the one-second TX_SLIPS watch)
 and 8 of the bring-up, not the 16 resets of step 6. No case steps a PLL
 while its domain carries traffic.
+
 4.5 Arrival results
 -------------------
 
@@ -730,6 +757,112 @@ copy would release only entries written after the relock, so the R9 cases
 cannot tell it from the design at that run length. The design's own
 rx_release with a run of one entry was not run.
 
+4.6 Line-of-sight cases
+-----------------------
+
+The cases below add the line-of-sight term of the specification, section 6,
+to the main sequence. Each compares every output sample with the model, so
+a LOS phase, product or rounding that differs from the model, or a profile
+field that changes on another sample than the rest, shows as a mismatch.
+The switches case loads each profile into the shadow bank, waits four
+updates after the previous acknowledge and takes the profile start from
+reads between two equal UPDATE_COUNT values.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 22 9 9
+
+   * - Case
+     - Checks
+     - Covers
+     - Set
+     - Status
+   * - los_rician_short
+     - main sequence on ``profile_rician_a.txt``, LOS window read back
+     - specification section 6, interface section 5
+     - ci
+     - run
+   * - los_rician_a, los_rician_b
+     - each Rician profile bit-exact, ``profile_rician_a.txt`` for 24
+       updates after the longest taps
+     - specification section 6
+     - los
+     - run
+   * - los_switches
+     - switches from the short profile to ``profile_rician_a.txt``, to
+       ``profile_rician_b.txt`` and back to the short profile, whose bank
+       gets zero LOS words; every switch lands on one sample on all four
+       outputs
+     - R13, specification section 13
+     - los
+     - run
+   * - los_clamp
+     - ``profile_rician_clamp.txt``, COEF_SATURATIONS equal to the model's
+       count up to the update read
+     - specification section 6
+     - los
+     - run
+   * - los_dp_reset, los_coef_reset
+     - a Rician profile restarted by a datapath reset and by a coefficient
+       reset, so the LOS phase starts again at psi_l
+     - specification section 6
+     - los
+     - run
+   * - los_alternate_reset
+     - dp_reset_at_switch from ``profile_rician_a.txt`` to
+       ``profile_rician_b.txt``; the bridge set of update S-1 and the
+       restart of bank 1
+     - R5, specification section 6
+     - los
+     - run
+   * - los_bad_lmat_word
+     - L_0[0][0] sent as -1 in 2^-16 while the model keeps the profile's
+       value; the input alignment must fail
+     - the LOS comparison
+     - los
+     - run (expected failure)
+   * - rates_switch
+     - rate run of at least 1,000 updates with seven switches (Rayleigh,
+       two Rician profiles), the coefficient busy cycles of every update
+       against 600, worst by command (normal, PREPARE, SWITCH), no overrun,
+       bit-exact
+     - R10
+     - rates_switch
+     - run
+   * - rates_switch_too_few
+     - a rate run with one switch that requires four; the case must fail
+     - the rate check
+     - rates_switch
+     - run (expected failure)
+
+The line-of-sight and ci sets passed on the working tree with the
+uncommitted line-of-sight RTL and model, four cases at a time (23 of 23 with
+the selftest set, 3 min 52 s). los_switches compared 20,675 samples per
+output over switches at boundaries 50, 69 and 88 with no mismatch.
+los_clamp read COEF_SATURATIONS 60 up to update 60, equal to the model.
+los_bad_lmat_word failed with ``input 0: 0 offsets match`` as required. On
+release 1.0's RTL, los_rician_short failed with ``LOS word 100 reads
+00000000, 00000ea5 expected``, so the read-back check is seen to fail.
+
+Before the task that requests a second switch bracketed its reads with two
+equal UPDATE_COUNT values, los_alternate_reset failed with 120 mismatches
+per output in update S-1, because a boundary between its reads gave a
+profile start one update low (61 for 62). The same request with
+host_reset_at_switch on the two Rician profiles failed on PROFILE_START.
+Both passed after the change.
+
+The model's Rayleigh output is compared with that of release 1.0 by
+``make model-digest`` in CI. ``tests/model/digest/model_digest.cpp`` runs the
+model for 13,000 samples on each Rayleigh case profile and on a sequence of
+three, with full-scale pseudo-random inputs, and compares a 64-bit FNV-1a
+digest of each output, of the matrices of every update and the saturation
+counts with ``tests/cases/rayleigh_digests.txt``. That file was written by
+the same program built against the model and tables of commit ``eca607e``
+(``make model-digest-release``). Together with the release 1.0 cases, which
+compare the RTL with the current model, it shows that a Rayleigh profile
+keeps its release 1.0 output bit for bit. The target first checks a copy
+with one digest changed, which must fail.
+
 5 Running
 =========
 
@@ -762,6 +895,21 @@ Target                  Runs
 ``make fourstate``      the four-state Icarus run of the whole top level, outside CI
 ``make netlist-smoke``  the short case on the synthesized netlist, outside CI
 ``make mutants``        the planted faults, in CI
+Target                      Runs
+``make tb``                 the ci and selftest sets, as called by ``make ci``
+``make top-ci``             the ci and selftest sets, about 3 minutes
+``make top-selftest``       the selftest set, which passes only when each case fails with its expected message
+``make top-long``           the long set, outside CI
+``make top-sweep``          the power_up and sweep sets, about 25 minutes, outside CI
+``make top-build``          the Verilator build into ``build/tb/obj``
+``make top-rates``          the rates set, about 10 minutes, outside CI
+``make top-los``            the line-of-sight set, outside CI
+``make top-rates-switch``   the rates_switch set, outside CI
+``make model-digest``       the model's Rayleigh digests against release 1.0, in CI
+``make coverage``           line coverage over every set but selftest, outside CI
+``make fourstate``          the four-state Icarus run of the whole top level, outside CI
+``make netlist-smoke``      the short case on the synthesized netlist, outside CI
+``make mutants``            the planted faults, in CI
 
 ``tests/top/run_top.py`` reads the cases from ``tests/top/top_cases.txt``,
 writes one log per case into ``build/tb/logs/``, prints the latency and

@@ -181,6 +181,16 @@ Profile decode_profile(const ProfileBank& bank) {
   for (int j = 0; j < kPorts; ++j)
     for (int i = 0; i < kPorts; ++i)
       for (int l = 0; l < kTaps; ++l) p.delay[j][i][l] = w[0x80 + 8 * (4 * j + i) + l] & 0xFFF;
+
+  // Line of sight
+  for (int l = 0; l < kTaps; ++l) {
+    p.los_increment[l] = sign_extend(w[kLosIncrementWord + l], 27);
+    for (int r = 0; r < kPorts; ++r)
+      for (int t = 0; t < kPorts; ++t) {
+        const int address = kLosWord + 2 * los_index(l, r, t);
+        p.los[l][r][t] = Coef{sign_extend(w[address], 18), sign_extend(w[address + 1], 18)};
+      }
+  }
   return p;
 }
 
@@ -209,22 +219,43 @@ void set_delay(ProfileBank& bank, int j, int i, int l, uint32_t delay) {
   bank.word[0x80 + 8 * (4 * j + i) + l] = delay & 0xFFF;
 }
 
+void set_los_increment(ProfileBank& bank, int l, int32_t increment) {
+  bank.word[kLosIncrementWord + l] = uint32_t(increment) & 0x7FFFFFF;
+}
+
+void set_los(ProfileBank& bank, int l, int r, int t, Coef value) {
+  const int address = kLosWord + 2 * los_index(l, r, t);
+  bank.word[address] = uint32_t(value.re) & 0x3FFFF;
+  bank.word[address + 1] = uint32_t(value.im) & 0x3FFFF;
+}
+
 uint32_t doppler_increment(double fd_hz) {
   return uint32_t(std::llround(fd_hz * 4294967296.0 / 100000.0));
+}
+
+int32_t los_increment(double f_los_hz) {
+  return int32_t(std::llround(f_los_hz * 4294967296.0 / 100000.0));
 }
 
 // ============================================================================
 // Oscillator preparation
 // ============================================================================
 
-std::vector<uint64_t> generator_draws(uint64_t seed) {
-  std::vector<uint64_t> draws(kGeneratorDraws);
+std::vector<uint64_t> generator_draws(uint64_t seed, int count) {
+  std::vector<uint64_t> draws(size_t(std::max(count, 0)));
   uint64_t state = seed_or_c0(seed);
   for (auto& draw : draws) {
     state = xorshift64(state);
     draw = state;
   }
   return draws;
+}
+
+std::array<uint32_t, kLosDraws> los_phases(uint64_t seed) {
+  const auto draws = generator_draws(seed, kGeneratorDraws + kLosDraws);
+  std::array<uint32_t, kLosDraws> psi{};
+  for (int l = 0; l < kLosDraws; ++l) psi[l] = uint32_t(draws[kGeneratorDraws + l] >> 32);
+  return psi;
 }
 
 std::vector<OscParam> prepare_oscillators(const ProfileBank& bank) {
@@ -248,6 +279,26 @@ std::vector<OscParam> prepare_oscillators(const ProfileBank& bank) {
 }
 
 // ============================================================================
+// Line-of-sight arithmetic
+// ============================================================================
+
+Wide los_product(CS phasor, Coef los) {
+  const int64_t c = phasor.c;
+  const int64_t s = phasor.s;
+  return Wide{c * los.re - s * los.im, c * los.im + s * los.re};
+}
+
+Coef tap_matrix_entry(uint32_t amplitude, Coef product_b, const Wide& los, uint64_t* clamps) {
+  const int64_t a = amplitude;
+  bool clamp_re = false;
+  bool clamp_im = false;
+  const Coef h{int32_t(sat(rnd(4 * a * product_b.re + los.re, 18), 17, &clamp_re)),
+               int32_t(sat(rnd(4 * a * product_b.im + los.im, 18), 17, &clamp_im))};
+  if (clamps) *clamps += clamp_re + clamp_im;
+  return h;
+}
+
+// ============================================================================
 // Coefficient engine
 // ============================================================================
 
@@ -258,13 +309,17 @@ CoefEngine::CoefEngine(const ProfileBank& bank)
       profile_(decode_profile(bank)),
       params_(prepare_oscillators(bank)),
       phase_(kOscillators),
-      z_(kOscillators) {
+      z_(kOscillators),
+      psi_(los_phases(profile_.seed)) {
   start();
 }
+
+CS CoefEngine::los_phasor(int l) const { return cs(los_phase_[l]); }
 
 void CoefEngine::start() {
   step_ = 0;
   if (idle_) return;
+  los_phase_ = psi_;
   for (int o = 0; o < kOscillators; ++o) {
     phase_[o] = params_[o].phi;
     const CS anchor = cs(phase_[o]);
@@ -275,6 +330,7 @@ void CoefEngine::start() {
 void CoefEngine::advance() {
   ++step_;
   if (idle_) return;
+  for (int l = 0; l < kTaps; ++l) los_phase_[l] += uint32_t(profile_.los_increment[l]);
   const uint32_t slot = step_ % kReanchorPeriod;
   for (int o = 0; o < kOscillators; ++o) {
     const OscParam& param = params_[o];
@@ -387,17 +443,12 @@ std::array<Coef, kCoefficients> CoefEngine::matrices() {
     std::array<std::array<Coef, kPorts>, kPorts> b{};
     compute_products(l, gain, &a, &b, &clamps);
 
-    const int64_t amplitude = profile_.amplitude[l];
-    for (int r = 0; r < kPorts; ++r) {
-      for (int t = 0; t < kPorts; ++t) {
-        bool clamp_re = false;
-        bool clamp_im = false;
-        h[coefficient_index(r, t, l)] =
-            Coef{int32_t(sat(rnd(amplitude * b[r][t].re, 16), 17, &clamp_re)),
-                 int32_t(sat(rnd(amplitude * b[r][t].im, 16), 17, &clamp_im))};
-        clamps += clamp_re + clamp_im;
-      }
-    }
+    // One rounding and one clamp for the diffuse and the LOS part together
+    const CS phasor = los_phasor(l);
+    for (int r = 0; r < kPorts; ++r)
+      for (int t = 0; t < kPorts; ++t)
+        h[coefficient_index(r, t, l)] = tap_matrix_entry(profile_.amplitude[l], b[r][t],
+                                                         los_product(phasor, profile_.los[l][r][t]), &clamps);
   }
   saturations_ += clamps;
   return h;

@@ -32,12 +32,17 @@ constexpr int      kSwitchLead      = 8;       // P
 constexpr int      kSineEntries     = 1025;
 constexpr int      kGaussEntries    = 1664;
 constexpr int      kGeneratorDraws  = 1536;
+constexpr int      kLosDraws        = 6;       // psi_l, draws 1536 to 1541
+constexpr int      kProfileWords    = 512;
+constexpr int      kLosWord         = 0x100;   // L_l[r][t], 2 words each
+constexpr int      kLosIncrementWord = 0x60;   // Phi_l
 constexpr int64_t  kSlopeConstant   = 67109;
 constexpr int64_t  kOffsetScale     = 51472;
 constexpr uint64_t kSeedC0          = 0x9E3779B97F4A7C15ull;
 
 inline int coefficient_index(int j, int i, int l) { return 24 * j + 6 * i + l; }
 inline int gain_index(int l, int r, int t) { return 16 * l + 4 * r + t; }
+inline int los_index(int l, int r, int t) { return 16 * l + 4 * r + t; }
 
 // ----------------------------------------------------------------------------
 // Arithmetic operators
@@ -78,6 +83,7 @@ const std::array<int32_t, kGaussEntries>& gauss_table();
 // ----------------------------------------------------------------------------
 
 struct CS { int32_t c, s; };                   // 18 bits, weight 2^-16
+struct Wide { int64_t re, im; };
 CS cs(uint32_t phase);                         // phase in turns x 2^32
 
 int32_t gauss(uint32_t u);                     // weight 2^-12
@@ -86,7 +92,8 @@ int32_t gauss(uint32_t u);                     // weight 2^-12
 // Profile bank
 // ----------------------------------------------------------------------------
 
-struct ProfileBank { std::array<uint32_t, 256> word{}; };
+// Words 0x000-0x0FF are the profile memory, 0x100-0x1FF the LOS memory
+struct ProfileBank { std::array<uint32_t, kProfileWords> word{}; };
 
 struct Coef { int32_t re, im; };
 
@@ -103,6 +110,8 @@ struct Profile {
   std::array<uint32_t, kPorts> noise_level{};                       // s_j, 2^-16
   uint64_t seed = 0;
   std::array<std::array<std::array<uint32_t, kTaps>, kPorts>, kPorts> delay{};   // [j][i][l]
+  std::array<int32_t, kTaps> los_increment{};                       // Phi_l, signed
+  std::array<std::array<std::array<Coef, kPorts>, kPorts>, kTaps> los{};   // L_l[r][t], 2^-16
 };
 
 Profile decode_profile(const ProfileBank& bank);
@@ -116,9 +125,14 @@ void set_gain(ProfileBank& bank, int j, int32_t gain);
 void set_noise_level(ProfileBank& bank, int j, uint32_t level);
 void set_seed(ProfileBank& bank, uint64_t seed);
 void set_delay(ProfileBank& bank, int j, int i, int l, uint32_t delay);
+void set_los_increment(ProfileBank& bank, int l, int32_t increment);
+void set_los(ProfileBank& bank, int l, int r, int t, Coef value);
 
 // round(fd * 2^32 / 100 kHz)
 uint32_t doppler_increment(double fd_hz);
+
+// round(f_los * 2^32 / 100 kHz), signed
+int32_t los_increment(double f_los_hz);
 
 // ----------------------------------------------------------------------------
 // Oscillator preparation
@@ -126,13 +140,27 @@ uint32_t doppler_increment(double fd_hz);
 
 struct OscParam { uint32_t delta; int32_t rr, ri; uint32_t phi; };
 
-// The 1,536 generator draws of a seed, one per oscillator in order of o.
-// Bits 63:32 are phi_o and bits 31:0 theta_o.
-std::vector<uint64_t> generator_draws(uint64_t seed);
+// The first count generator draws of a seed. Draw o < 1,536 belongs to
+// oscillator o (bits 63:32 phi_o, bits 31:0 theta_o).
+std::vector<uint64_t> generator_draws(uint64_t seed, int count = kGeneratorDraws);
+
+// psi_l, bits 63:32 of draws 1536 + l
+std::array<uint32_t, kLosDraws> los_phases(uint64_t seed);
 
 // 1,536 entries, o = 16 g + m. delta is Delta_o mod 2^32 (signed value in
 // two's complement).
 std::vector<OscParam> prepare_oscillators(const ProfileBank& bank);
+
+// ----------------------------------------------------------------------------
+// Line-of-sight arithmetic
+// ----------------------------------------------------------------------------
+
+// E = e L exactly, weight 2^-32
+Wide los_product(CS phasor, Coef los);
+
+// sat17(rnd(4 a B + E, 18)) for each part, weight 2^-14. Adds one clamp per
+// clamped part to *clamps.
+Coef tap_matrix_entry(uint32_t amplitude, Coef product_b, const Wide& los, uint64_t* clamps = nullptr);
 
 // ----------------------------------------------------------------------------
 // Coefficient engine
@@ -156,6 +184,8 @@ class CoefEngine {
   const std::vector<OscParam>& params() const { return params_; }
   uint32_t phase(int o) const { return phase_[o]; }
   Coef rotation(int o) const { return z_[o]; }                     // z_o, 2^-16
+  uint32_t los_phase(int l) const { return los_phase_[l]; }        // p_l(s)
+  CS los_phasor(int l) const;                                      // e_l = cs(p_l(s))
 
   // G_g, 2^-14, g = 16 l + 4 r + t
   std::array<Coef, kGains> gains() const;
@@ -183,6 +213,8 @@ class CoefEngine {
   std::vector<OscParam> params_;
   std::vector<uint32_t> phase_;
   std::vector<Coef> z_;
+  std::array<uint32_t, kLosDraws> psi_{};
+  std::array<uint32_t, kLosDraws> los_phase_{};
   uint32_t step_ = 0;
   uint64_t saturations_ = 0;
   uint64_t oscillator_clamps_ = 0;
@@ -210,8 +242,6 @@ struct Sample { int16_t i, q; };
 
 inline bool operator==(const Sample& a, const Sample& b) { return a.i == b.i && a.q == b.q; }
 inline bool operator!=(const Sample& a, const Sample& b) { return !(a == b); }
-
-struct Wide { int64_t re, im; };
 
 // Three-multiplier product of x (2^-15) and h (2^-14), exact, 2^-29
 Wide tap_product(Sample x, Coef h);

@@ -11,16 +11,22 @@ MODEL_THREADS  ?= 15
 MODEL_LIB   := $(MODEL_BUILD)/libfcemodel.a
 MODEL_STATS := $(MODEL_BUILD)/fce_stats
 
-.PHONY: model-lib model-stats model-stats-run
+.PHONY: model-lib model-stats model-stats-run model-stats-los-run
 
 model-lib: $(MODEL_LIB)
 
 model-stats: $(MODEL_STATS)
 
-# Full-length statistics run, outside CI
+# Full-length statistics runs, outside CI
+stats: model-stats-run model-stats-los-run
+
 model-stats-run: $(MODEL_STATS)
 	mkdir -p runs/model_stats
 	$(MODEL_STATS) --tables rtl/tables --out runs/model_stats --threads $(MODEL_THREADS)
+
+model-stats-los-run: $(MODEL_STATS)
+	mkdir -p runs/model_stats_los
+	$(MODEL_STATS) --los --tables rtl/tables --out runs/model_stats_los --threads $(MODEL_THREADS)
 
 $(MODEL_BUILD)/fce_model.o: $(MODEL_DIR)/fce_model.cpp $(MODEL_DIR)/fce_model.h
 	mkdir -p $(MODEL_BUILD)

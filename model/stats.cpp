@@ -616,6 +616,515 @@ void summarize_correlated(Report& report, const Case& c, const std::vector<Resul
   report.check("16x16 covariance vs Kronecker, largest error", worst, limit);
 }
 
+// ============================================================================
+// Line-of-sight cases
+// ============================================================================
+
+// Tap l carries K-factor kLosK[l] and a LOS line at kLosHz[l]. Every tap has
+// unit power per port pair and the diffuse Doppler of the case.
+const double kLosK[fce::kTaps]   = {0, 1, 10, 1, 1, 10};
+const double kLosHz[fce::kTaps]  = {0, 0, 0, 500, -500, 1000};
+const double kArrivalDeg[fce::kTaps]   = {15, 25, 35, 45, 55, 65};
+const double kDepartureDeg[fce::kTaps] = {-40, -28, -16, -4, 8, 20};
+
+constexpr int kLosBlocks = 16;
+constexpr double kTolLosLineFrequency = 0.01;     // Hz
+constexpr double kTolLosLinePower     = 0.02;
+constexpr double kTolLosLinePhase     = 0.05;     // rad rms
+constexpr double kTolLosMirror        = 0.01;
+constexpr double kTolLosPhasor        = 1.1;      // LSB of 2^-16
+constexpr double kTolLosBudget        = 1.0;      // error over its bound
+
+struct LosCase {
+  std::string name;
+  double doppler_hz;
+  bool correlated;
+  int updates;
+  int lags;
+  int checked_seeds;
+  uint64_t seed_base;
+};
+
+struct LosTap {
+  std::vector<uint64_t> envelope = std::vector<uint64_t>(kEnvelopeBins + 1, 0);
+  double power = 0;
+  std::array<Complex, 16> line{};                   // H demodulated at +f_los
+  std::array<Complex, 16> mirror{};                 // H demodulated at -f_los
+  std::array<std::array<Complex, kLosBlocks>, 16> block{};
+  std::vector<Complex> autocorr;                    // diffuse part, normalized, averaged over entries
+  std::vector<Complex> covariance = std::vector<Complex>(256);   // diffuse part over a_l
+  double diffuse_power = 0;
+};
+
+struct LosResult {
+  uint64_t samples = 0;
+  std::array<LosTap, fce::kTaps> tap{};
+  uint64_t phase_mismatches = 0;
+  double phasor_error = 0;                          // LSB of 2^-16
+  double budget_ratio = 0;                          // largest error over its bound
+  double budget_error = 0;                          // LSB of 2^-14
+  uint64_t budget_points = 0;
+  uint64_t coef_saturations = 0;
+};
+
+struct LosLoad {
+  Matrices matrices;
+  std::array<double, fce::kTaps> amplitude{};                          // a_l
+  std::array<std::array<Complex, 16>, fce::kTaps> los{};               // L_l, u = 4 r + t
+  std::array<int32_t, fce::kTaps> increment{};                        // Phi_l
+};
+
+fce::ProfileBank make_los_bank(const LosCase& c, uint64_t seed, LosLoad* load) {
+  Case base{c.name, c.doppler_hz, c.correlated, c.updates, 1, 0, 0, c.seed_base};
+  fce::ProfileBank bank = make_bank(base, seed, &load->matrices);
+
+  // Host rule: a_l^2 = P / (K + 1), |L|^2 = P K / (K + 1) with P = 1
+  for (int l = 0; l < fce::kTaps; ++l) {
+    const uint32_t amplitude = uint32_t(std::lround(65536.0 / std::sqrt(kLosK[l] + 1)));
+    fce::set_amplitude(bank, l, amplitude);
+    load->amplitude[l] = amplitude / 65536.0;
+    const int32_t increment = fce::los_increment(kLosHz[l]);
+    fce::set_los_increment(bank, l, increment);
+    load->increment[l] = increment;
+
+    const double magnitude = std::sqrt(kLosK[l] / (kLosK[l] + 1));
+    const double arrival = std::sin(kArrivalDeg[l] * kTwoPi / 360);
+    const double departure = std::sin(kDepartureDeg[l] * kTwoPi / 360);
+    for (int r = 0; r < 4; ++r)
+      for (int t = 0; t < 4; ++t) {
+        const Coef value = quantize(std::polar(magnitude, kTwoPi / 2 * (r * arrival + t * departure)));
+        fce::set_los(bank, l, r, t, value);
+        load->los[l][4 * r + t] = widen(value, 65536);
+      }
+  }
+  return bank;
+}
+
+inline Complex turns(uint32_t phase) {
+  const double angle = kTwoPi * phase / 4294967296.0;
+  return Complex(std::cos(angle), std::sin(angle));
+}
+
+LosResult run_los_seed(const LosCase& c, int index_of_seed) {
+  const uint64_t seed = c.seed_base + index_of_seed;
+  const bool check_budget = index_of_seed < c.checked_seeds;
+  LosLoad load;
+  const fce::ProfileBank bank = make_los_bank(c, seed, &load);
+  fce::CoefEngine engine(bank);
+  const fce::Profile profile = fce::decode_profile(bank);
+  const auto psi = fce::los_phases(seed);
+  LosResult result;
+
+  const int lags = c.lags;
+  const int ring = lags + 1;
+  std::vector<Complex> history(size_t(fce::kGains) * 2 * ring);
+  std::vector<Complex> lag_sum(size_t(fce::kGains) * ring);
+  std::vector<uint64_t> lag_count(ring, 0);
+  const int block_length = c.updates / kLosBlocks;
+
+  for (int k = 0; k < c.updates; ++k) {
+    if (k > 0) engine.advance();
+    const auto h = engine.matrices();
+
+    for (int l = 0; l < fce::kTaps; ++l) {
+      LosTap& tap = result.tap[l];
+
+      // Exact phase accumulator and the table phasor
+      const uint32_t phase = engine.los_phase(l);
+      if (phase != psi[l] + uint32_t(k) * uint32_t(profile.los_increment[l])) ++result.phase_mismatches;
+      const fce::CS phasor = engine.los_phasor(l);
+      const Complex exact = turns(phase);
+      result.phasor_error = std::max({result.phasor_error, std::fabs(phasor.c - 65536 * exact.real()),
+                                      std::fabs(phasor.s - 65536 * exact.imag())});
+
+      // Nominal rotation without psi, so the line keeps the phase of psi
+      const Complex rotation = turns(uint32_t(k) * uint32_t(load.increment[l]));
+      const int block = std::min(k / block_length, kLosBlocks - 1);
+
+      std::array<std::array<Coef, 4>, 4> product{};
+      if (check_budget && k % 16 == 0) product = engine.product_b(l);
+
+      for (int u = 0; u < 16; ++u) {
+        const int r = u / 4, t = u % 4;
+        const Coef entry = h[fce::coefficient_index(r, t, l)];
+        const Complex value = widen(entry, kGainScale);
+        const fce::Wide los = fce::los_product(phasor, profile.los[l][r][t]);
+        const Complex diffuse = value - Complex(los.re, los.im) / 4294967296.0;
+
+        const double square = std::norm(value);
+        ++tap.envelope[std::min(int(std::sqrt(square) / kEnvelopeStep), kEnvelopeBins)];
+        tap.power += square;
+        tap.diffuse_power += std::norm(diffuse);
+        tap.line[u] += times_conj(value, rotation);
+        tap.mirror[u] += times(value, rotation);
+        tap.block[u][block] += times_conj(value, rotation);
+
+        if (!c.correlated) {
+          Complex* line = &history[size_t(16 * l + u) * 2 * ring];
+          const int slot = int(uint64_t(k) % ring);
+          line[slot] = line[slot + ring] = diffuse;
+        }
+
+        // Error against the exact diffuse product and exact phasor, per part
+        if (check_budget && k % 16 == 0) {
+          const double a = profile.amplitude[l];
+          const Coef lr = profile.los[l][r][t];
+          const double ideal_re = 4 * a * product[r][t].re / 262144.0 +
+                                  (lr.re * exact.real() - lr.im * exact.imag()) / 4.0;
+          const double ideal_im = 4 * a * product[r][t].im / 262144.0 +
+                                  (lr.im * exact.real() + lr.re * exact.imag()) / 4.0;
+          const double bound = 0.5 + 1.1 * (std::abs(lr.re) + std::abs(lr.im)) / 262144.0;
+          const double error = std::max(std::fabs(entry.re - ideal_re), std::fabs(entry.im - ideal_im));
+          result.budget_error = std::max(result.budget_error, error);
+          result.budget_ratio = std::max(result.budget_ratio, error / bound);
+          ++result.budget_points;
+        }
+      }
+
+      if (c.correlated) {
+        std::array<Complex, 16> v{};
+        for (int u = 0; u < 16; ++u) {
+          const Coef entry = h[fce::coefficient_index(u / 4, u % 4, l)];
+          const fce::Wide los = fce::los_product(phasor, profile.los[l][u / 4][u % 4]);
+          v[u] = (widen(entry, kGainScale) - Complex(los.re, los.im) / 4294967296.0) / load.amplitude[l];
+        }
+        for (int u = 0; u < 16; ++u)
+          for (int w = 0; w < 16; ++w) tap.covariance[16 * u + w] += times_conj(v[u], v[w]);
+      }
+    }
+
+    // Autocorrelation of the diffuse parts
+    if (!c.correlated) {
+      const int slot = int(uint64_t(k) % ring);
+      const int reach = std::min(k, lags);
+      for (int index = 0; index < fce::kGains; ++index) {
+        const Complex* newest = &history[size_t(index) * 2 * ring] + slot + ring;
+        Complex* sum = &lag_sum[size_t(index) * ring];
+        for (int tau = 0; tau <= reach; ++tau) sum[tau] += times_conj(newest[0], newest[-tau]);
+      }
+      for (int tau = 0; tau <= reach; ++tau) ++lag_count[tau];
+    }
+    ++result.samples;
+  }
+
+  const double n = double(result.samples);
+  for (int l = 0; l < fce::kTaps; ++l) {
+    LosTap& tap = result.tap[l];
+    tap.power /= n * 16;
+    tap.diffuse_power /= n * 16;
+    for (int u = 0; u < 16; ++u) {
+      tap.line[u] /= n;
+      tap.mirror[u] /= n;
+      for (auto& value : tap.block[u]) value /= double(block_length);
+    }
+    if (c.correlated) {
+      for (auto& value : tap.covariance) value /= n;
+    } else {
+      tap.autocorr.assign(ring, 0);
+      for (int u = 0; u < 16; ++u) {
+        const Complex* sum = &lag_sum[size_t(16 * l + u) * ring];
+        const double zero = sum[0].real() / lag_count[0];
+        for (int tau = 0; tau < ring; ++tau) tap.autocorr[tau] += sum[tau] / double(lag_count[tau]) / zero / 16.0;
+      }
+    }
+  }
+  result.coef_saturations = engine.saturations();
+  return result;
+}
+
+// ----------------------------------------------------------------------------
+// Reference: Rice CDF and the ideal 16-phasor sum with a fixed phasor
+// ----------------------------------------------------------------------------
+
+// Rice CDF for unit mean power and K-factor K, by Simpson integration of the
+// density over [0, r]
+std::vector<double> rice_cdf(const std::vector<double>& radius, double k) {
+  const double nu = std::sqrt(k / (k + 1));
+  const double sigma2 = 0.5 / (k + 1);
+  auto density = [&](double r) {
+    const double x = r * nu / sigma2;
+    // I0(x) exp(-x) keeps the product finite for large x
+    const double scaled = (x < 500) ? std::cyl_bessel_i(0.0, x) * std::exp(-x) : 1 / std::sqrt(kTwoPi * x);
+    return r / sigma2 * std::exp(-(r - nu) * (r - nu) / (2 * sigma2)) * scaled;
+  };
+  std::vector<double> cdf(radius.size());
+  double total = 0, last = 0;
+  for (size_t n = 0; n < radius.size(); ++n) {
+    const double a = last, b = radius[n];
+    const int parts = 16;
+    const double h = (b - a) / parts;
+    double sum = density(a) + density(b);
+    for (int p = 1; p < parts; ++p) sum += density(a + p * h) * (p % 2 ? 4 : 2);
+    total += sum * h / 3;
+    cdf[n] = std::min(1.0, total);
+    last = b;
+  }
+  return cdf;
+}
+
+// CDF of |nu e^(j x) + (a/4) sum of 16 unit phasors|, all phases uniform
+// (Kluyver), F(r) = r * integral of J1(r x) J0(nu x) J0(a x / 4)^16 dx
+std::vector<double> phasor_cdf(const std::vector<double>& radius, double a, double nu, int threads) {
+  const double step = 0.01;
+  const int points = 6000;
+  std::vector<double> kernel(points + 1);
+  for (int n = 0; n <= points; ++n)
+    kernel[n] = std::pow(std::cyl_bessel_j(0.0, a * n * step / 4), 16) * std::cyl_bessel_j(0.0, nu * n * step);
+
+  std::vector<double> cdf(radius.size());
+  std::atomic<size_t> next{0};
+  auto worker = [&]() {
+    for (size_t index = next++; index < radius.size(); index = next++) {
+      const double r = radius[index];
+      double sum = 0;
+      for (int n = 0; n <= points; ++n) {
+        const double weight = (n == 0 || n == points) ? 1 : (n % 2 ? 4 : 2);
+        sum += weight * std::cyl_bessel_j(1.0, r * n * step) * kernel[n];
+      }
+      cdf[index] = std::min(1.0, r * sum * step / 3);
+    }
+  };
+  std::vector<std::thread> pool;
+  for (int t = 0; t < threads; ++t) pool.emplace_back(worker);
+  for (auto& thread : pool) thread.join();
+  return cdf;
+}
+
+// ----------------------------------------------------------------------------
+// LOS summaries
+// ----------------------------------------------------------------------------
+
+void summarize_los_identity(Report& report, const LosCase& c, const std::vector<LosResult>& results,
+                            const std::vector<double>& grid, int threads, const std::string& out) {
+  const size_t seeds = results.size();
+  LosLoad load;
+  make_los_bank(c, c.seed_base, &load);
+
+  report.line("%s", "");
+  report.line("case %s: diffuse fd = %g Hz, identity Rrx and Rtx, unit tap power, %zu seeds x 16 entries per tap, "
+              "%d updates each", c.name.c_str(), c.doppler_hz, seeds, c.updates);
+
+  for (int l = 0; l < fce::kTaps; ++l) {
+    const double k = kLosK[l];
+    report.line("%s", "");
+    report.line(" tap %d: K = %g, f_los = %+g Hz (Phi = %d), a_l = %.5f, |L| = %.5f", l, k, kLosHz[l],
+                load.increment[l], load.amplitude[l], std::abs(load.los[l][0]));
+
+    // Envelope against Rice and against the ideal 16-phasor sum with a fixed phasor
+    const auto rice = rice_cdf(grid, k);
+    const auto ideal = phasor_cdf(grid, load.amplitude[l], std::abs(load.los[l][0]), threads);
+    std::vector<double> cdf(grid.size());
+    double ks_rice = 0, ks_ideal = 0, at_rice = 0, at_ideal = 0, worst_se = 0;
+    std::vector<std::vector<double>> per_seed(grid.size());
+    for (const auto& r : results) {
+      uint64_t cumulative = 0;
+      for (size_t n = 0; n < grid.size(); ++n) {
+        cumulative += r.tap[l].envelope[n];
+        per_seed[n].push_back(double(cumulative) / (r.samples * 16));
+      }
+    }
+    for (size_t n = 0; n < grid.size(); ++n) {
+      const Spread s = spread(per_seed[n]);
+      cdf[n] = s.mean;
+      worst_se = std::max(worst_se, s.error);
+      if (std::fabs(s.mean - rice[n]) > ks_rice) { ks_rice = std::fabs(s.mean - rice[n]); at_rice = grid[n]; }
+      if (std::fabs(s.mean - ideal[n]) > ks_ideal) { ks_ideal = std::fabs(s.mean - ideal[n]); at_ideal = grid[n]; }
+    }
+    double ks_reference = 0;
+    for (size_t n = 0; n < grid.size(); ++n) ks_reference = std::max(ks_reference, std::fabs(ideal[n] - rice[n]));
+    report.line("  envelope: largest CDF standard error %.2e, ideal 16-phasor sum is %.4f from Rice", worst_se,
+                ks_reference);
+    report.check("KS distance to Rice (at r = " + std::to_string(at_rice).substr(0, 5) + ")", ks_rice,
+                 kTolKsRayleigh);
+    report.check("KS distance to 16-phasor + LOS (at r = " + std::to_string(at_ideal).substr(0, 5) + ")",
+                 ks_ideal, kTolKsSixteen);
+    std::vector<double> powers, diffuse;
+    for (const auto& r : results) {
+      powers.push_back(r.tap[l].power);
+      diffuse.push_back(r.tap[l].diffuse_power);
+    }
+    const Spread power = spread(powers), diffuse_power = spread(diffuse);
+    report.line("  power E|H|^2 = %.5f (std error %.1e), diffuse %.5f, expected %.5f and %.5f", power.mean,
+                power.error, diffuse_power.mean, load.amplitude[l] * load.amplitude[l] + std::norm(load.los[l][0]),
+                load.amplitude[l] * load.amplitude[l]);
+    report.check("|E|H|^2 - 1|", std::fabs(power.mean - 1), kTolPower);
+
+    std::ofstream envelope(out + "/envelope_tap" + std::to_string(l) + ".csv");
+    envelope << "r,model_cdf,rice_cdf,phasor_los_cdf\n";
+    for (size_t n = 0; n < grid.size(); n += 4)
+      envelope << grid[n] << ',' << cdf[n] << ',' << rice[n] << ',' << ideal[n] << '\n';
+
+    // LOS line
+    if (k > 0) {
+      double power_sum = 0, mirror_sum = 0, phase_worst = 0, phase_square = 0;
+      std::vector<double> frequencies;
+      int count = 0;
+      for (size_t s = 0; s < seeds; ++s) {
+        const auto& tap = results[s].tap[l];
+        const uint32_t psi = fce::los_phases(c.seed_base + s)[l];
+        for (int u = 0; u < 16; ++u) {
+          const Complex expected = load.los[l][u] * turns(psi);
+          power_sum += std::norm(tap.line[u]) / std::norm(expected);
+          mirror_sum += std::norm(tap.mirror[u]) / std::norm(expected);
+          const double phase = std::arg(times_conj(tap.line[u], expected));
+          phase_worst = std::max(phase_worst, std::fabs(phase));
+          phase_square += phase * phase;
+
+          // Phase slope over the blocks, least squares
+          double sx = 0, sy = 0, sxx = 0, sxy = 0;
+          for (int b = 0; b < kLosBlocks; ++b) {
+            const double y = std::arg(times_conj(tap.block[u][b], expected));
+            sx += b; sy += y; sxx += b * b; sxy += b * y;
+          }
+          const double slope = (kLosBlocks * sxy - sx * sy) / (kLosBlocks * sxx - sx * sx);
+          const double hz = slope / kTwoPi / ((c.updates / kLosBlocks) / kUpdateRate);
+          frequencies.push_back(hz);
+          ++count;
+        }
+      }
+      const Spread frequency = spread(frequencies);
+      const double quantized = load.increment[l] * kUpdateRate / 4294967296.0;
+      report.line("  LOS line: Phi gives %.6f Hz, measured offset %+.2e Hz (std error %.1e), line power over |L|^2 "
+                  "%.4f", quantized, frequency.mean, frequency.error, power_sum / count);
+      report.check("|line frequency - f_los| (Hz)", std::fabs(quantized + frequency.mean - kLosHz[l]),
+                   kTolLosLineFrequency);
+      report.check("|line power / |L|^2 - 1|", std::fabs(power_sum / count - 1), kTolLosLinePower);
+      report.line("  line phase against arg L + psi: largest error %.4f rad", phase_worst);
+      report.check("rms line phase error (rad)", std::sqrt(phase_square / count), kTolLosLinePhase);
+      if (kLosHz[l] != 0) report.check("mirror line at -f_los over |L|^2", mirror_sum / count, kTolLosMirror);
+    }
+
+    // Diffuse autocorrelation against Clarke
+    double worst = 0, worst_lag = 0, worst_se_lag = 0, imag = 0;
+    std::ofstream table(out + "/autocorr_tap" + std::to_string(l) + ".csv");
+    table << "lag_updates,fd_tau,model_re,model_im,std_error,j0\n";
+    for (int tau = 0; tau <= c.lags; ++tau) {
+      std::vector<double> re;
+      double im = 0;
+      for (const auto& r : results) {
+        re.push_back(r.tap[l].autocorr[tau].real());
+        im += r.tap[l].autocorr[tau].imag();
+      }
+      im /= seeds;
+      const Spread s = spread(re);
+      const double x = c.doppler_hz * tau / kUpdateRate;
+      const double j0 = std::cyl_bessel_j(0.0, kTwoPi * x);
+      table << tau << ',' << x << ',' << s.mean << ',' << im << ',' << s.error << ',' << j0 << '\n';
+      if (std::fabs(s.mean - j0) > worst) {
+        worst = std::fabs(s.mean - j0);
+        worst_lag = x;
+        worst_se_lag = s.error;
+      }
+      imag = std::max(imag, std::fabs(im));
+    }
+    report.line("  diffuse autocorrelation: largest error at fd tau = %.3f, its standard error %.1e, largest "
+                "|imaginary part| %.1e", worst_lag, worst_se_lag, imag);
+    report.check("largest |R(tau) - J0(2 pi fd tau)|", worst, kTolAutocorrFast);
+  }
+}
+
+void summarize_los_correlated(Report& report, const LosCase& c, const std::vector<LosResult>& results) {
+  LosLoad load;
+  make_los_bank(c, c.seed_base, &load);
+  const auto& loaded = load.matrices;
+  std::array<std::array<Complex, 4>, 4> receive{}, transmit{};
+  for (int a = 0; a < 4; ++a)
+    for (int b = 0; b < 4; ++b)
+      for (int k = 0; k < 4; ++k) {
+        receive[a][b] += loaded.rrx[a][k] * std::conj(loaded.rrx[b][k]);
+        transmit[a][b] += std::conj(loaded.rtx[k][a]) * loaded.rtx[k][b];
+      }
+
+  report.line("%s", "");
+  report.line("case %s: diffuse fd = %g Hz, loaded Rrx = chol(R_rx), Rtx = chol(R_tx)^H, %zu seeds per tap, "
+              "%d updates", c.name.c_str(), c.doppler_hz, results.size(), c.updates);
+  report.line("  diffuse part H - e L divided by a_l, against the Kronecker form of the loaded matrices");
+  for (int l = 0; l < fce::kTaps; ++l) {
+    double worst = 0, worst_se = 0;
+    std::vector<Complex> mean(256);
+    for (int u = 0; u < 16; ++u)
+      for (int w = 0; w < 16; ++w) {
+        std::vector<double> re, im;
+        for (const auto& r : results) {
+          re.push_back(r.tap[l].covariance[16 * u + w].real());
+          im.push_back(r.tap[l].covariance[16 * u + w].imag());
+        }
+        const Spread sr = spread(re), si = spread(im);
+        mean[16 * u + w] = Complex(sr.mean, si.mean);
+        const Complex expected = receive[u / 4][w / 4] * std::conj(transmit[u % 4][w % 4]);
+        const double error = std::abs(mean[16 * u + w] - expected);
+        if (error > worst) {
+          worst = error;
+          worst_se = std::hypot(sr.error, si.error);
+        }
+      }
+    report.line(" tap %d: K = %g, f_los = %+g Hz, largest covariance error standard error %.1e", l, kLosK[l],
+                kLosHz[l], worst_se);
+    report.check("16x16 covariance vs Kronecker, largest error", worst, kTolSpatialFast);
+  }
+}
+
+void summarize_los_budget(Report& report, const std::vector<LosResult>& results) {
+  uint64_t mismatches = 0, points = 0, saturations = 0;
+  double phasor = 0, ratio = 0, error = 0;
+  for (const auto& r : results) {
+    mismatches += r.phase_mismatches;
+    phasor = std::max(phasor, r.phasor_error);
+    ratio = std::max(ratio, r.budget_ratio);
+    error = std::max(error, r.budget_error);
+    points += r.budget_points;
+    saturations += r.coef_saturations;
+  }
+  report.line("  LOS phase accumulator against psi + s Phi mod 2^32: %llu mismatches", (unsigned long long)mismatches);
+  report.check("LOS phase accumulator mismatches", double(mismatches), 0);
+  report.check("largest LOS phasor error (LSB of 2^-16)", phasor, kTolLosPhasor);
+  report.line("  H against 4 a B + L exp(j 2 pi p / 2^32), %llu parts: largest error %.3f LSB of 2^-14",
+              (unsigned long long)points, error);
+  report.check("largest H error over its bound 0.5 + 1.1 (|Lr| + |Li|) / 2^18", ratio, kTolLosBudget);
+  report.line("  coefficient clamps %llu", (unsigned long long)saturations);
+}
+
+int run_los(const std::string& out, int threads, int seeds, int updates) {
+  const auto start = std::chrono::steady_clock::now();
+  const std::vector<LosCase> cases = {
+      {"los", 1000, false, updates, 300, 4, 0x5000},
+      {"los_corr", 1000, true, updates, 0, 4, 0x6000},
+  };
+
+  std::vector<std::vector<LosResult>> results(cases.size(), std::vector<LosResult>(seeds));
+  std::atomic<size_t> next{0};
+  const size_t tasks = cases.size() * size_t(seeds);
+  auto worker = [&]() {
+    for (size_t t = next++; t < tasks; t = next++) {
+      const size_t which = t / size_t(seeds);
+      const int seed = int(t % size_t(seeds));
+      results[which][seed] = run_los_seed(cases[which], seed);
+    }
+  };
+  std::vector<std::thread> pool;
+  for (int t = 0; t < threads; ++t) pool.emplace_back(worker);
+  for (auto& thread : pool) thread.join();
+
+  std::vector<double> grid;
+  for (int n = 1; n <= kEnvelopeBins; ++n) grid.push_back(n * kEnvelopeStep);
+
+  Report report(out + "/stats.txt");
+  report.line("fce_stats --los: %d seeds per case, %d threads", seeds, threads);
+  summarize_los_identity(report, cases[0], results[0], grid, threads, out);
+  report.line("%s", "");
+  report.line("case %s: phase accumulator, phasor and H error", cases[0].name.c_str());
+  summarize_los_budget(report, results[0]);
+  summarize_los_correlated(report, cases[1], results[1]);
+  report.line("%s", "");
+  report.line("case %s: phase accumulator, phasor and H error", cases[1].name.c_str());
+  summarize_los_budget(report, results[1]);
+
+  const double seconds = std::chrono::duration<double>(std::chrono::steady_clock::now() - start).count();
+  report.line("%s", "");
+  report.line("misses %d, wall time %.0f s", report.misses(), seconds);
+  return report.misses() ? 1 : 0;
+}
+
 }  // namespace
 
 // ============================================================================
@@ -629,6 +1138,7 @@ int main(int argc, char** argv) {
   int seeds = 40;
   int fast_updates = 1 << 17;
   int slow_updates = 1 << 20;
+  bool los = false;
 
   for (int a = 1; a < argc; ++a) {
     const std::string arg = argv[a];
@@ -645,8 +1155,9 @@ int main(int argc, char** argv) {
     else if (arg == "--seeds") seeds = std::stoi(value());
     else if (arg == "--fast-updates") fast_updates = std::stoi(value());
     else if (arg == "--slow-updates") slow_updates = std::stoi(value());
+    else if (arg == "--los") los = true;
     else {
-      std::fprintf(stderr, "usage: fce_stats [--tables DIR] [--out DIR] [--threads N] [--seeds N]"
+      std::fprintf(stderr, "usage: fce_stats [--los] [--tables DIR] [--out DIR] [--threads N] [--seeds N]"
                            " [--fast-updates N] [--slow-updates N]\n");
       return 2;
     }
@@ -658,6 +1169,9 @@ int main(int argc, char** argv) {
     std::fprintf(stderr, "fce_stats: %s\n", error.what());
     return 2;
   }
+
+  // The LOS cases run the fast length
+  if (los) return run_los(out, threads, seeds, fast_updates);
 
   const auto start = std::chrono::steady_clock::now();
   const std::vector<Case> cases = {

@@ -86,6 +86,8 @@ module fce_top
 
   logic [8:0]       coef_pm_addr, dp_pm_addr;
   logic [31:0]      coef_pm_data, dp_pm_data;
+  logic [8:0]       coef_lm_addr;
+  logic [17:0]      coef_lm_data;
 
   logic [131:0]     dp_status;
   logic [48:0]      coef_status;
@@ -119,6 +121,8 @@ module fce_top
     .coef_clk      (coef_clk),
     .coef_pm_addr  (coef_pm_addr),
     .coef_pm_data  (coef_pm_data),
+    .coef_lm_addr  (coef_lm_addr),
+    .coef_lm_data  (coef_lm_data),
     .dp_clk        (dp_clk),
     .dp_pm_addr    (dp_pm_addr),
     .dp_pm_data    (dp_pm_data),
@@ -368,7 +372,9 @@ module fce_top
     .cm_wr_data      (cm_wr_data),
     .saturation_count(coef_saturations),
     .max_cycles      (max_cycles),
-    .preparing       (preparing)
+    .preparing       (preparing),
+    .lm_rd_addr      (coef_lm_addr),
+    .lm_rd_data      (coef_lm_data)
   );
 
   assign coef_status = {preparing, max_cycles, coef_saturations};

@@ -32,6 +32,7 @@ module coef_seq
   output logic         set_half,
   output logic         matrix_load,
   input  logic         product_finished,
+  input  logic         los_busy,
 
   output logic         zero_wr_en,
   output logic [7:0]   zero_wr_addr,
@@ -90,7 +91,8 @@ module coef_seq
 
   assign done_toggle = done_level;
 
-  assign dispatch = (state == IDLE) && pending;
+  // The LOS step after the products still uses lane 0's table path
+  assign dispatch = (state == IDLE) && pending && !los_busy;
 
   // A request can meet a running update only after a datapath reset has moved
   // the boundaries, and that restart discards the update. The update is

@@ -20,7 +20,9 @@ module coef_top #(
   output logic [75:0]  cm_wr_data,
   output logic [31:0]  saturation_count,
   output logic [15:0]  max_cycles,
-  output logic         preparing
+  output logic         preparing,
+  output logic [8:0]   lm_rd_addr,
+  input  logic [17:0]  lm_rd_data
 );
 
   // ==========================================================================
@@ -34,6 +36,7 @@ module coef_top #(
   logic       zero_wr_en;
   logic [7:0] zero_wr_addr;
   logic       product_abort;
+  logic       los_busy;
 
   coef_seq sequence_control (
     .clk(clk), .rst(rst),
@@ -45,6 +48,7 @@ module coef_top #(
     .active_half(active_half),
     .product_start(product_start), .switch_mode(switch_mode), .kept_valid(kept_valid),
     .set_half(set_half), .matrix_load(matrix_load), .product_finished(product_finished),
+    .los_busy(los_busy),
     .zero_wr_en(zero_wr_en), .zero_wr_addr(zero_wr_addr), .product_abort(product_abort),
     .max_cycles(max_cycles)
   );
@@ -58,6 +62,12 @@ module coef_top #(
   logic [67:0]       param_wr_data;
   logic [15:0][35:0] rrx_shadow, rtx_shadow;
   logic [5:0][17:0]  amplitude_shadow;
+  logic              increment_wr_en, phase_wr_en, anchor_wr_en;
+  logic [3:0]        increment_wr_addr;
+  logic [26:0]       increment_wr_data;
+  logic [2:0]        phase_wr_tap, anchor_wr_tap;
+  logic [31:0]       phase_wr_data;
+  logic [35:0]       anchor_wr_data;
 
   osc_prep #(.TABLE_FILE(TABLE_FILE)) preparation (
     .clk(clk), .rst(rst),
@@ -65,7 +75,11 @@ module coef_top #(
     .busy(preparing), .finished(prepare_finished),
     .pm_rd_addr(pm_rd_addr), .pm_rd_data(pm_rd_data),
     .param_wr_en(param_wr_en), .param_wr_addr(param_wr_addr), .param_wr_data(param_wr_data),
-    .rrx(rrx_shadow), .rtx(rtx_shadow), .amplitude(amplitude_shadow)
+    .rrx(rrx_shadow), .rtx(rtx_shadow), .amplitude(amplitude_shadow),
+    .increment_wr_en(increment_wr_en), .increment_wr_addr(increment_wr_addr),
+    .increment_wr_data(increment_wr_data),
+    .phase_wr_en(phase_wr_en), .phase_wr_tap(phase_wr_tap), .phase_wr_data(phase_wr_data),
+    .anchor_wr_en(anchor_wr_en), .anchor_wr_tap(anchor_wr_tap), .anchor_wr_data(anchor_wr_data)
   );
 
   // ==========================================================================
@@ -77,6 +91,18 @@ module coef_top #(
   logic [3:0][17:0] gain_re, gain_im;
   logic [3:0][1:0]  gain_clamps;
 
+  // Lane 0 lends its table path to the LOS step
+  logic             lane_issue;
+  logic [31:0]      lane_phase;
+  logic [3:0][17:0] lane_cosine, lane_sine;
+
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [3:0][17:0] unused_cosine, unused_sine;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign unused_cosine = lane_cosine;
+  assign unused_sine   = lane_sine;
+
   for (genvar e = 0; e < 2; e++) begin : engines
     doppler_engine #(.TABLE_FILE(TABLE_FILE)) engine (
       .clk(clk),
@@ -86,7 +112,9 @@ module coef_top #(
       .param_wr_data(param_wr_data),
       .gain_valid(gain_valid[2*e +: 2]), .gain_index(gain_index[2*e +: 2]),
       .gain_re(gain_re[2*e +: 2]), .gain_im(gain_im[2*e +: 2]),
-      .gain_clamps(gain_clamps[2*e +: 2])
+      .gain_clamps(gain_clamps[2*e +: 2]),
+      .los_issue({1'b0, e == 0 ? lane_issue : 1'b0}), .los_phase(lane_phase),
+      .los_cosine(lane_cosine[2*e +: 2]), .los_sine(lane_sine[2*e +: 2])
     );
   end
 
@@ -98,6 +126,10 @@ module coef_top #(
   logic [7:0]  product_wr_addr;
   logic [75:0] product_wr_data;
   logic [3:0]  product_clamps;
+  logic        los_begin;
+  logic [2:0]  los_tap;
+  logic [2:0]  los_rd_addr;
+  logic [3:0][71:0] los_rd_data;
 
   corr_product correlation (
     .clk(clk), .rst(rst || product_abort),
@@ -107,7 +139,27 @@ module coef_top #(
     .matrix_load(matrix_load), .rrx_shadow(rrx_shadow), .rtx_shadow(rtx_shadow),
     .amplitude_shadow(amplitude_shadow),
     .cm_wr_en(product_wr_en), .cm_wr_addr(product_wr_addr), .cm_wr_data(product_wr_data),
-    .clamp_count(product_clamps)
+    .clamp_count(product_clamps),
+    .los_begin(los_begin), .los_tap(los_tap), .los_rd_addr(los_rd_addr), .los_rd_data(los_rd_data)
+  );
+
+  // ==========================================================================
+  // Line of sight
+  // ==========================================================================
+
+  los_unit line_of_sight (
+    .clk(clk), .rst(rst || product_abort),
+    .active_half(active_half), .step_zero(step_zero),
+    .prepare_start(prepare_start), .prepare_bank(prepare_bank), .switch_load(matrix_load),
+    .tap_begin(los_begin), .tap(los_tap), .product_finished(product_finished), .busy(los_busy),
+    .increment_wr_en(increment_wr_en), .increment_wr_addr(increment_wr_addr),
+    .increment_wr_data(increment_wr_data),
+    .phase_wr_en(phase_wr_en), .phase_wr_tap(phase_wr_tap), .phase_wr_data(phase_wr_data),
+    .anchor_wr_en(anchor_wr_en), .anchor_wr_tap(anchor_wr_tap), .anchor_wr_data(anchor_wr_data),
+    .lane_issue(lane_issue), .lane_phase(lane_phase),
+    .lane_cosine(lane_cosine[0]), .lane_sine(lane_sine[0]),
+    .lm_addr(lm_rd_addr), .lm_data(lm_rd_data),
+    .product_rd_addr(los_rd_addr), .product_rd_data(los_rd_data)
   );
 
   assign cm_wr_en   = product_wr_en || zero_wr_en;

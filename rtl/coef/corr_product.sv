@@ -25,7 +25,13 @@ module corr_product (
   output logic               cm_wr_en,
   output logic [7:0]         cm_wr_addr,
   output logic [75:0]        cm_wr_data,
-  output logic [3:0]         clamp_count
+  output logic [3:0]         clamp_count,
+
+  // Line-of-sight products, one tap per A segment, joined at H
+  output logic               los_begin,
+  output logic [2:0]         los_tap,
+  output logic [2:0]         los_rd_addr,
+  input  logic [3:0][71:0]   los_rd_data
 );
 
   localparam logic signed [17:0] SLOPE_SCALE = 18'sd67109;
@@ -183,9 +189,14 @@ module corr_product (
   // G[k][t] for the A product, k = inner, t = outer
   assign gain_rd_addr = {issued.tap, issued.inner, issued.outer};
 
+  // The LOS products of a tap take the 64 cycles from its A segment on, and
+  // land before its H, which follows the next A or the last gap
+  assign los_begin = (segment == SEG_A) && (step == 5'd0);
+  assign los_tap   = tap;
+
   control_t control [1:6];
   /* verilator lint_off UNUSEDSIGNAL */
-  control_t control_4, control_5, control_6;
+  control_t control_3, control_4, control_5, control_6;
   /* verilator lint_on UNUSEDSIGNAL */
 
   // Icarus cannot select a struct member of an unpacked array element, so the
@@ -199,6 +210,7 @@ module corr_product (
     end
   end
 
+  assign control_3 = control[3];
   assign control_4 = control[4];
   assign control_5 = control[5];
   assign control_6 = control[6];
@@ -219,7 +231,6 @@ module corr_product (
   logic [33:0]        current [4], previous [4];
   logic signed [17:0] operand_a [8], operand_b [8];
   logic signed [17:0] mul_a [8], mul_b [8];
-  logic signed [17:0] mul_b_4 [8];
   control_t           operand_control;
 
   assign operand_control = control[2];
@@ -289,7 +300,23 @@ module corr_product (
       mul_a[i]   <= operand_a[i];
       mul_b[i]   <= operand_b[i];
       product[i] <= mul_a[i] * mul_b[i];
-      mul_b_4[i] <= mul_b[i];
+    end
+  end
+
+  // Stage 4: side term of H, beside the products
+  // 4 a B + E + 2^17 is formed in two adds. Bit 17 of a is outside the
+  // multiplier, so its share 2^19 B joins the LOS sum E + 2^17 here, and
+  // stage 5 adds 4 a[16:0] B.
+  logic signed [39:0] side [8];
+
+  assign los_rd_addr = {control_3.tap[0], control_3.inner};
+
+  always_ff @(posedge clk) begin
+    for (int u = 0; u < 4; u++) begin
+      for (int part = 0; part < 2; part++) begin
+        side[2*u + part] <= 40'($signed(los_rd_data[u][71 - 36*part -: 36]))
+                          + (1'(amplitude[control_3.tap] >> 17) ? (40'(mul_b[2*u + part]) <<< 19) : 40'sd0);
+      end
     end
   end
 
@@ -326,9 +353,7 @@ module corr_product (
       term_re[j] <= 40'(product[4*j])     - 40'(product[4*j + 1]);
       term_im[j] <= 40'(product[4*j + 2]) + 40'(product[4*j + 3]);
     end
-    for (int i = 0; i < 8; i++) begin
-      scaled[i] <= 40'(product[i]) + (1'(amplitude[control_4.tap] >> 17) ? (40'(mul_b_4[i]) <<< 17) : 40'sd0);
-    end
+    for (int i = 0; i < 8; i++) scaled[i] <= (40'(product[i]) <<< 2) + side[i];
     if (control_4.op == OP_S) begin
       for (int u = 0; u < 4; u++) begin
         slope[{control_4.inner, 2'(u)}] <= {21'((40'(product[2*u])     + 40'sd8192) >>> 14),
@@ -350,8 +375,8 @@ module corr_product (
     if (control_5.op == OP_H) begin
       for (int u = 0; u < 4; u++) begin
         logic signed [39:0] round_re, round_im;
-        round_re = (scaled[2*u]     + 40'sd32768) >>> 16;
-        round_im = (scaled[2*u + 1] + 40'sd32768) >>> 16;
+        round_re = scaled[2*u]     >>> 18;
+        round_im = scaled[2*u + 1] >>> 18;
         h_new[{control_5.inner, 2'(u)}] <= {sat17(round_re), sat17(round_im)};
         h_clamps[2*u]     <= clamps17(round_re);
         h_clamps[2*u + 1] <= clamps17(round_im);

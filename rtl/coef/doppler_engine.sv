@@ -21,7 +21,12 @@ module doppler_engine #(
   output logic [1:0][4:0]         gain_index,
   output logic [1:0][17:0]        gain_re,
   output logic [1:0][17:0]        gain_im,
-  output logic [1:0][1:0]         gain_clamps
+  output logic [1:0][1:0]         gain_clamps,
+
+  input  logic [1:0]              los_issue,
+  input  logic [31:0]             los_phase,
+  output logic [1:0][17:0]        los_cosine,
+  output logic [1:0][17:0]        los_sine
 );
 
   for (genvar lane = 0; lane < 2; lane++) begin : lanes
@@ -33,7 +38,9 @@ module doppler_engine #(
       .param_wr_data(param_wr_data),
       .gain_valid(gain_valid[lane]), .gain_index(gain_index[lane]),
       .gain_re(gain_re[lane]), .gain_im(gain_im[lane]),
-      .gain_clamps(gain_clamps[lane])
+      .gain_clamps(gain_clamps[lane]),
+      .los_issue(los_issue[lane]), .los_phase(los_phase),
+      .los_cosine(los_cosine[lane]), .los_sine(los_sine[lane])
     );
   end
 

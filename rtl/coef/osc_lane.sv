@@ -21,7 +21,13 @@ module osc_lane #(
   output logic [4:0]         gain_index,      // {tap, column}
   output logic signed [17:0] gain_re,
   output logic signed [17:0] gain_im,
-  output logic [1:0]         gain_clamps
+  output logic [1:0]         gain_clamps,
+
+  // Line-of-sight phases through the idle table path
+  input  logic               los_issue,
+  input  logic [31:0]        los_phase,
+  output logic signed [17:0] los_cosine,
+  output logic signed [17:0] los_sine
 );
 
   localparam int LAST = 10;
@@ -44,14 +50,19 @@ module osc_lane #(
     zero_d[0]   = step_zero;
   end
 
+  // A line-of-sight phase enters at stage 3 and takes the anchor path, but
+  // carries no valid bit, so it writes no state and adds to no gain
+  logic los_3;
+
   always_ff @(posedge clk) begin
     for (int s = 1; s <= LAST; s++) begin
       valid_d[s]  <= valid_d[s-1];
       oscillator_d[s]    <= oscillator_d[s-1];
-      anchor_d[s] <= anchor_d[s-1];
+      anchor_d[s] <= (s == 4) ? anchor_d[3] || los_3 : anchor_d[s-1];
     end
     zero_d[1] <= zero_d[0];
     zero_d[2] <= zero_d[1];
+    los_3     <= los_issue;
   end
 
   // Parameter memory
@@ -98,7 +109,9 @@ module osc_lane #(
   assign first_phase = oscillator_d[2][0] ? param_2[63:32] : param_2[31:0];
 
   always_ff @(posedge clk) begin
-    phase_d[3] <= zero_d[2] ? first_phase : state_2[67:36] + param_2[67:36];
+    if (los_issue)     phase_d[3] <= los_phase;
+    else if (zero_d[2]) phase_d[3] <= first_phase;
+    else               phase_d[3] <= state_2[67:36] + param_2[67:36];
     for (int s = 4; s <= 9; s++) phase_d[s] <= phase_d[s-1];
   end
 
@@ -164,6 +177,9 @@ module osc_lane #(
     rotated_re <= sat18(rotate_re);
     rotated_im <= sat18(rotate_im);
   end
+
+  assign los_cosine = anchor_re;
+  assign los_sine   = anchor_im;
 
   // Stage 10: new rotation state, write back, gain sum
   logic signed [17:0] z_re, z_im;

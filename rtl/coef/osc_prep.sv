@@ -25,14 +25,26 @@ module osc_prep
 
   output logic [15:0][35:0]  rrx,
   output logic [15:0][35:0]  rtx,
-  output logic [5:0][17:0]   amplitude
+  output logic [5:0][17:0]   amplitude,
+
+  // Line-of-sight increments and phases of the shadow profile
+  output logic               increment_wr_en,
+  output logic [3:0]         increment_wr_addr,
+  output logic [26:0]        increment_wr_data,
+  output logic               phase_wr_en,
+  output logic [2:0]         phase_wr_tap,
+  output logic [31:0]        phase_wr_data,
+  output logic               anchor_wr_en,
+  output logic [2:0]         anchor_wr_tap,
+  output logic [35:0]        anchor_wr_data
 );
 
   typedef enum logic [2:0] {IDLE, LOAD, SEED, RUN, DRAIN} state_t;
 
-  // The last {Delta, r} write leaves fifteen cycles after the last issue
-  localparam int DRAIN_TIME = 13;
-  localparam int READS      = 96;
+  // The last {Delta, r} write leaves fifteen cycles after the last issue,
+  // and the last line-of-sight anchor seventeen
+  localparam int DRAIN_TIME = 17;
+  localparam int READS      = 102;
 
   state_t      state;
   logic        bank_held, half_held;
@@ -100,7 +112,8 @@ module osc_prep
   end
 
   // Profile words
-  // Order: seed low and high, D of taps 0 to 5, then words 0x00 to 0x57
+  // Order: seed low and high, D of taps 0 to 5, words 0x00 to 0x57, then the
+  // line-of-sight increments 0x60 to 0x65
   logic [7:0]       word;
   logic             capture;
   logic [7:0]       captured_word;
@@ -110,7 +123,8 @@ module osc_prep
   always_comb begin
     if (position < 7'd2)      word = PW_SEED + 8'(position);
     else if (position < 7'd8) word = PW_DOPPLER + 8'(position - 7'd2);
-    else                      word = 8'(position - 7'd8);
+    else if (position < 7'd96) word = 8'(position - 7'd8);
+    else                      word = PW_LOS + 8'(position - 7'd96);
   end
 
   assign pm_rd_addr = {bank_held, word};
@@ -146,21 +160,23 @@ module osc_prep
   end
 
   // Oscillator generator
-  // One draw per oscillator, phi from bits 63:32 and theta from bits 31:0
+  // One draw per oscillator, phi from bits 63:32 and theta from bits 31:0.
+  // The six line-of-sight phases psi follow on the even drain cycles.
   logic [63:0] generator, drawn;
   logic [31:0] phi, phi_before;
   logic [3:0]  member;
-  logic        issue;
+  logic        issue, los_issue;
 
-  assign member = count[3:0];
-  assign issue  = (state == RUN) && !odd;
-  assign drawn  = xorshift64(generator);
-  assign phi    = drawn[63:32];
+  assign member    = count[3:0];
+  assign issue     = (state == RUN) && !odd;
+  assign los_issue = (state == DRAIN) && !odd && (drain < 5'd12);
+  assign drawn     = xorshift64(generator);
+  assign phi       = drawn[63:32];
 
   always_ff @(posedge clk) begin
     if (state == SEED) begin
       generator <= seed_or_c0({seed_high, seed_low});
-    end else if (issue) begin
+    end else if (issue || los_issue) begin
       generator  <= drawn;
       phi_before <= phi;
     end
@@ -176,7 +192,7 @@ module osc_prep
   assign alpha = {member, drawn[31:4]};
 
   cs_unit #(.TABLE_FILE(TABLE_FILE)) table_path (
-    .clk(clk), .phase(odd ? delta_in : alpha),
+    .clk(clk), .phase(odd ? delta_in : (los_issue ? phi : alpha)),
     .mul_offset(mul_offset), .mul_sine(mul_sine), .mul_cosine(mul_cosine),
     .product_sine(product_sine), .product_cosine(product_cosine),
     .cosine(cosine), .sine(sine)
@@ -225,6 +241,30 @@ module osc_prep
 
   assign done_tag = tag[14];
   assign pair     = {count[10:8], count[5:4], count[3:1]};
+
+  // Line-of-sight words
+  // Increments go to {half, tap}. The anchor cs(psi) of each phase leaves
+  // the table six cycles after its draw.
+  always_ff @(posedge clk) begin
+    increment_wr_en <= 1'b0;
+    phase_wr_en     <= 1'b0;
+    anchor_wr_en    <= 1'b0;
+    if (capture && captured_word >= PW_LOS && captured_word < PW_LOS + 8'd6) begin
+      increment_wr_en   <= 1'b1;
+      increment_wr_addr <= {half_held, 3'(captured_word - PW_LOS)};
+      increment_wr_data <= pm_rd_data[26:0];
+    end
+    if (los_issue) begin
+      phase_wr_en   <= 1'b1;
+      phase_wr_tap  <= 3'(drain >> 1);
+      phase_wr_data <= phi;
+    end
+    if ((state == DRAIN) && !odd && drain >= 5'd6 && drain < 5'd18) begin
+      anchor_wr_en   <= 1'b1;
+      anchor_wr_tap  <= 3'((drain - 5'd6) >> 1);
+      anchor_wr_data <= {cosine, sine};
+    end
+  end
 
   always_ff @(posedge clk) begin
     param_wr_en <= 4'b0;

@@ -36,6 +36,7 @@ package fce_pkg;
   localparam logic [7:0] PW_GAIN      = 8'h50;
   localparam logic [7:0] PW_NOISE     = 8'h54;
   localparam logic [7:0] PW_SEED      = 8'h58;
+  localparam logic [7:0] PW_LOS       = 8'h60;
   localparam logic [7:0] PW_DELAY     = 8'h80;
 
   // Seeded generator

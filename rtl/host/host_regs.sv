@@ -42,9 +42,11 @@ module host_regs #(
 
   // Profile memory, host port
   output logic             pm_write,
-  output logic [8:0]       pm_address,
+  output logic [9:0]       pm_address,        // {bank, word}
   output logic [31:0]      pm_write_data,
   input  logic [31:0]      pm_read_data,
+  output logic             los_write,
+  input  logic [17:0]      los_read_data,
 
   // Read-only status
   input  logic [3:0]       locked,
@@ -91,7 +93,7 @@ module host_regs #(
   localparam logic [13:0] A_RX_STATE         = 14'h0004;   // 0x0010 to 0x0013
   localparam logic [13:0] A_RX_FRAME_ERRORS  = 14'h0005;   // 0x0014 to 0x0017
   localparam logic [13:0] A_OUT_SATURATIONS  = 14'h0006;   // 0x0018 to 0x001B
-  localparam logic [7:0]  A_PROFILE          = 8'h10;      // 0x1000 to 0x10FF
+  localparam logic [6:0]  A_PROFILE          = 7'h08;      // 0x1000 to 0x11FF
 
   localparam logic [31:0] ID_VALUE           = 32'h46434531;
   localparam int          SOFT_RESET_DP      = 5;
@@ -115,7 +117,7 @@ module host_regs #(
   logic       write_phase_step, phase_refused;
 
   assign port             = bus_address[1:0];
-  assign profile_window   = (bus_address[15:8] == A_PROFILE);
+  assign profile_window   = (bus_address[15:9] == A_PROFILE);
   assign write_control    = bus_write && (bus_address == A_CONTROL);
   assign write_soft_reset = bus_write && (bus_address == A_SOFT_RESET);
   assign write_sticky     = bus_write && (bus_address == A_STICKY);
@@ -164,12 +166,15 @@ module host_regs #(
   // Profile memory port
   // ==========================================================================
 
-  // Reads and writes both see the shadow bank
-  logic write_refused;
+  // Reads and writes both see the shadow bank. Words 0x100 to 0x1BF go to
+  // the LOS memory, and writes to 0x1C0 to 0x1FF are dropped.
+  logic write_refused, los_word;
 
+  assign los_word      = bus_address[8] && (bus_address[7:6] != 2'b11);
   assign write_refused = write_profile && switch_busy;
-  assign pm_write      = write_profile && !switch_busy;
-  assign pm_address    = {~active_bank, bus_address[7:0]};
+  assign pm_write      = write_profile && !switch_busy && !bus_address[8];
+  assign los_write     = write_profile && !switch_busy && los_word;
+  assign pm_address    = {~active_bank, bus_address[8:0]};
   assign pm_write_data = bus_write_data;
 
   // ==========================================================================
@@ -263,8 +268,9 @@ module host_regs #(
 
   always_comb begin
     read_value = '0;
-    if (read_address[15:8] == A_PROFILE) begin
-      read_value = pm_read_data;
+    if (read_address[15:9] == A_PROFILE) begin
+      if (!read_address[8])                read_value = pm_read_data;
+      else if (read_address[7:6] != 2'b11) read_value = {14'd0, los_read_data};
     end else begin
       case (read_address[15:2])
         A_RX_RELEASE:      read_value = {14'd0, arrival_valid[read_port], margin_fault[read_port],

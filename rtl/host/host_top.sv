@@ -39,6 +39,8 @@ module host_top #(
   input  logic             coef_clk,
   input  logic [8:0]       coef_pm_addr,
   output logic [31:0]      coef_pm_data,
+  input  logic [8:0]       coef_lm_addr,
+  output logic [17:0]      coef_lm_data,
   input  logic             dp_clk,
   input  logic [8:0]       dp_pm_addr,
   output logic [31:0]      dp_pm_data,
@@ -192,9 +194,13 @@ module host_top #(
   logic [15:0] bus_address;
   logic [31:0] bus_write_data, bus_read_data;
   logic        protocol_error, command_done;
-  logic        pm_write;
-  logic [8:0]  pm_address;
+  logic        pm_write, los_write;
+  // Bit 8 of the word selects the memory and is decoded in the registers
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [9:0]  pm_address;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [31:0] pm_write_data, pm_read_data;
+  logic [17:0] los_read_data;
 
   // Reading stops one cycle ahead of a host reset, so that no byte moves
   // while the parser is held
@@ -218,10 +224,16 @@ module host_top #(
   );
 
   profile_mem profiles (
-    .host_clk(usb_clk), .host_write(pm_write), .host_address(pm_address),
+    .host_clk(usb_clk), .host_write(pm_write), .host_address({pm_address[9], pm_address[7:0]}),
     .host_write_data(pm_write_data), .host_read_data(pm_read_data),
     .coef_clk(coef_clk), .coef_address(coef_pm_addr), .coef_read_data(coef_pm_data),
     .dp_clk(dp_clk), .dp_address(dp_pm_addr), .dp_read_data(dp_pm_data)
+  );
+
+  los_mem los_matrices (
+    .host_clk(usb_clk), .host_write(los_write), .host_address({pm_address[9], pm_address[7:0]}),
+    .host_write_data(pm_write_data[17:0]), .host_read_data(los_read_data),
+    .coef_clk(coef_clk), .coef_address(coef_lm_addr), .coef_read_data(coef_lm_data)
   );
 
   // ==========================================================================
@@ -392,7 +404,7 @@ module host_top #(
     .phase_step_busy(phase_step_busy), .phase_offset(phase_offset),
     .switch_toggle(switch_toggle), .ack_level(ack_level), .active_level(active_level),
     .pm_write(pm_write), .pm_address(pm_address), .pm_write_data(pm_write_data),
-    .pm_read_data(pm_read_data),
+    .pm_read_data(pm_read_data), .los_write(los_write), .los_read_data(los_read_data),
     .locked(locked_shown), .enabled(dp_now.enabled), .margin_fault(dp_now.margin_fault),
     .tx_margin_fault(tx_now.margin_fault), .restarting(dp_now.restarting),
     .preparing(coef_now.preparing), .pll_lock(pll_lock_level),

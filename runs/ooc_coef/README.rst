@@ -130,7 +130,63 @@ Fixes, seed 1       28          126.29      539         clamp flags into the reg
 Final, seeds 1-3    28          125.83 min  530         clamp flags, anchor select, B clamp
 ==================  ==========  ==========  ==========  =============
 
-6 Not Checked
+6 Line-of-Sight Units
+=====================
+
+The line-of-sight unit (``los_unit``), its use of lane 0's table path and
+the joined H rounding were added to the coefficient domain, and the LOS
+memory (one DP16KD) to the host domain. Both netlists below come from
+``flow/ooc_coef.sh`` with the tools of this run, on the sources before and
+after the change, seed 1.
+
+.. code-block:: text
+
+   bash flow/ooc_coef.sh build/los_rtl/ooc_before 1     (sources before the change)
+   bash flow/ooc_coef.sh build/los_rtl/ooc_after 1
+
+The synthesized cells of ``coef_top`` are listed below. LUTs count logic
+LUT4s plus two per CCU2C, as in section 3. The LOS memory sits in the host
+domain and is counted in its own row.
+
+==================  ========  ========  ======  ==============
+Resource            Before    After     Added   Tenth of engines
+==================  ========  ========  ======  ==============
+LUT4 + 2 CCU2C      12,419    12,960    541     405
+TRELLIS_DPR16X4     0         113       113
+TRELLIS_FF          14,303    14,717    414     514
+DP16KD              33        33 + 1    1       2.8
+MULT18X18D          28        29        1       1.6
+==================  ========  ========  ======  ==============
+
+Every DPR16X4 takes a TRELLIS_RAMW cell and RAM-mode LUTs, and nextpnr
+reports 13,077 TRELLIS_COMB before and 14,336 after (1,259 more), so the
+LUT growth misses the plan's tenth of the engines by a wide margin. Most of
+it is the storage of the sums ``E + 2^17``. The H stage rounds four entries
+per cycle, and one multiplier finishes an entry every four cycles, so all 16
+sums of a tap (1,152 bits) must be held at once, and the memories hold two
+taps. Held in flip-flops instead, the sums alone would exceed the flip-flop
+tenth. The eight side adders of the H stage account for most of the CCU2C
+growth (1,641 to 1,775).
+
+The busy cycles did not change. The coefficient unit bench gives 530 cycles
+from the request event to the completion flip over its 85 updates, with a
+line-of-sight profile switched in at update 26, and every top-level CI case reads
+COEF_MAX_CYCLES as 530. The preparation takes 3,095 cycles, four more than
+before.
+
+Both netlists meet 100 MHz after routing on seed 1, 122.91 MHz before and
+121.71 MHz after. The critical path after the change is the existing one
+from a correlation operand register through its multiplier to the product
+register (3.46 ns logic, 4.76 ns routing). nextpnr reports only the
+critical path, so the line-of-sight paths were not ranked. Only seed 1 was
+run, and the full design was not placed and routed with the change.
+
+.. code-block:: text
+
+   Info: Max frequency for clock 'clk': 122.91 MHz (PASS at 100.00 MHz)    (before, routed)
+   Info: Max frequency for clock 'clk': 121.71 MHz (PASS at 100.00 MHz)    (after, routed)
+
+7 Not Checked
 =============
 
 The run is out of context with one clock, so the crossings to the datapath

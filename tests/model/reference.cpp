@@ -56,6 +56,12 @@ std::vector<uint64_t> draws(uint64_t seed) {
   return out;
 }
 
+uint32_t los_phase(uint64_t seed, int l) {
+  uint64_t x = seeded(seed);
+  for (int d = 0; d <= 1536 + l; ++d) x = xorshift(x);
+  return uint32_t(x >> 32);
+}
+
 // ----------------------------------------------------------------------------
 // Cosine and sine
 // ----------------------------------------------------------------------------
@@ -148,6 +154,14 @@ Fields decode(const ProfileBank& bank) {
   for (int j = 0; j < 4; ++j)
     for (int i = 0; i < 4; ++i)
       for (int l = 0; l < 6; ++l) f.delay[j][i][l] = bank.word[0x80 + 8 * (4 * j + i) + l] & 0xFFF;
+
+  // Phi_l is 27 bits signed, L_l[r][t] at 0x100 + 2 (16 l + 4 r + t)
+  for (int l = 0; l < 6; ++l) {
+    int64_t v = bank.word[0x60 + l] & 0x7FFFFFF;
+    f.los_increment[l] = v >= 0x4000000 ? v - 0x8000000 : v;
+    for (int r = 0; r < 4; ++r)
+      for (int t = 0; t < 4; ++t) f.los[l][r][t] = complex18(bank, 0x100 + 2 * (16 * l + 4 * r + t));
+  }
   return f;
 }
 
@@ -180,6 +194,7 @@ Coef rotate(Coef z, int32_t rr, int32_t ri, uint64_t* clamps) {
 }
 
 Engine::Engine(const ProfileBank& bank) : fields(decode(bank)), oscillator(prepare(bank)) {
+  for (int l = 0; l < 6; ++l) los_phase[l] = ref::los_phase(fields.seed, l);
   for (const auto& o : oscillator) {
     phase.push_back(o.phi);
     fce::CS anchor = cs(o.phi);
@@ -189,6 +204,7 @@ Engine::Engine(const ProfileBank& bank) : fields(decode(bank)), oscillator(prepa
 
 void Engine::advance() {
   ++step;
+  for (int l = 0; l < 6; ++l) los_phase[l] = uint32_t(los_phase[l] + uint64_t(fields.los_increment[l]));
   for (size_t o = 0; o < oscillator.size(); ++o) {
     phase[o] += oscillator[o].delta;
     if (step % 16 == o % 16) {
@@ -267,6 +283,28 @@ Matrix matrices(const Fields& fields, const std::vector<Coef>& z, uint64_t* clam
   return h;
 }
 
+Matrix los_matrices(const Fields& fields, const std::vector<Coef>& z, const std::array<uint32_t, 6>& los_phase,
+                    uint64_t* clamps) {
+  std::array<Coef, 96> gain = gains(z, clamps);
+  Matrix h{};
+  for (int l = 0; l < 6; ++l) {
+    Square a{};
+    Square b{};
+    correlate(fields, gain, l, &a, &b, clamps);
+    fce::CS e = cs(los_phase[l]);
+    for (int r = 0; r < 4; ++r) {
+      for (int t = 0; t < 4; ++t) {
+        // 2^-16 a times 2^-14 B is 2^-30, so 4 a B and e L share the weight 2^-32
+        const Coef& los = fields.los[l][r][t];
+        int64_t re = 4 * fields.amplitude[l] * b[r][t].re + int64_t(e.c) * los.re - int64_t(e.s) * los.im;
+        int64_t im = 4 * fields.amplitude[l] * b[r][t].im + int64_t(e.c) * los.im + int64_t(e.s) * los.re;
+        h[24 * r + 6 * t + l] = Coef{int32_t(sat(rnd(re, 18), 17, clamps)), int32_t(sat(rnd(im, 18), 17, clamps))};
+      }
+    }
+  }
+  return h;
+}
+
 // ----------------------------------------------------------------------------
 // Coefficient sets
 // ----------------------------------------------------------------------------
@@ -306,7 +344,7 @@ const Matrix& Channel::matrix(size_t segment, uint32_t k) {
   Engine& engine = engine_[segment];
   while (history.size() <= step) {
     if (!history.empty()) engine.advance();
-    history.push_back(matrices(fields_[segment], engine.z));
+    history.push_back(los_matrices(fields_[segment], engine.z, engine.los_phase));
   }
   return history[step];
 }

@@ -34,6 +34,7 @@ uint64_t xorshift(uint64_t x);
 uint64_t seeded(uint64_t seed);
 uint64_t noise_seed(uint64_t seed, int output);
 std::vector<uint64_t> draws(uint64_t seed);
+uint32_t los_phase(uint64_t seed, int l);      // psi_l, upper half of draw 1536 + l
 
 // ----------------------------------------------------------------------------
 // Tables in use
@@ -57,6 +58,8 @@ struct Fields {
   std::array<int64_t, 4> level{};
   uint64_t seed = 0;
   int64_t delay[4][4][6] = {};        // [j][i][l]
+  std::array<int64_t, 6> los_increment{};
+  std::array<Square, 6> los{};        // [l][r][t]
 };
 
 Fields decode(const ProfileBank& bank);
@@ -81,12 +84,18 @@ class Engine {
   std::vector<Oscillator> oscillator;
   std::vector<uint32_t> phase;
   std::vector<Coef> z;
+  std::array<uint32_t, 6> los_phase{};
 };
 
 std::array<Coef, 96> gains(const std::vector<Coef>& z, uint64_t* clamps = nullptr);
 void correlate(const Fields& fields, const std::array<Coef, 96>& gain, int l, Square* a, Square* b,
                uint64_t* clamps = nullptr);
+// Release 1.0 formula, H = sat17(rnd(a B, 16)), no LOS term
 Matrix matrices(const Fields& fields, const std::vector<Coef>& z, uint64_t* clamps = nullptr);
+
+// H = sat17(rnd(4 a B + e L, 18)) with e = cs(p_l)
+Matrix los_matrices(const Fields& fields, const std::vector<Coef>& z, const std::array<uint32_t, 6>& los_phase,
+                    uint64_t* clamps = nullptr);
 
 int32_t slope(int32_t from, int32_t to);
 int32_t interpolate(int32_t h, int32_t slope, int t, bool* clamped = nullptr);

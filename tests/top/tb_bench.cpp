@@ -151,8 +151,14 @@ bool read_profile(const std::string& path, fce::ProfileBank* bank) {
     bool good = true;
     while (fields >> token) {
       int64_t v = 0;
-      if (key == "tap" && value.size() == 2) {
-        try { doppler_hz = std::stod(token); } catch (const std::exception&) { good = false; }
+      if ((key == "tap" && value.size() == 2) || (key == "los" && value.size() == 1)) {
+        try {
+          size_t used = 0;
+          doppler_hz = std::stod(token, &used);
+          if (used != token.size()) good = false;
+        } catch (const std::exception&) {
+          good = false;
+        }
         value.push_back(0);
         continue;
       }
@@ -177,7 +183,13 @@ bool read_profile(const std::string& path, fce::ProfileBank* bank) {
     } else if (good && key == "delay" && value.size() == 8 && in(value[0], 0, 3) && in(value[1], 0, 3)) {
       for (int l = 0; l < fce::kTaps; ++l)
         fce::set_delay(*bank, int(value[0]), int(value[1]), l, uint32_t(value[2 + l]));
-    } else if (good && key == "word" && value.size() == 2 && in(value[0], 0, 255)) {
+    } else if (good && key == "los" && value.size() == 2 && in(value[0], 0, 5) && std::fabs(doppler_hz) <= 1000.0) {
+      fce::set_los_increment(*bank, int(value[0]), fce::los_increment(doppler_hz));
+    } else if (good && key == "lmat" && value.size() == 5 && in(value[0], 0, 5) && in(value[1], 0, 3) &&
+               in(value[2], 0, 3) && in(value[3], -131072, 131071) && in(value[4], -131072, 131071)) {
+      fce::set_los(*bank, int(value[0]), int(value[1]), int(value[2]),
+                   fce::Coef{int32_t(value[3]), int32_t(value[4])});
+    } else if (good && key == "word" && value.size() == 2 && in(value[0], 0, fce::kProfileWords - 1)) {
       bank->word[size_t(value[0])] = uint32_t(value[1]);
     } else {
       std::printf("profile: %s line %d not understood\n", path.c_str(), number);
@@ -429,7 +441,11 @@ bool align_outputs(Epoch* e, const Grid& grid, Result* result) {
   {
     Run run = e->base;
     std::vector<Words> y;
-    const int64_t limit = e->slot_end - e->slot_begin + 4000;
+    // Loading LOS words moves the first profile start later, so the search
+    // runs at least to it, however short the compared stretch
+    int64_t limit = e->slot_end - e->slot_begin + 4000;
+    if (e->index == 0 && !bench.switches.empty())
+      limit = std::max(limit, int64_t(bench.switches.front().start) * fce::kSamplesPerUpdate + 4000);
     for (int64_t n = 0; n < limit && *std::min_element(model_first.begin(), model_first.end()) < 0; n += 250) {
       y.clear();
       run.step_to(n + 250, {0, 0, 0, 0}, 0, &y);

@@ -320,6 +320,54 @@ module tb_top;
       end
     end
     if (wrong == 0) note("profile window reads back as written");
+    if (profile_has_los(profile_id)) check_los_window(profile_id);
+  endtask
+
+  // ==========================================================================
+  // LOS memory
+  // ==========================================================================
+
+  // The LOS words of a profile go to a bank when the profile has any or the
+  // bank held a LOS profile before, so that a Rayleigh profile never runs
+  // on an older L. Rayleigh-only runs keep their release 1.0 timing.
+  bit los_loaded [2] = '{1'b0, 1'b0};
+
+  localparam int LOS_FIRST = 'h100;
+  localparam int LOS_WORDS = 'hC0;
+
+  function automatic bit profile_has_los(input int profile_id);
+    for (int w = LOS_FIRST; w < LOS_FIRST + LOS_WORDS; w++)
+      if (tb_profile_word(profile_id, w) != 0) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  task automatic write_los(input int profile_id, input int bank);
+    if (!profile_has_los(profile_id) && !los_loaded[bank]) return;
+    fifo.send(OP_BURST);
+    fifo.send(8'h11);
+    fifo.send(8'h00);
+    fifo.send(8'(LOS_WORDS));
+    for (int w = LOS_FIRST; w < LOS_FIRST + LOS_WORDS; w++) send_word(tb_profile_word(profile_id, w));
+    los_loaded[bank] = profile_has_los(profile_id);
+  endtask
+
+  // A read returns the 18 bits of a word in bits 17:0, and words 0x1C0 to
+  // 0x1FF read as zero
+  task automatic check_los_window(input int profile_id);
+    logic [31:0] value, expected;
+    int          wrong = 0;
+    for (int group = LOS_FIRST; group < 'h200; group += 16) begin
+      for (int w = group; w < group + 16; w++) send_read(REG_PROFILE + 16'(w));
+      for (int w = group; w < group + 16; w++) begin
+        take_reply(value);
+        expected = w < LOS_FIRST + LOS_WORDS ? tb_profile_word(profile_id, w) & 32'h3_FFFF : 32'h0;
+        if (value != expected) begin
+          wrong++;
+          if (wrong <= 4) fail($sformatf("LOS word %03h reads %08h, %08h expected", w, value, expected));
+        end
+      end
+    end
+    if (wrong == 0) note("LOS window reads back as written");
   endtask
 
   // ==========================================================================
@@ -1245,6 +1293,7 @@ module tb_top;
       finish_test();
     end
     burst_write(id, 0, 0);
+    write_los(id, 0);
     tb_bank_loaded(0, id);
 
     // The read waits for the burst, so the caller's timing starts after it
@@ -1252,9 +1301,10 @@ module tb_top;
   endtask
 
   // The boundary is found from PROFILE_START if it changes at acceptance,
-  // else from the rise of PREPARING
+  // else from the rise of PREPARING, each taken only from reads between two
+  // equal UPDATE_COUNT values
   task automatic request_second_switch(output logic [31:0] start);
-    logic [31:0] previous_start, count, value;
+    logic [31:0] previous_start, count_before, count, value;
     longint      deadline;
 
     reg_read(REG_PROFILE_START, previous_start);
@@ -1262,14 +1312,15 @@ module tb_top;
     deadline = $time + 40 * US;
     start = previous_start;
     forever begin
+      reg_read(REG_UPDATE_COUNT, count_before);
       reg_read(REG_PROFILE_START, value);
-      reg_read(REG_UPDATE_COUNT, count);
       reg_read(REG_STATUS, status);
-      if (value != previous_start) begin
+      reg_read(REG_UPDATE_COUNT, count);
+      if (count_before == count && value != previous_start) begin
         start = value;
         break;
       end
-      if (status[STATUS_PREPARING]) begin
+      if (count_before == count && status[STATUS_PREPARING]) begin
         start = count - 1 + SWITCH_LEAD;
         break;
       end
@@ -1577,6 +1628,97 @@ module tb_top;
     expect_register(REG_PROFILE_START, 2 * SWITCH_LEAD, "PROFILE_START after the switch");
     expect_sticky(STICKY_POWER_UP, "the switch after the datapath reset");
     tb_switch_started(2 * SWITCH_LEAD, 0, $time);
+    reg_read(REG_TX_SLIPS, tx_slips);
+  endtask
+
+  // ==========================================================================
+  // Switch sequence
+  // ==========================================================================
+
+  // Acceptance as in host_protocol, from reads between two equal
+  // UPDATE_COUNT values, then the acknowledge
+  task automatic request_switch(input int bank, output logic [31:0] start);
+    logic [31:0] previous, value, count_before, count_after;
+    longint      deadline;
+
+    reg_read(REG_PROFILE_START, previous);
+    send_write(REG_CONTROL, 32'h1);
+    deadline = $time + 40 * US;
+    forever begin
+      reg_read(REG_UPDATE_COUNT, count_before);
+      reg_read(REG_PROFILE_START, value);
+      reg_read(REG_STATUS, status);
+      reg_read(REG_UPDATE_COUNT, count_after);
+      if (count_before == count_after && value != previous) begin
+        start = value;
+        break;
+      end
+      if (count_before == count_after && status[STATUS_PREPARING]) begin
+        start = count_before - 1 + SWITCH_LEAD;
+        break;
+      end
+      if ($time > deadline) begin
+        fail($sformatf("switch to bank %0d not accepted within 40 us", bank));
+        finish_test();
+      end
+    end
+
+    deadline = $time + 150 * US;
+    while (status[STATUS_SWITCH_BUSY]) begin
+      if ($time > deadline) begin
+        fail($sformatf("switch to bank %0d not acknowledged within 150 us", bank));
+        finish_test();
+      end
+      #(1 * US);
+      reg_read(REG_STATUS, status);
+    end
+    if (status[STATUS_ACTIVE_BANK] != bank[0])
+      fail($sformatf("ACTIVE_BANK %0d after the switch to bank %0d", status[STATUS_ACTIVE_BANK], bank));
+    expect_register(REG_PROFILE_START, start, "PROFILE_START after the switch");
+    tb_switch_started(int'(start), bank, $time);
+  endtask
+
+  // Each profile of +switch_profiles (comma-separated) goes into the shadow
+  // bank and is switched in +switch_gap_updates updates after the last one
+  int switches_done = 0;
+
+  task automatic switch_sequence();
+    string       list = "";
+    string       path;
+    int          gap_updates = 4;
+    int          comma, id, bank;
+    logic [31:0] start;
+
+    void'($value$plusargs("switch_profiles=%s", list));
+    void'($value$plusargs("switch_gap_updates=%d", gap_updates));
+    if (list == "") begin
+      fail("+switch_profiles names no profile");
+      finish_test();
+    end
+
+    while (list != "") begin
+      comma = -1;
+      for (int c = 0; c < list.len() && comma < 0; c++) if (list[c] == ",") comma = c;
+      path = comma < 0 ? list : list.substr(0, comma - 1);
+      list = comma < 0 ? "" : list.substr(comma + 1, list.len() - 1);
+
+      monitor(longint'(gap_updates) * 250 * SAMPLE_PS);
+      reg_read(REG_STATUS, status);
+      bank = 1 - int'(status[STATUS_ACTIVE_BANK]);
+      id = tb_load_profile(path);
+      if (id < 0) begin
+        fail($sformatf("profile %s did not load", path));
+        finish_test();
+      end
+      burst_write(id, 0, 0);
+      write_los(id, bank);
+      tb_bank_loaded(bank, id);
+      expect_register(REG_PROFILE + 16'(GAIN_WORD_2), tb_profile_word(id, GAIN_WORD_2), "shadow bank word");
+
+      request_switch(bank, start);
+      switches_done++;
+      note($sformatf("switch %0d: %s in bank %0d from boundary %0d", switches_done, path, bank, start));
+    end
     reg_read(REG_TX_SLIPS, tx_slips);
   endtask
 
@@ -1977,6 +2119,7 @@ module tb_top;
     burst_write(0, 38, 90);
     burst_write(0, 128, 128);
     burst_write(0, 0, 0);
+    write_los(0, 1);
     tb_bank_loaded(1, 0);
     check_profile_window(0);
 
@@ -2021,6 +2164,7 @@ module tb_top;
       "reset_edge_coef_prepare": coef_reset(2);
       "reset_edge_dp": switch_after_datapath_reset(stagger, 1'b1);
       "host_protocol": host_protocol();
+      "switches":   switch_sequence();
       "coef_reset": coef_reset();
       "dp_reset":   datapath_reset(stagger);
       "resets": begin
@@ -2139,6 +2283,11 @@ module tb_top;
   longint  busy_total        = 0;
   int      busy_max          = 0;
   longint  late_requests     = 0;
+  logic [1:0]  busy_command      = '0;
+  logic [31:0] busy_index        = '0;
+  int          busy_max_by_command [3] = '{0, 0, 0};
+  int          commands_seen [3]       = '{0, 0, 0};
+  int          busy_worst_index [3]    = '{-1, -1, -1};
 
   always @(posedge dut.coef_clk) begin
     if (rates_armed) begin
@@ -2157,6 +2306,8 @@ module tb_top;
         last_request = coef_cycle;
         coef_requests++;
         coef_busy = 1'b1;
+        busy_command = dut.req_cmd;
+        busy_index   = dut.req_index;
       end
 
       if (dut.done_toggle != coef_done_seen && coef_busy) begin
@@ -2164,6 +2315,13 @@ module tb_top;
         completions++;
         busy_total += coef_cycle - last_request;
         if (int'(coef_cycle - last_request) > busy_max) busy_max = int'(coef_cycle - last_request);
+        if (busy_command <= 2'd2) begin
+          commands_seen[busy_command]++;
+          if (int'(coef_cycle - last_request) > busy_max_by_command[busy_command]) begin
+            busy_max_by_command[busy_command] = int'(coef_cycle - last_request);
+            busy_worst_index[busy_command]    = int'(busy_index);
+          end
+        end
       end
     end
     coef_request_seen = dut.req_toggle;
@@ -2175,6 +2333,7 @@ module tb_top;
   task automatic check_rates();
     int          updates_required = 0;
     int          busy_limit       = COEF_CYCLE_LIMIT;
+    int          switches_required;
     longint      samples_required;
     longint      compared_min     = -1;
     real         update_mean, sample_ps, dp_ps, coef_ps;
@@ -2210,6 +2369,16 @@ module tb_top;
     $display("rates: %0d samples compared per output with data on every input, %0d required",
              compared_min, samples_required);
     $display("rates: COEF_OVERRUNS %0d, STICKY %08h, UPDATE_COUNT %0d", overruns, sticky, count);
+    $display("rates: coef busy cycles worst by command: normal %0d over %0d updates (boundary %0d), prepare %0d over %0d (boundary %0d), switch %0d over %0d (boundary %0d)",
+             busy_max_by_command[0], commands_seen[0], busy_worst_index[0],
+             busy_max_by_command[1], commands_seen[1], busy_worst_index[1],
+             busy_max_by_command[2], commands_seen[2], busy_worst_index[2]);
+
+    // A run with switches must have measured the updates around each of them
+    if ($value$plusargs("rate_switches=%d", switches_required) &&
+        (commands_seen[1] < switches_required || commands_seen[2] < switches_required))
+      fail($sformatf("%0d prepare and %0d switch updates measured, %0d switches required",
+                     commands_seen[1], commands_seen[2], switches_required));
 
     if (coef_requests < updates_required || dp_requests < updates_required)
       fail($sformatf("%0d update requests, %0d required", coef_requests, updates_required));

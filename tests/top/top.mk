@@ -81,3 +81,16 @@ top-rates: $(TOP_BINARY)
 	$(TOP_PYTHON) tests/top/run_top.py --jobs $(TOP_RUN_JOBS) --limit 3600 --binary $(TOP_BINARY) \
 	    --logs $(TOP_BUILD)/logs --set rates
 	grep -h "^rates:" $(TOP_BUILD)/logs/rates_full.log
+
+# Line-of-sight cases, outside CI
+.PHONY: top-los
+top-los: $(TOP_BINARY)
+	$(TOP_PYTHON) tests/top/run_top.py --jobs $(TOP_RUN_JOBS) --binary $(TOP_BINARY) --logs $(TOP_BUILD)/logs --set los
+
+# Full-length rate run with seven profile switches and its planted switch
+# count, outside CI
+.PHONY: top-rates-switch
+top-rates-switch: $(TOP_BINARY)
+	$(TOP_PYTHON) tests/top/run_top.py --jobs $(TOP_RUN_JOBS) --limit 3600 --binary $(TOP_BINARY) \
+	    --logs $(TOP_BUILD)/logs --set rates_switch
+	grep -h "^rates:" $(TOP_BUILD)/logs/rates_switch.log

@@ -14,6 +14,8 @@ COEF   := $(ROOT)/rtl/coef/coef_ram.sv \
           $(ROOT)/rtl/coef/doppler_engine.sv \
           $(ROOT)/rtl/coef/osc_prep.sv \
           $(ROOT)/rtl/coef/corr_product.sv \
+          $(ROOT)/rtl/dp/mult18.sv \
+          $(ROOT)/rtl/coef/los_unit.sv \
           $(ROOT)/rtl/coef/coef_seq.sv \
           $(ROOT)/rtl/coef/coef_top.sv
 MODEL  := $(ROOT)/model/fce_model.cpp

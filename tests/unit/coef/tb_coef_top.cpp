@@ -62,6 +62,18 @@ fce::ProfileBank dense_profile() {
   }
   fce::set_rrx(bank, 0, 0, fce::Coef{131071, -131072});
   fce::set_rtx(bank, 3, 3, fce::Coef{-131072, 131071});
+
+  // Line of sight on every tap, increments of both signs up to the largest,
+  // and full-scale entries so that the joined sum clamps
+  const int32_t increment[6] = {fce::los_increment(500.0), fce::los_increment(-1000.0), 0,
+                                (1 << 26) - 1, -(1 << 26) + 1, 1};
+  for (int l = 0; l < 6; ++l) {
+    fce::set_los_increment(bank, l, increment[l]);
+    for (int r = 0; r < 4; ++r)
+      for (int t = 0; t < 4; ++t) fce::set_los(bank, l, r, t, fce::Coef{draw(), draw()});
+  }
+  fce::set_los(bank, 0, 0, 0, fce::Coef{131071, 131071});
+  fce::set_los(bank, 3, 2, 1, fce::Coef{-131072, -131072});
   fce::set_seed(bank, 0);
   return bank;
 }
@@ -97,6 +109,7 @@ struct Bench {
 
   void tick() {
     const uint32_t read_address = top->pm_rd_addr;
+    const uint32_t los_address = top->lm_rd_addr;
     const bool write = top->cm_wr_en;
     const uint32_t write_address = top->cm_wr_addr;
     const VlWide<3> data = top->cm_wr_data;
@@ -110,6 +123,7 @@ struct Bench {
       ++writes[half];
     }
     top->pm_rd_data = banks[(read_address >> 8) & 1].word[read_address & 255];
+    top->lm_rd_data = banks[(los_address >> 8) & 1].word[fce::kLosWord + (los_address & 255)] & 0x3FFFF;
     top->clk = 0;
     top->eval();
     ++cycle;
