@@ -232,8 +232,11 @@ They are held to the same table.
        two cycles after ports 0 and 1. With a two-cycle spread and the
        earliest arrival in cycle 1 no legal release set shares a tick.
      - serious
-     - None yet. Listed as a known issue.
-     - top-level ``anchor_equal_arrival_35000``, which fails
+     - A sample age d of 0 or 1 per port beside R, with the host rule of the
+       interface specification, section 8.3, and ``tools/release_rule.py``
+       (specification section 14.2).
+     - top-level ``anchor_equal_arrival_35000``, which failed before the
+       fix and passes now, and the arrival set (40 phases)
    * - S9
      - On the floorplanned diagnosis runs the datapath's worst path was the
        switch decision, seven LUT levels, and it missed 125 MHz on one seed.
@@ -328,7 +331,87 @@ They are held to the same table.
      - top-level ``dp_reset_early`` and ``dp_reset_late_grid`` (long set),
        which failed on the RTL before the fix
 
-4 Budgets Found to Hold
+4 Release 1.1 Findings
+======================
+
+The change for release 1.1 (line of sight, sample age and anchor
+calibration) was reviewed in the same way before its RTL was written. Its
+findings are below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R9
+     - Port 0 runs with R = 3 and d = 1 and has a delay-0 tap to output 0.
+       The last entry written before its lock dropped is corrupt. After the
+       relock the first good entry is the newest, so d = 1 takes the corrupt
+       one and it reaches the output. A receive reset does the same.
+     - serious
+     - Only entries written after the relock count towards the since-relock
+       count and the enable run, at the age taken (specification section
+       15.3).
+     - top-level ``age_link_loss_35`` and ``age_rx_reset_35`` (arrival set)
+       and ``age_rx_reset_35_short`` (ci), each corrupting the samples
+       before the loss, bit-exact; a planted copy with a one-entry enable
+       run fails ``age_rx_reset_35``
+   * - R10
+     - At the profile start every oscillator re-anchors and the cos/sin
+       table ports are busy until about cycle 480, so LOS phasors formed in
+       that update end near cycle 780, past the 600-cycle limit, on every
+       switch.
+     - serious
+     - The phasor of the next update is formed in the idle table cycles
+       after the products, and the new profile's phasors cs(psi) are formed
+       by the preparation before the SWITCH request (specification section
+       12.4).
+     - ``make top-rates-switch``: 1,139 updates with seven switches, 532
+       busy cycles at worst against 600, no overrun (``runs/rates_switch/``);
+       top-level ``los_switches``
+   * - R11
+     - With 2.1 ns of insertion delay the transmit divider and frame counter
+       load at power-up from an anchor inside the keep-out. Stepping the
+       phase afterwards does not move the counters, so the pin latency
+       differs between power-ups.
+     - serious
+     - The restore steps the phases with the datapath and transmit domains
+       held in reset, releases them to re-anchor, checks the anchor fault
+       bits and only then writes R and d (interface specification, section
+       8.4). The phase controls are a listed crossing (clock and reset plan,
+       section 6).
+     - top-level ``anchor_restore_2100`` (ci), four power-ups
+       ``anchor_restore_2100_p1`` to ``_p4`` with one latency, and the
+       ``anchor_cal`` sweep of 0 to 5 ns on each anchor;
+       ``anchor_restore_unstepped`` shows the fault without the steps
+   * - R12
+     - The Doppler engines hold 16 multipliers, so a tenth allows one more.
+       Counting the Doppler engine alone out of context would miss logic
+       placed beside the correlation product.
+     - minor
+     - One MULT18X18D, and the line-of-sight logic counted as the growth of
+       the whole coefficient domain plus the LOS memory.
+     - out-of-context record of the coefficient domain, section 6: one
+       multiplier, one DP16KD and 414 flip-flops are within the tenth, and
+       the LUTs (541 plus 113 distributed RAMs) are not, a listed miss
+   * - R13
+     - LOS phases taken from draws that release 1.0 already uses would equal
+       other parameters of the same profile. Drawn earlier, they would move
+       every later draw and Rayleigh profiles would lose their release 1.0
+       output.
+     - minor
+     - psi_l takes the six draws after the last draw of release 1.0
+       (specification section 4).
+     - ``make model-digest`` against release 1.0's model output
+       (``tests/cases/rayleigh_digests.txt``), model tests of the draw index
+       and of distinct draws over 32 seeds, every release 1.0 top-level case
+       with L = 0
+
+5 Budgets Found to Hold
 =======================
 
 The budgets below were recomputed and hold with the fixes above.
@@ -344,6 +427,9 @@ Coefficient cycles per update          about 500 of 600        specification sec
 Link cycles per sample                 4                       specification section 2
 Oscillator error before re-anchor      5.5e-4                  specification section 5.5
 Switch lead P                          8 (7 needed)            specification section 13.2
+Largest LOS increment                  under 2^26              specification section 6.2
+Sample age and ring depth              d of 0 or 1, 16 deep    specification section 14.2
+LOS memory                             one DP16KD, both banks  specification section 12.4
 =====================================  ======================  =========================
 
 The 60 MHz bridge timing has its own budget in the USB bridge timing note.
