@@ -566,9 +566,9 @@ and section 4.1 checks them against the keep-out.
      - 1.91 ns
    * - dp, host
      - acknowledge toggle, active bank
-     - toggle receiver, bank stable before the toggle flips
-     - bank to toggle skew 16.7 ns
-     - 6.66 ns
+     - fields of the datapath status snapshot
+     - bus skew 16.7 ns
+     - 6.66 ns as a toggle receiver, not routed as a snapshot field
    * - dp, coef
      - update request toggle, index, command, bank
      - toggle receiver, fields stable before the toggle flips

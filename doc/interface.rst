@@ -106,6 +106,37 @@ are executed in order, and a READ's reply is sent before the next command is
 taken, so a READ after a WRITE returns the written value. Writes report no
 result. The host checks the sticky register for refusals.
 
+A command that stops part-way is dropped, so that the parser cannot stay
+out of step with the host. While the parser holds part of a WRITE, READ or
+BURST, from its opcode to its last byte, it counts the usb_clk cycles in
+which it takes no byte, and every byte taken restarts the count. When the
+count reaches COMMAND_IDLE_LIMIT, the partial command is discarded,
+COMMAND_TIMEOUTS counts it, STICKY.COMMAND_TIMEOUT is set and the next byte
+is parsed as an opcode. In other words, two bytes of one command that are
+taken N cycles apart (N = 1 in consecutive cycles) continue the command when
+N is at most the limit, and the command is dropped when N exceeds it. A
+dropped WRITE writes nothing and a dropped READ sends no reply. A dropped
+BURST keeps the words whose four data bytes had all arrived, and loses the
+partial word. A READ whose address is complete is never dropped, however
+long the host takes to read the reply. A limit of zero turns the drop off.
+
+The count is kept where the parser takes the bytes, behind a 16-byte
+receive buffer. A byte waits in that buffer only while a READ is being
+answered, in the cycle after a command ends and during a host reset.
+Otherwise the parser takes every byte a fixed two cycles after its transfer
+at the pins (the usb_clk edge with usb_rd_n and usb_rxf_n low), so the gap
+between two bytes at the parser equals their gap at the pins. A gap at the
+parser is never longer than at the pins.
+
+The host must send every command whole in one USB transfer, and may put
+several commands in one transfer. The bridge then receives the command in
+packets that follow each other within about a millisecond, far inside the
+default limit of 1,048,576 cycles (17.5 ms). A command split over two
+transfers can be cut if the host pauses between them, and a host that
+programs a lower limit must keep every gap inside a command below it. To
+resynchronize after an error of its own, the host waits for longer than the
+limit before it sends the next command.
+
 4 Register Map
 ==============
 
@@ -114,43 +145,52 @@ result. The host checks the sticky register for refusals.
 
 The register bus holds the registers below and the profile window.
 
-=============  ================  ======  ================================================
-Address        Name              Access  Content
-=============  ================  ======  ================================================
-0x0000         ID                RO      0x46434531
-0x0001         CONTROL           WO      bit 0 SWITCH: request a profile switch
-0x0002         SOFT_RESET        RW      bits 0-3 rx0-rx3, bit 4 tx, bit 5 dp, bit 6 coef:
-                                         the domain is held in reset while the bit is 1.
-                                         Bit 7 host: writing 1 resets the host domain once
-0x0003         STATUS            RO      section 4.2
-0x0004         STICKY            R/W1C   section 4.3
-0x0008-0x000B  RX_RELEASE[i]     RW      bits 2:0 release cycle R (RW), bit 4 sample age
-                                         d (RW), bits 10:8 arrival cycle a (RO), bit 16
-                                         margin fault (RO), bit 17 arrival measured (RO)
-0x000C-0x000F  RX_TRIM[i]        RW      signed delay trims in steps: bits 6:0 frame,
-                                         bits 14:8 data_i, bits 22:16 data_q
-0x0010-0x0013  RX_STATE[i]       RO      bits 6:0 frame-lane delay, bits 9:8 bit slip,
-                                         bit 12 locked, bit 13 enabled, bits 31:16 lock
-                                         count
-0x0014-0x0017  RX_FRAME_ERRORS   RO      frame errors of port i
-0x0018-0x001B  OUT_SATURATIONS   RO      saturated samples of output j
-0x001C         COEF_OVERRUNS     RO      coefficient sets missed at their boundary
-0x001D         UPDATE_COUNT      RO      update boundaries since the datapath reset
-0x001E         PROFILE_START     RO      boundary S of the last switch or restart
-0x001F         REFUSED_WRITES    RO      profile writes refused
-0x0020         COEF_SATURATIONS  RO      coefficient clamps
-0x0021         TX_SLIPS          RO      transmit frames without exactly one new sample
-0x0022         COEF_MAX_CYCLES   RO      most coefficient cycles used by one update
-0x0028         PHASE_STEP        RW      bit 0 PLL (0 core PLL A, transmit anchor; 1 core
-                                         PLL B, datapath anchor), bit 1 direction (0
-                                         later, 1 earlier), bits 12:8 step count N (1 to
-                                         31). A write starts N steps of that PLL's CLKOP.
-                                         A read returns the last accepted request, with
-                                         bit 31 set while the steps run
-0x0029         PHASE_OFFSET      RO      net steps since power-up, signed: bits 15:0 core
-                                         PLL A, bits 31:16 core PLL B
-0x1000-0x11FF  PROFILE           RW      the shadow bank, word by word (section 5)
-=============  ================  ======  ================================================
+=============  ==================  ======  ================================================
+Address        Name                Access  Content
+=============  ==================  ======  ================================================
+0x0000         ID                  RO      0x46434531
+0x0001         CONTROL             WO      bit 0 SWITCH: request a profile switch. Bit 1
+                                           SNAPSHOT: copy STATUS, UPDATE_COUNT and
+                                           PROFILE_START to the SNAP registers
+0x0002         SOFT_RESET          RW      bits 0-3 rx0-rx3, bit 4 tx, bit 5 dp, bit 6 coef:
+                                           the domain is held in reset while the bit is 1.
+                                           Bit 7 host: writing 1 resets the host domain once
+0x0003         STATUS              RO      section 4.2
+0x0004         STICKY              R/W1C   section 4.3
+0x0008-0x000B  RX_RELEASE[i]       RW      bits 2:0 release cycle R (RW), bit 4 sample age
+                                           d (RW), bits 10:8 arrival cycle a (RO), bit 16
+                                           margin fault (RO), bit 17 arrival measured (RO)
+0x000C-0x000F  RX_TRIM[i]          RW      signed delay trims in steps: bits 6:0 frame,
+                                           bits 14:8 data_i, bits 22:16 data_q
+0x0010-0x0013  RX_STATE[i]         RO      bits 6:0 frame-lane delay, bits 9:8 bit slip,
+                                           bit 12 locked, bit 13 enabled, bits 31:16 lock
+                                           count
+0x0014-0x0017  RX_FRAME_ERRORS     RO      frame errors of port i
+0x0018-0x001B  OUT_SATURATIONS     RO      saturated samples of output j
+0x001C         COEF_OVERRUNS       RO      coefficient sets missed at their boundary
+0x001D         UPDATE_COUNT        RO      update boundaries since the datapath reset
+0x001E         PROFILE_START       RO      boundary S of the last switch or restart
+0x001F         REFUSED_WRITES      RO      profile writes refused
+0x0020         COEF_SATURATIONS    RO      coefficient clamps
+0x0021         TX_SLIPS            RO      transmit frames without exactly one new sample
+0x0022         COEF_MAX_CYCLES     RO      most coefficient cycles used by one update
+0x0023         COMMAND_TIMEOUTS    RO      partial commands dropped by the idle limit
+0x0024         COMMAND_IDLE_LIMIT  RW      bits 23:0, usb_clk cycles without a byte after
+                                           which a partial command is dropped (section 3.2),
+                                           0 for never
+0x0025         SNAP_STATUS         RO      STATUS at the last CONTROL.SNAPSHOT
+0x0026         SNAP_UPDATE_COUNT   RO      UPDATE_COUNT at the last CONTROL.SNAPSHOT
+0x0027         SNAP_PROFILE_START  RO      PROFILE_START at the last CONTROL.SNAPSHOT
+0x0028         PHASE_STEP          RW      bit 0 PLL (0 core PLL A, transmit anchor; 1 core
+                                           PLL B, datapath anchor), bit 1 direction (0
+                                           later, 1 earlier), bits 12:8 step count N (1 to
+                                           31). A write starts N steps of that PLL's CLKOP.
+                                           A read returns the last accepted request, with
+                                           bit 31 set while the steps run
+0x0029         PHASE_OFFSET        RO      net steps since power-up, signed: bits 15:0 core
+                                           PLL A, bits 31:16 core PLL B
+0x1000-0x11FF  PROFILE             RW      the shadow bank, word by word (section 5)
+=============  ==================  ======  ================================================
 
 Every counter is 32 bits and wraps. Unlisted addresses read as zero and
 ignore writes. A step moves CLKOP by an eighth of the VCO period (208.3 ps
@@ -161,12 +201,16 @@ PHASE_STEP_BUSY is set is ignored and sets PHASE_STEP_REFUSED. PHASE_STEP
 and PHASE_OFFSET hold through every reset but power-up, as the PLL phases
 do. RX_RELEASE bits 2:0 and bit 4 take the board constants of the port at
 power-up only (R of 0, 0, 1 and 1 and d of 0 for ports 0 to 3, section 8.3),
-and RX_TRIM is zero.
+and RX_TRIM is zero. A host reset sets COMMAND_IDLE_LIMIT to 1,048,576
+(17.5 ms) and clears COMMAND_TIMEOUTS and the three SNAP registers.
 
 4.2 Status
 ----------
 
-STATUS shows levels, each at most 200 ns old.
+STATUS shows levels, each at most 200 ns old. ACTIVE_BANK, SWITCH_BUSY,
+ENABLED, MARGIN_FAULT and RESTARTING come from the same datapath snapshot
+as UPDATE_COUNT and PROFILE_START, except that SWITCH_BUSY is set in the
+cycle of the request.
 
 =====  ==================  ========================================================
 Bit    Name                Meaning
@@ -203,6 +247,7 @@ Bit    Name                Set when
 7      DP_ANCHOR_FAULT     the datapath tick disagreed with the reference anchor
 8      TX_ANCHOR_FAULT     the transmit frame disagreed with the reference anchor
 9      PROTOCOL_ERROR      an unknown opcode was discarded
+10     COMMAND_TIMEOUT     COMMAND_TIMEOUTS counted a dropped command
 11     PHASE_STEP_REFUSED  a PHASE_STEP write arrived while PHASE_STEP_BUSY was set
 15:12  MUTE_EVENT          input i was muted
 =====  ==================  ========================================================
@@ -319,7 +364,35 @@ writes CONTROL.SWITCH. The host domain sets SWITCH_BUSY in the cycle of the
 request and refuses profile writes from then on. The datapath accepts the
 request at its next update boundary k and makes the bank active at boundary
 S = k + 8, on the same sample for every port. It then acknowledges with the
-new active bank, and SWITCH_BUSY clears. PROFILE_START reads S.
+new active bank, and SWITCH_BUSY clears. PROFILE_START reads S from the
+acceptance on.
+
+Registers read one after another come from different datapath snapshots, so
+an update boundary or the acknowledge can fall between two reads. A host
+that needs S, or needs to know how far a switch has gone, writes
+CONTROL.SNAPSHOT and then reads SNAP_STATUS, SNAP_UPDATE_COUNT and
+SNAP_PROFILE_START. All three describe one datapath cycle, and the rules
+below hold in every snapshot.
+
+* With SWITCH_BUSY clear, SNAP_PROFILE_START is the boundary S of the last
+  switch or restart and ACTIVE_BANK is the bank in use from it. After a
+  completed switch, SNAP_UPDATE_COUNT is S or more.
+* With SWITCH_BUSY set, RESTARTING clear and SNAP_PROFILE_START above
+  SNAP_UPDATE_COUNT, the switch has been accepted and SNAP_PROFILE_START is
+  its boundary S.
+* With RESTARTING set, SNAP_PROFILE_START is the start of a restart, and an
+  outstanding switch is accepted at that start.
+
+The host follows a switch as follows.
+
+1. Take a snapshot and keep SNAP_PROFILE_START as P.
+2. Write CONTROL.SWITCH. A write that sets SNAPSHOT and SWITCH together
+   takes the snapshot before the request.
+3. Take snapshots. A snapshot with RESTARTING set replaces P by its
+   SNAP_PROFILE_START. The first snapshot with RESTARTING clear and
+   SNAP_PROFILE_START different from P gives S.
+4. Take snapshots until SWITCH_BUSY is clear. ACTIVE_BANK is then the new
+   bank, unless a datapath reset cancelled the switch (STICKY.SWITCH_CANCELLED).
 
 7 Concurrent Requests
 =====================
@@ -349,7 +422,20 @@ SWITCH while a restart runs                            accepted at the first bou
                                                        restart's profile start
 Read of a counter while it changes                     the value of one snapshot, all fields of a
                                                        domain from the same cycle, at most 200 ns old
-Read of STATUS during a switch                         ACTIVE_BANK and SWITCH_BUSY change together
+Read of STATUS during a switch                         ACTIVE_BANK and SWITCH_BUSY change together,
+                                                       in the cycle in which UPDATE_COUNT and
+                                                       PROFILE_START show the acknowledging datapath
+                                                       cycle
+STATUS, UPDATE_COUNT and PROFILE_START read one        each from its own snapshot, so a boundary or the
+after another                                          acknowledge can fall between the reads. The SNAP
+                                                       registers of one CONTROL.SNAPSHOT are consistent
+CONTROL.SNAPSHOT and SWITCH in one write               the snapshot shows the state before the request
+Byte gap inside a command reaches COMMAND_IDLE_LIMIT   command dropped, COMMAND_TIMEOUTS counts,
+                                                       COMMAND_TIMEOUT set, next byte is an opcode
+Byte taken in the cycle in which the gap reaches       the byte belongs to the command, which goes on
+the limit
+BURST dropped after a word that requests a host        the host reset takes effect at the drop
+reset
 RX_RELEASE or RX_TRIM write while the port runs        R takes effect at the next sample, trims at the
                                                        next training
 Host soft reset written inside a transfer              takes effect after that command completes, and

@@ -312,9 +312,11 @@ switches. Status "run" means the case has been executed against
      - ci
      - run
    * - host_reset_at_switch
-     - second switch to a second profile in bank 0, host reset in update
-       S-1; the switch goes ahead, a shadow write while SWITCH_BUSY is still
-       set is refused, the outputs follow one profile from sample 250 S
+     - second switch to a second profile in bank 0, S found from
+       CONTROL.SNAPSHOT by the host procedure of the interface
+       specification, host reset in update S-1; the switch goes ahead, a
+       shadow write while SWITCH_BUSY is still set is refused, the outputs
+       follow one profile from sample 250 S
      - C1 (host reset), R3 and R4 for a switch between two loaded profiles
      - ci
      - run
@@ -329,7 +331,8 @@ switches. Status "run" means the case has been executed against
      - ci
      - run
    * - dp_reset_at_switch
-     - second switch to the second profile, datapath reset in update S-1
+     - second switch to the second profile, S found from CONTROL.SNAPSHOT,
+       datapath reset in update S-1
        after the coefficient domain has changed engines; SWITCH_BUSY clear
        within 5 us, bank 1 still active, SWITCH_CANCELLED set,
        PROFILE_START 8, the shadow bank takes writes again, outputs zero or
@@ -346,6 +349,15 @@ switches. Status "run" means the case has been executed against
        has cleared, bank 0 active after the acknowledge, outputs of bank 1
        from sample 2,000 and of bank 0 from sample 4,000
      - R5; interface section 7
+     - ci
+     - run
+   * - command_timeout
+     - COMMAND_IDLE_LIMIT of 100 cycles, a WRITE cut after its first data
+       byte and a READ cut after its first address byte, each followed
+       10 us later by a command that must execute on its own;
+       COMMAND_TIMEOUTS 1 and then 2, no reply from the cut READ,
+       COMMAND_TIMEOUT the only new sticky bit
+     - interface sections 3.2 and 7
      - ci
      - run
    * - bad_expected_value
@@ -595,6 +607,20 @@ switches. Status "run" means the case has been executed against
      - the rate check
      - rates
      - run (expected failure)
+
+The new host checks were each run once on a copy of the design with a
+planted fault, outside CI, and failed as they must. The copies and their
+first failure are listed below.
+
+=========================================  ======================  ==========================================================
+Fault in the copy                          Case                    First failure
+=========================================  ======================  ==========================================================
+parser never drops a partial command       command_timeout         WRITE after a cut WRITE reads 5aa11052, expected 00012345
+SNAPSHOT decoded from CONTROL bit 2        host_reset_at_switch,   SWITCH_BUSY clear before the second switch was accepted
+                                           dp_reset_at_switch
+SNAP_UPDATE_COUNT and SNAP_PROFILE_START   host_reset_at_switch    snapshot of the accepted switch: SNAP_STATUS 0f040ff3,
+swapped                                                            count 45, start 38
+=========================================  ======================  ==========================================================
 
 4.3 Switch and datapath reset results
 -------------------------------------

@@ -24,8 +24,12 @@ module cmd_parser (
   input  logic [31:0] bus_read_data,
   input  logic        bus_read_valid,
 
+  // Idle limit, 0 for none
+  input  logic [23:0] idle_limit,
+
   // Events
   output logic        protocol_error,
+  output logic        command_timeout,
   output logic        command_done
 );
 
@@ -46,14 +50,19 @@ module cmd_parser (
   logic [31:0] reply;
   logic [2:0]  reply_left;
   logic        take;
+  logic        in_command;
+  logic        expired;
+  logic [23:0] idle_count;
+  logic [24:0] idle_next;
 
   // Configuration values, because the power-up-only switch state samples
   // these strobes at the first edge, before the reset has cleared them
   initial begin
-    bus_write      = 1'b0;
-    bus_read       = 1'b0;
-    protocol_error = 1'b0;
-    command_done   = 1'b0;
+    bus_write       = 1'b0;
+    bus_read        = 1'b0;
+    protocol_error  = 1'b0;
+    command_timeout = 1'b0;
+    command_done    = 1'b0;
   end
 
   // No byte is taken in the cycle a command completes or while the reset is
@@ -65,26 +74,35 @@ module cmd_parser (
   assign tx_valid = (state == REPLY);
   assign tx_data  = reply[31:24];
 
+  // Idle time inside a command. A reply is not counted, because the host
+  // may take as long as it likes to read it.
+  assign in_command = (state == ADDRESS_HIGH) || (state == ADDRESS_LOW) || (state == COUNT) || (state == DATA);
+  assign idle_next  = {1'b0, idle_count} + 25'd1;
+  assign expired    = in_command && !take && (idle_limit != '0) && (idle_next >= {1'b0, idle_limit});
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      state          <= OPCODE;
-      opcode         <= OP_NOP;
-      words_left     <= '0;
-      byte_index     <= '0;
-      data_shift     <= '0;
-      reply          <= '0;
-      reply_left     <= '0;
-      bus_write      <= 1'b0;
-      bus_read       <= 1'b0;
-      bus_address    <= '0;
-      bus_write_data <= '0;
-      protocol_error <= 1'b0;
-      command_done   <= 1'b0;
+      state           <= OPCODE;
+      opcode          <= OP_NOP;
+      words_left      <= '0;
+      byte_index      <= '0;
+      data_shift      <= '0;
+      reply           <= '0;
+      reply_left      <= '0;
+      bus_write       <= 1'b0;
+      bus_read        <= 1'b0;
+      bus_address     <= '0;
+      bus_write_data  <= '0;
+      protocol_error  <= 1'b0;
+      command_done    <= 1'b0;
+      command_timeout <= 1'b0;
+      idle_count      <= '0;
     end else begin
-      bus_write      <= 1'b0;
-      bus_read       <= 1'b0;
-      protocol_error <= 1'b0;
-      command_done   <= 1'b0;
+      bus_write       <= 1'b0;
+      bus_read        <= 1'b0;
+      protocol_error  <= 1'b0;
+      command_done    <= 1'b0;
+      command_timeout <= 1'b0;
 
       // Burst addresses step after each word
       if (bus_write) bus_address <= bus_address + 1'b1;
@@ -158,6 +176,19 @@ module cmd_parser (
 
         default: state <= OPCODE;
       endcase
+
+      // Partial command dropped, ending like a command so that a pending
+      // host reset is not held over to the next one
+      if (take || !in_command) begin
+        idle_count <= '0;
+      end else if (expired) begin
+        idle_count      <= '0;
+        state           <= OPCODE;
+        command_timeout <= 1'b1;
+        command_done    <= 1'b1;
+      end else begin
+        idle_count <= idle_next[23:0];
+      end
     end
   end
 

@@ -18,8 +18,10 @@ module host_regs #(
   output logic [31:0]      bus_read_data,
   output logic             bus_read_valid,
   input  logic             protocol_error,
+  input  logic             command_timeout,
   input  logic             command_done,
   output logic             host_reset_request,
+  output logic [23:0]      idle_limit,
 
   // Controls
   output logic [6:0]       soft_reset,
@@ -37,8 +39,8 @@ module host_regs #(
 
   // Profile switch
   output logic             switch_toggle,
-  input  logic             ack_level,         // synchronized ack_toggle
-  input  logic             active_level,      // synchronized active_bank
+  input  logic             dp_ack_toggle,     // from the datapath snapshot
+  input  logic             dp_active_bank,    // from the datapath snapshot
 
   // Profile memory, host port
   output logic             pm_write,
@@ -85,6 +87,11 @@ module host_regs #(
   localparam logic [15:0] A_COEF_SATURATIONS = 16'h0020;
   localparam logic [15:0] A_TX_SLIPS         = 16'h0021;
   localparam logic [15:0] A_COEF_MAX_CYCLES  = 16'h0022;
+  localparam logic [15:0] A_COMMAND_TIMEOUTS = 16'h0023;
+  localparam logic [15:0] A_COMMAND_IDLE     = 16'h0024;
+  localparam logic [15:0] A_SNAP_STATUS      = 16'h0025;
+  localparam logic [15:0] A_SNAP_UPDATES     = 16'h0026;
+  localparam logic [15:0] A_SNAP_START       = 16'h0027;
   localparam logic [15:0] A_PHASE_STEP       = 16'h0028;
   localparam logic [15:0] A_PHASE_OFFSET     = 16'h0029;
 
@@ -99,11 +106,13 @@ module host_regs #(
   localparam int          SOFT_RESET_DP      = 5;
   localparam int          RELEASE_AGE_BIT    = 4;
   localparam int          HOST_RESET_BIT     = 7;
+  localparam logic [23:0] IDLE_LIMIT_DEFAULT = 24'd1048576;   // 17.5 ms
 
   // Sticky bit positions
   localparam int S_WRITE_REFUSED    = 0;
   localparam int S_SWITCH_REFUSED   = 1;
   localparam int S_PROTOCOL_ERROR   = 9;
+  localparam int S_COMMAND_TIMEOUT  = 10;
   localparam int S_PHASE_REFUSED    = 11;
 
   // ==========================================================================
@@ -112,7 +121,7 @@ module host_regs #(
 
   logic [1:0] port;
   logic       profile_window;
-  logic       write_control, write_soft_reset, write_sticky;
+  logic       write_control, write_soft_reset, write_sticky, write_idle_limit;
   logic       write_release, write_trim, write_profile;
   logic       write_phase_step, phase_refused;
 
@@ -121,6 +130,7 @@ module host_regs #(
   assign write_control    = bus_write && (bus_address == A_CONTROL);
   assign write_soft_reset = bus_write && (bus_address == A_SOFT_RESET);
   assign write_sticky     = bus_write && (bus_address == A_STICKY);
+  assign write_idle_limit = bus_write && (bus_address == A_COMMAND_IDLE);
   assign write_release    = bus_write && (bus_address[15:2] == A_RX_RELEASE);
   assign write_trim       = bus_write && (bus_address[15:2] == A_RX_TRIM);
   assign write_profile    = bus_write && profile_window;
@@ -131,33 +141,26 @@ module host_regs #(
 
   // Power-up-only state, so that a host reset neither cancels an outstanding
   // switch nor reopens the shadow bank before the acknowledge
-  logic       toggle_q    = 1'b0;
-  logic       switch_busy = 1'b0;
-  logic       active_bank = 1'b0;
-  logic [1:0] settle      = '0;
-  logic       switch_request, switch_refused;
+  logic toggle_q  = 1'b0;
+  logic bank_held = 1'b0;
+  logic switch_busy, active_bank;
+  logic switch_request, switch_refused;
 
   assign switch_request = write_control && bus_write_data[0];
   assign switch_refused = switch_request && (switch_busy || soft_reset[SOFT_RESET_DP]);
 
+  // The acknowledge and the bank are read from the datapath snapshot that
+  // also carries UPDATE_COUNT and PROFILE_START, so SWITCH_BUSY clears in the
+  // same cycle as those show the new start. The bank is held while busy
+  // because it changes a few cycles ahead of the acknowledge.
+  assign switch_busy = (dp_ack_toggle != toggle_q);
+  assign active_bank = switch_busy ? bank_held : dp_active_bank;
+
   always_ff @(posedge clk) begin
     if (switch_request && !switch_refused) begin
-      toggle_q    <= ~toggle_q;
-      switch_busy <= 1'b1;
-      settle      <= '0;
-    end else if (switch_busy) begin
-      if (ack_level != toggle_q) begin
-        settle <= '0;
-      end else if (settle == 2'd2) begin
-        // ACTIVE_BANK and SWITCH_BUSY change in the same cycle
-        switch_busy <= 1'b0;
-        active_bank <= active_level;
-      end else begin
-        settle <= settle + 1'b1;
-      end
-    end else begin
-      active_bank <= active_level;
+      toggle_q <= ~toggle_q;
     end
+    bank_held <= active_bank;
   end
 
   assign switch_toggle = toggle_q;
@@ -184,10 +187,13 @@ module host_regs #(
   logic [6:0]  soft_reset_q = '0;
   logic [15:0] sticky;
   logic [31:0] refused_writes;
+  logic [31:0] timeout_count;
+  logic [23:0] idle_limit_q;
   logic        reset_pending;
   logic        host_reset_now;
 
   assign soft_reset     = soft_reset_q;
+  assign idle_limit     = idle_limit_q;
   assign host_reset_now = write_soft_reset && bus_write_data[HOST_RESET_BIT];
 
   // The host reset waits for the end of the command that asked for it
@@ -198,14 +204,18 @@ module host_regs #(
       soft_reset_q   <= '0;
       sticky         <= '0;
       refused_writes <= '0;
+      timeout_count  <= '0;
+      idle_limit_q   <= IDLE_LIMIT_DEFAULT;
       reset_pending  <= 1'b0;
     end else begin
       if (write_soft_reset) soft_reset_q <= bus_write_data[6:0];
+      if (write_idle_limit) idle_limit_q <= bus_write_data[23:0];
 
       if (command_done)        reset_pending <= 1'b0;
       else if (host_reset_now) reset_pending <= 1'b1;
 
-      if (write_refused) refused_writes <= refused_writes + 1'b1;
+      if (write_refused)   refused_writes   <= refused_writes + 1'b1;
+      if (command_timeout) timeout_count    <= timeout_count + 1'b1;
 
       // A set in the same cycle as the clear wins
       sticky <= (sticky & ~(write_sticky ? bus_write_data[15:0] : 16'h0000))
@@ -213,7 +223,8 @@ module host_regs #(
               | (16'(write_refused)  << S_WRITE_REFUSED)
               | (16'(switch_refused) << S_SWITCH_REFUSED)
               | (16'(protocol_error) << S_PROTOCOL_ERROR)
-              | (16'(phase_refused)  << S_PHASE_REFUSED);
+              | (16'(command_timeout) << S_COMMAND_TIMEOUT)
+              | (16'(phase_refused)   << S_PHASE_REFUSED);
     end
   end
 
@@ -252,6 +263,32 @@ module host_regs #(
   end
 
   // ==========================================================================
+  // Status snapshot
+  // ==========================================================================
+
+  // Every datapath field of STATUS, UPDATE_COUNT and PROFILE_START comes from
+  // the same datapath snapshot word, so one copy of all three is consistent
+  logic [31:0] status_word;
+  logic [31:0] snap_status, snap_update_count, snap_profile_start;
+  logic        snapshot_request;
+
+  assign snapshot_request = write_control && bus_write_data[1];
+  assign status_word      = {4'd0, pll_lock, 4'd0, phase_step_busy, preparing, restarting, tx_margin_fault,
+                             margin_fault, enabled, locked, 2'd0, switch_busy, active_bank};
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      snap_status        <= '0;
+      snap_update_count  <= '0;
+      snap_profile_start <= '0;
+    end else if (snapshot_request) begin
+      snap_status        <= status_word;
+      snap_update_count  <= update_count;
+      snap_profile_start <= profile_start;
+    end
+  end
+
+  // ==========================================================================
   // Read path
   // ==========================================================================
 
@@ -285,8 +322,7 @@ module host_regs #(
           case (read_address)
             A_ID:               read_value = ID_VALUE;
             A_SOFT_RESET:       read_value = {25'd0, soft_reset_q};
-            A_STATUS:           read_value = {4'd0, pll_lock, 4'd0, phase_step_busy, preparing, restarting, tx_margin_fault,
-                                              margin_fault, enabled, locked, 2'd0, switch_busy, active_bank};
+            A_STATUS:           read_value = status_word;
             A_STICKY:           read_value = {16'd0, sticky};
             A_COEF_OVERRUNS:    read_value = coef_overruns;
             A_UPDATE_COUNT:     read_value = update_count;
@@ -297,6 +333,11 @@ module host_regs #(
             A_COEF_MAX_CYCLES:  read_value = {16'd0, coef_max_cycles};
             A_PHASE_STEP:       read_value = {phase_step_busy, 18'd0, phase_request[6:2], 6'd0, phase_request[1:0]};
             A_PHASE_OFFSET:     read_value = phase_offset;
+            A_COMMAND_TIMEOUTS: read_value = timeout_count;
+            A_COMMAND_IDLE:     read_value = {8'd0, idle_limit_q};
+            A_SNAP_STATUS:      read_value = snap_status;
+            A_SNAP_UPDATES:     read_value = snap_update_count;
+            A_SNAP_START:       read_value = snap_profile_start;
             default:            read_value = '0;
           endcase
         end

@@ -90,6 +90,8 @@ module host_top #(
   // ==========================================================================
 
   typedef struct packed {
+    logic             ack_toggle;
+    logic             active_bank;
     logic [3:0][31:0] out_saturations;
     logic [31:0]      profile_start;
     logic [31:0]      overrun_count;
@@ -193,7 +195,8 @@ module host_top #(
   logic        bus_write, bus_read, bus_read_valid;
   logic [15:0] bus_address;
   logic [31:0] bus_write_data, bus_read_data;
-  logic        protocol_error, command_done;
+  logic        protocol_error, command_timeout, command_done;
+  logic [23:0] idle_limit;
   logic        pm_write, los_write;
   // Bit 8 of the word selects the memory and is decoded in the registers
   /* verilator lint_off UNUSEDSIGNAL */
@@ -219,8 +222,8 @@ module host_top #(
     .tx_valid(tx_valid), .tx_data(tx_data), .tx_ready(tx_ready),
     .bus_write(bus_write), .bus_read(bus_read), .bus_address(bus_address),
     .bus_write_data(bus_write_data), .bus_read_data(bus_read_data),
-    .bus_read_valid(bus_read_valid),
-    .protocol_error(protocol_error), .command_done(command_done)
+    .bus_read_valid(bus_read_valid), .idle_limit(idle_limit),
+    .protocol_error(protocol_error), .command_timeout(command_timeout), .command_done(command_done)
   );
 
   profile_mem profiles (
@@ -234,24 +237,6 @@ module host_top #(
     .host_clk(usb_clk), .host_write(los_write), .host_address({pm_address[9], pm_address[7:0]}),
     .host_write_data(pm_write_data[17:0]), .host_read_data(los_read_data),
     .coef_clk(coef_clk), .coef_address(coef_lm_addr), .coef_read_data(coef_lm_data)
-  );
-
-  // ==========================================================================
-  // Switch handshake inputs
-  // ==========================================================================
-
-  logic ack_level, active_level;
-
-  // The level is compared with the request toggle, so the event is not used
-  /* verilator lint_off PINCONNECTEMPTY */
-  toggle_rx #(.STAGES(2)) ack_receive (
-    .clk(usb_clk), .rst(host_rst), .toggle_in(ack_toggle),
-    .event_out(), .level_out(ack_level)
-  );
-  /* verilator lint_on PINCONNECTEMPTY */
-
-  cdc_sync #(.WIDTH(1), .STAGES(2)) active_sync (
-    .clk(usb_clk), .d(active_bank), .q(active_level)
   );
 
   // ==========================================================================
@@ -269,7 +254,11 @@ module host_top #(
     end
   end
 
+  // The switch acknowledge and the bank travel in the status word, so that
+  // the host sees them in step with the update count and profile start
   always_comb begin
+    dp_source.ack_toggle       = ack_toggle;
+    dp_source.active_bank      = active_bank;
     dp_source.out_saturations  = saturation_counts;
     dp_source.profile_start    = dp_status[95:64];
     dp_source.overrun_count    = dp_status[63:32];
@@ -396,13 +385,13 @@ module host_top #(
     .bus_write(bus_write), .bus_read(bus_read), .bus_address(bus_address),
     .bus_write_data(bus_write_data), .bus_read_data(bus_read_data),
     .bus_read_valid(bus_read_valid),
-    .protocol_error(protocol_error), .command_done(command_done),
-    .host_reset_request(host_reset_request),
+    .protocol_error(protocol_error), .command_timeout(command_timeout), .command_done(command_done),
+    .host_reset_request(host_reset_request), .idle_limit(idle_limit),
     .soft_reset(soft_reset), .release_cycle(release_cycle), .release_age(release_age), .trim(trim),
     .phase_step_start(phase_step_start), .phase_step_pll(phase_step_pll),
     .phase_step_direction(phase_step_direction), .phase_step_count(phase_step_count),
     .phase_step_busy(phase_step_busy), .phase_offset(phase_offset),
-    .switch_toggle(switch_toggle), .ack_level(ack_level), .active_level(active_level),
+    .switch_toggle(switch_toggle), .dp_ack_toggle(dp_now.ack_toggle), .dp_active_bank(dp_now.active_bank),
     .pm_write(pm_write), .pm_address(pm_address), .pm_write_data(pm_write_data),
     .pm_read_data(pm_read_data), .los_write(los_write), .los_read_data(los_read_data),
     .locked(locked_shown), .enabled(dp_now.enabled), .margin_fault(dp_now.margin_fault),

@@ -118,7 +118,29 @@ Input delay                 0 steps                  99 steps
 Bus release register        8 merged, not packable   1 fabric flop
 ==========================  =======================  ===================
 
-4 Unchecked Items
+4 Snapshot Fields and Command Drop
+==================================
+
+The switch acknowledge and the active bank now travel in the datapath
+status snapshot, and the parser gained the idle counter and the host
+registers the snapshot and idle-limit registers. ``run.sh`` was run again
+on seed 1 only. Every clock passed, and the pinned run reported
+``13 pins checked, 0 errors``. The figures before and after are compared
+below.
+
+================================  ==========  ==========
+Seed 1                            Before      After
+================================  ==========  ==========
+usb_clk out of context (MHz)      122.41      125.94
+usb_clk on the pins (MHz)         126.06      134.17
+dp_clk to usb_clk crossing (ns)   5.69        5.35
+Flip-flops out of context         1,747       1,907
+================================  ==========  ==========
+
+The earlier crossing figure is the worst of four seeds. Seeds 2 to 4 were
+not run again.
+
+5 Unchecked Items
 =================
 
 The tool does not time paths through the pins and reports no hold figures,

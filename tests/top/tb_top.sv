@@ -50,6 +50,11 @@ module tb_top;
   localparam logic [15:0] REG_COEF_MAX_CYCLES     = 16'h0022;
   localparam logic [15:0] REG_PHASE_STEP          = 16'h0028;
   localparam logic [15:0] REG_PHASE_OFFSET        = 16'h0029;
+  localparam logic [15:0] REG_COMMAND_TIMEOUTS    = 16'h0023;
+  localparam logic [15:0] REG_COMMAND_IDLE_LIMIT  = 16'h0024;
+  localparam logic [15:0] REG_SNAP_STATUS         = 16'h0025;
+  localparam logic [15:0] REG_SNAP_UPDATE_COUNT   = 16'h0026;
+  localparam logic [15:0] REG_SNAP_PROFILE_START  = 16'h0027;
   localparam logic [15:0] REG_PROFILE             = 16'h1000;
 
   localparam logic [7:0]  OP_WRITE                = 8'hA1;
@@ -72,11 +77,15 @@ module tb_top;
   localparam int          STICKY_TX_ANCHOR        = 8;
   localparam int          STICKY_PROTOCOL_ERROR   = 9;
   localparam int          STICKY_PHASE_REFUSED    = 11;
+  localparam int          STICKY_COMMAND_TIMEOUT  = 10;
   localparam int          STICKY_MUTE_EVENT       = 12;
   localparam logic [7:0]  RESET_TX                = 8'h10;
   localparam logic [7:0]  RESET_DP                = 8'h20;
   localparam logic [7:0]  RESET_COEF              = 8'h40;
   localparam logic [7:0]  RESET_HOST              = 8'h80;
+  localparam logic [31:0] CONTROL_SWITCH          = 32'h1;
+  localparam logic [31:0] CONTROL_SNAPSHOT        = 32'h2;
+  localparam int unsigned IDLE_LIMIT_DEFAULT      = 1048576;
 
   // Sticky bits that the power-up sequence may leave set: the inputs start
   // muted and the transmit ring may slip once before the datapath writes.
@@ -1300,36 +1309,45 @@ module tb_top;
     expect_register(REG_PROFILE + 16'(GAIN_WORD_2), tb_profile_word(id, GAIN_WORD_2), "second profile word");
   endtask
 
-  // The boundary is found from PROFILE_START if it changes at acceptance,
-  // else from the rise of PREPARING, each taken only from reads between two
-  // equal UPDATE_COUNT values
+  // STATUS, UPDATE_COUNT and PROFILE_START of one datapath cycle
+  task automatic take_snapshot(output logic [31:0] snap_status, output logic [31:0] count,
+                               output logic [31:0] start);
+    send_write(REG_CONTROL, CONTROL_SNAPSHOT);
+    reg_read(REG_SNAP_STATUS, snap_status);
+    reg_read(REG_SNAP_UPDATE_COUNT, count);
+    reg_read(REG_SNAP_PROFILE_START, start);
+  endtask
+
+  // The boundary S is the first new profile start in a snapshot without
+  // RESTARTING, as the host procedure of the interface specification finds it
   task automatic request_second_switch(output logic [31:0] start);
     logic [31:0] previous_start, count_before, count, value;
     longint      deadline;
 
-    reg_read(REG_PROFILE_START, previous_start);
-    send_write(REG_CONTROL, 32'h1);
+    take_snapshot(status, count, previous_start);
+    send_write(REG_CONTROL, CONTROL_SWITCH);
     deadline = $time + 40 * US;
-    start = previous_start;
     forever begin
-      reg_read(REG_UPDATE_COUNT, count_before);
-      reg_read(REG_PROFILE_START, value);
-      reg_read(REG_STATUS, status);
-      reg_read(REG_UPDATE_COUNT, count);
-      if (count_before == count && value != previous_start) begin
+      take_snapshot(status, count, value);
+      if (status[STATUS_RESTARTING]) begin
+        previous_start = value;
+      end else if (value != previous_start) begin
         start = value;
         break;
       end
-      if (count_before == count && status[STATUS_PREPARING]) begin
-        start = count - 1 + SWITCH_LEAD;
-        break;
+      if (!status[STATUS_SWITCH_BUSY]) begin
+        fail($sformatf("SWITCH_BUSY clear before the second switch was accepted, SNAP_STATUS %08h", status));
+        finish_test();
       end
       if ($time > deadline) begin
         fail("second switch not accepted within 40 us");
         finish_test();
       end
     end
-    note($sformatf("second switch accepted, profile start %0d expected", start));
+    note($sformatf("second switch accepted in update %0d, profile start %0d expected", count, start));
+    if (!status[STATUS_SWITCH_BUSY] || start <= count || start > count + SWITCH_LEAD)
+      fail($sformatf("snapshot of the accepted switch: SNAP_STATUS %08h, count %0d, start %0d",
+                     status, count, start));
   endtask
 
   // Returns early in update S-1, once UPDATE_COUNT shows boundary S-1
@@ -1381,10 +1399,47 @@ module tb_top;
     reg_read(REG_TX_SLIPS, tx_slips);
   endtask
 
+  // A WRITE cut after its first data byte and a READ cut after its first
+  // address byte under a limit of 100 cycles, each followed by a command
+  // that must execute on its own. Bridge stalls last at most 6 cycles, so
+  // no whole command is cut.
+  task automatic command_timeout();
+    localparam logic [15:0] TARGET = REG_PROFILE + 16'(GAIN_WORD_2);
+    logic [31:0] value;
+
+    reg_write(REG_COMMAND_IDLE_LIMIT, 32'd100);
+    expect_register(REG_COMMAND_IDLE_LIMIT, 32'd100, "COMMAND_IDLE_LIMIT");
+    expect_register(REG_COMMAND_TIMEOUTS, 32'd0, "COMMAND_TIMEOUTS before the cut");
+
+    fifo.send(OP_WRITE);
+    fifo.send(TARGET[15:8]);
+    fifo.send(TARGET[7:0]);
+    fifo.send(8'h5A);
+    #(10 * US);
+    send_write(TARGET, 32'h0001_2345);
+    expect_register(TARGET, 32'h0001_2345, "WRITE after a cut WRITE");
+    expect_register(REG_COMMAND_TIMEOUTS, 32'd1, "COMMAND_TIMEOUTS after a cut WRITE");
+
+    fifo.send(OP_READ);
+    fifo.send(8'h00);
+    #(10 * US);
+    if (fifo.received() != 0) fail($sformatf("%0d reply bytes from a cut READ", fifo.received()));
+    expect_register(REG_ID, ID_VALUE, "READ after a cut READ");
+    expect_register(REG_COMMAND_TIMEOUTS, 32'd2, "COMMAND_TIMEOUTS after a cut READ");
+    reg_read(REG_STICKY, value);
+    if ((value & ~sticky_allowed) != 32'h1 << STICKY_COMMAND_TIMEOUT)
+      fail($sformatf("STICKY after the cut commands reads %08h", value));
+    reg_write(REG_STICKY, 32'h1 << STICKY_COMMAND_TIMEOUT);
+
+    reg_write(REG_COMMAND_IDLE_LIMIT, IDLE_LIMIT_DEFAULT);
+    expect_register(REG_PROFILE + 16'(GAIN_WORD_2), 32'h0001_2345, "shadow word after the cut commands");
+    note("cut WRITE and READ dropped, the commands after them executed");
+  endtask
+
   // Bytes the parser must skip, unlisted and read-only addresses, then a
   // SWITCH while the second switch is outstanding, which must be refused
   task automatic host_protocol();
-    logic [15:0] unlisted [7] = '{16'h0005, 16'h0007, 16'h0023, 16'h00FF, 16'h0FFF, 16'h1100, 16'hFFFF};
+    logic [15:0] unlisted [7] = '{16'h0005, 16'h0007, 16'h002F, 16'h00FF, 16'h0FFF, 16'h1100, 16'hFFFF};
     logic [15:0] read_only [4] = '{REG_ID, REG_PROFILE_START, REG_REFUSED_WRITES, REG_COEF_OVERRUNS};
     logic [31:0] value, previous, start;
     longint      deadline;
@@ -2165,6 +2220,7 @@ module tb_top;
       "reset_edge_dp": switch_after_datapath_reset(stagger, 1'b1);
       "host_protocol": host_protocol();
       "switches":   switch_sequence();
+      "command_timeout": command_timeout();
       "coef_reset": coef_reset();
       "dp_reset":   datapath_reset(stagger);
       "resets": begin

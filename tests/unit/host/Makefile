@@ -15,9 +15,9 @@ SEEDS   := 1 2 3 4 5
 # Power-up-only flops carry declaration initial values by design
 VFLAGS  := -Wall -Wno-PROCASSINIT
 
-.PHONY: all lint sim sim-nostall ooc clean
+.PHONY: all lint sim sim-nostall sim-limit ooc clean
 
-all: lint sim
+all: lint sim sim-limit
 
 lint:
 	verilator --lint-only $(VFLAGS) --top-module host_top $(RTL)
@@ -30,15 +30,22 @@ $(BUILD)/sim/Vtb_host_top: $(RTL) $(TB)
 sim: $(BUILD)/sim/Vtb_host_top
 	@set -e; for seed in $(SEEDS); do \
 	  echo "seed $$seed"; \
-	  $(BUILD)/sim/Vtb_host_top +verilator+seed+$$seed > $(BUILD)/sim/seed$$seed.log 2>&1 \
+	  $(BUILD)/sim/Vtb_host_top +verilator+seed+$$seed +short > $(BUILD)/sim/seed$$seed.log 2>&1 \
 	    || { tail -30 $(BUILD)/sim/seed$$seed.log; exit 1; }; \
 	  grep -E '^(PASS|worst|bytes)' $(BUILD)/sim/seed$$seed.log; \
 	done
 
 sim-nostall: $(BUILD)/sim/Vtb_host_top
-	$(BUILD)/sim/Vtb_host_top +nostall > $(BUILD)/sim/nostall.log 2>&1 \
+	$(BUILD)/sim/Vtb_host_top +nostall +short > $(BUILD)/sim/nostall.log 2>&1 \
 	  || { tail -30 $(BUILD)/sim/nostall.log; exit 1; }
 	@grep -E '^(PASS|worst|bytes)' $(BUILD)/sim/nostall.log
+
+# Commands cut at every byte position at the default idle limit, about ten
+# minutes
+sim-limit: $(BUILD)/sim/Vtb_host_top
+	$(BUILD)/sim/Vtb_host_top +verilator+seed+1 > $(BUILD)/sim/limit.log 2>&1 \
+	  || { tail -30 $(BUILD)/sim/limit.log; exit 1; }
+	@grep -E '^(PASS|worst|bytes)' $(BUILD)/sim/limit.log
 
 ooc:
 	$(ROOT)/runs/ooc_host/run.sh $(BUILD)/ooc

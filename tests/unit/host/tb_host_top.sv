@@ -27,9 +27,16 @@ module tb_host_top;
   localparam logic [15:0] A_COEF_SATURATIONS = 16'h0020;
   localparam logic [15:0] A_TX_SLIPS         = 16'h0021;
   localparam logic [15:0] A_COEF_MAX_CYCLES  = 16'h0022;
+  localparam logic [15:0] A_COMMAND_TIMEOUTS = 16'h0023;
+  localparam logic [15:0] A_COMMAND_IDLE     = 16'h0024;
+  localparam logic [15:0] A_SNAP_STATUS      = 16'h0025;
+  localparam logic [15:0] A_SNAP_UPDATES     = 16'h0026;
+  localparam logic [15:0] A_SNAP_START       = 16'h0027;
   localparam logic [15:0] A_PROFILE          = 16'h1000;
 
   localparam logic [31:0] ID_VALUE = 32'h46434531;
+  localparam logic [31:0] IDLE_LIMIT_DEFAULT = 32'd1048576;
+  localparam int          STICKY_TIMEOUT     = 10;
 
   // ==========================================================================
   // Clocks
@@ -106,7 +113,12 @@ module tb_host_top;
   // The model takes a request, flips the active bank after switch_delay
   // cycles and acknowledges three cycles later. A datapath reset cancels an
   // outstanding request and acknowledges it without a bank change.
+  logic [31:0] update_count     = '0;
+  logic [31:0] profile_start    = '0;
+  logic [31:0] accepted_start   = '0;
   int unsigned switch_delay     = 60;
+  bit          model_start      = 1'b0;
+  bit          track_start      = 1'b0;
   int unsigned requests_taken   = 0;
   int unsigned switches_done    = 0;
   int unsigned switches_cancelled = 0;
@@ -132,6 +144,10 @@ module tb_host_top;
       dp_pending   <= 1'b1;
       dp_countdown <= switch_delay;
       requests_taken++;
+      if (model_start) begin
+        profile_start  <= update_count + switch_delay + 2;
+        accepted_start <= update_count + switch_delay + 2;
+      end
     end else if (dp_pending) begin
       dp_countdown <= dp_countdown - 1;
       if (dp_countdown == 3) active_bank <= ~active_bank;
@@ -143,9 +159,7 @@ module tb_host_top;
     end
   end
 
-  logic [31:0]     update_count  = '0;
   logic [31:0]     overrun_count = '0;
-  logic [31:0]     profile_start = '0;
   logic            restarting    = 1'b0;
   logic            dp_anchor     = 1'b0;
   logic            out_valid     = 1'b0;
@@ -157,6 +171,13 @@ module tb_host_top;
   logic [3:0]      mute_event    = '0;
 
   always @(posedge dp_clk) update_count <= update_count + 1;
+
+  // With model_start set, an accepted switch shows its start S at once, and
+  // S is the update count from the acknowledge on. With track_start set, the
+  // start follows the count with a fixed offset.
+  always @(posedge dp_clk) begin
+    if (track_start) profile_start <= update_count + 32'd1000;
+  end
 
   assign dp_status = {mute_event, arrival, arrival_valid, margin_fault, enabled, out_saturated,
                       out_valid, cancel_event, dp_anchor, restarting, profile_start,
@@ -350,6 +371,161 @@ module tb_host_top;
   function automatic logic [31:0] pattern(input int seed, input int word);
     return 32'(seed) * 32'h9E3779B1 ^ 32'(word) * 32'h01000193;
   endfunction
+
+  // ==========================================================================
+  // Partial commands
+  // ==========================================================================
+
+  // Transfers at the pins, numbered by usb_clk edge
+  longint unsigned usb_cycle     = 0;
+  longint unsigned last_transfer = 0;
+
+  always @(posedge usb_clk) begin
+    usb_cycle++;
+    if (!usb_rxf_n && !usb_rd_n) last_transfer = usb_cycle;
+  end
+
+  task automatic next_edge;
+    @(posedge usb_clk);
+    #1;
+  endtask
+
+  // Returns just after the edge that moved the last queued byte
+  task automatic wait_transferred;
+    int unsigned waited = 0;
+    while (ft.to_device.size() != 0 && waited < 20000) begin
+      next_edge();
+      waited++;
+    end
+    check(ft.to_device.size() == 0 && last_transfer == usb_cycle, "bridge stopped taking bytes");
+  endtask
+
+  // The model lowers RXF# 3 ns after the edge that follows the push, so a
+  // byte pushed after edge T-2 moves at edge T. The bridge must have no
+  // byte queued and RXF# stalls must be off.
+  task automatic send_after_gap(input byte unsigned value, input longint unsigned gap, input string message);
+    longint unsigned target = last_transfer + gap;
+    while (usb_cycle + 2 < target) next_edge();
+    check(usb_cycle + 2 == target, $sformatf("%s: gap of %0d cycles already passed", message, gap));
+    #4;
+    ft.push(value);
+    next_edge();
+    next_edge();
+    check(last_transfer == target, $sformatf("%s: byte moved at edge %0d, planned %0d", message,
+                                             last_transfer, target));
+  endtask
+
+  // WRITE to RX_TRIM[2], READ of ID, BURST of two words to profile words
+  // 0x40 and 0x41
+  function automatic void command_bytes(input int kind, output byte unsigned bytes[$]);
+    logic [31:0] word0 = pattern(7, 64), word1 = pattern(7, 65);
+    bytes = {};
+    case (kind)
+      0: bytes = {8'hA1, 8'h00, 8'h0E, 8'h00, 8'h55, 8'h66, 8'h77};
+      1: bytes = {8'hA2, 8'h00, 8'h00};
+      default: bytes = {8'hA3, 8'h10, 8'h40, 8'h02, word0[31:24], word0[23:16], word0[15:8], word0[7:0],
+                        word1[31:24], word1[23:16], word1[15:8], word1[7:0]};
+    endcase
+  endfunction
+
+  function automatic string command_name(input int kind);
+    return (kind == 0) ? "WRITE" : (kind == 1) ? "READ" : "BURST";
+  endfunction
+
+  // The effect of the command with its first 'sent' bytes delivered, and
+  // all of them when sent is the length
+  task automatic check_command_effect(input int kind, input int sent, input string message);
+    byte unsigned bytes[$];
+    logic [31:0]  value;
+    command_bytes(kind, bytes);
+    case (kind)
+      0: expect_reg(A_RX_TRIM + 2, (sent == bytes.size()) ? 32'h0055_6677 : 32'h0000_0000, '1,
+                    $sformatf("%s: RX_TRIM 2", message));
+      1: begin
+        if (sent == bytes.size()) begin
+          get_reply(value);
+          check(value == ID_VALUE, $sformatf("%s: reply of the READ", message));
+        end
+      end
+      default: begin
+        expect_reg(A_PROFILE + 16'h40, (sent >= 8) ? pattern(7, 64) : 32'h0, '1,
+                   $sformatf("%s: profile word 0x40", message));
+        expect_reg(A_PROFILE + 16'h41, (sent == bytes.size()) ? pattern(7, 65) : 32'h0, '1,
+                   $sformatf("%s: profile word 0x41", message));
+      end
+    endcase
+    check(ft.from_device.size() == 0, $sformatf("%s: stray reply bytes", message));
+  endtask
+
+  task automatic clear_targets;
+    write_reg(A_RX_TRIM + 2, 32'h0);
+    write_reg(A_PROFILE + 16'h40, 32'h0);
+    write_reg(A_PROFILE + 16'h41, 32'h0);
+  endtask
+
+  // The first 'sent' bytes, then the rest of the command after a gap that
+  // must not drop it, the limit itself when one is set. A gap of one cycle
+  // is bytes in consecutive cycles.
+  task automatic continue_command(input int kind, input int sent, input longint unsigned gap);
+    byte unsigned bytes[$];
+    logic [31:0]  timeouts_before, value;
+    string        message = $sformatf("%s continued after byte %0d and a gap of %0d cycles", command_name(kind),
+                                          sent, gap);
+    command_bytes(kind, bytes);
+    clear_targets();
+    read_reg(A_COMMAND_TIMEOUTS, timeouts_before);
+    if (gap == 1) begin
+      for (int b = 0; b < bytes.size(); b++) send(bytes[b]);
+    end else begin
+      for (int b = 0; b < sent; b++) send(bytes[b]);
+      wait_transferred();
+      send_after_gap(bytes[sent], gap, message);
+      for (int b = sent + 1; b < bytes.size(); b++) send(bytes[b]);
+    end
+    wait_transferred();
+    check_command_effect(kind, bytes.size(), message);
+    read_reg(A_COMMAND_TIMEOUTS, value);
+    check(value == timeouts_before, $sformatf("%s: COMMAND_TIMEOUTS %0d, was %0d", message, value, timeouts_before));
+  endtask
+
+  // The first 'sent' bytes, then a gap of one cycle over the limit and a
+  // good WRITE, which must execute as a command of its own
+  task automatic cut_command(input int kind, input int sent, input longint unsigned limit);
+    byte unsigned bytes[$];
+    logic [31:0]  timeouts_before, value;
+    logic [31:0]  good = 32'h0001_0100 + 32'(16 * kind + sent);
+    string        message = $sformatf("%s cut after byte %0d, limit %0d", command_name(kind), sent, limit);
+    command_bytes(kind, bytes);
+    clear_targets();
+    read_reg(A_COMMAND_TIMEOUTS, timeouts_before);
+    write_reg(A_STICKY, 32'h0000_FFFF);
+    for (int b = 0; b < sent; b++) send(bytes[b]);
+    wait_transferred();
+    send_after_gap(8'hA1, limit + 1, message);
+    send(8'h00);
+    send(8'h0D);
+    send_word(good);
+    send_read(A_RX_TRIM + 1);
+    get_reply(value);
+    check(value == good, $sformatf("%s: good WRITE after the cut reads %08x", message, value));
+    check_command_effect(kind, sent, message);
+    read_reg(A_COMMAND_TIMEOUTS, value);
+    check(value == timeouts_before + 1, $sformatf("%s: COMMAND_TIMEOUTS %0d, was %0d", message, value, timeouts_before));
+    read_reg(A_STICKY, value);
+    check(value == 32'h1 << STICKY_TIMEOUT, $sformatf("%s: STICKY %08x", message, value));
+  endtask
+
+  // Every byte position of the three commands
+  task automatic cut_every_position(input longint unsigned limit, input bit with_continue);
+    byte unsigned bytes[$];
+    for (int kind = 0; kind < 3; kind++) begin
+      command_bytes(kind, bytes);
+      for (int sent = 1; sent < bytes.size(); sent++) begin
+        if (with_continue) continue_command(kind, sent, limit);
+        cut_command(kind, sent, limit);
+      end
+    end
+  endtask
 
   // ==========================================================================
   // Tests
@@ -674,6 +850,153 @@ module tb_host_top;
     check(status[0] == bank, "ACTIVE_BANK after the second switch");
     for (int w = 0; w < 8; w++) check_copies(bank, 8'(w), pattern(3, w), "second load");
 
+    // ------------------------------------------------------------------------
+    $display("%t status snapshot in one datapath cycle", $time);
+    restarting = 1'b0;
+    expect_reg(A_SNAP_STATUS, 32'h0, '1, "SNAP_STATUS before any snapshot");
+    expect_reg(A_SNAP_UPDATES, 32'h0, '1, "SNAP_UPDATE_COUNT before any snapshot");
+    expect_reg(A_SNAP_START, 32'h0, '1, "SNAP_PROFILE_START before any snapshot");
+    track_start = 1'b1;
+    repeat (20) @(posedge usb_clk);
+    for (int k = 0; k < 40; k++) begin
+      logic [31:0] snap_count, snap_start, live_status;
+      send_write(A_CONTROL, 32'h2);
+      send_read(A_SNAP_UPDATES);
+      send_read(A_SNAP_START);
+      send_read(A_SNAP_STATUS);
+      send_read(A_STATUS);
+      get_reply(snap_count);
+      get_reply(snap_start);
+      get_reply(status);
+      get_reply(live_status);
+      check(snap_start - snap_count == 32'd999,
+            $sformatf("snapshot %0d: SNAP_PROFILE_START %0d and SNAP_UPDATE_COUNT %0d not from one cycle",
+                      k, snap_start, snap_count));
+      check((status & 32'hFFFF_FFF0) == (live_status & 32'hFFFF_FFF0),
+            $sformatf("snapshot %0d: SNAP_STATUS %08x, STATUS %08x", k, status, live_status));
+      repeat (k % 7) @(posedge usb_clk);
+    end
+    track_start = 1'b0;
+    @(negedge dp_clk) profile_start = 32'd8;
+
+    // Switches acknowledged at many phases against the snapshots. In every
+    // snapshot with SWITCH_BUSY clear the start is that of the last switch,
+    // the count has reached it and the bank is the new one. While busy the
+    // bank is the old one, and a start above the count is the new S.
+    begin
+      logic [31:0] snap_count, snap_start, last_start;
+      logic        old_bank;
+      int unsigned busy_seen, clear_seen;
+      model_start = 1'b1;
+      read_reg(A_STATUS, status);
+      check(!status[1], "SWITCH_BUSY before the snapshot switches");
+      for (int n = 0; n < 40; n++) begin
+        send_write(A_CONTROL, 32'h2);
+        send_read(A_SNAP_START);
+        get_reply(last_start);
+        old_bank     = status[0];
+        switch_delay = 150 + 23 * n;
+        busy_seen    = 0;
+        clear_seen   = 0;
+        send_write(A_CONTROL, 32'h1);
+        do begin
+          send_write(A_CONTROL, 32'h2);
+          send_read(A_SNAP_STATUS);
+          send_read(A_SNAP_UPDATES);
+          send_read(A_SNAP_START);
+          get_reply(status);
+          get_reply(snap_count);
+          get_reply(snap_start);
+          if (status[1]) begin
+            busy_seen++;
+            check(status[0] == old_bank, $sformatf("switch %0d: ACTIVE_BANK changed while busy", n));
+            if (snap_start > snap_count)
+              check(snap_start == accepted_start,
+                    $sformatf("switch %0d: busy, start %0d above count %0d, S is %0d", n, snap_start,
+                              snap_count, accepted_start));
+          end else begin
+            clear_seen++;
+            check(status[0] != old_bank, $sformatf("switch %0d: SWITCH_BUSY clear with the old bank", n));
+            check(snap_start == accepted_start && snap_start != last_start,
+                  $sformatf("switch %0d: SWITCH_BUSY clear with start %0d, S is %0d", n, snap_start, accepted_start));
+            check(snap_count >= snap_start,
+                  $sformatf("switch %0d: SWITCH_BUSY clear at count %0d before start %0d", n, snap_count, snap_start));
+          end
+        end while (status[1] && busy_seen < 500);
+        check(busy_seen > 0 && clear_seen == 1, $sformatf("switch %0d: %0d busy snapshots", n, busy_seen));
+        read_reg(A_STATUS, status);
+      end
+      model_start = 1'b0;
+    end
+
+    // A snapshot taken in the same write as a request shows the state before it
+    begin
+      logic [31:0] snap_status;
+      switch_delay = 200;
+      send_write(A_CONTROL, 32'h3);
+      send_read(A_SNAP_STATUS);
+      send_read(A_STATUS);
+      get_reply(snap_status);
+      get_reply(status);
+      check(!snap_status[1] && status[1], $sformatf("SNAPSHOT with SWITCH: SNAP_STATUS %08x, STATUS %08x",
+                                                    snap_status, status));
+      wait_switch_done(status);
+    end
+
+    // ------------------------------------------------------------------------
+    $display("%t command idle limit, register and host reset", $time);
+    ft.rxf_stall = 0;
+    expect_reg(A_COMMAND_IDLE, IDLE_LIMIT_DEFAULT, '1, "COMMAND_IDLE_LIMIT after power-up");
+    expect_reg(A_COMMAND_TIMEOUTS, 32'h0, '1, "COMMAND_TIMEOUTS after power-up");
+    write_reg(A_COMMAND_IDLE, 32'hFFFF_FFFF);
+    expect_reg(A_COMMAND_IDLE, 32'h00FF_FFFF, '1, "COMMAND_IDLE_LIMIT unused bits");
+    write_reg(A_COMMAND_IDLE, 32'd40);
+    write_reg(A_SOFT_RESET, 32'h80);
+    expect_reg(A_COMMAND_IDLE, IDLE_LIMIT_DEFAULT, '1, "COMMAND_IDLE_LIMIT after a host reset");
+    expect_reg(A_SNAP_STATUS, 32'h0, '1, "SNAP_STATUS after a host reset");
+
+    // ------------------------------------------------------------------------
+    $display("%t commands cut at every byte position, limit 40", $time);
+    write_reg(A_COMMAND_IDLE, 32'd40);
+    cut_every_position(40, 1'b1);
+
+    $display("%t limit 1", $time);
+    write_reg(A_COMMAND_IDLE, 32'd1);
+    continue_command(0, 3, 1);
+    cut_command(0, 3, 1);
+    cut_command(2, 9, 1);
+
+    $display("%t limit 0 never drops", $time);
+    write_reg(A_COMMAND_IDLE, 32'd0);
+    continue_command(2, 5, 5000);
+    continue_command(1, 2, 5000);
+
+    // Counters after a host reset that a dropped BURST asked for: the
+    // reset takes effect at the drop
+    $display("%t host reset asked for by a dropped burst", $time);
+    write_reg(A_COMMAND_IDLE, 32'd40);
+    base_resets = host_resets_seen;
+    send(8'hA3);
+    send(8'h00);
+    send(8'h02);
+    send(8'd2);
+    send_word(32'h0000_0080);
+    send(8'h00);
+    wait_transferred();
+    repeat (60) next_edge();
+    check(host_resets_seen == base_resets + 1, "host reset at the drop of the burst");
+    expect_reg(A_COMMAND_TIMEOUTS, 32'h0, '1, "COMMAND_TIMEOUTS cleared by the host reset");
+    expect_reg(A_COMMAND_IDLE, IDLE_LIMIT_DEFAULT, '1, "COMMAND_IDLE_LIMIT after the host reset");
+
+    // ------------------------------------------------------------------------
+    if (!$test$plusargs("short")) begin
+      $display("%t commands cut at every byte position, default limit", $time);
+      continue_command(0, 4, IDLE_LIMIT_DEFAULT);
+      cut_every_position(IDLE_LIMIT_DEFAULT, 1'b0);
+    end
+    ft.rxf_stall = 25;
+    if ($test$plusargs("nostall")) ft.rxf_stall = 0;
+
     repeat (50) @(posedge usb_clk);
     check(ft.from_device.size() == 0, "no stray reply bytes");
     check(ft.to_device.size() == 0, "all bytes taken");
@@ -687,7 +1010,7 @@ module tb_host_top;
   end
 
   initial begin
-    #20ms;
+    #800ms;
     $fatal(1, "FAIL: time-out");
   end
 
