@@ -50,7 +50,7 @@ LINT_FLAGS  := -Wall -Wno-PROCASSINIT -Wno-SYNCASYNCNET --timing --timescale 1ps
 # cases. The receive release rule must hold for every arrival combination,
 # and fail without the gearing offsets and on arrivals beyond the skew.
 MEMORY_CASES := --expect "receive ring 0" --expect "profile copy, datapath"
-check-tools: check-coverage-table
+check-tools: check-coverage-table check-agreement-tool
 	! $(PYTHON) tools/pnr_report.py tests/cases/pnr_report_bad.json tests/cases/pnr_report_bad.log > $(BUILD)/pnr_report_bad.txt
 	grep -q "has no bound" $(BUILD)/pnr_report_bad.txt
 	$(PYTHON) tools/pnr_report.py tests/cases/pnr_report_clean.json tests/cases/pnr_report_clean.log > $(BUILD)/pnr_report_clean.txt
@@ -91,6 +91,8 @@ include tests/model/digest/digest.mk
 include tests/top/top.mk
 include tests/mutants/mutants.mk
 include tests/coverage/coverage.mk
+include tests/top/agreement.mk
+include tests/unit/link/link.mk
 include tests/netlist/netlist.mk
 include tests/fourstate/fourstate.mk
 
@@ -131,13 +133,14 @@ sdf: pnr
 # Every full-size run of a release, side by side, outside CI. Run it in a
 # clean clone, so that each stage starts from the committed files.
 release:
-	$(MAKE) --no-print-directory -k -j 5 pnr-seeds top-rates coverage netlist-smoke fourstate; \
+	$(MAKE) --no-print-directory -k -j 5 pnr-seeds top-rates coverage netlist-smoke fourstate build-agreement \
+	  link-unit; \
 	  status=$$?; $(MAKE) --no-print-directory sdf SEED=$(SEED) || status=1; exit $$status
 
 # ----------------------------------------------------------------------------
 # CI
 # ----------------------------------------------------------------------------
-ci: check-pins check-flow check-tables check-tools check-docs lint model-test model-digest check-profiles tb mutants pack
+ci: check-pins check-flow check-tables check-tools check-docs lint link-unit model-test model-digest check-profiles tb mutants pack
 
 clean:
 	rm -rf $(BUILD)/*

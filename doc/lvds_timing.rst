@@ -16,8 +16,8 @@ DELAYF. Ports 2 and 3 regenerate the clock in their corner PLL and capture
 each lane in an IDDRX1F on the PLL's 200 MHz output, again behind a DELAYF.
 The training of the functional specification, section 15.1, places the
 sampling point on the frame lane only. The data lanes take the frame lane's
-delay setting plus their own static trim, and all three lanes share one bit
-slip.
+delay setting less 14 steps plus their own static trim, and all three lanes
+share one bit slip.
 
 The four transmit ports leave bank 3 from ODDRX2F cells on one edge clock,
 the clock lane included, so every clock edge sits on a data transition. The
@@ -71,44 +71,64 @@ peak to peak against the sampling clock. J_PLL is zero on ports 0 and 1.
 ------------------
 
 Raising a lane's delay moves its data later, so the sampling point moves
-toward the transition at the start of the bit. Training stops at the first
-step whose capture differs from the one at step 0, which is the first step
-inside the frame lane's uncertain region, and then moves 50 steps back (or
-50 steps on when the edge was found below step 50). The sampling point
-therefore lies 50 t_STEP from the edge of the uncertain region and not from
-the transition itself, so it sits h later than the middle of the eye. The
-scan resolves the edge to one step, and 50 steps equal UI / 2 only when the
-step is exactly 25 ps. Measured from the frame lane's transition, the
-sampling point p lies within
+toward the transition at the start of the bit. The training of the
+functional specification, section 15.1, scans the frame lane through the
+whole uncertain region around one transition, takes the middle of its
+unclean steps as the transition and sets the frame lane 50 steps from it.
+The middle does not depend on h, because the region is symmetric about the
+transition's mean position. Each end of the region is resolved to one step,
+so the middle is found to within half a step, and the floor in the
+specification's rule adds up to half a step more. With 50 steps equal to
+UI / 2 only when the step is exactly 25 ps, the frame lane's sampling point
+p, measured from the transition that starts its bit, lies within
 
 .. code-block:: text
 
-   h + 49 t_STEP(min)  <  p  <=  h + 50 t_STEP(max)
-   h + 1,102.5         <  p  <=  h + 1,375          (t_STEP 22.5 to 27.5 ps)
+   49.5 t_STEP(min)       <  p  <  51 t_STEP(max)               setting below the transition
+   UI - 50.5 t_STEP(max)  <  p  <  UI - 49 t_STEP(min)          setting above the transition
+   1,111.25               <  p  <  1,402.5                      (t_STEP 22.5 to 27.5 ps)
 
-When step 0 already lies in the uncertain region, the delay is set to 50
-steps, which puts the point within h of the middle of the previous bit and
-inside the same bounds.
+When the region still runs at step 127, only its seen part is used, and the
+point can lie later by half the unseen part. With step 0 clean this cannot
+happen, because the region then ends before step 111 (UI at 22.5 ps). When
+step 0 lies in a region, the scan skips it and uses the next region, which
+ends within the range while the region is 16 steps (400 ps) wide or less.
 
 3.2 Data lanes
 --------------
 
-A data lane whose transitions come r after the frame lane's (r is negative
-for an early lane) is sampled at p - r into its own bit. A duty-cycle error e
-of the sampling clock moves every second sample by e. The margins on the two
-sides of the data eye are
+The data lanes are set DATA_LEAD = 14 steps below the frame lane, so that a
+lane at the middle of the untrimmed skew range of the functional
+specification, section 15.4 (r = +350 ps), is sampled in the middle of its
+eye. A data lane whose transitions come r after the frame lane's (r is
+negative for an early lane) is therefore sampled at q = p + 14 t_STEP - r
+into its own bit. Both terms scale with the same step, so from the bounds of
+section 3.1
 
 .. code-block:: text
 
-   late side   M_L = UI + r - h - p(max) - t_DRIFT - |e|  =  1,125 - 2 h + r - t_DRIFT - |e|
-   early side  M_E = p(min) - r - h - t_DRIFT - |e|       =  1,102.5 - r - t_DRIFT - |e|
+   63.5 t_STEP(min) - r  <  q  <  65 t_STEP(max) - r
+   1,428.75 - r          <  q  <  1,787.5 - r
+
+A duty-cycle error e of the sampling clock moves every second sample by e.
+The margins on the two sides of the data eye are
+
+.. code-block:: text
+
+   late side   M_L = UI - q(max) - h - t_DRIFT - |e|  =  612.5 + r - h - |e|
+   early side  M_E = q(min) - h - t_DRIFT - |e|       =  1,328.75 - r - h - |e|
 
 with e the forwarded clock's duty-cycle error on ports 0 and 1 and e_PLL on
-ports 2 and 3. The late side is the short one, because the sampling point
-sits h late, so a data lane earlier than the frame lane has the smaller
-tolerance. The frame lane itself is checked only on the transitions before
-bits 0 and 8, which one clock polarity samples, so e does not enter its own
-margin.
+ports 2 and 3. The frame lane is checked only on the transitions before
+bits 0 and 8, which one clock polarity samples. The scan measures the
+region on the polarity at the transition, and a setting above the
+transition moves the frame lane's transitions onto the other polarity, so e
+enters the frame lane's margins too. They are
+
+.. code-block:: text
+
+   late side   UI - p(max) - h - t_DRIFT - |e|  =  997.5 - h - |e|
+   early side  p(min) - h - t_DRIFT - |e|       =  1,011.25 - h - |e|
 
 3.3 Budget
 ----------
@@ -121,17 +141,34 @@ and the data lane rows take the skew limit on the side named.
 Term                               Ports 0 and 1    Ports 2 and 3
 =================================  ===============  ===============
 h                                  370              420
-Frame lane, late side (r = 0)      285              185
-Frame lane, early side (r = 0)     1,002            1,002
-Data lane at r = -100, late side   85               35
-Data lane at r = +800, early side  102              152
+Frame lane, late side (r = 0)      527.5            527.5
+Frame lane, early side (r = 0)     541.25           541.25
+Data lane at r = -100, late side   42.5             42.5
+Data lane at r = +800, early side  58.75            58.75
 =================================  ===============  ===============
 
-Every margin is positive, and the smallest (35 ps) is on the PLL ports, on
-the late side of a data lane at the early skew limit. It rests on the
-assumed figures of section 2. The step variation alone takes 125 ps from the
-late side, so a measured DELAYF step would move the early skew limit more
-than any other figure.
+Every margin is positive, and the smallest (42.5 ps) is on the late side of
+a data lane at the early skew limit, on every port. The ports come out
+equal because h and the clock error add to 470 ps on both kinds. The data
+lanes keep their window on the skew range instead of on h. The step
+variation alone takes 162.5 ps from the late side (65 steps of 2.5 ps), so
+a measured DELAYF step would move the skew limits more than any other
+figure.
+
+The table below compares the budget with the earlier training, which placed
+the point 50 steps from the first unclean step, h later than the middle of
+the eye, and set the data lanes at the frame lane's setting. Its frame lane
+margins are recomputed here with e, which the earlier budget left out, and
+were 285 and 185 ps without it.
+
+=================================  ==================  ==================
+Smallest margin                    Earlier training    Centred training
+=================================  ==================  ==================
+Frame lane, ports 0 and 1          185                 527.5
+Frame lane, ports 2 and 3          135                 527.5
+Data lanes, ports 0 and 1          85                  42.5
+Data lanes, ports 2 and 3          35                  42.5
+=================================  ==================  ==================
 
 3.4 Trims
 ---------
@@ -140,12 +177,13 @@ A data trim of k steps adds k t_STEP to the lane's delay, which moves its r
 by the same amount. With ``k = round(-s / 25 ps)`` for a lane whose static
 skew s is negative, the remaining skew is at most 12.5 ps plus the step
 variation over k steps, 82.5 ps at k = 28, which stays inside the -100 ps
-limit. The frame lane's setting after training is at most 99 (step 49 plus
-50), so a trim of up to 28 steps always stays within the 127-step range.
-A negative trim can be clamped at step 0 when the frame lane's setting is
-small, so late lanes are not trimmed. That gives the trimmed skew range of
-the functional specification, section 15.4. The trims cannot widen the
-window beyond one bit, because the bit slip is common to the three lanes.
+limit. The frame lane's setting after training is 14 to 113 steps, so the
+data lanes sit at 0 to 99 and a trim of up to 28 steps always stays within
+the 127-step range. A negative trim can be clamped at step 0 when the frame
+lane's setting is small, so late lanes are not trimmed. That gives the
+trimmed skew range of the functional specification, section 15.4. The trims
+cannot widen the window beyond one bit, because the bit slip is common to
+the three lanes.
 
 3.5 Beyond the window
 ---------------------
@@ -300,6 +338,17 @@ default, which leaves the lanes as they were. The testbench writes
 ``link`` set of the top-level cases holds the cases below, each run on all
 four ports at once unless it names one.
 
+Every top-level case also reports each port's sampling point
+(``tests/top/tb_sampling_point.sv``). The transitions of each lane at the
+DELAYF output are timed against the port's capture clock, and the mean
+distance to the following capture edge is given against the middle of the
+bit, positive when late. With ``+sampling_limit_ps`` a case fails when the
+frame lane's mean lies further from the middle than the limit, plus the
+source's clock duty-cycle error on ports 0 and 1 (section 3.2). The link
+cases that must pass use 30 ps, one delay step plus 5 ps for the rounding of
+the sources' wander. The data lanes are reported 350 ps late plus their
+skew, by design (section 3.2).
+
 =======================  ==================================================  ============================
 Case                     Impairment                                          Expected
 =======================  ==================================================  ============================
@@ -315,34 +364,70 @@ link_corner_trimmed      I -700 ps trimmed, Q +800 ps, 100 ps jitter,        pas
                          duty -100 ps
 link_skew_beyond         port 0 data_i -1,300 ps, no trim                    no offset matches input 0
 link_trim_wrong_sign     port 0 data_i -700 ps with a trim of -28            no offset matches input 0
+link_frame_trim          port 0 frame lane trimmed by 5 steps                frame lane sampled beyond
+                                                                             the 30 ps limit
 =======================  ==================================================  ============================
 
 The cases were run with
 
 .. code-block:: text
 
-   make top-build TOP_BUILD=build/h4_tb TOP_JOBS=2
-   python3 tests/top/run_top.py --jobs 2 --binary build/h4_tb/obj/tb_top \
-       --logs build/h4_tb/logs --set link
+   make top-build TOP_BUILD=build/link TOP_JOBS=4
+   python3 tests/top/run_top.py --jobs 2 --binary build/link/obj/tb_top \
+       --logs build/link/logs --set link
 
-on an uncommitted working tree based on commit ``f3eb6ed`` that holds the
-transmitter model and cases of this note. All ten cases gave their expected
-result (``10 passed, 0 failed``, 2 minutes 43 seconds with two cases at a
-time). In both failing cases port 0 stayed locked with no frame error and no
-mute, and only the bit-exact comparison found the fault.
+on an uncommitted working tree based on commit ``eca607e`` that holds the
+centred training. All ten cases gave their expected result (``10 passed,
+0 failed``, 3 minutes 14 seconds with two cases at a time). In the two
+beyond-the-limit cases port 0 stayed locked with no frame error and no
+mute, and only the bit-exact comparison found the fault. The frame lane's
+mean sampling points, in ps from the middle of the bit, were as below.
+
+=======================  ======  ======  ======  ======
+Case                     rx0     rx1     rx2     rx3
+=======================  ======  ======  ======  ======
+link_skew_early          25.0    0.0     0.0     -0.1
+link_skew_late           25.0    0.0     0.0     -0.1
+link_skew_trimmed        0.0     0.0     25.0    -0.1
+link_jitter              0.1     0.2     0.0     -0.1
+link_duty_long           0.0     100.0   0.0     -0.1
+link_duty_short          0.0     -100.0  0.0     -0.1
+link_corner              0.1     100.2   0.0     -0.1
+link_frame_trim          -125.0  0.0     0.0     -0.1
+=======================  ======  ======  ======  ======
+
+The points of 25 ps are the one step of the scan's resolution and floor
+(section 3.1), and those of 100 ps come from the frame lane ending on the
+clock polarity that the scan did not measure (section 3.2). A scratch bench of the four receive ports alone, with the same
+sources, capture models and sampling point monitor and not kept in the
+repository, compared the two trainings. The earlier training placed the
+frame lanes 0, 25, 50 and 50 ps late without jitter and 0, 76, 75 and 75 ps
+late with 100 ps of jitter, that is h of the model (50 ps, and 100 ps with
+the jitter) less the scan's resolution. The centred training placed them
+within 1 ps of the middle, and 25 ps late on port 2 with jitter.
 
 The behavioural IDDRX2F and IDDRX1F models take a sample as random only
 within 50 ps of a transition, and the models of the DELAYF and the PLLs have
 no step error, drift or jitter. The simulated window is therefore far wider
-than the budget's. Single runs of an earlier build of the same working
-tree with one skewed lane (``build/h4_tb/obj/tb_top +test=switch
-+tail_updates=3 +skew_i0=-1200``, and so on) passed from -1,200 ps to +1,150 ps on port 0 and from -1,225 ps to
-+1,200 ps on port 1, and failed at -1,300 ps and +1,300 ps, and at -1,275 ps
-and +1,275 ps. The cases at the limits of section 3.3 therefore show the
-mechanism (lane timing, trims, shared slip, comparison), not the budget's
-margins, and link_skew_beyond sits just beyond the model's window rather
-than just beyond the specification's limit. Jitter of 2,400 ps peak to peak
-on port 1 closed the eye and the port never locked.
+than the budget's. Before this change the 50 ps window did not act at all
+in the plain Verilator build, because the process that records the time of
+D's last change never reads D, and Verilator ran it as logic without inputs
+only at time zero. Captures were then ideal, and a transition that met a
+clock edge in the same time step went either way with the order of the
+processes, which is how the line-coverage build came to train the ports
+differently. The single-lane runs of the earlier note, which passed on
+port 0 from -1,200 ps to +1,150 ps and failed at -1,300 ps and +1,300 ps,
+were made with that ideal capture and with the data lanes at the frame
+lane's setting. Single runs of this build with port 0's data_i skewed
+(``build/link/obj/tb_top +test=switch +run_samples=300 +skew_i0=-825``, and
+so on) passed from -825 ps to +1,550 ps and failed at -850 ps and at
++1,575, +1,600 and +1,650 ps, with port 0's frame lane sampled 25 ps late.
+That is the model's 50 ps window on either side of the data lane's sampling
+point, 1,625 ps - r after its transition, so link_skew_beyond (-1,300 ps)
+now lies 450 ps beyond the model's window. The cases at the limits of
+section 3.3 therefore show the mechanism (lane timing, trims, shared slip,
+comparison), not the budget's margins. Jitter of 2,400 ps peak to peak on
+port 1 closed the eye and the port never locked in the earlier note's runs.
 
 8 Unchecked Items
 =================

@@ -675,31 +675,59 @@ can share. Without the sample age, 784 of them fail.
 15.1 Training
 -------------
 
-A receive port trains from one eye edge of its frame lane, because the
+A receive port trains from one transition of its frame lane, because the
 128-step input delay (about 25 ps a step, 3.2 ns in all) spans only 1.3 bit
-times and cannot be relied on to hold both edges of one eye. The steps are:
+times and cannot be relied on to hold both edges of one eye. The sampling
+point is placed half a bit from the middle of the uncertain region around
+that transition, so the width of the region, which grows with jitter and
+with the capture window, does not move it. A step is clean when all eight
+16-bit blocks of its capture are the same rotation of the frame pattern
+(eight ones, eight zeros). The steps are:
 
 1. All three lane delays are loaded to step 0 and the bit slip is cleared.
 2. The frame lane's delay is stepped from 0 upward. At each step the port
-   waits 16 word cycles and captures 32 words, and the first step t_e whose
-   captured 16-bit pattern rotation differs from the one at step 0, or is not
-   a rotation of eight ones and eight zeros, is taken as the edge.
-3. The sampling point is t_e - 50 if t_e >= 50, else t_e + 50, which is half
-   a bit (50 steps) from the edge and always inside the range. Each lane is
-   then set to this point plus its signed trim register, clamped to 0..127.
-4. The bit slip b (0 to 3) that makes every frame word 1111 or 0000 is found.
+   waits 16 word cycles and captures 32 words. The rotation of the first
+   clean step (step 0 when it is clean) is the reference.
+3. The region starts at the first later step t_s that is not clean or whose
+   rotation differs from the reference, and ends at the first step t_c from
+   t_s on that is clean with the rotation one bit on from the reference.
+   When the rotation moves by one bit with no unclean step, t_c equals t_s.
+   A clean step with the reference rotation after t_s ends a false region,
+   and one with any other rotation shows that the frame itself has moved,
+   because one step moves the capture by one bit at most. Either step
+   becomes the reference, and the search for t_s resumes. When the region
+   still runs at step 127, t_c is taken as 128, so the middle of the part
+   seen is used.
+4. The transition is at e = (t_s + t_c - 1) / 2, the middle of the unclean
+   steps, held in half steps. The sampling point is floor(e - 50) if e >= 64,
+   else floor(e + 50), which is half a bit (50 steps) from the transition
+   and 14 to 113. The frame lane is set to this point and each data lane to
+   the point less 14 steps (350 ps, the middle of the untrimmed skew range
+   of section 15.4), each plus its signed trim register, clamped to 0..127.
+5. The bit slip b (0 to 3) that makes every frame word 1111 or 0000 is found.
    If b is 2 or 3, the word clock is moved by one edge-clock period (CLKDIVF
    ALIGNWD on ports 0 and 1, a PLL phase shift of 5 ns on ports 2 and 3) and
    b is measured again, so the final slip is 0 or 1 and the sample boundary
    always meets the same word-clock edge.
-5. A sample starts at the first 1111 frame word after a 0000 word. The port
+6. A sample starts at the first 1111 frame word after a 0000 word. The port
    declares lock after 64 consecutive samples with the frame pattern
    1111 1111 0000 0000, and from then writes every sample with a frame-good
    flag into its ring.
 
 A sample with a wrong frame pattern counts in RX_FRAME_ERRORS and is written
 with the flag clear. Four such samples within any 256 drop lock and restart
-training at step 1. If no edge is found in 128 steps, training restarts.
+training at step 1. If no clean step or no region start is found by step
+127, training restarts.
+
+A scan step takes 52 word cycles (0.52 us), so the longest scan, 128 steps,
+takes 66.6 us. Setting the lanes takes at most 508 word cycles, and the bit
+slip with a word-clock move, the sample boundary and the 64 lock samples
+take under 7 us more, so a port whose frame lane meets section 15.4 locks
+within 79 us of the end of its reset. It is enabled 16 samples (0.64 us)
+later. A port that loses its clock also waits for the clock monitor's 256
+checks (8.2 us) of section 15.2. Every case stays within the 300 us in
+which the trim bring-up of the Wobbegong FCE LVDS Interface Timing, section
+4, expects LOCKED and ENABLED after a retrain.
 
 15.2 Clock monitor
 ------------------

@@ -426,7 +426,14 @@ switches. Status "run" means the case has been executed against
      - run
    * - link_corner_trimmed
      - link_corner with the early lanes trimmed
-     - specification section 15.4, planted fault m011
+     - specification section 15.4
+     - ci
+     - run
+   * - link_centre
+     - every clock 5 ps off the 25 ps delay grid, so that each uncertain
+       region is four steps wide; every frame lane sampled within 15 ps of
+       the middle of its bit
+     - specification section 15.1, planted fault m009
      - ci
      - run
    * - link_skew_beyond, link_trim_wrong_sign
@@ -435,6 +442,12 @@ switches. Status "run" means the case has been executed against
      - V3
      - link
      - run (expected failures)
+   * - link_frame_trim
+     - port 0's frame lane trimmed by 5 steps; the case must fail on the
+       sampling point check (125 ps from the middle against 30 ps)
+     - specification section 15.1
+     - link
+     - run (expected failure)
    * - saturate_outputs
      - outputs saturated by the gains, every OUT_SATURATIONS equal to the
        model's count, OUT_SATURATION sticky bit
@@ -936,6 +949,17 @@ Target                      Runs
 ``make fourstate``          the four-state Icarus run of the whole top level, outside CI
 ``make netlist-smoke``      the short case on the synthesized netlist, outside CI
 ``make mutants``            the planted faults, in CI
+
+``make build-agreement`` runs in the release, outside CI, because the
+line-coverage build takes about 6 minutes. It runs one receive reset case
+with 100 ps of jitter on every input on the plain and the line-coverage
+builds side by side (about 45 s), and fails unless the trained delays, bit
+slips, arrivals and sampling points of the two logs are identical.
+``make check-agreement-tool``, in CI, shows that the comparison rejects two
+logs that trained the ports differently. ``make link-unit`` runs in CI and
+in the release (about 95 s with four jobs). It holds the link lint, the
+primitive model checks in Verilator and Icarus, the link unit bench at ten
+clock phases and the planted faults of the lint and the bench.
 
 ``tests/top/run_top.py`` reads the cases from ``tests/top/top_cases.txt``,
 writes one log per case into ``build/tb/logs/``, prints the latency and

@@ -26,6 +26,7 @@ module rx_train (
   localparam int LOCK_SAMPLES = 64;
   localparam int ERROR_WINDOW = 256;
   localparam int HALF_BIT     = 50;          // delay steps
+  localparam int DATA_LEAD    = 14;          // delay steps, 350 ps
   localparam int ALIGN_WORDS  = 64;
 
   typedef enum logic [3:0] {
@@ -96,12 +97,17 @@ module rx_train (
   // Training
   // ==========================================================================
 
+  typedef enum logic [1:0] {FIND_EYE, FIND_EDGE, FIND_END} search_t;
+
   logic [11:0]      history;
   logic [5:0]       timer;
   logic [6:0]       step;
+  search_t          search;
   logic [3:0]       reference;
   logic             consistent;
   logic [4:0]       first_rotation;
+  logic [6:0]       region_start;
+  logic [7:0]       edge_sum;
   logic [6:0]       centre;
   logic [LANES-1:0][6:0] remaining;
   logic [1:0]       pulse;
@@ -110,6 +116,7 @@ module rx_train (
   logic [4:0]       block_rotation;
   logic [15:0]      block;
   logic             scan_clean;
+  logic             next_bit;
   logic             restart;
 
   // The frame lane's last 16 bits, oldest first; a scan of 32 words checks
@@ -118,15 +125,28 @@ module rx_train (
   assign block_rotation = rotation_of(block);
   assign scan_clean     = consistent && block_rotation[4] && block_rotation == first_rotation;
 
+  // One more step of delay moves the capture by one bit at most, so any other
+  // change of rotation means that the frame itself has moved
+  assign next_bit = first_rotation[3:0] == reference + 4'd1;
+
+  // The edge is held in half steps, so the middle of an even region is kept.
+  // The point stays at DATA_LEAD or above, so that the data lanes, which are
+  // set DATA_LEAD steps below it to centre the skew range of -100 to +800 ps,
+  // never clamp at step 0.
+  assign centre = (edge_sum >= 8'(2 * (HALF_BIT + DATA_LEAD))) ? 7'((edge_sum - 8'(2 * HALF_BIT)) >> 1)
+                                                               : 7'((edge_sum + 8'(2 * HALF_BIT)) >> 1);
+
   always_ff @(posedge clk) begin
     if (rst) begin
       state          <= CLEAR;
       timer          <= '0;
       step           <= '0;
+      search         <= FIND_EYE;
       reference      <= '0;
+      region_start   <= '0;
       consistent     <= 1'b0;
       first_rotation <= '0;
-      centre         <= '0;
+      edge_sum       <= '0;
       remaining      <= '0;
       pulse          <= '0;
       slip_bad       <= '0;
@@ -150,6 +170,7 @@ module rx_train (
           delay_setting <= '0;
           slip          <= '0;
           step          <= '0;
+          search        <= FIND_EYE;
           clock_moved   <= 1'b0;
           timer         <= timer + 6'd1;
           if (timer == 6'd3) begin
@@ -159,7 +180,7 @@ module rx_train (
           end
         end
 
-        // Step 2: scan the frame lane for an eye edge
+        // Steps 2 and 3: reference rotation, then the uncertain region
         SETTLE: begin
           timer <= timer + 6'd1;
           if (timer == 6'(SETTLE_WORDS - 1)) begin
@@ -178,17 +199,39 @@ module rx_train (
           end
           if (timer == 6'(CAPTURE - 1)) begin
             timer <= '0;
-            if (step == '0 && scan_clean) begin
-              reference <= first_rotation[3:0];
-              state  <= STEP;
-            end else if (step == '0 || !scan_clean || first_rotation[3:0] != reference) begin
-              centre <= (step >= 7'(HALF_BIT)) ? step - 7'(HALF_BIT) : step + 7'(HALF_BIT);
-              state  <= LOAD;
-            end else if (step == 7'd127) begin
-              state  <= CLEAR;
-            end else begin
-              state  <= STEP;
-            end
+            state <= (step == 7'd127) ? CLEAR : STEP;
+            case (search)
+              FIND_EYE:
+                if (scan_clean) begin
+                  reference <= first_rotation[3:0];
+                  search    <= FIND_EDGE;
+                end
+              FIND_EDGE:
+                if (!scan_clean) begin
+                  region_start <= step;
+                  search       <= FIND_END;
+                  if (step == 7'd127) begin
+                    edge_sum <= 8'd254;
+                    state    <= LOAD;
+                  end
+                end else if (next_bit) begin
+                  edge_sum <= {step, 1'b0} - 8'd1;
+                  state    <= LOAD;
+                end else begin
+                  reference <= first_rotation[3:0];
+                end
+              default:
+                if (scan_clean && next_bit) begin
+                  edge_sum <= 8'(region_start) + 8'(step) - 8'd1;
+                  state    <= LOAD;
+                end else if (scan_clean) begin
+                  reference <= first_rotation[3:0];
+                  search    <= FIND_EDGE;
+                end else if (step == 7'd127) begin
+                  edge_sum <= 8'(region_start) + 8'd127;
+                  state    <= LOAD;
+                end
+            endcase
           end
         end
 
@@ -202,12 +245,14 @@ module rx_train (
           end
         end
 
-        // Step 3: half a bit from the edge, plus each lane's trim
+        // Step 4: half a bit from the middle of the region, data lanes DATA_LEAD
+        // steps lower, plus each lane's trim
         LOAD: begin
           delay_loadn <= '0;
           if (trim_stable) begin
-            for (int lane = 0; lane < LANES; lane++)
-              remaining[lane] <= trimmed(centre, trim_sync[7*lane +: 7]);
+            remaining[0] <= trimmed(centre, trim_sync[6:0]);
+            for (int lane = 1; lane < LANES; lane++)
+              remaining[lane] <= trimmed(centre - 7'(DATA_LEAD), trim_sync[7*lane +: 7]);
             delay_setting <= '0;
             pulse         <= '0;
             state         <= SET;
@@ -230,7 +275,7 @@ module rx_train (
           end
         end
 
-        // Step 4: bit slip, moving the word clock when the slip is 2 or 3
+        // Step 5: bit slip, moving the word clock when the slip is 2 or 3
         SLIP_SETTLE: begin
           timer    <= timer + 6'd1;
           slip_bad <= '0;
@@ -264,7 +309,7 @@ module rx_train (
           end
         end
 
-        // Step 5: framing and lock, until the frame monitor gives up
+        // Step 6: framing and lock, until the frame monitor gives up
         FRAMING: begin
           if (restart) begin
             timer <= '0;

@@ -29,9 +29,36 @@ module IDDRX1F #(
   reg      rise_bit = 1'b0;
   reg      fall_bit = 1'b0;
 
+  // Random stream of this instance alone, seeded from its name and
+  // +prims_seed, so that draws of other models in the same time step, whose
+  // order differs between builds, cannot change it
+  longint unsigned random_state = 64'd1;
+
+  initial begin : seed_stream
+    longint unsigned seed;
+    string           name;
+    seed = 0;
+    name = $sformatf("%m");
+    void'($value$plusargs("prims_seed=%d", seed));
+    random_state = 64'hCBF29CE484222325;
+    for (int k = 0; k < name.len(); k++)
+      random_state = (random_state ^ 64'(name[k])) * 64'h0000_0100_0000_01B3;
+    random_state = random_state ^ (seed * 64'h9E37_79B9_7F4A_7C15);
+    if (random_state == 0) random_state = 64'd1;
+  end
+
+  function automatic logic [31:0] draw();
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 7);
+    random_state = random_state ^ (random_state << 17);
+    return random_state[63:32];
+  endfunction
+
   initial {Q1, Q0} = 2'b0;
 
-  always @(D) d_change = $realtime;
+  // Edge-triggered, because Verilator takes a level-sensitive block that
+  // never reads D for logic without inputs and runs it only at time zero
+  always @(posedge D or negedge D) d_change = $realtime;
 
   // Q0 holds the rising-edge sample and Q1 the falling-edge sample that
   // follows it; both change at the next rising edge
@@ -44,13 +71,15 @@ module IDDRX1F #(
       edge_time = $realtime;
       rise      = SCLK;
       level     = D;
-      if (edge_time - d_change < SETUP_PS) level = 1'($urandom % 2);
+      if (edge_time - d_change < SETUP_PS) level = 1'(draw());
       if (rise) begin
         if (RST === 1'b1) {Q1, Q0} <= 2'b0;
         else              {Q1, Q0} <= {fall_bit, rise_bit};
       end
       #(HOLD_PS);
-      if (d_change > edge_time) level = 1'($urandom % 2);
+      // A change in the same time step as the edge counts whichever process
+      // runs first, and one exactly HOLD_PS later never does
+      if (d_change >= edge_time && d_change < edge_time + HOLD_PS) level = 1'(draw());
       if (rise) rise_bit = level;
       else      fall_bit = level;
     end

@@ -41,12 +41,39 @@ module IDDRX2F #(
   integer  samples     = 0;
   integer  misaligned  = 0;
 
+  // Random stream of this instance alone, seeded from its name and
+  // +prims_seed, so that draws of other models in the same time step, whose
+  // order differs between builds, cannot change it
+  longint unsigned random_state = 64'd1;
+
+  initial begin : seed_stream
+    longint unsigned seed;
+    string           name;
+    seed = 0;
+    name = $sformatf("%m");
+    void'($value$plusargs("prims_seed=%d", seed));
+    random_state = 64'hCBF29CE484222325;
+    for (int k = 0; k < name.len(); k++)
+      random_state = (random_state ^ 64'(name[k])) * 64'h0000_0100_0000_01B3;
+    random_state = random_state ^ (seed * 64'h9E37_79B9_7F4A_7C15);
+    if (random_state == 0) random_state = 64'd1;
+  end
+
+  function automatic logic [31:0] draw();
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 7);
+    random_state = random_state ^ (random_state << 17);
+    return random_state[63:32];
+  endfunction
+
   initial begin
     {Q3, Q2, Q1, Q0} = 4'b0;
     for (int k = 0; k < DEPTH; k++) sample_time[k] = -1.0e9;
   end
 
-  always @(D) d_change = $realtime;
+  // Edge-triggered, because Verilator takes a level-sensitive block that
+  // never reads D for logic without inputs and runs it only at time zero
+  always @(posedge D or negedge D) d_change = $realtime;
 
   // Capture on both ECLK edges
   always @(ECLK) begin : capture
@@ -58,9 +85,11 @@ module IDDRX2F #(
       edge_time = $realtime;
       rise      = ECLK;
       level     = D;
-      if (edge_time - d_change < SETUP_PS) level = 1'($urandom % 2);
+      if (edge_time - d_change < SETUP_PS) level = 1'(draw());
       #(HOLD_PS);
-      if (d_change > edge_time) level = 1'($urandom % 2);
+      // A change in the same time step as the edge counts whichever process
+      // runs first, and one exactly HOLD_PS later never does
+      if (d_change >= edge_time && d_change < edge_time + HOLD_PS) level = 1'(draw());
       sample_time[samples % DEPTH] = edge_time;
       sample_bit[samples % DEPTH]  = level;
       sample_rise[samples % DEPTH] = rise;
@@ -93,7 +122,7 @@ module IDDRX2F #(
     if (boundary >= 4) begin
       for (int k = 0; k < 4; k++) word[k] = sample_bit[(boundary - 4 + k) % DEPTH];
     end else begin
-      word = 4'($urandom);
+      word = 4'(draw());
       if (samples > 8) begin
         misaligned = misaligned + 1;
         if (misaligned == 1)

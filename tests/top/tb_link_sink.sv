@@ -37,7 +37,10 @@ module tb_link_sink #(
   longint      edge_ps [16];
   int          bit_count  = 0;
 
-  always @(frame or data_i or data_q) last_data_ps = $time;
+  // Edge-triggered, because Verilator runs a level-sensitive block that reads
+  // none of its inputs only once
+  always @(posedge frame or negedge frame or posedge data_i or negedge data_i or
+          posedge data_q or negedge data_q) last_data_ps = $time;
 
   // Bit capture
   always @(clk) begin : capture

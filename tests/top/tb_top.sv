@@ -760,8 +760,8 @@ module tb_top;
       end
       #(1 * US);
     end
-    note($sformatf("rx%0d enabled again %0d ns after %s", port_index, ($time - start) / 1000,
-                   event_name));
+    note($sformatf("rx%0d enabled again %0d ns after %s, delay %0d, slip %0d", port_index,
+                   ($time - start) / 1000, event_name, state[6:0], state[9:8]));
     check_arrival(port_index, event_name);
   endtask
 
@@ -2239,6 +2239,7 @@ module tb_top;
     monitor(longint'(run_samples) * SAMPLE_PS);
     rates_armed = 1'b0;
 
+    check_sampling_points();
     final_checks();
     check_sinks();
     failures += tb_check(int'($test$plusargs("equal_latency") ||
@@ -2252,6 +2253,58 @@ module tb_top;
     check_guard();
     check_reset_edges();
   endtask
+
+  // ==========================================================================
+  // Sampling points
+  // ==========================================================================
+
+  // Each lane's transitions after its DELAYF are timed against the capture
+  // clock of its port. +sampling_limit_ps=N fails a frame lane whose mean
+  // sampling point lies more than N ps from the middle of its bit. The frame
+  // lane can end on the clock polarity that its scan did not measure, so the
+  // source's clock duty-cycle error is allowed on top on ports 0 and 1.
+  task automatic sampling_result(input int port_index, input string text, input bit measured,
+                                 input real frame_ps, input longint duty_ps);
+    int limit = -1;
+    void'($value$plusargs("sampling_limit_ps=%d", limit));
+    note(text);
+    if (limit < 0) return;
+    if (port_index < 2) limit += int'(duty_ps < 0 ? -duty_ps : duty_ps);
+    if (!measured) fail($sformatf("rx%0d sampling point not measured", port_index));
+    else if (frame_ps > real'(limit) || frame_ps < -real'(limit))
+      fail($sformatf("rx%0d frame lane sampled %0.1f ps from the eye centre, limit %0d ps",
+                     port_index, frame_ps, limit));
+  endtask
+
+`ifdef TB_RTL_PROBES
+  tb_sampling_point #(.PORT(0)) sampling0 (
+    .capture_clk(dut.rx_port0.divided.eclk), .lane(dut.rx_port0.lane_delayed), .locked(dut.rx_port0.locked)
+  );
+  tb_sampling_point #(.PORT(1)) sampling1 (
+    .capture_clk(dut.rx_port1.divided.eclk), .lane(dut.rx_port1.lane_delayed), .locked(dut.rx_port1.locked)
+  );
+  tb_sampling_point #(.PORT(2)) sampling2 (
+    .capture_clk(dut.rx_port2.looped.fast_clk), .lane(dut.rx_port2.lane_delayed), .locked(dut.rx_port2.locked)
+  );
+  tb_sampling_point #(.PORT(3)) sampling3 (
+    .capture_clk(dut.rx_port3.looped.fast_clk), .lane(dut.rx_port3.lane_delayed), .locked(dut.rx_port3.locked)
+  );
+
+  task automatic check_sampling_points();
+    sampling_result(0, sampling0.report(), sampling0.measured(), sampling0.from_centre(0),
+                    port[0].source.clock_duty_ps);
+    sampling_result(1, sampling1.report(), sampling1.measured(), sampling1.from_centre(0),
+                    port[1].source.clock_duty_ps);
+    sampling_result(2, sampling2.report(), sampling2.measured(), sampling2.from_centre(0),
+                    port[2].source.clock_duty_ps);
+    sampling_result(3, sampling3.report(), sampling3.measured(), sampling3.from_centre(0),
+                    port[3].source.clock_duty_ps);
+  endtask
+`else
+  task automatic check_sampling_points();
+    if ($test$plusargs("sampling_limit_ps")) fail("sampling points not measured, TB_RTL_PROBES undefined");
+  endtask
+`endif
 
   // ==========================================================================
   // Rates

@@ -15,7 +15,8 @@ TOP_PACKAGES   := rtl/common/fce_pkg.sv $(filter-out rtl/common/fce_pkg.sv,$(sor
 TOP_RTL        ?= $(TOP_PACKAGES) $(filter-out $(TOP_PACKAGES),$(sort $(shell find rtl -name '*.sv')))
 TOP_PRIMS      ?= $(sort $(wildcard sim/prims/*.v sim/prims/*.sv))
 TOP_BENCH      := tests/top/tb_usb_fifo.sv tests/top/tb_link_source.sv \
-                  tests/top/tb_link_sink.sv tests/top/tb_switch_check.sv tests/top/tb_top.sv
+                  tests/top/tb_link_sink.sv tests/top/tb_switch_check.sv tests/top/tb_sampling_point.sv \
+                  tests/top/tb_top.sv
 TOP_CPP        := tests/top/tb_bench.cpp model/fce_model.cpp
 TOP_EXTRA_CPP  ?=
 

@@ -16,9 +16,11 @@ cd "$root"
 
 rtl="rtl/common/fce_pkg.sv rtl/common/cdc_sync.sv rtl/common/reset_sync.sv rtl/link/link_pkg.sv
      $(ls rtl/link/*.sv | grep -v link_pkg) rtl/clocking/fce_clocks.sv"
-bench="tests/unit/link/tb_link_tx.sv tests/unit/link/tb_link_sink.sv tests/unit/link/tb_link.sv"
+bench="tests/unit/link/tb_link_tx.sv tests/unit/link/tb_link_sink.sv tests/top/tb_sampling_point.sv
+       tests/unit/link/tb_link.sv"
+jobs=${LINK_JOBS:-4}
 
-verilator --binary --timing --timescale 1ps/1ps -Wno-fatal -Wno-lint -Wno-style -O2 -j 8 \
+verilator --binary --timing --timescale 1ps/1ps -Wno-fatal -Wno-lint -Wno-style -O2 -j "$jobs" \
   --Mdir "$out/obj" $rtl sim/prims/*.sv $bench --top-module tb_link -o tb_link > "$out/build.log" 2>&1
 
 result() {
@@ -40,10 +42,8 @@ if [ "$mode" = self-test ]; then
 fi
 
 phases="0 250 500 750 1000 1250 1500 1750 2000 2250"
-for phase in $phases; do
-  "$out/obj/tb_link" +phase=$phase +verilator+seed+$((phase + 7)) > "$out/phase$phase.log" 2>&1 &
-done
-wait
+echo $phases | tr ' ' '\n' | xargs -P "$jobs" -I{} sh -c \
+  '"$1/obj/tb_link" +phase={} +prims_seed=$(({} + 7)) > "$1/phase{}.log" 2>&1 || true' _ "$out"
 
 passed=0
 failed=0

@@ -10,8 +10,20 @@ module tb_link;
 
   localparam int     PORTS_USED  = 4;
   localparam longint SAMPLE_PS   = 40000;
-  localparam int     OUT_DELAY   = 7;           // dp cycles from tick to out_valid
-  localparam int     TX_READ     = 0;
+  localparam int     TX_READ     = 2;           // the top level's TX_READ_CYCLE
+  localparam int     DATA_LEAD   = 14;          // data lanes below the frame lane, steps
+  localparam int     CALIBRATION_CYCLES = 3750; // 30 us of dp_clk, one wander period
+  // The source's clock wanders by 60 ps against its data (+wander), so the
+  // frame lane's sampling point is held to the wander plus two delay steps of
+  // the centre, one for the scan's resolution and one for the wander during
+  // the scan of the region
+  localparam int     CENTRE_PS   = 110;
+
+  // A stopped clock also stops the port's own gearing, framing and ring
+  // write, so the bits received in the last word cycles before the stop never
+  // reach the ring. Up to two whole samples are lost, against one for a frame
+  // loss, where the clock keeps running.
+  localparam int     CLOCK_LOSS_SAMPLES = 2;
 
   // ==========================================================================
   // Results
@@ -50,6 +62,15 @@ module tb_link;
     .pll_b_locked(pll_b_locked)
   );
 
+  // Routed reference and anchor routes, as in the top-level testbench, which
+  // the anchor phases and the transmit read cycle were chosen for
+  initial begin
+    clocks.pll_a.input_route     = 250.0;
+    clocks.pll_a.output_route[2] = 2830.0;
+    clocks.pll_b.input_route     = 5125.0;
+    clocks.pll_b.output_route[1] = 3925.0;
+  end
+
   // ==========================================================================
   // Datapath timing model: reset, phase and tick from the anchor
   // ==========================================================================
@@ -69,9 +90,10 @@ module tb_link;
     .clk(dp_clk), .arst(power_on || !pll_b_locked || dp_soft_reset), .rst(dp_rst)
   );
 
+  // Phase 3 in the cycle after the synchronized anchor edge, as dp_timing
   always @(posedge dp_clk) begin
     dp_anchor_sync <= {dp_anchor_sync[1:0], dp_anchor};
-    if (dp_anchor_sync[1] && !dp_anchor_sync[2]) phase <= 3'd1;
+    if (dp_anchor_sync[1] && !dp_anchor_sync[2]) phase <= 3'd3;
     else phase <= (phase == 3'd4) ? 3'd0 : phase + 3'd1;
   end
 
@@ -132,6 +154,16 @@ module tb_link;
       .delay_setting(delay_setting[p]), .slip(slip[p]), .pll_locked(pll_locked[p])
     );
 
+    if (p < 2) begin : capture
+      tb_sampling_point #(.PORT(p)) sampling (
+        .capture_clk(receive.divided.eclk), .lane(receive.lane_delayed), .locked(locked[p])
+      );
+    end else begin : capture
+      tb_sampling_point #(.PORT(p)) sampling (
+        .capture_clk(receive.looped.fast_clk), .lane(receive.lane_delayed), .locked(locked[p])
+      );
+    end
+
     rx_release release_ring (
       .clk(dp_clk), .rst(dp_rst), .phase(phase), .tick(tick), .release_cycle(release_cycle[p]), .release_age(1'b0),
       .wr_ptr_gray(wr_ptr_gray[p]), .rd_addr(rd_addr[p]), .rd_data(rd_data[p]),
@@ -141,11 +173,24 @@ module tb_link;
       .mute_event(mute_event[p])
     );
 
-    // Board calibration: release two cycles after the measured arrival
+    // Board calibration as in the interface's bring-up procedure. The arrival
+    // is watched over one period of the source's wander, and a port that
+    // shows two adjacent values a and a + 1 sits on a cycle border and
+    // releases three cycles after a, any other two cycles after its arrival.
+    bit calibrated = 1'b0;
+
     initial begin
+      logic [4:0] seen = '0;
       wait (arrival_valid[p]);
       repeat (20) @(posedge dp_clk);
+      repeat (CALIBRATION_CYCLES) begin
+        @(posedge dp_clk);
+        seen[arrival[p]] = 1'b1;
+      end
       release_cycle[p] = 3'((arrival[p] + 3'd2) % 3'd5);
+      for (int a = 0; a < 5; a++)
+        if (seen[a] && seen[(a + 1) % 5]) release_cycle[p] = 3'((a + 3) % 5);
+      calibrated = 1'b1;
     end
 
     // Stream check at every tick
@@ -211,7 +256,6 @@ module tb_link;
   logic [3:0][31:0] out_sample = '0;
   logic             out_valid  = 1'b0;
   logic [15:0]      dp_index   = '0;
-  logic [OUT_DELAY-1:0] valid_pipe = '0;
   logic             tx_arst;
   logic [3:0]       tx_pin_clk, tx_pin_frame, tx_pin_i, tx_pin_q;
   logic             tx_clk;
@@ -225,11 +269,12 @@ module tb_link;
 
   // Output samples carry a running index, so the sink can check the stream
   // The index counts every tick, so it keeps its relation to the reference
-  // through a datapath reset, during which nothing is written
+  // through a datapath reset, during which nothing is written. The top level
+  // writes the transmit ring in the tick cycle, whatever the core's depth,
+  // so the bench does too.
   always @(posedge dp_clk) begin
-    valid_pipe <= {valid_pipe[OUT_DELAY-2:0], tick};
-    out_valid  <= valid_pipe[OUT_DELAY-2] && !drop_out && !dp_rst;
-    if (valid_pipe[OUT_DELAY-2]) begin
+    out_valid <= (phase == 3'd4) && !drop_out && !dp_rst;
+    if (phase == 3'd4) begin
       dp_index <= dp_index + 16'd1;
       for (int j = 0; j < 4; j++)
         out_sample[j] <= {dp_index, 16'(32'(dp_index) * 32'd31 + 32'(j))};
@@ -288,6 +333,24 @@ module tb_link;
       1: return port[1].clock_moves;
       2: return port[2].clock_moves;
       default: return port[3].clock_moves;
+    endcase
+  endfunction
+
+  function automatic string sampling_of(input int p);
+    case (p)
+      0: return port[0].capture.sampling.report();
+      1: return port[1].capture.sampling.report();
+      2: return port[2].capture.sampling.report();
+      default: return port[3].capture.sampling.report();
+    endcase
+  endfunction
+
+  function automatic real centre_of(input int p);
+    case (p)
+      0: return port[0].capture.sampling.from_centre(0);
+      1: return port[1].capture.sampling.from_centre(0);
+      2: return port[2].capture.sampling.from_centre(0);
+      default: return port[3].capture.sampling.from_centre(0);
     endcase
   endfunction
 
@@ -357,10 +420,10 @@ module tb_link;
   endtask
 
   // Mute after a fault on one port: the last sample presented before the
-  // mute is the last whole sample sent before the fault, give or take one,
-  // and the other ports see no mute
+  // mute is at most lost samples before the last whole sample sent before the
+  // fault, and the other ports see no mute
   task automatic fault_check(input int p, input string what, input longint first_bad,
-                             input longint fault_ps);
+                             input longint fault_ps, input int lost);
     longint last_good;
     longint last_shown;
     longint delay_ps;
@@ -370,8 +433,8 @@ module tb_link;
     $display("%s on rx%0d: last sample shown %0d, last sent whole %0d, mute %0d ps after the fault",
              what, p, last_shown, last_good, delay_ps);
     check(mutes_of(p) > mutes_before[p], $sformatf("%s mutes rx%0d", what, p));
-    check(((last_good - last_shown) & 16'hFFFF) <= 1,
-          $sformatf("%s on rx%0d muted within one sample", what, p));
+    check(((last_good - last_shown) & 16'hFFFF) <= lost,
+          $sformatf("%s on rx%0d muted within %0d samples", what, p, lost));
     for (int q = 0; q < PORTS_USED; q++)
       if (q != p) check(mutes_of(q) == mutes_before[q],
                         $sformatf("%s on rx%0d leaves rx%0d running", what, p, q));
@@ -392,6 +455,7 @@ module tb_link;
   longint tx_offset_before;
   int     lock_before [4];
   int     frame_setting;
+  real    frame_offset;
   int     data_i_setting;
   int     data_q_setting;
 
@@ -408,6 +472,11 @@ module tb_link;
     // Lock from power-up
     wait_enabled(4'hF, 800, ok);
     check(ok, "all ports trained and enabled after power-up");
+    // A new release cycle can mute its input for up to 16 samples
+    wait (port[0].calibrated && port[1].calibrated && port[2].calibrated && port[3].calibrated);
+    #(20 * SAMPLE_PS);
+    wait_enabled(4'hF, 100, ok);
+    check(ok, "all ports enabled with their calibrated release cycles");
     report_ports("locked");
     for (int p = 0; p < PORTS_USED; p++) begin
       check(!margin_fault[p], $sformatf("rx%0d release margin", p));
@@ -447,7 +516,7 @@ module tb_link;
     frame_break[1] = 1'b1;
     #(30 * SAMPLE_PS);
     frame_break[1] = 1'b0;
-    fault_check(1, "frame loss", first_bad, fault_ps);
+    fault_check(1, "frame loss", first_bad, fault_ps, 1);
     check(frame_errors[1] == 32'd4, "four bad frames in 256 drop the rx1 lock");
     wait_enabled(4'b0010, 800, ok);
     check(ok, "rx1 relocks after frame loss");
@@ -461,7 +530,7 @@ module tb_link;
     #(10000000);
     check(clock_lost[2] && !pll_locked[2], "rx2 clock loss seen by the monitor and the PLL");
     clock_stop[2] = 1'b0;
-    fault_check(2, "clock loss", first_bad, fault_ps);
+    fault_check(2, "clock loss", first_bad, fault_ps, CLOCK_LOSS_SAMPLES);
     wait_enabled(4'b0100, 800, ok);
     check(ok, "rx2 relocks after clock loss");
 
@@ -473,7 +542,7 @@ module tb_link;
     #(10000000);
     check(clock_lost[0], "rx0 clock loss seen by the monitor");
     clock_stop[0] = 1'b0;
-    fault_check(0, "clock loss", first_bad, fault_ps);
+    fault_check(0, "clock loss", first_bad, fault_ps, CLOCK_LOSS_SAMPLES);
     wait_enabled(4'b0001, 800, ok);
     check(ok, "rx0 relocks after clock loss");
 
@@ -494,8 +563,8 @@ module tb_link;
     data_q_setting = port[3].receive.lanes[2].delay.setting;
     $display("rx3 trimmed delays: frame %0d, data_i %0d, data_q %0d",
              frame_setting, data_i_setting, data_q_setting);
-    check((data_i_setting == 127 || data_i_setting - frame_setting == 15) &&
-          (data_q_setting == 0 || frame_setting - data_q_setting == 25) &&
+    check((data_i_setting == 127 || data_i_setting - frame_setting == 15 - DATA_LEAD) &&
+          (data_q_setting == 0 || frame_setting - data_q_setting == 25 + DATA_LEAD) &&
           delay_setting[3] == 7'(frame_setting),
           "rx3 lanes set to the centre plus their trims");
 
@@ -548,6 +617,11 @@ module tb_link;
       check(latency_errors_of(p) == 0, $sformatf("rx%0d latency identical after every relock", p));
       $display("rx%0d latency %0d samples from the pins to the tick", p, latency_of(p));
       $display("rx%0d word clock moves %0d", p, clock_moves_of(p));
+      $display("%s", sampling_of(p));
+      frame_offset = centre_of(p) + 25.0 * real'($signed(trim[p][6:0]));
+      check(frame_offset <= CENTRE_PS && frame_offset >= -CENTRE_PS,
+            $sformatf("rx%0d frame lane sampled within %0d ps of the eye centre and its trim", p,
+                      CENTRE_PS));
     end
 
     // Transmit format and alignment

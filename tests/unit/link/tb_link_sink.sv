@@ -35,7 +35,10 @@ module tb_link_sink #(
   int          bit_count  = 0;
   bit          framed     = 1'b0;
 
-  always @(frame or data_i or data_q) data_ps = $time;
+  // Edge-triggered, because Verilator runs a level-sensitive block that reads
+  // none of its inputs only once
+  always @(posedge frame or negedge frame or posedge data_i or negedge data_i or
+          posedge data_q or negedge data_q) data_ps = $time;
 
   task automatic format_error(input string what, input longint at);
     if (armed) begin

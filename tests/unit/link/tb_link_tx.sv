@@ -39,6 +39,7 @@ module tb_link_tx #(
     data_i       = 1'b0;
     data_q       = 1'b0;
     sample_index = -1;
+    void'($value$plusargs("wander=%f", wander_ps));
   end
 
   // Data lanes

@@ -135,6 +135,41 @@ module tb_prims;
   endfunction
 
   // ==========================================================================
+  // Capture window
+  // ==========================================================================
+
+  logic window_clk = 1'b0;
+  logic window_d   = 1'b0;
+  logic [1:0] window_x1;
+  logic [3:0] window_x2;
+
+  IDDRX1F window_one (.D(window_d), .SCLK(window_clk), .RST(1'b0), .Q0(window_x1[0]), .Q1(window_x1[1]));
+
+  IDDRX2F window_two (
+    .D(window_d), .SCLK(1'b0), .ECLK(window_clk), .RST(1'b0), .ALIGNWD(1'b0),
+    .Q0(window_x2[0]), .Q1(window_x2[1]), .Q2(window_x2[2]), .Q3(window_x2[3])
+  );
+
+  // Counts the captures that take the new level when D changes offset ps
+  // after a rising edge, over 32 edges
+  task automatic window_trials(input int offset, output int new_one, output int new_two);
+    new_one = 0;
+    new_two = 0;
+    for (int k = 0; k < 32; k++) begin
+      window_d = k[0];
+      #5000;
+      fork
+        #1000 window_clk = 1'b1;
+        #(1000 + offset) window_d = !k[0];
+      join
+      #200;
+      if (window_one.rise_bit == !k[0]) new_one++;
+      if (window_two.sample_bit[(window_two.samples - 1) % 16] == !k[0]) new_two++;
+      #2000 window_clk = 1'b0;
+    end
+  endtask
+
+  // ==========================================================================
   // Edge timing helpers
   // ==========================================================================
 
@@ -154,6 +189,7 @@ module tb_prims;
     return (value - target <= tolerance) && (target - value <= tolerance);
   endfunction
 
+  int      window_offsets [7] = '{-75, -50, -25, 0, 25, 50, 75};
   realtime first;
   realtime second;
   realtime start_edge;
@@ -241,6 +277,24 @@ module tb_prims;
 
     // A word clock away from the edge clock corrupts the IDDRX2F words
     check(unaligned.misaligned > 0, "misaligned SCLK edge flagged");
+
+    // Capture window: a change within 50 ps of the edge, and one in the same
+    // time step whichever process runs first, is taken at random
+    foreach (window_offsets[n]) begin
+      int new_one;
+      int new_two;
+      bit random_expected;
+      window_trials(window_offsets[n], new_one, new_two);
+      random_expected = window_offsets[n] > -50 && window_offsets[n] < 50;
+      $display("capture window: change %0d ps from the edge, new level in %0d and %0d of 32",
+               window_offsets[n], new_one, new_two);
+      if (random_expected)
+        check(new_one > 0 && new_one < 32 && new_two > 0 && new_two < 32,
+              $sformatf("change %0d ps from the edge captured at random", window_offsets[n]));
+      else
+        check(new_one == (window_offsets[n] < 0 ? 32 : 0) && new_two == new_one,
+              $sformatf("change %0d ps from the edge captured as one level", window_offsets[n]));
+    end
 
     // Edge clock stop
     @(negedge eclk) stop = 1'b1;
