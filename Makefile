@@ -133,8 +133,8 @@ sdf: pnr
 # Every full-size run of a release, side by side, outside CI. Run it in a
 # clean clone, so that each stage starts from the committed files.
 release:
-	$(MAKE) --no-print-directory -k -j 5 pnr-seeds top-rates coverage netlist-smoke fourstate build-agreement \
-	  link-unit; \
+	$(MAKE) --no-print-directory -k -j 7 pnr-seeds top-rates top-rates-switch coverage netlist-smoke fourstate \
+	  build-agreement link-unit COVERAGE_RUN_JOBS=4; \
 	  status=$$?; $(MAKE) --no-print-directory sdf SEED=$(SEED) || status=1; exit $$status
 
 # ----------------------------------------------------------------------------

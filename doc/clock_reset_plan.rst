@@ -585,7 +585,7 @@ and section 4.1 checks them against the keep-out.
      - write to capture 840 ns
      - 0.84 ns (delay file)
    * - host, coef and dp
-     - profile memories
+     - profile memories and the line-of-sight memory
      - only the inactive bank is written, then the switch request
      - write to block RAM read 48 ns
      - 3.68 ns (assumed block RAM time)
@@ -646,7 +646,8 @@ counts edges at the flops of each tree. The separations are derived below.
   reads the new bank first at the block RAM edge four datapath cycles after
   its first synchronizer stage (second stage, decision, load start, bank
   register), which gives 48.7 ns, taken as 48 ns. The coefficient domain
-  reads the bank only after the request that the datapath sends later.
+  reads the bank, and the line-of-sight memory's bank, only after the
+  request that the datapath sends later.
 
 The memory's own write-to-read time is not part of the delay file, because
 nextpnr has no arc from a write clock to read data. The figures below are

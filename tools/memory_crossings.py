@@ -52,9 +52,11 @@ CROSSINGS = [
     ("coefficient sets", r"control\.interpolators\.unit\[\d+\]\.sets\.", "coef", "dp", 840.0),
     ("profile copy, datapath", r"host\.profiles\.dp_copy\.", "host", "dp", 48.0),
     ("profile copy, coefficients", r"host\.profiles\.coef_copy\.", "host", "coef", 48.0),
+    ("line-of-sight matrices", r"host\.los_matrices\.words\.", "host", "coef", 48.0),
 ]
 EXPECTED = ["receive ring 0", "receive ring 1", "receive ring 2", "receive ring 3", "output ring",
-            "coefficient sets", "profile copy, datapath", "profile copy, coefficients"]
+            "coefficient sets", "profile copy, datapath", "profile copy, coefficients",
+            "line-of-sight matrices"]
 
 TRIPLE = r"\((-?\d*)(?::(-?\d*):(-?\d*))?\)"
 INTERCONNECT = re.compile(r"^\s*\(INTERCONNECT\s+(\S+)\s+(\S+)\s+" + TRIPLE + r"(?:\s+" + TRIPLE + r")?\)\s*$")
