@@ -397,7 +397,8 @@ findings are below.
        the whole coefficient domain plus the LOS memory.
      - out-of-context record of the coefficient domain, section 6: one
        multiplier, one DP16KD and 414 flip-flops are within the tenth, and
-       the LUTs (541 plus 113 distributed RAMs) are not, a listed miss
+       993 LUTs (541 logic and 113 distributed RAMs) against 407 are not, a
+       listed miss
    * - R13
      - LOS phases taken from draws that release 1.0 already uses would equal
        other parameters of the same profile. Drawn earlier, they would move

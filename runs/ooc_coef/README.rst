@@ -146,17 +146,28 @@ after the change, seed 1.
 
 The synthesized cells of ``coef_top`` are listed below. LUTs count logic
 LUT4s plus two per CCU2C, as in section 3. The LOS memory sits in the host
-domain and is counted in its own row.
+domain and is counted in its own row. The limit is a tenth of the Doppler
+engines' release 1.0 figures (4,068 LUTs, 5,033 flip-flops, 28 DP16KD and
+16 MULT18X18D, from ``tools/unit_usage.py`` on the netlist before the
+change).
 
-==================  ========  ========  ======  ==============
-Resource            Before    After     Added   Tenth of engines
-==================  ========  ========  ======  ==============
-LUT4 + 2 CCU2C      12,419    12,960    541     405
+==================  ========  ========  ======  ==============  ========
+Resource            Before    After     Added   Limit           Result
+==================  ========  ========  ======  ==============  ========
+LUT4 + 2 CCU2C      12,419    12,960    541
 TRELLIS_DPR16X4     0         113       113
-TRELLIS_FF          14,303    14,717    414     514
-DP16KD              33        33 + 1    1       2.8
-MULT18X18D          28        29        1       1.6
-==================  ========  ========  ======  ==============
+LUTs with RAM       12,419    13,412    993     under 407       missed
+TRELLIS_FF          14,303    14,717    414     under 503       met
+DP16KD              33        33 + 1    1       under 2.8       met
+MULT18X18D          28        29        1       under 1.6       met
+==================  ========  ========  ======  ==============  ========
+
+The row "LUTs with RAM" counts each DPR16X4 as four LUT4s, as
+``tools/unit_usage.py`` does, because each takes four LUTs in RAM mode.
+The added LUTs are the growth of the whole coefficient domain, so logic
+added beside the correlation product is counted with the LOS unit itself
+(``line_of_sight`` alone reads 1,210 LUTs and 163 flip-flops, and the
+correlation unit 212 LUTs fewer than before).
 
 Every DPR16X4 takes a TRELLIS_RAMW cell and RAM-mode LUTs, and nextpnr
 reports 13,077 TRELLIS_COMB before and 14,336 after (1,259 more), so the
