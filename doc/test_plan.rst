@@ -550,11 +550,11 @@ switches. Status "run" means the case has been executed against
      - all four inputs at the pins together at 35 ns; equal latency
      - S8
      - anchor
-     - run, fails (listed miss)
+     - run (failed before the sample age, passes with it)
    * - equal_arrival_00 to equal_arrival_39
      - all four inputs together at the pins at 0 to 39 ns in 1 ns steps,
        R and d by the host procedure, margin faults fail, equal latency
-     - architecture section 14.2, S8
+     - specification section 14.2, S8
      - arrival
      - run
    * - skew_late23, skew_late01, skew_late13 at 0 to 35 ns
