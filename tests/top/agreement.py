@@ -16,7 +16,7 @@ import sys
 from pathlib import Path
 
 LINK_LINE = re.compile(r"^\d+ ns: rx\d(: release | enabled again | after | sampling point ).*$", re.M)
-POWER_UP = re.compile(r"^\d+ ns: rx(\d): release \d+, arrival \d+, delay \d+, slip \d+", re.M)
+POWER_UP = re.compile(r"^\d+ ns: rx(\d): release \d+, (?:age \d+, )?arrival \d+, delay \d+, slip \d+", re.M)
 RESULT = re.compile(r"^RESULT \S+: PASS", re.M)
 
 
