@@ -902,6 +902,176 @@ compare the RTL with the current model, it shows that a Rayleigh profile
 keeps its release 1.0 output bit for bit. The target first checks a copy
 with one digest changed, which must fail.
 
+4.7 Command recovery and status snapshot cases
+----------------------------------------------
+
+The cases below cut host commands at every byte position and follow
+profile switches with CONTROL.SNAPSHOT (interface specification, sections
+3.2, 4.1, 4.3, 6 and 7). The testbench counts usb_clk cycles and records
+the cycle of every byte transfer at the bridge pins, sampled as the bridge
+model samples it. A byte that must cross the pins a given number of cycles
+after the one before is queued with the bridge model's stalls off, at the
+cycle given by the bridge's delay from a queued byte to its transfer. That
+delay is measured on two NOPs first and must be the same both times. Every
+such gap is then checked at the pins, and a gap other than the intended one
+fails the case. At the end, the testbench's count of transfers must equal
+the bridge model's.
+
+Each recovery case sets COMMAND_IDLE_LIMIT to 40 cycles. A cut command
+stops after its n-th byte on an idle bridge, and the first byte of the next
+command crosses the pins 41 cycles after the last byte of the cut one, one
+cycle past the limit. The next command is a WRITE of a check word that must
+read back, or, after a cut READ, a READ of the check word that must return
+it with no further reply byte. After every command COMMAND_TIMEOUTS must
+equal the number of cuts so far, and STICKY must hold COMMAND_TIMEOUT alone
+after a cut and no bit otherwise. The bit is then cleared. The cut commands
+write unused words of the shadow bank (0x66 to 0x7F), which are loaded with
+known values first, so a cut command that goes on with the next command's
+bytes changes a word that is read back.
+
+The recovery cases are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 52 12 9 9
+
+   * - Case
+     - Checks
+     - Covers
+     - Set
+     - Status
+   * - recovery_write
+     - a WRITE with all six gaps at exactly 40 cycles executes with no
+       drop; a WRITE cut after each of bytes 1 to 6 writes nothing
+     - interface sections 3.2 and 7
+     - host_recovery
+     - run
+   * - recovery_read
+     - a READ with both gaps at 40 cycles is answered; a READ whose reply
+       the bridge holds off for 400 cycles is answered and not dropped; a
+       READ cut after byte 1 or 2 sends no reply
+     - interface section 3.2
+     - host_recovery
+     - run
+   * - recovery_burst
+     - a BURST of four words with all 19 gaps at 40 cycles writes every
+       word; a BURST cut after each of bytes 1 to 19 (address, count and
+       16 data bytes) keeps exactly the words whose four data bytes had
+       arrived, and leaves the partial word and the word after the burst
+     - interface section 3.2
+     - ci
+     - run
+   * - recovery_limits
+     - at limit 0, a WRITE, a READ and a BURST with gaps of 3,000 cycles
+       inside them execute with no drop; limit 40 written again, a WRITE
+       cut after byte 4 is dropped; a host reset then sets
+       COMMAND_IDLE_LIMIT to 1,048,576 and clears COMMAND_TIMEOUTS and
+       the three SNAP registers
+     - interface sections 3.2 and 4.1
+     - host_recovery
+     - run
+   * - recovery_limit_low
+     - recovery_write with a limit of 39 written while the gaps stay at
+       40 cycles, as a parser that drops one cycle early would behave; the
+       case must fail on the WRITE with every gap at the limit
+     - the recovery checks
+     - host_recovery
+     - run (expected failure)
+   * - snapshot_switches
+     - four switches followed by snapshots alone, every snapshot checked
+       against the rules below, S given to the model
+     - interface sections 4.1 and 6
+     - host_recovery
+     - run
+
+The snapshot case switches four times between ``profile_alt.txt`` and
+``profile_short.txt`` after the main sequence's switch, and follows each
+switch by the host procedure of the interface specification, section 6.
+Snapshots follow each other with random pauses of up to 0.4 us while a
+switch is outstanding, and of up to 0.8 us for 25 us before each request
+and after the last switch, so boundaries pass between and during them.
+Every other request sets SNAPSHOT and SWITCH in one write. The S found by
+the procedure is given to the model, so a wrong S shows as output
+mismatches as well. Each snapshot must meet the rule of its kind below,
+where c is SNAP_UPDATE_COUNT of the snapshot taken before the request or
+in the request's own write.
+
+=====================================  ==================================================
+Snapshot                               Rule
+=====================================  ==================================================
+no switch outstanding, and the         SWITCH_BUSY and RESTARTING clear, ACTIVE_BANK and
+snapshot of a SNAPSHOT and SWITCH      SNAP_PROFILE_START those of the last switch,
+write                                  SNAP_UPDATE_COUNT at or above that start
+every snapshot                         SNAP_UPDATE_COUNT never below the previous one,
+                                       RESTARTING clear
+SWITCH_BUSY set                        ACTIVE_BANK unchanged, SNAP_PROFILE_START either
+                                       the start before the request or S
+first with a new SNAP_PROFILE_START    S from 1 to 8 above SNAP_UPDATE_COUNT, and from
+                                       c + 8 to c + 10
+SWITCH_BUSY set, start unchanged       SNAP_UPDATE_COUNT at most c + 2
+first with SWITCH_BUSY clear           new ACTIVE_BANK, SNAP_PROFILE_START S,
+                                       SNAP_UPDATE_COUNT at or above S, and a snapshot
+                                       with S seen before it
+=====================================  ==================================================
+
+The interface specification does not say how boundary k is numbered
+against UPDATE_COUNT. The case takes boundary k as the one that takes
+UPDATE_COUNT from k to k + 1, as the switch check of the main sequence
+does, so a request after a snapshot of count c is accepted at boundary c,
+or at c + 1 or c + 2 when boundaries pass before the request reaches the
+datapath. A first version of the rule that placed the acceptance at
+boundary c + 1 or later failed on every request written together with its
+snapshot (count 54 in the request's write, S = 62).
+
+With the RTL of commit ``bee68dd``, the host_recovery set passed (5 of 5,
+47 s with four cases at a time) and recovery_burst passed on its own in
+25 s of wall time (521 us simulated). The bridge took a queued byte one
+cycle after it was queued, on both NOPs, and every spaced byte crossed the
+pins at its intended gap. The snapshot case took 232 snapshots over
+updates 32 to 95. With SWITCH_BUSY set, 15 snapshots came before the
+acceptance, 131 after it and before boundary S, and 19 at or after S with
+the old bank still shown. The switches had S = 47, 62, 77 and 92, each
+acknowledged in the first snapshot showing count S + 1, and every output
+sample matched the model.
+
+The checks were each run once on a copy of the RTL with a planted fault,
+or with a testbench setting that breaks the limit, and failed as they must.
+The faults and their first failures are listed below.
+
+=========================================  ==================  ==========================================================
+Fault                                      Case                First failure
+=========================================  ==================  ==========================================================
+parser drops a partial command one cycle   recovery_write      WRITE after a WRITE cut after 1 bytes reads 5c000066,
+late (gap of limit + 1 kept), copy of                          expected c0de0101
+the RTL
+same copy                                  recovery_read       READ after a READ cut after 1 bytes returns 00000000,
+                                                               expected 5c000066
+same copy                                  recovery_burst      time-out waiting for a read reply (0 bytes queued,
+                                                               0 received)
+same copy                                  recovery_limits     WRITE after a cut after limit 0 reads 5c000066,
+                                                               expected c0de0300
+SNAPSHOT taken one cycle after the         snapshot_switches   snapshot in the request's write: SNAP_STATUS 0f000ff2,
+CONTROL write, copy of the RTL                                 count 54, start 47
+limit written as 39 with gaps of 40        recovery_limit_low  COMMAND_TIMEOUTS after a WRITE with every gap at the
+                                                               limit reads 00000001
+=========================================  ==================  ==========================================================
+
+On the copy with the late drop, recovery_limit_low passed, because its
+limit one below the gaps cancels the fault. The late snapshot was caught
+only by the two requests written together with SNAPSHOT, because a
+snapshot taken one cycle late is otherwise consistent.
+
+The cases leave the following untested. A cut command always starts on an
+idle bridge, so none of its bytes waits in the receive buffer, and a gap
+that is shorter at the parser than at the pins is not shown. The bridge
+model's stalls on usb_rxf_n are off for every spaced byte. Limit 0 is run
+with gaps of 3,000 cycles only. The rows of section 7 on a BURST dropped
+after a word that requests a host reset and on a host reset written inside
+a transfer are not tested. The snapshot case has no restart, so the rules
+for a snapshot with RESTARTING set are exercised only by the request in
+dp_reset_at_switch, and a snapshot whose fields come from cycles a few
+cycles apart is caught only where one of the rules changes between them.
+
 5 Running
 =========
 
@@ -944,6 +1114,7 @@ Target                      Runs
 ``make top-rates``          the rates set, about 10 minutes, outside CI
 ``make top-los``            the line-of-sight set, outside CI
 ``make top-rates-switch``   the rates_switch set, outside CI
+``make top-host-recovery``  the host_recovery set, under a minute with four cases at a time, outside CI
 ``make model-digest``       the model's Rayleigh digests against release 1.0, in CI
 ``make coverage``           line coverage over every set but selftest, outside CI
 ``make fourstate``          the four-state Icarus run of the whole top level, outside CI

@@ -1436,6 +1436,470 @@ module tb_top;
     note("cut WRITE and READ dropped, the commands after them executed");
   endtask
 
+  // ==========================================================================
+  // Command recovery
+  // ==========================================================================
+
+  // Byte transfers at the bridge pins, sampled as the bridge model samples them
+  longint usb_cycle      = 0;
+  longint transfer_cycle = -1;
+  longint transfers      = 0;
+
+  always @(posedge usb_clk) begin
+    usb_cycle++;
+    if (!usb_rd_n && !usb_rxf_n) begin
+      transfer_cycle = usb_cycle;
+      transfers++;
+    end
+  end
+
+  // Scratch words are unused profile words of the shadow bank
+  localparam logic [15:0] CHECK_WORD   = REG_PROFILE + 16'h0066;
+  localparam logic [15:0] CUT_WORD     = REG_PROFILE + 16'h0068;
+  localparam logic [15:0] BURST_WORD   = REG_PROFILE + 16'h0070;
+  localparam int          BURST_WORDS  = 4;
+  localparam int          SCRATCH_LOW  = 'h66;
+  localparam int          SCRATCH_HIGH = 'h7F;
+
+  typedef byte unsigned byte_list_t [$];
+
+  int          idle_limit        = 40;
+  int          limit_offset      = 0;
+  int          bridge_latency    = -1;
+  logic [31:0] expected_timeouts = '0;
+  logic [31:0] scratch [SCRATCH_LOW:SCRATCH_HIGH];
+
+  function automatic byte_list_t command_bytes(input logic [7:0] opcode, input logic [15:0] address,
+                                               input logic [31:0] words [$], input bit with_count);
+    byte_list_t bytes;
+    bytes.push_back(opcode);
+    bytes.push_back(address[15:8]);
+    bytes.push_back(address[7:0]);
+    if (with_count) bytes.push_back(8'(words.size()));
+    foreach (words[k])
+      for (int b = 3; b >= 0; b--) bytes.push_back(words[k][8*b +: 8]);
+    return bytes;
+  endfunction
+
+  task automatic usb_step();
+    @(posedge usb_clk);
+    #1;
+  endtask
+
+  // No byte queued, no reply outstanding, and the bridge idle for a while
+  task automatic bridge_quiet();
+    while (fifo.to_device.size() != 0) usb_step();
+    repeat (8) usb_step();
+    if (fifo.received() != 0) fail($sformatf("%0d reply bytes nobody asked for", fifo.received()));
+  endtask
+
+  // Queues one byte so that it crosses the pins exactly gap cycles after the
+  // previous byte. The bridge's delay from a queued byte to its transfer was
+  // measured on NOPs, and every placement is checked at the pins.
+  task automatic send_spaced(input byte unsigned value, input int gap);
+    int unsigned saved = fifo.rxf_stall_percent;
+    longint      previous, count;
+
+    fifo.rxf_stall_percent = 0;
+    while (fifo.to_device.size() != 0 || fifo.rxf_stall != 0) usb_step();
+    previous = transfer_cycle;
+    count    = transfers;
+    while (usb_cycle < previous + longint'(gap - bridge_latency)) usb_step();
+    fifo.send(value);
+    while (transfers == count) usb_step();
+    fifo.rxf_stall_percent = saved;
+    if (transfer_cycle - previous != longint'(gap))
+      fail($sformatf("byte %02h crossed the pins %0d cycles after the one before, %0d intended",
+                     value, transfer_cycle - previous, gap));
+  endtask
+
+  task automatic measure_bridge_latency();
+    int unsigned saved = fifo.rxf_stall_percent;
+    int          measured [2];
+    longint      queued, count;
+
+    fifo.rxf_stall_percent = 0;
+    for (int k = 0; k < 2; k++) begin
+      bridge_quiet();
+      while (fifo.rxf_stall != 0) usb_step();
+      queued = usb_cycle;
+      count  = transfers;
+      fifo.send(8'h00);
+      while (transfers == count) usb_step();
+      measured[k] = int'(transfer_cycle - queued);
+    end
+    fifo.rxf_stall_percent = saved;
+    bridge_latency = measured[1];
+    note($sformatf("bridge takes a queued byte after %0d and %0d cycles", measured[0], measured[1]));
+    if (measured[0] != measured[1] || bridge_latency < 1 || bridge_latency >= idle_limit)
+      fail("bridge delay from a queued byte to its transfer is not fixed");
+  endtask
+
+  // First byte after an idle bridge, every later byte gap cycles after the
+  // one before
+  task automatic send_with_gaps(input byte_list_t bytes, input int gap);
+    bridge_quiet();
+    fifo.send(bytes[0]);
+    for (int b = 1; b < bytes.size(); b++) send_spaced(bytes[b], gap);
+  endtask
+
+  // The first bytes of a command, then the next command one cycle past the
+  // idle limit
+  task automatic send_cut(input byte_list_t bytes, input int sent, input byte_list_t next);
+    bridge_quiet();
+    for (int b = 0; b < sent; b++) fifo.send(bytes[b]);
+    send_spaced(next[0], idle_limit + 1);
+    for (int b = 1; b < next.size(); b++) fifo.send(next[b]);
+  endtask
+
+  task automatic expect_drops(input bit dropped, input string what);
+    logic [31:0] value;
+    if (dropped) expected_timeouts++;
+    expect_register(REG_COMMAND_TIMEOUTS, expected_timeouts, $sformatf("COMMAND_TIMEOUTS after %s", what));
+    reg_read(REG_STICKY, value);
+    if ((value & ~sticky_allowed) != 32'(dropped) << STICKY_COMMAND_TIMEOUT)
+      fail($sformatf("STICKY after %s reads %08h", what, value));
+    if (value[STICKY_COMMAND_TIMEOUT]) begin
+      reg_write(REG_STICKY, 32'h1 << STICKY_COMMAND_TIMEOUT);
+      expect_sticky_clear($sformatf("STICKY after clearing, %s", what));
+    end
+  endtask
+
+  task automatic check_scratch(input int first, input int last, input string what);
+    for (int w = first; w <= last; w++)
+      expect_register(REG_PROFILE + 16'(w), scratch[w], $sformatf("profile word %02h after %s", w, what));
+  endtask
+
+  // A WRITE of the check word, read back, follows every cut
+  task automatic write_after_cut(input byte_list_t bytes, input int sent, input logic [31:0] value,
+                                 input string what);
+    logic [31:0] words [$] = '{value};
+    send_cut(bytes, sent, command_bytes(OP_WRITE, CHECK_WORD, words, 1'b0));
+    scratch[SCRATCH_LOW] = value;
+    expect_register(CHECK_WORD, value, $sformatf("WRITE after %s", what));
+  endtask
+
+  task automatic recovery_write();
+    logic [31:0] words [$];
+    byte_list_t  bytes;
+    string       what;
+
+    words = '{32'h5A5A_0001};
+    send_with_gaps(command_bytes(OP_WRITE, CUT_WORD, words, 1'b0), idle_limit);
+    scratch[CUT_WORD[7:0]] = words[0];
+    check_scratch(CUT_WORD[7:0], CUT_WORD[7:0], "a WRITE with every gap at the limit");
+    expect_drops(1'b0, "a WRITE with every gap at the limit");
+
+    for (int sent = 1; sent <= 6; sent++) begin
+      what  = $sformatf("a WRITE cut after %0d bytes", sent);
+      words = '{32'h3C3C_3C00 | 32'(sent)};
+      bytes = command_bytes(OP_WRITE, CUT_WORD, words, 1'b0);
+      write_after_cut(bytes, sent, 32'hC0DE_0100 | 32'(sent), what);
+      check_scratch(CUT_WORD[7:0], CUT_WORD[7:0], what);
+      expect_drops(1'b1, what);
+    end
+    note("WRITE cut after every byte, each dropped and the next command executed");
+  endtask
+
+  task automatic recovery_read();
+    logic [31:0] value;
+    logic [31:0] words [$];
+    int unsigned saved;
+    string       what;
+
+    bridge_quiet();
+    send_with_gaps(command_bytes(OP_READ, CHECK_WORD, words, 1'b0), idle_limit);
+    take_reply(value);
+    if (value !== scratch[SCRATCH_LOW])
+      fail($sformatf("READ with every gap at the limit returns %08h, expected %08h", value, scratch[SCRATCH_LOW]));
+    expect_drops(1'b0, "a READ with every gap at the limit");
+
+    // A complete READ waits for its reply, whatever the bridge's delay
+    bridge_quiet();
+    saved = fifo.txe_stall_percent;
+    fifo.txe_stall_percent = 0;
+    fifo.txe_stall = 10 * idle_limit;
+    send_read(REG_ID);
+    take_reply(value);
+    fifo.txe_stall_percent = saved;
+    if (value !== ID_VALUE) fail($sformatf("READ with its reply held returns %08h", value));
+    expect_drops(1'b0, "a READ whose reply was held");
+
+    for (int sent = 1; sent <= 2; sent++) begin
+      what = $sformatf("a READ cut after %0d bytes", sent);
+      send_cut(command_bytes(OP_READ, REG_ID, words, 1'b0), sent,
+               command_bytes(OP_READ, CHECK_WORD, words, 1'b0));
+      take_reply(value);
+      if (value !== scratch[SCRATCH_LOW])
+        fail($sformatf("READ after %s returns %08h, expected %08h", what, value, scratch[SCRATCH_LOW]));
+      repeat (4 * idle_limit) usb_step();
+      if (fifo.received() != 0) fail($sformatf("%0d reply bytes after %s", fifo.received(), what));
+      expect_drops(1'b1, what);
+    end
+    note("READ cut after every address byte, each dropped and the next READ answered");
+  endtask
+
+  // A dropped BURST keeps its whole words only
+  task automatic recovery_burst();
+    logic [31:0] words [$];
+    string       what;
+    int          sent_limit = 4 + 4 * BURST_WORDS;
+
+    words = {};
+    for (int w = 0; w < BURST_WORDS; w++) words.push_back(32'hB1B1_0000 | 32'(w));
+    send_with_gaps(command_bytes(OP_BURST, BURST_WORD, words, 1'b1), idle_limit);
+    for (int w = 0; w < BURST_WORDS; w++) scratch[BURST_WORD[7:0] + w] = words[w];
+    check_scratch(BURST_WORD[7:0], BURST_WORD[7:0] + BURST_WORDS, "a BURST with every gap at the limit");
+    expect_drops(1'b0, "a BURST with every gap at the limit");
+
+    for (int sent = 1; sent < sent_limit; sent++) begin
+      what  = $sformatf("a BURST cut after %0d bytes", sent);
+      words = {};
+      for (int w = 0; w < BURST_WORDS; w++) words.push_back(32'hB000_0000 | 32'(sent) << 8 | 32'(w));
+      write_after_cut(command_bytes(OP_BURST, BURST_WORD, words, 1'b1), sent, 32'hC0DE_0200 | 32'(sent), what);
+      for (int w = 0; w < BURST_WORDS; w++)
+        if (4 + 4 * (w + 1) <= sent) scratch[BURST_WORD[7:0] + w] = words[w];
+      check_scratch(BURST_WORD[7:0], BURST_WORD[7:0] + BURST_WORDS, what);
+      expect_drops(1'b1, what);
+    end
+    note("BURST cut after every header and data byte, whole words kept");
+  endtask
+
+  // A limit of zero keeps every command, however long its gaps. A host
+  // reset restores the default limit.
+  task automatic recovery_limits();
+    localparam int LONG_GAP = 3000;
+    logic [31:0] value, snap_status, count, start;
+    logic [31:0] words [$];
+    byte_list_t  bytes;
+
+    reg_write(REG_COMMAND_IDLE_LIMIT, 32'd0);
+    expect_register(REG_COMMAND_IDLE_LIMIT, 32'd0, "COMMAND_IDLE_LIMIT");
+
+    words = '{32'h0BAD_CAFE};
+    bytes = command_bytes(OP_WRITE, CUT_WORD, words, 1'b0);
+    bridge_quiet();
+    for (int b = 0; b < 3; b++) fifo.send(bytes[b]);
+    send_spaced(bytes[3], LONG_GAP);
+    for (int b = 4; b < bytes.size(); b++) fifo.send(bytes[b]);
+    scratch[CUT_WORD[7:0]] = words[0];
+    check_scratch(CUT_WORD[7:0], CUT_WORD[7:0], "a WRITE with a long gap at limit 0");
+
+    words = {};
+    bytes = command_bytes(OP_READ, CUT_WORD, words, 1'b0);
+    bridge_quiet();
+    fifo.send(bytes[0]);
+    send_spaced(bytes[1], LONG_GAP);
+    send_spaced(bytes[2], LONG_GAP);
+    take_reply(value);
+    if (value !== scratch[CUT_WORD[7:0]]) fail($sformatf("READ with long gaps at limit 0 returns %08h", value));
+
+    for (int w = 0; w < 2; w++) words.push_back(32'hD00D_0000 | 32'(w));
+    bytes = command_bytes(OP_BURST, BURST_WORD, words, 1'b1);
+    bridge_quiet();
+    for (int b = 0; b < 6; b++) fifo.send(bytes[b]);
+    send_spaced(bytes[6], LONG_GAP);
+    for (int b = 7; b < 10; b++) fifo.send(bytes[b]);
+    send_spaced(bytes[10], LONG_GAP);
+    for (int b = 11; b < bytes.size(); b++) fifo.send(bytes[b]);
+    for (int w = 0; w < 2; w++) scratch[BURST_WORD[7:0] + w] = words[w];
+    check_scratch(BURST_WORD[7:0], BURST_WORD[7:0] + 2, "a BURST with long gaps at limit 0");
+    expect_drops(1'b0, "commands with long gaps at limit 0");
+
+    // The limit takes effect again once written
+    reg_write(REG_COMMAND_IDLE_LIMIT, 32'(idle_limit + limit_offset));
+    expect_register(REG_COMMAND_IDLE_LIMIT, 32'(idle_limit + limit_offset), "COMMAND_IDLE_LIMIT");
+    words = '{32'h3C3C_3CFF};
+    write_after_cut(command_bytes(OP_WRITE, CUT_WORD, words, 1'b0), 4, 32'hC0DE_0300, "a cut after limit 0");
+    check_scratch(CUT_WORD[7:0], CUT_WORD[7:0], "a WRITE cut after limit 0");
+    expect_drops(1'b1, "a WRITE cut after limit 0");
+
+    // Host reset: default limit, counter and snapshot registers cleared
+    take_snapshot(snap_status, count, start);
+    if (count == 0) fail("SNAP_UPDATE_COUNT reads 0 before the host reset");
+    host_reset();
+    expect_register(REG_COMMAND_IDLE_LIMIT, IDLE_LIMIT_DEFAULT, "COMMAND_IDLE_LIMIT after the host reset");
+    expect_register(REG_COMMAND_TIMEOUTS, 32'h0, "COMMAND_TIMEOUTS after the host reset");
+    expect_register(REG_SNAP_STATUS, 32'h0, "SNAP_STATUS after the host reset");
+    expect_register(REG_SNAP_UPDATE_COUNT, 32'h0, "SNAP_UPDATE_COUNT after the host reset");
+    expect_register(REG_SNAP_PROFILE_START, 32'h0, "SNAP_PROFILE_START after the host reset");
+    expected_timeouts = '0;
+    note("limit 0 kept every command, the host reset restored the default limit");
+  endtask
+
+  task automatic command_recovery();
+    string       parts = "all";
+    logic [31:0] words [$];
+
+    void'($value$plusargs("recovery=%s", parts));
+    void'($value$plusargs("idle_limit=%d", idle_limit));
+    void'($value$plusargs("limit_offset=%d", limit_offset));
+    #(100 * SAMPLE_PS);
+
+    // A planted limit offset leaves the gaps on the intended limit
+    reg_write(REG_COMMAND_IDLE_LIMIT, 32'(idle_limit + limit_offset));
+    expect_register(REG_COMMAND_IDLE_LIMIT, 32'(idle_limit + limit_offset), "COMMAND_IDLE_LIMIT");
+    expect_register(REG_COMMAND_TIMEOUTS, expected_timeouts, "COMMAND_TIMEOUTS before the cuts");
+    measure_bridge_latency();
+
+    // Known scratch words
+    for (int w = SCRATCH_LOW; w <= SCRATCH_HIGH; w++) words.push_back(32'h5C00_0000 | 32'(w));
+    fifo.send(OP_BURST);
+    fifo.send(8'h10);
+    fifo.send(8'(SCRATCH_LOW));
+    fifo.send(8'(words.size()));
+    foreach (words[k]) send_word(words[k]);
+    for (int w = SCRATCH_LOW; w <= SCRATCH_HIGH; w++) scratch[w] = words[w - SCRATCH_LOW];
+    check_scratch(SCRATCH_LOW, SCRATCH_HIGH, "the scratch BURST");
+
+    if (parts == "all" || parts == "write")  recovery_write();
+    if (parts == "all" || parts == "read")   recovery_read();
+    if (parts == "all" || parts == "burst")  recovery_burst();
+    if (parts == "all" || parts == "limits") recovery_limits();
+    reg_write(REG_COMMAND_IDLE_LIMIT, IDLE_LIMIT_DEFAULT);
+    if (transfers != fifo.bytes_in)
+      fail($sformatf("%0d transfers seen at the pins, the bridge model counts %0d", transfers, fifo.bytes_in));
+    reg_read(REG_TX_SLIPS, tx_slips);
+  endtask
+
+  // ==========================================================================
+  // Status snapshot
+  // ==========================================================================
+
+  int          snapshots_taken = 0;
+  int          snapshots_kind [4] = '{0, 0, 0, 0};
+  logic [31:0] snap_count_last = '0;
+
+  // Snapshots with no switch outstanding show the last profile start, the
+  // bank in use from it and an update count at or past it
+  task automatic settled_snapshot(input int bank, input logic [31:0] start, input string when,
+                                  input bit take = 1'b1);
+    logic [31:0] snap_status, count, value;
+    if (take) send_write(REG_CONTROL, CONTROL_SNAPSHOT);
+    reg_read(REG_SNAP_STATUS, snap_status);
+    reg_read(REG_SNAP_UPDATE_COUNT, count);
+    reg_read(REG_SNAP_PROFILE_START, value);
+    snapshots_taken++;
+    if (snap_status[STATUS_SWITCH_BUSY] || snap_status[STATUS_RESTARTING] ||
+        snap_status[STATUS_ACTIVE_BANK] != bank[0] || value != start || count < start ||
+        count < snap_count_last)
+      fail($sformatf("snapshot %s: SNAP_STATUS %08h, count %0d, start %0d, bank %0d and start %0d expected, count was %0d",
+                     when, snap_status, count, value, bank, start, snap_count_last));
+    snap_count_last = count;
+  endtask
+
+  // Switches followed by the host procedure of the interface specification,
+  // every snapshot on the way checked against the rules it relies on
+  task automatic snapshot_switches(input int first_start);
+    string       profiles [2] = '{"tests/cases/profile_alt.txt", "tests/cases/profile_short.txt"};
+    int          switches = 4;
+    int          id, bank, next_bank, first_count;
+    logic [31:0] snap_status, count, value, start, previous_start, request_count;
+    bit          accepted;
+    longint      deadline, quiet_until;
+
+    void'($value$plusargs("snapshot_switches=%d", switches));
+    reg_read(REG_STATUS, status);
+    bank  = int'(status[STATUS_ACTIVE_BANK]);
+    start = 32'(first_start);
+    settled_snapshot(bank, start, "after power-up");
+    first_count = int'(snap_count_last);
+
+    for (int n = 0; n < switches; n++) begin
+      quiet_until = $time + 25 * US;
+      while ($time < quiet_until) begin
+        settled_snapshot(bank, start, "between switches");
+        #($urandom_range(0, 800) * 1000);
+      end
+
+      next_bank = 1 - bank;
+      id = tb_load_profile(profiles[n % 2]);
+      if (id < 0) begin
+        fail($sformatf("profile %s did not load", profiles[n % 2]));
+        finish_test();
+      end
+      burst_write(id, 0, 0);
+      write_los(id, next_bank);
+      tb_bank_loaded(next_bank, id);
+      expect_register(REG_PROFILE + 16'(GAIN_WORD_2), tb_profile_word(id, GAIN_WORD_2), "shadow bank word");
+
+      // Steps 1 and 2, every other switch with the snapshot in the request's own write
+      if (n % 2 == 0) begin
+        settled_snapshot(bank, start, "before the request");
+        send_write(REG_CONTROL, CONTROL_SWITCH);
+      end else begin
+        send_write(REG_CONTROL, CONTROL_SWITCH | CONTROL_SNAPSHOT);
+        settled_snapshot(bank, start, "in the request's write", 1'b0);
+      end
+      // Boundary k is the one that takes UPDATE_COUNT from k to k + 1, so a
+      // request after a snapshot of count c is accepted at boundary c, or at
+      // c + 1 or c + 2 when boundaries pass before it reaches the datapath
+      previous_start = start;
+      request_count  = snap_count_last;
+
+      // Steps 3 and 4
+      accepted = 1'b0;
+      deadline = $time + 200 * US;
+      forever begin
+        take_snapshot(snap_status, count, value);
+        snapshots_taken++;
+        if (count < snap_count_last)
+          fail($sformatf("SNAP_UPDATE_COUNT %0d after %0d", count, snap_count_last));
+        snap_count_last = count;
+        if (snap_status[STATUS_RESTARTING]) fail($sformatf("SNAP_STATUS %08h with no reset", snap_status));
+        if (!snap_status[STATUS_SWITCH_BUSY]) break;
+
+        if (snap_status[STATUS_ACTIVE_BANK] != bank[0])
+          fail($sformatf("SNAP_STATUS %08h, bank changed while SWITCH_BUSY is set", snap_status));
+        if (value == previous_start) snapshots_kind[0]++;
+        else if (count < value)      snapshots_kind[1]++;
+        else                         snapshots_kind[2]++;
+        if (!accepted && value != previous_start) begin
+          accepted = 1'b1;
+          start    = value;
+          note($sformatf("switch %0d accepted, count %0d, profile start %0d", n + 1, count, start));
+          if (start <= count || start > count + SWITCH_LEAD ||
+              start < request_count + SWITCH_LEAD || start > request_count + SWITCH_LEAD + 2)
+            fail($sformatf("first snapshot with a new start: count %0d, start %0d, count %0d before the request",
+                           count, start, request_count));
+        end else if (accepted && value != start) begin
+          fail($sformatf("SNAP_PROFILE_START %0d after %0d while SWITCH_BUSY is set", value, start));
+        end else if (!accepted && count > request_count + 2) begin
+          fail($sformatf("switch not accepted by boundary %0d, request after %0d", count, request_count));
+        end
+        if ($time > deadline) begin
+          fail($sformatf("switch %0d not acknowledged within 200 us", n + 1));
+          finish_test();
+        end
+        #($urandom_range(0, 400) * 1000);
+      end
+
+      // The acknowledging snapshot
+      snapshots_kind[3]++;
+      if (!accepted) begin
+        fail($sformatf("SWITCH_BUSY clear before any snapshot showed the switch accepted, start %0d", value));
+        start = value;
+      end
+      if (snap_status[STATUS_ACTIVE_BANK] != next_bank[0] || value != start || count < start)
+        fail($sformatf("acknowledge snapshot: SNAP_STATUS %08h, count %0d, start %0d, bank %0d and start %0d expected",
+                       snap_status, count, value, next_bank, start));
+      bank = next_bank;
+      tb_switch_started(int'(start), bank, $time);
+      expect_register(REG_PROFILE_START, start, "PROFILE_START after the switch");
+      note($sformatf("switch %0d to bank %0d from boundary %0d, acknowledged by count %0d", n + 1, bank, start, count));
+    end
+
+    quiet_until = $time + 25 * US;
+    while ($time < quiet_until) begin
+      settled_snapshot(bank, start, "after the last switch");
+      #($urandom_range(0, 800) * 1000);
+    end
+    note($sformatf("%0d snapshots over updates %0d to %0d", snapshots_taken, first_count, snap_count_last));
+    note($sformatf("with SWITCH_BUSY set: %0d before the acceptance, %0d accepted before S, %0d at or after S; %0d acknowledging",
+                   snapshots_kind[0], snapshots_kind[1], snapshots_kind[2], snapshots_kind[3]));
+    reg_read(REG_TX_SLIPS, tx_slips);
+  endtask
+
   // Bytes the parser must skip, unlisted and read-only addresses, then a
   // SWITCH while the second switch is outstanding, which must be refused
   task automatic host_protocol();
@@ -2221,6 +2685,8 @@ module tb_top;
       "host_protocol": host_protocol();
       "switches":   switch_sequence();
       "command_timeout": command_timeout();
+      "command_recovery": command_recovery();
+      "snapshot":   snapshot_switches(start);
       "coef_reset": coef_reset();
       "dp_reset":   datapath_reset(stagger);
       "resets": begin

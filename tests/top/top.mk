@@ -95,3 +95,10 @@ top-rates-switch: $(TOP_BINARY)
 	$(TOP_PYTHON) tests/top/run_top.py --jobs $(TOP_RUN_JOBS) --limit 3600 --binary $(TOP_BINARY) \
 	    --logs $(TOP_BUILD)/logs --set rates_switch
 	grep -h "^rates:" $(TOP_BUILD)/logs/rates_switch.log
+
+# Commands cut at every byte position under a small idle limit, and the
+# status snapshot followed through switches, outside CI
+.PHONY: top-host-recovery
+top-host-recovery: $(TOP_BINARY)
+	$(TOP_PYTHON) tests/top/run_top.py --jobs $(TOP_RUN_JOBS) --binary $(TOP_BINARY) --logs $(TOP_BUILD)/logs \
+	    --set host_recovery

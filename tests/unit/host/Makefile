@@ -8,6 +8,7 @@ RTL     := $(ROOT)/rtl/common/cdc_sync.sv $(ROOT)/rtl/common/reset_sync.sv \
            $(ROOT)/rtl/common/toggle_rx.sv $(ROOT)/rtl/common/status_snapshot.sv \
            $(ROOT)/rtl/host/usb_bridge.sv $(ROOT)/rtl/host/cmd_parser.sv \
            $(ROOT)/rtl/host/host_regs.sv $(ROOT)/rtl/host/profile_mem.sv \
+           $(ROOT)/rtl/host/los_mem.sv $(ROOT)/rtl/clocking/phase_step.sv \
            $(ROOT)/rtl/host/host_top.sv
 TB      := ft_fifo_model.sv tb_host_top.sv
 SEEDS   := 1 2 3 4 5

@@ -67,12 +67,19 @@ module tb_host_top;
   logic             usb_rxf_n, usb_txe_n, usb_rd_n, usb_wr_n, usb_oe_n, usb_siwu_n;
   logic [6:0]       soft_reset;
   logic [3:0][2:0]  release_cycle;
+  logic [3:0]       release_age;
   logic [3:0][20:0] trim;
+  logic [1:0]       phase_select;
+  logic             phase_direction;
+  logic [1:0]       phase_step_n;
+  logic             phase_load_n;
   logic             switch_toggle;
   logic             ack_toggle  = 1'b0;
   logic             active_bank = 1'b0;
   logic [8:0]       coef_pm_addr = '0, dp_pm_addr = '0;
   logic [31:0]      coef_pm_data, dp_pm_data;
+  logic [8:0]       coef_lm_addr = '0;
+  logic [17:0]      coef_lm_data;
   logic [131:0]     dp_status;
   logic [48:0]      coef_status;
   logic [33:0]      tx_status;
@@ -83,9 +90,12 @@ module tb_host_top;
     .usb_clk(usb_clk), .por(por), .usb_data(usb_data),
     .usb_rxf_n(usb_rxf_n), .usb_txe_n(usb_txe_n),
     .usb_rd_n(usb_rd_n), .usb_wr_n(usb_wr_n), .usb_oe_n(usb_oe_n), .usb_siwu_n(usb_siwu_n),
-    .soft_reset(soft_reset), .release_cycle(release_cycle), .trim(trim),
+    .soft_reset(soft_reset), .release_cycle(release_cycle), .release_age(release_age), .trim(trim),
+    .phase_select(phase_select), .phase_direction(phase_direction),
+    .phase_step_n(phase_step_n), .phase_load_n(phase_load_n),
     .switch_toggle(switch_toggle), .ack_toggle(ack_toggle), .active_bank(active_bank),
     .coef_clk(coef_clk), .coef_pm_addr(coef_pm_addr), .coef_pm_data(coef_pm_data),
+    .coef_lm_addr(coef_lm_addr), .coef_lm_data(coef_lm_data),
     .dp_clk(dp_clk), .dp_pm_addr(dp_pm_addr), .dp_pm_data(dp_pm_data),
     .dp_status(dp_status), .coef_status(coef_status),
     .tx_clk(tx_clk), .tx_status(tx_status),
