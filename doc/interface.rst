@@ -367,8 +367,7 @@ S = k + 8, on the same sample for every port. It then acknowledges with the
 new active bank, and SWITCH_BUSY clears. PROFILE_START reads S from the
 acceptance on. UPDATE_COUNT counts boundaries, so the accepting boundary k
 is the one that takes UPDATE_COUNT from k to k + 1, and the acknowledge is
-first seen with UPDATE_COUNT at S + 1 or later. The acknowledge reaches the
-host within 1 us of boundary S.
+first seen with UPDATE_COUNT at S + 1 or later.
 
 Registers read one after another come from different datapath snapshots, so
 an update boundary or the acknowledge can fall between two reads. A host
