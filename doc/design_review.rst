@@ -330,6 +330,32 @@ They are held to the same table.
        reset (specification section 13.4).
      - top-level ``dp_reset_early`` and ``dp_reset_late_grid`` (long set),
        which failed on the RTL before the fix
+   * - V10
+     - The plain and the line-coverage builds of the top-level testbench
+       trained rx1 to delay 1 and 99 on the same plusargs. The capture
+       models recorded data changes in a block that reads no signal, which
+       Verilator ran only at time zero, so the plain build had no capture
+       window and a transition on a clock edge went either way by process
+       order. All models also shared one random stream.
+     - serious
+     - Data changes are recorded on their edges, a change in the time step
+       of the clock edge counts as uncertain, and every model instance has
+       its own random stream.
+     - ``make build-agreement`` (both builds, one case, trained delays,
+       slips, arrivals and sampling points compared), failing on the logs
+       of the old models; the capture-window check of the link unit bench's
+       primitive test, failing 3 checks on the old models
+   * - V11
+     - Training stopped at the first step inside the frame lane's uncertain
+       region and placed the sampling point half a bit from it, 370 to
+       420 ps late in the eye, leaving 35 ps in the receive budget of ports
+       2 and 3.
+     - serious
+     - The scan steps through the region, takes its middle as the
+       transition and places the point half a bit from it, with the data
+       lanes 14 steps below (specification section 15.1).
+     - top-level ``link_centre`` (ci) and the link set with the sampling
+       point checked against the eye centre; LVDS timing note, section 3
 
 4 Release 1.1 Findings
 ======================
