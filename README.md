@@ -3,8 +3,9 @@
 Production image of a four-input, four-output MIMO fading channel emulator
 for the LFE5U-85F-8 in the CABGA756 package. Four LVDS inputs at 25 Msps per
 port pass through six-tap sum-of-sinusoids fading channels with two-sided
-spatial correlation and per-output noise, and leave on four LVDS outputs. A
-USB FIFO bridge gives the host a register bus and double-buffered profiles.
+spatial correlation, a line-of-sight term per tap for Rician fading, and
+per-output noise, and leave on four LVDS outputs. A USB FIFO bridge gives
+the host a register bus and double-buffered profiles.
 
 ## Documents
 
@@ -41,8 +42,10 @@ The test command that `.ci/run` calls is
 
 It checks the pin plan against the Trellis database, the flow's device
 settings and the report tools on their bad inputs, regenerates the ROM
-tables and compares them, lints all RTL with Verilator, builds and runs the
-model unit tests, runs the top-level testbench on its CI cases, checks that
+tables and compares them, lints all RTL with Verilator, runs the link unit
+bench, builds and runs the model unit tests, compares the model's Rayleigh
+outputs with release 1.0's digests and the generated Rician profiles with
+their generator, runs the top-level testbench on its CI cases, checks that
 every planted fault is caught, and synthesizes the whole design and packs it
 for the device.
 
@@ -51,16 +54,21 @@ runs them all.
 
 | Target | What it does |
 |---|---|
-| `make release` | `pnr-seeds`, `top-rates`, `coverage` (which runs every case set), `netlist-smoke` and `fourstate` side by side, then `make sdf` of the committed seed |
+| `make release` | `pnr-seeds`, `top-rates`, `top-rates-switch`, `coverage` (which runs every case set), `netlist-smoke`, `fourstate`, `build-agreement` and `link-unit` side by side, then `make sdf` of the committed seed |
 | `make pnr SEED=n` | place and route of one seed with the block regions, report check and bitstream |
 | `make pnr-seeds` | the committed seed 1 and seeds 2 to 4 side by side; fails unless seed 1 and one other pass |
 | `make sdf SEED=n` | delay file of a routed seed, the reference and anchor routes and the memory crossings |
 | `make top-rates` | all four ports at 25 Msps for 1,000 coefficient updates, rates measured |
+| `make top-rates-switch` | the same over 1,139 updates with seven profile switches between Rayleigh and Rician profiles |
 | `make coverage` | line coverage of the RTL by the top-level testbench over every case set |
 | `make netlist-smoke` | the synthesized netlist under the top-level testbench's short case |
 | `make fourstate` | four-state Icarus run of the whole top level from its configuration state |
+| `make build-agreement` | one case on the plain and the coverage build, trained link state compared |
+| `make link-unit` | the link unit bench over ten phases and its planted faults |
+| `make top-los`, `make top-arrival`, `make top-anchor-cal`, `make top-host-recovery` | the line-of-sight, arrival-phase, anchor calibration and command recovery case sets |
 | `make top-long`, `make top-sweep` | the long, power-up and arrival-sweep case sets |
-| `make stats` | long-run statistics of the model |
+| `make model-digest` | the model's Rayleigh outputs against release 1.0's digests |
+| `make stats` | long-run statistics of the model, Rayleigh and Rician |
 
 `build/` is scratch space. Each flow stage reruns only when the content of
 its inputs changes.
