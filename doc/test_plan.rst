@@ -1078,48 +1078,27 @@ cycles apart is caught only where one of the rules changes between them.
 The targets below are defined in ``tests/top/top.mk`` and run from the
 repository root.
 
-Target                    Runs
-``make tb``               the ci and selftest sets, as called by ``make ci``
-``make top-ci``           the ci and selftest sets, about 3 minutes
-``make top-selftest``     the selftest set, which passes only when each case fails with its expected message
-``make top-long``         the long set, outside CI
-``make top-sweep``        the power_up and sweep sets, about 25 minutes, outside CI
-``make top-build``        the Verilator build into ``build/tb/obj``
-``make top-rates``        the rates set, about 10 minutes, outside CI
-``make top-anchor-cal``   the anchor_cal set, about 10 minutes, outside CI
-``make coverage``         line coverage over every set but selftest, outside CI
-``make fourstate``        the four-state Icarus run of the whole top level, outside CI
-``make netlist-smoke``    the short case on the synthesized netlist, outside CI
-``make mutants``          the planted faults, in CI
-Target                  Runs
-``make tb``             the ci and selftest sets, as called by ``make ci``
-``make top-ci``         the ci and selftest sets, about 3 minutes
-``make top-selftest``   the selftest set, which passes only when each case fails with its expected message
-``make top-long``       the long set, outside CI
-``make top-sweep``      the power_up and sweep sets, about 25 minutes, outside CI
-``make top-arrival``    the arrival set, about 12 minutes with four cases at a time, outside CI
-``make top-build``      the Verilator build into ``build/tb/obj``
-``make top-rates``      the rates set, about 10 minutes, outside CI
-``make coverage``       line coverage over every set but selftest, outside CI
-``make fourstate``      the four-state Icarus run of the whole top level, outside CI
-``make netlist-smoke``  the short case on the synthesized netlist, outside CI
-``make mutants``        the planted faults, in CI
+==========================  ==================================================================================
 Target                      Runs
+==========================  ==================================================================================
 ``make tb``                 the ci and selftest sets, as called by ``make ci``
 ``make top-ci``             the ci and selftest sets, about 3 minutes
 ``make top-selftest``       the selftest set, which passes only when each case fails with its expected message
 ``make top-long``           the long set, outside CI
 ``make top-sweep``          the power_up and sweep sets, about 25 minutes, outside CI
+``make top-arrival``        the arrival set, about 12 minutes with four cases at a time, outside CI
+``make top-anchor-cal``     the anchor_cal set, about 10 minutes, outside CI
+``make top-los``            the line-of-sight set, outside CI
+``make top-host-recovery``  the host_recovery set, under a minute with four cases at a time, outside CI
 ``make top-build``          the Verilator build into ``build/tb/obj``
 ``make top-rates``          the rates set, about 10 minutes, outside CI
-``make top-los``            the line-of-sight set, outside CI
 ``make top-rates-switch``   the rates_switch set, outside CI
-``make top-host-recovery``  the host_recovery set, under a minute with four cases at a time, outside CI
 ``make model-digest``       the model's Rayleigh digests against release 1.0, in CI
 ``make coverage``           line coverage over every set but selftest, outside CI
 ``make fourstate``          the four-state Icarus run of the whole top level, outside CI
 ``make netlist-smoke``      the short case on the synthesized netlist, outside CI
 ``make mutants``            the planted faults, in CI
+==========================  ==================================================================================
 
 ``make build-agreement`` runs in the release, outside CI, because the
 line-coverage build takes about 6 minutes. It runs one receive reset case
