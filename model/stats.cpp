@@ -284,13 +284,14 @@ Result run_seed(const Case& c, int index_of_seed) {
 
 double rayleigh_cdf(double r) { return 1 - std::exp(-r * r); }
 
-// CDF of |(1/4) sum of 16 unit phasors| with independent uniform phases
-// (Kluyver), F(r) = r * integral of J1(r x) J0(x/4)^16 dx
-std::vector<double> sixteen_phasor_cdf(const std::vector<double>& radius, int threads) {
+// CDF of |nu e^(j x) + (a/4) sum of 16 unit phasors|, all phases uniform
+// (Kluyver), F(r) = r * integral of J1(r x) J0(nu x) J0(a x / 4)^16 dx
+std::vector<double> phasor_cdf(const std::vector<double>& radius, double a, double nu, int threads) {
   const double step = 0.01;
   const int points = 6000;
   std::vector<double> kernel(points + 1);
-  for (int n = 0; n <= points; ++n) kernel[n] = std::pow(std::cyl_bessel_j(0.0, n * step / 4), 16);
+  for (int n = 0; n <= points; ++n)
+    kernel[n] = std::pow(std::cyl_bessel_j(0.0, a * n * step / 4), 16) * std::cyl_bessel_j(0.0, nu * n * step);
 
   std::vector<double> cdf(radius.size());
   std::atomic<size_t> next{0};
@@ -309,6 +310,12 @@ std::vector<double> sixteen_phasor_cdf(const std::vector<double>& radius, int th
   for (int t = 0; t < threads; ++t) pool.emplace_back(worker);
   for (auto& thread : pool) thread.join();
   return cdf;
+}
+
+// CDF of |(1/4) sum of 16 unit phasors| with independent uniform phases,
+// the case a = 1, nu = 0 of phasor_cdf (J0(0) is exactly 1)
+std::vector<double> sixteen_phasor_cdf(const std::vector<double>& radius, int threads) {
+  return phasor_cdf(radius, 1.0, 0.0, threads);
 }
 
 // ----------------------------------------------------------------------------
@@ -859,34 +866,6 @@ std::vector<double> rice_cdf(const std::vector<double>& radius, double k) {
     cdf[n] = std::min(1.0, total);
     last = b;
   }
-  return cdf;
-}
-
-// CDF of |nu e^(j x) + (a/4) sum of 16 unit phasors|, all phases uniform
-// (Kluyver), F(r) = r * integral of J1(r x) J0(nu x) J0(a x / 4)^16 dx
-std::vector<double> phasor_cdf(const std::vector<double>& radius, double a, double nu, int threads) {
-  const double step = 0.01;
-  const int points = 6000;
-  std::vector<double> kernel(points + 1);
-  for (int n = 0; n <= points; ++n)
-    kernel[n] = std::pow(std::cyl_bessel_j(0.0, a * n * step / 4), 16) * std::cyl_bessel_j(0.0, nu * n * step);
-
-  std::vector<double> cdf(radius.size());
-  std::atomic<size_t> next{0};
-  auto worker = [&]() {
-    for (size_t index = next++; index < radius.size(); index = next++) {
-      const double r = radius[index];
-      double sum = 0;
-      for (int n = 0; n <= points; ++n) {
-        const double weight = (n == 0 || n == points) ? 1 : (n % 2 ? 4 : 2);
-        sum += weight * std::cyl_bessel_j(1.0, r * n * step) * kernel[n];
-      }
-      cdf[index] = std::min(1.0, r * sum * step / 3);
-    }
-  };
-  std::vector<std::thread> pool;
-  for (int t = 0; t < threads; ++t) pool.emplace_back(worker);
-  for (auto& thread : pool) thread.join();
   return cdf;
 }
 
