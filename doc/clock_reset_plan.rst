@@ -531,7 +531,7 @@ and section 4.1 checks them against the keep-out.
      - 1.23 ns
    * - rx_i word clock, hard cells
      - ALIGNWD, PHASESTEP, LOADN, MOVE, IDDR reset
-     - asynchronous controls, results ignored for 16 word cycles
+     - asynchronous controls, results ignored for 15 word cycles or more
      - none (see below)
      - 4.13 ns, not bounded
    * - edge clock, word clock
@@ -608,7 +608,8 @@ asserted asynchronously and released through the receiving domain's own
 synchronizer, so its routed delay moves only the cycle in which the release
 is seen, which the reset behaviour of section 5 already allows for. The
 hard-cell controls of the receive ports are asynchronous inputs whose
-results the training ignores for 16 word cycles. Their routed delays are
+results the training ignores for 15 word cycles or more (15 before each
+scan, 16 before the bit slip). Their routed delays are
 listed for completeness.
 
 The bounds follow from the receiver's period and synchronizer depth. A Gray

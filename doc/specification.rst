@@ -686,7 +686,10 @@ with the capture window, does not move it. A step is clean when all eight
 
 1. All three lane delays are loaded to step 0 and the bit slip is cleared.
 2. The frame lane's delay is stepped from 0 upward. At each step the port
-   waits 16 word cycles and captures 32 words. The rotation of the first
+   waits 15 word cycles and captures 32 words, and the registered pattern
+   match takes one cycle more, so that a step with its four-cycle delay
+   move is 52 word cycles (13 samples) and every scan's 16-bit blocks keep
+   one alignment to the frame. The rotation of the first
    clean step (step 0 when it is clean) is the reference.
 3. The region starts at the first later step t_s that is not clean or whose
    rotation differs from the reference, and ends at the first step t_c from

@@ -22,6 +22,11 @@ module rx_train (
 
   localparam int LANES        = 3;
   localparam int SETTLE_WORDS = 16;
+  // A training step waits one word less before its scan, because the scan's
+  // registered pattern match takes one cycle more, so the step stays 52 word
+  // cycles (13 samples) and every scan's blocks keep one alignment to the
+  // frame, which the rotation comparisons between steps rely on
+  localparam int SCAN_SETTLE  = SETTLE_WORDS - 1;
   localparam int CAPTURE      = 32;
   localparam int LOCK_SAMPLES = 64;
   localparam int ERROR_WINDOW = 256;
@@ -109,6 +114,7 @@ module rx_train (
   logic [6:0]       region_start;
   logic [7:0]       edge_sum;
   logic [6:0]       centre;
+  logic             centre_ready;
   logic [LANES-1:0][6:0] remaining;
   logic [1:0]       pulse;
   logic [3:0]       slip_bad;
@@ -120,10 +126,15 @@ module rx_train (
   logic             restart;
 
   // The frame lane's last 16 bits, oldest first; a scan of 32 words checks
-  // eight aligned blocks against the rotation of the first
+  // eight aligned blocks against the rotation of the first. The rotation is
+  // registered, which takes the pattern match off the path from the input
+  // registers into the search. SCAN therefore starts its timer one cycle
+  // late, so that block_rotation holds the rotation of the block taken
+  // timer cycles after the scan began, as it would without the register.
   assign block          = {history[11:0], word[0][0], word[0][1], word[0][2], word[0][3]};
-  assign block_rotation = rotation_of(block);
   assign scan_clean     = consistent && block_rotation[4] && block_rotation == first_rotation;
+
+  always_ff @(posedge clk) block_rotation <= rotation_of(block);
 
   // One more step of delay moves the capture by one bit at most, so any other
   // change of rotation means that the frame itself has moved
@@ -132,9 +143,12 @@ module rx_train (
   // The edge is held in half steps, so the middle of an even region is kept.
   // The point stays at DATA_LEAD or above, so that the data lanes, which are
   // set DATA_LEAD steps below it to centre the skew range of -100 to +800 ps,
-  // never clamp at step 0.
-  assign centre = (edge_sum >= 8'(2 * (HALF_BIT + DATA_LEAD))) ? 7'((edge_sum - 8'(2 * HALF_BIT)) >> 1)
-                                                               : 7'((edge_sum + 8'(2 * HALF_BIT)) >> 1);
+  // never clamp at step 0. The point is registered, because edge_sum holds
+  // still from the end of SCAN, and LOAD waits one cycle for it
+  // (centre_ready).
+  always_ff @(posedge clk)
+    centre <= (edge_sum >= 8'(2 * (HALF_BIT + DATA_LEAD))) ? 7'((edge_sum - 8'(2 * HALF_BIT)) >> 1)
+                                                           : 7'((edge_sum + 8'(2 * HALF_BIT)) >> 1);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -147,6 +161,7 @@ module rx_train (
       consistent     <= 1'b0;
       first_rotation <= '0;
       edge_sum       <= '0;
+      centre_ready   <= 1'b0;
       remaining      <= '0;
       pulse          <= '0;
       slip_bad       <= '0;
@@ -158,8 +173,9 @@ module rx_train (
       clock_move     <= 1'b0;
       slip           <= '0;
     end else begin
-      history    <= block[11:0];
-      clock_move <= 1'b0;
+      history      <= block[11:0];
+      clock_move   <= 1'b0;
+      centre_ready <= (state == LOAD);
 
       case (state)
 
@@ -183,16 +199,18 @@ module rx_train (
         // Steps 2 and 3: reference rotation, then the uncertain region
         SETTLE: begin
           timer <= timer + 6'd1;
-          if (timer == 6'(SETTLE_WORDS - 1)) begin
-            timer      <= '0;
+          if (timer == 6'(SCAN_SETTLE - 1)) begin
+            timer      <= '1;
             consistent <= 1'b1;
             state      <= SCAN;
           end
         end
 
+        // The first SCAN cycle has the timer at all ones and no block of
+        // its own, so it checks nothing
         SCAN: begin
           timer <= timer + 6'd1;
-          if (timer[1:0] == 2'd3) begin
+          if (timer[1:0] == 2'd3 && timer != '1) begin
             if (timer == 6'd3) first_rotation <= block_rotation;
             else if (block_rotation != first_rotation) consistent <= 1'b0;
             if (!block_rotation[4]) consistent <= 1'b0;
@@ -249,7 +267,7 @@ module rx_train (
         // steps lower, plus each lane's trim
         LOAD: begin
           delay_loadn <= '0;
-          if (trim_stable) begin
+          if (trim_stable && centre_ready) begin
             remaining[0] <= trimmed(centre, trim_sync[6:0]);
             for (int lane = 1; lane < LANES; lane++)
               remaining[lane] <= trimmed(centre - 7'(DATA_LEAD), trim_sync[7*lane +: 7]);

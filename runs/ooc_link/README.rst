@@ -140,6 +140,45 @@ into the word clock (4.5 ns allowed) and 0.94 to 1.14 ns for the toggle into
 the falling 200 MHz edge (2.0 ns allowed). The bitstream packed.
 
 
+2.4 Receive training after the centred scan
+--------------------------------------------
+
+The centred training of release 1.1 (functional specification, section
+15.1) lengthened the receive word-clock paths. ``run.sh`` was run again with
+its four seeds on the RTL of commit ``859b98f`` and on the training with the
+rotation match and the sampling point registered (the commit that carries
+this section). The word-clock figures of ``ooc_rx`` are the last that each
+seed's log printed.
+
+=====  ========================  ========================
+Seed   ``859b98f``               Registered match and point
+=====  ========================  ========================
+1      122.22 MHz (fail at 133)  170.77 MHz
+2      121.40 MHz (fail at 133)  167.70 MHz
+3      122.53 MHz (fail at 133)  166.75 MHz
+4      118.88 MHz (fail at 133)  167.59 MHz
+=====  ========================  ========================
+
+On ``859b98f`` the worst path ran from the sampling point's edge sum
+through the centre, the data-lane offset and the trim clamp into the lane
+counters (8.2 ns, 3.5 ns of it logic, seed 1). In the full design the
+release run's seeds showed a longer one, from the frame lane's input
+register through the 16-way rotation match into the search state and the
+edge sum (10.2 ns on seed 2, 2.3 ns of it logic), which failed the receive
+word clock of port 0 at 98.08 MHz. The rotation is now registered, with the
+scan's timer started one cycle late so that every check sees the same block
+as before, and the sampling point is registered from the edge sum, which
+holds still from the end of the scan, with LOAD waiting one cycle for it.
+The wait before each scan is one word shorter (15 words), so a step stays
+52 word cycles, a whole number of samples. A first version that kept the
+16-word wait made the step 53 cycles, which moved every scan's blocks by
+one word against the frame, so the rotation changed by four bits from step
+to step and no transition was found at some clock phases. It passed the
+link unit bench and failed four top-level CI cases (``link_centre``,
+``resets``, ``clock_loss_pll_port``, ``age_rx_reset_35_short``), which pass
+with the final version. The transmit figures and the datapath clock of both
+tops stayed above 167 MHz.
+
 3 Not checked
 =============
 

@@ -1903,7 +1903,7 @@ module tb_top;
   // Bytes the parser must skip, unlisted and read-only addresses, then a
   // SWITCH while the second switch is outstanding, which must be refused
   task automatic host_protocol();
-    logic [15:0] unlisted [7] = '{16'h0005, 16'h0007, 16'h002F, 16'h00FF, 16'h0FFF, 16'h1100, 16'hFFFF};
+    logic [15:0] unlisted [7] = '{16'h0005, 16'h0007, 16'h002F, 16'h00FF, 16'h0FFF, 16'h1200, 16'hFFFF};
     logic [15:0] read_only [4] = '{REG_ID, REG_PROFILE_START, REG_REFUSED_WRITES, REG_COEF_OVERRUNS};
     logic [31:0] value, previous, start;
     longint      deadline;
