@@ -32,4 +32,17 @@ pnr_report.py         ``tests/cases/pnr_report_bad.json``         missed clock, 
                                                                   no promotion, exit 1, run by check-tools
 fce_stats             a sine table entry raised by 40 LSB         oscillator error 8.3e-4 against 5.5e-4, exit 1
 unit benches          planted faults in copies of each unit       every fault caught (unit run records)
+release_rule.py       internal offsets of zero, and readings      "beyond the accepted skew" and "span 3
+                      0 1 3 4                                     cycles, beyond the accepted skew", exit 1,
+                                                                  run by check-tools
+agreement.py          ``tests/cases/agreement_*.log``, two logs   "4 of 4 link lines differ between the
+                      trained differently                         builds", exit 1, run by check-tools
+model-digest          the digest file with one digest changed     "differs", exit 1, run in every
+                                                                  ``make model-digest``
+rician_profile.py     ``profile_rician_a.txt`` with one L word    "differs from the output of its command",
+--check               changed                                     run in every ``make check-profiles``
+arrival_cases.py      the case list with one arrival of           "line 17 of the block reads ...", exit 1,
+--check               equal_arrival_14 moved by 1 ps              run by hand on 2026-12-21 and restored
+rates checks          a busy limit of 400, one switch where four  rates_bad_busy_limit and
+                      are required                                rates_switch_too_few fail as expected
 ====================  ==========================================  ============================================
