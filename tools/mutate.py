@@ -510,14 +510,23 @@ class Runner:
         runs = case_runs(cases, check.split(":", 1)[1] if ":" in check else None)
         if runs is None:
             return "error", f"no case {check.split(':', 1)[1]} in the ci set"
-        for name, label, plusargs in runs:
-            passed, reason, seconds = self.run_case(binary, tree, name, plusargs, tree / "logs" / f"{label}.log")
-            if passed:
-                continue
-            base_passed, base_reason = self.base_case(name, label, plusargs)
-            if not base_passed:
-                return "error", f"{label} fails on the unchanged design too: {base_reason}"
-            return "killed", f"tb case {label} after {seconds:.0f} s: {reason[:120]}"
+        # Cases run in batches of case_jobs, in list order. The first failing
+        # case of the first batch with a failure catches the fault, so the
+        # outcome does not depend on which case of a batch ends first.
+        step = max(1, self.args.case_jobs)
+        for first in range(0, len(runs), step):
+            batch = runs[first:first + step]
+            with concurrent.futures.ThreadPoolExecutor(max_workers=len(batch)) as pool:
+                results = list(pool.map(
+                    lambda run: self.run_case(binary, tree, run[0], run[2], tree / "logs" / f"{run[1]}.log"),
+                    batch))
+            for (name, label, plusargs), (passed, reason, seconds) in zip(batch, results):
+                if passed:
+                    continue
+                base_passed, base_reason = self.base_case(name, label, plusargs)
+                if not base_passed:
+                    return "error", f"{label} fails on the unchanged design too: {base_reason}"
+                return "killed", f"tb case {label} after {seconds:.0f} s: {reason[:120]}"
         return None
 
     def run_row(self, row):
@@ -636,6 +645,8 @@ def main():
     running.add_argument("--out", default=str(OUT), help="folder for the copies")
     running.add_argument("--jobs", type=int, default=6, help="processes at once")
     running.add_argument("--build-jobs", type=int, default=3, help="compile jobs per testbench build")
+    running.add_argument("--case-jobs", type=int, default=1,
+                         help="testbench cases of one fault run at once, in batches in list order")
     running.add_argument("--baseline-binary", help="testbench binary of the unchanged tree")
     running.add_argument("--only", action="append", help="run this row only (repeatable)")
     running.add_argument("--allow-uncommitted", action="store_true",

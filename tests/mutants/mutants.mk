@@ -5,6 +5,7 @@
 MUTANT_TABLE      ?= tests/mutants/table.txt
 MUTANT_JOBS       ?= 12
 MUTANT_BUILD_JOBS ?= 2
+MUTANT_CASE_JOBS  ?= 4
 MUTANT_FLAGS      ?=
 
 .PHONY: mutants check-flow
@@ -18,4 +19,5 @@ check-flow:
 # The unchanged testbench is the tree's own build, so only mutants are compiled
 mutants: $(TOP_BINARY)
 	$(PYTHON) tools/mutate.py run --table $(MUTANT_TABLE) --jobs $(MUTANT_JOBS) \
-	  --build-jobs $(MUTANT_BUILD_JOBS) --baseline-binary $(TOP_BINARY) $(MUTANT_FLAGS)
+	  --build-jobs $(MUTANT_BUILD_JOBS) --case-jobs $(MUTANT_CASE_JOBS) --baseline-binary $(TOP_BINARY) \
+	  $(MUTANT_FLAGS)

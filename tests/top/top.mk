@@ -9,6 +9,9 @@ TOP_VERILATOR  ?= verilator
 TOP_JOBS       ?= 8
 TOP_PYTHON     ?= python3
 TOP_RUN_JOBS   ?= 4
+# C++ optimization of the testbench build. CI builds at -O1, which compiles
+# the testbench's main coroutine in about 250 s against 420 s at -O2.
+TOP_OPT        ?= -O2
 
 # Sources
 TOP_PACKAGES   := rtl/common/fce_pkg.sv $(filter-out rtl/common/fce_pkg.sv,$(sort $(shell find rtl -name '*_pkg.sv')))
@@ -23,7 +26,7 @@ TOP_EXTRA_CPP  ?=
 TOP_FLAGS      := --binary --timing --timescale 1ps/1ps --top-module tb_top \
                   -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN +define+TB_RTL_PROBES \
                   --build-jobs $(TOP_JOBS) \
-                  -CFLAGS "-std=c++17 -O2 -I$(abspath model)" \
+                  -CFLAGS "-std=c++17 $(TOP_OPT) -I$(abspath model)" \
                   --Mdir $(TOP_OBJ) -o tb_top
 
 .PHONY: tb top-build top-ci top-long top-selftest top-sweep top-all top-arrival
