@@ -196,15 +196,19 @@ Margin over the keep-out, run 5, seed 1             0.88 ns              2.71 ns
 Routed t_A, sign-off run 6, seed 1                  2.25 to 2.84 ns      3.55 to 3.93 ns
 Margin over the keep-out, run 6, seed 1             0.88 ns              2.55 ns
 t_W for which the keep-out holds, run 6, seed 1     -0.54 to 1.88 ns     -2.07 to 3.55 ns
+Routed t_A, sign-off run 8, seed 1                  2.46 to 3.04 ns      3.77 to 4.14 ns
+Margin over the keep-out, run 8, seed 1             1.08 ns              2.77 ns
+t_W for which the keep-out holds, run 8, seed 1     -0.34 to 2.09 ns     -1.86 to 3.77 ns
 ==================================================  ===================  ===================
 
-The phase values were set from run 4 and kept for runs 5 and 6, whose
+The phase values were set from run 4 and kept for runs 5, 6 and 8, whose
 routes fall inside the windows of the table, so the keep-out holds on the
-sign-off image with the assumed insertion delay. The transmit anchor is the tighter
-of the two. Its word clock passes through the edge-clock synchronizer and
-CLKDIVF before the primary network, so its insertion delay can exceed the
-datapath clock's, and on run 6, seed 1 the value holds only while that
-delay stays below 1.88 ns. The anchor fault bits show an anchor
+sign-off image of release 1.1 (run 8, commit ``c4b2bfd``, read from its
+delay file by ``make sdf SEED=1``) with the assumed insertion delay. The
+transmit anchor is the tighter of the two. Its word clock passes through
+the edge-clock synchronizer and CLKDIVF before the primary network, so its
+insertion delay can exceed the datapath clock's, and on run 8, seed 1 the
+value holds only while that delay stays below 2.09 ns (1.88 ns on run 6). The anchor fault bits show an anchor
 that crosses a sampling edge on the board, and the host then moves the
 sampling clock with dynamic phase steps (section 4.5), so a board outside
 the window needs no new image. Every routed image must have its anchor
@@ -258,7 +262,8 @@ tick later. The top level passes the board constants as parameters of
 TX_READ_CYCLE).
 
 The reference reaches core PLL A after 0.25 ns and core PLL B after 4.77 to
-5.48 ns on run 4, seed 1 (4.47 to 5.09 ns on the sign-off run 6, seed 1),
+5.48 ns on run 4, seed 1 (4.47 to 5.09 ns on run 6 and 4.46 to 5.04 ns on
+the release 1.1 sign-off run 8, seed 1),
 so every clock of core PLL B lags core PLL A by the difference. That lag sets the cycle in which the output ring pointer
 reaches the transmit domain, and with the board it sets each receive
 arrival. The top-level testbench was run on the RTL that sets the values
@@ -453,8 +458,9 @@ every signal of the pair, so one figure stands for all rows of a pair.
 nextpnr has no timing arc from a memory's write clock to its read data, so
 the memory rows are summed from the delay file by
 ``tools/memory_crossings.py`` (section 6.1). The
-present figures are from seed 1 of the sign-off run, the full place and
-route record of run 6 (``make sdf SEED=1``). The anchor routes have clocks
+present figures are from seed 1 of the release 1.1 sign-off run, the full
+place and route record of run 8 on commit ``c4b2bfd`` (``make sdf
+SEED=1``). The anchor routes have clocks
 as their sources and come from its delay file (``tools/sdf_routes.py``),
 and section 4.1 checks them against the keep-out.
 
@@ -471,22 +477,22 @@ and section 4.1 checks them against the keep-out.
      - ring write pointer, 5 bits
      - Gray code, two flops, then registered
      - max delay 8 ns, bit skew 4 ns
-     - 1.86 ns
+     - 1.57 ns
    * - rx_i, dp
      - ring entries, 33 bits
      - published two word cycles after the write, read after the pointer
      - write to capture 44 ns
-     - 3.74 to 4.78 ns (delay file)
+     - 3.69 to 3.86 ns (delay file)
    * - rx_i, dp
      - locked level, word-clock toggle
      - two flops
      - max delay 8 ns
-     - 1.86 ns
+     - 1.57 ns
    * - dp, rx_i
      - clock lost
      - asynchronous reset assert, synchronized release
      - none (reset, see below)
-     - 2.81 ns, not bounded
+     - 4.04 ns, not bounded
    * - dp, rx_i
      - ring read address
      - a datapath path through the ring's read port
@@ -496,12 +502,12 @@ and section 4.1 checks them against the keep-out.
      - trims, 21 bits
      - two flops, used once two samples agree
      - bit skew 10 ns
-     - 3.17 ns
+     - 2.77 ns
    * - host, dp
      - release cycles, 3 bits per port
      - two flops, used once two samples agree
      - bit skew 8 ns
-     - 1.91 ns
+     - 2.09 ns
    * - host, all
      - soft resets, PLL lock
      - asynchronous assert, synchronized release
@@ -513,17 +519,17 @@ and section 4.1 checks them against the keep-out.
        step edge and after each rising one, step 133.3 ns low and high
      - skew between the three nets under 128 ns, against an assumed 5 ns
        (section 4.5)
-     - not routed for this release
+     - routed in run 8, not read from the delay file
    * - rx_i, host
      - frame errors, lock count, delay, slip, lock
      - handshake snapshot
      - bus skew 16.7 ns
-     - 1.61 ns
+     - 1.91 ns
    * - rx2, rx3 200 MHz, word clock
      - gearbox words
      - updated midway between word edges, held 10 ns
      - delay plus clock skew 4.5 ns, clock skew 4.5 ns
-     - 1.57 ns
+     - 1.20 ns
    * - rx2, rx3 word clock, 200 MHz
      - word-clock toggle to the falling-edge detector
      - one flop, 2.5 ns from the change
@@ -533,7 +539,7 @@ and section 4.1 checks them against the keep-out.
      - ALIGNWD, PHASESTEP, LOADN, MOVE, IDDR reset
      - asynchronous controls, results ignored for 15 word cycles or more
      - none (see below)
-     - 4.13 ns, not bounded
+     - 3.75 ns, not bounded
    * - edge clock, word clock
      - IDDRX2F and ODDRX2F transfer (rx0, rx1, tx)
      - CLKDIVF system clock, device configuration
@@ -543,42 +549,42 @@ and section 4.1 checks them against the keep-out.
      - output ring pointer, 5 bits
      - Gray code, two flops, then registered
      - max delay 10 ns, bit skew 5 ns
-     - 1.10 ns
+     - 1.13 ns
    * - dp, tx
      - output ring entries, 128 bits
      - published two datapath cycles after the write
      - write to capture 46 ns
-     - 2.33 ns (delay file)
+     - 2.22 ns (delay file)
    * - PLL A, tx
      - transmit anchor
      - sampled on both word-clock edges
      - 1 ns from every word-clock edge at the flops
-     - route 2.25 to 2.84 ns, 0.88 ns beyond the keep-out (section 4.1)
+     - route 2.46 to 3.04 ns, 1.08 ns beyond the keep-out (section 4.1)
    * - PLL B, dp
      - datapath anchor
      - sampled by the tick logic
      - 1 ns from every datapath edge at the flop
-     - route 3.55 to 3.93 ns, 2.55 ns beyond the keep-out (section 4.1)
+     - route 3.77 to 4.14 ns, 2.77 ns beyond the keep-out (section 4.1)
    * - host, dp
      - switch request toggle
      - toggle receiver
      - max delay 8 ns
-     - 1.91 ns
+     - 2.09 ns
    * - dp, host
      - acknowledge toggle, active bank
      - fields of the datapath status snapshot
      - bus skew 16.7 ns
-     - 6.66 ns as a toggle receiver, not routed as a snapshot field
+     - 5.31 ns, the worst datapath to host path
    * - dp, coef
      - update request toggle, index, command, bank
      - toggle receiver, fields stable before the toggle flips
      - field to toggle skew 13.3 ns
-     - 1.13 ns
+     - 1.65 ns
    * - coef, dp
      - completion toggle and index
      - toggle receiver, index stable before the toggle flips
      - field to toggle skew 8 ns
-     - 4.57 ns
+     - 6.00 ns
    * - coef, dp
      - coefficient memory
      - inactive half written before the completion toggle, complete 21 samples before the reload
@@ -593,15 +599,15 @@ and section 4.1 checks them against the keep-out.
      - status and counters
      - handshake snapshots
      - bus skew 16.7 ns
-     - 6.66 ns
+     - 5.31 ns
 
 The PLL phase controls have no clock at the PLL. Each of their edges is 8
 host cycles (133.3 ns) from the nearest edge of the others, so the nets may
 differ in routed delay by up to 128 ns before the assumed 5 ns setup and
 pulse width are lost. A net across the die is a few nanoseconds long, so
-the bound is expected to hold by a wide margin. No image with the phase
-controls has been placed and routed yet, and ``tools/sdf_routes.py`` does
-not read these nets, so the bound is not checked from a delay file.
+the bound is expected to hold by a wide margin. The nets are routed in the
+images of release 1.1, but ``tools/sdf_routes.py`` does not read them, so
+the bound is not checked from a delay file.
 
 The rows without a bound are resets and asynchronous controls. A reset is
 asserted asynchronously and released through the receiving domain's own
@@ -677,29 +683,37 @@ memory crossing that has no bound, a listed crossing that is missing, a
 write leg longer than its clock period and a line it cannot parse. A
 distributed RAM read in its own write clock has the same untimed arc, so it
 is checked against one period, the least separation possible. The table
-below gives its result for seed 1 of the sign-off run 6 (commit
-``18df830``, delay file written by ``flow/sdf.sh`` through ``make sdf
-SEED=1``). All figures are in ns.
+below gives its result for seed 1 of the release 1.1 sign-off run 8
+(commit ``c4b2bfd``, delay file written by ``flow/sdf.sh`` through ``make
+sdf SEED=1``). All figures are in ns.
 
-==========================  ============  =========  ======  ========  =====  =====
-Memory                      Clocks        Write leg  Memory  Read leg  Total  Bound
-==========================  ============  =========  ======  ========  =====  =====
-receive ring 0              rx0 to dp     1.76       0.72    3.02      3.74   44.0
-receive ring 1              rx1 to dp     2.45       0.72    4.05      4.77   44.0
-receive ring 2              rx2 to dp     2.52       0.72    4.06      4.78   44.0
-receive ring 3              rx3 to dp     1.75       0.72    3.58      4.30   44.0
-output ring                 dp to tx      6.00       0.72    1.61      2.33   46.0
-coefficient sets            coef to dp    10.21      0.72    0.12      0.84   840.0
-profile copy, datapath      host to dp    3.47       3.68    in block  3.68   48.0
-profile copy, coefficients  host to coef  3.86       3.68    in block  3.68   48.0
-interpolator slopes         dp to dp      4.51       0.72    5.19      5.91   8.0
-interpolator values         dp to dp      6.91       0.72    5.37      6.09   8.0
-bridge receive store        host to host  4.37       0.72    3.73      4.45   16.7
-==========================  ============  =========  ======  ========  =====  =====
+==================================  ============  =========  ======  ========  =====  =====
+Memory                              Clocks        Write leg  Memory  Read leg  Total  Bound
+==================================  ============  =========  ======  ========  =====  =====
+receive ring 0                      rx0 to dp     1.88       0.72    2.99      3.71   44.0
+receive ring 1                      rx1 to dp     2.71       0.72    3.01      3.73   44.0
+receive ring 2                      rx2 to dp     2.79       0.72    3.14      3.86   44.0
+receive ring 3                      rx3 to dp     1.80       0.72    2.97      3.69   44.0
+output ring                         dp to tx      6.17       0.72    1.50      2.22   46.0
+coefficient sets                    coef to dp    11.04      0.72    0.12      0.84   840.0
+profile copy, datapath              host to dp    5.33       3.68    in block  3.68   48.0
+profile copy, coefficients          host to coef  5.32       3.68    in block  3.68   48.0
+line-of-sight matrices              host to coef  5.30       3.68    in block  3.68   48.0
+interpolator slopes                 dp to dp      4.27       0.72    5.15      5.87   8.0
+interpolator values                 dp to dp      7.06       0.72    5.16      5.88   8.0
+bridge receive store                host to host  4.94       0.72    3.59      4.31   16.7
+line-of-sight anchor phasors        coef to coef  2.13       0.72    2.21      2.93   13.3
+line-of-sight products              coef to coef  4.28       0.72    3.52      4.24   13.3
+line-of-sight increments            coef to coef  2.23       0.72    4.00      4.72   13.3
+line-of-sight phases                coef to coef  6.90       0.72    4.64      5.36   13.3
+line-of-sight phasors               coef to coef  3.55       0.72    2.36      3.08   13.3
+line-of-sight start phases          coef to coef  1.81       0.72    4.86      5.58   13.3
+==================================  ============  =========  ======  ========  =====  =====
 
 Run 5 on commit ``3abde35`` gave totals of 3.80 to 4.12 ns for the receive
 rings, 2.17 ns for the output ring and 0.84 ns for the coefficient sets on
-seed 1, and 4.11 to 4.87 ns, 2.17 ns and 0.84 ns on seed 4.
+seed 1, and 4.11 to 4.87 ns, 2.17 ns and 0.84 ns on seed 4. Run 6 on commit
+``18df830`` gave 3.74 to 4.78 ns, 2.33 ns and 0.84 ns on seed 1.
 
 6.2 Hold Across Clocks
 ----------------------

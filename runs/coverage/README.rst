@@ -44,20 +44,22 @@ Variable                Default      Use
 2 Run
 =====
 
-The release run was made by ``make release`` in a clean clone of commit
-``18df830``, so the coverage build, its cases and its report started from
-the committed files beside the place and route, the rate run, the netlist
-smoke test and the four-state run. Three cases ran at a time. The case
-runner ended with ``111 passed, 1 failed``, and the failing case,
-``anchor_equal_arrival_35000``, is a listed miss (known issue 21 of the
-README) and left no data. The report step therefore exits with an error
-after writing the table, as the target requires.
+The release 1.1 run was made by ``make release`` in a clean clone of commit
+``c4b2bfd`` with an empty ``HOME``, so the coverage build, its cases and its
+report started from the committed files beside the place and route, the
+rate runs, the netlist smoke test and the four-state run. Four cases ran at
+a time (``COVERAGE_RUN_JOBS=4``). The case runner ended with ``249 passed,
+8 failed``. The eight failures are the one_reading cases of the arrival
+set, listed misses that show the margin faults of a one-reading
+calibration (test plan, section 4.5; README known issue 21), and they left
+no data. The report step therefore exits with an error after writing the
+table, as the target requires.
 
 .. code-block:: text
 
    make release
 
-The total is 97.8 % (1,820 of 1,860 lines) from the 96 cases that wrote
+The total is 97.5 % (2,007 of 2,059 lines) from the 222 cases that wrote
 data, above the 90 % that the requirements set. The figures of every full
 run are below. Runs 1 and 2 were made on working trees of this record's
 first version.
@@ -67,18 +69,23 @@ Run    Tree                                       Cases  With data    Total
 =====  =========================================  =====  ===========  ======
 1      ``f3eb6ed`` and working tree, stale bench  93     29           97.2 %
 2      ``f3eb6ed`` and working tree               95     49           97.8 %
-3      ``18df830``, clean clone, release           97     96           97.8 %
+3      ``18df830``, clean clone, release 1.0       97     96           97.8 %
+4      ``859b98f``, clean clone                   230    221          97.3 %
+5      ``c4b2bfd``, clean clone, release 1.1       230    222          97.5 %
 =====  =========================================  =====  ===========  ======
 
 In runs 1 and 2 the cases with a coefficient reset and a later datapath
 reset failed on COEF_MAX_CYCLES 630, the fault that commit ``18df830``
 removed, and in run 1 the testbench binary was older than the case list.
+In run 4, ``host_protocol`` also failed, because its check word for an
+unlisted address went to 0x1100, which release 1.1 made a line-of-sight
+word; commit ``c4b2bfd`` moved it to 0x1200.
 
 3 Results
 =========
 
 The table below was written by ``tools/coverage_table.py`` from the merged
-data of run 3.
+data of run 5.
 
 .. code-block:: text
 
@@ -86,14 +93,16 @@ data of run 3.
    File                           Lines  Covered  Percent
    =============================  =====  =======  =========
    rtl/clocking/fce_clocks.sv     0      0        no points
+   rtl/clocking/phase_step.sv     39     38       97.4
    rtl/coef/coef_ram.sv           3      3        100.0
    rtl/coef/coef_seq.sv           100    99       99.0
    rtl/coef/coef_top.sv           15     15       100.0
-   rtl/coef/corr_product.sv       211    204      96.7
+   rtl/coef/corr_product.sv       214    207      96.7
    rtl/coef/cs_unit.sv            30     30       100.0
    rtl/coef/doppler_engine.sv     0      0        no points
-   rtl/coef/osc_lane.sv           64     61       95.3
-   rtl/coef/osc_prep.sv           93     93       100.0
+   rtl/coef/los_unit.sv           57     57       100.0
+   rtl/coef/osc_lane.sv           67     64       95.5
+   rtl/coef/osc_prep.sv           110    110      100.0
    rtl/common/cdc_sync.sv         4      4        100.0
    rtl/common/fce_pkg.sv          0      0        no points
    rtl/common/reset_sync.sv       4      4        100.0
@@ -112,48 +121,52 @@ data of run 3.
    rtl/dp/switch_ctrl.sv          132    131      99.2
    rtl/dp/tap_tree.sv             98     92       93.9
    rtl/fce_top.sv                 23     23       100.0
-   rtl/host/cmd_parser.sv         72     71       98.6
-   rtl/host/host_regs.sv          79     79       100.0
-   rtl/host/host_top.sv           38     38       100.0
+   rtl/host/cmd_parser.sv         85     84       98.8
+   rtl/host/host_regs.sv          94     94       100.0
+   rtl/host/host_top.sv           40     40       100.0
+   rtl/host/los_mem.sv            6      6        100.0
    rtl/host/profile_mem.sv        11     11       100.0
    rtl/host/usb_bridge.sv         93     92       98.9
    rtl/link/link_pkg.sv           0      0        no points
    rtl/link/out_ring.sv           10     10       100.0
    rtl/link/rx_port.sv            47     47       100.0
-   rtl/link/rx_release.sv         83     78       94.0
+   rtl/link/rx_release.sv         99     91       91.9
    rtl/link/rx_ring.sv            10     10       100.0
-   rtl/link/rx_train.sv           196    193      98.5
+   rtl/link/rx_train.sv           224    213      95.1
    rtl/link/tx_core.sv            63     63       100.0
    rtl/link/tx_path.sv            0      0        no points
    =============================  =====  =======  =========
-   Total                          1860   1820     97.8
+   Total                          2059   2007     97.5
    =============================  =====  =======  =========
 
-The uncovered lines of run 3 are listed below.
+The uncovered lines of run 5 are listed below.
 
 .. code-block:: text
 
-   ========================  =====================
-   File                      Uncovered lines
-   ========================  =====================
-   rtl/coef/coef_seq.sv      219
-   rtl/coef/corr_product.sv  151, 301-303, 307-309
-   rtl/coef/osc_lane.sv      158-160
-   rtl/dp/coef_interp.sv     50-56, 59-62, 99
-   rtl/dp/switch_ctrl.sv     226
-   rtl/dp/tap_tree.sv        212-214, 326-328
-   rtl/host/cmd_parser.sv    159
-   rtl/host/usb_bridge.sv    213
-   rtl/link/rx_release.sv    203-207
-   rtl/link/rx_train.sv      188, 256, 275
-   ========================  =====================
+   ==========================  ============================================
+   File                        Uncovered lines
+   ==========================  ============================================
+   rtl/clocking/phase_step.sv  90
+   rtl/coef/coef_seq.sv        221
+   rtl/coef/corr_product.sv    157, 328-330, 334-336
+   rtl/coef/osc_lane.sv        171-173
+   rtl/dp/coef_interp.sv       50-56, 59-62, 99
+   rtl/dp/switch_ctrl.sv       226
+   rtl/dp/tap_tree.sv          212-214, 326-328
+   rtl/host/cmd_parser.sv      177
+   rtl/host/usb_bridge.sv      213
+   rtl/link/rx_release.sv      233-240
+   rtl/link/rx_train.sv        232-233, 236-237, 245-247, 249-250, 319, 338
+   ==========================  ============================================
 
 4 Uncovered Blocks
 ==================
 
 Every uncovered block of run 2, read in the annotated sources, is listed
 below with its reason. Line numbers are those of run 2's sources. Run 3
-leaves the same blocks uncovered, at the lines of section 3, and no other.
+leaves the same blocks uncovered. Run 5 leaves them uncovered at the lines
+of section 3, and the rows marked release 1.1 below were read in run 5's
+annotated sources at run 5's line numbers.
 
 .. list-table::
    :header-rows: 1
@@ -229,6 +242,26 @@ leaves the same blocks uncovered, at the lines of section 3, and no other.
        move
      - not exercised, needs a frame lane that matches at the sampling point
        and then fails every slip
+   * - ``clocking/phase_step.sv`` (release 1.1)
+     - 90
+     - ``default`` of the sequencer state
+     - unreachable by design, every state value is named
+   * - ``link/rx_train.sv`` (release 1.1)
+     - 232-233, 249-250
+     - a transition region that is still open at delay step 127
+     - not exercised, no case places the frame lane's transition at the
+       end of the delay range
+   * - ``link/rx_train.sv`` (release 1.1)
+     - 236-237
+     - rotation one bit on with no unclean step between (t_c = t_s)
+     - not exercised, the capture models give every transition at least
+       one unclean step
+   * - ``link/rx_train.sv`` (release 1.1)
+     - 245-247
+     - a clean step with the reference rotation, or with another rotation,
+       inside a region (false region or moved frame)
+     - not exercised, no case makes the frame lane clean in the middle of
+       its transition region or moves the frame during a scan
 
 Verilator 5.046 does not count a function branch that ends in ``return``.
 A probe function with ``if (x > 100) return 100; else return x;``, called
@@ -248,7 +281,7 @@ sequence and, in mid-traffic, sends two NOPs and then an unknown opcode,
 each followed by a READ of ID in the same transfer. It checks the replies,
 that STICKY stays clear after the NOPs and shows only PROTOCOL_ERROR after
 the unknown opcode. It then writes seven unlisted addresses (0x0005,
-0x0007, 0x0023, 0x00FF, 0x0FFF, 0x1100, 0xFFFF) and four read-only
+0x0007, 0x002F, 0x00FF, 0x0FFF, 0x1200, 0xFFFF) and four read-only
 registers, and reads each back unchanged. Last, it loads the second profile
 and sends two SWITCH writes in one transfer. The second must set
 SWITCH_REFUSED, and the first must land at its boundary with no further
