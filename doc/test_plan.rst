@@ -715,7 +715,8 @@ With the PLL models' setup requirement raised to 200 ns the sequencer's
 133.3 ns setup was reported at both core PLLs and the case failed.
 
 The ci set with anchor_restore_2100 gave ``15 passed, 0 failed``, the new
-case in 25 s.
+case in 25 s. In the release 1.1 coverage run (commit ``c4b2bfd``) the 28
+cases of the set and its latency group over 26 runs passed again.
 
 In anchor_cal_tx_1500 the fourth trial of PLL A read no fault although the
 anchor lay 0.25 ns inside the keep-out, while its neighbours faulted. The
@@ -737,7 +738,10 @@ and 38 ns, rx3 in resets_arrival_12), because one reading per port cannot
 find a cycle border. These cases are kept as the one_reading cases.
 
 With ``+calibration=procedure`` the cases below were run on the final
-testbench, and the rest of the set was not run again with it.
+testbench. The whole set then ran in the release 1.1 coverage run (commit
+``c4b2bfd``, four cases at a time): the 80 cases with the procedure and
+their five latency groups passed, and the eight one_reading cases failed
+with margin faults as before.
 
 .. list-table::
    :header-rows: 1
@@ -881,7 +885,9 @@ output over switches at boundaries 50, 69 and 88 with no mismatch.
 los_clamp read COEF_SATURATIONS 60 up to update 60, equal to the model.
 los_bad_lmat_word failed with ``input 0: 0 offsets match`` as required. On
 release 1.0's RTL, los_rician_short failed with ``LOS word 100 reads
-00000000, 00000ea5 expected``, so the read-back check is seen to fail.
+00000000, 00000ea5 expected``, so the read-back check is seen to fail. In
+the release 1.1 coverage run (commit ``c4b2bfd``) the eight cases of the
+set passed, los_bad_lmat_word with its expected failure.
 
 Before the task that requests a second switch bracketed its reads with two
 equal UPDATE_COUNT values, los_alternate_reset failed with 120 mismatches
@@ -1024,7 +1030,9 @@ boundary c + 1 or later failed on every request written together with its
 snapshot (count 54 in the request's write, S = 62).
 
 With the RTL of commit ``bee68dd``, the host_recovery set passed (5 of 5,
-47 s with four cases at a time) and recovery_burst passed on its own in
+47 s with four cases at a time, and again in the release 1.1 coverage run
+on commit ``c4b2bfd``, where snapshot_switches took 227 snapshots over
+updates 32 to 94) and recovery_burst passed on its own in
 25 s of wall time (521 us simulated). The bridge took a queued byte one
 cycle after it was queued, on both NOPs, and every spaced byte crossed the
 pins at its intended gap. The snapshot case took 232 snapshots over

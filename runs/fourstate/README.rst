@@ -142,6 +142,11 @@ repeated the target with the same outcome: the bare netlist with the host
 power-up skipped failed as required, and the configuration start reported
 0 unknown pin events, status samples and register words.
 
+The release 1.1 run (``make release`` in a clean clone of commit
+``c4b2bfd``, run 8) repeated the target on the release 1.1 RTL with the
+same outcome: ``skip_power_up: failed as expected`` and ``unknown: 0 pin
+events, 0 status samples, 0 register words``.
+
 4 Causes
 ========
 

@@ -150,6 +150,13 @@ compared 7,421 samples per output with no mismatch, with a latency of
 with ``output 0: 1 mismatches``, so the target printed
 ``netlist-smoke: pass run passed, planted fault reported``.
 
+The release 1.1 run (``make release`` in a clean clone of commit
+``c4b2bfd``, run 8) synthesized the netlist with the line-of-sight unit
+and repeated both runs with the same outcome: ``switch_short`` compared
+7,421 samples per output with no mismatch, with a latency of 571.92 to
+571.93 ns on the four inputs, and ``bad_expected_value`` failed with
+``output 0: 1 mismatches``.
+
 4 Fault Cases
 =============
 

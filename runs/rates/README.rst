@@ -117,6 +117,13 @@ per update, 532 busy cycles at worst, 5 datapath cycles per sample, 252,641
 samples per output with data on every input, COEF_OVERRUNS 0 and STICKY
 clear, and ``rates_bad_busy_limit`` failed as required.
 
+The release 1.1 run (``make release`` in a clean clone of commit
+``c4b2bfd``, run 8) repeated the rates set with the line-of-sight RTL and
+the same figures: 1,020 requests and 1,019 completions, 750 cycles per
+update, 532 busy cycles at worst, 5 datapath cycles per sample, 252,641
+samples per output with data on every input, COEF_OVERRUNS 0 and STICKY
+clear, and ``rates_bad_busy_limit`` failed as required.
+
 4 Failure Check
 ===============
 

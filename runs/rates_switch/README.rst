@@ -31,6 +31,13 @@ RTL and model were uncommitted, from a binary copied out of
 ``rates_switch`` took 827 s of wall time for 11,624 us of simulated time,
 and the set ended with ``2 passed, 0 failed``.
 
+The release 1.1 run (``make release`` in a clean clone of commit
+``c4b2bfd``, run 8) repeated the set through ``make top-rates-switch`` with
+the committed RTL: 1,139 requests and 1,139 completions, 532 busy cycles at
+worst over 1,125 normal, 7 prepare and 7 switch updates, 282,647 samples
+per output compared, COEF_OVERRUNS 0 and STICKY clear, and
+``rates_switch_too_few`` failed as required.
+
 2 Results
 =========
 
