@@ -102,9 +102,10 @@ pictures show them there.
 4 Placement
 ===========
 
-The placement picture of the sign-off seed is in the Full Place and Route
-Record, Run 6, section 6, drawn by ``tools/placement_png.py`` from the
-routed netlist of seed 1. The coefficient domain fills the upper band, the
+The placement picture of the release 1.1 sign-off seed is in the Full
+Place and Route Record, Run 8, section 5 (release 1.0's in that of Run 6,
+section 6), drawn by ``tools/placement_png.py`` from the routed netlist of
+seed 1. The floorplan is unchanged for release 1.1. The coefficient domain fills the upper band, the
 tap trees and their interpolators the rows between Y30 and Y80, the host
 sits left of the middle, the receive ports at the left edge and the
 transmit path at the right edge. Against the previous floorplan the

@@ -73,85 +73,106 @@ runs them all.
 `build/` is scratch space. Each flow stage reruns only when the content of
 its inputs changes.
 
-## Status: release 1.0
+## Status: release 1.1
 
-Release 1.0 is the commit that carries this README. `make release` ran
-every full-size stage on a clean clone of commit `18df830`, whose RTL,
-testbench, constraints and flow are those of the release. The commits after
-it change the scheduling of CI (`.ci/run` and the fault run's job counts),
-documents and run records only. `.ci/run` passed on a clean clone of
-commit `2154c9d` in 887 s (15 minutes) with `ci: 10 passed, 0 failed`.
+Release 1.1 adds the line-of-sight term per tap (Rician fading), the
+release with a sample age for equal latency at every arrival phase, anchor
+calibration through the core PLLs' dynamic phase steps, centred receive
+training, a consistent status snapshot and the recovery of a truncated host
+command. `make release` ran every full-size stage once on a clean clone of
+commit `c4b2bfd`, whose RTL, testbench, constraints and flow are those of
+the release (run 8). The commits after it change documents and run
+records, one statistics helper whose values are unchanged
+(`model/stats.cpp`), and the scheduling and C++ optimization of CI
+(`.ci/run`, `tests/top/top.mk`, `tools/mutate.py`). `.ci/run` passed on a
+clean clone of commit `b41f6c6` with an empty `HOME` in 946 s (15 min 46 s)
+with `ci: 14 passed, 0 failed`. The last place-and-route seed of the release
+run was still running beside it for its first eight minutes.
 
 ### Targets
 
-Every target of the requirements is listed below beside its figure and the
-run that gave it.
+Every target of the requirements and of the release 1.1 change is listed
+below beside its figure and the run that gave it.
 
 | Target | Figure | Run, commit | Result |
 |---|---|---|---|
-| Every clock met on the committed seed and one other, all four reported, no waiver | all four seeds meet every clock: datapath 155.4, 154.5, 141.7 and 150.4 MHz against 125, coefficient 92.6 to 98.0 MHz against 75, receive word clocks 108.7 to 133.7 MHz and transmit 108.6 to 129.6 MHz against 100, gearbox clocks 292.6 MHz or more against 200, bridge 100.5 MHz or more against 60 | `runs/pnr_full_6/`, `18df830` | met |
-| Hold on the same seeds | no violation reported on any routed seed (nextpnr prints hold only for violations) | `runs/pnr_full_6/`, `18df830` | met within nextpnr's analysis (known issue 3) |
-| Every port has its pin and I/O standard | 48 pins, checked against the Trellis database | `doc/pin_plan.rst`, `make check-pins` in CI | met |
-| Every clock crossing listed, synchronized and bounded in the routed delays | every bounded crossing met on seed 1, memory crossings summed from the delay file, resets and hard-cell controls unbounded with their reason | `doc/clock_reset_plan.rst` section 6, run 6 seed 1 | met |
-| External interface timing budgets, assumed figures marked | LVDS receive and transmit, 25 MHz reference, USB bridge | `doc/lvds_timing.rst`, `doc/usb_timing.rst` | written; every device and board figure is assumed |
-| RTL bit-exact against the model on every port | CI: 11 cases and 3 planted testbench faults; release coverage run: 111 of 112 cases over every set (the miss is known issue 21) | `make tb`; `runs/coverage/`, `18df830` | met |
-| 90 % line coverage by the top-level testbench | 97.8 % (1,820 of 1,860 lines), 96 of 97 cases with data | `runs/coverage/`, `18df830` | met |
-| Netlist smoke test on the synthesized netlist | `switch_short` bit-exact on all four outputs, planted fault caught | `runs/netlist_smoke/`, `18df830` | met |
-| Four-state run shows no unknown control output after reset | 0 unknown pin events, status samples and register words from the configuration state, and from the RTL's initial values alone | `runs/fourstate/`, `18df830` | met (the bare start is known issue 23) |
-| Full-length rates in Verilator | 1,020 updates, 252,641 samples per output with data on every input, bit-exact; 750 coefficient cycles per update, 532 busy at worst against 600; 5 datapath cycles per sample; no overrun | `runs/rates/`, `18df830` | met |
-| Bitstream packs | every routed seed, and `make pack` in CI | `runs/pnr_full_6/` | met |
-| Latency fixed, equal on all outputs, identical after every reset and profile load | 571.9 ns (14.298 samples) on every input, spread under 0.02 ns, inter-port skew 0 ps at the transmit pins, identical after every domain's reset, over 40 arrival phases and 16 power-ups | `switch_short` log and the sweep and power-up sets, `18df830` | met, except known issue 21 |
+| Every clock met on the committed seed and one other, all four reported, no waiver | all four seeds meet every clock: datapath 143.9, 144.3, 134.4 and 144.5 MHz against 125, coefficient 90.5 to 93.3 MHz against 75, receive word clocks 119.7 to 148.8 MHz and transmit 124.5 to 132.8 MHz against 100, gearbox clocks 289.4 MHz or more against 200, bridge 89.5 MHz or more against 60 | `runs/pnr_full_8/`, `c4b2bfd` | met |
+| Hold on the same seeds | no violation reported on any routed seed (nextpnr prints hold only for violations) | `runs/pnr_full_8/`, `c4b2bfd` | met within nextpnr's analysis (known issue 3) |
+| Closure on the same pins | `git diff eca607e c4b2bfd -- constraints/pins.lpf` is empty; 48 pins checked against the Trellis database | `runs/pnr_full_8/`, `make check-pins` in CI | met |
+| Every clock crossing listed, synchronized and bounded in the routed delays | every bounded crossing met on seed 1; memory crossings, the line-of-sight memory and its six distributed RAMs included, summed from the delay file; resets, hard-cell controls and the PLL phase controls unbounded or unread with their reason | `doc/clock_reset_plan.rst` section 6, run 8 seed 1 | met |
+| Anchor delays from the new delay file, anchor arithmetic redone | transmit anchor 2.46 to 3.04 ns, 1.08 ns clear of its keep-out, holding for insertion delays of -0.34 to 2.09 ns; datapath anchor 3.77 to 4.14 ns, 2.77 ns clear | `doc/clock_reset_plan.rst` section 4.1, run 8 seed 1 | met at the assumed 1.0 ns insertion delay; other boards by calibration |
+| External interface timing budgets, assumed figures marked | LVDS receive (smallest margin 42.5 ps with the centred training) and transmit, 25 MHz reference, USB bridge | `doc/lvds_timing.rst`, `doc/usb_timing.rst` | written; every device and board figure is assumed |
+| RTL bit-exact against the model on every port | CI: 22 cases with the planted testbench faults; release coverage run: 249 of 257 cases over every set, the misses being the eight one_reading cases (known issue 21) | `make tb`; `runs/coverage/`, `c4b2bfd` | met |
+| 90 % line coverage by the top-level testbench | 97.5 % (2,007 of 2,059 lines), 222 of 230 cases with data | `runs/coverage/`, `c4b2bfd` | met |
+| Netlist smoke test on the synthesized netlist | `switch_short` bit-exact on all four outputs, planted fault caught | `make netlist-smoke` in run 8, `c4b2bfd` | met |
+| Four-state run shows no unknown control output after reset | 0 unknown pin events, status samples and register words | `make fourstate` in run 8, `c4b2bfd` | met (the bare start is known issue 23) |
+| Full-length rates in Verilator | 1,019 measured updates, 252,641 samples per output with data on every input, bit-exact; 750 coefficient cycles per update, 532 busy at worst against 600; 5 datapath cycles per sample; no overrun | `make top-rates` in run 8, `c4b2bfd` | met |
+| Cycle budget with switches (R10) | 1,139 updates with seven prepare and seven switch updates between Rayleigh and Rician profiles, 532 busy cycles at worst against 600 by every command, no overrun, bit-exact | `make top-rates-switch` in run 8, `c4b2bfd` | met |
+| Bitstream packs | every routed seed, and `make pack` in CI | `runs/pnr_full_8/` | met |
+| Latency fixed, equal on all outputs, identical after every reset and profile load, at every arrival phase | all four inputs together at 40 phases across a sample and staggered to both ends of the 7 ns accepted skew with margins enforced: 80 of 80 calibrated arrival cases and every latency group over resets and power-ups pass; `anchor_equal_arrival_35000` passes; a relock and a receive reset at d = 1 with corrupted entries before the loss stay bit-exact (R9) | arrival set in run 8, `c4b2bfd` | met with the calibration procedure (known issue 21) |
+| Anchor calibration without a new image (R11) | insertion delays of 0 to 5 ns on each anchor, the procedure run as the host would: 28 of 28 cases, one latency over 26 runs within 572.149 to 572.344 ns; the restore at 2.1 ns gives one latency on four power-ups | anchor_cal set in run 8; `anchor_restore_2100` in CI | met in simulation; not run on hardware (known issue 2) |
+| Centred training | sampling point placed from the middle of the transition region; link cases at the tolerance limits bit-exact with the sampling point checked against the eye centre | `link_centre` in CI, link set in run 8 | met |
+| Build agreement | trained taps, slips, arrivals and sampling points of the plain and coverage builds: 12 link lines agree | `make build-agreement` in run 8 | met |
+| Link unit bench | 890 checks over ten phases, planted faults caught; two lost samples allowed at a clock loss with the reason (known issue 28) | `make link-unit` in CI and run 8 | met |
+| Consistent status read | CONTROL.SNAPSHOT with SNAP_STATUS, SNAP_UPDATE_COUNT and SNAP_PROFILE_START; 227 snapshots over four switches checked against the rules of the interface specification | `snapshot_switches` in run 8 | met |
+| Command recovery | partial command dropped after COMMAND_IDLE_LIMIT and counted in COMMAND_TIMEOUTS; a command cut at every byte position followed by a good command | host_recovery set in run 8, `recovery_burst` in CI | met (untested corners in known issue 30) |
 | Mute within 100 samples, relock without host action | framing and clock loss on one input, the other ports unchanged | `link_loss`, `clock_loss_pll_port` in CI | met |
-| Long-run statistics against Rayleigh, Clarke and the loaded matrices | no miss | `runs/model_stats/`, `510869f` (the model has not changed since) | met |
-| CI plants faults, one in constraints or flow settings, each caught | 10 active rows caught, 1 equivalent | `make mutants` in CI, `tests/mutants/table.txt` | met |
-| CI within twenty minutes | 887 s | `.ci/run`, `2154c9d` | met |
+| Rician profiles bit-exact at the top level | K of 1 and 10, f_los of +1 kHz, -500 Hz and 0 on different taps and port pairs; switches Rayleigh to Rician, Rician to Rician and back, each on one sample; the clamp profile with COEF_SATURATIONS equal to the model | los set (8 of 8) in run 8; `los_rician_short` in CI | met |
+| Rayleigh profiles unchanged from release 1.0 | the model's output digests for the Rayleigh case profiles equal release 1.0's; every release 1.0 top-level case passes with L = 0 | `make model-digest` in CI | met |
+| Long-run statistics against Rayleigh, Rice, Clarke and the loaded matrices | no miss | `runs/model_stats/` (`510869f`), `runs/model_stats_los/` (`ae1106b`) | met |
+| LOS growth under a tenth of the Doppler engines (R12) | 993 LUTs with distributed RAM against 407; 414 flip-flops against 503, one DP16KD, one MULT18X18D | `runs/ooc_coef/` section 6 | missed for LUTs (known issue 32) |
+| CI plants faults, one in constraints or flow settings, each caught | 14 active rows caught (four new in the line-of-sight unit), 2 equivalent | `make mutants` in CI, `tests/mutants/table.txt` | met |
+| CI within twenty minutes | 946 s on a clean clone with an empty `HOME` | `.ci/run`, `b41f6c6` | met |
 
-Seed 1 of run 6 uses 40,200 TRELLIS_COMB (48 %), 42,107 flip-flops,
-102 DP16KD (49 %) and 96 MULT18X18D (62 %), against the estimate of 51,100
-LUTs, 124 block RAMs and 96 multipliers.
+Seed 1 of run 8 uses 42,503 TRELLIS_COMB (51 %), 43,035 flip-flops,
+1,123 TRELLIS_RAMW, 103 DP16KD (50 %) and 97 MULT18X18D (62 %), against
+release 1.0's 40,200, 42,107, 1,010, 102 and 96 (run 6, seed 1).
 
 ### Open
 
 | Item | Reason |
 |---|---|
-| Router1's tail | router1 took 957 to 3,970 s on run 6's seeds, most of it on its last few hundred arcs; the congestion peak of run 4 is gone, but where the last arcs are was not found (known issue 7) |
-| Equal latency for every board arrival | with a two-cycle arrival spread and the earliest port in cycle 1 no release set shares one tick (known issue 21) |
-| Board bring-up | the release cycles, trims, anchors and the LVDS and bridge budgets need the board (known issues 2, 5, 18) |
-| Link unit bench | fails 3 checks per phase with the new anchor defaults and was not updated (known issue 28) |
+| Line-of-sight LUT growth | 993 LUTs against a limit of 407: the H stage needs all 16 products of a tap at once, held in distributed RAM two taps deep; a schedule without the store was not designed (known issue 32) |
+| Router1's tail | router1 took 867 to 5,838 s on run 8's seeds, seed 3 spending 3,397 s on its last 380 arcs; the tail depends on the router's random order and where its last arcs are was not found (known issue 7) |
+| Board bring-up | the anchor calibration, the release settings, the trims and the LVDS and bridge budgets need the board (known issues 2, 5, 18) |
 
 ### Known issues
 
 1. Receive ports 2 and 3 use the plan's fallback gearing (IDDRX1F on the receive PLL's 200 MHz output and a two-to-one fabric gearbox), because the transfer between a PLL output used as the IDDRX2F system clock and its edge clock is neither documented nor timed by nextpnr.
-2. The anchor phases (`TX_EDGE_PHASE` 21, `DP_EDGE_PHASE` 35), the transmit read cycle (2) and the default release cycles (0, 0, 1, 1 for ports 0 to 3) were set from the routes of run 4 with a clock insertion delay of 1.0 ns assumed, because nextpnr gives clock trees no delay. On the sign-off routes of run 6, seed 1 the transmit anchor stays 0.88 ns clear of its keep-out, and only while the insertion delay stays below 1.88 ns. The release constants suit the testbench's sources only. Each board must be calibrated by the bring-up procedure of the interface specification, section 8, and the host must write the stored release cycles after every power-up and host reset. None of it has been run on hardware.
+2. The static anchor phases (`TX_EDGE_PHASE` 21, `DP_EDGE_PHASE` 35), the transmit read cycle (2) and the power-up release settings (R of 0, 0, 1, 1 and d of 0) were set from the routes of run 4 with a clock insertion delay of 1.0 ns assumed, because nextpnr gives clock trees no delay. On the sign-off routes of run 8, seed 1 the transmit anchor stays 1.08 ns clear of its keep-out, and only while the insertion delay stays below 2.09 ns (clock and reset plan, section 4.1). A board whose insertion delay puts an anchor in its keep-out is calibrated with the PLL phase steps and the release settings of the interface specification, section 8, which the host stores and restores after every power-up. The testbench shows the procedure over 0 to 5 ns of insertion delay on each anchor. None of it has been run on hardware.
 3. nextpnr models clock insertion delay as zero, does not check the IDDRX2F and ODDRX2F edge-clock to system-clock transfer, and checks hold only within one clock and between related clocks. Paths between unrelated clocks and between the two edges of one clock are not hold-checked; the crossings rest on their synchronizers and publication rules.
 4. The USB pin timing budget (`doc/usb_timing.rst`) is hand arithmetic with assumed ECP5 and board figures; the input hold margin is 0.75 ns.
-5. The LVDS receive budget rests on assumed figures (DELAYF step 25 ps with 10 % error, a 0.32/0.32 ns capture window, 100 ps drift, PLL jitter), and its smallest margin is 35 ps on ports 2 and 3. Single-edge training samples 370 to 420 ps late in the eye. The DELAYF and PLL phase-step models in `sim/prims/` come from a partial reading of the Lattice documents.
-6. The datapath's worst paths are routing-dominated clock enables (run 6 seed 1: profile word decode into the gain enables, 6.43 ns, 4.94 ns of it routing), so its margin over 125 MHz depends on placement (141.7 to 155.4 MHz on run 6).
-7. Router1 spends most of its time on its last few hundred arcs. On run 6 it took 957, 3,970, 3,119 and 1,450 s on seeds 1 to 4. On run 5 it took 898 to 3,312 s, and one seed was stopped after 6,676 s with 57 arcs left. Routing run 5's seed-3 placement again with another router random state finished in 1,098 s against 3,312 s, so the tail depends on the router's random order more than on the placement, and where its last arcs are was not found. Logic-cell regions stop the static placer in strict legalisation, so only blocks and the gearbox flops carry regions.
-8. If the datapath clock stops without a reset, SWITCH_BUSY stays set; a truncated host command has no resynchronization other than padding or power-up.
+5. The LVDS receive budget rests on assumed figures (DELAYF step 25 ps with 10 % error, a 0.32/0.32 ns capture window, 100 ps drift, PLL jitter). With the centred training its smallest margin is 42.5 ps, on the late side of a data lane at the early skew limit, on every port (LVDS timing note, section 3.3). Of the late side, 162.5 ps is the assumed step variation over 65 steps, so a measured DELAYF step moves the skew limits more than any other figure. The DELAYF and PLL phase-step models in `sim/prims/` come from a partial reading of the Lattice documents; what the sysCLOCK document leaves unsettled is listed in the clock and reset plan, section 4.5.
+6. The datapath's worst paths are routing-dominated (run 8, seed 1: the receive release's clock-lost flag into the released sample, 6.95 ns, 5.47 ns of it routing), so its margin over 125 MHz depends on placement (134.4 to 144.5 MHz on the four seeds of run 8, 137.4 to 149.5 MHz on run 7).
+7. Router1 spends most of its time on its last few hundred arcs. On the sign-off run 8 it took 867, 1,273, 5,838 and 1,930 s on seeds 1 to 4, and seed 3 spent 3,397 s on its last 380 arcs. On run 7 it took 779 to 2,068 s and on run 6 957 to 3,970 s. On run 5 one seed was stopped after 6,676 s with 57 arcs left, and routing run 5's seed-3 placement again with another router random state finished in 1,098 s against 3,312 s, so the tail depends on the router's random order more than on the placement. Where its last arcs are was not found. Logic-cell regions stop the static placer in strict legalisation, so only blocks and the gearbox flops carry regions.
+8. If the datapath clock stops without a reset, SWITCH_BUSY stays set.
 9. A domain reset that clears a counter also sets that counter's sticky bit, and events during a host reset are dropped. A host reset clears REFUSED_WRITES; the interface specification does not say which counters survive a host reset.
 10. On an overrun the interpolators freeze rather than reload set k-1; outputs are zero in that interval, so the difference is not visible.
 11. A coefficient reset that falls between a completion and the next request is seen one boundary later than one during an update.
 12. COEF_SATURATIONS is cleared by a coefficient reset while the model's count runs on, so the testbench compares it only in cases without a coefficient reset or without clamps.
-13. The link impairments of the testbench are static skew, per-transition jitter and clock duty-cycle error, but the forwarded clock has no jitter and the behavioural capture models have a 50 ps aperture and an ideal DELAYF. The link cases show that training, trims and bit slip cover the stated tolerance, not the budget's margins.
+13. The link impairments of the testbench are static skew, per-transition jitter and clock duty-cycle error, but the forwarded clock has no jitter and the behavioural capture models have a 50 ps aperture and an ideal DELAYF. The link cases show that training, trims and bit slip cover the stated tolerance and that the trained sampling point lies near the eye centre, not the budget's margins.
 14. `make tb` takes the RTL's lint warnings off in its Verilator build; `make lint` checks them separately.
 15. The coefficient set memory half is read at the reload, 21 samples after the set was declared complete. The protocol keeps that half unwritten until then, and a testbench guard checks it in every case, but nothing in the RTL enforces it.
-16. A new receive release cycle written by the host takes effect one cycle later in the check decode than in the mute logic, because the decode is registered twice. The difference lasts one cycle after a change.
+16. A new receive release setting written by the host takes effect one cycle later in the check decode than in the mute logic, because the decode is registered twice. The difference lasts one cycle after a change.
 17. The dp_control unit bench and its planted faults take the stream mapping and timing from the same interface description as the RTL; a misreading common to both would show only in the top-level bit-exact test.
 18. Only the frame lane is checked. A data lane outside its window, or given a wrong trim, is sampled one bit off with the port locked, no frame error and no mute, so that input's I or Q is wrong on every output with no flag (`link_skew_beyond`, `link_trim_wrong_sign`). The bring-up procedure checks the link end to end.
-19. Negative data trims clamp at delay step 0, so a data lane more than 800 ps late cannot be trimmed. A host reset clears every trim, so the host must write them again and retrain the ports.
+19. Negative data trims clamp at delay step 0 when the frame lane's trained setting is small, so late lanes are not trimmed. A host reset clears every trim, so the host must write them again and retrain the ports.
 20. The 25 MHz reference jitter budget is assumed throughout; the PLL input jitter tolerance was not found in the documents that could be read.
-21. For inputs that reach the pins together, ports 2 and 3 arrive one or two datapath cycles after ports 0 and 1. With a two-cycle spread and the earliest arrival in cycle 1, no legal release set shares one tick, so those inputs' latencies differ by one sample (`anchor_equal_arrival_35000` fails with a 40.0 ns spread). About one pin phase in five is affected.
-22. The line-coverage build and the plain build of the top-level testbench train the receive ports to different delay taps on the same plusargs (rx1 99 against 1, for one), so their timelines differ after the first relock. The cause was not traced. It is how the coverage runs found the fault that commit `18df830` fixed (review finding V9).
+21. Equal latency at every arrival phase needs the calibration procedure of the interface specification, section 8.3, which reads each port's arrival several times. With one reading per port a port on a cycle border can be given a release cycle that then faults, and the eight one_reading cases of the arrival set, kept from the first run, fail with margin faults for that reason (listed misses). The accepted skew between inputs at the pins is 7 ns (functional specification, section 14.2).
+22. For review finding R9 a planted copy of `rx_release` that releases the newest raw entry of the previous check fails `age_rx_reset_35` only with an enable run of one entry. With the design's run of 16 entries the R9 cases cannot tell it from the design. The design's own `rx_release` with a run of one entry was not run.
 23. The four-state run from a bare netlist, with every initial value dropped, fails (24 of 31 registers, the LVDS frame and data and every status word unknown), because power-up-only state (toggle senders, ring pointers, counters) relies on the device's configuration values by design. Icarus takes an unknown asynchronous reset as released, so the four-state check cannot show one. Datapath state without a reset stays unknown until the first profile start, kept off the pins by the output enables.
 24. The netlist smoke test uses project models of DP16KD, MULT18X18D and DELAYG, because yosys 0.69 has the first as a parameter-only stub and the others as black boxes. It is a zero-delay simulation before placement, on `switch_short` only; cases that need the testbench's RTL probes (reset edges, guard probe, rates, timed resets) cannot run on the netlist. In the RTL simulation `mult18.sv` and the bridge input DELAYG take their non-synthesis branch, so those cells are simulated only in the netlist test.
-25. The rate run uses behavioural PLL clocks locked to an exact reference, with no jitter or offset, and its monitors read five nets inside `fce_top`, so it runs on the RTL only.
+25. The rate runs use behavioural PLL clocks locked to an exact reference, with no jitter or offset, and their monitors read five nets inside `fce_top`, so they run on the RTL only.
 26. Line coverage counts no continuous assignment, and Verilator 5.046 does not count a function branch that ends in `return`, so the clamp functions' branches stay uncovered. A failing case adds no coverage data.
 27. Memory crossings are bounded with assumed write-to-read times (distributed RAM 0.72 ns from the Trellis database, block RAM 3.68 ns), against separations derived by reading the RTL. The delay-file sums on adders exceed nextpnr's by up to 1 ns, because the carry delay is counted twice per slice.
-28. The link unit bench (`tests/unit/link`, outside CI) fails 3 checks per phase with the new anchor phase defaults: its transmit read cycle of 0 no longer suits, and rx0's clock loss loses 2 samples where the bench allows 1. The bench was not updated.
+28. The link unit bench allows two lost samples at a clock loss against one at a framing loss, because a stopped clock also stops the port's own gearing, framing and ring write, so the bits of the last word cycles before the stop never reach the ring. The functional specification bounds the mute time, not the samples lost before it.
 29. A switch request that reaches the datapath while PLL B lock loss holds it in reset, with `SOFT_RESET.dp` clear, is cancelled (SWITCH_CANCELLED), not refused; the interface table names only the `SOFT_RESET.dp` case. A switch request that reaches the datapath's synchronizer in the cycle before a boundary is seen at the next boundary.
-30. The testbench task that requests a second switch reads PROFILE_START, UPDATE_COUNT and STATUS one after another, so a boundary between the reads gives a start one update low; `host_reset_at_switch` and `dp_reset_at_switch` use it.
-31. Planted fault m006 is equivalent (a loop widened past its four-entry arrays), and m002, m007 and m008 are caught by lint before the testbench runs.
+30. The command recovery cases always cut a command on an idle bridge, so none of its bytes waits in the receive buffer, and a gap that is shorter at the parser than at the pins is not shown. The bridge model's stalls are off for every spaced byte, limit 0 runs with gaps of 3,000 cycles only, and the interface specification's section 7 rows on a BURST dropped after a word that requests a host reset and on a host reset written inside a transfer are not tested. The snapshot case has no restart, so a snapshot with RESTARTING set is exercised only by the request in `dp_reset_at_switch`.
+31. Planted faults m006 and m011 are equivalent (m006 widens a loop past its four-entry arrays; m011 is listed with its reason in `tests/mutants/table.txt`). m002, m007 and m008, and all four faults drawn in the line-of-sight unit (m012 to m015, each a constant raised by one), are caught by lint before the testbench runs, so the line-of-sight unit has no planted fault that only the bit-exact comparison catches.
+32. The line-of-sight logic misses its growth limit (review finding R12): the coefficient domain grew by 993 LUTs (541 logic LUTs and 113 distributed RAMs at four LUTs each) against a tenth of the Doppler engines' release 1.0 figure, 407 (`runs/ooc_coef/`, section 6). Flip-flops (414 against 503), block RAM (one) and multipliers (one) are within the tenth. Most of the growth is the store of the products e * L plus the rounding constant: the H stage rounds four entries per cycle while the one multiplier finishes an entry every four cycles, so all 16 sums of a tap must be held at once, two taps deep (72 of the 113 distributed RAMs). A schedule that forms e * L in the correlation product's own entry order, with no product store, was not designed; only the one design was measured.
+33. In `anchor_cal_tx_1500` the fourth trial of PLL A read no fault although the anchor lay 0.25 ns inside the keep-out, while its neighbours faulted; the cause was not traced. The testbench runs steps 1 to 5, 7 (without the one-second TX_SLIPS watch) and 8 of the bring-up, not the 16 resets of step 6, and no case steps a PLL while its domain carries traffic.
+34. The line-of-sight cases compare every output with the model, which shares its specification with the RTL. The model's Rician statistics (`runs/model_stats_los/`) check the model against the Rice and Clarke distributions, and the RTL only through the bit-exact cases.
+35. The link unit bench passed a first version of the registered training that made each step 53 word cycles, which moved every scan's blocks by one word against the frame and failed four top-level CI cases (`runs/ooc_link/`, section 2.4). Why the bench passed it was not traced, so the bench alone is not relied on to show a scan that loses its alignment. The top-level ci set shows it.
 
 ## Tools
 
