@@ -82,7 +82,7 @@ training, a consistent status snapshot and the recovery of a truncated host
 command. `make release` ran every full-size stage once on a clean clone of
 commit `c4b2bfd`, whose RTL, testbench, constraints and flow are those of
 the release (run 8). The commits after it change documents and run
-records, one statistics helper whose values are unchanged
+records, one statistics function whose values are unchanged
 (`model/stats.cpp`), and the scheduling and C++ optimization of CI
 (`.ci/run`, `tests/top/top.mk`, `tools/mutate.py`). `.ci/run` passed on a
 clean clone of commit `b41f6c6` with an empty `HOME` in 946 s (15 min 46 s)
