@@ -85,9 +85,10 @@ the release (run 8). The commits after it change documents and run
 records, one statistics function whose values are unchanged
 (`model/stats.cpp`), and the scheduling and C++ optimization of CI
 (`.ci/run`, `tests/top/top.mk`, `tools/mutate.py`). `.ci/run` passed on a
-clean clone of commit `b41f6c6` with an empty `HOME` in 946 s (15 min 46 s)
-with `ci: 14 passed, 0 failed`. The last place-and-route seed of the release
-run was still running beside it for its first eight minutes.
+clean clone of commit `79c29a0` with an empty `HOME` in 926 s (15 min 26 s)
+with `ci: 14 passed, 0 failed`, on an otherwise idle machine. A clean clone
+of `b41f6c6`, which differs only in documents, took 946 s beside the last
+place-and-route seed of the release run.
 
 ### Targets
 
@@ -122,7 +123,7 @@ below beside its figure and the run that gave it.
 | Long-run statistics against Rayleigh, Rice, Clarke and the loaded matrices | no miss | `runs/model_stats/` (`510869f`), `runs/model_stats_los/` (`ae1106b`) | met |
 | LOS growth under a tenth of the Doppler engines (R12) | 993 LUTs with distributed RAM against 407; 414 flip-flops against 503, one DP16KD, one MULT18X18D | `runs/ooc_coef/` section 6 | missed for LUTs (known issue 32) |
 | CI plants faults, one in constraints or flow settings, each caught | 14 active rows caught (four new in the line-of-sight unit), 2 equivalent | `make mutants` in CI, `tests/mutants/table.txt` | met |
-| CI within twenty minutes | 946 s on a clean clone with an empty `HOME` | `.ci/run`, `b41f6c6` | met |
+| CI within twenty minutes | 926 s on a clean clone with an empty `HOME` | `.ci/run`, `79c29a0` | met |
 
 Seed 1 of run 8 uses 42,503 TRELLIS_COMB (51 %), 43,035 flip-flops,
 1,123 TRELLIS_RAMW, 103 DP16KD (50 %) and 97 MULT18X18D (62 %), against
