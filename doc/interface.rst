@@ -57,6 +57,32 @@ gives its steps. A port that loses its clock or its framing is muted within
 one sample of the loss being seen, and its contributions stay off until it
 has relocked and each tap's delay has been refilled.
 
+2.4 Test patterns
+-----------------
+
+Every receive port and every transmit port has a pattern mode, set by the
+host in RX_PATTERN and TX_PATTERN (section 4). A pattern fills the data
+lanes only; the clock and the frame lane are unchanged.
+
+==========  ====================================================================
+Pattern     Data lanes, for sample n counted from the start of the pattern
+==========  ====================================================================
+fixed word  data_i carries bits 15:0 of the PATTERN_WORD register in every
+            sample, data_q bits 31:16
+ramp        data_i carries n mod 2^16 and data_q its complement
+PRBS-15     data_i carries the sequence of x^15 + x^14 + 1 continuously, most
+            significant bit first, and data_q its complement
+==========  ====================================================================
+
+A transmit port changes pattern at a sample boundary. A receive port in
+pattern mode is muted (not enabled), trains its frame lane as in section 15
+of the functional specification, and compares each data lane with the
+pattern, counting bit errors in RX_LANE_ERRORS. A ramp, or a fixed word that
+differs from each of its fifteen rotations, also trains the bit alignment of
+each data lane; any other fixed word is refused for training (STICKY bit
+PATTERN_REFUSED) and used for error counting only. The functional
+specification, section 15, gives the training and the skew that it keeps.
+
 3 USB FIFO Bridge
 =================
 
@@ -189,6 +215,27 @@ Address        Name                Access  Content
                                            bit 31 set while the steps run
 0x0029         PHASE_OFFSET        RO      net steps since power-up, signed: bits 15:0 core
                                            PLL A, bits 31:16 core PLL B
+0x0030-0x0033  RX_PATTERN[i]       RW      bits 1:0 pattern of port i (0 traffic, 1 fixed
+                                           word, 2 ramp, 3 PRBS-15), section 2.4. Read-only
+                                           status: bit 8 TRAINING, bit 9 TRAINED, bit 10
+                                           REFUSED, bit 11 PLACE_FAILED
+0x0034-0x0037  RX_PATTERN_WORD[i]  RW      fixed word of port i: bits 15:0 data_i, bits
+                                           31:16 data_q
+0x0038-0x003B  RX_SKEW[i]          RW      trained skew of each data lane against the frame
+                                           lane's transition, signed, in half delay steps,
+                                           whole bits included: bits 13:0 data_i, bits
+                                           29:16 data_q. Bit 31 VALID: the skews place the
+                                           data lanes at every training
+0x0040-0x0047  RX_LANE_ERRORS[k]   RO      bit errors against the pattern of port i = k / 2,
+                                           data_i for even k and data_q for odd k,
+                                           saturating
+0x0048-0x004B  RX_PLACE_FAILURES   RO      trainings of port i that could not place a
+                                           trained data lane in the delay range
+0x0050-0x0053  TX_PATTERN[j]       RW      bits 1:0 pattern of output j (0 traffic, 1 fixed
+                                           word, 2 ramp, 3 PRBS-15), taken at a sample
+                                           boundary, section 2.4
+0x0054-0x0057  TX_PATTERN_WORD[j]  RW      fixed word of output j: bits 15:0 data_i, bits
+                                           31:16 data_q
 0x1000-0x11FF  PROFILE             RW      the shadow bank, word by word (section 5)
 =============  ==================  ======  ================================================
 
@@ -250,6 +297,9 @@ Bit    Name                Set when
 10     COMMAND_TIMEOUT     COMMAND_TIMEOUTS counted a dropped command
 11     PHASE_STEP_REFUSED  a PHASE_STEP write arrived while PHASE_STEP_BUSY was set
 15:12  MUTE_EVENT          input i was muted
+19:16  PATTERN_REFUSED     port i's fixed word cannot train a data lane (section 2.4)
+23:20  PLACE_FAILED        a training of port i could not place a trained data lane
+27:24  LANE_ERROR          an RX_LANE_ERRORS counter of port i changed
 =====  ==================  ========================================================
 
 5 Profile Format
