@@ -285,14 +285,16 @@ The builder writes the profile text of the Wobbegong FCE Interface
 Specification, section 5.3, which the testbench and the model read, and
 with ``--words`` the 512 words of section 5.1 (one ``address value`` pair
 per line, in hexadecimal, address 0 being window word 0x1000). The fields
-follow from the description as below, where ``rnd`` rounds half up.
+follow from the description as below, where ``rnd`` rounds half up and
+``round`` rounds halves away from zero, as the model converts the
+frequencies of the profile text.
 
 ====================  ======================================================================
 Field                 Value
 ====================  ======================================================================
 a_l                   ``rnd(2^16 sqrt(P / (K + 1)))`` of any enabled path of tap l
-D_l                   ``rnd(DOPPLER x 2^32 / 100 kHz)``
-Phi_l                 ``rnd(LOS_DOPPLER x 2^32 / 100 kHz)``, 27-bit two's complement
+D_l                   ``round(DOPPLER x 2^32 / 100 kHz)``
+Phi_l                 ``round(LOS_DOPPLER x 2^32 / 100 kHz)``, 27-bit two's complement
 L_l[j][i]             ``rnd(2^16 |L| cos p)`` and ``rnd(2^16 |L| sin p)`` with
                       ``|L| = sqrt(P K / (K + 1))`` and p the pair's phase
 d_jil                 DELAY, or 4095 for a disabled path
@@ -333,19 +335,21 @@ a line or field                                 known kind, field count and numb
 
 The headroom rule refuses a gain or an amplitude that would clamp at a
 full-scale input, which is a complex sample of magnitude 1 on every input,
-the inputs independent. Each sum-of-sinusoids gain has a magnitude of at
-most 4, so the first three rules below hold for every value that the
-channel takes. The tap sum and the output are random, and the last two
-rules keep their root-mean-square values a crest factor F below full scale.
+the inputs independent. Each value that the emulator clamps is random, so
+the rule bounds its root-mean-square value at full-scale input, times the
+crest factor F, by the level at which it clamps. F = 4 is the largest
+magnitude that one sum-of-sinusoids gain reaches against its
+root-mean-square value of 1. The rules use the rounded fields. In the table
+below, rx_r is the norm of row r of Rrx, tx_t the norm of column t of Rtx,
+and ``P_jil = (a_l rx_j tx_i)^2 + |L_l[j][i]|^2`` the power of an enabled
+path.
 
 =========================================  ========================================================
 Rule                                       Condition, for every output j, input i and tap l
 =========================================  ========================================================
-correlation product A                      ``4 x rx_r < 8``, with rx_r the sum of the magnitudes
-                                           of row r of Rrx
-correlation product B                      ``4 x rx_r x tx_t < 8``, with tx_t the sum of the
-                                           magnitudes of column t of Rtx
-coefficient H                              ``4 x a_l x rx_j x tx_i + |L_l[j][i]| < 4``
+correlation product A                      ``F x rx_r < 8``
+correlation product B                      ``F x rx_r x tx_t < 8``
+coefficient H                              ``F x a_l x rx_j x tx_i + |L_l[j][i]| < 4``
 tap sum S                                  ``F x sqrt(sum over enabled i, l of P_jil) < 8``
 output y                                   ``F x sqrt(g_j^2 x sum of P_jil + 2 s_j^2) < 1``
 =========================================  ========================================================
