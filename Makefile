@@ -95,6 +95,7 @@ include tests/top/agreement.mk
 include tests/unit/link/link.mk
 include tests/netlist/netlist.mk
 include tests/fourstate/fourstate.mk
+include host/host.mk
 
 # ----------------------------------------------------------------------------
 # Implementation
@@ -134,13 +135,14 @@ sdf: pnr
 # clean clone, so that each stage starts from the committed files.
 release:
 	$(MAKE) --no-print-directory -k -j 7 pnr-seeds top-rates top-rates-switch coverage netlist-smoke fourstate \
-	  build-agreement link-unit COVERAGE_RUN_JOBS=4; \
+	  build-agreement link-unit host-guide COVERAGE_RUN_JOBS=4; \
 	  status=$$?; $(MAKE) --no-print-directory sdf SEED=$(SEED) || status=1; exit $$status
 
 # ----------------------------------------------------------------------------
 # CI
 # ----------------------------------------------------------------------------
-ci: check-pins check-flow check-tables check-tools check-docs lint link-unit model-test model-digest check-profiles tb mutants pack
+ci: check-pins check-flow check-tables check-tools check-regmap check-docs lint link-unit model-test model-digest check-profiles \
+    host-test tb host-sim mutants pack
 
 clean:
 	rm -rf $(BUILD)/*

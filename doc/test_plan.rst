@@ -34,6 +34,10 @@ Part                   Function
 ``tb_bench.cpp``       sample records, model runs, alignment search, comparison, latency
 ``tb_switch_check``    bound into the switch control, checks its registered missing flag
                        at every boundary
+``tb_host_link``       host link mode (``+test=host_link``): the host bytes come from the
+                       host package through pipes, the profile window writes are decoded
+                       for the model, and every switch is taken from the datapath's
+                       active bank
 =====================  ==================================================================
 
 Every transmitter is mesochronous with ``ref_clk``. Its bits fall on a
@@ -1106,6 +1110,8 @@ Target                      Runs
 ``make fourstate``          the four-state Icarus run of the whole top level, outside CI
 ``make netlist-smoke``      the short case on the synthesized netlist, outside CI
 ``make mutants``            the planted faults, in CI
+``make host-sim``           the user guide's commands that need no trained link, in host link mode, in CI
+``make host-guide``         every command of the user guide in host link mode, in the release
 ==========================  ==================================================================================
 
 ``make build-agreement`` runs in the release, outside CI, because the

@@ -51,7 +51,7 @@ $(NETLIST_VERILOG): $(NETLIST_JSON) tests/netlist/netlist.mk
 # Cell models are read from the yosys install. cells_sim.v itself is not
 # read, because its DP16KD is a stub without contents, so the files that it
 # includes are named instead.
-$(NETLIST_BINARY): $(NETLIST_VERILOG) $(NETLIST_CELLS) $(TOP_PRIMS) $(TOP_BENCH) $(TOP_CPP) \
+$(NETLIST_BINARY): $(NETLIST_VERILOG) $(NETLIST_CELLS) $(TOP_PRIMS) $(TOP_BENCH) $(TOP_INCLUDES) $(TOP_CPP) \
                    model/fce_model.h tests/netlist/netlist.mk
 	mkdir -p $(NETLIST_OBJ)
 	library=$$(yosys-config --datdir)/ecp5 && \

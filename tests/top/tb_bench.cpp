@@ -889,6 +889,14 @@ int tb_load_profile(const char* path) {
   return int(bench.profiles.size()) - 1;
 }
 
+// A profile from the words that a host wrote, for the host link mode
+int tb_add_profile_words(const unsigned* words, int count) {
+  fce::ProfileBank bank;
+  for (int w = 0; w < count && w < fce::kProfileWords; ++w) bank.word[size_t(w)] = words[w];
+  bench.profiles.push_back(bank);
+  return int(bench.profiles.size()) - 1;
+}
+
 unsigned tb_profile_word(int id, int index) {
   if (id == 0 && index == bench.corrupt_index) return bench.corrupt_value;
   return bench.profiles[size_t(id)].word[size_t(index)];

@@ -2985,6 +2985,8 @@ module tb_top;
   endtask
 `endif
 
+  `include "tests/top/tb_host_link.sv"
+
   // ==========================================================================
   // Main
   // ==========================================================================
@@ -3038,7 +3040,8 @@ module tb_top;
     if (corrupt_word >= 0)
       note($sformatf("profile word %02h sent as %08h", corrupt_word, corrupt_value));
 
-    run_switch();
+    if (test_name == "host_link") host_link();
+    else run_switch();
     finish_test();
   end
 

@@ -20,7 +20,8 @@ TOP_PRIMS      ?= $(sort $(wildcard sim/prims/*.v sim/prims/*.sv))
 TOP_BENCH      := tests/top/tb_usb_fifo.sv tests/top/tb_link_source.sv \
                   tests/top/tb_link_sink.sv tests/top/tb_switch_check.sv tests/top/tb_sampling_point.sv \
                   tests/top/tb_top.sv
-TOP_CPP        := tests/top/tb_bench.cpp model/fce_model.cpp
+TOP_INCLUDES   := tests/top/tb_host_link.sv
+TOP_CPP        := tests/top/tb_bench.cpp tests/top/tb_host_link.cpp model/fce_model.cpp
 TOP_EXTRA_CPP  ?=
 
 TOP_FLAGS      := --binary --timing --timescale 1ps/1ps --top-module tb_top \
@@ -36,7 +37,7 @@ tb: top-ci
 top-build: $(TOP_BINARY)
 
 # The source list is read afresh, so a new RTL file forces a rebuild
-$(TOP_BINARY): $(TOP_RTL) $(TOP_PRIMS) $(TOP_BENCH) $(TOP_CPP) model/fce_model.h $(TOP_EXTRA_CPP) \
+$(TOP_BINARY): $(TOP_RTL) $(TOP_PRIMS) $(TOP_BENCH) $(TOP_INCLUDES) $(TOP_CPP) model/fce_model.h $(TOP_EXTRA_CPP) \
                tests/top/top.mk
 	mkdir -p $(TOP_OBJ)
 	$(TOP_VERILATOR) $(TOP_FLAGS) $(TOP_RTL) $(TOP_PRIMS) $(TOP_BENCH) \

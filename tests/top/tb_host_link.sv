@@ -1,0 +1,152 @@
+// ============================================================================
+// tb_host_link.sv  Host bytes from the host package through pipes
+// ============================================================================
+
+  import "DPI-C" function int  tb_link_open(input int from_host, input int to_host);
+  import "DPI-C" function int  tb_link_next(output longint argument);
+  import "DPI-C" function int  tb_link_byte(input int index);
+  import "DPI-C" function void tb_link_reply_byte(input int value);
+  import "DPI-C" function void tb_link_reply(input int kind, input longint value);
+  import "DPI-C" function void tb_link_switch(input int start, input int bank, input longint time_ps);
+
+  localparam int LINK_CLOSED  = 0;
+  localparam int LINK_SEND    = 1;
+  localparam int LINK_RECEIVE = 2;
+  localparam int LINK_WAIT    = 3;
+  localparam int LINK_FINISH  = 4;
+  localparam int LINK_TIMEOUT = 5;
+
+  localparam int REPLY_DONE   = 0;
+  localparam int REPLY_DATA   = 1;
+  localparam int REPLY_SHORT  = 2;
+
+  int  link_switches = 0;
+  int  link_resets   = 0;
+  bit  link_data     = 1'b0;
+  bit  link_sending  = 1'b0;
+
+  // Reply bytes, at most `count`, waiting `limit` usb_clk cycles once every
+  // queued byte has been taken, as take_reply does
+  task automatic link_receive(input int count, input int limit);
+    int waited = 0;
+    int queued = 0;
+    while (fifo.received() < count && waited < limit && queued < 50 * limit) begin
+      @(posedge usb_clk);
+      if (fifo.to_device.size() == 0) waited++;
+      else queued++;
+    end
+    if (fifo.received() >= count) begin
+      for (int b = 0; b < count; b++) tb_link_reply_byte(int'(fifo.take()));
+      tb_link_reply(REPLY_DATA, $time / 1000);
+    end else begin
+      while (fifo.received() > 0) tb_link_reply_byte(int'(fifo.take()));
+      tb_link_reply(REPLY_SHORT, longint'(fifo.to_device.size()));
+    end
+  endtask
+
+`ifndef NETLIST
+  // Switches are taken from the datapath's active bank, so the model follows
+  // whatever switch procedure the host runs. Inputs start their data after
+  // the first switch, as in the testbench's own cases.
+  task automatic link_observe();
+    fork
+      begin
+        wait (dut.pll_lock == 4'hF);
+        #(2 * SAMPLE_PS);
+        sinks_armed = 1'b1;
+        note("PLLs locked, transmit pins armed");
+      end
+      forever begin
+        @(dut.control.control.active_bank);
+        link_switches++;
+        tb_link_switch(int'(dut.control.control.profile_start), int'(dut.control.control.active_bank), $time);
+        note($sformatf("switch %0d: bank %0d from boundary %0d", link_switches,
+                       dut.control.control.active_bank, dut.control.control.profile_start));
+        if (!link_data) begin
+          link_data = 1'b1;
+          fork
+            begin
+              start_data(160);
+              link_sending = 1'b1;
+            end
+          join_none
+        end
+      end
+      forever begin
+        @(posedge dut.soft_reset[4] or posedge dut.soft_reset[5] or posedge dut.soft_reset[6]);
+        link_resets++;
+      end
+    join_none
+  endtask
+`else
+  task automatic link_observe();
+    fail("+test=host_link needs the RTL build");
+    finish_test();
+  endtask
+`endif
+
+  // Traffic for `samples` after the data start, then the model comparison
+  task automatic link_compare(input longint samples);
+    if (link_switches == 0) begin
+      fail("no profile switch in the host link run, nothing to compare");
+      return;
+    end
+    if (link_resets != 0) begin
+      fail($sformatf("%0d transmit, datapath or coefficient resets in the run, the comparison needs none",
+                     link_resets));
+      return;
+    end
+    wait (link_sending);
+    #(samples * SAMPLE_PS);
+    check_sinks();
+    failures += tb_check(int'($test$plusargs("equal_latency") ||
+                              port[0].source.arrival_ps == port[1].source.arrival_ps &&
+                              port[0].source.arrival_ps == port[2].source.arrival_ps &&
+                              port[0].source.arrival_ps == port[3].source.arrival_ps));
+  endtask
+
+  task automatic host_link();
+    int     from_host = -1, to_host = -1;
+    int     kind;
+    longint argument;
+
+    if (!$value$plusargs("host_link_in=%d", from_host) || !$value$plusargs("host_link_out=%d", to_host) ||
+        tb_link_open(from_host, to_host) != 0) begin
+      fail("+host_link_in and +host_link_out must name open pipe descriptors");
+      finish_test();
+      return;
+    end
+    link_observe();
+
+    // $finish ends the run only at the end of the time step, so the loop
+    // returns once a check has finished the test instead of reading on
+    forever begin
+      if (finishing) return;
+      kind = tb_link_next(argument);
+      if (finishing) return;
+      case (kind)
+        LINK_SEND: for (int b = 0; b < int'(argument); b++) fifo.send(8'(tb_link_byte(b)));
+        LINK_RECEIVE: link_receive(int'(argument), reply_timeout_cycles);
+        LINK_TIMEOUT: begin
+          reply_timeout_cycles = int'(argument);
+          tb_link_reply(REPLY_DONE, $time / 1000);
+        end
+        LINK_WAIT: begin
+          repeat (argument) @(posedge ref_clk);
+          tb_link_reply(REPLY_DONE, $time / 1000);
+        end
+        LINK_FINISH: begin
+          if (argument >= 0) link_compare(argument);
+          note($sformatf("host link closed, %0d switches, %0d bytes to the emulator, %0d from it",
+                         link_switches, fifo.bytes_in, fifo.bytes_out));
+          finish_test();
+          return;
+        end
+        default: begin
+          fail("host link closed without a finish");
+          finish_test();
+          return;
+        end
+      endcase
+    end
+  endtask
