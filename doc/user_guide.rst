@@ -499,8 +499,12 @@ sample with the model, bit for bit, as its own cases do:
    $ wobbegong --sim build/tb/obj/tb_top --compare load short.profile --switch
    $ wobbegong --sim build/tb/obj/tb_top status
 
-The comparison needs a switch and no datapath or transmit reset in the run,
-so it is not made after a bring-up.
+The comparison needs a switch and no datapath, coefficient or transmit
+reset in the run, so it is not made after a bring-up. From Python,
+``SimTransport.finish(compare_samples=N)`` ends the run with the comparison
+over N samples of traffic after the inputs' data start, and raises
+``TransportError`` with the first failure of the log. ``close()`` ends it
+without a comparison.
 
 13 Limits
 =========

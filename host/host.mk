@@ -5,7 +5,7 @@
 HOST_BUILD     ?= $(BUILD)/host
 HOST_JOBS      ?= 3
 
-.PHONY: host-install check-regmap host-test host-sim host-guide
+.PHONY: host-install check-regmap host-test host-sim host-guide host-anchor
 
 # pip may refuse a system interpreter that its distribution manages, which
 # the variable overrides for this one package and its dependencies
@@ -29,10 +29,21 @@ host-test:
 	PYTHONPATH=host $(PYTHON) -m unittest discover -s host/tests
 
 # Commands of the user guide against the simulated top level, those that
-# need no trained link in CI and every one in the release
+# need no trained link in CI and every one in the release. The runner must
+# fail a command whose output differs from the one shown and one that fails.
 host-sim: host-install $(TOP_BINARY)
+	! $(PYTHON) host/tests/run_guide.py --binary $(TOP_BINARY) --work $(HOST_BUILD)/guide_bad \
+	  --guide tests/cases/user_guide_bad.rst > $(HOST_BUILD)/guide_bad.txt
+	grep -q "no output line like 'profile example.profile taken from elsewhere'" $(HOST_BUILD)/guide_bad.txt
+	grep -q "^0 passed, 2 failed" $(HOST_BUILD)/guide_bad.txt
 	$(PYTHON) host/tests/run_guide.py --binary $(TOP_BINARY) --work $(HOST_BUILD)/guide --set ci --jobs $(HOST_JOBS)
 
 host-guide: host-install $(TOP_BINARY)
 	$(PYTHON) host/tests/run_guide.py --binary $(TOP_BINARY) --work $(HOST_BUILD)/guide_release --set release \
 	  --jobs $(HOST_JOBS)
+
+# Bring-up with the transmit anchor in the keep-out, in device time and with
+# the planted host-time waits, which must miss it, and the restore of the
+# stored and of no calibration, about 3 minutes
+host-anchor: $(TOP_BINARY)
+	$(PYTHON) host/tests/sim_anchor.py --binary $(TOP_BINARY) --work $(HOST_BUILD)/anchor

@@ -108,6 +108,7 @@ def main():
     parser.add_argument("--set", choices=("ci", "release"), default="ci")
     parser.add_argument("--jobs", type=int, default=3)
     parser.add_argument("--limit", type=int, default=1800, help="wall seconds per command")
+    parser.add_argument("--guide", default=str(GUIDE), help="document whose commands are run")
     args = parser.parse_args()
 
     binary = pathlib.Path(os.path.abspath(args.binary))
@@ -118,14 +119,15 @@ def main():
         if not link.exists():
             link.symlink_to(ROOT / name)
 
-    steps = steps_of(GUIDE.read_text())
+    guide = pathlib.Path(args.guide)
+    steps = steps_of(guide.read_text())
     if args.set == "ci":
         steps = [s for s in steps if not any(f" {word} " in f" {s[2]} " for word in RELEASE_ONLY)]
     if not binary.is_file():
         print(f"FAIL  testbench binary {binary} missing")
         return 1
     if not steps:
-        print(f"FAIL  no commands found in {GUIDE}")
+        print(f"FAIL  no commands found in {guide}")
         return 1
 
     # Files that later commands read are made first, in the guide's order

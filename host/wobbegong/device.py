@@ -27,9 +27,9 @@ def _label(address: int) -> str:
 class Device:
     """The emulator's registers and profile window behind a transport"""
 
-    def __init__(self, transport: Transport, check_protocol: bool = True):
+    def __init__(self, transport: Transport, protocol_checks: bool = True):
         self.transport = transport
-        self.check_protocol = check_protocol
+        self.protocol_checks = protocol_checks
         self.log: List[str] = []
 
     # ------------------------------------------------------------------------
@@ -57,11 +57,12 @@ class Device:
             values += [int.from_bytes(reply[4 * k:4 * k + 4], "big") for k in range(len(group))]
         return values
 
-    def write_address(self, address: int, value: int) -> None:
+    def write_address(self, address: int, value: int, check: bool = True) -> None:
         if not 0 <= value < 1 << 32:
             raise DeviceError(f"WRITE {_label(address)}: value {value} does not fit 32 bits")
         self.transport.send(bytes([OP_WRITE, address >> 8, address & 0xFF]) + value.to_bytes(4, "big"))
-        self._check_protocol(f"WRITE {_label(address)}")
+        if check:
+            self.check_protocol(f"WRITE {_label(address)}")
 
     def burst(self, address: int, words: Sequence[int]) -> None:
         if not 1 <= len(words) <= 256:
@@ -70,14 +71,16 @@ class Device:
         for word in words:
             data += word.to_bytes(4, "big")
         self.transport.send(bytes(data))
-        self._check_protocol(f"BURST {_label(address)} of {len(words)} words")
+        self.check_protocol(f"BURST {_label(address)} of {len(words)} words")
 
     # A dropped or unknown command leaves only a sticky bit, so every write is
-    # followed by a read of STICKY when the protocol is checked
-    def _check_protocol(self, command: str) -> None:
-        if not self.check_protocol:
+    # followed by a read of STICKY unless the caller checks a STICKY that it
+    # reads itself
+    def check_protocol(self, command: str, sticky: Optional[int] = None) -> None:
+        if not self.protocol_checks:
             return
-        sticky = self.read_address(regmap.BY_NAME["STICKY"].address)
+        if sticky is None:
+            sticky = self.read_address(regmap.BY_NAME["STICKY"].address)
         bad = [name for name in ("PROTOCOL_ERROR", "COMMAND_TIMEOUT")
                if regmap.STICKY_FIELDS[name].extract(sticky)]
         if bad:
@@ -91,24 +94,24 @@ class Device:
         value = self.read_address(location.address)
         return location.field.extract(value) if location.field else value
 
-    def write(self, name: str, value: int) -> None:
+    def write(self, name: str, value: int, check: bool = True) -> None:
         location = regmap.locate(name)
         register = location.register
         if register.access == "RO":
             raise DeviceError(f"{register.name} is read-only")
         item = location.field
         if item is None:
-            self.write_address(location.address, value)
+            self.write_address(location.address, value, check)
             return
         if not 0 <= value < 1 << item.width:
             raise DeviceError(f"{name}: value {value} does not fit {item.width} bits")
 
         # Write-1-to-clear and write-only registers take the field alone
         if register.access in ("R/W1C", "WO"):
-            self.write_address(location.address, value << item.low)
+            self.write_address(location.address, value << item.low, check)
         else:
             old = self.read_address(location.address)
-            self.write_address(location.address, (old & ~item.mask) | (value << item.low))
+            self.write_address(location.address, (old & ~item.mask) | (value << item.low), check)
 
     def wait(self, seconds: float) -> None:
         """A wait in device time"""

@@ -245,9 +245,14 @@ def anchor_search(steps: Steps, anchor: dict, trial_wait: float = 4 * US) -> int
             steps.phase_step(anchor["pll"], stride)
         device.wait(1 * US)
         steps.clear_sticky(fault_mask)
-        device.write("SOFT_RESET", 0)
+
+        # The fault read must follow the release by the trial's wait alone,
+        # so the release write is checked through the STICKY read after it
+        device.write("SOFT_RESET", 0, check=False)
         device.wait(trial_wait)
-        good.append(not steps.sticky(anchor["fault"]))
+        sticky = device.read("STICKY")
+        device.check_protocol("WRITE 0x0002 (SOFT_RESET)", sticky)
+        good.append(not regmap.STICKY_FIELDS[anchor["fault"]].extract(sticky))
     here = (trials - 1) * stride
     device.note(f"anchor search PLL {anchor['name']}: " + "".join("." if g else "x" for g in good))
 
