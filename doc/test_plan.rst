@@ -1084,6 +1084,26 @@ for a snapshot with RESTARTING set are exercised only by the request in
 dp_reset_at_switch, and a snapshot whose fields come from cycles a few
 cycles apart is caught only where one of the rules changes between them.
 
+4.8 Host link mode
+------------------
+
+In host link mode the testbench runs no sequence of its own. The host
+package sends its commands through a pipe, which the testbench gives to its
+bridge model byte for byte, and asks for waits in reference-clock cycles.
+The testbench decodes every WRITE and BURST to the profile window into its
+copy of the shadow bank, takes each switch from the datapath's active bank
+and profile start, and starts the inputs' data after the first switch as in
+the other cases. When the package ends the run with a comparison, the
+outputs are compared with the model as in section 2. A run with a
+transmit, datapath or coefficient reset is not compared.
+
+``make host-sim`` runs the user guide's commands that need no trained link,
+the load with ``--compare`` among them, and ``make host-anchor`` runs the
+bring-up and restore with the transmit anchor in the keep-out. The Host
+Package Simulation Record in ``runs/host_sim/`` gives their results. The
+bring-up's data-lane training and the pattern error test cannot pass until
+the RTL decodes RX_PATTERN and the transmitter models send test patterns.
+
 5 Running
 =========
 
@@ -1112,6 +1132,7 @@ Target                      Runs
 ``make mutants``            the planted faults, in CI
 ``make host-sim``           the user guide's commands that need no trained link, in host link mode, in CI
 ``make host-guide``         every command of the user guide in host link mode, in the release
+``make host-anchor``        bring-up and restore with the anchor in the keep-out, about 3 minutes, in the release
 ==========================  ==================================================================================
 
 ``make build-agreement`` runs in the release, outside CI, because the

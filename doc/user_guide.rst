@@ -149,9 +149,10 @@ constants   PHASE_OFFSET, R and d and RX_SKEW of every port written to the file
 The training step needs every input to send the pattern that ``--pattern``
 names, ``ramp`` (the default) or ``fixed`` with ``--word``, in the converter
 board's test mode. The tool asks for it on the terminal, or, with
-``--no-prompt``, assumes that the sender is already in the test mode.
-``--no-training`` leaves the step out, and the constants file then holds no
-RX_SKEW lines.
+``--no-prompt`` and in simulation, assumes that the sender is already in the
+test mode. ``--no-training`` leaves the step out, and the constants file
+then holds no RX_SKEW lines. ``--relocks N`` sets the number of relocks of
+the release step (16 by default).
 
 5.2 Stops
 ---------
@@ -474,9 +475,9 @@ to traffic at the end, also after a stop.
 ``--pattern fixed`` takes the word with ``--word`` (bits 15:0 data_i, bits
 31:16 data_q). A counter that reaches its saturation value is reported as
 at least that value. PRBS-15 counts errors and trains nothing, so a PRBS
-test is run after the bring-up's training. The test stops if the port does
-not lock within 1 ms, if its fixed word is refused for training, or if the
-port's PLACE_FAILED bit is set.
+test is run after the bring-up's training. A fixed word that cannot train a
+lane is used for counting only, and the tool notes it. The test stops if the
+port does not lock within 1 ms or if the port's PLACE_FAILED bit is set.
 
 12 Simulation
 =============

@@ -519,8 +519,9 @@ class PatternResult:
     def text(self) -> str:
         lanes = ", ".join(f"{name} {'at least ' if saturated else ''}{errors} errors"
                           for name, errors, saturated in zip(("data_i", "data_q"), self.errors, self.saturated))
-        return (f"port {self.port} {self.pattern} over {self.seconds:g} s: {lanes}, "
-                f"{LANE_BITS_PER_SECOND * self.seconds:.1e} bits per lane")
+        mantissa, exponent = f"{LANE_BITS_PER_SECOND * self.seconds:.1e}".split("e")
+        bits = f"{mantissa}e{int(exponent)}"
+        return f"port {self.port} {self.pattern} over {self.seconds:g} s: {lanes}, {bits} bits per lane"
 
 
 def pattern_test(device: Device, port: int, pattern: str, seconds: float, word: int = 0,

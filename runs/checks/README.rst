@@ -45,4 +45,13 @@ arrival_cases.py      the case list with one arrival of           "line 17 of th
 --check               equal_arrival_14 moved by 1 ps              run by hand on 2026-12-21 and restored
 rates checks          a busy limit of 400, one switch where four  rates_bad_busy_limit and
                       are required                                rates_switch_too_few fail as expected
+check_regmap.py       ``tests/cases/regmap_moved.sv`` (TX_SLIPS   "TX_SLIPS: RTL 0x002A ..., interface 0x0021"
+                      at 0x002A), the interface with TX_SLIPS     and "TX_SLIPS: interface 0x002B RO, package
+                      at 0x002B                                   0x0021 RO", exit 1, run in every
+                                                                  ``make check-regmap``
+run_guide.py          ``tests/cases/user_guide_bad.rst``, a       "no output line like ..." and "exit code 1",
+                      wrong output line and a failing command     "0 passed, 2 failed", run in every
+                                                                  ``make host-sim``
+sim_anchor.py         every wait of the bring-up a sleep of the   anchor maps and PLL B offset 8 against 4,
+                      host (review finding R18)                   run in every ``make host-anchor``
 ====================  ==========================================  ============================================
