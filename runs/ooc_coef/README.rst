@@ -197,7 +197,82 @@ run, and the full design was not placed and routed with the change.
    Info: Max frequency for clock 'clk': 122.91 MHz (PASS at 100.00 MHz)    (before, routed)
    Info: Max frequency for clock 'clk': 121.71 MHz (PASS at 100.00 MHz)    (after, routed)
 
-7 Not Checked
+7 Release 1.2 Line-of-Sight Schedule
+====================================
+
+7.1 Estimate
+------------
+
+The limits are a tenth of the Doppler engines' release 1.0 figures of
+section 6: 407 LUTs (distributed RAM at four LUTs per DPR16X4 cell), 503
+flip-flops, 2.8 DP16KD and 1.6 MULT18X18D, counted over the whole
+coefficient domain and the LOS memory. The three schedules below were
+estimated before any RTL was written. Every schedule keeps the one L block
+(true dual-port, 18 bits a cycle on the coefficient port) and the cycle
+count of release 1.1, 530.
+
+Schedule A puts an LOS segment of eight cycles per tap after B on the
+correlation product's eight multipliers, in B's complex-product pattern,
+with lane x the L word and lane y the phasor. Two entries close per cycle
+in the existing accumulators and are rounded at stage 7. The 16 rounded
+sums of a tap are held until H, which reads a row of four per cycle, so
+they need four column memories. The phasor memories and the step of
+release 1.1 stay.
+
+Schedule A' is A with two changes. The LOS operations of a tap are
+interleaved with its H rows (two LOS operations, then the H row that uses
+them), so only one row of rounded sums is held, in flip-flops, and it
+enters H through the rounding adder that release 1.0's H stage already has
+(its constant 2^15 becomes the held sum). The phasors are formed as six
+more oscillators of engine 0, lane 0, which keeps their phase and phasor
+in its state block and their increments and initial phases in free words
+of its parameter block, and each phasor is written into a free word of the
+gain block, from which the LOS operation reads it as A reads a gain.
+
+Schedule B keeps the one LOS multiplier and stores the rounded sums of a
+tap for the H stage (review finding R16).
+
+The line items below are LUT4 (with distributed RAM) per schedule.
+
+=======================================  =======  =======  =======
+Item                                     A        A'       B
+=======================================  =======  =======  =======
+L words, two parity RAMs, 18 cells       72       72       0
+L fill (address, re holding, write)      15       15       0
+Lane x source L (2 x 36 bits)            72       72       0
+Phasor to lane y (gain_2 or gain block)  36       52       0
+Rounded sums, 4 column RAMs, 36 cells    144      0        144
+H join (side adders or rounding adder)   16       16       268
+Segment control and decode               20       25       0
+Phasor memories, 41 cells                164      0        164
+Phasor step, lane 0 phase injection      70       0        70
+LOS oscillators (lane, sequence, prep)   0        65       0
+LOS unit sums, multiplier control        0        0        100
+Total LUT4 with RAM                      609      317      746
+=======================================  =======  =======  =======
+
+The remaining figures follow from the same items.
+
+==========================  ==========  ==========  ==========  ==========
+Figure                      A           A'          B           Limit
+==========================  ==========  ==========  ==========  ==========
+LUT4 with RAM               609         317         746         407
+DPR16X4 cells               95          18          77
+Flip-flops                  120         210         180         503
+DP16KD                      1           1           1           2.8
+MULT18X18D                  0           0           1           1.6
+Cycles per update           578         582         530         600
+==========================  ==========  ==========  ==========  ==========
+
+A' adds 52 cycles: each of taps 1 to 5 takes 17 cycles for its LOS
+operations, H and S rows instead of eight, and the last tap 17 instead of
+the gap, H and S (10). The LOS oscillators are issued between the
+oscillators of taps 1 and 2, where the engines are ahead of the
+correlation product, so they add none. A and B miss the LUT limit on their
+estimates, so A' is the design built. Its flip-flops are the held row (2 x
+4 x 19 bits) and the L holding register.
+
+8 Not Checked
 =============
 
 The run is out of context with one clock, so the crossings to the datapath
