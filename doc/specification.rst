@@ -275,17 +275,21 @@ through Rrx and Rtx, because L_l already holds the array response.
    p_l(s)     = ( psi_l + s * Phi_l ) mod 2^32              Phi_l sign-extended, exact
    (ec, es)   = cs( p_l(s) )                                section 5.2, 18 bits at 2^-16
    E_l[r][t]  = (ec Lr - es Li) + j (ec Li + es Lr)         exact, weight 2^-32
-   H_l[r][t]  = sat17( rnd( 4 a_l B[r][t] + E_l[r][t], 18 ) )   real and imaginary part
+   F_l[r][t]  = rnd( E_l[r][t], 16 )                        weight 2^-16, each part
+   H_l[r][t]  = sat17( rnd( 4 a_l B[r][t] + 2^16 F_l[r][t], 18 ) )   each part
 
 Here Lr and Li are the parts of L_l[r][t], psi_l is the LOS phase of section
 4 and s is the step index of section 5.1 (s = k - S for update boundary k
-and profile start S). a_l B has weight 2^-30, so ``4 a_l B`` and E share the
-weight 2^-32, and their sum is rounded once to 2^-14 and clamped once. A
-clamp counts once per part as in section 6.1.
+and profile start S). a_l B has weight 2^-30, so ``4 a_l B`` and ``2^16 F``
+share the weight 2^-32. The LOS term is rounded once to 2^-16, and the sum
+is rounded once to 2^-14 and clamped once. A clamp counts once per part as
+in section 6.1. F is never clamped, because every part lies within 185,370
+for any phasor of section 5.2 and any L.
 
-With L_l = 0 the sum is ``4 a_l B``, and ``rnd(4 a_l B, 18)`` equals
-``rnd(a_l B, 16)``, the coefficient of release 1.0. A Rayleigh profile
-therefore gives the coefficients and outputs of release 1.0 bit for bit.
+With L_l = 0, F is 0 and the sum is ``4 a_l B``, and ``rnd(4 a_l B, 18)``
+equals ``rnd(a_l B, 16)``, the coefficient of release 1.0. A Rayleigh
+profile therefore gives the coefficients and outputs of release 1.0 bit for
+bit.
 Every profile start sets p_l to psi_l, so a switch or a restart begins the
 LOS phase afresh and a seed and profile replay the same channel. Section
 12.4 gives the order in which the coefficient domain forms the phasors and
@@ -299,6 +303,7 @@ Quantity            Largest value     Width
 ec, es              65,536            18 bits signed
 one product ec Lr   2^33              36 bits signed, one MULT18X18D
 E part              2^34              35 bits signed
+F part              185,370           19 bits signed
 4 a_l B             2^37              38 bits signed (a_l 18 bits unsigned)
 sum before rnd      2^37 + 2^34       39 bits signed
 ==================  ================  =========================================
@@ -311,16 +316,19 @@ step, not rotated recursively, so the LOS term has no feedback error and
 no drift over any run length. The line's frequency is quantized to 2^-32
 of the update rate (23 uHz). Each component of e_l is within 1.1 LSB of
 2^-16 of ``exp(j 2 pi p_l / 2^32)`` (section 5.2), and E is exact, so each
-part of E is within ``1.1 (|Lr| + |Li|)`` at 2^-32 of its exact value. With
-the single rounding, each part of H_l[r][t] is within
+part of E is within ``1.1 (|Lr| + |Li|)`` at 2^-32 of its exact value. F adds
+at most 0.5 LSB of 2^-16, which is 0.125 LSB of 2^-14, and the rounding of
+the sum 0.5 LSB, so each part of H_l[r][t] is within
 
 .. code-block:: text
 
-   0.5 + 1.1 (|Lr| + |Li|) / 2^18    LSB of 2^-14
+   0.625 + 1.1 (|Lr| + |Li|) / 2^18    LSB of 2^-14
 
 of ``4 a_l B + L exp(j 2 pi p_l / 2^32)``. For ``|L|`` up to 1 this is at most
-0.89 LSB (5.4e-5), and for the largest L (each part at full scale) at most
-1.6 LSB. This is small against the error of the diffuse gains (section 5.5).
+1.02 LSB (6.2e-5), and for the largest L (each part at full scale) at most
+1.73 LSB. This is small against the error of the diffuse gains (section
+5.5). Release 1.1 rounded E and ``4 a_l B`` together, with bounds of 0.89
+and 1.6 LSB, and the earlier rounding of E adds 0.125 LSB to both.
 
 7 Coefficient Sets and Interpolation
 ====================================
@@ -451,66 +459,92 @@ The coefficient domain has 750 cycles per update. Its schedule is below.
 Step                                   Cycles       Derivation
 =====================================  ===========  ================================
 Request crossing (dp to coef)          4            toggle, 2-flop synchronizer
-Oscillator steps and gain sums         384          1,536 x 4 multiplies / 16
+Oscillator steps and gain sums         390          (1,536 + 4 x 6) / 4, four lanes
 Correlation product, amplitude         384 + 24     768 x 4 / 8, plus 192 / 8
+LOS products e L                       48           96 x 4 / 8, on the same multipliers
 Slopes and set write                   24           192 multiplies / 8, overlapped
-LOS products e L                       384          96 x 4 / 1, beside the correlation product
 Pipeline fill and drain                about 40
 Completion crossing (coef to dp)       4
-Total, correlation one tap behind      530          limit 600 of 750
-LOS phasors for the next update        14           after the completion (section 12.4)
+Total, correlation one tap behind      580          limit 600 of 750
 =====================================  ===========  ================================
 
-The correlation product runs one tap behind the Doppler engines, so the two
-384-cycle phases overlap except for one tap (64 cycles). The LOS products
-take one multiplier for 64 cycles per tap in step with the correlation
-product, so they add no cycle to the total. The LOS phasors of the next
-update are formed after the completion, in cycles that the table path
-leaves free until the next request. The limit of 600
-leaves 150 cycles for the crossings and for skew between the domains. The
-coefficient domain keeps the largest count of any update in COEF_MAX_CYCLES,
-which the top-level testbench reads at the end of every case and fails above
-600, and the coefficient unit bench checks every update.
+The correlation product runs one tap behind the Doppler engines. Each tap
+takes its A segment (32 cycles), the LOS, H and S rows of the previous tap
+(17 cycles, section 12.4) and its B segment (32 cycles). Tap 0 has no
+previous tap and waits eight cycles between A and B for the last rows of A,
+and the last tap's rows follow its B. The engines finish a tap in 64
+cycles, so after tap 0 the correlation product never waits for gains, and
+the six LOS oscillators, issued between taps 1 and 2, add no cycle. The
+limit of 600 leaves 150 cycles for the crossings and for skew between the
+domains. The coefficient domain keeps the largest count of any update in
+COEF_MAX_CYCLES, which the top-level testbench reads at the end of every
+case and fails above 600, and the coefficient unit bench checks every
+update.
 
 12.4 Line-of-sight schedule
 ---------------------------
 
-The line-of-sight products of section 6 run on one MULT18X18D beside the
-correlation product. Entry (r, t) of tap l takes four cycles, with the
-products ``c Lr``, ``s Li``, ``c Li`` and ``s Lr`` in that order, so a tap
-takes 64 cycles. They start with the tap's A segment and end before the
-tap's H, which follows the next tap's A segment or the gap after the last B
-segment. Each sum is kept as ``E + 2^17`` in one of four column memories
-that hold two taps, and the H stage forms ``4 a B + E + 2^17`` in two adds
-and shifts it by 18. The line-of-sight products therefore add no cycle to
-the schedule of section 12.3.
+The phasors are formed by engine 0, lane 0 as six more oscillators, 504 + l
+for tap l, issued after the oscillators of tap 1 in every update. Each
+always re-anchors, so its step is ``p_l = p_l + Phi_l`` and ``e_l =
+cs(p_l)``, and in the step-zero update ``p_l = psi_l``, exactly as for a
+diffuse oscillator. The state block of the lane holds p_l and e_l at word
+504 + l. The parameter block holds Phi_l of each half in pair word 192 +
+8 half + l and the phases psi_l in pair words 252 to 254, which no diffuse
+oscillator uses. The other three lanes step the same six slots on words
+that no gain reads. Each phasor, as it leaves the table path, is written
+into word 128 + l of the gain memory, ahead of any gain waiting for the
+write port.
 
-The phasors of update k+1 are formed after the correlation product of update
-k has finished, on the table path of engine 0, lane 0, which is idle from
-then to the next request. Each tap takes ``p(s+1) = p(s) + Phi`` and
-``e(s+1) = cs(p(s+1))``. The step takes 14 cycles and holds the next request
-until it ends, which delays no request in normal operation.
+The products e L run on the correlation product's eight multipliers in the
+complex-product pattern of B. An LOS operation (r, c) forms entries (r, 2c)
+and (r, 2c + 1) of a tap, with L on lane x and the phasor, read from the
+gain memory as A reads a gain, on lane y. Each entry closes in one
+accumulator, and the A and B rounding stage holds ``F + 2`` for both
+entries (the constant of that stage becomes 2^15 + 2^17). H of row r then
+takes ``(a B + 2^14 (F + 2)) >> 16`` for its four entries, which is
+``rnd(4 a B + 2^16 F, 18)``, with the held values in place of release 1.0's
+rounding constant. Two held operations (2 x 2 entries of 2 x 19 bits) are
+enough because the rows of a tap are interleaved as below, so that an H row
+reads both of its operations at stage 6 before the next row's operations
+reach stage 7.
 
-The preparation of section 5.3 reads the increments Phi_l after its other
-words, draws psi_l on the even cycles of its drain after the last oscillator
-and passes each psi_l through its own table path. The anchors cs(psi_l) of
-the new profile are therefore held before the SWITCH request. The step-zero
-update takes its phasors from them, and its phasor step starts from psi_l.
-The preparation takes 3,095 cycles.
+====  ==============  ====  ==============  ====  ==============
+Step  Operation       Step  Operation       Step  Operation
+====  ==============  ====  ==============  ====  ==============
+0     LOS (0, 0)      6     H row 1         12    H row 3
+1     LOS (0, 1)      7     LOS (2, 1)      13    S row 1
+2     LOS (1, 0)      8     LOS (3, 0)      14    S row 2
+3     H row 0         9     H row 2         15    none
+4     LOS (1, 1)      10    LOS (3, 1)      16    S row 3
+5     LOS (2, 0)      11    S row 0
+====  ==============  ====  ==============  ====  ==============
 
-The phasor memories are distributed RAMs of the coefficient domain, listed
-below.
+Every S row follows its H row by four cycles, as the slope reads the new
+coefficient. The L words of a tap are read from the LOS memory during the
+tap's A segment, 18 bits a cycle, and written into two distributed RAMs by
+column parity, two taps deep, from which an LOS operation reads both of its
+entries.
 
-=================  ==========  ===========  =================================
-Memory             Words       Width        Written by
-=================  ==========  ===========  =================================
-Phi_l              2 x 6       27           preparation, shadow half
-psi_l              6           32           preparation
-cs(psi_l)          6           2 x 18       preparation
-p_l(s)             6           32           phasor step
-e_l(s)             6           2 x 18       phasor step
-E + 2^17           4 x 2 x 4   2 x 36       product sums, one memory per column
-=================  ==========  ===========  =================================
+The preparation of section 5.3 draws psi_l on the even cycles 0 to 10 of
+its drain after the last oscillator, writes them in pairs on cycles 2, 6
+and 10, and reads Phi_l from the profile and writes it to the shadow half
+on cycles 0, 4, 8, 12, 14 and 16, all into the parameter block of lane 0.
+These are cycles that the {Delta, r} words of the last oscillators leave
+free. The preparation takes 3,095 cycles.
+
+The LOS storage of the coefficient domain is listed below.
+
+=================  ==========  ===========  =====================================
+Memory             Words       Width        Where
+=================  ==========  ===========  =====================================
+Phi_l              2 x 6       32           parameter block of engine 0, lane 0
+psi_l              6           32           same, in pairs
+p_l(s), e_l(s)     6           32 + 2 x 18  state block of engine 0, lane 0
+e_l(s)             6           2 x 18       gain memory of the correlation unit
+L_l words          2 x 2 x 8   2 x 18       two distributed RAMs
+F + 2              2 x 2       2 x 19       flip-flops
+=================  ==========  ===========  =====================================
 
 L_l of both banks is held in one DP16KD, written and read back by the host
 in its own domain and read by the coefficient domain on the other port.

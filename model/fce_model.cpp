@@ -292,8 +292,8 @@ Coef tap_matrix_entry(uint32_t amplitude, Coef product_b, const Wide& los, uint6
   const int64_t a = amplitude;
   bool clamp_re = false;
   bool clamp_im = false;
-  const Coef h{int32_t(sat(rnd(4 * a * product_b.re + los.re, 18), 17, &clamp_re)),
-               int32_t(sat(rnd(4 * a * product_b.im + los.im, 18), 17, &clamp_im))};
+  const Coef h{int32_t(sat(rnd(4 * a * product_b.re + rnd(los.re, 16) * 65536, 18), 17, &clamp_re)),
+               int32_t(sat(rnd(4 * a * product_b.im + rnd(los.im, 16) * 65536, 18), 17, &clamp_im))};
   if (clamps) *clamps += clamp_re + clamp_im;
   return h;
 }

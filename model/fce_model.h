@@ -158,7 +158,7 @@ std::vector<OscParam> prepare_oscillators(const ProfileBank& bank);
 // E = e L exactly, weight 2^-32
 Wide los_product(CS phasor, Coef los);
 
-// sat17(rnd(4 a B + E, 18)) for each part, weight 2^-14. Adds one clamp per
+// sat17(rnd(4 a B + 2^16 rnd(E, 16), 18)) for each part, weight 2^-14. Adds one clamp per
 // clamped part to *clamps.
 Coef tap_matrix_entry(uint32_t amplitude, Coef product_b, const Wide& los, uint64_t* clamps = nullptr);
 

@@ -113,6 +113,11 @@ Coef quantize(Complex value) {
 
 Complex widen(Coef value, double scale) { return Complex(value.re / scale, value.im / scale); }
 
+// LOS term as the engine adds it, e L rounded to 2^-16
+Complex los_added(const fce::Wide& los) {
+  return Complex(double(fce::rnd(los.re, 16)), double(fce::rnd(los.im, 16))) / 65536.0;
+}
+
 // a conj(b) and a b without the library's infinity handling, which is slow
 inline Complex times_conj(Complex a, Complex b) {
   return Complex(a.real() * b.real() + a.imag() * b.imag(), a.imag() * b.real() - a.real() * b.imag());
@@ -756,7 +761,7 @@ LosResult run_los_seed(const LosCase& c, int index_of_seed) {
         const Coef entry = h[fce::coefficient_index(r, t, l)];
         const Complex value = widen(entry, kGainScale);
         const fce::Wide los = fce::los_product(phasor, profile.los[l][r][t]);
-        const Complex diffuse = value - Complex(los.re, los.im) / 4294967296.0;
+        const Complex diffuse = value - los_added(los);
 
         const double square = std::norm(value);
         ++tap.envelope[std::min(int(std::sqrt(square) / kEnvelopeStep), kEnvelopeBins)];
@@ -780,7 +785,7 @@ LosResult run_los_seed(const LosCase& c, int index_of_seed) {
                                   (lr.re * exact.real() - lr.im * exact.imag()) / 4.0;
           const double ideal_im = 4 * a * product[r][t].im / 262144.0 +
                                   (lr.im * exact.real() + lr.re * exact.imag()) / 4.0;
-          const double bound = 0.5 + 1.1 * (std::abs(lr.re) + std::abs(lr.im)) / 262144.0;
+          const double bound = 0.625 + 1.1 * (std::abs(lr.re) + std::abs(lr.im)) / 262144.0;
           const double error = std::max(std::fabs(entry.re - ideal_re), std::fabs(entry.im - ideal_im));
           result.budget_error = std::max(result.budget_error, error);
           result.budget_ratio = std::max(result.budget_ratio, error / bound);
@@ -793,7 +798,7 @@ LosResult run_los_seed(const LosCase& c, int index_of_seed) {
         for (int u = 0; u < 16; ++u) {
           const Coef entry = h[fce::coefficient_index(u / 4, u % 4, l)];
           const fce::Wide los = fce::los_product(phasor, profile.los[l][u / 4][u % 4]);
-          v[u] = (widen(entry, kGainScale) - Complex(los.re, los.im) / 4294967296.0) / load.amplitude[l];
+          v[u] = (widen(entry, kGainScale) - los_added(los)) / load.amplitude[l];
         }
         for (int u = 0; u < 16; ++u)
           for (int w = 0; w < 16; ++w) tap.covariance[16 * u + w] += times_conj(v[u], v[w]);
@@ -1059,7 +1064,7 @@ void summarize_los_budget(Report& report, const std::vector<LosResult>& results)
   report.check("largest LOS phasor error (LSB of 2^-16)", phasor, kTolLosPhasor);
   report.line("  H against 4 a B + L exp(j 2 pi p / 2^32), %llu parts: largest error %.3f LSB of 2^-14",
               (unsigned long long)points, error);
-  report.check("largest H error over its bound 0.5 + 1.1 (|Lr| + |Li|) / 2^18", ratio, kTolLosBudget);
+  report.check("largest H error over its bound 0.625 + 1.1 (|Lr| + |Li|) / 2^18", ratio, kTolLosBudget);
   report.line("  coefficient clamps %llu", (unsigned long long)saturations);
 }
 

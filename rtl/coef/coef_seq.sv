@@ -32,7 +32,6 @@ module coef_seq
   output logic         set_half,
   output logic         matrix_load,
   input  logic         product_finished,
-  input  logic         los_busy,
 
   output logic         zero_wr_en,
   output logic [7:0]   zero_wr_addr,
@@ -78,6 +77,8 @@ module coef_seq
   logic [8:0]  count;
   logic        dispatch;
   logic        abort;
+  logic        los_slots;
+  logic [2:0]  los_count;
 
   logic        done_level = 1'b0;
 
@@ -91,8 +92,7 @@ module coef_seq
 
   assign done_toggle = done_level;
 
-  // The LOS step after the products still uses lane 0's table path
-  assign dispatch = (state == IDLE) && pending && !los_busy;
+  assign dispatch = (state == IDLE) && pending;
 
   // A request can meet a running update only after a datapath reset has moved
   // the boundaries, and that restart discards the update. The update is
@@ -143,10 +143,12 @@ module coef_seq
       case (state)
         IDLE: begin
           if (dispatch) begin
-            index    <= pending_index;
-            stamp    <= pending_stamp;
-            set_half <= !pending_index[0];
-            count    <= 9'd0;
+            index     <= pending_index;
+            stamp     <= pending_stamp;
+            set_half  <= !pending_index[0];
+            count     <= 9'd0;
+            los_slots <= 1'b0;
+            los_count <= 3'd0;
             // A switch without a complete preparation, or a normal update
             // before the first PREPARE after a reset, gets no completion, so
             // the datapath counts an overrun and restarts the profile.
@@ -183,12 +185,22 @@ module coef_seq
           end
         end
 
+        // The six LOS oscillators 504 + l follow tap 1, where the engines are
+        // ahead of the correlation product, and always re-anchor
         ENGINES: begin
-          issue      <= 1'b1;
-          oscillator <= count;
-          anchor     <= step_zero || (count[3:0] == step);
-          count      <= count + 9'd1;
-          if (count == 9'(OSCILLATORS / 4 - 1)) state <= PRODUCT;
+          issue <= 1'b1;
+          if (los_slots) begin
+            oscillator <= {6'b111111, los_count};
+            anchor     <= 1'b1;
+            los_count  <= los_count + 3'd1;
+            if (los_count == 3'd5) los_slots <= 1'b0;
+          end else begin
+            oscillator <= count;
+            anchor     <= step_zero || (count[3:0] == step);
+            count      <= count + 9'd1;
+            if (count == 9'd127) los_slots <= 1'b1;
+            if (count == 9'(OSCILLATORS / 4 - 1)) state <= PRODUCT;
+          end
         end
 
         PRODUCT: begin

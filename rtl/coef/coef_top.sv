@@ -36,7 +36,6 @@ module coef_top #(
   logic       zero_wr_en;
   logic [7:0] zero_wr_addr;
   logic       product_abort;
-  logic       los_busy;
 
   coef_seq sequence_control (
     .clk(clk), .rst(rst),
@@ -48,7 +47,6 @@ module coef_top #(
     .active_half(active_half),
     .product_start(product_start), .switch_mode(switch_mode), .kept_valid(kept_valid),
     .set_half(set_half), .matrix_load(matrix_load), .product_finished(product_finished),
-    .los_busy(los_busy),
     .zero_wr_en(zero_wr_en), .zero_wr_addr(zero_wr_addr), .product_abort(product_abort),
     .max_cycles(max_cycles)
   );
@@ -62,12 +60,6 @@ module coef_top #(
   logic [67:0]       param_wr_data;
   logic [15:0][35:0] rrx_shadow, rtx_shadow;
   logic [5:0][17:0]  amplitude_shadow;
-  logic              increment_wr_en, phase_wr_en, anchor_wr_en;
-  logic [3:0]        increment_wr_addr;
-  logic [26:0]       increment_wr_data;
-  logic [2:0]        phase_wr_tap, anchor_wr_tap;
-  logic [31:0]       phase_wr_data;
-  logic [35:0]       anchor_wr_data;
 
   osc_prep #(.TABLE_FILE(TABLE_FILE)) preparation (
     .clk(clk), .rst(rst),
@@ -75,11 +67,7 @@ module coef_top #(
     .busy(preparing), .finished(prepare_finished),
     .pm_rd_addr(pm_rd_addr), .pm_rd_data(pm_rd_data),
     .param_wr_en(param_wr_en), .param_wr_addr(param_wr_addr), .param_wr_data(param_wr_data),
-    .rrx(rrx_shadow), .rtx(rtx_shadow), .amplitude(amplitude_shadow),
-    .increment_wr_en(increment_wr_en), .increment_wr_addr(increment_wr_addr),
-    .increment_wr_data(increment_wr_data),
-    .phase_wr_en(phase_wr_en), .phase_wr_tap(phase_wr_tap), .phase_wr_data(phase_wr_data),
-    .anchor_wr_en(anchor_wr_en), .anchor_wr_tap(anchor_wr_tap), .anchor_wr_data(anchor_wr_data)
+    .rrx(rrx_shadow), .rtx(rtx_shadow), .amplitude(amplitude_shadow)
   );
 
   // ==========================================================================
@@ -91,20 +79,24 @@ module coef_top #(
   logic [3:0][17:0] gain_re, gain_im;
   logic [3:0][1:0]  gain_clamps;
 
-  // Lane 0 lends its table path to the LOS step
-  logic             lane_issue;
-  logic [31:0]      lane_phase;
-  logic [3:0][17:0] lane_cosine, lane_sine;
+  // Engine 0, lane 0 forms the LOS phasors
+  logic [1:0]       phasor_valid;
+  logic [1:0][2:0]  phasor_tap;
+  logic [1:0][17:0] phasor_cosine, phasor_sine;
 
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [3:0][17:0] unused_cosine, unused_sine;
+  logic             unused_valid;
+  logic [2:0]       unused_tap;
+  logic [17:0]      unused_cosine, unused_sine;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  assign unused_cosine = lane_cosine;
-  assign unused_sine   = lane_sine;
+  assign unused_valid  = phasor_valid[1];
+  assign unused_tap    = phasor_tap[1];
+  assign unused_cosine = phasor_cosine[1];
+  assign unused_sine   = phasor_sine[1];
 
   for (genvar e = 0; e < 2; e++) begin : engines
-    doppler_engine #(.TABLE_FILE(TABLE_FILE)) engine (
+    doppler_engine #(.TABLE_FILE(TABLE_FILE), .LOS_PHASORS(e == 0)) engine (
       .clk(clk),
       .issue(issue), .oscillator(oscillator), .step_zero(step_zero), .anchor(anchor),
       .active_half(active_half),
@@ -113,8 +105,8 @@ module coef_top #(
       .gain_valid(gain_valid[2*e +: 2]), .gain_index(gain_index[2*e +: 2]),
       .gain_re(gain_re[2*e +: 2]), .gain_im(gain_im[2*e +: 2]),
       .gain_clamps(gain_clamps[2*e +: 2]),
-      .los_issue({1'b0, e == 0 ? lane_issue : 1'b0}), .los_phase(lane_phase),
-      .los_cosine(lane_cosine[2*e +: 2]), .los_sine(lane_sine[2*e +: 2])
+      .los_valid(phasor_valid[e]), .los_tap(phasor_tap[e]),
+      .los_cosine(phasor_cosine[e]), .los_sine(phasor_sine[e])
     );
   end
 
@@ -126,10 +118,10 @@ module coef_top #(
   logic [7:0]  product_wr_addr;
   logic [75:0] product_wr_data;
   logic [3:0]  product_clamps;
-  logic        los_begin;
-  logic [2:0]  los_tap;
-  logic [2:0]  los_rd_addr;
-  logic [3:0][71:0] los_rd_data;
+  logic        los_fill;
+  logic [2:0]  los_fill_tap;
+  logic [3:0]  los_word_addr;
+  logic [1:0][35:0] los_word_data;
 
   corr_product correlation (
     .clk(clk), .rst(rst || product_abort),
@@ -140,7 +132,10 @@ module coef_top #(
     .amplitude_shadow(amplitude_shadow),
     .cm_wr_en(product_wr_en), .cm_wr_addr(product_wr_addr), .cm_wr_data(product_wr_data),
     .clamp_count(product_clamps),
-    .los_begin(los_begin), .los_tap(los_tap), .los_rd_addr(los_rd_addr), .los_rd_data(los_rd_data)
+    .phasor_valid(phasor_valid[0]), .phasor_tap(phasor_tap[0]),
+    .phasor_cosine(phasor_cosine[0]), .phasor_sine(phasor_sine[0]),
+    .los_fill(los_fill), .los_fill_tap(los_fill_tap),
+    .los_word_addr(los_word_addr), .los_word_data(los_word_data)
   );
 
   // ==========================================================================
@@ -149,17 +144,10 @@ module coef_top #(
 
   los_unit line_of_sight (
     .clk(clk), .rst(rst || product_abort),
-    .active_half(active_half), .step_zero(step_zero),
     .prepare_start(prepare_start), .prepare_bank(prepare_bank), .switch_load(matrix_load),
-    .tap_begin(los_begin), .tap(los_tap), .product_finished(product_finished), .busy(los_busy),
-    .increment_wr_en(increment_wr_en), .increment_wr_addr(increment_wr_addr),
-    .increment_wr_data(increment_wr_data),
-    .phase_wr_en(phase_wr_en), .phase_wr_tap(phase_wr_tap), .phase_wr_data(phase_wr_data),
-    .anchor_wr_en(anchor_wr_en), .anchor_wr_tap(anchor_wr_tap), .anchor_wr_data(anchor_wr_data),
-    .lane_issue(lane_issue), .lane_phase(lane_phase),
-    .lane_cosine(lane_cosine[0]), .lane_sine(lane_sine[0]),
+    .fill_begin(los_fill), .fill_tap(los_fill_tap),
     .lm_addr(lm_rd_addr), .lm_data(lm_rd_data),
-    .product_rd_addr(los_rd_addr), .product_rd_data(los_rd_data)
+    .word_addr(los_word_addr), .word_data(los_word_data)
   );
 
   assign cm_wr_en   = product_wr_en || zero_wr_en;

@@ -27,11 +27,17 @@ module corr_product (
   output logic [75:0]        cm_wr_data,
   output logic [3:0]         clamp_count,
 
-  // Line-of-sight products, one tap per A segment, joined at H
-  output logic               los_begin,
-  output logic [2:0]         los_tap,
-  output logic [2:0]         los_rd_addr,
-  input  logic [3:0][71:0]   los_rd_data
+  // Line-of-sight phasors from engine 0, lane 0
+  input  logic               phasor_valid,
+  input  logic [2:0]         phasor_tap,
+  input  logic [17:0]        phasor_cosine,
+  input  logic [17:0]        phasor_sine,
+
+  // L words, filled one tap ahead
+  output logic               los_fill,
+  output logic [2:0]         los_fill_tap,
+  output logic [3:0]         los_word_addr,
+  input  logic [1:0][35:0]   los_word_data
 );
 
   localparam logic signed [17:0] SLOPE_SCALE = 18'sd67109;
@@ -56,41 +62,49 @@ module corr_product (
   // ==========================================================================
 
   // The four rows arrive together once per column and are written over the
-  // next four cycles.
+  // next four cycles. Words 128 to 133 hold the LOS phasors of the update,
+  // which take the write port first, so a column may wait up to six cycles.
   logic [3:0]        gain_pending;
   logic [3:0][40:0]  gain_held;
-  logic              gain_wr_en;
-  logic [6:0]        gain_wr_addr;
+  logic              gain_wr_en, gain_written;
+  logic [7:0]        gain_wr_addr;
   logic [35:0]       gain_wr_data;
   logic [6:0]        gain_count;
-  logic [6:0]        gain_rd_addr;
+  logic [7:0]        gain_rd_addr;
   logic [35:0]       gain_word;
 
   always_ff @(posedge clk) begin
-    gain_wr_en <= 1'b0;
+    gain_wr_en   <= 1'b0;
+    gain_written <= 1'b0;
     if (rst || start) begin
       gain_pending <= 4'b0;
     end else if (gain_valid != 4'b0) begin
       gain_pending <= gain_valid;
       for (int r = 0; r < 4; r++) gain_held[r] <= {gain_index[r], gain_re[r], gain_im[r]};
-    end else begin
+    end else if (!phasor_valid) begin
       for (int r = 3; r >= 0; r--) begin
         if (gain_pending[r]) begin
           gain_wr_en   <= 1'b1;
-          gain_wr_addr <= {3'(gain_held[r] >> 38), 2'(r), 2'(gain_held[r] >> 36)};
+          gain_written <= 1'b1;
+          gain_wr_addr <= {1'b0, 3'(gain_held[r] >> 38), 2'(r), 2'(gain_held[r] >> 36)};
           gain_wr_data <= 36'(gain_held[r]);
         end
       end
       gain_pending <= gain_pending & (gain_pending - 4'd1);
     end
+    if (phasor_valid && !rst && !start) begin
+      gain_wr_en   <= 1'b1;
+      gain_wr_addr <= {5'b10000, phasor_tap};
+      gain_wr_data <= {phasor_cosine, phasor_sine};
+    end
   end
 
   always_ff @(posedge clk) begin
-    if (rst || start)    gain_count <= 7'd0;
-    else if (gain_wr_en) gain_count <= gain_count + 7'd1;
+    if (rst || start)      gain_count <= 7'd0;
+    else if (gain_written) gain_count <= gain_count + 7'd1;
   end
 
-  coef_ram #(.WIDTH(36), .DEPTH(128)) gains (
+  coef_ram #(.WIDTH(36), .DEPTH(256)) gains (
     .clk(clk),
     .wr_en(gain_wr_en), .wr_addr(gain_wr_addr), .wr_data(gain_wr_data),
     .rd_addr(gain_rd_addr), .rd_data(gain_word)
@@ -100,11 +114,11 @@ module corr_product (
   // Issue schedule
   // ==========================================================================
 
-  // Per tap: A (32), H and S of the previous tap (4 + 4), B (32). The eight
-  // cycles before B let the last rows of A settle, and the set writes of the
-  // previous tap end inside B. H and S of the last tap follow its B after a
-  // two-cycle gap, which covers the B rows still in the pipeline.
-  typedef enum logic [2:0] {OP_NONE, OP_A, OP_B, OP_H, OP_S} op_t;
+  // Per tap: A (32), the LOS, H and S rows of the previous tap (17), B (32).
+  // Tap 0 has no previous tap and waits eight cycles for the last rows of A
+  // instead. The last tap's LOS, H and S rows follow its B. The set writes of
+  // a tap end inside the next B.
+  typedef enum logic [2:0] {OP_NONE, OP_A, OP_B, OP_H, OP_S, OP_L} op_t;
 
   typedef struct packed {
     op_t        op;
@@ -114,11 +128,9 @@ module corr_product (
     logic [1:0] inner;
   } control_t;
 
-  typedef enum logic [3:0] {
-    SEG_IDLE, SEG_WAIT, SEG_A, SEG_H, SEG_S, SEG_B, SEG_GAP, SEG_LAST_H, SEG_LAST_S
+  typedef enum logic [2:0] {
+    SEG_IDLE, SEG_WAIT, SEG_A, SEG_SETTLE, SEG_ROWS, SEG_B, SEG_LAST_ROWS
   } segment_t;
-
-  localparam logic [4:0] GAP_CYCLES = 5'd2;
 
   segment_t   segment;
   logic [2:0] tap;
@@ -127,9 +139,9 @@ module corr_product (
 
   always_comb begin
     case (segment)
-      SEG_A, SEG_B: segment_end = (step == 5'd31);
-      SEG_GAP:      segment_end = (step == GAP_CYCLES - 5'd1);
-      default:      segment_end = (step == 5'd3);
+      SEG_A, SEG_B:            segment_end = (step == 5'd31);
+      SEG_ROWS, SEG_LAST_ROWS: segment_end = (step == 5'd16);
+      default:                 segment_end = (step == 5'd7);
     endcase
   end
 
@@ -145,13 +157,13 @@ module corr_product (
       case (segment)
         // Three columns of the tap written, the fourth lands before A reads it
         SEG_WAIT:   if (gain_count >= 7'({tap, 4'd12})) segment <= SEG_A;
-        SEG_A:      if (segment_end) segment <= SEG_H;
-        SEG_H:      if (segment_end) segment <= SEG_S;
-        SEG_S:      if (segment_end) segment <= SEG_B;
+        SEG_A:      if (segment_end) segment <= (tap == 3'd0) ? SEG_SETTLE : SEG_ROWS;
+        SEG_SETTLE: if (segment_end) segment <= SEG_B;
+        SEG_ROWS:   if (segment_end) segment <= SEG_B;
         SEG_B: begin
           if (segment_end) begin
             if (tap == 3'd5) begin
-              segment <= SEG_GAP;
+              segment <= SEG_LAST_ROWS;
             end else begin
               if (gain_count >= 7'({tap + 3'd1, 4'd12})) segment <= SEG_A;
               else                                      segment <= SEG_WAIT;
@@ -159,16 +171,47 @@ module corr_product (
             end
           end
         end
-        SEG_GAP:    if (segment_end) segment <= SEG_LAST_H;
-        SEG_LAST_H: if (segment_end) segment <= SEG_LAST_S;
-        SEG_LAST_S: if (segment_end) segment <= SEG_IDLE;
+        SEG_LAST_ROWS: if (segment_end) segment <= SEG_IDLE;
         default: ;
       endcase
     end
   end
 
+  // Rows of a tap. LOS operation (row, c) forms entries (row, 2c) and
+  // (row, 2c + 1), and H of a row uses both held sums at stage 6, so each H
+  // row follows its second LOS operation by two cycles and precedes the next
+  // row's operations' stage 7. S of a row follows its H by four cycles.
+  op_t        row_op;
+  logic [1:0] row;
+  logic       row_half;
+
+  always_comb begin
+    row_half = 1'b0;
+    case (step)
+      5'd0:    begin row_op = OP_L; row = 2'd0; end
+      5'd1:    begin row_op = OP_L; row = 2'd0; row_half = 1'b1; end
+      5'd2:    begin row_op = OP_L; row = 2'd1; end
+      5'd3:    begin row_op = OP_H; row = 2'd0; end
+      5'd4:    begin row_op = OP_L; row = 2'd1; row_half = 1'b1; end
+      5'd5:    begin row_op = OP_L; row = 2'd2; end
+      5'd6:    begin row_op = OP_H; row = 2'd1; end
+      5'd7:    begin row_op = OP_L; row = 2'd2; row_half = 1'b1; end
+      5'd8:    begin row_op = OP_L; row = 2'd3; end
+      5'd9:    begin row_op = OP_H; row = 2'd2; end
+      5'd10:   begin row_op = OP_L; row = 2'd3; row_half = 1'b1; end
+      5'd11:   begin row_op = OP_S; row = 2'd0; end
+      5'd12:   begin row_op = OP_H; row = 2'd3; end
+      5'd13:   begin row_op = OP_S; row = 2'd1; end
+      5'd14:   begin row_op = OP_S; row = 2'd2; end
+      5'd16:   begin row_op = OP_S; row = 2'd3; end
+      default: begin row_op = OP_NONE; row = 2'd0; end
+    endcase
+  end
+
   control_t issued;
 
+  // An LOS operation carries its row as outer and c as pair, and inner 0 so
+  // that the accumulators start afresh
   always_comb begin
     issued.op    = OP_NONE;
     issued.tap   = tap;
@@ -176,27 +219,36 @@ module corr_product (
     issued.pair  = step[2];
     issued.inner = step[1:0];
     case (segment)
-      SEG_A:      issued.op = OP_A;
-      SEG_B:      issued.op = OP_B;
-      SEG_H:      if (tap != 3'd0) begin issued.op = OP_H; issued.tap = tap - 3'd1; end
-      SEG_S:      if (tap != 3'd0) begin issued.op = OP_S; issued.tap = tap - 3'd1; end
-      SEG_LAST_H: issued.op = OP_H;
-      SEG_LAST_S: issued.op = OP_S;
+      SEG_A: issued.op = OP_A;
+      SEG_B: issued.op = OP_B;
+      SEG_ROWS, SEG_LAST_ROWS: begin
+        issued.op  = row_op;
+        issued.tap = (segment == SEG_ROWS) ? tap - 3'd1 : tap;
+        if (row_op == OP_L) begin
+          issued.outer = row;
+          issued.pair  = row_half;
+          issued.inner = 2'd0;
+        end else begin
+          issued.inner = row;
+        end
+      end
       default: ;
     endcase
   end
 
-  // G[k][t] for the A product, k = inner, t = outer
-  assign gain_rd_addr = {issued.tap, issued.inner, issued.outer};
+  // G[k][t] for the A product, k = inner, t = outer, and the tap's phasor for
+  // an LOS operation
+  assign gain_rd_addr = (issued.op == OP_L) ? {5'b10000, issued.tap}
+                                            : {1'b0, issued.tap, issued.inner, issued.outer};
 
-  // The LOS products of a tap take the 64 cycles from its A segment on, and
-  // land before its H, which follows the next A or the last gap
-  assign los_begin = (segment == SEG_A) && (step == 5'd0);
-  assign los_tap   = tap;
+  // The L words of a tap are read during its A segment, one tap ahead of
+  // their rows
+  assign los_fill     = (segment == SEG_A) && (step == 5'd0);
+  assign los_fill_tap = tap;
 
   control_t control [1:6];
   /* verilator lint_off UNUSEDSIGNAL */
-  control_t control_3, control_4, control_5, control_6;
+  control_t control_4, control_5, control_6;
   /* verilator lint_on UNUSEDSIGNAL */
 
   // Icarus cannot select a struct member of an unpacked array element, so the
@@ -210,7 +262,6 @@ module corr_product (
     end
   end
 
-  assign control_3 = control[3];
   assign control_4 = control[4];
   assign control_5 = control[5];
   assign control_6 = control[6];
@@ -235,10 +286,15 @@ module corr_product (
 
   assign operand_control = control[2];
 
+  assign los_word_addr = {operand_control.tap[0], operand_control.outer, operand_control.pair};
+
   always_comb begin
     for (int j = 0; j < 2; j++) begin
       if (operand_control.op == OP_A) begin
         lane_x[j] = rrx[{operand_control.pair, 1'(j), operand_control.inner}];
+        lane_y[j] = gain_2;
+      end else if (operand_control.op == OP_L) begin
+        lane_x[j] = los_word_data[j];
         lane_y[j] = gain_2;
       end else begin
         lane_x[j] = a_matrix[{operand_control.outer, operand_control.inner}];
@@ -257,7 +313,7 @@ module corr_product (
       operand_b[i] = '0;
     end
     case (operand_control.op)
-      OP_A, OP_B: begin
+      OP_A, OP_B, OP_L: begin
         for (int j = 0; j < 2; j++) begin
           operand_a[4*j]     = $signed(lane_x[j][35:18]);
           operand_b[4*j]     = $signed(lane_y[j][35:18]);
@@ -294,29 +350,14 @@ module corr_product (
   // ==========================================================================
 
   logic signed [35:0] product [8];
+  logic signed [17:0] mul_b_4 [8];
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < 8; i++) begin
       mul_a[i]   <= operand_a[i];
       mul_b[i]   <= operand_b[i];
       product[i] <= mul_a[i] * mul_b[i];
-    end
-  end
-
-  // Stage 4: side term of H, beside the products
-  // 4 a B + E + 2^17 is formed in two adds. Bit 17 of a is outside the
-  // multiplier, so its share 2^19 B joins the LOS sum E + 2^17 here, and
-  // stage 5 adds 4 a[16:0] B.
-  logic signed [39:0] side [8];
-
-  assign los_rd_addr = {control_3.tap[0], control_3.inner};
-
-  always_ff @(posedge clk) begin
-    for (int u = 0; u < 4; u++) begin
-      for (int part = 0; part < 2; part++) begin
-        side[2*u + part] <= 40'($signed(los_rd_data[u][71 - 36*part -: 36]))
-                          + (1'(amplitude[control_3.tap] >> 17) ? (40'(mul_b[2*u + part]) <<< 19) : 40'sd0);
-      end
+      mul_b_4[i] <= mul_b[i];
     end
   end
 
@@ -353,7 +394,9 @@ module corr_product (
       term_re[j] <= 40'(product[4*j])     - 40'(product[4*j + 1]);
       term_im[j] <= 40'(product[4*j + 2]) + 40'(product[4*j + 3]);
     end
-    for (int i = 0; i < 8; i++) scaled[i] <= (40'(product[i]) <<< 2) + side[i];
+    for (int i = 0; i < 8; i++) begin
+      scaled[i] <= 40'(product[i]) + (1'(amplitude[control_4.tap] >> 17) ? (40'(mul_b_4[i]) <<< 17) : 40'sd0);
+    end
     if (control_4.op == OP_S) begin
       for (int u = 0; u < 4; u++) begin
         slope[{control_4.inner, 2'(u)}] <= {21'((40'(product[2*u])     + 40'sd8192) >>> 14),
@@ -363,8 +406,12 @@ module corr_product (
   end
 
   // Stage 6: accumulation, coefficients H
+  // H = (a B + 2^14 E' + 2^15) >> 16 with E' the LOS sum rounded to 2^-16.
+  // The held sums carry the 2^15 as 2 at their weight, so they take the
+  // place of release 1.0's rounding constant.
   logic signed [39:0] sum_re [2], sum_im [2];
   logic [7:0]         h_clamps;
+  logic [1:0][1:0][37:0] los_held;
 
   always_ff @(posedge clk) begin
     for (int j = 0; j < 2; j++) begin
@@ -375,8 +422,8 @@ module corr_product (
     if (control_5.op == OP_H) begin
       for (int u = 0; u < 4; u++) begin
         logic signed [39:0] round_re, round_im;
-        round_re = scaled[2*u]     >>> 18;
-        round_im = scaled[2*u + 1] >>> 18;
+        round_re = (scaled[2*u]     + (40'($signed(los_held[u / 2][u % 2][37:19])) <<< 14)) >>> 16;
+        round_im = (scaled[2*u + 1] + (40'($signed(los_held[u / 2][u % 2][18:0]))  <<< 14)) >>> 16;
         h_new[{control_5.inner, 2'(u)}] <= {sat17(round_re), sat17(round_im)};
         h_clamps[2*u]     <= clamps17(round_re);
         h_clamps[2*u + 1] <= clamps17(round_im);
@@ -384,22 +431,38 @@ module corr_product (
     end
   end
 
-  // Stage 7: A and B entries
-  logic [3:0] ab_clamps;
+  // Stage 7: A and B entries, LOS sums
+  // An LOS sum is held as rnd(E, 16) + 2, which fits 19 bits for every
+  // phasor and L word, so it has no clamp.
+  logic [3:0]         ab_clamps;
+  logic signed [39:0] round_bias;
+  logic signed [39:0] rounded_re [2], rounded_im [2];
+
+  assign round_bias = (control_6.op == OP_L) ? 40'sd163840 : 40'sd32768;
+
+  always_comb begin
+    for (int j = 0; j < 2; j++) begin
+      rounded_re[j] = (sum_re[j] + round_bias) >>> 16;
+      rounded_im[j] = (sum_im[j] + round_bias) >>> 16;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (control_6.op == OP_L) begin
+      for (int j = 0; j < 2; j++) los_held[control_6.pair][j] <= {19'(rounded_re[j]), 19'(rounded_im[j])};
+    end
+  end
 
   always_ff @(posedge clk) begin
     ab_clamps <= 4'b0;
     if ((control_6.op == OP_A || control_6.op == OP_B) && control_6.inner == 2'd3) begin
       for (int j = 0; j < 2; j++) begin
-        logic signed [39:0] round_re, round_im;
-        round_re = (sum_re[j] + 40'sd32768) >>> 16;
-        round_im = (sum_im[j] + 40'sd32768) >>> 16;
         if (control_6.op == OP_A)
-          a_matrix[{control_6.pair, 1'(j), control_6.outer}] <= {sat18(round_re), sat18(round_im)};
+          a_matrix[{control_6.pair, 1'(j), control_6.outer}] <= {sat18(rounded_re[j]), sat18(rounded_im[j])};
         else
-          b_matrix[{control_6.outer, control_6.pair, 1'(j)}] <= {sat18(round_re), sat18(round_im)};
-        ab_clamps[2*j]     <= clamps18(round_re);
-        ab_clamps[2*j + 1] <= clamps18(round_im);
+          b_matrix[{control_6.outer, control_6.pair, 1'(j)}] <= {sat18(rounded_re[j]), sat18(rounded_im[j])};
+        ab_clamps[2*j]     <= clamps18(rounded_re[j]);
+        ab_clamps[2*j + 1] <= clamps18(rounded_im[j]);
       end
     end
   end

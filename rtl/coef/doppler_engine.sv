@@ -3,7 +3,8 @@
 // ============================================================================
 
 module doppler_engine #(
-  parameter TABLE_FILE = "rtl/tables/sine_quarter.mem"
+  parameter TABLE_FILE = "rtl/tables/sine_quarter.mem",
+  parameter bit LOS_PHASORS = 1'b0
 ) (
   input  logic                    clk,
 
@@ -23,14 +24,26 @@ module doppler_engine #(
   output logic [1:0][17:0]        gain_im,
   output logic [1:0][1:0]         gain_clamps,
 
-  input  logic [1:0]              los_issue,
-  input  logic [31:0]             los_phase,
-  output logic [1:0][17:0]        los_cosine,
-  output logic [1:0][17:0]        los_sine
+  // Line-of-sight phasors of lane 0
+  output logic                    los_valid,
+  output logic [2:0]              los_tap,
+  output logic [17:0]             los_cosine,
+  output logic [17:0]             los_sine
 );
 
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [1:0]       lane_valid;
+  logic [1:0][2:0]  lane_tap;
+  logic [1:0][17:0] lane_cosine, lane_sine;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign los_valid  = lane_valid[0];
+  assign los_tap    = lane_tap[0];
+  assign los_cosine = lane_cosine[0];
+  assign los_sine   = lane_sine[0];
+
   for (genvar lane = 0; lane < 2; lane++) begin : lanes
-    osc_lane #(.TABLE_FILE(TABLE_FILE)) row (
+    osc_lane #(.TABLE_FILE(TABLE_FILE), .LOS_PHASORS(LOS_PHASORS && lane == 0)) row (
       .clk(clk),
       .issue(issue), .oscillator(oscillator), .step_zero(step_zero),
       .anchor(anchor), .active_half(active_half),
@@ -39,8 +52,8 @@ module doppler_engine #(
       .gain_valid(gain_valid[lane]), .gain_index(gain_index[lane]),
       .gain_re(gain_re[lane]), .gain_im(gain_im[lane]),
       .gain_clamps(gain_clamps[lane]),
-      .los_issue(los_issue[lane]), .los_phase(los_phase),
-      .los_cosine(los_cosine[lane]), .los_sine(los_sine[lane])
+      .los_valid(lane_valid[lane]), .los_tap(lane_tap[lane]),
+      .los_cosine(lane_cosine[lane]), .los_sine(lane_sine[lane])
     );
   end
 

@@ -3,7 +3,8 @@
 // ============================================================================
 
 module osc_lane #(
-  parameter TABLE_FILE = "rtl/tables/sine_quarter.mem"
+  parameter TABLE_FILE = "rtl/tables/sine_quarter.mem",
+  parameter bit LOS_PHASORS = 1'b0
 ) (
   input  logic               clk,
 
@@ -23,9 +24,9 @@ module osc_lane #(
   output logic signed [17:0] gain_im,
   output logic [1:0]         gain_clamps,
 
-  // Line-of-sight phases through the idle table path
-  input  logic               los_issue,
-  input  logic [31:0]        los_phase,
+  // Line-of-sight phasors, oscillators 504 to 509 of the lane with LOS_PHASORS
+  output logic               los_valid,
+  output logic [2:0]         los_tap,
   output logic signed [17:0] los_cosine,
   output logic signed [17:0] los_sine
 );
@@ -50,32 +51,32 @@ module osc_lane #(
     zero_d[0]   = step_zero;
   end
 
-  // A line-of-sight phase enters at stage 3 and takes the anchor path, but
-  // carries no valid bit, so it writes no state and adds to no gain
-  logic los_3;
-
   always_ff @(posedge clk) begin
     for (int s = 1; s <= LAST; s++) begin
       valid_d[s]  <= valid_d[s-1];
       oscillator_d[s]    <= oscillator_d[s-1];
-      anchor_d[s] <= (s == 4) ? anchor_d[3] || los_3 : anchor_d[s-1];
+      anchor_d[s] <= anchor_d[s-1];
     end
     zero_d[1] <= zero_d[0];
     zero_d[2] <= zero_d[1];
-    los_3     <= los_issue;
   end
 
   // Parameter memory
   // Words {half, tap, column, member} hold {Delta, r}. Taps 6 and 7 of the
   // address space hold the initial phases in pairs, one copy only, because
-  // they are read once, in the step-zero update after the switch.
+  // they are read once, in the step-zero update after the switch. The LOS
+  // oscillators 504 + l find psi_l in pairs 252 to 254 and Phi_l of each
+  // half in pair 192 + 8 half + l, which no other oscillator uses.
   logic [9:0]  param_rd_addr;
   logic [67:0] param_word;
   logic [7:0]  phase_pair;
+  logic        line_of_sight;
 
   assign phase_pair    = oscillator[8:1];
-  assign param_rd_addr = step_zero ? {phase_pair[7], 2'b11, phase_pair[6:0]}
-                                   : {active_half, oscillator};
+  assign line_of_sight = LOS_PHASORS && oscillator[8:3] == 6'b111111;
+  assign param_rd_addr = step_zero     ? {phase_pair[7], 2'b11, phase_pair[6:0]}
+                       : line_of_sight ? {6'b111100, active_half, oscillator[2:0]}
+                       :                 {active_half, oscillator};
 
   coef_ram #(.WIDTH(68), .DEPTH(1024)) params (
     .clk(clk),
@@ -109,9 +110,7 @@ module osc_lane #(
   assign first_phase = oscillator_d[2][0] ? param_2[63:32] : param_2[31:0];
 
   always_ff @(posedge clk) begin
-    if (los_issue)     phase_d[3] <= los_phase;
-    else if (zero_d[2]) phase_d[3] <= first_phase;
-    else               phase_d[3] <= state_2[67:36] + param_2[67:36];
+    phase_d[3] <= zero_d[2] ? first_phase : state_2[67:36] + param_2[67:36];
     for (int s = 4; s <= 9; s++) phase_d[s] <= phase_d[s-1];
   end
 
@@ -178,6 +177,9 @@ module osc_lane #(
     rotated_im <= sat18(rotate_im);
   end
 
+  // An LOS oscillator always re-anchors, so its phasor is the table's
+  assign los_valid  = LOS_PHASORS && valid_d[9] && oscillator_d[9][8:3] == 6'b111111;
+  assign los_tap    = oscillator_d[9][2:0];
   assign los_cosine = anchor_re;
   assign los_sine   = anchor_im;
 

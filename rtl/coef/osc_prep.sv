@@ -25,26 +25,15 @@ module osc_prep
 
   output logic [15:0][35:0]  rrx,
   output logic [15:0][35:0]  rtx,
-  output logic [5:0][17:0]   amplitude,
-
-  // Line-of-sight increments and phases of the shadow profile
-  output logic               increment_wr_en,
-  output logic [3:0]         increment_wr_addr,
-  output logic [26:0]        increment_wr_data,
-  output logic               phase_wr_en,
-  output logic [2:0]         phase_wr_tap,
-  output logic [31:0]        phase_wr_data,
-  output logic               anchor_wr_en,
-  output logic [2:0]         anchor_wr_tap,
-  output logic [35:0]        anchor_wr_data
+  output logic [5:0][17:0]   amplitude
 );
 
   typedef enum logic [2:0] {IDLE, LOAD, SEED, RUN, DRAIN} state_t;
 
   // The last {Delta, r} write leaves fifteen cycles after the last issue,
-  // and the last line-of-sight anchor seventeen
+  // and the last line-of-sight increment seventeen
   localparam int DRAIN_TIME = 17;
-  localparam int READS      = 102;
+  localparam int READS      = 96;
 
   state_t      state;
   logic        bank_held, half_held;
@@ -112,9 +101,10 @@ module osc_prep
   end
 
   // Profile words
-  // Order: seed low and high, D of taps 0 to 5, words 0x00 to 0x57, then the
-  // line-of-sight increments 0x60 to 0x65
+  // Order: seed low and high, D of taps 0 to 5, words 0x00 to 0x57. The
+  // line-of-sight increments 0x60 to 0x65 are read in the drain.
   logic [7:0]       word;
+  logic [2:0]       increment_tap;
   logic             capture;
   logic [7:0]       captured_word;
   logic [5:0][25:0] doppler;
@@ -124,7 +114,7 @@ module osc_prep
     if (position < 7'd2)      word = PW_SEED + 8'(position);
     else if (position < 7'd8) word = PW_DOPPLER + 8'(position - 7'd2);
     else if (position < 7'd96) word = 8'(position - 7'd8);
-    else                      word = PW_LOS + 8'(position - 7'd96);
+    else                      word = PW_LOS + 8'(increment_tap);
   end
 
   assign pm_rd_addr = {bank_held, word};
@@ -161,7 +151,7 @@ module osc_prep
 
   // Oscillator generator
   // One draw per oscillator, phi from bits 63:32 and theta from bits 31:0.
-  // The six line-of-sight phases psi follow on the even drain cycles.
+  // The six line-of-sight phases psi follow on the even drain cycles 0 to 10.
   logic [63:0] generator, drawn;
   logic [31:0] phi, phi_before;
   logic [3:0]  member;
@@ -192,7 +182,7 @@ module osc_prep
   assign alpha = {member, drawn[31:4]};
 
   cs_unit #(.TABLE_FILE(TABLE_FILE)) table_path (
-    .clk(clk), .phase(odd ? delta_in : (los_issue ? phi : alpha)),
+    .clk(clk), .phase(odd ? delta_in : alpha),
     .mul_offset(mul_offset), .mul_sine(mul_sine), .mul_cosine(mul_cosine),
     .product_sine(product_sine), .product_cosine(product_cosine),
     .cosine(cosine), .sine(sine)
@@ -242,28 +232,20 @@ module osc_prep
   assign done_tag = tag[14];
   assign pair     = {count[10:8], count[5:4], count[3:1]};
 
-  // Line-of-sight words
-  // Increments go to {half, tap}. The anchor cs(psi) of each phase leaves
-  // the table six cycles after its draw.
+  // Line-of-sight words of lane 0
+  // The phases psi_l of the new profile go in pairs to pairs 252 to 254,
+  // where the step-zero update reads them, and each increment Phi_l to pair
+  // 192 + 8 half + l. Both take even drain cycles, which the {Delta, r}
+  // words of the last oscillators leave free: the pairs on cycles 2, 6 and
+  // 10, the increments on cycles 0, 4, 8, 12, 14 and 16.
+  logic psi_pair, increment_write;
+
+  assign psi_pair        = los_issue && drain[1];
+  assign increment_write = (state == DRAIN) && !odd && !(drain < 5'd12 && drain[1]) && increment_tap != 3'd6;
+
   always_ff @(posedge clk) begin
-    increment_wr_en <= 1'b0;
-    phase_wr_en     <= 1'b0;
-    anchor_wr_en    <= 1'b0;
-    if (capture && captured_word >= PW_LOS && captured_word < PW_LOS + 8'd6) begin
-      increment_wr_en   <= 1'b1;
-      increment_wr_addr <= {half_held, 3'(captured_word - PW_LOS)};
-      increment_wr_data <= pm_rd_data[26:0];
-    end
-    if (los_issue) begin
-      phase_wr_en   <= 1'b1;
-      phase_wr_tap  <= 3'(drain >> 1);
-      phase_wr_data <= phi;
-    end
-    if ((state == DRAIN) && !odd && drain >= 5'd6 && drain < 5'd18) begin
-      anchor_wr_en   <= 1'b1;
-      anchor_wr_tap  <= 3'((drain - 5'd6) >> 1);
-      anchor_wr_data <= {cosine, sine};
-    end
+    if (start)                increment_tap <= 3'd0;
+    else if (increment_write) increment_tap <= increment_tap + 3'd1;
   end
 
   always_ff @(posedge clk) begin
@@ -276,6 +258,14 @@ module osc_prep
       param_wr_en[done_tag[7:6]] <= 1'b1;
       param_wr_addr <= {half_held, done_tag[10:8], done_tag[5:4], done_tag[3:0]};
       param_wr_data <= {delta_d[15], cosine, sine};
+    end else if (psi_pair) begin
+      param_wr_en[0] <= 1'b1;
+      param_wr_addr  <= {8'b11111111, 2'(drain >> 2)};
+      param_wr_data  <= {4'b0, phi, phi_before};
+    end else if (increment_write) begin
+      param_wr_en[0] <= 1'b1;
+      param_wr_addr  <= {6'b111100, half_held, increment_tap};
+      param_wr_data  <= {{5{pm_rd_data[26]}}, pm_rd_data[26:0], 36'b0};
     end
   end
 

@@ -294,10 +294,13 @@ Matrix los_matrices(const Fields& fields, const std::vector<Coef>& z, const std:
     fce::CS e = cs(los_phase[l]);
     for (int r = 0; r < 4; ++r) {
       for (int t = 0; t < 4; ++t) {
-        // 2^-16 a times 2^-14 B is 2^-30, so 4 a B and e L share the weight 2^-32
+        // 2^-16 a times 2^-14 B is 2^-30, so 4 a B shares the weight 2^-32 of
+        // e L, which is rounded to 2^-16 first
         const Coef& los = fields.los[l][r][t];
-        int64_t re = 4 * fields.amplitude[l] * b[r][t].re + int64_t(e.c) * los.re - int64_t(e.s) * los.im;
-        int64_t im = 4 * fields.amplitude[l] * b[r][t].im + int64_t(e.c) * los.im + int64_t(e.s) * los.re;
+        const int64_t los_re = rnd(int64_t(e.c) * los.re - int64_t(e.s) * los.im, 16);
+        const int64_t los_im = rnd(int64_t(e.c) * los.im + int64_t(e.s) * los.re, 16);
+        int64_t re = 4 * fields.amplitude[l] * b[r][t].re + los_re * 65536;
+        int64_t im = 4 * fields.amplitude[l] * b[r][t].im + los_im * 65536;
         h[24 * r + 6 * t + l] = Coef{int32_t(sat(rnd(re, 18), 17, clamps)), int32_t(sat(rnd(im, 18), 17, clamps))};
       }
     }

@@ -93,7 +93,7 @@ void correlate(const Fields& fields, const std::array<Coef, 96>& gain, int l, Sq
 // Release 1.0 formula, H = sat17(rnd(a B, 16)), no LOS term
 Matrix matrices(const Fields& fields, const std::vector<Coef>& z, uint64_t* clamps = nullptr);
 
-// H = sat17(rnd(4 a B + e L, 18)) with e = cs(p_l)
+// H = sat17(rnd(4 a B + 2^16 rnd(e L, 16), 18)) with e = cs(p_l)
 Matrix los_matrices(const Fields& fields, const std::vector<Coef>& z, const std::array<uint32_t, 6>& los_phase,
                     uint64_t* clamps = nullptr);
 

@@ -173,10 +173,13 @@ TEST(1, los_product_hand_values) {
   CHECK_EQ(fce::tap_matrix_entry(0, fce::Coef{0, 0}, fce::los_product(fce::cs(0x40000000u), los)),
            (fce::Coef{500, 250}));
 
-  // One rounding: a = 0.5, B = 3 gives 4 a B = 1.5 x 2^18, which rounds to 2
-  // alone and to 1 with E = -1, where rounding each part apart would give 2
+  // E is rounded to 2^-16, then the sum once: a = 0.5, B = 3 gives 4 a B =
+  // 1.5 x 2^18, which rounds to 2. E = -2^15 rounds to 0 and leaves it, and
+  // E = -2^15 - 1 rounds to -2^16 and takes the sum to 1, where rounding H
+  // and E to 2^-14 apart would still give 2.
   CHECK_EQ(fce::tap_matrix_entry(32768, fce::Coef{3, -3}, fce::Wide{0, 0}), (fce::Coef{2, -1}));
-  CHECK_EQ(fce::tap_matrix_entry(32768, fce::Coef{3, -3}, fce::Wide{-1, -1}), (fce::Coef{1, -2}));
+  CHECK_EQ(fce::tap_matrix_entry(32768, fce::Coef{3, -3}, fce::Wide{-32768, -32768}), (fce::Coef{2, -1}));
+  CHECK_EQ(fce::tap_matrix_entry(32768, fce::Coef{3, -3}, fce::Wide{-32769, -32769}), (fce::Coef{1, -2}));
 
   // One clamp after the sum: 4 a B = 60,000 and E = 8,192 LSB exceed 65,535
   uint64_t clamps = 0;
@@ -202,8 +205,8 @@ TEST(1, los_matches_reference_on_random_inputs) {
     const fce::Coef los{int32_t(random.range(-131072, 131071)), int32_t(random.range(-131072, 131071))};
     const uint32_t phase = uint32_t(random.next());
     const fce::CS e = ref::cs(phase);
-    const int64_t re = 4 * int64_t(a) * b.re + int64_t(e.c) * los.re - int64_t(e.s) * los.im;
-    const int64_t im = 4 * int64_t(a) * b.im + int64_t(e.c) * los.im + int64_t(e.s) * los.re;
+    const int64_t re = 4 * int64_t(a) * b.re + ref::rnd(int64_t(e.c) * los.re - int64_t(e.s) * los.im, 16) * 65536;
+    const int64_t im = 4 * int64_t(a) * b.im + ref::rnd(int64_t(e.c) * los.im + int64_t(e.s) * los.re, 16) * 65536;
     const fce::Coef expected{int32_t(ref::sat(ref::rnd(re, 18), 17)), int32_t(ref::sat(ref::rnd(im, 18), 17))};
     const fce::Coef got = fce::tap_matrix_entry(a, b, fce::los_product(fce::cs(phase), los));
     if (got != expected && bad++ < 5) CHECK_EQ(got, expected) << "a " << a << " B " << b << " L " << los;
