@@ -392,13 +392,13 @@ findings are below.
        that update end near cycle 780, past the 600-cycle limit, on every
        switch.
      - serious
-     - The phasor of the next update is formed in the idle table cycles
-       after the products, and the new profile's phasors cs(psi) are formed
-       by the preparation before the SWITCH request (specification section
-       12.4).
-     - ``make top-rates-switch``: 1,139 updates with seven switches, 532
-       busy cycles at worst against 600, no overrun (``runs/rates_switch/``);
-       top-level ``los_switches``
+     - Release 1.1 formed the phasor of the next update in the idle table
+       cycles after the products and cs(psi) in the preparation. Release 1.2
+       forms the phasors as six more oscillators of engine 0, lane 0, in
+       the update itself, so the step-zero update re-anchors them from psi
+       like every other oscillator (specification section 12.4).
+     - ``make top-rates-switch``: RATES_SWITCH_FIGURES
+       (``runs/rates_switch/``); top-level ``los_switches``
    * - R11
      - With 2.1 ns of insertion delay the transmit divider and frame counter
        load at power-up from an anchor inside the keep-out. Stepping the
@@ -419,12 +419,11 @@ findings are below.
        Counting the Doppler engine alone out of context would miss logic
        placed beside the correlation product.
      - minor
-     - One MULT18X18D, and the line-of-sight logic counted as the growth of
-       the whole coefficient domain plus the LOS memory.
-     - out-of-context record of the coefficient domain, section 6: one
-       multiplier, one DP16KD and 414 flip-flops are within the tenth, and
-       993 LUTs (541 logic and 113 distributed RAMs) against 407 are not, a
-       listed miss
+     - The line-of-sight logic is counted as the growth of the whole
+       coefficient domain plus the LOS memory. Release 1.1 used one
+       MULT18X18D, and release 1.2 none (finding R15).
+     - out-of-context record of the coefficient domain, section 7:
+       GROWTH_FIGURES
    * - R13
      - LOS phases taken from draws that release 1.0 already uses would equal
        other parameters of the same profile. Drawn earlier, they would move
@@ -437,6 +436,27 @@ findings are below.
        (``tests/cases/rayleigh_digests.txt``), model tests of the draw index
        and of distinct draws over 32 seeds, every release 1.0 top-level case
        with L = 0
+   * - R15
+     - Schedule A reads two complex L words (72 bits) a cycle, but the L
+       memory must stay true dual-port for the host's read-back, with 18
+       bits a port. Two blocks give 16 cycles a tap (628 > 600 cycles), and
+       four exceed the tenth's 2.8 blocks.
+     - serious
+     - One L block. Each tap's 32 words are read at 18 bits a cycle during
+       its A segment into two distributed RAMs by column parity, two taps
+       deep (specification section 12.4).
+     - out-of-context growth table (``runs/ooc_coef/``, section 7) and the
+       switch rate run's busy cycles (``runs/rates_switch/``)
+   * - R16
+     - With one LOS multiplier the H stage reads a row of four sums a cycle
+       while an entry finishes every four cycles, so at least 15 rounded
+       sums are held (144 LUTs), about 580 LUTs in all against 407.
+     - medium
+     - The one-multiplier schedule is estimated and not built. The built
+       schedule interleaves the LOS operations with the H rows, so one row
+       of sums is held in flip-flops (specification section 12.4).
+     - estimate table and measured growth table (``runs/ooc_coef/``,
+       section 7)
 
 5 Budgets Found to Hold
 =======================

@@ -435,20 +435,25 @@ module corr_product (
   // An LOS sum is held as rnd(E, 16) + 2, which fits 19 bits for every
   // phasor and L word, so it has no clamp.
   logic [3:0]         ab_clamps;
-  logic signed [39:0] round_bias;
+  logic               los_round;
   logic signed [39:0] rounded_re [2], rounded_im [2];
 
-  assign round_bias = (control_6.op == OP_L) ? 40'sd163840 : 40'sd32768;
+  // The flag is decoded a stage early, because the op compare in front of
+  // the four rounding adders was the critical path
+  always_ff @(posedge clk) begin
+    if (rst) los_round <= 1'b0;
+    else     los_round <= (control_5.op == OP_L);
+  end
 
   always_comb begin
     for (int j = 0; j < 2; j++) begin
-      rounded_re[j] = (sum_re[j] + round_bias) >>> 16;
-      rounded_im[j] = (sum_im[j] + round_bias) >>> 16;
+      rounded_re[j] = (sum_re[j] + $signed({22'd0, los_round, 17'd32768})) >>> 16;
+      rounded_im[j] = (sum_im[j] + $signed({22'd0, los_round, 17'd32768})) >>> 16;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (control_6.op == OP_L) begin
+    if (los_round) begin
       for (int j = 0; j < 2; j++) los_held[control_6.pair][j] <= {19'(rounded_re[j]), 19'(rounded_im[j])};
     end
   end
