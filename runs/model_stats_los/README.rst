@@ -38,18 +38,23 @@ pair of the release 1.0 statistics run (exponential correlation,
 rho_rx = 0.8 exp(j pi/4), rho_tx = 0.5 exp(-j pi/6)). The seed of case
 ``los`` and index s is 0x5000 + s, and of ``los_corr`` 0x6000 + s.
 
-The diffuse part of each coefficient is taken as ``H - E`` at 2^-14, with
-E = e_l L_l the exact LOS product that the engine adds before the rounding.
+The diffuse part of each coefficient is taken as ``H - F`` at 2^-14, with
+F = rnd(e_l L_l, 16) the LOS term that the engine adds before the rounding
+of H.
 
-The run was made on the working tree of release 1.1 with
+The committed figures come from the model of release 1.2, which rounds
+e_l L_l to 2^-16 before the rounding of H (functional specification,
+section 6.2). The run was made on the working tree of commit ``f12d3b9``
+with
 
 .. code-block:: text
 
-   make model-stats-los-run MODEL_THREADS=3
-   (fce_stats --los --tables rtl/tables --out runs/model_stats_los --threads 3)
+   fce_stats --los --tables rtl/tables --out build/stats_los --threads 1
 
-with the output first written to a scratch folder and copied here. It took
-490 s of wall time on 3 threads and ends with ``misses 0``. ``stats.txt``
+and the output copied here. It took 1,019 s of wall time on one thread and
+ends with ``misses 0``. Against release 1.1's run on 3 threads (490 s) the
+figures of section 3.1 and 3.2 agree to the digits listed, and only the H
+error of section 3.3 moves. ``stats.txt``
 holds the full printout, ``envelope_tap*.csv`` the envelope CDF against
 Rice and against the ideal sum, and ``autocorr_tap*.csv`` the diffuse
 autocorrelation at every lag. All of them are written by the program.
@@ -139,20 +144,27 @@ psi_l + s Phi_l modulo 2^32 (0 mismatches over 131,072 updates x 80
 seeds), so the phase has no drift. The largest phasor error was 1.01 LSB
 against 1.1. In the first 4 seeds of each case, every 16th update, each
 part of H was compared with ``4 a_l B + L exp(j 2 pi p_l / 2^32)``. The
-report lines read
+bound is that of the functional specification, section 6.3, which the
+rounding of e L to 2^-16 raised from ``0.5 + ...`` to ``0.625 + ...``. The
+report lines of case ``los`` read
 
 .. code-block:: text
 
    largest LOS phasor error (LSB of 2^-16)             1.01  limit       1.1      pass
-   H against 4 a B + L exp(j 2 pi p / 2^32), 3145728 parts: largest error 0.762 LSB of 2^-14
-   largest H error over its bound 0.5 + 1.1 (|Lr| + |Li|) / 2^18      0.9695  limit         1      pass
+   H against 4 a B + L exp(j 2 pi p / 2^32), 3145728 parts: largest error 0.864 LSB of 2^-14
+   largest H error over its bound 0.625 + 1.1 (|Lr| + |Li|) / 2^18      0.9547  limit         1      pass
+
+The largest error was 0.762 LSB (0.9695 of the bound 0.5 + ...) with
+release 1.1's single rounding, and case ``los_corr`` moved from 0.770 to
+0.872 LSB (0.9608 of the new bound).
 
 No coefficient clamp occurred.
 
 4 Checks Seen Failing
 =====================
 
-Each check was seen to fail on a bad model. Five copies of the model, each
+Each check was seen to fail on a bad model of release 1.1 (the runs were
+not repeated for release 1.2). Five copies of the model, each
 with one fault, and the correct model were run with 2 seeds and 8,192
 updates (about 1 minute each). At that length the statistical figures of
 the correct model already miss (24 misses, mostly the envelope, J0 and

@@ -1,24 +1,24 @@
 r,model_cdf,rice_cdf,phasor_los_cdf
 0.005,1.88708e-05,1.8394e-05,1.86785e-05
 0.025,0.00046252,0.000459849,0.000466945
-0.045,0.00150856,0.00148991,0.00151277
-0.065,0.0031498,0.00310856,0.00315584
-0.085,0.00538343,0.00531577,0.00539565
-0.105,0.00820961,0.00811142,0.00823146
-0.125,0.0116208,0.0114953,0.0116623
-0.145,0.0156299,0.0154671,0.0156868
-0.165,0.0202171,0.0200262,0.0203035
+0.045,0.00150857,0.00148991,0.00151277
+0.065,0.00314983,0.00310856,0.00315584
+0.085,0.0053835,0.00531577,0.00539565
+0.105,0.00820951,0.00811142,0.00823146
+0.125,0.0116207,0.0114953,0.0116623
+0.145,0.0156298,0.0154671,0.0156868
+0.165,0.0202172,0.0200262,0.0203035
 0.185,0.0253957,0.0251717,0.0255103
-0.205,0.0311875,0.0309026,0.0313048
-0.225,0.0375385,0.037217,0.0376839
+0.205,0.0311872,0.0309026,0.0313048
+0.225,0.0375384,0.037217,0.0376839
 0.245,0.0445,0.044113,0.0446443
-0.265,0.0520325,0.0515876,0.0521816
-0.285,0.0601507,0.0596375,0.0602911
+0.265,0.0520323,0.0515876,0.0521816
+0.285,0.0601506,0.0596375,0.0602911
 0.305,0.0688346,0.0682584,0.0689671
-0.325,0.0780639,0.0774451,0.078203
-0.345,0.0878326,0.0871915,0.0879915
-0.365,0.0981698,0.0974906,0.0983241
-0.385,0.109025,0.108334,0.109191
+0.325,0.078064,0.0774451,0.078203
+0.345,0.0878327,0.0871915,0.0879915
+0.365,0.0981695,0.0974906,0.0983241
+0.385,0.109024,0.108334,0.109191
 0.405,0.120411,0.119712,0.120583
 0.425,0.132305,0.131614,0.132487
 0.445,0.144718,0.144028,0.14489
@@ -28,37 +28,37 @@ r,model_cdf,rice_cdf,phasor_los_cdf
 0.525,0.199066,0.198511,0.199199
 0.545,0.213745,0.213253,0.213864
 0.565,0.228852,0.228404,0.228925
-0.585,0.244324,0.243943,0.24436
+0.585,0.244323,0.243943,0.24436
 0.605,0.260182,0.259846,0.260147
 0.625,0.276337,0.276088,0.276262
 0.645,0.292793,0.292643,0.29268
 0.665,0.309517,0.309483,0.309375
-0.685,0.326498,0.326582,0.326319
+0.685,0.326497,0.326582,0.326319
 0.705,0.343654,0.343909,0.343485
-0.725,0.361001,0.361434,0.360845
+0.725,0.361,0.361434,0.360845
 0.745,0.378513,0.379127,0.378369
 0.765,0.396164,0.396956,0.396027
-0.785,0.413894,0.414889,0.413789
+0.785,0.413893,0.414889,0.413789
 0.805,0.431708,0.432895,0.431626
-0.825,0.449591,0.450941,0.449505
-0.845,0.467461,0.468994,0.467397
+0.825,0.449592,0.450941,0.449505
+0.845,0.467462,0.468994,0.467397
 0.865,0.485303,0.487023,0.485271
 0.885,0.503102,0.504995,0.503096
-0.905,0.520833,0.522879,0.520843
+0.905,0.520832,0.522879,0.520843
 0.925,0.538462,0.540644,0.538482
 0.945,0.555941,0.558261,0.555984
-0.965,0.573268,0.575699,0.573321
+0.965,0.573267,0.575699,0.573321
 0.985,0.590376,0.592931,0.590466
 1.005,0.607313,0.609929,0.607393
 1.025,0.623989,0.626668,0.624076
 1.045,0.640412,0.643124,0.640491
 1.065,0.65651,0.659272,0.656616
-1.085,0.672328,0.675092,0.672429
-1.105,0.687821,0.690563,0.68791
+1.085,0.672329,0.675092,0.672429
+1.105,0.68782,0.690563,0.68791
 1.125,0.702968,0.705668,0.703041
 1.145,0.717727,0.72039,0.717805
 1.165,0.732126,0.734714,0.732186
-1.185,0.746079,0.748628,0.746172
+1.185,0.746078,0.748628,0.746172
 1.205,0.759653,0.762119,0.75975
 1.225,0.772809,0.775179,0.772909
 1.245,0.785533,0.7878,0.785641
@@ -66,25 +66,25 @@ r,model_cdf,rice_cdf,phasor_los_cdf
 1.285,0.809643,0.811703,0.809798
 1.305,0.821025,0.822979,0.821214
 1.325,0.831972,0.833802,0.832184
-1.345,0.842481,0.844173,0.842708
+1.345,0.84248,0.844173,0.842708
 1.365,0.852537,0.854094,0.852786
 1.385,0.862182,0.86357,0.862422
 1.405,0.871385,0.872604,0.871618
 1.425,0.880147,0.881202,0.880379
 1.445,0.888484,0.889373,0.888711
 1.465,0.896417,0.897125,0.896622
-1.485,0.903928,0.904466,0.904119
+1.485,0.903929,0.904466,0.904119
 1.505,0.911016,0.911407,0.911211
 1.525,0.917702,0.917958,0.917909
 1.545,0.924023,0.924132,0.924222
 1.565,0.929963,0.92994,0.930163
-1.585,0.935555,0.935394,0.935744
+1.585,0.935554,0.935394,0.935744
 1.605,0.940801,0.940509,0.940975
 1.625,0.945719,0.945296,0.945872
 1.645,0.950312,0.94977,0.950445
 1.665,0.954611,0.953944,0.95471
 1.685,0.958601,0.957832,0.958679
-1.705,0.962308,0.961447,0.962365
+1.705,0.962307,0.961447,0.962365
 1.725,0.965739,0.964803,0.965783
 1.745,0.968918,0.967914,0.968946
 1.765,0.971848,0.970791,0.971868
@@ -111,7 +111,7 @@ r,model_cdf,rice_cdf,phasor_los_cdf
 2.185,0.997783,0.997112,0.997772
 2.205,0.998079,0.997456,0.998073
 2.225,0.998338,0.997762,0.998338
-2.245,0.998569,0.998034,0.99857
+2.245,0.998568,0.998034,0.99857
 2.265,0.99877,0.998276,0.998772
 2.285,0.998948,0.99849,0.998949
 2.305,0.999101,0.998679,0.999103

@@ -10,30 +10,30 @@ r,model_cdf,rice_cdf,phasor_los_cdf
 0.165,1.88708e-05,3.89222e-05,1.81795e-05
 0.185,3.18885e-05,6.03249e-05,3.092e-05
 0.205,5.22733e-05,9.18295e-05,5.12003e-05
-0.225,8.69155e-05,0.000137611,8.27683e-05
-0.245,0.000136948,0.000203326,0.000130901
+0.225,8.69274e-05,0.000137611,8.27683e-05
+0.245,0.000136936,0.000203326,0.000130901
 0.265,0.000212157,0.000296546,0.000202891
-0.285,0.000318277,0.000427282,0.000308637
-0.305,0.000470662,0.000608606,0.000461343
-0.325,0.000682557,0.000857388,0.00067833
-0.345,0.000982499,0.00119512,0.00098195
-0.365,0.00139946,0.00164887,0.00140059
-0.385,0.00197177,0.00225228,0.00196975
-0.405,0.00273075,0.00304665,0.00273314
-0.425,0.00373452,0.00408201,0.00374376
-0.445,0.00504535,0.00541825,0.0050649
-0.465,0.00674739,0.00712601,0.00677096
-0.485,0.0089249,0.00928751,0.00894812
-0.505,0.0116785,0.0119971,0.0116946
-0.525,0.0151132,0.0153615,0.0151204
+0.285,0.000318301,0.000427282,0.000308637
+0.305,0.000470674,0.000608606,0.000461343
+0.325,0.000682545,0.000857388,0.00067833
+0.345,0.000982463,0.00119512,0.00098195
+0.365,0.00139955,0.00164887,0.00140059
+0.385,0.00197179,0.00225228,0.00196975
+0.405,0.0027308,0.00304665,0.00273314
+0.425,0.00373448,0.00408201,0.00374376
+0.445,0.00504534,0.00541825,0.0050649
+0.465,0.00674731,0.00712601,0.00677096
+0.485,0.00892504,0.00928751,0.00894812
+0.505,0.0116784,0.0119971,0.0116946
+0.525,0.0151133,0.0153615,0.0151204
 0.545,0.0193374,0.0194994,0.0193471
-0.565,0.0245137,0.0245406,0.0245062
+0.565,0.0245136,0.0245406,0.0245062
 0.585,0.0307241,0.030625,0.0307376
-0.605,0.0381408,0.0378999,0.0381872
-0.625,0.046917,0.0465174,0.0470037
-0.645,0.0572475,0.0566308,0.0573348
+0.605,0.0381406,0.0378999,0.0381872
+0.625,0.0469172,0.0465174,0.0470037
+0.645,0.0572473,0.0566308,0.0573348
 0.665,0.0692428,0.0683904,0.069323
-0.685,0.0830444,0.0819382,0.083101
+0.685,0.0830443,0.0819382,0.083101
 0.705,0.0988155,0.0974032,0.0987866
 0.725,0.116559,0.114895,0.116477
 0.745,0.136382,0.134499,0.136246
@@ -41,11 +41,11 @@ r,model_cdf,rice_cdf,phasor_los_cdf
 0.785,0.182334,0.180227,0.182155
 0.805,0.208446,0.206351,0.208275
 0.825,0.236609,0.23458,0.236428
-0.845,0.26668,0.264808,0.266506
-0.865,0.29847,0.296883,0.298359
+0.845,0.266679,0.264808,0.266506
+0.865,0.298469,0.296883,0.298359
 0.885,0.331824,0.330613,0.331798
-0.905,0.366595,0.365762,0.366598
-0.925,0.402507,0.402061,0.402502
+0.905,0.366596,0.365762,0.366598
+0.925,0.402506,0.402061,0.402502
 0.945,0.43924,0.439212,0.439227
 0.965,0.4765,0.476892,0.476469
 0.985,0.514004,0.514766,0.513912
@@ -53,7 +53,7 @@ r,model_cdf,rice_cdf,phasor_los_cdf
 1.025,0.588354,0.589743,0.588118
 1.045,0.624421,0.626186,0.624255
 1.065,0.659519,0.661524,0.659358
-1.085,0.69328,0.695485,0.69316
+1.085,0.693279,0.695485,0.69316
 1.105,0.725504,0.72783,0.72543
 1.125,0.755989,0.758362,0.75597
 1.145,0.784669,0.786926,0.78462
@@ -65,7 +65,7 @@ r,model_cdf,rice_cdf,phasor_los_cdf
 1.265,0.913004,0.913701,0.91295
 1.285,0.92721,0.927651,0.927206
 1.305,0.939625,0.939802,0.939642
-1.325,0.950368,0.950293,0.950387
+1.325,0.950367,0.950293,0.950387
 1.345,0.95959,0.959269,0.959581
 1.365,0.967357,0.966881,0.967372
 1.385,0.973898,0.97328,0.973908

@@ -1,46 +1,46 @@
 r,model_cdf,rice_cdf,phasor_los_cdf
 0.005,1.85132e-05,1.8394e-05,1.86785e-05
-0.025,0.000466132,0.000459849,0.000466945
-0.045,0.00150772,0.00148991,0.00151277
-0.065,0.00314449,0.00310856,0.00315584
-0.085,0.0053689,0.00531577,0.00539565
-0.105,0.00819849,0.00811142,0.00823146
-0.125,0.0116222,0.0114953,0.0116623
-0.145,0.0156349,0.0154671,0.0156868
-0.165,0.0202319,0.0200262,0.0203035
+0.025,0.000466263,0.000459849,0.000466945
+0.045,0.00150781,0.00148991,0.00151277
+0.065,0.00314443,0.00310856,0.00315584
+0.085,0.00536882,0.00531577,0.00539565
+0.105,0.00819851,0.00811142,0.00823146
+0.125,0.0116223,0.0114953,0.0116623
+0.145,0.0156348,0.0154671,0.0156868
+0.165,0.0202318,0.0200262,0.0203035
 0.185,0.0254261,0.0251717,0.0255103
-0.205,0.0312117,0.0309026,0.0313048
-0.225,0.0375881,0.037217,0.0376839
-0.245,0.0445248,0.044113,0.0446443
-0.265,0.0520564,0.0515876,0.0521816
-0.285,0.0601604,0.0596375,0.0602911
-0.305,0.0688653,0.0682584,0.0689671
-0.325,0.0781032,0.0774451,0.078203
-0.345,0.0879233,0.0871915,0.0879915
-0.365,0.0983072,0.0974906,0.0983241
-0.385,0.109211,0.108334,0.109191
+0.205,0.0312118,0.0309026,0.0313048
+0.225,0.0375883,0.037217,0.0376839
+0.245,0.044525,0.044113,0.0446443
+0.265,0.0520565,0.0515876,0.0521816
+0.285,0.0601603,0.0596375,0.0602911
+0.305,0.0688651,0.0682584,0.0689671
+0.325,0.0781036,0.0774451,0.078203
+0.345,0.0879235,0.0871915,0.0879915
+0.365,0.0983073,0.0974906,0.0983241
+0.385,0.10921,0.108334,0.109191
 0.405,0.120626,0.119712,0.120583
-0.425,0.13254,0.131614,0.132487
+0.425,0.132541,0.131614,0.132487
 0.445,0.144923,0.144028,0.14489
-0.465,0.157818,0.15694,0.157779
+0.465,0.157817,0.15694,0.157779
 0.485,0.171171,0.170336,0.171138
 0.505,0.184973,0.184199,0.184951
 0.525,0.199212,0.198511,0.199199
 0.545,0.21389,0.213253,0.213864
 0.565,0.228914,0.228404,0.228925
-0.585,0.244318,0.243943,0.24436
+0.585,0.244319,0.243943,0.24436
 0.605,0.260085,0.259846,0.260147
 0.625,0.276211,0.276088,0.276262
 0.645,0.292633,0.292643,0.29268
 0.665,0.309294,0.309483,0.309375
 0.685,0.326275,0.326582,0.326319
 0.705,0.343458,0.343909,0.343485
-0.725,0.360824,0.361434,0.360845
+0.725,0.360825,0.361434,0.360845
 0.745,0.378347,0.379127,0.378369
 0.765,0.395993,0.396956,0.396027
 0.785,0.413721,0.414889,0.413789
 0.805,0.431567,0.432895,0.431626
-0.825,0.449426,0.450941,0.449505
+0.825,0.449425,0.450941,0.449505
 0.845,0.467312,0.468994,0.467397
 0.865,0.485165,0.487023,0.485271
 0.885,0.502967,0.504995,0.503096
@@ -51,9 +51,9 @@ r,model_cdf,rice_cdf,phasor_los_cdf
 0.985,0.590236,0.592931,0.590466
 1.005,0.607173,0.609929,0.607393
 1.025,0.623857,0.626668,0.624076
-1.045,0.640285,0.643124,0.640491
+1.045,0.640284,0.643124,0.640491
 1.065,0.656392,0.659272,0.656616
-1.085,0.672187,0.675092,0.672429
+1.085,0.672188,0.675092,0.672429
 1.105,0.687646,0.690563,0.68791
 1.125,0.70276,0.705668,0.703041
 1.145,0.717512,0.72039,0.717805
@@ -63,13 +63,13 @@ r,model_cdf,rice_cdf,phasor_los_cdf
 1.225,0.772647,0.775179,0.772909
 1.245,0.78538,0.7878,0.785641
 1.265,0.797688,0.799976,0.797939
-1.285,0.809519,0.811703,0.809798
+1.285,0.809518,0.811703,0.809798
 1.305,0.820936,0.822979,0.821214
-1.325,0.83191,0.833802,0.832184
-1.345,0.842446,0.844173,0.842708
+1.325,0.831911,0.833802,0.832184
+1.345,0.842447,0.844173,0.842708
 1.365,0.852531,0.854094,0.852786
 1.385,0.862165,0.86357,0.862422
-1.405,0.871364,0.872604,0.871618
+1.405,0.871365,0.872604,0.871618
 1.425,0.880126,0.881202,0.880379
 1.445,0.888468,0.889373,0.888711
 1.465,0.89641,0.897125,0.896622
@@ -79,7 +79,7 @@ r,model_cdf,rice_cdf,phasor_los_cdf
 1.545,0.924132,0.924132,0.924222
 1.565,0.93008,0.92994,0.930163
 1.585,0.935671,0.935394,0.935744
-1.605,0.940917,0.940509,0.940975
+1.605,0.940918,0.940509,0.940975
 1.625,0.945796,0.945296,0.945872
 1.645,0.950368,0.94977,0.950445
 1.665,0.954623,0.953944,0.95471
@@ -92,11 +92,11 @@ r,model_cdf,rice_cdf,phasor_los_cdf
 1.805,0.976969,0.975902,0.977039
 1.825,0.97924,0.978159,0.979314
 1.845,0.981329,0.980233,0.981399
-1.865,0.983242,0.982137,0.983306
+1.865,0.983243,0.982137,0.983306
 1.885,0.984987,0.983882,0.985046
 1.905,0.986569,0.985477,0.986632
 1.925,0.988013,0.986934,0.988073
-1.945,0.989323,0.988262,0.98938
+1.945,0.989322,0.988262,0.98938
 1.965,0.990515,0.98947,0.990563
 1.985,0.991588,0.990568,0.991632
 2.005,0.992559,0.991565,0.992595

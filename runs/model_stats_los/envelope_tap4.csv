@@ -1,24 +1,24 @@
 r,model_cdf,rice_cdf,phasor_los_cdf
-0.005,1.97172e-05,1.8394e-05,1.86785e-05
-0.025,0.000464153,0.000459849,0.000466945
-0.045,0.00150517,0.00148991,0.00151277
-0.065,0.00314806,0.00310856,0.00315584
-0.085,0.00538926,0.00531577,0.00539565
-0.105,0.00822278,0.00811142,0.00823146
+0.005,1.96576e-05,1.8394e-05,1.86785e-05
+0.025,0.000464094,0.000459849,0.000466945
+0.045,0.00150524,0.00148991,0.00151277
+0.065,0.00314803,0.00310856,0.00315584
+0.085,0.00538934,0.00531577,0.00539565
+0.105,0.00822283,0.00811142,0.00823146
 0.125,0.0116476,0.0114953,0.0116623
-0.145,0.0156824,0.0154671,0.0156868
-0.165,0.0203119,0.0200262,0.0203035
-0.185,0.0255338,0.0251717,0.0255103
-0.205,0.0313517,0.0309026,0.0313048
-0.225,0.0377371,0.037217,0.0376839
-0.245,0.0447153,0.044113,0.0446443
-0.265,0.0522654,0.0515876,0.0521816
-0.285,0.0603616,0.0596375,0.0602911
-0.305,0.0690332,0.0682584,0.0689671
-0.325,0.0782789,0.0774451,0.078203
-0.345,0.0880731,0.0871915,0.0879915
+0.145,0.0156825,0.0154671,0.0156868
+0.165,0.0203118,0.0200262,0.0203035
+0.185,0.025534,0.0251717,0.0255103
+0.205,0.0313515,0.0309026,0.0313048
+0.225,0.0377374,0.037217,0.0376839
+0.245,0.0447151,0.044113,0.0446443
+0.265,0.0522655,0.0515876,0.0521816
+0.285,0.0603618,0.0596375,0.0602911
+0.305,0.069033,0.0682584,0.0689671
+0.325,0.078279,0.0774451,0.078203
+0.345,0.0880732,0.0871915,0.0879915
 0.365,0.0984043,0.0974906,0.0983241
-0.385,0.109269,0.108334,0.109191
+0.385,0.10927,0.108334,0.109191
 0.405,0.120673,0.119712,0.120583
 0.425,0.132593,0.131614,0.132487
 0.445,0.145007,0.144028,0.14489
@@ -28,7 +28,7 @@ r,model_cdf,rice_cdf,phasor_los_cdf
 0.525,0.199339,0.198511,0.199199
 0.545,0.214013,0.213253,0.213864
 0.565,0.229102,0.228404,0.228925
-0.585,0.244562,0.243943,0.24436
+0.585,0.244563,0.243943,0.24436
 0.605,0.260345,0.259846,0.260147
 0.625,0.27648,0.276088,0.276262
 0.645,0.292903,0.292643,0.29268
@@ -37,11 +37,11 @@ r,model_cdf,rice_cdf,phasor_los_cdf
 0.705,0.343706,0.343909,0.343485
 0.725,0.36103,0.361434,0.360845
 0.745,0.378513,0.379127,0.378369
-0.765,0.396097,0.396956,0.396027
+0.765,0.396098,0.396956,0.396027
 0.785,0.413783,0.414889,0.413789
 0.805,0.431545,0.432895,0.431626
 0.825,0.449356,0.450941,0.449505
-0.845,0.467228,0.468994,0.467397
+0.845,0.467227,0.468994,0.467397
 0.865,0.485067,0.487023,0.485271
 0.885,0.502874,0.504995,0.503096
 0.905,0.52058,0.522879,0.520843
@@ -49,11 +49,11 @@ r,model_cdf,rice_cdf,phasor_los_cdf
 0.945,0.555637,0.558261,0.555984
 0.965,0.572967,0.575699,0.573321
 0.985,0.590093,0.592931,0.590466
-1.005,0.607014,0.609929,0.607393
+1.005,0.607013,0.609929,0.607393
 1.025,0.6237,0.626668,0.624076
 1.045,0.640092,0.643124,0.640491
 1.065,0.656189,0.659272,0.656616
-1.085,0.671981,0.675092,0.672429
+1.085,0.671982,0.675092,0.672429
 1.105,0.687443,0.690563,0.68791
 1.125,0.702564,0.705668,0.703041
 1.145,0.717325,0.72039,0.717805
@@ -72,7 +72,7 @@ r,model_cdf,rice_cdf,phasor_los_cdf
 1.405,0.871283,0.872604,0.871618
 1.425,0.880053,0.881202,0.880379
 1.445,0.888388,0.889373,0.888711
-1.465,0.896287,0.897125,0.896622
+1.465,0.896286,0.897125,0.896622
 1.485,0.903791,0.904466,0.904119
 1.505,0.910895,0.911407,0.911211
 1.525,0.91759,0.917958,0.917909

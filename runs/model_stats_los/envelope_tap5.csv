@@ -11,35 +11,35 @@ r,model_cdf,rice_cdf,phasor_los_cdf
 0.185,2.91824e-05,6.03249e-05,3.092e-05
 0.205,4.884e-05,9.18295e-05,5.12003e-05
 0.225,8.07047e-05,0.000137611,8.27683e-05
-0.245,0.00012747,0.000203326,0.000130901
-0.265,0.000198627,0.000296546,0.000202891
+0.245,0.000127447,0.000203326,0.000130901
+0.265,0.000198615,0.000296546,0.000202891
 0.285,0.000303555,0.000427282,0.000308637
 0.305,0.000451934,0.000608606,0.000461343
-0.325,0.000668526,0.000857388,0.00067833
-0.345,0.000969529,0.00119512,0.00098195
-0.365,0.00138797,0.00164887,0.00140059
-0.385,0.00195384,0.00225228,0.00196975
-0.405,0.0027064,0.00304665,0.00273314
-0.425,0.00370208,0.00408201,0.00374376
-0.445,0.00499719,0.00541825,0.0050649
-0.465,0.00668142,0.00712601,0.00677096
-0.485,0.0088367,0.00928751,0.00894812
-0.505,0.011561,0.0119971,0.0116946
-0.525,0.0149672,0.0153615,0.0151204
-0.545,0.0191792,0.0194994,0.0193471
+0.325,0.00066855,0.000857388,0.00067833
+0.345,0.000969565,0.00119512,0.00098195
+0.365,0.00138798,0.00164887,0.00140059
+0.385,0.00195383,0.00225228,0.00196975
+0.405,0.00270643,0.00304665,0.00273314
+0.425,0.00370206,0.00408201,0.00374376
+0.445,0.00499732,0.00541825,0.0050649
+0.465,0.00668133,0.00712601,0.00677096
+0.485,0.00883672,0.00928751,0.00894812
+0.505,0.0115611,0.0119971,0.0116946
+0.525,0.0149673,0.0153615,0.0151204
+0.545,0.0191793,0.0194994,0.0193471
 0.565,0.0243541,0.0245406,0.0245062
-0.585,0.0305702,0.030625,0.0307376
-0.605,0.038028,0.0378999,0.0381872
-0.625,0.0468274,0.0465174,0.0470037
-0.645,0.05715,0.0566308,0.0573348
-0.665,0.0691254,0.0683904,0.069323
-0.685,0.0829083,0.0819382,0.083101
-0.705,0.09862,0.0974032,0.0987866
-0.725,0.116316,0.114895,0.116477
-0.745,0.136084,0.134499,0.136246
+0.585,0.0305703,0.030625,0.0307376
+0.605,0.0380279,0.0378999,0.0381872
+0.625,0.046827,0.0465174,0.0470037
+0.645,0.0571498,0.0566308,0.0573348
+0.665,0.0691252,0.0683904,0.069323
+0.685,0.0829081,0.0819382,0.083101
+0.705,0.0986201,0.0974032,0.0987866
+0.725,0.116317,0.114895,0.116477
+0.745,0.136083,0.134499,0.136246
 0.765,0.157989,0.156269,0.158136
 0.785,0.181989,0.180227,0.182155
-0.805,0.208069,0.206351,0.208275
+0.805,0.208068,0.206351,0.208275
 0.825,0.236158,0.23458,0.236428
 0.845,0.266165,0.264808,0.266506
 0.865,0.297989,0.296883,0.298359
@@ -51,22 +51,22 @@ r,model_cdf,rice_cdf,phasor_los_cdf
 0.985,0.513282,0.514766,0.513912
 1.005,0.550614,0.552495,0.551235
 1.025,0.587531,0.589743,0.588118
-1.045,0.623699,0.626186,0.624255
+1.045,0.623698,0.626186,0.624255
 1.065,0.658851,0.661524,0.659358
-1.085,0.692655,0.695485,0.69316
+1.085,0.692654,0.695485,0.69316
 1.105,0.7249,0.72783,0.72543
 1.125,0.755488,0.758362,0.75597
 1.145,0.784149,0.786926,0.78462
 1.165,0.810827,0.813411,0.811261
-1.185,0.835449,0.837749,0.835814
-1.205,0.85793,0.859916,0.858244
-1.225,0.878285,0.879925,0.878548
+1.185,0.835448,0.837749,0.835814
+1.205,0.857929,0.859916,0.858244
+1.225,0.878286,0.879925,0.878548
 1.245,0.89657,0.897827,0.896761
 1.265,0.912807,0.913701,0.91295
 1.285,0.927098,0.927651,0.927206
-1.305,0.939543,0.939802,0.939642
+1.305,0.939542,0.939802,0.939642
 1.325,0.950295,0.950293,0.950387
-1.345,0.959494,0.959269,0.959581
+1.345,0.959493,0.959269,0.959581
 1.365,0.967278,0.966881,0.967372
 1.385,0.973816,0.97328,0.973908
 1.405,0.979274,0.978611,0.979335
