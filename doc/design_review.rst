@@ -422,8 +422,10 @@ findings are below.
      - The line-of-sight logic is counted as the growth of the whole
        coefficient domain plus the LOS memory. Release 1.1 used one
        MULT18X18D, and release 1.2 none (finding R15).
-     - out-of-context record of the coefficient domain, section 7:
-       GROWTH_FIGURES
+     - out-of-context record of the coefficient domain, section 7: 349
+       LUTs with distributed RAM, 203 flip-flops, one DP16KD and no
+       multiplier against the tenth (407, 503, 2.8, 1.6); release 1.1's 993
+       LUTs are recorded in section 6
    * - R13
      - LOS phases taken from draws that release 1.0 already uses would equal
        other parameters of the same profile. Drawn earlier, they would move

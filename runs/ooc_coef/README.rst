@@ -272,6 +272,99 @@ correlation product, so they add none. A and B miss the LUT limit on their
 estimates, so A' is the design built. Its flip-flops are the held row (2 x
 4 x 19 bits) and the L holding register.
 
+7.2 Measured growth
+-------------------
+
+Schedule A' was built (commit ``f12d3b9``) and measured as in section 6,
+with ``flow/ooc_coef.sh`` unchanged and the sources of release 1.0 (commit
+``b6de09c``) as the netlist before.
+
+.. code-block:: text
+
+   bash flow/ooc_coef.sh build/ooc_before 1         (sources of b6de09c)
+   bash flow/ooc_coef.sh build/ooc_after_s1 1
+
+The synthesized cells of ``coef_top`` are below, counted as in section 6.
+The netlist before gives the figures of section 6 again.
+
+==================  ========  ========  ======  ==============  ========
+Resource            Before    After     Added   Limit           Result
+==================  ========  ========  ======  ==============  ========
+LUT4 + 2 CCU2C      12,419    12,696    277
+TRELLIS_DPR16X4     0         18        18
+LUTs with RAM       12,419    12,768    349     under 407       met
+TRELLIS_FF          14,303    14,506    203     under 503       met
+DP16KD              33        33 + 1    1       under 2.8       met
+MULT18X18D          28        28        0       under 1.6       met
+==================  ========  ========  ======  ==============  ========
+
+The LOS memory is the one DP16KD of the host domain, as in release 1.1.
+nextpnr reports 13,077 TRELLIS_COMB before and 13,470 after (393 more) with
+18 TRELLIS_RAMW cells, so the count of the packer is also within the tenth.
+``tools/unit_usage.py`` splits the growth as below.
+
+=====================  ========  ========  ======
+Unit                   Before    After     Added
+=====================  ========  ========  ======
+Correlation            6,970     5,988     -982
+Line of sight          0         1,233     1,233
+Engines                4,068     4,105     37
+Preparation            1,026     1,075     49
+Sequence               238       250       12
+Top level and unnamed  117       117       0
+Total                  12,419    12,768    349
+=====================  ========  ========  ======
+
+The split between the correlation unit and ``line_of_sight`` is not
+meaningful on its own. The L word RAMs feed lane x of the correlation
+product, and abc merges that operand selection into LUTs named after the
+RAMs, so the two together grew by 251 LUTs, against the 252 of the
+estimate's first seven items. The engines' growth is the parameter address
+of the LOS oscillators in lane 0, and the preparation's the increment and
+phase writes into lane 0's parameter block. The estimate of 317 LUTs was
+32 low, and the flip-flops came within 7 of it.
+
+The first netlist, before the LOS rounding flag was decoded a stage early,
+measured 12,743 LUTs with RAM (324 added) and 14,505 flip-flops. The flag
+added one flip-flop, and abc placed 25 LUTs differently.
+
+7.3 Timing
+----------
+
+The three seeds were placed and routed side by side on the same netlist,
+and the release 1.0 netlist on the same seeds for comparison. Every seed
+meets 100 MHz.
+
+====  ===============  ===============  ====================================================
+Seed  Before (MHz)     After (MHz)      Critical path after
+====  ===============  ===============  ====================================================
+1     122.91           114.47           LOS rounding flag through the rounding adder and
+                                        clamp to a B entry (6.41 ns of 8.73 ns routing)
+2     BEFORE_S2        117.70           operand control through the lane x selection to a
+                                        multiplier operand register
+3     BEFORE_S3        119.57           the same path to another operand register
+====  ===============  ===============  ====================================================
+
+The first netlist reached 113.58 MHz on seed 1 with the op compare of stage
+7 in front of the four rounding adders (2.1 ns before the carry chain), so
+the flag was moved into a flip-flop. The report lines of seed 1 are below.
+
+.. code-block:: text
+
+   Info: Max frequency for clock 'clk': 92.93 MHz (FAIL at 100.00 MHz)    (placed)
+   Info: Max frequency for clock 'clk': 114.47 MHz (PASS at 100.00 MHz)   (routed)
+   Info:   clk-to-q  0.40  0.40 Source correlation.los_round_TRELLIS_FF_Q.Q
+   Info: 2.32 ns logic, 6.41 ns routing
+
+7.4 Update cycles
+-----------------
+
+The coefficient unit bench gives 580 cycles from the request event to the
+completion flip over its 85 updates, with an LOS profile switched in at
+update 26, and every case of the top-level los and ci sets reads
+COEF_MAX_CYCLES as 580, against 530 in release 1.1 and the limit of 600.
+The preparation takes 3,095 cycles as before. The estimate was 582.
+
 8 Not Checked
 =============
 

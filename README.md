@@ -120,8 +120,8 @@ below beside its figure and the run that gave it.
 | Mute within 100 samples, relock without host action | framing and clock loss on one input, the other ports unchanged | `link_loss`, `clock_loss_pll_port` in CI | met |
 | Rician profiles bit-exact at the top level | K of 1 and 10, f_los of +1 kHz, -500 Hz and 0 on different taps and port pairs; switches Rayleigh to Rician, Rician to Rician and back, each on one sample; the clamp profile with COEF_SATURATIONS equal to the model | los set (8 of 8) in run 8; `los_rician_short` in CI | met |
 | Rayleigh profiles unchanged from release 1.0 | the model's output digests for the Rayleigh case profiles equal release 1.0's; every release 1.0 top-level case passes with L = 0 | `make model-digest` in CI | met |
-| Long-run statistics against Rayleigh, Rice, Clarke and the loaded matrices | no miss | `runs/model_stats/` (`510869f`), `runs/model_stats_los/` (`ae1106b`) | met |
-| LOS growth under a tenth of the Doppler engines (R12) | 993 LUTs with distributed RAM against 407; 414 flip-flops against 503, one DP16KD, one MULT18X18D | `runs/ooc_coef/` section 6 | missed for LUTs (known issue 32) |
+| Long-run statistics against Rayleigh, Rice, Clarke and the loaded matrices | no miss | `runs/model_stats/` (`510869f`), `runs/model_stats_los/` (`f12d3b9`) | met |
+| LOS growth under a tenth of the Doppler engines (R12, R15, R16) | release 1.2 schedule: 349 LUTs with distributed RAM against 407, 203 flip-flops against 503, one DP16KD, no MULT18X18D, 580 busy cycles against 600; release 1.1 took 993 LUTs | `runs/ooc_coef/` section 7, out of context, `f12d3b9` | met out of context (known issue 32) |
 | CI plants faults, one in constraints or flow settings, each caught | 14 active rows caught (four new in the line-of-sight unit), 2 equivalent | `make mutants` in CI, `tests/mutants/table.txt` | met |
 | CI within twenty minutes | 926 s on a clean clone with an empty `HOME` | `.ci/run`, `79c29a0` | met |
 
@@ -133,7 +133,6 @@ release 1.0's 40,200, 42,107, 1,010, 102 and 96 (run 6, seed 1).
 
 | Item | Reason |
 |---|---|
-| Line-of-sight LUT growth | 993 LUTs against a limit of 407: the H stage needs all 16 products of a tap at once, held in distributed RAM two taps deep; a schedule without the store was not designed (known issue 32) |
 | Router1's tail | router1 took 867 to 5,838 s on run 8's seeds, seed 3 spending 3,397 s on its last 380 arcs; the tail depends on the router's random order and where its last arcs are was not found (known issue 7) |
 | Board bring-up | the anchor calibration, the release settings, the trims and the LVDS and bridge budgets need the board (known issues 2, 5, 18) |
 
@@ -170,7 +169,7 @@ release 1.0's 40,200, 42,107, 1,010, 102 and 96 (run 6, seed 1).
 29. A switch request that reaches the datapath while PLL B lock loss holds it in reset, with `SOFT_RESET.dp` clear, is cancelled (SWITCH_CANCELLED), not refused; the interface table names only the `SOFT_RESET.dp` case. A switch request that reaches the datapath's synchronizer in the cycle before a boundary is seen at the next boundary.
 30. The command recovery cases always cut a command on an idle bridge, so none of its bytes waits in the receive buffer, and a gap that is shorter at the parser than at the pins is not shown. The bridge model's stalls are off for every spaced byte, limit 0 runs with gaps of 3,000 cycles only, and the interface specification's section 7 rows on a BURST dropped after a word that requests a host reset and on a host reset written inside a transfer are not tested. The snapshot case has no restart, so a snapshot with RESTARTING set is exercised only by the request in `dp_reset_at_switch`.
 31. Planted faults m006 and m011 are equivalent (m006 widens a loop past its four-entry arrays; m011 is listed with its reason in `tests/mutants/table.txt`). m002, m007 and m008, and all four faults drawn in the line-of-sight unit (m012 to m015, each a constant raised by one), are caught by lint before the testbench runs, so the line-of-sight unit has no planted fault that only the bit-exact comparison catches.
-32. The line-of-sight logic misses its growth limit (review finding R12): the coefficient domain grew by 993 LUTs (541 logic LUTs and 113 distributed RAMs at four LUTs each) against a tenth of the Doppler engines' release 1.0 figure, 407 (`runs/ooc_coef/`, section 6). Flip-flops (414 against 503), block RAM (one) and multipliers (one) are within the tenth. Most of the growth is the store of the products e * L plus the rounding constant: the H stage rounds four entries per cycle while the one multiplier finishes an entry every four cycles, so all 16 sums of a tap must be held at once, two taps deep (72 of the 113 distributed RAMs). A schedule that forms e * L in the correlation product's own entry order, with no product store, was not designed; only the one design was measured.
+32. Release 1.1's line-of-sight logic missed its growth limit (993 LUTs against a tenth of the Doppler engines' release 1.0 figure, 407), because one multiplier finished an entry every four cycles while the H stage took a row a cycle, so every sum of a tap was stored. Release 1.2 runs the products on the correlation product's multipliers, interleaved with the H rows, and forms the phasors as oscillators of lane 0: 349 LUTs, 203 flip-flops, one DP16KD and no multiplier out of context (`runs/ooc_coef/`, section 7). The full device has not been placed and routed with it, and its planted faults m012 to m015 name lines of release 1.1's unit that are gone.
 33. In `anchor_cal_tx_1500` the fourth trial of PLL A read no fault although the anchor lay 0.25 ns inside the keep-out, while its neighbours faulted; the cause was not traced. The testbench runs steps 1 to 5, 7 (without the one-second TX_SLIPS watch) and 8 of the bring-up, not the 16 resets of step 6, and no case steps a PLL while its domain carries traffic.
 34. The line-of-sight cases compare every output with the model, which shares its specification with the RTL. The model's Rician statistics (`runs/model_stats_los/`) check the model against the Rice and Clarke distributions, and the RTL only through the bit-exact cases.
 35. The link unit bench passed a first version of the registered training that made each step 53 word cycles, which moved every scan's blocks by one word against the frame and failed four top-level CI cases (`runs/ooc_link/`, section 2.4). Why the bench passed it was not traced, so the bench alone is not relied on to show a scan that loses its alignment. The top-level ci set shows it.
