@@ -339,13 +339,15 @@ meets 100 MHz.
 Seed  Before (MHz)     After (MHz)      Critical path after
 ====  ===============  ===============  ====================================================
 1     122.91           114.47           LOS rounding flag through the rounding adder and
-                                        clamp to a B entry (6.41 ns of 8.73 ns routing)
-2     BEFORE_S2        117.70           operand control through the lane x selection to a
+                                        clamp to a B entry (6.41 ns routing of 8.73 ns)
+2     122.62           117.70           operand control through the lane x selection to a
                                         multiplier operand register
-3     BEFORE_S3        119.57           the same path to another operand register
+3     127.05           119.57           the same path to another operand register
 ====  ===============  ===============  ====================================================
 
-The first netlist reached 113.58 MHz on seed 1 with the op compare of stage
+The change costs 4 to 8 % of Fmax on every seed and leaves at least 14 %
+over the 100 MHz target. The first netlist reached 113.58 MHz on seed 1
+with the op compare of stage
 7 in front of the four rounding adders (2.1 ns before the carry chain), so
 the flag was moved into a flip-flop. The report lines of seed 1 are below.
 
