@@ -397,7 +397,8 @@ findings are below.
        forms the phasors as six more oscillators of engine 0, lane 0, in
        the update itself, so the step-zero update re-anchors them from psi
        like every other oscillator (specification section 12.4).
-     - ``make top-rates-switch``: RATES_SWITCH_FIGURES
+     - ``make top-rates-switch``: 1,139 updates with seven switches, 582
+       busy cycles at worst against 600 (532 in release 1.1), no overrun
        (``runs/rates_switch/``); top-level ``los_switches``
    * - R11
      - With 2.1 ns of insertion delay the transmit divider and frame counter

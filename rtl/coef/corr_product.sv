@@ -178,9 +178,9 @@ module corr_product (
   end
 
   // Rows of a tap. LOS operation (row, c) forms entries (row, 2c) and
-  // (row, 2c + 1), and H of a row uses both held sums at stage 6, so each H
-  // row follows its second LOS operation by two cycles and precedes the next
-  // row's operations' stage 7. S of a row follows its H by four cycles.
+  // (row, 2c + 1). Each H row comes two cycles after its second LOS
+  // operation and reads both held sums at stage 6, before the next row's
+  // operations replace them. S of a row follows its H by four cycles.
   op_t        row_op;
   logic [1:0] row;
   logic       row_half;
@@ -406,7 +406,7 @@ module corr_product (
   end
 
   // Stage 6: accumulation, coefficients H
-  // H = (a B + 2^14 E' + 2^15) >> 16 with E' the LOS sum rounded to 2^-16.
+  // H = (a B + 2^14 F + 2^15) >> 16 with F the LOS sum rounded to 2^-16.
   // The held sums carry the 2^15 as 2 at their weight, so they take the
   // place of release 1.0's rounding constant.
   logic signed [39:0] sum_re [2], sum_im [2];
