@@ -124,6 +124,30 @@ update, 532 busy cycles at worst, 5 datapath cycles per sample, 252,641
 samples per output with data on every input, COEF_OVERRUNS 0 and STICKY
 clear, and ``rates_bad_busy_limit`` failed as required.
 
+The rates set was run for release 1.2 on commit ``f12d3b9``, whose
+line-of-sight products run on the correlation product's multipliers, from
+the testbench of ``make top-build TOP_JOBS=2`` with
+
+.. code-block:: text
+
+   python3 tests/top/run_top.py --jobs 1 --limit 3600 --binary build/tb/obj/tb_top \
+       --logs build/tb/logs_rates --set rates
+
+which is ``make top-rates`` with its own log folder, so that it could run
+beside the switch rate run. ``rates_full`` took 558 s. The figures are those
+of the table above but for the busy count and the round trip: 1,020
+requests and 1,019 completions, 750 cycles per update, 582 busy cycles at
+worst and 582.0 mean against 600, COEF_MAX_CYCLES 580, a round trip of 968
+datapath cycles against 1,145, 5 datapath cycles per sample, 252,641
+samples per output with data on every input and 0 mismatches,
+COEF_OVERRUNS 0 and STICKY clear. ``rates_bad_busy_limit`` failed as
+required, with ``coefficient busy cycles 582 above the limit 400``. The
+busy line of the log reads
+
+.. code-block:: text
+
+   rates: coef busy cycles per update 582 worst, 582.0 mean, limit 600, COEF_MAX_CYCLES 580
+
 4 Failure Check
 ===============
 
