@@ -218,7 +218,9 @@ Address        Name                Access  Content
 0x0030-0x0033  RX_PATTERN[i]       RW      bits 1:0 pattern of port i (0 traffic, 1 fixed
                                            word, 2 ramp, 3 PRBS-15), section 2.4. Read-only
                                            status: bit 8 TRAINING, bit 9 TRAINED, bit 10
-                                           REFUSED, bit 11 PLACE_FAILED
+                                           REFUSED, bit 11 PLACE_FAILED, bit 12 I_LOCKED and
+                                           bit 13 Q_LOCKED (the lane's checker is locked). A
+                                           write clears both RX_LANE_ERRORS of the port
 0x0034-0x0037  RX_PATTERN_WORD[i]  RW      fixed word of port i: bits 15:0 data_i, bits
                                            31:16 data_q
 0x0038-0x003B  RX_SKEW[i]          RW      trained skew of each data lane against the frame
@@ -228,7 +230,7 @@ Address        Name                Access  Content
                                            data lanes at every training
 0x0040-0x0047  RX_LANE_ERRORS[k]   RO      bit errors against the pattern of port i = k / 2,
                                            data_i for even k and data_q for odd k,
-                                           saturating
+                                           saturating at 0xFFFFFFFF
 0x0048-0x004B  RX_PLACE_FAILURES   RO      trainings of port i that could not place a
                                            trained data lane in the delay range
 0x0050-0x0053  TX_PATTERN[j]       RW      bits 1:0 pattern of output j (0 traffic, 1 fixed
@@ -250,6 +252,21 @@ do. RX_RELEASE bits 2:0 and bit 4 take the board constants of the port at
 power-up only (R of 0, 0, 1 and 1 and d of 0 for ports 0 to 3, section 8.3),
 and RX_TRIM is zero. A host reset sets COMMAND_IDLE_LIMIT to 1,048,576
 (17.5 ms) and clears COMMAND_TIMEOUTS and the three SNAP registers.
+
+RX_PATTERN bits 1:0, RX_PATTERN_WORD, RX_SKEW, TX_PATTERN and
+TX_PATTERN_WORD are zero at power-up and hold through every later reset, the
+host reset included, so a port leaves a pattern only by a host write.
+RX_LANE_ERRORS and RX_PLACE_FAILURES are zero at power-up and keep counting
+through every later reset. RX_LANE_ERRORS is cleared only by a write to
+RX_PATTERN of its port, and RX_PLACE_FAILURES wraps. REFUSED is set while
+the port's pattern is the fixed word and either half of RX_PATTERN_WORD
+equals its own rotation by eight bits (bits 15:8 equal to bits 7:0, or
+bits 31:24 equal to bits 23:16). TRAINING, TRAINED, PLACE_FAILED,
+I_LOCKED and Q_LOCKED come from the port's status snapshot, read as clear
+while the port's clock is stopped, and are cleared by a receive reset.
+RX_SKEW also takes each result of a data-lane training with VALID set, when
+the result reaches the host domain (Wobbegong FCE Functional Specification,
+sections 15.6 and 15.7).
 
 4.2 Status
 ----------
@@ -490,6 +507,20 @@ BURST dropped after a word that requests a host        the host reset takes effe
 reset
 RX_RELEASE or RX_TRIM write while the port runs        R takes effect at the next sample, trims at the
                                                        next training
+RX_SKEW write while the port is locked                 the port retrains and places its data lanes from
+                                                       the new value, or trains them when VALID is clear
+                                                       in a trainable pattern
+RX_PATTERN, RX_PATTERN_WORD or RX_SKEW write while     the training restarts at step 1 with the new
+the port trains its data lanes                         setting
+Training result reaches the host in the cycle of a     the write is kept and the result dropped, so the
+write to that port's RX_SKEW                           port retrains from the written value
+RX_SKEW write before a training's result reaches the   the result replaces the written value
+host domain
+Training result reaches the host during a host reset   dropped, VALID stays clear and the port trains
+                                                       again 10.24 us after its result
+RX_PATTERN write in the cycle of a lane error          the clear wins, the error of that sample is lost
+RX_PATTERN or TX_PATTERN write while the domain is     taken when the reset ends; a lane error clear is
+in reset                                               applied in reset
 Host soft reset written inside a transfer              takes effect after that command completes, and
                                                        the next byte is parsed as an opcode
 Write to a read-only or unlisted address               ignored
@@ -676,8 +707,9 @@ sample.
 8.4 Storing and Restoring a Calibration
 ---------------------------------------
 
-The host stores PHASE_OFFSET and the release cycles and sample ages of the
-four ports together with its own identifier of the image and the board. At
+The host stores PHASE_OFFSET, the release cycles and sample ages of the
+four ports and the RX_SKEW word of each port from section 8.5 together with
+its own identifier of the image and the board. At
 power-up the tick and the frame load from the static phases, which may lie
 in the keep-out, so that they can land on either of two edges. After every power-up the host
 therefore restores the calibration as follows before it uses the outputs.
@@ -699,6 +731,10 @@ therefore restores the calibration as follows before it uses the outputs.
    RX_RELEASE[i], because the arrivals depend on the datapath phase. Wait
    until STATUS.ENABLED reads 0xF, and check that bit 16 of each RX_RELEASE
    and STATUS.MARGIN_FAULT read 0.
+6. Write the stored RX_SKEW of each port, with VALID set. Each port
+   retrains once and places its data lanes from the skews. Wait until every
+   RX_PATTERN reads TRAINED set and PLACE_FAILED clear and STATUS.ENABLED
+   reads 0xF.
 
 A host reset keeps the PLL phases, R and d, so nothing need be restored
 after it. Receive, transmit, datapath and coefficient resets keep the
@@ -708,3 +744,37 @@ return to its static phase, so after its PLL_LOCK bit has dropped the host
 repeats section 8.2. A new image can move the anchors, the arrivals and the
 transmit read point, so a stored calibration is used only with the image it
 was made on, and sections 8.2 and 8.3 are repeated for every new image.
+
+8.5 Data-Lane Pattern Training
+------------------------------
+
+Only the frame lane is checked in traffic, so the bit alignment of the data
+lanes is trained once per board and image from a pattern that the
+transmitter board sends in its test mode, with its clock and frame as in
+traffic. The ramp suits every board. A fixed word serves when both of its
+halves differ from their own rotation by eight bits (for instance 0x1234
+on data_i and 0x5678 on data_q), and words such as 0xAAAA or 0x0000 are
+refused. The procedure runs on every port, and the ports may run it
+together.
+
+1. Wait until STATUS.LOCKED reads 0xF, after sections 8.2 and 8.3.
+2. Set the transmitter board to send the ramp on port i (I = n, Q = not n).
+3. Write RX_SKEW[i] with 0, then RX_PATTERN[i] with 2. The input is muted
+   and the port trains its data lanes, with TRAINING set.
+4. Wait until RX_PATTERN[i] reads TRAINED set, for at most 1 ms. A port
+   that does not set it does not receive the ramp on its data lanes, or
+   receives it beyond the trained skew of the functional specification,
+   section 15.4.
+5. Read RX_SKEW[i]. VALID must be set. Store the word.
+6. Write RX_PATTERN[i] with 2 again, which clears both RX_LANE_ERRORS of
+   the port. After the chosen test time, I_LOCKED and Q_LOCKED must read 1
+   and both RX_LANE_ERRORS of the port must read 0.
+7. Write RX_PATTERN[i] with 0, return the transmitter board to traffic and
+   wait until STATUS.ENABLED shows the port.
+
+The stored skews are board constants like the release settings. After every
+power-up section 8.4 step 6 writes them back, and no pattern is needed
+again until the image or the board changes. A cable from output j to input
+i with TX_PATTERN[j] and RX_PATTERN[i] both set to the ramp trains input i
+in the same way, and both set to PRBS-15 (3) measures the link's bit errors
+with the emulator alone.

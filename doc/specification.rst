@@ -707,6 +707,8 @@ with the capture window, does not move it. A step is clean when all eight
    and 14 to 113. The frame lane is set to this point and each data lane to
    the point less 14 steps (350 ps, the middle of the untrimmed skew range
    of section 15.4), each plus its signed trim register, clamped to 0..127.
+   When RX_SKEW of the port is valid, the data lanes are placed from their
+   stored skews instead (section 15.7).
 5. The bit slip b (0 to 3) that makes every frame word 1111 or 0000 is found.
    If b is 2 or 3, the word clock is moved by one edge-clock period (CLKDIVF
    ALIGNWD on ports 0 and 1, a PLL phase shift of 5 ns on ports 2 and 3) and
@@ -781,15 +783,271 @@ these limits from assumed device figures.
 =================================  ====================  ==========================================
 Quantity                           Limit                 Condition
 =================================  ====================  ==========================================
-Data to frame skew                 -100 ps to +800 ps    RX_TRIM zero
-Data to frame skew, trimmed        -700 ps to +800 ps    data trim round(-skew / 25 ps) when skew < 0
+Data to frame skew                 -100 ps to +800 ps    RX_TRIM zero, RX_SKEW not valid
+Data to frame skew, trimmed        -700 ps to +800 ps    data trim round(-skew / 25 ps) when skew < 0,
+                                                         RX_SKEW not valid
+Data to frame skew, trained        -2.4 ns to +4.9 ns    RX_SKEW valid from a pattern training
 Jitter                             100 ps peak to peak
 Clock duty-cycle error             +-100 ps              ports 0 and 1 (2 and 3 regenerate the clock)
 Clock to frame phase               any                   found by training
 =================================  ====================  ==========================================
 
-Beyond these limits a data lane is sampled in the neighbouring bit or at
-random near a transition. The port stays locked and raises no flag, and
-only that lane's data are wrong, because no check covers the data lanes. A
-frame lane beyond them counts frame errors and loses lock as in section
-15.1, and the input is muted as in section 15.3.
+Without valid skews a data lane beyond these limits is sampled in the
+neighbouring bit or at random near a transition. The port stays locked and
+raises no flag, and only that lane's data are wrong, because no check
+covers the data lanes in traffic. A frame lane beyond them counts frame
+errors and loses lock as in section 15.1, and the input is muted as in
+section 15.3.
+
+The trained limit follows from the bit offsets of section 15.7. A stored
+skew S from -400 to +200 half steps is placed at every training, whatever
+the frame lane's transition, and the skew at the pins is -S / 2 steps, so
+the range is 100 steps early to 200 steps late (-2.5 ns to +5.0 ns at the
+nominal 25 ps step). The table keeps four steps of that range for the
+error of the measured transitions. The limit is set in delay steps, so it
+scales with the device's step. With valid skews the data trims are not used
+and no data lane is clamped at either end of the delay range, which removes
+the clamp of negative trims at small frame settings.
+
+15.5 Pattern mode
+-----------------
+
+Traffic carries no redundancy, so a data lane's bit alignment is checked
+only while the sender sends a known pattern. Each receive port has a
+pattern mode, set by the host in RX_PATTERN (Wobbegong FCE Interface
+Specification, section 4). The patterns are below, for sample n of the
+stream, with every 16-bit value sent most significant bit first.
+
+============  ==============  ========================================================
+Pattern       RX_PATTERN      data_i and data_q
+============  ==============  ========================================================
+traffic       0               samples, no check
+fixed word    1               RX_PATTERN_WORD bits 15:0 on data_i and bits 31:16 on
+                              data_q, in every sample
+ramp          2               n mod 2^16 on data_i, its complement on data_q
+PRBS-15       3               the sequence s[k] = s[k-14] xor s[k-15] (x^15 + x^14 + 1)
+                              on data_i, without regard to sample boundaries, and its
+                              complement on data_q
+============  ==============  ========================================================
+
+In pattern mode the port writes every sample into its ring with the
+frame-good flag clear, so the check of section 15.3 fails and the input is
+muted, with MUTE_EVENT if it was enabled. Its frame lane trains, locks and
+counts frame errors exactly as in traffic, and LOCKED shows the frame lane.
+The data lanes are compared with the pattern (section 15.8) and, when the
+pattern trains and the port has no valid skews, trained (section 15.6).
+When the port returns to traffic, its next samples are written with their
+frame-good flag, and the input is enabled after 16 good entries as after a
+relock, so no sample from the pattern reaches an output. A port never
+leaves pattern mode by itself. The receive domain takes RX_PATTERN,
+RX_PATTERN_WORD and RX_SKEW through two synchronizer flops and uses a new
+value once two consecutive samples of it agree, within 100 ns of the write.
+
+Only a ramp, or a fixed word that differs from each of its fifteen
+rotations, trains alignment. A word equal to one of its rotations repeats
+within eight bits, so the test is ``word[15:8] != word[7:0]``, made for the
+data_i and the data_q word. A fixed word that fails it on either lane is
+refused. RX_PATTERN.REFUSED is then set and STICKY.PATTERN_REFUSED is set
+when REFUSED rises. The port stays in pattern mode, keeps its present data
+placement and counts errors against the word. A symmetric word such as
+0xAAAA matches at two bit offsets, and 0x0000 has no transition to scan, so
+either would train a wrong offset or never end. PRBS-15 never trains.
+
+15.6 Data-lane training
+-----------------------
+
+A port trains its data lanes in every training (section 15.1) that starts
+while it is in pattern mode with a trainable pattern and RX_SKEW.VALID is
+clear. A locked port that comes into this state, because the host selects
+the pattern or clears VALID, drops its lock and starts a training at step
+1, except for the 10.24 us after it has stored a result (see below). The
+data-lane steps are inserted into section 15.1 as follows, and
+RX_PATTERN.TRAINING is set from D1 until D5 ends or the training restarts.
+
+D1
+    In step 4 the frame lane is set to its point plus its trim as usual,
+    and both data lanes to step 0.
+
+D2
+    Lane data_i is scanned from step 0 upward with the steps of 15.1,
+    steps 2 and 3 (15 word cycles of wait, 32 words of capture, one cycle
+    of registered match and four of delay move, 52 word cycles a step), with
+    the frame's rule for the reference, the region and its end, and with
+    clean steps and rotations defined for the pattern below. Its
+    transition e_d (in steps, the half step kept) and its centre follow as
+    for the frame lane: c_d = 2 e_d - 100 if e_d >= 64, else 2 e_d + 100,
+    in half steps (28 to 227). Lane data_q is scanned next in the same way, while data_i stays
+    where its scan ended. A lane with no clean step or no region by step
+    127 restarts the training at step 1.
+
+D3
+    All three lanes are loaded again: the frame lane to its point plus its
+    trim, each data lane to floor(c_d / 2) with bit offset 0 and no trim.
+
+D4
+    Steps 5 and 6 of section 15.1 run, and the port locks.
+
+D5
+    The bit offset of each data lane is searched among -1, 0, +1 and +2,
+    in that order, both lanes together. For each candidate the lanes not
+    yet found take it and their checkers (section 15.8) start unlocked. A
+    lane whose checker then passes eight consecutive samples without a bit
+    error within 16 samples of the candidate's start keeps the candidate.
+    The search ends after the candidate at which both lanes have their
+    offset, and a lane left without one after +2 restarts the training at
+    step 1.
+
+D6
+    Each lane's skew against the frame lane's transition is stored as
+    S = c_d - 200 o - c_f in half steps, where o is the lane's offset and
+    c_f the frame lane's centre (2 e - 100 or 2 e + 100 from step 4,
+    before its trim). The port publishes both skews, RX_SKEW takes them
+    with VALID set (Wobbegong FCE Interface Specification, section 4),
+    TRAINING clears and TRAINED sets. The lanes stay where D3 and D5 put
+    them, which is where section 15.7 places them from S.
+
+The clean steps and rotations of D2 are taken on the lane's 16-bit blocks,
+as for the frame lane. With a fixed word a step is clean when all eight
+blocks of its capture are equal, and its rotation is that block. With the
+ramp a step is clean when the AND of the seven exclusive ORs of consecutive
+blocks has exactly one bit set, the position of the ramp's least
+significant bit, which is the only bit that changes in every sample, and
+its rotation is that position. In both cases the rotation one bit on from
+the reference is the reference rotated by one bit in the direction in which
+a longer delay moves the capture. The pattern itself is not checked in the
+scan, so D5 is what rejects a sender that sends another pattern: no
+candidate passes and the training restarts. A port whose sender never sends
+the chosen pattern therefore keeps restarting, with TRAINING set at times
+and LOCKED clear, until the host changes the pattern or sets VALID.
+
+After D6 the port does not restart for the unchanged state for 1,024 word
+cycles (10.24 us), which covers the trip of the result to RX_SKEW. A
+result lost on that trip, for instance by a host reset, leaves VALID clear,
+so the port trains again after that time.
+
+The offsets in D5 are told apart in every case. A trainable fixed word
+differs from each of its rotations, and a ramp read one to three bits late
+steps by 2, 4 or 8 from sample to sample, and one to three bits early by
+2^15, 2^14 or 2^13 (plus one at some samples), instead of by one. Any change of RX_PATTERN, RX_PATTERN_WORD or RX_SKEW seen during D1 to
+D5 restarts the training at step 1.
+
+A data-lane training is longer than a frame training by at most two scans
+(2 x 66.6 us), the lane loads (at most 508 word cycles) and the search (64
+samples, 2.56 us). A port whose frame lane meets section 15.4 and whose
+data lanes carry the pattern within the trained skew of section 15.4
+therefore sets TRAINED within 230 us of the start of its training.
+
+15.7 Placement from stored skews
+--------------------------------
+
+RX_SKEW holds each data lane's skew S against the frame lane's transition,
+in half delay steps with whole bits included (a bit is 200 half steps).
+While RX_SKEW.VALID is set, every training of the port, in traffic or in
+pattern mode, places the data lanes from it in step 4 instead of from the
+frame point and the trims. For each lane, with c_f the frame lane's centre
+of this training,
+
+.. code-block:: text
+
+   v     = c_f + S
+   o     = the integer for which 28 <= v + 200 o <= 227
+   point = floor( (v + 200 o) / 2 )                     14 to 113
+
+and the lane is set to point with bit offset o. A bit offset o takes the
+lane's sixteen bits of a sample o bit times later than the bits that the
+frame lane marks, because a delay longer by 100 steps captures every bit one
+bit time later. The offset can be -1, 0, +1 or +2. If either lane's o lies
+outside that range, the training cannot place the lane. It then does not
+declare lock, RX_PLACE_FAILURES counts once, RX_PATTERN.PLACE_FAILED is set and the
+training restarts at step 1, so a failing port counts once per training. A
+training that places both lanes clears PLACE_FAILED, and so does a training
+with VALID clear. TRAINED is set from the end of a training that placed the
+lanes from skews, its own in D6 or RX_SKEW's, until the next training
+starts.
+
+The frame point moves by about a bit (99 steps) when a retrain finds the
+transition on the other side of step 64, which a stored offset from the
+frame point would not follow. With e = 64.0 (c_f = 28, point 14) and lane
+data_i 600 ps early, the lane trains to c_d = 76 with o = 0, so S = +48. A
+later relock that reads e = 63.5 gives c_f = 227 (point 113), v = 275,
+o = -1 and point 37: the lane stays at the same delay, and its bits are
+taken one bit earlier to follow the frame lane's new bit. A lane placed at
+another offset than the one it trained at is 100 steps away from its trained
+point, so it is off its eye centre by the step error over 100 steps (250 ps
+at 10 %).
+
+A new RX_SKEW takes effect only at a training, so a locked port whose valid
+skews change (a new value with VALID set, or VALID cleared after its lanes
+were placed from skews) drops its lock and starts a training. A port that
+placed its lanes from its own result in D6 waits up to 10.24 us for RX_SKEW
+to take that result before it compares. The host restores stored skews after
+power-up by writing RX_SKEW with VALID set, and each port then retrains once.
+
+15.8 Bit-error checkers
+-----------------------
+
+Each data lane has a checker that compares the lane's samples, assembled at
+the lane's bit offset, with the port's pattern. A fixed word is compared
+directly. For the ramp and PRBS-15 the checker runs a local generator that
+it locks once and then runs freely, so a bit error counts exactly once and
+never disturbs the samples after it. On data_q the checker inverts the
+received bits for these two patterns. The generator follows the rules below.
+
+* Unlocked, the checker loads its generator from the received sample (the
+  seed). The next sample is compared with the generator's prediction (the
+  seed plus one for the ramp, the sixteen following bits of the sequence
+  for PRBS-15). With no bit error the checker is locked, otherwise that
+  sample becomes the new seed. A PRBS seed of sixteen zeros, after the
+  inversion on data_q, is not used, so a lane stuck at one level never
+  locks.
+* Locked, every sample is compared, and the generator runs on from its own
+  prediction. After 16 consecutive samples that each hold at least one bit
+  error, the checker is unlocked and the next sample is a seed.
+* The checker starts unlocked when the port locks, when the port's pattern
+  or word changes, and at every candidate of D5. With a fixed word it is
+  locked at once.
+
+RX_PATTERN bits 12 and 13 show whether the data_i and the data_q checker
+is locked. RX_LANE_ERRORS of a lane adds the bit errors of every sample that
+its checker compares while locked, while the port is locked, in pattern mode
+and not training its data lanes (TRAINING clear). The counters saturate at 2^32 - 1. A
+write to RX_PATTERN of the port clears both of its counters, in the receive
+domain within 100 ns of the write, whatever value is written. The counters
+are zero at power-up and keep their value through every reset of any
+domain. STICKY.LANE_ERROR of the port is set when either counter changes.
+
+A test over a chosen time writes RX_PATTERN, waits, and reads both
+counters. Every status and counter field reaches the host through the
+receive port's status snapshot, at most 200 ns old.
+
+16 Transmit Test Patterns
+=========================
+
+Each transmit port sends its traffic or, by host choice in TX_PATTERN, the
+fixed word of TX_PATTERN_WORD, the ramp or PRBS-15 of section 15.5 on its
+data lanes. Its clock and frame lanes are unchanged, and the output ring is
+read and TX_SLIPS counted as in traffic. The transmit domain takes
+TX_PATTERN and TX_PATTERN_WORD through two synchronizer flops and uses a
+new value once two consecutive samples of it agree. A new value takes
+effect at the start of the next frame, so every sample is either all
+traffic or all pattern, within 150 ns of the write.
+
+=============  ==============================================================
+Pattern        Samples from the change on
+=============  ==============================================================
+traffic        the output ring's samples
+fixed word     data_i TX_PATTERN_WORD bits 15:0, data_q bits 31:16
+ramp           data_i n mod 2^16 for the n-th sample of the pattern, counted
+               from 0, and data_q its complement
+PRBS-15        data_i s[0], s[1], ... with s[0] to s[14] all ones and
+               s[k] = s[k-14] xor s[k-15], s[0] in bit 15 of the first sample,
+               and data_q its complement
+=============  ==============================================================
+
+A change of TX_PATTERN starts the new pattern from its beginning (n = 0, or
+fifteen ones). A new TX_PATTERN_WORD in the fixed-word pattern takes effect
+at the next frame. A transmit reset sends nothing until the frame is
+aligned, as in traffic, and then starts the pattern from its beginning. A
+cable from output j to input i, with TX_PATTERN[j] and RX_PATTERN[i] set to
+the same pattern, trains input i and measures the link's bit errors with
+the emulator alone.
