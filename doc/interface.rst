@@ -77,7 +77,8 @@ PRBS-15     data_i carries the sequence of x^15 + x^14 + 1 continuously, most
 A transmit port changes pattern at a sample boundary. A receive port in
 pattern mode is muted (not enabled), trains its frame lane as in section 15
 of the functional specification, and compares each data lane with the
-pattern, counting bit errors in RX_LANE_ERRORS. A ramp, or a fixed word that
+pattern, counting bit errors in RX_LANE_ERRORS with a fixed word or
+PRBS-15. A ramp, or a fixed word that
 differs from each of its fifteen rotations, also trains the bit alignment of
 each data lane; any other fixed word is refused for training (STICKY bit
 PATTERN_REFUSED) and used for error counting only. The functional
@@ -229,8 +230,9 @@ Address        Name                Access  Content
                                            29:16 data_q. Bit 31 VALID: the skews place the
                                            data lanes at every training
 0x0040-0x0047  RX_LANE_ERRORS[k]   RO      bit errors against the pattern of port i = k / 2,
-                                           data_i for even k and data_q for odd k,
-                                           saturating at 0xFFFFFFFF
+                                           data_i for even k and data_q for odd k, counted
+                                           with a fixed word or PRBS-15. An addition past
+                                           0xFFFFFFFF is dropped, so it never wraps
 0x0048-0x004B  RX_PLACE_FAILURES   RO      trainings of port i that could not place a
                                            trained data lane in the delay range
 0x0050-0x0053  TX_PATTERN[j]       RW      bits 1:0 pattern of output j (0 traffic, 1 fixed
@@ -516,8 +518,9 @@ Training result reaches the host in the cycle of a     the write is kept and the
 write to that port's RX_SKEW                           port retrains from the written value
 RX_SKEW write before a training's result reaches the   the result replaces the written value
 host domain
-Training result reaches the host during a host reset   dropped, VALID stays clear and the port trains
-                                                       again 10.24 us after its result
+Training result reaches the host during a host reset   loaded at the first status snapshot after the
+                                                       reset, or the port trains again 10.24 us after
+                                                       its result when that is later
 RX_PATTERN write in the cycle of a lane error          the clear wins, the error of that sample is lost
 RX_PATTERN or TX_PATTERN write while the domain is     taken when the reset ends; a lane error clear is
 in reset                                               applied in reset
@@ -766,9 +769,10 @@ together.
    receives it beyond the trained skew of the functional specification,
    section 15.4.
 5. Read RX_SKEW[i]. VALID must be set. Store the word.
-6. Write RX_PATTERN[i] with 2 again, which clears both RX_LANE_ERRORS of
-   the port. After the chosen test time, I_LOCKED and Q_LOCKED must read 1
-   and both RX_LANE_ERRORS of the port must read 0.
+6. Set the transmitter board to PRBS-15 and write RX_PATTERN[i] with 3,
+   which also clears both RX_LANE_ERRORS of the port. After the chosen test
+   time, I_LOCKED and Q_LOCKED must read 1 and both RX_LANE_ERRORS of the
+   port must read 0. The ramp is not counted.
 7. Write RX_PATTERN[i] with 0, return the transmitter board to traffic and
    wait until STATUS.ENABLED shows the port.
 

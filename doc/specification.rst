@@ -786,7 +786,7 @@ Quantity                           Limit                 Condition
 Data to frame skew                 -100 ps to +800 ps    RX_TRIM zero, RX_SKEW not valid
 Data to frame skew, trimmed        -700 ps to +800 ps    data trim round(-skew / 25 ps) when skew < 0,
                                                          RX_SKEW not valid
-Data to frame skew, trained        -2.4 ns to +4.9 ns    RX_SKEW valid from a pattern training
+Data to frame skew, trained        -2.4 ns to +2.4 ns    RX_SKEW valid from a pattern training
 Jitter                             100 ps peak to peak
 Clock duty-cycle error             +-100 ps              ports 0 and 1 (2 and 3 regenerate the clock)
 Clock to frame phase               any                   found by training
@@ -800,11 +800,11 @@ errors and loses lock as in section 15.1, and the input is muted as in
 section 15.3.
 
 The trained limit follows from the bit offsets of section 15.7. A stored
-skew S from -400 to +200 half steps is placed at every training, whatever
+skew S from -200 to +200 half steps is placed at every training, whatever
 the frame lane's transition, and the skew at the pins is -S / 2 steps, so
-the range is 100 steps early to 200 steps late (-2.5 ns to +5.0 ns at the
-nominal 25 ps step). The table keeps four steps of that range for the
-error of the measured transitions. The limit is set in delay steps, so it
+the range is 100 steps early to 100 steps late (+-2.5 ns at the nominal
+25 ps step). The table keeps four steps of that range for the error of the
+measured transitions. The limit is set in delay steps, so it
 scales with the device's step. With valid skews the data trims are not used
 and no data lane is clamped at either end of the delay range, which removes
 the clamp of negative trims at small frame settings.
@@ -859,9 +859,10 @@ either would train a wrong offset or never end. PRBS-15 never trains.
 A port trains its data lanes in every training (section 15.1) that starts
 while it is in pattern mode with a trainable pattern and RX_SKEW.VALID is
 clear. A locked port that comes into this state, because the host selects
-the pattern or clears VALID, drops its lock and starts a training at step
-1, except for the 10.24 us after it has stored a result (see below). The
-data-lane steps are inserted into section 15.1 as follows, and
+the pattern or writes RX_SKEW with VALID clear, drops its lock and starts a
+training at step 1, except for the 10.24 us after it has stored a result
+(see below). The data-lane steps are inserted into section 15.1 as follows,
+and
 RX_PATTERN.TRAINING is set from D1 until D5 ends or the training restarts.
 
 D1
@@ -881,20 +882,20 @@ D2
     127 restarts the training at step 1.
 
 D3
-    All three lanes are loaded again: the frame lane to its point plus its
-    trim, each data lane to floor(c_d / 2) with bit offset 0 and no trim.
+    The data lanes are loaded again, each to floor(c_d / 2) with bit offset
+    0 and no trim, while the frame lane stays at its point.
 
 D4
     Steps 5 and 6 of section 15.1 run, and the port locks.
 
 D5
-    The bit offset of each data lane is searched among -1, 0, +1 and +2,
-    in that order, both lanes together. For each candidate the lanes not
+    The bit offset of each data lane is searched among -1, 0 and +1, in
+    that order, both lanes together. For each candidate the lanes not
     yet found take it and their checkers (section 15.8) start unlocked. A
-    lane whose checker then passes eight consecutive samples without a bit
-    error within 16 samples of the candidate's start keeps the candidate.
+    lane whose checker then passes eight consecutive good samples while
+    locked within 16 samples of the candidate's start keeps the candidate.
     The search ends after the candidate at which both lanes have their
-    offset, and a lane left without one after +2 restarts the training at
+    offset, and a lane left without one after +1 restarts the training at
     step 1.
 
 D6
@@ -909,10 +910,15 @@ D6
 The clean steps and rotations of D2 are taken on the lane's 16-bit blocks,
 as for the frame lane. With a fixed word a step is clean when all eight
 blocks of its capture are equal, and its rotation is that block. With the
-ramp a step is clean when the AND of the seven exclusive ORs of consecutive
-blocks has exactly one bit set, the position of the ramp's least
-significant bit, which is the only bit that changes in every sample, and
-its rotation is that position. In both cases the rotation one bit on from
+ramp a step is clean when the AND of the six exclusive ORs of consecutive
+blocks among the first seven has exactly one bit set, the position of the
+ramp's least significant bit, which is the only bit that changes in every
+sample, and when the two bits that follow it on the lane (bits 15 and 14 of
+the next sample) do not change in any of the seven blocks. Its rotation is
+that position. The second condition keeps noise near a transition, which
+leaves a single bit in the AND about once in five steps, from passing as a
+clean step. The eighth block is left out so that the result is registered
+before the decision. In both cases the rotation one bit on from
 the reference is the reference rotated by one bit in the direction in which
 a longer delay moves the capture. The pattern itself is not checked in the
 scan, so D5 is what rejects a sender that sends another pattern: no
@@ -926,14 +932,16 @@ result lost on that trip, for instance by a host reset, leaves VALID clear,
 so the port trains again after that time.
 
 The offsets in D5 are told apart in every case. A trainable fixed word
-differs from each of its rotations, and a ramp read one to three bits late
-steps by 2, 4 or 8 from sample to sample, and one to three bits early by
-2^15, 2^14 or 2^13 (plus one at some samples), instead of by one. Any change of RX_PATTERN, RX_PATTERN_WORD or RX_SKEW seen during D1 to
-D5 restarts the training at step 1.
+differs from each of its rotations. For the ramp the checker follows the
+least significant bit of each sample, which changes in every sample only at
+the right offset: a bit early, that place holds bit 1 of n, and a bit late,
+bit 15 of n + 1, and neither changes in two samples running. A write to
+RX_PATTERN or RX_PATTERN_WORD during D1 to D5 restarts the training at
+step 1, and so does a write to RX_SKEW at any time after step 4.
 
 A data-lane training is longer than a frame training by at most two scans
-(2 x 66.6 us), the lane loads (at most 508 word cycles) and the search (64
-samples, 2.56 us). A port whose frame lane meets section 15.4 and whose
+(2 x 66.6 us), the lane loads (at most 508 word cycles) and the search (48
+samples, 1.92 us). A port whose frame lane meets section 15.4 and whose
 data lanes carry the pattern within the trained skew of section 15.4
 therefore sets TRAINED within 230 us of the start of its training.
 
@@ -956,7 +964,7 @@ of this training,
 and the lane is set to point with bit offset o. A bit offset o takes the
 lane's sixteen bits of a sample o bit times later than the bits that the
 frame lane marks, because a delay longer by 100 steps captures every bit one
-bit time later. The offset can be -1, 0, +1 or +2. If either lane's o lies
+bit time later. The offset can be -1, 0 or +1. If either lane's o lies
 outside that range, the training cannot place the lane. It then does not
 declare lock, RX_PLACE_FAILURES counts once, RX_PATTERN.PLACE_FAILED is set and the
 training restarts at step 1, so a failing port counts once per training. A
@@ -976,45 +984,48 @@ another offset than the one it trained at is 100 steps away from its trained
 point, so it is off its eye centre by the step error over 100 steps (250 ps
 at 10 %).
 
-A new RX_SKEW takes effect only at a training, so a locked port whose valid
-skews change (a new value with VALID set, or VALID cleared after its lanes
-were placed from skews) drops its lock and starts a training. A port that
-placed its lanes from its own result in D6 waits up to 10.24 us for RX_SKEW
-to take that result before it compares. The host restores stored skews after
-power-up by writing RX_SKEW with VALID set, and each port then retrains once.
+A new RX_SKEW takes effect only at a training, so every write to RX_SKEW,
+and every result that the host domain loads into it, makes a port that has
+passed step 4 drop its lock and start a training. The one exception is the
+load of a port's own result from D6 within the 10.24 us after it, for which
+the port keeps its lock. The host restores stored skews after power-up by
+writing RX_SKEW with VALID set, and each port then retrains once.
 
 15.8 Bit-error checkers
 -----------------------
 
 Each data lane has a checker that compares the lane's samples, assembled at
-the lane's bit offset, with the port's pattern. A fixed word is compared
-directly. For the ramp and PRBS-15 the checker runs a local generator that
-it locks once and then runs freely, so a bit error counts exactly once and
-never disturbs the samples after it. On data_q the checker inverts the
-received bits for these two patterns. The generator follows the rules below.
+the lane's bit offset, with the port's pattern. A sample is good when it
+has no bit error, or for the ramp when its least significant bit differs
+from the previous sample's. The checker follows the rules below.
 
-* Unlocked, the checker loads its generator from the received sample (the
-  seed). The next sample is compared with the generator's prediction (the
-  seed plus one for the ramp, the sixteen following bits of the sequence
-  for PRBS-15). With no bit error the checker is locked, otherwise that
-  sample becomes the new seed. A PRBS seed of sixteen zeros, after the
-  inversion on data_q, is not used, so a lane stuck at one level never
-  locks.
-* Locked, every sample is compared, and the generator runs on from its own
-  prediction. After 16 consecutive samples that each hold at least one bit
-  error, the checker is unlocked and the next sample is a seed.
-* The checker starts unlocked when the port locks, when the port's pattern
-  or word changes, and at every candidate of D5. With a fixed word it is
-  locked at once.
+* With a fixed word every sample is compared with the word, and the checker
+  is always locked.
+* With PRBS-15 the checker runs a local generator that it locks once and
+  then runs freely, so a bit error counts exactly once and never disturbs
+  the samples after it. On data_q it inverts the received bits. Unlocked,
+  every sample is compared with the prediction from the fifteen bits before
+  it and then feeds the generator, and the first good sample that is not all
+  zero locks the checker, so a lane stuck at one level never locks. Locked,
+  the generator runs on from its own bits, and after 16 consecutive samples
+  that each hold a bit error the checker is unlocked.
+* With the ramp the checker follows only the least significant bit. It is
+  locked after a good sample and unlocked after any other, and it counts no
+  bit errors.
+* The checker starts unlocked when the port locks, at every write to
+  RX_PATTERN or RX_PATTERN_WORD and at every candidate of D5.
 
 RX_PATTERN bits 12 and 13 show whether the data_i and the data_q checker
 is locked. RX_LANE_ERRORS of a lane adds the bit errors of every sample that
-its checker compares while locked, while the port is locked, in pattern mode
-and not training its data lanes (TRAINING clear). The counters saturate at 2^32 - 1. A
-write to RX_PATTERN of the port clears both of its counters, in the receive
-domain within 100 ns of the write, whatever value is written. The counters
-are zero at power-up and keep their value through every reset of any
-domain. STICKY.LANE_ERROR of the port is set when either counter changes.
+its checker compares while locked, with a fixed word or PRBS-15, while the
+port is locked and not training its data lanes (TRAINING clear). The errors
+are added four bits at a time, and an addition that would pass 2^32 - 1 is
+dropped, so a full counter stops within three of 2^32 - 1 and never wraps.
+A write to RX_PATTERN of the port clears both of its counters, in the
+receive domain within 100 ns of the write, whatever value is written. The
+counters are zero at power-up and keep their value through every reset of
+any domain. STICKY.LANE_ERROR of the port is set when either counter
+changes.
 
 A test over a chosen time writes RX_PATTERN, waits, and reads both
 counters. Every status and counter field reaches the host through the
