@@ -92,7 +92,12 @@ module fce_top
   logic [131:0]     dp_status;
   logic [48:0]      coef_status;
   logic [33:0]      tx_status;
-  logic [3:0][57:0] rx_status;
+  logic [3:0][187:0] rx_status;
+  logic [3:0][62:0] rx_pattern_setting;
+  logic [3:0][2:0]  rx_setting_toggles;
+  logic [3:0]       rx_error_clear;
+  logic [3:0][33:0] tx_pattern_setting;
+  logic             tx_setting_toggle;
   logic [3:0]       pll_lock;
   logic             tx_word_clk;
   logic [3:0]       rx_word_clk;
@@ -111,6 +116,11 @@ module fce_top
     .release_cycle (release_cycle),
     .release_age   (release_age),
     .trim          (trim),
+    .rx_pattern_setting (rx_pattern_setting),
+    .rx_setting_toggles (rx_setting_toggles),
+    .rx_error_clear     (rx_error_clear),
+    .tx_pattern_setting (tx_pattern_setting),
+    .tx_setting_toggle  (tx_setting_toggle),
     .phase_select    (phase_select),
     .phase_direction (phase_direction),
     .phase_step_n    (phase_step_n),
@@ -167,6 +177,11 @@ module fce_top
   logic [3:0][15:0]  lock_count;
   logic [3:0][6:0]   delay_setting;
   logic [3:0][1:0]   slip;
+  logic [3:0][27:0]  skew_result;
+  logic [3:0]        result_toggle;
+  logic [3:0][4:0]   pattern_status;
+  logic [3:0][1:0][31:0] lane_errors;
+  logic [3:0][31:0]  place_failures;
   // Ports 0 and 1 have no PLL and tie their lock high
   /* verilator lint_off UNUSEDSIGNAL */
   logic [3:0]        rx_pll_locked;
@@ -178,7 +193,12 @@ module fce_top
     .word_clk(rx_word_clk[0]), .clock_toggle(clock_toggle[0]), .wr_ptr_gray(wr_ptr_gray[0]),
     .rd_addr(rd_addr[0]), .rd_data(rd_data[0]), .locked(locked[0]), .frame_errors(frame_errors[0]),
     .lock_count(lock_count[0]), .delay_setting(delay_setting[0]), .slip(slip[0]),
-    .pll_locked(rx_pll_locked[0])
+    .pll_locked(rx_pll_locked[0]),
+    .pattern_setting(rx_pattern_setting[0]), .setting_toggles(rx_setting_toggles[0]),
+    .error_clear(rx_error_clear[0]),
+    .skew_result(skew_result[0]), .result_toggle(result_toggle[0]),
+    .pattern_status(pattern_status[0]), .lane_errors(lane_errors[0]),
+    .place_failures(place_failures[0])
   );
 
   rx_port #(.PORT(1)) rx_port1 (
@@ -187,7 +207,12 @@ module fce_top
     .word_clk(rx_word_clk[1]), .clock_toggle(clock_toggle[1]), .wr_ptr_gray(wr_ptr_gray[1]),
     .rd_addr(rd_addr[1]), .rd_data(rd_data[1]), .locked(locked[1]), .frame_errors(frame_errors[1]),
     .lock_count(lock_count[1]), .delay_setting(delay_setting[1]), .slip(slip[1]),
-    .pll_locked(rx_pll_locked[1])
+    .pll_locked(rx_pll_locked[1]),
+    .pattern_setting(rx_pattern_setting[1]), .setting_toggles(rx_setting_toggles[1]),
+    .error_clear(rx_error_clear[1]),
+    .skew_result(skew_result[1]), .result_toggle(result_toggle[1]),
+    .pattern_status(pattern_status[1]), .lane_errors(lane_errors[1]),
+    .place_failures(place_failures[1])
   );
 
   rx_port #(.PORT(2)) rx_port2 (
@@ -196,7 +221,12 @@ module fce_top
     .word_clk(rx_word_clk[2]), .clock_toggle(clock_toggle[2]), .wr_ptr_gray(wr_ptr_gray[2]),
     .rd_addr(rd_addr[2]), .rd_data(rd_data[2]), .locked(locked[2]), .frame_errors(frame_errors[2]),
     .lock_count(lock_count[2]), .delay_setting(delay_setting[2]), .slip(slip[2]),
-    .pll_locked(rx_pll_locked[2])
+    .pll_locked(rx_pll_locked[2]),
+    .pattern_setting(rx_pattern_setting[2]), .setting_toggles(rx_setting_toggles[2]),
+    .error_clear(rx_error_clear[2]),
+    .skew_result(skew_result[2]), .result_toggle(result_toggle[2]),
+    .pattern_status(pattern_status[2]), .lane_errors(lane_errors[2]),
+    .place_failures(place_failures[2])
   );
 
   rx_port #(.PORT(3)) rx_port3 (
@@ -205,11 +235,17 @@ module fce_top
     .word_clk(rx_word_clk[3]), .clock_toggle(clock_toggle[3]), .wr_ptr_gray(wr_ptr_gray[3]),
     .rd_addr(rd_addr[3]), .rd_data(rd_data[3]), .locked(locked[3]), .frame_errors(frame_errors[3]),
     .lock_count(lock_count[3]), .delay_setting(delay_setting[3]), .slip(slip[3]),
-    .pll_locked(rx_pll_locked[3])
+    .pll_locked(rx_pll_locked[3]),
+    .pattern_setting(rx_pattern_setting[3]), .setting_toggles(rx_setting_toggles[3]),
+    .error_clear(rx_error_clear[3]),
+    .skew_result(skew_result[3]), .result_toggle(result_toggle[3]),
+    .pattern_status(pattern_status[3]), .lane_errors(lane_errors[3]),
+    .place_failures(place_failures[3])
   );
 
   for (genvar port = 0; port < PORTS; port++) begin : rx_status_words
-    assign rx_status[port] = {locked[port], slip[port], delay_setting[port], lock_count[port],
+    assign rx_status[port] = {lane_errors[port], place_failures[port], skew_result[port], result_toggle[port],
+                              pattern_status[port], locked[port], slip[port], delay_setting[port], lock_count[port],
                               frame_errors[port]};
   end
 
@@ -418,7 +454,9 @@ module fce_top
     .tx_clk_out  (tx_word_clk),
     .slip_count  (tx_slips),
     .margin_fault(tx_margin_fault),
-    .anchor_fault(tx_anchor_fault)
+    .anchor_fault(tx_anchor_fault),
+    .pattern_setting(tx_pattern_setting),
+    .setting_toggle (tx_setting_toggle)
   );
 
   assign tx_status = {tx_anchor_fault, tx_margin_fault, tx_slips};

@@ -71,7 +71,19 @@ module host_regs #(
   input  logic [31:0]      coef_saturations,
   input  logic [31:0]      tx_slips,
   input  logic [15:0]      coef_max_cycles,
-  input  logic [15:0]      sticky_set         // events from the snapshots
+  input  logic [27:0]      sticky_set,        // events from the snapshots
+
+  // Test patterns
+  output logic [3:0][62:0] rx_pattern_setting,  // {skew, word, pattern}
+  output logic [3:0][2:0]  rx_setting_toggles,  // {result load, skew write, pattern write}
+  output logic [3:0]       rx_error_clear,      // toggles
+  output logic [3:0][33:0] tx_pattern_setting,  // {word, pattern}
+  output logic             tx_setting_toggle,
+  input  logic [3:0]       result_load,
+  input  logic [3:0][27:0] result_value,
+  input  logic [3:0][4:0]  pattern_status,      // {q locked, i locked, place failed, trained, training}
+  input  logic [3:0][1:0][31:0] lane_errors,
+  input  logic [3:0][31:0] place_failures
 );
 
   // Register addresses
@@ -100,6 +112,13 @@ module host_regs #(
   localparam logic [13:0] A_RX_STATE         = 14'h0004;   // 0x0010 to 0x0013
   localparam logic [13:0] A_RX_FRAME_ERRORS  = 14'h0005;   // 0x0014 to 0x0017
   localparam logic [13:0] A_OUT_SATURATIONS  = 14'h0006;   // 0x0018 to 0x001B
+  localparam logic [13:0] A_RX_PATTERN       = 14'h000C;   // 0x0030 to 0x0033
+  localparam logic [13:0] A_RX_PATTERN_WORD  = 14'h000D;   // 0x0034 to 0x0037
+  localparam logic [13:0] A_RX_SKEW          = 14'h000E;   // 0x0038 to 0x003B
+  localparam logic [13:0] A_RX_PLACE_FAILS   = 14'h0012;   // 0x0048 to 0x004B
+  localparam logic [13:0] A_TX_PATTERN       = 14'h0014;   // 0x0050 to 0x0053
+  localparam logic [13:0] A_TX_PATTERN_WORD  = 14'h0015;   // 0x0054 to 0x0057
+  localparam logic [12:0] A_RX_LANE_ERRORS   = 13'h0008;   // 0x0040 to 0x0047
   localparam logic [6:0]  A_PROFILE          = 7'h08;      // 0x1000 to 0x11FF
 
   localparam logic [31:0] ID_VALUE           = 32'h46434531;
@@ -114,6 +133,7 @@ module host_regs #(
   localparam int S_PROTOCOL_ERROR   = 9;
   localparam int S_COMMAND_TIMEOUT  = 10;
   localparam int S_PHASE_REFUSED    = 11;
+  localparam int S_PATTERN_REFUSED  = 16;
 
   // ==========================================================================
   // Decode
@@ -123,6 +143,7 @@ module host_regs #(
   logic       profile_window;
   logic       write_control, write_soft_reset, write_sticky, write_idle_limit;
   logic       write_release, write_trim, write_profile;
+  logic       write_rx_pattern, write_rx_word, write_rx_skew, write_tx_pattern, write_tx_word;
   logic       write_phase_step, phase_refused;
 
   assign port             = bus_address[1:0];
@@ -134,6 +155,11 @@ module host_regs #(
   assign write_release    = bus_write && (bus_address[15:2] == A_RX_RELEASE);
   assign write_trim       = bus_write && (bus_address[15:2] == A_RX_TRIM);
   assign write_profile    = bus_write && profile_window;
+  assign write_rx_pattern = bus_write && (bus_address[15:2] == A_RX_PATTERN);
+  assign write_rx_word    = bus_write && (bus_address[15:2] == A_RX_PATTERN_WORD);
+  assign write_rx_skew    = bus_write && (bus_address[15:2] == A_RX_SKEW);
+  assign write_tx_pattern = bus_write && (bus_address[15:2] == A_TX_PATTERN);
+  assign write_tx_word    = bus_write && (bus_address[15:2] == A_TX_PATTERN_WORD);
 
   // ==========================================================================
   // Profile switch
@@ -185,7 +211,9 @@ module host_regs #(
   // ==========================================================================
 
   logic [6:0]  soft_reset_q = '0;
-  logic [15:0] sticky;
+  logic [27:0] sticky;
+  logic [3:0]  refused;
+  logic [3:0]  refused_last;
   logic [31:0] refused_writes;
   logic [31:0] timeout_count;
   logic [23:0] idle_limit_q;
@@ -207,7 +235,10 @@ module host_regs #(
       timeout_count  <= '0;
       idle_limit_q   <= IDLE_LIMIT_DEFAULT;
       reset_pending  <= 1'b0;
+      refused_last   <= '0;
     end else begin
+      refused_last <= refused;
+
       if (write_soft_reset) soft_reset_q <= bus_write_data[6:0];
       if (write_idle_limit) idle_limit_q <= bus_write_data[23:0];
 
@@ -218,13 +249,14 @@ module host_regs #(
       if (command_timeout) timeout_count    <= timeout_count + 1'b1;
 
       // A set in the same cycle as the clear wins
-      sticky <= (sticky & ~(write_sticky ? bus_write_data[15:0] : 16'h0000))
+      sticky <= (sticky & ~(write_sticky ? bus_write_data[27:0] : 28'h0))
               | sticky_set
-              | (16'(write_refused)  << S_WRITE_REFUSED)
-              | (16'(switch_refused) << S_SWITCH_REFUSED)
-              | (16'(protocol_error) << S_PROTOCOL_ERROR)
-              | (16'(command_timeout) << S_COMMAND_TIMEOUT)
-              | (16'(phase_refused)   << S_PHASE_REFUSED);
+              | (28'(write_refused)  << S_WRITE_REFUSED)
+              | (28'(switch_refused) << S_SWITCH_REFUSED)
+              | (28'(protocol_error) << S_PROTOCOL_ERROR)
+              | (28'(command_timeout) << S_COMMAND_TIMEOUT)
+              | (28'(phase_refused)   << S_PHASE_REFUSED)
+              | ({24'd0, refused & ~refused_last} << S_PATTERN_REFUSED);
     end
   end
 
@@ -241,6 +273,69 @@ module host_regs #(
       if (write_trim)    trim[port] <= {bus_write_data[22:16], bus_write_data[14:8], bus_write_data[6:0]};
     end
   end
+
+  // ==========================================================================
+  // Test patterns
+  // ==========================================================================
+
+  // Board constants and host choices, held from power-up through every
+  // later reset. A training result reaching the host loads RX_SKEW with
+  // VALID, unless the host writes that RX_SKEW in the same cycle.
+  logic [3:0][1:0]  rx_pattern;
+  logic [3:0][31:0] rx_word;
+  logic [3:0][28:0] rx_skew;
+  logic [3:0][1:0]  tx_pattern;
+  logic [3:0][31:0] tx_word;
+  logic [3:0]       clear_toggle = '0;
+  logic [3:0][2:0]  setting_toggle = '0;
+  logic             tx_toggle = 1'b0;
+  logic [3:0]       loaded;
+
+  always_ff @(posedge clk or posedge por_rst) begin
+    if (por_rst) begin
+      rx_pattern <= '0;
+      rx_word    <= '0;
+      rx_skew    <= '0;
+      tx_pattern <= '0;
+      tx_word    <= '0;
+    end else begin
+      if (write_rx_pattern) rx_pattern[port] <= bus_write_data[1:0];
+      if (write_rx_word)    rx_word[port]    <= bus_write_data;
+      if (write_tx_pattern) tx_pattern[port] <= bus_write_data[1:0];
+      if (write_tx_word)    tx_word[port]    <= bus_write_data;
+      for (int i = 0; i < 4; i++)
+        if (loaded[i]) rx_skew[i] <= {1'b1, result_value[i]};
+      if (write_rx_skew) rx_skew[port] <= {bus_write_data[31], bus_write_data[29:16], bus_write_data[13:0]};
+    end
+  end
+
+  // Every change flips a toggle, which the other domain follows with the
+  // value; a write to RX_PATTERN also clears the port's lane error counters
+  always_comb
+    for (int i = 0; i < 4; i++) loaded[i] = result_load[i] && !(write_rx_skew && port == 2'(i));
+
+  always_ff @(posedge clk) begin
+    if (write_rx_pattern)                  clear_toggle[port]      <= !clear_toggle[port];
+    if (write_rx_pattern || write_rx_word) setting_toggle[port][0] <= !setting_toggle[port][0];
+    if (write_rx_skew)                     setting_toggle[port][1] <= !setting_toggle[port][1];
+    for (int i = 0; i < 4; i++)
+      if (loaded[i]) setting_toggle[i][2] <= !setting_toggle[i][2];
+    if (write_tx_pattern || write_tx_word) tx_toggle <= !tx_toggle;
+  end
+
+  assign rx_setting_toggles = setting_toggle;
+  assign tx_setting_toggle  = tx_toggle;
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      rx_pattern_setting[i] = {rx_skew[i], rx_word[i], rx_pattern[i]};
+      tx_pattern_setting[i] = {tx_word[i], tx_pattern[i]};
+      refused[i]            = rx_pattern[i] == 2'd1 && (rx_word[i][15:8] == rx_word[i][7:0] ||
+                                                        rx_word[i][31:24] == rx_word[i][23:16]);
+    end
+  end
+
+  assign rx_error_clear = clear_toggle;
 
   // ==========================================================================
   // Anchor phase steps
@@ -299,15 +394,21 @@ module host_regs #(
   logic [31:0] read_value;
   logic [1:0]  read_port;
   logic [20:0] read_trim;
+  logic [4:0]  read_status;
+  logic [28:0] read_skew;
 
-  assign read_port = read_address[1:0];
-  assign read_trim = trim[read_port];
+  assign read_port   = read_address[1:0];
+  assign read_trim   = trim[read_port];
+  assign read_status = pattern_status[read_port];
+  assign read_skew   = rx_skew[read_port];
 
   always_comb begin
     read_value = '0;
     if (read_address[15:9] == A_PROFILE) begin
       if (!read_address[8])                read_value = pm_read_data;
       else if (read_address[7:6] != 2'b11) read_value = {14'd0, los_read_data};
+    end else if (read_address[15:3] == A_RX_LANE_ERRORS) begin
+      read_value = lane_errors[read_address[2:1]][read_address[0]];
     end else begin
       case (read_address[15:2])
         A_RX_RELEASE:      read_value = {14'd0, arrival_valid[read_port], margin_fault[read_port],
@@ -318,12 +419,19 @@ module host_regs #(
                                          2'd0, slip[read_port], 1'b0, delay_setting[read_port]};
         A_RX_FRAME_ERRORS: read_value = frame_errors[read_port];
         A_OUT_SATURATIONS: read_value = out_saturations[read_port];
+        A_RX_PATTERN:      read_value = {18'd0, read_status[4:2], refused[read_port], read_status[1:0],
+                                         6'd0, rx_pattern[read_port]};
+        A_RX_PATTERN_WORD: read_value = rx_word[read_port];
+        A_RX_SKEW:         read_value = {read_skew[28], 1'b0, read_skew[27:14], 2'd0, read_skew[13:0]};
+        A_RX_PLACE_FAILS:  read_value = place_failures[read_port];
+        A_TX_PATTERN:      read_value = {30'd0, tx_pattern[read_port]};
+        A_TX_PATTERN_WORD: read_value = tx_word[read_port];
         default: begin
           case (read_address)
             A_ID:               read_value = ID_VALUE;
             A_SOFT_RESET:       read_value = {25'd0, soft_reset_q};
             A_STATUS:           read_value = status_word;
-            A_STICKY:           read_value = {16'd0, sticky};
+            A_STICKY:           read_value = {4'd0, sticky};
             A_COEF_OVERRUNS:    read_value = coef_overruns;
             A_UPDATE_COUNT:     read_value = update_count;
             A_PROFILE_START:    read_value = profile_start;

@@ -23,6 +23,11 @@ module host_top #(
   output logic [3:0][2:0]  release_cycle,
   output logic [3:0]       release_age,
   output logic [3:0][20:0] trim,
+  output logic [3:0][62:0] rx_pattern_setting,  // {skew, word, pattern}, quasi-static
+  output logic [3:0][2:0]  rx_setting_toggles,  // {result load, skew write, pattern write}
+  output logic [3:0]       rx_error_clear,      // toggles, power-up-only flops
+  output logic [3:0][33:0] tx_pattern_setting,  // {word, pattern}, quasi-static
+  output logic             tx_setting_toggle,
 
   // Core PLL phase controls, registered, PHASESTEP per PLL (A, B)
   output logic [1:0]       phase_select,
@@ -74,6 +79,12 @@ module host_top #(
   //                                  54:48    delay_setting
   //                                  56:55    slip
   //                                  57       locked
+  //                                  62:58    pattern status {q locked, i locked,
+  //                                           place failed, trained, training}
+  //                                  63       result toggle
+  //                                  91:64    trained skews {data_q, data_i}
+  //                                  123:92   place failures
+  //                                  187:124  lane errors {data_q, data_i}
   //   pll_lock           none        3:0      core A, core B, upper left, lower left
 
   input  logic [131:0]     dp_status,
@@ -81,7 +92,7 @@ module host_top #(
   input  logic             tx_clk,
   input  logic [33:0]      tx_status,
   input  logic [3:0]       rx_clk,
-  input  logic [3:0][57:0] rx_status,
+  input  logic [3:0][187:0] rx_status,
   input  logic [3:0]       pll_lock
 );
 
@@ -119,6 +130,11 @@ module host_top #(
   } tx_word_t;
 
   typedef struct packed {
+    logic [1:0][31:0] lane_errors;
+    logic [31:0] place_failures;
+    logic [27:0] skew_result;
+    logic        result_toggle;
+    logic [4:0]  pattern_status;
     logic        locked;
     logic [1:0]  slip;
     logic [6:0]  delay_setting;
@@ -284,8 +300,9 @@ module host_top #(
   coef_word_t      coef_now, coef_incoming;
   tx_word_t        tx_now, tx_incoming;
   /* verilator lint_on UNUSEDSIGNAL */
-  rx_word_t [3:0]  rx_now;
+  rx_word_t [3:0]  rx_now, rx_incoming;
   logic            dp_load, coef_load, tx_load;
+  logic [3:0]      rx_load;
   logic [3:0]      rx_stale;
 
   /* verilator lint_off PINCONNECTEMPTY */
@@ -313,7 +330,7 @@ module host_top #(
     status_snapshot #(.WIDTH($bits(rx_word_t))) rx_snapshot (
       .src_clk(rx_clk[i]), .src_status(rx_status[i]),
       .dst_clk(usb_clk), .dst_rst(host_rst), .dst_status(rx_now[i]),
-      .dst_load(), .dst_incoming(), .dst_stale(rx_stale[i])
+      .dst_load(rx_load[i]), .dst_incoming(rx_incoming[i]), .dst_stale(rx_stale[i])
     );
   end
   /* verilator lint_on PINCONNECTEMPTY */
@@ -328,7 +345,8 @@ module host_top #(
   // Sticky events
   // ==========================================================================
 
-  logic [15:0] sticky_set;
+  logic [27:0] sticky_set;
+  logic [3:0]  result_load;
 
   always_comb begin
     sticky_set        = '0;
@@ -340,6 +358,11 @@ module host_top #(
     sticky_set[7]     = dp_load && dp_incoming.anchor_fault;
     sticky_set[8]     = tx_load && tx_incoming.anchor_fault;
     sticky_set[15:12] = dp_load ? dp_incoming.mute_event : 4'd0;
+    for (int i = 0; i < 4; i++) begin
+      sticky_set[20+i] = rx_load[i] && (rx_incoming[i].place_failures != rx_now[i].place_failures);
+      sticky_set[24+i] = rx_load[i] && (rx_incoming[i].lane_errors != rx_now[i].lane_errors);
+      result_load[i]   = !host_rst && rx_load[i] && (rx_incoming[i].result_toggle != rx_now[i].result_toggle);
+    end
   end
 
   // ==========================================================================
@@ -351,10 +374,18 @@ module host_top #(
   logic [3:0][1:0]  slip;
   logic [3:0][15:0] lock_count;
   logic [3:0][31:0] frame_errors;
+  logic [3:0][4:0]  pattern_status;
+  logic [3:0][1:0][31:0] lane_errors;
+  logic [3:0][31:0] place_failures;
+  logic [3:0][27:0] result_value;
 
   always_comb begin
     for (int i = 0; i < 4; i++) begin
       locked_shown[i]  = rx_now[i].locked && !rx_stale[i];
+      pattern_status[i] = rx_stale[i] ? 5'd0 : rx_now[i].pattern_status;
+      lane_errors[i]    = rx_now[i].lane_errors;
+      place_failures[i] = rx_now[i].place_failures;
+      result_value[i]   = rx_incoming[i].skew_result;
       delay_setting[i] = rx_now[i].delay_setting;
       slip[i]          = rx_now[i].slip;
       lock_count[i]    = rx_now[i].lock_count;
@@ -403,7 +434,11 @@ module host_top #(
     .coef_overruns(dp_now.overrun_count), .update_count(dp_now.update_count),
     .profile_start(dp_now.profile_start), .coef_saturations(coef_now.saturation_count),
     .tx_slips(tx_now.slip_count), .coef_max_cycles(coef_now.max_cycles),
-    .sticky_set(sticky_set)
+    .sticky_set(sticky_set),
+    .rx_pattern_setting(rx_pattern_setting), .rx_setting_toggles(rx_setting_toggles),
+    .rx_error_clear(rx_error_clear), .tx_pattern_setting(tx_pattern_setting),
+    .tx_setting_toggle(tx_setting_toggle), .result_load(result_load), .result_value(result_value),
+    .pattern_status(pattern_status), .lane_errors(lane_errors), .place_failures(place_failures)
   );
 
 endmodule

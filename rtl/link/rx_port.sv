@@ -21,7 +21,15 @@ module rx_port #(
   output logic [15:0] lock_count,
   output logic [6:0]  delay_setting,
   output logic [1:0]  slip,
-  output logic        pll_locked
+  output logic        pll_locked,
+  input  logic [62:0] pattern_setting,
+  input  logic [2:0]  setting_toggles,
+  input  logic        error_clear,
+  output logic [27:0] skew_result,
+  output logic        result_toggle,
+  output logic [4:0]  pattern_status,
+  output logic [1:0][31:0] lane_errors,
+  output logic [31:0] place_failures
 );
 
   localparam int LANES = 3;
@@ -245,7 +253,11 @@ module rx_port #(
     .clock_move(clock_move), .clock_move_done(clock_move_done),
     .sample_valid(sample_valid), .sample(sample), .locked(locked),
     .frame_errors(frame_errors), .lock_count(lock_count),
-    .delay_setting(delay_setting), .slip(slip)
+    .delay_setting(delay_setting), .slip(slip),
+    .setting(pattern_setting), .setting_toggles(setting_toggles), .error_clear(error_clear),
+    .result(skew_result),
+    .result_toggle(result_toggle), .pattern_status(pattern_status), .lane_errors(lane_errors),
+    .place_failures(place_failures)
   );
 
   rx_ring ring (

@@ -17,7 +17,15 @@ module rx_train (
   output logic [31:0]     frame_errors,
   output logic [15:0]     lock_count,
   output logic [6:0]      delay_setting,
-  output logic [1:0]      slip
+  output logic [1:0]      slip,
+  input  logic [62:0]     setting,           // quasi-static {skew, pattern word, pattern}
+  input  logic [2:0]      setting_toggles,   // {result load, skew write, pattern write}
+  input  logic            error_clear,       // toggle, power-up-only flops in the host
+  output logic [27:0]     result,            // trained skews {data_q, data_i}
+  output logic            result_toggle,
+  output logic [4:0]      pattern_status,    // {q locked, i locked, place failed, trained, training}
+  output logic [1:0][31:0] lane_errors,
+  output logic [31:0]     place_failures
 );
 
   localparam int LANES        = 3;
@@ -33,9 +41,12 @@ module rx_train (
   localparam int HALF_BIT     = 50;          // delay steps
   localparam int DATA_LEAD    = 14;          // delay steps, 350 ps
   localparam int ALIGN_WORDS  = 64;
+  localparam int BIT_HALVES   = 200;         // one bit in half steps
+  localparam int AWAIT_CYCLES = 1024;
 
   typedef enum logic [3:0] {
-    CLEAR, SETTLE, SCAN, STEP, LOAD, SET, SLIP_SETTLE, SLIP_SCAN, MOVE_CLOCK, FRAMING
+    CLEAR, SETTLE, SCAN, STEP, LOAD, SET, SLIP_SETTLE, SLIP_SCAN, MOVE_CLOCK, FRAMING,
+    LANE_DONE, PLACE
   } state_t;
 
   state_t state;
@@ -52,6 +63,17 @@ module rx_train (
       if (block == 16'((32'h0000FF00 >> r) | (32'h0000FF00 << (16 - r))))
         found = {1'b1, 4'(r)};
     return found;
+  endfunction
+
+  // Exactly one bit set, from four-bit groups
+  function automatic logic single_bit(input logic [15:0] value);
+    logic [3:0] any;
+    logic [3:0] many;
+    for (int g = 0; g < 4; g++) begin
+      any[g]  = |value[4*g +: 4];
+      many[g] = (value[4*g +: 4] & (value[4*g +: 4] - 4'd1)) != '0;
+    end
+    return (any != '0) && (many == '0) && ((any & (any - 4'd1)) == '0);
   endfunction
 
   // Sampling point plus a signed trim, held within the delay range
@@ -80,21 +102,84 @@ module rx_train (
   assign trim_stable = (trim_sync == trim_last);
 
   // ==========================================================================
+  // Pattern settings
+  // ==========================================================================
+
+  // The pattern, its words and the stored skews are held in the host, and
+  // each write or result load there flips its own toggle. The value is
+  // taken two cycles after a toggle is seen through its synchronizer, when
+  // it has settled for three word cycles, and the event acts on the same
+  // edge, so a checker restarts as its pattern changes.
+  logic [3:0]  toggle_sync;
+  logic [3:0]  toggle_seen = '0;
+  logic [3:0]  arrived;
+  logic [3:0]  written;
+  logic [1:0]  clearing;
+  logic [62:0] setting_used = '0;
+  logic        pattern_written;
+  logic        skew_written;
+  logic        result_taken;
+
+  cdc_sync #(.WIDTH(4), .STAGES(2)) sync_toggles (.clk(clk), .d({error_clear, setting_toggles}), .q(toggle_sync));
+
+  always_ff @(posedge clk) begin
+    toggle_seen <= toggle_sync;
+    arrived     <= toggle_sync ^ toggle_seen;
+    written     <= arrived;
+    clearing    <= {clearing[0], written[3]};
+    if (written[2:0] != '0) setting_used <= setting;
+  end
+
+  assign {result_taken, skew_written, pattern_written} = written[2:0];
+
+  logic [1:0]  pattern;
+  logic [15:0] word_i;
+  logic [15:0] word_q;
+  logic        skew_valid;
+  logic [13:0] skew_i;
+  logic [13:0] skew_q;
+  logic        train_request;
+
+  assign pattern    = setting_used[1:0];
+  assign word_i     = setting_used[17:2];
+  assign word_q     = setting_used[33:18];
+  assign skew_i     = setting_used[47:34];
+  assign skew_q     = setting_used[61:48];
+  assign skew_valid = setting_used[62];
+
+  // A fixed word equal to one of its rotations repeats within eight bits
+  assign train_request = !skew_valid && (pattern == 2'd2 ||
+                         (pattern == 2'd1 && word_i[15:8] != word_i[7:0] && word_q[15:8] != word_q[7:0]));
+
+  // ==========================================================================
   // Slipped words
   // ==========================================================================
 
   logic [LANES-1:0][3:0] previous;
+  logic [LANES-1:0][3:0] previous_old;
   logic [LANES-1:0][7:0] stream;
   logic [LANES-1:0][3:0] slipped;
   logic [3:0][3:0]       frame_candidate;
+  logic [LANES-1:0][1:0] offset;             // data lanes, bit offset plus one
+  logic [LANES-1:0][2:0] window;
 
   always_ff @(posedge clk) previous <= word;
+  always_ff @(posedge clk) previous_old <= previous;
+
+  // A data lane's bits are taken offset bits later than the frame's, from a
+  // 12-bit window; offset 0 takes the frame's bits. The window position is
+  // registered, a cycle behind the slip, which only changes before framing
+  // starts, and the slip is 0 or 1 whenever the words are used.
+  always_ff @(posedge clk)
+    for (int lane = 1; lane < LANES; lane++) window[lane] <= 3'd3 + 3'(slip[0]) + 3'(offset[lane]);
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
       stream[lane]  = {word[lane], previous[lane]};
       slipped[lane] = 4'(stream[lane] >> slip);
     end
+    for (int lane = 1; lane < LANES; lane++)
+      slipped[lane] = 4'({word[lane], previous[lane], previous_old[lane]} >> window[lane]);
     for (int b = 0; b < 4; b++) frame_candidate[b] = 4'(stream[0] >> b);
   end
 
@@ -113,6 +198,7 @@ module rx_train (
   logic [4:0]       first_rotation;
   logic [6:0]       region_start;
   logic [7:0]       edge_sum;
+  logic [7:0]       centre_half;
   logic [6:0]       centre;
   logic             centre_ready;
   logic [LANES-1:0][6:0] remaining;
@@ -125,6 +211,64 @@ module rx_train (
   logic             next_bit;
   logic             restart;
 
+  // Data-lane training
+  logic [1:0]       scan_lane;               // 0 frame, 1 data_i, 2 data_q
+  logic [3:0]       lane_bits;
+  logic [11:0]      lane_history;
+  logic [15:0]      lane_block;
+  logic [15:0]      lane_block_q;
+  logic [15:0]      lane_signature;
+  logic [15:0]      lane_previous;
+  logic [15:0]      lane_changed;
+  logic [15:0]      lane_reference;
+  logic             lane_consistent;
+  logic             lane_single;
+  logic             lane_next;
+  logic             lane_clean;
+  logic             found_clean;
+  logic             found_next;
+  logic             lane_training;
+  logic             reload;
+  logic [2:1][7:0]  lane_centre;
+  logic [7:0]       frame_centre;
+  logic             trained;
+  logic             place_failed;
+  logic             placed;
+  logic             from_skew;
+  logic             setting_restart;
+  logic             awaiting;
+  logic [9:0]       await_count;
+  logic             searching;
+  logic             computing;
+  logic [1:0]       candidate;
+  logic [3:0]       candidate_samples;
+  logic [2:1]       candidate_restart;
+  logic [2:1]       found;
+  logic [2:1]       lane_pass;
+  logic [2:1]       lane_locked;
+  logic [13:0]      result_i;
+  logic             sample_done;
+
+  // Skew arithmetic
+  logic             placing;
+  logic [1:0]       arithmetic_phase;
+  logic [1:0]       arithmetic_lane;
+  logic [14:0]      arithmetic_value;      // two's complement, half steps
+  logic [1:0]       arithmetic_offset;
+  logic [14:0]      addend;
+  logic             negate;
+  logic [15:0]      sum;
+  logic             below;
+  logic             above;
+  logic             stepping;
+  logic             upward;
+  logic             arithmetic_store;
+  logic [1:0]       stored_lane;
+  logic [13:0]      stored_value;
+  logic [1:0]       stored_offset;
+  logic             arithmetic_done;
+  logic             arithmetic_failed;
+
   // The frame lane's last 16 bits, oldest first; a scan of 32 words checks
   // eight aligned blocks against the rotation of the first. The rotation is
   // registered, which takes the pattern match off the path from the input
@@ -133,6 +277,31 @@ module rx_train (
   // timer cycles after the scan began, as it would without the register.
   assign block          = {history[11:0], word[0][0], word[0][1], word[0][2], word[0][3]};
   assign scan_clean     = consistent && block_rotation[4] && block_rotation == first_rotation;
+
+  // A data lane is scanned on the same timer, its blocks registered like the
+  // frame's rotation. A fixed word's signature is its first block, and every
+  // block must equal it. The ramp's signature is the AND of the differences
+  // of the first seven blocks, which leaves only the bit of n's least
+  // significant place; the eighth block is left out so that the flags are
+  // registered before the decision at the end of the scan. Noise near a
+  // transition can leave a single bit in that AND, so the two bits sent
+  // after the least significant one (bits 15 and 14 of the next sample,
+  // which hold still) must not have changed either.
+  assign lane_bits  = (scan_lane == 2'd2) ? word[2] : word[1];
+  assign lane_block = {lane_history, lane_bits[0], lane_bits[1], lane_bits[2], lane_bits[3]};
+  assign lane_clean = (pattern == 2'd1) ? lane_consistent && lane_block_q == lane_signature : lane_single;
+
+  always_ff @(posedge clk) begin
+    lane_history <= lane_block[11:0];
+    lane_block_q <= lane_block;
+    lane_single  <= single_bit(lane_signature) &&
+                    (({lane_signature[0], lane_signature[15:1]} | {lane_signature[1:0], lane_signature[15:2]}) &
+                     lane_changed) == '0;
+    lane_next    <= lane_signature == {lane_reference[0], lane_reference[15:1]};
+  end
+
+  assign found_clean = (scan_lane == 2'd0) ? scan_clean : lane_clean;
+  assign found_next  = (scan_lane == 2'd0) ? next_bit   : lane_next;
 
   always_ff @(posedge clk) block_rotation <= rotation_of(block);
 
@@ -147,8 +316,10 @@ module rx_train (
   // still from the end of SCAN, and LOAD waits one cycle for it
   // (centre_ready).
   always_ff @(posedge clk)
-    centre <= (edge_sum >= 8'(2 * (HALF_BIT + DATA_LEAD))) ? 7'((edge_sum - 8'(2 * HALF_BIT)) >> 1)
-                                                           : 7'((edge_sum + 8'(2 * HALF_BIT)) >> 1);
+    centre_half <= (edge_sum >= 8'(2 * (HALF_BIT + DATA_LEAD))) ? edge_sum - 8'(2 * HALF_BIT)
+                                                                : edge_sum + 8'(2 * HALF_BIT);
+
+  assign centre = centre_half[7:1];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -172,10 +343,22 @@ module rx_train (
       delay_setting  <= '0;
       clock_move     <= 1'b0;
       slip           <= '0;
+      scan_lane      <= '0;
+      lane_training  <= 1'b0;
+      reload         <= 1'b0;
+      trained        <= 1'b0;
+      place_failed   <= 1'b0;
+      placed         <= 1'b0;
+      from_skew      <= 1'b0;
+      searching      <= 1'b0;
+      computing      <= 1'b0;
+      offset         <= {LANES{2'd1}};
+      candidate_restart <= '0;
     end else begin
       history      <= block[11:0];
       clock_move   <= 1'b0;
-      centre_ready <= (state == LOAD);
+      centre_ready <= (state == LOAD || state == LANE_DONE);
+      candidate_restart <= '0;
 
       case (state)
 
@@ -188,6 +371,13 @@ module rx_train (
           step          <= '0;
           search        <= FIND_EYE;
           clock_moved   <= 1'b0;
+          scan_lane     <= '0;
+          lane_training <= 1'b0;
+          reload        <= 1'b0;
+          trained       <= 1'b0;
+          placed        <= 1'b0;
+          searching     <= 1'b0;
+          computing     <= 1'b0;
           timer         <= timer + 6'd1;
           if (timer == 6'd3) begin
             delay_loadn <= '1;
@@ -214,40 +404,57 @@ module rx_train (
             if (timer == 6'd3) first_rotation <= block_rotation;
             else if (block_rotation != first_rotation) consistent <= 1'b0;
             if (!block_rotation[4]) consistent <= 1'b0;
+
+            // Data lane blocks
+            lane_previous <= lane_block_q;
+            if (timer == 6'd3) begin
+              lane_signature  <= (pattern == 2'd1) ? lane_block_q : '1;
+              lane_changed    <= '0;
+              lane_consistent <= 1'b1;
+            end else if (pattern == 2'd1) begin
+              if (lane_block_q != lane_signature) lane_consistent <= 1'b0;
+            end else if (timer != 6'(CAPTURE - 1)) begin
+              lane_signature <= lane_signature & (lane_block_q ^ lane_previous);
+              lane_changed   <= lane_changed | (lane_block_q ^ lane_previous);
+            end
           end
           if (timer == 6'(CAPTURE - 1)) begin
             timer <= '0;
             state <= (step == 7'd127) ? CLEAR : STEP;
+            // The frame lane, then in a data-lane training each data lane
             case (search)
               FIND_EYE:
-                if (scan_clean) begin
-                  reference <= first_rotation[3:0];
-                  search    <= FIND_EDGE;
+                if (found_clean) begin
+                  reference      <= first_rotation[3:0];
+                  lane_reference <= lane_signature;
+                  search         <= FIND_EDGE;
                 end
               FIND_EDGE:
-                if (!scan_clean) begin
+                if (!found_clean) begin
                   region_start <= step;
                   search       <= FIND_END;
                   if (step == 7'd127) begin
                     edge_sum <= 8'd254;
-                    state    <= LOAD;
+                    state    <= (scan_lane == 2'd0) ? LOAD : LANE_DONE;
                   end
-                end else if (next_bit) begin
+                end else if (found_next) begin
                   edge_sum <= {step, 1'b0} - 8'd1;
-                  state    <= LOAD;
+                  state    <= (scan_lane == 2'd0) ? LOAD : LANE_DONE;
                 end else begin
-                  reference <= first_rotation[3:0];
+                  reference      <= first_rotation[3:0];
+                  lane_reference <= lane_signature;
                 end
               default:
-                if (scan_clean && next_bit) begin
+                if (found_clean && found_next) begin
                   edge_sum <= 8'(region_start) + 8'(step) - 8'd1;
-                  state    <= LOAD;
-                end else if (scan_clean) begin
-                  reference <= first_rotation[3:0];
-                  search    <= FIND_EDGE;
+                  state    <= (scan_lane == 2'd0) ? LOAD : LANE_DONE;
+                end else if (found_clean) begin
+                  reference      <= first_rotation[3:0];
+                  lane_reference <= lane_signature;
+                  search         <= FIND_EDGE;
                 end else if (step == 7'd127) begin
                   edge_sum <= 8'(region_start) + 8'd127;
-                  state    <= LOAD;
+                  state    <= (scan_lane == 2'd0) ? LOAD : LANE_DONE;
                 end
             endcase
           end
@@ -255,25 +462,84 @@ module rx_train (
 
         STEP: begin
           pulse <= pulse + 2'd1;
-          delay_move[0] <= (pulse < 2'd2);
+          delay_move[scan_lane] <= (pulse < 2'd2);
           if (pulse == 2'd3) begin
-            step          <= step + 7'd1;
-            delay_setting <= step + 7'd1;
-            state         <= SETTLE;
+            step  <= step + 7'd1;
+            state <= SETTLE;
+            if (scan_lane == 2'd0) delay_setting <= step + 7'd1;
+          end
+        end
+
+        // Data-lane scan done: keep its centre, then scan data_q or load all
+        // lanes
+        LANE_DONE: begin
+          if (centre_ready) begin
+            lane_centre[scan_lane] <= centre_half;
+            timer  <= '0;
+            step   <= '0;
+            search <= FIND_EYE;
+            if (scan_lane == 2'd1) begin
+              scan_lane <= 2'd2;
+              state     <= SETTLE;
+            end else begin
+              scan_lane <= 2'd0;
+              reload    <= 1'b1;
+              state     <= LOAD;
+            end
           end
         end
 
         // Step 4: half a bit from the middle of the region, data lanes DATA_LEAD
         // steps lower, plus each lane's trim
+        // With valid skews the data lanes are placed from them, in a
+        // data-lane training they first stay at step 0 for their scans, and
+        // after the scans only they are loaded again
         LOAD: begin
-          delay_loadn <= '0;
-          if (trim_stable && centre_ready) begin
-            remaining[0] <= trimmed(centre, trim_sync[6:0]);
-            for (int lane = 1; lane < LANES; lane++)
-              remaining[lane] <= trimmed(centre - 7'(DATA_LEAD), trim_sync[7*lane +: 7]);
-            delay_setting <= '0;
-            pulse         <= '0;
-            state         <= SET;
+          delay_loadn <= {2'b00, reload};
+          if (trim_stable && centre_ready && arrived[2:0] == '0 && written[2:0] == '0) begin
+            pulse  <= '0;
+            state  <= SET;
+            offset <= {LANES{2'd1}};
+            if (reload) begin
+              remaining[0] <= '0;
+              for (int lane = 1; lane < LANES; lane++) remaining[lane] <= lane_centre[lane][7:1];
+            end else begin
+              frame_centre  <= centre_half;
+              remaining[0] <= trimmed(centre, trim_sync[6:0]);
+              delay_setting <= '0;
+              placed        <= 1'b1;
+              from_skew     <= skew_valid;
+              if (skew_valid) begin
+                for (int lane = 1; lane < LANES; lane++) remaining[lane] <= '0;
+                state <= PLACE;
+              end else begin
+                place_failed <= 1'b0;
+                if (train_request) begin
+                  lane_training <= 1'b1;
+                  for (int lane = 1; lane < LANES; lane++) remaining[lane] <= '0;
+                end else begin
+                  for (int lane = 1; lane < LANES; lane++)
+                    remaining[lane] <= trimmed(centre - 7'(DATA_LEAD), trim_sync[7*lane +: 7]);
+                end
+              end
+            end
+          end
+        end
+
+        // Data lanes from the stored skews, data_i then data_q
+        PLACE: begin
+          if (arithmetic_done) begin
+            pulse <= '0;
+            state <= SET;
+          end
+          if (arithmetic_failed) begin
+            place_failed <= 1'b1;
+            timer        <= '0;
+            state        <= CLEAR;
+          end
+          if (arithmetic_store) begin
+            remaining[stored_lane] <= stored_value[7:1];
+            offset[stored_lane]    <= stored_offset;
           end
         end
 
@@ -289,6 +555,12 @@ module rx_train (
             if (remaining == '0) begin
               timer <= '0;
               state <= SLIP_SETTLE;
+              if (lane_training && !reload) begin
+                scan_lane <= 2'd1;
+                step      <= '0;
+                search    <= FIND_EYE;
+                state     <= SETTLE;
+              end
             end
           end
         end
@@ -329,7 +601,49 @@ module rx_train (
 
         // Step 6: framing and lock, until the frame monitor gives up
         FRAMING: begin
-          if (restart) begin
+          if (locked && from_skew && !lane_training) trained <= 1'b1;
+
+          // Step D5: bit offsets -1 to +1, sixteen samples each
+          if (lane_training && locked && !searching && !computing) begin
+            searching         <= 1'b1;
+            candidate         <= '0;
+            candidate_samples <= '0;
+            found             <= '0;
+            offset[2:1]       <= '0;
+            candidate_restart <= '1;
+          end
+          if (searching) begin
+            found <= found | lane_pass;
+            if (sample_done) candidate_samples <= candidate_samples + 4'd1;
+            if (sample_done && candidate_samples == 4'd15) begin
+              if ((found | lane_pass) == '1) begin
+                searching <= 1'b0;
+                computing <= 1'b1;
+              end else if (candidate == 2'd2) begin
+                timer <= '0;
+                state <= CLEAR;
+              end else begin
+                candidate <= candidate + 2'd1;
+                for (int lane = 1; lane < LANES; lane++)
+                  if (!found[lane] && !lane_pass[lane]) begin
+                    offset[lane]            <= candidate + 2'd1;
+                    candidate_restart[lane] <= 1'b1;
+                  end
+              end
+            end
+          end
+
+          // Step D6: skews against the frame's transition
+          if (arithmetic_store) result_i <= stored_value;
+          if (arithmetic_done && computing) begin
+            computing     <= 1'b0;
+            lane_training <= 1'b0;
+            trained       <= 1'b1;
+            from_skew     <= 1'b1;
+            result        <= {stored_value, result_i};
+          end
+
+          if (restart || setting_restart) begin
             timer <= '0;
             state <= CLEAR;
           end
@@ -338,6 +652,117 @@ module rx_train (
         default: state <= CLEAR;
 
       endcase
+
+      // A new skew restarts a placed training, and a new pattern a data-lane
+      // training
+      if (((skew_written || (result_taken && !awaiting)) && placed) || (pattern_written && lane_training)) begin
+        timer <= '0;
+        state <= CLEAR;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Skew arithmetic
+  // ==========================================================================
+
+  // One adder serves both data lanes in turn. A placement takes
+  // v = c_f + S and moves it by a bit into 28..227 half steps, which gives
+  // the bit offset; a result forms c_d - c_f and moves it back by the lane's
+  // offset, which gives S. The carry-in rides on bit 0 of a 16-bit add, and
+  // the bounds are decoded from the bits.
+  assign placing  = (state == PLACE);
+  assign below    = arithmetic_value[14] ||
+                    (arithmetic_value[13:5] == '0 && !(&arithmetic_value[4:2]));
+  assign above    = !arithmetic_value[14] &&
+                    (arithmetic_value[13:8] != '0 || (&arithmetic_value[7:5] && |arithmetic_value[4:2]));
+  assign upward   = placing ? below : (arithmetic_offset == 2'd0);
+  assign stepping = placing ? (below || above) : (arithmetic_offset != 2'd1);
+
+  always_comb begin
+    case (arithmetic_phase)
+      2'd1:    addend = {7'd0, frame_centre};
+      2'd3:    addend = {7'd0, (arithmetic_lane == 2'd2) ? lane_centre[2] : lane_centre[1]};
+      default: addend = 15'(BIT_HALVES);
+    endcase
+    negate = (arithmetic_phase == 2'd1) ? !placing : (arithmetic_phase == 2'd2) && !upward;
+  end
+
+  assign sum = {arithmetic_value, 1'b1} + {addend ^ {15{negate}}, negate};
+
+  logic unused_carry;
+  assign unused_carry = sum[0];
+
+  always_ff @(posedge clk) begin
+    arithmetic_store  <= 1'b0;
+    arithmetic_done   <= 1'b0;
+    arithmetic_failed <= 1'b0;
+    if (rst || !(placing || computing)) begin
+      arithmetic_phase <= '0;
+      arithmetic_lane  <= 2'd1;
+      arithmetic_value <= '0;
+    end else begin
+      case (arithmetic_phase)
+        2'd0: begin
+          if (placing) arithmetic_value <= (arithmetic_lane == 2'd2) ? {skew_q[13], skew_q} : {skew_i[13], skew_i};
+          arithmetic_offset <= placing ? 2'd1 : offset[arithmetic_lane];
+          arithmetic_phase  <= 2'd1;
+        end
+        2'd1: begin
+          arithmetic_value <= sum[15:1];
+          arithmetic_phase <= placing ? 2'd2 : 2'd3;
+        end
+        2'd3: begin
+          arithmetic_value <= sum[15:1];
+          arithmetic_phase <= 2'd2;
+        end
+        default: begin
+          if (stepping) begin
+            if (placing && arithmetic_offset != 2'd1) begin
+              arithmetic_failed <= 1'b1;
+              arithmetic_lane   <= 2'd3;
+            end else begin
+              arithmetic_value  <= sum[15:1];
+              arithmetic_offset <= upward ? arithmetic_offset + 2'd1 : arithmetic_offset - 2'd1;
+            end
+          end else if (arithmetic_lane == 2'd1) begin
+            arithmetic_store <= 1'b1;
+            stored_lane      <= arithmetic_lane;
+            stored_value     <= arithmetic_value[13:0];
+            stored_offset    <= arithmetic_offset;
+            arithmetic_lane  <= 2'd2;
+            arithmetic_phase <= 2'd0;
+            arithmetic_value <= '0;
+          end else if (arithmetic_lane == 2'd2) begin
+            arithmetic_store <= 1'b1;
+            stored_lane      <= arithmetic_lane;
+            stored_value     <= arithmetic_value[13:0];
+            stored_offset    <= arithmetic_offset;
+            arithmetic_done  <= 1'b1;
+            arithmetic_lane  <= 2'd3;
+          end
+        end
+      endcase
+    end
+  end
+
+  // ==========================================================================
+  // Restarts for new settings
+  // ==========================================================================
+
+  // A locked port trains again when a data-lane training is due, except for
+  // AWAIT_CYCLES after its own result while that is on the way to RX_SKEW
+  always_ff @(posedge clk) begin
+    setting_restart <= !lane_training && !awaiting && train_request;
+    if (rst || state == CLEAR) begin
+      awaiting    <= 1'b0;
+      await_count <= '0;
+    end else if (arithmetic_done && computing) begin
+      awaiting    <= 1'b1;
+      await_count <= '0;
+    end else if (awaiting) begin
+      await_count <= await_count + 10'd1;
+      if (result_taken || skew_written || await_count == 10'(AWAIT_CYCLES - 1)) awaiting <= 1'b0;
     end
   end
 
@@ -365,7 +790,6 @@ module rx_train (
   logic [3:0]  frame_expected;
   logic [2:0][8:0] error_age;
   logic [2:0][8:0] age_next;
-  logic        sample_done;
   logic        sample_good;
   logic [3:0]  nibble_i;
   logic [3:0]  nibble_q;
@@ -425,7 +849,7 @@ module rx_train (
       if (sample_done) begin
         error_age    <= age_next;
         sample_valid <= locked;
-        sample       <= {sample_good, sample_i[15:4], nibble_i, sample_q[15:4], nibble_q};
+        sample       <= {sample_good && pattern == 2'd0, sample_i[15:4], nibble_i, sample_q[15:4], nibble_q};
         if (sample_good) begin
           if (good_run == 7'(LOCK_SAMPLES - 1)) locked <= 1'b1;
           if (good_run != 7'(LOCK_SAMPLES)) good_run <= good_run + 7'd1;
@@ -457,5 +881,35 @@ module rx_train (
 
   assign frame_errors = error_count;
   assign lock_count   = lock_events;
+
+  logic [31:0] place_count  = '0;
+  logic        result_flip  = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (arithmetic_failed && state == PLACE) place_count <= place_count + 32'd1;
+    if (arithmetic_done && computing && state == FRAMING) result_flip <= !result_flip;
+  end
+
+  assign place_failures = place_count;
+  assign result_toggle  = result_flip;
+
+  // ==========================================================================
+  // Data-lane checkers
+  // ==========================================================================
+
+  // A clear comes with the RX_PATTERN write and acts two cycles after the
+  // new pattern, so no error of the old pattern is added after it
+  for (genvar lane = 1; lane < LANES; lane++) begin : checkers
+    rx_checker lane_checker (
+      .clk(clk), .pattern(pattern), .fixed_word((lane == 1) ? word_i : word_q),
+      .complement(lane == 2), .active(aligned), .position(word_index),
+      .nibble((lane == 1) ? nibble_i : nibble_q),
+      .restart(!locked || pattern_written || candidate_restart[lane]),
+      .count(locked && pattern != 2'd0 && !lane_training && !(train_request && !awaiting)), .clear(clearing[1]),
+      .locked(lane_locked[lane]), .pass(lane_pass[lane]), .errors(lane_errors[lane-1])
+    );
+  end
+
+  assign pattern_status = {lane_locked, place_failed, trained, lane_training};
 
 endmodule

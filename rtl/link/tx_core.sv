@@ -20,7 +20,9 @@ module tx_core
   output logic [3:0][3:0]    word_q,
   output logic [31:0]        slip_count,
   output logic               margin_fault,
-  output logic               anchor_fault
+  output logic               anchor_fault,
+  input  logic [3:0][33:0]   pattern_setting,  // quasi-static {word, pattern} per port
+  input  logic               setting_toggle    // flips with every write of pattern_setting
 );
 
   localparam int FRAME_CYCLES = 4;
@@ -145,23 +147,57 @@ module tx_core
   assign margin_fault = arrival_valid && distance != 2'd2;
 
   // ==========================================================================
+  // Test patterns
+  // ==========================================================================
+
+  // The settings are taken one cycle after their toggle is seen through the
+  // synchronizer, when they have settled for two word cycles
+  logic             toggle_sync;
+  logic             toggle_seen = 1'b0;
+  logic             setting_arrived;
+  logic [3:0][33:0] setting_used = '0;
+
+  cdc_sync #(.WIDTH(1), .STAGES(2)) sync_toggle (.clk(clk), .d(setting_toggle), .q(toggle_sync));
+
+  always_ff @(posedge clk) begin
+    toggle_seen     <= toggle_sync;
+    setting_arrived <= toggle_sync != toggle_seen;
+    if (setting_arrived) setting_used <= pattern_setting;
+  end
+
+  // ==========================================================================
   // Words
   // ==========================================================================
 
   // In frame cycle k the word registers take slice k of the frame, most
   // significant bit first and D0 first on the wire
-  function automatic logic [3:0] wire_order(input logic [15:0] value, input logic [1:0] slice);
-    logic [3:0] bits;
-    bits = value[4'd15 - {slice, 2'b00} -: 4];
+  function automatic logic [3:0] slice_of(input logic [15:0] value, input logic [1:0] slice);
+    return value[4'd15 - {slice, 2'b00} -: 4];
+  endfunction
+
+  function automatic logic [3:0] wire_order(input logic [3:0] bits);
     return {bits[0], bits[1], bits[2], bits[3]};
   endfunction
+
+  logic [3:0][3:0] nibble_i;
+  logic [3:0][3:0] nibble_q;
+
+  for (genvar port = 0; port < 4; port++) begin : patterns
+    tx_pattern generator (
+      .clk(clk), .rst(rst), .aligned(aligned), .frame_cycle(frame_cycle),
+      .next_pattern(setting_used[port][1:0]), .next_word(setting_used[port][33:2]),
+      .traffic_i(slice_of(frame_data[32*port+16 +: 16], frame_cycle)),
+      .traffic_q(slice_of(frame_data[32*port    +: 16], frame_cycle)),
+      .nibble_i(nibble_i[port]), .nibble_q(nibble_q[port])
+    );
+  end
 
   always_ff @(posedge clk) begin
     for (int port = 0; port < 4; port++) begin
       word_lane_clk[port] <= 4'b0101;
       word_frame[port]    <= (aligned && !frame_cycle[1]) ? 4'hF : 4'h0;
-      word_i[port]        <= aligned ? wire_order(frame_data[32*port+16 +: 16], frame_cycle) : '0;
-      word_q[port]        <= aligned ? wire_order(frame_data[32*port    +: 16], frame_cycle) : '0;
+      word_i[port]        <= aligned ? wire_order(nibble_i[port]) : '0;
+      word_q[port]        <= aligned ? wire_order(nibble_q[port]) : '0;
     end
   end
 

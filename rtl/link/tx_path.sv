@@ -19,7 +19,9 @@ module tx_path #(
   output logic             tx_clk_out,
   output logic [31:0]      slip_count,
   output logic             margin_fault,
-  output logic             anchor_fault
+  output logic             anchor_fault,
+  input  logic [3:0][33:0] pattern_setting,
+  input  logic             setting_toggle
 );
 
   logic eclk;
@@ -62,7 +64,8 @@ module tx_path #(
     .clk(word_clk), .rst(rst), .anchor(anchor), .align_word(align_word),
     .wr_ptr_gray(wr_ptr_gray), .rd_addr(rd_addr), .rd_data(rd_data),
     .word_lane_clk(word_lane_clk), .word_frame(word_frame), .word_i(word_i), .word_q(word_q),
-    .slip_count(slip_count), .margin_fault(margin_fault), .anchor_fault(anchor_fault)
+    .slip_count(slip_count), .margin_fault(margin_fault), .anchor_fault(anchor_fault),
+    .pattern_setting(pattern_setting), .setting_toggle(setting_toggle)
   );
 
   // ==========================================================================

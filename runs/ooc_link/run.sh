@@ -11,9 +11,10 @@ mkdir -p "$out"
 cd "$root"
 export TMPDIR=${TMPDIR:-/tmp}
 
-rtl="rtl/common/fce_pkg.sv rtl/common/cdc_sync.sv rtl/common/reset_sync.sv rtl/link/link_pkg.sv
-     rtl/link/rx_train.sv rtl/link/rx_ring.sv rtl/link/rx_release.sv rtl/link/out_ring.sv
-     rtl/link/tx_core.sv tests/unit/link/ooc_link.sv"
+rtl="rtl/common/fce_pkg.sv rtl/common/cdc_sync.sv rtl/common/reset_sync.sv rtl/common/toggle_rx.sv
+     rtl/link/link_pkg.sv rtl/link/rx_checker.sv rtl/link/rx_train.sv rtl/link/rx_ring.sv
+     rtl/link/rx_release.sv rtl/link/out_ring.sv rtl/link/tx_pattern.sv rtl/link/tx_core.sv
+     tests/unit/link/ooc_link.sv"
 
 # Word clocks at 133 MHz, datapath at 167 MHz
 cat > "$out/ooc.lpf" <<'LPF'

@@ -95,7 +95,7 @@ module link_place (
     .tx_eclk(tx_eclk), .tx_arst(!pll_a_locked), .anchor(tx_anchor),
     .pin_clk(tx_clk), .pin_frame(tx_frame), .pin_data_i(tx_data_i), .pin_data_q(tx_data_q),
     .tx_clk_out(tx_clk_out), .slip_count(slip_count), .margin_fault(margin_fault),
-    .anchor_fault(anchor_fault)
+    .anchor_fault(anchor_fault), .pattern_setting('0), .setting_toggle(1'b0)
   );
 
 endmodule
@@ -142,7 +142,8 @@ module rx_link #(
     .arst(clock_lost || dp_rst), .trim(21'd0), .word_clk(word_clk), .clock_toggle(clock_toggle),
     .wr_ptr_gray(wr_ptr_gray), .rd_addr(rd_addr), .rd_data(rd_data), .locked(locked),
     .frame_errors(frame_errors), .lock_count(lock_count), .delay_setting(delay_setting),
-    .slip(slip), .pll_locked(pll_locked)
+    .slip(slip), .pll_locked(pll_locked), .pattern_setting(63'd0), .setting_toggles(3'd0), .error_clear(1'b0),
+    .skew_result(), .result_toggle(), .pattern_status(), .lane_errors(), .place_failures()
   );
 
   rx_release release_ring (

@@ -7,7 +7,7 @@ set -euo pipefail
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 cd "$root"
 
-common="rtl/common/fce_pkg.sv rtl/common/cdc_sync.sv rtl/common/reset_sync.sv rtl/link/link_pkg.sv"
+common="rtl/common/fce_pkg.sv rtl/common/cdc_sync.sv rtl/common/reset_sync.sv rtl/common/toggle_rx.sv rtl/link/link_pkg.sv"
 rtl="$(ls rtl/link/*.sv | grep -v link_pkg) rtl/clocking/fce_clocks.sv"
 
 # PROCASSINIT is waived: power-up-only flops carry an initial value by the

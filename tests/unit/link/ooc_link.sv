@@ -17,6 +17,14 @@ module ooc_rx (
   output logic [15:0]     lock_count,
   output logic [6:0]      delay_setting,
   output logic [1:0]      slip,
+  input  logic [62:0]     setting,
+  input  logic [2:0]      setting_toggles,
+  input  logic            error_clear,
+  output logic [27:0]     result,
+  output logic            result_toggle,
+  output logic [4:0]      pattern_status,
+  output logic [1:0][31:0] lane_errors,
+  output logic [31:0]     place_failures,
   input  logic            dp_clk,
   input  logic            dp_rst,
   input  logic [2:0]      phase,
@@ -46,7 +54,9 @@ module ooc_rx (
     .clock_move(clock_move), .clock_move_done(clock_move_done),
     .sample_valid(sample_valid), .sample(ring_in), .locked(locked),
     .frame_errors(frame_errors), .lock_count(lock_count),
-    .delay_setting(delay_setting), .slip(slip)
+    .delay_setting(delay_setting), .slip(slip),
+    .setting(setting), .setting_toggles(setting_toggles), .error_clear(error_clear), .result(result), .result_toggle(result_toggle),
+    .pattern_status(pattern_status), .lane_errors(lane_errors), .place_failures(place_failures)
   );
 
   rx_ring ring (
@@ -80,7 +90,9 @@ module ooc_tx (
   output logic [3:0][3:0]  word_q,
   output logic [31:0]      slip_count,
   output logic             margin_fault,
-  output logic             anchor_fault
+  output logic             anchor_fault,
+  input  logic [3:0][33:0] pattern_setting,
+  input  logic             setting_toggle
 );
 
   logic [4:0]       wr_ptr_gray;
@@ -96,7 +108,8 @@ module ooc_tx (
     .clk(word_clk), .rst(word_rst), .anchor(anchor), .align_word(align_word),
     .wr_ptr_gray(wr_ptr_gray), .rd_addr(rd_addr), .rd_data(rd_data),
     .word_lane_clk(word_lane_clk), .word_frame(word_frame), .word_i(word_i), .word_q(word_q),
-    .slip_count(slip_count), .margin_fault(margin_fault), .anchor_fault(anchor_fault)
+    .slip_count(slip_count), .margin_fault(margin_fault), .anchor_fault(anchor_fault),
+    .pattern_setting(pattern_setting), .setting_toggle(setting_toggle)
   );
 
 endmodule

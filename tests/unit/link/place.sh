@@ -12,7 +12,7 @@ cd "$root"
 export TMPDIR=${TMPDIR:-/tmp}
 
 cells_bb=$(yosys-config --datdir)/ecp5/cells_bb.v
-rtl="rtl/common/fce_pkg.sv rtl/common/cdc_sync.sv rtl/common/reset_sync.sv rtl/link/link_pkg.sv
+rtl="rtl/common/fce_pkg.sv rtl/common/cdc_sync.sv rtl/common/reset_sync.sv rtl/common/toggle_rx.sv rtl/link/link_pkg.sv
      $(ls rtl/link/*.sv | grep -v link_pkg) rtl/clocking/fce_clocks.sv tests/unit/link/link_place.sv"
 
 grep -v "usb_" constraints/pins.lpf > "$out/link.lpf"

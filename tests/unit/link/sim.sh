@@ -14,7 +14,7 @@ out=${1:-$root/build/link/sim}
 mkdir -p "$out"
 cd "$root"
 
-rtl="rtl/common/fce_pkg.sv rtl/common/cdc_sync.sv rtl/common/reset_sync.sv rtl/link/link_pkg.sv
+rtl="rtl/common/fce_pkg.sv rtl/common/cdc_sync.sv rtl/common/reset_sync.sv rtl/common/toggle_rx.sv rtl/link/link_pkg.sv
      $(ls rtl/link/*.sv | grep -v link_pkg) rtl/clocking/fce_clocks.sv"
 bench="tests/unit/link/tb_link_tx.sv tests/unit/link/tb_link_sink.sv tests/top/tb_sampling_point.sv
        tests/unit/link/tb_link.sv"

@@ -151,7 +151,9 @@ module tb_link;
       .trim(trim[p]), .word_clk(word_clk[p]), .clock_toggle(clock_toggle[p]),
       .wr_ptr_gray(wr_ptr_gray[p]), .rd_addr(rd_addr[p]), .rd_data(rd_data[p]),
       .locked(locked[p]), .frame_errors(frame_errors[p]), .lock_count(lock_count[p]),
-      .delay_setting(delay_setting[p]), .slip(slip[p]), .pll_locked(pll_locked[p])
+      .delay_setting(delay_setting[p]), .slip(slip[p]), .pll_locked(pll_locked[p]),
+      .pattern_setting(63'd0), .setting_toggles(3'd0), .error_clear(1'b0), .skew_result(), .result_toggle(),
+      .pattern_status(), .lane_errors(), .place_failures()
     );
 
     if (p < 2) begin : capture
@@ -286,7 +288,7 @@ module tb_link;
     .tx_eclk(tx_eclk), .tx_arst(tx_arst), .anchor(tx_anchor),
     .pin_clk(tx_pin_clk), .pin_frame(tx_pin_frame), .pin_data_i(tx_pin_i), .pin_data_q(tx_pin_q),
     .tx_clk_out(tx_clk), .slip_count(tx_slips), .margin_fault(tx_margin_fault),
-    .anchor_fault(tx_anchor_fault)
+    .anchor_fault(tx_anchor_fault), .pattern_setting('0), .setting_toggle(1'b0)
   );
 
   for (genvar j = 0; j < 4; j++) begin : sink
