@@ -392,7 +392,9 @@ middle (0.42 ns at most for the transmit side).
 ------------------
 
 A reset of one receive domain restarts its training from step 1. Its ring
-pointer, frame error count and lock count survive. The datapath sees no new
+pointer, frame error count, lock count, lane error counts, place failure
+count and the pattern settings it has taken survive, and a data-lane
+training in progress starts again. The datapath sees no new
 ring entry at the next release check, mutes that input within one sample
 and raises MUTE_EVENT. The input is enabled again after 16 good samples,
 with its count starting from 1. Because the word clock is realigned (section
@@ -413,7 +415,8 @@ held low. After release the divider is aligned to the anchor and the frame
 counter loads on it, so the frames leave at the same reference phase as
 before and the output latency is unchanged. The output ring pointer written
 by the datapath survives, and the first frames may be counted in TX_SLIPS
-until the first read after alignment.
+until the first read after alignment. A test pattern starts from its
+beginning at the first whole frame after the alignment.
 
 5.3 Datapath domain
 -------------------
@@ -525,6 +528,28 @@ and section 4.1 checks them against the keep-out.
      - handshake snapshot
      - bus skew 16.7 ns
      - 1.91 ns
+   * - host, rx_i
+     - pattern write, skew write, result load and lane error clear toggles
+     - two flops each
+     - max delay 10 ns
+     - not yet routed
+   * - host, rx_i
+     - pattern, fixed words and stored skews, 63 bits
+     - taken two word cycles after a toggle is seen through its two flops,
+       a write at most every 67 ns per toggle
+     - bus skew and delay 20 ns
+     - not yet routed
+   * - rx_i, host
+     - pattern status, trained skews, result toggle, lane errors, place
+       failures, and two event bits
+     - fields of the receive status snapshot
+     - bus skew 16.7 ns
+     - not yet routed
+   * - host, tx
+     - test pattern toggle, patterns and fixed words, 136 bits
+     - toggle through two flops, fields taken one word cycle after it is seen
+     - bus skew and delay 10 ns
+     - not yet routed
    * - rx2, rx3 200 MHz, word clock
      - gearbox words
      - updated midway between word edges, held 10 ns
@@ -617,6 +642,16 @@ hard-cell controls of the receive ports are asynchronous inputs whose
 results the training ignores for 15 word cycles or more (15 before each
 scan, 16 before the bit slip). Their routed delays are
 listed for completeness.
+
+The pattern settings follow the project's toggle handshake in a form
+without a reset on either side. The host flips a power-up-only toggle with
+every write (and, for RX_SKEW, every training result that it loads), and
+the receiving domain follows the synchronized toggle at all times, so a
+write made while that domain is in reset or its clock is stopped is taken
+when the clock runs again. The value is taken two word cycles after the
+toggle is seen, when every bit launched with the toggle has arrived. Each
+toggle flips at most once per 67 ns (one BURST word), which the two
+synchronizer flops and the taking cycle resolve one by one.
 
 The bounds follow from the receiver's period and synchronizer depth. A Gray
 pointer changes once per 40 ns sample, so its bits may spread by far more

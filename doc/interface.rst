@@ -318,7 +318,7 @@ Bit    Name                Set when
 15:12  MUTE_EVENT          input i was muted
 19:16  PATTERN_REFUSED     port i's fixed word cannot train a data lane (section 2.4)
 23:20  PLACE_FAILED        a training of port i could not place a trained data lane
-27:24  LANE_ERROR          an RX_LANE_ERRORS counter of port i changed
+27:24  LANE_ERROR          bit errors of port i were counted in RX_LANE_ERRORS
 =====  ==================  ========================================================
 
 5 Profile Format
@@ -522,8 +522,9 @@ Training result reaches the host during a host reset   loaded at the first statu
                                                        reset, or the port trains again 10.24 us after
                                                        its result when that is later
 RX_PATTERN write in the cycle of a lane error          the clear wins, the error of that sample is lost
-RX_PATTERN or TX_PATTERN write while the domain is     taken when the reset ends; a lane error clear is
-in reset                                               applied in reset
+RX_PATTERN or TX_PATTERN write while the domain is     taken in reset, or when a stopped clock runs
+in reset                                               again, with a lane error clear; the pattern is
+                                                       used after the training or frame alignment
 Host soft reset written inside a transfer              takes effect after that command completes, and
                                                        the next byte is parsed as an opcode
 Write to a read-only or unlisted address               ignored

@@ -839,9 +839,12 @@ pattern trains and the port has no valid skews, trained (section 15.6).
 When the port returns to traffic, its next samples are written with their
 frame-good flag, and the input is enabled after 16 good entries as after a
 relock, so no sample from the pattern reaches an output. A port never
-leaves pattern mode by itself. The receive domain takes RX_PATTERN,
-RX_PATTERN_WORD and RX_SKEW through two synchronizer flops and uses a new
-value once two consecutive samples of it agree, within 100 ns of the write.
+leaves pattern mode by itself. The host flips a toggle with every write of
+RX_PATTERN or RX_PATTERN_WORD, another with every write of RX_SKEW and a
+third with every training result that it loads into RX_SKEW. The receive
+domain takes the port's settings two word cycles after a toggle has passed
+its two synchronizer flops, within 100 ns of the write, and also when the
+toggle flipped while the domain was in reset or its clock was stopped.
 
 Only a ramp, or a fixed word that differs from each of its fifteen
 rotations, trains alignment. A word equal to one of its rotations repeats
@@ -928,8 +931,8 @@ and LOCKED clear, until the host changes the pattern or sets VALID.
 
 After D6 the port does not restart for the unchanged state for 1,024 word
 cycles (10.24 us), which covers the trip of the result to RX_SKEW. A
-result lost on that trip, for instance by a host reset, leaves VALID clear,
-so the port trains again after that time.
+result that has not reached RX_SKEW by then leaves VALID clear, so the port
+trains again.
 
 The offsets in D5 are told apart in every case. A trainable fixed word
 differs from each of its rotations. For the ramp the checker follows the
@@ -1018,14 +1021,15 @@ from the previous sample's. The checker follows the rules below.
 RX_PATTERN bits 12 and 13 show whether the data_i and the data_q checker
 is locked. RX_LANE_ERRORS of a lane adds the bit errors of every sample that
 its checker compares while locked, with a fixed word or PRBS-15, while the
-port is locked and not training its data lanes (TRAINING clear). The errors
+port is locked and not training its data lanes (TRAINING clear, and no
+data-lane training due). The errors
 are added four bits at a time, and an addition that would pass 2^32 - 1 is
 dropped, so a full counter stops within three of 2^32 - 1 and never wraps.
 A write to RX_PATTERN of the port clears both of its counters, in the
 receive domain within 100 ns of the write, whatever value is written. The
 counters are zero at power-up and keep their value through every reset of
-any domain. STICKY.LANE_ERROR of the port is set when either counter
-changes.
+any domain. STICKY.LANE_ERROR of the port is set when bit errors are
+counted on either lane, and a clear does not set it.
 
 A test over a chosen time writes RX_PATTERN, waits, and reads both
 counters. Every status and counter field reaches the host through the
@@ -1037,11 +1041,12 @@ receive port's status snapshot, at most 200 ns old.
 Each transmit port sends its traffic or, by host choice in TX_PATTERN, the
 fixed word of TX_PATTERN_WORD, the ramp or PRBS-15 of section 15.5 on its
 data lanes. Its clock and frame lanes are unchanged, and the output ring is
-read and TX_SLIPS counted as in traffic. The transmit domain takes
-TX_PATTERN and TX_PATTERN_WORD through two synchronizer flops and uses a
-new value once two consecutive samples of it agree. A new value takes
-effect at the start of the next frame, so every sample is either all
-traffic or all pattern, within 150 ns of the write.
+read and TX_SLIPS counted as in traffic. The host flips a toggle with every
+write of TX_PATTERN or TX_PATTERN_WORD, and the transmit domain takes all
+four ports' settings one word cycle after the toggle has passed its two
+synchronizer flops. A new value takes effect at the start of the next frame,
+so every sample is either all traffic or all pattern, within 150 ns of the
+write.
 
 =============  ==============================================================
 Pattern        Samples from the change on

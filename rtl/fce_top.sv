@@ -92,7 +92,7 @@ module fce_top
   logic [131:0]     dp_status;
   logic [48:0]      coef_status;
   logic [33:0]      tx_status;
-  logic [3:0][187:0] rx_status;
+  logic [3:0][189:0] rx_status;
   logic [3:0][62:0] rx_pattern_setting;
   logic [3:0][2:0]  rx_setting_toggles;
   logic [3:0]       rx_error_clear;
@@ -180,6 +180,7 @@ module fce_top
   logic [3:0][27:0]  skew_result;
   logic [3:0]        result_toggle;
   logic [3:0][4:0]   pattern_status;
+  logic [3:0][1:0]   pattern_events;
   logic [3:0][1:0][31:0] lane_errors;
   logic [3:0][31:0]  place_failures;
   // Ports 0 and 1 have no PLL and tie their lock high
@@ -197,7 +198,7 @@ module fce_top
     .pattern_setting(rx_pattern_setting[0]), .setting_toggles(rx_setting_toggles[0]),
     .error_clear(rx_error_clear[0]),
     .skew_result(skew_result[0]), .result_toggle(result_toggle[0]),
-    .pattern_status(pattern_status[0]), .lane_errors(lane_errors[0]),
+    .pattern_status(pattern_status[0]), .pattern_events(pattern_events[0]), .lane_errors(lane_errors[0]),
     .place_failures(place_failures[0])
   );
 
@@ -211,7 +212,7 @@ module fce_top
     .pattern_setting(rx_pattern_setting[1]), .setting_toggles(rx_setting_toggles[1]),
     .error_clear(rx_error_clear[1]),
     .skew_result(skew_result[1]), .result_toggle(result_toggle[1]),
-    .pattern_status(pattern_status[1]), .lane_errors(lane_errors[1]),
+    .pattern_status(pattern_status[1]), .pattern_events(pattern_events[1]), .lane_errors(lane_errors[1]),
     .place_failures(place_failures[1])
   );
 
@@ -225,7 +226,7 @@ module fce_top
     .pattern_setting(rx_pattern_setting[2]), .setting_toggles(rx_setting_toggles[2]),
     .error_clear(rx_error_clear[2]),
     .skew_result(skew_result[2]), .result_toggle(result_toggle[2]),
-    .pattern_status(pattern_status[2]), .lane_errors(lane_errors[2]),
+    .pattern_status(pattern_status[2]), .pattern_events(pattern_events[2]), .lane_errors(lane_errors[2]),
     .place_failures(place_failures[2])
   );
 
@@ -239,14 +240,14 @@ module fce_top
     .pattern_setting(rx_pattern_setting[3]), .setting_toggles(rx_setting_toggles[3]),
     .error_clear(rx_error_clear[3]),
     .skew_result(skew_result[3]), .result_toggle(result_toggle[3]),
-    .pattern_status(pattern_status[3]), .lane_errors(lane_errors[3]),
+    .pattern_status(pattern_status[3]), .pattern_events(pattern_events[3]), .lane_errors(lane_errors[3]),
     .place_failures(place_failures[3])
   );
 
   for (genvar port = 0; port < PORTS; port++) begin : rx_status_words
     assign rx_status[port] = {lane_errors[port], place_failures[port], skew_result[port], result_toggle[port],
                               pattern_status[port], locked[port], slip[port], delay_setting[port], lock_count[port],
-                              frame_errors[port]};
+                              frame_errors[port], pattern_events[port]};
   end
 
   assign pll_lock = {rx_pll_locked[3], rx_pll_locked[2], pll_b_locked, pll_a_locked};

@@ -397,6 +397,16 @@ module host_regs #(
   logic [4:0]  read_status;
   logic [28:0] read_skew;
 
+  // The fixed words are read back from a distributed RAM copy written with
+  // the registers, which saves the read multiplexer of 256 register bits
+  logic [31:0] word_copy [8] = '{default: '0};
+  logic [31:0] word_read;
+
+  always_ff @(posedge clk)
+    if (write_rx_word || write_tx_word) word_copy[{write_tx_word, port}] <= bus_write_data;
+
+  assign word_read = word_copy[{!read_address[5], read_address[1:0]}];
+
   assign read_port   = read_address[1:0];
   assign read_trim   = trim[read_port];
   assign read_status = pattern_status[read_port];
@@ -421,11 +431,11 @@ module host_regs #(
         A_OUT_SATURATIONS: read_value = out_saturations[read_port];
         A_RX_PATTERN:      read_value = {18'd0, read_status[4:2], refused[read_port], read_status[1:0],
                                          6'd0, rx_pattern[read_port]};
-        A_RX_PATTERN_WORD: read_value = rx_word[read_port];
+        A_RX_PATTERN_WORD: read_value = word_read;
         A_RX_SKEW:         read_value = {read_skew[28], 1'b0, read_skew[27:14], 2'd0, read_skew[13:0]};
         A_RX_PLACE_FAILS:  read_value = place_failures[read_port];
         A_TX_PATTERN:      read_value = {30'd0, tx_pattern[read_port]};
-        A_TX_PATTERN_WORD: read_value = tx_word[read_port];
+        A_TX_PATTERN_WORD: read_value = word_read;
         default: begin
           case (read_address)
             A_ID:               read_value = ID_VALUE;

@@ -74,17 +74,19 @@ module host_top #(
   //   tx_status          tx_clk      31:0     slip_count
   //                                  32       margin_fault
   //                                  33       anchor_fault (event)
-  //   rx_status[i]       rx_clk[i]   31:0     frame_errors
-  //                                  47:32    lock_count
-  //                                  54:48    delay_setting
-  //                                  56:55    slip
-  //                                  57       locked
-  //                                  62:58    pattern status {q locked, i locked,
+  //   rx_status[i]       rx_clk[i]   0        lane errors counted (event)
+  //                                  1        place failure (event)
+  //                                  33:2     frame_errors
+  //                                  49:34    lock_count
+  //                                  56:50    delay_setting
+  //                                  58:57    slip
+  //                                  59       locked
+  //                                  64:60    pattern status {q locked, i locked,
   //                                           place failed, trained, training}
-  //                                  63       result toggle
-  //                                  91:64    trained skews {data_q, data_i}
-  //                                  123:92   place failures
-  //                                  187:124  lane errors {data_q, data_i}
+  //                                  65       result toggle
+  //                                  93:66    trained skews {data_q, data_i}
+  //                                  125:94   place failures
+  //                                  189:126  lane errors {data_q, data_i}
   //   pll_lock           none        3:0      core A, core B, upper left, lower left
 
   input  logic [131:0]     dp_status,
@@ -92,7 +94,7 @@ module host_top #(
   input  logic             tx_clk,
   input  logic [33:0]      tx_status,
   input  logic [3:0]       rx_clk,
-  input  logic [3:0][187:0] rx_status,
+  input  logic [3:0][189:0] rx_status,
   input  logic [3:0]       pll_lock
 );
 
@@ -140,10 +142,13 @@ module host_top #(
     logic [6:0]  delay_setting;
     logic [15:0] lock_count;
     logic [31:0] frame_errors;
+    logic        place_failure;
+    logic        lane_error;
   } rx_word_t;
 
   localparam int DP_EVENTS = 6;
   localparam int TX_EVENTS = 1;
+  localparam int RX_EVENTS = 2;
 
   // ==========================================================================
   // Resets
@@ -327,7 +332,7 @@ module host_top #(
   // A receive port whose clock has stopped sends no snapshots, and its stale
   // LOCKED bit is then shown as clear
   for (genvar i = 0; i < 4; i++) begin : g_rx
-    status_snapshot #(.WIDTH($bits(rx_word_t))) rx_snapshot (
+    status_snapshot #(.WIDTH($bits(rx_word_t)), .EVENTS(RX_EVENTS)) rx_snapshot (
       .src_clk(rx_clk[i]), .src_status(rx_status[i]),
       .dst_clk(usb_clk), .dst_rst(host_rst), .dst_status(rx_now[i]),
       .dst_load(rx_load[i]), .dst_incoming(rx_incoming[i]), .dst_stale(rx_stale[i])
@@ -359,8 +364,8 @@ module host_top #(
     sticky_set[8]     = tx_load && tx_incoming.anchor_fault;
     sticky_set[15:12] = dp_load ? dp_incoming.mute_event : 4'd0;
     for (int i = 0; i < 4; i++) begin
-      sticky_set[20+i] = rx_load[i] && (rx_incoming[i].place_failures != rx_now[i].place_failures);
-      sticky_set[24+i] = rx_load[i] && (rx_incoming[i].lane_errors != rx_now[i].lane_errors);
+      sticky_set[20+i] = rx_load[i] && rx_incoming[i].place_failure;
+      sticky_set[24+i] = rx_load[i] && rx_incoming[i].lane_error;
       result_load[i]   = !host_rst && rx_load[i] && (rx_incoming[i].result_toggle != rx_now[i].result_toggle);
     end
   end

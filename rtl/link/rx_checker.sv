@@ -15,6 +15,7 @@ module rx_checker (
   input  logic        clear,
   output logic        locked,
   output logic        pass,          // eight matching samples while locked
+  output logic        counted,       // errors added in this cycle
   output logic [31:0] errors
 );
 
@@ -126,6 +127,7 @@ module rx_checker (
     else if (!sum[32]) total <= sum[31:0];
   end
 
-  assign errors = total;
+  assign errors  = total;
+  assign counted = (weight != '0);
 
 endmodule

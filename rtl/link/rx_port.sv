@@ -28,6 +28,7 @@ module rx_port #(
   output logic [27:0] skew_result,
   output logic        result_toggle,
   output logic [4:0]  pattern_status,
+  output logic [1:0]  pattern_events,
   output logic [1:0][31:0] lane_errors,
   output logic [31:0] place_failures
 );
@@ -256,7 +257,7 @@ module rx_port #(
     .delay_setting(delay_setting), .slip(slip),
     .setting(pattern_setting), .setting_toggles(setting_toggles), .error_clear(error_clear),
     .result(skew_result),
-    .result_toggle(result_toggle), .pattern_status(pattern_status), .lane_errors(lane_errors),
+    .result_toggle(result_toggle), .pattern_status(pattern_status), .pattern_events(pattern_events), .lane_errors(lane_errors),
     .place_failures(place_failures)
   );
 

@@ -24,6 +24,7 @@ module rx_train (
   output logic [27:0]     result,            // trained skews {data_q, data_i}
   output logic            result_toggle,
   output logic [4:0]      pattern_status,    // {q locked, i locked, place failed, trained, training}
+  output logic [1:0]      pattern_events,    // {place failure, lane errors counted}
   output logic [1:0][31:0] lane_errors,
   output logic [31:0]     place_failures
 );
@@ -246,6 +247,7 @@ module rx_train (
   logic [2:1]       found;
   logic [2:1]       lane_pass;
   logic [2:1]       lane_locked;
+  logic [2:1]       lane_counted;
   logic [13:0]      result_i;
   logic             sample_done;
 
@@ -255,13 +257,15 @@ module rx_train (
   logic [1:0]       arithmetic_lane;
   logic [14:0]      arithmetic_value;      // two's complement, half steps
   logic [1:0]       arithmetic_offset;
-  logic [14:0]      addend;
-  logic             negate;
-  logic [15:0]      sum;
+  logic [3:0]       bit_index;
+  logic             carry;
+  logic             stepped;
+  logic             upward;
+  logic             addend_a;
+  logic             addend_b;
+  logic             carry_in;
   logic             below;
   logic             above;
-  logic             stepping;
-  logic             upward;
   logic             arithmetic_store;
   logic [1:0]       stored_lane;
   logic [13:0]      stored_value;
@@ -490,10 +494,9 @@ module rx_train (
         end
 
         // Step 4: half a bit from the middle of the region, data lanes DATA_LEAD
-        // steps lower, plus each lane's trim
-        // With valid skews the data lanes are placed from them, in a
-        // data-lane training they first stay at step 0 for their scans, and
-        // after the scans only they are loaded again
+        // steps lower, plus each lane's trim. With valid skews the data lanes
+        // are placed from them instead, and in a data-lane training they stay
+        // at step 0 for their scans and are loaded again after them.
         LOAD: begin
           delay_loadn <= {2'b00, reload};
           if (trim_stable && centre_ready && arrived[2:0] == '0 && written[2:0] == '0) begin
@@ -666,82 +669,97 @@ module rx_train (
   // Skew arithmetic
   // ==========================================================================
 
-  // One adder serves both data lanes in turn. A placement takes
-  // v = c_f + S and moves it by a bit into 28..227 half steps, which gives
-  // the bit offset; a result forms c_d - c_f and moves it back by the lane's
-  // offset, which gives S. The carry-in rides on bit 0 of a 16-bit add, and
-  // the bounds are decoded from the bits.
-  assign placing  = (state == PLACE);
-  assign below    = arithmetic_value[14] ||
-                    (arithmetic_value[13:5] == '0 && !(&arithmetic_value[4:2]));
-  assign above    = !arithmetic_value[14] &&
-                    (arithmetic_value[13:8] != '0 || (&arithmetic_value[7:5] && |arithmetic_value[4:2]));
-  assign upward   = placing ? below : (arithmetic_offset == 2'd0);
-  assign stepping = placing ? (below || above) : (arithmetic_offset != 2'd1);
+  // The sums are formed one bit a cycle, least significant first, because
+  // they are needed only once per training. A placement forms v = S + c_f
+  // and, when v lies outside 28..227 half steps, steps it by a bit (200 half
+  // steps) once, which gives the bit offset; a result forms c_d - c_f and
+  // steps it back by the lane's offset, which gives S.
+  localparam logic [14:0] BIT_UP   = 15'(BIT_HALVES);
+  localparam logic [14:0] BIT_DOWN = 15'(-BIT_HALVES);
+
+  function automatic logic bit_of(input logic [13:0] value, input logic [3:0] index);
+    return value[(index > 4'd13) ? 4'd13 : index];
+  endfunction
+
+  function automatic logic byte_bit(input logic [7:0] value, input logic [3:0] index);
+    return !index[3] && value[index[2:0]];
+  endfunction
+
+  assign placing = (state == PLACE);
+  assign below   = arithmetic_value[14] ||
+                   (arithmetic_value[13:5] == '0 && !(&arithmetic_value[4:2]));
+  assign above   = !arithmetic_value[14] &&
+                   (arithmetic_value[13:8] != '0 || (&arithmetic_value[7:5] && |arithmetic_value[4:2]));
 
   always_comb begin
-    case (arithmetic_phase)
-      2'd1:    addend = {7'd0, frame_centre};
-      2'd3:    addend = {7'd0, (arithmetic_lane == 2'd2) ? lane_centre[2] : lane_centre[1]};
-      default: addend = 15'(BIT_HALVES);
-    endcase
-    negate = (arithmetic_phase == 2'd1) ? !placing : (arithmetic_phase == 2'd2) && !upward;
+    if (arithmetic_phase == 2'd0) begin
+      if (placing) addend_a = (arithmetic_lane == 2'd2) ? bit_of(skew_q, bit_index) : bit_of(skew_i, bit_index);
+      else         addend_a = (arithmetic_lane == 2'd2) ? byte_bit(lane_centre[2], bit_index)
+                                                        : byte_bit(lane_centre[1], bit_index);
+      addend_b = byte_bit(frame_centre, bit_index) ^ !placing;
+      carry_in = !placing;
+    end else begin
+      addend_a = arithmetic_value[0];
+      addend_b = upward ? BIT_UP[bit_index] : BIT_DOWN[bit_index];
+      carry_in = 1'b0;
+    end
   end
 
-  assign sum = {arithmetic_value, 1'b1} + {addend ^ {15{negate}}, negate};
-
-  logic unused_carry;
-  assign unused_carry = sum[0];
-
   always_ff @(posedge clk) begin
+    logic c;
     arithmetic_store  <= 1'b0;
     arithmetic_done   <= 1'b0;
     arithmetic_failed <= 1'b0;
     if (rst || !(placing || computing)) begin
-      arithmetic_phase <= '0;
-      arithmetic_lane  <= 2'd1;
-      arithmetic_value <= '0;
+      arithmetic_phase  <= '0;
+      arithmetic_lane   <= 2'd1;
+      arithmetic_offset <= 2'd1;
+      bit_index         <= '0;
+      stepped           <= 1'b0;
     end else begin
+      c = (bit_index == '0) ? carry_in : carry;
       case (arithmetic_phase)
-        2'd0: begin
-          if (placing) arithmetic_value <= (arithmetic_lane == 2'd2) ? {skew_q[13], skew_q} : {skew_i[13], skew_i};
-          arithmetic_offset <= placing ? 2'd1 : offset[arithmetic_lane];
-          arithmetic_phase  <= 2'd1;
-        end
-        2'd1: begin
-          arithmetic_value <= sum[15:1];
-          arithmetic_phase <= placing ? 2'd2 : 2'd3;
-        end
-        2'd3: begin
-          arithmetic_value <= sum[15:1];
-          arithmetic_phase <= 2'd2;
-        end
-        default: begin
-          if (stepping) begin
-            if (placing && arithmetic_offset != 2'd1) begin
-              arithmetic_failed <= 1'b1;
-              arithmetic_lane   <= 2'd3;
-            end else begin
-              arithmetic_value  <= sum[15:1];
-              arithmetic_offset <= upward ? arithmetic_offset + 2'd1 : arithmetic_offset - 2'd1;
-            end
-          end else if (arithmetic_lane == 2'd1) begin
-            arithmetic_store <= 1'b1;
-            stored_lane      <= arithmetic_lane;
-            stored_value     <= arithmetic_value[13:0];
-            stored_offset    <= arithmetic_offset;
-            arithmetic_lane  <= 2'd2;
-            arithmetic_phase <= 2'd0;
-            arithmetic_value <= '0;
-          end else if (arithmetic_lane == 2'd2) begin
-            arithmetic_store <= 1'b1;
-            stored_lane      <= arithmetic_lane;
-            stored_value     <= arithmetic_value[13:0];
-            stored_offset    <= arithmetic_offset;
-            arithmetic_done  <= 1'b1;
-            arithmetic_lane  <= 2'd3;
+
+        // Sum passes, fifteen bits
+        2'd0, 2'd2: begin
+          arithmetic_value <= {addend_a ^ addend_b ^ c, arithmetic_value[14:1]};
+          carry            <= (addend_a && addend_b) || (c && (addend_a || addend_b));
+          bit_index        <= bit_index + 4'd1;
+          if (bit_index == 4'd14) begin
+            bit_index        <= '0;
+            arithmetic_phase <= 2'd1;
+            if (arithmetic_phase == 2'd0 && !placing) arithmetic_offset <= offset[arithmetic_lane];
           end
         end
+
+        // Bounds, a step by a bit, or the lane's result
+        2'd1: begin
+          if (placing && (below || above) && stepped) begin
+            arithmetic_failed <= 1'b1;
+            arithmetic_phase  <= 2'd3;
+          end else if (!stepped && (placing ? (below || above) : arithmetic_offset != 2'd1)) begin
+            stepped          <= 1'b1;
+            upward           <= placing ? below : (arithmetic_offset == 2'd0);
+            arithmetic_phase <= 2'd2;
+            if (placing) arithmetic_offset <= below ? 2'd2 : 2'd0;
+          end else begin
+            arithmetic_store <= 1'b1;
+            stored_lane      <= arithmetic_lane;
+            stored_value     <= arithmetic_value[13:0];
+            stored_offset    <= arithmetic_offset;
+            stepped          <= 1'b0;
+            arithmetic_offset <= 2'd1;
+            if (arithmetic_lane == 2'd1) begin
+              arithmetic_lane  <= 2'd2;
+              arithmetic_phase <= 2'd0;
+            end else begin
+              arithmetic_done  <= 1'b1;
+              arithmetic_phase <= 2'd3;
+            end
+          end
+        end
+
+        default: ;
       endcase
     end
   end
@@ -906,10 +924,12 @@ module rx_train (
       .nibble((lane == 1) ? nibble_i : nibble_q),
       .restart(!locked || pattern_written || candidate_restart[lane]),
       .count(locked && pattern != 2'd0 && !lane_training && !(train_request && !awaiting)), .clear(clearing[1]),
-      .locked(lane_locked[lane]), .pass(lane_pass[lane]), .errors(lane_errors[lane-1])
+      .locked(lane_locked[lane]), .pass(lane_pass[lane]), .counted(lane_counted[lane]),
+      .errors(lane_errors[lane-1])
     );
   end
 
   assign pattern_status = {lane_locked, place_failed, trained, lane_training};
+  assign pattern_events = {arithmetic_failed && state == PLACE, lane_counted != '0};
 
 endmodule

@@ -83,7 +83,7 @@ module tb_host_top;
   logic [131:0]     dp_status;
   logic [48:0]      coef_status;
   logic [33:0]      tx_status;
-  logic [3:0][187:0] rx_status;
+  logic [3:0][189:0] rx_status;
   logic [3:0]       pll_lock = 4'b0000;
 
   host_top dut (
