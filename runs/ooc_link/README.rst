@@ -179,6 +179,63 @@ link unit bench and failed four top-level CI cases (``link_centre``,
 with the final version. The transmit figures and the datapath clock of both
 tops stayed above 167 MHz.
 
+2.5 Pattern mode, data-lane training and test patterns
+-------------------------------------------------------
+
+Release 1.2 adds the receive pattern mode, the data-lane training with
+stored skews, the two lane checkers per port and the transmit test patterns
+(functional specification, sections 15.5 to 16). ``run.sh`` now reads the
+new files and gives the pattern settings, toggles and results as ports of
+the two tops, so that nothing is trimmed away. It was run with its four
+seeds on commit ``fb148bc``. Every seed meets both clocks on both tops.
+
+=====  ==================  ==================  ==================  ==================
+Seed   ooc_rx word_clk     ooc_rx dp_clk       ooc_tx word_clk     ooc_tx dp_clk
+=====  ==================  ==================  ==================  ==================
+1      147.62 MHz          232.34 MHz          181.88 MHz          475.06 MHz
+2      147.12 MHz          231.80 MHz          215.89 MHz          421.76 MHz
+3      151.58 MHz          232.23 MHz          184.43 MHz          463.39 MHz
+4      151.84 MHz          256.28 MHz          191.17 MHz          426.26 MHz
+=====  ==================  ==================  ==================  ==================
+
+The receive word clock lost 20 MHz against section 2.4 (147.1 MHz at worst
+against 166.8 MHz) and keeps 14 MHz over the 133 MHz target. Its worst path
+on seed 2 is still the training's own step 4, from the registered centre
+through the data-lane offset and the trim clamp into the lane counters
+(6.79 ns, 3.90 ns of it routing), which the pattern logic has lengthened by
+making the port larger and spreading it. The skew arithmetic is formed one bit a cycle,
+the window position of the data lanes and the checkers' error weights are
+registered, and the ramp and fixed-word signatures are registered before the
+scan's decision, so none of the new logic is on the path. The datapath clock
+of ``ooc_rx`` is unchanged, because the release logic did not change.
+
+The new logic is larger than its budget of 2,000 LUTs for the whole change.
+The table below gives ``synth_ecp5 -nowidelut`` cell counts before and after
+(the base is commit ``42db991``). A CCU2C counts as two LUTs.
+
+=================================  ==============  ==============  ===========
+Top                                Before          After           Growth
+=================================  ==============  ==============  ===========
+ooc_rx, one port: LUT4, CCU2C      553, 131        1,141, 186      698 LUTs
+ooc_rx, one port: flip-flops       582             1,082           500
+ooc_tx, four ports: LUT4, CCU2C    269, 22         507, 54         302 LUTs
+fce_top, ``flow/synth.sh``: LUT4   21,795          25,364          3,569
+fce_top: CCU2C                     5,784           6,056           272
+fce_top: TRELLIS_DPR16X4           1,123           1,131           8
+fce_top: flip-flops                43,056          46,761          3,705
+=================================  ==============  ==============  ===========
+
+The whole change grows the design by 4,113 LUTs and 8 distributed RAM cells,
+2,792 in the four receive ports, 302 in the transmit patterns and about
+1,020 in the host registers, most of the last in the read multiplexer of
+the new 32-bit registers. Within a receive port the two checkers with their
+32-bit counters take about 200 LUTs, the data-lane scan, bit-offset search,
+placement and restarts the rest. Two changes were measured on the way: the
+host's comparison of 96 counter bits per port for the sticky bits was
+replaced by event bits in the receive snapshot (325 LUT4 fewer), and the
+fixed words are read back from a distributed RAM copy (207 LUT4 fewer). The
+one-bit-a-cycle arithmetic took 8 CCU2C but no LUT4 off a port.
+
 3 Not checked
 =============
 
@@ -195,3 +252,5 @@ tops stayed above 167 MHz.
 * The PLL's dynamic phase step: step size, active edge and direction are
   assumed and only modelled.
 * The gearbox and hard-cell control paths are not in the out-of-context runs.
+* The pattern logic has not been placed with the pin plan (section 2) or in
+  the full design, so its figures are out of context only.
