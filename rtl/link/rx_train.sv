@@ -230,8 +230,8 @@ module rx_train (
   logic             found_next;
   logic             lane_training;
   logic             reload;
-  logic [2:1][7:0]  lane_centre;
-  logic [7:0]       frame_centre;
+  logic [2:1][7:0]  lane_centre  = '0;
+  logic [7:0]       frame_centre = '0;
   logic             trained;
   logic             place_failed;
   logic             placed;
@@ -248,28 +248,28 @@ module rx_train (
   logic [2:1]       lane_pass;
   logic [2:1]       lane_locked;
   logic [2:1]       lane_counted;
-  logic [13:0]      result_i;
+  logic [13:0]      result_i = '0;
   logic             sample_done;
 
   // Skew arithmetic
   logic             placing;
   logic [1:0]       arithmetic_phase;
   logic [1:0]       arithmetic_lane;
-  logic [14:0]      arithmetic_value;      // two's complement, half steps
+  logic [14:0]      arithmetic_value = '0; // two's complement, half steps
   logic [1:0]       arithmetic_offset;
   logic [3:0]       bit_index;
-  logic             carry;
+  logic             carry    = 1'b0;
   logic             stepped;
-  logic             upward;
+  logic             upward   = 1'b0;
   logic             addend_a;
   logic             addend_b;
   logic             carry_in;
   logic             below;
   logic             above;
   logic             arithmetic_store;
-  logic [1:0]       stored_lane;
-  logic [13:0]      stored_value;
-  logic [1:0]       stored_offset;
+  logic [1:0]       stored_lane   = 2'd1;
+  logic [13:0]      stored_value  = '0;
+  logic [1:0]       stored_offset = 2'd1;
   logic             arithmetic_done;
   logic             arithmetic_failed;
 
@@ -796,6 +796,7 @@ module rx_train (
   initial begin
     locked       = 1'b0;
     sample_valid = 1'b0;
+    result       = '0;
   end
 
   logic        frame_ok;
