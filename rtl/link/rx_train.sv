@@ -318,10 +318,22 @@ module rx_train (
   // set DATA_LEAD steps below it to centre the skew range of -100 to +800 ps,
   // never clamp at step 0. The point is registered, because edge_sum holds
   // still from the end of SCAN, and LOAD waits one cycle for it
-  // (centre_ready).
-  always_ff @(posedge clk)
+  // (centre_ready). The trimmed settings are registered from it, and LOAD
+  // waits one cycle more for them (point_ready).
+  logic [6:0]      lead_point;
+  logic [6:0]      frame_point;
+  logic [2:1][6:0] lane_point;
+  logic            point_ready;
+
+  always_ff @(posedge clk) begin
     centre_half <= (edge_sum >= 8'(2 * (HALF_BIT + DATA_LEAD))) ? edge_sum - 8'(2 * HALF_BIT)
                                                                 : edge_sum + 8'(2 * HALF_BIT);
+    lead_point  <= 7'(((edge_sum >= 8'(2 * (HALF_BIT + DATA_LEAD))) ? edge_sum - 8'(2 * (HALF_BIT + DATA_LEAD))
+                                                                    : edge_sum + 8'(2 * (HALF_BIT - DATA_LEAD))) >> 1);
+    frame_point <= trimmed(centre, trim_sync[6:0]);
+    for (int lane = 1; lane < LANES; lane++)
+      lane_point[lane] <= trimmed(lead_point, trim_sync[7*lane +: 7]);
+  end
 
   assign centre = centre_half[7:1];
 
@@ -337,6 +349,7 @@ module rx_train (
       first_rotation <= '0;
       edge_sum       <= '0;
       centre_ready   <= 1'b0;
+      point_ready    <= 1'b0;
       remaining      <= '0;
       pulse          <= '0;
       slip_bad       <= '0;
@@ -362,6 +375,7 @@ module rx_train (
       history      <= block[11:0];
       clock_move   <= 1'b0;
       centre_ready <= (state == LOAD || state == LANE_DONE);
+      point_ready  <= centre_ready && state == LOAD;
       candidate_restart <= '0;
 
       case (state)
@@ -499,7 +513,7 @@ module rx_train (
         // at step 0 for their scans and are loaded again after them.
         LOAD: begin
           delay_loadn <= {2'b00, reload};
-          if (trim_stable && centre_ready && arrived[2:0] == '0 && written[2:0] == '0) begin
+          if (trim_stable && point_ready && arrived[2:0] == '0 && written[2:0] == '0) begin
             pulse  <= '0;
             state  <= SET;
             offset <= {LANES{2'd1}};
@@ -508,7 +522,7 @@ module rx_train (
               for (int lane = 1; lane < LANES; lane++) remaining[lane] <= lane_centre[lane][7:1];
             end else begin
               frame_centre  <= centre_half;
-              remaining[0] <= trimmed(centre, trim_sync[6:0]);
+              remaining[0] <= frame_point;
               delay_setting <= '0;
               placed        <= 1'b1;
               from_skew     <= skew_valid;
@@ -522,7 +536,7 @@ module rx_train (
                   for (int lane = 1; lane < LANES; lane++) remaining[lane] <= '0;
                 end else begin
                   for (int lane = 1; lane < LANES; lane++)
-                    remaining[lane] <= trimmed(centre - 7'(DATA_LEAD), trim_sync[7*lane +: 7]);
+                    remaining[lane] <= lane_point[lane];
                 end
               end
             end
