@@ -786,7 +786,7 @@ Quantity                           Limit                 Condition
 Data to frame skew                 -100 ps to +800 ps    RX_TRIM zero, RX_SKEW not valid
 Data to frame skew, trimmed        -700 ps to +800 ps    data trim round(-skew / 25 ps) when skew < 0,
                                                          RX_SKEW not valid
-Data to frame skew, trained        -2.4 ns to +2.4 ns    RX_SKEW valid from a pattern training
+Data to frame skew, trained        -2.4 ns to +4.9 ns    RX_SKEW valid from a pattern training
 Jitter                             100 ps peak to peak
 Clock duty-cycle error             +-100 ps              ports 0 and 1 (2 and 3 regenerate the clock)
 Clock to frame phase               any                   found by training
@@ -800,12 +800,12 @@ errors and loses lock as in section 15.1, and the input is muted as in
 section 15.3.
 
 The trained limit follows from the bit offsets of section 15.7. A stored
-skew S from -200 to +200 half steps is placed at every training, whatever
+skew S from -400 to +200 half steps is placed at every training, whatever
 the frame lane's transition, and the skew at the pins is -S / 2 steps, so
-the range is 100 steps early to 100 steps late (+-2.5 ns at the nominal
-25 ps step). The table keeps four steps of that range for the error of the
-measured transitions. The limit is set in delay steps, so it
-scales with the device's step. With valid skews the data trims are not used
+the range is 100 steps early to 200 steps late (-2.5 ns to +5.0 ns at the
+nominal 25 ps step). The table keeps four steps at each end of that range
+for the error of the measured transitions. The limit is set in delay steps,
+so it scales with the device's step. With valid skews the data trims are not used
 and no data lane is clamped at either end of the delay range, which removes
 the clamp of negative trims at small frame settings.
 
@@ -892,13 +892,13 @@ D4
     Steps 5 and 6 of section 15.1 run, and the port locks.
 
 D5
-    The bit offset of each data lane is searched among -1, 0 and +1, in
-    that order, both lanes together. For each candidate the lanes not
+    The bit offset of each data lane is searched among -1, 0, +1 and +2,
+    in that order, both lanes together. For each candidate the lanes not
     yet found take it and their checkers (section 15.8) start unlocked. A
     lane whose checker then passes eight consecutive good samples while
     locked within 16 samples of the candidate's start keeps the candidate.
     The search ends after the candidate at which both lanes have their
-    offset, and a lane left without one after +1 restarts the training at
+    offset, and a lane left without one after +2 restarts the training at
     step 1.
 
 D6
@@ -934,17 +934,21 @@ cycles (10.24 us), which covers the trip of the result to RX_SKEW. A
 result that has not reached RX_SKEW by then leaves VALID clear, so the port
 trains again.
 
-The offsets in D5 are told apart in every case. A trainable fixed word
-differs from each of its rotations. For the ramp the checker follows the
-least significant bit of each sample, which changes in every sample only at
-the right offset: a bit early, that place holds bit 1 of n, and a bit late,
-bit 15 of n + 1, and neither changes in two samples running. A write to
+The offsets in D5 are told apart in every case. A lane is tried at the
+candidates below its own offset first, so a wrong candidate takes its bits
+one to three bits early, or late only after the lane has missed its own
+offset. A lane taken k bits off carries a fixed word rotated by k bits, and
+a trainable fixed word differs from each of its rotations. For the ramp the
+checker follows the least significant bit of each sample, which changes in
+every sample only at the right offset. For k of 1 to 3, that place holds
+bit k of n when the candidate is k bits early and bit 16 - k of n + 1 when
+it is k bits late, and none of these bits changes in two samples running. A write to
 RX_PATTERN or RX_PATTERN_WORD during D1 to D5 restarts the training at
 step 1, and so does a write to RX_SKEW at any time after step 4.
 
 A data-lane training is longer than a frame training by at most two scans
-(2 x 66.6 us), the lane loads (at most 508 word cycles) and the search (48
-samples, 1.92 us). A port whose frame lane meets section 15.4 and whose
+(2 x 66.6 us), the lane loads (at most 508 word cycles) and the search (64
+samples, 2.56 us). A port whose frame lane meets section 15.4 and whose
 data lanes carry the pattern within the trained skew of section 15.4
 therefore sets TRAINED within 230 us of the start of its training.
 
@@ -967,8 +971,9 @@ of this training,
 and the lane is set to point with bit offset o. A bit offset o takes the
 lane's sixteen bits of a sample o bit times later than the bits that the
 frame lane marks, because a delay longer by 100 steps captures every bit one
-bit time later. The offset can be -1, 0 or +1. If either lane's o lies
-outside that range, the training cannot place the lane. It then does not
+bit time later. The offset can be -1, 0, +1 or +2, which places every S
+from -400 to +200 half steps at every c_f from 28 to 227. If either lane's
+o lies outside that range, the training cannot place the lane. It then does not
 declare lock, RX_PLACE_FAILURES counts once, RX_PATTERN.PLACE_FAILED is set and the
 training restarts at step 1, so a failing port counts once per training. A
 training that places both lanes clears PLACE_FAILED, and so does a training
@@ -982,8 +987,13 @@ frame point would not follow. With e = 64.0 (c_f = 28, point 14) and lane
 data_i 600 ps early, the lane trains to c_d = 76 with o = 0, so S = +48. A
 later relock that reads e = 63.5 gives c_f = 227 (point 113), v = 275,
 o = -1 and point 37: the lane stays at the same delay, and its bits are
-taken one bit earlier to follow the frame lane's new bit. A lane placed at
-another offset than the one it trained at is 100 steps away from its trained
+taken one bit earlier to follow the frame lane's new bit. Lane data_q,
+4.8 ns late (192 steps), trains in the same training to c_d = 44 with
+o = +2, so S = -384. The relock gives v = -157, o = +1 and point 21. A
+training or a relock would need an offset of +3 only for a measured S below
+-400, which a lane within the trained limit of section 15.4 does not give
+with the measurement error that the limit allows, so +3 is not a
+candidate. A lane placed at another offset than the one it trained at is 100 steps away from its trained
 point, so it is off its eye centre by the step error over 100 steps (250 ps
 at 10 %).
 

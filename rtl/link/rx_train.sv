@@ -168,7 +168,8 @@ module rx_train (
   always_ff @(posedge clk) previous_old <= previous;
 
   // A data lane's bits are taken offset bits later than the frame's, from a
-  // 12-bit window; offset 0 takes the frame's bits. The window position is
+  // 12-bit window; offset 0 takes the frame's bits, and offsets -1 to +2 with
+  // a slip of 0 or 1 use window bits 3 to 10. The window position is
   // registered, a cycle behind the slip, which only changes before framing
   // starts, and the slip is 0 or 1 whenever the words are used.
   always_ff @(posedge clk)
@@ -259,7 +260,6 @@ module rx_train (
   logic [1:0]       arithmetic_offset;
   logic [3:0]       bit_index;
   logic             carry    = 1'b0;
-  logic             stepped;
   logic             upward   = 1'b0;
   logic             addend_a;
   logic             addend_b;
@@ -620,7 +620,7 @@ module rx_train (
         FRAMING: begin
           if (locked && from_skew && !lane_training) trained <= 1'b1;
 
-          // Step D5: bit offsets -1 to +1, sixteen samples each
+          // Step D5: bit offsets -1 to +2, sixteen samples each
           if (lane_training && locked && !searching && !computing) begin
             searching         <= 1'b1;
             candidate         <= '0;
@@ -636,7 +636,7 @@ module rx_train (
               if ((found | lane_pass) == '1) begin
                 searching <= 1'b0;
                 computing <= 1'b1;
-              end else if (candidate == 2'd2) begin
+              end else if (candidate == 2'd3) begin
                 timer <= '0;
                 state <= CLEAR;
               end else begin
@@ -685,9 +685,9 @@ module rx_train (
 
   // The sums are formed one bit a cycle, least significant first, because
   // they are needed only once per training. A placement forms v = S + c_f
-  // and, when v lies outside 28..227 half steps, steps it by a bit (200 half
-  // steps) once, which gives the bit offset; a result forms c_d - c_f and
-  // steps it back by the lane's offset, which gives S.
+  // and, while v lies outside 28..227 half steps, steps it by a bit (200 half
+  // steps), which gives the bit offset; a result forms c_d - c_f and steps it
+  // back by the lane's offset, which gives S.
   localparam logic [14:0] BIT_UP   = 15'(BIT_HALVES);
   localparam logic [14:0] BIT_DOWN = 15'(-BIT_HALVES);
 
@@ -699,7 +699,10 @@ module rx_train (
     return !index[3] && value[index[2:0]];
   endfunction
 
+  logic step_up;
+
   assign placing = (state == PLACE);
+  assign step_up = placing ? below : (arithmetic_offset == 2'd0);
   assign below   = arithmetic_value[14] ||
                    (arithmetic_value[13:5] == '0 && !(&arithmetic_value[4:2]));
   assign above   = !arithmetic_value[14] &&
@@ -729,7 +732,6 @@ module rx_train (
       arithmetic_lane   <= 2'd1;
       arithmetic_offset <= 2'd1;
       bit_index         <= '0;
-      stepped           <= 1'b0;
     end else begin
       c = (bit_index == '0) ? carry_in : carry;
       case (arithmetic_phase)
@@ -746,22 +748,21 @@ module rx_train (
           end
         end
 
-        // Bounds, a step by a bit, or the lane's result
+        // Bounds, a step by a bit, or the lane's result. A step up raises the
+        // offset by one and a step down lowers it, within -1 to +2.
         2'd1: begin
-          if (placing && (below || above) && stepped) begin
+          if (placing && ((below && arithmetic_offset == 2'd3) || (above && arithmetic_offset == 2'd0))) begin
             arithmetic_failed <= 1'b1;
             arithmetic_phase  <= 2'd3;
-          end else if (!stepped && (placing ? (below || above) : arithmetic_offset != 2'd1)) begin
-            stepped          <= 1'b1;
-            upward           <= placing ? below : (arithmetic_offset == 2'd0);
-            arithmetic_phase <= 2'd2;
-            if (placing) arithmetic_offset <= below ? 2'd2 : 2'd0;
+          end else if (placing ? (below || above) : arithmetic_offset != 2'd1) begin
+            upward            <= step_up;
+            arithmetic_offset <= step_up ? arithmetic_offset + 2'd1 : arithmetic_offset - 2'd1;
+            arithmetic_phase  <= 2'd2;
           end else begin
-            arithmetic_store <= 1'b1;
-            stored_lane      <= arithmetic_lane;
-            stored_value     <= arithmetic_value[13:0];
-            stored_offset    <= arithmetic_offset;
-            stepped          <= 1'b0;
+            arithmetic_store  <= 1'b1;
+            stored_lane       <= arithmetic_lane;
+            stored_value      <= arithmetic_value[13:0];
+            stored_offset     <= arithmetic_offset;
             arithmetic_offset <= 2'd1;
             if (arithmetic_lane == 2'd1) begin
               arithmetic_lane  <= 2'd2;
