@@ -236,6 +236,75 @@ replaced by event bits in the receive snapshot (325 LUT4 fewer), and the
 fixed words are read back from a distributed RAM copy (207 LUT4 fewer). The
 one-bit-a-cycle arithmetic took 8 CCU2C but no LUT4 off a port.
 
+2.6 Registered lane checkers and offsets to +2
+----------------------------------------------
+
+A full-device place and route of the integrated design with this logic at
+commit ``fda71e9`` (a diagnosis run, seed 1, not a sign-off run) failed the
+word clock of receive port 2 at 95.1 MHz, with ports 0 and 1 at 103.2 and
+105.5 MHz. The worst path left the port's input word register beside the
+pins, crossed the lane window and the checker's nibble compare, and ended
+in the checker's run of good samples, with most of its delay in routing::
+
+   rx_port2.lane_word (X4/Y19) -> checkers[2].lane_checker nibble logic (X20/Y49)
+   -> sample_zero, lsb_last, sample_error -> clean_run (X45/Y76)
+   1.84 ns logic, 8.68 ns routing, 10.5 ns
+
+The placer had pulled the checkers towards the middle of the die, so the
+path from the pins reached them through two long routes with the checker's
+whole decision between. Each checker now registers its nibble, position, pattern and
+restart at its input and is split into compare, sample and lock stages, so
+the lane words reach it flop to flop and its decision logic stays local.
+The PRBS-15 generator is fed at the lock stage and predicts from the bits
+11 to 15 places back, so it follows the lock decision exactly as before,
+three cycles later. The checker alone, synthesized with ``synth_ecp5
+-nowidelut``, has at most three LUT4 levels between flops against six
+before, counted on the netlist from flop to flop. A pass is held off while
+a restart runs down the stages, so that a D5 candidate never takes the run
+of the one before it. The single-stage checker let a lane whose eighth good
+sample was the last of a candidate keep the next candidate. The trimmed settings of step 4 are also
+registered a cycle before LOAD, which takes the trim clamp off the path
+into the lane counters that section 2.5 found worst. No region was added.
+
+The bit offsets were extended to -1 to +2 at the same time (functional
+specification, section 15.7). The lane window keeps 12 bits, because those
+offsets with a slip of 0 or 1 use window bits 3 to 10.
+
+``run.sh`` was run with its four seeds on the commit that carries this
+section. Every seed meets both clocks on both tops. The transmit figures
+are those of section 2.5, because the transmit logic did not change.
+
+=====  ==================  ==================  ==================  ==================
+Seed   ooc_rx word_clk     ooc_rx dp_clk       ooc_tx word_clk     ooc_tx dp_clk
+=====  ==================  ==================  ==================  ==================
+1      161.58 MHz          231.59 MHz          181.88 MHz          475.06 MHz
+2      165.76 MHz          249.31 MHz          215.89 MHz          421.76 MHz
+3      167.76 MHz          263.71 MHz          184.43 MHz          463.39 MHz
+4      173.58 MHz          248.51 MHz          191.17 MHz          426.26 MHz
+=====  ==================  ==================  ==================  ==================
+
+The receive word clock gains 14 to 22 MHz on every seed against section
+2.5. Its worst paths no longer touch the checkers. On seeds 2 and 3 they run
+from the registered pattern settings through the LOAD choice into the lane
+counters (5.96 to 6.03 ns, 4.47 to 4.60 ns of it routing), and on seed 1
+from the training state into the reset of the sample register (6.19 ns).
+
+The table below gives the ``synth_ecp5 -nowidelut`` cell counts of
+``ooc_rx`` (one port) on commit ``569e1b1`` and after the change.
+
+=================  ==============  ==============  ===========
+Cell               Before          After           Growth
+=================  ==============  ==============  ===========
+LUT4               1,141           1,153           12
+CCU2C              186             186             0
+TRELLIS_FF         1,082           1,195           113
+TRELLIS_DPR16X4    9               9               0
+=================  ==============  ==============  ===========
+
+The flops are the checker stages and the registered settings. The pattern
+logic of release 1.2 is still about 4,100 LUTs against its budget of 2,000,
+and no further cut was made.
+
 3 Not checked
 =============
 
@@ -252,5 +321,6 @@ one-bit-a-cycle arithmetic took 8 CCU2C but no LUT4 off a port.
 * The PLL's dynamic phase step: step size, active edge and direction are
   assumed and only modelled.
 * The gearbox and hard-cell control paths are not in the out-of-context runs.
-* The pattern logic has not been placed with the pin plan (section 2) or in
-  the full design, so its figures are out of context only.
+* The pattern logic has not been placed with the pin plan (section 2), and
+  the registered checkers of section 2.6 have not been placed in the full
+  design, so their figures are out of context only.
