@@ -140,6 +140,7 @@ module rx_train (
   logic [13:0] skew_i;
   logic [13:0] skew_q;
   logic        train_request;
+  logic        train_due = 1'b0;
 
   assign pattern    = setting_used[1:0];
   assign word_i     = setting_used[17:2];
@@ -151,6 +152,10 @@ module rx_train (
   // A fixed word equal to one of its rotations repeats within eight bits
   assign train_request = !skew_valid && (pattern == 2'd2 ||
                          (pattern == 2'd1 && word_i[15:8] != word_i[7:0] && word_q[15:8] != word_q[7:0]));
+
+  // The restart and the error count take the request a cycle late, off the
+  // word comparisons; LOAD waits for settled settings and uses it directly
+  always_ff @(posedge clk) train_due <= train_request;
 
   // ==========================================================================
   // Slipped words
@@ -786,7 +791,7 @@ module rx_train (
   // A locked port trains again when a data-lane training is due, except for
   // AWAIT_CYCLES after its own result while that is on the way to RX_SKEW
   always_ff @(posedge clk) begin
-    setting_restart <= !lane_training && !awaiting && train_request;
+    setting_restart <= !lane_training && !awaiting && train_due;
     if (rst || state == CLEAR) begin
       awaiting    <= 1'b0;
       await_count <= '0;
@@ -939,7 +944,7 @@ module rx_train (
       .complement(lane == 2), .active(aligned), .position(word_index),
       .nibble((lane == 1) ? nibble_i : nibble_q),
       .restart(!locked || pattern_written || candidate_restart[lane]),
-      .count(locked && pattern != 2'd0 && !lane_training && !(train_request && !awaiting)), .clear(clearing[1]),
+      .count(locked && pattern != 2'd0 && !lane_training && !(train_due && !awaiting)), .clear(clearing[1]),
       .locked(lane_locked[lane]), .pass(lane_pass[lane]), .counted(lane_counted[lane]),
       .errors(lane_errors[lane-1])
     );

@@ -139,9 +139,14 @@ module tx_core
   end
 
   // Slips are counted through every reset, from the second read after the
-  // frame is aligned
-  always_ff @(posedge clk)
-    if (!rst && read && primed && arrived != 5'd1) slips <= slips + 32'd1;
+  // frame is aligned. The slip is registered before the count, which keeps
+  // the reset's fanout off the counter's enable.
+  logic slipped = 1'b0;
+
+  always_ff @(posedge clk) begin
+    slipped <= !rst && read && primed && arrived != 5'd1;
+    if (slipped) slips <= slips + 32'd1;
+  end
 
   assign slip_count   = slips;
   assign margin_fault = arrival_valid && distance != 2'd2;
@@ -184,7 +189,7 @@ module tx_core
 
   for (genvar port = 0; port < 4; port++) begin : patterns
     tx_pattern generator (
-      .clk(clk), .rst(rst), .aligned(aligned), .frame_cycle(frame_cycle),
+      .clk(clk), .aligned(aligned), .frame_cycle(frame_cycle),
       .next_pattern(setting_used[port][1:0]), .next_word(setting_used[port][33:2]),
       .traffic_i(slice_of(frame_data[32*port+16 +: 16], frame_cycle)),
       .traffic_q(slice_of(frame_data[32*port    +: 16], frame_cycle)),

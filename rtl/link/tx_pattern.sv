@@ -4,8 +4,7 @@
 
 module tx_pattern (
   input  logic        clk,
-  input  logic        rst,
-  input  logic        aligned,
+  input  logic        aligned,         // cleared by every reset
   input  logic [1:0]  frame_cycle,
   input  logic [1:0]  next_pattern,  // settled host setting
   input  logic [31:0] next_word,
@@ -26,7 +25,9 @@ module tx_pattern (
 
   // The setting is taken as the last nibble of a frame goes out, so every
   // sample is all traffic or all pattern, and a new pattern starts from its
-  // beginning. Until the frame is aligned the port sends traffic.
+  // beginning. Until the frame is aligned the port sends traffic. The
+  // domain reset is left out, because it clears aligned, and its fanout
+  // lengthened the slip count's paths.
   logic [1:0]  pattern;
   logic [31:0] fixed_word;
   logic        frame_end;
@@ -36,7 +37,7 @@ module tx_pattern (
   assign restart   = frame_end && next_pattern != pattern;
 
   always_ff @(posedge clk) begin
-    if (rst || !aligned) begin
+    if (!aligned) begin
       pattern <= '0;
     end else if (frame_end) begin
       pattern    <= next_pattern;

@@ -270,8 +270,8 @@ The bit offsets were extended to -1 to +2 at the same time (functional
 specification, section 15.7). The lane window keeps 12 bits, because those
 offsets with a slip of 0 or 1 use window bits 3 to 10.
 
-``run.sh`` was run with its four seeds on the commit that carries this
-section. Every seed meets both clocks on both tops. The transmit figures
+``run.sh`` was run with its four seeds on commit ``7fe3062``. Every seed
+meets both clocks on both tops. The transmit figures
 are those of section 2.5, because the transmit logic did not change.
 
 =====  ==================  ==================  ==================  ==================
@@ -304,6 +304,19 @@ TRELLIS_DPR16X4    9               9               0
 The flops are the checker stages and the registered settings. The pattern
 logic of release 1.2 is still about 4,100 LUTs against its budget of 2,000,
 and no further cut was made.
+
+A second full-device diagnosis run on the same receive logic (seeds 1 and 2,
+not sign-off runs) showed the same checker cone as the worst path of
+ports 0 and 2, and two more paths. In port 2 the word comparisons of the
+training request reached the checker's error weight through the count
+enable (2.12 ns logic, 7.59 ns routing). The request is now registered for
+the count and the restart, which take it one word cycle after the setting,
+while LOAD, which waits for settled settings, uses it directly. In the
+transmit fabric the domain reset reached the slip counter's enable through
+the read and primed logic (0.94 ns logic, 8.42 ns routing), because the
+reset's fanout had grown with the four pattern generators. The generators
+now clear their pattern from aligned alone, which every reset clears, and
+the slip is registered before the count.
 
 3 Not checked
 =============
