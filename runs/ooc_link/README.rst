@@ -316,7 +316,10 @@ transmit fabric the domain reset reached the slip counter's enable through
 the read and primed logic (0.94 ns logic, 8.42 ns routing), because the
 reset's fanout had grown with the four pattern generators. The generators
 now clear their pattern from aligned alone, which every reset clears, and
-the slip is registered before the count.
+the slip is registered before the count. ``run.sh`` with seed 1 on commit
+``609b14c`` gave 180.60 MHz (word clock) and 263.23 MHz (datapath) on
+``ooc_rx`` and 187.34 and 474.83 MHz on ``ooc_tx``. Seeds 2 to 4 were not
+run on that commit, and neither change has been placed in the full design.
 
 3 Not checked
 =============
