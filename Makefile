@@ -20,7 +20,7 @@ SIM_PRIMS   := $(sort $(wildcard sim/prims/*.sv))
 TABLES      := rtl/tables/sine_quarter.mem rtl/tables/gauss_icdf.mem
 LPF         := constraints/pins.lpf
 
-.PHONY: all ci check-pins check-tables check-tools check-docs lint model model-test unit tb synth pack pnr pnr-seeds sdf release stats clean
+.PHONY: release-pnr release-runs all ci check-pins check-tables check-tools check-docs lint model model-test unit tb synth pack pnr pnr-seeds sdf release stats clean
 
 all: ci
 
@@ -132,11 +132,22 @@ sdf: pnr
 # Release
 # ----------------------------------------------------------------------------
 # Every full-size run of a release, side by side, outside CI. Run it in a
-# clean clone, so that each stage starts from the committed files.
+# clean clone, so that each stage starts from the committed files. The
+# sign-off place and route and the simulation runs are also targets of their
+# own, so that each can run in a clean clone of the commit that it signs.
+RELEASE_RUNS := top-rates top-rates-switch coverage netlist-smoke fourstate build-agreement link-unit \
+                host-guide host-anchor
+
 release:
-	$(MAKE) --no-print-directory -k -j 7 pnr-seeds top-rates top-rates-switch coverage netlist-smoke fourstate \
-	  build-agreement link-unit host-guide host-anchor COVERAGE_RUN_JOBS=4; \
+	$(MAKE) --no-print-directory -k -j 7 pnr-seeds $(RELEASE_RUNS) COVERAGE_RUN_JOBS=4; \
 	  status=$$?; $(MAKE) --no-print-directory sdf SEED=$(SEED) || status=1; exit $$status
+
+release-pnr:
+	$(MAKE) --no-print-directory pnr-seeds; \
+	  status=$$?; $(MAKE) --no-print-directory sdf SEED=$(SEED) || status=1; exit $$status
+
+release-runs:
+	$(MAKE) --no-print-directory -k -j 7 $(RELEASE_RUNS) COVERAGE_RUN_JOBS=4
 
 # ----------------------------------------------------------------------------
 # CI
