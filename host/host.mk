@@ -18,7 +18,7 @@ host-install:
 # moved in the interface
 check-regmap:
 	mkdir -p $(HOST_BUILD)
-	$(PYTHON) tools/check_regmap.py
+	$(PYTHON) tools/check_regmap.py --complete
 	! $(PYTHON) tools/check_regmap.py --rtl tests/cases/regmap_moved.sv > $(HOST_BUILD)/regmap_moved_rtl.txt
 	grep -q "TX_SLIPS: RTL 0x002A (tests/cases/regmap_moved.sv:17), interface 0x0021" $(HOST_BUILD)/regmap_moved_rtl.txt
 	sed 's/^0x0021         TX_SLIPS/0x002B         TX_SLIPS/' doc/interface.rst > $(HOST_BUILD)/interface_moved.rst
