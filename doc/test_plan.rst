@@ -546,6 +546,13 @@ switches. Status "run" means the case has been executed against
      - the PLL model's step timing check
      - anchor_cal
      - run (expected failure)
+   * - anchor_cal_tx_1500_trial_1us
+     - the bring-up at 1.5 ns with each trial's wait cut from 4 us to 1 us,
+       so that trials in the keep-out miss their fault; the search must
+       still land clear of the keep-out, in the latency group of the sweep
+     - R11, the search's margin against missed faults
+     - anchor_cal
+     - run
    * - anchor_equal_arrival_35000
      - all four inputs at the pins together at 35 ns; equal latency
      - S8
@@ -718,9 +725,50 @@ The ci set with anchor_restore_2100 gave ``15 passed, 0 failed``, the new
 case in 25 s. In the release 1.1 coverage run (commit ``c4b2bfd``) the 28
 cases of the set and its latency group over 26 runs passed again.
 
-In anchor_cal_tx_1500 the fourth trial of PLL A read no fault although the
-anchor lay 0.25 ns inside the keep-out, while its neighbours faulted. The
-cause was not traced. The longest run of clear trials was not affected.
+In anchor_cal_tx_1500 on commit ``eb7cbc6`` the fourth trial of PLL A read
+no fault although the anchor lay 0.25 ns inside the keep-out, while its
+neighbours faulted (``..x.xxxxxxxx............``). The build of that commit
+gives the same map again. With trace prints added to a copy of its
+``tx_core`` and PLL model, the trial showed the cause. The transmit frame
+logic examined 19 anchor rises in turn and the falling word-clock edge saw
+each one first, so each one moved the divider and none was accepted. The
+first accepted rise came 3.48 us after the reset and the fault 3.60 us after
+it, and the trial's STICKY read, sent 4 us after the release was written,
+returned the bit clear. Neither the RTL nor
+the model is wrong. After each divider move the frame logic ignores rises
+for 15 word cycles. Whether it next examines the fourth or the fifth rise
+then depends on the side of the sampling edge to which the keep-out model
+moved the fourth, and the side that gets it examined is the one that moves
+the divider again. A fault needs an accepted rise followed by a late one,
+so in the keep-out the time to the first fault has a long tail and a trial
+can outlast the 4 us wait. The anchor_cal run above had one such trial
+among about 220 PLL A trials in the keep-out. Since then the PLL and divider
+models draw their start phases from their own random streams, while the
+keep-out sides still come from the simulator's shared stream, so the sides
+fall differently and the current build gives the expected map for this
+case. The datapath anchor logic has no hold-off, so PLL B is not affected.
+
+A missed fault cannot move the calibration into the keep-out. With the
+1 ns keep-out, 9 or 10 of the 24 trials of PLL A lie in the keep-out, and in
+anchor_cal_tx_1500 the clear run spans the other 14, with its middle 7
+steps (1.46 ns) from the keep-out. A missed fault next to the run lengthens
+it by one trial and moves the middle by half a step (0.10 ns). Missed faults
+elsewhere give runs of a few trials, shorter than the clear run. The middle
+therefore reaches the keep-out only if every keep-out trial of PLL A (or
+all 5 of PLL B) misses its fault. anchor_cal_tx_1500_trial_1us shows the
+margin with each trial's wait cut to 1 us. Four of the ten keep-out trials
+of PLL A read no fault (``..xx.xxx.x..............``), the run grew to 16
+trials, the stored offset moved by one step (-7 against -6), the re-anchor
+showed no fault, and the latency of input 0 was 571.973 ns against
+572.169 ns with the 4 us wait. Single runs with 2 us and 3 us missed one
+keep-out trial and none.
+
+With the new case the anchor_cal set gave ``30 passed, 0 failed`` on the
+testbench of this section's commit (``tests/top/run_top.py --set
+anchor_cal``, three cases at a time, 5 min 44 s), the latency group over 27
+runs included. Every other map of the set showed one unbroken run of
+faults.
+
 The testbench runs steps 1 to 5, 7 (without the one-second TX_SLIPS watch)
 and 8 of the bring-up, not the 16 resets of step 6. No case steps a PLL
 while its domain carries traffic.

@@ -888,6 +888,8 @@ module tb_top;
   localparam int PHASE_PERIOD_B = 40;
   localparam int PHASE_STRIDE_B = 2;
 
+  // Wait of each trial after the reset, 4 us by the procedure, changed with
+  // +anchor_trial_us=N to show searches whose trials miss faults
   int anchor_trial_us = 4;
 
   // Net steps on one PLL, positive later, in requests of at most 31 steps
@@ -1023,6 +1025,7 @@ module tb_top;
     quiet_from  = $time;
 
     if (test_name == "anchor_cal") begin
+      void'($value$plusargs("anchor_trial_us=%d", anchor_trial_us));
       reg_write(REG_SOFT_RESET, 32'(RESET_TX));
       check_phase_registers();
       anchor_search(0);
