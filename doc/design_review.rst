@@ -384,8 +384,11 @@ findings are below.
        15.3).
      - top-level ``age_link_loss_35`` and ``age_rx_reset_35`` (arrival set)
        and ``age_rx_reset_35_short`` (ci), each corrupting the samples
-       before the loss, bit-exact; a planted copy with a one-entry enable
-       run fails ``age_rx_reset_35``
+       before the loss, bit-exact, with the testbench's check that an input
+       is first enabled after a lock with the 16th entry written since it; a
+       planted copy that takes the raw entry of the previous check fails
+       ``age_rx_reset_35`` with a one-entry enable run and
+       ``age_rx_reset_35_short`` on that check with the 16-entry run
    * - R10
      - At the profile start every oscillator re-anchors and the cos/sin
        table ports are busy until about cycle 480, so LOS phasors formed in

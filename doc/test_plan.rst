@@ -155,6 +155,10 @@ Mute                                      an input is muted more than 100 sample
                                           its first faulty sample, contributes again
                                           before its taps have refilled, or is not
                                           enabled again without host action
+Enable after a lock                       the first sample that an input presents after
+                                          its port locked is not the 16th or a later
+                                          entry written since the lock, or was not
+                                          written since it (RTL build only)
 Arrival                                   the arrival cycle of a port after a relock
                                           differs from its value at power-up, or a
                                           receive or transmit margin fault is shown
@@ -843,10 +847,25 @@ copy of ``rx_release`` that releases, at d = 1, the raw entry that was
 newest at the previous check, with the enable of the current check and an
 enable run of one entry, fails age_rx_reset_35 with ``input 0: no enable
 point after the receive reset matches`` and mismatches on output 0 from the
-first sample after the enable. With the enable run of 16 entries such a
-copy would release only entries written after the relock, so the R9 cases
-cannot tell it from the design at that run length. The design's own
-rx_release with a run of one entry was not run.
+first sample after the enable. The design's own rx_release with a run of
+one entry was not run.
+
+With the design's enable run of 16 entries the same copy
+(``tests/cases/rx_release_r9.patch``) releases only entries written after
+the relock, but enables the input one check early, with the 15th entry
+since the lock. Every entry is released with the design's latency and the
+count runs from the enable as in the design, so the outputs and the mute
+search cannot tell it from the design.
+The testbench therefore records the entries that each port writes after it
+locks and fails a first enable with an entry before the 16th. On the design,
+age_rx_reset_35_short enabled every input with the 16th entry after its
+receive reset. On a build with the copy it failed with ``rx0 enabled with
+entry 15 written since its lock, not the 16th or later`` and the same for
+rx1, the two inputs at d = 1, while every output sample still matched the
+model. With the check in place the ci and selftest sets (``22 passed, 0
+failed``), the link set (10 of 10) and the anchor_cal set (30 of 30)
+passed, and every first enable after a lock with data on the input came
+with the 16th entry. The arrival set was not run again with it.
 
 4.6 Line-of-sight cases
 -----------------------

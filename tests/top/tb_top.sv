@@ -2989,6 +2989,71 @@ module tb_top;
 `endif
 
   // ==========================================================================
+  // Enable after a relock
+  // ==========================================================================
+
+  // After a port locks, its input may be enabled only with the 16th or a
+  // later good entry written since the lock (functional specification,
+  // section 15.3). The entries each port writes after its lock are recorded,
+  // and the sample presented when the input is next enabled must be the 16th
+  // of them or a later one. Zero samples repeat, so the latest copy is taken,
+  // which can only move the match later.
+`ifdef TB_RTL_PROBES
+  localparam int RELOCK_ENTRIES = 64;
+  localparam int RELOCK_RUN     = 16;
+
+  logic [3:0]       relock_clk, relock_write, relock_locked;
+  logic [3:0][31:0] relock_data;
+
+  assign relock_clk    = {dut.rx_port3.word_clk, dut.rx_port2.word_clk, dut.rx_port1.word_clk,
+                          dut.rx_port0.word_clk};
+  assign relock_write  = {dut.rx_port3.ring.wr_en, dut.rx_port2.ring.wr_en, dut.rx_port1.ring.wr_en,
+                          dut.rx_port0.ring.wr_en};
+  assign relock_data   = {dut.rx_port3.ring.wr_data[31:0], dut.rx_port2.ring.wr_data[31:0],
+                          dut.rx_port1.ring.wr_data[31:0], dut.rx_port0.ring.wr_data[31:0]};
+  assign relock_locked = {dut.rx_port3.locked, dut.rx_port2.locked, dut.rx_port1.locked,
+                          dut.rx_port0.locked};
+
+  for (genvar i = 0; i < 4; i++) begin : relock
+    logic [31:0] written [RELOCK_ENTRIES];
+    int          count        = 0;
+    bit          pending      = 1'b0;
+    logic        locked_last  = 1'b0;
+    logic        enabled_last = 1'b0;
+
+    always @(posedge relock_clk[i]) begin
+      if (relock_locked[i] && !locked_last) begin
+        count   = 0;
+        pending = 1'b1;
+      end
+      if (relock_write[i]) begin
+        if (count < RELOCK_ENTRIES) written[count] = relock_data[i];
+        count++;
+      end
+      locked_last = relock_locked[i];
+    end
+
+    always @(posedge dut.dp_clk) begin
+      if (dut.enabled[i] && !enabled_last && pending) begin : first_enable
+        int index;
+        index   = -1;
+        pending = 1'b0;
+        for (int k = (count < RELOCK_ENTRIES ? count : RELOCK_ENTRIES) - 1; k >= 0 && index < 0; k--)
+          if (written[k] == dut.in_sample[i]) index = k;
+        if (index >= 0)
+          note($sformatf("rx%0d enabled with entry %0d of %0d written since its lock", i, index + 1, count));
+        if (index >= 0 && index < RELOCK_RUN - 1)
+          fail($sformatf("rx%0d enabled with entry %0d written since its lock, not the %0dth or later", i,
+                         index + 1, RELOCK_RUN));
+        else if (index < 0 && count <= RELOCK_ENTRIES)
+          fail($sformatf("rx%0d enabled with a sample not written since its lock", i));
+      end
+      enabled_last = dut.enabled[i];
+    end
+  end
+`endif
+
+  // ==========================================================================
   // Main
   // ==========================================================================
 
