@@ -1186,6 +1186,20 @@ in the release (about 95 s with four jobs). It holds the link lint, the
 primitive model checks in Verilator and Icarus, the link unit bench at ten
 clock phases and the planted faults of the lint and the bench.
 
+The link unit bench also times every step of each port's frame-lane
+training scan at the frame lane's DELAYF. A step must last 52 word cycles
+(13 samples) and start within 1 ns of the same place in the sample as the
+first step of its scan, so that every scan checks its blocks at one
+alignment to the frame. Moves 4 word cycles apart, which set the sampling
+point, and a delay load, which starts a new scan, are not steps. With the
+check the bench makes 930 checks over its ten phases, all passed. On the
+first version of the registered pattern match, whose steps were 53 word
+cycles, the check failed on all four ports at all ten phases (``890 passed,
+40 failed``). That version still trained every port, but took 110 to 200 us
+to the first lock against 51 to 63 us, and the bench allows 800 us, so it
+had passed the bench before. Planted fault m017 keeps the fault with the
+bench as its check.
+
 ``tests/top/run_top.py`` reads the cases from ``tests/top/top_cases.txt``,
 writes one log per case into ``build/tb/logs/``, prints the latency and
 skew lines of each case and ends with a line of the form

@@ -28,7 +28,10 @@ COMMAND_CHECKS = {
     "check-pins": ["make", "--no-print-directory", "check-pins"],
     "lint":       ["make", "--no-print-directory", "lint"],
     "check-flow": [PYTHON, "flow/check_device.py"],
+    "link-sim":   ["make", "--no-print-directory", "link-sim", "LINK_PHASES=0 1250", "LINK_JOBS=2"],
 }
+# Processes that a check takes from the job limit
+COMMAND_JOBS = {"link-sim": 2}
 
 # The fast case goes first, with one update after the switch instead of three,
 # because most faults show before the tail. The CI cases follow unchanged.
@@ -245,7 +248,7 @@ class Row:
 
 TABLE_HEAD = """\
 # ============================================================================
-# table.txt  Planted faults, rows appended by tools/mutate.py draw
+# table.txt  Planted faults, rows appended by tools/mutate.py draw or add
 # ============================================================================
 #
 # Each row names the line and operator, the check that must catch the fault
@@ -340,6 +343,49 @@ def draw(args):
     text += " ".join(row.ident for row in drawn) + "\n"
     text += "".join(row.text() for row in drawn)
     path.parent.mkdir(parents=True, exist_ok=True)
+    with path.open("a") as handle:
+        handle.write(text)
+    sys.stdout.write(text)
+    return 0
+
+
+# ============================================================================
+# Add
+# ============================================================================
+
+def add(args):
+    """Appends one row for a fault named by its line, operator and site."""
+    path = Path(args.table)
+    rows, used, errors = read_table(path)
+    if errors:
+        print("\n".join(errors))
+        return 1
+    if args.file not in candidate_files(args.kind, repository_files()):
+        print(f"mutate: not a {args.kind} candidate file: {args.file}")
+        return 1
+    found = next((item for item in line_sites(args.kind, ROOT / args.file) if item[0] == args.line), None)
+    if found is None or args.operator not in found[2]:
+        print(f"mutate: {args.operator} has no site on {args.file}:{args.line}")
+        return 1
+    number, line, sites = found
+    if args.site >= len(sites[args.operator]):
+        print(f"mutate: {args.file}:{args.line} has {len(sites[args.operator])} sites of {args.operator}")
+        return 1
+    if any(row.where() == f"{args.file}:{number}" or (row.file, row.original) == (args.file, line.strip())
+           for row in rows):
+        print(f"mutate: {args.file}:{number} is already in the table")
+        return 1
+
+    start, end, replacement = sites[args.operator][args.site]
+    indent = len(line) - len(line.lstrip())
+    mutated = (line[:start] + replacement + line[end:])[indent:].rstrip()
+    row = Row(f"m{max(used, default=0) + 1:03d}", args.kind, args.file, number, args.operator,
+              args.check or DEFAULT_CHECK[args.kind], "active", line.strip(), mutated)
+
+    text = "" if path.read_text().endswith("\n") else "\n"
+    text += (f"\n# add --kind {args.kind} --file {args.file} --line {number} --operator {args.operator}"
+             f" --site {args.site}: {row.ident}\n")
+    text += row.text() + f"  # named: {args.reason}\n"
     with path.open("a") as handle:
         handle.write(text)
     sys.stdout.write(text)
@@ -470,7 +516,8 @@ class Runner:
     def base_command(self, check):
         def work():
             tree = self.once("tree", self.base_tree)
-            return self.command(COMMAND_CHECKS[check], tree, tree / f"{check}.log") == 0
+            return self.command(COMMAND_CHECKS[check], tree, tree / f"{check}.log",
+                                jobs=COMMAND_JOBS.get(check, 1)) == 0
         return self.once(("command", check), work)
 
     # One row
@@ -493,13 +540,18 @@ class Runner:
         if not self.base_command(check):
             return "error", f"{check} fails on the unchanged tree, see {self.base / (check + '.log')}"
         log = tree / f"{check}.log"
-        code = self.command(COMMAND_CHECKS[check], tree, log)
+        code = self.command(COMMAND_CHECKS[check], tree, log, jobs=COMMAND_JOBS.get(check, 1))
         text = log.read_text(errors="replace")
         if check == "lint" and re.search(r"^%Error(?!: Exiting due to \d+ warning)", text, re.M):
             return "no build", "lint reports an error, not only warnings"
+        build_log = tree / "build" / "link" / "sim" / "build.log"
+        if check == "link-sim" and code != 0 and build_log.is_file() and \
+                re.search(r"^%Error", build_log.read_text(errors="replace"), re.M):
+            return "no build", "the link unit bench does not compile"
         if code == 0:
             return None
-        first = next((line for line in text.splitlines() if re.search(r"error|%Warning", line, re.I)), "")
+        first = next((line for line in text.splitlines()
+                      if re.search(r"error|%Warning|[1-9]\d* failed", line, re.I)), "")
         return "killed", f"{check}: {first.strip()[:120]}"
 
     def tb_step(self, tree, check):
@@ -640,6 +692,16 @@ def main():
     drawing.add_argument("--file", action="append", help="draw from this candidate file only (repeatable)")
     drawing.add_argument("--table", default=str(TABLE))
 
+    adding = commands.add_parser("add", help="append a row for a fault named by its line and operator")
+    adding.add_argument("--kind", choices=KINDS, required=True)
+    adding.add_argument("--file", required=True)
+    adding.add_argument("--line", type=int, required=True)
+    adding.add_argument("--operator", required=True)
+    adding.add_argument("--site", type=int, default=0, help="site of the operator on the line, from 0")
+    adding.add_argument("--check", help="check named in the row (default by kind)")
+    adding.add_argument("--reason", required=True, help="why this fault is named rather than drawn")
+    adding.add_argument("--table", default=str(TABLE))
+
     running = commands.add_parser("run", help="run every active row and require its check to fail")
     running.add_argument("--table", default=str(TABLE))
     running.add_argument("--out", default=str(OUT), help="folder for the copies")
@@ -653,10 +715,12 @@ def main():
                          help="trial run on a table that is not committed")
     args = parser.parse_args()
 
+    if args.command in ("draw", "add") and args.check and not valid_check(args.check):
+        parser.error(f"unknown check {args.check}")
     if args.command == "draw":
-        if args.check and not valid_check(args.check):
-            parser.error(f"unknown check {args.check}")
         return draw(args)
+    if args.command == "add":
+        return add(args)
     return run(args)
 
 

@@ -176,7 +176,10 @@ one word against the frame, so the rotation changed by four bits from step
 to step and no transition was found at some clock phases. It passed the
 link unit bench and failed four top-level CI cases (``link_centre``,
 ``resets``, ``clock_loss_pll_port``, ``age_rx_reset_35_short``), which pass
-with the final version. The transmit figures and the datapath clock of both
+with the final version. The bench passed it because the ports still
+trained, only later (first lock after 110 to 200 us against 51 to 63 us),
+within the bench's 800 us limit, and no check looked at the scan itself.
+The bench now times each scan step and fails that version on every port. The transmit figures and the datapath clock of both
 tops stayed above 167 MHz.
 
 3 Not checked

@@ -41,7 +41,7 @@ if [ "$mode" = self-test ]; then
   exit $status
 fi
 
-phases="0 250 500 750 1000 1250 1500 1750 2000 2250"
+phases=${LINK_PHASES:-"0 250 500 750 1000 1250 1500 1750 2000 2250"}
 echo $phases | tr ' ' '\n' | xargs -P "$jobs" -I{} sh -c \
   '"$1/obj/tb_link" +phase={} +prims_seed=$(({} + 7)) > "$1/phase{}.log" 2>&1 || true' _ "$out"
 

@@ -25,6 +25,12 @@ module tb_link;
   // loss, where the clock keeps running.
   localparam int     CLOCK_LOSS_SAMPLES = 2;
 
+  // A training scan step is 13 samples of word cycles. The place of each
+  // step in the sample may move only by the source's wander and jitter.
+  localparam int     SCAN_STEP_WORDS = 52;
+  localparam int     SET_WORDS       = 8;
+  localparam longint SCAN_PLACE_PS   = 1000;
+
   // ==========================================================================
   // Results
   // ==========================================================================
@@ -209,6 +215,45 @@ module tb_link;
 
     always @(posedge word_clk[p]) if (receive.clock_move) clock_moves++;
 
+    // Frame-lane scan steps
+    // A scan moves the frame lane's delay once per step, and each step must
+    // last a whole number of samples (52 word cycles), so that every scan
+    // checks its blocks at the same place in the frame. A delay load starts
+    // a new scan, and moves 4 word cycles apart set the sampling point.
+    int     scan_steps       = 0;
+    int     scan_step_errors = 0;
+    int     words_since_move = -1;
+    longint scan_place_ps    = -1;
+    logic   move_last        = 1'b0;
+
+    always @(posedge word_clk[p]) begin
+      if (receive.lanes[0].delay.LOADN !== 1'b1) begin
+        words_since_move = -1;
+        scan_place_ps    = -1;
+      end else begin
+        if (words_since_move >= 0) words_since_move++;
+        if (receive.lanes[0].delay.MOVE && !move_last) begin
+          if (words_since_move > SET_WORDS) begin : scan_step
+            longint place_ps;
+            longint shift_ps;
+            place_ps = ($time - source.arrival_ps) % SAMPLE_PS;
+            if (scan_place_ps < 0) scan_place_ps = place_ps;
+            scan_steps++;
+            shift_ps = (place_ps - scan_place_ps + SAMPLE_PS) % SAMPLE_PS;
+            if (words_since_move != SCAN_STEP_WORDS ||
+                (shift_ps > SCAN_PLACE_PS && shift_ps < SAMPLE_PS - SCAN_PLACE_PS)) begin
+              scan_step_errors++;
+              if (scan_step_errors <= 4)
+                $display("rx%0d: scan step of %0d word cycles, %0d ps into the sample against %0d ps at %0t",
+                         p, words_since_move, place_ps, scan_place_ps, $time);
+            end
+          end
+          words_since_move = 0;
+        end
+      end
+      move_last = receive.lanes[0].delay.MOVE;
+    end
+
     always @(posedge dp_clk) begin
       if (mute_event[p]) mutes++;
       if (tick && !dp_rst) begin
@@ -333,6 +378,24 @@ module tb_link;
       1: return port[1].clock_moves;
       2: return port[2].clock_moves;
       default: return port[3].clock_moves;
+    endcase
+  endfunction
+
+  function automatic int scan_steps_of(input int p);
+    case (p)
+      0: return port[0].scan_steps;
+      1: return port[1].scan_steps;
+      2: return port[2].scan_steps;
+      default: return port[3].scan_steps;
+    endcase
+  endfunction
+
+  function automatic int scan_step_errors_of(input int p);
+    case (p)
+      0: return port[0].scan_step_errors;
+      1: return port[1].scan_step_errors;
+      2: return port[2].scan_step_errors;
+      default: return port[3].scan_step_errors;
     endcase
   endfunction
 
@@ -617,6 +680,10 @@ module tb_link;
       check(latency_errors_of(p) == 0, $sformatf("rx%0d latency identical after every relock", p));
       $display("rx%0d latency %0d samples from the pins to the tick", p, latency_of(p));
       $display("rx%0d word clock moves %0d", p, clock_moves_of(p));
+      $display("rx%0d frame-lane scan steps %0d, %0d off", p, scan_steps_of(p), scan_step_errors_of(p));
+      check(scan_steps_of(p) > 0 && scan_step_errors_of(p) == 0,
+            $sformatf("rx%0d frame-lane scan steps of %0d word cycles at one place in the frame", p,
+                      SCAN_STEP_WORDS));
       $display("%s", sampling_of(p));
       frame_offset = centre_of(p) + 25.0 * real'($signed(trim[p][6:0]));
       check(frame_offset <= CENTRE_PS && frame_offset >= -CENTRE_PS,
