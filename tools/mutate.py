@@ -298,6 +298,20 @@ def read_table(path):
 # Draw
 # ============================================================================
 
+def changed_lines(revision, name):
+    """Line numbers of the file that differ from the given revision, None on an error."""
+    try:
+        listing = subprocess.run(["git", "-C", str(ROOT), "diff", "-U0", revision, "--", name],
+                                 check=True, capture_output=True, text=True)
+    except (OSError, subprocess.CalledProcessError) as error:
+        print(f"mutate: cannot compare {name} with {revision}: {error}")
+        return None
+    lines = set()
+    for start, count in re.findall(r"^@@ -\S+ \+(\d+)(?:,(\d+))? @@", listing.stdout, re.M):
+        lines.update(range(int(start), int(start) + (1 if count == "" else int(count))))
+    return lines
+
+
 def draw(args):
     path = Path(args.table)
     rows, used, errors = read_table(path)
@@ -315,7 +329,12 @@ def draw(args):
             return 1
         names = [name for name in names if name in args.file]
     for name in names:
+        changed = changed_lines(args.changed_since, name) if args.changed_since else None
+        if changed is None and args.changed_since:
+            return 1
         for number, line, found in line_sites(args.kind, ROOT / name):
+            if changed is not None and number not in changed:
+                continue
             if (name, number) not in taken and (name, line.strip()) not in taken:
                 candidates.append((name, number, line, found))
     if len(candidates) < args.count:
@@ -339,6 +358,8 @@ def draw(args):
     if path.is_file() and not path.read_text().endswith("\n"):
         text += "\n"
     files = "".join(f" --file {name}" for name in args.file or [])
+    if args.changed_since:
+        files += f" --changed-since {args.changed_since}"
     text += f"\n# draw --seed {args.seed} --count {args.count} --kind {args.kind}{files}: "
     text += " ".join(row.ident for row in drawn) + "\n"
     text += "".join(row.text() for row in drawn)
@@ -690,6 +711,7 @@ def main():
     drawing.add_argument("--kind", choices=KINDS, required=True)
     drawing.add_argument("--check", help="check named in the rows (default by kind)")
     drawing.add_argument("--file", action="append", help="draw from this candidate file only (repeatable)")
+    drawing.add_argument("--changed-since", help="draw only lines that differ from this git revision")
     drawing.add_argument("--table", default=str(TABLE))
 
     adding = commands.add_parser("add", help="append a row for a fault named by its line and operator")
