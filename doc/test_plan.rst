@@ -864,8 +864,9 @@ entry 15 written since its lock, not the 16th or later`` and the same for
 rx1, the two inputs at d = 1, while every output sample still matched the
 model. With the check in place the ci and selftest sets (``22 passed, 0
 failed``), the link set (10 of 10), the anchor_cal set (30 of 30) and the
-long and power_up sets (32 of 32, latency groups included) and the sweep
-and anchor sets (51 of 51) passed. The
+long and power_up sets (32 of 32, latency groups included), the sweep and
+anchor sets (51 of 51) and the los, host_recovery, reset_edge, saturation
+and coverage sets (20 of 20) passed. The rates sets were not run. The
 arrival set gave ``85 passed, 8 failed``, the failures being
 the eight one_reading cases as before and the five latency groups passing.
 Every first enable after a lock with data on the input came with the 16th
