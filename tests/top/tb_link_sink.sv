@@ -7,11 +7,13 @@
 module tb_link_sink #(
   parameter int PORT = 0
 ) (
-  input logic armed,
-  input logic clk,
-  input logic frame,
-  input logic data_i,
-  input logic data_q
+  input logic        armed,
+  input int          pattern,               // expected after the next switch, as TX_PATTERN
+  input logic [31:0] pattern_word,          // bits 15:0 data_i, bits 31:16 data_q
+  input logic        clk,
+  input logic        frame,
+  input logic        data_i,
+  input logic        data_q
 );
 
   import "DPI-C" function void tb_sink_sample(input int port, input longint time_ps,
@@ -30,12 +32,86 @@ module tb_link_sink #(
   longint last_sample_ps  = 0;
   longint last_data_ps    = 0;
 
+  // Test pattern checks. A sample that neither continues the pattern on the
+  // pins nor starts the expected one goes to the model comparison, so a
+  // switch inside a sample shows as a mismatch there. The checker follows
+  // the received pattern, so a bit error breaks one or two samples.
+  int          shown            = 0;
+  int          pattern_samples [4] = '{default: 0};
+  int          pattern_errors   = 0;
+  int          period_errors    = 0;
+  int          pattern_switches = 0;
+  logic [15:0] ramp_next        = '0;
+  logic [14:0] prbs_history     = '0;       // bit 0 the newest
+  longint      previous_ps      = -1;
+
   logic [15:0] frame_bits = '0;
   logic [15:0] i_bits     = '0;
   logic [15:0] q_bits     = '0;
   logic [15:0] levels     = '0;
   longint      edge_ps [16];
   int          bit_count  = 0;
+
+  function automatic bit prbs_follows(input logic [15:0] lane_i);
+    logic [14:0] history;
+    history = prbs_history;
+    for (int k = 15; k >= 0; k--) begin
+      if (lane_i[k] != (history[13] ^ history[14])) return 1'b0;
+      history = {history[13:0], lane_i[k]};
+    end
+    return history != '0;
+  endfunction
+
+  function automatic bit continues(input logic [15:0] lane_i, input logic [15:0] lane_q);
+    case (shown)
+      1:       return lane_i == pattern_word[15:0] && lane_q == pattern_word[31:16];
+      2:       return lane_i == ramp_next && lane_q == ~lane_i;
+      3:       return lane_q == ~lane_i && prbs_follows(lane_i);
+      default: return 1'b0;
+    endcase
+  endfunction
+
+  // Every pattern starts from its beginning, PRBS-15 from fifteen ones
+  function automatic bit starts(input logic [15:0] lane_i, input logic [15:0] lane_q);
+    case (pattern)
+      1:       return lane_i == pattern_word[15:0] && lane_q == pattern_word[31:16];
+      2:       return lane_i == 16'h0000 && lane_q == 16'hFFFF;
+      3:       return lane_i == 16'hFFFE && lane_q == 16'h0001;
+      default: return 1'b1;
+    endcase
+  endfunction
+
+  function automatic void take_pattern(input logic [15:0] lane_i);
+    pattern_samples[shown]++;
+    ramp_next = lane_i + 16'd1;
+    for (int k = 15; k >= 0; k--) prbs_history = {prbs_history[13:0], lane_i[k]};
+  endfunction
+
+  function automatic void check_sample(input longint time_ps, input logic [15:0] lane_i, input logic [15:0] lane_q);
+    if (shown != 0 && continues(lane_i, lane_q)) begin
+      take_pattern(lane_i);
+    end else if (shown != pattern && starts(lane_i, lane_q)) begin
+      shown = pattern;
+      pattern_switches++;
+      $display("%0d ns: tx%0d: pattern %0d from the sample at %0d ps, %h %h", $time / 1000, PORT, shown,
+               time_ps, lane_i, lane_q);
+      if (shown != 0) take_pattern(lane_i);
+    end else if (shown != 0) begin
+      pattern_errors++;
+      if (pattern_errors <= 4)
+        $display("tx%0d: sample %h %h at %0d ps breaks pattern %0d", PORT, lane_i, lane_q, time_ps, shown);
+      take_pattern(lane_i);
+    end
+
+    // Clock and frame must run on unchanged through every pattern
+    if ((shown != 0 || pattern != 0) && previous_ps >= 0 &&
+        (time_ps - previous_ps > 40100 || time_ps - previous_ps < 39900)) begin
+      period_errors++;
+      if (period_errors <= 4)
+        $display("tx%0d: sample period %0d ps at %0d ps", PORT, time_ps - previous_ps, time_ps);
+    end
+    previous_ps = time_ps;
+  endfunction
 
   // Edge-triggered, because Verilator runs a level-sensitive block that reads
   // none of its inputs only once
@@ -77,7 +153,9 @@ module tb_link_sink #(
       bit_count      = 0;
       last_sample_ps = edge_ps[15];
       samples++;
-      tb_sink_sample(PORT, edge_ps[15], {i_bits, q_bits}, int'(armed));
+      if (armed) check_sample(edge_ps[15], i_bits, q_bits);
+      else previous_ps = -1;
+      if (shown == 0) tb_sink_sample(PORT, edge_ps[15], {i_bits, q_bits}, int'(armed));
     end else if (framed && bit_count >= 16) begin
       framed = 1'b0;
       if (armed) begin

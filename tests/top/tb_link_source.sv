@@ -7,14 +7,16 @@
 module tb_link_source #(
   parameter int PORT = 0
 ) (
-  input  logic start,
-  input  logic clock_stop,
-  input  logic frame_break,
-  input  logic corrupt,
-  output logic clk,
-  output logic frame,
-  output logic data_i,
-  output logic data_q
+  input  logic        start,
+  input  logic        clock_stop,
+  input  logic        frame_break,
+  input  logic        corrupt,
+  input  int          pattern,               // 0 traffic, 1 fixed word, 2 ramp, 3 PRBS-15
+  input  logic [31:0] pattern_word,          // bits 15:0 data_i, bits 31:16 data_q
+  output logic        clk,
+  output logic        frame,
+  output logic        data_i,
+  output logic        data_q
 );
 
   import "DPI-C" function int unsigned tb_source_word(input int port, input longint index,
@@ -40,6 +42,18 @@ module tb_link_source #(
 
   longint sample_index     = -1;
   longint bit_index        = 0;
+
+  // Test pattern state, taken up at the next sample fetched
+  int          pattern_shown  = 0;
+  longint      pattern_start  = 0;
+  logic [14:0] prbs_history   = '1;       // bit 0 the newest
+  int          prbs_count     = 0;
+
+  // Bit errors on the data lanes (1 data_i, 2 data_q), by lane bit index
+  longint      error_next [3] = '{default: -1};
+  longint      error_step [3] = '{default: 0};
+  int          errors_left [3] = '{default: 0};
+  int          errors_sent [3] = '{default: 0};
 
   // Default timing per port
   // Port 1 has its clock centred in the eye, the others within 150 ps of a
@@ -103,6 +117,37 @@ module tb_link_source #(
     return early + jitter_ps / 2 + 1;
   endfunction
 
+  // The ramp counts samples from the start of the pattern. PRBS-15 sends
+  // s[k] = s[k-14] ^ s[k-15] on data_i, most significant bit first, from
+  // fifteen ones.
+  function automatic logic [31:0] pattern_sample(input longint n);
+    logic [15:0] lane_i;
+    case (pattern_shown)
+      1:       return {pattern_word[15:0], pattern_word[31:16]};
+      2:       return {16'(n), ~16'(n)};
+      default: begin
+        for (int k = 15; k >= 0; k--) begin
+          lane_i[k]    = prbs_count < 15 ? 1'b1 : prbs_history[13] ^ prbs_history[14];
+          prbs_history = {prbs_history[13:0], lane_i[k]};
+          prbs_count++;
+        end
+        return {lane_i, ~lane_i};
+      end
+    endcase
+  endfunction
+
+  // Errors start at bit position (0 the first bit of a sample) of a sample
+  // a few samples ahead of the lanes, one every spacing samples
+  task automatic inject_errors(input int lane, input int count, input int spacing, input int position);
+    longint first;
+    first                    = (fetched + 2) * 16 + position;
+    error_next[lane]         = first;
+    error_step[lane]         = longint'(spacing) * 16;
+    errors_left[lane]        = count;
+    $display("%0d ns: link source %0d: %0d bit errors on %s from sample %0d, bit %0d, every %0d samples",
+             $time / 1000, PORT, count, lane == 1 ? "data_i" : "data_q", fetched + 2, position, spacing);
+  endtask
+
   initial begin : fetch
     longint nominal;
     longint lead;
@@ -114,6 +159,14 @@ module tb_link_source #(
       if (nominal - lead > $time) #(nominal - lead - $time);
       if (corrupt) tb_source_corrupt(PORT, fetched);
       words[fetched % WORDS] = tb_source_word(PORT, fetched, nominal > $time ? nominal : $time);
+      if (pattern != pattern_shown) begin
+        pattern_shown = pattern;
+        pattern_start = fetched;
+        prbs_count    = 0;
+        if (pattern != 0)
+          $display("%0d ns: link source %0d: pattern %0d from sample %0d", $time / 1000, PORT, pattern, fetched);
+      end
+      if (pattern_shown != 0) words[fetched % WORDS] = pattern_sample(fetched - pattern_start);
       sample_index = fetched;
       fetched++;
 
@@ -166,6 +219,12 @@ module tb_link_source #(
         wait (fetched > index / 16);
         if (due > $time) #(due - $time);
         level = lane_bit(lane, index);
+        if (lane != 0 && errors_left[lane] > 0 && index == error_next[lane]) begin
+          level = !level;
+          errors_left[lane]--;
+          errors_sent[lane]++;
+          error_next[lane] += error_step[lane];
+        end
         case (lane)
           0:       frame  = level;
           1:       data_i = level;

@@ -55,6 +55,13 @@ module tb_top;
   localparam logic [15:0] REG_SNAP_STATUS         = 16'h0025;
   localparam logic [15:0] REG_SNAP_UPDATE_COUNT   = 16'h0026;
   localparam logic [15:0] REG_SNAP_PROFILE_START  = 16'h0027;
+  localparam logic [15:0] REG_RX_PATTERN          = 16'h0030;
+  localparam logic [15:0] REG_RX_PATTERN_WORD     = 16'h0034;
+  localparam logic [15:0] REG_RX_SKEW             = 16'h0038;
+  localparam logic [15:0] REG_RX_LANE_ERRORS      = 16'h0040;
+  localparam logic [15:0] REG_RX_PLACE_FAILURES   = 16'h0048;
+  localparam logic [15:0] REG_TX_PATTERN          = 16'h0050;
+  localparam logic [15:0] REG_TX_PATTERN_WORD     = 16'h0054;
   localparam logic [15:0] REG_PROFILE             = 16'h1000;
 
   localparam logic [7:0]  OP_WRITE                = 8'hA1;
@@ -79,6 +86,14 @@ module tb_top;
   localparam int          STICKY_PHASE_REFUSED    = 11;
   localparam int          STICKY_COMMAND_TIMEOUT  = 10;
   localparam int          STICKY_MUTE_EVENT       = 12;
+  localparam int          STICKY_PATTERN_REFUSED  = 16;
+  localparam int          STICKY_PLACE_FAILED     = 20;
+  localparam int          STICKY_LANE_ERROR       = 24;
+  localparam int          PATTERN_TRAINING        = 8;
+  localparam int          PATTERN_TRAINED         = 9;
+  localparam int          PATTERN_REFUSED         = 10;
+  localparam int          PATTERN_PLACE_FAILED    = 11;
+  localparam int          SKEW_VALID              = 31;
   localparam logic [7:0]  RESET_TX                = 8'h10;
   localparam logic [7:0]  RESET_DP                = 8'h20;
   localparam logic [7:0]  RESET_COEF              = 8'h40;
@@ -197,24 +212,56 @@ module tb_top;
     .siwu_n (usb_siwu_n)
   );
 
+  // Test patterns sent by each source and expected by each sink
+  int          source_pattern [4] = '{default: 0};
+  logic [31:0] source_word    [4] = '{default: '0};
+  int          sink_pattern   [4] = '{default: 0};
+  logic [31:0] sink_word      [4] = '{default: '0};
+
+  // With +loopback every output is cabled to the input of the same number
+  bit         loopback = $test$plusargs("loopback");
+  logic [3:0] source_clk, source_frame, source_data_i, source_data_q;
+  logic [3:0] loop_clk, loop_frame, loop_data_i, loop_data_q;
+
+  assign rx_clk    = loopback ? loop_clk    : source_clk;
+  assign rx_frame  = loopback ? loop_frame  : source_frame;
+  assign rx_data_i = loopback ? loop_data_i : source_data_i;
+  assign rx_data_q = loopback ? loop_data_q : source_data_q;
+
   for (genvar p = 0; p < 4; p++) begin : port
     tb_link_source #(.PORT(p)) source (
-      .start       (source_start[p]),
-      .clock_stop  (clock_stop[p]),
-      .frame_break (frame_break[p]),
-      .corrupt     (corrupt[p]),
-      .clk         (rx_clk[p]),
-      .frame       (rx_frame[p]),
-      .data_i      (rx_data_i[p]),
-      .data_q      (rx_data_q[p])
+      .start        (source_start[p]),
+      .clock_stop   (clock_stop[p]),
+      .frame_break  (frame_break[p]),
+      .corrupt      (corrupt[p]),
+      .pattern      (source_pattern[p]),
+      .pattern_word (source_word[p]),
+      .clk          (source_clk[p]),
+      .frame        (source_frame[p]),
+      .data_i       (source_data_i[p]),
+      .data_q       (source_data_q[p])
     );
 
     tb_link_sink #(.PORT(p)) sink (
-      .armed  (sinks_armed),
-      .clk    (tx_clk[p]),
-      .frame  (tx_frame[p]),
-      .data_i (tx_data_i[p]),
-      .data_q (tx_data_q[p])
+      .armed        (sinks_armed),
+      .pattern      (sink_pattern[p]),
+      .pattern_word (sink_word[p]),
+      .clk          (tx_clk[p]),
+      .frame        (tx_frame[p]),
+      .data_i       (tx_data_i[p]),
+      .data_q       (tx_data_q[p])
+    );
+
+    tb_link_loop #(.PORT(p)) loop (
+      .enable    (loopback),
+      .tx_clk    (tx_clk[p]),
+      .tx_frame  (tx_frame[p]),
+      .tx_data_i (tx_data_i[p]),
+      .tx_data_q (tx_data_q[p]),
+      .clk       (loop_clk[p]),
+      .frame     (loop_frame[p]),
+      .data_i    (loop_data_i[p]),
+      .data_q    (loop_data_q[p])
     );
   end
 
@@ -854,6 +901,12 @@ module tb_top;
     if (port[0].sink.polarity_errors + port[1].sink.polarity_errors + port[2].sink.polarity_errors +
         port[3].sink.polarity_errors != 0)
       fail("transmit clock low in the first bit of a sample");
+    if (port[0].sink.pattern_errors + port[1].sink.pattern_errors + port[2].sink.pattern_errors +
+        port[3].sink.pattern_errors != 0)
+      fail("transmit test pattern broken on the pins");
+    if (port[0].sink.period_errors + port[1].sink.period_errors + port[2].sink.period_errors +
+        port[3].sink.period_errors != 0)
+      fail("transmit sample period changed around a test pattern");
   endtask
 
   // The first nonzero output is a noise sample, then the inputs start their
@@ -2608,6 +2661,566 @@ module tb_top;
 `endif
 
   // ==========================================================================
+  // Data-lane patterns
+  // ==========================================================================
+
+  localparam int PATTERN_TRAFFIC = 0;
+  localparam int PATTERN_WORD    = 1;
+  localparam int PATTERN_RAMP    = 2;
+  localparam int PATTERN_PRBS    = 3;
+
+  // A trained skew may differ from the stimulus by the rounding of two
+  // transition centres, each held in half steps. A training may take 230 us,
+  // and the ports are polled every 2 us.
+  localparam int SKEW_TOLERANCE    = 4;
+  localparam int TRAINING_LIMIT_US = 234;
+
+  logic [31:0] trained_skew [4];
+  logic [3:0]  trained_ports = '0;
+
+  function automatic int pattern_code(input string name);
+    case (name)
+      "word":  return PATTERN_WORD;
+      "ramp":  return PATTERN_RAMP;
+      "prbs":  return PATTERN_PRBS;
+      default: return -1;
+    endcase
+  endfunction
+
+  function automatic bit trainable(input logic [15:0] word);
+    logic [15:0] rotated;
+    for (int r = 1; r < 16; r++) begin
+      rotated = 16'((word << r) | (word >> (16 - r)));
+      if (rotated == word) return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  // Skew of a data lane (1 data_i, 2 data_q) after the frame lane at the pins
+  function automatic longint lane_skew_ps(input int port_index, input int lane);
+    case (port_index)
+      0:       return loopback ? (lane == 1 ? port[0].loop.skew_i_ps : port[0].loop.skew_q_ps)
+                               : (lane == 1 ? port[0].source.skew_i_ps : port[0].source.skew_q_ps);
+      1:       return loopback ? (lane == 1 ? port[1].loop.skew_i_ps : port[1].loop.skew_q_ps)
+                               : (lane == 1 ? port[1].source.skew_i_ps : port[1].source.skew_q_ps);
+      2:       return loopback ? (lane == 1 ? port[2].loop.skew_i_ps : port[2].loop.skew_q_ps)
+                               : (lane == 1 ? port[2].source.skew_i_ps : port[2].source.skew_q_ps);
+      default: return loopback ? (lane == 1 ? port[3].loop.skew_i_ps : port[3].loop.skew_q_ps)
+                               : (lane == 1 ? port[3].source.skew_i_ps : port[3].source.skew_q_ps);
+    endcase
+  endfunction
+
+  // Bit errors on one data lane of a source or, with +loopback, of a cable
+  task automatic inject_lane_errors(input int port_index, input int lane, input int count,
+                                    input int spacing, input int position);
+    case (port_index)
+      0: if (loopback) port[0].loop.inject_errors(lane, count, spacing, position);
+         else port[0].source.inject_errors(lane, count, spacing, position);
+      1: if (loopback) port[1].loop.inject_errors(lane, count, spacing, position);
+         else port[1].source.inject_errors(lane, count, spacing, position);
+      2: if (loopback) port[2].loop.inject_errors(lane, count, spacing, position);
+         else port[2].source.inject_errors(lane, count, spacing, position);
+      default: if (loopback) port[3].loop.inject_errors(lane, count, spacing, position);
+               else port[3].source.inject_errors(lane, count, spacing, position);
+    endcase
+  endtask
+
+  function automatic int lane_errors_sent(input int port_index, input int lane);
+    case (port_index)
+      0:       return loopback ? port[0].loop.errors_sent[lane] : port[0].source.errors_sent[lane];
+      1:       return loopback ? port[1].loop.errors_sent[lane] : port[1].source.errors_sent[lane];
+      2:       return loopback ? port[2].loop.errors_sent[lane] : port[2].source.errors_sent[lane];
+      default: return loopback ? port[3].loop.errors_sent[lane] : port[3].source.errors_sent[lane];
+    endcase
+  endfunction
+
+  task automatic move_clock(input int port_index, input longint move_ps);
+    case (port_index)
+      0:       port[0].source.clock_phase_ps += move_ps;
+      1:       port[1].source.clock_phase_ps += move_ps;
+      2:       port[2].source.clock_phase_ps += move_ps;
+      default: port[3].source.clock_phase_ps += move_ps;
+    endcase
+  endtask
+
+  // The sources return to traffic first, so that no pattern sample follows
+  // the port's return to traffic
+  task automatic leave_patterns(input logic [3:0] ports);
+    logic [31:0] value;
+    for (int i = 0; i < 4; i++) if (ports[i]) source_pattern[i] = PATTERN_TRAFFIC;
+    #(16 * SAMPLE_PS);
+    for (int i = 0; i < 4; i++) if (ports[i]) reg_write(REG_RX_PATTERN + 16'(i), 32'(PATTERN_TRAFFIC));
+    for (int i = 0; i < 4; i++)
+      if (ports[i]) begin
+        reg_read(REG_RX_PATTERN + 16'(i), value);
+        if (value[1:0] != 2'(PATTERN_TRAFFIC)) fail($sformatf("RX_PATTERN[%0d] reads %08h after leaving", i, value));
+      end
+    note($sformatf("ports %04b back to traffic", ports));
+  endtask
+
+  // Waits for the trainings of several ports to end in TRAINED, REFUSED or
+  // PLACE_FAILED, and notes when each was first seen to end
+  task automatic wait_patterns(input logic [3:0] ports, input longint limit_us, output logic [31:0] value [4],
+                               output longint took_us [4]);
+    longint     start = $time;
+    logic [3:0] open  = ports;
+    while (open != '0) begin
+      #(2 * US);
+      for (int i = 0; i < 4; i++)
+        if (open[i]) begin
+          reg_read(REG_RX_PATTERN + 16'(i), value[i]);
+          if (!value[i][PATTERN_TRAINING] &&
+              (value[i][PATTERN_TRAINED] || value[i][PATTERN_REFUSED] || value[i][PATTERN_PLACE_FAILED])) begin
+            open[i]    = 1'b0;
+            took_us[i] = ($time - start) / US;
+            note($sformatf("rx%0d training ended after %0d us, RX_PATTERN %08h", i, took_us[i], value[i]));
+          end
+        end
+      if (open != '0 && $time - start > limit_us * US) begin
+        for (int i = 0; i < 4; i++)
+          if (open[i]) begin
+            fail($sformatf("rx%0d training not ended %0d us after it started, RX_PATTERN %08h", i, limit_us,
+                           value[i]));
+            took_us[i] = limit_us;
+          end
+        break;
+      end
+    end
+  endtask
+
+  // RX_SKEW holds S in half delay steps of 12.5 ps, and the skew at the pins
+  // is -S / 2 steps
+  task automatic check_skews(input int port_index, output logic [31:0] value);
+    int measured, expected;
+    reg_read(REG_RX_SKEW + 16'(port_index), value);
+    for (int lane = 1; lane <= 2; lane++) begin
+      measured = lane == 1 ? int'($signed(value[13:0])) : int'($signed(value[29:16]));
+      expected = -int'(real'(lane_skew_ps(port_index, lane)) / 12.5);
+      note($sformatf("rx%0d %s: trained skew %0d half steps, %0d expected from %0d ps at the pins", port_index,
+                     lane == 1 ? "data_i" : "data_q", measured, expected, lane_skew_ps(port_index, lane)));
+      if (measured > expected + SKEW_TOLERANCE || measured < expected - SKEW_TOLERANCE)
+        fail($sformatf("rx%0d %s trained skew %0d half steps, %0d expected", port_index,
+                       lane == 1 ? "data_i" : "data_q", measured, expected));
+    end
+    if (!value[SKEW_VALID]) fail($sformatf("rx%0d RX_SKEW %08h not valid after training", port_index, value));
+  endtask
+
+  // Both checkers of a port locked and no bit error over 20 us, after a
+  // write of RX_PATTERN that clears the counters
+  task automatic check_clean(input logic [3:0] ports, input int mode);
+    logic [31:0] value;
+    for (int i = 0; i < 4; i++) if (ports[i]) reg_write(REG_RX_PATTERN + 16'(i), 32'(mode));
+    #(20 * US);
+    for (int i = 0; i < 4; i++)
+      if (ports[i]) begin
+        reg_read(REG_RX_PATTERN + 16'(i), value);
+        if (!value[12] || !value[13]) fail($sformatf("rx%0d checkers not locked, RX_PATTERN %08h", i, value));
+        for (int k = 2 * i; k < 2 * i + 2; k++) begin
+          reg_read(REG_RX_LANE_ERRORS + 16'(k), value);
+          if (value != 0) fail($sformatf("RX_LANE_ERRORS[%0d] reads %0d after 20 us of pattern %0d", k, value, mode));
+        end
+      end
+  endtask
+
+  // Pattern training of the interface specification, section 8.5. Before
+  // traffic the sources send the pattern first, as the procedure has it. In
+  // traffic the port is put in pattern mode first, so that no pattern sample
+  // reaches the datapath.
+  task automatic train_ports(input logic [3:0] ports, input int mode, input logic [31:0] word,
+                             input bit sender_first);
+    logic [31:0] value;
+    logic [31:0] results [4];
+    longint      took_us [4];
+
+    wait_locked(ports, 300);
+    for (int i = 0; i < 4; i++)
+      if (ports[i] && sender_first) begin
+        source_word[i]    = word;
+        source_pattern[i] = mode;
+      end
+    if (sender_first) #(16 * SAMPLE_PS);
+    for (int i = 0; i < 4; i++)
+      if (ports[i]) begin
+        if (mode == PATTERN_WORD) reg_write(REG_RX_PATTERN_WORD + 16'(i), word);
+        reg_write(REG_RX_SKEW + 16'(i), 32'h0);
+        reg_write(REG_RX_PATTERN + 16'(i), 32'(mode));
+      end
+    for (int i = 0; i < 4; i++)
+      if (ports[i]) begin
+        reg_read(REG_RX_PATTERN + 16'(i), value);
+        if (value[1:0] != 2'(mode)) fail($sformatf("RX_PATTERN[%0d] reads %08h after writing %0d", i, value, mode));
+      end
+    note($sformatf("ports %04b in pattern %0d, word %08h, skews cleared", ports, mode, word));
+    if (!sender_first) wait_muted(ports);
+    for (int i = 0; i < 4; i++)
+      if (ports[i] && !sender_first) begin
+        source_word[i]    = word;
+        source_pattern[i] = mode;
+      end
+
+    wait_patterns(ports, 1000, results, took_us);
+    for (int i = 0; i < 4; i++)
+      if (ports[i]) begin
+        if (!results[i][PATTERN_TRAINED] || results[i][PATTERN_REFUSED] || results[i][PATTERN_PLACE_FAILED])
+          fail($sformatf("rx%0d not trained by pattern %0d, RX_PATTERN %08h", i, mode, results[i]));
+        else if (took_us[i] > TRAINING_LIMIT_US)
+          fail($sformatf("rx%0d trained %0d us after the pattern was set, limit %0d us", i, took_us[i],
+                         TRAINING_LIMIT_US));
+        check_skews(i, value);
+        if (trained_ports[i] && value != trained_skew[i])
+          fail($sformatf("rx%0d trained again to RX_SKEW %08h from %08h", i, value, trained_skew[i]));
+        trained_skew[i]  = value;
+        trained_ports[i] = 1'b1;
+      end
+    check_clean(ports, mode);
+  endtask
+
+  task automatic wait_muted(input logic [3:0] ports);
+    longint deadline = $time + 4 * US;
+    do begin
+      reg_read(REG_STATUS, status);
+      if ($time > deadline) begin
+        fail($sformatf("ports %04b not muted 4 us after entering pattern mode, STATUS %08h", ports, status));
+        break;
+      end
+    end while ((status[11:8] & ports) != 0);
+  endtask
+
+  // A word equal to its rotation by eight bits is refused with a flag, and
+  // the port stays locked, in pattern mode and on its present placement,
+  // counting errors against the word
+  task automatic refuse_words(input logic [3:0] ports);
+    logic [31:0] words [2] = '{32'hAAAA_AAAA, 32'h0000_0000};
+    logic [31:0] value, sticky;
+    logic [31:0] errors [8];
+    logic [15:0] locks [4];
+
+    wait_locked(ports, 300);
+    foreach (words[w]) begin
+      for (int i = 0; i < 4; i++)
+        if (ports[i]) begin
+          reg_read(REG_RX_STATE + 16'(i), value);
+          locks[i]          = value[31:16];
+          source_word[i]    = words[w];
+          source_pattern[i] = PATTERN_WORD;
+        end
+      #(16 * SAMPLE_PS);
+      for (int i = 0; i < 4; i++)
+        if (ports[i]) begin
+          reg_write(REG_RX_PATTERN_WORD + 16'(i), words[w]);
+          reg_write(REG_RX_PATTERN + 16'(i), 32'(PATTERN_WORD));
+        end
+
+      // No retraining while the word stays in place
+      #(40 * US);
+      reg_read(REG_STICKY, sticky);
+      reg_read(REG_STATUS, status);
+      for (int i = 0; i < 4; i++)
+        if (ports[i]) begin
+          reg_read(REG_RX_PATTERN + 16'(i), value);
+          if (value[1:0] != 2'(PATTERN_WORD) || !value[PATTERN_REFUSED] || value[PATTERN_TRAINING] ||
+              value[PATTERN_TRAINED])
+            fail($sformatf("rx%0d RX_PATTERN %08h 40 us after word %08h", i, value, words[w]));
+          reg_read(REG_RX_STATE + 16'(i), value);
+          if (!value[12] || value[13] || value[31:16] != locks[i])
+            fail($sformatf("rx%0d RX_STATE %08h 40 us after word %08h, lock count %0d before it", i, value,
+                           words[w], locks[i]));
+          if (status[4 + i] != 1'b1 || status[8 + i] != 1'b0)
+            fail($sformatf("rx%0d not locked and muted with word %08h, STATUS %08h", i, words[w], status));
+          if (!sticky[STICKY_PATTERN_REFUSED + i])
+            fail($sformatf("STICKY %08h without PATTERN_REFUSED of rx%0d after word %08h", sticky, i, words[w]));
+          reg_read(REG_RX_SKEW + 16'(i), value);
+          if (value[SKEW_VALID]) fail($sformatf("rx%0d RX_SKEW %08h valid after word %08h", i, value, words[w]));
+          for (int k = 2 * i; k < 2 * i + 2; k++) begin
+            reg_read(REG_RX_LANE_ERRORS + 16'(k), errors[k]);
+            if ((errors[k] != 0) != (lane_skew_ps(i, k % 2 + 1) != 0 && words[w] != 0))
+              fail($sformatf("RX_LANE_ERRORS[%0d] reads %0d with word %08h and %0d ps of skew", k, errors[k],
+                             words[w], lane_skew_ps(i, k % 2 + 1)));
+          end
+        end
+      note($sformatf("word %08h refused on ports %04b, STICKY %08h, errors %0d %0d %0d %0d %0d %0d %0d %0d",
+                     words[w], ports, sticky, errors[0], errors[1], errors[2], errors[3], errors[4], errors[5],
+                     errors[6], errors[7]));
+      reg_write(REG_STICKY, sticky & 32'h0FFF_0000);
+    end
+  endtask
+
+  task automatic wait_locked(input logic [3:0] ports, input longint limit_us);
+    longint deadline = $time + limit_us * US;
+    forever begin
+      reg_read(REG_STATUS, status);
+      if ((status[7:4] & ports) == ports) break;
+      if ($time > deadline) begin
+        fail($sformatf("ports %04b not locked after %0d us, STATUS %08h", ports, limit_us, status));
+        finish_test();
+      end
+      #(2 * US);
+    end
+  endtask
+
+  // Errors counted per lane from a write of RX_PATTERN, then a burst on one
+  // lane, which must count once per bit. +expect_offset adds to the
+  // expected count, so that the check can be seen to fail.
+  task automatic prbs_errors(input logic [3:0] ports, input int count, input bit sender_first);
+    int          lane_index = 0;
+    int          spacing    = 7;
+    int          position   = 5;
+    int          offset     = 0;
+    int          sent;
+    logic [31:0] value, sticky;
+    logic [31:0] errors [8];
+
+    void'($value$plusargs("error_lane=%d", lane_index));
+    void'($value$plusargs("error_spacing=%d", spacing));
+    void'($value$plusargs("error_position=%d", position));
+    void'($value$plusargs("expect_offset=%d", offset));
+
+    for (int i = 0; i < 4; i++) if (ports[i] && sender_first) source_pattern[i] = PATTERN_PRBS;
+    #(16 * SAMPLE_PS);
+    for (int i = 0; i < 4; i++) if (ports[i]) reg_write(REG_RX_PATTERN + 16'(i), 32'(PATTERN_PRBS));
+    for (int i = 0; i < 4; i++) if (ports[i] && !sender_first) source_pattern[i] = PATTERN_PRBS;
+    #(20 * US);
+    for (int i = 0; i < 4; i++)
+      if (ports[i]) begin
+        reg_read(REG_RX_PATTERN + 16'(i), value);
+        if (value[1:0] != 2'(PATTERN_PRBS) || !value[12] || !value[13] || value[PATTERN_TRAINING])
+          fail($sformatf("rx%0d RX_PATTERN %08h in PRBS-15", i, value));
+      end
+    for (int k = 0; k < 8; k++)
+      if (ports[k / 2]) begin
+        reg_read(REG_RX_LANE_ERRORS + 16'(k), errors[k]);
+        if (errors[k] != 0) fail($sformatf("RX_LANE_ERRORS[%0d] counted %0d errors in 20 us of clean PRBS-15", k, errors[k]));
+      end
+    reg_write(REG_STICKY, 32'h0F00_0000);
+
+    inject_lane_errors(lane_index / 2, lane_index % 2 + 1, count, spacing, position);
+    #((longint'(count) * spacing + 32) * SAMPLE_PS + 4 * US);
+    sent = lane_errors_sent(lane_index / 2, lane_index % 2 + 1);
+    if (sent != count) fail($sformatf("%0d bit errors sent, %0d requested", sent, count));
+    for (int k = 0; k < 8; k++)
+      if (ports[k / 2]) begin
+        reg_read(REG_RX_LANE_ERRORS + 16'(k), errors[k]);
+        if (errors[k] != (k == lane_index ? 32'(sent + offset) : 32'd0))
+          fail($sformatf("RX_LANE_ERRORS[%0d] reads %0d, %0d expected", k, errors[k], k == lane_index ? sent + offset : 0));
+      end
+    note($sformatf("%0d bit errors sent on lane %0d, RX_LANE_ERRORS %0d %0d %0d %0d %0d %0d %0d %0d", sent, lane_index,
+                   errors[0], errors[1], errors[2], errors[3], errors[4], errors[5], errors[6], errors[7]));
+    reg_read(REG_STICKY, sticky);
+    if (sticky[27:24] != 4'(1 << (lane_index / 2)))
+      fail($sformatf("STICKY %08h after errors on port %0d", sticky, lane_index / 2));
+  endtask
+
+  // Pattern training before the profile load from +train=ramp or +train=word
+  // (+train_word, data_q in bits 31:16) on the ports of +train_ports
+  task automatic train_patterns();
+    string       train = "";
+    logic [31:0] word  = 32'h3A5C_0F1D;
+    logic [3:0]  ports = 4'hF;
+    logic [31:0] sticky;
+    int          mode, count;
+
+    if (!$value$plusargs("train=%s", train)) return;
+    void'($value$plusargs("train_word=%h", word));
+    void'($value$plusargs("train_ports=%b", ports));
+    mode = pattern_code(train);
+    if (mode != PATTERN_WORD && mode != PATTERN_RAMP) begin
+      fail($sformatf("+train=%s is neither ramp nor word", train));
+      finish_test();
+    end
+    if (mode == PATTERN_WORD && (!trainable(word[15:0]) || !trainable(word[31:16])))
+      fail($sformatf("training word %08h equals one of its rotations", word));
+
+    if ($test$plusargs("refuse")) refuse_words(ports);
+    train_ports(ports, mode, word, 1'b1);
+    if ($value$plusargs("prbs_errors=%d", count)) prbs_errors(ports, count, 1'b1);
+    leave_patterns(ports);
+
+    reg_read(REG_STICKY, sticky);
+    note($sformatf("STICKY after pattern training %08h", sticky));
+    if ((sticky & 32'h00FF_0000) != 0) fail($sformatf("STICKY %08h after pattern training", sticky));
+    reg_write(REG_STICKY, sticky & 32'h0F00_F000);
+    for (int i = 0; i < 4; i++)
+      expect_register(REG_RX_PLACE_FAILURES + 16'(i), 32'h0, $sformatf("RX_PLACE_FAILURES[%0d]", i));
+  endtask
+
+  // Stored skews restored as in the interface specification, section 8.4
+  // step 6, from +rx_skewP=<hex RX_SKEW word>, before the profile load
+  task automatic restore_skews();
+    logic [31:0] skew;
+    logic [31:0] results [4];
+    longint      took_us [4];
+    logic [3:0]  restored = '0;
+    for (int i = 0; i < 4; i++)
+      if ($value$plusargs($sformatf("rx_skew%0d=%%h", i), skew)) begin
+        trained_skew[i] = skew;
+        restored[i]     = 1'b1;
+      end
+    if (restored == '0) return;
+
+    wait_locked(restored, 300);
+    for (int i = 0; i < 4; i++) if (restored[i]) reg_write(REG_RX_SKEW + 16'(i), trained_skew[i]);
+    for (int i = 0; i < 4; i++)
+      if (restored[i]) expect_register(REG_RX_SKEW + 16'(i), trained_skew[i], $sformatf("RX_SKEW[%0d]", i));
+    wait_patterns(restored, 300, results, took_us);
+    for (int i = 0; i < 4; i++)
+      if (restored[i]) begin
+        if (!results[i][PATTERN_TRAINED] || results[i][PATTERN_PLACE_FAILED])
+          fail($sformatf("rx%0d not placed from its stored skews, RX_PATTERN %08h", i, results[i]));
+        trained_ports[i] = 1'b1;
+      end
+    note($sformatf("stored skews written to ports %04b", restored));
+  endtask
+
+  // Trained or restored skews must survive every reset and relock, and each
+  // later training must have placed the lanes from them
+  task automatic check_skews_kept();
+    logic [31:0] value;
+    for (int i = 0; i < 4; i++)
+      if (trained_ports[i]) begin
+        reg_read(REG_RX_SKEW + 16'(i), value);
+        if (value != trained_skew[i]) fail($sformatf("RX_SKEW[%0d] reads %08h, %08h after training", i, value, trained_skew[i]));
+        reg_read(REG_RX_PATTERN + 16'(i), value);
+        if (!value[PATTERN_TRAINED] || value[PATTERN_PLACE_FAILED] || value[1:0] != 2'(PATTERN_TRAFFIC))
+          fail($sformatf("RX_PATTERN[%0d] reads %08h at the end", i, value));
+        expect_register(REG_RX_PLACE_FAILURES + 16'(i), 32'h0, $sformatf("RX_PLACE_FAILURES[%0d]", i));
+      end
+  endtask
+
+  // The training procedure run again in mid-traffic on a trained port:
+  // muted, trained to the same skews, enabled and bit-exact
+  task automatic pattern_mid(input int port_index);
+    longint from_ps;
+    #(400 * SAMPLE_PS);
+    from_ps = $time;
+    train_ports(4'(1 << port_index), PATTERN_RAMP, 32'h0, 1'b0);
+    leave_patterns(4'(1 << port_index));
+    record_fault(port_index, from_ps, "pattern mode");
+    wait_enabled(port_index, 300, "pattern mode");
+    expect_sticky(32'h1 << (STICKY_MUTE_EVENT + port_index) | 32'h1 << (STICKY_LANE_ERROR + port_index),
+                  "pattern mode");
+    reg_read(REG_RX_FRAME_ERRORS + 16'(port_index), frame_errors[port_index]);
+  endtask
+
+  // Relock with the frame transition moved by +frame_move_ps (the forwarded
+  // clock moves against all three lanes), which must carry the frame lane's
+  // point across step 64 and leave every data lane on its own bit
+  task automatic frame_move(input int port_index);
+    logic [31:0] locked_state, relocked_state;
+    longint      move_ps = -5;
+    longint      from_ps;
+    int          jump;
+    void'($value$plusargs("frame_move_ps=%d", move_ps));
+    #(400 * SAMPLE_PS);
+    reg_read(REG_RX_STATE + 16'(port_index), locked_state);
+    move_clock(port_index, move_ps);
+    frame_break[port_index] = 1'b1;
+    from_ps = $time;
+    #(200 * SAMPLE_PS);
+    frame_break[port_index] = 1'b0;
+    record_fault(port_index, from_ps, "framing loss");
+    wait_enabled(port_index, 300, "framing loss");
+    reg_read(REG_RX_STATE + 16'(port_index), relocked_state);
+    jump = int'(relocked_state[6:0]) - int'(locked_state[6:0]);
+    note($sformatf("rx%0d frame lane point %0d before the move of %0d ps, %0d after the relock", port_index,
+                   locked_state[6:0], move_ps, relocked_state[6:0]));
+    if (jump < 90 && jump > -90)
+      fail($sformatf("rx%0d frame lane point moved from %0d to %0d, not across step 64", port_index,
+                     locked_state[6:0], relocked_state[6:0]));
+    expect_sticky(32'h1 << (STICKY_MUTE_EVENT + port_index), "framing loss");
+    reg_read(REG_RX_FRAME_ERRORS + 16'(port_index), frame_errors[port_index]);
+  endtask
+
+  // ==========================================================================
+  // Transmit test patterns
+  // ==========================================================================
+
+  int tx_wrong_word = -1;
+
+  function automatic logic [31:0] tx_word(input int output_index);
+    return 32'h5A3C_1E87 ^ {8'(output_index), 8'(output_index), 8'(output_index), 8'(output_index)};
+  endfunction
+
+  function automatic int sink_shown(input int output_index);
+    case (output_index)
+      0:       return port[0].sink.shown;
+      1:       return port[1].sink.shown;
+      2:       return port[2].sink.shown;
+      default: return port[3].sink.shown;
+    endcase
+  endfunction
+
+  // Every output switched to one pattern, which must be on all four pins
+  // within 4 us. +tx_wrong_word gives one sink a word that differs in one
+  // bit, so that the pattern check can be seen to fail.
+  task automatic set_tx_patterns(input int mode);
+    logic [31:0] value;
+    for (int j = 0; j < 4; j++) begin
+      sink_word[j]    = tx_word(j) ^ (j == tx_wrong_word ? 32'h1 : 32'h0);
+      sink_pattern[j] = mode;
+      if (mode == PATTERN_WORD) reg_write(REG_TX_PATTERN_WORD + 16'(j), tx_word(j));
+      reg_write(REG_TX_PATTERN + 16'(j), 32'(mode));
+    end
+    for (int j = 0; j < 4; j++) begin
+      reg_read(REG_TX_PATTERN + 16'(j), value);
+      if (value[1:0] != 2'(mode)) fail($sformatf("TX_PATTERN[%0d] reads %08h after writing %0d", j, value, mode));
+    end
+    #(4 * US);
+    for (int j = 0; j < 4; j++)
+      if (sink_shown(j) != mode) fail($sformatf("tx%0d: pattern %0d not on the pins 4 us after TX_PATTERN", j, mode));
+    note($sformatf("outputs in pattern %0d", mode));
+  endtask
+
+  task automatic tx_patterns();
+    longint from_ps;
+    void'($value$plusargs("tx_wrong_word=%d", tx_wrong_word));
+    #(200 * SAMPLE_PS);
+    from_ps = $time;
+    for (int mode = PATTERN_WORD; mode <= PATTERN_PRBS; mode++) begin
+      set_tx_patterns(mode);
+      #(100 * SAMPLE_PS);
+    end
+    set_tx_patterns(PATTERN_TRAFFIC);
+    tb_blank(from_ps, $time);
+    note($sformatf("transmit patterns from %0d to %0d ns, samples per output %0d %0d %0d %0d", from_ps / 1000,
+                   $time / 1000, port[0].sink.pattern_samples[1] + port[0].sink.pattern_samples[2] +
+                   port[0].sink.pattern_samples[3], port[1].sink.pattern_samples[1] +
+                   port[1].sink.pattern_samples[2] + port[1].sink.pattern_samples[3],
+                   port[2].sink.pattern_samples[1] + port[2].sink.pattern_samples[2] +
+                   port[2].sink.pattern_samples[3], port[3].sink.pattern_samples[1] +
+                   port[3].sink.pattern_samples[2] + port[3].sink.pattern_samples[3]));
+    expect_sticky(32'h0, "the transmit patterns");
+  endtask
+
+  // ==========================================================================
+  // Loopback
+  // ==========================================================================
+
+  // Every output is cabled to the input of the same number. The inputs
+  // train from the outputs' ramp, then count PRBS-15 errors with and
+  // without a burst on one lane. The outputs carry patterns only, so no
+  // sample is compared with the model.
+  task automatic run_loopback();
+    logic [31:0] value;
+    int          count = 20;
+
+    void'($value$plusargs("prbs_errors=%d", count));
+    reg_read(REG_ID, value);
+    if (value != ID_VALUE) fail($sformatf("ID reads %08h", value));
+    wait_ready(400);
+    reg_write(REG_STICKY, 32'hFFFF_FFFF);
+
+    set_tx_patterns(PATTERN_RAMP);
+    train_ports(4'hF, PATTERN_RAMP, 32'h0, 1'b1);
+    set_tx_patterns(PATTERN_PRBS);
+    prbs_errors(4'hF, count, 1'b1);
+    reg_read(REG_STICKY, value);
+    note($sformatf("STICKY at the end %08h", value));
+    if ((value & 32'h00FF_0000) != 0) fail($sformatf("STICKY %08h in the loopback", value));
+    for (int i = 0; i < 4; i++) expect_register(REG_RX_PLACE_FAILURES + 16'(i), 32'h0, $sformatf("RX_PLACE_FAILURES[%0d]", i));
+    check_sinks();
+  endtask
+
+  // ==========================================================================
   // Profile switch against the model
   // ==========================================================================
 
@@ -2632,6 +3245,8 @@ module tb_top;
     reg_read(REG_STATUS, status);
     if (status[STATUS_ACTIVE_BANK] != 1'b0) fail("bank 1 active after power-up");
     apply_trims();
+    restore_skews();
+    train_patterns();
 
     burst_write(0, 0, 1);
     burst_write(0, 1, 37);
@@ -2689,6 +3304,9 @@ module tb_top;
       "snapshot":   snapshot_switches(start);
       "coef_reset": coef_reset();
       "dp_reset":   datapath_reset(stagger);
+      "pattern_mid": pattern_mid(1);
+      "frame_move": frame_move(0);
+      "tx_patterns": tx_patterns();
       "resets": begin
         host_reset();
         monitor(250 * SAMPLE_PS);
@@ -2707,6 +3325,7 @@ module tb_top;
 
     check_sampling_points();
     final_checks();
+    check_skews_kept();
     check_sinks();
     failures += tb_check(int'($test$plusargs("equal_latency") ||
                               port[0].source.arrival_ps == port[1].source.arrival_ps &&
@@ -2994,7 +3613,7 @@ module tb_top;
     longint delay_ns = 0;
     void'($value$plusargs("source_delay_ns=%d", delay_ns));
     #(delay_ns * 1000);
-    source_start = '1;
+    if (!loopback) source_start = '1;
   end
 
   initial begin : watchdog
@@ -3038,7 +3657,8 @@ module tb_top;
     if (corrupt_word >= 0)
       note($sformatf("profile word %02h sent as %08h", corrupt_word, corrupt_value));
 
-    run_switch();
+    if (test_name == "loopback") run_loopback();
+    else run_switch();
     finish_test();
   end
 
