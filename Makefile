@@ -134,7 +134,7 @@ sdf: pnr
 # clean clone, so that each stage starts from the committed files.
 release:
 	$(MAKE) --no-print-directory -k -j 7 pnr-seeds top-rates top-rates-switch coverage netlist-smoke fourstate \
-	  build-agreement link-unit COVERAGE_RUN_JOBS=4; \
+	  build-agreement link-unit top-lanes COVERAGE_RUN_JOBS=4; \
 	  status=$$?; $(MAKE) --no-print-directory sdf SEED=$(SEED) || status=1; exit $$status
 
 # ----------------------------------------------------------------------------

@@ -18,7 +18,7 @@ TOP_PACKAGES   := rtl/common/fce_pkg.sv $(filter-out rtl/common/fce_pkg.sv,$(sor
 TOP_RTL        ?= $(TOP_PACKAGES) $(filter-out $(TOP_PACKAGES),$(sort $(shell find rtl -name '*.sv')))
 TOP_PRIMS      ?= $(sort $(wildcard sim/prims/*.v sim/prims/*.sv))
 TOP_BENCH      := tests/top/tb_usb_fifo.sv tests/top/tb_link_source.sv \
-                  tests/top/tb_link_sink.sv tests/top/tb_switch_check.sv tests/top/tb_sampling_point.sv \
+                  tests/top/tb_link_sink.sv tests/top/tb_link_loop.sv tests/top/tb_switch_check.sv tests/top/tb_sampling_point.sv \
                   tests/top/tb_top.sv
 TOP_CPP        := tests/top/tb_bench.cpp model/fce_model.cpp
 TOP_EXTRA_CPP  ?=
@@ -76,7 +76,7 @@ top-arrival: $(TOP_BINARY)
 
 top-all: $(TOP_BINARY)
 	$(TOP_PYTHON) tests/top/run_top.py --jobs $(TOP_RUN_JOBS) --binary $(TOP_BINARY) --logs $(TOP_BUILD)/logs \
-	    --set ci --set selftest --set long --set power_up --set sweep --set anchor_cal --set arrival
+	    --set ci --set selftest --set long --set power_up --set sweep --set anchor_cal --set arrival --set lanes
 
 # Full-length rate run over 1,000 updates and its planted busy limit, about
 # 10 minutes, outside CI
@@ -105,3 +105,8 @@ top-rates-switch: $(TOP_BINARY)
 top-host-recovery: $(TOP_BINARY)
 	$(TOP_PYTHON) tests/top/run_top.py --jobs $(TOP_RUN_JOBS) --binary $(TOP_BINARY) --logs $(TOP_BUILD)/logs \
 	    --set host_recovery
+
+# Data-lane pattern training, transmit test patterns and loopback, outside CI
+.PHONY: top-lanes
+top-lanes: $(TOP_BINARY)
+	$(TOP_PYTHON) tests/top/run_top.py --jobs $(TOP_RUN_JOBS) --binary $(TOP_BINARY) --logs $(TOP_BUILD)/logs --set lanes
