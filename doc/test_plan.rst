@@ -23,13 +23,19 @@ Part                   Function
 ``tb_link_source``     one transmitter per receive port, 16-bit I/Q per the link format,
                        own forwarded 200 MHz DDR clock, fixed clock-to-data phase, a
                        slow sinusoidal wander of clock and data together, and per-lane
-                       skew, per-transition jitter and clock duty-cycle error
+                       skew, per-transition jitter and clock duty-cycle error; the
+                       fixed word, ramp and PRBS-15 test patterns with bit errors on
+                       one data lane
 ``tb_usb_fifo``        245-style synchronous FIFO bridge on its own 60 MHz clock, random
                        stalls on ``usb_rxf_n`` and ``usb_txe_n``, protocol checks on the
                        strobes
 ``tb_link_sink``       one receiver per transmit port, samples each bit 1.25 ns after
                        its clock edge, checks the frame pattern, the clock polarity in
-                       the first bit and that data changes only at clock edges
+                       the first bit and that data changes only at clock edges, and
+                       checks the transmit test patterns
+``tb_link_loop``       with ``+loopback``, a cable from each transmit port to the
+                       receive port of the same number, with per-lane skew and bit
+                       errors on the data lanes
 ``tb_top``             host driver (WRITE, READ, BURST), register checks, sequences
 ``tb_bench.cpp``       sample records, model runs, alignment search, comparison, latency
 ``tb_switch_check``    bound into the switch control, checks its registered missing flag
@@ -1098,6 +1104,7 @@ Target                      Runs
 ``make top-anchor-cal``     the anchor_cal set, about 10 minutes, outside CI
 ``make top-los``            the line-of-sight set, outside CI
 ``make top-host-recovery``  the host_recovery set, under a minute with four cases at a time, outside CI
+``make top-lanes``          the lanes set, in the release, outside CI
 ``make top-build``          the Verilator build into ``build/tb/obj``
 ``make top-rates``          the rates set, about 10 minutes, outside CI
 ``make top-rates-switch``   the rates_switch set, outside CI

@@ -2676,7 +2676,9 @@ module tb_top;
   localparam int TRAINING_LIMIT_US = 234;
 
   logic [31:0] trained_skew [4];
-  logic [3:0]  trained_ports = '0;
+  logic [3:0]  trained_ports  = '0;
+  logic [31:0] place_failures [4] = '{default: '0};
+  logic [3:0]  unplaced       = '0;
 
   function automatic int pattern_code(input string name);
     case (name)
@@ -3043,6 +3045,39 @@ module tb_top;
       expect_register(REG_RX_PLACE_FAILURES + 16'(i), 32'h0, $sformatf("RX_PLACE_FAILURES[%0d]", i));
   endtask
 
+  // Skews that no frame transition can place, from +bad_skewP=<hex RX_SKEW
+  // word>: every training must fail without lock and count once
+  task automatic unplaceable_skews();
+    logic [31:0] skew, value, sticky;
+    logic [3:0]  ports = '0;
+    for (int i = 0; i < 4; i++)
+      if ($test$plusargs($sformatf("bad_skew%0d=", i))) ports[i] = 1'b1;
+    if (ports == '0) return;
+
+    wait_locked(ports, 300);
+    for (int i = 0; i < 4; i++)
+      if (ports[i] && $value$plusargs($sformatf("bad_skew%0d=%%h", i), skew)) begin
+        unplaced[i] = 1'b1;
+        reg_write(REG_RX_SKEW + 16'(i), skew);
+      end
+
+    #(200 * US);
+    reg_read(REG_STATUS, status);
+    reg_read(REG_STICKY, sticky);
+    for (int i = 0; i < 4; i++)
+      if (ports[i]) begin
+        reg_read(REG_RX_PATTERN + 16'(i), value);
+        reg_read(REG_RX_PLACE_FAILURES + 16'(i), place_failures[i]);
+        note($sformatf("rx%0d unplaceable skews: RX_PATTERN %08h, RX_PLACE_FAILURES %0d, STATUS %08h, STICKY %08h",
+                       i, value, place_failures[i], status, sticky));
+        if (!value[PATTERN_PLACE_FAILED] || value[PATTERN_TRAINED] || status[4 + i] || status[8 + i] ||
+            !sticky[STICKY_PLACE_FAILED + i] || place_failures[i] == 0)
+          fail($sformatf("rx%0d with unplaceable skews: RX_PATTERN %08h, RX_PLACE_FAILURES %0d, STATUS %08h, STICKY %08h",
+                         i, value, place_failures[i], status, sticky));
+      end
+    reg_write(REG_STICKY, sticky & 32'h00F0_F000);
+  endtask
+
   // Stored skews restored as in the interface specification, section 8.4
   // step 6, from +rx_skewP=<hex RX_SKEW word>, before the profile load
   task automatic restore_skews();
@@ -3057,7 +3092,8 @@ module tb_top;
       end
     if (restored == '0) return;
 
-    wait_locked(restored, 300);
+    // A port that fails its placement is not locked, so the write comes first
+    wait_locked(restored & ~unplaced, 300);
     for (int i = 0; i < 4; i++) if (restored[i]) reg_write(REG_RX_SKEW + 16'(i), trained_skew[i]);
     for (int i = 0; i < 4; i++)
       if (restored[i]) expect_register(REG_RX_SKEW + 16'(i), trained_skew[i], $sformatf("RX_SKEW[%0d]", i));
@@ -3082,7 +3118,7 @@ module tb_top;
         reg_read(REG_RX_PATTERN + 16'(i), value);
         if (!value[PATTERN_TRAINED] || value[PATTERN_PLACE_FAILED] || value[1:0] != 2'(PATTERN_TRAFFIC))
           fail($sformatf("RX_PATTERN[%0d] reads %08h at the end", i, value));
-        expect_register(REG_RX_PLACE_FAILURES + 16'(i), 32'h0, $sformatf("RX_PLACE_FAILURES[%0d]", i));
+        expect_register(REG_RX_PLACE_FAILURES + 16'(i), place_failures[i], $sformatf("RX_PLACE_FAILURES[%0d]", i));
       end
   endtask
 
@@ -3208,6 +3244,7 @@ module tb_top;
     if (value != ID_VALUE) fail($sformatf("ID reads %08h", value));
     wait_ready(400);
     reg_write(REG_STICKY, 32'hFFFF_FFFF);
+    reg_read(REG_TX_SLIPS, tx_slips);
 
     set_tx_patterns(PATTERN_RAMP);
     train_ports(4'hF, PATTERN_RAMP, 32'h0, 1'b1);
@@ -3217,6 +3254,7 @@ module tb_top;
     note($sformatf("STICKY at the end %08h", value));
     if ((value & 32'h00FF_0000) != 0) fail($sformatf("STICKY %08h in the loopback", value));
     for (int i = 0; i < 4; i++) expect_register(REG_RX_PLACE_FAILURES + 16'(i), 32'h0, $sformatf("RX_PLACE_FAILURES[%0d]", i));
+    expect_register(REG_TX_SLIPS, tx_slips, "TX_SLIPS");
     check_sinks();
   endtask
 
@@ -3245,6 +3283,7 @@ module tb_top;
     reg_read(REG_STATUS, status);
     if (status[STATUS_ACTIVE_BANK] != 1'b0) fail("bank 1 active after power-up");
     apply_trims();
+    unplaceable_skews();
     restore_skews();
     train_patterns();
 
