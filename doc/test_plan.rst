@@ -1086,6 +1086,253 @@ for a snapshot with RESTARTING set are exercised only by the request in
 dp_reset_at_switch, and a snapshot whose fields come from cycles a few
 cycles apart is caught only where one of the rules changes between them.
 
+4.8 Data-lane training, transmit pattern and loopback cases
+-----------------------------------------------------------
+
+The cases below cover the pattern mode, the data-lane training, the
+placement from stored skews and the bit-error checkers of the functional
+specification, sections 15.4 to 15.8, and the transmit test patterns of
+section 16. With ``+train=ramp`` or ``+train=word`` the main sequence runs
+the pattern training of the interface specification, section 8.5, on every
+port before the profile load. It waits for LOCKED, lets the sources send
+the pattern, writes RX_SKEW with 0 and then RX_PATTERN, and waits for
+TRAINED, which must come within the 230 us of section 15.6. RX_SKEW must
+then be valid and hold -s / 12.5 ps half steps, within 4, for a data lane
+s ps after the frame lane at the pins. The error test of step 6 follows on
+PRBS-15, with both checkers of every port locked and both RX_LANE_ERRORS at
+zero over 20 us. The sources return to traffic 16 samples before the ports
+do, so that no pattern sample is taken as traffic. From then on no link
+register is written, and every output sample is compared with the model,
+so a data lane taken one bit off fails the input alignment as
+link_skew_beyond does. At the end RX_SKEW must read as trained, RX_PATTERN
+must show traffic with TRAINED set and PLACE_FAILED clear, and
+RX_PLACE_FAILURES must not have counted since the training.
+
+The plusargs of these cases are listed below.
+
+===========================  ===========================================================
+Plusarg                      Effect
+===========================  ===========================================================
+``+train=ramp|word``         pattern training of ``+train_ports`` (default 1111) before
+                             the profile load, with the fixed word ``+train_word``
+                             (data_i in bits 15:0, default 0x3A5C0F1D)
+``+refuse``                  0xAAAAAAAA and 0x00000000 set before the training, each of
+                             which must be refused
+``+prbs_errors=N``           after the training, N bit errors on RX_LANE_ERRORS lane
+                             ``+error_lane``, one every ``+error_spacing`` samples (7)
+                             at bit ``+error_position`` (5), counted on PRBS-15
+``+expect_offset=N``         N added to the count expected on that lane
+``+rx_skewP=H``              RX_SKEW restored by section 8.4 step 6 before the profile
+                             load
+``+bad_skewP=H``             an RX_SKEW that no training can place, written first
+``+frame_move_ps=N``         the forwarded clock of port 0 moved by N ps, then 200
+                             samples of framing loss
+``+tx_wrong_word=J``         the sink of output J expects a word one bit off
+``+loopback``                every output cabled to the input of the same number, with
+                             ``+loop_skew_iP`` and ``+loop_skew_qP`` (ps)
+===========================  ===========================================================
+
+Every data lane takes -1 and +1 bit time (-2.5 and +2.5 ns) in one of two
+cases, a and b, from the ramp and from a fixed word. Both lie 0.1 ns beyond
+the trained limit of +-2.4 ns of the functional specification, section
+15.4, at the ends of the stored skew range (S of -200 and +200 half steps),
+which the table keeps four steps inside. The ends cases put every lane at
+-2.4 or +2.4 ns. A skew of +2 bit times (+5.0 ns) lies beyond the bit
+offsets of -1 to +1 of section 15.6, so the plus2 cases are expected to
+fail. The behavioural DELAYF steps by 25.0 ps, so half steps and skews at
+the pins convert exactly. With no wander on port 0, a forwarded clock 1,600
+ps after the data edge puts the frame transition at e = 64.0 (point 14,
+sampled 0 ps from the eye centre), and 1,595 ps at e = 63.5 (point 113), so
+a move of 5 ps carries the frame point across step 64.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 22 9 9
+
+   * - Case
+     - Checks
+     - Covers
+     - Set
+     - Status
+   * - lanes_ramp_a, lanes_ramp_b
+     - training from the ramp, data lanes at -2.5 and +2.5 ns, alternating
+       by lane and port, then the main sequence bit-exact
+     - R17, specification sections 15.6 and 15.7
+     - lanes
+     - run
+   * - lanes_word_a, lanes_word_b
+     - the same from the fixed words 0x3A5C0F1D and 0x56781234
+     - R17, specification section 15.6
+     - lanes
+     - run
+   * - lanes_ramp_plus2, lanes_word_plus2
+     - every data lane at +5.0 ns; the training must not end
+     - R17 (+2 bits)
+     - lanes
+     - run, fail (listed misses)
+   * - lanes_ends_ramp, lanes_ends_word
+     - every data lane at -2.4 or +2.4 ns, the trained limits
+     - specification section 15.4
+     - lanes
+     - run
+   * - lanes_fraction_ramp
+     - data lanes at fractions of a bit from -0.85 to +0.85 bit times
+     - specification section 15.6
+     - lanes
+     - run
+   * - link_skew_beyond_trained, link_trim_wrong_sign_trained
+     - link_skew_beyond and link_trim_wrong_sign with the ramp training
+       first; both must pass, because valid skews replace the trims
+     - V3, specification section 15.4
+     - lanes
+     - run
+   * - lanes_refused
+     - data_i of every port one bit late, 0xAAAAAAAA and then 0x00000000
+       set; each refused with REFUSED and PATTERN_REFUSED, no lock change
+       over 40 us, the port muted and left in pattern mode, RX_SKEW not
+       valid, errors counted on data_i with 0xAAAA only; then trained from
+       0x3A5C0F1D and bit-exact
+     - R17, specification section 15.5
+     - lanes
+     - run
+   * - lanes_frame_move_down, lanes_frame_move_up, lanes_frame_move_short
+     - port 0 trained at e = 64.0 (or 63.5) with data_i and data_q at -2.4
+       and +2.4 ns, the clock moved by 5 ps and 200 samples of framing
+       loss; the relock must move the frame point by at least 90 steps and
+       every output must stay bit-exact with no host action
+     - R14, specification section 15.7
+     - lanes, ci
+     - run
+   * - lanes_frame_move_64_5
+     - a move from 1,605 to 1,600 ps, which leaves the frame point at 14;
+       the case must fail on its crossing check
+     - the crossing check
+     - lanes
+     - run (expected failure)
+   * - lanes_rx_reset, lanes_clock_loss, lanes_resets
+     - a receive reset of every port, a clock loss on port 2, and every
+       domain's reset in turn, after training; RX_SKEW kept, each
+       relock placed from it, bit-exact
+     - specification section 15.7, interface section 4.1
+     - lanes
+     - run
+   * - lanes_pattern_mid
+     - the training procedure on port 1 in mid-traffic, with RX_SKEW
+       cleared and RX_PATTERN set before the source sends the ramp; the
+       port muted, trained, enabled again and bit-exact
+     - specification section 15.5
+     - lanes
+     - run
+   * - lanes_prbs_errors
+     - PRBS-15 after the training, 25 bit errors on data_q of port 2;
+       that counter 25, the other seven 0, LANE_ERROR of port 2 alone
+     - specification section 15.8
+     - lanes
+     - run
+   * - lanes_place_failed
+     - RX_SKEW of port 0 with data_i at +500 half steps, which no training
+       can place; no lock, PLACE_FAILED, STICKY.PLACE_FAILED and
+       RX_PLACE_FAILURES counting; then RX_SKEW restored, TRAINED never
+       read with PLACE_FAILED, and bit-exact
+     - R14, specification section 15.7
+     - lanes
+     - run, fail (listed miss)
+   * - lanes_restore
+     - the skews of lanes_ramp_a written with VALID after power-up by the
+       restore step, no pattern at all, bit-exact
+     - specification section 15.7, interface section 8.4
+     - lanes
+     - run
+   * - lanes_tx_patterns
+     - in mid-traffic every output switched to its fixed word, the ramp,
+       PRBS-15 and back to traffic, each checked by the sink from its first
+       sample and within 4 us of the write; sample period unchanged,
+       TX_SLIPS unchanged, bit-exact after the return
+     - specification section 16
+     - lanes
+     - run
+   * - lanes_tx_wrong_word
+     - the sink of output 2 expects a word one bit off; the case must fail
+       on the pattern check
+     - the sink's pattern check
+     - lanes
+     - run (expected failure)
+   * - lanes_loopback, lanes_loopback_b
+     - each output cabled to its input with data lanes from -2.5 to
+       +2.5 ns, every input trained from the outputs' ramp, PRBS-15 with
+       no error over 20 us, then 30 (60) bit errors on one lane counted
+       exactly, every other counter 0
+     - specification sections 15.8 and 16
+     - ci, lanes
+     - run
+   * - lanes_ramp_short
+     - lanes_ramp_a over 300 samples
+     - R17
+     - ci
+     - run
+   * - lanes_bad_error_count
+     - 5 bit errors with 6 expected; the case must fail on the count
+     - the lane error check
+     - selftest
+     - run (expected failure)
+
+On the RTL of commit ``391cc0f`` (merged as ``a018f1c``) the lanes set ran
+with four cases at a time in 4 min 27 s and gave ``25 passed, 0 failed``,
+five of them with their expected failure, and the ci and selftest sets gave
+``26 passed, 0 failed`` in 3 min 5 s. The four cases added to CI took 16 s
+(lanes_loopback), 31 s (lanes_ramp_short), 36 s (lanes_frame_move_short)
+and 30 s (lanes_bad_error_count) in that run, built at -O2 beside other
+jobs on the machine. Every training ended between 12 and 214 us after
+RX_PATTERN was written, the longest on port 1 of lanes_fraction_ramp,
+within the 230 us of the specification. Every trained skew was within 3
+half steps of the skew at the pins, the worst being 197 half steps for a
+lane 2.5 ns early (data_i of port 0 in lanes_ramp_short, data_i of port 3
+in lanes_loopback). In lanes_frame_move_down the frame point moved from 14
+to 113 at the relock, input 0 was muted one sample after the first faulty
+one and enabled again 883 samples after the loss ended, and 8,391 samples
+per output matched the model. lanes_frame_move_up moved the point from 113
+to 14 with the same result. The PRBS-15 cases counted 25, 30 and 60 errors
+on the lane that carried them and 0 on every other lane. With 0xAAAAAAAA
+and data_i one bit late, lanes_refused counted 16,884 to 19,880 errors on
+data_i and none on data_q, and none on either lane with 0x00000000, with
+the lock counts unchanged.
+
+The plus2 cases fail as expected with ``rx0 training not ended 1000 us
+after it started``, because no bit offset of -1 to +1 places a lane
+5.0 ns late, so the +2 bit skew of review finding R17 is not met. In
+lanes_place_failed every training with the unplaceable skew failed as
+required (RX_PLACE_FAILURES 3 after 200 us, no lock, STICKY.PLACE_FAILED),
+but after the valid skew was restored and the port had trained from it,
+RX_PATTERN read 0x00003A00, TRAINED with PLACE_FAILED still set, and
+0x00000A00 at the end of the run. A training that places the lanes does
+not clear PLACE_FAILED, against section 15.7 of the functional
+specification, so the restore of the interface specification, section 8.4
+step 6, which waits for PLACE_FAILED clear, never ends on a port that has
+once failed a placement. The outputs matched the model.
+
+The checks were each seen to fail once. Built against the RTL of release
+1.1, which has none of the pattern registers, every new case failed on
+them (for instance ``TX_PATTERN[0] reads 00000000 after writing 1``). On
+the pattern RTL, lanes_bad_error_count failed with ``RX_LANE_ERRORS[2]
+reads 5, 6 expected``, lanes_tx_wrong_word with ``tx2: pattern 1 not on
+the pins`` and lanes_frame_move_64_5 with ``rx0 frame lane point moved
+from 14 to 14, not across step 64``. No copy of the RTL with a planted
+fault was run, so a data lane placed from the frame point after a relock
+(R14) has not been shown to fail lanes_frame_move_down.
+
+The cases leave the following untested. The sources leave pattern mode
+before the port does, and the interface specification, section 8.5 step
+7, has the opposite order, in which the pattern reaches the datapath
+until the sender changes; that order was not run. RX_SKEW is written only
+while the ports are locked, as the procedures have it. Neither the
+saturation of RX_LANE_ERRORS, nor the unlock of a PRBS-15 checker after 16
+errored samples, nor a training result that reaches the host during a
+host reset, nor a write of RX_PATTERN_WORD during a training, nor a
+transmit reset during a pattern, nor a new TX_PATTERN_WORD in the fixed
+word pattern is run. RX_PLACE_FAILURES is checked to count, not to count
+exactly once per training. I_LOCKED and Q_LOCKED read 1 in traffic after
+a restore, which the specification does not cover.
+
 5 Running
 =========
 

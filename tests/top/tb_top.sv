@@ -3100,8 +3100,11 @@ module tb_top;
       #(1 * US);
       reg_read(REG_RX_PATTERN + 16'(port_index), value);
     end
-    fail($sformatf("rx%0d RX_PATTERN %08h, TRAINED with PLACE_FAILED set, PLACE_FAILED clear %0d us later", port_index,
-                   first, ($time - start) / US));
+    if (value[PATTERN_PLACE_FAILED])
+      fail($sformatf("rx%0d RX_PATTERN %08h, TRAINED with PLACE_FAILED set, still set 200 us later", port_index, first));
+    else
+      fail($sformatf("rx%0d RX_PATTERN %08h, TRAINED with PLACE_FAILED set, clear %0d us later", port_index, first,
+                     ($time - start) / US));
   endtask
 
   // Stored skews restored as in the interface specification, section 8.4
