@@ -24,6 +24,7 @@ module rx_train (
   output logic [27:0]     result,            // trained skews {data_q, data_i}
   output logic            result_toggle,
   output logic [4:0]      pattern_status,    // {q locked, i locked, place failed, trained, training}
+  output logic [1:0]      pattern_events,    // {place failure, lane errors counted}
   output logic [1:0][31:0] lane_errors,
   output logic [31:0]     place_failures
 );
@@ -139,6 +140,7 @@ module rx_train (
   logic [13:0] skew_i;
   logic [13:0] skew_q;
   logic        train_request;
+  logic        train_due = 1'b0;
 
   assign pattern    = setting_used[1:0];
   assign word_i     = setting_used[17:2];
@@ -150,6 +152,10 @@ module rx_train (
   // A fixed word equal to one of its rotations repeats within eight bits
   assign train_request = !skew_valid && (pattern == 2'd2 ||
                          (pattern == 2'd1 && word_i[15:8] != word_i[7:0] && word_q[15:8] != word_q[7:0]));
+
+  // The restart and the error count take the request a cycle late, off the
+  // word comparisons; LOAD waits for settled settings and uses it directly
+  always_ff @(posedge clk) train_due <= train_request;
 
   // ==========================================================================
   // Slipped words
@@ -167,7 +173,8 @@ module rx_train (
   always_ff @(posedge clk) previous_old <= previous;
 
   // A data lane's bits are taken offset bits later than the frame's, from a
-  // 12-bit window; offset 0 takes the frame's bits. The window position is
+  // 12-bit window; offset 0 takes the frame's bits, and offsets -1 to +2 with
+  // a slip of 0 or 1 use window bits 3 to 10. The window position is
   // registered, a cycle behind the slip, which only changes before framing
   // starts, and the slip is 0 or 1 whenever the words are used.
   always_ff @(posedge clk)
@@ -229,8 +236,8 @@ module rx_train (
   logic             found_next;
   logic             lane_training;
   logic             reload;
-  logic [2:1][7:0]  lane_centre;
-  logic [7:0]       frame_centre;
+  logic [2:1][7:0]  lane_centre  = '0;
+  logic [7:0]       frame_centre = '0;
   logic             trained;
   logic             place_failed;
   logic             placed;
@@ -246,26 +253,28 @@ module rx_train (
   logic [2:1]       found;
   logic [2:1]       lane_pass;
   logic [2:1]       lane_locked;
-  logic [13:0]      result_i;
+  logic [2:1]       lane_counted;
+  logic [13:0]      result_i = '0;
   logic             sample_done;
 
   // Skew arithmetic
   logic             placing;
   logic [1:0]       arithmetic_phase;
   logic [1:0]       arithmetic_lane;
-  logic [14:0]      arithmetic_value;      // two's complement, half steps
+  logic [14:0]      arithmetic_value = '0; // two's complement, half steps
   logic [1:0]       arithmetic_offset;
-  logic [14:0]      addend;
-  logic             negate;
-  logic [15:0]      sum;
+  logic [3:0]       bit_index;
+  logic             carry    = 1'b0;
+  logic             upward   = 1'b0;
+  logic             addend_a;
+  logic             addend_b;
+  logic             carry_in;
   logic             below;
   logic             above;
-  logic             stepping;
-  logic             upward;
   logic             arithmetic_store;
-  logic [1:0]       stored_lane;
-  logic [13:0]      stored_value;
-  logic [1:0]       stored_offset;
+  logic [1:0]       stored_lane   = 2'd1;
+  logic [13:0]      stored_value  = '0;
+  logic [1:0]       stored_offset = 2'd1;
   logic             arithmetic_done;
   logic             arithmetic_failed;
 
@@ -314,10 +323,22 @@ module rx_train (
   // set DATA_LEAD steps below it to centre the skew range of -100 to +800 ps,
   // never clamp at step 0. The point is registered, because edge_sum holds
   // still from the end of SCAN, and LOAD waits one cycle for it
-  // (centre_ready).
-  always_ff @(posedge clk)
+  // (centre_ready). The trimmed settings are registered from it, and LOAD
+  // waits one cycle more for them (point_ready).
+  logic [6:0]      lead_point;
+  logic [6:0]      frame_point;
+  logic [2:1][6:0] lane_point;
+  logic            point_ready;
+
+  always_ff @(posedge clk) begin
     centre_half <= (edge_sum >= 8'(2 * (HALF_BIT + DATA_LEAD))) ? edge_sum - 8'(2 * HALF_BIT)
                                                                 : edge_sum + 8'(2 * HALF_BIT);
+    lead_point  <= 7'(((edge_sum >= 8'(2 * (HALF_BIT + DATA_LEAD))) ? edge_sum - 8'(2 * (HALF_BIT + DATA_LEAD))
+                                                                    : edge_sum + 8'(2 * (HALF_BIT - DATA_LEAD))) >> 1);
+    frame_point <= trimmed(centre, trim_sync[6:0]);
+    for (int lane = 1; lane < LANES; lane++)
+      lane_point[lane] <= trimmed(lead_point, trim_sync[7*lane +: 7]);
+  end
 
   assign centre = centre_half[7:1];
 
@@ -333,6 +354,7 @@ module rx_train (
       first_rotation <= '0;
       edge_sum       <= '0;
       centre_ready   <= 1'b0;
+      point_ready    <= 1'b0;
       remaining      <= '0;
       pulse          <= '0;
       slip_bad       <= '0;
@@ -358,6 +380,7 @@ module rx_train (
       history      <= block[11:0];
       clock_move   <= 1'b0;
       centre_ready <= (state == LOAD || state == LANE_DONE);
+      point_ready  <= centre_ready && state == LOAD;
       candidate_restart <= '0;
 
       case (state)
@@ -490,13 +513,12 @@ module rx_train (
         end
 
         // Step 4: half a bit from the middle of the region, data lanes DATA_LEAD
-        // steps lower, plus each lane's trim
-        // With valid skews the data lanes are placed from them, in a
-        // data-lane training they first stay at step 0 for their scans, and
-        // after the scans only they are loaded again
+        // steps lower, plus each lane's trim. With valid skews the data lanes
+        // are placed from them instead, and in a data-lane training they stay
+        // at step 0 for their scans and are loaded again after them.
         LOAD: begin
           delay_loadn <= {2'b00, reload};
-          if (trim_stable && centre_ready && arrived[2:0] == '0 && written[2:0] == '0) begin
+          if (trim_stable && point_ready && arrived[2:0] == '0 && written[2:0] == '0) begin
             pulse  <= '0;
             state  <= SET;
             offset <= {LANES{2'd1}};
@@ -505,7 +527,7 @@ module rx_train (
               for (int lane = 1; lane < LANES; lane++) remaining[lane] <= lane_centre[lane][7:1];
             end else begin
               frame_centre  <= centre_half;
-              remaining[0] <= trimmed(centre, trim_sync[6:0]);
+              remaining[0] <= frame_point;
               delay_setting <= '0;
               placed        <= 1'b1;
               from_skew     <= skew_valid;
@@ -519,7 +541,7 @@ module rx_train (
                   for (int lane = 1; lane < LANES; lane++) remaining[lane] <= '0;
                 end else begin
                   for (int lane = 1; lane < LANES; lane++)
-                    remaining[lane] <= trimmed(centre - 7'(DATA_LEAD), trim_sync[7*lane +: 7]);
+                    remaining[lane] <= lane_point[lane];
                 end
               end
             end
@@ -603,7 +625,7 @@ module rx_train (
         FRAMING: begin
           if (locked && from_skew && !lane_training) trained <= 1'b1;
 
-          // Step D5: bit offsets -1 to +1, sixteen samples each
+          // Step D5: bit offsets -1 to +2, sixteen samples each
           if (lane_training && locked && !searching && !computing) begin
             searching         <= 1'b1;
             candidate         <= '0;
@@ -619,7 +641,7 @@ module rx_train (
               if ((found | lane_pass) == '1) begin
                 searching <= 1'b0;
                 computing <= 1'b1;
-              end else if (candidate == 2'd2) begin
+              end else if (candidate == 2'd3) begin
                 timer <= '0;
                 state <= CLEAR;
               end else begin
@@ -666,82 +688,98 @@ module rx_train (
   // Skew arithmetic
   // ==========================================================================
 
-  // One adder serves both data lanes in turn. A placement takes
-  // v = c_f + S and moves it by a bit into 28..227 half steps, which gives
-  // the bit offset; a result forms c_d - c_f and moves it back by the lane's
-  // offset, which gives S. The carry-in rides on bit 0 of a 16-bit add, and
-  // the bounds are decoded from the bits.
-  assign placing  = (state == PLACE);
-  assign below    = arithmetic_value[14] ||
-                    (arithmetic_value[13:5] == '0 && !(&arithmetic_value[4:2]));
-  assign above    = !arithmetic_value[14] &&
-                    (arithmetic_value[13:8] != '0 || (&arithmetic_value[7:5] && |arithmetic_value[4:2]));
-  assign upward   = placing ? below : (arithmetic_offset == 2'd0);
-  assign stepping = placing ? (below || above) : (arithmetic_offset != 2'd1);
+  // The sums are formed one bit a cycle, least significant first, because
+  // they are needed only once per training. A placement forms v = S + c_f
+  // and, while v lies outside 28..227 half steps, steps it by a bit (200 half
+  // steps), which gives the bit offset; a result forms c_d - c_f and steps it
+  // back by the lane's offset, which gives S.
+  localparam logic [14:0] BIT_UP   = 15'(BIT_HALVES);
+  localparam logic [14:0] BIT_DOWN = 15'(-BIT_HALVES);
+
+  function automatic logic bit_of(input logic [13:0] value, input logic [3:0] index);
+    return value[(index > 4'd13) ? 4'd13 : index];
+  endfunction
+
+  function automatic logic byte_bit(input logic [7:0] value, input logic [3:0] index);
+    return !index[3] && value[index[2:0]];
+  endfunction
+
+  logic step_up;
+
+  assign placing = (state == PLACE);
+  assign step_up = placing ? below : (arithmetic_offset == 2'd0);
+  assign below   = arithmetic_value[14] ||
+                   (arithmetic_value[13:5] == '0 && !(&arithmetic_value[4:2]));
+  assign above   = !arithmetic_value[14] &&
+                   (arithmetic_value[13:8] != '0 || (&arithmetic_value[7:5] && |arithmetic_value[4:2]));
 
   always_comb begin
-    case (arithmetic_phase)
-      2'd1:    addend = {7'd0, frame_centre};
-      2'd3:    addend = {7'd0, (arithmetic_lane == 2'd2) ? lane_centre[2] : lane_centre[1]};
-      default: addend = 15'(BIT_HALVES);
-    endcase
-    negate = (arithmetic_phase == 2'd1) ? !placing : (arithmetic_phase == 2'd2) && !upward;
+    if (arithmetic_phase == 2'd0) begin
+      if (placing) addend_a = (arithmetic_lane == 2'd2) ? bit_of(skew_q, bit_index) : bit_of(skew_i, bit_index);
+      else         addend_a = (arithmetic_lane == 2'd2) ? byte_bit(lane_centre[2], bit_index)
+                                                        : byte_bit(lane_centre[1], bit_index);
+      addend_b = byte_bit(frame_centre, bit_index) ^ !placing;
+      carry_in = !placing;
+    end else begin
+      addend_a = arithmetic_value[0];
+      addend_b = upward ? BIT_UP[bit_index] : BIT_DOWN[bit_index];
+      carry_in = 1'b0;
+    end
   end
 
-  assign sum = {arithmetic_value, 1'b1} + {addend ^ {15{negate}}, negate};
-
-  logic unused_carry;
-  assign unused_carry = sum[0];
-
   always_ff @(posedge clk) begin
+    logic c;
     arithmetic_store  <= 1'b0;
     arithmetic_done   <= 1'b0;
     arithmetic_failed <= 1'b0;
     if (rst || !(placing || computing)) begin
-      arithmetic_phase <= '0;
-      arithmetic_lane  <= 2'd1;
-      arithmetic_value <= '0;
+      arithmetic_phase  <= '0;
+      arithmetic_lane   <= 2'd1;
+      arithmetic_offset <= 2'd1;
+      bit_index         <= '0;
     end else begin
+      c = (bit_index == '0) ? carry_in : carry;
       case (arithmetic_phase)
-        2'd0: begin
-          if (placing) arithmetic_value <= (arithmetic_lane == 2'd2) ? {skew_q[13], skew_q} : {skew_i[13], skew_i};
-          arithmetic_offset <= placing ? 2'd1 : offset[arithmetic_lane];
-          arithmetic_phase  <= 2'd1;
-        end
-        2'd1: begin
-          arithmetic_value <= sum[15:1];
-          arithmetic_phase <= placing ? 2'd2 : 2'd3;
-        end
-        2'd3: begin
-          arithmetic_value <= sum[15:1];
-          arithmetic_phase <= 2'd2;
-        end
-        default: begin
-          if (stepping) begin
-            if (placing && arithmetic_offset != 2'd1) begin
-              arithmetic_failed <= 1'b1;
-              arithmetic_lane   <= 2'd3;
-            end else begin
-              arithmetic_value  <= sum[15:1];
-              arithmetic_offset <= upward ? arithmetic_offset + 2'd1 : arithmetic_offset - 2'd1;
-            end
-          end else if (arithmetic_lane == 2'd1) begin
-            arithmetic_store <= 1'b1;
-            stored_lane      <= arithmetic_lane;
-            stored_value     <= arithmetic_value[13:0];
-            stored_offset    <= arithmetic_offset;
-            arithmetic_lane  <= 2'd2;
-            arithmetic_phase <= 2'd0;
-            arithmetic_value <= '0;
-          end else if (arithmetic_lane == 2'd2) begin
-            arithmetic_store <= 1'b1;
-            stored_lane      <= arithmetic_lane;
-            stored_value     <= arithmetic_value[13:0];
-            stored_offset    <= arithmetic_offset;
-            arithmetic_done  <= 1'b1;
-            arithmetic_lane  <= 2'd3;
+
+        // Sum passes, fifteen bits
+        2'd0, 2'd2: begin
+          arithmetic_value <= {addend_a ^ addend_b ^ c, arithmetic_value[14:1]};
+          carry            <= (addend_a && addend_b) || (c && (addend_a || addend_b));
+          bit_index        <= bit_index + 4'd1;
+          if (bit_index == 4'd14) begin
+            bit_index        <= '0;
+            arithmetic_phase <= 2'd1;
+            if (arithmetic_phase == 2'd0 && !placing) arithmetic_offset <= offset[arithmetic_lane];
           end
         end
+
+        // Bounds, a step by a bit, or the lane's result. A step up raises the
+        // offset by one and a step down lowers it, within -1 to +2.
+        2'd1: begin
+          if (placing && ((below && arithmetic_offset == 2'd3) || (above && arithmetic_offset == 2'd0))) begin
+            arithmetic_failed <= 1'b1;
+            arithmetic_phase  <= 2'd3;
+          end else if (placing ? (below || above) : arithmetic_offset != 2'd1) begin
+            upward            <= step_up;
+            arithmetic_offset <= step_up ? arithmetic_offset + 2'd1 : arithmetic_offset - 2'd1;
+            arithmetic_phase  <= 2'd2;
+          end else begin
+            arithmetic_store  <= 1'b1;
+            stored_lane       <= arithmetic_lane;
+            stored_value      <= arithmetic_value[13:0];
+            stored_offset     <= arithmetic_offset;
+            arithmetic_offset <= 2'd1;
+            if (arithmetic_lane == 2'd1) begin
+              arithmetic_lane  <= 2'd2;
+              arithmetic_phase <= 2'd0;
+            end else begin
+              arithmetic_done  <= 1'b1;
+              arithmetic_phase <= 2'd3;
+            end
+          end
+        end
+
+        default: ;
       endcase
     end
   end
@@ -753,7 +791,7 @@ module rx_train (
   // A locked port trains again when a data-lane training is due, except for
   // AWAIT_CYCLES after its own result while that is on the way to RX_SKEW
   always_ff @(posedge clk) begin
-    setting_restart <= !lane_training && !awaiting && train_request;
+    setting_restart <= !lane_training && !awaiting && train_due;
     if (rst || state == CLEAR) begin
       awaiting    <= 1'b0;
       await_count <= '0;
@@ -778,6 +816,7 @@ module rx_train (
   initial begin
     locked       = 1'b0;
     sample_valid = 1'b0;
+    result       = '0;
   end
 
   logic        frame_ok;
@@ -905,11 +944,13 @@ module rx_train (
       .complement(lane == 2), .active(aligned), .position(word_index),
       .nibble((lane == 1) ? nibble_i : nibble_q),
       .restart(!locked || pattern_written || candidate_restart[lane]),
-      .count(locked && pattern != 2'd0 && !lane_training && !(train_request && !awaiting)), .clear(clearing[1]),
-      .locked(lane_locked[lane]), .pass(lane_pass[lane]), .errors(lane_errors[lane-1])
+      .count(locked && pattern != 2'd0 && !lane_training && !(train_due && !awaiting)), .clear(clearing[1]),
+      .locked(lane_locked[lane]), .pass(lane_pass[lane]), .counted(lane_counted[lane]),
+      .errors(lane_errors[lane-1])
     );
   end
 
   assign pattern_status = {lane_locked, place_failed, trained, lane_training};
+  assign pattern_events = {arithmetic_failed && state == PLACE, lane_counted != '0};
 
 endmodule
