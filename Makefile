@@ -20,7 +20,7 @@ SIM_PRIMS   := $(sort $(wildcard sim/prims/*.sv))
 TABLES      := rtl/tables/sine_quarter.mem rtl/tables/gauss_icdf.mem
 LPF         := constraints/pins.lpf
 
-.PHONY: all ci check-pins check-tables check-tools check-docs lint model model-test unit tb synth pack pnr pnr-seeds sdf release stats clean
+.PHONY: release-pnr release-runs all ci check-pins check-tables check-tools check-docs lint model model-test unit tb synth pack pnr pnr-seeds sdf release stats clean
 
 all: ci
 
@@ -95,6 +95,7 @@ include tests/top/agreement.mk
 include tests/unit/link/link.mk
 include tests/netlist/netlist.mk
 include tests/fourstate/fourstate.mk
+include host/host.mk
 
 # ----------------------------------------------------------------------------
 # Implementation
@@ -131,16 +132,28 @@ sdf: pnr
 # Release
 # ----------------------------------------------------------------------------
 # Every full-size run of a release, side by side, outside CI. Run it in a
-# clean clone, so that each stage starts from the committed files.
+# clean clone, so that each stage starts from the committed files. The
+# sign-off place and route and the simulation runs are also targets of their
+# own, so that each can run in a clean clone of the commit that it signs.
+RELEASE_RUNS := top-rates top-rates-switch coverage netlist-smoke fourstate build-agreement link-unit \
+                host-guide host-anchor top-lanes
+
 release:
-	$(MAKE) --no-print-directory -k -j 7 pnr-seeds top-rates top-rates-switch coverage netlist-smoke fourstate \
-	  build-agreement link-unit top-lanes COVERAGE_RUN_JOBS=4; \
+	$(MAKE) --no-print-directory -k -j 7 pnr-seeds $(RELEASE_RUNS) COVERAGE_RUN_JOBS=4; \
 	  status=$$?; $(MAKE) --no-print-directory sdf SEED=$(SEED) || status=1; exit $$status
+
+release-pnr:
+	$(MAKE) --no-print-directory pnr-seeds; \
+	  status=$$?; $(MAKE) --no-print-directory sdf SEED=$(SEED) || status=1; exit $$status
+
+release-runs:
+	$(MAKE) --no-print-directory -k -j 7 $(RELEASE_RUNS) COVERAGE_RUN_JOBS=4
 
 # ----------------------------------------------------------------------------
 # CI
 # ----------------------------------------------------------------------------
-ci: check-pins check-flow check-tables check-tools check-docs lint link-unit model-test model-digest check-profiles tb mutants pack
+ci: check-pins check-flow check-tables check-tools check-regmap check-docs lint link-unit model-test model-digest check-profiles \
+    host-test tb host-sim mutants pack
 
 clean:
 	rm -rf $(BUILD)/*

@@ -40,6 +40,10 @@ Part                   Function
 ``tb_bench.cpp``       sample records, model runs, alignment search, comparison, latency
 ``tb_switch_check``    bound into the switch control, checks its registered missing flag
                        at every boundary
+``tb_host_link``       host link mode (``+test=host_link``): the host bytes come from the
+                       host package through pipes, the profile window writes are decoded
+                       for the model, and every switch is taken from the datapath's
+                       active bank
 =====================  ==================================================================
 
 Every transmitter is mesochronous with ``ref_clk``. Its bits fall on a
@@ -1086,7 +1090,27 @@ for a snapshot with RESTARTING set are exercised only by the request in
 dp_reset_at_switch, and a snapshot whose fields come from cycles a few
 cycles apart is caught only where one of the rules changes between them.
 
-4.8 Data-lane training, transmit pattern and loopback cases
+4.8 Host link mode
+------------------
+
+In host link mode the testbench runs no sequence of its own. The host
+package sends its commands through a pipe, which the testbench gives to its
+bridge model byte for byte, and asks for waits in reference-clock cycles.
+The testbench decodes every WRITE and BURST to the profile window into its
+copy of the shadow bank, takes each switch from the datapath's active bank
+and profile start, and starts the inputs' data after the first switch as in
+the other cases. When the package ends the run with a comparison, the
+outputs are compared with the model as in section 2. A run with a
+transmit, datapath or coefficient reset is not compared.
+
+``make host-sim`` runs the user guide's commands that need no trained link,
+the load with ``--compare`` among them, and ``make host-anchor`` runs the
+bring-up and restore with the transmit anchor in the keep-out. The Host
+Package Simulation Record in ``runs/host_sim/`` gives their results. The
+bring-up's data-lane training and the pattern error test cannot pass until
+the RTL decodes RX_PATTERN and the transmitter models send test patterns.
+
+4.9 Data-lane training, transmit pattern and loopback cases
 -----------------------------------------------------------
 
 The cases below cover the pattern mode, the data-lane training, the
@@ -1360,6 +1384,9 @@ Target                      Runs
 ``make fourstate``          the four-state Icarus run of the whole top level, outside CI
 ``make netlist-smoke``      the short case on the synthesized netlist, outside CI
 ``make mutants``            the planted faults, in CI
+``make host-sim``           the user guide's commands that need no trained link, in host link mode, in CI
+``make host-guide``         every command of the user guide in host link mode, in the release
+``make host-anchor``        bring-up and restore with the anchor in the keep-out, about 3 minutes, in the release
 ==========================  ==================================================================================
 
 ``make build-agreement`` runs in the release, outside CI, because the

@@ -3677,6 +3677,8 @@ module tb_top;
   endtask
 `endif
 
+  `include "tests/top/tb_host_link.sv"
+
   // ==========================================================================
   // Main
   // ==========================================================================
@@ -3731,6 +3733,7 @@ module tb_top;
       note($sformatf("profile word %02h sent as %08h", corrupt_word, corrupt_value));
 
     if (test_name == "loopback") run_loopback();
+    else if (test_name == "host_link") host_link();
     else run_switch();
     finish_test();
   end
