@@ -1120,17 +1120,19 @@ section 16. With ``+train=ramp`` or ``+train=word`` the main sequence runs
 the pattern training of the interface specification, section 8.5, on every
 port before the profile load. It waits for LOCKED, lets the sources send
 the pattern, writes RX_SKEW with 0 and then RX_PATTERN, and waits for
-TRAINED, which must come within the 230 us of section 15.6. RX_SKEW must
-then be valid and hold -s / 12.5 ps half steps, within 4, for a data lane
-s ps after the frame lane at the pins. The error test of step 6 follows on
+TRAINED. The RX_SKEW write starts a frame training of its own (79 us,
+section 15.1), which the data-lane training follows (230 us, section 15.6),
+so TRAINED must come within 309 us of the writes. RX_SKEW must then be
+valid and hold -s / 12.5 ps half steps, within 4, for a data lane s ps
+after the frame lane at the pins. The error test of step 6 follows on
 PRBS-15, with both checkers of every port locked and both RX_LANE_ERRORS at
 zero over 20 us. The sources return to traffic 16 samples before the ports
 do, so that no pattern sample is taken as traffic. From then on no link
-register is written, and every output sample is compared with the model,
-so a data lane taken one bit off fails the input alignment as
-link_skew_beyond does. At the end RX_SKEW must read as trained, RX_PATTERN
-must show traffic with TRAINED set and PLACE_FAILED clear, and
-RX_PLACE_FAILURES must not have counted since the training.
+register is written, and every output sample is compared with the model, so
+a data lane taken one bit off fails the input alignment as link_skew_beyond
+does. At the end RX_SKEW must read as trained, RX_PATTERN must show traffic
+with TRAINED set and PLACE_FAILED clear, and RX_PLACE_FAILURES must not
+have counted since the training.
 
 The plusargs of these cases are listed below.
 
@@ -1157,14 +1159,13 @@ Plusarg                      Effect
 ===========================  ===========================================================
 
 Every data lane takes -1 and +1 bit time (-2.5 and +2.5 ns) in one of two
-cases, a and b, from the ramp and from a fixed word. Both lie 0.1 ns beyond
-the trained limit of +-2.4 ns of the functional specification, section
-15.4, at the ends of the stored skew range (S of -200 and +200 half steps),
-which the table keeps four steps inside. The ends cases put every lane at
--2.4 or +2.4 ns. A skew of +2 bit times (+5.0 ns) lies beyond the bit
-offsets of -1 to +1 of section 15.6, so the plus2 cases are expected to
-fail. The behavioural DELAYF steps by 25.0 ps, so half steps and skews at
-the pins convert exactly. With no wander on port 0, a forwarded clock 1,600
+cases, a and b, from the ramp and from a fixed word, and +2 bit times
+(+5.0 ns) in the plus2 cases. The skews of -1 and +2 bit times lie 0.1 ns
+beyond the trained limits of -2.4 and +4.9 ns of the functional
+specification, section 15.4, at the ends of the stored skew range (S of
++200 and -400 half steps), which the table keeps four steps inside. The
+ends cases put every lane at -2.4 or +4.9 ns. The behavioural DELAYF steps
+by 25.0 ps, so half steps and skews at the pins convert exactly. With no wander on port 0, a forwarded clock 1,600
 ps after the data edge puts the frame transition at e = 64.0 (point 14,
 sampled 0 ps from the eye centre), and 1,595 ps at e = 63.5 (point 113), so
 a move of 5 ps carries the frame point across step 64.
@@ -1190,17 +1191,17 @@ a move of 5 ps carries the frame point across step 64.
      - lanes
      - run
    * - lanes_ramp_plus2, lanes_word_plus2
-     - every data lane at +5.0 ns; the training must not end
-     - R17 (+2 bits)
+     - every data lane at +5.0 ns, from the ramp and from 0x3A5C0F1D
+     - R17
      - lanes
-     - run, fail (listed misses)
+     - run
    * - lanes_ends_ramp, lanes_ends_word
-     - every data lane at -2.4 or +2.4 ns, the trained limits
+     - every data lane at -2.4 or +4.9 ns, the trained limits
      - specification section 15.4
      - lanes
      - run
    * - lanes_fraction_ramp
-     - data lanes at fractions of a bit from -0.85 to +0.85 bit times
+     - data lanes at fractions of a bit from -0.75 to +1.75 bit times
      - specification section 15.6
      - lanes
      - run
@@ -1221,7 +1222,7 @@ a move of 5 ps carries the frame point across step 64.
      - run
    * - lanes_frame_move_down, lanes_frame_move_up, lanes_frame_move_short
      - port 0 trained at e = 64.0 (or 63.5) with data_i and data_q at -2.4
-       and +2.4 ns, the clock moved by 5 ps and 200 samples of framing
+       and +4.9 ns, the clock moved by 5 ps and 200 samples of framing
        loss; the relock must move the frame point by at least 90 steps and
        every output must stay bit-exact with no host action
      - R14, specification section 15.7
@@ -1283,7 +1284,7 @@ a move of 5 ps carries the frame point across step 64.
      - run (expected failure)
    * - lanes_loopback, lanes_loopback_b
      - each output cabled to its input with data lanes from -2.5 to
-       +2.5 ns, every input trained from the outputs' ramp, PRBS-15 with
+       +5.0 ns, every input trained from the outputs' ramp, PRBS-15 with
        no error over 20 us, then 30 (60) bit errors on one lane counted
        exactly, every other counter 0
      - specification sections 15.8 and 16
@@ -1300,49 +1301,53 @@ a move of 5 ps carries the frame point across step 64.
      - selftest
      - run (expected failure)
 
-On the RTL of commit ``391cc0f`` (merged as ``a018f1c``) the lanes set ran
-with four cases at a time in 4 min 27 s and gave ``25 passed, 0 failed``,
-five of them with their expected failure, and the ci and selftest sets gave
-``26 passed, 0 failed`` in 3 min 5 s. The four cases added to CI took 16 s
-(lanes_loopback), 31 s (lanes_ramp_short), 36 s (lanes_frame_move_short)
-and 30 s (lanes_bad_error_count) in that run, built at -O2 beside other
-jobs on the machine. Every training ended between 12 and 214 us after
-RX_PATTERN was written, the longest on port 1 of lanes_fraction_ramp,
-within the 230 us of the specification. Every trained skew was within 3
-half steps of the skew at the pins, the worst being 197 half steps for a
-lane 2.5 ns early (data_i of port 0 in lanes_ramp_short, data_i of port 3
-in lanes_loopback). In lanes_frame_move_down the frame point moved from 14
-to 113 at the relock, input 0 was muted one sample after the first faulty
-one and enabled again 883 samples after the loss ended, and 8,391 samples
-per output matched the model. lanes_frame_move_up moved the point from 113
-to 14 with the same result. The PRBS-15 cases counted 25, 30 and 60 errors
-on the lane that carried them and 0 on every other lane. With 0xAAAAAAAA
-and data_i one bit late, lanes_refused counted 16,884 to 19,880 errors on
-data_i and none on data_q, and none on either lane with 0x00000000, with
-the lock counts unchanged.
+The cases were run on the RTL of commit ``698473f``, which trains
+bit offsets of -1 to +2, merged with main as ``b078180``. The lanes set ran
+with four cases at a time in 4 min 4 s and gave ``25 passed, 0 failed``,
+three of them with their expected failure, and the ci and selftest sets
+gave ``26 passed, 0 failed`` in 2 min 56 s. The four cases added to CI took
+15 s (lanes_loopback), 27 s (lanes_ramp_short), 34 s
+(lanes_frame_move_short) and 32 s (lanes_bad_error_count) in that run,
+built at -O2 beside other jobs on the machine. Every training ended
+between 12 and 265 us after RX_PATTERN was written, the longest on port 0
+of lanes_frame_move_up, within the 309 us above. Every trained skew was
+within 4 half steps of the skew at the pins, the worst being 196 half
+steps for data_i of port 0, 2.5 ns early, in lanes_ramp_short. In
+lanes_frame_move_down the frame point moved from 14 to 113 at the relock,
+input 0 was muted one sample after the first faulty one and enabled again
+898 samples after the loss ended, and 8,421 samples per output matched the
+model. lanes_frame_move_up moved the point from 113 to 14 with the same
+result. The PRBS-15 cases counted 25, 30 and 60 errors on the lane that
+carried them and 0 on every other lane. With 0xAAAAAAAA and data_i one bit
+late, lanes_refused counted 16,872 to 19,868 errors on data_i and none on
+data_q, and none on either lane with 0x00000000, with the lock counts
+unchanged.
 
-The plus2 cases fail as expected with ``rx0 training not ended 1000 us
-after it started``, because no bit offset of -1 to +1 places a lane
-5.0 ns late, so the +2 bit skew of review finding R17 is not met. In
-lanes_place_failed every training with the unplaceable skew failed as
+In lanes_place_failed every training with the unplaceable skew failed as
 required (RX_PLACE_FAILURES 3 after 200 us, no lock, STICKY.PLACE_FAILED),
 but after the valid skew was restored and the port had trained from it,
 RX_PATTERN read 0x00003A00, TRAINED with PLACE_FAILED still set, and
-0x00000A00 at the end of the run. A training that places the lanes does
-not clear PLACE_FAILED, against section 15.7 of the functional
-specification, so the restore of the interface specification, section 8.4
-step 6, which waits for PLACE_FAILED clear, never ends on a port that has
-once failed a placement. The outputs matched the model.
+0x00000A00 at the end of the run. A training that places the lanes from
+stored skews does not clear PLACE_FAILED, against section 15.7 of the
+functional specification, so the restore of the interface specification,
+section 8.4 step 6, which waits for PLACE_FAILED clear, never ends on a
+port that has once failed a placement. The outputs matched the model.
 
 The checks were each seen to fail once. Built against the RTL of release
-1.1, which has none of the pattern registers, every new case failed on
-them (for instance ``TX_PATTERN[0] reads 00000000 after writing 1``). On
-the pattern RTL, lanes_bad_error_count failed with ``RX_LANE_ERRORS[2]
-reads 5, 6 expected``, lanes_tx_wrong_word with ``tx2: pattern 1 not on
-the pins`` and lanes_frame_move_64_5 with ``rx0 frame lane point moved
-from 14 to 14, not across step 64``. No copy of the RTL with a planted
-fault was run, so a data lane placed from the frame point after a relock
-(R14) has not been shown to fail lanes_frame_move_down.
+1.1, which has none of the pattern registers, every new case failed on them
+(for instance ``TX_PATTERN[0] reads 00000000 after writing 1``). On the
+pattern RTL, lanes_bad_error_count failed with ``RX_LANE_ERRORS[2] reads 5,
+6 expected``, lanes_tx_wrong_word with ``tx2: pattern 1 not on the pins``
+and lanes_frame_move_64_5 with ``rx0 frame lane point moved from 14 to 14,
+not across step 64``. Two copies of the RTL with a planted fault were built
+outside CI. In the first, ``rx_train`` placed every lane from stored skews
+at bit offset 0; lanes_ramp_short and lanes_frame_move_down failed at the
+input alignment (``input 0: 0 offsets match``). In the second it kept the
+frame lane's centre of the data-lane training for every later placement,
+which is the fault of review finding R14; lanes_ramp_short passed, and
+lanes_frame_move_down failed after the relock with ``input 0: no enable
+point after the framing loss matches`` and about 3,800 mismatches on each
+output.
 
 The cases leave the following untested. The sources leave pattern mode
 before the port does, and the interface specification, section 8.5 step

@@ -2670,10 +2670,11 @@ module tb_top;
   localparam int PATTERN_PRBS    = 3;
 
   // A trained skew may differ from the stimulus by the rounding of two
-  // transition centres, each held in half steps. A training may take 230 us,
-  // and the ports are polled every 2 us.
+  // transition centres, each held in half steps. The RX_SKEW write of the
+  // training procedure starts a frame training (79 us) before the data-lane
+  // training (230 us), and one round of polls takes up to 6 us.
   localparam int SKEW_TOLERANCE    = 4;
-  localparam int TRAINING_LIMIT_US = 234;
+  localparam int TRAINING_LIMIT_US = 315;
 
   logic [31:0] trained_skew [4];
   logic [3:0]  trained_ports  = '0;
