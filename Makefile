@@ -136,7 +136,7 @@ sdf: pnr
 # sign-off place and route and the simulation runs are also targets of their
 # own, so that each can run in a clean clone of the commit that it signs.
 RELEASE_RUNS := top-rates top-rates-switch coverage netlist-smoke fourstate build-agreement link-unit \
-                host-guide host-anchor
+                host-guide host-anchor top-lanes
 
 release:
 	$(MAKE) --no-print-directory -k -j 7 pnr-seeds $(RELEASE_RUNS) COVERAGE_RUN_JOBS=4; \
