@@ -199,21 +199,25 @@ t_W for which the keep-out holds, run 6, seed 1     -0.54 to 1.88 ns     -2.07 t
 Routed t_A, sign-off run 8, seed 1                  2.46 to 3.04 ns      3.77 to 4.14 ns
 Margin over the keep-out, run 8, seed 1             1.08 ns              2.77 ns
 t_W for which the keep-out holds, run 8, seed 1     -0.34 to 2.09 ns     -1.86 to 3.77 ns
+Routed t_A, sign-off run 9, seed 1                  2.51 to 3.10 ns      3.42 to 3.82 ns
+Margin over the keep-out, run 9, seed 1             1.13 ns              2.42 ns
+t_W for which the keep-out holds, run 9, seed 1     -0.27 to 2.13 ns     -2.18 to 3.42 ns
 ==================================================  ===================  ===================
 
-The phase values were set from run 4 and kept for runs 5, 6 and 8, whose
+The phase values were set from run 4 and kept for runs 5, 6, 8 and 9, whose
 routes fall inside the windows of the table, so the keep-out holds on the
-sign-off image of release 1.1 (run 8, commit ``c4b2bfd``, read from its
+sign-off image of release 1.2 (run 9, commit ``7adfe49``, read from its
 delay file by ``make sdf SEED=1``) with the assumed insertion delay. The
-transmit anchor is the tighter of the two. Its word clock passes through
-the edge-clock synchronizer and CLKDIVF before the primary network, so its
-insertion delay can exceed the datapath clock's, and on run 8, seed 1 the
-value holds only while that delay stays below 2.09 ns (1.88 ns on run 6). The anchor fault bits show an anchor
-that crosses a sampling edge on the board, and the host then moves the
-sampling clock with dynamic phase steps (section 4.5), so a board outside
-the window needs no new image. Every routed image must have its anchor
-delays read from its own delay file and checked against the last row,
-because the static values remain the power-up defaults.
+transmit anchor is the tighter of the two. Its word clock passes through the
+edge-clock synchronizer and CLKDIVF before the primary network, so its
+insertion delay can exceed the datapath clock's, and on run 9, seed 1 the
+value holds only while that delay stays below 2.13 ns (2.09 ns on run 8).
+The anchor fault bits show an anchor that crosses a sampling edge on the
+board, and the host then moves the sampling clock with dynamic phase steps
+(section 4.5), so a board outside the window needs no new image. Every
+routed image must have its anchor delays read from its own delay file and
+checked against the last row, because the static values remain the power-up
+defaults.
 
 The behavioural PLL models take the reference and anchor routes of run 4,
 seed 1, midway in each range, and the insertion delays (zero by default)
@@ -262,16 +266,17 @@ tick later. The top level passes the board constants as parameters of
 TX_READ_CYCLE).
 
 The reference reaches core PLL A after 0.25 ns and core PLL B after 4.77 to
-5.48 ns on run 4, seed 1 (4.47 to 5.09 ns on run 6 and 4.46 to 5.04 ns on
-the release 1.1 sign-off run 8, seed 1),
-so every clock of core PLL B lags core PLL A by the difference. That lag sets the cycle in which the output ring pointer
-reaches the transmit domain, and with the board it sets each receive
-arrival. The top-level testbench was run on the RTL that sets the values
-below, with every route but the reference route to core PLL B at its run 4
-figure (``tb_top +test=switch +run_samples=300 +release=default
-+margin=note +ref_route_b_ps=N``, for N of 0, 1.5, 1.75, 2, 2.5, 3, 4, 4.5,
-6, 7, 8, 10, 11, 11.5, 12 and 12.5 ns). The table below gives the arrivals
-and margins that it showed for R = 0, 0, 1 and 1 and READ_CYCLE = 2.
+5.48 ns on run 4, seed 1 (4.47 to 5.09 ns on run 6, and 4.46 to 5.04 ns on
+seed 1 of the release 1.2 sign-off run 9, as on run 8), so every clock of
+core PLL B lags core PLL A by the difference. That lag sets the cycle in
+which the output ring pointer reaches the transmit domain, and with the
+board it sets each receive arrival. The top-level testbench was run on the
+RTL that sets the values below, with every route but the reference route to
+core PLL B at its run 4 figure (``tb_top +test=switch +run_samples=300
++release=default +margin=note +ref_route_b_ps=N``, for N of 0, 1.5, 1.75, 2,
+2.5, 3, 4, 4.5, 6, 7, 8, 10, 11, 11.5, 12 and 12.5 ns). The table below
+gives the arrivals and margins that it showed for R = 0, 0, 1 and 1 and
+READ_CYCLE = 2.
 
 ===================  ================  ===================  ==================
 Route to core PLL B  Transmit margin   Arrivals, ports 0-3  Receive margin
@@ -288,11 +293,12 @@ Route to core PLL B  Transmit margin   Arrivals, ports 0-3  Receive margin
 ===================  ================  ===================  ==================
 
 READ_CYCLE = 2 holds for the routed range of run 4 with at least 3.0 ns to
-spare below it and 6.0 ns above it, and for that of run 6 with 2.7 ns below
-and 6.4 ns above. A difference between the two PLLs' clock insertion delays
-moves this window by the same amount, and the simulation has no
-synchronizer uncertainty, so the spare time is the margin for both. The
-anchor set of the top-level testbench runs both ends of the window.
+spare below it and 6.0 ns above it, and for those of run 6 and of the
+release 1.2 sign-off run 9 with 2.7 ns below and 6.4 ns above. A difference
+between the two PLLs' clock insertion delays moves this window by the same
+amount, and the simulation has no synchronizer uncertainty, so the spare
+time is the margin for both. The anchor set of the top-level testbench runs
+both ends of the window.
 
 The receive arrivals are those of the testbench's sources, which present a
 sample at the four ports' pins together. Ports 2 and 3 reach the datapath
@@ -461,8 +467,8 @@ every signal of the pair, so one figure stands for all rows of a pair.
 nextpnr has no timing arc from a memory's write clock to its read data, so
 the memory rows are summed from the delay file by
 ``tools/memory_crossings.py`` (section 6.1). The
-present figures are from seed 1 of the release 1.1 sign-off run, the full
-place and route record of run 8 on commit ``c4b2bfd`` (``make sdf
+present figures are from seed 1 of the release 1.2 sign-off run, the full
+place and route record of run 9 on commit ``7adfe49`` (``make sdf
 SEED=1``). The anchor routes have clocks
 as their sources and come from its delay file (``tools/sdf_routes.py``),
 and section 4.1 checks them against the keep-out.
@@ -480,22 +486,22 @@ and section 4.1 checks them against the keep-out.
      - ring write pointer, 5 bits
      - Gray code, two flops, then registered
      - max delay 8 ns, bit skew 4 ns
-     - 1.57 ns
+     - 1.97 ns
    * - rx_i, dp
      - ring entries, 33 bits
      - published two word cycles after the write, read after the pointer
      - write to capture 44 ns
-     - 3.69 to 3.86 ns (delay file)
+     - 3.90 to 4.65 ns (delay file)
    * - rx_i, dp
      - locked level, word-clock toggle
      - two flops
      - max delay 8 ns
-     - 1.57 ns
+     - 1.97 ns
    * - dp, rx_i
      - clock lost
      - asynchronous reset assert, synchronized release
      - none (reset, see below)
-     - 4.04 ns, not bounded
+     - 4.05 ns, not bounded
    * - dp, rx_i
      - ring read address
      - a datapath path through the ring's read port
@@ -505,12 +511,12 @@ and section 4.1 checks them against the keep-out.
      - trims, 21 bits
      - two flops, used once two samples agree
      - bit skew 10 ns
-     - 2.77 ns
+     - 2.68 ns
    * - host, dp
      - release cycles, 3 bits per port
      - two flops, used once two samples agree
      - bit skew 8 ns
-     - 2.09 ns
+     - 1.94 ns
    * - host, all
      - soft resets, PLL lock
      - asynchronous assert, synchronized release
@@ -522,34 +528,34 @@ and section 4.1 checks them against the keep-out.
        step edge and after each rising one, step 133.3 ns low and high
      - skew between the three nets under 128 ns, against an assumed 5 ns
        (section 4.5)
-     - routed in run 8, not read from the delay file
+     - routed in run 9, not read from the delay file
    * - rx_i, host
      - frame errors, lock count, delay, slip, lock
      - handshake snapshot
      - bus skew 16.7 ns
-     - 1.91 ns
+     - 3.33 ns
    * - host, rx_i
      - pattern write, skew write, result load and lane error clear toggles
      - two flops each
      - max delay 10 ns
-     - not yet routed
+     - 2.68 ns
    * - host, rx_i
      - pattern, fixed words and stored skews, 63 bits
      - taken two word cycles after a toggle is seen through its two flops,
        a write at most every 67 ns per toggle
      - bus skew and delay 20 ns
-     - not yet routed
+     - 2.68 ns
    * - rx_i, host
      - pattern status, trained skews, result toggle, lane errors, place
        failures, and two event bits
      - fields of the receive status snapshot
      - bus skew 16.7 ns
-     - not yet routed
+     - 3.33 ns, the worst receive to host path
    * - host, tx
      - test pattern toggle, patterns and fixed words, 136 bits
      - toggle through two flops, fields taken one word cycle after it is seen
      - bus skew and delay 10 ns
-     - not yet routed
+     - 1.82 ns
    * - rx2, rx3 200 MHz, word clock
      - gearbox words
      - updated midway between word edges, held 10 ns
@@ -559,12 +565,12 @@ and section 4.1 checks them against the keep-out.
      - word-clock toggle to the falling-edge detector
      - one flop, 2.5 ns from the change
      - delay plus clock skew 2.0 ns
-     - 1.23 ns
+     - 1.10 ns
    * - rx_i word clock, hard cells
      - ALIGNWD, PHASESTEP, LOADN, MOVE, IDDR reset
      - asynchronous controls, results ignored for 15 word cycles or more
      - none (see below)
-     - 3.75 ns, not bounded
+     - 4.47 ns, not bounded
    * - edge clock, word clock
      - IDDRX2F and ODDRX2F transfer (rx0, rx1, tx)
      - CLKDIVF system clock, device configuration
@@ -574,42 +580,42 @@ and section 4.1 checks them against the keep-out.
      - output ring pointer, 5 bits
      - Gray code, two flops, then registered
      - max delay 10 ns, bit skew 5 ns
-     - 1.13 ns
+     - 0.94 ns
    * - dp, tx
      - output ring entries, 128 bits
      - published two datapath cycles after the write
      - write to capture 46 ns
-     - 2.22 ns (delay file)
+     - 2.25 ns (delay file)
    * - PLL A, tx
      - transmit anchor
      - sampled on both word-clock edges
      - 1 ns from every word-clock edge at the flops
-     - route 2.46 to 3.04 ns, 1.08 ns beyond the keep-out (section 4.1)
+     - route 2.51 to 3.10 ns, 1.13 ns beyond the keep-out (section 4.1)
    * - PLL B, dp
      - datapath anchor
      - sampled by the tick logic
      - 1 ns from every datapath edge at the flop
-     - route 3.77 to 4.14 ns, 2.77 ns beyond the keep-out (section 4.1)
+     - route 3.42 to 3.82 ns, 2.42 ns beyond the keep-out (section 4.1)
    * - host, dp
      - switch request toggle
      - toggle receiver
      - max delay 8 ns
-     - 2.09 ns
+     - 1.94 ns
    * - dp, host
      - acknowledge toggle, active bank
      - fields of the datapath status snapshot
      - bus skew 16.7 ns
-     - 5.31 ns, the worst datapath to host path
+     - 5.77 ns, the worst datapath to host path
    * - dp, coef
      - update request toggle, index, command, bank
      - toggle receiver, fields stable before the toggle flips
      - field to toggle skew 13.3 ns
-     - 1.65 ns
+     - 1.41 ns
    * - coef, dp
      - completion toggle and index
      - toggle receiver, index stable before the toggle flips
      - field to toggle skew 8 ns
-     - 6.00 ns
+     - 4.31 ns
    * - coef, dp
      - coefficient memory
      - inactive half written before the completion toggle, complete 21 samples before the reload
@@ -624,14 +630,14 @@ and section 4.1 checks them against the keep-out.
      - status and counters
      - handshake snapshots
      - bus skew 16.7 ns
-     - 5.31 ns
+     - 5.77 ns
 
 The PLL phase controls have no clock at the PLL. Each of their edges is 8
 host cycles (133.3 ns) from the nearest edge of the others, so the nets may
 differ in routed delay by up to 128 ns before the assumed 5 ns setup and
 pulse width are lost. A net across the die is a few nanoseconds long, so
 the bound is expected to hold by a wide margin. The nets are routed in the
-images of release 1.1, but ``tools/sdf_routes.py`` does not read them, so
+images of releases 1.1 and 1.2, but ``tools/sdf_routes.py`` does not read them, so
 the bound is not checked from a delay file.
 
 The rows without a bound are resets and asynchronous controls. A reset is
@@ -718,37 +724,34 @@ memory crossing that has no bound, a listed crossing that is missing, a
 write leg longer than its clock period and a line it cannot parse. A
 distributed RAM read in its own write clock has the same untimed arc, so it
 is checked against one period, the least separation possible. The table
-below gives its result for seed 1 of the release 1.1 sign-off run 8
-(commit ``c4b2bfd``, delay file written by ``flow/sdf.sh`` through ``make
+below gives its result for seed 1 of the release 1.2 sign-off run 9
+(commit ``7adfe49``, delay file written by ``flow/sdf.sh`` through ``make
 sdf SEED=1``). All figures are in ns.
 
-==================================  ============  =========  ======  ========  =====  =====
-Memory                              Clocks        Write leg  Memory  Read leg  Total  Bound
-==================================  ============  =========  ======  ========  =====  =====
-receive ring 0                      rx0 to dp     1.88       0.72    2.99      3.71   44.0
-receive ring 1                      rx1 to dp     2.71       0.72    3.01      3.73   44.0
-receive ring 2                      rx2 to dp     2.79       0.72    3.14      3.86   44.0
-receive ring 3                      rx3 to dp     1.80       0.72    2.97      3.69   44.0
-output ring                         dp to tx      6.17       0.72    1.50      2.22   46.0
-coefficient sets                    coef to dp    11.04      0.72    0.12      0.84   840.0
-profile copy, datapath              host to dp    5.33       3.68    in block  3.68   48.0
-profile copy, coefficients          host to coef  5.32       3.68    in block  3.68   48.0
-line-of-sight matrices              host to coef  5.30       3.68    in block  3.68   48.0
-interpolator slopes                 dp to dp      4.27       0.72    5.15      5.87   8.0
-interpolator values                 dp to dp      7.06       0.72    5.16      5.88   8.0
-bridge receive store                host to host  4.94       0.72    3.59      4.31   16.7
-line-of-sight anchor phasors        coef to coef  2.13       0.72    2.21      2.93   13.3
-line-of-sight products              coef to coef  4.28       0.72    3.52      4.24   13.3
-line-of-sight increments            coef to coef  2.23       0.72    4.00      4.72   13.3
-line-of-sight phases                coef to coef  6.90       0.72    4.64      5.36   13.3
-line-of-sight phasors               coef to coef  3.55       0.72    2.36      3.08   13.3
-line-of-sight start phases          coef to coef  1.81       0.72    4.86      5.58   13.3
-==================================  ============  =========  ======  ========  =====  =====
+=================================  ============  =========  ======  ========  =====  =====
+Memory                             Clocks        Write leg  Memory  Read leg  Total  Bound
+=================================  ============  =========  ======  ========  =====  =====
+receive ring 0                     rx0 to dp     2.18       0.72    3.93      4.65   44.0
+receive ring 1                     rx1 to dp     2.46       0.72    3.18      3.90   44.0
+receive ring 2                     rx2 to dp     2.08       0.72    3.38      4.10   44.0
+receive ring 3                     rx3 to dp     2.06       0.72    3.38      4.10   44.0
+output ring                        dp to tx      4.83       0.72    1.53      2.25   46.0
+coefficient sets                   coef to dp    10.96      0.72    0.12      0.84   840.0
+profile copy, datapath             host to dp    6.53       3.68    in block  3.68   48.0
+profile copy, coefficients         host to coef  6.12       3.68    in block  3.68   48.0
+line-of-sight matrices             host to coef  6.30       3.68    in block  3.68   48.0
+interpolator slopes                dp to dp      4.24       0.72    5.21      5.93   8.0
+interpolator values                dp to dp      6.94       0.72    5.11      5.83   8.0
+bridge receive store               host to host  4.21       0.72    3.29      4.00   16.7
+line-of-sight words by parity      coef to coef  6.86       0.72    4.13      4.85   13.3
+fixed pattern word copy            host to host  8.12       0.72    4.16      4.88   16.7
+=================================  ============  =========  ======  ========  =====  =====
 
 Run 5 on commit ``3abde35`` gave totals of 3.80 to 4.12 ns for the receive
 rings, 2.17 ns for the output ring and 0.84 ns for the coefficient sets on
 seed 1, and 4.11 to 4.87 ns, 2.17 ns and 0.84 ns on seed 4. Run 6 on commit
-``18df830`` gave 3.74 to 4.78 ns, 2.33 ns and 0.84 ns on seed 1.
+``18df830`` gave 3.74 to 4.78 ns, 2.33 ns and 0.84 ns on seed 1, and run 8
+on commit ``c4b2bfd`` 3.69 to 3.86 ns, 2.22 ns and 0.84 ns on seed 1.
 
 6.2 Hold Across Clocks
 ----------------------
