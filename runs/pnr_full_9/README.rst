@@ -79,9 +79,9 @@ Transmit word clock (100 MHz)        124.5 to 132.8 MHz   159.5 to 177.0 MHz
 
 With the pattern logic the slowest receive word clock fell from 119.7 to
 108.9 MHz, on port 1 of seed 1, the closest clock of the run. Its worst
-path runs from a lane checker's registered block through the training's
-consistency check into the enable of a data lane's reference, 9.18 ns,
-7.35 ns of it routing:
+path runs from the training's registered lane block through its
+consistency check and search logic into the enable of a data lane's
+reference, 9.18 ns, 7.35 ns of it routing:
 
 .. code-block:: text
 
