@@ -243,7 +243,7 @@ one-bit-a-cycle arithmetic took 8 CCU2C but no LUT4 off a port.
 ----------------------------------------------
 
 A full-device place and route of the integrated design with this logic at
-commit ``fda71e9`` (a diagnosis run, seed 1, not a sign-off run) failed the
+commit ``391cc0f`` (a diagnosis run, seed 1, not a sign-off run) failed the
 word clock of receive port 2 at 95.1 MHz, with ports 0 and 1 at 103.2 and
 105.5 MHz. The worst path left the port's input word register beside the
 pins, crossed the lane window and the checker's nibble compare, and ended
@@ -308,8 +308,8 @@ The flops are the checker stages and the registered settings. The pattern
 logic of release 1.2 is still about 4,100 LUTs against its budget of 2,000,
 and no further cut was made.
 
-A second full-device diagnosis run on the same receive logic (seeds 1 and 2,
-not sign-off runs) showed the same checker cone as the worst path of
+A second full-device diagnosis run on the same checker at commit ``fda71e9``
+(seeds 1 and 2, not sign-off runs) showed the same checker cone as the worst path of
 ports 0 and 2, and two more paths. In port 2 the word comparisons of the
 training request reached the checker's error weight through the count
 enable (2.12 ns logic, 7.59 ns routing). The request is now registered for

@@ -122,16 +122,17 @@ clock-tree delay (clock and reset plan, section 6.2).
 
 Two full-device diagnosis runs came before this one. They are not sign-off
 runs and have no record of their own, so their figures below are not
-results of this record. The first, on commit ``fda71e9`` (seed 1), failed
+results of this record. The first, on commit ``391cc0f`` (seed 1), failed
 the word clock of receive port 2 at 95.1 MHz. The placer had pulled the
 lane checkers to the middle of the die, and the path from the port's input
 word register to a checker's run of good samples took 8.68 ns of routing.
-Commit ``9dd7eca`` registers each lane checker in four stages. The second,
-on the RTL with that change, failed the datapath clock at 119.9 MHz on
-seed 1 (a receive release path) and the word clock of port 2 at 99.2 MHz on
-seed 2, where the training request reached the checker weight through the
-count enable. It also showed the transmit reset reaching the slip counter
-through the fanout of the four pattern generators. Commit ``609b14c``
+The second, on commit ``fda71e9`` with the same checker, failed the
+datapath clock at 119.9 MHz on seed 1 (a receive release path) and the word
+clock of port 2 at 99.2 MHz on seed 2, through the same checker cone and
+the training request, which reached the checker weight through the count
+enable. It also showed the transmit reset reaching the slip counter through
+the fanout of the four pattern generators. Commit ``9dd7eca`` then
+registered each lane checker in four stages, and commit ``609b14c``
 registers the training request for the lane count and the transmit slip,
 and takes the pattern generators off the domain reset. The paths and the
 out-of-context figures are in ``runs/ooc_link/``, section 2.6. No region
