@@ -95,6 +95,7 @@ include tests/top/agreement.mk
 include tests/unit/link/link.mk
 include tests/netlist/netlist.mk
 include tests/fourstate/fourstate.mk
+include tests/host/host.mk
 
 # ----------------------------------------------------------------------------
 # Implementation

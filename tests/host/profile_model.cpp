@@ -121,30 +121,13 @@ fce::ProfileBank read_profile(const std::string& path) {
 }
 
 // ============================================================================
-// Fields
+// Words
 // ============================================================================
 
-// One line per decoded field, in the order of the profile format's table
-int print_fields(const std::string& path) {
+// The bank as the model holds it, one address and word per line
+int print_words(const std::string& path) {
   const fce::ProfileBank bank = read_profile(path);
-  const fce::Profile p = fce::decode_profile(bank);
-  for (int l = 0; l < fce::kTaps; ++l) std::printf("amplitude %d %u\n", l, p.amplitude[l]);
-  for (int l = 0; l < fce::kTaps; ++l) std::printf("doppler %d %u\n", l, p.doppler[l]);
-  for (int r = 0; r < fce::kPorts; ++r)
-    for (int c = 0; c < fce::kPorts; ++c) std::printf("rrx %d %d %d %d\n", r, c, p.rrx[r][c].re, p.rrx[r][c].im);
-  for (int r = 0; r < fce::kPorts; ++r)
-    for (int c = 0; c < fce::kPorts; ++c) std::printf("rtx %d %d %d %d\n", r, c, p.rtx[r][c].re, p.rtx[r][c].im);
-  for (int j = 0; j < fce::kPorts; ++j) std::printf("gain %d %d\n", j, p.gain[j]);
-  for (int j = 0; j < fce::kPorts; ++j) std::printf("noise %d %u\n", j, p.noise_level[j]);
-  std::printf("seed 0x%016llx\n", static_cast<unsigned long long>(p.seed));
-  for (int l = 0; l < fce::kTaps; ++l) std::printf("los_increment %d %d\n", l, p.los_increment[l]);
-  for (int j = 0; j < fce::kPorts; ++j)
-    for (int i = 0; i < fce::kPorts; ++i)
-      for (int l = 0; l < fce::kTaps; ++l) std::printf("delay %d %d %d %u\n", j, i, l, p.delay[j][i][l]);
-  for (int l = 0; l < fce::kTaps; ++l)
-    for (int r = 0; r < fce::kPorts; ++r)
-      for (int t = 0; t < fce::kPorts; ++t)
-        std::printf("los %d %d %d %d %d\n", l, r, t, p.los[l][r][t].re, p.los[l][r][t].im);
+  for (int w = 0; w < fce::kProfileWords; ++w) std::printf("0x%03x 0x%08x\n", w, bank.word[size_t(w)]);
   return 0;
 }
 
@@ -288,7 +271,7 @@ int run_stats(const std::string& path, const std::vector<TapTarget>& targets, in
 
 void usage() {
   std::fprintf(stderr,
-               "usage: profile_model --tables DIR --fields PROFILE\n"
+               "usage: profile_model --words PROFILE\n"
                "       profile_model --tables DIR --stats PROFILE --tap L K P [--tap ...] [--seeds N]\n"
                "                     [--updates N] [--threads N] [--table CSV]\n");
 }
@@ -296,7 +279,7 @@ void usage() {
 }  // namespace
 
 int main(int argc, char** argv) {
-  std::string tables, fields, stats, table;
+  std::string tables, words, stats, table;
   std::vector<TapTarget> targets;
   int seeds = 40, updates = 1 << 17, threads = 1;
   try {
@@ -307,7 +290,7 @@ int main(int argc, char** argv) {
         return argv[++a];
       };
       if (arg == "--tables") tables = value();
-      else if (arg == "--fields") fields = value();
+      else if (arg == "--words") words = value();
       else if (arg == "--stats") stats = value();
       else if (arg == "--table") table = value();
       else if (arg == "--seeds") seeds = std::stoi(value());
@@ -324,8 +307,8 @@ int main(int argc, char** argv) {
         return 2;
       }
     }
-    if (!fields.empty() && stats.empty()) return print_fields(fields);
-    if (!stats.empty() && fields.empty() && !tables.empty() && !targets.empty() && seeds > 0 && updates > 0 &&
+    if (!words.empty() && stats.empty()) return print_words(words);
+    if (!stats.empty() && words.empty() && !tables.empty() && !targets.empty() && seeds > 0 && updates > 0 &&
         threads > 0) {
       fce::load_tables(tables);
       return run_stats(stats, targets, seeds, updates, threads, table);

@@ -1,0 +1,45 @@
+# ============================================================================
+# host.mk  Acceptance tests of the host package
+# ============================================================================
+
+HOST_TEST_BUILD := $(BUILD)/host
+HOST_MODEL      := $(HOST_TEST_BUILD)/profile_model
+HOST_CLI        ?= $(PYTHON) -m wobbegong
+HOST_ENV        := PYTHONPATH=$(CURDIR)/host
+HOST_BUILDER    := $(HOST_ENV) $(PYTHON) tests/host/check_builder.py --cli "$(HOST_CLI)" --model $(HOST_MODEL)
+HOST_PLANTED    := $(PYTHON) tests/host/planted_builder.py
+
+.PHONY: host-builder
+
+$(HOST_MODEL): tests/host/profile_model.cpp $(MODEL_DIR)/fce_model.h $(MODEL_LIB)
+	mkdir -p $(HOST_TEST_BUILD)
+	$(MODEL_CXX) $(MODEL_CXXFLAGS) -pthread -I$(MODEL_DIR) $< $(MODEL_LIB) -o $@
+
+# ----------------------------------------------------------------------------
+# Builder
+# ----------------------------------------------------------------------------
+# Each check must first fail on its bad input: a builder that accepts in
+# silence, a refusal that names neither line nor field, a profile changed
+# after the build, and a case table that the reference reading contradicts.
+HOST_PLANT_CASES := --only delay_over --only gain_clamps --only amplitude_clamps --only unknown_kind
+
+host-builder: $(HOST_MODEL)
+	rm -rf $(HOST_TEST_BUILD)/builder && mkdir -p $(HOST_TEST_BUILD)/builder
+	! $(HOST_ENV) $(PYTHON) tests/host/check_builder.py --cli "$(HOST_PLANTED) silent '$(HOST_CLI)'" \
+	  --model $(HOST_MODEL) --work $(HOST_TEST_BUILD)/builder/silent $(HOST_PLANT_CASES) \
+	  > $(HOST_TEST_BUILD)/builder/silent.log
+	grep -q "^0 passed, 4 failed" $(HOST_TEST_BUILD)/builder/silent.log
+	grep -q "^FAIL  build gain_clamps  accepted" $(HOST_TEST_BUILD)/builder/silent.log
+	! $(HOST_ENV) $(PYTHON) tests/host/check_builder.py --cli "$(HOST_PLANTED) unnamed '$(HOST_CLI)'" \
+	  --model $(HOST_MODEL) --work $(HOST_TEST_BUILD)/builder/unnamed $(HOST_PLANT_CASES) \
+	  > $(HOST_TEST_BUILD)/builder/unnamed.log
+	grep -q "^0 passed, 4 failed" $(HOST_TEST_BUILD)/builder/unnamed.log
+	grep -q "^FAIL  build amplitude_clamps  message names none of POWER" $(HOST_TEST_BUILD)/builder/unnamed.log
+	! $(HOST_BUILDER) --work $(HOST_TEST_BUILD)/builder/profile --plant profile --only host_rician_k10 \
+	  > $(HOST_TEST_BUILD)/builder/profile.log
+	grep -q "^FAIL  fields host_rician_k10  model: word 0x000 (a_0)" $(HOST_TEST_BUILD)/builder/profile.log
+	sed 's/^\(delay_limit  *\)accept /\1DELAY  /' tests/cases/host_refusals.txt > $(HOST_TEST_BUILD)/builder/table.txt
+	! $(HOST_BUILDER) --work $(HOST_TEST_BUILD)/builder/table --table $(HOST_TEST_BUILD)/builder/table.txt \
+	  --only delay_limit > $(HOST_TEST_BUILD)/builder/table.log
+	grep -q "table says DELAY, the reference reading of the user guide accept" $(HOST_TEST_BUILD)/builder/table.log
+	$(HOST_BUILDER) --work $(HOST_TEST_BUILD)/builder/cases
