@@ -43,3 +43,26 @@ host-builder: $(HOST_MODEL)
 	  --only delay_limit > $(HOST_TEST_BUILD)/builder/table.log
 	grep -q "table says DELAY, the reference reading of the user guide accept" $(HOST_TEST_BUILD)/builder/table.log
 	$(HOST_BUILDER) --work $(HOST_TEST_BUILD)/builder/cases
+
+# ----------------------------------------------------------------------------
+# Long-run statistics of built Rician profiles, outside CI
+# ----------------------------------------------------------------------------
+# About a minute per profile on three threads. The K = 1 profile judged
+# against the law of K = 10 must miss first.
+HOST_STATS_THREADS ?= 3
+HOST_STATS         := $(HOST_TEST_BUILD)/stats
+HOST_TARGETS        = $$($(PYTHON) tests/host/stats_targets.py tests/cases/host_rician_$(1).txt)
+
+.PHONY: host-stats
+
+host-stats: $(HOST_MODEL)
+	rm -rf $(HOST_STATS) && mkdir -p $(HOST_STATS)
+	for k in k1 k10; do \
+	  $(HOST_ENV) $(HOST_CLI) build tests/cases/host_rician_$$k.txt -o $(HOST_STATS)/$$k.profile || exit 1; done
+	! $(HOST_MODEL) --tables rtl/tables --stats $(HOST_STATS)/k1.profile $(call HOST_TARGETS,k10) \
+	  --seeds 4 --updates 16384 --threads $(HOST_STATS_THREADS) > $(HOST_STATS)/k1_as_k10.txt
+	grep -q "tap 0 KS distance to Rice .* MISS" $(HOST_STATS)/k1_as_k10.txt
+	set -o pipefail; status=0; for k in k1 k10; do \
+	  $(HOST_MODEL) --tables rtl/tables --stats $(HOST_STATS)/$$k.profile $(call HOST_TARGETS,$$k) \
+	    --threads $(HOST_STATS_THREADS) --table $(HOST_STATS)/envelope_$$k.csv | tee $(HOST_STATS)/$$k.txt || status=1; \
+	done; exit $$status
