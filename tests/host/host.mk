@@ -66,3 +66,20 @@ host-stats: $(HOST_MODEL)
 	  $(HOST_MODEL) --tables rtl/tables --stats $(HOST_STATS)/$$k.profile $(call HOST_TARGETS,$$k) \
 	    --threads $(HOST_STATS_THREADS) --table $(HOST_STATS)/envelope_$$k.csv | tee $(HOST_STATS)/$$k.txt || status=1; \
 	done; exit $$status
+
+# ----------------------------------------------------------------------------
+# Procedures against the simulated top level
+# ----------------------------------------------------------------------------
+# A profile loaded and switched through the command and through the Python
+# interface, and a restore after a power-up at the arrival set's 35 ns, in CI.
+# The planted rows pass only when their check fails: a profile word changed
+# on the bus, a wrong expected output and constants without the anchor step.
+HOST_SIM_JOBS ?= 3
+HOST_SIM      := $(HOST_ENV) $(PYTHON) tests/host/check_sim.py --binary $(TOP_BINARY) --cli "$(HOST_CLI)" \
+                 --jobs $(HOST_SIM_JOBS)
+
+.PHONY: host-sim
+
+host-sim: $(TOP_BINARY)
+	rm -rf $(HOST_TEST_BUILD)/sim
+	$(HOST_SIM) --work $(HOST_TEST_BUILD)/sim --set ci --set planted

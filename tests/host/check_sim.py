@@ -1,0 +1,397 @@
+#!/usr/bin/env python3
+# ============================================================================
+# check_sim.py  Host package procedures against the simulated top level
+# ============================================================================
+
+import argparse
+import concurrent.futures
+import pathlib
+import re
+import shlex
+import subprocess
+import sys
+import time
+import traceback
+
+import reference
+
+ROOT = pathlib.Path(__file__).resolve().parents[2]
+CASES = ROOT / "tests" / "cases"
+TOP_CASES = ROOT / "tests" / "top" / "top_cases.txt"
+
+sys.path.insert(0, str(ROOT / "host"))
+from wobbegong import procedures, regmap                  # noqa: E402
+from wobbegong.device import Device                       # noqa: E402
+from wobbegong.transport import SimTransport              # noqa: E402
+
+PROFILE_WINDOW = 0x1000
+LOADED_WORDS = 0x1C0
+COMPARE_SAMPLES = 2000
+LATENCY_TOLERANCE_NS = 1.0
+
+# The arrival set's power-up at 35 ns, whose calibration the restore case
+# stores, and the anchor routes of the anchor calibration set
+ARRIVAL_35 = ["+arrival0=35000", "+arrival1=35000", "+arrival2=35000", "+arrival3=35000"]
+KEEPOUT = ["+anchor_keepout_ps=1000", "+tx_anchor_route_ps=2250"]
+RESTORE_PLUSARGS = ARRIVAL_35 + KEEPOUT + ["+tx_insertion_ps=2100", "+source_delay_ns=1237"]
+ARRIVAL_REFERENCE = "power_up_arrival_35_1237"
+
+
+# ============================================================================
+# Byte stream of the host, interface specification section 3.2
+# ============================================================================
+
+class Recorder:
+    """Every byte the package sends, optionally with one profile word changed"""
+
+    def __init__(self, transport, plant_word=None):
+        self.sent = bytearray()
+        self.plant_word = plant_word
+        self._send = transport.send
+        transport.send = self.send
+
+    def send(self, data):
+        data = bytes(data)
+        if self.plant_word is not None:
+            data = self.plant(data)
+        self.sent += data
+        self._send(data)
+
+    def plant(self, data):
+        """Flips bit 0 of the first BURST word that carries the planted address"""
+        if len(data) >= 4 and data[0] == 0xA3:
+            address = int.from_bytes(data[1:3], "big")
+            count = data[3] or 256
+            offset = self.plant_word + PROFILE_WINDOW - address
+            if 0 <= offset < count and len(data) >= 4 + 4 * count:
+                position = 4 + 4 * offset + 3
+                data = data[:position] + bytes([data[position] ^ 1]) + data[position + 1:]
+                self.plant_word = None
+        return data
+
+
+def decode(stream):
+    """(opcode, address, value) of every command, in order"""
+    commands, n = [], 0
+    while n < len(stream):
+        opcode = stream[n]
+        if opcode == 0x00:
+            n += 1
+        elif opcode == 0xA1 and n + 7 <= len(stream):
+            commands.append(("WRITE", int.from_bytes(stream[n + 1:n + 3], "big"),
+                             int.from_bytes(stream[n + 3:n + 7], "big")))
+            n += 7
+        elif opcode == 0xA2 and n + 3 <= len(stream):
+            commands.append(("READ", int.from_bytes(stream[n + 1:n + 3], "big"), None))
+            n += 3
+        elif opcode == 0xA3 and n + 4 <= len(stream):
+            address, count = int.from_bytes(stream[n + 1:n + 3], "big"), stream[n + 3] or 256
+            if n + 4 + 4 * count > len(stream):
+                raise ValueError(f"BURST at byte {n} cut short")
+            for k in range(count):
+                commands.append(("WRITE", address + k, int.from_bytes(stream[n + 4 + 4 * k:n + 8 + 4 * k], "big")))
+            n += 4 + 4 * count
+        else:
+            raise ValueError(f"byte {n}: opcode 0x{opcode:02x} unknown or command cut short")
+    return commands
+
+
+def profile_writes(commands, expected):
+    """The shadow bank as written, against the expected words, and the switch after it"""
+    problems, bank, last_profile, switch_at = [], {}, -1, None
+    control = regmap.BY_NAME["CONTROL"].address
+    for index, (kind, address, value) in enumerate(commands):
+        if kind != "WRITE":
+            continue
+        if PROFILE_WINDOW <= address < PROFILE_WINDOW + 512:
+            bank[address - PROFILE_WINDOW] = value
+            last_profile = index
+        elif address == control and value & 1 and switch_at is None and last_profile >= 0:
+            switch_at = index
+    for w in range(LOADED_WORDS):
+        if w not in bank:
+            problems.append(f"profile word 0x{w:03x} ({reference.field_name(w)}) never written")
+        elif bank[w] != expected[w]:
+            problems.append(f"profile word 0x{w:03x} ({reference.field_name(w)}) written 0x{bank[w]:08x}, "
+                            f"description gives 0x{expected[w]:08x}")
+    for w in range(LOADED_WORDS, 512):
+        if bank.get(w, 0) != 0:
+            problems.append(f"unused profile word 0x{w:03x} written 0x{bank[w]:08x}")
+    if switch_at is None or switch_at < last_profile:
+        problems.append("no CONTROL.SWITCH after the last profile write")
+    return problems, len(bank)
+
+
+# ============================================================================
+# Testbench log
+# ============================================================================
+
+def comparison(log, samples=COMPARE_SAMPLES):
+    """The model comparison of the testbench: every output compared, bit-exact"""
+    text = log.read_text(errors="replace")
+    problems = []
+    if not re.search(r"^RESULT host_link: PASS", text, re.M):
+        failure = re.search(r"^FAIL: .*$", text, re.M)
+        problems.append(f"testbench: {failure.group(0) if failure else 'no RESULT host_link: PASS'}")
+    compared = {}
+    for output, count, misses in re.findall(r"^epoch \d+ output (\d): (\d+) samples compared .*, (\d+) mismatches$",
+                                            text, re.M):
+        compared[int(output)] = compared.get(int(output), 0) + int(count)
+        if int(misses):
+            problems.append(f"output {output}: {misses} mismatches")
+    for output in range(4):
+        if compared.get(output, 0) < samples // 2:
+            problems.append(f"output {output}: {compared.get(output, 0)} samples compared, {samples // 2} at least")
+    return problems, latencies(text)
+
+
+def latencies(text):
+    return {int(port): float(ns) for port, ns in
+            re.findall(r"^input (\d): offset -?\d+, latency ([\d.]+) ns", text, re.M)}
+
+
+def reference_latency(binary, work, name=ARRIVAL_REFERENCE):
+    """Latency of a case of the testbench's own sets, run as listed"""
+    work.mkdir(parents=True, exist_ok=True)
+    for line in TOP_CASES.read_text().splitlines():
+        fields = re.split(r"\s{2,}", line.split("#", 1)[0].strip())
+        if len(fields) == 4 and fields[1] == name:
+            log = work / f"{name}.log"
+            with log.open("w") as output:
+                subprocess.run([str(binary), f"+case={name}"] + fields[3].split(), cwd=ROOT, stdout=output,
+                               stderr=subprocess.STDOUT, timeout=1800)
+            text = log.read_text(errors="replace")
+            if not re.search(r"^RESULT \S+: PASS", text, re.M):
+                raise RuntimeError(f"reference case {name} did not pass, log {log}")
+            return latencies(text)
+    raise RuntimeError(f"reference case {name} not in {TOP_CASES}")
+
+
+def same_latency(measured, wanted, tolerance=LATENCY_TOLERANCE_NS):
+    problems = []
+    for port in range(4):
+        if port not in measured or port not in wanted:
+            problems.append(f"input {port}: latency not measured")
+        elif abs(measured[port] - wanted[port]) > tolerance:
+            problems.append(f"input {port}: latency {measured[port]:.3f} ns, arrival set "
+                            f"{wanted[port]:.3f} ns")
+    return problems
+
+
+# ============================================================================
+# Cases
+# ============================================================================
+
+def build(work, name):
+    work.mkdir(parents=True, exist_ok=True)
+    profile = work / f"{name}.profile"
+    done = subprocess.run(CLI + ["build", str(CASES / f"{name}.txt"), "-o", str(profile)], cwd=ROOT,
+                          capture_output=True, text=True, timeout=120)
+    if done.returncode != 0:
+        raise RuntimeError(f"build of {name} failed: {done.stdout}{done.stderr}")
+    return profile, reference.words(reference.fields(reference.parse((CASES / f"{name}.txt").read_text())))
+
+
+def case_cli_load_switch(binary, work, plusargs=()):
+    """wobbegong load --switch as a user runs it, compared with the model"""
+    profile, _ = build(work, "host_rician_k1")
+    log = work / "sim.log"
+    command = CLI + ["--sim", str(binary), "--sim-log", str(log), "--compare"]
+    for argument in plusargs:
+        command += ["--plusargs", argument]
+    done = subprocess.run(command + ["load", str(profile), "--switch"], cwd=ROOT, capture_output=True, text=True,
+                          timeout=1800)
+    problems = [] if done.returncode == 0 else [f"exit {done.returncode}: {(done.stdout + done.stderr).strip()}"]
+    found, _ = comparison(log)
+    return problems + found, f"{profile.name} loaded and switched, outputs bit-exact"
+
+
+def case_api_load_switch(binary, work, plant_word=None):
+    """Bytes on the bus against the description's words, then the model comparison"""
+    profile, expected = build(work, "host_rician_k10")
+    log = work / "sim.log"
+    transport = SimTransport(binary, log=log)
+    recorder = Recorder(transport, plant_word)
+    problems = []
+    try:
+        device = Device(transport)
+        device.load_profile_file(str(profile))
+        start = device.switch()
+        transport.finish(compare_samples=COMPARE_SAMPLES)
+    except Exception as error:                        # the package's own stops
+        problems.append(f"{type(error).__name__}: {error}")
+        transport.close()
+        start = None
+    written, count = profile_writes(decode(recorder.sent), expected)
+    problems = written + problems
+    found, _ = comparison(log)
+    problems += found
+    seen = re.findall(r"switch 1: bank (\d) from boundary (\d+)", log.read_text(errors="replace"))
+    if start is not None and (not seen or int(seen[0][1]) != start):
+        problems.append(f"package reports start {start}, testbench {seen[0][1] if seen else 'no switch'}")
+    return problems, f"{count} profile words on the bus equal the description, start {start}, outputs bit-exact"
+
+
+def case_restore(binary, work, constants_name="host_constants_arrival_35.txt", plusargs=RESTORE_PLUSARGS,
+                 wanted=None):
+    """Stored constants after a power-up, then the arrival set's latency"""
+    text = (CASES / constants_name).read_text()
+    stored = stored_constants(text)
+    profile, _ = build(work, "host_rayleigh")
+    log = work / "sim.log"
+    transport = SimTransport(binary, plusargs=plusargs, log=log)
+    problems = []
+    try:
+        device = Device(transport)
+        procedures.restore(device, procedures.read_constants(text, constants_name))
+        problems += settled(device, stored)
+        device.load_profile_file(str(profile))
+        device.switch()
+        transport.finish(compare_samples=COMPARE_SAMPLES)
+    except Exception as error:
+        problems.append(f"{type(error).__name__}: {error}")
+        transport.close()
+    found, measured = comparison(log)
+    problems += found
+    if wanted is not None:
+        problems += same_latency(measured, wanted.result())
+    spread = (max(measured.values()) - min(measured.values())) if len(measured) == 4 else None
+    return problems, f"latency {measured.get(0, 0):.3f} ns, spread {spread if spread is None else round(spread, 3)} ns"
+
+
+def stored_constants(text):
+    phase, release = None, {}
+    for line in text.splitlines():
+        fields = line.split("#", 1)[0].split()
+        if fields and fields[0] == "phase_offset":
+            phase = int(fields[1], 0)
+        elif fields and fields[0] == "release":
+            release[int(fields[1])] = (int(fields[2]), int(fields[3]))
+    return {"phase": phase, "release": release}
+
+
+def settled(device, stored, window=20e-6):
+    """Independent checks after a restore or bring-up, over a window of device time"""
+    problems = []
+    device.write("STICKY", 0xFFFFFFFF)
+    slips = device.read("TX_SLIPS")
+    device.wait(window)
+    sticky, status = device.read("STICKY"), device.read("STATUS")
+    for name in ("DP_ANCHOR_FAULT", "TX_ANCHOR_FAULT", "MUTE_EVENT", "PLACE_FAILED", "LANE_ERROR"):
+        if regmap.STICKY_FIELDS[name].extract(sticky):
+            problems.append(f"STICKY.{name} set over {window * 1e6:g} us")
+    for name, wanted in (("TX_MARGIN_FAULT", 0), ("MARGIN_FAULT", 0), ("LOCKED", 0xF), ("ENABLED", 0xF),
+                         ("PLL_LOCK", 0xF)):
+        value = regmap.STATUS_FIELDS[name].extract(status)
+        if value != wanted:
+            problems.append(f"STATUS.{name} reads 0x{value:x}, 0x{wanted:x} wanted")
+    if device.read("TX_SLIPS") != slips:
+        problems.append(f"TX_SLIPS changed over {window * 1e6:g} us")
+    offset = device.read("PHASE_OFFSET")
+    if stored.get("phase") is not None and offset != stored["phase"]:
+        problems.append(f"PHASE_OFFSET 0x{offset:08x}, stored 0x{stored['phase']:08x}")
+    for port, (r, d) in sorted(stored.get("release", {}).items()):
+        value = device.read(f"RX_RELEASE[{port}]")
+        if (value & 7, value >> 4 & 1) != (r, d) or value >> 16 & 1:
+            problems.append(f"RX_RELEASE[{port}] 0x{value:08x}, stored R {r} d {d}")
+    return problems
+
+
+# ============================================================================
+# Runner
+# ============================================================================
+
+def run_case(name, expect, action):
+    start = time.monotonic()
+    try:
+        problems, detail = action()
+    except Exception as error:
+        problems, detail = [f"{type(error).__name__}: {error}"], ""
+        traceback.print_exc(file=sys.stderr)
+    seconds = time.monotonic() - start
+    if expect == "pass":
+        passed = not problems
+        lines = [f"{'PASS' if passed else 'FAIL'}  {name}  {seconds:.0f} s  {detail if passed else problems[0]}"]
+        lines += [f"      {p}" for p in problems[1:8]]
+    else:
+        pattern = expect.split(":", 1)[1]
+        seen = [p for p in problems if pattern in p]
+        passed = bool(seen)
+        lines = [f"{'PASS' if passed else 'FAIL'}  {name}  {seconds:.0f} s  "
+                 f"{'reported as expected: ' + seen[0] if passed else repr(pattern) + ' not reported'}"]
+        if not passed:
+            lines += [f"      {p}" for p in problems[:8]]
+    print("\n".join(lines), flush=True)
+    return passed
+
+
+def cases(binary, work, selected):
+    """(set, name, expectation, action) of every case, each in its own folder.
+    The restore case waits for the arrival set's latency, which the reference
+    row measures beside it."""
+    arrival_set = concurrent.futures.Future()
+
+    def reference_row():
+        try:
+            arrival_set.set_result(reference_latency(binary, work / "reference"))
+        except Exception as error:
+            arrival_set.set_exception(error)
+            raise
+        latency = arrival_set.result()
+        return [], f"arrival set latency {latency.get(0, 0):.3f} ns on input 0"
+
+    table = [
+        ("ci", "reference_arrival_35", "pass", reference_row),
+        ("ci", "cli_load_switch", "pass", lambda: case_cli_load_switch(binary, work / "cli_load_switch")),
+        ("ci", "api_load_switch", "pass", lambda: case_api_load_switch(binary, work / "api_load_switch")),
+        ("ci", "restore_arrival_35", "pass",
+         lambda: case_restore(binary, work / "restore_arrival_35", wanted=arrival_set)),
+        ("planted", "planted_word", "fail:written 0x",
+         lambda: case_api_load_switch(binary, work / "planted_word", plant_word=0x105)),
+        ("planted", "planted_expected", "fail:output 0: 1 mismatches",
+         lambda: case_cli_load_switch(binary, work / "planted_expected", ["+corrupt_expected=40"])),
+        ("planted", "planted_unstepped", "fail:ANCHOR_FAULT",
+         lambda: case_restore(binary, work / "planted_unstepped", "host_constants_unstepped.txt")),
+    ]
+    chosen = [row for row in table if row[0] in selected or row[1] in selected]
+    if any(row[1] == "restore_arrival_35" for row in chosen) and not any(row[1] == "reference_arrival_35"
+                                                                          for row in chosen):
+        chosen.insert(0, table[0])
+    return chosen
+
+
+def main():
+    global CLI
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--binary", required=True)
+    parser.add_argument("--cli", required=True, help="command that runs wobbegong")
+    parser.add_argument("--work", required=True)
+    parser.add_argument("--set", action="append", required=True, dest="sets", help="set or case name")
+    parser.add_argument("--jobs", type=int, default=3)
+    args = parser.parse_args()
+
+    CLI = shlex.split(args.cli)
+    binary = pathlib.Path(args.binary).resolve()
+    work = pathlib.Path(args.work).resolve()
+    work.mkdir(parents=True, exist_ok=True)
+    selected = cases(binary, work, set(args.sets))
+    failed = 0
+    if not binary.is_file():
+        print(f"FAIL  testbench binary {binary} missing")
+        failed = 1
+    elif not selected:
+        print(f"FAIL  no cases in {', '.join(args.sets)}")
+        failed = 1
+    else:
+        with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
+            futures = [pool.submit(run_case, name, expect, action) for _, name, expect, action in selected]
+            failed = sum(not f.result() for f in futures)
+    passed = len(selected) - failed if selected and binary.is_file() else 0
+    print(f"{passed} passed, {failed} failed")
+    return 1 if failed else 0
+
+
+CLI = []
+
+if __name__ == "__main__":
+    sys.exit(main())
