@@ -135,13 +135,13 @@ sdf: pnr
 # clean clone, so that each stage starts from the committed files.
 release:
 	$(MAKE) --no-print-directory -k -j 7 pnr-seeds top-rates top-rates-switch coverage netlist-smoke fourstate \
-	  build-agreement link-unit COVERAGE_RUN_JOBS=4; \
+	  build-agreement link-unit host-stats host-bringup COVERAGE_RUN_JOBS=4; \
 	  status=$$?; $(MAKE) --no-print-directory sdf SEED=$(SEED) || status=1; exit $$status
 
 # ----------------------------------------------------------------------------
 # CI
 # ----------------------------------------------------------------------------
-ci: check-pins check-flow check-tables check-tools check-docs lint link-unit model-test model-digest check-profiles host-builder tb mutants pack
+ci: check-pins check-flow check-tables check-tools check-docs lint link-unit model-test model-digest check-profiles host-builder tb host-sim mutants pack
 
 clean:
 	rm -rf $(BUILD)/*

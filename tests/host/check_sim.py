@@ -36,6 +36,24 @@ KEEPOUT = ["+anchor_keepout_ps=1000", "+tx_anchor_route_ps=2250"]
 RESTORE_PLUSARGS = ARRIVAL_35 + KEEPOUT + ["+tx_insertion_ps=2100", "+source_delay_ns=1237"]
 ARRIVAL_REFERENCE = "power_up_arrival_35_1237"
 
+# Bring-up cases: insertion delay of both anchors (ps), arrivals of the four
+# inputs (ps, spread to the accepted 7 ns) and data-lane skews against the
+# frame lane (ps)
+BRINGUP = [
+    ("bringup_0000", 0, (35000, 35000, 42000, 42000),
+     "+skew_i0=-1300 +skew_q0=600 +skew_i1=1500 +skew_q1=-400 +skew_i2=2600 +skew_q2=0 +skew_i3=-900 +skew_q3=2000"),
+    ("bringup_2100", 2100, (12000, 12000, 5000, 5000),
+     "+skew_i0=2600 +skew_q0=-1300 +skew_i1=0 +skew_q1=1800 +skew_i2=-700 +skew_q2=800 +skew_i3=1300 +skew_q3=-2000"),
+    ("bringup_4000", 4000, (30000, 37000, 30000, 37000),
+     "+skew_i0=800 +skew_q0=2300 +skew_i1=-1600 +skew_q1=600 +skew_i2=1900 +skew_q2=-1000 +skew_i3=0 +skew_q3=2600"),
+]
+
+# Transmit anchor best at -1 step and datapath anchor best at 0 steps
+# (anchor calibration results of the top-level test plan), so that a search
+# that sees no fault at all steps to the middle of the period, where the
+# datapath anchor's keep-out lies
+PLANTED_HOST_TIME = KEEPOUT + ["+tx_insertion_ps=500", "+dp_insertion_ps=1000"]
+
 
 # ============================================================================
 # Byte stream of the host, interface specification section 3.2
@@ -297,6 +315,47 @@ def settled(device, stored, window=20e-6):
     return problems
 
 
+def lane_errors(device):
+    return [device.read(f"RX_LANE_ERRORS[{k}]") for k in range(8)]
+
+
+def case_bringup(binary, work, plusargs, host_time=False):
+    """Full bring-up, then the independent checks and the model comparison.
+    With host_time every wait of the package is a sleep of the host, the
+    planted fault of a transport that does not wait in device time."""
+    work.mkdir(parents=True, exist_ok=True)
+    profile, _ = build(work, "host_rayleigh")
+    log = work / "sim.log"
+    transport = SimTransport(binary, plusargs=plusargs, log=log)
+    device = Device(transport)
+    real_wait = transport.wait
+    if host_time:
+        transport.wait = time.sleep
+    problems, constants = [], None
+    try:
+        constants = procedures.bringup(device, board="testbench", image="1.2", report=lambda text: None)
+        (work / "constants.txt").write_text(constants.text())
+        transport.wait = real_wait
+        errors = lane_errors(device)
+        problems += settled(device, stored_constants(constants.text()))
+        after = lane_errors(device)
+        problems += [f"RX_LANE_ERRORS[{k}] {errors[k]} then {after[k]}" for k in range(8) if errors[k] or after[k]]
+        device.load_profile_file(str(profile))
+        device.switch()
+        transport.finish(compare_samples=COMPARE_SAMPLES)
+    except Exception as error:
+        problems.append(f"{type(error).__name__}: {error}")
+        transport.close()
+    found, measured = comparison(log)
+    problems += found
+    spread = max(measured.values()) - min(measured.values()) if len(measured) == 4 else None
+    if spread is None or spread > LATENCY_TOLERANCE_NS:
+        problems.append(f"latency spread between inputs {spread} ns")
+    offset = constants.phase_offset if constants else 0
+    return problems, (f"PLL A {procedures.signed16(offset & 0xFFFF)}, PLL B {procedures.signed16(offset >> 16)} "
+                      f"steps, releases {constants.release if constants else None}, spread {spread} ns")
+
+
 # ============================================================================
 # Runner
 # ============================================================================
@@ -353,6 +412,12 @@ def cases(binary, work, selected):
         ("planted", "planted_unstepped", "fail:ANCHOR_FAULT",
          lambda: case_restore(binary, work / "planted_unstepped", "host_constants_unstepped.txt")),
     ]
+    for name, insertion, arrivals, skews in BRINGUP:
+        plusargs = KEEPOUT + [f"+tx_insertion_ps={insertion}", f"+dp_insertion_ps={insertion}"]
+        plusargs += [f"+arrival{i}={a}" for i, a in enumerate(arrivals)] + skews.split()
+        table.append(("bringup", name, "pass", lambda p=plusargs, n=name: case_bringup(binary, work / n, p)))
+    table.append(("bringup", "planted_host_time", "fail:",
+                  lambda: case_bringup(binary, work / "planted_host_time", PLANTED_HOST_TIME, host_time=True)))
     chosen = [row for row in table if row[0] in selected or row[1] in selected]
     if any(row[1] == "restore_arrival_35" for row in chosen) and not any(row[1] == "reference_arrival_35"
                                                                           for row in chosen):

@@ -83,3 +83,11 @@ HOST_SIM      := $(HOST_ENV) $(PYTHON) tests/host/check_sim.py --binary $(TOP_BI
 host-sim: $(TOP_BINARY)
 	rm -rf $(HOST_TEST_BUILD)/sim
 	$(HOST_SIM) --work $(HOST_TEST_BUILD)/sim --set ci --set planted
+
+# Full bring-up at insertion delays of 0, 2.1 and 4 ns with staggered
+# arrivals and lane skews, and the planted wait in host time, outside CI
+.PHONY: host-bringup
+
+host-bringup: $(TOP_BINARY)
+	rm -rf $(HOST_TEST_BUILD)/bringup
+	$(HOST_SIM) --work $(HOST_TEST_BUILD)/bringup --set bringup
