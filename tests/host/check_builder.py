@@ -11,11 +11,15 @@ import subprocess
 import sys
 
 import reference
+from bus import Bridge, decode, window_writes
+from wobbegong.device import Device
 
 ROOT = pathlib.Path(__file__).resolve().parents[2]
 CASES = ROOT / "tests" / "cases"
 BASE = CASES / "host_rayleigh.txt"
 TABLE = CASES / "host_refusals.txt"
+PROFILE_LINES = CASES / "host_profile_lines.txt"
+LOADED_WORDS = 0x1C0
 DESCRIPTIONS = ["host_rayleigh.txt", "host_rician_k1.txt", "host_rician_k10.txt", "host_interface_example.txt"]
 
 # Words of the Rician example, Wobbegong FCE Interface Specification, section 5.2
@@ -179,6 +183,63 @@ def description_cases(run, only):
         run.result(f"fields {stem}", problems, "512 words equal in the model and the words file")
 
 
+def load_words(run, path):
+    """Words that the package sends to the shadow bank for a profile text"""
+    bridge = Bridge()
+    Device(bridge).load_profile_file(str(path))
+    return window_writes(decode(bytes(bridge.sent)))
+
+
+def load_problems(run, path):
+    model_path = path
+    if run.plant == "profile":
+        model_path = run.work / f"{path.stem}_model.txt"
+        model_path.write_text(path.read_text())
+        run.plant_profile(model_path)
+    model = run.model_words(model_path)
+    sent = load_words(run, path)
+    problems = []
+    for w in range(512):
+        if w < LOADED_WORDS and sent.get(w) != model[w]:
+            shown = "nothing" if w not in sent else f"0x{sent[w]:08x}"
+            problems.append(f"word 0x{w:03x} ({reference.field_name(w)}) loaded {shown}, model reads 0x{model[w]:08x}")
+        elif w >= LOADED_WORDS and (model[w] or sent.get(w, 0)):
+            problems.append(f"word 0x{w:03x} beyond the LOS memory: model 0x{model[w]:08x}, loaded {sent.get(w)}")
+    return problems
+
+
+def load_cases(run, lines_table, only):
+    """Hand-written profile texts, loaded as the testbench reads them"""
+    for path in sorted(CASES.glob("profile_*.txt")):
+        if only and path.stem not in only:
+            continue
+        run.result(f"load {path.stem}", load_problems(run, path), "every word as the model reads it")
+
+    base = (CASES / "profile_short.txt").read_text()
+    number = len(base.splitlines()) + 1
+    for name, expect, lines in read_table(lines_table):
+        if only and name not in only:
+            continue
+        path = run.work / f"{name}.txt"
+        path.write_text(base + lines[0] + "\n")
+        if expect == "accept":
+            run.result(f"load {name}", load_problems(run, path), "accepted, every word as the model reads it")
+            continue
+        problems = []
+        done = subprocess.run([str(run.model), "--words", str(path)], capture_output=True, text=True, timeout=60)
+        if done.returncode == 0:
+            problems.append("the model reads the line, the table says refuse")
+        try:
+            load_words(run, path)
+            problems.append("loaded")
+            message = ""
+        except Exception as error:
+            message = str(error)
+        if message and not re.search(rf"(?<![0-9]){number}(?![0-9])", message):
+            problems.append(f"message does not name line {number}: {message}")
+        run.result(f"load {name}", problems, f"refused: {message}")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--cli", required=True, help="command that runs wobbegong")
@@ -186,6 +247,7 @@ def main():
     parser.add_argument("--work", required=True)
     parser.add_argument("--plant", choices=("profile",), help="change every built profile before the model reads it")
     parser.add_argument("--table", default=str(TABLE), help="builder cases")
+    parser.add_argument("--lines", default=str(PROFILE_LINES), help="profile text lines")
     parser.add_argument("--only", action="append", default=[], help="run only this case or description")
     args = parser.parse_args()
 
@@ -195,6 +257,7 @@ def main():
     try:
         refusal_cases(run, pathlib.Path(args.table), args.only)
         description_cases(run, args.only)
+        load_cases(run, pathlib.Path(args.lines), args.only)
     except (RuntimeError, OSError, subprocess.TimeoutExpired) as error:
         run.result("builder checks", [str(error)])
     if run.passed + run.failed == 0:

@@ -14,6 +14,7 @@ import time
 import traceback
 
 import reference
+from bus import decode
 
 ROOT = pathlib.Path(__file__).resolve().parents[2]
 CASES = ROOT / "tests" / "cases"
@@ -86,32 +87,6 @@ class Recorder:
                 data = data[:position] + bytes([data[position] ^ 1]) + data[position + 1:]
                 self.plant_word = None
         return data
-
-
-def decode(stream):
-    """(opcode, address, value) of every command, in order"""
-    commands, n = [], 0
-    while n < len(stream):
-        opcode = stream[n]
-        if opcode == 0x00:
-            n += 1
-        elif opcode == 0xA1 and n + 7 <= len(stream):
-            commands.append(("WRITE", int.from_bytes(stream[n + 1:n + 3], "big"),
-                             int.from_bytes(stream[n + 3:n + 7], "big")))
-            n += 7
-        elif opcode == 0xA2 and n + 3 <= len(stream):
-            commands.append(("READ", int.from_bytes(stream[n + 1:n + 3], "big"), None))
-            n += 3
-        elif opcode == 0xA3 and n + 4 <= len(stream):
-            address, count = int.from_bytes(stream[n + 1:n + 3], "big"), stream[n + 3] or 256
-            if n + 4 + 4 * count > len(stream):
-                raise ValueError(f"BURST at byte {n} cut short")
-            for k in range(count):
-                commands.append(("WRITE", address + k, int.from_bytes(stream[n + 4 + 4 * k:n + 8 + 4 * k], "big")))
-            n += 4 + 4 * count
-        else:
-            raise ValueError(f"byte {n}: opcode 0x{opcode:02x} unknown or command cut short")
-    return commands
 
 
 def profile_writes(commands, expected):

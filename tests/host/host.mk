@@ -20,7 +20,8 @@ $(HOST_MODEL): tests/host/profile_model.cpp $(MODEL_DIR)/fce_model.h $(MODEL_LIB
 # ----------------------------------------------------------------------------
 # Each check must first fail on its bad input: a builder that accepts in
 # silence, a refusal that names neither line nor field, a profile changed
-# after the build, and a case table that the reference reading contradicts.
+# before the model reads it, a case table that the reference reading
+# contradicts, and a profile line that the model reads marked as refused.
 HOST_PLANT_CASES := --only delay_over --only gain_clamps --only amplitude_clamps --only unknown_kind
 
 host-builder: $(HOST_MODEL)
@@ -36,12 +37,17 @@ host-builder: $(HOST_MODEL)
 	grep -q "^0 passed, 4 failed" $(HOST_TEST_BUILD)/builder/unnamed.log
 	grep -q "^FAIL  build amplitude_clamps  message names none of POWER" $(HOST_TEST_BUILD)/builder/unnamed.log
 	! $(HOST_BUILDER) --work $(HOST_TEST_BUILD)/builder/profile --plant profile --only host_rician_k10 \
-	  > $(HOST_TEST_BUILD)/builder/profile.log
+	  --only profile_rician_a > $(HOST_TEST_BUILD)/builder/profile.log
 	grep -q "^FAIL  fields host_rician_k10  model: word 0x000 (a_0)" $(HOST_TEST_BUILD)/builder/profile.log
+	grep -q "^FAIL  load profile_rician_a  word 0x000 (a_0) loaded" $(HOST_TEST_BUILD)/builder/profile.log
 	sed 's/^\(delay_limit  *\)accept /\1DELAY  /' tests/cases/host_refusals.txt > $(HOST_TEST_BUILD)/builder/table.txt
 	! $(HOST_BUILDER) --work $(HOST_TEST_BUILD)/builder/table --table $(HOST_TEST_BUILD)/builder/table.txt \
 	  --only delay_limit > $(HOST_TEST_BUILD)/builder/table.log
 	grep -q "table says DELAY, the reference reading of the user guide accept" $(HOST_TEST_BUILD)/builder/table.log
+	sed 's/^\(lmat_limit  *\)accept /\1refuse /' tests/cases/host_profile_lines.txt > $(HOST_TEST_BUILD)/builder/lines.txt
+	! $(HOST_BUILDER) --work $(HOST_TEST_BUILD)/builder/lines --lines $(HOST_TEST_BUILD)/builder/lines.txt \
+	  --only lmat_limit > $(HOST_TEST_BUILD)/builder/lines.log
+	grep -q "^FAIL  load lmat_limit  the model reads the line, the table says refuse" $(HOST_TEST_BUILD)/builder/lines.log
 	$(HOST_BUILDER) --work $(HOST_TEST_BUILD)/builder/cases
 
 # ----------------------------------------------------------------------------
