@@ -156,8 +156,24 @@ def reference_latency(binary, work, name=ARRIVAL_REFERENCE):
             text = log.read_text(errors="replace")
             if not re.search(r"^RESULT \S+: PASS", text, re.M):
                 raise RuntimeError(f"reference case {name} did not pass, log {log}")
-            return latencies(text)
+            found = re.search(r"procedure: readings ([01]{5}) ([01]{5}) ([01]{5}) ([01]{5})", text)
+            if not found:
+                raise RuntimeError(f"reference case {name} printed no arrival readings, log {log}")
+            readings = [{x for x in range(5) if int(mask, 2) >> x & 1} for mask in found.groups()]
+            return latencies(text), readings
     raise RuntimeError(f"reference case {name} not in {TOP_CASES}")
+
+
+def same_arrivals(device, readings):
+    """Each port's measured arrival among the arrival set's readings of it"""
+    problems = []
+    for port in range(4):
+        value = device.read(f"RX_RELEASE[{port}]")
+        arrival, measured = value >> 8 & 7, value >> 17 & 1
+        if not measured or arrival not in readings[port]:
+            problems.append(f"port {port}: arrival {arrival if measured else 'not measured'}, arrival set "
+                            f"{sorted(readings[port])}")
+    return problems
 
 
 def same_latency(measured, wanted, tolerance=LATENCY_TOLERANCE_NS):
@@ -238,6 +254,8 @@ def case_restore(binary, work, constants_name="host_constants_arrival_35.txt", p
         device = Device(transport)
         procedures.restore(device, procedures.read_constants(text, constants_name))
         problems += settled(device, stored)
+        if wanted is not None:
+            problems += same_arrivals(device, wanted.result()[1])
         device.load_profile_file(str(profile))
         device.switch()
         transport.finish(compare_samples=COMPARE_SAMPLES)
@@ -247,7 +265,7 @@ def case_restore(binary, work, constants_name="host_constants_arrival_35.txt", p
     found, measured = comparison(log)
     problems += found
     if wanted is not None:
-        problems += same_latency(measured, wanted.result())
+        problems += same_latency(measured, wanted.result()[0])
     spread = (max(measured.values()) - min(measured.values())) if len(measured) == 4 else None
     return problems, f"latency {measured.get(0, 0):.3f} ns, spread {spread if spread is None else round(spread, 3)} ns"
 
@@ -371,8 +389,8 @@ def cases(binary, work, selected):
         except Exception as error:
             arrival_set.set_exception(error)
             raise
-        latency = arrival_set.result()
-        return [], f"arrival set latency {latency.get(0, 0):.3f} ns on input 0"
+        latency, readings = arrival_set.result()
+        return [], f"arrival set latency {latency.get(0, 0):.3f} ns on input 0, readings {readings}"
 
     table = [
         ("ci", "reference_arrival_35", "pass", reference_row),
