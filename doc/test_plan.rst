@@ -1145,3 +1145,45 @@ covers at most one datapath reset. The mute search assumes that a fault is
 followed by one mute window and one enable. COEF_SATURATIONS is cleared by a
 coefficient reset while the model's count runs on, so it is compared only
 in cases without a coefficient reset or without clamps.
+
+7 Host Package
+==============
+
+The host package ``wobbegong`` is tested from the outside, through its
+command and its Python interface, against the Wobbegong FCE User Guide and
+the Wobbegong FCE Interface Specification. The expected profile words are
+computed again by ``tests/host/reference.py``, which reads the channel
+description format of the user guide, section 6, and forms every field
+with the formulas of the interface specification, section 5, including its
+own Hermitian square root (Jacobi rotations) and headroom rule. It shares no
+code with the package. The model reads every built profile through
+``tests/host/profile_model.cpp``, which takes the line kinds of the profile
+text as the testbench does and prints the 512 words of the bank.
+
+7.1 Inputs
+----------
+
+The test inputs are in ``tests/cases/``.
+
+=================================  =================================================================
+File                               Content
+=================================  =================================================================
+``host_rayleigh.txt``              Rayleigh description: per-pair delay and power lines over
+                                   ``*`` lines, a disabled path, a pair with its own delays,
+                                   receive correlation by upper entries, transmit exponential
+                                   correlation, a negative output gain, Dopplers of 0, 47.3,
+                                   123.456 and 1,000 Hz, delays of 0 and 2,048
+``host_rician_k1.txt``             K = 1 on every path, LOS Dopplers of +-1 kHz, -500, 0, 733.37
+                                   and -412.77 Hz, array phases on four taps, one pair with its
+                                   own phase and delay
+``host_rician_k10.txt``            K = 10 on every path, LOS Dopplers of 0, +1 kHz, -250,
+                                   -999.99, 500 and 91.123 Hz, array phases on three taps
+``host_interface_example.txt``     the Rician tap of the interface specification, section 5.2
+``host_refusals.txt``              builder cases, each a few lines appended to the Rayleigh
+                                   description, with the field that a refusal must name
+``host_profile_lines.txt``         profile text lines appended to ``profile_short.txt`` for the
+                                   load checks
+``host_constants_arrival_35.txt``  board constants of the 35 ns arrival case: R of 4, 4, 1, 0,
+                                   d of 1, 1, 0, 0, core PLL A at -9 steps
+``host_constants_unstepped.txt``   the same without the PLL A step
+=================================  =================================================================

@@ -308,6 +308,48 @@ def settled(device, stored, window=20e-6):
     return problems
 
 
+def case_registers(binary, work, host_time=False):
+    """Registers by name through the command and the Python interface, and a
+    wait that must cover its time on the device's update counter"""
+    work.mkdir(parents=True, exist_ok=True)
+    problems = []
+    for arguments, pattern in ((["read", "ID"], r"^ID = 0x46434531$"), (["status"], r"^\s*PLL_LOCK\s+0xf$")):
+        done = subprocess.run(CLI + ["--sim", str(binary), "--sim-log", str(work / f"{arguments[0]}.log")] + arguments,
+                              cwd=ROOT, capture_output=True, text=True, timeout=600)
+        if done.returncode != 0 or not re.search(pattern, done.stdout, re.M | re.I):
+            problems.append(f"wobbegong {' '.join(arguments)}: exit {done.returncode}, "
+                            f"{(done.stdout + done.stderr).strip()[-200:]}")
+
+    transport = SimTransport(binary, log=work / "sim.log")
+    if host_time:
+        transport.wait = time.sleep
+    try:
+        device = Device(transport)
+        if device.read("ID") != 0x46434531:
+            problems.append("ID does not read 0x46434531")
+        device.write("COMMAND_IDLE_LIMIT", 0x12345)
+        if device.read("COMMAND_IDLE_LIMIT") != 0x12345:
+            problems.append("COMMAND_IDLE_LIMIT does not read back")
+        device.write("RX_RELEASE[2].R", 3)
+        if device.read("RX_RELEASE[2]") & 7 != 3:
+            problems.append("RX_RELEASE[2].R does not read back")
+        device.write("RX_RELEASE[2].R", 1)
+        for _ in range(100):
+            if device.read("STATUS.PLL_LOCK") == 0xF and device.read("UPDATE_COUNT") > 0:
+                break
+            device.wait(10e-6)
+        first = device.read("UPDATE_COUNT")
+        device.wait(100e-6)
+        advanced = device.read("UPDATE_COUNT") - first
+        if not 10 <= advanced <= 11:
+            problems.append(f"UPDATE_COUNT advanced {advanced} over a wait of 100 us, 10 updates wanted")
+        transport.finish()
+    except Exception as error:
+        problems.append(f"{type(error).__name__}: {error}")
+        transport.close()
+    return problems, "read ID, status, fields written and read back, 100 us wait is 10 updates"
+
+
 def lane_errors(device):
     return [device.read(f"RX_LANE_ERRORS[{k}]") for k in range(8)]
 
@@ -396,12 +438,15 @@ def cases(binary, work, selected):
         ("ci", "reference_arrival_35", "pass", reference_row),
         ("ci", "cli_load_switch", "pass", lambda: case_cli_load_switch(binary, work / "cli_load_switch")),
         ("ci", "api_load_switch", "pass", lambda: case_api_load_switch(binary, work / "api_load_switch")),
+        ("ci", "registers", "pass", lambda: case_registers(binary, work / "registers")),
         ("ci", "restore_arrival_35", "pass",
          lambda: case_restore(binary, work / "restore_arrival_35", wanted=arrival_set)),
         ("planted", "planted_word", "fail:written 0x",
          lambda: case_api_load_switch(binary, work / "planted_word", plant_word=0x105)),
         ("planted", "planted_expected", "fail:output 0: 1 mismatches",
          lambda: case_cli_load_switch(binary, work / "planted_expected", ["+corrupt_expected=40"])),
+        ("planted", "planted_registers_host_time", "fail:UPDATE_COUNT advanced",
+         lambda: case_registers(binary, work / "planted_registers_host_time", host_time=True)),
         ("planted", "planted_unstepped", "fail:ANCHOR_FAULT",
          lambda: case_restore(binary, work / "planted_unstepped", "host_constants_unstepped.txt")),
     ]
