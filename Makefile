@@ -141,7 +141,7 @@ release:
 # ----------------------------------------------------------------------------
 # CI
 # ----------------------------------------------------------------------------
-ci: check-pins check-flow check-tables check-tools check-docs lint link-unit model-test model-digest check-profiles host-builder tb host-sim mutants pack
+ci: check-pins check-flow check-tables check-tools check-docs lint link-unit model-test model-digest check-profiles host-builder tb host-procedures mutants pack
 
 clean:
 	rm -rf $(BUILD)/*

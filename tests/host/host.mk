@@ -2,7 +2,7 @@
 # host.mk  Acceptance tests of the host package
 # ============================================================================
 
-HOST_TEST_BUILD := $(BUILD)/host
+HOST_TEST_BUILD := $(BUILD)/host_tests
 HOST_MODEL      := $(HOST_TEST_BUILD)/profile_model
 HOST_CLI        ?= $(PYTHON) -m wobbegong
 HOST_ENV        := PYTHONPATH=$(CURDIR)/host
@@ -84,9 +84,9 @@ HOST_SIM_JOBS ?= 3
 HOST_SIM      := $(HOST_ENV) $(PYTHON) tests/host/check_sim.py --binary $(TOP_BINARY) --cli "$(HOST_CLI)" \
                  --jobs $(HOST_SIM_JOBS)
 
-.PHONY: host-sim
+.PHONY: host-procedures
 
-host-sim: $(TOP_BINARY)
+host-procedures: $(TOP_BINARY)
 	rm -rf $(HOST_TEST_BUILD)/sim
 	$(HOST_SIM) --work $(HOST_TEST_BUILD)/sim --set ci --set planted
 
