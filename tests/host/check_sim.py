@@ -21,6 +21,8 @@ CASES = ROOT / "tests" / "cases"
 TOP_CASES = ROOT / "tests" / "top" / "top_cases.txt"
 
 sys.path.insert(0, str(ROOT / "host"))
+sys.path.insert(0, str(ROOT / "tools"))
+import release_rule                                       # noqa: E402
 from wobbegong import procedures, regmap                  # noqa: E402
 from wobbegong.device import Device                       # noqa: E402
 from wobbegong.transport import SimTransport              # noqa: E402
@@ -252,7 +254,9 @@ def case_restore(binary, work, constants_name="host_constants_arrival_35.txt", p
     problems = []
     try:
         device = Device(transport)
+        audit = WaitAudit(transport)
         procedures.restore(device, procedures.read_constants(text, constants_name), report=lambda line: None)
+        problems += audit.problems()
         problems += settled(device, stored)
         if wanted is not None:
             problems += same_arrivals(device, wanted.result()[1])
@@ -354,41 +358,109 @@ def lane_errors(device):
     return [device.read(f"RX_LANE_ERRORS[{k}]") for k in range(8)]
 
 
-def case_bringup(binary, work, plusargs, host_time=False):
-    """Full bring-up, then the independent checks and the model comparison.
-    With host_time every wait of the package is a sleep of the host, the
-    planted fault of a transport that does not wait in device time."""
+class WaitAudit:
+    """Device time that each wait of a procedure covers, up to the reply of
+    the next command, against the time it asked for"""
+
+    def __init__(self, transport):
+        self.transport = transport
+        self.waits = 0
+        self.short = []
+        self.pending = None
+        self._wait, self._receive = transport.wait, transport.receive
+        transport.wait, transport.receive = self.wait, self.receive
+
+    def settle(self):
+        if self.pending:
+            start, wanted = self.pending
+            covered = self.transport.device_time_ns - start
+            if covered + 40 < wanted:
+                self.short.append((wanted, covered))
+            self.pending = None
+
+    def wait(self, seconds):
+        self.settle()
+        self.waits += 1
+        before = self.transport.device_time_ns
+        self.pending = (before, seconds * 1e9)
+        self._wait(seconds)
+        if self.transport.device_time_ns != before:
+            self.settle()
+
+    def receive(self, count, what):
+        data = self._receive(count, what)
+        self.settle()
+        return data
+
+    def problems(self):
+        self.settle()
+        if not self.short:
+            return []
+        wanted, covered = max(self.short, key=lambda pair: pair[0] - pair[1])
+        return [f"waits in device time: {len(self.short)} of {self.waits} waits covered less than they asked, "
+                f"a wait of {wanted / 1000:g} us covered {covered / 1000:g} us"]
+
+
+def relock_readings(device, relocks=16, limit=2e-3):
+    """Arrival readings of every port over relocks, interface specification
+    section 8.3, step 3, taken again by the harness"""
+    readings = [set() for _ in range(4)]
+    for port in range(4):
+        for _ in range(relocks):
+            device.write("SOFT_RESET", 1 << port)
+            device.write("SOFT_RESET", 0)
+            waited = 0.0
+            while True:
+                status = device.read("STATUS")
+                if status >> (4 + port) & 1 and status >> (8 + port) & 1:
+                    break
+                if waited >= limit:
+                    raise RuntimeError(f"port {port} not locked and enabled {limit * 1e6:g} us after a relock")
+                device.wait(10e-6)
+                waited += 10e-6
+            value = device.read(f"RX_RELEASE[{port}]")
+            if value >> 17 & 1:
+                readings[port].add(value >> 8 & 7)
+    return readings
+
+
+def case_bringup(binary, work, plusargs, host_time=False, training=True):
+    """Full bring-up, then the independent checks. With host_time every wait
+    of the package is a sleep of the host, the planted fault of a transport
+    that does not wait in device time."""
     work.mkdir(parents=True, exist_ok=True)
-    profile, _ = build(work, "host_rayleigh")
     log = work / "sim.log"
     transport = SimTransport(binary, plusargs=plusargs, log=log)
     device = Device(transport)
-    real_wait = transport.wait
+    real_wait, real_receive = transport.wait, transport.receive
     if host_time:
         transport.wait = time.sleep
-    problems, constants = [], None
+    audit = WaitAudit(transport)
+    problems, constants, readings = [], None, None
     try:
-        constants = procedures.bringup(device, board="testbench", image="1.2", report=lambda text: None)
+        constants = procedures.bringup(device, board="testbench", image="1.2", training=training,
+                                       report=lambda line: None)
         (work / "constants.txt").write_text(constants.text())
-        transport.wait = real_wait
+        problems += audit.problems()
+        transport.wait, transport.receive = real_wait, real_receive
         errors = lane_errors(device)
         problems += settled(device, stored_constants(constants.text()))
         after = lane_errors(device)
         problems += [f"RX_LANE_ERRORS[{k}] {errors[k]} then {after[k]}" for k in range(8) if errors[k] or after[k]]
-        device.load_profile_file(str(profile))
-        device.switch()
-        transport.finish(compare_samples=COMPARE_SAMPLES)
+
+        # Equal latency by the specification's rule on readings taken afresh
+        readings = relock_readings(device)
+        rule = release_rule.choose([sorted(r) for r in readings])
+        if [tuple(x) for x in rule] != [tuple(x) for x in constants.release]:
+            problems.append(f"releases {constants.release}, the rule gives {rule} for readings {readings}")
+        problems += settled(device, stored_constants(constants.text()))
+        transport.finish()
     except Exception as error:
         problems.append(f"{type(error).__name__}: {error}")
         transport.close()
-    found, measured = comparison(log)
-    problems += found
-    spread = max(measured.values()) - min(measured.values()) if len(measured) == 4 else None
-    if spread is None or spread > LATENCY_TOLERANCE_NS:
-        problems.append(f"latency spread between inputs {spread} ns")
     offset = constants.phase_offset if constants else 0
     return problems, (f"PLL A {procedures.signed16(offset & 0xFFFF)}, PLL B {procedures.signed16(offset >> 16)} "
-                      f"steps, releases {constants.release if constants else None}, spread {spread} ns")
+                      f"steps, releases {constants.release if constants else None}, readings {readings}")
 
 
 # ============================================================================
@@ -462,9 +534,13 @@ def cases(binary, work, selected):
     for name, insertion, arrivals, skews in BRINGUP:
         plusargs = KEEPOUT + [f"+tx_insertion_ps={insertion}", f"+dp_insertion_ps={insertion}"]
         plusargs += [f"+arrival{i}={a}" for i, a in enumerate(arrivals)] + skews.split()
-        table.append(("bringup", name, "pass", lambda p=plusargs, n=name: case_bringup(binary, work / n, p)))
-    table.append(("bringup", "planted_host_time", "fail:",
-                  lambda: case_bringup(binary, work / "planted_host_time", PLANTED_HOST_TIME, host_time=True)))
+        table.append(("bringup", name, "miss:the image has no pattern training",
+                      lambda p=plusargs, n=name: case_bringup(binary, work / n, p)))
+        table.append(("bringup", name + "_untrained", "pass",
+                      lambda p=plusargs, n=name: case_bringup(binary, work / (n + "_untrained"), p, training=False)))
+    table.append(("bringup", "planted_host_time", "fail:waits in device time",
+                  lambda: case_bringup(binary, work / "planted_host_time", PLANTED_HOST_TIME, host_time=True,
+                                       training=False)))
     chosen = [row for row in table if row[0] in selected or row[1] in selected]
     if any(row[1] == "restore_arrival_35" for row in chosen) and not any(row[1] == "reference_arrival_35"
                                                                           for row in chosen):
