@@ -1193,3 +1193,118 @@ File                               Content
                                    d of 1, 1, 0, 0, core PLL A at -9 steps
 ``host_constants_unstepped.txt``   the same without the PLL A step
 =================================  =================================================================
+
+7.2 Builder and load checks
+---------------------------
+
+``make host-builder`` runs in CI in about 20 s. ``tests/host/check_builder.py``
+builds every case with ``wobbegong build DESCRIPTION -o PROFILE --words
+FILE`` and checks the outcome below. A case of ``host_refusals.txt`` is
+first decided by the reference reading, which must agree with the table.
+
+==========================  ======================================================================
+Case                        Passes when
+==========================  ======================================================================
+refusal (29 cases)          the exit status is not zero, neither the profile nor the words file
+                            exists, and the message names the file, the appended line's number
+                            and the field (DELAY, D5, DOPPLER, LOS_DOPPLER, K, POWER, GAIN,
+                            NOISE, rxcorr, txcorr, seed or crest)
+accepted limit (9 cases)    the profile and the words are written, and the 512 words of the
+                            words file and of the model's reading of the profile text equal the
+                            reference words
+description (4 files)       as an accepted case; the interface example's words must also equal
+                            the values listed in the interface specification, section 5.2
+hand-written profile        ``Device.load_profile_file`` on a register model of an idle
+(7 files)                   emulator (``tests/host/bus.py``): every word written to the profile
+                            window, decoded from the bytes of the interface specification,
+                            section 3.2, equals the model's reading of the same text
+profile line (9 cases)      a line that the model refuses is refused by the load with its line
+                            number, and an accepted one loads the words that the model reads
+==========================  ======================================================================
+
+The refusals cover a delay of 2,049, of 20.5 and of 2,049 in a ``delay``
+line, Dopplers of 1,000.01 Hz and -1 Hz, a LOS Doppler of 1,000.5 Hz, K of
+-0.5 and -1, a negative power, Dopplers, LOS Dopplers and diffuse powers
+that differ within a tap, a receive correlation that is not positive
+semidefinite, not Hermitian or has a diagonal entry of 0.9, a transmit
+correlation with RHO of 1.05 and one whose entries are not positive
+semidefinite, seeds of 2^64 and -1, a crest factor of 0.9, the products A
+and B at a crest factor of 8, an output gain of 1.3 and 1.22577, a noise
+level of 0.2, a coefficient at P = 1.02, a tap sum over 8, and three
+malformed lines. The accepted limits are a delay of 2,048, a LOS Doppler
+of -1,000 Hz, K of 0 and 3 on one tap with equal diffuse power, a singular
+transmit correlation (RHO 1), a crest factor of 1, an output gain of 1.2
+and of 1.225738 (which rounds to the largest field that the output rule
+accepts, while the unrounded value is above it), a coefficient at P = 0.98
+and a tap sum of 7.84. With the package of commit ``3e9f838`` all 58
+checks passed.
+
+7.3 Procedures in simulation
+----------------------------
+
+``make host-procedures`` runs the cases below in CI, three testbench runs at
+a time, through ``tests/host/check_sim.py``. Each run starts the testbench
+binary of ``make top-build`` from power-up in host link mode. A case whose
+expectation starts with ``fail:`` has a planted fault and passes only when
+the named failure is reported. A listed miss passes while its named failure
+is reported (or the case passes outright) and fails on any other problem.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 56 22
+
+   * - Case
+     - Checks
+     - Expectation
+   * - reference_arrival_35
+     - the testbench's own power_up_arrival_35_1237 case of the arrival
+       set, run as listed; gives the latency and the arrival readings of
+       every input
+     - pass
+   * - cli_load_switch
+     - ``wobbegong --sim ... --compare load PROFILE --switch`` of the built
+       K = 1 profile; exit status 0, ``RESULT host_link: PASS``, at least
+       1,000 samples compared on every output with no mismatch
+     - pass
+   * - api_load_switch
+     - the same through ``SimTransport``, ``Device.load_profile_file`` and
+       ``Device.switch``; every byte sent is decoded, words 0x000 to 0x1BF
+       of the profile window must equal the reference words of the
+       description, words 0x1C0 to 0x1FF zero, and CONTROL.SWITCH must
+       follow the last profile write; the start returned by the switch
+       must equal the boundary at which the testbench saw the bank change
+     - pass
+   * - api_load_switch_k10
+     - api_load_switch on the K = 10 profile, whose output 0 has no noise
+     - listed miss, ``no first nonzero sample``
+   * - registers
+     - ``wobbegong --sim ... read ID`` and ``status``; through the Python
+       interface, ID, COMMAND_IDLE_LIMIT and RX_RELEASE[2].R written and
+       read by name, and a wait of 100 us must advance UPDATE_COUNT by 10
+       or 11 updates
+     - pass
+   * - restore_arrival_35
+     - inputs at 35 ns, a power-up 1,237 ns after the sources start, a
+       transmit insertion delay of 2.1 ns with a 1 ns keep-out, and
+       ``host_constants_arrival_35.txt`` restored by
+       ``procedures.restore``; every wait of the restore must cover its
+       device time; then over 20 us the anchor faults, mute, place and lane
+       error bits stay clear, TX_MARGIN_FAULT and MARGIN_FAULT read 0,
+       LOCKED, ENABLED and PLL_LOCK read 0xF, TX_SLIPS is constant,
+       PHASE_OFFSET and every R and d read as stored, and every port's
+       arrival is among the arrival set's readings of it; last, a profile
+       loaded and switched must give the arrival set's latency on every
+       input within 1 ns
+     - listed miss, ``resets in the run, the comparison needs none``
+   * - planted_word
+     - api_load_switch with bit 0 of profile word 0x105 flipped on the bus
+     - ``fail:written 0x``
+   * - planted_expected
+     - cli_load_switch with ``+corrupt_expected=40``
+     - ``fail:output 0: 1 mismatches``
+   * - planted_registers_host_time
+     - registers with the transport's wait replaced by a sleep of the host
+     - ``fail:UPDATE_COUNT advanced``
+   * - planted_unstepped
+     - restore_arrival_35 with ``host_constants_unstepped.txt``
+     - ``fail:ANCHOR_FAULT``

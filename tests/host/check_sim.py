@@ -487,7 +487,9 @@ def run_case(name, expect, action):
     elif kind == "fail":
         passed = bool(seen)
         head = f"reported as expected: {seen[0]}" if passed else f"{pattern!r} not reported"
-        rest = [] if passed else problems[:8]
+        rest = [p for p in problems if p not in seen[:1]][:8]
+        if passed and not rest:
+            rest = ["no other check failed"]
     else:
         passed = not problems or bool(seen)
         head = (f"listed miss: {seen[0]}" if seen else "listed miss not seen, the case passes") if passed \
