@@ -1112,6 +1112,10 @@ Target                      Runs
 ``make mutants``            the planted faults, in CI
 ``make host-sim``           the user guide's commands that need no trained link, in host link mode, in CI
 ``make host-guide``         every command of the user guide in host link mode, in the release
+``make host-builder``       the host package's builder and profile load against the reference words, in CI
+``make host-procedures``    load, switch, registers and restore in host link mode with planted faults, in CI
+``make host-stats``         Rice statistics of the built K = 1 and K = 10 profiles, in the release
+``make host-bringup``       the full bring-up at three insertion delays and its planted fault, in the release
 ==========================  ==================================================================================
 
 ``make build-agreement`` runs in the release, outside CI, because the
@@ -1308,3 +1312,137 @@ is reported (or the case passes outright) and fails on any other problem.
    * - planted_unstepped
      - restore_arrival_35 with ``host_constants_unstepped.txt``
      - ``fail:ANCHOR_FAULT``
+
+With the package and testbench of commit ``3e9f838``, the ci and planted
+rows gave ``10 passed, 0 failed`` in 89 s of wall time on three jobs, the
+two listed misses included. The K = 1 profile was loaded as 448 words in
+two bursts, every word on the bus equal to the description's, switched at
+boundary 37, and compared on all four outputs with no mismatch. The restore
+stepped core PLL A to -9, and every port read the arrival of the arrival
+set (1, 1, 3 and 2) with the stored R and d and no fault. Its latency was
+not measured, because the host link mode refuses the model comparison in a
+run with a transmit or datapath reset, and the restore must reset both
+(user guide, section 12). The arrival set's latency is 579.930 ns on input
+0. The K = 10 profile has no noise on output 0, so the testbench cannot
+align that output (section 2) and compares nothing.
+
+7.4 Statistics of built profiles
+--------------------------------
+
+``make host-stats`` runs outside CI, in the release. It builds
+``host_rician_k1.txt`` and ``host_rician_k10.txt`` with the package and runs
+the model's coefficient engine on each built profile for 40 seeds (the
+profile's seed plus 0 to 39) of 131,072 updates. Every entry of a tap,
+divided by the square root of the tap's power per pair P in the
+description, goes into one envelope histogram, which is compared with the
+Rice CDF of the tap's K (Simpson integration, as ``model/stats.cpp`` forms
+it). The limits are those of the model's own statistics run, 0.010 for the
+KS distance and 0.01 for ``|E|H|^2 / P - 1|``, and no coefficient may
+clamp. The first step judges the K = 1 profile against K = 10 over 4 seeds
+of 16,384 updates, which must miss. The record is ``runs/host_stats/``.
+
+7.5 Bring-up in simulation
+--------------------------
+
+``make host-bringup`` runs outside CI, in the release, three cases at a
+time. Each case runs ``procedures.bringup`` on the simulated top level with
+the 1 ns keep-out and transmit anchor route of the anchor calibration set,
+both insertion delays set to the case's value, the inputs staggered to the
+accepted 7 ns and data-lane skews of up to one bit against the frame lane.
+
+============  =========  ===========================  ================================================
+Case          Insertion  Arrivals (ns)                Lane skews (ps), I and Q of ports 0 to 3
+============  =========  ===========================  ================================================
+bringup_0000  0          35, 35, 42, 42               -1300, 600, 1500, -400, 2600, 0, -900, 2000
+bringup_2100  2.1 ns     12, 12, 5, 5                 2600, -1300, 0, 1800, -700, 800, 1300, -2000
+bringup_4000  4.0 ns     30, 37, 30, 37               800, 2300, -1600, 600, 1900, -1000, 0, 2600
+============  =========  ===========================  ================================================
+
+After the bring-up the harness audits every wait of the procedure, checks
+as after the restore over 20 us, requires the eight RX_LANE_ERRORS counters
+to read zero before and after that window, relocks every port 16 times
+itself and requires the R and d of ``tools/release_rule.py`` on those
+readings to equal the constants, which is the equal-latency rule of the
+interface specification, section 8.3, and checks again. Each case also
+runs without the lane training (``_untrained``). The planted case runs the
+untrained bring-up at insertion delays of 0.5 ns (transmit) and 1.0 ns
+(datapath) with the transport's wait replaced by a sleep of the host.
+
+With the RTL of commit ``3e9f838``, which has no pattern training, each
+trained case stops at the training step with ``port 0 RX_PATTERN reads
+pattern 0 after writing 2, the image has no pattern training``, a listed
+miss. The untrained cases passed with the offsets below, which equal the
+anchor calibration results of section 4.4 at the same insertion delays.
+
+=======================  ==========  ==========  ====================  ===============================
+Case                     PLL A step  PLL B step  Readings              R and d of ports 0 to 3
+=======================  ==========  ==========  ====================  ===============================
+bringup_0000_untrained   2           4           1, 1, 3, 3            4/1, 4/1, 1/0, 1/0
+bringup_2100_untrained   -9          -6          3, 3, 4, 3 or 4       1/0, 1/0, 2/0, 1/0
+bringup_4000_untrained   6           -16         0, 1, 2, 2 or 3       3/1, 4/1, 0/0, 0/0
+=======================  ==========  ==========  ====================  ===============================
+
+Each untrained case took about 7 minutes of wall time for about 3.1 ms of
+device time. The planted case failed with ``waits in device time: 4101 of
+4108 waits covered less than they asked, a wait of 50 us covered 0.65 us``,
+and with no other failure. Its search found PLL A at -1 and PLL B at 0
+steps, the offsets of the anchor calibration set for its insertion
+delays, because every register access costs about 0.7 us of device time
+and the anchor fault bits are set within that. A wait in host time is
+therefore caught by the audit of the waits and by the registers case of
+section 7.3, and not by the outcome of the bring-up.
+
+7.6 Checks seen failing
+-----------------------
+
+Every check of the host tests was run on a bad input and failed. The first
+five rows run in every ``make host-builder``, the next four in every ``make
+host-procedures`` and the statistics row in every ``make host-stats``.
+
+================================  ===========================================  =================================================
+Check                             Bad input                                    Failure seen
+================================  ===========================================  =================================================
+refusal                           ``tests/host/planted_builder.py silent``, a  ``FAIL  build gain_clamps  accepted``, "a profile
+                                  builder that hands back a valid profile for  or words file was written", four of four cases
+                                  every refused description
+message names line and field      ``planted_builder.py unnamed``, which        ``message names none of POWER`` and ``does not
+                                  removes field names and line numbers         name amplitude_clamps.txt:``, four of four
+fields through the model          each built profile's first ``tap`` line      ``model: word 0x000 (a_0) 0x00000b74,
+                                  moved by one LSB before the model reads it   description gives 0x00000b73`` and the same
+                                                                               on the hand-written load of profile_rician_a
+table against the reference       delay_limit marked as a DELAY refusal        ``table says DELAY, the reference reading of the
+                                                                               user guide accept``
+profile line refusal              lmat_limit marked as refused                 ``the model reads the line, the table says refuse``
+words on the bus                  bit 0 of word 0x105 flipped in the BURST     ``profile word 0x105 (L_0[0][2] im) written
+                                                                               0x0003f66b, description gives 0x0003f66a``
+model comparison                  ``+corrupt_expected=40``                     ``FAIL: output 0: 1 mismatches``
+wait in device time               the transport's wait replaced by a sleep     ``UPDATE_COUNT advanced 1 over a wait of 100 us``
+                                  of the host
+restore anchors                   constants without the PLL A step             ``restore: anchors: STICKY.TX_ANCHOR_FAULT set``
+Rice statistics                   the K = 1 profile judged as K = 10           KS distance 0.21 to 0.36 and power errors of 0.09
+                                                                               to 0.81 on all six taps, 12 misses
+audit of the bring-up's waits     the bring-up with waits in host time         ``4101 of 4108 waits covered less than they asked``
+================================  ===========================================  =================================================
+
+The release-rule check of the bring-up and its lane-error check were not
+seen failing. The first needs a bring-up that writes other R or d than the
+rule gives, and the second a trained image.
+
+7.7 Not checked
+---------------
+
+The bring-up with lane training, the zero lane errors after it and the
+pattern error test need the pattern training of the receive ports, which
+the RTL does not have yet, so they stand as listed misses. No latency is
+measured after a restore or a bring-up, because the host link mode compares
+with the model only in a run without transmit, datapath or coefficient
+resets. Equal latency after the bring-up rests on the release rule applied
+to fresh readings, and the restore's latency on the arrivals and the
+stored R and d, not on a measurement. A profile with a noiseless output
+cannot be compared (section 2). The ``--ftdi`` transport, the one-second
+TX_SLIPS watch and the 10 ms lane-error window on the board were not run.
+The builder's refusals are checked one field at a time on one base
+description, and mixing an exponential correlation with entries written
+after it is left out, because the user guide does not say whether the
+mirror of such an entry keeps its exponential value (the builder keeps it
+and refuses the matrix as not Hermitian).

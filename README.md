@@ -59,7 +59,7 @@ runs them all.
 
 | Target | What it does |
 |---|---|
-| `make release` | `pnr-seeds`, `top-rates`, `top-rates-switch`, `coverage` (which runs every case set), `netlist-smoke`, `fourstate`, `build-agreement` and `link-unit` side by side, then `make sdf` of the committed seed |
+| `make release` | `pnr-seeds`, `top-rates`, `top-rates-switch`, `coverage` (which runs every case set), `netlist-smoke`, `fourstate`, `build-agreement`, `link-unit`, `host-guide`, `host-stats` and `host-bringup` side by side, then `make sdf` of the committed seed |
 | `make pnr SEED=n` | place and route of one seed with the block regions, report check and bitstream |
 | `make pnr-seeds` | the committed seed 1 and seeds 2 to 4 side by side; fails unless seed 1 and one other pass |
 | `make sdf SEED=n` | delay file of a routed seed, the reference and anchor routes and the memory crossings |
@@ -77,6 +77,8 @@ runs them all.
 | `make check-regmap` | register addresses of the RTL, the interface specification and the host package compared, and a moved address reported |
 | `make host-test`, `make host-sim` | the host package's unit tests, and the user guide's commands against the simulated top level |
 | `make host-guide` | every command of the user guide against the simulated top level, bring-up and restore included |
+| `make host-builder`, `make host-procedures` | acceptance tests of the host package: builder refusals and profile words against an independent reading of the user guide, load, switch, registers and restore against the simulated top level |
+| `make host-stats`, `make host-bringup` | Rice statistics of built K = 1 and K = 10 profiles, and the full bring-up at insertion delays of 0, 2.1 and 4 ns with its planted host-time wait |
 | `make stats` | long-run statistics of the model, Rayleigh and Rician |
 
 `build/` is scratch space. Each flow stage reruns only when the content of
