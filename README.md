@@ -59,7 +59,7 @@ runs them all.
 
 | Target | What it does |
 |---|---|
-| `make release` | `pnr-seeds`, `top-rates`, `top-rates-switch`, `coverage` (which runs every case set), `netlist-smoke`, `fourstate`, `build-agreement`, `link-unit`, `host-guide`, `host-stats` and `host-bringup` side by side, then `make sdf` of the committed seed |
+| `make release` | `pnr-seeds`, `top-rates`, `top-rates-switch`, `coverage` (which runs every case set), `netlist-smoke`, `fourstate`, `build-agreement`, `link-unit`, `host-guide`, `host-anchor`, `host-stats` and `host-bringup` side by side, then `make sdf` of the committed seed |
 | `make pnr SEED=n` | place and route of one seed with the block regions, report check and bitstream |
 | `make pnr-seeds` | the committed seed 1 and seeds 2 to 4 side by side; fails unless seed 1 and one other pass |
 | `make sdf SEED=n` | delay file of a routed seed, the reference and anchor routes and the memory crossings |
