@@ -438,11 +438,13 @@ def case_bringup(binary, work, plusargs, host_time=False, training=True):
     audit = WaitAudit(transport)
     problems, constants, readings = [], None, None
     try:
-        constants = procedures.bringup(device, board="testbench", image="1.2", training=training,
-                                       report=lambda line: None)
+        try:
+            constants = procedures.bringup(device, board="testbench", image="1.2", training=training,
+                                           report=lambda line: None)
+        finally:
+            problems += audit.problems()
+            transport.wait, transport.receive = real_wait, real_receive
         (work / "constants.txt").write_text(constants.text())
-        problems += audit.problems()
-        transport.wait, transport.receive = real_wait, real_receive
         errors = lane_errors(device)
         problems += settled(device, stored_constants(constants.text()))
         after = lane_errors(device)
@@ -540,7 +542,7 @@ def cases(binary, work, selected):
                       lambda p=plusargs, n=name: case_bringup(binary, work / n, p)))
         table.append(("bringup", name + "_untrained", "pass",
                       lambda p=plusargs, n=name: case_bringup(binary, work / (n + "_untrained"), p, training=False)))
-    table.append(("bringup", "planted_host_time", "fail:waits in device time",
+    table.append(("bringup", "planted_host_time", "fail:ANCHOR_FAULT",
                   lambda: case_bringup(binary, work / "planted_host_time", PLANTED_HOST_TIME, host_time=True,
                                        training=False)))
     chosen = [row for row in table if row[0] in selected or row[1] in selected]
