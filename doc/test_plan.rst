@@ -1262,7 +1262,7 @@ transmit correlation (RHO 1), a crest factor of 1, an output gain of 1.2
 and of 1.225738 (which rounds to the largest field that the output rule
 accepts, while the unrounded value is above it), a coefficient at P = 0.98
 and a tap sum of 7.84. With the package of commit ``3e9f838`` all 58
-checks passed.
+checks passed, and again with the package of ``5daab21``.
 
 7.3 Procedures in simulation
 ----------------------------
@@ -1330,13 +1330,17 @@ is reported (or the case passes outright) and fails on any other problem.
    * - planted_registers_host_time
      - registers with the transport's wait replaced by a sleep of the host
      - ``fail:UPDATE_COUNT advanced``
+   * - planted_no_restore
+     - restore_arrival_35 with the restore left out, so the harness's
+       checks after it meet the power-up state
+     - ``fail:PHASE_OFFSET 0x00000000, stored 0x0000fff7``
    * - planted_unstepped
      - restore_arrival_35 with ``host_constants_unstepped.txt``
      - ``fail:ANCHOR_FAULT``
 
-With the package and testbench of commit ``3e9f838``, the ci and planted
-rows gave ``10 passed, 0 failed`` in 89 s of wall time on three jobs, the
-two listed misses included. The K = 1 profile was loaded as 448 words in
+On commit ``4f0e0df`` (package and testbench of ``5daab21``), the ci and
+planted rows gave ``10 passed, 0 failed`` in 92 s of wall time on three
+jobs, the two listed misses included. The K = 1 profile was loaded as 448 words in
 two bursts, every word on the bus equal to the description's, switched at
 boundary 37, and compared on all four outputs with no mismatch. The restore
 stepped core PLL A to -9, and every port read the arrival of the arrival
@@ -1389,11 +1393,14 @@ runs without the lane training (``_untrained``). The planted case runs the
 untrained bring-up at insertion delays of 0.5 ns (transmit) and 1.0 ns
 (datapath) with the transport's wait replaced by a sleep of the host.
 
-With the RTL of commit ``3e9f838``, which has no pattern training, each
-trained case stops at the training step with ``port 0 RX_PATTERN reads
-pattern 0 after writing 2, the image has no pattern training``, a listed
-miss. The untrained cases passed with the offsets below, which equal the
-anchor calibration results of section 4.4 at the same insertion delays.
+With the package of commit ``adebf97`` and the RTL, which has no pattern
+training, each trained case stops at the training step with ``port 0
+RX_PATTERN reads pattern 0 after writing 2, the image has no pattern
+training``, a listed miss. ``make host-bringup`` took 10 min 47 s with three
+cases at a time. The untrained cases passed with the offsets below, which
+equal the anchor calibration results of section 4.4 at the same insertion
+delays where the set has them (PLL B at 2.1 ns lies between its -6 and -8
+at 2.0 and 2.5 ns).
 
 =======================  ==========  ==========  ====================  ===============================
 Case                     PLL A step  PLL B step  Readings              R and d of ports 0 to 3
@@ -1403,22 +1410,25 @@ bringup_2100_untrained   -9          -6          3, 3, 4, 3 or 4       1/0, 1/0,
 bringup_4000_untrained   6           -16         0, 1, 2, 2 or 3       3/1, 4/1, 0/0, 0/0
 =======================  ==========  ==========  ====================  ===============================
 
-Each untrained case took about 7 minutes of wall time for about 3.1 ms of
-device time. The planted case failed with ``waits in device time: 4101 of
-4108 waits covered less than they asked, a wait of 50 us covered 0.65 us``,
-and with no other failure. Its search found PLL A at -1 and PLL B at 0
-steps, the offsets of the anchor calibration set for its insertion
-delays, because every register access costs about 0.7 us of device time
-and the anchor fault bits are set within that. A wait in host time is
-therefore caught by the audit of the waits and by the registers case of
-section 7.3, and not by the outcome of the bring-up.
+Each untrained case took 5 to 6 minutes of wall time for about 3.1 ms of
+device time. With the waits in host time the search of both PLLs saw no
+fault at all, stepped PLL B to the middle of its period, where the
+datapath anchor's keep-out lies at this insertion delay, and the bring-up
+stopped with ``bringup: anchors: STICKY.DP_ANCHOR_FAULT set after the
+resets of the datapath and transmit domains``. The audit reported ``2445
+of 2448 waits covered less than they asked, a wait of 5 us covered 0.4
+us``. With the package of commit ``3e9f838``, whose search read STICKY
+between the release and the fault read, the same planted run had found
+PLL A at -1 and PLL B at 0, the right offsets, and only the audit of the
+waits failed it.
 
 7.6 Checks seen failing
 -----------------------
 
 Every check of the host tests was run on a bad input and failed. The first
-five rows run in every ``make host-builder``, the next four in every ``make
-host-procedures`` and the statistics row in every ``make host-stats``.
+five rows run in every ``make host-builder``, the next five in every ``make
+host-procedures``, the statistics row in every ``make host-stats`` and the
+last in every ``make host-bringup``.
 
 ================================  ===========================================  =================================================
 Check                             Bad input                                    Failure seen
@@ -1440,14 +1450,22 @@ model comparison                  ``+corrupt_expected=40``                     `
 wait in device time               the transport's wait replaced by a sleep     ``UPDATE_COUNT advanced 1 over a wait of 100 us``
                                   of the host
 restore anchors                   constants without the PLL A step             ``restore: anchors: STICKY.TX_ANCHOR_FAULT set``
+checks after a restore            the restore left out                         PHASE_OFFSET, R and d of ports 0, 1 and 3,
+                                                                               TX_ANCHOR_FAULT over 20 us, MARGIN_FAULT,
+                                                                               LOCKED and ENABLED all reported
 Rice statistics                   the K = 1 profile judged as K = 10           KS distance 0.21 to 0.36 and power errors of 0.09
                                                                                to 0.81 on all six taps, 12 misses
-audit of the bring-up's waits     the bring-up with waits in host time         ``4101 of 4108 waits covered less than they asked``
+bring-up outcome (R18)            the bring-up with waits in host time         ``bringup: anchors: STICKY.DP_ANCHOR_FAULT set
+                                                                               after the resets of the datapath and transmit
+                                                                               domains``
+audit of the bring-up's waits     the same run                                 ``2445 of 2448 waits covered less than they asked``
 ================================  ===========================================  =================================================
 
-The release-rule check of the bring-up and its lane-error check were not
-seen failing. The first needs a bring-up that writes other R or d than the
-rule gives, and the second a trained image.
+The release-rule check of the bring-up, its lane-error check and the
+arrival check of the restore were not seen failing. The first needs a
+bring-up that writes other R or d than the rule gives, the second a
+trained image, and the third a restore with another PLL B offset than the
+arrival set's.
 
 7.7 Not checked
 ---------------

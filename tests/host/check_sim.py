@@ -244,7 +244,7 @@ def case_api_load_switch(binary, work, description="host_rician_k1", plant_word=
 
 
 def case_restore(binary, work, constants_name="host_constants_arrival_35.txt", plusargs=RESTORE_PLUSARGS,
-                 wanted=None):
+                 wanted=None, skip_restore=False):
     """Stored constants after a power-up, then the arrival set's latency"""
     text = (CASES / constants_name).read_text()
     stored = stored_constants(text)
@@ -255,7 +255,8 @@ def case_restore(binary, work, constants_name="host_constants_arrival_35.txt", p
     try:
         device = Device(transport)
         audit = WaitAudit(transport)
-        procedures.restore(device, procedures.read_constants(text, constants_name), report=lambda line: None)
+        if not skip_restore:
+            procedures.restore(device, procedures.read_constants(text, constants_name), report=lambda line: None)
         problems += audit.problems()
         problems += settled(device, stored)
         if wanted is not None:
@@ -532,6 +533,8 @@ def cases(binary, work, selected):
          lambda: case_cli_load_switch(binary, work / "planted_expected", ["+corrupt_expected=40"])),
         ("planted", "planted_registers_host_time", "fail:UPDATE_COUNT advanced",
          lambda: case_registers(binary, work / "planted_registers_host_time", host_time=True)),
+        ("planted", "planted_no_restore", "fail:PHASE_OFFSET 0x00000000, stored 0x0000fff7",
+         lambda: case_restore(binary, work / "planted_no_restore", skip_restore=True)),
         ("planted", "planted_unstepped", "fail:ANCHOR_FAULT",
          lambda: case_restore(binary, work / "planted_unstepped", "host_constants_unstepped.txt")),
     ]
