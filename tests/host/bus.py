@@ -1,5 +1,5 @@
 # ============================================================================
-# bus.py  Host byte protocol decoder and a register model behind it
+# bus.py  Host byte protocol decoder and a register model
 # ============================================================================
 
 import pathlib
