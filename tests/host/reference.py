@@ -100,60 +100,13 @@ def principal_root(matrix):
              for c in range(n)] for r in range(n)]
 
 
-def cholesky_root(matrix):
-    """Lower triangular L with L L^H = C."""
-    n = len(matrix)
-    lower = [[0j] * n for _ in range(n)]
-    for r in range(n):
-        for c in range(r + 1):
-            total = complex(matrix[r][c]) - sum(lower[r][k] * lower[c][k].conjugate() for k in range(c))
-            if r == c:
-                if total.real <= 0:
-                    raise ArithmeticError("matrix is not positive definite")
-                lower[r][c] = complex(math.sqrt(total.real), 0)
-            else:
-                lower[r][c] = total / lower[c][c]
-    return lower
-
-
 def smallest_eigenvalue(matrix):
     return min(hermitian_eigen(matrix)[0])
-
-
-def multiply(a, b):
-    n = len(a)
-    return [[sum(a[r][k] * b[k][c] for k in range(n)) for c in range(n)] for r in range(n)]
-
-
-def adjoint(a):
-    n = len(a)
-    return [[complex(a[c][r]).conjugate() for c in range(n)] for r in range(n)]
-
-
-def exponential_correlation(rho, ports=PORTS):
-    """C[r][c] = rho^(c - r) above the diagonal and its conjugate below."""
-    return [[rho ** (c - r) if c >= r else (rho ** (r - c)).conjugate() for c in range(ports)] for r in range(ports)]
 
 
 # ----------------------------------------------------------------------------
 # Profile fields, interface specification section 5
 # ----------------------------------------------------------------------------
-
-def amplitude_field(power, k):
-    return unsigned(round_half_away(65536 * math.sqrt(power / (k + 1))), 18)
-
-
-def los_magnitude(power, k):
-    return math.sqrt(power * k / (k + 1))
-
-
-def los_entry(magnitude, angle):
-    re = round_half_away(65536 * magnitude * math.cos(angle))
-    im = round_half_away(65536 * magnitude * math.sin(angle))
-    word(re, 18)
-    word(im, 18)
-    return re, im
-
 
 def doppler_field(hertz):
     return unsigned(round_half_away(hertz * 2 ** 32 / UPDATE_RATE), 26)
@@ -165,41 +118,9 @@ def los_increment_field(hertz):
     return value
 
 
-def matrix_fields(root):
-    """Entries at 2^-16, 18 bits each part."""
-    fields = []
-    for row in root:
-        out = []
-        for value in row:
-            re, im = round_half_away(65536 * value.real), round_half_away(65536 * value.imag)
-            word(re, 18)
-            word(im, 18)
-            out.append((re, im))
-        fields.append(out)
-    return fields
-
-
-def gain_field(gain):
-    value = round_half_away(16384 * gain)
-    word(value, 18)
-    return value
-
-
-def noise_field(level):
-    return unsigned(round_half_away(65536 * level), 18)
-
-
 def array_angle(r, t, arrival_deg, departure_deg):
     """theta_r + phi_t for half-wavelength linear arrays."""
     return math.pi * (r * math.sin(math.radians(arrival_deg)) + t * math.sin(math.radians(departure_deg)))
-
-
-def decibels(db):
-    return 10 ** (db / 10)
-
-
-def polar(magnitude, angle):
-    return cmath.rect(magnitude, angle)
 
 
 # ----------------------------------------------------------------------------
@@ -355,7 +276,7 @@ def rnd(x):
 def root_fields(d, kind):
     c = d.matrix(kind)
     for r in range(PORTS):
-        if abs(c[r][r] - 1) > 0:
+        if c[r][r] != 1:
             raise Refused(kind, f"diagonal entry {r} is not 1")
         for col in range(PORTS):
             if c[r][col] != c[col][r].conjugate():
