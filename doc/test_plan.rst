@@ -1303,10 +1303,16 @@ is reported (or the case passes outright) and fails on any other problem.
      - api_load_switch on the K = 10 profile, whose output 0 has no noise
      - listed miss, ``no first nonzero sample``
    * - registers
-     - ``wobbegong --sim ... read ID`` and ``status``; through the Python
-       interface, ID, COMMAND_IDLE_LIMIT and RX_RELEASE[2].R written and
-       read by name, and a wait of 100 us must advance UPDATE_COUNT by 10
-       or 11 updates
+     - ``wobbegong --sim ... read ID``, ``status`` and ``write
+       COMMAND_IDLE_LIMIT 0x40`` exit with status 0 and the expected lines;
+       ``write ID 1`` and ``read NO_SUCH_REGISTER`` exit with status 1 and
+       name the register; through the Python interface, ID,
+       COMMAND_IDLE_LIMIT and RX_RELEASE[2].R written and read by name, and
+       a wait of 100 us must advance UPDATE_COUNT by 10 or 11 updates
+     - pass
+   * - cli_restore
+     - ``wobbegong --sim ... restore host_constants_arrival_35.txt`` with
+       the plusargs of restore_arrival_35 exits with status 0
      - pass
    * - restore_arrival_35
      - inputs at 35 ns, a power-up 1,237 ns after the sources start, a
@@ -1330,6 +1336,9 @@ is reported (or the case passes outright) and fails on any other problem.
    * - planted_registers_host_time
      - registers with the transport's wait replaced by a sleep of the host
      - ``fail:UPDATE_COUNT advanced``
+   * - planted_cli_unstepped
+     - cli_restore with ``host_constants_unstepped.txt``
+     - ``fail:TX_ANCHOR_FAULT``
    * - planted_no_restore
      - restore_arrival_35 with the restore left out, so the harness's
        checks after it meet the power-up state

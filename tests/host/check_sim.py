@@ -275,6 +275,19 @@ def case_restore(binary, work, constants_name="host_constants_arrival_35.txt", p
     return problems, f"latency {measured.get(0, 0):.3f} ns, spread {spread if spread is None else round(spread, 3)} ns"
 
 
+def case_cli_restore(binary, work, constants_name="host_constants_arrival_35.txt"):
+    """wobbegong restore as a user runs it after a power-up"""
+    work.mkdir(parents=True, exist_ok=True)
+    command = CLI + ["--sim", str(binary), "--sim-log", str(work / "sim.log")]
+    for argument in RESTORE_PLUSARGS:
+        command += ["--plusargs", argument]
+    done = subprocess.run(command + ["restore", str(CASES / constants_name)], cwd=ROOT, capture_output=True,
+                          text=True, timeout=1800)
+    output = (done.stdout + done.stderr).strip()
+    problems = [] if done.returncode == 0 else [f"exit {done.returncode}: {output}"]
+    return problems, output.splitlines()[-1] if output else "no output"
+
+
 def stored_constants(text):
     phase, release = None, {}
     for line in text.splitlines():
@@ -318,12 +331,20 @@ def case_registers(binary, work, host_time=False):
     wait that must cover its time on the device's update counter"""
     work.mkdir(parents=True, exist_ok=True)
     problems = []
-    for arguments, pattern in ((["read", "ID"], r"^ID = 0x46434531$"), (["status"], r"^\s*PLL_LOCK\s+0xf$")):
-        done = subprocess.run(CLI + ["--sim", str(binary), "--sim-log", str(work / f"{arguments[0]}.log")] + arguments,
-                              cwd=ROOT, capture_output=True, text=True, timeout=600)
-        if done.returncode != 0 or not re.search(pattern, done.stdout, re.M | re.I):
-            problems.append(f"wobbegong {' '.join(arguments)}: exit {done.returncode}, "
-                            f"{(done.stdout + done.stderr).strip()[-200:]}")
+    commands = [
+        (["read", "ID"], 0, r"^ID = 0x46434531$"),
+        (["status"], 0, r"^\s*PLL_LOCK\s+0xf$"),
+        (["write", "COMMAND_IDLE_LIMIT", "0x40"], 0, None),
+        (["write", "ID", "1"], 1, r"ID.*read-only"),
+        (["read", "NO_SUCH_REGISTER"], 1, r"NO_SUCH_REGISTER"),
+    ]
+    for number, (arguments, code, pattern) in enumerate(commands):
+        done = subprocess.run(CLI + ["--sim", str(binary), "--sim-log", str(work / f"command_{number}.log")] +
+                              arguments, cwd=ROOT, capture_output=True, text=True, timeout=600)
+        output = done.stdout + done.stderr
+        if done.returncode != code or (pattern and not re.search(pattern, output, re.M | re.I)):
+            problems.append(f"wobbegong {' '.join(arguments)}: exit {done.returncode}, {code} wanted, "
+                            f"{output.strip()[-200:]}")
 
     transport = SimTransport(binary, log=work / "sim.log")
     if host_time:
@@ -527,12 +548,15 @@ def cases(binary, work, selected):
         ("ci", "api_load_switch_k10", "miss:no first nonzero sample",
          lambda: case_api_load_switch(binary, work / "api_load_switch_k10", "host_rician_k10")),
         ("ci", "registers", "pass", lambda: case_registers(binary, work / "registers")),
+        ("ci", "cli_restore", "pass", lambda: case_cli_restore(binary, work / "cli_restore")),
         ("planted", "planted_word", "fail:written 0x",
          lambda: case_api_load_switch(binary, work / "planted_word", plant_word=0x105)),
         ("planted", "planted_expected", "fail:output 0: 1 mismatches",
          lambda: case_cli_load_switch(binary, work / "planted_expected", ["+corrupt_expected=40"])),
         ("planted", "planted_registers_host_time", "fail:UPDATE_COUNT advanced",
          lambda: case_registers(binary, work / "planted_registers_host_time", host_time=True)),
+        ("planted", "planted_cli_unstepped", "fail:TX_ANCHOR_FAULT",
+         lambda: case_cli_restore(binary, work / "planted_cli_unstepped", "host_constants_unstepped.txt")),
         ("planted", "planted_no_restore", "fail:PHASE_OFFSET 0x00000000, stored 0x0000fff7",
          lambda: case_restore(binary, work / "planted_no_restore", skip_restore=True)),
         ("planted", "planted_unstepped", "fail:ANCHOR_FAULT",
