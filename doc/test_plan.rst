@@ -1347,8 +1347,8 @@ is reported (or the case passes outright) and fails on any other problem.
      - restore_arrival_35 with ``host_constants_unstepped.txt``
      - ``fail:ANCHOR_FAULT``
 
-On commit ``d85c17f`` (package and testbench of ``5daab21``), the ci and
-planted rows gave ``11 passed, 0 failed`` in 64 s of wall time on three
+On commit ``bb772cc`` (package and testbench of ``5daab21``), the ci and
+planted rows gave ``13 passed, 0 failed`` in 88 s of wall time on three
 jobs, the two listed misses included. The K = 1 profile was loaded as 448 words in
 two bursts, every word on the bus equal to the description's, switched at
 boundary 37, and compared on all four outputs with no mismatch. The restore
