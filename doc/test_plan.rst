@@ -1349,9 +1349,10 @@ is reported (or the case passes outright) and fails on any other problem.
 
 On commit ``bb772cc`` (package and testbench of ``5daab21``), the ci and
 planted rows gave ``13 passed, 0 failed`` in 88 s of wall time on three
-jobs, the two listed misses included. The K = 1 profile was loaded as 448 words in
-two bursts, every word on the bus equal to the description's, switched at
-boundary 37, and compared on all four outputs with no mismatch. The restore
+jobs, the two listed misses included. The K = 1 profile was loaded as 448
+words in two bursts, every word on the bus equal to the description's,
+switched at boundary 37, and compared on all four outputs with no
+mismatch. The restore
 stepped core PLL A to -9, and every port read the arrival of the arrival
 set (1, 1, 3 and 2) with the stored R and d and no fault. Its latency was
 not measured, because the host link mode refuses the model comparison in a
@@ -1382,7 +1383,8 @@ of 16,384 updates, which must miss. The record is ``runs/host_stats/``.
 time. Each case runs ``procedures.bringup`` on the simulated top level with
 the 1 ns keep-out and transmit anchor route of the anchor calibration set,
 both insertion delays set to the case's value, the inputs staggered to the
-accepted 7 ns and data-lane skews of up to one bit against the frame lane.
+accepted 7 ns and data-lane skews of -2.0 to +2.6 ns against the frame
+lane, a little over one bit at most.
 
 ============  =========  ===========================  ================================================
 Case          Insertion  Arrivals (ns)                Lane skews (ps), I and Q of ports 0 to 3
@@ -1437,7 +1439,7 @@ waits failed it.
 Every check of the host tests was run on a bad input and failed. The first
 five rows run in every ``make host-builder``, the next five in every ``make
 host-procedures``, the statistics row in every ``make host-stats`` and the
-last in every ``make host-bringup``.
+last two in every ``make host-bringup``.
 
 ================================  ===========================================  =================================================
 Check                             Bad input                                    Failure seen
@@ -1479,9 +1481,10 @@ arrival set's.
 7.7 Not checked
 ---------------
 
-The bring-up with lane training, the zero lane errors after it and the
-pattern error test need the pattern training of the receive ports, which
-the RTL does not have yet, so they stand as listed misses. No latency is
+The bring-up with lane training needs the pattern training of the receive
+ports, which the RTL does not have yet, so it stands as a listed miss, and
+the zero lane errors after it and the pattern error test
+(``pattern-test``) were not checked. No latency is
 measured after a restore or a bring-up, because the host link mode compares
 with the model only in a run without transmit, datapath or coefficient
 resets. Equal latency after the bring-up rests on the release rule applied
