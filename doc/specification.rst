@@ -275,17 +275,21 @@ through Rrx and Rtx, because L_l already holds the array response.
    p_l(s)     = ( psi_l + s * Phi_l ) mod 2^32              Phi_l sign-extended, exact
    (ec, es)   = cs( p_l(s) )                                section 5.2, 18 bits at 2^-16
    E_l[r][t]  = (ec Lr - es Li) + j (ec Li + es Lr)         exact, weight 2^-32
-   H_l[r][t]  = sat17( rnd( 4 a_l B[r][t] + E_l[r][t], 18 ) )   real and imaginary part
+   F_l[r][t]  = rnd( E_l[r][t], 16 )                        weight 2^-16, each part
+   H_l[r][t]  = sat17( rnd( 4 a_l B[r][t] + 2^16 F_l[r][t], 18 ) )   each part
 
 Here Lr and Li are the parts of L_l[r][t], psi_l is the LOS phase of section
 4 and s is the step index of section 5.1 (s = k - S for update boundary k
-and profile start S). a_l B has weight 2^-30, so ``4 a_l B`` and E share the
-weight 2^-32, and their sum is rounded once to 2^-14 and clamped once. A
-clamp counts once per part as in section 6.1.
+and profile start S). a_l B has weight 2^-30, so ``4 a_l B`` and ``2^16 F``
+share the weight 2^-32. The LOS term is rounded once to 2^-16, and the sum
+is rounded once to 2^-14 and clamped once. A clamp counts once per part as
+in section 6.1. F is never clamped, because every part lies within 185,370
+for any phasor of section 5.2 and any L.
 
-With L_l = 0 the sum is ``4 a_l B``, and ``rnd(4 a_l B, 18)`` equals
-``rnd(a_l B, 16)``, the coefficient of release 1.0. A Rayleigh profile
-therefore gives the coefficients and outputs of release 1.0 bit for bit.
+With L_l = 0, F is 0 and the sum is ``4 a_l B``, and ``rnd(4 a_l B, 18)``
+equals ``rnd(a_l B, 16)``, the coefficient of release 1.0. A Rayleigh
+profile therefore gives the coefficients and outputs of release 1.0 bit for
+bit.
 Every profile start sets p_l to psi_l, so a switch or a restart begins the
 LOS phase afresh and a seed and profile replay the same channel. Section
 12.4 gives the order in which the coefficient domain forms the phasors and
@@ -299,6 +303,7 @@ Quantity            Largest value     Width
 ec, es              65,536            18 bits signed
 one product ec Lr   2^33              36 bits signed, one MULT18X18D
 E part              2^34              35 bits signed
+F part              185,370           19 bits signed
 4 a_l B             2^37              38 bits signed (a_l 18 bits unsigned)
 sum before rnd      2^37 + 2^34       39 bits signed
 ==================  ================  =========================================
@@ -311,16 +316,19 @@ step, not rotated recursively, so the LOS term has no feedback error and
 no drift over any run length. The line's frequency is quantized to 2^-32
 of the update rate (23 uHz). Each component of e_l is within 1.1 LSB of
 2^-16 of ``exp(j 2 pi p_l / 2^32)`` (section 5.2), and E is exact, so each
-part of E is within ``1.1 (|Lr| + |Li|)`` at 2^-32 of its exact value. With
-the single rounding, each part of H_l[r][t] is within
+part of E is within ``1.1 (|Lr| + |Li|)`` at 2^-32 of its exact value. F adds
+at most 0.5 LSB of 2^-16, which is 0.125 LSB of 2^-14, and the rounding of
+the sum 0.5 LSB, so each part of H_l[r][t] is within
 
 .. code-block:: text
 
-   0.5 + 1.1 (|Lr| + |Li|) / 2^18    LSB of 2^-14
+   0.625 + 1.1 (|Lr| + |Li|) / 2^18    LSB of 2^-14
 
 of ``4 a_l B + L exp(j 2 pi p_l / 2^32)``. For ``|L|`` up to 1 this is at most
-0.89 LSB (5.4e-5), and for the largest L (each part at full scale) at most
-1.6 LSB. This is small against the error of the diffuse gains (section 5.5).
+1.02 LSB (6.2e-5), and for the largest L (each part at full scale) at most
+1.73 LSB. This is small against the error of the diffuse gains (section
+5.5). Release 1.1 rounded E and ``4 a_l B`` together, with bounds of 0.89
+and 1.6 LSB, and the earlier rounding of E adds 0.125 LSB to both.
 
 7 Coefficient Sets and Interpolation
 ====================================
@@ -451,66 +459,92 @@ The coefficient domain has 750 cycles per update. Its schedule is below.
 Step                                   Cycles       Derivation
 =====================================  ===========  ================================
 Request crossing (dp to coef)          4            toggle, 2-flop synchronizer
-Oscillator steps and gain sums         384          1,536 x 4 multiplies / 16
+Oscillator steps and gain sums         390          (1,536 + 4 x 6) / 4, four lanes
 Correlation product, amplitude         384 + 24     768 x 4 / 8, plus 192 / 8
+LOS products e L                       48           96 x 4 / 8, on the same multipliers
 Slopes and set write                   24           192 multiplies / 8, overlapped
-LOS products e L                       384          96 x 4 / 1, beside the correlation product
 Pipeline fill and drain                about 40
 Completion crossing (coef to dp)       4
-Total, correlation one tap behind      530          limit 600 of 750
-LOS phasors for the next update        14           after the completion (section 12.4)
+Total, correlation one tap behind      580          limit 600 of 750
 =====================================  ===========  ================================
 
-The correlation product runs one tap behind the Doppler engines, so the two
-384-cycle phases overlap except for one tap (64 cycles). The LOS products
-take one multiplier for 64 cycles per tap in step with the correlation
-product, so they add no cycle to the total. The LOS phasors of the next
-update are formed after the completion, in cycles that the table path
-leaves free until the next request. The limit of 600
-leaves 150 cycles for the crossings and for skew between the domains. The
-coefficient domain keeps the largest count of any update in COEF_MAX_CYCLES,
-which the top-level testbench reads at the end of every case and fails above
-600, and the coefficient unit bench checks every update.
+The correlation product runs one tap behind the Doppler engines. Each tap
+takes its A segment (32 cycles), the LOS, H and S rows of the previous tap
+(17 cycles, section 12.4) and its B segment (32 cycles). Tap 0 has no
+previous tap and waits eight cycles between A and B for the last rows of A,
+and the last tap's rows follow its B. The engines finish a tap in 64
+cycles, so after tap 0 the correlation product never waits for gains, and
+the six LOS oscillators, issued between taps 1 and 2, add no cycle. The
+limit of 600 leaves 150 cycles for the crossings and for skew between the
+domains. The coefficient domain keeps the largest count of any update in
+COEF_MAX_CYCLES, which the top-level testbench reads at the end of every
+case and fails above 600, and the coefficient unit bench checks every
+update.
 
 12.4 Line-of-sight schedule
 ---------------------------
 
-The line-of-sight products of section 6 run on one MULT18X18D beside the
-correlation product. Entry (r, t) of tap l takes four cycles, with the
-products ``c Lr``, ``s Li``, ``c Li`` and ``s Lr`` in that order, so a tap
-takes 64 cycles. They start with the tap's A segment and end before the
-tap's H, which follows the next tap's A segment or the gap after the last B
-segment. Each sum is kept as ``E + 2^17`` in one of four column memories
-that hold two taps, and the H stage forms ``4 a B + E + 2^17`` in two adds
-and shifts it by 18. The line-of-sight products therefore add no cycle to
-the schedule of section 12.3.
+The phasors are formed by engine 0, lane 0 as six more oscillators, 504 + l
+for tap l, issued after the oscillators of tap 1 in every update. Each
+always re-anchors, so its step is ``p_l = p_l + Phi_l`` and ``e_l =
+cs(p_l)``, and in the step-zero update ``p_l = psi_l``, exactly as for a
+diffuse oscillator. The state block of the lane holds p_l and e_l at word
+504 + l. The parameter block holds Phi_l of each half in pair word 192 +
+8 half + l and the phases psi_l in pair words 252 to 254, which no diffuse
+oscillator uses. The other three lanes step the same six slots on words
+that no gain reads. Each phasor, as it leaves the table path, is written
+into word 128 + l of the gain memory, ahead of any gain waiting for the
+write port.
 
-The phasors of update k+1 are formed after the correlation product of update
-k has finished, on the table path of engine 0, lane 0, which is idle from
-then to the next request. Each tap takes ``p(s+1) = p(s) + Phi`` and
-``e(s+1) = cs(p(s+1))``. The step takes 14 cycles and holds the next request
-until it ends, which delays no request in normal operation.
+The products e L run on the correlation product's eight multipliers in the
+complex-product pattern of B. An LOS operation (r, c) forms entries (r, 2c)
+and (r, 2c + 1) of a tap, with L on lane x and the phasor, read from the
+gain memory as A reads a gain, on lane y. Each entry closes in one
+accumulator, and the A and B rounding stage holds ``F + 2`` for both
+entries (the constant of that stage becomes 2^15 + 2^17). H of row r then
+takes ``(a B + 2^14 (F + 2)) >> 16`` for its four entries, which is
+``rnd(4 a B + 2^16 F, 18)``, with the held values in place of release 1.0's
+rounding constant. Two held operations (2 x 2 entries of 2 x 19 bits) are
+enough because the rows of a tap are interleaved as below, so that an H row
+reads both of its operations at stage 6 before the next row's operations
+reach stage 7.
 
-The preparation of section 5.3 reads the increments Phi_l after its other
-words, draws psi_l on the even cycles of its drain after the last oscillator
-and passes each psi_l through its own table path. The anchors cs(psi_l) of
-the new profile are therefore held before the SWITCH request. The step-zero
-update takes its phasors from them, and its phasor step starts from psi_l.
-The preparation takes 3,095 cycles.
+====  ==============  ====  ==============  ====  ==============
+Step  Operation       Step  Operation       Step  Operation
+====  ==============  ====  ==============  ====  ==============
+0     LOS (0, 0)      6     H row 1         12    H row 3
+1     LOS (0, 1)      7     LOS (2, 1)      13    S row 1
+2     LOS (1, 0)      8     LOS (3, 0)      14    S row 2
+3     H row 0         9     H row 2         15    none
+4     LOS (1, 1)      10    LOS (3, 1)      16    S row 3
+5     LOS (2, 0)      11    S row 0
+====  ==============  ====  ==============  ====  ==============
 
-The phasor memories are distributed RAMs of the coefficient domain, listed
-below.
+Every S row follows its H row by four cycles, as the slope reads the new
+coefficient. The L words of a tap are read from the LOS memory during the
+tap's A segment, 18 bits a cycle, and written into two distributed RAMs by
+column parity, two taps deep, from which an LOS operation reads both of its
+entries.
 
-=================  ==========  ===========  =================================
-Memory             Words       Width        Written by
-=================  ==========  ===========  =================================
-Phi_l              2 x 6       27           preparation, shadow half
-psi_l              6           32           preparation
-cs(psi_l)          6           2 x 18       preparation
-p_l(s)             6           32           phasor step
-e_l(s)             6           2 x 18       phasor step
-E + 2^17           4 x 2 x 4   2 x 36       product sums, one memory per column
-=================  ==========  ===========  =================================
+The preparation of section 5.3 draws psi_l on the even cycles 0 to 10 of
+its drain after the last oscillator, writes them in pairs on cycles 2, 6
+and 10, and reads Phi_l from the profile and writes it to the shadow half
+on cycles 0, 4, 8, 12, 14 and 16, all into the parameter block of lane 0.
+These are cycles that the {Delta, r} words of the last oscillators leave
+free. The preparation takes 3,095 cycles.
+
+The LOS storage of the coefficient domain is listed below.
+
+=================  ==========  ===========  =====================================
+Memory             Words       Width        Where
+=================  ==========  ===========  =====================================
+Phi_l              2 x 6       32           parameter block of engine 0, lane 0
+psi_l              6           32           same, in pairs
+p_l(s), e_l(s)     6           32 + 2 x 18  state block of engine 0, lane 0
+e_l(s)             6           2 x 18       gain memory of the correlation unit
+L_l words          2 x 2 x 8   2 x 18       two distributed RAMs
+F + 2              2 x 2       2 x 19       flip-flops
+=================  ==========  ===========  =====================================
 
 L_l of both banks is held in one DP16KD, written and read back by the host
 in its own domain and read by the coefficient domain on the other port.
@@ -707,6 +741,8 @@ with the capture window, does not move it. A step is clean when all eight
    and 14 to 113. The frame lane is set to this point and each data lane to
    the point less 14 steps (350 ps, the middle of the untrimmed skew range
    of section 15.4), each plus its signed trim register, clamped to 0..127.
+   When RX_SKEW of the port is valid, the data lanes are placed from their
+   stored skews instead (section 15.7).
 5. The bit slip b (0 to 3) that makes every frame word 1111 or 0000 is found.
    If b is 2 or 3, the word clock is moved by one edge-clock period (CLKDIVF
    ALIGNWD on ports 0 and 1, a PLL phase shift of 5 ns on ports 2 and 3) and
@@ -781,15 +817,297 @@ these limits from assumed device figures.
 =================================  ====================  ==========================================
 Quantity                           Limit                 Condition
 =================================  ====================  ==========================================
-Data to frame skew                 -100 ps to +800 ps    RX_TRIM zero
-Data to frame skew, trimmed        -700 ps to +800 ps    data trim round(-skew / 25 ps) when skew < 0
+Data to frame skew                 -100 ps to +800 ps    RX_TRIM zero, RX_SKEW not valid
+Data to frame skew, trimmed        -700 ps to +800 ps    data trim round(-skew / 25 ps) when skew < 0,
+                                                         RX_SKEW not valid
+Data to frame skew, trained        -2.4 ns to +4.9 ns    RX_SKEW valid from a pattern training
 Jitter                             100 ps peak to peak
 Clock duty-cycle error             +-100 ps              ports 0 and 1 (2 and 3 regenerate the clock)
 Clock to frame phase               any                   found by training
 =================================  ====================  ==========================================
 
-Beyond these limits a data lane is sampled in the neighbouring bit or at
-random near a transition. The port stays locked and raises no flag, and
-only that lane's data are wrong, because no check covers the data lanes. A
-frame lane beyond them counts frame errors and loses lock as in section
-15.1, and the input is muted as in section 15.3.
+Without valid skews a data lane beyond these limits is sampled in the
+neighbouring bit or at random near a transition. The port stays locked and
+raises no flag, and only that lane's data are wrong, because no check
+covers the data lanes in traffic. A frame lane beyond them counts frame
+errors and loses lock as in section 15.1, and the input is muted as in
+section 15.3.
+
+The trained limit follows from the bit offsets of section 15.7. A stored
+skew S from -400 to +200 half steps is placed at every training, whatever
+the frame lane's transition, and the skew at the pins is -S / 2 steps, so
+the range is 100 steps early to 200 steps late (-2.5 ns to +5.0 ns at the
+nominal 25 ps step). The table keeps four steps at each end of that range
+for the error of the measured transitions. The limit is set in delay steps,
+so it scales with the device's step. With valid skews the data trims are not used
+and no data lane is clamped at either end of the delay range, which removes
+the clamp of negative trims at small frame settings.
+
+15.5 Pattern mode
+-----------------
+
+Traffic carries no redundancy, so a data lane's bit alignment is checked
+only while the sender sends a known pattern. Each receive port has a
+pattern mode, set by the host in RX_PATTERN (Wobbegong FCE Interface
+Specification, section 4). The patterns are below, for sample n of the
+stream, with every 16-bit value sent most significant bit first.
+
+============  ==============  ========================================================
+Pattern       RX_PATTERN      data_i and data_q
+============  ==============  ========================================================
+traffic       0               samples, no check
+fixed word    1               RX_PATTERN_WORD bits 15:0 on data_i and bits 31:16 on
+                              data_q, in every sample
+ramp          2               n mod 2^16 on data_i, its complement on data_q
+PRBS-15       3               the sequence s[k] = s[k-14] xor s[k-15] (x^15 + x^14 + 1)
+                              on data_i, without regard to sample boundaries, and its
+                              complement on data_q
+============  ==============  ========================================================
+
+In pattern mode the port writes every sample into its ring with the
+frame-good flag clear, so the check of section 15.3 fails and the input is
+muted, with MUTE_EVENT if it was enabled. Its frame lane trains, locks and
+counts frame errors exactly as in traffic, and LOCKED shows the frame lane.
+The data lanes are compared with the pattern (section 15.8) and, when the
+pattern trains and the port has no valid skews, trained (section 15.6).
+When the port returns to traffic, its next samples are written with their
+frame-good flag, and the input is enabled after 16 good entries as after a
+relock, so no sample from the pattern reaches an output. A port never
+leaves pattern mode by itself. The host flips a toggle with every write of
+RX_PATTERN or RX_PATTERN_WORD, another with every write of RX_SKEW and a
+third with every training result that it loads into RX_SKEW. The receive
+domain takes the port's settings two word cycles after a toggle has passed
+its two synchronizer flops, within 100 ns of the write, and also when the
+toggle flipped while the domain was in reset or its clock was stopped.
+
+Only a ramp, or a fixed word that differs from each of its fifteen
+rotations, trains alignment. A word equal to one of its rotations repeats
+within eight bits, so the test is ``word[15:8] != word[7:0]``, made for the
+data_i and the data_q word. A fixed word that fails it on either lane is
+refused. RX_PATTERN.REFUSED is then set and STICKY.PATTERN_REFUSED is set
+when REFUSED rises. The port stays in pattern mode, keeps its present data
+placement and counts errors against the word. A symmetric word such as
+0xAAAA matches at two bit offsets, and 0x0000 has no transition to scan, so
+either would train a wrong offset or never end. PRBS-15 never trains.
+
+15.6 Data-lane training
+-----------------------
+
+A port trains its data lanes in every training (section 15.1) that starts
+while it is in pattern mode with a trainable pattern and RX_SKEW.VALID is
+clear. A locked port that comes into this state, because the host selects
+the pattern or writes RX_SKEW with VALID clear, drops its lock and starts a
+training at step 1, except for the 10.24 us after it has stored a result
+(see below). The data-lane steps are inserted into section 15.1 as follows,
+and
+RX_PATTERN.TRAINING is set from D1 until D5 ends or the training restarts.
+
+D1
+    In step 4 the frame lane is set to its point plus its trim as usual,
+    and both data lanes to step 0.
+
+D2
+    Lane data_i is scanned from step 0 upward with the steps of 15.1,
+    steps 2 and 3 (15 word cycles of wait, 32 words of capture, one cycle
+    of registered match and four of delay move, 52 word cycles a step), with
+    the frame's rule for the reference, the region and its end, and with
+    clean steps and rotations defined for the pattern below. Its
+    transition e_d (in steps, the half step kept) and its centre follow as
+    for the frame lane: c_d = 2 e_d - 100 if e_d >= 64, else 2 e_d + 100,
+    in half steps (28 to 227). Lane data_q is scanned next in the same way, while data_i stays
+    where its scan ended. A lane with no clean step or no region by step
+    127 restarts the training at step 1.
+
+D3
+    The data lanes are loaded again, each to floor(c_d / 2) with bit offset
+    0 and no trim, while the frame lane stays at its point.
+
+D4
+    Steps 5 and 6 of section 15.1 run, and the port locks.
+
+D5
+    The bit offset of each data lane is searched among -1, 0, +1 and +2,
+    in that order, both lanes together. For each candidate the lanes not
+    yet found take it and their checkers (section 15.8) start unlocked. A
+    lane whose checker then passes eight consecutive good samples while
+    locked within 16 samples of the candidate's start keeps the candidate.
+    The search ends after the candidate at which both lanes have their
+    offset, and a lane left without one after +2 restarts the training at
+    step 1.
+
+D6
+    Each lane's skew against the frame lane's transition is stored as
+    S = c_d - 200 o - c_f in half steps, where o is the lane's offset and
+    c_f the frame lane's centre (2 e - 100 or 2 e + 100 from step 4,
+    before its trim). The port publishes both skews, RX_SKEW takes them
+    with VALID set (Wobbegong FCE Interface Specification, section 4),
+    TRAINING clears and TRAINED sets. The lanes stay where D3 and D5 put
+    them, which is where section 15.7 places them from S.
+
+The clean steps and rotations of D2 are taken on the lane's 16-bit blocks,
+as for the frame lane. With a fixed word a step is clean when all eight
+blocks of its capture are equal, and its rotation is that block. With the
+ramp a step is clean when the AND of the six exclusive ORs of consecutive
+blocks among the first seven has exactly one bit set, the position of the
+ramp's least significant bit, which is the only bit that changes in every
+sample, and when the two bits that follow it on the lane (bits 15 and 14 of
+the next sample) do not change in any of the seven blocks. Its rotation is
+that position. The second condition keeps noise near a transition, which
+leaves a single bit in the AND about once in five steps, from passing as a
+clean step. The eighth block is left out so that the result is registered
+before the decision. In both cases the rotation one bit on from
+the reference is the reference rotated by one bit in the direction in which
+a longer delay moves the capture. The pattern itself is not checked in the
+scan, so D5 is what rejects a sender that sends another pattern: no
+candidate passes and the training restarts. A port whose sender never sends
+the chosen pattern therefore keeps restarting, with TRAINING set at times
+and LOCKED clear, until the host changes the pattern or sets VALID.
+
+After D6 the port does not restart for the unchanged state for 1,024 word
+cycles (10.24 us), which covers the trip of the result to RX_SKEW. A
+result that has not reached RX_SKEW by then leaves VALID clear, so the port
+trains again.
+
+The offsets in D5 are told apart in every case. A lane is tried at the
+candidates below its own offset first, so a wrong candidate takes its bits
+one to three bits early, or late only after the lane has missed its own
+offset. A lane taken k bits off carries a fixed word rotated by k bits, and
+a trainable fixed word differs from each of its rotations. For the ramp the
+checker follows the least significant bit of each sample, which changes in
+every sample only at the right offset. For k of 1 to 3, that place holds
+bit k of n when the candidate is k bits early and bit 16 - k of n + 1 when
+it is k bits late, and none of these bits changes in two samples running. A write to
+RX_PATTERN or RX_PATTERN_WORD during D1 to D5 restarts the training at
+step 1, and so does a write to RX_SKEW at any time after step 4.
+
+A data-lane training is longer than a frame training by at most two scans
+(2 x 66.6 us), the lane loads (at most 508 word cycles) and the search (64
+samples, 2.56 us). A port whose frame lane meets section 15.4 and whose
+data lanes carry the pattern within the trained skew of section 15.4
+therefore sets TRAINED within 230 us of the start of its training.
+
+15.7 Placement from stored skews
+--------------------------------
+
+RX_SKEW holds each data lane's skew S against the frame lane's transition,
+in half delay steps with whole bits included (a bit is 200 half steps).
+While RX_SKEW.VALID is set, every training of the port, in traffic or in
+pattern mode, places the data lanes from it in step 4 instead of from the
+frame point and the trims. For each lane, with c_f the frame lane's centre
+of this training,
+
+.. code-block:: text
+
+   v     = c_f + S
+   o     = the integer for which 28 <= v + 200 o <= 227
+   point = floor( (v + 200 o) / 2 )                     14 to 113
+
+and the lane is set to point with bit offset o. A bit offset o takes the
+lane's sixteen bits of a sample o bit times later than the bits that the
+frame lane marks, because a delay longer by 100 steps captures every bit one
+bit time later. The offset can be -1, 0, +1 or +2, which places every S
+from -400 to +200 half steps at every c_f from 28 to 227. If either lane's
+o lies outside that range, the training cannot place the lane. It then does not
+declare lock, RX_PLACE_FAILURES counts once, RX_PATTERN.PLACE_FAILED is set and the
+training restarts at step 1, so a failing port counts once per training. A
+training that places both lanes clears PLACE_FAILED, and so does a training
+with VALID clear. TRAINED is set from the end of a training that placed the
+lanes from skews, its own in D6 or RX_SKEW's, until the next training
+starts.
+
+The frame point moves by about a bit (99 steps) when a retrain finds the
+transition on the other side of step 64, which a stored offset from the
+frame point would not follow. With e = 64.0 (c_f = 28, point 14) and lane
+data_i 600 ps early, the lane trains to c_d = 76 with o = 0, so S = +48. A
+later relock that reads e = 63.5 gives c_f = 227 (point 113), v = 275,
+o = -1 and point 37: the lane stays at the same delay, and its bits are
+taken one bit earlier to follow the frame lane's new bit. Lane data_q,
+4.8 ns late (192 steps), trains in the same training to c_d = 44 with
+o = +2, so S = -384. The relock gives v = -157, o = +1 and point 21. A
+training or a relock would need an offset of +3 only for a measured S below
+-400, which a lane within the trained limit of section 15.4 does not give
+with the measurement error that the limit allows, so +3 is not a
+candidate. A lane placed at another offset than the one it trained at is 100 steps away from its trained
+point, so it is off its eye centre by the step error over 100 steps (250 ps
+at 10 %).
+
+A new RX_SKEW takes effect only at a training, so every write to RX_SKEW,
+and every result that the host domain loads into it, makes a port that has
+passed step 4 drop its lock and start a training. The one exception is the
+load of a port's own result from D6 within the 10.24 us after it, for which
+the port keeps its lock. The host restores stored skews after power-up by
+writing RX_SKEW with VALID set, and each port then retrains once.
+
+15.8 Bit-error checkers
+-----------------------
+
+Each data lane has a checker that compares the lane's samples, assembled at
+the lane's bit offset, with the port's pattern. A sample is good when it
+has no bit error, or for the ramp when its least significant bit differs
+from the previous sample's. The checker follows the rules below.
+
+* With a fixed word every sample is compared with the word, and the checker
+  is always locked.
+* With PRBS-15 the checker runs a local generator that it locks once and
+  then runs freely, so a bit error counts exactly once and never disturbs
+  the samples after it. On data_q it inverts the received bits. Unlocked,
+  every sample is compared with the prediction from the fifteen bits before
+  it and then feeds the generator, and the first good sample that is not all
+  zero locks the checker, so a lane stuck at one level never locks. Locked,
+  the generator runs on from its own bits, and after 16 consecutive samples
+  that each hold a bit error the checker is unlocked.
+* With the ramp the checker follows only the least significant bit. It is
+  locked after a good sample and unlocked after any other, and it counts no
+  bit errors.
+* The checker starts unlocked when the port locks, at every write to
+  RX_PATTERN or RX_PATTERN_WORD and at every candidate of D5.
+
+RX_PATTERN bits 12 and 13 show whether the data_i and the data_q checker
+is locked. RX_LANE_ERRORS of a lane adds the bit errors of every sample that
+its checker compares while locked, with a fixed word or PRBS-15, while the
+port is locked and not training its data lanes (TRAINING clear, and no
+data-lane training due). The errors
+are added four bits at a time, and an addition that would pass 2^32 - 1 is
+dropped, so a full counter stops within three of 2^32 - 1 and never wraps.
+A write to RX_PATTERN of the port clears both of its counters, in the
+receive domain within 100 ns of the write, whatever value is written. The
+counters are zero at power-up and keep their value through every reset of
+any domain. STICKY.LANE_ERROR of the port is set when bit errors are
+counted on either lane, and a clear does not set it.
+
+A test over a chosen time writes RX_PATTERN, waits, and reads both
+counters. Every status and counter field reaches the host through the
+receive port's status snapshot, at most 200 ns old.
+
+16 Transmit Test Patterns
+=========================
+
+Each transmit port sends its traffic or, by host choice in TX_PATTERN, the
+fixed word of TX_PATTERN_WORD, the ramp or PRBS-15 of section 15.5 on its
+data lanes. Its clock and frame lanes are unchanged, and the output ring is
+read and TX_SLIPS counted as in traffic. The host flips a toggle with every
+write of TX_PATTERN or TX_PATTERN_WORD, and the transmit domain takes all
+four ports' settings one word cycle after the toggle has passed its two
+synchronizer flops. A new value takes effect at the start of the next frame,
+so every sample is either all traffic or all pattern, within 150 ns of the
+write.
+
+=============  ==============================================================
+Pattern        Samples from the change on
+=============  ==============================================================
+traffic        the output ring's samples
+fixed word     data_i TX_PATTERN_WORD bits 15:0, data_q bits 31:16
+ramp           data_i n mod 2^16 for the n-th sample of the pattern, counted
+               from 0, and data_q its complement
+PRBS-15        data_i s[0], s[1], ... with s[0] to s[14] all ones and
+               s[k] = s[k-14] xor s[k-15], s[0] in bit 15 of the first sample,
+               and data_q its complement
+=============  ==============================================================
+
+A change of TX_PATTERN starts the new pattern from its beginning (n = 0, or
+fifteen ones). A new TX_PATTERN_WORD in the fixed-word pattern takes effect
+at the next frame. A transmit reset sends nothing until the frame is
+aligned, as in traffic, and then starts the pattern from its beginning. A
+cable from output j to input i, with TX_PATTERN[j] and RX_PATTERN[i] set to
+the same pattern, trains input i and measures the link's bit errors with
+the emulator alone.

@@ -23,6 +23,11 @@ module host_top #(
   output logic [3:0][2:0]  release_cycle,
   output logic [3:0]       release_age,
   output logic [3:0][20:0] trim,
+  output logic [3:0][62:0] rx_pattern_setting,  // {skew, word, pattern}, quasi-static
+  output logic [3:0][2:0]  rx_setting_toggles,  // {result load, skew write, pattern write}
+  output logic [3:0]       rx_error_clear,      // toggles, power-up-only flops
+  output logic [3:0][33:0] tx_pattern_setting,  // {word, pattern}, quasi-static
+  output logic             tx_setting_toggle,
 
   // Core PLL phase controls, registered, PHASESTEP per PLL (A, B)
   output logic [1:0]       phase_select,
@@ -69,11 +74,19 @@ module host_top #(
   //   tx_status          tx_clk      31:0     slip_count
   //                                  32       margin_fault
   //                                  33       anchor_fault (event)
-  //   rx_status[i]       rx_clk[i]   31:0     frame_errors
-  //                                  47:32    lock_count
-  //                                  54:48    delay_setting
-  //                                  56:55    slip
-  //                                  57       locked
+  //   rx_status[i]       rx_clk[i]   0        lane errors counted (event)
+  //                                  1        place failure (event)
+  //                                  33:2     frame_errors
+  //                                  49:34    lock_count
+  //                                  56:50    delay_setting
+  //                                  58:57    slip
+  //                                  59       locked
+  //                                  64:60    pattern status {q locked, i locked,
+  //                                           place failed, trained, training}
+  //                                  65       result toggle
+  //                                  93:66    trained skews {data_q, data_i}
+  //                                  125:94   place failures
+  //                                  189:126  lane errors {data_q, data_i}
   //   pll_lock           none        3:0      core A, core B, upper left, lower left
 
   input  logic [131:0]     dp_status,
@@ -81,7 +94,7 @@ module host_top #(
   input  logic             tx_clk,
   input  logic [33:0]      tx_status,
   input  logic [3:0]       rx_clk,
-  input  logic [3:0][57:0] rx_status,
+  input  logic [3:0][189:0] rx_status,
   input  logic [3:0]       pll_lock
 );
 
@@ -119,15 +132,23 @@ module host_top #(
   } tx_word_t;
 
   typedef struct packed {
+    logic [1:0][31:0] lane_errors;
+    logic [31:0] place_failures;
+    logic [27:0] skew_result;
+    logic        result_toggle;
+    logic [4:0]  pattern_status;
     logic        locked;
     logic [1:0]  slip;
     logic [6:0]  delay_setting;
     logic [15:0] lock_count;
     logic [31:0] frame_errors;
+    logic        place_failure;
+    logic        lane_error;
   } rx_word_t;
 
   localparam int DP_EVENTS = 6;
   localparam int TX_EVENTS = 1;
+  localparam int RX_EVENTS = 2;
 
   // ==========================================================================
   // Resets
@@ -284,8 +305,9 @@ module host_top #(
   coef_word_t      coef_now, coef_incoming;
   tx_word_t        tx_now, tx_incoming;
   /* verilator lint_on UNUSEDSIGNAL */
-  rx_word_t [3:0]  rx_now;
+  rx_word_t [3:0]  rx_now, rx_incoming;
   logic            dp_load, coef_load, tx_load;
+  logic [3:0]      rx_load;
   logic [3:0]      rx_stale;
 
   /* verilator lint_off PINCONNECTEMPTY */
@@ -310,10 +332,10 @@ module host_top #(
   // A receive port whose clock has stopped sends no snapshots, and its stale
   // LOCKED bit is then shown as clear
   for (genvar i = 0; i < 4; i++) begin : g_rx
-    status_snapshot #(.WIDTH($bits(rx_word_t))) rx_snapshot (
+    status_snapshot #(.WIDTH($bits(rx_word_t)), .EVENTS(RX_EVENTS)) rx_snapshot (
       .src_clk(rx_clk[i]), .src_status(rx_status[i]),
       .dst_clk(usb_clk), .dst_rst(host_rst), .dst_status(rx_now[i]),
-      .dst_load(), .dst_incoming(), .dst_stale(rx_stale[i])
+      .dst_load(rx_load[i]), .dst_incoming(rx_incoming[i]), .dst_stale(rx_stale[i])
     );
   end
   /* verilator lint_on PINCONNECTEMPTY */
@@ -328,7 +350,8 @@ module host_top #(
   // Sticky events
   // ==========================================================================
 
-  logic [15:0] sticky_set;
+  logic [27:0] sticky_set;
+  logic [3:0]  result_load;
 
   always_comb begin
     sticky_set        = '0;
@@ -340,6 +363,11 @@ module host_top #(
     sticky_set[7]     = dp_load && dp_incoming.anchor_fault;
     sticky_set[8]     = tx_load && tx_incoming.anchor_fault;
     sticky_set[15:12] = dp_load ? dp_incoming.mute_event : 4'd0;
+    for (int i = 0; i < 4; i++) begin
+      sticky_set[20+i] = rx_load[i] && rx_incoming[i].place_failure;
+      sticky_set[24+i] = rx_load[i] && rx_incoming[i].lane_error;
+      result_load[i]   = !host_rst && rx_load[i] && (rx_incoming[i].result_toggle != rx_now[i].result_toggle);
+    end
   end
 
   // ==========================================================================
@@ -351,10 +379,18 @@ module host_top #(
   logic [3:0][1:0]  slip;
   logic [3:0][15:0] lock_count;
   logic [3:0][31:0] frame_errors;
+  logic [3:0][4:0]  pattern_status;
+  logic [3:0][1:0][31:0] lane_errors;
+  logic [3:0][31:0] place_failures;
+  logic [3:0][27:0] result_value;
 
   always_comb begin
     for (int i = 0; i < 4; i++) begin
       locked_shown[i]  = rx_now[i].locked && !rx_stale[i];
+      pattern_status[i] = rx_stale[i] ? 5'd0 : rx_now[i].pattern_status;
+      lane_errors[i]    = rx_now[i].lane_errors;
+      place_failures[i] = rx_now[i].place_failures;
+      result_value[i]   = rx_incoming[i].skew_result;
       delay_setting[i] = rx_now[i].delay_setting;
       slip[i]          = rx_now[i].slip;
       lock_count[i]    = rx_now[i].lock_count;
@@ -403,7 +439,11 @@ module host_top #(
     .coef_overruns(dp_now.overrun_count), .update_count(dp_now.update_count),
     .profile_start(dp_now.profile_start), .coef_saturations(coef_now.saturation_count),
     .tx_slips(tx_now.slip_count), .coef_max_cycles(coef_now.max_cycles),
-    .sticky_set(sticky_set)
+    .sticky_set(sticky_set),
+    .rx_pattern_setting(rx_pattern_setting), .rx_setting_toggles(rx_setting_toggles),
+    .rx_error_clear(rx_error_clear), .tx_pattern_setting(tx_pattern_setting),
+    .tx_setting_toggle(tx_setting_toggle), .result_load(result_load), .result_value(result_value),
+    .pattern_status(pattern_status), .lane_errors(lane_errors), .place_failures(place_failures)
   );
 
 endmodule
