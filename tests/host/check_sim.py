@@ -518,7 +518,7 @@ def run_case(name, expect, action):
         passed = not problems or bool(seen)
         head = (f"listed miss: {seen[0]}" if seen else "listed miss not seen, the case passes") if passed \
             else problems[0]
-        rest = [p for p in problems if pattern not in p][:8]
+        rest = [p for p in problems if pattern not in p and p != head][:8]
     lines = [f"{'PASS' if passed else 'FAIL'}  {name}  {seconds:.0f} s  {head}"] + [f"      {p}" for p in rest]
     print("\n".join(lines), flush=True)
     return passed
@@ -565,7 +565,7 @@ def cases(binary, work, selected):
     for name, insertion, arrivals, skews in BRINGUP:
         plusargs = KEEPOUT + [f"+tx_insertion_ps={insertion}", f"+dp_insertion_ps={insertion}"]
         plusargs += [f"+arrival{i}={a}" for i, a in enumerate(arrivals)] + skews.split()
-        table.append(("bringup", name, "miss:the image has no pattern training",
+        table.append(("bringup", name, "miss:bringup: training: ",
                       lambda p=plusargs, n=name: case_bringup(binary, work / n, p)))
         table.append(("bringup", name + "_untrained", "pass",
                       lambda p=plusargs, n=name: case_bringup(binary, work / (n + "_untrained"), p, training=False)))
