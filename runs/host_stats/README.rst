@@ -24,13 +24,16 @@ entry is a sum of correlated diffuse gains plus its own LOS term, and the
 tap powers, Dopplers (120 to 1,000 Hz), LOS Dopplers and phases differ from
 tap to tap.
 
-The run was made on commit ``e1db549`` with
+The run was made on commit ``fd634a4``, whose model has the line-of-sight
+arithmetic of release 1.2, with
 
 .. code-block:: text
 
    make host-stats HOST_STATS_THREADS=3
 
-and took 116 s of wall time, ending with ``misses 0`` for both profiles.
+and took 99 s of wall time, ending with ``misses 0`` for both profiles.
+A first run on commit ``e1db549``, with the model of release 1.1, gave the
+same figures to within 2e-5 and no miss.
 ``stats_k1.txt`` and ``stats_k10.txt`` are the printouts, and
 ``envelope_k1.csv`` and ``envelope_k10.csv`` hold the envelope CDF against
 Rice at every fourth bin, all written by the program.
@@ -45,12 +48,12 @@ The per-tap figures are listed below. The power error is
 =====  ========  ==========  ===========  ========  ==========  ===========
 Tap    P, K 1    KS, K 1     Power, K 1   P, K 10   KS, K 10    Power, K 10
 =====  ========  ==========  ===========  ========  ==========  ===========
-0      0.004     0.00232     0.00083      0.0044    0.00208     0.00058
-1      0.003     0.00165     0.00029      0.0033    0.00220     0.00021
-2      0.0025    0.00219     0.00082      0.0022    0.00187     0.00006
-3      0.002     0.00151     0.00132      0.0022    0.00229     0.00016
+0      0.004     0.00232     0.00084      0.0044    0.00207     0.00057
+1      0.003     0.00165     0.00029      0.0033    0.00221     0.00021
+2      0.0025    0.00220     0.00084      0.0022    0.00187     0.00006
+3      0.002     0.00151     0.00132      0.0022    0.00229     0.00017
 4      0.0015    0.00160     0.00055      0.0011    0.00179     0.00014
-5      0.001     0.00190     0.00006      0.00055   0.00204     0.00020
+5      0.001     0.00190     0.00007      0.00055   0.00204     0.00020
 =====  ========  ==========  ===========  ========  ==========  ===========
 
 No coefficient clamped. The KS distances lie between 0.0015 and 0.0023.
