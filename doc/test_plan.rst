@@ -1262,7 +1262,8 @@ transmit correlation (RHO 1), a crest factor of 1, an output gain of 1.2
 and of 1.225738 (which rounds to the largest field that the output rule
 accepts, while the unrounded value is above it), a coefficient at P = 0.98
 and a tap sum of 7.84. With the package of commit ``3e9f838`` all 58
-checks passed, and again with the package of ``5daab21``.
+checks passed, and again with the package of ``5daab21`` on commit
+``7afc58d``.
 
 7.3 Procedures in simulation
 ----------------------------
@@ -1347,9 +1348,9 @@ is reported (or the case passes outright) and fails on any other problem.
      - restore_arrival_35 with ``host_constants_unstepped.txt``
      - ``fail:ANCHOR_FAULT``
 
-On commit ``bb772cc`` (package and testbench of ``5daab21``), the ci and
-planted rows gave ``13 passed, 0 failed`` in 88 s of wall time on three
-jobs, the two listed misses included. The K = 1 profile was loaded as 448
+On commit ``7afc58d`` (package and testbench of ``5daab21``, RTL of
+``7adfe49``), the ci and planted rows gave ``13 passed, 0 failed`` in 82 s
+of wall time on three jobs, the two listed misses included. The K = 1 profile was loaded as 448
 words in two bursts, every word on the bus equal to the description's,
 switched at boundary 37, and compared on all four outputs with no
 mismatch. The restore
@@ -1404,14 +1405,17 @@ runs without the lane training (``_untrained``). The planted case runs the
 untrained bring-up at insertion delays of 0.5 ns (transmit) and 1.0 ns
 (datapath) with the transport's wait replaced by a sleep of the host.
 
-With the package of commit ``adebf97`` and the RTL, which has no pattern
-training, each trained case stops at the training step with ``port 0
-RX_PATTERN reads pattern 0 after writing 2, the image has no pattern
-training``, a listed miss. ``make host-bringup`` took 10 min 47 s with three
-cases at a time. The untrained cases passed with the offsets below, which
-equal the anchor calibration results of section 4.4 at the same insertion
-delays where the set has them (PLL B at 2.1 ns lies between its -6 and -8
-at 2.0 and 2.5 ns).
+On commit ``7afc58d`` (package of ``5daab21``, RTL with the receive pattern
+training of ``7adfe49``), each trained case stops at the training step with
+``bringup: training: port 0 not trained within 2000 us``, a listed miss:
+in host link mode the testbench's transmitter models keep sending traffic
+when a port enters pattern mode, so no port can train. Before the pattern
+training was merged the same cases stopped with ``RX_PATTERN reads pattern
+0 after writing 2, the image has no pattern training``. ``make
+host-bringup`` took 11 min 25 s with three cases at a time. The untrained
+cases passed with the offsets below, which equal the anchor calibration
+results of section 4.4 at the same insertion delays where the set has them
+(PLL B at 2.1 ns lies between its -6 and -8 at 2.0 and 2.5 ns).
 
 =======================  ==========  ==========  ====================  ===============================
 Case                     PLL A step  PLL B step  Readings              R and d of ports 0 to 3
@@ -1421,7 +1425,7 @@ bringup_2100_untrained   -9          -6          3, 3, 4, 3 or 4       1/0, 1/0,
 bringup_4000_untrained   6           -16         0, 1, 2, 2 or 3       3/1, 4/1, 0/0, 0/0
 =======================  ==========  ==========  ====================  ===============================
 
-Each untrained case took 5 to 6 minutes of wall time for about 3.1 ms of
+Each untrained case took about 5 minutes of wall time for about 3.1 ms of
 device time. With the waits in host time the search of both PLLs saw no
 fault at all, stepped PLL B to the middle of its period, where the
 datapath anchor's keep-out lies at this insertion delay, and the bring-up
@@ -1481,10 +1485,10 @@ arrival set's.
 7.7 Not checked
 ---------------
 
-The bring-up with lane training needs the pattern training of the receive
-ports, which the RTL does not have yet, so it stands as a listed miss, and
-the zero lane errors after it and the pattern error test
-(``pattern-test``) were not checked. No latency is
+The bring-up with lane training needs transmitter models that send the
+pattern in host link mode, so it stands as a listed miss, and the zero
+lane errors after it and the pattern error test (``pattern-test``) were not
+checked. No latency is
 measured after a restore or a bring-up, because the host link mode compares
 with the model only in a run without transmit, datapath or coefficient
 resets. Equal latency after the bring-up rests on the release rule applied

@@ -33,7 +33,7 @@ arithmetic of release 1.2, with
 
 and took 99 s of wall time, ending with ``misses 0`` for both profiles.
 A first run on commit ``e1db549``, with the model of release 1.1, gave the
-same figures to within 2e-5 and no miss.
+same figures to within 3e-5 and no miss.
 ``stats_k1.txt`` and ``stats_k10.txt`` are the printouts, and
 ``envelope_k1.csv`` and ``envelope_k10.csv`` hold the envelope CDF against
 Rice at every fourth bin, all written by the program.
