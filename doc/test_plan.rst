@@ -1464,6 +1464,10 @@ Target                      Runs
 ``make host-sim``           the user guide's commands that need no trained link, in host link mode, in CI
 ``make host-guide``         every command of the user guide in host link mode, in the release
 ``make host-anchor``        bring-up and restore with the anchor in the keep-out, about 3 minutes, in the release
+``make host-builder``       the host package's builder and profile load against the reference words, in CI
+``make host-procedures``    load, switch, registers and restore in host link mode with planted faults, in CI
+``make host-stats``         Rice statistics of the built K = 1 and K = 10 profiles, in the release
+``make host-bringup``       the full bring-up at three insertion delays and its planted fault, in the release
 ==========================  ==================================================================================
 
 ``make build-agreement`` runs in the release, outside CI, because the
@@ -1517,3 +1521,328 @@ covers at most one datapath reset. The mute search assumes that a fault is
 followed by one mute window and one enable. COEF_SATURATIONS is cleared by a
 coefficient reset while the model's count runs on, so it is compared only
 in cases without a coefficient reset or without clamps.
+
+7 Host Package
+==============
+
+The host package ``wobbegong`` is tested from the outside, through its
+command and its Python interface, against the Wobbegong FCE User Guide and
+the Wobbegong FCE Interface Specification. The expected profile words are
+computed again by ``tests/host/reference.py``, which reads the channel
+description format of the user guide, section 6, and forms every field
+with the formulas of the interface specification, section 5, including its
+own Hermitian square root (Jacobi rotations) and headroom rule. It shares no
+code with the package. The model reads every built profile through
+``tests/host/profile_model.cpp``, which takes the line kinds of the profile
+text as the testbench does and prints the 512 words of the bank.
+
+7.1 Inputs
+----------
+
+The test inputs are in ``tests/cases/``.
+
+=================================  =================================================================
+File                               Content
+=================================  =================================================================
+``host_rayleigh.txt``              Rayleigh description: per-pair delay and power lines over
+                                   ``*`` lines, a disabled path, a pair with its own delays,
+                                   receive correlation by upper entries, transmit exponential
+                                   correlation, a negative output gain, Dopplers of 0, 47.3,
+                                   123.456 and 1,000 Hz, delays of 0 and 2,048
+``host_rician_k1.txt``             K = 1 on every path, LOS Dopplers of +-1 kHz, -500, 0, 733.37
+                                   and -412.77 Hz, array phases on four taps, one pair with its
+                                   own phase and delay
+``host_rician_k10.txt``            K = 10 on every path, LOS Dopplers of 0, +1 kHz, -250,
+                                   -999.99, 500 and 91.123 Hz, array phases on three taps
+``host_interface_example.txt``     the Rician tap of the interface specification, section 5.2
+``host_refusals.txt``              builder cases, each a few lines appended to the Rayleigh
+                                   description, with the field that a refusal must name
+``host_profile_lines.txt``         profile text lines appended to ``profile_short.txt`` for the
+                                   load checks
+``host_constants_arrival_35.txt``  board constants of the 35 ns arrival case: R of 4, 4, 1, 0,
+                                   d of 1, 1, 0, 0, core PLL A at -9 steps
+``host_constants_unstepped.txt``   the same without the PLL A step
+=================================  =================================================================
+
+7.2 Builder and load checks
+---------------------------
+
+``make host-builder`` runs in CI in about 20 s. ``tests/host/check_builder.py``
+builds every case with ``wobbegong build DESCRIPTION -o PROFILE --words
+FILE`` and checks the outcome below. A case of ``host_refusals.txt`` is
+first decided by the reference reading, which must agree with the table.
+
+==========================  ======================================================================
+Case                        Passes when
+==========================  ======================================================================
+refusal (29 cases)          the exit status is not zero, neither the profile nor the words file
+                            exists, and the message names the file, the appended line's number
+                            and the field (DELAY, D5, DOPPLER, LOS_DOPPLER, K, POWER, GAIN,
+                            NOISE, rxcorr, txcorr, seed or crest)
+accepted limit (9 cases)    the profile and the words are written, and the 512 words of the
+                            words file and of the model's reading of the profile text equal the
+                            reference words
+description (4 files)       as an accepted case; the interface example's words must also equal
+                            the values listed in the interface specification, section 5.2
+hand-written profile        ``Device.load_profile_file`` on a register model of an idle
+(7 files)                   emulator (``tests/host/bus.py``): every word written to the profile
+                            window, decoded from the bytes of the interface specification,
+                            section 3.2, equals the model's reading of the same text
+profile line (9 cases)      a line that the model refuses is refused by the load with its line
+                            number, and an accepted one loads the words that the model reads
+==========================  ======================================================================
+
+The refusals cover a delay of 2,049, of 20.5 and of 2,049 in a ``delay``
+line, Dopplers of 1,000.01 Hz and -1 Hz, a LOS Doppler of 1,000.5 Hz, K of
+-0.5 and -1, a negative power, Dopplers, LOS Dopplers and diffuse powers
+that differ within a tap, a receive correlation that is not positive
+semidefinite, not Hermitian or has a diagonal entry of 0.9, a transmit
+correlation with RHO of 1.05 and one whose entries are not positive
+semidefinite, seeds of 2^64 and -1, a crest factor of 0.9, the products A
+and B at a crest factor of 8, an output gain of 1.3 and 1.22577, a noise
+level of 0.2, a coefficient at P = 1.02, a tap sum over 8, and three
+malformed lines. The accepted limits are a delay of 2,048, a LOS Doppler
+of -1,000 Hz, K of 0 and 3 on one tap with equal diffuse power, a singular
+transmit correlation (RHO 1), a crest factor of 1, an output gain of 1.2
+and of 1.225738 (which rounds to the largest field that the output rule
+accepts, while the unrounded value is above it), a coefficient at P = 0.98
+and a tap sum of 7.84. With the package of commit ``3e9f838`` all 58
+checks passed, and again with the package of ``5daab21`` on commit
+``7afc58d``.
+
+7.3 Procedures in simulation
+----------------------------
+
+``make host-procedures`` runs the cases below in CI, three testbench runs at
+a time, through ``tests/host/check_sim.py``. Each run starts the testbench
+binary of ``make top-build`` from power-up in host link mode. A case whose
+expectation starts with ``fail:`` has a planted fault and passes only when
+the named failure is reported. A listed miss passes while its named failure
+is reported (or the case passes outright) and fails on any other problem.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 56 22
+
+   * - Case
+     - Checks
+     - Expectation
+   * - reference_arrival_35
+     - the testbench's own power_up_arrival_35_1237 case of the arrival
+       set, run as listed; gives the latency and the arrival readings of
+       every input
+     - pass
+   * - cli_load_switch
+     - ``wobbegong --sim ... --compare load PROFILE --switch`` of the built
+       K = 1 profile; exit status 0, ``RESULT host_link: PASS``, at least
+       1,000 samples compared on every output with no mismatch
+     - pass
+   * - api_load_switch
+     - the same through ``SimTransport``, ``Device.load_profile_file`` and
+       ``Device.switch``; every byte sent is decoded, words 0x000 to 0x1BF
+       of the profile window must equal the reference words of the
+       description, words 0x1C0 to 0x1FF zero, and CONTROL.SWITCH must
+       follow the last profile write; the start returned by the switch
+       must equal the boundary at which the testbench saw the bank change
+     - pass
+   * - api_load_switch_k10
+     - api_load_switch on the K = 10 profile, whose output 0 has no noise
+     - listed miss, ``no first nonzero sample``
+   * - registers
+     - ``wobbegong --sim ... read ID``, ``status`` and ``write
+       COMMAND_IDLE_LIMIT 0x40`` exit with status 0 and the expected lines;
+       ``write ID 1`` and ``read NO_SUCH_REGISTER`` exit with status 1 and
+       name the register; through the Python interface, ID,
+       COMMAND_IDLE_LIMIT and RX_RELEASE[2].R written and read by name, and
+       a wait of 100 us must advance UPDATE_COUNT by 10 or 11 updates
+     - pass
+   * - cli_restore
+     - ``wobbegong --sim ... restore host_constants_arrival_35.txt`` with
+       the plusargs of restore_arrival_35 exits with status 0
+     - pass
+   * - restore_arrival_35
+     - inputs at 35 ns, a power-up 1,237 ns after the sources start, a
+       transmit insertion delay of 2.1 ns with a 1 ns keep-out, and
+       ``host_constants_arrival_35.txt`` restored by
+       ``procedures.restore``; every wait of the restore must cover its
+       device time; then over 20 us the anchor faults, mute, place and lane
+       error bits stay clear, TX_MARGIN_FAULT and MARGIN_FAULT read 0,
+       LOCKED, ENABLED and PLL_LOCK read 0xF, TX_SLIPS is constant,
+       PHASE_OFFSET and every R and d read as stored, and every port's
+       arrival is among the arrival set's readings of it; last, a profile
+       loaded and switched must give the arrival set's latency on every
+       input within 1 ns
+     - listed miss, ``resets in the run, the comparison needs none``
+   * - planted_word
+     - api_load_switch with bit 0 of profile word 0x105 flipped on the bus
+     - ``fail:written 0x``
+   * - planted_expected
+     - cli_load_switch with ``+corrupt_expected=40``
+     - ``fail:output 0: 1 mismatches``
+   * - planted_registers_host_time
+     - registers with the transport's wait replaced by a sleep of the host
+     - ``fail:UPDATE_COUNT advanced``
+   * - planted_cli_unstepped
+     - cli_restore with ``host_constants_unstepped.txt``
+     - ``fail:TX_ANCHOR_FAULT``
+   * - planted_no_restore
+     - restore_arrival_35 with the restore left out, so the harness's
+       checks after it meet the power-up state
+     - ``fail:PHASE_OFFSET 0x00000000, stored 0x0000fff7``
+   * - planted_unstepped
+     - restore_arrival_35 with ``host_constants_unstepped.txt``
+     - ``fail:ANCHOR_FAULT``
+
+On commit ``7afc58d`` (package and testbench of ``5daab21``, RTL of
+``7adfe49``), the ci and planted rows gave ``13 passed, 0 failed`` in 82 s
+of wall time on three jobs, the two listed misses included. The K = 1 profile was loaded as 448
+words in two bursts, every word on the bus equal to the description's,
+switched at boundary 37, and compared on all four outputs with no
+mismatch. The restore
+stepped core PLL A to -9, and every port read the arrival of the arrival
+set (1, 1, 3 and 2) with the stored R and d and no fault. Its latency was
+not measured, because the host link mode refuses the model comparison in a
+run with a transmit or datapath reset, and the restore must reset both
+(user guide, section 12). The arrival set's latency is 579.930 ns on input
+0. The K = 10 profile has no noise on output 0, so the testbench cannot
+align that output (section 2) and compares nothing.
+
+7.4 Statistics of built profiles
+--------------------------------
+
+``make host-stats`` runs outside CI, in the release. It builds
+``host_rician_k1.txt`` and ``host_rician_k10.txt`` with the package and runs
+the model's coefficient engine on each built profile for 40 seeds (the
+profile's seed plus 0 to 39) of 131,072 updates. Every entry of a tap,
+divided by the square root of the tap's power per pair P in the
+description, goes into one envelope histogram, which is compared with the
+Rice CDF of the tap's K (Simpson integration, as ``model/stats.cpp`` forms
+it). The limits are those of the model's own statistics run, 0.010 for the
+KS distance and 0.01 for ``|E|H|^2 / P - 1|``, and no coefficient may
+clamp. The first step judges the K = 1 profile against K = 10 over 4 seeds
+of 16,384 updates, which must miss. The record is ``runs/host_stats/``.
+
+7.5 Bring-up in simulation
+--------------------------
+
+``make host-bringup`` runs outside CI, in the release, three cases at a
+time. Each case runs ``procedures.bringup`` on the simulated top level with
+the 1 ns keep-out and transmit anchor route of the anchor calibration set,
+both insertion delays set to the case's value, the inputs staggered to the
+accepted 7 ns and data-lane skews of -2.0 to +2.6 ns against the frame
+lane, a little over one bit at most.
+
+============  =========  ===========================  ================================================
+Case          Insertion  Arrivals (ns)                Lane skews (ps), I and Q of ports 0 to 3
+============  =========  ===========================  ================================================
+bringup_0000  0          35, 35, 42, 42               -1300, 600, 1500, -400, 2600, 0, -900, 2000
+bringup_2100  2.1 ns     12, 12, 5, 5                 2600, -1300, 0, 1800, -700, 800, 1300, -2000
+bringup_4000  4.0 ns     30, 37, 30, 37               800, 2300, -1600, 600, 1900, -1000, 0, 2600
+============  =========  ===========================  ================================================
+
+After the bring-up the harness audits every wait of the procedure, checks
+as after the restore over 20 us, requires the eight RX_LANE_ERRORS counters
+to read zero before and after that window, relocks every port 16 times
+itself and requires the R and d of ``tools/release_rule.py`` on those
+readings to equal the constants, which is the equal-latency rule of the
+interface specification, section 8.3, and checks again. Each case also
+runs without the lane training (``_untrained``). The planted case runs the
+untrained bring-up at insertion delays of 0.5 ns (transmit) and 1.0 ns
+(datapath) with the transport's wait replaced by a sleep of the host.
+
+On commit ``7afc58d`` (package of ``5daab21``, RTL with the receive pattern
+training of ``7adfe49``), each trained case stops at the training step with
+``bringup: training: port 0 not trained within 2000 us``, a listed miss:
+in host link mode the testbench's transmitter models keep sending traffic
+when a port enters pattern mode, so no port can train. Before the pattern
+training was merged the same cases stopped with ``RX_PATTERN reads pattern
+0 after writing 2, the image has no pattern training``. ``make
+host-bringup`` took 11 min 25 s with three cases at a time. The untrained
+cases passed with the offsets below, which equal the anchor calibration
+results of section 4.4 at the same insertion delays where the set has them
+(PLL B at 2.1 ns lies between its -6 and -8 at 2.0 and 2.5 ns).
+
+=======================  ==========  ==========  ====================  ===============================
+Case                     PLL A step  PLL B step  Readings              R and d of ports 0 to 3
+=======================  ==========  ==========  ====================  ===============================
+bringup_0000_untrained   2           4           1, 1, 3, 3            4/1, 4/1, 1/0, 1/0
+bringup_2100_untrained   -9          -6          3, 3, 4, 3 or 4       1/0, 1/0, 2/0, 1/0
+bringup_4000_untrained   6           -16         0, 1, 2, 2 or 3       3/1, 4/1, 0/0, 0/0
+=======================  ==========  ==========  ====================  ===============================
+
+Each untrained case took about 5 minutes of wall time for about 3.1 ms of
+device time. With the waits in host time the search of both PLLs saw no
+fault at all, stepped PLL B to the middle of its period, where the
+datapath anchor's keep-out lies at this insertion delay, and the bring-up
+stopped with ``bringup: anchors: STICKY.DP_ANCHOR_FAULT set after the
+resets of the datapath and transmit domains``. The audit reported ``2445
+of 2448 waits covered less than they asked, a wait of 5 us covered 0.4
+us``. With the package of commit ``3e9f838``, whose search read STICKY
+between the release and the fault read, the same planted run had found
+PLL A at -1 and PLL B at 0, the right offsets, and only the audit of the
+waits failed it.
+
+7.6 Checks seen failing
+-----------------------
+
+Every check of the host tests was run on a bad input and failed. The first
+five rows run in every ``make host-builder``, the next five in every ``make
+host-procedures``, the statistics row in every ``make host-stats`` and the
+last two in every ``make host-bringup``.
+
+================================  ===========================================  =================================================
+Check                             Bad input                                    Failure seen
+================================  ===========================================  =================================================
+refusal                           ``tests/host/planted_builder.py silent``, a  ``FAIL  build gain_clamps  accepted``, "a profile
+                                  builder that hands back a valid profile for  or words file was written", four of four cases
+                                  every refused description
+message names line and field      ``planted_builder.py unnamed``, which        ``message names none of POWER`` and ``does not
+                                  removes field names and line numbers         name amplitude_clamps.txt:``, four of four
+fields through the model          each built profile's first ``tap`` line      ``model: word 0x000 (a_0) 0x00000b74,
+                                  moved by one LSB before the model reads it   description gives 0x00000b73`` and the same
+                                                                               on the hand-written load of profile_rician_a
+table against the reference       delay_limit marked as a DELAY refusal        ``table says DELAY, the reference reading of the
+                                                                               user guide accept``
+profile line refusal              lmat_limit marked as refused                 ``the model reads the line, the table says refuse``
+words on the bus                  bit 0 of word 0x105 flipped in the BURST     ``profile word 0x105 (L_0[0][2] im) written
+                                                                               0x0003f66b, description gives 0x0003f66a``
+model comparison                  ``+corrupt_expected=40``                     ``FAIL: output 0: 1 mismatches``
+wait in device time               the transport's wait replaced by a sleep     ``UPDATE_COUNT advanced 1 over a wait of 100 us``
+                                  of the host
+restore anchors                   constants without the PLL A step             ``restore: anchors: STICKY.TX_ANCHOR_FAULT set``
+checks after a restore            the restore left out                         PHASE_OFFSET, R and d of ports 0, 1 and 3,
+                                                                               TX_ANCHOR_FAULT over 20 us, MARGIN_FAULT,
+                                                                               LOCKED and ENABLED all reported
+Rice statistics                   the K = 1 profile judged as K = 10           KS distance 0.21 to 0.36 and power errors of 0.09
+                                                                               to 0.81 on all six taps, 12 misses
+bring-up outcome (R18)            the bring-up with waits in host time         ``bringup: anchors: STICKY.DP_ANCHOR_FAULT set
+                                                                               after the resets of the datapath and transmit
+                                                                               domains``
+audit of the bring-up's waits     the same run                                 ``2445 of 2448 waits covered less than they asked``
+================================  ===========================================  =================================================
+
+The release-rule check of the bring-up, its lane-error check and the
+arrival check of the restore were not seen failing. The first needs a
+bring-up that writes other R or d than the rule gives, the second a
+trained image, and the third a restore with another PLL B offset than the
+arrival set's.
+
+7.7 Not checked
+---------------
+
+The bring-up with lane training needs transmitter models that send the
+pattern in host link mode, so it stands as a listed miss, and the zero
+lane errors after it and the pattern error test (``pattern-test``) were not
+checked. No latency is
+measured after a restore or a bring-up, because the host link mode compares
+with the model only in a run without transmit, datapath or coefficient
+resets. Equal latency after the bring-up rests on the release rule applied
+to fresh readings, and the restore's latency on the arrivals and the
+stored R and d, not on a measurement. A profile with a noiseless output
+cannot be compared (section 2). The ``--ftdi`` transport, the one-second
+TX_SLIPS watch and the 10 ms lane-error window on the board were not run.
+The builder's refusals are checked one field at a time on one base
+description, and mixing an exponential correlation with entries written
+after it is left out, because the user guide does not say whether the
+mirror of such an entry keeps its exponential value (the builder keeps it
+and refuses the matrix as not Hermitian).

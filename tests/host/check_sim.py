@@ -1,0 +1,616 @@
+#!/usr/bin/env python3
+# ============================================================================
+# check_sim.py  Host package procedures against the simulated top level
+# ============================================================================
+
+import argparse
+import concurrent.futures
+import pathlib
+import re
+import shlex
+import subprocess
+import sys
+import time
+import traceback
+
+import reference
+from bus import decode
+
+ROOT = pathlib.Path(__file__).resolve().parents[2]
+CASES = ROOT / "tests" / "cases"
+TOP_CASES = ROOT / "tests" / "top" / "top_cases.txt"
+
+sys.path.insert(0, str(ROOT / "host"))
+sys.path.insert(0, str(ROOT / "tools"))
+import release_rule                                       # noqa: E402
+from wobbegong import procedures, regmap                  # noqa: E402
+from wobbegong.device import Device                       # noqa: E402
+from wobbegong.transport import SimTransport              # noqa: E402
+
+PROFILE_WINDOW = 0x1000
+LOADED_WORDS = 0x1C0
+COMPARE_SAMPLES = 2000
+LATENCY_TOLERANCE_NS = 1.0
+
+# The arrival set's power-up at 35 ns, whose calibration the restore case
+# stores, and the anchor routes of the anchor calibration set
+ARRIVAL_35 = ["+arrival0=35000", "+arrival1=35000", "+arrival2=35000", "+arrival3=35000"]
+KEEPOUT = ["+anchor_keepout_ps=1000", "+tx_anchor_route_ps=2250"]
+RESTORE_PLUSARGS = ARRIVAL_35 + KEEPOUT + ["+tx_insertion_ps=2100", "+source_delay_ns=1237"]
+ARRIVAL_REFERENCE = "power_up_arrival_35_1237"
+
+# Bring-up cases: insertion delay of both anchors (ps), arrivals of the four
+# inputs (ps, spread to the accepted 7 ns) and data-lane skews against the
+# frame lane (ps)
+BRINGUP = [
+    ("bringup_0000", 0, (35000, 35000, 42000, 42000),
+     "+skew_i0=-1300 +skew_q0=600 +skew_i1=1500 +skew_q1=-400 +skew_i2=2600 +skew_q2=0 +skew_i3=-900 +skew_q3=2000"),
+    ("bringup_2100", 2100, (12000, 12000, 5000, 5000),
+     "+skew_i0=2600 +skew_q0=-1300 +skew_i1=0 +skew_q1=1800 +skew_i2=-700 +skew_q2=800 +skew_i3=1300 +skew_q3=-2000"),
+    ("bringup_4000", 4000, (30000, 37000, 30000, 37000),
+     "+skew_i0=800 +skew_q0=2300 +skew_i1=-1600 +skew_q1=600 +skew_i2=1900 +skew_q2=-1000 +skew_i3=0 +skew_q3=2600"),
+]
+
+# Transmit anchor best at -1 step and datapath anchor best at 0 steps
+# (anchor calibration results of the top-level test plan), so that a search
+# that sees no fault at all steps to the middle of the period, where the
+# datapath anchor's keep-out lies
+PLANTED_HOST_TIME = KEEPOUT + ["+tx_insertion_ps=500", "+dp_insertion_ps=1000"]
+
+
+# ============================================================================
+# Byte stream of the host, interface specification section 3.2
+# ============================================================================
+
+class Recorder:
+    """Every byte the package sends, optionally with one profile word changed"""
+
+    def __init__(self, transport, plant_word=None):
+        self.sent = bytearray()
+        self.plant_word = plant_word
+        self._send = transport.send
+        transport.send = self.send
+
+    def send(self, data):
+        data = bytes(data)
+        if self.plant_word is not None:
+            data = self.plant(data)
+        self.sent += data
+        self._send(data)
+
+    def plant(self, data):
+        """Flips bit 0 of the first BURST word that carries the planted address"""
+        if len(data) >= 4 and data[0] == 0xA3:
+            address = int.from_bytes(data[1:3], "big")
+            count = data[3] or 256
+            offset = self.plant_word + PROFILE_WINDOW - address
+            if 0 <= offset < count and len(data) >= 4 + 4 * count:
+                position = 4 + 4 * offset + 3
+                data = data[:position] + bytes([data[position] ^ 1]) + data[position + 1:]
+                self.plant_word = None
+        return data
+
+
+def profile_writes(commands, expected):
+    """The shadow bank as written, against the expected words, and the switch after it"""
+    problems, bank, last_profile, switch_at = [], {}, -1, None
+    control = regmap.BY_NAME["CONTROL"].address
+    for index, (kind, address, value) in enumerate(commands):
+        if kind != "WRITE":
+            continue
+        if PROFILE_WINDOW <= address < PROFILE_WINDOW + 512:
+            bank[address - PROFILE_WINDOW] = value
+            last_profile = index
+        elif address == control and value & 1 and switch_at is None and last_profile >= 0:
+            switch_at = index
+    for w in range(LOADED_WORDS):
+        if w not in bank:
+            problems.append(f"profile word 0x{w:03x} ({reference.field_name(w)}) never written")
+        elif bank[w] != expected[w]:
+            problems.append(f"profile word 0x{w:03x} ({reference.field_name(w)}) written 0x{bank[w]:08x}, "
+                            f"description gives 0x{expected[w]:08x}")
+    for w in range(LOADED_WORDS, 512):
+        if bank.get(w, 0) != 0:
+            problems.append(f"unused profile word 0x{w:03x} written 0x{bank[w]:08x}")
+    if switch_at is None or switch_at < last_profile:
+        problems.append("no CONTROL.SWITCH after the last profile write")
+    return problems, len(bank)
+
+
+# ============================================================================
+# Testbench log
+# ============================================================================
+
+def comparison(log, samples=COMPARE_SAMPLES):
+    """The model comparison of the testbench: every output compared, bit-exact"""
+    text = log.read_text(errors="replace")
+    problems = []
+    if not re.search(r"^RESULT host_link: PASS", text, re.M):
+        failure = re.search(r"^FAIL: .*$", text, re.M)
+        return [f"testbench: {failure.group(0) if failure else 'no RESULT host_link: PASS'}"], latencies(text)
+    compared = {}
+    for output, count, misses in re.findall(r"^epoch \d+ output (\d): (\d+) samples compared .*, (\d+) mismatches$",
+                                            text, re.M):
+        compared[int(output)] = compared.get(int(output), 0) + int(count)
+        if int(misses):
+            problems.append(f"output {output}: {misses} mismatches")
+    for output in range(4):
+        if compared.get(output, 0) < samples // 2:
+            problems.append(f"output {output}: {compared.get(output, 0)} samples compared, {samples // 2} at least")
+    return problems, latencies(text)
+
+
+def latencies(text):
+    return {int(port): float(ns) for port, ns in
+            re.findall(r"^input (\d): offset -?\d+, latency ([\d.]+) ns", text, re.M)}
+
+
+def reference_latency(binary, work, name=ARRIVAL_REFERENCE):
+    """Latency of a case of the testbench's own sets, run as listed"""
+    work.mkdir(parents=True, exist_ok=True)
+    for line in TOP_CASES.read_text().splitlines():
+        fields = re.split(r"\s{2,}", line.split("#", 1)[0].strip())
+        if len(fields) == 4 and fields[1] == name:
+            log = work / f"{name}.log"
+            with log.open("w") as output:
+                subprocess.run([str(binary), f"+case={name}"] + fields[3].split(), cwd=ROOT, stdout=output,
+                               stderr=subprocess.STDOUT, timeout=1800)
+            text = log.read_text(errors="replace")
+            if not re.search(r"^RESULT \S+: PASS", text, re.M):
+                raise RuntimeError(f"reference case {name} did not pass, log {log}")
+            found = re.search(r"procedure: readings ([01]{5}) ([01]{5}) ([01]{5}) ([01]{5})", text)
+            if not found:
+                raise RuntimeError(f"reference case {name} printed no arrival readings, log {log}")
+            readings = [{x for x in range(5) if int(mask, 2) >> x & 1} for mask in found.groups()]
+            return latencies(text), readings
+    raise RuntimeError(f"reference case {name} not in {TOP_CASES}")
+
+
+def same_arrivals(device, readings):
+    """Each port's measured arrival among the arrival set's readings of it"""
+    problems = []
+    for port in range(4):
+        value = device.read(f"RX_RELEASE[{port}]")
+        arrival, measured = value >> 8 & 7, value >> 17 & 1
+        if not measured or arrival not in readings[port]:
+            problems.append(f"port {port}: arrival {arrival if measured else 'not measured'}, arrival set "
+                            f"{sorted(readings[port])}")
+    return problems
+
+
+def same_latency(measured, wanted, tolerance=LATENCY_TOLERANCE_NS):
+    problems = []
+    for port in range(4):
+        if port not in measured or port not in wanted:
+            problems.append(f"input {port}: latency not measured")
+        elif abs(measured[port] - wanted[port]) > tolerance:
+            problems.append(f"input {port}: latency {measured[port]:.3f} ns, arrival set "
+                            f"{wanted[port]:.3f} ns")
+    return problems
+
+
+# ============================================================================
+# Cases
+# ============================================================================
+
+def build(work, name):
+    work.mkdir(parents=True, exist_ok=True)
+    profile = work / f"{name}.profile"
+    done = subprocess.run(CLI + ["build", str(CASES / f"{name}.txt"), "-o", str(profile)], cwd=ROOT,
+                          capture_output=True, text=True, timeout=120)
+    if done.returncode != 0:
+        raise RuntimeError(f"build of {name} failed: {done.stdout}{done.stderr}")
+    return profile, reference.words(reference.fields(reference.parse((CASES / f"{name}.txt").read_text())))
+
+
+def case_cli_load_switch(binary, work, plusargs=()):
+    """wobbegong load --switch as a user runs it, compared with the model"""
+    profile, _ = build(work, "host_rician_k1")
+    log = work / "sim.log"
+    command = CLI + ["--sim", str(binary), "--sim-log", str(log), "--compare"]
+    for argument in plusargs:
+        command += ["--plusargs", argument]
+    done = subprocess.run(command + ["load", str(profile), "--switch"], cwd=ROOT, capture_output=True, text=True,
+                          timeout=1800)
+    problems = [] if done.returncode == 0 else [f"exit {done.returncode}: {(done.stdout + done.stderr).strip()}"]
+    found, _ = comparison(log)
+    return problems + found, f"{profile.name} loaded and switched, outputs bit-exact"
+
+
+def case_api_load_switch(binary, work, description="host_rician_k1", plant_word=None):
+    """Bytes on the bus against the description's words, then the model comparison"""
+    profile, expected = build(work, description)
+    log = work / "sim.log"
+    transport = SimTransport(binary, log=log)
+    recorder = Recorder(transport, plant_word)
+    problems = []
+    try:
+        device = Device(transport)
+        device.load_profile_file(str(profile))
+        start = device.switch()
+        transport.finish(compare_samples=COMPARE_SAMPLES)
+    except Exception as error:                        # the package's own stops
+        problems.append(f"{type(error).__name__}: {error}")
+        transport.close()
+        start = None
+    written, count = profile_writes(decode(recorder.sent), expected)
+    problems = written + problems
+    found, _ = comparison(log)
+    problems += found
+    seen = re.findall(r"switch 1: bank (\d) from boundary (\d+)", log.read_text(errors="replace"))
+    if start is not None and (not seen or int(seen[0][1]) != start):
+        problems.append(f"package reports start {start}, testbench {seen[0][1] if seen else 'no switch'}")
+    return problems, f"{count} profile words on the bus equal the description, start {start}, outputs bit-exact"
+
+
+def case_restore(binary, work, constants_name="host_constants_arrival_35.txt", plusargs=RESTORE_PLUSARGS,
+                 wanted=None, skip_restore=False):
+    """Stored constants after a power-up, then the arrival set's latency"""
+    text = (CASES / constants_name).read_text()
+    stored = stored_constants(text)
+    profile, _ = build(work, "host_rayleigh")
+    log = work / "sim.log"
+    transport = SimTransport(binary, plusargs=plusargs, log=log)
+    problems = []
+    try:
+        device = Device(transport)
+        audit = WaitAudit(transport)
+        if not skip_restore:
+            procedures.restore(device, procedures.read_constants(text, constants_name), report=lambda line: None)
+        problems += audit.problems()
+        problems += settled(device, stored)
+        if wanted is not None:
+            problems += same_arrivals(device, wanted.result()[1])
+        device.load_profile_file(str(profile))
+        device.switch()
+        transport.finish(compare_samples=COMPARE_SAMPLES)
+    except Exception as error:
+        problems.append(f"{type(error).__name__}: {error}")
+        transport.close()
+    found, measured = comparison(log)
+    problems += found
+    if wanted is not None and not found:
+        problems += same_latency(measured, wanted.result()[0])
+    spread = (max(measured.values()) - min(measured.values())) if len(measured) == 4 else None
+    return problems, f"latency {measured.get(0, 0):.3f} ns, spread {spread if spread is None else round(spread, 3)} ns"
+
+
+def case_cli_restore(binary, work, constants_name="host_constants_arrival_35.txt"):
+    """wobbegong restore as a user runs it after a power-up"""
+    work.mkdir(parents=True, exist_ok=True)
+    command = CLI + ["--sim", str(binary), "--sim-log", str(work / "sim.log")]
+    for argument in RESTORE_PLUSARGS:
+        command += ["--plusargs", argument]
+    done = subprocess.run(command + ["restore", str(CASES / constants_name)], cwd=ROOT, capture_output=True,
+                          text=True, timeout=1800)
+    output = (done.stdout + done.stderr).strip()
+    problems = [] if done.returncode == 0 else [f"exit {done.returncode}: {output}"]
+    return problems, output.splitlines()[-1] if output else "no output"
+
+
+def stored_constants(text):
+    phase, release = None, {}
+    for line in text.splitlines():
+        fields = line.split("#", 1)[0].split()
+        if fields and fields[0] == "phase_offset":
+            phase = int(fields[1], 0)
+        elif fields and fields[0] == "release":
+            release[int(fields[1])] = (int(fields[2]), int(fields[3]))
+    return {"phase": phase, "release": release}
+
+
+def settled(device, stored, window=20e-6):
+    """Independent checks after a restore or bring-up, over a window of device time"""
+    problems = []
+    device.write("STICKY", 0xFFFFFFFF)
+    slips = device.read("TX_SLIPS")
+    device.wait(window)
+    sticky, status = device.read("STICKY"), device.read("STATUS")
+    for name in ("DP_ANCHOR_FAULT", "TX_ANCHOR_FAULT", "MUTE_EVENT", "PLACE_FAILED", "LANE_ERROR"):
+        if regmap.STICKY_FIELDS[name].extract(sticky):
+            problems.append(f"STICKY.{name} set over {window * 1e6:g} us")
+    for name, wanted in (("TX_MARGIN_FAULT", 0), ("MARGIN_FAULT", 0), ("LOCKED", 0xF), ("ENABLED", 0xF),
+                         ("PLL_LOCK", 0xF)):
+        value = regmap.STATUS_FIELDS[name].extract(status)
+        if value != wanted:
+            problems.append(f"STATUS.{name} reads 0x{value:x}, 0x{wanted:x} wanted")
+    if device.read("TX_SLIPS") != slips:
+        problems.append(f"TX_SLIPS changed over {window * 1e6:g} us")
+    offset = device.read("PHASE_OFFSET")
+    if stored.get("phase") is not None and offset != stored["phase"]:
+        problems.append(f"PHASE_OFFSET 0x{offset:08x}, stored 0x{stored['phase']:08x}")
+    for port, (r, d) in sorted(stored.get("release", {}).items()):
+        value = device.read(f"RX_RELEASE[{port}]")
+        if (value & 7, value >> 4 & 1) != (r, d) or value >> 16 & 1:
+            problems.append(f"RX_RELEASE[{port}] 0x{value:08x}, stored R {r} d {d}")
+    return problems
+
+
+def case_registers(binary, work, host_time=False):
+    """Registers by name through the command and the Python interface, and a
+    wait that must cover its time on the device's update counter"""
+    work.mkdir(parents=True, exist_ok=True)
+    problems = []
+    commands = [
+        (["read", "ID"], 0, r"^ID = 0x46434531$"),
+        (["status"], 0, r"^\s*PLL_LOCK\s+0xf$"),
+        (["write", "COMMAND_IDLE_LIMIT", "0x40"], 0, None),
+        (["write", "ID", "1"], 1, r"ID.*read-only"),
+        (["read", "NO_SUCH_REGISTER"], 1, r"NO_SUCH_REGISTER"),
+    ]
+    for number, (arguments, code, pattern) in enumerate(commands):
+        done = subprocess.run(CLI + ["--sim", str(binary), "--sim-log", str(work / f"command_{number}.log")] +
+                              arguments, cwd=ROOT, capture_output=True, text=True, timeout=600)
+        output = done.stdout + done.stderr
+        if done.returncode != code or (pattern and not re.search(pattern, output, re.M | re.I)):
+            problems.append(f"wobbegong {' '.join(arguments)}: exit {done.returncode}, {code} wanted, "
+                            f"{output.strip()[-200:]}")
+
+    transport = SimTransport(binary, log=work / "sim.log")
+    if host_time:
+        transport.wait = time.sleep
+    try:
+        device = Device(transport)
+        if device.read("ID") != 0x46434531:
+            problems.append("ID does not read 0x46434531")
+        device.write("COMMAND_IDLE_LIMIT", 0x12345)
+        if device.read("COMMAND_IDLE_LIMIT") != 0x12345:
+            problems.append("COMMAND_IDLE_LIMIT does not read back")
+        device.write("RX_RELEASE[2].R", 3)
+        if device.read("RX_RELEASE[2]") & 7 != 3:
+            problems.append("RX_RELEASE[2].R does not read back")
+        device.write("RX_RELEASE[2].R", 1)
+        for _ in range(100):
+            if device.read("STATUS.PLL_LOCK") == 0xF and device.read("UPDATE_COUNT") > 0:
+                break
+            device.wait(10e-6)
+        first = device.read("UPDATE_COUNT")
+        device.wait(100e-6)
+        advanced = device.read("UPDATE_COUNT") - first
+        if not 10 <= advanced <= 11:
+            problems.append(f"UPDATE_COUNT advanced {advanced} over a wait of 100 us, 10 updates wanted")
+        transport.finish()
+    except Exception as error:
+        problems.append(f"{type(error).__name__}: {error}")
+        transport.close()
+    return problems, "read ID, status, fields written and read back, 100 us wait is 10 updates"
+
+
+def lane_errors(device):
+    return [device.read(f"RX_LANE_ERRORS[{k}]") for k in range(8)]
+
+
+class WaitAudit:
+    """Device time that each wait of a procedure covers, up to the reply of
+    the next command, against the time it asked for"""
+
+    def __init__(self, transport):
+        self.transport = transport
+        self.waits = 0
+        self.short = []
+        self.pending = None
+        self._wait, self._receive = transport.wait, transport.receive
+        transport.wait, transport.receive = self.wait, self.receive
+
+    def settle(self):
+        if self.pending:
+            start, wanted = self.pending
+            covered = self.transport.device_time_ns - start
+            if covered + 40 < wanted:
+                self.short.append((wanted, covered))
+            self.pending = None
+
+    def wait(self, seconds):
+        self.settle()
+        self.waits += 1
+        before = self.transport.device_time_ns
+        self.pending = (before, seconds * 1e9)
+        self._wait(seconds)
+        if self.transport.device_time_ns != before:
+            self.settle()
+
+    def receive(self, count, what):
+        data = self._receive(count, what)
+        self.settle()
+        return data
+
+    def problems(self):
+        self.settle()
+        if not self.short:
+            return []
+        wanted, covered = max(self.short, key=lambda pair: pair[0] - pair[1])
+        return [f"waits in device time: {len(self.short)} of {self.waits} waits covered less than they asked, "
+                f"a wait of {wanted / 1000:g} us covered {covered / 1000:g} us"]
+
+
+def relock_readings(device, relocks=16, limit=2e-3):
+    """Arrival readings of every port over relocks, interface specification
+    section 8.3, step 3, taken again by the harness"""
+    readings = [set() for _ in range(4)]
+    for port in range(4):
+        for _ in range(relocks):
+            device.write("SOFT_RESET", 1 << port)
+            device.write("SOFT_RESET", 0)
+            waited = 0.0
+            while True:
+                status = device.read("STATUS")
+                if status >> (4 + port) & 1 and status >> (8 + port) & 1:
+                    break
+                if waited >= limit:
+                    raise RuntimeError(f"port {port} not locked and enabled {limit * 1e6:g} us after a relock")
+                device.wait(10e-6)
+                waited += 10e-6
+            value = device.read(f"RX_RELEASE[{port}]")
+            if value >> 17 & 1:
+                readings[port].add(value >> 8 & 7)
+    return readings
+
+
+def case_bringup(binary, work, plusargs, host_time=False, training=True):
+    """Full bring-up, then the independent checks. With host_time every wait
+    of the package is a sleep of the host, the planted fault of a transport
+    that does not wait in device time."""
+    work.mkdir(parents=True, exist_ok=True)
+    log = work / "sim.log"
+    transport = SimTransport(binary, plusargs=plusargs, log=log)
+    device = Device(transport)
+    real_wait, real_receive = transport.wait, transport.receive
+    if host_time:
+        transport.wait = time.sleep
+    audit = WaitAudit(transport)
+    problems, constants, readings = [], None, None
+    try:
+        try:
+            constants = procedures.bringup(device, board="testbench", image="1.2", training=training,
+                                           report=lambda line: None)
+        finally:
+            problems += audit.problems()
+            transport.wait, transport.receive = real_wait, real_receive
+        (work / "constants.txt").write_text(constants.text())
+        errors = lane_errors(device)
+        problems += settled(device, stored_constants(constants.text()))
+        after = lane_errors(device)
+        problems += [f"RX_LANE_ERRORS[{k}] {errors[k]} then {after[k]}" for k in range(8) if errors[k] or after[k]]
+
+        # Equal latency by the specification's rule on readings taken afresh
+        readings = relock_readings(device)
+        rule = release_rule.choose([sorted(r) for r in readings])
+        if [tuple(x) for x in rule] != [tuple(x) for x in constants.release]:
+            problems.append(f"releases {constants.release}, the rule gives {rule} for readings {readings}")
+        problems += settled(device, stored_constants(constants.text()))
+        transport.finish()
+    except Exception as error:
+        problems.append(f"{type(error).__name__}: {error}")
+        transport.close()
+    offset = constants.phase_offset if constants else 0
+    return problems, (f"PLL A {procedures.signed16(offset & 0xFFFF)}, PLL B {procedures.signed16(offset >> 16)} "
+                      f"steps, releases {constants.release if constants else None}, readings {readings}")
+
+
+# ============================================================================
+# Runner
+# ============================================================================
+
+def run_case(name, expect, action):
+    """pass: no problem. fail:TEXT, a planted fault: a problem containing TEXT.
+    miss:TEXT, a listed miss: passes while TEXT is reported or the case passes
+    outright, and fails on any other problem."""
+    start = time.monotonic()
+    try:
+        problems, detail = action()
+    except Exception as error:
+        problems, detail = [f"{type(error).__name__}: {error}"], ""
+        traceback.print_exc(file=sys.stderr)
+    seconds = time.monotonic() - start
+    kind, _, pattern = expect.partition(":")
+    seen = [p for p in problems if pattern in p]
+    if kind == "pass":
+        passed = not problems
+        head = detail if passed else problems[0]
+        rest = problems[1:8]
+    elif kind == "fail":
+        passed = bool(seen)
+        head = f"reported as expected: {seen[0]}" if passed else f"{pattern!r} not reported"
+        rest = [p for p in problems if p not in seen[:1]][:8]
+        if passed and not rest:
+            rest = ["no other check failed"]
+    else:
+        passed = not problems or bool(seen)
+        head = (f"listed miss: {seen[0]}" if seen else "listed miss not seen, the case passes") if passed \
+            else problems[0]
+        rest = [p for p in problems if pattern not in p and p != head][:8]
+    lines = [f"{'PASS' if passed else 'FAIL'}  {name}  {seconds:.0f} s  {head}"] + [f"      {p}" for p in rest]
+    print("\n".join(lines), flush=True)
+    return passed
+
+
+def cases(binary, work, selected):
+    """(set, name, expectation, action) of every case, each in its own folder.
+    The restore case waits for the arrival set's latency, which the reference
+    row measures beside it."""
+    arrival_set = concurrent.futures.Future()
+
+    def reference_row():
+        try:
+            arrival_set.set_result(reference_latency(binary, work / "reference"))
+        except Exception as error:
+            arrival_set.set_exception(error)
+            raise
+        latency, readings = arrival_set.result()
+        return [], f"arrival set latency {latency.get(0, 0):.3f} ns on input 0, readings {readings}"
+
+    table = [
+        ("ci", "reference_arrival_35", "pass", reference_row),
+        ("ci", "restore_arrival_35", "miss:resets in the run, the comparison needs none",
+         lambda: case_restore(binary, work / "restore_arrival_35", wanted=arrival_set)),
+        ("ci", "cli_load_switch", "pass", lambda: case_cli_load_switch(binary, work / "cli_load_switch")),
+        ("ci", "api_load_switch", "pass", lambda: case_api_load_switch(binary, work / "api_load_switch")),
+        ("ci", "api_load_switch_k10", "miss:no first nonzero sample",
+         lambda: case_api_load_switch(binary, work / "api_load_switch_k10", "host_rician_k10")),
+        ("ci", "registers", "pass", lambda: case_registers(binary, work / "registers")),
+        ("ci", "cli_restore", "pass", lambda: case_cli_restore(binary, work / "cli_restore")),
+        ("planted", "planted_word", "fail:written 0x",
+         lambda: case_api_load_switch(binary, work / "planted_word", plant_word=0x105)),
+        ("planted", "planted_expected", "fail:output 0: 1 mismatches",
+         lambda: case_cli_load_switch(binary, work / "planted_expected", ["+corrupt_expected=40"])),
+        ("planted", "planted_registers_host_time", "fail:UPDATE_COUNT advanced",
+         lambda: case_registers(binary, work / "planted_registers_host_time", host_time=True)),
+        ("planted", "planted_cli_unstepped", "fail:TX_ANCHOR_FAULT",
+         lambda: case_cli_restore(binary, work / "planted_cli_unstepped", "host_constants_unstepped.txt")),
+        ("planted", "planted_no_restore", "fail:PHASE_OFFSET 0x00000000, stored 0x0000fff7",
+         lambda: case_restore(binary, work / "planted_no_restore", skip_restore=True)),
+        ("planted", "planted_unstepped", "fail:ANCHOR_FAULT",
+         lambda: case_restore(binary, work / "planted_unstepped", "host_constants_unstepped.txt")),
+    ]
+    for name, insertion, arrivals, skews in BRINGUP:
+        plusargs = KEEPOUT + [f"+tx_insertion_ps={insertion}", f"+dp_insertion_ps={insertion}"]
+        plusargs += [f"+arrival{i}={a}" for i, a in enumerate(arrivals)] + skews.split()
+        table.append(("bringup", name, "miss:bringup: training: ",
+                      lambda p=plusargs, n=name: case_bringup(binary, work / n, p)))
+        table.append(("bringup", name + "_untrained", "pass",
+                      lambda p=plusargs, n=name: case_bringup(binary, work / (n + "_untrained"), p, training=False)))
+    table.append(("bringup", "planted_host_time", "fail:ANCHOR_FAULT",
+                  lambda: case_bringup(binary, work / "planted_host_time", PLANTED_HOST_TIME, host_time=True,
+                                       training=False)))
+    chosen = [row for row in table if row[0] in selected or row[1] in selected]
+    if any(row[1] == "restore_arrival_35" for row in chosen) and not any(row[1] == "reference_arrival_35"
+                                                                          for row in chosen):
+        chosen.insert(0, table[0])
+    return chosen
+
+
+def main():
+    global CLI
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--binary", required=True)
+    parser.add_argument("--cli", required=True, help="command that runs wobbegong")
+    parser.add_argument("--work", required=True)
+    parser.add_argument("--set", action="append", required=True, dest="sets", help="set or case name")
+    parser.add_argument("--jobs", type=int, default=3)
+    args = parser.parse_args()
+
+    CLI = shlex.split(args.cli)
+    binary = pathlib.Path(args.binary).resolve()
+    work = pathlib.Path(args.work).resolve()
+    work.mkdir(parents=True, exist_ok=True)
+    selected = cases(binary, work, set(args.sets))
+    failed = 0
+    if not binary.is_file():
+        print(f"FAIL  testbench binary {binary} missing")
+        failed = 1
+    elif not selected:
+        print(f"FAIL  no cases in {', '.join(args.sets)}")
+        failed = 1
+    else:
+        with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
+            futures = [pool.submit(run_case, name, expect, action) for _, name, expect, action in selected]
+            failed = sum(not f.result() for f in futures)
+    passed = len(selected) - failed if selected and binary.is_file() else 0
+    print(f"{passed} passed, {failed} failed")
+    return 1 if failed else 0
+
+
+CLI = []
+
+if __name__ == "__main__":
+    sys.exit(main())
