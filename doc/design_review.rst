@@ -442,6 +442,25 @@ findings are below.
        (``tests/cases/rayleigh_digests.txt``), model tests of the draw index
        and of distinct draws over 32 seeds, every release 1.0 top-level case
        with L = 0
+   * - R14
+     - A retrain that finds the frame transition on the other side of step
+       64 moves the frame point by about a bit (14 to 113). A data-lane
+       result stored as an offset from the frame point is then clamped
+       inside the old eye, and the lane is read one bit off with the port
+       locked and no flag.
+     - serious
+     - Each data lane keeps its skew against the frame lane's transition in
+       half steps, whole bits included (RX_SKEW). Every training places the
+       lane from the new transition plus that skew, with the point in 0 to
+       127 and the bit offset (-1 to +2) that go with the sum, and a
+       training that cannot place a lane does not lock and counts
+       RX_PLACE_FAILURES (specification sections 15.6 and 15.7).
+     - top-level ``lanes_frame_move_down`` and ``lanes_frame_move_up``
+       (frame point 14 to 113 and back, lanes at both ends of the trained
+       skew limit, bit-exact with no host action) and
+       ``lanes_frame_move_short`` in CI; a build with the old frame centre
+       kept after the relock fails ``lanes_frame_move_down`` (test plan,
+       section 4.9)
    * - R15
      - Schedule A reads two complex L words (72 bits) a cycle, but the L
        memory must stay true dual-port for the host's read-back, with 18
@@ -463,6 +482,22 @@ findings are below.
        of sums is held in flip-flops (specification section 12.4).
      - estimate table and measured growth table (``runs/ooc_coef/``,
        section 7)
+   * - R17
+     - With lane I one bit late and the fixed word 0xAAAA, offsets of -1
+       and +1 match equally, and a stored -1 leaves I two bits off in
+       traffic. With 0x0000 the scan finds no transition and training never
+       ends.
+     - medium
+     - Only the ramp or a fixed word unequal to each of its fifteen
+       rotations (``word[15:8] != word[7:0]``) trains. Any other word is
+       refused with RX_PATTERN.REFUSED and STICKY.PATTERN_REFUSED, the port
+       stays in pattern mode and counts errors only (specification section
+       15.5).
+     - ``lanes_refused`` (0xAAAA and 0x0000 refused and flagged, no lock
+       change); ``lanes_ramp_a``, ``lanes_ramp_b``, ``lanes_word_a``,
+       ``lanes_word_b``, ``lanes_ramp_plus2`` and ``lanes_word_plus2``
+       (each data lane at -1, +1 and +2 bit times, trained from the ramp and
+       from a trainable word, bit-exact after training)
 
 5 Budgets Found to Hold
 =======================
