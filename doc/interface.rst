@@ -774,8 +774,10 @@ together.
    which also clears both RX_LANE_ERRORS of the port. After the chosen test
    time, I_LOCKED and Q_LOCKED must read 1 and both RX_LANE_ERRORS of the
    port must read 0. The ramp is not counted.
-7. Write RX_PATTERN[i] with 0, return the transmitter board to traffic and
-   wait until STATUS.ENABLED shows the port.
+7. Return the transmitter board to traffic, then write RX_PATTERN[i] with
+   0 and wait until STATUS.ENABLED shows the port. In the other order the
+   port would take pattern samples as traffic and pass them to the outputs
+   once the input is enabled.
 
 The stored skews are board constants like the release settings. After every
 power-up section 8.4 step 6 writes them back, and no pattern is needed
