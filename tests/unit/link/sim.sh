@@ -27,12 +27,15 @@ result() {
   grep -E '^[0-9]+ passed, [0-9]+ failed$' "$1" || echo "0 passed, 1 failed"
 }
 
-# Self-test: a dropped input sample and a dropped output sample must each fail
+# Self-test: a dropped input sample, a dropped output sample and a stored
+# skew checked against the wrong sign must each fail
 if [ "$mode" = self-test ]; then
-  "$out/obj/tb_link" +phase=600 +skip_at_us=3 > "$out/skip.log" 2>&1 || true
-  "$out/obj/tb_link" +phase=600 +drop_at_us=3 > "$out/drop.log" 2>&1 || true
+  "$out/obj/tb_link" +phase=600 +skip_at_us=3 > "$out/skip.log" 2>&1 &
+  "$out/obj/tb_link" +phase=600 +drop_at_us=3 > "$out/drop.log" 2>&1 &
+  "$out/obj/tb_link" +phase=600 +training +expect_sign=-1 > "$out/skew.log" 2>&1 &
+  wait || true
   status=0
-  for case in skip drop; do
+  for case in skip drop skew; do
     line=$(result "$out/$case.log")
     echo "$case: $line"
     grep -E '^FAIL' "$out/$case.log" | head -n 4
@@ -41,17 +44,31 @@ if [ "$mode" = self-test ]; then
   exit $status
 fi
 
+# Data-lane training runs at two phases only, and those runs start first
+# because they last about twice as long as the others
 phases=${LINK_PHASES:-"0 250 500 750 1000 1250 1500 1750 2000 2250"}
-echo $phases | tr ' ' '\n' | xargs -P "$jobs" -I{} sh -c \
-  '"$1/obj/tb_link" +phase={} +prims_seed=$(({} + 7)) > "$1/phase{}.log" 2>&1 || true' _ "$out"
+training=${LINK_TRAINING_PHASES:-"500 1750"}
+for phase in $phases; do
+  echo " $training " | grep -q " $phase " && echo "$phase +training"
+done > "$out/runs" || true
+for phase in $phases; do
+  echo " $training " | grep -q " $phase " || echo "$phase"
+done >> "$out/runs"
+xargs -P "$jobs" -L 1 sh -c \
+  '"$1/obj/tb_link" +phase=$2 +prims_seed=$(($2 + 7)) ${3:-} > "$1/phase$2.log" 2>&1 || true' _ "$out" \
+  < "$out/runs"
 
 passed=0
 failed=0
+missed=0
 for phase in $phases; do
   line=$(result "$out/phase$phase.log")
-  echo "phase $phase ps: $line"
+  misses=$(grep -c '^MISS:' "$out/phase$phase.log" || true)
+  echo "phase $phase ps: $line, $misses listed misses"
+  grep '^MISS:' "$out/phase$phase.log" || true
   passed=$((passed + $(echo "$line" | cut -d' ' -f1)))
   failed=$((failed + $(echo "$line" | cut -d' ' -f3)))
+  missed=$((missed + misses))
 done
-echo "$passed passed, $failed failed"
+echo "$passed passed, $failed failed, $missed listed misses"
 [ "$failed" -eq 0 ]

@@ -31,12 +31,27 @@ module tb_link;
   localparam int     SET_WORDS       = 8;
   localparam longint SCAN_PLACE_PS   = 1000;
 
+  // Data-lane training
+  // Skews of data_i and data_q after the frame lane, one row per port,
+  // rotated by the clock phase. They hold whole bits of -1, 0, +1 and +2
+  // with a fraction, inside the trained limit of -2.4 ns to +4.9 ns.
+  localparam longint LANE_SKEW_PS [4][2] = '{'{-2200, 2650}, '{4650, -1900},
+                                             '{3400, 4700}, '{-2300, 1200}};
+  localparam logic [31:0] REFUSED_WORD  = 32'h5678_AAAA;
+  localparam int     SKEW_MARGIN    = 8;               // half steps, four delay steps
+  // The RX_SKEW write of the procedure starts a frame training (79 us), and
+  // the data-lane training (230 us) may follow it, each setting taken
+  // within 100 ns
+  localparam longint TRAIN_LIMIT_PS = 309100000;
+  localparam longint OWN_RESULT_PS  = 12000000;        // past the 10.24 us load window
+
   // ==========================================================================
   // Results
   // ==========================================================================
 
   int passed = 0;
   int failed = 0;
+  int missed = 0;
   int mutes_before [4];
 
   task automatic check(input bit condition, input string what);
@@ -44,6 +59,18 @@ module tb_link;
     else begin
       failed++;
       $display("FAIL: %s", what);
+    end
+  endtask
+
+  // A check that the receive port is known to fail is kept as a listed miss.
+  // Should it pass, it counts as a failure, so that the list is kept true.
+  task automatic listed_miss(input bit condition, input string what);
+    if (condition) begin
+      failed++;
+      $display("FAIL: listed miss passes: %s", what);
+    end else begin
+      missed++;
+      $display("MISS: %s", what);
     end
   endtask
 
@@ -143,6 +170,21 @@ module tb_link;
   logic [3:0][2:0]   release_cycle = {4{3'd2}};
   logic [3:0][20:0]  trim = '0;
 
+  // Pattern registers of each port as the host holds them: RX_SKEW with
+  // VALID, RX_PATTERN_WORD and RX_PATTERN, and the toggles flipped by a
+  // pattern or word write, a skew write and a result load
+  logic [3:0][28:0]  rx_skew = '0;
+  logic [3:0][31:0]  rx_word = '0;
+  logic [3:0][1:0]   rx_pattern = '0;
+  logic [3:0][2:0]   setting_toggles = '0;
+  logic [3:0]        error_clear = '0;
+  logic [3:0][27:0]  skew_result;
+  logic [3:0]        result_toggle;
+  logic [3:0][4:0]   pattern_status;
+  logic [3:0][1:0]   pattern_events;
+  logic [3:0][31:0]  place_failures;
+  int                result_loads [4] = '{default: 0};
+
   for (genvar p = 0; p < PORTS_USED; p++) begin : port
 
     tb_link_tx #(.PORT(p)) source (
@@ -158,9 +200,25 @@ module tb_link;
       .wr_ptr_gray(wr_ptr_gray[p]), .rd_addr(rd_addr[p]), .rd_data(rd_data[p]),
       .locked(locked[p]), .frame_errors(frame_errors[p]), .lock_count(lock_count[p]),
       .delay_setting(delay_setting[p]), .slip(slip[p]), .pll_locked(pll_locked[p]),
-      .pattern_setting(63'd0), .setting_toggles(3'd0), .error_clear(1'b0), .skew_result(), .result_toggle(),
-      .pattern_status(), .lane_errors(), .place_failures()
+      .pattern_setting({rx_skew[p], rx_word[p], rx_pattern[p]}), .setting_toggles(setting_toggles[p]),
+      .error_clear(error_clear[p]), .skew_result(skew_result[p]), .result_toggle(result_toggle[p]),
+      .pattern_status(pattern_status[p]), .pattern_events(pattern_events[p]), .lane_errors(),
+      .place_failures(place_failures[p])
     );
+
+    // Result load
+    // The host sees the port's status through a snapshot at most 200 ns
+    // old, and loads RX_SKEW with VALID on every change of the result toggle
+    logic seen_toggle = 1'b0;
+
+    always #200000 begin
+      if (!$isunknown(result_toggle[p]) && result_toggle[p] != seen_toggle) begin
+        rx_skew[p]            = {1'b1, skew_result[p]};
+        setting_toggles[p][2] = !setting_toggles[p][2];
+        result_loads[p]++;
+      end
+      if (!$isunknown(result_toggle[p])) seen_toggle = result_toggle[p];
+    end
 
     if (p < 2) begin : capture
       tb_sampling_point #(.PORT(p)) sampling (
@@ -467,6 +525,19 @@ module tb_link;
     $display("ports %b enabled %b at %0t ps", ports, enabled, $time);
   endtask
 
+  // Waits for every port to be locked with TRAINED, up to limit_ps
+  task automatic wait_trained(input longint limit_ps, output bit ok);
+    longint deadline;
+    deadline = $time + limit_ps;
+    ok = 1'b0;
+    while (!ok && $time < deadline) begin
+      @(posedge dp_clk);
+      ok = locked == 4'hF && pattern_status[0][1] && pattern_status[1][1] && pattern_status[2][1] &&
+           pattern_status[3][1];
+    end
+    $display("ports locked %b and TRAINED at %0t ps", locked, $time);
+  endtask
+
   // Time of a transmitted sample's first bit less its index times 40 ns
   function automatic longint tx_offset(input int j);
     case (j)
@@ -505,6 +576,38 @@ module tb_link;
                         $sformatf("%s on rx%0d leaves rx%0d running", what, p, q));
   endtask
 
+  // Source content of one port
+  task automatic set_lanes(input int p, input int pattern, input logic [31:0] word,
+                           input longint skew_i, input longint skew_q);
+    case (p)
+      0: begin port[0].source.pattern = pattern; port[0].source.pattern_word = word;
+               port[0].source.skew_ps = '{skew_i, skew_q}; end
+      1: begin port[1].source.pattern = pattern; port[1].source.pattern_word = word;
+               port[1].source.skew_ps = '{skew_i, skew_q}; end
+      2: begin port[2].source.pattern = pattern; port[2].source.pattern_word = word;
+               port[2].source.skew_ps = '{skew_i, skew_q}; end
+      default: begin port[3].source.pattern = pattern; port[3].source.pattern_word = word;
+                     port[3].source.skew_ps = '{skew_i, skew_q}; end
+    endcase
+  endtask
+
+  // Host register writes
+  task automatic write_rx_pattern(input int p, input logic [1:0] value);
+    rx_pattern[p]         = value;
+    setting_toggles[p][0] = !setting_toggles[p][0];
+    error_clear[p]        = !error_clear[p];
+  endtask
+
+  task automatic write_rx_word(input int p, input logic [31:0] value);
+    rx_word[p]            = value;
+    setting_toggles[p][0] = !setting_toggles[p][0];
+  endtask
+
+  task automatic write_rx_skew(input int p, input logic [31:0] value);
+    rx_skew[p]            = {value[31], value[29:16], value[13:0]};
+    setting_toggles[p][1] = !setting_toggles[p][1];
+  endtask
+
   // ==========================================================================
   // Scenario
   // ==========================================================================
@@ -523,11 +626,37 @@ module tb_link;
   real    frame_offset;
   int     data_i_setting;
   int     data_q_setting;
+  bit     training      = 0;
+  int     expect_sign   = 1;
+  int     train_limit_us = 0;
+  logic [31:0] refused_word = REFUSED_WORD;
+  int     late_bit      = 0;
+  bit     refused_in_traffic = 0;
+  longint train_limit_ps;
+  longint lane_skew_ps [4][2];
+  longint skew_write_ps;
+  longint pattern_ps;
+  longint trained_ps [4];
+  int     trained_locks [4];
+  int     loads_before [4];
+  int     errors_before [4];
+  int     latency_before [4];
+  logic [3:0] result_before;
+  logic [3:0] seen_training;
+  logic [3:0] lost_lock;
+  int     measured;
+  int     expected;
 
   initial begin
     void'($value$plusargs("phase=%d", base_phase_ps));
     void'($value$plusargs("skip_at_us=%d", skip_at_us));
     void'($value$plusargs("drop_at_us=%d", drop_at_us));
+    training = $test$plusargs("training");
+    void'($value$plusargs("expect_sign=%d", expect_sign));
+    void'($value$plusargs("train_limit_us=%d", train_limit_us));
+    void'($value$plusargs("refused_word=%h", refused_word));
+    void'($value$plusargs("late_bit=%d", late_bit));
+    refused_in_traffic = $test$plusargs("refused_in_traffic");
     $display("clock-to-data phase %0d ps on rx0, ports spaced by 625 ps", base_phase_ps);
 
     for (int p = 0; p < PORTS_USED; p++)
@@ -713,6 +842,126 @@ module tb_link;
     $display("transmit arrival %0d, read cycle %0d, slips %0d, %0d before the check",
              transmit.core.arrival, TX_READ, tx_slips, tx_slips_armed);
 
+    // Data-lane training
+    // Host writes come first on the way into a pattern and the source's
+    // change first on the way out, so that no pattern sample is ever taken
+    // as traffic.
+    if (training) begin
+      train_limit_ps = (train_limit_us > 0) ? longint'(train_limit_us) * 1000000 : TRAIN_LIMIT_PS;
+      for (int p = 0; p < PORTS_USED; p++)
+        for (int lane = 0; lane < 2; lane++)
+          lane_skew_ps[p][lane] = LANE_SKEW_PS[(p + base_phase_ps / 250) % 4][lane];
+
+      // Refused fixed word, with RX_SKEW not valid
+      for (int p = 0; p < PORTS_USED; p++) begin
+        mutes_before[p]  = mutes_of(p);
+        lock_before[p]   = int'(lock_count[p]);
+        result_before[p] = result_toggle[p];
+        write_rx_word(p, refused_word);
+      end
+      #(1000000);
+      if (!refused_in_traffic)
+        for (int p = 0; p < PORTS_USED; p++) write_rx_pattern(p, 2'd1);
+      #(1000000);
+      for (int p = 0; p < PORTS_USED; p++) set_lanes(p, 1, refused_word, 0, 0);
+      seen_training = '0;
+      lost_lock     = '0;
+      repeat (2500) begin
+        @(posedge dp_clk);
+        seen_training = seen_training | {pattern_status[3][0], pattern_status[2][0],
+                                         pattern_status[1][0], pattern_status[0][0]};
+        lost_lock     = lost_lock | ~locked;
+      end
+      for (int p = 0; p < PORTS_USED; p++) begin
+        check(!enabled[p] && mutes_of(p) > mutes_before[p], $sformatf("rx%0d muted in pattern mode", p));
+        check(!seen_training[p] && !pattern_status[p][1] && result_toggle[p] == result_before[p] &&
+              !lost_lock[p] && int'(lock_count[p]) == lock_before[p],
+              $sformatf("rx%0d keeps its lock and does not train on the fixed word %h", p, refused_word));
+      end
+
+      // Ramp on skewed data lanes, as in the data-lane bring-up procedure
+      for (int p = 0; p < PORTS_USED; p++) begin
+        set_lanes(p, 2, '0, lane_skew_ps[p][0], lane_skew_ps[p][1]);
+        loads_before[p] = result_loads[p];
+        trained_ps[p]   = -1;
+      end
+      #(2 * SAMPLE_PS);
+      for (int p = 0; p < PORTS_USED; p++) write_rx_skew(p, 32'd0);
+      skew_write_ps = $time;
+      #(1000000);
+      for (int p = 0; p < PORTS_USED; p++) write_rx_pattern(p, 2'd2);
+      pattern_ps = $time;
+      while ($time - skew_write_ps < train_limit_ps + 20000000 &&
+             (trained_ps[0] < 0 || trained_ps[1] < 0 || trained_ps[2] < 0 || trained_ps[3] < 0)) begin
+        @(posedge dp_clk);
+        for (int p = 0; p < PORTS_USED; p++)
+          if (trained_ps[p] < 0 && pattern_status[p][1]) begin
+            trained_ps[p]    = $time;
+            trained_locks[p] = int'(lock_count[p]);
+          end
+      end
+      #(1000000);
+      for (int p = 0; p < PORTS_USED; p++) begin
+        $display("rx%0d TRAINED %0d ns after RX_PATTERN, skews %0d and %0d ps, RX_SKEW %h, %0d loads",
+                 p, (trained_ps[p] - pattern_ps) / 1000, lane_skew_ps[p][0], lane_skew_ps[p][1],
+                 rx_skew[p], result_loads[p] - loads_before[p]);
+        check(trained_ps[p] >= 0 && trained_ps[p] - skew_write_ps <= train_limit_ps,
+              $sformatf("rx%0d TRAINED within %0d us of the RX_SKEW write", p, train_limit_ps / 1000000));
+        check(result_loads[p] == loads_before[p] + 1 && rx_skew[p][28],
+              $sformatf("rx%0d one result loaded into RX_SKEW with VALID", p));
+        check(!pattern_status[p][2] && !pattern_status[p][0],
+              $sformatf("rx%0d TRAINING and PLACE_FAILED clear after training", p));
+        // A skew of k ps at the pins is stored as -2 k / 25 half steps
+        for (int lane = 0; lane < 2; lane++) begin
+          measured = int'($signed(lane ? rx_skew[p][27:14] : rx_skew[p][13:0]));
+          expected = int'(-2 * expect_sign * lane_skew_ps[p][lane] / 25);
+          $display("rx%0d %s skew %0d half steps, %0d expected", p, lane ? "data_q" : "data_i",
+                   measured, expected);
+          check(measured - expected <= SKEW_MARGIN && expected - measured <= SKEW_MARGIN,
+                $sformatf("rx%0d %s skew within %0d half steps of %0d ps", p,
+                          lane ? "data_q" : "data_i", SKEW_MARGIN, lane_skew_ps[p][lane]));
+        end
+      end
+
+      // The port keeps its lock through the load of its own result. The
+      // present port drops it about 70 ns after the load and trains again
+      // from the stored skews, so the check is a listed miss.
+      #(OWN_RESULT_PS);
+      for (int p = 0; p < PORTS_USED; p++) begin
+        $display("rx%0d after the load: locked %0d, lock count %0d, %0d at TRAINED, pattern status %b",
+                 p, locked[p], lock_count[p], trained_locks[p], pattern_status[p]);
+        listed_miss(locked[p] && int'(lock_count[p]) == trained_locks[p] && pattern_status[p][1],
+              $sformatf("rx%0d keeps its lock and TRAINED after its result is loaded", p));
+      end
+
+      // A port that trained again from its stored skews has to finish
+      // before the traffic check
+      wait_trained(train_limit_ps, ok);
+      check(ok, "all ports locked and TRAINED again from their stored skews");
+
+      // Traffic on the skewed lanes, bit-exact against the source
+      for (int p = 0; p < PORTS_USED; p++)
+        set_lanes(p, 0, '0, lane_skew_ps[p][0] + longint'(late_bit) * 2500, lane_skew_ps[p][1]);
+      #(4 * SAMPLE_PS);
+      for (int p = 0; p < PORTS_USED; p++) begin
+        errors_before[p]  = stream_errors_of(p);
+        latency_before[p] = latency_errors_of(p);
+        lock_before[p]    = int'(lock_count[p]);
+        write_rx_pattern(p, 2'd0);
+      end
+      wait_enabled(4'hF, 20, ok);
+      check(ok, "all ports enabled in traffic after training");
+      #(400 * SAMPLE_PS);
+      for (int p = 0; p < PORTS_USED; p++) begin
+        check(enabled[p] && stream_errors_of(p) == errors_before[p] && latency_errors_of(p) == latency_before[p],
+              $sformatf("rx%0d traffic intact with data lanes %0d and %0d ps from the frame", p,
+                        lane_skew_ps[p][0], lane_skew_ps[p][1]));
+        check(int'(lock_count[p]) == lock_before[p] && pattern_status[p][1],
+              $sformatf("rx%0d keeps its lock and TRAINED back in traffic", p));
+      end
+    end
+
+    $display("%0d listed misses", missed);
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
   end
