@@ -1473,9 +1473,10 @@ builds side by side (about 45 s), and fails unless the trained delays, bit
 slips, arrivals and sampling points of the two logs are identical.
 ``make check-agreement-tool``, in CI, shows that the comparison rejects two
 logs that trained the ports differently. ``make link-unit`` runs in CI and
-in the release (about 95 s with four jobs). It holds the link lint, the
+in the release (about 125 s with four jobs). It holds the link lint, the
 primitive model checks in Verilator and Icarus, the link unit bench at ten
-clock phases and the planted faults of the lint and the bench.
+clock phases, two of them with the data-lane training, and the planted
+faults of the lint and the bench.
 
 The link unit bench also times every step of each port's frame-lane
 training scan at the frame lane's DELAYF. A step must last 52 word cycles
@@ -1490,6 +1491,99 @@ cycles, the check failed on all four ports at all ten phases (``890 passed,
 to the first lock against 51 to 63 us, and the bench allows 800 us, so it
 had passed the bench before. Planted fault m017 keeps the fault with the
 bench as its check.
+
+The link unit bench trains the data lanes of every port at two of its ten
+phases, 500 and 1,750 ps on port 0 (``LINK_TRAINING_PHASES``), because a
+training run lasts 520 to 560 us of simulated time against 330 us. Those two
+runs start first, so that the other eight fill the remaining jobs. The
+bench's source sends the ramp or a fixed word on the data lanes, each lane
+skewed after the frame lane by whole bits and a fraction, and the bench
+drives each port's RX_PATTERN, RX_PATTERN_WORD and RX_SKEW inputs and their
+three toggles as the host registers do. The host's load of RX_SKEW with
+VALID follows every change of the port's result toggle within 200 ns. The
+skews of each port are one row of the table below, rotated by the phase
+(row (i + phase / 250) mod 4 for port i). A skew of k ps is stored as
+-2k / 25 half steps.
+
+=====  ============  ============  ===================
+Row    data_i (ps)   data_q (ps)   stored (half steps)
+=====  ============  ============  ===================
+0      -2,200        +2,650        +176, -212
+1      +4,650        -1,900        -372, +152
+2      +3,400        +4,700        -272, -376
+3      -2,300        +1,200        +184, -96
+=====  ============  ============  ===================
+
+The training sequence and its checks are listed below, each made on every
+port.
+
+=================================  ===================================================================
+Step                               Check
+=================================  ===================================================================
+RX_PATTERN_WORD 0x5678AAAA, then   input muted; for 20 us the port keeps its lock count, TRAINING and
+RX_PATTERN 1, RX_SKEW not valid    TRAINED stay clear and no result is sent
+RX_SKEW 0, then RX_PATTERN 2       TRAINED within 309.1 us of the RX_SKEW write (its frame training of
+1 us later, ramp on skewed lanes   79 us, the data-lane training of 230 us and the 100 ns handover);
+                                   one result loaded with VALID; TRAINING and PLACE_FAILED clear; each
+                                   lane's stored skew within 8 half steps (four delay steps) of the
+                                   injected skew
+12 us after TRAINED                the port keeps its lock and TRAINED through the load of its own
+                                   result (listed miss)
+after the load                     every port locked with TRAINED, within 309.1 us
+source back to traffic, then       every port enabled within 20 us; over 400 samples no stream or
+RX_PATTERN 0                       latency error, so every sample matches the source's index and its
+                                   data_q value bit for bit; lock count unchanged and TRAINED set
+=================================  ===================================================================
+
+REFUSED is formed in the host registers from RX_PATTERN and
+RX_PATTERN_WORD and is not an output of the port, so the link unit bench
+shows only that the port does not train on the refused word. The
+top-level case lanes_refused reads the bit and PATTERN_REFUSED.
+
+On commit f2130c4 ``make link-unit`` passed with ``1006 passed, 0 failed,
+8 listed misses`` over the ten phases, against 930 checks before. From an
+empty build folder with four jobs it took 127 s against 123 s on the
+commit before it, on a machine shared with other work (load average 14 on
+15 cores), and a single training run took about 22 s against 16 s. Each training phase adds 38 checks and the 4 listed
+misses. The ports set TRAINED 78 to 150 us after the RX_PATTERN write, and
+the largest error of a stored skew was 8 half steps (port 3 at 500 ps,
+data_q +160 against +152).
+
+The listed miss is the load of the port's own result. About 70 ns after
+RX_SKEW takes the result, each port drops its lock and trains again from
+the stored skews, where the functional specification, section 15.7, keeps
+the lock for 10.24 us after the result. The bench waits for that second training
+before the traffic check. A listed miss that passes fails the run.
+
+Each new check was seen to fail once on a bad input on commit f2130c4.
+The planted fault that expects the skews with the wrong sign runs in
+``make link-selftest`` at 600 ps, and the others were run once by hand at
+500 ps. They are
+listed below.
+
+==========================  ===============================================  ====================
+Plusarg                     Check that failed                                Result
+==========================  ===============================================  ====================
+``+expect_sign=-1``         stored skew, every lane of every port            123 passed, 8 failed
+``+refused_word=56781234``  keeps its lock and does not train, every port    126 passed, 5 failed
+``+train_limit_us=50``      TRAINED time, result loaded, TRAINING clear,     106 passed, 25 failed
+                            skews, second training, enable and lock in
+                            traffic
+``+late_bit=1``             traffic intact (data_i one bit late), every      127 passed, 4 failed
+                            port
+``+refused_in_traffic``     muted in pattern mode, every port                127 passed, 4 failed
+==========================  ===============================================  ====================
+
+The margin of 8 half steps is not assured by the bench's source. Its
+clock wanders by up to 120 ps peak to peak against the data over 30 us,
+and the frame scan and the two data-lane scans that follow it take up to
+200 us, so the frame and data transitions can be measured at wander
+offsets up to 4.8 delay steps apart. In the ``+refused_word`` run, where the ramp training follows
+an earlier training, port 3 stored data_q at +139 against +152, and a run
+at 1,750 ps with a wander of 50 ps (100 ps peak to peak, the jitter limit
+of the functional specification, section 15.4) stored port 1's data_i at
++185 against +176. Both are off by more than the four delay steps that the
+trained skew limit keeps for the error of the measured transitions.
 
 ``tests/top/run_top.py`` reads the cases from ``tests/top/top_cases.txt``,
 writes one log per case into ``build/tb/logs/``, prints the latency and
