@@ -1558,7 +1558,8 @@ before the traffic check. A listed miss that passes fails the run.
 Each new check was seen to fail once on a bad input on commit f2130c4.
 The planted fault that expects the skews with the wrong sign runs in
 ``make link-selftest`` at 600 ps, and the others were run once by hand at
-500 ps. They are
+500 ps. Each planted fault of the bench must now fail on its own check,
+so a crash or a time-out of a faulted run fails the self-test. They are
 listed below.
 
 ==========================  ===============================================  ====================

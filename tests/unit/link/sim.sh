@@ -34,12 +34,15 @@ if [ "$mode" = self-test ]; then
   "$out/obj/tb_link" +phase=600 +drop_at_us=3 > "$out/drop.log" 2>&1 &
   "$out/obj/tb_link" +phase=600 +training +expect_sign=-1 > "$out/skew.log" 2>&1 &
   wait || true
+  # Each case must fail on its own check, not on a crash or a time-out
   status=0
-  for case in skip drop skew; do
-    line=$(result "$out/$case.log")
-    echo "$case: $line"
-    grep -E '^FAIL' "$out/$case.log" | head -n 4
+  for case in "skip:stream intact" "drop:transmit samples intact" "skew:skew within"; do
+    name=${case%%:*}
+    line=$(result "$out/$name.log")
+    echo "$name: $line"
+    grep -E '^FAIL' "$out/$name.log" | head -n 4
     [ "$(echo "$line" | cut -d' ' -f3)" -gt 0 ] || status=1
+    grep -q "^FAIL: .*${case#*:}" "$out/$name.log" || status=1
   done
   exit $status
 fi
