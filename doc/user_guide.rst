@@ -103,7 +103,7 @@ Command                                                         Action
 ``wobbegong T write NAME VALUE``                                one register or field by name
 ``wobbegong T bringup -o CONSTANTS``                            board bring-up (section 5), board constants to a
                                                                 file
-``wobbegong T restore CONSTANTS``                               board constants after a power-up (section 5.5)
+``wobbegong T restore CONSTANTS``                               board constants after a power-up (section 5.6)
 ``wobbegong T pattern-test --port N --pattern P --seconds T``   bit errors of one receive port against a pattern
                                                                 over a time in device time (section 11)
 ==============================================================  ====================================================
@@ -146,15 +146,47 @@ training    every port in pattern mode, each data lane trained and its skew read
 constants   PHASE_OFFSET, R and d and RX_SKEW of every port written to the file
 ==========  ========================================================================
 
-The training step needs every input to send the pattern that ``--pattern``
-names, ``ramp`` (the default) or ``fixed`` with ``--word``, in the converter
-board's test mode. The tool asks for it on the terminal, or, with
-``--no-prompt`` and in simulation, assumes that the sender is already in the
-test mode. ``--no-training`` leaves the step out, and the constants file
+The training follows the Wobbegong FCE Interface Specification, section
+8.5. Every input first sends the pattern that ``--pattern`` names, ``ramp``
+(the default) or ``fixed`` with ``--word``, and every port is trained from
+it with RX_SKEW cleared beforehand. Every input then sends PRBS-15 for the
+lane error check, and last returns to traffic after the ports have left
+pattern mode. ``--no-training`` leaves the step out, and the constants file
 then holds no RX_SKEW lines. ``--relocks N`` sets the number of relocks of
 the release step (16 by default).
 
-5.2 Stops
+5.2 Transmitter Control
+-----------------------
+
+The transmitters sit on the converter boards, outside the emulator, so the
+tool sets their test mode through a transmitter control. The options below
+precede the command name, and ``pattern-test`` uses the same control.
+
+==================================  ==============================================================
+Option                              Transmitter control
+==================================  ==============================================================
+(none, on the board)                the operator is asked on the terminal once per change, for
+                                    every input together, and confirms with Enter
+``--transmitter-prompt``            the operator is asked, also with ``--sim``
+``--transmitter-command "CMD"``     CMD runs once per input and change, with ``{port}``,
+                                    ``{pattern}`` (``ramp``, ``fixed``, ``prbs`` or ``traffic``)
+                                    and ``{word}`` (``0x`` and eight digits) replaced, and must
+                                    exit with status 0 once the board sends the pattern
+(none, with ``--sim``)              the testbench's link sources, set through the simulation
+                                    transport (section 12)
+==================================  ==============================================================
+
+A command is split into words as the shell would split it, but no shell
+runs it, for example ``--transmitter-command "adc-board --input {port}
+--pattern {pattern}"``. Without a terminal on the board and without a
+command, the bring-up stops before its first step with ``bringup: training:
+no way to set the transmitters to a test pattern``. From Python, the
+``transmitter`` argument of ``bringup`` and ``pattern_test`` takes an object
+of ``wobbegong.transmitter`` with a method ``set(port, pattern, word)``.
+After a stop of the training the transmitters may remain in their test
+mode.
+
+5.3 Stops
 ---------
 
 The bring-up stops at the first step that fails and names it. It writes no
@@ -171,10 +203,13 @@ Message                                                              Cause
 ``bringup: releases: port 2 not locked and enabled``                 an input is not locked or not enabled
 ``bringup: releases: port 1 readings 0, 2``                          the input is not locked to the reference
 ``bringup: training: port 3 REFUSED``                                the pattern cannot train a data lane
-``bringup: training: port 0 data_q 12 lane errors``                  a lane is not placed on its bit
+``bringup: training: port 1 not trained within 1000 us``             the input does not send the pattern, or
+                                                                     sends it beyond the trained skew
+``bringup: lane errors: port 0 data_q 12 lane errors``               a lane is not placed on its bit
+``bringup: traffic: transmitter command '...' exited with 2``        the transmitter control failed
 ===================================================================  ============================================
 
-5.3 Watch windows
+5.4 Watch windows
 -----------------
 
 The windows below are waits in device time. In simulation every window
@@ -193,7 +228,7 @@ lane error check of training    10 ms           50 us
 pattern error test              as chosen       at most 50 us
 ==============================  ==============  ==============
 
-5.4 Constants file
+5.5 Constants file
 ------------------
 
 The constants file is text, one item per line, ``#`` starting a comment.
@@ -209,7 +244,7 @@ Line                    Content
 ``skew I V``            RX_SKEW of port I as read after training, VALID set
 ======================  ==================================================================
 
-5.5 Restore after power-up
+5.6 Restore after power-up
 --------------------------
 
 The PLL phases and the release settings return to the image's static values
@@ -227,7 +262,7 @@ resets and checks that the anchor faults stay clear for 10 us. It then
 writes RX_SKEW of every port and relocks the port, so that the next training
 places the data lanes from the stored skews, and last writes R and d of
 every port and checks that every input is enabled without a margin fault.
-A stop names the step as in section 5.2. A host reset keeps every constant,
+A stop names the step as in section 5.3. A host reset keeps every constant,
 and a core PLL that has lost lock needs a new bring-up.
 
 6 Channel Descriptions
@@ -461,11 +496,13 @@ section 6).
 =====================
 
 A pattern error test counts the bit errors of the data lanes of one receive
-port while its sender sends a test pattern. The port is put in pattern mode,
-which mutes it, and the tool waits until it is locked (and, for ``ramp`` and
-a trainable fixed word, trained), reads RX_LANE_ERRORS of both lanes, waits
-the chosen time in device time and reads them again. The port is returned
-to traffic at the end, also after a stop.
+port while its sender sends a test pattern. The transmitter of the port is
+set to the pattern through the transmitter control of section 5.2, and the
+port is then put in pattern mode, which mutes it. The tool waits until the
+port is locked (and, for ``ramp`` and a trainable fixed word, trained),
+reads RX_LANE_ERRORS of both lanes, waits the chosen time in device time and
+reads them again. The port and then its transmitter are returned to traffic
+at the end, also after a stop.
 
 .. code-block:: text
 
@@ -479,6 +516,20 @@ test is run after the bring-up's training. A fixed word that cannot train a
 lane is used for counting only, and the tool notes it. The test stops if the
 port does not lock within 1 ms or if the port's PLACE_FAILED bit is set.
 
+In simulation ``--inject-errors N`` makes the link source send N bit errors
+on one data lane of PRBS-15 (``--inject-lane``, ``data_i`` by default), one
+every 8 samples from the start of the count. The errors must fit in the
+first half of the window. The test then stops unless exactly N errors are
+counted on that lane and none on the other:
+
+.. code-block:: text
+
+   $ wobbegong --sim build/tb/obj/tb_top pattern-test --port 2 --pattern prbs --seconds 20e-6
+   port 2 prbs over 2e-05 s: data_i 0 errors, data_q 0 errors, 8.0e3 bits per lane
+   $ wobbegong --sim build/tb/obj/tb_top pattern-test --port 2 --pattern prbs --seconds 20e-6 --inject-errors 24
+   port 2 prbs over 2e-05 s: data_i 24 errors, data_q 0 errors, 8.0e3 bits per lane
+   24 bit errors injected on data_i
+
 12 Simulation
 =============
 
@@ -487,8 +538,17 @@ port does not lock within 1 ms or if the port's PLACE_FAILED bit is set.
 a pipe, gives it to its bridge model, and returns the reply bytes, so the
 RTL sees exactly the byte stream that the board would see. A wait is a run
 of reference-clock cycles. The testbench's transmitter models send from
-power-up, with the arrivals and impairments that ``--plusargs`` sets
-(Wobbegong FCE Top-Level Test Plan, section 1).
+power-up, with the arrivals, data-lane skews (``+skew_iN``, ``+skew_qN`` in
+ps) and impairments that ``--plusargs`` sets (Wobbegong FCE Top-Level Test
+Plan, section 1).
+
+The test mode of the transmitter models is set beside the byte stream,
+because on the board it is not behind the bridge either. The transport's
+``set_pattern(port, pattern, word)`` sets the pattern of one input
+(``traffic``, ``fixed``, ``ramp`` or ``prbs``) and returns once 16 samples
+of it have been sent, and ``inject_errors(port, lane, count, spacing)``
+sends bit errors on one data lane of PRBS-15. The bring-up and the pattern
+error test use them when no other transmitter control is given.
 
 Each ``--sim`` command starts from power-up. The testbench decodes the
 profile words that the package writes, follows every switch in the RTL, and

@@ -7,7 +7,7 @@ import itertools
 import pathlib
 import unittest
 
-from wobbegong import procedures, regmap
+from wobbegong import procedures, regmap, transmitter
 from wobbegong.device import Device, DeviceError
 from wobbegong.transport import Transport, TransportError
 
@@ -170,6 +170,35 @@ class ConstantsFile(unittest.TestCase):
     def test_missing_release(self):
         with self.assertRaisesRegex(procedures.ProcedureError, "release of ports 0 to 3"):
             procedures.read_constants("phase_offset 0\nrelease 0 1 0\n")
+
+
+class Transmitters(unittest.TestCase):
+    def test_no_transmitter_stops_training(self):
+        device = Device(FakeBridge())
+        with self.assertRaisesRegex(procedures.ProcedureError, "^bringup: training: no way to set the transmitters"):
+            procedures.bringup(device, report=lambda line: None)
+        with self.assertRaisesRegex(procedures.ProcedureError, "^pattern-test: pattern: no way to set"):
+            procedures.pattern_test(device, 1, "prbs", 1e-3)
+
+    def test_command_fields(self):
+        sender = transmitter.CommandTransmitter("test {port}{pattern}{word} = 2prbs0x00000000")
+        sender.set(2, "prbs")
+        with self.assertRaisesRegex(transmitter.TransmitterError, "exited with 1"):
+            sender.set(3, "prbs")
+        with self.assertRaisesRegex(transmitter.TransmitterError, "bad field"):
+            transmitter.CommandTransmitter("set {lane}").set(0, "ramp")
+
+    def test_prompt_once_for_every_port(self):
+        asked = []
+        transmitter.PromptTransmitter(asked.append).set_all([0, 1, 2, 3], "fixed", 0x56781234)
+        self.assertEqual(asked, ["Set the transmitters on inputs 0, 1, 2, 3 to the fixed test pattern with "
+                                 "word 0x56781234, then press Enter: "])
+
+    def test_injection_needs_simulation(self):
+        device = Device(FakeBridge())
+        sender = transmitter.CommandTransmitter("true")
+        with self.assertRaisesRegex(procedures.ProcedureError, "error injection needs --sim"):
+            procedures.pattern_test(device, 1, "prbs", 1e-3, transmitter=sender, inject=("data_i", 4))
 
 
 if __name__ == "__main__":

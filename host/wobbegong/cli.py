@@ -11,6 +11,7 @@ from . import regmap
 from .device import Device, DeviceError
 from .procedures import ProcedureError, bringup, pattern_test, read_constants, restore
 from .profile import DescriptionError, ProfileTextError, build, write_words
+from .transmitter import CommandTransmitter, PromptTransmitter
 from .transport import FtdiTransport, SimTransport, TransportError
 
 # Traffic compared after a --sim command with --compare: every delay line
@@ -29,6 +30,11 @@ def parser() -> argparse.ArgumentParser:
                      help="testbench output and run record of --sim")
     top.add_argument("--compare", action="store_true",
                      help="with --sim, compare every output sample with the model after the command")
+    sender = top.add_mutually_exclusive_group()
+    sender.add_argument("--transmitter-command", metavar="COMMAND",
+                        help="command that sets a transmitter, {port}, {pattern} and {word} replaced")
+    sender.add_argument("--transmitter-prompt", action="store_true",
+                        help="ask on the terminal for every transmitter setting")
     commands = top.add_subparsers(dest="command", required=True)
 
     command = commands.add_parser("build", help="channel description to profile text")
@@ -57,7 +63,6 @@ def parser() -> argparse.ArgumentParser:
     command.add_argument("--pattern", choices=("ramp", "fixed"), default="ramp")
     command.add_argument("--word", default="0", help="fixed word, bits 15:0 data_i, 31:16 data_q")
     command.add_argument("--no-training", action="store_true", help="leave out the data-lane training")
-    command.add_argument("--no-prompt", action="store_true", help="senders are already in the test mode")
     command.add_argument("--relocks", type=int, default=16, help="relocks of the release step")
 
     command = commands.add_parser("restore", help="board constants after a power-up")
@@ -68,7 +73,21 @@ def parser() -> argparse.ArgumentParser:
     command.add_argument("--pattern", choices=("ramp", "prbs", "fixed"), required=True)
     command.add_argument("--seconds", type=float, required=True)
     command.add_argument("--word", default="0", help="fixed word, bits 15:0 data_i, 31:16 data_q")
+    command.add_argument("--inject-errors", type=int, metavar="COUNT",
+                         help="with --sim and prbs, bit errors sent on one lane and checked in the count")
+    command.add_argument("--inject-lane", choices=("data_i", "data_q"), default="data_i")
     return top
+
+
+def transmitter_of(args, transport):
+    """The transmitter control that the options name. On the board the
+    operator is asked unless a command is given. In simulation the
+    transport's side channel serves unless an option names another."""
+    if args.transmitter_command:
+        return CommandTransmitter(args.transmitter_command)
+    if args.transmitter_prompt or (not transport.simulated and sys.stdin.isatty()):
+        return PromptTransmitter()
+    return None
 
 
 def open_transport(args):
@@ -113,18 +132,18 @@ def run_device(args, device: Device) -> None:
         device.connect()
         device.write(args.name, regmap.parse_integer(args.value))
     elif args.command == "bringup":
-        prompt = None
-        if not args.no_prompt and not args.no_training and not device.transport.simulated:
-            prompt = lambda text: input(f"{text}, then press Enter: ")
         constants = bringup(device, args.board, args.image, args.pattern, regmap.parse_integer(args.word),
-                            training=not args.no_training, relocks=args.relocks, prompt=prompt)
+                            training=not args.no_training, relocks=args.relocks,
+                            transmitter=transmitter_of(args, device.transport))
         pathlib.Path(args.output).write_text(constants.text())
         print(f"board constants written to {args.output}")
     elif args.command == "restore":
         path = pathlib.Path(args.constants)
         restore(device, read_constants(path.read_text(), str(path)))
     elif args.command == "pattern-test":
-        result = pattern_test(device, args.port, args.pattern, args.seconds, regmap.parse_integer(args.word))
+        inject = None if args.inject_errors is None else (args.inject_lane, args.inject_errors)
+        result = pattern_test(device, args.port, args.pattern, args.seconds, regmap.parse_integer(args.word),
+                              transmitter=transmitter_of(args, device.transport), inject=inject)
         print(result.text())
 
 

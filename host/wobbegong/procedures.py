@@ -7,6 +7,8 @@ from typing import Callable, Dict, List, Optional, Sequence, Tuple
 
 from . import regmap
 from .device import Device, DeviceError
+from .transmitter import Transmitter, TransmitterError, default_for
+from .transport import TransportError
 
 PORTS = 4
 CYCLES = 5
@@ -357,17 +359,36 @@ def check_releases(steps: Steps) -> None:
         steps.fail("STATUS.MARGIN_FAULT set after the write")
 
 
-def train_lanes(steps: Steps, pattern: str = "ramp", word: int = 0, error_window: float = 10e-3,
-                limit: float = 2e-3) -> List[int]:
-    """Pattern training of every data lane, returns RX_SKEW of every port"""
+def transmitter_or_stop(steps: Steps, transmitter: Optional[Transmitter]) -> Transmitter:
+    """The given transmitter control, else the transport's own, else a stop"""
+    chosen = transmitter or default_for(steps.device.transport)
+    if chosen is None:
+        steps.fail("no way to set the transmitters to a test pattern, give a prompt or a transmitter command")
+    return chosen
+
+
+def set_transmitters(steps: Steps, transmitter: Transmitter, ports: Sequence[int], pattern: str,
+                     word: int = 0) -> None:
+    try:
+        transmitter.set_all(list(ports), pattern, word)
+    except TransmitterError as error:
+        steps.fail(str(error))
+
+
+def train_lanes(steps: Steps, transmitter: Transmitter, pattern: str = "ramp", word: int = 0,
+                error_window: float = 10e-3, limit: float = 1e-3) -> List[int]:
+    """Pattern training of every data lane (interface section 8.5), returns RX_SKEW of every port"""
     device = steps.device
     steps.begin("training")
     code = regmap.PATTERNS[pattern]
     fields = regmap.BY_NAME["RX_PATTERN"].fields
+    ports = range(PORTS)
     try:
-        for port in range(PORTS):
+        set_transmitters(steps, transmitter, ports, pattern, word)
+        for port in ports:
             if pattern == "fixed":
                 device.write(f"RX_PATTERN_WORD[{port}]", word)
+            device.write(f"RX_SKEW[{port}]", 0)
             device.write(f"RX_PATTERN[{port}]", code)
             taken = device.read(f"RX_PATTERN[{port}].PATTERN")
             if taken != code:
@@ -375,7 +396,7 @@ def train_lanes(steps: Steps, pattern: str = "ramp", word: int = 0, error_window
                            f"the image has no pattern training")
 
         waited = 0.0
-        pending = set(range(PORTS))
+        pending = set(ports)
         while pending:
             for port in sorted(pending):
                 value = device.read(f"RX_PATTERN[{port}]")
@@ -383,8 +404,7 @@ def train_lanes(steps: Steps, pattern: str = "ramp", word: int = 0, error_window
                     steps.fail(f"port {port} REFUSED")
                 if fields["PLACE_FAILED"].extract(value):
                     steps.fail(f"port {port} PLACE_FAILED")
-                locked = device.read(f"RX_STATE[{port}].LOCKED")
-                if fields["TRAINED"].extract(value) and locked:
+                if fields["TRAINED"].extract(value):
                     pending.discard(port)
             if pending and waited >= limit:
                 steps.fail(f"port {min(pending)} not trained within {limit * 1e6:g} us")
@@ -392,31 +412,43 @@ def train_lanes(steps: Steps, pattern: str = "ramp", word: int = 0, error_window
                 device.wait(10 * US)
                 waited += 10 * US
 
-        before = device.read_addresses([regmap.BY_NAME["RX_LANE_ERRORS"].address + k for k in range(2 * PORTS)])
-        device.observe(error_window, "lane error check")
-        after = device.read_addresses([regmap.BY_NAME["RX_LANE_ERRORS"].address + k for k in range(2 * PORTS)])
-        for k in range(2 * PORTS):
-            errors = (after[k] - before[k]) & 0xFFFFFFFF
-            if errors:
-                steps.fail(f"port {k // 2} {('data_i', 'data_q')[k % 2]} {errors} lane errors")
-
         skews = []
-        for port in range(PORTS):
+        for port in ports:
             value = device.read(f"RX_SKEW[{port}]")
             if not regmap.BY_NAME["RX_SKEW"].fields["VALID"].extract(value):
                 steps.fail(f"port {port} RX_SKEW 0x{value:08X} without VALID after training")
             skews.append(value)
+
+        # PRBS-15 error test, the write of RX_PATTERN clearing both counters
+        steps.begin("lane errors")
+        set_transmitters(steps, transmitter, ports, "prbs")
+        for port in ports:
+            device.write(f"RX_PATTERN[{port}]", regmap.PATTERNS["prbs"])
+        device.observe(error_window, "lane error check")
+        errors = device.read_addresses([regmap.BY_NAME["RX_LANE_ERRORS"].address + k for k in range(2 * PORTS)])
+        for port in ports:
+            value = device.read(f"RX_PATTERN[{port}]")
+            for lane, name in enumerate(("I_LOCKED", "Q_LOCKED")):
+                if not fields[name].extract(value):
+                    steps.fail(f"port {port} {name} clear on PRBS-15 (RX_PATTERN 0x{value:08X})")
+                if errors[2 * port + lane]:
+                    steps.fail(f"port {port} {('data_i', 'data_q')[lane]} {errors[2 * port + lane]} lane errors")
     finally:
-        for port in range(PORTS):
+        for port in ports:
             device.write(f"RX_PATTERN[{port}]", 0)
+    steps.begin("traffic")
+    set_transmitters(steps, transmitter, ports, "traffic")
     return skews
 
 
 def bringup(device: Device, board: str = "", image: str = "", pattern: str = "ramp", word: int = 0,
-            training: bool = True, relocks: int = 16, prompt: Optional[Callable[[str], None]] = None,
+            training: bool = True, relocks: int = 16, transmitter: Optional[Transmitter] = None,
             report: Callable[[str], None] = print) -> Constants:
     """Board bring-up of the interface specification, section 8, and lane training"""
     steps = Steps(device, "bringup", report)
+    if training:
+        steps.begin("training")
+        transmitter = transmitter_or_stop(steps, transmitter)
     steps.begin("locks")
     steps.run(device.connect)
     steps.wait_locks()
@@ -429,12 +461,7 @@ def bringup(device: Device, board: str = "", image: str = "", pattern: str = "ra
 
     skews = None
     if training:
-        if prompt:
-            prompt(f"Set every transmitter to the {pattern} test pattern")
-        skews = steps.run(lambda: train_lanes(steps, pattern, word))
-        if prompt:
-            prompt("Return every transmitter to traffic")
-        steps.begin("training")
+        skews = steps.run(lambda: train_lanes(steps, transmitter, pattern, word))
         steps.run(lambda: steps.wait_ready(what="the end of training"))
         report("training: " + ", ".join(f"port {i} RX_SKEW 0x{v:08X}" for i, v in enumerate(skews)))
 
@@ -515,17 +542,30 @@ class PatternResult:
     seconds: float
     errors: Tuple[int, int]
     saturated: Tuple[bool, bool]
+    injected: Optional[Tuple[str, int]] = None
 
     def text(self) -> str:
         lanes = ", ".join(f"{name} {'at least ' if saturated else ''}{errors} errors"
                           for name, errors, saturated in zip(("data_i", "data_q"), self.errors, self.saturated))
         mantissa, exponent = f"{LANE_BITS_PER_SECOND * self.seconds:.1e}".split("e")
         bits = f"{mantissa}e{int(exponent)}"
-        return f"port {self.port} {self.pattern} over {self.seconds:g} s: {lanes}, {bits} bits per lane"
+        text = f"port {self.port} {self.pattern} over {self.seconds:g} s: {lanes}, {bits} bits per lane"
+        if self.injected:
+            text += f"\n{self.injected[1]} bit errors injected on {self.injected[0]}"
+        return text
+
+
+# Injected errors are spaced by this many samples of 40 ns
+INJECT_SPACING = 8
+SAMPLE_SECONDS = 40e-9
 
 
 def pattern_test(device: Device, port: int, pattern: str, seconds: float, word: int = 0,
-                 limit: float = 1e-3) -> PatternResult:
+                 limit: float = 1e-3, transmitter: Optional[Transmitter] = None,
+                 inject: Optional[Tuple[str, int]] = None) -> PatternResult:
+    """Bit errors of one port's data lanes over seconds of device time. inject
+    (lane, count) sends that many PRBS bit errors on one lane in simulation,
+    and the count must then equal it with none on the other lane."""
     steps = Steps(device, "pattern-test")
     if not 0 <= port < PORTS:
         raise ProcedureError(f"pattern-test: port {port} outside 0 to 3")
@@ -533,11 +573,20 @@ def pattern_test(device: Device, port: int, pattern: str, seconds: float, word: 
         raise ProcedureError(f"pattern-test: unknown pattern {pattern}")
     fields = regmap.BY_NAME["RX_PATTERN"].fields
     place_failed = regmap.STICKY_FIELDS["PLACE_FAILED"]
+    steps.begin("pattern")
+    if inject is not None:
+        if pattern != "prbs" or not hasattr(device.transport, "inject_errors"):
+            steps.fail("error injection needs --sim and the prbs pattern")
+        lane, count = inject
+        if lane not in ("data_i", "data_q") or count <= 0:
+            steps.fail(f"cannot inject {count} errors on {lane}")
+    transmitter = transmitter_or_stop(steps, transmitter)
 
     def run() -> PatternResult:
         steps.begin("pattern")
         device.connect()
         code = regmap.PATTERNS[pattern]
+        set_transmitters(steps, transmitter, [port], pattern, word)
         if pattern == "fixed":
             device.write(f"RX_PATTERN_WORD[{port}]", word)
         steps.clear_sticky(place_failed.mask | regmap.STICKY_FIELDS["PATTERN_REFUSED"].mask)
@@ -566,18 +615,32 @@ def pattern_test(device: Device, port: int, pattern: str, seconds: float, word: 
         steps.begin("count")
         address = regmap.BY_NAME["RX_LANE_ERRORS"].address + 2 * port
         before = device.read_addresses([address, address + 1])
+        window = seconds
+        if device.transport.window_limit is not None:
+            window = min(seconds, device.transport.window_limit)
+        if inject is not None:
+            if inject[1] * INJECT_SPACING * SAMPLE_SECONDS > window / 2:
+                steps.fail(f"{inject[1]} injected errors do not fit in the first half of {window:g} s")
+            device.transport.inject_errors(port, inject[0], inject[1], INJECT_SPACING)
         window = device.observe(seconds, "pattern error test")
         after = device.read_addresses([address, address + 1])
         if (place_failed.extract(device.read("STICKY")) >> port) & 1:
             steps.fail(f"port {port} PLACE_FAILED during the count")
         errors = tuple((b - a) & 0xFFFFFFFF for a, b in zip(before, after))
         saturated = tuple(value == COUNTER_SATURATED for value in after)
-        return PatternResult(port, pattern, window, errors, saturated)
+        result = PatternResult(port, pattern, window, errors, saturated, inject)
+        if inject is not None:
+            wanted = tuple(inject[1] if name == inject[0] else 0 for name in ("data_i", "data_q"))
+            if errors != wanted:
+                steps.fail(f"{inject[1]} errors injected on {inject[0]}, counted data_i {errors[0]}, "
+                           f"data_q {errors[1]}")
+        return result
 
     try:
         return steps.run(run)
     finally:
         try:
             device.write(f"RX_PATTERN[{port}]", 0)
-        except DeviceError:
+            transmitter.set(port, "traffic")
+        except (DeviceError, TransmitterError, TransportError):
             pass

@@ -12,6 +12,8 @@ from typing import Iterable, List, Optional
 
 REFERENCE_HZ = 25_000_000
 SIMULATION_WINDOW_LIMIT = 50e-6
+SOURCE_PATTERNS = {"traffic": 0, "fixed": 1, "ramp": 2, "prbs": 3}
+SOURCE_LANES = {"data_i": 1, "data_q": 2}
 
 
 class TransportError(Exception):
@@ -188,6 +190,21 @@ class SimTransport(Transport):
     def wait(self, seconds: float) -> None:
         cycles = max(0, round(seconds * REFERENCE_HZ))
         self._request(f"W {cycles}", f"waiting {cycles} reference cycles")
+
+    # Transmitter side channel, outside the bridge's byte stream
+    def set_pattern(self, port: int, pattern: str, word: int = 0) -> None:
+        """Pattern of the link source on one input, on the lanes when this returns"""
+        if pattern not in SOURCE_PATTERNS or not 0 <= port < 4:
+            raise TransportError(f"no source pattern {pattern} on input {port}")
+        self._request(f"P {port} {SOURCE_PATTERNS[pattern]} 0x{word & 0xFFFFFFFF:08X}",
+                      f"setting source {port} to {pattern}")
+
+    def inject_errors(self, port: int, lane: str, count: int, spacing: int) -> None:
+        """count bit errors on one data lane of a source, one every spacing samples"""
+        if lane not in SOURCE_LANES or not 0 <= port < 4 or count <= 0 or spacing <= 0:
+            raise TransportError(f"no error injection of {count} on input {port} {lane}")
+        self._request(f"E {port} {SOURCE_LANES[lane]} {count} {spacing}",
+                      f"injecting {count} errors on source {port} {lane}")
 
     def note(self, text: str) -> None:
         self.notes.append(f"{self.device_time_ns} ns: host: {text}")

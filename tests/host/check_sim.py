@@ -446,7 +446,54 @@ def relock_readings(device, relocks=16, limit=2e-3):
     return readings
 
 
-def case_bringup(binary, work, plusargs, host_time=False, training=True):
+class SilentTransmitter(procedures.Transmitter):
+    """A transmitter control that accepts every request and changes nothing"""
+
+    def set(self, port, pattern, word=0):
+        pass
+
+
+def case_pattern(binary, work, inject=None, planted_extra=0):
+    """pattern-test on PRBS-15 as a user runs it, or through the Python
+    interface with the injection changed by planted_extra errors"""
+    work.mkdir(parents=True, exist_ok=True)
+    log = work / "sim.log"
+    port, seconds = 2, 20e-6
+    plusargs = ["+arrival2=12000"]
+    if planted_extra:
+        transport = SimTransport(binary, plusargs=plusargs, log=log)
+        real_inject = transport.inject_errors
+        transport.inject_errors = lambda p, lane, count, spacing: real_inject(p, lane, count + planted_extra, spacing)
+        try:
+            output = procedures.pattern_test(Device(transport), port, "prbs", seconds, inject=inject).text()
+            transport.finish()
+            code = 0
+        except Exception as error:
+            transport.close()
+            output, code = f"{type(error).__name__}: {error}", 1
+    else:
+        command = CLI + ["--sim", str(binary), "--sim-log", str(log), "--plusargs", " ".join(plusargs),
+                         "pattern-test", "--port", str(port), "--pattern", "prbs", "--seconds", f"{seconds:g}"]
+        if inject:
+            command += ["--inject-lane", inject[0], "--inject-errors", str(inject[1])]
+        done = subprocess.run(command, cwd=ROOT, capture_output=True, text=True, timeout=1800)
+        output, code = (done.stdout + done.stderr).strip(), done.returncode
+    problems = [] if code == 0 else [f"exit {code}: {output}"]
+    found = re.search(r"^port 2 prbs over ([\d.e-]+) s: data_i (\d+) errors, data_q (\d+) errors", output, re.M)
+    if not found:
+        return problems + [f"no result line in '{output}'"], ""
+    counted = (int(found.group(2)), int(found.group(3)))
+    wanted = (0, 0) if not inject else tuple(inject[1] if lane == inject[0] else 0 for lane in ("data_i", "data_q"))
+    if counted != wanted:
+        problems.append(f"counted data_i {counted[0]}, data_q {counted[1]}, {wanted[0]} and {wanted[1]} wanted")
+    text = log.read_text(errors="replace")
+    sent = re.findall(r"link source 2: (\d+) bit errors on (data_[iq])", text)
+    if inject and [(str(inject[1] + planted_extra), inject[0])] != sent:
+        problems.append(f"testbench log shows injections {sent}")
+    return problems, found.group(0)
+
+
+def case_bringup(binary, work, plusargs, host_time=False, training=True, transmitter=None):
     """Full bring-up, then the independent checks. With host_time every wait
     of the package is a sleep of the host, the planted fault of a transport
     that does not wait in device time."""
@@ -462,7 +509,7 @@ def case_bringup(binary, work, plusargs, host_time=False, training=True):
     try:
         try:
             constants = procedures.bringup(device, board="testbench", image="1.2", training=training,
-                                           report=lambda line: None)
+                                           transmitter=transmitter, report=lambda line: None)
         finally:
             problems += audit.problems()
             transport.wait, transport.receive = real_wait, real_receive
@@ -569,6 +616,19 @@ def cases(binary, work, selected):
                       lambda p=plusargs, n=name: case_bringup(binary, work / n, p)))
         table.append(("bringup", name + "_untrained", "pass",
                       lambda p=plusargs, n=name: case_bringup(binary, work / (n + "_untrained"), p, training=False)))
+    name, insertion, arrivals, skews = BRINGUP[1]
+    plusargs = KEEPOUT + [f"+tx_insertion_ps={insertion}", f"+dp_insertion_ps={insertion}"]
+    plusargs += [f"+arrival{i}={a}" for i, a in enumerate(arrivals)] + skews.split()
+    table += [
+        ("bringup", "planted_silent_transmitter", "fail:bringup: training: port 0 not trained within",
+         lambda: case_bringup(binary, work / "planted_silent_transmitter", plusargs,
+                              transmitter=SilentTransmitter())),
+        ("bringup", "cli_pattern_prbs", "pass", lambda: case_pattern(binary, work / "cli_pattern_prbs")),
+        ("bringup", "cli_pattern_injected", "pass",
+         lambda: case_pattern(binary, work / "cli_pattern_injected", ("data_q", 24))),
+        ("bringup", "planted_pattern_count", "fail:24 errors injected on data_i, counted data_i 25",
+         lambda: case_pattern(binary, work / "planted_pattern_count", ("data_i", 24), planted_extra=1)),
+    ]
     table.append(("bringup", "planted_host_time", "fail:ANCHOR_FAULT",
                   lambda: case_bringup(binary, work / "planted_host_time", PLANTED_HOST_TIME, host_time=True,
                                        training=False)))

@@ -32,7 +32,7 @@ constexpr uint8_t  kOpWrite      = 0xA1;
 constexpr uint8_t  kOpRead       = 0xA2;
 constexpr uint8_t  kOpBurst      = 0xA3;
 
-enum Kind { kClosed = 0, kSend = 1, kReceive = 2, kWait = 3, kFinish = 4, kTimeout = 5 };
+enum Kind { kClosed = 0, kSend = 1, kReceive = 2, kWait = 3, kFinish = 4, kTimeout = 5, kPattern = 6, kErrors = 7 };
 enum Reply { kDone = 0, kData = 1, kShort = 2 };
 
 using Bank = std::array<uint32_t, kProfileWords>;
@@ -100,6 +100,7 @@ struct Link {
   FILE* from_host = nullptr;
   FILE* to_host = nullptr;
   std::vector<uint8_t> bytes;
+  std::vector<long long> fields;
   std::string reply;
   Decoder decoder;
 };
@@ -131,8 +132,9 @@ int tb_link_open(int from_host, int to_host) {
   return link.from_host && link.to_host ? 0 : -1;
 }
 
-// One request line: "S hex", "R count", "W cycles", "L cycles" or
-// "F samples". A malformed line closes the link.
+// One request line: "S hex", "R count", "W cycles", "L cycles",
+// "F samples", "P port pattern word" or "E port lane count spacing". A
+// malformed line closes the link.
 int tb_link_next(long long* argument) {
   *argument = 0;
   char buffer[65536];
@@ -169,6 +171,30 @@ int tb_link_next(long long* argument) {
     return kSend;
   }
 
+  if (command == 'P' || command == 'E') {
+    link.fields.clear();
+    const char* text = field.c_str();
+    for (;;) {
+      char* end = nullptr;
+      const long long value = std::strtoll(text, &end, 0);
+      if (end == text) break;
+      link.fields.push_back(value);
+      text = end;
+    }
+    while (*text == ' ') ++text;
+    const bool pattern = command == 'P';
+    const std::vector<long long>& f = link.fields;
+    const bool valid = *text == '\0' && f.size() == (pattern ? 3u : 4u) && f[0] >= 0 && f[0] < 4 &&
+                       (pattern ? f[1] >= 0 && f[1] <= 3 && f[2] >= 0 && f[2] <= 0xFFFFFFFFLL
+                                : (f[1] == 1 || f[1] == 2) && f[2] > 0 && f[3] > 0);
+    if (!valid) {
+      protocol_error(pattern ? "pattern request outside port 0-3, pattern 0-3, 32-bit word"
+                             : "error request outside port 0-3, lane 1-2, positive count and spacing", line);
+      return kClosed;
+    }
+    return pattern ? kPattern : kErrors;
+  }
+
   char* end = nullptr;
   const long long value = std::strtoll(field.c_str(), &end, 10);
   if (end == field.c_str() || *end != '\0') {
@@ -189,6 +215,10 @@ int tb_link_next(long long* argument) {
 
 int tb_link_byte(int index) {
   return link.bytes[size_t(index)];
+}
+
+long long tb_link_field(int index) {
+  return link.fields[size_t(index)];
 }
 
 void tb_link_reply_byte(int value) {

@@ -5,6 +5,7 @@
   import "DPI-C" function int  tb_link_open(input int from_host, input int to_host);
   import "DPI-C" function int  tb_link_next(output longint argument);
   import "DPI-C" function int  tb_link_byte(input int index);
+  import "DPI-C" function longint tb_link_field(input int index);
   import "DPI-C" function void tb_link_reply_byte(input int value);
   import "DPI-C" function void tb_link_reply(input int kind, input longint value);
   import "DPI-C" function void tb_link_switch(input int start, input int bank, input longint time_ps);
@@ -15,6 +16,8 @@
   localparam int LINK_WAIT    = 3;
   localparam int LINK_FINISH  = 4;
   localparam int LINK_TIMEOUT = 5;
+  localparam int LINK_PATTERN = 6;
+  localparam int LINK_ERRORS  = 7;
 
   localparam int REPLY_DONE   = 0;
   localparam int REPLY_DATA   = 1;
@@ -85,6 +88,22 @@
   endtask
 `endif
 
+  // Transmitter test mode of one input, outside the USB bridge. The reply
+  // follows once the samples already queued in the source have gone out, so
+  // that the next register write sees the new pattern on the lanes.
+  task automatic link_pattern(input int port_index, input int mode, input logic [31:0] word);
+    source_word[port_index]    = word;
+    source_pattern[port_index] = mode;
+    #(16 * SAMPLE_PS);
+    note($sformatf("host: source %0d in pattern %0d, word %08h", port_index, mode, word));
+    tb_link_reply(REPLY_DONE, $time / 1000);
+  endtask
+
+  task automatic link_errors(input int port_index, input int lane, input int count, input int spacing);
+    inject_lane_errors(port_index, lane, count, spacing, 0);
+    tb_link_reply(REPLY_DONE, $time / 1000);
+  endtask
+
   // Traffic for `samples` after the data start, then the model comparison
   task automatic link_compare(input longint samples);
     if (link_switches == 0) begin
@@ -131,6 +150,9 @@
           reply_timeout_cycles = int'(argument);
           tb_link_reply(REPLY_DONE, $time / 1000);
         end
+        LINK_PATTERN: link_pattern(int'(tb_link_field(0)), int'(tb_link_field(1)), 32'(tb_link_field(2)));
+        LINK_ERRORS: link_errors(int'(tb_link_field(0)), int'(tb_link_field(1)), int'(tb_link_field(2)),
+                                 int'(tb_link_field(3)));
         LINK_WAIT: begin
           repeat (argument) @(posedge ref_clk);
           tb_link_reply(REPLY_DONE, $time / 1000);
