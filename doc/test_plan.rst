@@ -1175,12 +1175,22 @@ the other cases. When the package ends the run with a comparison, the
 outputs are compared with the model as in section 2. A run with a
 transmit, datapath or coefficient reset is not compared.
 
+Two more request lines of the pipe act on the link sources, the
+transmitters of the converter boards, which lie outside the bridge on the
+board as well. ``P port pattern word`` sets the pattern of one source
+(0 traffic, 1 fixed word, 2 ramp, 3 PRBS-15) and is answered once 16
+samples have gone out in it, and ``E port lane count spacing`` starts bit
+errors on one data lane (1 data_i, 2 data_q) of PRBS-15, as the lanes
+cases inject them. Lane skews of the sources come from the plusargs of
+section 1. A malformed line of either kind closes the link and fails the
+run.
+
 ``make host-sim`` runs the user guide's commands that need no trained link,
 the load with ``--compare`` among them, and ``make host-anchor`` runs the
 bring-up and restore with the transmit anchor in the keep-out. The Host
 Package Simulation Record in ``runs/host_sim/`` gives their results. The
-bring-up's data-lane training and the pattern error test cannot pass until
-the RTL decodes RX_PATTERN and the transmitter models send test patterns.
+bring-up with data-lane training and the pattern error test run in ``make
+host-bringup`` (section 7.5).
 
 4.9 Data-lane training, transmit pattern and loopback cases
 -----------------------------------------------------------
@@ -1750,17 +1760,31 @@ runs without the lane training (``_untrained``). The planted case runs the
 untrained bring-up at insertion delays of 0.5 ns (transmit) and 1.0 ns
 (datapath) with the transport's wait replaced by a sleep of the host.
 
-On commit ``7afc58d`` (package of ``5daab21``, RTL with the receive pattern
-training of ``7adfe49``), each trained case stops at the training step with
-``bringup: training: port 0 not trained within 2000 us``, a listed miss:
-in host link mode the testbench's transmitter models keep sending traffic
-when a port enters pattern mode, so no port can train. Before the pattern
-training was merged the same cases stopped with ``RX_PATTERN reads pattern
-0 after writing 2, the image has no pattern training``. ``make
-host-bringup`` took 11 min 25 s with three cases at a time. The untrained
-cases passed with the offsets below, which equal the anchor calibration
-results of section 4.4 at the same insertion delays where the set has them
-(PLL B at 2.1 ns lies between its -6 and -8 at 2.0 and 2.5 ns).
+The trained cases set the link sources through the simulation transport's
+side channel (user guide, section 12), which the bring-up takes when no
+other transmitter control is given. The training follows the interface
+specification, section 8.5: every source sends the ramp, RX_SKEW and
+RX_PATTERN are written, TRAINED is awaited for at most 1 ms, RX_SKEW is
+read, every source sends PRBS-15, RX_PATTERN is written with 3, and after
+the lane error window I_LOCKED and Q_LOCKED must be set and all eight
+RX_LANE_ERRORS counters must read zero. The ports then leave pattern mode
+before the sources return to traffic. Four further cases run in the same
+target. planted_silent_transmitter runs the bring-up of bringup_2100 with
+a transmitter control that accepts every request and changes nothing.
+cli_pattern_prbs runs ``wobbegong --sim ... pattern-test --port 2 --pattern
+prbs --seconds 20e-6``, which must count no error, and cli_pattern_injected
+the same with ``--inject-lane data_q --inject-errors 24``, which must count
+24 errors on data_q and none on data_i, with the testbench log showing
+exactly that injection. planted_pattern_count sends one error more than the
+package asked for, which the package's count check must report.
+
+In the run of section 7.8 every trained case passed. Before the side
+channel existed, each stopped with ``bringup: training: port 0 not trained
+within 2000 us``, because in host link mode the link sources kept sending
+traffic when a port entered pattern mode. The untrained cases passed with
+the offsets below, which equal the anchor calibration results of section
+4.4 at the same insertion delays where the set has them (PLL B at 2.1 ns
+lies between its -6 and -8 at 2.0 and 2.5 ns).
 
 =======================  ==========  ==========  ====================  ===============================
 Case                     PLL A step  PLL B step  Readings              R and d of ports 0 to 3
@@ -1788,7 +1812,7 @@ waits failed it.
 Every check of the host tests was run on a bad input and failed. The first
 five rows run in every ``make host-builder``, the next five in every ``make
 host-procedures``, the statistics row in every ``make host-stats`` and the
-last two in every ``make host-bringup``.
+last four in every ``make host-bringup``.
 
 ================================  ===========================================  =================================================
 Check                             Bad input                                    Failure seen
@@ -1819,21 +1843,23 @@ bring-up outcome (R18)            the bring-up with waits in host time         `
                                                                                after the resets of the datapath and transmit
                                                                                domains``
 audit of the bring-up's waits     the same run                                 ``2445 of 2448 waits covered less than they asked``
+lane training                     bringup_2100 with a transmitter control      ``bringup: training: port 0 not trained within
+                                  that changes nothing                         1000 us``
+injected error count              one error more sent than the package asked   ``pattern-test: count: 24 errors injected on
+                                  for                                          data_i, counted data_i 25, data_q 0``
 ================================  ===========================================  =================================================
 
 The release-rule check of the bring-up, its lane-error check and the
 arrival check of the restore were not seen failing. The first needs a
-bring-up that writes other R or d than the rule gives, the second a
-trained image, and the third a restore with another PLL B offset than the
-arrival set's.
+bring-up that writes other R or d than the rule gives, the second a lane
+placed off its bit after training, and the third a restore with another
+PLL B offset than the arrival set's.
 
 7.7 Not checked
 ---------------
 
-The bring-up with lane training needs transmitter models that send the
-pattern in host link mode, so it stands as a listed miss, and the zero
-lane errors after it and the pattern error test (``pattern-test``) were not
-checked. No latency is
+The trained RX_SKEW values are not compared with the stimulus skews by the
+harness, only by the testbench's own lanes set (section 4.9). No latency is
 measured after a restore or a bring-up, because the host link mode compares
 with the model only in a run without transmit, datapath or coefficient
 resets. Equal latency after the bring-up rests on the release rule applied

@@ -583,7 +583,6 @@ def pattern_test(device: Device, port: int, pattern: str, seconds: float, word: 
     transmitter = transmitter_or_stop(steps, transmitter)
 
     def run() -> PatternResult:
-        steps.begin("pattern")
         device.connect()
         code = regmap.PATTERNS[pattern]
         set_transmitters(steps, transmitter, [port], pattern, word)

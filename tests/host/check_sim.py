@@ -612,7 +612,7 @@ def cases(binary, work, selected):
     for name, insertion, arrivals, skews in BRINGUP:
         plusargs = KEEPOUT + [f"+tx_insertion_ps={insertion}", f"+dp_insertion_ps={insertion}"]
         plusargs += [f"+arrival{i}={a}" for i, a in enumerate(arrivals)] + skews.split()
-        table.append(("bringup", name, "miss:bringup: training: ",
+        table.append(("bringup", name, "pass",
                       lambda p=plusargs, n=name: case_bringup(binary, work / n, p)))
         table.append(("bringup", name + "_untrained", "pass",
                       lambda p=plusargs, n=name: case_bringup(binary, work / (n + "_untrained"), p, training=False)))
