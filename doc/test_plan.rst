@@ -1477,7 +1477,7 @@ Target                      Runs
 ``make host-builder``       the host package's builder and profile load against the reference words, in CI
 ``make host-procedures``    load, switch, registers and restore in host link mode with planted faults, in CI
 ``make host-stats``         Rice statistics of the built K = 1 and K = 10 profiles, in the release
-``make host-bringup``       the full bring-up at three insertion delays and its planted fault, in the release
+``make host-bringup``       the trained bring-up at three insertion delays, pattern tests and planted faults, in the release
 ==========================  ==================================================================================
 
 ``make build-agreement`` runs in the release, outside CI, because the
@@ -1705,7 +1705,8 @@ is reported (or the case passes outright) and fails on any other problem.
 
 On commit ``7afc58d`` (package and testbench of ``5daab21``, RTL of
 ``7adfe49``), the ci and planted rows gave ``13 passed, 0 failed`` in 82 s
-of wall time on three jobs, the two listed misses included. The K = 1 profile was loaded as 448
+of wall time on three jobs, the two listed misses included, and again on
+commit ``388ffde`` on one job. The K = 1 profile was loaded as 448
 words in two bursts, every word on the bus equal to the description's,
 switched at boundary 37, and compared on all four outputs with no
 mismatch. The restore
@@ -1778,13 +1779,22 @@ the same with ``--inject-lane data_q --inject-errors 24``, which must count
 exactly that injection. planted_pattern_count sends one error more than the
 package asked for, which the package's count check must report.
 
-In the run of section 7.8 every trained case passed. Before the side
-channel existed, each stopped with ``bringup: training: port 0 not trained
-within 2000 us``, because in host link mode the link sources kept sending
-traffic when a port entered pattern mode. The untrained cases passed with
-the offsets below, which equal the anchor calibration results of section
-4.4 at the same insertion delays where the set has them (PLL B at 2.1 ns
-lies between its -6 and -8 at 2.0 and 2.5 ns).
+On commit ``388ffde`` (testbench built at -O1), ``make host-bringup`` gave
+``11 passed, 0 failed`` in 15 min 46 s with three cases at a time. Every
+trained case passed, with the same PLL offsets, readings and R and d as its
+untrained case below, no lane error and the release rule met on fresh
+readings. From the ramp request to the PRBS-15 request took 237, 214 and
+177 us of device time. The 24 trained skews were compared with the stimulus
+after the run, outside the harness, and each lay within 4 half steps of
+``-skew / 12.5 ps``, the testbench's own tolerance. Before the side channel
+existed, each trained case stopped with ``bringup: training: port 0 not
+trained within 2000 us``, because in host link mode the link sources kept
+sending traffic when a port entered pattern mode. cli_pattern_prbs counted
+0 and 0 errors over 20 us, and cli_pattern_injected 0 on data_i and 24 on
+data_q. The untrained cases gave the offsets below, which equal the anchor
+calibration results of section 4.4 at the same insertion delays where the
+set has them (PLL B at 2.1 ns lies between its -6 and -8 at 2.0 and 2.5
+ns).
 
 =======================  ==========  ==========  ====================  ===============================
 Case                     PLL A step  PLL B step  Readings              R and d of ports 0 to 3
@@ -1794,9 +1804,11 @@ bringup_2100_untrained   -9          -6          3, 3, 4, 3 or 4       1/0, 1/0,
 bringup_4000_untrained   6           -16         0, 1, 2, 2 or 3       3/1, 4/1, 0/0, 0/0
 =======================  ==========  ==========  ====================  ===============================
 
-Each untrained case took about 5 minutes of wall time for about 3.1 ms of
-device time. With the waits in host time the search of both PLLs saw no
-fault at all, stepped PLL B to the middle of its period, where the
+Each untrained case took 5 to 6.5 minutes of wall time for about 3.1 ms of
+device time, and each trained case about 6 to 6.5 minutes. The planted
+silent transmitter stopped with ``bringup: training: port 0 not trained
+within 1000 us``. With the waits in host time the search of both PLLs saw
+no fault at all, stepped PLL B to the middle of its period, where the
 datapath anchor's keep-out lies at this insertion delay, and the bring-up
 stopped with ``bringup: anchors: STICKY.DP_ANCHOR_FAULT set after the
 resets of the datapath and transmit domains``. The audit reported ``2445

@@ -31,6 +31,10 @@ load with a bad expectation     the same with one expected sample corrupted     
                                 waits, restore of the stored and of no calibration
 ``make host-guide``             every command of the guide                            3 min 33 s   fails,
                                                                                                    3 of 17
+``make host-guide``, on         every command of the guide, one at a time, the        5 min 17 s   pass,
+``388ffde``                     training through the transmitter side channel                      19 of 19
+``make host-sim``, on           the bad guide, then 14 guide commands, two at a       59 s         pass
+``388ffde``                     time
 ==============================  ====================================================  ===========  ========
 
 The comparison run compared 12,673 samples per output, 2,911 of them with
@@ -90,17 +94,20 @@ pattern error test              as chosen       at most 50 us
 4 Misses and What Was Not Run
 =============================
 
-``make host-guide`` fails on three commands. The bring-up stops with
-``bringup: training: port 0 RX_PATTERN reads pattern 0 after writing 2,
-the image has no pattern training``, because the RTL does not yet decode
-RX_PATTERN, and the restore that reads its constants file and the PRBS
-pattern test fail with it. The testbench's transmitter models have no test
-patterns either, so the training and the pattern test need both before
-they can pass in simulation. The bring-up without training
-(``--no-training``) passed, with two relocks, in 1 min 48 s.
+On the first commits ``make host-guide`` failed on three commands. The
+bring-up stopped with ``bringup: training: port 0 RX_PATTERN reads pattern
+0 after writing 2, the image has no pattern training``, because the RTL did
+not yet decode RX_PATTERN, and the restore that reads its constants file
+and the PRBS pattern test failed with it. On commit ``388ffde`` the RTL
+trains, and the package sets the testbench's link sources through the
+simulation transport's side channel (Wobbegong FCE User Guide, section 12).
+The guide's bring-up then trained every port in 182 s of wall time with
+the default timing of the sources (no lane skew), the restore of its
+constants passed, and the three pattern error tests counted 0 errors, 0
+errors and the 24 injected errors on data_i.
 
-The FT232H transport was not run, because no board was used. The 16
-relocks of the release step ran only in ``make host-guide``, where the
-bring-up stopped after them. The profile words that the testbench decodes
+The FT232H transport was not run, because no board was used. The
+prompt and the command of the transmitter control were run only by the
+unit tests, without a board. The profile words that the testbench decodes
 follow whole commands only, and writes refused while SWITCH_BUSY is set are
 not modelled, because the package never writes while a switch is pending.
