@@ -129,22 +129,25 @@ receive port from a test pattern:
 
    $ wobbegong --ftdi ftdi://ftdi:232h/1 bringup -o board7.constants --board board7 --image 1.2
 
-==========  ========================================================================
-Step        Action
-==========  ========================================================================
-locks       STATUS.PLL_LOCK reads 0xF
-anchors     anchor phase search of core PLL A, then core PLL B, the move to the
-            middle of the longest clear run and the 16 resets of each domain
-            (interface section 8.2)
-transmit    anchor faults clear, TX_MARGIN_FAULT clear, TX_SLIPS constant over the
-            watch window
-releases    16 relocks per port, arrivals read, R and d chosen and written
-            (interface section 8.3), MARGIN_FAULT clear
-training    every port in pattern mode, each data lane trained and its skew read
-            from RX_SKEW, lane errors counted over the check window, ports back
-            to traffic
-constants   PHASE_OFFSET, R and d and RX_SKEW of every port written to the file
-==========  ========================================================================
+============  ========================================================================
+Step          Action
+============  ========================================================================
+locks         STATUS.PLL_LOCK reads 0xF
+anchors       anchor phase search of core PLL A, then core PLL B, the move to the
+              middle of the longest clear run and the 16 resets of each domain
+              (interface section 8.2)
+transmit      anchor faults clear, TX_MARGIN_FAULT clear, TX_SLIPS constant over the
+              watch window
+releases      16 relocks per port, arrivals read, R and d chosen and written
+              (interface section 8.3), MARGIN_FAULT clear
+training      every transmitter on the training pattern, every port in pattern mode
+              and its data lanes trained, RX_SKEW read with VALID set
+lane errors   every transmitter on PRBS-15, both lane checkers locked and no lane
+              error over the check window (interface section 8.5, step 6)
+traffic       every port and then every transmitter back to traffic, every port
+              enabled
+constants     PHASE_OFFSET, R and d and RX_SKEW of every port written to the file
+============  ========================================================================
 
 The training follows the Wobbegong FCE Interface Specification, section
 8.5. Every input first sends the pattern that ``--pattern`` names, ``ramp``
