@@ -1175,12 +1175,22 @@ the other cases. When the package ends the run with a comparison, the
 outputs are compared with the model as in section 2. A run with a
 transmit, datapath or coefficient reset is not compared.
 
+Two more request lines of the pipe act on the link sources, the
+transmitters of the converter boards, which lie outside the bridge on the
+board as well. ``P port pattern word`` sets the pattern of one source
+(0 traffic, 1 fixed word, 2 ramp, 3 PRBS-15) and is answered once 16
+samples have gone out in it, and ``E port lane count spacing`` starts bit
+errors on one data lane (1 data_i, 2 data_q) of PRBS-15, as the lanes
+cases inject them. Lane skews of the sources come from the plusargs of
+section 1. A malformed line of either kind closes the link and fails the
+run.
+
 ``make host-sim`` runs the user guide's commands that need no trained link,
 the load with ``--compare`` among them, and ``make host-anchor`` runs the
 bring-up and restore with the transmit anchor in the keep-out. The Host
 Package Simulation Record in ``runs/host_sim/`` gives their results. The
-bring-up's data-lane training and the pattern error test cannot pass until
-the RTL decodes RX_PATTERN and the transmitter models send test patterns.
+bring-up with data-lane training and the pattern error test run in ``make
+host-bringup`` (section 7.5).
 
 4.9 Data-lane training, transmit pattern and loopback cases
 -----------------------------------------------------------
@@ -1467,7 +1477,7 @@ Target                      Runs
 ``make host-builder``       the host package's builder and profile load against the reference words, in CI
 ``make host-procedures``    load, switch, registers and restore in host link mode with planted faults, in CI
 ``make host-stats``         Rice statistics of the built K = 1 and K = 10 profiles, in the release
-``make host-bringup``       the full bring-up at three insertion delays and its planted fault, in the release
+``make host-bringup``       the trained bring-up at three insertion delays, pattern tests and planted faults, in the release
 ==========================  ==================================================================================
 
 ``make build-agreement`` runs in the release, outside CI, because the
@@ -1790,7 +1800,8 @@ is reported (or the case passes outright) and fails on any other problem.
 
 On commit ``7afc58d`` (package and testbench of ``5daab21``, RTL of
 ``7adfe49``), the ci and planted rows gave ``13 passed, 0 failed`` in 82 s
-of wall time on three jobs, the two listed misses included. The K = 1 profile was loaded as 448
+of wall time on three jobs, the two listed misses included, and again on
+commit ``388ffde`` on one job. The K = 1 profile was loaded as 448
 words in two bursts, every word on the bus equal to the description's,
 switched at boundary 37, and compared on all four outputs with no
 mismatch. The restore
@@ -1845,17 +1856,40 @@ runs without the lane training (``_untrained``). The planted case runs the
 untrained bring-up at insertion delays of 0.5 ns (transmit) and 1.0 ns
 (datapath) with the transport's wait replaced by a sleep of the host.
 
-On commit ``7afc58d`` (package of ``5daab21``, RTL with the receive pattern
-training of ``7adfe49``), each trained case stops at the training step with
-``bringup: training: port 0 not trained within 2000 us``, a listed miss:
-in host link mode the testbench's transmitter models keep sending traffic
-when a port enters pattern mode, so no port can train. Before the pattern
-training was merged the same cases stopped with ``RX_PATTERN reads pattern
-0 after writing 2, the image has no pattern training``. ``make
-host-bringup`` took 11 min 25 s with three cases at a time. The untrained
-cases passed with the offsets below, which equal the anchor calibration
-results of section 4.4 at the same insertion delays where the set has them
-(PLL B at 2.1 ns lies between its -6 and -8 at 2.0 and 2.5 ns).
+The trained cases set the link sources through the simulation transport's
+side channel (user guide, section 12), which the bring-up takes when no
+other transmitter control is given. The training follows the interface
+specification, section 8.5: every source sends the ramp, RX_SKEW and
+RX_PATTERN are written, TRAINED is awaited for at most 1 ms, RX_SKEW is
+read, every source sends PRBS-15, RX_PATTERN is written with 3, and after
+the lane error window I_LOCKED and Q_LOCKED must be set and all eight
+RX_LANE_ERRORS counters must read zero. The ports then leave pattern mode
+before the sources return to traffic. Four further cases run in the same
+target. planted_silent_transmitter runs the bring-up of bringup_2100 with
+a transmitter control that accepts every request and changes nothing.
+cli_pattern_prbs runs ``wobbegong --sim ... pattern-test --port 2 --pattern
+prbs --seconds 20e-6``, which must count no error, and cli_pattern_injected
+the same with ``--inject-lane data_q --inject-errors 24``, which must count
+24 errors on data_q and none on data_i, with the testbench log showing
+exactly that injection. planted_pattern_count sends one error more than the
+package asked for, which the package's count check must report.
+
+On commit ``388ffde`` (testbench built at -O1), ``make host-bringup`` gave
+``11 passed, 0 failed`` in 15 min 46 s with three cases at a time. Every
+trained case passed, with the same PLL offsets, readings and R and d as its
+untrained case below, no lane error and the release rule met on fresh
+readings. From the ramp request to the PRBS-15 request took 237, 214 and
+177 us of device time. The 24 trained skews were compared with the stimulus
+after the run, outside the harness, and each lay within 4 half steps of
+``-skew / 12.5 ps``, the testbench's own tolerance. Before the side channel
+existed, each trained case stopped with ``bringup: training: port 0 not
+trained within 2000 us``, because in host link mode the link sources kept
+sending traffic when a port entered pattern mode. cli_pattern_prbs counted
+0 and 0 errors over 20 us, and cli_pattern_injected 0 on data_i and 24 on
+data_q. The untrained cases gave the offsets below, which equal the anchor
+calibration results of section 4.4 at the same insertion delays where the
+set has them (PLL B at 2.1 ns lies between its -6 and -8 at 2.0 and 2.5
+ns).
 
 =======================  ==========  ==========  ====================  ===============================
 Case                     PLL A step  PLL B step  Readings              R and d of ports 0 to 3
@@ -1865,9 +1899,11 @@ bringup_2100_untrained   -9          -6          3, 3, 4, 3 or 4       1/0, 1/0,
 bringup_4000_untrained   6           -16         0, 1, 2, 2 or 3       3/1, 4/1, 0/0, 0/0
 =======================  ==========  ==========  ====================  ===============================
 
-Each untrained case took about 5 minutes of wall time for about 3.1 ms of
-device time. With the waits in host time the search of both PLLs saw no
-fault at all, stepped PLL B to the middle of its period, where the
+Each untrained case took 5 to 6.5 minutes of wall time for about 3.1 ms of
+device time, and each trained case about 6 to 6.5 minutes. The planted
+silent transmitter stopped with ``bringup: training: port 0 not trained
+within 1000 us``. With the waits in host time the search of both PLLs saw
+no fault at all, stepped PLL B to the middle of its period, where the
 datapath anchor's keep-out lies at this insertion delay, and the bring-up
 stopped with ``bringup: anchors: STICKY.DP_ANCHOR_FAULT set after the
 resets of the datapath and transmit domains``. The audit reported ``2445
@@ -1883,7 +1919,7 @@ waits failed it.
 Every check of the host tests was run on a bad input and failed. The first
 five rows run in every ``make host-builder``, the next five in every ``make
 host-procedures``, the statistics row in every ``make host-stats`` and the
-last two in every ``make host-bringup``.
+last four in every ``make host-bringup``.
 
 ================================  ===========================================  =================================================
 Check                             Bad input                                    Failure seen
@@ -1914,21 +1950,23 @@ bring-up outcome (R18)            the bring-up with waits in host time         `
                                                                                after the resets of the datapath and transmit
                                                                                domains``
 audit of the bring-up's waits     the same run                                 ``2445 of 2448 waits covered less than they asked``
+lane training                     bringup_2100 with a transmitter control      ``bringup: training: port 0 not trained within
+                                  that changes nothing                         1000 us``
+injected error count              one error more sent than the package asked   ``pattern-test: count: 24 errors injected on
+                                  for                                          data_i, counted data_i 25, data_q 0``
 ================================  ===========================================  =================================================
 
 The release-rule check of the bring-up, its lane-error check and the
 arrival check of the restore were not seen failing. The first needs a
-bring-up that writes other R or d than the rule gives, the second a
-trained image, and the third a restore with another PLL B offset than the
-arrival set's.
+bring-up that writes other R or d than the rule gives, the second a lane
+placed off its bit after training, and the third a restore with another
+PLL B offset than the arrival set's.
 
 7.7 Not checked
 ---------------
 
-The bring-up with lane training needs transmitter models that send the
-pattern in host link mode, so it stands as a listed miss, and the zero
-lane errors after it and the pattern error test (``pattern-test``) were not
-checked. No latency is
+The trained RX_SKEW values are not compared with the stimulus skews by the
+harness, only by the testbench's own lanes set (section 4.9). No latency is
 measured after a restore or a bring-up, because the host link mode compares
 with the model only in a run without transmit, datapath or coefficient
 resets. Equal latency after the bring-up rests on the release rule applied
