@@ -144,7 +144,7 @@ training      every transmitter on the training pattern, every port in pattern m
               and its data lanes trained, RX_SKEW read with VALID set
 lane errors   every transmitter on PRBS-15, both lane checkers locked and no lane
               error over the check window (interface section 8.5, step 6)
-traffic       every port and then every transmitter back to traffic, every port
+traffic       every transmitter and then every port back to traffic, every port
               enabled
 constants     PHASE_OFFSET, R and d and RX_SKEW of every port written to the file
 ============  ========================================================================
@@ -153,8 +153,8 @@ The training follows the Wobbegong FCE Interface Specification, section
 8.5. Every input first sends the pattern that ``--pattern`` names, ``ramp``
 (the default) or ``fixed`` with ``--word``, and every port is trained from
 it with RX_SKEW cleared beforehand. Every input then sends PRBS-15 for the
-lane error check, and last returns to traffic after the ports have left
-pattern mode. ``--no-training`` leaves the step out, and the constants file
+lane error check, and last returns to traffic before the ports leave
+pattern mode, so that no pattern sample is taken as traffic. ``--no-training`` leaves the step out, and the constants file
 then holds no RX_SKEW lines. ``--relocks N`` sets the number of relocks of
 the release step (16 by default).
 
@@ -504,7 +504,7 @@ set to the pattern through the transmitter control of section 5.2, and the
 port is then put in pattern mode, which mutes it. The tool waits until the
 port is locked (and, for ``ramp`` and a trainable fixed word, trained),
 reads RX_LANE_ERRORS of both lanes, waits the chosen time in device time and
-reads them again. The port and then its transmitter are returned to traffic
+reads them again. The transmitter and then the port are returned to traffic
 at the end, also after a stop.
 
 .. code-block:: text

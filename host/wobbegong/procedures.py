@@ -433,11 +433,13 @@ def train_lanes(steps: Steps, transmitter: Transmitter, pattern: str = "ramp", w
                     steps.fail(f"port {port} {name} clear on PRBS-15 (RX_PATTERN 0x{value:08X})")
                 if errors[2 * port + lane]:
                     steps.fail(f"port {port} {('data_i', 'data_q')[lane]} {errors[2 * port + lane]} lane errors")
+        # The senders return to traffic first, so that no pattern sample is
+        # taken as traffic once the port leaves pattern mode
+        steps.begin("traffic")
+        set_transmitters(steps, transmitter, ports, "traffic")
     finally:
         for port in ports:
             device.write(f"RX_PATTERN[{port}]", 0)
-    steps.begin("traffic")
-    set_transmitters(steps, transmitter, ports, "traffic")
     return skews
 
 
@@ -639,7 +641,10 @@ def pattern_test(device: Device, port: int, pattern: str, seconds: float, word: 
         return steps.run(run)
     finally:
         try:
-            device.write(f"RX_PATTERN[{port}]", 0)
             transmitter.set(port, "traffic")
+        except (DeviceError, TransmitterError, TransportError):
+            pass
+        try:
+            device.write(f"RX_PATTERN[{port}]", 0)
         except (DeviceError, TransmitterError, TransportError):
             pass
