@@ -498,6 +498,23 @@ findings are below.
        ``lanes_word_b``, ``lanes_ramp_plus2`` and ``lanes_word_plus2``
        (each data lane at -1, +1 and +2 bit times, trained from the ramp and
        from a trainable word, bit-exact after training)
+   * - R18
+     - The bring-up waits 4 us before reading an anchor fault bit and
+       watches TX_SLIPS for one second. The simulated top level runs about
+       19 us of device time per wall second, so a wait in host time covers
+       almost no device time, and a wait in device time makes the watch
+       take hours.
+     - medium
+     - Every wait and observation window of the host package goes through
+       its transport in device time (a sleep on hardware, reference-clock
+       cycles in simulation). Windows longer than 50 us take 50 us in
+       simulation, and the log names each cut (user guide, section 12).
+     - ``make host-bringup``: the bring-up at 0, 2.1 and 4 ns with the
+       anchor in the keep-out passes, and the same bring-up with the
+       transport's wait replaced by a sleep of the host fails; ``make
+       host-anchor``: the keep-out search with planted host-time waits is
+       caught; ``make host-procedures`` in CI: a 100 us wait must advance
+       UPDATE_COUNT by 10
 
 5 Budgets Found to Hold
 =======================

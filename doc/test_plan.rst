@@ -1863,8 +1863,8 @@ specification, section 8.5: every source sends the ramp, RX_SKEW and
 RX_PATTERN are written, TRAINED is awaited for at most 1 ms, RX_SKEW is
 read, every source sends PRBS-15, RX_PATTERN is written with 3, and after
 the lane error window I_LOCKED and Q_LOCKED must be set and all eight
-RX_LANE_ERRORS counters must read zero. The ports then leave pattern mode
-before the sources return to traffic. Four further cases run in the same
+RX_LANE_ERRORS counters must read zero. The sources then return to
+traffic before the ports leave pattern mode. Four further cases run in the same
 target. planted_silent_transmitter runs the bring-up of bringup_2100 with
 a transmitter control that accepts every request and changes nothing.
 cli_pattern_prbs runs ``wobbegong --sim ... pattern-test --port 2 --pattern

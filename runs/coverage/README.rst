@@ -72,6 +72,7 @@ Run    Tree                                       Cases  With data    Total
 3      ``18df830``, clean clone, release 1.0       97     96           97.8 %
 4      ``859b98f``, clean clone                   230    221          97.3 %
 5      ``c4b2bfd``, clean clone, release 1.1       230    222          97.5 %
+6      ``cf404b3``, clean clone, release 1.2       231    223          92.2 %
 =====  =========================================  =====  ===========  ======
 
 In runs 1 and 2 the cases with a coefficient reset and a later datapath
@@ -80,6 +81,16 @@ removed, and in run 1 the testbench binary was older than the case list.
 In run 4, ``host_protocol`` also failed, because its check word for an
 unlisted address went to 0x1100, which release 1.1 made a line-of-sight
 word; commit ``c4b2bfd`` moved it to 0x1200.
+
+Run 6 was made by ``make release-runs`` in a clean clone of commit
+``cf404b3``, whose RTL equals that of the release 1.2 sign-off image
+(``7adfe49``). The case runner ended with ``250 passed, 8 failed``, the
+eight one_reading cases again. The lines grew from 2,059 to 2,485 with the
+lane training, the lane checkers and the transmit patterns, and 92.2 %
+(2,292) were covered. The lanes set was added after ``cf404b3``, so the
+pattern logic was exercised only in traffic mode, and most of the 193 uncovered lines are in ``rx_train`` (the
+data-lane scan, offset search and placement), ``rx_checker`` and
+``tx_pattern``. Sections 3 and 4 describe run 5.
 
 3 Results
 =========

@@ -148,6 +148,11 @@ busy line of the log reads
 
    rates: coef busy cycles per update 582 worst, 582.0 mean, limit 600, COEF_MAX_CYCLES 580
 
+The release 1.2 run of ``make release-runs`` in a clean clone of commit
+``cf404b3``, whose RTL equals that of the sign-off image ``7adfe49``, gave
+the same figures: 1,019 completions, 252,641 samples compared per output, 582 busy
+cycles at worst and 582.0 mean against 600, no overrun and STICKY clear.
+
 4 Failure Check
 ===============
 

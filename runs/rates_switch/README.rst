@@ -130,6 +130,11 @@ lines of the log are below.
    rates: COEF_OVERRUNS 0, STICKY 00000000, UPDATE_COUNT 1163
    rates: coef busy cycles worst by command: normal 582 over 1125 updates (boundary 22), prepare 582 over 7 (boundary 21), switch 582 over 7 (boundary 27)
 
+The release 1.2 run of ``make release-runs`` in a clean clone of commit
+``cf404b3``, whose RTL equals that of the sign-off image ``7adfe49``, gave
+the same figures: 1,139 completions with seven prepare and seven switch updates, 282,647 samples compared per output, 582 busy
+cycles at worst and 582.0 mean against 600, no overrun and STICKY clear.
+
 4 Failure Check
 ===============
 

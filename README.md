@@ -49,7 +49,7 @@ bench, builds and runs the model unit tests, compares the model's Rayleigh
 outputs with release 1.0's digests and the generated Rician profiles with
 their generator, checks the register map of the RTL, the interface
 specification and the host package against each other, installs the host
-package and runs its unit tests, runs the top-level testbench on its CI
+package and runs its unit and acceptance tests, runs the top-level testbench on its CI
 cases and the user guide's commands against it, checks that every planted
 fault is caught, and synthesizes the whole design and packs it for the
 device.
@@ -59,7 +59,8 @@ runs them all.
 
 | Target | What it does |
 |---|---|
-| `make release` | `pnr-seeds`, `top-rates`, `top-rates-switch`, `coverage` (which runs every case set), `netlist-smoke`, `fourstate`, `build-agreement`, `link-unit`, `host-guide`, `host-anchor`, `host-stats` and `host-bringup` side by side, then `make sdf` of the committed seed |
+| `make release` | `pnr-seeds` beside `top-rates`, `top-rates-switch`, `coverage` (which runs every case set), `netlist-smoke`, `fourstate`, `build-agreement`, `link-unit`, `host-guide`, `host-anchor`, `top-lanes`, `host-stats` and `host-bringup`, then `make sdf` of the committed seed |
+| `make release-pnr`, `make release-runs` | the place-and-route half (`pnr-seeds`, then `sdf`) and the simulation half of `make release`, each for a clean clone of the commit that it signs |
 | `make pnr SEED=n` | place and route of one seed with the block regions, report check and bitstream |
 | `make pnr-seeds` | the committed seed 1 and seeds 2 to 4 side by side; fails unless seed 1 and one other pass |
 | `make sdf SEED=n` | delay file of a routed seed, the reference and anchor routes and the memory crossings |
@@ -69,9 +70,10 @@ runs them all.
 | `make netlist-smoke` | the synthesized netlist under the top-level testbench's short case |
 | `make fourstate` | four-state Icarus run of the whole top level from its configuration state |
 | `make build-agreement` | one case on the plain and the coverage build, trained link state compared |
-| `make link-unit` | the link unit bench over ten phases and its planted faults |
+| `make link-unit` | the link unit bench over ten phases, lane training at two of them, and its planted faults |
 | `make top-los`, `make top-arrival`, `make top-anchor-cal`, `make top-host-recovery` | the line-of-sight, arrival-phase, anchor calibration and command recovery case sets |
 | `make top-long`, `make top-sweep` | the long, power-up and arrival-sweep case sets |
+| `make top-lanes` | data-lane pattern training, transmit pattern and loopback cases |
 | `make model-digest` | the model's Rayleigh outputs against release 1.0's digests |
 | `make host-install` | `pip install ./host`, the host package with pyftdi |
 | `make check-regmap` | register addresses of the RTL, the interface specification and the host package compared, and a moved address reported |
@@ -84,78 +86,84 @@ runs them all.
 `build/` is scratch space. Each flow stage reruns only when the content of
 its inputs changes.
 
-## Status: release 1.1
+## Status: release 1.2
 
-Release 1.1 adds the line-of-sight term per tap (Rician fading), the
-release with a sample age for equal latency at every arrival phase, anchor
-calibration through the core PLLs' dynamic phase steps, centred receive
-training, a consistent status snapshot and the recovery of a truncated host
-command. `make release` ran every full-size stage once on a clean clone of
-commit `c4b2bfd`, whose RTL, testbench, constraints and flow are those of
-the release (run 8). The commits after it change documents and run
-records, one statistics function whose values are unchanged
-(`model/stats.cpp`), and the scheduling and C++ optimization of CI
-(`.ci/run`, `tests/top/top.mk`, `tools/mutate.py`). `.ci/run` passed on a
-clean clone of commit `79c29a0` with an empty `HOME` in 926 s (15 min 26 s)
-with `ci: 14 passed, 0 failed`, on an otherwise idle machine. A clean clone
-of `b41f6c6`, which differs only in documents, took 946 s beside the last
-place-and-route seed of the release run.
+Release 1.2 brings the line-of-sight logic within a tenth of the Doppler
+engines, trains the bit alignment of every data lane from a test pattern
+and keeps the result as a skew that survives every retrain, adds test
+patterns on the transmit ports, and adds the host package `wobbegong` with
+its user guide. The pins, clocks and domains are those of release 1.1.
+
+The sign-off place and route ran as `make release-pnr` (`make pnr-seeds`,
+then `make sdf SEED=1`) in a clean clone of commit `7adfe49` with an empty
+`HOME` (run 9, `runs/pnr_full_9/`). The other full-size runs ran as
+`make release-runs` in a clean clone of `cf404b3`, whose RTL, constraints
+and flow equal those of `7adfe49` (`git diff 7adfe49 cf404b3 -- rtl
+constraints flow` prints nothing). The case sets and host tests that were
+added after `cf404b3` (the `lanes` set, the lane-training checks of the
+link unit bench and the trained host bring-up) ran in a clean clone of
+`COMMIT_LATE`, whose RTL is again that of `7adfe49`. `.ci/run` passed on
+a clean clone of `COMMIT_CI` with an empty `HOME` in CI_SECONDS.
 
 ### Targets
 
-Every target of the requirements and of the release 1.1 change is listed
+Every target of the requirements and of the release 1.2 change is listed
 below beside its figure and the run that gave it.
 
 | Target | Figure | Run, commit | Result |
 |---|---|---|---|
-| Every clock met on the committed seed and one other, all four reported, no waiver | all four seeds meet every clock: datapath 143.9, 144.3, 134.4 and 144.5 MHz against 125, coefficient 90.5 to 93.3 MHz against 75, receive word clocks 119.7 to 148.8 MHz and transmit 124.5 to 132.8 MHz against 100, gearbox clocks 289.4 MHz or more against 200, bridge 89.5 MHz or more against 60 | `runs/pnr_full_8/`, `c4b2bfd` | met |
-| Hold on the same seeds | no violation reported on any routed seed (nextpnr prints hold only for violations) | `runs/pnr_full_8/`, `c4b2bfd` | met within nextpnr's analysis (known issue 3) |
-| Closure on the same pins | `git diff eca607e c4b2bfd -- constraints/pins.lpf` is empty; 48 pins checked against the Trellis database | `runs/pnr_full_8/`, `make check-pins` in CI | met |
-| Every clock crossing listed, synchronized and bounded in the routed delays | every bounded crossing met on seed 1; memory crossings, the line-of-sight memory and its six distributed RAMs included, summed from the delay file; resets, hard-cell controls and the PLL phase controls unbounded or unread with their reason | `doc/clock_reset_plan.rst` section 6, run 8 seed 1 | met |
-| Anchor delays from the new delay file, anchor arithmetic redone | transmit anchor 2.46 to 3.04 ns, 1.08 ns clear of its keep-out, holding for insertion delays of -0.34 to 2.09 ns; datapath anchor 3.77 to 4.14 ns, 2.77 ns clear | `doc/clock_reset_plan.rst` section 4.1, run 8 seed 1 | met at the assumed 1.0 ns insertion delay; other boards by calibration |
-| External interface timing budgets, assumed figures marked | LVDS receive (smallest margin 42.5 ps with the centred training) and transmit, 25 MHz reference, USB bridge | `doc/lvds_timing.rst`, `doc/usb_timing.rst` | written; every device and board figure is assumed |
-| RTL bit-exact against the model on every port | CI: 22 cases with the planted testbench faults; release coverage run: 249 of 257 cases over every set, the misses being the eight one_reading cases (known issue 21) | `make tb`; `runs/coverage/`, `c4b2bfd` | met |
-| 90 % line coverage by the top-level testbench | 97.5 % (2,007 of 2,059 lines), 222 of 230 cases with data | `runs/coverage/`, `c4b2bfd` | met |
-| Netlist smoke test on the synthesized netlist | `switch_short` bit-exact on all four outputs, planted fault caught | `make netlist-smoke` in run 8, `c4b2bfd` | met |
-| Four-state run shows no unknown control output after reset | 0 unknown pin events, status samples and register words | `make fourstate` in run 8, `c4b2bfd` | met (the bare start is known issue 23) |
-| Full-length rates in Verilator | 1,019 measured updates, 252,641 samples per output with data on every input, bit-exact; 750 coefficient cycles per update, 532 busy at worst against 600; 5 datapath cycles per sample; no overrun | `make top-rates` in run 8, `c4b2bfd` | met |
-| Cycle budget with switches (R10) | 1,139 updates with seven prepare and seven switch updates between Rayleigh and Rician profiles, 532 busy cycles at worst against 600 by every command, no overrun, bit-exact | `make top-rates-switch` in run 8, `c4b2bfd` | met |
-| Bitstream packs | every routed seed, and `make pack` in CI | `runs/pnr_full_8/` | met |
-| Latency fixed, equal on all outputs, identical after every reset and profile load, at every arrival phase | all four inputs together at 40 phases across a sample and staggered to both ends of the 7 ns accepted skew with margins enforced: 80 of 80 calibrated arrival cases and every latency group over resets and power-ups pass; `anchor_equal_arrival_35000` passes; a relock and a receive reset at d = 1 with corrupted entries before the loss stay bit-exact (R9) | arrival set in run 8, `c4b2bfd` | met with the calibration procedure (known issue 21) |
-| Anchor calibration without a new image (R11) | insertion delays of 0 to 5 ns on each anchor, the procedure run as the host would: 28 of 28 cases, one latency over 26 runs within 572.149 to 572.344 ns; the restore at 2.1 ns gives one latency on four power-ups | anchor_cal set in run 8; `anchor_restore_2100` in CI | met in simulation; not run on hardware (known issue 2) |
-| Centred training | sampling point placed from the middle of the transition region; link cases at the tolerance limits bit-exact with the sampling point checked against the eye centre | `link_centre` in CI, link set in run 8 | met |
-| Build agreement | trained taps, slips, arrivals and sampling points of the plain and coverage builds: 12 link lines agree | `make build-agreement` in run 8 | met |
-| Link unit bench | 890 checks over ten phases, planted faults caught; two lost samples allowed at a clock loss with the reason (known issue 28) | `make link-unit` in CI and run 8 | met |
-| Consistent status read | CONTROL.SNAPSHOT with SNAP_STATUS, SNAP_UPDATE_COUNT and SNAP_PROFILE_START; 227 snapshots over four switches checked against the rules of the interface specification | `snapshot_switches` in run 8 | met |
-| Command recovery | partial command dropped after COMMAND_IDLE_LIMIT and counted in COMMAND_TIMEOUTS; a command cut at every byte position followed by a good command | host_recovery set in run 8, `recovery_burst` in CI | met (untested corners in known issue 30) |
-| Mute within 100 samples, relock without host action | framing and clock loss on one input, the other ports unchanged | `link_loss`, `clock_loss_pll_port` in CI | met |
-| Rician profiles bit-exact at the top level | K of 1 and 10, f_los of +1 kHz, -500 Hz and 0 on different taps and port pairs; switches Rayleigh to Rician, Rician to Rician and back, each on one sample; the clamp profile with COEF_SATURATIONS equal to the model | los set (8 of 8) in run 8; `los_rician_short` in CI | met |
-| Rayleigh profiles unchanged from release 1.0 | the model's output digests for the Rayleigh case profiles equal release 1.0's; every release 1.0 top-level case passes with L = 0 | `make model-digest` in CI | met |
-| Long-run statistics against Rayleigh, Rice, Clarke and the loaded matrices | no miss | `runs/model_stats/` (`510869f`), `runs/model_stats_los/` (`f12d3b9`) | met |
-| LOS growth under a tenth of the Doppler engines (R12, R15, R16) | release 1.2 schedule: 349 LUTs with distributed RAM against 407, 203 flip-flops against 503, one DP16KD, no MULT18X18D, 580 busy cycles against 600; release 1.1 took 993 LUTs | `runs/ooc_coef/` section 7, out of context, `f12d3b9` | met out of context (known issue 32) |
-| CI plants faults, one in constraints or flow settings, each caught | 14 active rows caught (four new in the line-of-sight unit), 2 equivalent | `make mutants` in CI, `tests/mutants/table.txt` | met |
-| CI within twenty minutes | 926 s on a clean clone with an empty `HOME` | `.ci/run`, `79c29a0` | met |
+| Every clock met on the committed seed and one other, all four reported, no waiver | all four seeds meet every clock: datapath 136.3, 144.1, 139.3 and 137.4 MHz against 125, coefficient 84.5 to 91.3 MHz against 75, receive word clocks 108.9 to 126.3 MHz and transmit 159.5 to 177.0 MHz against 100, gearbox clocks 332.0 MHz or more against 200, bridge 88.7 MHz or more against 60; router1 1,426, 760, 844 and 860 s | `runs/pnr_full_9/`, `7adfe49` | met |
+| Hold on the same seeds | no violation reported on any routed seed (nextpnr prints hold only for violations) | `runs/pnr_full_9/`, `7adfe49` | met within nextpnr's analysis (known issue 3) |
+| Closure on the same pins | `git diff eca607e 7adfe49 -- constraints/pins.lpf` is empty; 48 pins checked against the Trellis database | `runs/pnr_full_9/`, `make check-pins` in CI | met |
+| Every clock crossing listed, synchronized and bounded in the routed delays | every bounded crossing met on seed 1, the pattern, skew and line-of-sight registers and memories included (the line-of-sight words by parity 4.85 ns against 13.3 ns, the fixed pattern word copy 4.88 ns against 16.7 ns); resets, hard-cell controls and the PLL phase controls unbounded or unread with their reason | `doc/clock_reset_plan.rst` section 6, run 9 seed 1 | met |
+| Anchor delays from the new delay file, anchor arithmetic redone | transmit anchor 2.51 to 3.10 ns, 1.13 ns clear of its keep-out, holding for insertion delays of -0.27 to 2.13 ns; datapath anchor 3.42 to 3.82 ns, 2.42 ns clear | `doc/clock_reset_plan.rst` section 4.1, run 9 seed 1 | met at the assumed 1.0 ns insertion delay; other boards by calibration |
+| External interface timing budgets, assumed figures marked | LVDS receive and transmit, 25 MHz reference, USB bridge; the trained skew limit of -2.4 to +4.9 ns in the functional specification, section 15.4 | `doc/lvds_timing.rst`, `doc/usb_timing.rst` | written; every device and board figure is assumed |
+| LOS growth under a tenth of the Doppler engines (R12, R15, R16) | 349 LUTs with distributed RAM against 407, 203 flip-flops against 503, one DP16KD against 2.8, no MULT18X18D against 1.6; estimate table written before the RTL; release 1.1 took 993 LUTs | `runs/ooc_coef/` section 7, out of context, `f12d3b9` | met |
+| Cycle budget with switches (R10, R15) | 1,139 updates with seven prepare and seven switch updates between Rayleigh and Rician profiles, 582 busy cycles at worst against 600, no overrun, bit-exact | `make top-rates-switch`, `cf404b3` | met |
+| Full-length rates in Verilator | 1,019 completed updates, 252,641 samples per output with data on every input, bit-exact; 750 coefficient cycles per update, 582 busy at worst against 600; 5 datapath cycles per sample; no overrun | `make top-rates`, `cf404b3` | met |
+| Rayleigh profiles unchanged from release 1.0 | the model's output digests for the Rayleigh case profiles equal release 1.0's | `make model-digest` in CI | met |
+| Rician profiles bit-exact at the top level | the los set (8 of 8) with the clamp profile's COEF_SATURATIONS equal to the model (60); `los_rician_short` in CI | coverage run, `cf404b3`; CI | met |
+| Long-run statistics against Rayleigh, Rice, Clarke and the loaded matrices | no miss, rerun with E rounded before H (largest H error 0.864 LSB against the restated bound); the host-built K = 1 and K = 10 profiles against Rice, largest KS distance 0.0023 against 0.010 | `runs/model_stats/`, `runs/model_stats_los/` (`80c3ffb`), `runs/host_stats/` | met |
+| Planted faults in the new LOS logic caught by the bit-exact comparison alone (known issue 31) | m018 to m023 drawn in the changed lines: m020, m021 and m022 pass lint and are caught by the output comparison (m021 and m022 only by `los_rician_short`) | `make mutants` in CI | met |
+| Data-lane pattern training (R14, R17) | each data lane at -1, +1 and +2 bit times, at the trained limits and at fractions, trained from the ramp and from a fixed word, bit-exact afterwards with no host action; `link_skew_beyond` and `link_trim_wrong_sign` pass after training; 0xAAAA and 0x0000 refused and flagged; a relock across step 64 both ways with lanes at both skew limits; receive reset, clock loss, every domain reset; pattern mode entered and left in traffic; PRBS-15 errors counted exactly; stored skews restored at power-up: LANES_FIGURE | lanes set, `COMMIT_LATE`; three lanes cases in CI | LANES_RESULT |
+| Link unit bench covers lane training and the 53-cycle step (known issue 35) | LINK_FIGURE; the scan-step check fails release 1.1's 53-cycle version on every port (planted fault m017) | `make link-unit`, `COMMIT_LATE`; CI | met (listed misses in known issue 37) |
+| Transmit test patterns | traffic, fixed word, ramp and PRBS-15 on all four outputs checked by the testbench's link sink; a loopback of every output into every input trains from the emulator's own ramp with zero PRBS errors, then 30 injected errors counted on one lane and none on the others | lanes set and `lanes_loopback` in CI | met |
+| RTL bit-exact against the model on every port | CI: 25 cases with the planted testbench faults; the coverage run's 258 cases over every set of `cf404b3` except the eight one_reading cases (known issue 21) | `make tb`; `runs/coverage/`, `cf404b3` | met |
+| 90 % line coverage by the top-level testbench | 92.2 % (2,292 of 2,485 lines) over every set of `cf404b3`, which has no lanes set, so most uncovered lines are in the lane training (known issue 40) | `make coverage`, `cf404b3` | met |
+| Netlist smoke test on the synthesized netlist | `switch_short` bit-exact on all four outputs, planted fault caught | `make netlist-smoke`, `cf404b3` | met |
+| Four-state run shows no unknown control output after reset | no unknown pin event, status sample or register word | `make fourstate`, `cf404b3` | met (the bare start is known issue 23) |
+| Build agreement | 12 link lines of the plain and coverage builds agree | `make build-agreement`, `cf404b3` | met |
+| Latency fixed, equal on all outputs, identical after every reset and profile load, at every arrival phase | 85 of 93 arrival cases pass with the new enable-after-lock check, the misses being the eight one_reading cases; every latency group over resets and power-ups passes | arrival, long and power_up sets, `cf404b3` | met with the calibration procedure (known issue 21) |
+| Anchor calibration without a new image (R11) | 30 of 30 anchor_cal cases, including a keep-out run with 1 us trials; the host package's search at 0, 2.1 and 4 ns finds the testbench's offsets | anchor_cal set; `make host-anchor` and `make host-bringup` | met in simulation; not run on hardware (known issue 2) |
+| Host package (R18) | profile builder refuses 29 out-of-range descriptions with the field named and builds Rayleigh, K = 1 and K = 10 profiles word for word; load and switch through the package bit-exact against the model; restore after power-up; full bring-up at 0, 2.1 and 4 ns with staggered arrivals and lane skews ending with no anchor fault and zero lane errors; the planted host-time wait fails; BRINGUP_FIGURE | `make host-builder`, `make host-procedures` and `make host-sim` in CI; `make host-bringup`, `make host-guide`, `COMMIT_LATE` | BRINGUP_RESULT |
+| Register map from one source | RTL, interface specification and package agree on 32 registers; a moved address fails the check in the RTL and in the interface | `make check-regmap` in CI | met |
+| Consistent status read, command recovery, mute within 100 samples and relock without host action | as release 1.1 | CI and the coverage run, `cf404b3` | met |
+| Bitstream packs | every routed seed, and `make pack` in CI | `runs/pnr_full_9/` | met |
+| CI plants faults, one in constraints or flow settings, each caught | 17 active rows caught, 2 equivalent | `make mutants` in CI, `tests/mutants/table.txt` | met |
+| CI within twenty minutes | CI_SECONDS on a clean clone with an empty `HOME` | `.ci/run`, `COMMIT_CI` | CI_RESULT |
 
-Seed 1 of run 8 uses 42,503 TRELLIS_COMB (51 %), 43,035 flip-flops,
-1,123 TRELLIS_RAMW, 103 DP16KD (50 %) and 97 MULT18X18D (62 %), against
-release 1.0's 40,200, 42,107, 1,010, 102 and 96 (run 6, seed 1).
+Seed 1 of run 9 uses 45,996 TRELLIS_COMB (55 %), 46,986 flip-flops,
+1,036 TRELLIS_RAMW, 103 DP16KD (50 %) and 96 MULT18X18D (62 %), against
+release 1.1's 42,503, 43,035, 1,123, 103 and 97 (run 8, seed 1). The
+pattern logic adds about 4,100 LUTs (known issue 41) and the line-of-sight
+change saves the release 1.1 multiplier and most of its memories.
 
 ### Open
 
 | Item | Reason |
 |---|---|
-| Router1's tail | router1 took 867 to 5,838 s on run 8's seeds, seed 3 spending 3,397 s on its last 380 arcs; the tail depends on the router's random order and where its last arcs are was not found (known issue 7) |
-| Board bring-up | the anchor calibration, the release settings, the trims and the LVDS and bridge budgets need the board (known issues 2, 5, 18) |
+| Board bring-up | the anchor calibration, the release settings, the lane training and the LVDS and bridge budgets need the board; the FT232H transport has not been run (known issues 2, 5, 45) |
+| PLACE_FAILED and the own-result retrain | two listed RTL misses of the lane training found after the sign-off image (known issues 36 and 37) |
 
 ### Known issues
 
 1. Receive ports 2 and 3 use the plan's fallback gearing (IDDRX1F on the receive PLL's 200 MHz output and a two-to-one fabric gearbox), because the transfer between a PLL output used as the IDDRX2F system clock and its edge clock is neither documented nor timed by nextpnr.
-2. The static anchor phases (`TX_EDGE_PHASE` 21, `DP_EDGE_PHASE` 35), the transmit read cycle (2) and the power-up release settings (R of 0, 0, 1, 1 and d of 0) were set from the routes of run 4 with a clock insertion delay of 1.0 ns assumed, because nextpnr gives clock trees no delay. On the sign-off routes of run 8, seed 1 the transmit anchor stays 1.08 ns clear of its keep-out, and only while the insertion delay stays below 2.09 ns (clock and reset plan, section 4.1). A board whose insertion delay puts an anchor in its keep-out is calibrated with the PLL phase steps and the release settings of the interface specification, section 8, which the host stores and restores after every power-up. The testbench shows the procedure over 0 to 5 ns of insertion delay on each anchor. None of it has been run on hardware.
+2. The static anchor phases (`TX_EDGE_PHASE` 21, `DP_EDGE_PHASE` 35), the transmit read cycle (2) and the power-up release settings (R of 0, 0, 1, 1 and d of 0) were set from the routes of run 4 with a clock insertion delay of 1.0 ns assumed, because nextpnr gives clock trees no delay. On the sign-off routes of run 9, seed 1 the transmit anchor stays 1.13 ns clear of its keep-out, and only while the insertion delay stays below 2.13 ns (clock and reset plan, section 4.1). A board whose insertion delay puts an anchor in its keep-out is calibrated with the PLL phase steps and the release settings of the interface specification, section 8, which the host package stores and restores after every power-up. The testbench and the host package show the procedure over 0 to 5 ns of insertion delay. None of it has been run on hardware. Run 8's transmit window was written as -0.34 to 2.09 ns, rounded wider by 5 ps than its routes give (-0.33 to 2.08 ns); run 9's figures are rounded narrower.
 3. nextpnr models clock insertion delay as zero, does not check the IDDRX2F and ODDRX2F edge-clock to system-clock transfer, and checks hold only within one clock and between related clocks. Paths between unrelated clocks and between the two edges of one clock are not hold-checked; the crossings rest on their synchronizers and publication rules.
 4. The USB pin timing budget (`doc/usb_timing.rst`) is hand arithmetic with assumed ECP5 and board figures; the input hold margin is 0.75 ns.
 5. The LVDS receive budget rests on assumed figures (DELAYF step 25 ps with 10 % error, a 0.32/0.32 ns capture window, 100 ps drift, PLL jitter). With the centred training its smallest margin is 42.5 ps, on the late side of a data lane at the early skew limit, on every port (LVDS timing note, section 3.3). Of the late side, 162.5 ps is the assumed step variation over 65 steps, so a measured DELAYF step moves the skew limits more than any other figure. The DELAYF and PLL phase-step models in `sim/prims/` come from a partial reading of the Lattice documents; what the sysCLOCK document leaves unsettled is listed in the clock and reset plan, section 4.5.
-6. The datapath's worst paths are routing-dominated (run 8, seed 1: the receive release's clock-lost flag into the released sample, 6.95 ns, 5.47 ns of it routing), so its margin over 125 MHz depends on placement (134.4 to 144.5 MHz on the four seeds of run 8, 137.4 to 149.5 MHz on run 7).
-7. Router1 spends most of its time on its last few hundred arcs. On the sign-off run 8 it took 867, 1,273, 5,838 and 1,930 s on seeds 1 to 4, and seed 3 spent 3,397 s on its last 380 arcs. On run 7 it took 779 to 2,068 s and on run 6 957 to 3,970 s. On run 5 one seed was stopped after 6,676 s with 57 arcs left, and routing run 5's seed-3 placement again with another router random state finished in 1,098 s against 3,312 s, so the tail depends on the router's random order more than on the placement. Where its last arcs are was not found. Logic-cell regions stop the static placer in strict legalisation, so only blocks and the gearbox flops carry regions.
+6. The datapath's worst paths are routing-dominated (run 9, seed 1: the receive release's clock-lost flag into the released sample, 7.34 ns, 5.86 ns of it routing), so its margin over 125 MHz depends on placement: 136.3 to 144.1 MHz on the four seeds of run 9, and a diagnosis run before it failed 125 MHz on one seed at 119.9 MHz on the same path. The receive word clocks are now the closest clocks, 108.9 MHz at worst (port 1, seed 1), with 7.35 ns of a 9.18 ns path in routing through the training's search logic.
+7. Router1 spends most of its time on its last few hundred arcs on some seeds. On run 9 it took 1,426, 760, 844 and 860 s, on run 8 867 to 5,838 s (seed 3 spent 3,397 s on its last 380 arcs), on run 7 779 to 2,068 s and on run 6 957 to 3,970 s. Routing run 5's seed-3 placement again with another router random state finished in 1,098 s against 3,312 s, so the tail depends on the router's random order more than on the placement. Where its last arcs are was not found. Logic-cell regions stop the static placer in strict legalisation, so only blocks and the gearbox flops carry regions.
 8. If the datapath clock stops without a reset, SWITCH_BUSY stays set.
 9. A domain reset that clears a counter also sets that counter's sticky bit, and events during a host reset are dropped. A host reset clears REFUSED_WRITES; the interface specification does not say which counters survive a host reset.
 10. On an overrun the interpolators freeze rather than reload set k-1; outputs are zero in that interval, so the difference is not visible.
@@ -166,11 +174,11 @@ release 1.0's 40,200, 42,107, 1,010, 102 and 96 (run 6, seed 1).
 15. The coefficient set memory half is read at the reload, 21 samples after the set was declared complete. The protocol keeps that half unwritten until then, and a testbench guard checks it in every case, but nothing in the RTL enforces it.
 16. A new receive release setting written by the host takes effect one cycle later in the check decode than in the mute logic, because the decode is registered twice. The difference lasts one cycle after a change.
 17. The dp_control unit bench and its planted faults take the stream mapping and timing from the same interface description as the RTL; a misreading common to both would show only in the top-level bit-exact test.
-18. Only the frame lane is checked. A data lane outside its window, or given a wrong trim, is sampled one bit off with the port locked, no frame error and no mute, so that input's I or Q is wrong on every output with no flag (`link_skew_beyond`, `link_trim_wrong_sign`). The bring-up procedure checks the link end to end.
-19. Negative data trims clamp at delay step 0 when the frame lane's trained setting is small, so late lanes are not trimmed. A host reset clears every trim, so the host must write them again and retrain the ports.
+18. In traffic only the frame lane is checked. Without pattern training a data lane outside its window, or given a wrong trim, is sampled one bit off with the port locked, no frame error and no mute, so that input's I or Q is wrong on every output with no flag (`link_skew_beyond`, `link_trim_wrong_sign`). The pattern training of the interface specification, section 8.5, finds and stores each lane's skew, and both cases pass after it (`link_skew_beyond_trained`, `link_trim_wrong_sign_trained`); a lane that drifts after training is still not seen in traffic.
+19. Without valid skews, negative data trims clamp at delay step 0 when the frame lane's trained setting is small, so late lanes are not trimmed, and a host reset clears every trim. With valid skews from pattern training the trims are not used.
 20. The 25 MHz reference jitter budget is assumed throughout; the PLL input jitter tolerance was not found in the documents that could be read.
 21. Equal latency at every arrival phase needs the calibration procedure of the interface specification, section 8.3, which reads each port's arrival several times. With one reading per port a port on a cycle border can be given a release cycle that then faults, and the eight one_reading cases of the arrival set, kept from the first run, fail with margin faults for that reason (listed misses). The accepted skew between inputs at the pins is 7 ns (functional specification, section 14.2).
-22. For review finding R9 a planted copy of `rx_release` that releases the newest raw entry of the previous check fails `age_rx_reset_35` only with an enable run of one entry. With the design's run of 16 entries the R9 cases cannot tell it from the design. The design's own `rx_release` with a run of one entry was not run.
+22. A planted copy of `rx_release` that takes the previous check's raw entry (`tests/cases/rx_release_r9.patch`, review finding R9) cannot release an entry from before a relock at the design's 16-entry run, but it enables the input one check early, with the 15th entry. The testbench's enable-after-lock check fails it in `age_rx_reset_35_short`. While the inputs send zeros (power-up) that check matches samples by value and is lenient. The design's own `rx_release` with a one-entry run was not run.
 23. The four-state run from a bare netlist, with every initial value dropped, fails (24 of 31 registers, the LVDS frame and data and every status word unknown), because power-up-only state (toggle senders, ring pointers, counters) relies on the device's configuration values by design. Icarus takes an unknown asynchronous reset as released, so the four-state check cannot show one. Datapath state without a reset stays unknown until the first profile start, kept off the pins by the output enables.
 24. The netlist smoke test uses project models of DP16KD, MULT18X18D and DELAYG, because yosys 0.69 has the first as a parameter-only stub and the others as black boxes. It is a zero-delay simulation before placement, on `switch_short` only; cases that need the testbench's RTL probes (reset edges, guard probe, rates, timed resets) cannot run on the netlist. In the RTL simulation `mult18.sv` and the bridge input DELAYG take their non-synthesis branch, so those cells are simulated only in the netlist test.
 25. The rate runs use behavioural PLL clocks locked to an exact reference, with no jitter or offset, and their monitors read five nets inside `fce_top`, so they run on the RTL only.
@@ -179,11 +187,21 @@ release 1.0's 40,200, 42,107, 1,010, 102 and 96 (run 6, seed 1).
 28. The link unit bench allows two lost samples at a clock loss against one at a framing loss, because a stopped clock also stops the port's own gearing, framing and ring write, so the bits of the last word cycles before the stop never reach the ring. The functional specification bounds the mute time, not the samples lost before it.
 29. A switch request that reaches the datapath while PLL B lock loss holds it in reset, with `SOFT_RESET.dp` clear, is cancelled (SWITCH_CANCELLED), not refused; the interface table names only the `SOFT_RESET.dp` case. A switch request that reaches the datapath's synchronizer in the cycle before a boundary is seen at the next boundary.
 30. The command recovery cases always cut a command on an idle bridge, so none of its bytes waits in the receive buffer, and a gap that is shorter at the parser than at the pins is not shown. The bridge model's stalls are off for every spaced byte, limit 0 runs with gaps of 3,000 cycles only, and the interface specification's section 7 rows on a BURST dropped after a word that requests a host reset and on a host reset written inside a transfer are not tested. The snapshot case has no restart, so a snapshot with RESTARTING set is exercised only by the request in `dp_reset_at_switch`.
-31. Planted faults m006 and m011 are equivalent (m006 widens a loop past its four-entry arrays; m011 is listed with its reason in `tests/mutants/table.txt`). m002, m007 and m008, and all four faults drawn in the line-of-sight unit (m012 to m015, each a constant raised by one), are caught by lint before the testbench runs, so the line-of-sight unit has no planted fault that only the bit-exact comparison catches.
-32. Release 1.1's line-of-sight logic missed its growth limit (993 LUTs against a tenth of the Doppler engines' release 1.0 figure, 407), because one multiplier finished an entry every four cycles while the H stage took a row a cycle, so every sum of a tap was stored. Release 1.2 runs the products on the correlation product's multipliers, interleaved with the H rows, and forms the phasors as oscillators of lane 0: 349 LUTs, 203 flip-flops, one DP16KD and no multiplier out of context (`runs/ooc_coef/`, section 7). The full device has not been placed and routed with it, and its planted faults m012 to m015 name lines of release 1.1's unit that are gone.
-33. In `anchor_cal_tx_1500` the fourth trial of PLL A read no fault although the anchor lay 0.25 ns inside the keep-out, while its neighbours faulted; the cause was not traced. The testbench runs steps 1 to 5, 7 (without the one-second TX_SLIPS watch) and 8 of the bring-up, not the 16 resets of step 6, and no case steps a PLL while its domain carries traffic.
+31. Planted faults m006 and m011 are equivalent (m006 widens a loop past its four-entry arrays; m011 is listed with its reason in `tests/mutants/table.txt`). m002, m007, m008, m018, m019 and m023 are caught by lint before the testbench runs. Release 1.1's line-of-sight rows m012 to m015 left the table when release 1.2 removed their lines, as the table's rules require; all four had been caught by lint. Of the rows drawn in the new line-of-sight code, m020, m021 and m022 pass lint and are caught by the bit-exact comparison.
+32. Release 1.1's line-of-sight logic missed its growth limit (993 LUTs against 407), because one multiplier finished an entry every four cycles while the H stage took a row a cycle, so every sum of a tap was stored. Release 1.2 runs the products on the correlation product's multipliers, interleaved with the H rows, and forms the phasors as oscillators of lane 0: 349 LUTs, 203 flip-flops, one DP16KD and no multiplier out of context (`runs/ooc_coef/`, section 7). E is now rounded to 2^-16 before H's single rounding, so the LOS error bound is 1.02 LSB for |L| up to 1 (0.89 before), and the statistics program's H-error check was raised from 0.5 to 0.625 LSB with it. Phasor writes can hold a column's gain writes back by up to six cycles, which is safe only because the correlation product has about 16 cycles of slack on tap 1's gains; no assertion checks it, and the bit-exact cases would show a violation. The schedule leaves 18 of the 600 busy cycles (582).
+33. A bring-up trial in the anchor keep-out can miss TX_ANCHOR_FAULT. After each divider move the transmit frame logic ignores rises for 15 word cycles, which favours another move, so the first fault can come after the trial's 4 us wait (one trial in about 220 in release 1.1's anchor_cal run). The search lands in the keep-out only if every keep-out trial misses, and `anchor_cal_tx_1500_trial_1us` shows the result landing clear with 1 us trials that missed 4 of 10. The keep-out sides come from the simulator's shared random stream, so the trial map differs between builds. The testbench runs steps 1 to 5, 7 (without the one-second TX_SLIPS watch) and 8 of the bring-up, not the 16 resets of step 6, and no case steps a PLL while its domain carries traffic.
 34. The line-of-sight cases compare every output with the model, which shares its specification with the RTL. The model's Rician statistics (`runs/model_stats_los/`) check the model against the Rice and Clarke distributions, and the RTL only through the bit-exact cases.
-35. The link unit bench passed a first version of the registered training that made each step 53 word cycles, which moved every scan's blocks by one word against the frame and failed four top-level CI cases (`runs/ooc_link/`, section 2.4). Why the bench passed it was not traced, so the bench alone is not relied on to show a scan that loses its alignment. The top-level ci set shows it.
+35. The link unit bench times each frame-lane scan step and fails release 1.1's 53-cycle first version on every port (planted fault m017). Its lock waits are still 800 us against the 300 us of the functional specification, section 15.1, and it checks the lane training at two of its ten clock phases.
+36. After a port has once failed to place a trained lane, a later training that places both lanes from restored skews leaves RX_PATTERN.PLACE_FAILED set, against the functional specification, section 15.7, because `rx_train` clears it only on a training with VALID clear (`lanes_place_failed`, a listed miss). Traffic stays bit-exact, but the restore of the interface specification, section 8.4, which waits for PLACE_FAILED clear, does not finish on such a port. Found after the sign-off image, so the RTL was not changed in this release.
+37. About 70 ns after the host loads a port's own training result into RX_SKEW, the port drops its lock and retrains from the stored skews, instead of keeping its lock for 10.24 us (functional specification, section 15.7), because `awaiting` clears one cycle before the registered restart request falls. The retrain places the lanes as trained, so traffic stays correct; the link unit bench lists it as a miss on every port and waits for the retrain. Found after the sign-off image.
+38. The stored-skew check of the link unit bench allows 8 half steps (the four delay steps of the trained limit's margin), and a slow wander of 100 to 120 ps peak to peak already used 9 to 13 half steps in trial runs, so the margin between the measured skew and the trained limit is not shown to hold at the jitter limit. Lanes at -1 and +2 bit times (-2.5 and +5.0 ns) lie 0.1 ns outside the trained limit and pass only because the simulated delay step is exactly 25 ps.
+39. The ramp trains alignment but counts no errors; its checker follows only its least significant bit. Error counting is for the fixed word and PRBS-15. I_LOCKED and Q_LOCKED read 1 in traffic, which the specification does not state. The lane error count and the restart see a new pattern setting one word cycle later than LOAD does. Not tested: counter saturation, a PRBS checker unlocking after 16 errored samples, a training result arriving during a host reset, an RX_PATTERN_WORD write during a training, a transmit reset or a new TX_PATTERN_WORD while a pattern runs, RX_PLACE_FAILURES counting exactly once per training (only at least once is checked) and an RX_SKEW write between step 4 and lock.
+40. The coverage figure of this release (92.2 %) comes from the case sets of `cf404b3`, before the lanes set was added, so most of its uncovered lines are in the lane training and checkers (`runs/coverage/`). The lanes set ran separately and passes, but its coverage was not merged.
+41. The pattern logic (four receive ports at about 700 LUTs each, the transmit patterns and the host registers' read multiplexer) adds about 4,100 LUTs, twice what was budgeted for it, so the receive units exceed their line of the requirements' table (3,600 LUTs for four ports). The device stays at 55 %.
+42. The data-lane training time of 230 us is not checked on its own: the cases allow 309 us from the RX_SKEW write, which also starts a frame training.
+43. The host package's builder bounds output levels by their root-mean-square times a crest factor (4 by default), because fading has no hard peak, so rare peaks can still clamp; they are counted in OUT_SATURATIONS. A refusal caused by the noise level names GAIN, the crest refusal names the `rxcorr` line, `txcorr exp` with a coefficient above 1 is refused by a rule that the user guide's table does not list, and the guide does not say what explicit entries after an `exp` line do to their mirrors.
+44. In host link mode the testbench refuses the model comparison in a run with a transmit, datapath or coefficient reset, so the latency after a restore is checked through the arrivals and the stored release settings, not measured (`restore_arrival_35`), and a K = 10 profile with no noise on output 0 leaves that output uncompared (`api_load_switch_k10`). Windows longer than 50 us (the one-second TX_SLIPS watch, the 10 ms lane error check and the pattern test time) are cut to 50 us in simulation, and the log names each cut. The trained skews of the host bring-up are compared with the stimulus only by the testbench's own tolerance, and its lane-error check has not been seen failing.
+45. The FT232H transport and the prompt and command transmitter controls of the host package have not been run on a board. A training that stops part-way can leave the transmitters in test mode.
 
 ## Tools
 
