@@ -38,9 +38,9 @@ top-build: $(TOP_BINARY)
 
 # The source list is read afresh, so a new RTL file forces a rebuild
 $(TOP_BINARY): $(TOP_RTL) $(TOP_PRIMS) $(TOP_BENCH) $(TOP_INCLUDES) $(TOP_CPP) model/fce_model.h $(TOP_EXTRA_CPP) \
-               tests/top/top.mk
+               tests/top/top.mk tests/top/compile.sh
 	mkdir -p $(TOP_OBJ)
-	$(TOP_VERILATOR) $(TOP_FLAGS) $(TOP_RTL) $(TOP_PRIMS) $(TOP_BENCH) \
+	OBJCACHE=$(abspath tests/top/compile.sh) $(TOP_VERILATOR) $(TOP_FLAGS) $(TOP_RTL) $(TOP_PRIMS) $(TOP_BENCH) \
 	    $(abspath $(TOP_CPP) $(TOP_EXTRA_CPP)) > $(TOP_BUILD)/verilator.log 2>&1 || \
 	    (tail -40 $(TOP_BUILD)/verilator.log; exit 1)
 
