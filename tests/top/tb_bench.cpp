@@ -957,6 +957,11 @@ void tb_source_zero(int port) {
   bench.data_request[port] = 2;
 }
 
+void tb_restart_pins() {
+  for (auto& outputs : bench.outputs) outputs.clear();
+  bench.first_nonzero_ps = -1;
+}
+
 void tb_sink_sample(int port, long long time_ps, unsigned word, int armed) {
   if (!armed) return;
   bench.outputs[port].push_back(Output{time_ps, word});
