@@ -30,6 +30,8 @@ from wobbegong.transport import SimTransport              # noqa: E402
 PROFILE_WINDOW = 0x1000
 LOADED_WORDS = 0x1C0
 COMPARE_SAMPLES = 2000
+
+# Tolerance of the latency groups in run_top.py, far below a sample of 40 ns
 LATENCY_TOLERANCE_NS = 1.0
 
 # The arrival set's power-up at 35 ns, whose calibration the restore case
@@ -182,7 +184,7 @@ def same_latency(measured, wanted, tolerance=LATENCY_TOLERANCE_NS):
     problems = []
     for port in range(4):
         if port not in measured or port not in wanted:
-            problems.append(f"input {port}: latency not measured")
+            problems.append(f"input {port}: no latency measured")
         elif abs(measured[port] - wanted[port]) > tolerance:
             problems.append(f"input {port}: latency {measured[port]:.3f} ns, arrival set "
                             f"{wanted[port]:.3f} ns")
@@ -244,11 +246,16 @@ def case_api_load_switch(binary, work, description="host_rician_k1", plant_word=
 
 
 def case_restore(binary, work, constants_name="host_constants_arrival_35.txt", plusargs=RESTORE_PLUSARGS,
-                 wanted=None, skip_restore=False):
-    """Stored constants after a power-up, then the arrival set's latency"""
+                 wanted=None, skip_restore=False, late_port=None):
+    """Stored constants after a power-up, then the arrival set's latency.
+    With late_port that port's constants carry sample age 1 in place of 0."""
     text = (CASES / constants_name).read_text()
+    if late_port is not None:
+        text, changed = re.subn(rf"^(release\s+{late_port}\s+\d+\s+)0\b", r"\g<1>1", text, flags=re.M)
+        if changed != 1:
+            raise RuntimeError(f"{constants_name} stores no sample age 0 for port {late_port}")
     stored = stored_constants(text)
-    profile, _ = build(work, "host_rayleigh")
+    profile, _ = build(work, "host_rician_k1")
     log = work / "sim.log"
     transport = SimTransport(binary, plusargs=plusargs, log=log)
     problems = []
@@ -269,7 +276,7 @@ def case_restore(binary, work, constants_name="host_constants_arrival_35.txt", p
         transport.close()
     found, measured = comparison(log)
     problems += found
-    if wanted is not None and not found:
+    if wanted is not None:
         problems += same_latency(measured, wanted.result()[0])
     spread = (max(measured.values()) - min(measured.values())) if len(measured) == 4 else None
     return problems, f"latency {measured.get(0, 0):.3f} ns, spread {spread if spread is None else round(spread, 3)} ns"
@@ -494,12 +501,14 @@ def case_pattern(binary, work, inject=None, planted_extra=0):
 
 
 def case_bringup(binary, work, plusargs, host_time=False, training=True, transmitter=None):
-    """Full bring-up, then the independent checks. With host_time every wait
-    of the package is a sleep of the host, the planted fault of a transport
-    that does not wait in device time."""
+    """Full bring-up, then the independent checks and a profile compared
+    with the model at equal latency. With host_time every wait of the package
+    is a sleep of the host, the planted fault of a transport that does not
+    wait in device time."""
     work.mkdir(parents=True, exist_ok=True)
     log = work / "sim.log"
-    transport = SimTransport(binary, plusargs=plusargs, log=log)
+    profile, _ = build(work, "host_rician_k1")
+    transport = SimTransport(binary, plusargs=list(plusargs) + ["+equal_latency"], log=log)
     device = Device(transport)
     real_wait, real_receive = transport.wait, transport.receive
     if host_time:
@@ -525,7 +534,15 @@ def case_bringup(binary, work, plusargs, host_time=False, training=True, transmi
         if [tuple(x) for x in rule] != [tuple(x) for x in constants.release]:
             problems.append(f"releases {constants.release}, the rule gives {rule} for readings {readings}")
         problems += settled(device, stored_constants(constants.text()))
-        transport.finish()
+
+        # Outputs bit-exact and every input at the same tick
+        device.load_profile_file(str(profile))
+        device.switch()
+        transport.finish(compare_samples=COMPARE_SAMPLES)
+        found, _ = comparison(log)
+        problems += found
+        if not found and not re.search(r"^latency spread between inputs", log.read_text(errors="replace"), re.M):
+            problems.append("testbench printed no latency spread between inputs")
     except Exception as error:
         problems.append(f"{type(error).__name__}: {error}")
         transport.close()
@@ -588,7 +605,7 @@ def cases(binary, work, selected):
 
     table = [
         ("ci", "reference_arrival_35", "pass", reference_row),
-        ("ci", "restore_arrival_35", "miss:resets in the run, the comparison needs none",
+        ("ci", "restore_arrival_35", "pass",
          lambda: case_restore(binary, work / "restore_arrival_35", wanted=arrival_set)),
         ("ci", "cli_load_switch", "pass", lambda: case_cli_load_switch(binary, work / "cli_load_switch")),
         ("ci", "api_load_switch", "pass", lambda: case_api_load_switch(binary, work / "api_load_switch")),
@@ -608,6 +625,8 @@ def cases(binary, work, selected):
          lambda: case_restore(binary, work / "planted_no_restore", skip_restore=True)),
         ("planted", "planted_unstepped", "fail:ANCHOR_FAULT",
          lambda: case_restore(binary, work / "planted_unstepped", "host_constants_unstepped.txt")),
+        ("planted", "planted_restore_late", "fail:input 2: latency",
+         lambda: case_restore(binary, work / "planted_restore_late", wanted=arrival_set, late_port=2)),
     ]
     for name, insertion, arrivals, skews in BRINGUP:
         plusargs = KEEPOUT + [f"+tx_insertion_ps={insertion}", f"+dp_insertion_ps={insertion}"]
@@ -633,8 +652,8 @@ def cases(binary, work, selected):
                   lambda: case_bringup(binary, work / "planted_host_time", PLANTED_HOST_TIME, host_time=True,
                                        training=False)))
     chosen = [row for row in table if row[0] in selected or row[1] in selected]
-    if any(row[1] == "restore_arrival_35" for row in chosen) and not any(row[1] == "reference_arrival_35"
-                                                                          for row in chosen):
+    if any(row[1] in ("restore_arrival_35", "planted_restore_late") for row in chosen) and \
+            not any(row[1] == "reference_arrival_35" for row in chosen):
         chosen.insert(0, table[0])
     return chosen
 
