@@ -1172,8 +1172,11 @@ The testbench decodes every WRITE and BURST to the profile window into its
 copy of the shadow bank, takes each switch from the datapath's active bank
 and profile start, and starts the inputs' data after the first switch as in
 the other cases. When the package ends the run with a comparison, the
-outputs are compared with the model as in section 2. A run with a
-transmit, datapath or coefficient reset is not compared.
+outputs are compared with the model as in section 2. A transmit, datapath
+or coefficient reset asserted at or after the first switch fails the run.
+The data start at that switch and the model at the profile switch, so a
+reset released before it, as in a restore or a bring-up, reaches no
+compared sample.
 
 Two more request lines of the pipe act on the link sources, the
 transmitters of the converter boards, which lie outside the bridge on the
@@ -1775,9 +1778,11 @@ is reported (or the case passes outright) and fails on any other problem.
        LOCKED, ENABLED and PLL_LOCK read 0xF, TX_SLIPS is constant,
        PHASE_OFFSET and every R and d read as stored, and every port's
        arrival is among the arrival set's readings of it; last, a profile
-       loaded and switched must give the arrival set's latency on every
-       input within 1 ns
-     - listed miss, ``resets in the run, the comparison needs none``
+       loaded and switched and compared over 2,000 samples must be
+       bit-exact on every output and give the arrival set's latency on
+       every input within 1 ns, the tolerance of the testbench's latency
+       groups
+     - pass
    * - planted_word
      - api_load_switch with bit 0 of profile word 0x105 flipped on the bus
      - ``fail:written 0x``
@@ -1797,6 +1802,10 @@ is reported (or the case passes outright) and fails on any other problem.
    * - planted_unstepped
      - restore_arrival_35 with ``host_constants_unstepped.txt``
      - ``fail:ANCHOR_FAULT``
+   * - planted_restore_late
+     - restore_arrival_35 with sample age 1 in place of 0 for port 2, so
+       that input 2 joins the datapath one tick (40 ns) late
+     - ``fail:input 2: latency``
 
 On commit ``7afc58d`` (package and testbench of ``5daab21``, RTL of
 ``7adfe49``), the ci and planted rows gave ``13 passed, 0 failed`` in 82 s
@@ -1807,10 +1816,16 @@ switched at boundary 37, and compared on all four outputs with no
 mismatch. The restore
 stepped core PLL A to -9, and every port read the arrival of the arrival
 set (1, 1, 3 and 2) with the stored R and d and no fault. Its latency was
-not measured, because the host link mode refuses the model comparison in a
-run with a transmit or datapath reset, and the restore must reset both
-(user guide, section 12). The arrival set's latency is 579.930 ns on input
-0. The K = 10 profile has no noise on output 0, so the testbench cannot
+not measured then, because the host link mode refused the model comparison
+in any run with a transmit or datapath reset, which the restore must
+assert (user guide, section 12). With the comparison of section 4.8, on the
+branch after commit ``68d8b82``, restore_arrival_35 passed on one job in
+41 s, bit-exact on every output at 580.150 ns on input 0 with a spread of
+0.008 ns, against the arrival set's 579.930 ns. The restore first used the
+Rayleigh profile, whose output 1 has no noise, and could not be compared
+(section 2), so it loads the K = 1 profile. The same run of ``make
+host-procedures`` gave ``14 passed, 0 failed`` in 5 min 27 s on one job
+beside three bring-up runs, and planted_restore_late took 39 s. The K = 10 profile has no noise on output 0, so the testbench cannot
 align that output (section 2) and compares nothing.
 
 7.4 Statistics of built profiles
@@ -1851,7 +1866,12 @@ as after the restore over 20 us, requires the eight RX_LANE_ERRORS counters
 to read zero before and after that window, relocks every port 16 times
 itself and requires the R and d of ``tools/release_rule.py`` on those
 readings to equal the constants, which is the equal-latency rule of the
-interface specification, section 8.3, and checks again. Each case also
+interface specification, section 8.3, and checks again. Last, the K = 1
+profile is loaded and switched and compared with the model over 2,000
+samples under ``+equal_latency``. Every output must be bit-exact and the
+four input latencies may differ by at most half a sample, which with the
+stagger of up to 7 ns holds only when all four inputs join the datapath at
+the same tick (section 3). Each case also
 runs without the lane training (``_untrained``). The planted case runs the
 untrained bring-up at insertion delays of 0.5 ns (transmit) and 1.0 ns
 (datapath) with the transport's wait replaced by a sleep of the host.
@@ -1917,7 +1937,7 @@ waits failed it.
 -----------------------
 
 Every check of the host tests was run on a bad input and failed. The first
-five rows run in every ``make host-builder``, the next five in every ``make
+five rows run in every ``make host-builder``, the next six in every ``make
 host-procedures``, the statistics row in every ``make host-stats`` and the
 last four in every ``make host-bringup``.
 
@@ -1944,6 +1964,9 @@ restore anchors                   constants without the PLL A step             `
 checks after a restore            the restore left out                         PHASE_OFFSET, R and d of ports 0, 1 and 3,
                                                                                TX_ANCHOR_FAULT over 20 us, MARGIN_FAULT,
                                                                                LOCKED and ENABLED all reported
+latency after a restore           sample age 1 for port 2 in the restored      ``input 2: latency 620.152 ns, arrival set
+                                  constants (planted_restore_late)             579.923 ns`` and the testbench's ``latency
+                                                                               differs between inputs by 40.003 ns``
 Rice statistics                   the K = 1 profile judged as K = 10           KS distance 0.21 to 0.36 and power errors of 0.09
                                                                                to 0.81 on all six taps, 12 misses
 bring-up outcome (R18)            the bring-up with waits in host time         ``bringup: anchors: STICKY.DP_ANCHOR_FAULT set
@@ -1966,12 +1989,9 @@ PLL B offset than the arrival set's.
 ---------------
 
 The trained RX_SKEW values are not compared with the stimulus skews by the
-harness, only by the testbench's own lanes set (section 4.9). No latency is
-measured after a restore or a bring-up, because the host link mode compares
-with the model only in a run without transmit, datapath or coefficient
-resets. Equal latency after the bring-up rests on the release rule applied
-to fresh readings, and the restore's latency on the arrivals and the
-stored R and d, not on a measurement. A profile with a noiseless output
+harness, only by the testbench's own lanes set (section 4.9). The latency
+after a bring-up is checked for equality between the inputs, not against
+a testbench case of the same arrivals. A profile with a noiseless output
 cannot be compared (section 2). The ``--ftdi`` transport, the one-second
 TX_SLIPS watch and the 10 ms lane-error window on the board were not run.
 The builder's refusals are checked one field at a time on one base

@@ -79,7 +79,8 @@ host-stats: $(HOST_MODEL)
 # A profile loaded and switched through the command and through the Python
 # interface, and a restore after a power-up at the arrival set's 35 ns, in CI.
 # The planted rows pass only when their check fails: a profile word changed
-# on the bus, a wrong expected output and constants without the anchor step.
+# on the bus, a wrong expected output, constants without the anchor step and
+# constants that release one input a tick late.
 HOST_SIM_JOBS ?= 3
 HOST_SIM      := $(HOST_ENV) $(PYTHON) tests/host/check_sim.py --binary $(TOP_BINARY) --cli "$(HOST_CLI)" \
                  --jobs $(HOST_SIM_JOBS)
