@@ -1919,6 +1919,13 @@ bringup_2100_untrained   -9          -6          3, 3, 4, 3 or 4       1/0, 1/0,
 bringup_4000_untrained   6           -16         0, 1, 2, 2 or 3       3/1, 4/1, 0/0, 0/0
 =======================  ==========  ==========  ====================  ===============================
 
+With the compared load after each bring-up (branch after commit
+``68d8b82``), the three trained cases passed in 475 to 490 s on three jobs,
+with the offsets and R and d above, 127,011 to 128,760 samples compared on
+every output with no mismatch and a latency spread of 7.000 to 7.001 ns,
+which is the stagger of the arrivals. The untrained cases were not run
+again.
+
 Each untrained case took 5 to 6.5 minutes of wall time for about 3.1 ms of
 device time, and each trained case about 6 to 6.5 minutes. The planted
 silent transmitter stopped with ``bringup: training: port 0 not trained
