@@ -32,6 +32,7 @@ host-test:
 # need no trained link in CI and every one in the release. The runner must
 # fail a command whose output differs from the one shown and one that fails.
 host-sim: host-install $(TOP_BINARY)
+	mkdir -p $(HOST_BUILD)
 	! $(PYTHON) host/tests/run_guide.py --binary $(TOP_BINARY) --work $(HOST_BUILD)/guide_bad \
 	  --guide tests/cases/user_guide_bad.rst > $(HOST_BUILD)/guide_bad.txt
 	grep -q "no output line like 'profile example.profile taken from elsewhere'" $(HOST_BUILD)/guide_bad.txt
