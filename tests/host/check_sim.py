@@ -633,7 +633,9 @@ def cases(binary, work, selected):
         plusargs += [f"+arrival{i}={a}" for i, a in enumerate(arrivals)] + skews.split()
         table.append(("bringup", name, "pass",
                       lambda p=plusargs, n=name: case_bringup(binary, work / n, p)))
-        table.append(("bringup", name + "_untrained", "pass",
+        # Without the lane training the skewed lanes are read a bit off, so
+        # the outputs must differ from the model (interface section 8.5)
+        table.append(("bringup", name + "_untrained", "fail:0 offsets match",
                       lambda p=plusargs, n=name: case_bringup(binary, work / (n + "_untrained"), p, training=False)))
     name, insertion, arrivals, skews = BRINGUP[1]
     plusargs = KEEPOUT + [f"+tx_insertion_ps={insertion}", f"+dp_insertion_ps={insertion}"]

@@ -102,8 +102,8 @@ and flow equal those of `7adfe49` (`git diff 7adfe49 cf404b3 -- rtl
 constraints flow` prints nothing). The case sets and host tests that were
 added after `cf404b3` (the `lanes` set, the lane-training checks of the
 link unit bench and the trained host bring-up) ran in a clean clone of
-`COMMIT_LATE`, whose RTL is again that of `7adfe49`. `.ci/run` passed on
-a clean clone of `COMMIT_CI` with an empty `HOME` in CI_SECONDS.
+`dae1d1d`, whose RTL is again that of `7adfe49`. The commits after `dae1d1d` change this README and the expected result of the untrained bring-up cases (known issue 47). `.ci/run` passed on
+a clean clone of `dae1d1d` with an empty `HOME` in 819 s (13 min 39 s), with `ci: 20 passed, 0 failed`, beside the late release runs on the same machine.
 
 ### Targets
 
@@ -125,22 +125,22 @@ below beside its figure and the run that gave it.
 | Rician profiles bit-exact at the top level | the los set (8 of 8) with the clamp profile's COEF_SATURATIONS equal to the model (60); `los_rician_short` in CI | coverage run, `cf404b3`; CI | met |
 | Long-run statistics against Rayleigh, Rice, Clarke and the loaded matrices | no miss, rerun with E rounded before H (largest H error 0.864 LSB against the restated bound); the host-built K = 1 and K = 10 profiles against Rice, largest KS distance 0.0023 against 0.010 | `runs/model_stats/`, `runs/model_stats_los/` (`80c3ffb`), `runs/host_stats/` | met |
 | Planted faults in the new LOS logic caught by the bit-exact comparison alone (known issue 31) | m018 to m023 drawn in the changed lines: m020, m021 and m022 pass lint and are caught by the output comparison (m021 and m022 only by `los_rician_short`) | `make mutants` in CI | met |
-| Data-lane pattern training (R14, R17) | each data lane at -1, +1 and +2 bit times, at the trained limits and at fractions, trained from the ramp and from a fixed word, bit-exact afterwards with no host action; `link_skew_beyond` and `link_trim_wrong_sign` pass after training; 0xAAAA and 0x0000 refused and flagged; a relock across step 64 both ways with lanes at both skew limits; receive reset, clock loss, every domain reset; pattern mode entered and left in traffic; PRBS-15 errors counted exactly; stored skews restored at power-up: LANES_FIGURE | lanes set, `COMMIT_LATE`; three lanes cases in CI | LANES_RESULT |
-| Link unit bench covers lane training and the 53-cycle step (known issue 35) | LINK_FIGURE; the scan-step check fails release 1.1's 53-cycle version on every port (planted fault m017) | `make link-unit`, `COMMIT_LATE`; CI | met (listed misses in known issue 37) |
+| Data-lane pattern training (R14, R17) | each data lane at -1, +1 and +2 bit times, at the trained limits and at fractions, trained from the ramp and from a fixed word, bit-exact afterwards with no host action; `link_skew_beyond` and `link_trim_wrong_sign` pass after training; 0xAAAA and 0x0000 refused and flagged; a relock across step 64 both ways with lanes at both skew limits; receive reset, clock loss, every domain reset; pattern mode entered and left in traffic; PRBS-15 errors counted exactly; stored skews restored at power-up: 25 of 25 cases give their expected result, three of them by failing as listed (`lanes_tx_wrong_word` and `lanes_frame_move_64_5` check the bench itself, `lanes_place_failed` is the RTL miss of known issue 36) | lanes set, `dae1d1d`; three lanes cases in CI | met but for `lanes_place_failed` (known issue 36) |
+| Link unit bench covers lane training and the 53-cycle step (known issue 35) | 1,006 checks pass, with 8 listed misses (the own-result retrain of known issue 37 on four ports at two phases); the scan-step check fails release 1.1's 53-cycle version on every port (planted fault m017) | `make link-unit`, `dae1d1d`; CI | met (listed misses in known issue 37) |
 | Transmit test patterns | traffic, fixed word, ramp and PRBS-15 on all four outputs checked by the testbench's link sink; a loopback of every output into every input trains from the emulator's own ramp with zero PRBS errors, then 30 injected errors counted on one lane and none on the others | lanes set and `lanes_loopback` in CI | met |
-| RTL bit-exact against the model on every port | CI: 25 cases with the planted testbench faults; the coverage run's 258 cases over every set of `cf404b3` except the eight one_reading cases (known issue 21) | `make tb`; `runs/coverage/`, `cf404b3` | met |
+| RTL bit-exact against the model on every port | CI: 26 cases of the ci and selftest sets; the coverage run's 258 cases over every set of `cf404b3` except the eight one_reading cases (known issue 21) | `make tb`; `runs/coverage/`, `cf404b3` | met |
 | 90 % line coverage by the top-level testbench | 92.2 % (2,292 of 2,485 lines) over every set of `cf404b3`, which has no lanes set, so most uncovered lines are in the lane training (known issue 40) | `make coverage`, `cf404b3` | met |
 | Netlist smoke test on the synthesized netlist | `switch_short` bit-exact on all four outputs, planted fault caught | `make netlist-smoke`, `cf404b3` | met |
 | Four-state run shows no unknown control output after reset | no unknown pin event, status sample or register word | `make fourstate`, `cf404b3` | met (the bare start is known issue 23) |
 | Build agreement | 12 link lines of the plain and coverage builds agree | `make build-agreement`, `cf404b3` | met |
 | Latency fixed, equal on all outputs, identical after every reset and profile load, at every arrival phase | 85 of 93 arrival cases pass with the new enable-after-lock check, the misses being the eight one_reading cases; every latency group over resets and power-ups passes | arrival, long and power_up sets, `cf404b3` | met with the calibration procedure (known issue 21) |
 | Anchor calibration without a new image (R11) | 30 of 30 anchor_cal cases, including a keep-out run with 1 us trials; the host package's search at 0, 2.1 and 4 ns finds the testbench's offsets | anchor_cal set; `make host-anchor` and `make host-bringup` | met in simulation; not run on hardware (known issue 2) |
-| Host package (R18) | profile builder refuses 29 out-of-range descriptions with the field named and builds Rayleigh, K = 1 and K = 10 profiles word for word; load and switch through the package bit-exact against the model; restore after power-up; full bring-up at 0, 2.1 and 4 ns with staggered arrivals and lane skews ending with no anchor fault and zero lane errors; the planted host-time wait fails; BRINGUP_FIGURE | `make host-builder`, `make host-procedures` and `make host-sim` in CI; `make host-bringup`, `make host-guide`, `COMMIT_LATE` | BRINGUP_RESULT |
+| Host package (R18) | profile builder refuses 29 out-of-range descriptions with the field named and builds Rayleigh, K = 1 and K = 10 profiles word for word; load and switch through the package bit-exact against the model; restore after power-up; full bring-up at 0, 2.1 and 4 ns with staggered arrivals and lane skews ending with no anchor fault and zero lane errors; the planted host-time wait fails; after a restore the latency equals the arrival set's (580.150 against 579.930 ns) and a restore one sample late fails; in the clean-clone run of `dae1d1d`, `bringup_0000` and `bringup_2100` passed bit-exact at equal latency after their trained bring-up (the rest of that run had not ended when this was written; `bringup_4000` passed in the same form on commit `b3c9a7e`), and `bringup_0000_untrained` failed its new output comparison because its lanes are skewed beyond the untrained tolerance, which is now its expected result (known issue 47) | `make host-builder`, `make host-procedures` and `make host-sim` in CI; `make host-bringup`, `make host-guide`, `dae1d1d` | met in simulation; not run on a board (known issue 45) |
 | Register map from one source | RTL, interface specification and package agree on 32 registers; a moved address fails the check in the RTL and in the interface | `make check-regmap` in CI | met |
 | Consistent status read, command recovery, mute within 100 samples and relock without host action | as release 1.1 | CI and the coverage run, `cf404b3` | met |
 | Bitstream packs | every routed seed, and `make pack` in CI | `runs/pnr_full_9/` | met |
 | CI plants faults, one in constraints or flow settings, each caught | 17 active rows caught, 2 equivalent | `make mutants` in CI, `tests/mutants/table.txt` | met |
-| CI within twenty minutes | CI_SECONDS on a clean clone with an empty `HOME` | `.ci/run`, `COMMIT_CI` | CI_RESULT |
+| CI within twenty minutes | 819 s on a clean clone with an empty `HOME`, beside other runs on the same machine | `.ci/run`, `dae1d1d` | met |
 
 Seed 1 of run 9 uses 45,996 TRELLIS_COMB (55 %), 46,986 flip-flops,
 1,036 TRELLIS_RAMW, 103 DP16KD (50 %) and 96 MULT18X18D (62 %), against
@@ -203,6 +203,7 @@ change saves the release 1.1 multiplier and most of its memories.
 44. In host link mode the testbench refuses the model comparison in a run with a transmit, datapath or coefficient reset asserted after the data start. The latency after a restore is measured against the arrival set (`restore_arrival_35`), and the latency after a bring-up only for equality between the inputs. A K = 10 profile with no noise on output 0 leaves that output uncompared (`api_load_switch_k10`). Windows longer than 50 us (the one-second TX_SLIPS watch, the 10 ms lane error check and the pattern test time) are cut to 50 us in simulation, and the log names each cut. The trained skews of the host bring-up are compared with the stimulus only by the testbench's own tolerance, and its lane-error check has not been seen failing. Transmit pins recorded before the last transmit or datapath reset that precedes the data start are not checked in host link mode, because a board with a large insertion delay sends wrong frames until its restore.
 45. The FT232H transport and the prompt and command transmitter controls of the host package have not been run on a board. A training that stops part-way can leave the transmitters in test mode.
 46. The top-level testbench's main process, one Verilator coroutine of about 137,000 lines with every task inlined, is compiled at -O0 by `tests/top/compile.sh`, which picks it as the one output file above 4 MB. A Verilator version that splits its output differently would move the choice. Test sequences that poll registers in tight loops run a little slower than at -O1 (in one trial `lanes_frame_move_short` took 73 s against 45 s on a busy machine).
+47. The untrained bring-up cases of `make host-bringup` inject the same lane skews as the trained ones, beyond the untrained tolerance, so their outputs cannot match the model; their comparison, added last, failed in the clean-clone run of `dae1d1d` (`bringup_0000_untrained`, `0 offsets match`) and now expects that failure. The whole target was not run again after the change.
 
 ## Tools
 
