@@ -1346,7 +1346,7 @@ a move of 5 ps carries the frame point across step 64.
        read with PLACE_FAILED, and bit-exact
      - R14, specification section 15.7
      - lanes
-     - run, fail (listed miss)
+     - run
    * - lanes_restore
      - the skews of lanes_ramp_a written with VALID after power-up by the
        restore step, no pattern at all, bit-exact
@@ -1409,14 +1409,19 @@ data_q, and none on either lane with 0x00000000, with the lock counts
 unchanged.
 
 In lanes_place_failed every training with the unplaceable skew failed as
-required (RX_PLACE_FAILURES 3 after 200 us, no lock, STICKY.PLACE_FAILED),
-but after the valid skew was restored and the port had trained from it,
-RX_PATTERN read 0x00003A00, TRAINED with PLACE_FAILED still set, and
-0x00000A00 at the end of the run. A training that places the lanes from
-stored skews does not clear PLACE_FAILED, against section 15.7 of the
-functional specification, so the restore of the interface specification,
-section 8.4 step 6, which waits for PLACE_FAILED clear, never ends on a
-port that has once failed a placement. The outputs matched the model.
+required (RX_PLACE_FAILURES 3 after 200 us, no lock, STICKY.PLACE_FAILED).
+On the RTL of release 1.2's first sign-off image (run 9), after the valid
+skew was restored and the port had trained from it, RX_PATTERN read
+0x00003A00, TRAINED with PLACE_FAILED still set, and 0x00000A00 at the end
+of the run: a training that placed the lanes from stored skews did not
+clear PLACE_FAILED, against section 15.7 of the functional specification,
+so the restore of the interface specification, section 8.4 step 6, which
+waits for PLACE_FAILED clear, never ended on a port that had once failed a
+placement. The case was a listed miss there. ``rx_train`` now clears
+PLACE_FAILED when a placement from stored skews ends, and in ``make
+top-lanes`` on the fixed RTL the port read RX_PATTERN 0x00000800 with the
+unplaceable skew and 0x00003200 (TRAINED, PLACE_FAILED clear) 20 us after
+the restore, and the case passed bit-exact.
 
 The checks were each seen to fail once. Built against the RTL of release
 1.1, which has none of the pattern registers, every new case failed on them
@@ -1545,7 +1550,7 @@ RX_SKEW 0, then RX_PATTERN 2       TRAINED within 309.1 us of the RX_SKEW write 
                                    lane's stored skew within 8 half steps (four delay steps) of the
                                    injected skew
 12 us after TRAINED                the port keeps its lock and TRAINED through the load of its own
-                                   result (listed miss)
+                                   result
 after the load                     every port locked with TRAINED, within 309.1 us
 source back to traffic, then       every port enabled within 20 us; over 400 samples no stream or
 RX_PATTERN 0                       latency error, so every sample matches the source's index and its
@@ -1566,11 +1571,16 @@ misses. The ports set TRAINED 78 to 150 us after the RX_PATTERN write, and
 the largest error of a stored skew was 8 half steps (port 3 at 500 ps,
 data_q +160 against +152).
 
-The listed miss is the load of the port's own result. About 70 ns after
-RX_SKEW takes the result, each port drops its lock and trains again from
+The listed miss was the load of the port's own result. About 70 ns after
+RX_SKEW took the result, each port dropped its lock and trained again from
 the stored skews, where the functional specification, section 15.7, keeps
-the lock for 10.24 us after the result. The bench waits for that second training
-before the traffic check. A listed miss that passes fails the run.
+the lock for 10.24 us after the result: the wait for the result ended with
+the load itself, one cycle before the registered restart request had taken
+the new RX_SKEW. The wait now ends a cycle after the load, and on the fixed
+RTL ``make link-unit`` passed with ``1014 passed, 0 failed, 0 listed
+misses``; the own-result check, a listed miss before, is a plain check
+again (its 8 failures on the earlier RTL are its seen failure). The bench
+keeps its wait for every port locked with TRAINED before the traffic check.
 
 Each new check was seen to fail once on a bad input on commit f2130c4.
 The planted fault that expects the skews with the wrong sign runs in

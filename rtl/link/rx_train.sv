@@ -551,8 +551,9 @@ module rx_train (
         // Data lanes from the stored skews, data_i then data_q
         PLACE: begin
           if (arithmetic_done) begin
-            pulse <= '0;
-            state <= SET;
+            place_failed <= 1'b0;
+            pulse        <= '0;
+            state        <= SET;
           end
           if (arithmetic_failed) begin
             place_failed <= 1'b1;
@@ -789,7 +790,15 @@ module rx_train (
   // ==========================================================================
 
   // A locked port trains again when a data-lane training is due, except for
-  // AWAIT_CYCLES after its own result while that is on the way to RX_SKEW
+  // AWAIT_CYCLES after its own result while that is on the way to RX_SKEW.
+  // The load of the result ends the wait a cycle after result_taken, when
+  // train_due has taken the new setting: setting_used changes one cycle after
+  // result_taken and train_due one cycle after that, so a wait that ended with
+  // result_taken itself let the old train_due through for one cycle.
+  logic taken_late;
+
+  always_ff @(posedge clk) taken_late <= result_taken;
+
   always_ff @(posedge clk) begin
     setting_restart <= !lane_training && !awaiting && train_due;
     if (rst || state == CLEAR) begin
@@ -800,7 +809,7 @@ module rx_train (
       await_count <= '0;
     end else if (awaiting) begin
       await_count <= await_count + 10'd1;
-      if (result_taken || skew_written || await_count == 10'(AWAIT_CYCLES - 1)) awaiting <= 1'b0;
+      if (taken_late || skew_written || await_count == 10'(AWAIT_CYCLES - 1)) awaiting <= 1'b0;
     end
   end
 

@@ -923,14 +923,13 @@ module tb_link;
         end
       end
 
-      // The port keeps its lock through the load of its own result. The
-      // present port drops it about 70 ns after the load and trains again
-      // from the stored skews, so the check is a listed miss.
+      // The port keeps its lock through the load of its own result
+      // (functional specification, section 15.7)
       #(OWN_RESULT_PS);
       for (int p = 0; p < PORTS_USED; p++) begin
         $display("rx%0d after the load: locked %0d, lock count %0d, %0d at TRAINED, pattern status %b",
                  p, locked[p], lock_count[p], trained_locks[p], pattern_status[p]);
-        listed_miss(locked[p] && int'(lock_count[p]) == trained_locks[p] && pattern_status[p][1],
+        check(locked[p] && int'(lock_count[p]) == trained_locks[p] && pattern_status[p][1],
               $sformatf("rx%0d keeps its lock and TRAINED after its result is loaded", p));
       end
 
