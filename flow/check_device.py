@@ -97,10 +97,14 @@ def check(path, errors):
 
 def main():
     parser = argparse.ArgumentParser(description="Require LFE5U-85F, CABGA756, speed 8 and no waiver in every nextpnr call.")
-    parser.add_argument("files", nargs="*", help="scripts and makefiles (default flow/*.sh and Makefile)")
+    parser.add_argument("files", nargs="*",
+                        help="scripts and makefiles (default flow/*.sh, the run scripts in runs/, "
+                             "the unit benches' scripts and Makefile)")
     args = parser.parse_args()
 
-    files = [Path(name).resolve() for name in args.files] or sorted(ROOT.glob("flow/*.sh")) + [ROOT / "Makefile"]
+    default = (sorted(ROOT.glob("flow/*.sh")) + sorted(ROOT.glob("runs/*/*.sh")) +
+               sorted(ROOT.glob("tests/unit/*/*.sh")) + [ROOT / "Makefile"])
+    files = [Path(name).resolve() for name in args.files] or default
     errors = []
     count = 0
     for path in files:

@@ -20,6 +20,9 @@ check_pins.py         ``tests/cases/pins_bad_*.lpf`` (six files)  each rejected 
 pin_plan.py --check   an LPF edited by hand (mutant m003)         "outputs differ from the plan"
 check_device.py       flow copies with speed 6, no package,       exit 1 on each (mutant m004 in CI)
                       CABGA381, two device flags
+check_device.py       ``runs/ooc_link/run.sh`` of commit          "--lpf-allow-unconstrained is not allowed",
+(runs/ and benches)   ``3c9e7e4``, with the unconstrained-pin     exit 1
+                      waiver
 check-tables          a table copy with one changed word          ``diff`` reports the file, make fails
 check-docs            two run records with malformed tables       docutils error, make fails (both fixed)
 lint                  ``tests/cases/link_lint_bad.sv``            three warnings, lint fails

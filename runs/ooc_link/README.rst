@@ -324,6 +324,45 @@ the slip is registered before the count. ``run.sh`` with seed 1 on commit
 ``ooc_rx`` and 187.34 and 474.83 MHz on ``ooc_tx``. Seeds 2 to 4 were not
 run on that commit, and neither change has been placed in the full design.
 
+2.7 PLACE_FAILED and the own-result wait; clocks without an LPF
+---------------------------------------------------------------
+
+Commit ``3c9e7e4`` clears PLACE_FAILED when a placement from stored skews
+ends and ends the wait after a port's own result a cycle after its load
+(functional specification, section 15.7), which adds one flop per port.
+``run.sh`` now gives the two clock targets in ``clocks.py``, a pre-pack
+script, instead of an LPF with ``--lpf-allow-unconstrained``: nextpnr
+refuses an LPF that leaves a port without a LOCATE unless that option is
+given, and the option is one of the waivers that ``make check-flow``
+refuses, which now also reads the scripts in ``runs/`` and the unit
+benches' folders. On the unchanged script it failed with
+``runs/ooc_link/run.sh:32: --lpf-allow-unconstrained is not allowed``. The
+figures of sections 1 to 2.6 came from runs with that option, which waives
+only the missing pin locations of these pinless tops. Both ways of giving
+the clocks constrain the same two nets: ``ooc_tx`` seed 1, whose RTL did
+not change since commit ``609b14c``, gave the same 187.34 MHz and
+474.83 MHz as in section 2.6.
+
+``run.sh`` was run with its four seeds on the RTL of commit ``3c9e7e4``.
+Every seed meets both clocks on both tops.
+
+=====  ==================  ==================  ==================  ==================
+Seed   ooc_rx word_clk     ooc_rx dp_clk       ooc_tx word_clk     ooc_tx dp_clk
+=====  ==================  ==================  ==================  ==================
+1      177.24 MHz          259.20 MHz          187.34 MHz          474.83 MHz
+2      163.32 MHz          236.35 MHz          198.89 MHz          462.32 MHz
+3      175.13 MHz          256.94 MHz          193.01 MHz          386.85 MHz
+4      171.50 MHz          250.44 MHz          188.43 MHz          435.35 MHz
+=====  ==================  ==================  ==================  ==================
+
+The receive word clock keeps 30 MHz over its 133 MHz target at worst
+(seed 2), where the worst path runs from the data-lane scan's signature
+through the consistency check and the next-step decision into the edge sum
+(6.12 ns, 4.61 ns of it routing). ``ooc_rx`` has 1,197 flip-flops against
+1,195 in section 2.6. Its LUT4 count, 1,351, comes from ``run.sh``'s
+``synth_ecp5`` with wide multiplexers and is not comparable with the
+``-nowidelut`` counts above.
+
 3 Not checked
 =============
 

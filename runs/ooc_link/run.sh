@@ -16,11 +16,7 @@ rtl="rtl/common/fce_pkg.sv rtl/common/cdc_sync.sv rtl/common/reset_sync.sv rtl/c
      rtl/link/rx_release.sv rtl/link/out_ring.sv rtl/link/tx_pattern.sv rtl/link/tx_core.sv
      tests/unit/link/ooc_link.sv"
 
-# Word clocks at 133 MHz, datapath at 167 MHz
-cat > "$out/ooc.lpf" <<'LPF'
-FREQUENCY PORT "word_clk" 133 MHz;
-FREQUENCY PORT "dp_clk"   167 MHz;
-LPF
+# Word clocks at 133 MHz, datapath at 167 MHz, from clocks.py
 
 for top in ooc_rx ooc_tx; do
   yosys -q -l "$out/$top.synth.log" -p "
@@ -30,7 +26,7 @@ for top in ooc_rx ooc_tx; do
   for seed in $seeds; do
     status=met
     nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --seed "$seed" \
-      --json "$out/$top.json" --lpf "$out/ooc.lpf" --lpf-allow-unconstrained \
+      --json "$out/$top.json" --pre-pack runs/ooc_link/clocks.py \
       --report "$out/$top.seed$seed.json" > "$out/$top.seed$seed.log" 2>&1 || status=failed
     echo "$top seed $seed: $status"
     grep -E "^Info: Max frequency|^Info: Max delay" "$out/$top.seed$seed.log" | tail -n 4
