@@ -202,16 +202,24 @@ t_W for which the keep-out holds, run 8, seed 1     -0.34 to 2.09 ns     -1.86 t
 Routed t_A, sign-off run 9, seed 1                  2.51 to 3.10 ns      3.42 to 3.82 ns
 Margin over the keep-out, run 9, seed 1             1.13 ns              2.42 ns
 t_W for which the keep-out holds, run 9, seed 1     -0.27 to 2.13 ns     -2.18 to 3.42 ns
+Routed t_A, sign-off run 10, seed 1                 2.19 to 2.75 ns      2.90 to 3.24 ns
+Margin over the keep-out, run 10, seed 1            0.81 ns              1.89 ns
+t_W for which the keep-out holds, run 10, seed 1    -0.62 to 1.81 ns     -2.76 to 2.89 ns
 ==================================================  ===================  ===================
 
-The phase values were set from run 4 and kept for runs 5, 6, 8 and 9, whose
-routes fall inside the windows of the table, so the keep-out holds on the
-sign-off image of release 1.2 (run 9, commit ``7adfe49``, read from its
+The phase values were set from run 4 and kept for runs 5, 6, 8, 9 and 10,
+whose routes fall inside the windows of the table, so the keep-out holds on
+the sign-off image of release 1.2 (run 10, commit ``3c9e7e4``, read from its
 delay file by ``make sdf SEED=1``) with the assumed insertion delay. The
-transmit anchor is the tighter of the two. Its word clock passes through the
-edge-clock synchronizer and CLKDIVF before the primary network, so its
-insertion delay can exceed the datapath clock's, and on run 9, seed 1 the
-value holds only while that delay stays below 2.13 ns (2.09 ns on run 8).
+delay file gives the transmit anchor's two sinks as 2.186 to 2.753 ns and
+the datapath anchor's as 2.896 to 3.237 ns; the table rounds each window
+and margin towards the narrower side. The transmit anchor is the tighter of
+the two. Its word clock passes through the edge-clock synchronizer and
+CLKDIVF before the primary network, so its insertion delay can exceed the
+datapath clock's, and on run 10, seed 1 the value holds only while that
+delay stays below 1.81 ns (2.13 ns on run 9, 2.09 ns on run 8). The
+transmit anchor's shorter sink is about 0.3 ns shorter than on run 9,
+which moves that edge as much closer to the sampling edge before it.
 The anchor fault bits show an anchor that crosses a sampling edge on the
 board, and the host then moves the sampling clock with dynamic phase steps
 (section 4.5), so a board outside the window needs no new image. Every
@@ -266,8 +274,9 @@ tick later. The top level passes the board constants as parameters of
 TX_READ_CYCLE).
 
 The reference reaches core PLL A after 0.25 ns and core PLL B after 4.77 to
-5.48 ns on run 4, seed 1 (4.47 to 5.09 ns on run 6, and 4.46 to 5.04 ns on
-seed 1 of the release 1.2 sign-off run 9, as on run 8), so every clock of
+5.48 ns on run 4, seed 1 (4.47 to 5.09 ns on run 6, 4.46 to 5.04 ns on
+seed 1 of run 9, as on run 8, and 4.46 to 5.08 ns on seed 1 of the release
+1.2 sign-off run 10), so every clock of
 core PLL B lags core PLL A by the difference. That lag sets the cycle in
 which the output ring pointer reaches the transmit domain, and with the
 board it sets each receive arrival. The top-level testbench was run on the
@@ -293,8 +302,8 @@ Route to core PLL B  Transmit margin   Arrivals, ports 0-3  Receive margin
 ===================  ================  ===================  ==================
 
 READ_CYCLE = 2 holds for the routed range of run 4 with at least 3.0 ns to
-spare below it and 6.0 ns above it, and for those of run 6 and of the
-release 1.2 sign-off run 9 with 2.7 ns below and 6.4 ns above. A difference
+spare below it and 6.0 ns above it, and for those of run 6, run 9 and the
+release 1.2 sign-off run 10 with 2.7 ns below and 6.4 ns above. A difference
 between the two PLLs' clock insertion delays moves this window by the same
 amount, and the simulation has no synchronizer uncertainty, so the spare
 time is the margin for both. The anchor set of the top-level testbench runs
@@ -468,7 +477,7 @@ nextpnr has no timing arc from a memory's write clock to its read data, so
 the memory rows are summed from the delay file by
 ``tools/memory_crossings.py`` (section 6.1). The
 present figures are from seed 1 of the release 1.2 sign-off run, the full
-place and route record of run 9 on commit ``7adfe49`` (``make sdf
+place and route record of run 10 on commit ``3c9e7e4`` (``make sdf
 SEED=1``). The anchor routes have clocks
 as their sources and come from its delay file (``tools/sdf_routes.py``),
 and section 4.1 checks them against the keep-out.
@@ -486,22 +495,22 @@ and section 4.1 checks them against the keep-out.
      - ring write pointer, 5 bits
      - Gray code, two flops, then registered
      - max delay 8 ns, bit skew 4 ns
-     - 1.97 ns
+     - 1.99 ns
    * - rx_i, dp
      - ring entries, 33 bits
      - published two word cycles after the write, read after the pointer
      - write to capture 44 ns
-     - 3.90 to 4.65 ns (delay file)
+     - 3.62 to 4.40 ns (delay file)
    * - rx_i, dp
      - locked level, word-clock toggle
      - two flops
      - max delay 8 ns
-     - 1.97 ns
+     - 1.99 ns
    * - dp, rx_i
      - clock lost
      - asynchronous reset assert, synchronized release
      - none (reset, see below)
-     - 4.05 ns, not bounded
+     - 3.35 ns, not bounded
    * - dp, rx_i
      - ring read address
      - a datapath path through the ring's read port
@@ -511,12 +520,12 @@ and section 4.1 checks them against the keep-out.
      - trims, 21 bits
      - two flops, used once two samples agree
      - bit skew 10 ns
-     - 2.68 ns
+     - 2.80 ns
    * - host, dp
      - release cycles, 3 bits per port
      - two flops, used once two samples agree
      - bit skew 8 ns
-     - 1.94 ns
+     - 1.61 ns
    * - host, all
      - soft resets, PLL lock
      - asynchronous assert, synchronized release
@@ -528,49 +537,49 @@ and section 4.1 checks them against the keep-out.
        step edge and after each rising one, step 133.3 ns low and high
      - skew between the three nets under 128 ns, against an assumed 5 ns
        (section 4.5)
-     - routed in run 9, not read from the delay file
+     - routed in run 10, not read from the delay file
    * - rx_i, host
      - frame errors, lock count, delay, slip, lock
      - handshake snapshot
      - bus skew 16.7 ns
-     - 3.33 ns
+     - 3.62 ns
    * - host, rx_i
      - pattern write, skew write, result load and lane error clear toggles
      - two flops each
      - max delay 10 ns
-     - 2.68 ns
+     - 2.80 ns
    * - host, rx_i
      - pattern, fixed words and stored skews, 63 bits
      - taken two word cycles after a toggle is seen through its two flops,
        a write at most every 67 ns per toggle
      - bus skew and delay 20 ns
-     - 2.68 ns
+     - 2.80 ns
    * - rx_i, host
      - pattern status, trained skews, result toggle, lane errors, place
        failures, and two event bits
      - fields of the receive status snapshot
      - bus skew 16.7 ns
-     - 3.33 ns, the worst receive to host path
+     - 3.62 ns, the worst receive to host path
    * - host, tx
      - test pattern toggle, patterns and fixed words, 136 bits
      - toggle through two flops, fields taken one word cycle after it is seen
      - bus skew and delay 10 ns
-     - 1.82 ns
+     - 1.67 ns
    * - rx2, rx3 200 MHz, word clock
      - gearbox words
      - updated midway between word edges, held 10 ns
      - delay plus clock skew 4.5 ns, clock skew 4.5 ns
-     - 1.20 ns
+     - 1.18 ns
    * - rx2, rx3 word clock, 200 MHz
      - word-clock toggle to the falling-edge detector
      - one flop, 2.5 ns from the change
      - delay plus clock skew 2.0 ns
-     - 1.10 ns
+     - 1.23 ns
    * - rx_i word clock, hard cells
      - ALIGNWD, PHASESTEP, LOADN, MOVE, IDDR reset
      - asynchronous controls, results ignored for 15 word cycles or more
      - none (see below)
-     - 4.47 ns, not bounded
+     - 4.52 ns, not bounded
    * - edge clock, word clock
      - IDDRX2F and ODDRX2F transfer (rx0, rx1, tx)
      - CLKDIVF system clock, device configuration
@@ -585,37 +594,37 @@ and section 4.1 checks them against the keep-out.
      - output ring entries, 128 bits
      - published two datapath cycles after the write
      - write to capture 46 ns
-     - 2.25 ns (delay file)
+     - 2.21 ns (delay file)
    * - PLL A, tx
      - transmit anchor
      - sampled on both word-clock edges
      - 1 ns from every word-clock edge at the flops
-     - route 2.51 to 3.10 ns, 1.13 ns beyond the keep-out (section 4.1)
+     - route 2.19 to 2.75 ns, 0.81 ns beyond the keep-out (section 4.1)
    * - PLL B, dp
      - datapath anchor
      - sampled by the tick logic
      - 1 ns from every datapath edge at the flop
-     - route 3.42 to 3.82 ns, 2.42 ns beyond the keep-out (section 4.1)
+     - route 2.90 to 3.24 ns, 1.89 ns beyond the keep-out (section 4.1)
    * - host, dp
      - switch request toggle
      - toggle receiver
      - max delay 8 ns
-     - 1.94 ns
+     - 1.61 ns
    * - dp, host
      - acknowledge toggle, active bank
      - fields of the datapath status snapshot
      - bus skew 16.7 ns
-     - 5.77 ns, the worst datapath to host path
+     - 6.05 ns, the worst datapath to host path
    * - dp, coef
      - update request toggle, index, command, bank
      - toggle receiver, fields stable before the toggle flips
      - field to toggle skew 13.3 ns
-     - 1.41 ns
+     - 1.37 ns
    * - coef, dp
      - completion toggle and index
      - toggle receiver, index stable before the toggle flips
      - field to toggle skew 8 ns
-     - 4.31 ns
+     - 4.88 ns
    * - coef, dp
      - coefficient memory
      - inactive half written before the completion toggle, complete 21 samples before the reload
@@ -630,7 +639,7 @@ and section 4.1 checks them against the keep-out.
      - status and counters
      - handshake snapshots
      - bus skew 16.7 ns
-     - 5.77 ns
+     - 6.05 ns
 
 The PLL phase controls have no clock at the PLL. Each of their edges is 8
 host cycles (133.3 ns) from the nearest edge of the others, so the nets may
@@ -724,34 +733,37 @@ memory crossing that has no bound, a listed crossing that is missing, a
 write leg longer than its clock period and a line it cannot parse. A
 distributed RAM read in its own write clock has the same untimed arc, so it
 is checked against one period, the least separation possible. The table
-below gives its result for seed 1 of the release 1.2 sign-off run 9
-(commit ``7adfe49``, delay file written by ``flow/sdf.sh`` through ``make
+below gives its result for seed 1 of the release 1.2 sign-off run 10
+(commit ``3c9e7e4``, delay file written by ``flow/sdf.sh`` through ``make
 sdf SEED=1``). All figures are in ns.
 
 =================================  ============  =========  ======  ========  =====  =====
 Memory                             Clocks        Write leg  Memory  Read leg  Total  Bound
 =================================  ============  =========  ======  ========  =====  =====
-receive ring 0                     rx0 to dp     2.18       0.72    3.93      4.65   44.0
-receive ring 1                     rx1 to dp     2.46       0.72    3.18      3.90   44.0
-receive ring 2                     rx2 to dp     2.08       0.72    3.38      4.10   44.0
-receive ring 3                     rx3 to dp     2.06       0.72    3.38      4.10   44.0
-output ring                        dp to tx      4.83       0.72    1.53      2.25   46.0
-coefficient sets                   coef to dp    10.96      0.72    0.12      0.84   840.0
-profile copy, datapath             host to dp    6.53       3.68    in block  3.68   48.0
-profile copy, coefficients         host to coef  6.12       3.68    in block  3.68   48.0
-line-of-sight matrices             host to coef  6.30       3.68    in block  3.68   48.0
-interpolator slopes                dp to dp      4.24       0.72    5.21      5.93   8.0
-interpolator values                dp to dp      6.94       0.72    5.11      5.83   8.0
-bridge receive store               host to host  4.21       0.72    3.29      4.00   16.7
-line-of-sight words by parity      coef to coef  6.86       0.72    4.13      4.85   13.3
-fixed pattern word copy            host to host  8.12       0.72    4.16      4.88   16.7
+receive ring 0                     rx0 to dp     3.89       0.72    3.36      4.08   44.0
+receive ring 1                     rx1 to dp     2.25       0.72    3.47      4.19   44.0
+receive ring 2                     rx2 to dp     2.72       0.72    3.68      4.40   44.0
+receive ring 3                     rx3 to dp     1.76       0.72    2.90      3.62   44.0
+output ring                        dp to tx      5.28       0.72    1.50      2.21   46.0
+coefficient sets                   coef to dp    10.67      0.72    0.12      0.84   840.0
+profile copy, datapath             host to dp    6.45       3.68    in block  3.68   48.0
+profile copy, coefficients         host to coef  5.77       3.68    in block  3.68   48.0
+line-of-sight matrices             host to coef  5.78       3.68    in block  3.68   48.0
+interpolator slopes                dp to dp      4.32       0.72    5.32      6.04   8.0
+interpolator values                dp to dp      7.27       0.72    5.29      6.01   8.0
+bridge receive store               host to host  4.46       0.72    4.48      5.20   16.7
+line-of-sight words by parity      coef to coef  7.05       0.72    4.40      5.12   13.3
+fixed pattern word copy            host to host  6.84       0.72    4.23      4.95   16.7
 =================================  ============  =========  ======  ========  =====  =====
 
 Run 5 on commit ``3abde35`` gave totals of 3.80 to 4.12 ns for the receive
 rings, 2.17 ns for the output ring and 0.84 ns for the coefficient sets on
 seed 1, and 4.11 to 4.87 ns, 2.17 ns and 0.84 ns on seed 4. Run 6 on commit
 ``18df830`` gave 3.74 to 4.78 ns, 2.33 ns and 0.84 ns on seed 1, and run 8
-on commit ``c4b2bfd`` 3.69 to 3.86 ns, 2.22 ns and 0.84 ns on seed 1.
+on commit ``c4b2bfd`` 3.69 to 3.86 ns, 2.22 ns and 0.84 ns on seed 1. Run 9
+on commit ``7adfe49``, the first sign-off image of release 1.2, gave 3.90
+to 4.65 ns, 2.25 ns and 0.84 ns on seed 1, with the interpolator slopes at
+5.93 ns against 8 ns.
 
 6.2 Hold Across Clocks
 ----------------------

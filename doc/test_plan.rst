@@ -1418,10 +1418,12 @@ clear PLACE_FAILED, against section 15.7 of the functional specification,
 so the restore of the interface specification, section 8.4 step 6, which
 waits for PLACE_FAILED clear, never ended on a port that had once failed a
 placement. The case was a listed miss there. ``rx_train`` now clears
-PLACE_FAILED when a placement from stored skews ends, and in ``make
-top-lanes`` on the fixed RTL the port read RX_PATTERN 0x00000800 with the
-unplaceable skew and 0x00003200 (TRAINED, PLACE_FAILED clear) 20 us after
-the restore, and the case passed bit-exact.
+PLACE_FAILED when a placement from stored skews ends (commit ``3c9e7e4``,
+the RTL of sign-off run 10). In ``make top-lanes`` on that RTL the port
+read RX_PATTERN 0x00000800 with the unplaceable skew and 0x00003200
+(TRAINED, PLACE_FAILED clear) 20 us after the restore, and the case passed
+bit-exact; the lanes set gave ``25 passed, 0 failed`` there and again in
+the release run in a clean clone of ``3c9e7e4``.
 
 The checks were each seen to fail once. Built against the RTL of release
 1.1, which has none of the pattern registers, every new case failed on them
@@ -1576,9 +1578,10 @@ RX_SKEW took the result, each port dropped its lock and trained again from
 the stored skews, where the functional specification, section 15.7, keeps
 the lock for 10.24 us after the result: the wait for the result ended with
 the load itself, one cycle before the registered restart request had taken
-the new RX_SKEW. The wait now ends a cycle after the load, and on the fixed
-RTL ``make link-unit`` passed with ``1014 passed, 0 failed, 0 listed
-misses``; the own-result check, a listed miss before, is a plain check
+the new RX_SKEW. The wait now ends a cycle after the load (commit
+``3c9e7e4``), and on that RTL ``make link-unit`` passed with ``1014
+passed, 0 failed, 0 listed misses``, in the working tree and again in the
+release run in a clean clone of ``3c9e7e4``; the own-result check, a listed miss before, is a plain check
 again (its 8 failures on the earlier RTL are its seen failure). The bench
 keeps its wait for every port locked with TRAINED before the traffic check.
 
@@ -1934,7 +1937,15 @@ With the compared load after each bring-up (branch after commit
 with the offsets and R and d above, 127,011 to 128,760 samples compared on
 every output with no mismatch and a latency spread of 7.000 to 7.001 ns,
 which is the stagger of the arrivals. The untrained cases were not run
-again.
+again there.
+
+In the release 1.2 run (``make release`` in a clean clone of commit
+``3c9e7e4``), ``make host-bringup`` gave ``11 passed, 0 failed``. The three
+trained cases passed in 579 to 603 s with the offsets, readings and R and d
+of the table above. The three untrained cases, whose lanes carry the same
+skews beyond the untrained tolerance, failed their output comparison as
+they now expect (``0 offsets match``, README known issue 47), and the three
+planted cases failed as required.
 
 Each untrained case took 5 to 6.5 minutes of wall time for about 3.1 ms of
 device time, and each trained case about 6 to 6.5 minutes. The planted

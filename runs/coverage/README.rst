@@ -72,7 +72,8 @@ Run    Tree                                       Cases  With data    Total
 3      ``18df830``, clean clone, release 1.0       97     96           97.8 %
 4      ``859b98f``, clean clone                   230    221          97.3 %
 5      ``c4b2bfd``, clean clone, release 1.1       230    222          97.5 %
-6      ``cf404b3``, clean clone, release 1.2       231    223          92.2 %
+6      ``cf404b3``, clean clone                   231    223          92.2 %
+7      ``3c9e7e4``, clean clone, release 1.2       257    249          97.7 %
 =====  =========================================  =====  ===========  ======
 
 In runs 1 and 2 the cases with a coefficient reset and a later datapath
@@ -90,7 +91,61 @@ lane training, the lane checkers and the transmit patterns, and 92.2 %
 (2,292) were covered. The lanes set was added after ``cf404b3``, so the
 pattern logic was exercised only in traffic mode, and most of the 193 uncovered lines are in ``rx_train`` (the
 data-lane scan, offset search and placement), ``rx_checker`` and
-``tx_pattern``. Sections 3 and 4 describe run 5.
+``tx_pattern``.
+
+Run 7 was made by ``make release`` in a clean clone of commit ``3c9e7e4``
+with an empty ``HOME``, the RTL of the release 1.2 sign-off image (run 10),
+beside its place and route, four cases at a time. It is the first run with
+the lanes set. The case runner ended with ``278 passed, 8 failed``, the
+eight one_reading cases again, so 249 of the 257 cases wrote data. 97.7 %
+of the lines were covered (2,431 of 2,487):
+
+.. code-block:: text
+
+   Line coverage 97.7 % (2431 of 2487 lines), threshold 90 %
+   FAIL  8 of 257 cases left no coverage data: one_reading_equal_arrival_14, ...
+
+The uncovered lines of run 7 that run 5 did not have were read in the
+sources of ``3c9e7e4``. No case of the run reaches them, for the reasons
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 34 30
+
+   * - File
+     - Lines
+     - Block
+     - Reason
+   * - ``link/rx_train.sv``
+     - 459-461, 478-480
+     - a scan that reaches step 127 inside a transition or inside the eye
+     - needs a lane whose transition or eye ends at the end of the delay
+       range, which no case's skews give
+   * - ``link/rx_train.sv``
+     - 614
+     - no usable bit slip, training restarts
+     - needs a frame lane that gives no constant nibble at any slip
+   * - ``link/rx_train.sv``
+     - 645-647
+     - no D5 candidate passes, training restarts
+     - needs a sender of another pattern than the one chosen; the host
+       bring-up's planted silent transmitter has one, outside this run
+   * - ``link/rx_train.sv``
+     - 675
+     - ``default`` of the training state
+     - unreachable by design
+   * - ``link/rx_checker.sv``
+     - 197-201
+     - ``ones`` of the error weight
+     - not counted by the tool (``return`` branches, README known issue 26)
+   * - ``host/host_regs.sv``
+     - 434, 438
+     - read of RX_PATTERN_WORD and TX_PATTERN_WORD
+     - no top-level case reads either fixed word back (README known
+       issue 40)
+
+Sections 3 and 4 describe run 5.
 
 3 Results
 =========

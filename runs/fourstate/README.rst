@@ -147,6 +147,14 @@ The release 1.1 run (``make release`` in a clean clone of commit
 same outcome: ``skip_power_up: failed as expected`` and ``unknown: 0 pin
 events, 0 status samples, 0 register words``.
 
+The release 1.2 run (``make release`` in a clean clone of commit
+``3c9e7e4``, the RTL of the sign-off image of run 10) repeated the target
+on the release 1.2 RTL, with the pattern logic, with the same outcome: the
+bare netlist with the host power-up skipped failed as required (``unknown:
+10400 pin events, 1200 status samples``), and the configuration start
+checked 1,200 bridge clocks and 31 register reads and printed ``unknown: 0
+pin events, 0 status samples, 0 register words`` and ``PASS tb_fourstate``.
+
 4 Causes
 ========
 

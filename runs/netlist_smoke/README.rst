@@ -157,6 +157,15 @@ and repeated both runs with the same outcome: ``switch_short`` compared
 571.93 ns on the four inputs, and ``bad_expected_value`` failed with
 ``output 0: 1 mismatches``.
 
+The release 1.2 run (``make release`` in a clean clone of commit
+``3c9e7e4``, the RTL of the sign-off image of run 10) synthesized the
+netlist with the pattern logic and the line-of-sight unit of release 1.2
+and repeated both runs with the same outcome: ``switch_short`` compared
+7,421 samples per output with no mismatch, with a latency of 571.92 to
+571.93 ns on the four inputs, and ``bad_expected_value`` failed with
+``output 0: 1 mismatches``, so the target printed ``netlist-smoke: pass run
+passed, planted fault reported``.
+
 4 Fault Cases
 =============
 

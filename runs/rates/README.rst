@@ -152,6 +152,12 @@ The release 1.2 run of ``make release-runs`` in a clean clone of commit
 ``cf404b3``, whose RTL equals that of the sign-off image ``7adfe49``, gave
 the same figures: 1,019 completions, 252,641 samples compared per output, 582 busy
 cycles at worst and 582.0 mean against 600, no overrun and STICKY clear.
+The release 1.2 run of ``make release`` in a clean clone of commit
+``3c9e7e4``, the RTL of the sign-off image of run 10, gave them again: 1,020
+update requests and 1,019 completions, 750 coefficient cycles per update,
+582 busy cycles at worst and 582.0 mean, 5 datapath cycles per sample,
+252,641 samples compared per output with data on every input, COEF_OVERRUNS
+0 and STICKY clear; ``rates_bad_busy_limit`` failed as required.
 
 4 Failure Check
 ===============

@@ -134,6 +134,12 @@ The release 1.2 run of ``make release-runs`` in a clean clone of commit
 ``cf404b3``, whose RTL equals that of the sign-off image ``7adfe49``, gave
 the same figures: 1,139 completions with seven prepare and seven switch updates, 282,647 samples compared per output, 582 busy
 cycles at worst and 582.0 mean against 600, no overrun and STICKY clear.
+The release 1.2 run of ``make release`` in a clean clone of commit
+``3c9e7e4``, the RTL of the sign-off image of run 10, gave them again:
+1,139 completions, 582 busy cycles at worst for normal, prepare and switch
+updates alike (1,125, 7 and 7 updates), 282,647 samples compared per
+output, COEF_OVERRUNS 0 and STICKY clear; ``rates_switch_too_few`` failed
+as required.
 
 4 Failure Check
 ===============
