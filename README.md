@@ -94,16 +94,20 @@ and keeps the result as a skew that survives every retrain, adds test
 patterns on the transmit ports, and adds the host package `wobbegong` with
 its user guide. The pins, clocks and domains are those of release 1.1.
 
-The sign-off place and route ran as `make release-pnr` (`make pnr-seeds`,
-then `make sdf SEED=1`) in a clean clone of commit `7adfe49` with an empty
-`HOME` (run 9, `runs/pnr_full_9/`). The other full-size runs ran as
-`make release-runs` in a clean clone of `cf404b3`, whose RTL, constraints
-and flow equal those of `7adfe49` (`git diff 7adfe49 cf404b3 -- rtl
-constraints flow` prints nothing). The case sets and host tests that were
-added after `cf404b3` (the `lanes` set, the lane-training checks of the
-link unit bench and the trained host bring-up) ran in a clean clone of
-`dae1d1d`, whose RTL is again that of `7adfe49`. The commits after `dae1d1d` change this README and the expected result of the untrained bring-up cases (known issue 47). `.ci/run` passed on
-a clean clone of `dae1d1d` with an empty `HOME` in 819 s (13 min 39 s), with `ci: 20 passed, 0 failed`, beside the late release runs on the same machine.
+Every full-size run of this release ran as one `make release` in a clean
+clone of commit `3c9e7e4` with an empty `HOME`, from 22:03 to 23:12 UTC on
+2026-12-21: the sign-off place and route (run 10, `runs/pnr_full_10/`)
+beside every simulation run of the Targets table below. It ended with
+status 2, and the only target that failed was `coverage`, whose eight
+one_reading cases are listed misses (known issue 21) that leave no coverage
+data. Commit `3c9e7e4` fixes the two lane-training faults that were found
+after release 1.2's first sign-off image (run 9, commit `7adfe49`, known
+issues 36 and 37). The commits after `3c9e7e4` change the documents and run
+records, the clock targets of the link's out-of-context script and the
+files that `make check-flow` reads; they do not change the RTL, the
+constraints or the flow (`git diff 3c9e7e4 HEAD -- rtl constraints flow/*.sh
+flow/floorplan.py` prints nothing). `.ci/run` passed on a clean clone of
+`CI_COMMIT` with an empty `HOME` in CI_SECONDS s, with `ci: CI_STEPS passed, 0 failed`.
 
 ### Targets
 
@@ -112,37 +116,37 @@ below beside its figure and the run that gave it.
 
 | Target | Figure | Run, commit | Result |
 |---|---|---|---|
-| Every clock met on the committed seed and one other, all four reported, no waiver | all four seeds meet every clock: datapath 136.3, 144.1, 139.3 and 137.4 MHz against 125, coefficient 84.5 to 91.3 MHz against 75, receive word clocks 108.9 to 126.3 MHz and transmit 159.5 to 177.0 MHz against 100, gearbox clocks 332.0 MHz or more against 200, bridge 88.7 MHz or more against 60; router1 1,426, 760, 844 and 860 s | `runs/pnr_full_9/`, `7adfe49` | met |
-| Hold on the same seeds | no violation reported on any routed seed (nextpnr prints hold only for violations) | `runs/pnr_full_9/`, `7adfe49` | met within nextpnr's analysis (known issue 3) |
-| Closure on the same pins | `git diff eca607e 7adfe49 -- constraints/pins.lpf` is empty; 48 pins checked against the Trellis database | `runs/pnr_full_9/`, `make check-pins` in CI | met |
-| Every clock crossing listed, synchronized and bounded in the routed delays | every bounded crossing met on seed 1, the pattern, skew and line-of-sight registers and memories included (the line-of-sight words by parity 4.85 ns against 13.3 ns, the fixed pattern word copy 4.88 ns against 16.7 ns); resets, hard-cell controls and the PLL phase controls unbounded or unread with their reason | `doc/clock_reset_plan.rst` section 6, run 9 seed 1 | met |
-| Anchor delays from the new delay file, anchor arithmetic redone | transmit anchor 2.51 to 3.10 ns, 1.13 ns clear of its keep-out, holding for insertion delays of -0.27 to 2.13 ns; datapath anchor 3.42 to 3.82 ns, 2.42 ns clear | `doc/clock_reset_plan.rst` section 4.1, run 9 seed 1 | met at the assumed 1.0 ns insertion delay; other boards by calibration |
+| Every clock met on the committed seed and one other, all four reported, no waiver | all four seeds meet every clock: datapath 142.9, 144.1, 142.5 and 142.6 MHz against 125, coefficient 83.7 to 93.6 MHz against 75, receive word clocks 107.9 to 127.1 MHz and transmit 158.9 to 172.5 MHz against 100, gearbox clocks 289.2 MHz or more against 200, bridge 85.2 MHz or more against 60; router1 2,548, 950, 863 and 734 s | `runs/pnr_full_10/`, `3c9e7e4` | met |
+| Hold on the same seeds | no violation reported on any routed seed (nextpnr prints hold only for violations) | `runs/pnr_full_10/`, `3c9e7e4` | met within nextpnr's analysis (known issue 3) |
+| Closure on the same pins | `git diff eca607e 3c9e7e4 -- constraints/pins.lpf` is empty; 48 pins checked against the Trellis database | `runs/pnr_full_10/`, `make check-pins` in CI | met |
+| Every clock crossing listed, synchronized and bounded in the routed delays | every bounded crossing met on seed 1, the pattern, skew and line-of-sight registers and memories included (the line-of-sight words by parity 5.12 ns against 13.3 ns, the fixed pattern word copy 4.95 ns against 16.7 ns); resets, hard-cell controls and the PLL phase controls unbounded or unread with their reason | `doc/clock_reset_plan.rst` section 6, run 10 seed 1 | met |
+| Anchor delays from the new delay file, anchor arithmetic redone | transmit anchor 2.19 to 2.75 ns, 0.81 ns clear of its keep-out, holding for insertion delays of -0.62 to 1.81 ns; datapath anchor 2.90 to 3.24 ns, 1.89 ns clear | `doc/clock_reset_plan.rst` section 4.1, run 10 seed 1 | met at the assumed 1.0 ns insertion delay; other boards by calibration |
 | External interface timing budgets, assumed figures marked | LVDS receive and transmit, 25 MHz reference, USB bridge; the trained skew limit of -2.4 to +4.9 ns in the functional specification, section 15.4 | `doc/lvds_timing.rst`, `doc/usb_timing.rst` | written; every device and board figure is assumed |
 | LOS growth under a tenth of the Doppler engines (R12, R15, R16) | 349 LUTs with distributed RAM against 407, 203 flip-flops against 503, one DP16KD against 2.8, no MULT18X18D against 1.6; estimate table written before the RTL; release 1.1 took 993 LUTs | `runs/ooc_coef/` section 7, out of context, `f12d3b9` | met |
-| Cycle budget with switches (R10, R15) | 1,139 updates with seven prepare and seven switch updates between Rayleigh and Rician profiles, 582 busy cycles at worst against 600, no overrun, bit-exact | `make top-rates-switch`, `cf404b3` | met |
-| Full-length rates in Verilator | 1,019 completed updates, 252,641 samples per output with data on every input, bit-exact; 750 coefficient cycles per update, 582 busy at worst against 600; 5 datapath cycles per sample; no overrun | `make top-rates`, `cf404b3` | met |
+| Cycle budget with switches (R10, R15) | 1,139 updates with seven prepare and seven switch updates between Rayleigh and Rician profiles, 582 busy cycles at worst against 600, no overrun, bit-exact | `make top-rates-switch`, `3c9e7e4` | met |
+| Full-length rates in Verilator | 1,019 completed updates, 252,641 samples per output with data on every input, bit-exact; 750 coefficient cycles per update, 582 busy at worst against 600; 5 datapath cycles per sample; no overrun | `make top-rates`, `3c9e7e4` | met |
 | Rayleigh profiles unchanged from release 1.0 | the model's output digests for the Rayleigh case profiles equal release 1.0's | `make model-digest` in CI | met |
-| Rician profiles bit-exact at the top level | the los set (8 of 8) with the clamp profile's COEF_SATURATIONS equal to the model (60); `los_rician_short` in CI | coverage run, `cf404b3`; CI | met |
+| Rician profiles bit-exact at the top level | the los set (8 of 8) with the clamp profile's COEF_SATURATIONS equal to the model (60); `los_rician_short` in CI | coverage run, `3c9e7e4`; CI | met |
 | Long-run statistics against Rayleigh, Rice, Clarke and the loaded matrices | no miss, rerun with E rounded before H (largest H error 0.864 LSB against the restated bound); the host-built K = 1 and K = 10 profiles against Rice, largest KS distance 0.0023 against 0.010 | `runs/model_stats/`, `runs/model_stats_los/` (`80c3ffb`), `runs/host_stats/` | met |
 | Planted faults in the new LOS logic caught by the bit-exact comparison alone (known issue 31) | m018 to m023 drawn in the changed lines: m020, m021 and m022 pass lint and are caught by the output comparison (m021 and m022 only by `los_rician_short`) | `make mutants` in CI | met |
-| Data-lane pattern training (R14, R17) | each data lane at -1, +1 and +2 bit times, at the trained limits and at fractions, trained from the ramp and from a fixed word, bit-exact afterwards with no host action; `link_skew_beyond` and `link_trim_wrong_sign` pass after training; 0xAAAA and 0x0000 refused and flagged; a relock across step 64 both ways with lanes at both skew limits; receive reset, clock loss, every domain reset; pattern mode entered and left in traffic; PRBS-15 errors counted exactly; stored skews restored at power-up: 25 of 25 cases give their expected result, three of them by failing as listed (`lanes_tx_wrong_word` and `lanes_frame_move_64_5` check the bench itself, `lanes_place_failed` is the RTL miss of known issue 36) | lanes set, `dae1d1d`; three lanes cases in CI | met but for `lanes_place_failed` (known issue 36) |
-| Link unit bench covers lane training and the 53-cycle step (known issue 35) | 1,006 checks pass, with 8 listed misses (the own-result retrain of known issue 37 on four ports at two phases); the scan-step check fails release 1.1's 53-cycle version on every port (planted fault m017) | `make link-unit`, `dae1d1d`; CI | met (listed misses in known issue 37) |
+| Data-lane pattern training (R14, R17) | each data lane at -1, +1 and +2 bit times, at the trained limits and at fractions, trained from the ramp and from a fixed word, bit-exact afterwards with no host action; `link_skew_beyond` and `link_trim_wrong_sign` pass after training; 0xAAAA and 0x0000 refused and flagged; a relock across step 64 both ways with lanes at both skew limits; receive reset, clock loss, every domain reset; pattern mode entered and left in traffic; PRBS-15 errors counted exactly; stored skews restored at power-up; PLACE_FAILED cleared by a later placement from restored skews: 25 of 25 cases give their expected result, two of them (`lanes_tx_wrong_word` and `lanes_frame_move_64_5`, which check the bench itself) by failing as they must | `make top-lanes`, `3c9e7e4`; three lanes cases in CI | met |
+| Link unit bench covers lane training and the 53-cycle step (known issue 35) | 1,014 checks pass with no listed miss, the port keeping its lock through the load of its own result included; the scan-step check fails release 1.1's 53-cycle version on every port (planted fault m017) | `make link-unit`, `3c9e7e4`; CI | met |
 | Transmit test patterns | traffic, fixed word, ramp and PRBS-15 on all four outputs checked by the testbench's link sink; a loopback of every output into every input trains from the emulator's own ramp with zero PRBS errors, then 30 injected errors counted on one lane and none on the others | lanes set and `lanes_loopback` in CI | met |
-| RTL bit-exact against the model on every port | CI: 26 cases of the ci and selftest sets; the coverage run's 258 cases over every set of `cf404b3` except the eight one_reading cases (known issue 21) | `make tb`; `runs/coverage/`, `cf404b3` | met |
-| 90 % line coverage by the top-level testbench | 92.2 % (2,292 of 2,485 lines) over every set of `cf404b3`, which has no lanes set, so most uncovered lines are in the lane training (known issue 40) | `make coverage`, `cf404b3` | met |
-| Netlist smoke test on the synthesized netlist | `switch_short` bit-exact on all four outputs, planted fault caught | `make netlist-smoke`, `cf404b3` | met |
-| Four-state run shows no unknown control output after reset | no unknown pin event, status sample or register word | `make fourstate`, `cf404b3` | met (the bare start is known issue 23) |
-| Build agreement | 12 link lines of the plain and coverage builds agree | `make build-agreement`, `cf404b3` | met |
-| Latency fixed, equal on all outputs, identical after every reset and profile load, at every arrival phase | 85 of 93 arrival cases pass with the new enable-after-lock check, the misses being the eight one_reading cases; every latency group over resets and power-ups passes | arrival, long and power_up sets, `cf404b3` | met with the calibration procedure (known issue 21) |
-| Anchor calibration without a new image (R11) | 30 of 30 anchor_cal cases, including a keep-out run with 1 us trials; the host package's search at 0, 2.1 and 4 ns finds the testbench's offsets | anchor_cal set; `make host-anchor` and `make host-bringup` | met in simulation; not run on hardware (known issue 2) |
-| Host package (R18) | profile builder refuses 29 out-of-range descriptions with the field named and builds Rayleigh, K = 1 and K = 10 profiles word for word; load and switch through the package bit-exact against the model; restore after power-up; full bring-up at 0, 2.1 and 4 ns with staggered arrivals and lane skews ending with no anchor fault and zero lane errors; the planted host-time wait fails; after a restore the latency equals the arrival set's (580.150 against 579.930 ns) and a restore one sample late fails; in the clean-clone run of `dae1d1d`, `bringup_0000` and `bringup_2100` passed bit-exact at equal latency after their trained bring-up (the rest of that run had not ended when this was written; `bringup_4000` passed in the same form on commit `b3c9a7e`), and `bringup_0000_untrained` failed its new output comparison because its lanes are skewed beyond the untrained tolerance, which is now its expected result (known issue 47) | `make host-builder`, `make host-procedures` and `make host-sim` in CI; `make host-bringup`, `make host-guide`, `dae1d1d` | met in simulation; not run on a board (known issue 45) |
+| RTL bit-exact against the model on every port | CI: 26 cases of the ci and selftest sets; in the coverage run 249 of the 257 cases of every set but selftest pass, the eight failures being the one_reading cases (known issue 21) | `make tb`; `runs/coverage/`, `3c9e7e4` | met |
+| 90 % line coverage by the top-level testbench | 97.7 % (2,431 of 2,487 lines) over every set of `3c9e7e4`, the lanes set included | `make coverage`, `3c9e7e4` | met |
+| Netlist smoke test on the synthesized netlist | `switch_short` bit-exact on all four outputs, planted fault caught | `make netlist-smoke`, `3c9e7e4` | met |
+| Four-state run shows no unknown control output after reset | no unknown pin event, status sample or register word | `make fourstate`, `3c9e7e4` | met (the bare start is known issue 23) |
+| Build agreement | 12 link lines of the plain and coverage builds agree | `make build-agreement`, `3c9e7e4` | met |
+| Latency fixed, equal on all outputs, identical after every reset and profile load, at every arrival phase | 80 of the 88 arrival cases pass with the enable-after-lock check, the misses being the eight one_reading cases; every latency group over resets and power-ups passes | arrival, long and power_up sets in the coverage run, `3c9e7e4` | met with the calibration procedure (known issue 21) |
+| Anchor calibration without a new image (R11) | 29 of 29 anchor_cal cases, including a keep-out run with 1 us trials; the host package's search at 0, 2.1 and 4 ns finds the testbench's offsets | anchor_cal set, `make host-anchor` and `make host-bringup`, `3c9e7e4` | met in simulation; not run on hardware (known issue 2) |
+| Host package (R18) | profile builder refuses 29 out-of-range descriptions with the field named and builds Rayleigh, K = 1 and K = 10 profiles word for word; load and switch through the package bit-exact against the model; restore after power-up; full bring-up at 0, 2.1 and 4 ns with staggered arrivals and lane skews ending with no anchor fault and zero lane errors; the planted host-time wait fails; after a restore the latency equals the arrival set's (580.150 against 579.930 ns) and a restore one sample late fails; `make host-bringup` 11 of 11: `bringup_0000`, `bringup_2100` and `bringup_4000` bit-exact at equal latency after their trained bring-up, the three untrained cases failing their output comparison as expected (known issue 47) and the three planted cases caught; the user guide's 19 commands and the anchor search (4 of 4) pass | `make host-builder`, `make host-procedures` and `make host-sim` in CI; `make host-bringup`, `make host-guide`, `make host-anchor`, `3c9e7e4` | met in simulation; not run on a board (known issue 45) |
 | Register map from one source | RTL, interface specification and package agree on 32 registers; a moved address fails the check in the RTL and in the interface | `make check-regmap` in CI | met |
-| Consistent status read, command recovery, mute within 100 samples and relock without host action | as release 1.1 | CI and the coverage run, `cf404b3` | met |
-| Bitstream packs | every routed seed, and `make pack` in CI | `runs/pnr_full_9/` | met |
+| Consistent status read, command recovery, mute within 100 samples and relock without host action | as release 1.1 | CI and the coverage run, `3c9e7e4` | met |
+| Bitstream packs | every routed seed, and `make pack` in CI | `runs/pnr_full_10/` | met |
 | CI plants faults, one in constraints or flow settings, each caught | 17 active rows caught, 2 equivalent | `make mutants` in CI, `tests/mutants/table.txt` | met |
-| CI within twenty minutes | 819 s on a clean clone with an empty `HOME`, beside other runs on the same machine | `.ci/run`, `dae1d1d` | met |
+| CI within twenty minutes | CI_SECONDS s on a clean clone with an empty `HOME` | `.ci/run`, `CI_COMMIT` | met |
 
-Seed 1 of run 9 uses 45,996 TRELLIS_COMB (55 %), 46,986 flip-flops,
+Seed 1 of run 10 uses 45,862 TRELLIS_COMB (55 %), 46,990 flip-flops,
 1,036 TRELLIS_RAMW, 103 DP16KD (50 %) and 96 MULT18X18D (62 %), against
 release 1.1's 42,503, 43,035, 1,123, 103 and 97 (run 8, seed 1). The
 pattern logic adds about 4,100 LUTs (known issue 41) and the line-of-sight
@@ -153,17 +157,16 @@ change saves the release 1.1 multiplier and most of its memories.
 | Item | Reason |
 |---|---|
 | Board bring-up | the anchor calibration, the release settings, the lane training and the LVDS and bridge budgets need the board; the FT232H transport has not been run (known issues 2, 5, 45) |
-| PLACE_FAILED and the own-result retrain | two listed RTL misses of the lane training found after the sign-off image (known issues 36 and 37) |
 
 ### Known issues
 
 1. Receive ports 2 and 3 use the plan's fallback gearing (IDDRX1F on the receive PLL's 200 MHz output and a two-to-one fabric gearbox), because the transfer between a PLL output used as the IDDRX2F system clock and its edge clock is neither documented nor timed by nextpnr.
-2. The static anchor phases (`TX_EDGE_PHASE` 21, `DP_EDGE_PHASE` 35), the transmit read cycle (2) and the power-up release settings (R of 0, 0, 1, 1 and d of 0) were set from the routes of run 4 with a clock insertion delay of 1.0 ns assumed, because nextpnr gives clock trees no delay. On the sign-off routes of run 9, seed 1 the transmit anchor stays 1.13 ns clear of its keep-out, and only while the insertion delay stays below 2.13 ns (clock and reset plan, section 4.1). A board whose insertion delay puts an anchor in its keep-out is calibrated with the PLL phase steps and the release settings of the interface specification, section 8, which the host package stores and restores after every power-up. The testbench and the host package show the procedure over 0 to 5 ns of insertion delay. None of it has been run on hardware. Run 8's transmit window was written as -0.34 to 2.09 ns, rounded wider by 5 ps than its routes give (-0.33 to 2.08 ns); run 9's figures are rounded narrower.
+2. The static anchor phases (`TX_EDGE_PHASE` 21, `DP_EDGE_PHASE` 35), the transmit read cycle (2) and the power-up release settings (R of 0, 0, 1, 1 and d of 0) were set from the routes of run 4 with a clock insertion delay of 1.0 ns assumed, because nextpnr gives clock trees no delay. On the sign-off routes of run 10, seed 1 the transmit anchor stays 0.81 ns clear of its keep-out, and only while the insertion delay stays between -0.62 and 1.81 ns (clock and reset plan, section 4.1); on run 9 the window was -0.27 to 2.13 ns, so the window moves by a few tenths of a nanosecond from one routed image to the next without any change to the anchor logic. A board whose insertion delay puts an anchor in its keep-out is calibrated with the PLL phase steps and the release settings of the interface specification, section 8, which the host package stores and restores after every power-up. The testbench and the host package show the procedure over 0 to 5 ns of insertion delay. None of it has been run on hardware. Run 8's transmit window was written as -0.34 to 2.09 ns, rounded wider by 5 ps than its routes give (-0.33 to 2.08 ns); the figures of runs 9 and 10 are rounded narrower.
 3. nextpnr models clock insertion delay as zero, does not check the IDDRX2F and ODDRX2F edge-clock to system-clock transfer, and checks hold only within one clock and between related clocks. Paths between unrelated clocks and between the two edges of one clock are not hold-checked; the crossings rest on their synchronizers and publication rules.
 4. The USB pin timing budget (`doc/usb_timing.rst`) is hand arithmetic with assumed ECP5 and board figures; the input hold margin is 0.75 ns.
 5. The LVDS receive budget rests on assumed figures (DELAYF step 25 ps with 10 % error, a 0.32/0.32 ns capture window, 100 ps drift, PLL jitter). With the centred training its smallest margin is 42.5 ps, on the late side of a data lane at the early skew limit, on every port (LVDS timing note, section 3.3). Of the late side, 162.5 ps is the assumed step variation over 65 steps, so a measured DELAYF step moves the skew limits more than any other figure. The DELAYF and PLL phase-step models in `sim/prims/` come from a partial reading of the Lattice documents; what the sysCLOCK document leaves unsettled is listed in the clock and reset plan, section 4.5.
-6. The datapath's worst paths are routing-dominated (run 9, seed 1: the receive release's clock-lost flag into the released sample, 7.34 ns, 5.86 ns of it routing), so its margin over 125 MHz depends on placement: 136.3 to 144.1 MHz on the four seeds of run 9, and a diagnosis run before it failed 125 MHz on one seed at 119.9 MHz on the same path. The receive word clocks are now the closest clocks, 108.9 MHz at worst (port 1, seed 1), with 7.35 ns of a 9.18 ns path in routing through the training's search logic.
-7. Router1 spends most of its time on its last few hundred arcs on some seeds. On run 9 it took 1,426, 760, 844 and 860 s, on run 8 867 to 5,838 s (seed 3 spent 3,397 s on its last 380 arcs), on run 7 779 to 2,068 s and on run 6 957 to 3,970 s. Routing run 5's seed-3 placement again with another router random state finished in 1,098 s against 3,312 s, so the tail depends on the router's random order more than on the placement. Where its last arcs are was not found. Logic-cell regions stop the static placer in strict legalisation, so only blocks and the gearbox flops carry regions.
+6. The datapath's worst paths are routing-dominated (run 10, seed 1: the receive release's clock-lost flag into the released sample, 7.00 ns, 5.52 ns of it routing), so its margin over 125 MHz depends on placement: 142.5 to 144.1 MHz on the four seeds of run 10 and 136.3 to 144.1 MHz on run 9, and a diagnosis run before run 9 failed 125 MHz on one seed at 119.9 MHz on the same path. The receive word clocks are the closest clocks, 107.9 MHz at worst on run 10 (port 2, seed 1), with 7.61 ns of a 9.27 ns path in routing from the registered pattern setting through the data-lane scan's consistency check into the training state.
+7. Router1 spends most of its time on its last few hundred arcs on some seeds. On run 10 it took 2,548, 950, 863 and 734 s (seed 1 spent 1,411 s on its last 146 arcs), on run 9 1,426, 760, 844 and 860 s, on run 8 867 to 5,838 s (seed 3 spent 3,397 s on its last 380 arcs), on run 7 779 to 2,068 s and on run 6 957 to 3,970 s. Routing run 5's seed-3 placement again with another router random state finished in 1,098 s against 3,312 s, so the tail depends on the router's random order more than on the placement. Where its last arcs are was not found. Logic-cell regions stop the static placer in strict legalisation, so only blocks and the gearbox flops carry regions.
 8. If the datapath clock stops without a reset, SWITCH_BUSY stays set.
 9. A domain reset that clears a counter also sets that counter's sticky bit, and events during a host reset are dropped. A host reset clears REFUSED_WRITES; the interface specification does not say which counters survive a host reset.
 10. On an overrun the interpolators freeze rather than reload set k-1; outputs are zero in that interval, so the difference is not visible.
@@ -192,18 +195,19 @@ change saves the release 1.1 multiplier and most of its memories.
 33. A bring-up trial in the anchor keep-out can miss TX_ANCHOR_FAULT. After each divider move the transmit frame logic ignores rises for 15 word cycles, which favours another move, so the first fault can come after the trial's 4 us wait (one trial in about 220 in release 1.1's anchor_cal run). The search lands in the keep-out only if every keep-out trial misses, and `anchor_cal_tx_1500_trial_1us` shows the result landing clear with 1 us trials that missed 4 of 10. The keep-out sides come from the simulator's shared random stream, so the trial map differs between builds. The testbench runs steps 1 to 5, 7 (without the one-second TX_SLIPS watch) and 8 of the bring-up, not the 16 resets of step 6, and no case steps a PLL while its domain carries traffic.
 34. The line-of-sight cases compare every output with the model, which shares its specification with the RTL. The model's Rician statistics (`runs/model_stats_los/`) check the model against the Rice and Clarke distributions, and the RTL only through the bit-exact cases.
 35. The link unit bench times each frame-lane scan step and fails release 1.1's 53-cycle first version on every port (planted fault m017). Its lock waits are still 800 us against the 300 us of the functional specification, section 15.1, and it checks the lane training at two of its ten clock phases.
-36. After a port has once failed to place a trained lane, a later training that places both lanes from restored skews leaves RX_PATTERN.PLACE_FAILED set, against the functional specification, section 15.7, because `rx_train` clears it only on a training with VALID clear (`lanes_place_failed`, a listed miss). Traffic stays bit-exact, but the restore of the interface specification, section 8.4, which waits for PLACE_FAILED clear, does not finish on such a port. Found after the sign-off image, so the RTL was not changed in this release.
-37. About 70 ns after the host loads a port's own training result into RX_SKEW, the port drops its lock and retrains from the stored skews, instead of keeping its lock for 10.24 us (functional specification, section 15.7), because `awaiting` clears one cycle before the registered restart request falls. The retrain places the lanes as trained, so traffic stays correct; the link unit bench lists it as a miss on every port and waits for the retrain. Found after the sign-off image.
+36. Fixed in `3c9e7e4`: on release 1.2's first image (run 9, `7adfe49`) a training that placed both lanes from restored skews left RX_PATTERN.PLACE_FAILED set after an earlier failed placement, against the functional specification, section 15.7, so the restore of the interface specification, section 8.4, which waits for PLACE_FAILED clear, did not finish on such a port. A placement from stored skews now clears it, and `lanes_place_failed`, a listed miss before, passes. No case shows RX_PLACE_FAILURES counting exactly once per training (known issue 39).
+37. Fixed in `3c9e7e4`: on run 9's RTL a port dropped its lock about 70 ns after the host loaded its own training result into RX_SKEW and retrained from the stored skews, instead of keeping its lock (functional specification, section 15.7), because the wait for the result ended with the load, one cycle before the registered restart request had taken the new setting. The wait now ends a cycle after the load, and the link unit bench's own-result check, a listed miss on every port before, passes (1,014 checks, no listed miss). The top-level cases do not check this lock; only the link unit bench does, at two of its ten clock phases.
 38. The stored-skew check of the link unit bench allows 8 half steps (the four delay steps of the trained limit's margin), and a slow wander of 100 to 120 ps peak to peak already used 9 to 13 half steps in trial runs, so the margin between the measured skew and the trained limit is not shown to hold at the jitter limit. Lanes at -1 and +2 bit times (-2.5 and +5.0 ns) lie 0.1 ns outside the trained limit and pass only because the simulated delay step is exactly 25 ps.
 39. The ramp trains alignment but counts no errors; its checker follows only its least significant bit. Error counting is for the fixed word and PRBS-15. I_LOCKED and Q_LOCKED read 1 in traffic, which the specification does not state. The lane error count and the restart see a new pattern setting one word cycle later than LOAD does. Not tested: counter saturation, a PRBS checker unlocking after 16 errored samples, a training result arriving during a host reset, an RX_PATTERN_WORD write during a training, a transmit reset or a new TX_PATTERN_WORD while a pattern runs, RX_PLACE_FAILURES counting exactly once per training (only at least once is checked) and an RX_SKEW write between step 4 and lock.
-40. The coverage figure of this release (92.2 %) comes from the case sets of `cf404b3`, before the lanes set was added, so most of its uncovered lines are in the lane training and checkers (`runs/coverage/`). The lanes set ran separately and passes, but its coverage was not merged.
+40. The coverage run of `3c9e7e4` (97.7 %, the lanes set included) leaves these pattern lines uncovered (`runs/coverage/`, run 7): a scan that reaches the end of the delay range inside a transition or inside the eye, a frame lane with no usable bit slip, a data-lane training whose sender sends another pattern than the one chosen (shown only by the host bring-up's planted silent transmitter), and the host's read-back of RX_PATTERN_WORD and TX_PATTERN_WORD, which no top-level case reads.
 41. The pattern logic (four receive ports at about 700 LUTs each, the transmit patterns and the host registers' read multiplexer) adds about 4,100 LUTs, twice what was budgeted for it, so the receive units exceed their line of the requirements' table (3,600 LUTs for four ports). The device stays at 55 %.
 42. The data-lane training time of 230 us is not checked on its own: the cases allow 309 us from the RX_SKEW write, which also starts a frame training.
 43. The host package's builder bounds output levels by their root-mean-square times a crest factor (4 by default), because fading has no hard peak, so rare peaks can still clamp; they are counted in OUT_SATURATIONS. A refusal caused by the noise level names GAIN, the crest refusal names the `rxcorr` line, `txcorr exp` with a coefficient above 1 is refused by a rule that the user guide's table does not list, and the guide does not say what explicit entries after an `exp` line do to their mirrors.
 44. In host link mode the testbench refuses the model comparison in a run with a transmit, datapath or coefficient reset asserted after the data start. The latency after a restore is measured against the arrival set (`restore_arrival_35`), and the latency after a bring-up only for equality between the inputs. A K = 10 profile with no noise on output 0 leaves that output uncompared (`api_load_switch_k10`). Windows longer than 50 us (the one-second TX_SLIPS watch, the 10 ms lane error check and the pattern test time) are cut to 50 us in simulation, and the log names each cut. The trained skews of the host bring-up are compared with the stimulus only by the testbench's own tolerance, and its lane-error check has not been seen failing. Transmit pins recorded before the last transmit or datapath reset that precedes the data start are not checked in host link mode, because a board with a large insertion delay sends wrong frames until its restore.
 45. The FT232H transport and the prompt and command transmitter controls of the host package have not been run on a board. A training that stops part-way can leave the transmitters in test mode.
 46. The top-level testbench's main process, one Verilator coroutine of about 137,000 lines with every task inlined, is compiled at -O0 by `tests/top/compile.sh`, which picks it as the one output file above 4 MB. A Verilator version that splits its output differently would move the choice. Test sequences that poll registers in tight loops run a little slower than at -O1 (in one trial `lanes_frame_move_short` took 73 s against 45 s on a busy machine).
-47. The untrained bring-up cases of `make host-bringup` inject the same lane skews as the trained ones, beyond the untrained tolerance, so their outputs cannot match the model; their comparison, added last, failed in the clean-clone run of `dae1d1d` (`bringup_0000_untrained`, `0 offsets match`) and now expects that failure. The whole target was not run again after the change.
+47. The untrained bring-up cases of `make host-bringup` inject the same lane skews as the trained ones, beyond the untrained tolerance, so their outputs cannot match the model; their comparison, added last, failed in the clean-clone run of `dae1d1d` (`bringup_0000_untrained`, `0 offsets match`) and now expects that failure. In the release run of `3c9e7e4` all three untrained cases failed that way, as expected, and the target gave 11 of 11. The untrained cases therefore check the untrained bring-up up to its output comparison, not its outputs.
+48. The out-of-context figures of the link record (`runs/ooc_link/`) up to its section 2.6 came from nextpnr runs given `--lpf-allow-unconstrained`, which waived only the missing pin locations of those pinless tops; the script now gives its clocks in a pre-pack script without the option, and its four seeds on the RTL of `3c9e7e4` give 163.3 MHz at worst on the receive word clock against 133 (section 2.7). `make check-flow` read only `flow/` and the Makefile until then, and now also reads the run scripts in `runs/` and the unit benches' scripts. The fix of known issue 36 is checked only by `lanes_place_failed`, which runs in the lanes set and the coverage run, not in CI; the fix of known issue 37 is checked by the link unit bench, which runs in CI. Neither has a planted-fault row.
 
 ## Tools
 
