@@ -1271,7 +1271,8 @@ a move of 5 ps carries the frame point across step 64.
      - lanes
      - run
    * - lanes_word_a, lanes_word_b
-     - the same from the fixed words 0x3A5C0F1D and 0x56781234
+     - the same from the fixed words 0x3A5C0F1D and 0x56781234, each
+       read back from RX_PATTERN_WORD after the write
      - R17, specification section 15.6
      - lanes
      - run
@@ -1301,7 +1302,7 @@ a move of 5 ps carries the frame point across step 64.
        set; each refused with REFUSED and PATTERN_REFUSED, no lock change
        over 40 us, the port muted and left in pattern mode, RX_SKEW not
        valid, errors counted on data_i with 0xAAAA only; then trained from
-       0x3A5C0F1D and bit-exact
+       0x3A5C0F1D and bit-exact; every word read back from RX_PATTERN_WORD
      - R17, specification section 15.5
      - lanes
      - run
@@ -1356,8 +1357,9 @@ a move of 5 ps carries the frame point across step 64.
    * - lanes_tx_patterns
      - in mid-traffic every output switched to its fixed word, the ramp,
        PRBS-15 and back to traffic, each checked by the sink from its first
-       sample and within 4 us of the write; sample period unchanged,
-       TX_SLIPS unchanged, bit-exact after the return
+       sample and within 4 us of the write, the fixed word read back from
+       TX_PATTERN_WORD; sample period unchanged, TX_SLIPS unchanged,
+       bit-exact after the return
      - specification section 16
      - lanes
      - run
@@ -1424,6 +1426,20 @@ read RX_PATTERN 0x00000800 with the unplaceable skew and 0x00003200
 (TRAINED, PLACE_FAILED clear) 20 us after the restore, and the case passed
 bit-exact; the lanes set gave ``25 passed, 0 failed`` there and again in
 the release run in a clean clone of ``3c9e7e4``.
+
+The coverage run of ``3c9e7e4`` showed that no case read RX_PATTERN_WORD
+or TX_PATTERN_WORD back. The testbench now reads every fixed word back
+after writing it, in the training task, in the refused-word steps and in
+the transmit pattern task, and fails on a word that differs. With that
+testbench the lanes set gave ``25 passed, 0 failed`` on the RTL of
+``3c9e7e4`` in the working tree. A copy of that RTL whose host registers
+returned RX_PATTERN_WORD with bit 0 inverted and TX_PATTERN_WORD with
+bit 8 inverted was built outside CI, and lanes_word_a, lanes_refused and
+lanes_tx_patterns failed on it with ``RX_PATTERN_WORD[0] reads 3a5c0f1c
+after writing 3a5c0f1d``, ``RX_PATTERN_WORD[0] reads aaaaaaab after
+writing aaaaaaaa`` and ``TX_PATTERN_WORD[0] reads 5a3c1f87 after writing
+5a3c1e87``. The checks were added after the release run, so the coverage
+figure of that run does not count them.
 
 The checks were each seen to fail once. Built against the RTL of release
 1.1, which has none of the pattern registers, every new case failed on them

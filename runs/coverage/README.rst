@@ -142,7 +142,8 @@ below.
    * - ``host/host_regs.sv``
      - 434, 438
      - read of RX_PATTERN_WORD and TX_PATTERN_WORD
-     - no top-level case reads either fixed word back (README known
+     - no top-level case of the run reads either fixed word back (the
+       testbench reads both back since; README known
        issue 40)
 
 Sections 3 and 4 describe run 5.

@@ -2863,6 +2863,10 @@ module tb_top;
       if (ports[i]) begin
         reg_read(REG_RX_PATTERN + 16'(i), value);
         if (value[1:0] != 2'(mode)) fail($sformatf("RX_PATTERN[%0d] reads %08h after writing %0d", i, value, mode));
+        if (mode == PATTERN_WORD) begin
+          reg_read(REG_RX_PATTERN_WORD + 16'(i), value);
+          if (value != word) fail($sformatf("RX_PATTERN_WORD[%0d] reads %08h after writing %08h", i, value, word));
+        end
       end
     note($sformatf("ports %04b in pattern %0d, word %08h, skews cleared", ports, mode, word));
     if (!sender_first) wait_muted(ports);
@@ -2924,6 +2928,12 @@ module tb_top;
         if (ports[i]) begin
           reg_write(REG_RX_PATTERN_WORD + 16'(i), words[w]);
           reg_write(REG_RX_PATTERN + 16'(i), 32'(PATTERN_WORD));
+        end
+      for (int i = 0; i < 4; i++)
+        if (ports[i]) begin
+          reg_read(REG_RX_PATTERN_WORD + 16'(i), value);
+          if (value != words[w])
+            fail($sformatf("RX_PATTERN_WORD[%0d] reads %08h after writing %08h", i, value, words[w]));
         end
 
       // No retraining while the word stays in place
@@ -3238,6 +3248,10 @@ module tb_top;
     for (int j = 0; j < 4; j++) begin
       reg_read(REG_TX_PATTERN + 16'(j), value);
       if (value[1:0] != 2'(mode)) fail($sformatf("TX_PATTERN[%0d] reads %08h after writing %0d", j, value, mode));
+      if (mode == PATTERN_WORD) begin
+        reg_read(REG_TX_PATTERN_WORD + 16'(j), value);
+        if (value != tx_word(j)) fail($sformatf("TX_PATTERN_WORD[%0d] reads %08h after writing %08h", j, value, tx_word(j)));
+      end
     end
     #(4 * US);
     for (int j = 0; j < 4; j++)

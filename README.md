@@ -199,7 +199,7 @@ change saves the release 1.1 multiplier and most of its memories.
 37. Fixed in `3c9e7e4`: on run 9's RTL a port dropped its lock about 70 ns after the host loaded its own training result into RX_SKEW and retrained from the stored skews, instead of keeping its lock (functional specification, section 15.7), because the wait for the result ended with the load, one cycle before the registered restart request had taken the new setting. The wait now ends a cycle after the load, and the link unit bench's own-result check, a listed miss on every port before, passes (1,014 checks, no listed miss). The top-level cases do not check this lock; only the link unit bench does, at two of its ten clock phases.
 38. The stored-skew check of the link unit bench allows 8 half steps (the four delay steps of the trained limit's margin), and a slow wander of 100 to 120 ps peak to peak already used 9 to 13 half steps in trial runs, so the margin between the measured skew and the trained limit is not shown to hold at the jitter limit. Lanes at -1 and +2 bit times (-2.5 and +5.0 ns) lie 0.1 ns outside the trained limit and pass only because the simulated delay step is exactly 25 ps.
 39. The ramp trains alignment but counts no errors; its checker follows only its least significant bit. Error counting is for the fixed word and PRBS-15. I_LOCKED and Q_LOCKED read 1 in traffic, which the specification does not state. The lane error count and the restart see a new pattern setting one word cycle later than LOAD does. Not tested: counter saturation, a PRBS checker unlocking after 16 errored samples, a training result arriving during a host reset, an RX_PATTERN_WORD write during a training, a transmit reset or a new TX_PATTERN_WORD while a pattern runs, RX_PLACE_FAILURES counting exactly once per training (only at least once is checked) and an RX_SKEW write between step 4 and lock.
-40. The coverage run of `3c9e7e4` (97.7 %, the lanes set included) leaves these pattern lines uncovered (`runs/coverage/`, run 7): a scan that reaches the end of the delay range inside a transition or inside the eye, a frame lane with no usable bit slip, a data-lane training whose sender sends another pattern than the one chosen (shown only by the host bring-up's planted silent transmitter), and the host's read-back of RX_PATTERN_WORD and TX_PATTERN_WORD, which no top-level case reads.
+40. The coverage run of `3c9e7e4` (97.7 %, the lanes set included) leaves these pattern lines uncovered (`runs/coverage/`, run 7): a scan that reaches the end of the delay range inside a transition or inside the eye, a frame lane with no usable bit slip, a data-lane training whose sender sends another pattern than the one chosen (shown only by the host bring-up's planted silent transmitter), and the host's read-back of RX_PATTERN_WORD and TX_PATTERN_WORD, which no top-level case read. The testbench now reads every fixed word back after writing it (lanes set, 25 of 25 in the working tree on the RTL of `3c9e7e4`, each new check seen failing on a planted read-back fault; test plan, section 4.9), but that came after the release run and is not in its coverage figure.
 41. The pattern logic (four receive ports at about 700 LUTs each, the transmit patterns and the host registers' read multiplexer) adds about 4,100 LUTs, twice what was budgeted for it, so the receive units exceed their line of the requirements' table (3,600 LUTs for four ports). The device stays at 55 %.
 42. The data-lane training time of 230 us is not checked on its own: the cases allow 309 us from the RX_SKEW write, which also starts a frame training.
 43. The host package's builder bounds output levels by their root-mean-square times a crest factor (4 by default), because fading has no hard peak, so rare peaks can still clamp; they are counted in OUT_SATURATIONS. A refusal caused by the noise level names GAIN, the crest refusal names the `rxcorr` line, `txcorr exp` with a coefficient above 1 is refused by a rule that the user guide's table does not list, and the guide does not say what explicit entries after an `exp` line do to their mirrors.
