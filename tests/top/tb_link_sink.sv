@@ -45,6 +45,21 @@ module tb_link_sink #(
   logic [14:0] prbs_history     = '0;       // bit 0 the newest
   longint      previous_ps      = -1;
 
+  // A new fixed word may follow the old one from any sample on, and a
+  // transmit reset must start the pattern again after its framing gap. The
+  // testbench sets word_change_due and restart_expected for each.
+  logic [31:0] previous_word    = '0;
+  bit          word_change_due  = 1'b0;
+  int          word_changes     = 0;
+  longint      word_change_ps   = -1;
+  int          old_words        = 0;
+  bit          restart_expected = 1'b0;
+  bit          restart_due      = 1'b0;
+  int          framing_gaps     = 0;
+  int          restarts         = 0;
+  int          restart_errors   = 0;
+  longint      restart_ps       = -1;
+
   logic [15:0] frame_bits = '0;
   logic [15:0] i_bits     = '0;
   logic [15:0] q_bits     = '0;
@@ -88,7 +103,17 @@ module tb_link_sink #(
   endfunction
 
   function automatic void check_sample(input longint time_ps, input logic [15:0] lane_i, input logic [15:0] lane_q);
-    if (shown != 0 && continues(lane_i, lane_q)) begin
+    if (shown == 1 && word_change_due && {lane_q, lane_i} == previous_word && pattern_word != previous_word) begin
+      old_words++;
+      take_pattern(lane_i);
+    end else if (shown != 0 && continues(lane_i, lane_q)) begin
+      if (shown == 1 && word_change_due) begin
+        word_change_due = 1'b0;
+        word_changes++;
+        word_change_ps  = time_ps;
+        $display("%0d ns: tx%0d: word %h from the sample at %0d ps, after %0d samples of %h", $time / 1000, PORT,
+                 pattern_word, time_ps, old_words, previous_word);
+      end
       take_pattern(lane_i);
     end else if (shown != pattern && starts(lane_i, lane_q)) begin
       shown = pattern;
@@ -153,12 +178,31 @@ module tb_link_sink #(
       bit_count      = 0;
       last_sample_ps = edge_ps[15];
       samples++;
-      if (armed) check_sample(edge_ps[15], i_bits, q_bits);
+      if (restart_due) begin
+        restart_due = 1'b0;
+        restart_ps  = edge_ps[15];
+        previous_ps = edge_ps[15];
+        if (shown != 0 && shown == pattern && starts(i_bits, q_bits)) begin
+          restarts++;
+          take_pattern(i_bits);
+          $display("%0d ns: tx%0d: pattern %0d again from the sample at %0d ps, %h %h", $time / 1000, PORT, shown,
+                   edge_ps[15], i_bits, q_bits);
+        end else begin
+          restart_errors++;
+          $display("tx%0d: sample %h %h at %0d ps after the framing gap does not start pattern %0d", PORT, i_bits,
+                   q_bits, edge_ps[15], pattern);
+        end
+      end else if (armed) check_sample(edge_ps[15], i_bits, q_bits);
       else previous_ps = -1;
       if (shown == 0) tb_sink_sample(PORT, edge_ps[15], {i_bits, q_bits}, int'(armed));
     end else if (framed && bit_count >= 16) begin
       framed = 1'b0;
-      if (armed) begin
+      if (restart_expected) begin
+        restart_expected = 1'b0;
+        restart_due      = 1'b1;
+        framing_gaps++;
+        $display("%0d ns: tx%0d: framing gap from %0d ps", $time / 1000, PORT, edge_ps[15]);
+      end else if (armed) begin
         frame_errors++;
         if (frame_errors <= 4)
           $display("tx%0d: frame pattern %h at %0d ps", PORT, frame_bits, edge_ps[15]);

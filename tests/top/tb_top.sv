@@ -2664,6 +2664,121 @@ module tb_top;
 `endif
 
   // ==========================================================================
+  // Training steps
+  // ==========================================================================
+
+  // Each port's training state is watched in the RTL, one word cycle
+  // (10 ns) at a time: the restarts at step 1, the failed placements, the
+  // data-lane trainings and the last pattern or skew setting that reached
+  // the port. The fields are zero in a build without TB_RTL_PROBES.
+  localparam logic [3:0] TRAIN_CLEAR       = 4'd0;
+  localparam logic [3:0] TRAIN_SET         = 4'd5;
+  localparam logic [3:0] TRAIN_SLIP_SETTLE = 4'd6;
+  localparam logic [3:0] TRAIN_SLIP_SCAN   = 4'd7;
+  localparam logic [3:0] TRAIN_MOVE_CLOCK  = 4'd8;
+  localparam logic [3:0] TRAIN_FRAMING     = 4'd9;
+  localparam logic [3:0] TRAIN_PLACE       = 4'd11;
+
+  logic [3:0] train_state          [4] = '{default: '0};
+  int         train_clears         [4] = '{default: 0};
+  longint     train_clear_ps       [4] = '{default: -1};
+  int         train_places         [4] = '{default: 0};
+  int         train_place_restarts [4] = '{default: 0};
+  longint     train_place_ps       [4] = '{default: -1};
+  int         train_results        [4] = '{default: 0};
+  longint     train_lane_rise_ps   [4] = '{default: -1};
+  longint     train_lane_ps        [4] = '{default: -1};
+  longint     train_total_ps       [4] = '{default: -1};
+  int         train_write_kind     [4] = '{default: 0};   // 1 pattern or word, 2 skew
+  longint     train_write_ps       [4] = '{default: -1};
+  logic [3:0] train_write_state    [4] = '{default: '0};
+  bit         train_write_training [4] = '{default: 1'b0};
+  bit         train_write_locked   [4] = '{default: 1'b0};
+  int         train_restart_cycles [4] = '{default: -1};
+
+`ifdef TB_RTL_PROBES
+  localparam bit TRAIN_PROBED = 1'b1;
+
+  logic [3:0]      probe_clk, probe_training, probe_trained, probe_locked, probe_pattern_written, probe_skew_written;
+  logic [3:0][3:0] probe_state;
+
+  assign probe_clk   = {dut.rx_port3.train.clk, dut.rx_port2.train.clk, dut.rx_port1.train.clk, dut.rx_port0.train.clk};
+  assign probe_state = {4'(dut.rx_port3.train.state), 4'(dut.rx_port2.train.state), 4'(dut.rx_port1.train.state),
+                        4'(dut.rx_port0.train.state)};
+  assign probe_training = {dut.rx_port3.train.lane_training, dut.rx_port2.train.lane_training,
+                           dut.rx_port1.train.lane_training, dut.rx_port0.train.lane_training};
+  assign probe_trained  = {dut.rx_port3.train.trained, dut.rx_port2.train.trained, dut.rx_port1.train.trained,
+                           dut.rx_port0.train.trained};
+  assign probe_locked   = {dut.rx_port3.train.locked, dut.rx_port2.train.locked, dut.rx_port1.train.locked,
+                           dut.rx_port0.train.locked};
+  assign probe_pattern_written = {dut.rx_port3.train.pattern_written, dut.rx_port2.train.pattern_written,
+                                  dut.rx_port1.train.pattern_written, dut.rx_port0.train.pattern_written};
+  assign probe_skew_written    = {dut.rx_port3.train.skew_written, dut.rx_port2.train.skew_written,
+                                  dut.rx_port1.train.skew_written, dut.rx_port0.train.skew_written};
+
+  for (genvar i = 0; i < 4; i++) begin : train_watch
+    logic [3:0] state_last    = TRAIN_CLEAR;
+    logic       training_last = 1'b0;
+    int         since_write   = 0;
+
+    always @(posedge probe_clk[i]) begin
+      train_state[i] = probe_state[i];
+      if (probe_state[i] == TRAIN_CLEAR && state_last != TRAIN_CLEAR) begin
+        train_clears[i]++;
+        train_clear_ps[i] = $time;
+        if (train_write_kind[i] != 0 && train_restart_cycles[i] < 0) train_restart_cycles[i] = since_write;
+      end
+      if (probe_state[i] == TRAIN_PLACE && state_last != TRAIN_PLACE) train_places[i]++;
+      if (probe_state[i] == TRAIN_CLEAR && state_last == TRAIN_PLACE) begin
+        train_place_restarts[i]++;
+        train_place_ps[i] = $time;
+      end
+
+      if (probe_training[i] && !training_last) train_lane_rise_ps[i] = $time;
+      if (!probe_training[i] && training_last && probe_trained[i]) begin
+        train_results[i]++;
+        train_lane_ps[i]  = $time - train_lane_rise_ps[i];
+        train_total_ps[i] = $time - train_clear_ps[i];
+        $display("%0d ns: rx%0d data-lane training: TRAINED %0d ns after TRAINING, %0d ns after step 1",
+                 $time / 1000, i, train_lane_ps[i] / 1000, train_total_ps[i] / 1000);
+      end
+
+      since_write++;
+      if (probe_pattern_written[i] || probe_skew_written[i]) begin
+        train_write_kind[i]     = probe_skew_written[i] ? 2 : 1;
+        train_write_ps[i]       = $time;
+        train_write_state[i]    = probe_state[i];
+        train_write_training[i] = probe_training[i];
+        train_write_locked[i]   = probe_locked[i];
+        train_restart_cycles[i] = -1;
+        since_write             = 0;
+      end
+
+      state_last    = probe_state[i];
+      training_last = probe_training[i];
+    end
+  end
+`else
+  localparam bit TRAIN_PROBED = 1'b0;
+`endif
+
+  // A setting must restart the training at step 1 within two word cycles of
+  // reaching the port
+  localparam int RESTART_CYCLES = 2;
+
+  function automatic bit train_probes(input string check);
+    if (!TRAIN_PROBED) fail($sformatf("%s not measured, TB_RTL_PROBES undefined", check));
+    return TRAIN_PROBED;
+  endfunction
+
+  // +corrupt_check=NAME turns the expectation of that check wrong, so that
+  // it can be seen to fail
+  function automatic bit corrupted(input string check);
+    string name;
+    return $value$plusargs("corrupt_check=%s", name) && name == check;
+  endfunction
+
+  // ==========================================================================
   // Data-lane patterns
   // ==========================================================================
 
@@ -2842,9 +2957,11 @@ module tb_top;
   // pattern mode first, so that no pattern sample reaches the datapath.
   task automatic train_ports(input logic [3:0] ports, input int mode, input logic [31:0] word,
                              input bit sender_first);
-    logic [31:0] value;
+    logic [31:0] value, second;
     logic [31:0] results [4];
     longint      took_us [4];
+    int          lane_results [4];
+    bit          rewritten = 1'b0;
 
     wait_locked(ports, 300);
     for (int i = 0; i < 4; i++)
@@ -2876,6 +2993,12 @@ module tb_top;
         source_pattern[i] = mode;
       end
 
+    for (int i = 0; i < 4; i++) lane_results[i] = train_results[i];
+    if (mode == PATTERN_WORD && $value$plusargs("rewrite_word=%h", second)) begin
+      rewrite_word(ports, second);
+      rewritten = 1'b1;
+    end
+
     wait_patterns(ports, 1000, results, took_us);
     for (int i = 0; i < 4; i++)
       if (ports[i]) begin
@@ -2884,13 +3007,107 @@ module tb_top;
         else if (took_us[i] > TRAINING_LIMIT_US)
           fail($sformatf("rx%0d trained %0d us after the pattern was set, limit %0d us", i, took_us[i],
                          TRAINING_LIMIT_US));
+        check_lane_time(i, lane_results[i]);
         check_skews(i, value);
         if (trained_ports[i] && value != trained_skew[i])
           note($sformatf("rx%0d trained again to RX_SKEW %08h from %08h", i, value, trained_skew[i]));
         trained_skew[i]  = value;
         trained_ports[i] = 1'b1;
       end
+    if (rewritten) check_clean(ports, PATTERN_WORD, sender_first);
     check_clean(ports, PATTERN_PRBS, sender_first);
+  endtask
+
+  // Data-lane training time of the functional specification, section 15.6,
+  // from the RTL's training state: TRAINED within 230 us of step 1. From
+  // TRAINING, which rises in step 4, the frame lane's load and the lanes'
+  // load (508 word cycles each), two scans (2 x 66.6 us), steps 5 and 6
+  // (7 us) and the search (2.56 us) take at most 152.9 us.
+  localparam longint TRAINING_TOTAL_PS = 230 * US;
+  localparam longint TRAINING_LANES_PS = 152_900_000;
+
+  task automatic check_lane_time(input int port_index, input int results_before);
+    longint total_limit = TRAINING_TOTAL_PS;
+    longint lane_limit  = TRAINING_LANES_PS;
+    if (!train_probes("data-lane training time")) return;
+    if (corrupted("lane_time")) begin
+      total_limit = 10 * US;
+      lane_limit  = 10 * US;
+    end
+    if (train_results[port_index] != results_before + 1) begin
+      fail($sformatf("rx%0d: %0d data-lane results in the RTL during one training, 1 expected", port_index,
+                     train_results[port_index] - results_before));
+      return;
+    end
+    note($sformatf("rx%0d data-lane training time %0d ns from TRAINING, %0d ns from step 1", port_index,
+                   train_lane_ps[port_index] / 1000, train_total_ps[port_index] / 1000));
+    if (train_total_ps[port_index] > total_limit)
+      fail($sformatf("rx%0d TRAINED %0d ns after step 1, limit %0d ns", port_index, train_total_ps[port_index] / 1000,
+                     total_limit / 1000));
+    if (train_lane_ps[port_index] > lane_limit)
+      fail($sformatf("rx%0d TRAINED %0d ns after TRAINING, limit %0d ns", port_index, train_lane_ps[port_index] / 1000,
+                     lane_limit / 1000));
+  endtask
+
+  // While every port trains its data lanes from the first word, the sources
+  // and then RX_PATTERN_WORD change to a second trainable word. Each port
+  // must take the write with TRAINING set and restart at step 1.
+  task automatic rewrite_word(input logic [3:0] ports, input logic [31:0] second);
+    logic [31:0] value;
+    logic [3:0]  open     = ports;
+    longint      deadline = $time + 400 * US;
+    longint      seen_ps  [4] = '{default: -1};
+    longint      moved_ps [4] = '{default: -1};
+    bit          moved    [4] = '{default: 1'b0};
+    int          restart_limit = corrupted("rewrite") ? -1 : RESTART_CYCLES;
+
+    if (!trainable(second[15:0]) || !trainable(second[31:16]))
+      fail($sformatf("second training word %08h equals one of its rotations", second));
+
+    // Each port 5 us into its data-lane steps, the new word on its pins 16
+    // samples before the register write
+    while (open != '0) begin
+      #(1 * US);
+      for (int i = 0; i < 4; i++)
+        if (open[i] && seen_ps[i] < 0) begin
+          reg_read(REG_RX_PATTERN + 16'(i), value);
+          if (value[PATTERN_TRAINING]) seen_ps[i] = $time;
+        end
+      for (int i = 0; i < 4; i++)
+        if (open[i] && seen_ps[i] >= 0 && $time - seen_ps[i] >= 5 * US - 16 * SAMPLE_PS && !moved[i]) begin
+          source_word[i] = second;
+          moved[i]       = 1'b1;
+          moved_ps[i]    = $time;
+        end
+      for (int i = 0; i < 4; i++)
+        if (open[i] && moved[i] && $time - moved_ps[i] >= 16 * SAMPLE_PS) begin
+          reg_write(REG_RX_PATTERN_WORD + 16'(i), second);
+          open[i] = 1'b0;
+        end
+      if (open != '0 && $time > deadline) begin
+        fail($sformatf("ports %04b never read TRAINING before the word was to change", open));
+        return;
+      end
+    end
+    for (int i = 0; i < 4; i++)
+      if (ports[i]) begin
+        reg_read(REG_RX_PATTERN_WORD + 16'(i), value);
+        if (value != second) fail($sformatf("RX_PATTERN_WORD[%0d] reads %08h after writing %08h", i, value, second));
+      end
+    #(1 * US);
+
+    if (!train_probes("restart after RX_PATTERN_WORD")) return;
+    for (int i = 0; i < 4; i++)
+      if (ports[i]) begin
+        note($sformatf("rx%0d word %08h taken at %0d ns in state %0d, TRAINING %0d, restart %0d cycles later", i,
+                       second, train_write_ps[i] / 1000, train_write_state[i], train_write_training[i],
+                       train_restart_cycles[i]));
+        if (train_write_kind[i] != 1 || !train_write_training[i])
+          fail($sformatf("rx%0d: the word write did not reach the port while it trained its data lanes", i));
+        else if (train_restart_cycles[i] < 0 || train_restart_cycles[i] > restart_limit)
+          fail($sformatf("rx%0d: no restart at step 1 within %0d word cycles of the new word, %0d cycles", i,
+                         restart_limit, train_restart_cycles[i]));
+      end
   endtask
 
   task automatic wait_muted(input logic [3:0] ports);
@@ -3094,7 +3311,7 @@ module tb_top;
     for (int i = 0; i < 4; i++)
       if (ports[i]) begin
         reg_read(REG_RX_PATTERN + 16'(i), value);
-        reg_read(REG_RX_PLACE_FAILURES + 16'(i), place_failures[i]);
+        read_place_failures(i, 2, "200 us after the unplaceable skews");
         note($sformatf("rx%0d unplaceable skews: RX_PATTERN %08h, RX_PLACE_FAILURES %0d, STATUS %08h, STICKY %08h",
                        i, value, place_failures[i], status, sticky));
         if (!value[PATTERN_PLACE_FAILED] || value[PATTERN_TRAINED] || status[4 + i] || status[8 + i] ||
@@ -3103,6 +3320,38 @@ module tb_top;
                          i, value, place_failures[i], status, sticky));
       end
     reg_write(REG_STICKY, sticky & 32'h00F0_F000);
+  endtask
+
+  // RX_PLACE_FAILURES must equal the trainings whose placement failed, seen
+  // in the RTL as restarts at step 1 straight from the placement, and every
+  // placement with the unplaceable skews must fail. The register is read
+  // from a snapshot up to 200 ns old, so the read is repeated while a
+  // failure falls within 1 us of it.
+  task automatic read_place_failures(input int port_index, input int fewest, input string when);
+    int     seen_first, seen_last, offset;
+    longint issued;
+    if (!train_probes("RX_PLACE_FAILURES per training")) return;
+    offset = corrupted("place_count") ? 1 : 0;
+    for (int attempt = 0; attempt < 8; attempt++) begin
+      if ($time - train_place_ps[port_index] < 1 * US) #(2 * US);
+      seen_first = train_place_restarts[port_index];
+      issued = $time;
+      reg_read(REG_RX_PLACE_FAILURES + 16'(port_index), place_failures[port_index]);
+      seen_last = train_place_restarts[port_index];
+      if (seen_first == seen_last && issued - train_place_ps[port_index] >= 1 * US) break;
+    end
+    note($sformatf("rx%0d %s: RX_PLACE_FAILURES %0d, failed placements %0d of %0d, %0d trainings", port_index, when,
+                   place_failures[port_index], seen_last, train_places[port_index], train_clears[port_index]));
+    if (seen_first != seen_last)
+      fail($sformatf("rx%0d RX_PLACE_FAILURES not read apart from a failed placement", port_index));
+    else if (place_failures[port_index] != 32'(seen_last + offset))
+      fail($sformatf("rx%0d RX_PLACE_FAILURES reads %0d %s, %0d trainings failed their placement", port_index,
+                     place_failures[port_index], when, seen_last + offset));
+    if (seen_last < fewest)
+      fail($sformatf("rx%0d: %0d failed placements %s, at least %0d expected", port_index, seen_last, when, fewest));
+    if (fewest > 0 && train_places[port_index] - seen_last != int'(train_state[port_index] == TRAIN_PLACE))
+      fail($sformatf("rx%0d: %0d placements with unplaceable skews, %0d failed", port_index, train_places[port_index],
+                     seen_last));
   endtask
 
   // A training that places the lanes clears PLACE_FAILED as it sets TRAINED,
@@ -3148,7 +3397,7 @@ module tb_top;
         else if (results[i][PATTERN_PLACE_FAILED])
           place_failed_cleared(i, results[i]);
         trained_ports[i] = 1'b1;
-        if (unplaced[i]) reg_read(REG_RX_PLACE_FAILURES + 16'(i), place_failures[i]);
+        if (unplaced[i]) read_place_failures(i, 0, "after the restore");
       end
     note($sformatf("stored skews written to ports %04b", restored));
   endtask
@@ -3165,6 +3414,7 @@ module tb_top;
         if (!value[PATTERN_TRAINED] || value[PATTERN_PLACE_FAILED] || value[1:0] != 2'(PATTERN_TRAFFIC))
           fail($sformatf("RX_PATTERN[%0d] reads %08h at the end", i, value));
         expect_register(REG_RX_PLACE_FAILURES + 16'(i), place_failures[i], $sformatf("RX_PLACE_FAILURES[%0d]", i));
+        if (unplaced[i]) read_place_failures(i, 0, "at the end");
       end
   endtask
 
@@ -3184,6 +3434,67 @@ module tb_top;
     expect_sticky(32'h1 << (STICKY_MUTE_EVENT + port_index) | 32'h1 << (STICKY_LANE_ERROR + port_index),
                   "pattern mode");
     reg_read(REG_RX_FRAME_ERRORS + 16'(port_index), frame_errors[port_index]);
+  endtask
+
+  // RX_SKEW of a port written with VALID between step 4 and the lock of a
+  // frame training. A first write with both skews zero, one bit off for
+  // lanes at +-2.5 ns, starts the training, and +late_skewP=H is written as
+  // soon as that training enters the state +late_state (9, framing, unless
+  // given) of rx_train after step 4. The port must restart at
+  // step 1 and place its lanes from the second value, whose skews must match
+  // those at the pins.
+  task automatic skew_before_lock(input int port_index);
+    logic [31:0] skew, value;
+    logic [31:0] results [4];
+    longint      took_us [4];
+    longint      deadline;
+    int          clears, places;
+    int          restart_limit = corrupted("skew_restart") ? -1 : RESTART_CYCLES;
+    int          late_state    = TRAIN_FRAMING;
+
+    if (!$value$plusargs($sformatf("late_skew%0d=%%h", port_index), skew)) begin
+      fail($sformatf("+late_skew%0d not given", port_index));
+      return;
+    end
+    if (!train_probes("RX_SKEW write between step 4 and lock")) return;
+    wait_locked(4'(1 << port_index), 300);
+    clears = train_clears[port_index];
+    places = train_places[port_index];
+    reg_write(REG_RX_SKEW + 16'(port_index), 32'h8000_0000);
+
+    deadline = $time + 200 * US;
+    void'($value$plusargs("late_state=%d", late_state));
+    while (!(train_clears[port_index] > clears && train_state[port_index] == 4'(late_state))) begin
+      #(10_000);
+      if ($time > deadline) begin
+        fail($sformatf("rx%0d never reached state %0d after the first RX_SKEW write", port_index, late_state));
+        return;
+      end
+    end
+    note($sformatf("rx%0d in state %0d after RX_SKEW 80000000 at %0d ns, writing %08h", port_index, late_state,
+                   $time / 1000, skew));
+    reg_write(REG_RX_SKEW + 16'(port_index), skew);
+    expect_register(REG_RX_SKEW + 16'(port_index), skew, $sformatf("RX_SKEW[%0d]", port_index));
+    note($sformatf("rx%0d RX_SKEW taken at %0d ns in state %0d, locked %0d, restart %0d cycles later", port_index,
+                   train_write_ps[port_index] / 1000, train_write_state[port_index], train_write_locked[port_index],
+                   train_restart_cycles[port_index]));
+    if (train_write_kind[port_index] != 2 || train_write_locked[port_index] ||
+        !(train_write_state[port_index] inside {TRAIN_PLACE, TRAIN_SET, TRAIN_SLIP_SETTLE, TRAIN_SLIP_SCAN,
+                                                TRAIN_MOVE_CLOCK, TRAIN_FRAMING}))
+      fail($sformatf("rx%0d: the second RX_SKEW write did not reach the port between step 4 and lock", port_index));
+    else if (train_restart_cycles[port_index] < 0 || train_restart_cycles[port_index] > restart_limit)
+      fail($sformatf("rx%0d: no restart at step 1 within %0d word cycles of the RX_SKEW write, %0d cycles",
+                     port_index, restart_limit, train_restart_cycles[port_index]));
+
+    wait_patterns(4'(1 << port_index), 300, results, took_us);
+    if (!results[port_index][PATTERN_TRAINED] || results[port_index][PATTERN_PLACE_FAILED])
+      fail($sformatf("rx%0d not placed from the late RX_SKEW, RX_PATTERN %08h", port_index, results[port_index]));
+    if (train_places[port_index] != places + 2)
+      fail($sformatf("rx%0d placed its lanes %0d times after the first write, 2 expected", port_index,
+                     train_places[port_index] - places));
+    check_skews(port_index, value);
+    trained_skew[port_index]  = skew;
+    trained_ports[port_index] = 1'b1;
   endtask
 
   // Relock with the frame transition moved by +frame_move_ps (the forwarded
@@ -3257,6 +3568,121 @@ module tb_top;
     for (int j = 0; j < 4; j++)
       if (sink_shown(j) != mode) fail($sformatf("tx%0d: pattern %0d not on the pins 4 us after TX_PATTERN", j, mode));
     note($sformatf("outputs in pattern %0d", mode));
+  endtask
+
+  task automatic sink_word_change(input int output_index, input logic [31:0] previous);
+    case (output_index)
+      0:       begin port[0].sink.previous_word = previous; port[0].sink.word_change_due = 1'b1; end
+      1:       begin port[1].sink.previous_word = previous; port[1].sink.word_change_due = 1'b1; end
+      2:       begin port[2].sink.previous_word = previous; port[2].sink.word_change_due = 1'b1; end
+      default: begin port[3].sink.previous_word = previous; port[3].sink.word_change_due = 1'b1; end
+    endcase
+  endtask
+
+  function automatic longint sink_word_change_ps(input int output_index, output int changes, output int old_words);
+    case (output_index)
+      0:       begin changes = port[0].sink.word_changes; old_words = port[0].sink.old_words; return port[0].sink.word_change_ps; end
+      1:       begin changes = port[1].sink.word_changes; old_words = port[1].sink.old_words; return port[1].sink.word_change_ps; end
+      2:       begin changes = port[2].sink.word_changes; old_words = port[2].sink.old_words; return port[2].sink.word_change_ps; end
+      default: begin changes = port[3].sink.word_changes; old_words = port[3].sink.old_words; return port[3].sink.word_change_ps; end
+    endcase
+  endfunction
+
+  task automatic sink_expect_restart(input int output_index);
+    case (output_index)
+      0:       port[0].sink.restart_expected = 1'b1;
+      1:       port[1].sink.restart_expected = 1'b1;
+      2:       port[2].sink.restart_expected = 1'b1;
+      default: port[3].sink.restart_expected = 1'b1;
+    endcase
+  endtask
+
+  function automatic void sink_restarts(input int output_index, output int gaps, output int restarts,
+                                        output int errors);
+    case (output_index)
+      0:       begin gaps = port[0].sink.framing_gaps; restarts = port[0].sink.restarts; errors = port[0].sink.restart_errors; end
+      1:       begin gaps = port[1].sink.framing_gaps; restarts = port[1].sink.restarts; errors = port[1].sink.restart_errors; end
+      2:       begin gaps = port[2].sink.framing_gaps; restarts = port[2].sink.restarts; errors = port[2].sink.restart_errors; end
+      default: begin gaps = port[3].sink.framing_gaps; restarts = port[3].sink.restarts; errors = port[3].sink.restart_errors; end
+    endcase
+  endfunction
+
+  // A new TX_PATTERN_WORD while every output sends its fixed word: each sink
+  // must see the old word up to one sample boundary and the new word from
+  // it on, within 4 us of the write, with TX_SLIPS unchanged. Then outputs
+  // 0 and 1 send the ramp and outputs 2 and 3 PRBS-15 through a transmit
+  // reset, after which each must send nothing until its frame is aligned
+  // and then start its pattern from the beginning (functional
+  // specification, section 16).
+  task automatic tx_word_change();
+    logic [31:0] value, slips, second;
+    longint      from_ps, change_ps, reset_ps;
+    longint      written_ps [4];
+    int          changes, old_words, gaps, restarts, errors;
+    int          modes [4] = '{PATTERN_RAMP, PATTERN_RAMP, PATTERN_PRBS, PATTERN_PRBS};
+
+    #(200 * SAMPLE_PS);
+    from_ps = $time;
+    reg_read(REG_TX_SLIPS, slips);
+    set_tx_patterns(PATTERN_WORD);
+    #(100 * SAMPLE_PS);
+
+    for (int j = 0; j < 4; j++) begin
+      second = tx_word(j) ^ 32'h0F0F_3C3C;
+      sink_word_change(j, tx_word(j));
+      sink_word[j] = second ^ ((j == 0 && corrupted("tx_word")) ? 32'h1 : 32'h0);
+      reg_write(REG_TX_PATTERN_WORD + 16'(j), second);
+      written_ps[j] = $time;
+    end
+    for (int j = 0; j < 4; j++) begin
+      reg_read(REG_TX_PATTERN_WORD + 16'(j), value);
+      if (value != (tx_word(j) ^ 32'h0F0F_3C3C))
+        fail($sformatf("TX_PATTERN_WORD[%0d] reads %08h after writing %08h", j, value, tx_word(j) ^ 32'h0F0F_3C3C));
+    end
+    #(4 * US);
+    for (int j = 0; j < 4; j++) begin
+      change_ps = sink_word_change_ps(j, changes, old_words);
+      if (changes != 1)
+        fail($sformatf("tx%0d: word %08h not on the pins 4 us after TX_PATTERN_WORD", j, sink_word[j]));
+      else begin
+        note($sformatf("tx%0d: new word from the sample at %0d ps, %0d ns after the write, %0d samples of the old word",
+                       j, change_ps, (change_ps - written_ps[j]) / 1000, old_words));
+        if (change_ps - written_ps[j] > 4 * US)
+          fail($sformatf("tx%0d: new word %0d ns after TX_PATTERN_WORD", j, (change_ps - written_ps[j]) / 1000));
+      end
+    end
+    #(100 * SAMPLE_PS);
+    expect_register(REG_TX_SLIPS, slips, "TX_SLIPS after the word change");
+
+    // Patterns through a transmit reset
+    for (int j = 0; j < 4; j++) begin
+      sink_pattern[j] = modes[j];
+      reg_write(REG_TX_PATTERN + 16'(j), 32'(modes[j]));
+    end
+    #(4 * US);
+    for (int j = 0; j < 4; j++)
+      if (sink_shown(j) != modes[j]) fail($sformatf("tx%0d: pattern %0d not on the pins 4 us after TX_PATTERN", j, modes[j]));
+    #(100 * SAMPLE_PS);
+    for (int j = 0; j < 4; j++) if (!(j == 0 && corrupted("tx_restart"))) sink_expect_restart(j);
+    reset_ps = $time;
+    reg_write(REG_SOFT_RESET, 32'(RESET_TX));
+    #(2 * US);
+    reg_write(REG_SOFT_RESET, 32'h0);
+    #(10 * US);
+    for (int j = 0; j < 4; j++) begin
+      sink_restarts(j, gaps, restarts, errors);
+      if (gaps != 1 || restarts != 1 || errors != 0)
+        fail($sformatf("tx%0d: pattern %0d not started again after the transmit reset: %0d framing gaps, %0d restarts, %0d wrong first samples",
+                       j, modes[j], gaps, restarts, errors));
+    end
+    note($sformatf("transmit reset at %0d ns inside the ramp and PRBS-15", reset_ps / 1000));
+    #(100 * SAMPLE_PS);
+    expect_sticky(32'h1 << STICKY_TX_SLIP, "the transmit reset");
+    reg_read(REG_TX_SLIPS, tx_slips);
+
+    set_tx_patterns(PATTERN_TRAFFIC);
+    tb_blank(from_ps, $time);
+    note($sformatf("transmit patterns from %0d to %0d ns", from_ps / 1000, $time / 1000));
   endtask
 
   task automatic tx_patterns();
@@ -3338,6 +3764,7 @@ module tb_top;
     unplaceable_skews();
     restore_skews();
     train_patterns();
+    if (test_name == "skew_before_lock") skew_before_lock(0);
 
     burst_write(0, 0, 1);
     burst_write(0, 1, 37);
@@ -3398,6 +3825,8 @@ module tb_top;
       "pattern_mid": pattern_mid(1);
       "frame_move": frame_move(0);
       "tx_patterns": tx_patterns();
+      "tx_word_change": tx_word_change();
+      "skew_before_lock": ;
       "resets": begin
         host_reset();
         monitor(250 * SAMPLE_PS);
