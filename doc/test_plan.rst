@@ -1219,6 +1219,31 @@ does. At the end RX_SKEW must read as trained, RX_PATTERN must show traffic
 with TRAINED set and PLACE_FAILED clear, and RX_PLACE_FAILURES must not
 have counted since the training.
 
+The testbench also follows the training state of each port's ``rx_train``
+in the RTL (``TB_RTL_PROBES``), one word cycle (10 ns) at a time. It counts
+every restart at step 1, every placement from stored skews and every
+restart straight from a placement, which is a failed one, and it times each
+data-lane training that ends in D6. Every pattern training must set TRAINED
+within 230 us of its step 1 (functional specification, section 15.6) and
+within 152.9 us of TRAINING, which rises in step 4. The second figure is
+the sum of the limits that the specification gives for the steps after
+TRAINING rises, as the table below shows.
+
+==============================================  ==========
+Steps after TRAINING rises                      Limit (us)
+==============================================  ==========
+frame lane load of step 4 (508 word cycles)     5.08
+two data-lane scans of D2 (2 x 66.6 us)         133.2
+data-lane loads of D3 (508 word cycles)         5.08
+steps 5 and 6 in D4                             7.0
+bit-offset search of D5 (64 samples)            2.56
+total                                           152.92
+==============================================  ==========
+
+A setting that reaches a port, which is the cycle in which its toggle is
+taken, is recorded with the training state of that cycle, and the restart
+that it causes must follow within two word cycles.
+
 The plusargs of these cases are listed below.
 
 ===========================  ===========================================================
@@ -1239,6 +1264,15 @@ Plusarg                      Effect
 ``+frame_move_ps=N``         the forwarded clock of port 0 moved by N ps, then 200
                              samples of framing loss
 ``+tx_wrong_word=J``         the sink of output J expects a word one bit off
+``+rewrite_word=H``          with ``+train=word``, the sources and then RX_PATTERN_WORD
+                             of each port changed to H 5 us after the port reads
+                             TRAINING
+``+late_skewP=H``            RX_SKEW of port P written with H while the training that a
+                             first write (0x80000000) started is in ``rx_train`` state
+                             ``+late_state`` (9, framing, unless given)
+``+corrupt_check=NAME``      the expectation of one new check made wrong (``rewrite``,
+                             ``skew_restart``, ``place_count``, ``tx_word``,
+                             ``tx_restart``, ``lane_time``)
 ``+loopback``                every output cabled to the input of the same number, with
                              ``+loop_skew_iP`` and ``+loop_skew_qP`` (ps)
 ===========================  ===========================================================
@@ -1348,6 +1382,54 @@ a move of 5 ps carries the frame point across step 64.
      - R14, specification section 15.7
      - lanes
      - run
+   * - lanes_place_count
+     - lanes_place_failed on ports 0 and 2, with data_i at +500 and data_q
+       at -700 half steps; RX_PLACE_FAILURES equal to the failed
+       placements seen in the RTL after 200 us (at least 2, every
+       placement failed), after the restore and at the end
+     - specification section 15.7
+     - lanes
+     - run
+   * - lanes_word_rewrite
+     - lanes_word_a with the sources and RX_PATTERN_WORD changed to
+       0x56781234 while each port trains its data lanes; the write taken
+       with TRAINING set and a restart at step 1 within two word cycles,
+       TRAINED within 309 us, RX_SKEW valid and matching the pins, both
+       checkers locked with no bit error over 20 us of the second word,
+       then bit-exact
+     - interface section 7, specification section 15.6
+     - lanes
+     - run
+   * - lanes_skew_before_lock, lanes_skew_before_lock_set,
+       lanes_skew_before_lock_place
+     - port 0 with lanes at -2.5 and +2.5 ns and no pattern; RX_SKEW
+       0x80000000 starts a training, and 0xBF3800C8 is written when that
+       training enters framing (state 9), the lane loads (5) or the
+       placement (11); taken before lock, a restart at step 1 within two
+       word cycles, two placements in all, TRAINED, RX_SKEW matching the
+       pins, bit-exact
+     - interface section 7, specification section 15.7
+     - lanes
+     - run
+   * - lanes_tx_word_change
+     - in mid-traffic every output on its fixed word, then a new
+       TX_PATTERN_WORD; each sink sees the old word up to one sample and
+       the new word from the next, within 4 us, TX_SLIPS unchanged; then
+       the ramp on outputs 0 and 1 and PRBS-15 on 2 and 3 through a
+       transmit reset, after which each sink sees exactly one framing gap
+       and a first sample that starts the pattern again; bit-exact after
+       the return to traffic
+     - specification section 16
+     - lanes
+     - run
+   * - lanes_word_rewrite_bad, lanes_skew_lock_restart_bad,
+       lanes_skew_lock_value_bad, lanes_place_count_bad,
+       lanes_tx_word_bad, lanes_tx_restart_bad, lanes_lane_time_bad
+     - each new check given a wrong expectation or a wrong input (a late
+       RX_SKEW with data_i at 0); each case must fail on that check
+     - the new checks
+     - lanes
+     - run (expected failure)
    * - lanes_restore
      - the skews of lanes_ramp_a written with VALID after power-up by the
        restore step, no pattern at all, bit-exact
@@ -1457,18 +1539,84 @@ lanes_frame_move_down failed after the relock with ``input 0: no enable
 point after the framing loss matches`` and about 3,800 mismatches on each
 output.
 
+The training probes, the exact placement count, the word rewrite, the late
+RX_SKEW write and the transmit word change and reset were added later and
+run on the RTL of ``3c9e7e4``, which main still holds at ``ab59938``.
+``make top-lanes TOP_RUN_JOBS=6`` gave ``38 passed, 0 failed`` in 4 min
+25 s, nine of them with their expected failure, and ``make top-ci
+TOP_RUN_JOBS=6`` gave ``26 passed, 0 failed`` in 2 min 45 s, both six cases
+at a time on a shared machine. The new passing cases took 46 s
+(lanes_word_rewrite), 32 s, 33 s and 33 s (lanes_skew_before_lock and its
+set and place variants), 44 s (lanes_place_count) and 39 s
+(lanes_tx_word_change) in that run. The results are below.
+
+* Training time. The 113 data-lane trainings of the two runs set TRAINED
+  17.0 to 118.3 us after TRAINING and 22.2 to 172.4 us after step 1, the
+  longest on port 0 of lanes_ramp_plus2, within 152.9 and 230 us.
+* Word rewrite. Every port took 0x56781234 with TRAINING set, in its scan
+  of data_i, and was at step 1 in the next word cycle. It trained again 4
+  to 169 us after the last write, with every skew within 1 half step of
+  the pins, and counted no bit error on the second word over 20 us.
+* Late RX_SKEW. The second write reached port 0 0.3 to 0.4 us after the
+  training entered framing, the lane loads or the placement, before lock,
+  and the port was at step 1 in the next word cycle. It placed its lanes
+  twice in all, trained in 60 to 61 us and read 200 and -200 half steps,
+  the skews at the pins.
+* Placement failures. In lanes_place_failed and on both ports of
+  lanes_place_count, RX_PLACE_FAILURES read 3 after 200 us, and the RTL
+  showed three placements, all failed, in four trainings, the fourth still
+  scanning. The counter read 3 again after the restore, whose placement
+  was the fourth and succeeded, and at the end.
+* Transmit word. Each sink saw 8 to 22 samples of the old word, then only
+  the new one, 316 to 876 ns after the write task returned, and TX_SLIPS
+  and the sample period did not change. The figure includes the bridge
+  transfer, which the four writes share one after another, so it does not
+  check the 150 ns of the functional specification, section 16.
+* Transmit reset. Section 16 requires that a transmit reset sends nothing
+  until the frame is aligned and then starts the pattern from its
+  beginning (n = 0 for the ramp, fifteen ones for PRBS-15). Each sink saw
+  exactly one framing gap, after which the first sample read 0000 FFFF on
+  the ramp outputs and FFFE 0001 on the PRBS-15 outputs, and the pattern
+  ran on unbroken.
+
+Every new check was seen to fail. With ``+corrupt_check`` or a wrong input
+the cases of the expected failures reported ``rx0: no restart at step 1
+within -1`` (rewrite and skew_restart), ``rx0 data_i trained skew 0 half
+steps, 200 expected`` (a late RX_SKEW with data_i at 0), ``rx0
+RX_PLACE_FAILURES reads 3 200 us after the unplaceable skews, 4 trainings
+failed their placement``, ``tx0: word 553322ba not on the pins 4 us after
+TX_PATTERN_WORD``, ``tx0: pattern 2 not started again after the transmit
+reset`` and ``rx0 TRAINED 169360 ns after step 1, limit 10000 ns``. A copy
+of the RTL with four planted faults was built outside the repository:
+``rx_train`` counted each failed placement twice, restarted for a new
+skew only while locked and never for a pattern or word write, and
+``tx_pattern`` kept its pattern through the transmit reset. On it
+lanes_place_count failed with ``rx0 RX_PLACE_FAILURES reads 6 200 us after
+the unplaceable skews, 3 trainings failed their placement``,
+lanes_word_rewrite with ``no restart at step 1 within 2 word cycles of the
+new word`` on every port, lanes_skew_before_lock and its set variant with
+``no restart at step 1 within 2 word cycles of the RX_SKEW write``,
+followed by ``placed its lanes 1 times after the first write`` and ``input
+0: 0 offsets match``, and lanes_tx_word_change with ``tx0: pattern 2 not
+started again after the transmit reset: 1 framing gaps, 0 restarts, 1
+wrong first samples`` on every output. Without the restart for the word,
+lanes_word_rewrite still trained to the right skews and stayed bit-exact,
+so only the probe shows a missing restart there.
+
 The cases leave the following untested. The sources leave pattern mode
 before the port does, and the interface specification, section 8.5 step
 7, has the opposite order, in which the pattern reaches the datapath
-until the sender changes; that order was not run. RX_SKEW is written only
-while the ports are locked, as the procedures have it. Neither the
-saturation of RX_LANE_ERRORS, nor the unlock of a PRBS-15 checker after 16
-errored samples, nor a training result that reaches the host during a
-host reset, nor a write of RX_PATTERN_WORD during a training, nor a
-transmit reset during a pattern, nor a new TX_PATTERN_WORD in the fixed
-word pattern is run. RX_PLACE_FAILURES is checked to count, not to count
-exactly once per training. I_LOCKED and Q_LOCKED read 1 in traffic after
-a restore, which the specification does not cover.
+until the sender changes; that order was not run. Neither the saturation
+of RX_LANE_ERRORS or RX_PLACE_FAILURES, nor the unlock of a PRBS-15
+checker after 16 errored samples, nor a training result that reaches the
+host during a host reset is run. The word rewrite comes only during the
+scan of data_i, not during D3 to D5, and an RX_PATTERN write during a
+training is not run. The late RX_SKEW write is run on port 0 only, never
+while a word-clock move runs (state 8) and never inside a data-lane
+training. That the pins carry nothing during the framing gap of a
+transmit reset is not checked, only the gap and the sample after it.
+I_LOCKED and Q_LOCKED read 1 in traffic after a restore, which the
+specification does not cover.
 
 5 Running
 =========
