@@ -1553,19 +1553,20 @@ set and place variants), 44 s (lanes_place_count) and 39 s
 * Training time. The 113 data-lane trainings of the two runs set TRAINED
   17.0 to 118.3 us after TRAINING and 22.2 to 172.4 us after step 1, the
   longest on port 0 of lanes_ramp_plus2, within 152.9 and 230 us.
-* Word rewrite. Every port took 0x56781234 with TRAINING set, in its scan
-  of data_i, and was at step 1 in the next word cycle. It trained again 4
-  to 169 us after the last write, with every skew within 1 half step of
-  the pins, and counted no bit error on the second word over 20 us.
-* Late RX_SKEW. The second write reached port 0 0.3 to 0.4 us after the
+* Word rewrite. Every port took 0x56781234 with TRAINING set, inside a
+  data-lane scan of D2, and was at step 1 in the next word cycle. It
+  trained again 4 to 169 us after the writes, with every skew within 1
+  half step of the pins, and counted no bit error on the second word over
+  20 us.
+* Late RX_SKEW. The second write reached port 0 0.27 to 0.38 us after the
   training entered framing, the lane loads or the placement, before lock,
   and the port was at step 1 in the next word cycle. It placed its lanes
   twice in all, trained in 60 to 61 us and read 200 and -200 half steps,
   the skews at the pins.
 * Placement failures. In lanes_place_failed and on both ports of
   lanes_place_count, RX_PLACE_FAILURES read 3 after 200 us, and the RTL
-  showed three placements, all failed, in four trainings, the fourth still
-  scanning. The counter read 3 again after the restore, whose placement
+  showed three placements, all failed, in the four trainings since the
+  write, the fourth still scanning. The counter read 3 again after the restore, whose placement
   was the fourth and succeeded, and at the end.
 * Transmit word. Each sink saw 8 to 22 samples of the old word, then only
   the new one, 316 to 876 ns after the write task returned, and TX_SLIPS
@@ -1581,7 +1582,7 @@ set and place variants), 44 s (lanes_place_count) and 39 s
 
 Every new check was seen to fail. With ``+corrupt_check`` or a wrong input
 the cases of the expected failures reported ``rx0: no restart at step 1
-within -1`` (rewrite and skew_restart), ``rx0 data_i trained skew 0 half
+within -1 word cycles`` (rewrite and skew_restart), ``rx0 data_i trained skew 0 half
 steps, 200 expected`` (a late RX_SKEW with data_i at 0), ``rx0
 RX_PLACE_FAILURES reads 3 200 us after the unplaceable skews, 4 trainings
 failed their placement``, ``tx0: word 553322ba not on the pins 4 us after
