@@ -1272,7 +1272,7 @@ Plusarg                      Effect
                              ``+late_state`` (9, framing, unless given)
 ``+corrupt_check=NAME``      the expectation of one new check made wrong (``rewrite``,
                              ``skew_restart``, ``place_count``, ``tx_word``,
-                             ``tx_restart``, ``lane_time``)
+                             ``tx_latency``, ``tx_restart``, ``lane_time``)
 ``+loopback``                every output cabled to the input of the same number, with
                              ``+loop_skew_iP`` and ``+loop_skew_qP`` (ps)
 ===========================  ===========================================================
@@ -1414,7 +1414,8 @@ a move of 5 ps carries the frame point across step 64.
    * - lanes_tx_word_change
      - in mid-traffic every output on its fixed word, then a new
        TX_PATTERN_WORD; each sink sees the old word up to one sample and
-       the new word from the next, within 4 us, TX_SLIPS unchanged; then
+       the new word from the next, within 4 us of the write and 150 ns of
+       the host register write (seen in the RTL), TX_SLIPS unchanged; then
        the ramp on outputs 0 and 1 and PRBS-15 on 2 and 3 through a
        transmit reset, after which each sink sees exactly one framing gap
        and a first sample that starts the pattern again; bit-exact after
@@ -1424,7 +1425,8 @@ a move of 5 ps carries the frame point across step 64.
      - run
    * - lanes_word_rewrite_bad, lanes_skew_lock_restart_bad,
        lanes_skew_lock_value_bad, lanes_place_count_bad,
-       lanes_tx_word_bad, lanes_tx_restart_bad, lanes_lane_time_bad
+       lanes_tx_word_bad, lanes_tx_latency_bad, lanes_tx_restart_bad,
+       lanes_lane_time_bad
      - each new check given a wrong expectation or a wrong input (a late
        RX_SKEW with data_i at 0); each case must fail on that check
      - the new checks
@@ -1569,10 +1571,10 @@ set and place variants), 44 s (lanes_place_count) and 39 s
   write, the fourth still scanning. The counter read 3 again after the restore, whose placement
   was the fourth and succeeded, and at the end.
 * Transmit word. Each sink saw 8 to 22 samples of the old word, then only
-  the new one, 316 to 876 ns after the write task returned, and TX_SLIPS
-  and the sample period did not change. The figure includes the bridge
-  transfer, which the four writes share one after another, so it does not
-  check the 150 ns of the functional specification, section 16.
+  the new one, from a sample that began at the pins 76 to 90 ns after the
+  host register write (150 ns allowed, functional specification, section
+  16) and 316 to 876 ns after the write task returned, which includes the
+  bridge transfer. TX_SLIPS and the sample period did not change.
 * Transmit reset. Section 16 requires that a transmit reset sends nothing
   until the frame is aligned and then starts the pattern from its
   beginning (n = 0 for the ramp, fifteen ones for PRBS-15). Each sink saw
@@ -1586,7 +1588,8 @@ within -1 word cycles`` (rewrite and skew_restart), ``rx0 data_i trained skew 0 
 steps, 200 expected`` (a late RX_SKEW with data_i at 0), ``rx0
 RX_PLACE_FAILURES reads 3 200 us after the unplaceable skews, 4 trainings
 failed their placement``, ``tx0: word 553322ba not on the pins 4 us after
-TX_PATTERN_WORD``, ``tx0: pattern 2 not started again after the transmit
+TX_PATTERN_WORD``, ``tx0: new word at the pins 83 ns after the register
+write, limit 50 ns``, ``tx0: pattern 2 not started again after the transmit
 reset`` and ``rx0 TRAINED 169360 ns after step 1, limit 10000 ns``. A copy
 of the RTL with four planted faults was built outside the repository:
 ``rx_train`` counted each failed placement twice, restarted for a new

@@ -2739,8 +2739,6 @@ module tb_top;
         train_results[i]++;
         train_lane_ps[i]  = $time - train_lane_rise_ps[i];
         train_total_ps[i] = $time - train_clear_ps[i];
-        $display("%0d ns: rx%0d data-lane training: TRAINED %0d ns after TRAINING, %0d ns after step 1",
-                 $time / 1000, i, train_lane_ps[i] / 1000, train_total_ps[i] / 1000);
       end
 
       since_write++;
@@ -2762,11 +2760,21 @@ module tb_top;
   localparam bit TRAIN_PROBED = 1'b0;
 `endif
 
+  // Host-domain writes of TX_PATTERN_WORD, for the latency at the pins
+  localparam longint TX_WORD_LATENCY_PS = 150_000;
+
+  longint tx_word_bus_ps [4] = '{default: -1};
+
+`ifdef TB_RTL_PROBES
+  always @(posedge dut.host.registers.clk)
+    if (dut.host.registers.write_tx_word) tx_word_bus_ps[dut.host.registers.bus_address[1:0]] = $time;
+`endif
+
   // A setting must restart the training at step 1 within two word cycles of
   // reaching the port
   localparam int RESTART_CYCLES = 2;
 
-  function automatic bit train_probes(input string check);
+  function automatic bit rtl_probes(input string check);
     if (!TRAIN_PROBED) fail($sformatf("%s not measured, TB_RTL_PROBES undefined", check));
     return TRAIN_PROBED;
   endfunction
@@ -3029,7 +3037,7 @@ module tb_top;
   task automatic check_lane_time(input int port_index, input int results_before);
     longint total_limit = TRAINING_TOTAL_PS;
     longint lane_limit  = TRAINING_LANES_PS;
-    if (!train_probes("data-lane training time")) return;
+    if (!rtl_probes("data-lane training time")) return;
     if (corrupted("lane_time")) begin
       total_limit = 10 * US;
       lane_limit  = 10 * US;
@@ -3096,7 +3104,7 @@ module tb_top;
       end
     #(1 * US);
 
-    if (!train_probes("restart after RX_PATTERN_WORD")) return;
+    if (!rtl_probes("restart after RX_PATTERN_WORD")) return;
     for (int i = 0; i < 4; i++)
       if (ports[i]) begin
         note($sformatf("rx%0d word %08h taken at %0d ns in state %0d, TRAINING %0d, restart %0d cycles later", i,
@@ -3330,7 +3338,7 @@ module tb_top;
   task automatic read_place_failures(input int port_index, input int fewest, input string when);
     int     seen_first, seen_last, offset;
     longint issued;
-    if (!train_probes("RX_PLACE_FAILURES per training")) return;
+    if (!rtl_probes("RX_PLACE_FAILURES per training")) return;
     offset = corrupted("place_count") ? 1 : 0;
     for (int attempt = 0; attempt < 8; attempt++) begin
       if ($time - train_place_ps[port_index] < 1 * US) #(2 * US);
@@ -3456,7 +3464,7 @@ module tb_top;
       fail($sformatf("+late_skew%0d not given", port_index));
       return;
     end
-    if (!train_probes("RX_SKEW write between step 4 and lock")) return;
+    if (!rtl_probes("RX_SKEW write between step 4 and lock")) return;
     wait_locked(4'(1 << port_index), 300);
     clears = train_clears[port_index];
     places = train_places[port_index];
@@ -3609,7 +3617,8 @@ module tb_top;
 
   // A new TX_PATTERN_WORD while every output sends its fixed word: each sink
   // must see the old word up to one sample boundary and the new word from
-  // it on, within 4 us of the write, with TX_SLIPS unchanged. Then outputs
+  // it on, within 4 us of the write task and 150 ns of the host register
+  // write, with TX_SLIPS unchanged. Then outputs
   // 0 and 1 send the ramp and outputs 2 and 3 PRBS-15 through a transmit
   // reset, after which each must send nothing until its frame is aligned
   // and then start its pattern from the beginning (functional
@@ -3620,6 +3629,7 @@ module tb_top;
     longint      written_ps [4];
     int          changes, old_words, gaps, restarts, errors;
     int          modes [4] = '{PATTERN_RAMP, PATTERN_RAMP, PATTERN_PRBS, PATTERN_PRBS};
+    longint      latency_limit = corrupted("tx_latency") ? 50_000 : TX_WORD_LATENCY_PS;
 
     #(200 * SAMPLE_PS);
     from_ps = $time;
@@ -3645,10 +3655,14 @@ module tb_top;
       if (changes != 1)
         fail($sformatf("tx%0d: word %08h not on the pins 4 us after TX_PATTERN_WORD", j, sink_word[j]));
       else begin
-        note($sformatf("tx%0d: new word from the sample at %0d ps, %0d ns after the write, %0d samples of the old word",
-                       j, change_ps, (change_ps - written_ps[j]) / 1000, old_words));
+        note($sformatf("tx%0d: new word from the sample at %0d ps, %0d ns after the write task, %0d ns after the register write, %0d samples of the old word",
+                       j, change_ps, (change_ps - written_ps[j]) / 1000, (change_ps - tx_word_bus_ps[j]) / 1000,
+                       old_words));
         if (change_ps - written_ps[j] > 4 * US)
           fail($sformatf("tx%0d: new word %0d ns after TX_PATTERN_WORD", j, (change_ps - written_ps[j]) / 1000));
+        if (rtl_probes("TX_PATTERN_WORD latency") && change_ps - tx_word_bus_ps[j] > latency_limit)
+          fail($sformatf("tx%0d: new word at the pins %0d ns after the register write, limit %0d ns", j,
+                         (change_ps - tx_word_bus_ps[j]) / 1000, latency_limit / 1000));
       end
     end
     #(100 * SAMPLE_PS);
