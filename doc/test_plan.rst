@@ -1544,13 +1544,15 @@ output.
 The training probes, the exact placement count, the word rewrite, the late
 RX_SKEW write and the transmit word change and reset were added later and
 run on the RTL of ``3c9e7e4``, which main still holds at ``ab59938``.
-``make top-lanes TOP_RUN_JOBS=6`` gave ``38 passed, 0 failed`` in 4 min
-25 s, nine of them with their expected failure, and ``make top-ci
-TOP_RUN_JOBS=6`` gave ``26 passed, 0 failed`` in 2 min 45 s, both six cases
-at a time on a shared machine. The new passing cases took 46 s
-(lanes_word_rewrite), 32 s, 33 s and 33 s (lanes_skew_before_lock and its
-set and place variants), 44 s (lanes_place_count) and 39 s
-(lanes_tx_word_change) in that run. The results are below.
+``make top-lanes TOP_RUN_JOBS=6`` gave ``39 passed, 0 failed`` in 4 min
+28 s, ten of them with their expected failure, and ``make top-ci
+TOP_RUN_JOBS=6`` gave ``26 passed, 0 failed`` in 2 min 33 s, both six cases
+at a time on a shared machine. The new passing cases took 47 s
+(lanes_word_rewrite), 35 s, 35 s and 36 s (lanes_skew_before_lock and its
+set and place variants), 33 s (lanes_place_count) and 33 s
+(lanes_tx_word_change) in that run. The training time check also runs in
+the two pattern cases of CI, lanes_loopback and lanes_ramp_short, which
+passed. The results are below.
 
 * Training time. The 113 data-lane trainings of the two runs set TRAINED
   17.0 to 118.3 us after TRAINING and 22.2 to 172.4 us after step 1, the
