@@ -1593,7 +1593,8 @@ failed their placement``, ``tx0: word 553322ba not on the pins 4 us after
 TX_PATTERN_WORD``, ``tx0: new word at the pins 83 ns after the register
 write, limit 50 ns``, ``tx0: pattern 2 not started again after the transmit
 reset`` and ``rx0 TRAINED 169360 ns after step 1, limit 10000 ns``. A copy
-of the RTL with four planted faults was built outside the repository:
+of the RTL with four planted faults was built outside the repository
+with the testbench of ``dcd3689``:
 ``rx_train`` counted each failed placement twice, restarted for a new
 skew only while locked and never for a pattern or word write, and
 ``tx_pattern`` kept its pattern through the transmit reset. On it
