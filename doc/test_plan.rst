@@ -1543,7 +1543,10 @@ output.
 
 The training probes, the exact placement count, the word rewrite, the late
 RX_SKEW write and the transmit word change and reset were added later and
-run on the RTL of ``3c9e7e4``, which main still holds at ``ab59938``.
+run on the RTL of ``3c9e7e4``, which no later commit changes. After they
+were merged (commit ``15f0b43``), ``make top-lanes`` gave ``39 passed, 0
+failed`` and ``make top-ci`` ``26 passed, 0 failed`` again in the working
+tree. Before that,
 ``make top-lanes TOP_RUN_JOBS=6`` gave ``39 passed, 0 failed`` in 4 min
 28 s, ten of them with their expected failure, and ``make top-ci
 TOP_RUN_JOBS=6`` gave ``26 passed, 0 failed`` in 2 min 33 s, both six cases

@@ -104,7 +104,8 @@ data. Commit `3c9e7e4` fixes the two lane-training faults that were found
 after release 1.2's first sign-off image (run 9, commit `7adfe49`, known
 issues 36 and 37). The commits after `3c9e7e4` change the documents and run
 records, the top-level testbench (a read-back of every fixed pattern word,
-known issue 40), the clock targets of the link's out-of-context script and
+known issue 40, and the lanes cases and training probes of known issues 39
+and 42), the clock targets of the link's out-of-context script and
 the files that `make check-flow` reads; they do not change the RTL, the
 constraints or the flow (`git diff 3c9e7e4 HEAD -- rtl constraints flow/*.sh
 flow/floorplan.py` prints nothing). `.ci/run` passed on a clean clone of
@@ -130,7 +131,7 @@ below beside its figure and the run that gave it.
 | Rician profiles bit-exact at the top level | the los set (8 of 8) with the clamp profile's COEF_SATURATIONS equal to the model (60); `los_rician_short` in CI | coverage run, `3c9e7e4`; CI | met |
 | Long-run statistics against Rayleigh, Rice, Clarke and the loaded matrices | no miss, rerun with E rounded before H (largest H error 0.864 LSB against the restated bound); the host-built K = 1 and K = 10 profiles against Rice, largest KS distance 0.0023 against 0.010 | `runs/model_stats/`, `runs/model_stats_los/` (`80c3ffb`), `runs/host_stats/` | met |
 | Planted faults in the new LOS logic caught by the bit-exact comparison alone (known issue 31) | m018 to m023 drawn in the changed lines: m020, m021 and m022 pass lint and are caught by the output comparison (m021 and m022 only by `los_rician_short`) | `make mutants` in CI | met |
-| Data-lane pattern training (R14, R17) | each data lane at -1, +1 and +2 bit times, at the trained limits and at fractions, trained from the ramp and from a fixed word, bit-exact afterwards with no host action; `link_skew_beyond` and `link_trim_wrong_sign` pass after training; 0xAAAA and 0x0000 refused and flagged; a relock across step 64 both ways with lanes at both skew limits; receive reset, clock loss, every domain reset; pattern mode entered and left in traffic; PRBS-15 errors counted exactly; stored skews restored at power-up; PLACE_FAILED cleared by a later placement from restored skews: 25 of 25 cases give their expected result, two of them (`lanes_tx_wrong_word` and `lanes_frame_move_64_5`, which check the bench itself) by failing as they must | `make top-lanes`, `3c9e7e4`; three lanes cases in CI | met |
+| Data-lane pattern training (R14, R17) | each data lane at -1, +1 and +2 bit times, at the trained limits and at fractions, trained from the ramp and from a fixed word, bit-exact afterwards with no host action; `link_skew_beyond` and `link_trim_wrong_sign` pass after training; 0xAAAA and 0x0000 refused and flagged; a relock across step 64 both ways with lanes at both skew limits; receive reset, clock loss, every domain reset; pattern mode entered and left in traffic; PRBS-15 errors counted exactly; stored skews restored at power-up; PLACE_FAILED cleared by a later placement from restored skews: 25 of 25 cases give their expected result, two of them (`lanes_tx_wrong_word` and `lanes_frame_move_64_5`, which check the bench itself) by failing as they must; with the later cases and probes of known issues 39 and 42, 39 of 39 on the same RTL at `15f0b43` | `make top-lanes`, release run of `3c9e7e4`, working tree at `15f0b43`; three lanes cases in CI | met |
 | Link unit bench covers lane training and the 53-cycle step (known issue 35) | 1,014 checks pass with no listed miss, the port keeping its lock through the load of its own result included; the scan-step check fails release 1.1's 53-cycle version on every port (planted fault m017) | `make link-unit`, `3c9e7e4`; CI | met |
 | Transmit test patterns | traffic, fixed word, ramp and PRBS-15 on all four outputs checked by the testbench's link sink; a loopback of every output into every input trains from the emulator's own ramp with zero PRBS errors, then 30 injected errors counted on one lane and none on the others | lanes set and `lanes_loopback` in CI | met |
 | RTL bit-exact against the model on every port | CI: 26 cases of the ci and selftest sets; in the coverage run 249 of the 257 cases of every set but selftest pass, the eight failures being the one_reading cases (known issue 21) | `make tb`; `runs/coverage/`, `3c9e7e4` | met |
@@ -199,10 +200,10 @@ change saves the release 1.1 multiplier and most of its memories.
 36. Fixed in `3c9e7e4`: on release 1.2's first image (run 9, `7adfe49`) a training that placed both lanes from restored skews left RX_PATTERN.PLACE_FAILED set after an earlier failed placement, against the functional specification, section 15.7, so the restore of the interface specification, section 8.4, which waits for PLACE_FAILED clear, did not finish on such a port. A placement from stored skews now clears it, and `lanes_place_failed`, a listed miss before, passes. No case shows RX_PLACE_FAILURES counting exactly once per training (known issue 39).
 37. Fixed in `3c9e7e4`: on run 9's RTL a port dropped its lock about 70 ns after the host loaded its own training result into RX_SKEW and retrained from the stored skews, instead of keeping its lock (functional specification, section 15.7), because the wait for the result ended with the load, one cycle before the registered restart request had taken the new setting. The wait now ends a cycle after the load, and the link unit bench's own-result check, a listed miss on every port before, passes (1,014 checks, no listed miss). The top-level cases do not check this lock; only the link unit bench does, at two of its ten clock phases.
 38. The stored-skew check of the link unit bench allows 8 half steps (the four delay steps of the trained limit's margin), and a slow wander of 100 to 120 ps peak to peak already used 9 to 13 half steps in trial runs, so the margin between the measured skew and the trained limit is not shown to hold at the jitter limit. Lanes at -1 and +2 bit times (-2.5 and +5.0 ns) lie 0.1 ns outside the trained limit and pass only because the simulated delay step is exactly 25 ps.
-39. The ramp trains alignment but counts no errors; its checker follows only its least significant bit. Error counting is for the fixed word and PRBS-15. I_LOCKED and Q_LOCKED read 1 in traffic, which the specification does not state. The lane error count and the restart see a new pattern setting one word cycle later than LOAD does. Not tested: counter saturation, a PRBS checker unlocking after 16 errored samples, a training result arriving during a host reset, an RX_PATTERN_WORD write during a training, a transmit reset or a new TX_PATTERN_WORD while a pattern runs, RX_PLACE_FAILURES counting exactly once per training (only at least once is checked) and an RX_SKEW write between step 4 and lock.
+39. The ramp trains alignment but counts no errors; its checker follows only its least significant bit. Error counting is for the fixed word and PRBS-15. I_LOCKED and Q_LOCKED read 1 in traffic, which the specification does not state. The lane error count and the restart see a new pattern setting one word cycle later than LOAD does. The lanes set now also runs an RX_PATTERN_WORD write during a data-lane scan, an RX_SKEW write between step 4 and lock (on port 0, at framing, the lane loads and the placement), a new TX_PATTERN_WORD and a transmit reset while patterns run, and RX_PLACE_FAILURES against the failed placements seen in the RTL, exactly (`lanes_word_rewrite`, `lanes_skew_before_lock` and two variants, `lanes_tx_word_change`, `lanes_place_count`; test plan, section 4.9). With the restart on a word write removed from a copy of the RTL, `lanes_word_rewrite` still trained and stayed bit-exact, so only its RTL probe catches that fault. Not tested: counter saturation, a PRBS checker unlocking after 16 errored samples, a training result arriving during a host reset, an RX_PATTERN write during a training, a word rewrite in D3 to D5, an RX_SKEW write during a word-clock move or a data-lane training, and whether the transmit pins carry nothing during the framing gap after a transmit reset.
 40. The coverage run of `3c9e7e4` (97.7 %, the lanes set included) leaves these pattern lines uncovered (`runs/coverage/`, run 7): a scan that reaches the end of the delay range inside a transition or inside the eye, a frame lane with no usable bit slip, a data-lane training whose sender sends another pattern than the one chosen (shown only by the host bring-up's planted silent transmitter), and the host's read-back of RX_PATTERN_WORD and TX_PATTERN_WORD, which no top-level case read. The testbench now reads every fixed word back after writing it (lanes set, 25 of 25 in the working tree on the RTL of `3c9e7e4`, each new check seen failing on a planted read-back fault; test plan, section 4.9), but that came after the release run and is not in its coverage figure.
 41. The pattern logic (four receive ports at about 700 LUTs each, the transmit patterns and the host registers' read multiplexer) adds about 4,100 LUTs, twice what was budgeted for it, so the receive units exceed their line of the requirements' table (3,600 LUTs for four ports). The device stays at 55 %.
-42. The data-lane training time of 230 us is not checked on its own: the cases allow 309 us from the RX_SKEW write, which also starts a frame training.
+42. The training time is checked from RTL probes in every pattern training of the lanes set and of CI: TRAINED within 230 us of step 1 (functional specification, section 15.6) and within 152.9 us of TRAINING, the sum of the specification's limits for the steps after TRAINING rises. The 113 trainings of the lanes and CI runs on the RTL of `3c9e7e4` took 17.0 to 118.3 us from TRAINING and 22.2 to 172.4 us from step 1. The probes read names inside `rx_train`, so a renamed training signal breaks the testbench build.
 43. The host package's builder bounds output levels by their root-mean-square times a crest factor (4 by default), because fading has no hard peak, so rare peaks can still clamp; they are counted in OUT_SATURATIONS. A refusal caused by the noise level names GAIN, the crest refusal names the `rxcorr` line, `txcorr exp` with a coefficient above 1 is refused by a rule that the user guide's table does not list, and the guide does not say what explicit entries after an `exp` line do to their mirrors.
 44. In host link mode the testbench refuses the model comparison in a run with a transmit, datapath or coefficient reset asserted after the data start. The latency after a restore is measured against the arrival set (`restore_arrival_35`), and the latency after a bring-up only for equality between the inputs. A K = 10 profile with no noise on output 0 leaves that output uncompared (`api_load_switch_k10`). Windows longer than 50 us (the one-second TX_SLIPS watch, the 10 ms lane error check and the pattern test time) are cut to 50 us in simulation, and the log names each cut. The trained skews of the host bring-up are compared with the stimulus only by the testbench's own tolerance, and its lane-error check has not been seen failing. Transmit pins recorded before the last transmit or datapath reset that precedes the data start are not checked in host link mode, because a board with a large insertion delay sends wrong frames until its restore.
 45. The FT232H transport and the prompt and command transmitter controls of the host package have not been run on a board. A training that stops part-way can leave the transmitters in test mode.
