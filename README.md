@@ -109,7 +109,7 @@ and 42), the clock targets of the link's out-of-context script and
 the files that `make check-flow` reads; they do not change the RTL, the
 constraints or the flow (`git diff 3c9e7e4 HEAD -- rtl constraints flow/*.sh
 flow/floorplan.py` prints nothing). `.ci/run` passed on a clean clone of
-`ab59938` with an empty `HOME` in 651 s (10 min 51 s), with `ci: 20 passed, 0 failed`.
+`4ee4dd7` with an empty `HOME` in 649 s (10 min 49 s), with `ci: 20 passed, 0 failed`.
 
 ### Targets
 
@@ -146,7 +146,7 @@ below beside its figure and the run that gave it.
 | Consistent status read, command recovery, mute within 100 samples and relock without host action | as release 1.1 | CI and the coverage run, `3c9e7e4` | met |
 | Bitstream packs | every routed seed, and `make pack` in CI | `runs/pnr_full_10/` | met |
 | CI plants faults, one in constraints or flow settings, each caught | 17 active rows caught, 2 equivalent | `make mutants` in CI, `tests/mutants/table.txt` | met |
-| CI within twenty minutes | 651 s (10 min 51 s) on a clean clone with an empty `HOME` | `.ci/run`, `ab59938` | met |
+| CI within twenty minutes | 649 s (10 min 49 s) on a clean clone with an empty `HOME` | `.ci/run`, `4ee4dd7` | met |
 
 Seed 1 of run 10 uses 45,862 TRELLIS_COMB (55 %), 46,990 flip-flops,
 1,036 TRELLIS_RAMW, 103 DP16KD (50 %) and 96 MULT18X18D (62 %), against
