@@ -178,12 +178,18 @@ Address        Name                Access  Content
 0x0000         ID                  RO      0x46434531
 0x0001         CONTROL             WO      bit 0 SWITCH: request a profile switch. Bit 1
                                            SNAPSHOT: copy STATUS, UPDATE_COUNT and
-                                           PROFILE_START to the SNAP registers
+                                           PROFILE_START to the SNAP registers. Bit 2
+                                           TIMED: the switch of this write lands at
+                                           SWITCH_AT. Bit 3 KEEP: the switch of this write
+                                           continues the fading (section 6.2). Bit 4
+                                           CANCEL: withdraw a timed switch that the
+                                           datapath has not accepted (section 6.1)
 0x0002         SOFT_RESET          RW      bits 0-3 rx0-rx3, bit 4 tx, bit 5 dp, bit 6 coef:
                                            the domain is held in reset while the bit is 1.
                                            Bit 7 host: writing 1 resets the host domain once
 0x0003         STATUS              RO      section 4.2
 0x0004         STICKY              R/W1C   section 4.3
+0x0005         SWITCH_AT           RW      boundary S at which the next timed switch lands
 0x0008-0x000B  RX_RELEASE[i]       RW      bits 2:0 release cycle R (RW), bit 4 sample age
                                            d (RW), bits 10:8 arrival cycle a (RO), bit 16
                                            margin fault (RO), bit 17 arrival measured (RO)
@@ -255,6 +261,12 @@ power-up only (R of 0, 0, 1 and 1 and d of 0 for ports 0 to 3, section 8.3),
 and RX_TRIM is zero. A host reset sets COMMAND_IDLE_LIMIT to 1,048,576
 (17.5 ms) and clears COMMAND_TIMEOUTS and the three SNAP registers.
 
+SWITCH_AT is zero at power-up. It, and the TIMED and KEEP bits of an
+outstanding switch, hold through every later reset, the host reset
+included, as the switch request does (section 6.1). A write to SWITCH_AT
+while SWITCH_BUSY is set is refused like a profile write (WRITE_REFUSED set,
+REFUSED_WRITES counts).
+
 RX_PATTERN bits 1:0, RX_PATTERN_WORD, RX_SKEW, TX_PATTERN and
 TX_PATTERN_WORD are zero at power-up and hold through every later reset, the
 host reset included, so a port leaves a pattern only by a host write.
@@ -305,7 +317,7 @@ Bit    Name                Set when
 =====  ==================  ========================================================
 0      WRITE_REFUSED       a profile write arrived while SWITCH_BUSY was set
 1      SWITCH_REFUSED      a switch was requested while busy or while dp is held in reset
-2      SWITCH_CANCELLED    a datapath reset cancelled an outstanding switch
+2      SWITCH_CANCELLED    a datapath reset or CONTROL.CANCEL cancelled an outstanding switch
 3      COEF_OVERRUN        COEF_OVERRUNS changed
 4      COEF_SATURATION     COEF_SATURATIONS changed
 5      OUT_SATURATION      any OUT_SATURATIONS changed
@@ -319,6 +331,7 @@ Bit    Name                Set when
 19:16  PATTERN_REFUSED     port i's fixed word cannot train a data lane (section 2.4)
 23:20  PLACE_FAILED        a training of port i could not place a trained data lane
 27:24  LANE_ERROR          bit errors of port i were counted in RX_LANE_ERRORS
+28     SWITCH_LATE         a timed switch was refused without a bank change (section 6.1)
 =====  ==================  ========================================================
 
 5 Profile Format
@@ -448,7 +461,7 @@ below hold in every snapshot.
 * With SWITCH_BUSY clear, SNAP_PROFILE_START is the boundary S of the last
   switch or restart and ACTIVE_BANK is the bank in use from it. After a
   completed switch, SNAP_UPDATE_COUNT is S or more.
-* With SWITCH_BUSY set, RESTARTING clear and SNAP_PROFILE_START above
+* With SWITCH_BUSY set, RESTARTING clear and SNAP_PROFILE_START after
   SNAP_UPDATE_COUNT, the switch has been accepted and SNAP_PROFILE_START is
   its boundary S.
 * With RESTARTING set, SNAP_PROFILE_START is the start of a restart, and an
@@ -464,6 +477,82 @@ The host follows a switch as follows.
    SNAP_PROFILE_START different from P gives S.
 4. Take snapshots until SWITCH_BUSY is clear. ACTIVE_BANK is then the new
    bank, unless a datapath reset cancelled the switch (STICKY.SWITCH_CANCELLED).
+
+UPDATE_COUNT wraps after 2^32 boundaries (11.93 hours). Boundaries are
+therefore compared modulo 2^32 over half the range, in the rules of this
+section and in the datapath alike: boundary a is after boundary b when
+(a - b) mod 2^32 lies in 1 to 2^31 - 1, and at or after b when it lies in
+0 to 2^31 - 1. "Before" is the converse.
+
+6.1 Timed Switch
+----------------
+
+A timed switch lands at a boundary chosen by the host. The host writes S
+into SWITCH_AT and then writes CONTROL with SWITCH and TIMED set, in that
+command order. SWITCH_AT is held from the request until SWITCH_BUSY clears,
+because a write to it while busy is refused. The datapath accepts a timed
+switch only at the decision of boundary k = S - P, with P = 8 for a plain
+and P = 3 for a continuing switch (section 6.2), so the bank goes live at
+exactly S on every port. The datapath judges the request at every boundary
+decision while it is outstanding, not on its arrival:
+
+* At the decision of boundary k, with no restart running, the switch is
+  accepted. PROFILE_START reads S from the acceptance on.
+* At a decision of a boundary before k the request waits. A request can be
+  armed up to 2^31 - 1 boundaries (5.96 hours) ahead.
+* At the decision of k while a restart runs, and at the first decision after
+  k that finds the request outstanding, the switch is refused. STICKY.
+  SWITCH_LATE is set, SWITCH_BUSY clears and the active bank is unchanged.
+
+The decision of boundary k is taken before UPDATE_COUNT changes from k to
+k + 1. A timed request is judged at boundary k when its write reaches the
+host domain at least the deadline of the functional specification, section
+13.5, before that change. A timed switch never lands on another boundary
+than S. An overrun or a coefficient reset between its acceptance and S
+restarts the active profile as usual, and the timed switch is then refused
+with SWITCH_LATE instead of being accepted again after the restart.
+
+CONTROL.CANCEL withdraws an outstanding timed switch that the datapath has
+not accepted. SWITCH_CANCELLED is set and SWITCH_BUSY clears. A CANCEL that
+reaches the datapath after the acceptance has no effect, and the switch
+goes ahead. CANCEL has no effect on a plain switch or with no switch
+outstanding, and a write with CANCEL set requests no switch, whatever its
+other bits.
+
+6.2 Continuing Switch
+---------------------
+
+A switch requested with KEEP set, plain or timed, continues the fading
+process across S. The coefficient domain runs no preparation. The
+oscillators and the LOS phasors go on stepping from the active profile's
+parameters, and the noise generators are not reseeded. From boundary S the
+new bank supplies the tap amplitudes a_l, both correlation matrices, the LOS
+matrices L, the output gains, the noise levels and the delays. Its Doppler
+increments D_l, LOS increments Phi_l, LOS phases psi_l and seed are not
+read. A continuing switch lands at S = k + 3 for the accepting boundary k,
+and the coefficients move from the old fields to the new over update
+interval S - 1 (functional specification, section 13.6).
+
+A later restart (an overrun or a datapath reset) starts the active bank at
+step 0 with every field of that bank, its D_l, Phi_l, psi_l and seed
+included. A host that wants the restarted profile to match the one that has
+been running therefore copies those fields from the active profile into
+every continuation profile, as the host package does.
+
+6.3 Following a Timed Switch
+----------------------------
+
+The host confirms a timed switch from snapshots, because a refused switch
+and a restart can both leave PROFILE_START at S.
+
+1. Accepted: a snapshot with SWITCH_BUSY set, RESTARTING clear and
+   SNAP_PROFILE_START equal to S.
+2. Completed: a later snapshot with SWITCH_BUSY clear and ACTIVE_BANK
+   changed, with STICKY.SWITCH_LATE and STICKY.SWITCH_CANCELLED clear and
+   COEF_OVERRUNS unchanged since the request.
+
+Any other outcome means the switch did not land at S. The host package
+then stops the scenario that armed it (user guide, scenario section).
 
 7 Concurrent Requests
 =====================
@@ -491,6 +580,32 @@ Overrun while a switch is outstanding                  restart of the active pro
                                                        SWITCH_BUSY stays set until it completes
 SWITCH while a restart runs                            accepted at the first boundary at or after the
                                                        restart's profile start
+Timed SWITCH whose boundary k = S - P falls inside a   refused at the decision of k, SWITCH_LATE set,
+restart                                                SWITCH_BUSY clears, active bank unchanged
+Timed SWITCH reaching the datapath after the decision  refused at the next decision, SWITCH_LATE set,
+of its boundary k                                      SWITCH_BUSY clears, active bank unchanged
+Overrun or coefficient reset between the acceptance    restart of the active profile, the timed switch is
+of a timed switch and its S                            refused with SWITCH_LATE, SWITCH_BUSY clears,
+                                                       active bank unchanged
+Overrun while a timed switch waits for its boundary    restart of the active profile, the switch is then
+                                                       judged at k as usual
+Plain or timed SWITCH while a timed switch is          refused, SWITCH_REFUSED set (SWITCH_BUSY is set)
+outstanding
+SWITCH_AT write while SWITCH_BUSY                      refused, WRITE_REFUSED set, REFUSED_WRITES counts
+SWITCH_AT write in the cycle of a SWITCH request       the request is earlier in command order, so refused
+CANCEL reaching the datapath before the decision of    switch cancelled, SWITCH_CANCELLED set,
+the timed switch's boundary k                          SWITCH_BUSY clears, active bank unchanged
+CANCEL reaching the datapath at or after that          no effect, the switch lands at S
+decision
+CANCEL with a plain switch or no switch outstanding    no effect
+Datapath reset with a timed or continuing switch       as for a plain switch: cancelled, SWITCH_CANCELLED
+outstanding, accepted or not                           set, restart of the active profile at boundary 0
+Host reset with a timed or continuing switch           switch goes ahead, SWITCH_AT, TIMED and KEEP are
+outstanding                                            kept, SWITCH_BUSY stays set until it completes
+Overrun or coefficient reset between the acceptance    restart of the active profile, then the switch is
+of a plain continuing switch and its S                 accepted again at the restart's profile start
+Restart after a completed continuing switch            the active bank starts at step 0 with every one of
+                                                       its fields
 Read of a counter while it changes                     the value of one snapshot, all fields of a
                                                        domain from the same cycle, at most 200 ns old
 Read of STATUS during a switch                         ACTIVE_BANK and SWITCH_BUSY change together,
