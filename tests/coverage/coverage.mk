@@ -24,7 +24,7 @@ COVERAGE_FLAGS     := $(TOP_FLAGS) --coverage-line --Mdir $(COVERAGE_OBJ) --buil
 
 coverage-build: $(COVERAGE_BINARY)
 
-$(COVERAGE_BINARY): $(TOP_RTL) $(TOP_PRIMS) $(TOP_BENCH) $(TOP_INCLUDES) $(TOP_CPP) model/fce_model.h \
+$(COVERAGE_BINARY): $(TOP_RTL) $(TOP_PRIMS) $(TOP_BENCH) $(TOP_INCLUDES) $(TOP_CPP) $(TOP_HEADERS) model/fce_model.h \
                     tests/top/top.mk tests/coverage/coverage.mk
 	mkdir -p $(COVERAGE_OBJ)
 	sha256sum $(TOP_RTL) > $(COVERAGE_BUILD)/sources.sha256

@@ -32,8 +32,8 @@ $(FOURSTATE_BUILD)/dropped/fce_top_x.v: $(FOURSTATE_BUILD)/fce_top.il tests/four
 	$(PYTHON) tests/fourstate/drop_init.py $< $(@D)/fce_top_x.il > $(@D)/drop_init.txt
 	yosys -q -p "read_rtlil $(@D)/fce_top_x.il; write_verilog -noattr $@"
 
-$(FOURSTATE_BUILD)/tb.vvp $(FOURSTATE_BUILD)/dropped/tb.vvp: %/tb.vvp: %/fce_top_x.v $(SIM_PRIMS) tests/fourstate/tb_fourstate.sv
-	iverilog -g2012 -o $@ -s tb_fourstate $^ > $(@D)/iverilog.log 2>&1 || \
+$(FOURSTATE_BUILD)/tb.vvp $(FOURSTATE_BUILD)/dropped/tb.vvp: %/tb.vvp: %/fce_top_x.v $(SIM_PRIMS) sim/prims/random_stream.svh tests/fourstate/tb_fourstate.sv
+	iverilog -g2012 -o $@ -s tb_fourstate $(filter-out %.svh,$^) > $(@D)/iverilog.log 2>&1 || \
 	  (tail -20 $(@D)/iverilog.log; exit 1)
 
 # The run without the host power-up on the netlist without initial values

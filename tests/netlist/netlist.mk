@@ -23,7 +23,7 @@ NETLIST_BAD_TEXT  := output 0: 1 mismatches
 NETLIST_FLAGS     := --binary --timing --timescale 1ps/1ps --top-module tb_top \
                      +define+NETLIST -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -Wno-SPECIFYIGN \
                      --build-jobs $(NETLIST_JOBS) \
-                     -CFLAGS "-std=c++17 -O1 -I$(abspath model)" \
+                     -CFLAGS "-std=c++17 -O1 -I$(abspath model) -I$(abspath tests/common)" \
                      --Mdir $(NETLIST_OBJ) -o tb_netlist
 
 .PHONY: netlist-smoke netlist-build
@@ -51,7 +51,7 @@ $(NETLIST_VERILOG): $(NETLIST_JSON) tests/netlist/netlist.mk
 # Cell models are read from the yosys install. cells_sim.v itself is not
 # read, because its DP16KD is a stub without contents, so the files that it
 # includes are named instead.
-$(NETLIST_BINARY): $(NETLIST_VERILOG) $(NETLIST_CELLS) $(TOP_PRIMS) $(TOP_BENCH) $(TOP_INCLUDES) $(TOP_CPP) \
+$(NETLIST_BINARY): $(NETLIST_VERILOG) $(NETLIST_CELLS) $(TOP_PRIMS) $(TOP_BENCH) $(TOP_INCLUDES) $(TOP_CPP) $(TOP_HEADERS) \
                    model/fce_model.h tests/netlist/netlist.mk
 	mkdir -p $(NETLIST_OBJ)
 	library=$$(yosys-config --datdir)/ecp5 && \

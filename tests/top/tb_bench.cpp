@@ -18,6 +18,7 @@
 #include <vector>
 
 #include "fce_model.h"
+#include "stimulus_hash.h"
 
 namespace {
 
@@ -202,13 +203,6 @@ bool read_profile(const std::string& path, fce::ProfileBank* bank) {
 // ============================================================================
 // Input sequences
 // ============================================================================
-
-uint64_t mix(uint64_t x) {
-  x += 0x9E3779B97F4A7C15ull;
-  x = (x ^ (x >> 30)) * 0xBF58476D1CE4E5B9ull;
-  x = (x ^ (x >> 27)) * 0x94D049BB133111EBull;
-  return x ^ (x >> 31);
-}
 
 uint32_t source_word(int port, int64_t k) {
   const auto& inverted = bench.inverted[port];

@@ -20,14 +20,15 @@ TOP_PRIMS      ?= $(sort $(wildcard sim/prims/*.v sim/prims/*.sv))
 TOP_BENCH      := tests/top/tb_usb_fifo.sv tests/top/tb_link_source.sv \
                   tests/top/tb_link_sink.sv tests/top/tb_link_loop.sv tests/top/tb_switch_check.sv tests/top/tb_sampling_point.sv \
                   tests/top/tb_top.sv
-TOP_INCLUDES   := tests/top/tb_host_link.sv
+TOP_INCLUDES   := tests/top/tb_host_link.sv sim/prims/random_stream.svh
 TOP_CPP        := tests/top/tb_bench.cpp tests/top/tb_host_link.cpp model/fce_model.cpp
+TOP_HEADERS    := tests/common/stimulus_hash.h
 TOP_EXTRA_CPP  ?=
 
 TOP_FLAGS      := --binary --timing --timescale 1ps/1ps --top-module tb_top \
                   -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN +define+TB_RTL_PROBES \
                   --build-jobs $(TOP_JOBS) \
-                  -CFLAGS "-std=c++17 $(TOP_OPT) -I$(abspath model)" \
+                  -CFLAGS "-std=c++17 $(TOP_OPT) -I$(abspath model) -I$(abspath tests/common)" \
                   --Mdir $(TOP_OBJ) -o tb_top
 
 .PHONY: tb top-build top-ci top-long top-selftest top-sweep top-all top-arrival
@@ -37,7 +38,7 @@ tb: top-ci
 top-build: $(TOP_BINARY)
 
 # The source list is read afresh, so a new RTL file forces a rebuild
-$(TOP_BINARY): $(TOP_RTL) $(TOP_PRIMS) $(TOP_BENCH) $(TOP_INCLUDES) $(TOP_CPP) model/fce_model.h $(TOP_EXTRA_CPP) \
+$(TOP_BINARY): $(TOP_RTL) $(TOP_PRIMS) $(TOP_BENCH) $(TOP_INCLUDES) $(TOP_CPP) $(TOP_HEADERS) model/fce_model.h $(TOP_EXTRA_CPP) \
                tests/top/top.mk tests/top/compile.sh
 	mkdir -p $(TOP_OBJ)
 	OBJCACHE=$(abspath tests/top/compile.sh) $(TOP_VERILATOR) $(TOP_FLAGS) $(TOP_RTL) $(TOP_PRIMS) $(TOP_BENCH) \

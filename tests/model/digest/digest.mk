@@ -14,9 +14,9 @@ DIGEST_RUNS     := tests/cases/profile_short.txt tests/cases/profile_alt.txt \
 
 .PHONY: model-digest model-digest-release check-profiles
 
-$(DIGEST_BIN): $(DIGEST_SOURCE) $(MODEL_DIR)/fce_model.cpp $(MODEL_DIR)/fce_model.h
+$(DIGEST_BIN): $(DIGEST_SOURCE) tests/common/stimulus_hash.h $(MODEL_DIR)/fce_model.cpp $(MODEL_DIR)/fce_model.h
 	mkdir -p $(DIGEST_BUILD)
-	$(MODEL_CXX) $(MODEL_CXXFLAGS) -I$(MODEL_DIR) $(DIGEST_SOURCE) $(MODEL_DIR)/fce_model.cpp -o $@
+	$(MODEL_CXX) $(MODEL_CXXFLAGS) -I$(MODEL_DIR) -Itests/common $(DIGEST_SOURCE) $(MODEL_DIR)/fce_model.cpp -o $@
 
 # The check must fail on a file with one digest changed before its real run
 # counts
@@ -34,7 +34,7 @@ model-digest-release:
 	git show $(DIGEST_RELEASE):model/fce_model.cpp > $(DIGEST_BUILD)/release/fce_model.cpp
 	git show $(DIGEST_RELEASE):rtl/tables/sine_quarter.mem > $(DIGEST_BUILD)/release/tables/sine_quarter.mem
 	git show $(DIGEST_RELEASE):rtl/tables/gauss_icdf.mem > $(DIGEST_BUILD)/release/tables/gauss_icdf.mem
-	$(MODEL_CXX) $(MODEL_CXXFLAGS) -I$(DIGEST_BUILD)/release $(DIGEST_SOURCE) \
+	$(MODEL_CXX) $(MODEL_CXXFLAGS) -I$(DIGEST_BUILD)/release -Itests/common $(DIGEST_SOURCE) \
 	  $(DIGEST_BUILD)/release/fce_model.cpp -o $(DIGEST_BUILD)/release/model_digest
 	$(DIGEST_BUILD)/release/model_digest --tables $(DIGEST_BUILD)/release/tables --write $(DIGEST_RELEASE) \
 	  --samples $(DIGEST_SAMPLES) $(DIGEST_RUNS) > $(DIGEST_BUILD)/release/rayleigh_digests.txt

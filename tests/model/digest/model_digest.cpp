@@ -16,6 +16,7 @@
 #include <vector>
 
 #include "fce_model.h"
+#include "stimulus_hash.h"
 
 namespace {
 
@@ -108,13 +109,6 @@ fce::ProfileBank read_profile(const std::string& path) {
 // ============================================================================
 // Runs
 // ============================================================================
-
-uint64_t mix(uint64_t x) {
-  x += 0x9E3779B97F4A7C15ull;
-  x = (x ^ (x >> 30)) * 0xBF58476D1CE4E5B9ull;
-  x = (x ^ (x >> 27)) * 0x94D049BB133111EBull;
-  return x ^ (x >> 31);
-}
 
 void fnv(uint64_t* digest, uint32_t word) {
   for (int b = 0; b < 4; ++b) {
