@@ -316,6 +316,15 @@ CoefEngine::CoefEngine(const ProfileBank& bank)
 
 CS CoefEngine::los_phasor(int l) const { return cs(los_phase_[l]); }
 
+void CoefEngine::continue_with(const ProfileBank& bank) {
+  if (idle_) return;
+  const Profile fields = decode_profile(bank);
+  profile_.amplitude = fields.amplitude;
+  profile_.rrx = fields.rrx;
+  profile_.rtx = fields.rtx;
+  profile_.los = fields.los;
+}
+
 void CoefEngine::start() {
   step_ = 0;
   if (idle_) return;
@@ -530,19 +539,23 @@ void ChannelModel::check_request(uint32_t boundary) const {
 
 void ChannelModel::restart(uint32_t boundary) {
   check_request(boundary);
-  requests_.push_back(Request{boundary, true});
+  requests_.push_back(Request{boundary, true, false});
 }
 
-void ChannelModel::accept_switch(uint32_t boundary) {
+void ChannelModel::accept(uint32_t boundary, bool keep) {
   check_request(boundary);
 
   uint32_t busy_until = running_.valid ? running_.start : 0;
-  for (const auto& request : requests_) busy_until = request.boundary + kSwitchLead;
+  for (const auto& request : requests_) busy_until = request.boundary + switch_lead(request.keep);
   if (boundary < busy_until)
     throw std::logic_error("switch accepted at boundary " + std::to_string(boundary) +
                            " while a profile start is outstanding");
-  requests_.push_back(Request{boundary, false});
+  requests_.push_back(Request{boundary, false, keep});
 }
+
+void ChannelModel::accept_switch(uint32_t boundary) { accept(boundary, false); }
+
+void ChannelModel::accept_continuing(uint32_t boundary) { accept(boundary, true); }
 
 void ChannelModel::overrun(uint32_t boundary) {
   restart(boundary);
@@ -599,22 +612,25 @@ void ChannelModel::boundary(uint32_t k) {
   if (running_.valid && running_.start == k) {
     active_bank_ = running_.bank;
     live_ = running_.profile;
-    for (int j = 0; j < kPorts; ++j) noise_state_[j] = noise_seed(live_.seed, j);
+    if (!running_.keep)
+      for (int j = 0; j < kPorts; ++j) noise_state_[j] = noise_seed(live_.seed, j);
     started_ = true;
     running_.valid = false;
   }
 
-  // Accepted requests, PREPARE in update k
+  // Accepted requests, PREPARE or the continuation load in update k
   while (!requests_.empty() && requests_.front().boundary == k) {
     const Request request = requests_.front();
     requests_.pop_front();
 
     running_ = Running{};
     running_.valid = true;
-    running_.start = k + kSwitchLead;
+    running_.keep = request.keep;
+    running_.start = k + switch_lead(request.keep);
     running_.bank = request.restart ? active_bank_ : 1 - active_bank_;
-    running_.profile = decode_profile(banks_[running_.bank]);
-    next_engine_ = CoefEngine(banks_[running_.bank]);
+    running_.contents = banks_[running_.bank];
+    running_.profile = decode_profile(running_.contents);
+    if (!request.keep) next_engine_ = CoefEngine(running_.contents);
     profile_start_ = running_.start;
     if (request.restart) zero_until_ = running_.start;
   }
@@ -632,7 +648,8 @@ void ChannelModel::boundary(uint32_t k) {
 }
 
 void ChannelModel::coefficient_update(uint32_t k) {
-  if (running_.valid && k + 2 == running_.start) {
+  const bool changeover = running_.valid && k + 2 == running_.start;
+  if (changeover && !running_.keep) {
     // SWITCH: the engines change over, set S-1 continues the slope of set S-2
     retired_saturations_ += engine_.saturations();
     engine_ = next_engine_;
@@ -649,6 +666,7 @@ void ChannelModel::coefficient_update(uint32_t k) {
   }
 
   if (!engine_.idle()) engine_.advance();
+  if (changeover) engine_.continue_with(running_.contents);
   const auto h = engine_.matrices();
   record_set(k + 1, make_set(kept_, h));
   record_matrix(k + 2, h);

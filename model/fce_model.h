@@ -28,7 +28,8 @@ constexpr int      kReanchorPeriod  = 16;      // K
 constexpr int      kSamplesPerUpdate = 250;
 constexpr int      kDelayDepth      = 2048;
 constexpr int      kCountMax        = 2049;
-constexpr int      kSwitchLead      = 8;       // P
+constexpr int      kSwitchLead      = 8;       // P, plain switch
+constexpr int      kKeepLead        = 3;       // P, continuing switch
 constexpr int      kSineEntries     = 1025;
 constexpr int      kGaussEntries    = 1664;
 constexpr int      kGeneratorDraws  = 1536;
@@ -39,6 +40,8 @@ constexpr int      kLosIncrementWord = 0x60;   // Phi_l
 constexpr int64_t  kSlopeConstant   = 67109;
 constexpr int64_t  kOffsetScale     = 51472;
 constexpr uint64_t kSeedC0          = 0x9E3779B97F4A7C15ull;
+
+inline int switch_lead(bool keep) { return keep ? kKeepLead : kSwitchLead; }
 
 inline int coefficient_index(int j, int i, int l) { return 24 * j + 6 * i + l; }
 inline int gain_index(int l, int r, int t) { return 16 * l + 4 * r + t; }
@@ -170,6 +173,10 @@ Coef tap_matrix_entry(uint32_t amplitude, Coef product_b, const Wide& los, uint6
 // engine is idle (no profile) and returns zero gains and matrices. start()
 // puts every oscillator at step 0, advance() moves to the next step. All
 // results refer to the current step.
+//
+// continue_with() takes a_l, Rrx, Rtx and L from another bank and keeps the
+// step, the oscillators and the LOS phasors, whose D_l, Phi_l, psi_l and seed
+// stay those of the bank the engine was prepared from.
 class CoefEngine {
  public:
   CoefEngine();
@@ -177,6 +184,7 @@ class CoefEngine {
 
   void start();
   void advance();
+  void continue_with(const ProfileBank& bank);
   uint32_t step() const { return step_; }
   bool idle() const { return idle_; }
 
@@ -262,12 +270,20 @@ Coef noise_value(uint64_t state);
 // The channel as the datapath sees it, one sample per step(). Boundary k is
 // the step of sample n = 250 k.
 //
-// restart() and accept_switch() record a request that takes effect when the
-// step of its boundary is reached. They throw std::logic_error for a boundary
-// whose sample has already been stepped, and accept_switch() throws while a
-// switch or restart is outstanding. A restart cancels an outstanding switch
-// or restart (the active bank stays), as a datapath reset or an overrun does.
-// The bank contents are taken when the PREPARE boundary is stepped.
+// restart(), accept_switch() and accept_continuing() record a request that
+// takes effect when the step of its boundary k is reached. They throw
+// std::logic_error for a boundary whose sample has already been stepped, and
+// the two switches throw while a switch or restart is outstanding. A restart
+// cancels an outstanding switch or restart (the active bank stays), as a
+// datapath reset or an overrun does. The bank contents are taken when
+// boundary k is stepped.
+//
+// accept_switch(k) is the plain switch, S = k + kSwitchLead. accept_continuing(k)
+// is the continuing switch, S = k + kKeepLead: the oscillators, LOS phasors and
+// noise generators run on, H[S] is computed in update S - 2 with the new
+// bank's a_l, Rrx, Rtx and L, and the new gains, noise levels and delays take
+// over at sample 250 S. A timed switch is either call at k = S - P, and a
+// refused one is no call.
 //
 // valid[i] is the enable state of input i for sample n (section 8): when true,
 // x[i] is written and the input's count advances, when false zero is written
@@ -285,6 +301,7 @@ class ChannelModel {
   const ProfileBank& bank(int index) const { return banks_[index]; }
   void restart(uint32_t boundary);
   void accept_switch(uint32_t boundary);
+  void accept_continuing(uint32_t boundary);
   void overrun(uint32_t boundary);            // overrun at boundary k, then restart(k)
   void datapath_reset();                      // n = 0, counts cleared, restart(0)
 
@@ -295,7 +312,8 @@ class ChannelModel {
   // State
   uint64_t sample_index() const { return n_; }              // next sample to step
   int active_bank() const { return active_bank_; }
-  uint32_t profile_start() const { return profile_start_; }  // S, set when its PREPARE boundary is stepped
+  uint32_t profile_start() const { return profile_start_; }  // S, set when its boundary k is stepped
+  bool continuing() const { return running_.valid && running_.keep; }   // accepted continuing switch before S
   bool restarting() const;                                  // outputs held at zero for the last sample
   bool started() const { return started_; }
 
@@ -311,7 +329,7 @@ class ChannelModel {
   const std::array<Coef, kCoefficients>* matrix(uint32_t k) const;
   const CoefSet* set(uint32_t k) const;
   // The coefficient domain's engine, at the step of H[k + 2] once boundary k
-  // has been stepped
+  // has been stepped. Its step counts from the last restart or plain switch.
   const CoefEngine& engine() const { return engine_; }
 
   // Counters
@@ -325,16 +343,20 @@ class ChannelModel {
   struct Request {
     uint32_t boundary;
     bool restart;
+    bool keep;
   };
 
   struct Running {
     bool valid = false;
+    bool keep = false;
     uint32_t start = 0;          // S
     int bank = 0;
+    ProfileBank contents{};
     Profile profile{};
   };
 
   void check_request(uint32_t boundary) const;
+  void accept(uint32_t boundary, bool keep);
   void boundary(uint32_t k);
   void coefficient_update(uint32_t k);
   void record_matrix(uint32_t k, const std::array<Coef, kCoefficients>& h);
