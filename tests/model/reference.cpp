@@ -326,10 +326,14 @@ int32_t interpolate(int32_t h, int32_t slope, int t, bool* clamped) {
 // ----------------------------------------------------------------------------
 
 Channel::Channel(const std::vector<Segment>& segments) : segment_(segments) {
-  for (const auto& s : segment_) {
-    fields_.push_back(decode(s.bank));
-    engine_.emplace_back(s.bank);
+  size_t base = 0;
+  for (size_t s = 0; s < segment_.size(); ++s) {
+    if (!segment_[s].keep) base = s;
+    if (segment_[s].keep && s == 0) throw std::logic_error("reference keeps no earlier segment");
+    fields_.push_back(decode(segment_[s].bank));
+    engine_.emplace_back(segment_[base].bank);
     history_.emplace_back();
+    origin_.push_back(segment_[base].start);
   }
 }
 
@@ -341,8 +345,8 @@ int Channel::live(uint32_t k) const {
 }
 
 const Matrix& Channel::matrix(size_t segment, uint32_t k) {
-  if (k < segment_[segment].start) throw std::logic_error("reference matrix before its start");
-  uint32_t step = k - segment_[segment].start;
+  if (k < origin_[segment]) throw std::logic_error("reference matrix before its start");
+  uint32_t step = k - origin_[segment];
   auto& history = history_[segment];
   Engine& engine = engine_[segment];
   while (history.size() <= step) {
@@ -356,11 +360,12 @@ fce::CoefSet Channel::set(uint32_t k) {
   int s = live(k);
   if (s < 0) throw std::logic_error("reference set before the first start");
   fce::CoefSet out;
-  bool handover = size_t(s + 1) < segment_.size() && segment_[s + 1].zero_from == segment_[s + 1].start &&
-                  k + 1 == segment_[s + 1].start;
+  const bool next = size_t(s + 1) < segment_.size() && k + 1 == segment_[s + 1].start;
+  const bool handover = next && !segment_[s + 1].keep && segment_[s + 1].zero_from == segment_[s + 1].start;
+  const bool kept = next && segment_[s + 1].keep;
   if (handover && k < segment_[s].start + 1) throw std::logic_error("reference switch too close");
   // copies, because a later step can grow the history
-  Matrix other = handover ? matrix(s, k - 1) : matrix(s, k + 1);
+  Matrix other = handover ? matrix(s, k - 1) : kept ? matrix(s + 1, k + 1) : matrix(s, k + 1);
   Matrix now = matrix(s, k);
   for (int e = 0; e < 96; ++e) {
     out.h[e] = now[e];
@@ -385,7 +390,7 @@ std::array<Sample, 4> Channel::step(const std::array<Sample, 4>& x, const std::a
 
   // Noise generators
   for (const auto& s : segment_) {
-    if (n == uint64_t(s.start) * 250) {
+    if (n == uint64_t(s.start) * 250 && !s.keep) {
       for (int j = 0; j < 4; ++j) state_[j] = noise_seed(decode(s.bank).seed, j);
     }
   }

@@ -105,11 +105,14 @@ int32_t interpolate(int32_t h, int32_t slope, int t, bool* clamped = nullptr);
 // ----------------------------------------------------------------------------
 
 // One profile run. start is its boundary S, zero_from the first boundary of
-// zero outputs before it (zero_from == start for a switch).
+// zero outputs before it (zero_from == start for a switch). A kept segment
+// continues the oscillators and noise of the last segment that is not kept,
+// and takes a_l, Rrx, Rtx, L, gains, levels and delays from its own bank.
 struct Segment {
   ProfileBank bank;
   uint32_t start;
   uint32_t zero_from;
+  bool keep = false;
 };
 
 class Channel {
@@ -136,6 +139,7 @@ class Channel {
   std::vector<Fields> fields_;
   std::vector<Engine> engine_;
   std::vector<std::vector<Matrix>> history_;
+  std::vector<uint32_t> origin_;      // start of the segment whose oscillators run
   std::array<std::vector<Sample>, 4> line_;
   std::array<uint64_t, 4> state_{};
   int64_t set_boundary_ = -1;

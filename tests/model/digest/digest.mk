@@ -48,3 +48,30 @@ check-profiles:
 	! $(PYTHON) tools/rician_profile.py --check $(DIGEST_BUILD)/profile_changed.txt > $(DIGEST_BUILD)/profile_changed.log
 	grep -q "differs from the output of its command" $(DIGEST_BUILD)/profile_changed.log
 	$(PYTHON) tools/rician_profile.py --check $(wildcard tests/cases/profile_rician_*.txt)
+
+# Plain switches, restarts and resets must give the outputs, noise and
+# matrices of release 1.2. The comparison must fail on another stimulus before
+# its real run counts.
+SWITCH_DIGEST_SOURCE  := tests/model/digest/switch_digest.cpp
+SWITCH_DIGEST_BUILD   := $(DIGEST_BUILD)/switch
+SWITCH_DIGEST_RELEASE := 3c9e7e4
+
+.PHONY: model-switch-digest
+
+model-switch-digest:
+	rm -rf $(SWITCH_DIGEST_BUILD) && mkdir -p $(SWITCH_DIGEST_BUILD)/release/tables
+	git show $(SWITCH_DIGEST_RELEASE):model/fce_model.h > $(SWITCH_DIGEST_BUILD)/release/fce_model.h
+	git show $(SWITCH_DIGEST_RELEASE):model/fce_model.cpp > $(SWITCH_DIGEST_BUILD)/release/fce_model.cpp
+	git show $(SWITCH_DIGEST_RELEASE):rtl/tables/sine_quarter.mem > $(SWITCH_DIGEST_BUILD)/release/tables/sine_quarter.mem
+	git show $(SWITCH_DIGEST_RELEASE):rtl/tables/gauss_icdf.mem > $(SWITCH_DIGEST_BUILD)/release/tables/gauss_icdf.mem
+	$(MODEL_CXX) $(MODEL_CXXFLAGS) -I$(SWITCH_DIGEST_BUILD)/release $(SWITCH_DIGEST_SOURCE) \
+	  $(SWITCH_DIGEST_BUILD)/release/fce_model.cpp -o $(SWITCH_DIGEST_BUILD)/release/switch_digest
+	$(MODEL_CXX) $(MODEL_CXXFLAGS) -I$(MODEL_DIR) $(SWITCH_DIGEST_SOURCE) $(MODEL_DIR)/fce_model.cpp \
+	  -o $(SWITCH_DIGEST_BUILD)/switch_digest
+	$(SWITCH_DIGEST_BUILD)/release/switch_digest --tables $(SWITCH_DIGEST_BUILD)/release/tables \
+	  > $(SWITCH_DIGEST_BUILD)/release.txt
+	$(SWITCH_DIGEST_BUILD)/switch_digest --tables rtl/tables --stimulus 1 > $(SWITCH_DIGEST_BUILD)/changed.txt
+	! cmp -s $(SWITCH_DIGEST_BUILD)/release.txt $(SWITCH_DIGEST_BUILD)/changed.txt
+	$(SWITCH_DIGEST_BUILD)/switch_digest --tables rtl/tables > $(SWITCH_DIGEST_BUILD)/current.txt
+	diff $(SWITCH_DIGEST_BUILD)/release.txt $(SWITCH_DIGEST_BUILD)/current.txt
+	@echo "model-switch-digest: $$(wc -l < $(SWITCH_DIGEST_BUILD)/current.txt) streams equal to release $(SWITCH_DIGEST_RELEASE)"
