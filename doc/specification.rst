@@ -35,9 +35,9 @@ Rrx, Rtx the receive-side and transmit-side correlation-matrix square roots
 loaded by the host. The second term is the Rician line-of-sight component of
 the tap. L_l is a complex 4x4 matrix loaded by the host, e_l rotates at the
 tap's LOS Doppler frequency (increment Phi_l per update from a seeded phase
-psi_l) and s counts updates from the profile start. A profile with L_l = 0
-is a Rayleigh profile. H_l is recomputed every 10 us and linearly
-interpolated to the sample rate. The profile and its 64-bit seed fix every
+psi_l) and s counts updates from the start of the last restart or plain
+switch. A profile with L_l = 0 is a Rayleigh profile. H_l is recomputed
+every 10 us and linearly interpolated to the sample rate. The profile and its 64-bit seed fix every
 coefficient and every noise value, so a profile replays bit for bit. The
 bit-exact C++ model in ``model/`` follows every rounding given here, and the
 RTL matches it.
@@ -130,8 +130,9 @@ last oscillator draw, every oscillator keeps the draw that it had in
 release 1.0, and no LOS phase reuses a draw of the diffuse part.
 
 The noise generator of output j is seeded with ``seed XOR (C0 * (j + 1) mod
-2^64)`` (zero again replaced by C0) at the start of a profile and steps once
-per sample.
+2^64)`` (zero again replaced by C0) at the start of a profile by a restart or
+a plain switch and steps once per sample. A continuing switch does not reseed
+it (section 13.6).
 
 5 Sinusoid Oscillators
 ======================
@@ -154,7 +155,9 @@ alpha_m, so the sinusoids would pair up at +f and -f and every realization
 would be an improper (non-circular) process with an rms pseudo-power of
 1/sqrt(8). Independent offsets remove the pairing. D_l is the host's Doppler increment,
 ``round(f_d * 2^32 / 100 kHz)``, which is 42,949,673 at 1 kHz and fits 26
-bits. The step index k counts updates from the profile start.
+bits. The step index k counts updates from the profile start of the last
+restart or plain switch, and a continuing switch does not reset it (section
+13.6).
 
 5.2 Cosine and sine of a phase
 ------------------------------
@@ -226,9 +229,12 @@ before the next anchor after 15 steps, is therefore
    |z - exp(j 2 pi p / 2^32)| <= 2.4e-5 + 15 * 3.5e-5 = 5.5e-4
 
 which bounds both the amplitude error and the phase error (5.5e-4 rad) of
-every oscillator over an unlimited run, because p is exact and the anchor
-resets z. The phase accumulator quantizes the Doppler shift to 2^-32 of the
-update rate (23 uHz). A gain sums 16 oscillators at 1/4, so its error is at
+every oscillator at every step of a run that never restarts, however many
+continuing switches it passes (section 13.6). The bound does not grow with
+the length of the run, because p is exact modulo 2^32 and the anchor every
+16 steps sets z from p again, so no error outlives an anchor. The phase
+accumulator quantizes the Doppler shift to 2^-32 of the update rate
+(23 uHz). A gain sums 16 oscillators at 1/4, so its error is at
 most 4 x 5.5e-4 = 2.2e-3 against an rms of 1, or -53 dB, plus 0.5 LSB of
 G's rounding. With M = 16 the envelope, the Clarke autocorrelation and the
 spatial correlation of the model's long runs stay within the tolerances of
@@ -280,20 +286,20 @@ through Rrx and Rtx, because L_l already holds the array response.
 
 Here Lr and Li are the parts of L_l[r][t], psi_l is the LOS phase of section
 4 and s is the step index of section 5.1 (s = k - S for update boundary k
-and profile start S). a_l B has weight 2^-30, so ``4 a_l B`` and ``2^16 F``
-share the weight 2^-32. The LOS term is rounded once to 2^-16, and the sum
-is rounded once to 2^-14 and clamped once. A clamp counts once per part as
-in section 6.1. F is never clamped, because every part lies within 185,370
+and the profile start S of the last restart or plain switch). a_l B has
+weight 2^-30, so ``4 a_l B`` and ``2^16 F`` share the weight 2^-32. The
+LOS term is rounded once to 2^-16, and the sum is rounded once to 2^-14 and
+clamped once. A clamp counts once per part as in section 6.1. F is never clamped, because every part lies within 185,370
 for any phasor of section 5.2 and any L.
 
 With L_l = 0, F is 0 and the sum is ``4 a_l B``, and ``rnd(4 a_l B, 18)``
 equals ``rnd(a_l B, 16)``, the coefficient of release 1.0. A Rayleigh
 profile therefore gives the coefficients and outputs of release 1.0 bit for
 bit.
-Every profile start sets p_l to psi_l, so a switch or a restart begins the
-LOS phase afresh and a seed and profile replay the same channel. Section
-12.4 gives the order in which the coefficient domain forms the phasors and
-the products.
+Every restart and plain switch sets p_l to psi_l, so it begins the LOS phase
+afresh and a seed and profile replay the same channel. A continuing switch
+leaves p_l running (section 13.6). Section 12.4 gives the order in which
+the coefficient domain forms the phasors and the products.
 
 The widths that the sum needs are given below.
 
@@ -430,10 +436,11 @@ nothing is counted while a restart holds the output at zero.
 
 At boundary k the datapath asks the coefficient domain for update k. The
 request carries k, a command and a bank. For a normal update the coefficient
-domain steps every oscillator to step k + 2 - S (S being the profile start),
-computes H[k+2], forms set k+1 from the H[k+1] it kept from the previous
-update and the new H[k+2], writes set k+1 into half (k+1) mod 2 of the
-dual-clock coefficient memory, keeps H[k+2] and returns k as its completion.
+domain steps every oscillator to step k + 2 - S (S being the profile start
+of the last restart or plain switch), computes H[k+2], forms set k+1 from
+the H[k+1] it kept from the previous update and the new H[k+2], writes set
+k+1 into half (k+1) mod 2 of the dual-clock coefficient memory, keeps H[k+2]
+and returns k as its completion.
 At boundary k+1 the datapath reads half (k+1) mod 2, so two halves suffice
 and the set goes live exactly at its own boundary.
 
@@ -559,7 +566,8 @@ The profile memory holds two banks. The datapath owns the active-bank bit.
 The host writes only the other bank (the shadow bank), and only while no
 switch is outstanding. Delays, coefficients, gains, noise levels and noise
 seeds come from the active bank and change together on one sample for every
-port.
+port. A continuing switch moves the coefficients over the update interval
+before its start and keeps the noise sequence (section 13.6).
 
 13.2 Switch schedule
 --------------------
@@ -614,6 +622,74 @@ before the reset is still running. That update is dropped without a
 completion, and the coefficient domain then waits for the PREPARE as after
 its own reset, so the request is never held behind it and the 600-cycle
 limit holds for every update.
+
+13.6 Continuing switch
+----------------------
+
+A continuing switch changes the fields of the channel while the fading
+process runs on. It needs no preparation, so the datapath makes the new bank
+active at S = k + 3 for the accepting boundary k. A plain continuing switch
+is accepted at the first boundary after its request arrives with no restart
+or switch running, and a timed one at k = S - 3 (section 13.5). The new
+bank's fields are taken as listed below.
+
+===========================  ==========================================  ==============================
+Field                        Taken                                       Used from
+===========================  ==========================================  ==============================
+a_l, Rrx, Rtx                read in update S - 3                        H[S], computed in update S - 2
+L_l                          read in update S - 2, as in every update    H[S]
+g_j, s_j, d_jil              at boundary S                               sample 250 S
+D_l, Phi_l, psi_l, seed      never read
+===========================  ==========================================  ==============================
+
+The oscillators and the LOS phasors step on from the active profile's
+parameters in every update, exactly as in a run without the switch, and the
+noise generators are not reseeded at S. Request k carries a load of the new
+bank's a_l, Rrx and Rtx, and update k runs normally on the engines. Request
+S - 2 is a normal update that takes the loaded matrices and reads L from
+the new bank, so H[S] is formed from the running oscillators and phasors and
+the new fields. Set S - 1 is then formed normally from the kept H[S - 1],
+which has the old fields, and this H[S], so the coefficients move from the
+old fields to the new along the slope of interval S - 1 and reach H[S] at
+its boundary without a step. At boundary S the gains, noise levels and
+delays change together on one sample for every port, ACTIVE_BANK changes
+and PROFILE_START reads S. A continuation profile equal to the active one
+therefore gives every output sample of the run without the switch.
+
+The lead follows from the load. The coefficient domain reads the 70 words
+of a_l (6), Rrx (32) and Rtx (32) on the profile read port of its
+preparation unit, which is idle, because a preparation runs only in a
+restart or a plain switch and neither is outstanding when a continuing
+switch is accepted. The 70 reads, one a cycle, run beside the engines in
+update S - 3 and end long before update S - 2 starts. L needs no load, because the L words of a tap are read from the LOS memory
+in the tap's A segment of every update (section 12.4). H[S] is computed in
+update S - 2 (section 12.1), and the load must end before that update
+starts, so update S - 3 is the last that can hold it and P = 3. The load
+adds no cycle to an update, and the schedule of section 12.3 is unchanged.
+The busiest update of release 1.2 took 582 of the 600 cycles
+(``make top-rates-switch`` at 3c9e7e4).
+
+13.7 Restart after a continuing switch
+--------------------------------------
+
+A restart after a continuing switch prepares the active bank as any restart
+does (section 13.3). Its oscillators start at step 0 from its own D_l and
+seed, its LOS phasors start at its own psi_l and step by its own Phi_l, and
+the noise generators are reseeded from its seed. From the restart's profile
+start the channel is therefore that of the active bank from step 0, and not
+a continuation of the run before the restart. A host that copies D_l, Phi_l
+and the seed of the running profile into every continuation profile gets the
+same fading process back with the fields of the last continuation.
+
+An overrun, a coefficient reset or a datapath reset between the acceptance
+and S cancels a continuing switch, and the active bank stays. After an
+overrun or a coefficient reset a plain continuing switch is accepted again
+at the restart's profile start and a timed one is refused, and a datapath
+reset cancels either (Wobbegong FCE Interface Specification, sections 6.1
+and 7). An overrun at boundary S - 1 falls after update S - 2 has taken the new
+a_l, Rrx, Rtx and L. The updates of the restart up to its SWITCH go on with
+them, every output of those updates is zero, and their clamps count in
+COEF_SATURATIONS as in any update.
 
 14 Latency and Receive Release
 ==============================
