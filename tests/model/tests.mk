@@ -31,3 +31,14 @@ $(MODEL_TEST_BUILD)/%.o: $(MODEL_TEST_DIR)/%.cpp $(MODEL_TEST_HDR) $(MODEL_DIR)/
 
 $(MODEL_TEST_BIN): $(MODEL_TEST_OBJ) $(MODEL_LIB)
 	$(MODEL_CXX) $(MODEL_CXXFLAGS) $(MODEL_TEST_OBJ) $(MODEL_LIB) -o $@
+
+# Every planted fault of the model must fail the suite in the tests its row
+# names, outside CI
+MODEL_FAULTS := tests/cases/model_faults.txt
+
+.PHONY: model-faults
+
+model-faults: $(MODEL_TEST_OBJ)
+	rm -rf $(MODEL_TEST_BUILD)/faults
+	$(PYTHON) $(MODEL_TEST_DIR)/run_faults.py --table $(MODEL_FAULTS) --out $(MODEL_TEST_BUILD)/faults \
+	  --cxx "$(MODEL_CXX)" --flags "$(MODEL_CXXFLAGS)" --jobs 3 $(MODEL_TEST_OBJ)
