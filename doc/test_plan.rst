@@ -1651,6 +1651,9 @@ Target                      Runs
 ``make top-rates``          the rates set, about 10 minutes, outside CI
 ``make top-rates-switch``   the rates_switch set, outside CI
 ``make model-digest``       the model's Rayleigh digests against release 1.0, in CI
+``make model-test``         the model's unit tests, in CI (section 8)
+``make model-switches``     the model's plain switches against release 1.2, outside CI (section 8.2)
+``make model-faults``       the model's planted faults, outside CI (section 8.3)
 ``make coverage``           line coverage over every set but selftest, outside CI
 ``make fourstate``          the four-state Icarus run of the whole top level, outside CI
 ``make netlist-smoke``      the short case on the synthesized netlist, outside CI
@@ -2201,3 +2204,115 @@ description, and mixing an exponential correlation with entries written
 after it is left out, because the user guide does not say whether the
 mirror of such an entry keeps its exponential value (the builder keeps it
 and refuses the matrix as not Hermitian).
+
+8 Channel Model
+===============
+
+``make model-test`` builds the unit tests of ``tests/model`` against the
+model and runs them in CI. They compare the model with
+``tests/model/reference.cpp``, which writes the arithmetic of the functional
+specification out again and shares no code with the model, and they check
+the tables, the operators, the oscillators, the line-of-sight term, the
+datapath and the switch schedules. Before the real run the target runs the
+suite on a sine table one entry short, which must fail.
+
+8.1 Continuing switch
+---------------------
+
+The tests of ``tests/model/test_continuing.cpp`` start a profile at
+boundary 8 with fading, line of sight, noise and delays on every tap, accept
+a continuing switch at boundary 17 (S = 20) and run 7,500 samples with
+random inputs on every port. Each field group of the continuation is taken
+from another profile in turn, and the run is compared at every sample with
+the run without the switch. The oscillator phases and rotations and the LOS
+phases are compared after every boundary. The outcomes that the tests
+require are listed below.
+
+=========================  ========================  ====================  ==============  ==========================
+Continuation differs in    Outputs                   Coefficients          Tap sums        Noise, oscillators, phasors
+=========================  ========================  ====================  ==============  ==========================
+nothing                    equal                     equal                 equal           equal
+D_l, Phi_l and seed        equal                     equal                 equal           equal
+g_j                        y from sample 250 S with  equal                 equal           equal
+                           the new g_j
+s_j                        y from sample 250 S with  equal                 equal           equal
+                           the new s_j
+d_jil                      first differ at 250 S     equal                 first differ    equal
+                                                                           at 250 S
+a_l, Rrx and Rtx, or L,    first differ in           first differ in       not compared    equal
+or all four                interval S - 1            interval S - 1, H[S]
+                                                     as the continued
+                                                     engine gives
+=========================  ========================  ====================  ==============  ==========================
+
+The reference channel takes a kept segment, which continues the
+oscillators and the noise of the last segment that is not kept and takes
+its other fields from its own bank. It runs in lockstep with the model,
+comparing outputs, tap sums, counts, noise and coefficients at every sample,
+through a continuation with every field changed, a second continuation 13
+updates later, an overrun 6 updates after a continuation (the restart
+starts the new bank from step 0 with its own oscillators), an overrun at
+S - 2 and at S - 1 with the switch accepted again at the restart's profile
+start, and a datapath reset after the acceptance. Set S - 1 must hold
+H_old[S - 1] with the slope toward H_new[S]. The request rules (S = k + 3,
+a plain switch accepted at a continuing switch's S and the converse, and
+the refusal of a switch while one is outstanding) have their own test. A
+timed switch is the same call at k = S - P, so the model has no test of
+its own for it. ``make model-test`` at commit 79c381c gave ``73 passed, 0
+failed``, nine of the tests being new.
+
+8.2 Plain switches against release 1.2
+--------------------------------------
+
+``make model-switches`` builds ``tests/model/digest/switch_digest.cpp``
+against the model and tables of commit 3c9e7e4, the release run of release
+1.2, and against the current ones. It runs four scenarios of 12,000 samples
+on Rician profiles with full-scale inputs (three plain switches in a row, an
+overrun inside a switch with the switch accepted again, an overrun after a
+switch, a datapath reset that cancels a switch) and compares the 64-bit
+FNV-1a digests of the outputs, the noise values and the matrices of every
+update, with the output saturation, interpolator clamp and coefficient
+saturation counts. The current model is first run with another stimulus,
+whose digests must differ. At commit 79c381c all 24 streams were equal, in
+about 11 s. With the slope of a plain switch's set S - 1 set to zero in the
+model, the target failed on 12 of the 24 streams (the outputs of the first
+three scenarios). It runs outside CI, because it needs the repository's
+history. The Rayleigh digests of release 1.0 stay in CI (section 4.6).
+
+8.3 Planted faults
+------------------
+
+``make model-faults`` plants each fault of ``tests/cases/model_faults.txt``
+in a copy of the model, links the suite against it and fails unless the
+suite fails in every test that the fault's row names. A row whose line is
+not found in the model fails the run. A first run that read the lines one
+to four columns off failed so on all seven rows (``0 passed, 7 failed``).
+At commit 79c381c the target gave
+``7 passed, 0 failed`` in 15 s with three jobs. The faults and the new tests
+that failed on them are listed below.
+
+=======================================  ===============================================  ============
+Fault                                    Change                                           Tests failed
+=======================================  ===============================================  ============
+reseed_at_continuing_start               noise generators reseeded at S                   7 of 9
+oscillators_restart_at_continuing_start  engines prepared from the new bank at S - 2      7 of 9
+step_index_restarts                      oscillators set to step 0 at S - 2               7 of 9
+fields_one_update_late                   new a_l, Rrx, Rtx and L taken in update S - 1    4 of 9
+los_matrix_not_taken                     L of the old bank kept                           4 of 9
+los_increment_taken                      Phi_l of the new bank taken                      4 of 9
+delays_kept_at_continuing_start          delays of the old bank kept after S              4 of 9
+=======================================  ===============================================  ============
+
+8.4 Not checked
+---------------
+
+The kept segment of the reference channel follows the same reading of the
+functional specification, section 13.6, as the model, so a misreading that
+both share would not show here. The bit-exact comparison of the RTL with the
+model in the top-level cases is the independent check. The model takes the
+accepting boundary from its caller and has no deadline, refusal or cancel of
+its own. The statistics runs of the model (``make stats``) were not repeated
+across continuing switches. The reference channel counts no coefficient
+clamps, so COEF_SATURATIONS across a continuing switch, and in the updates
+of a restart that follows an overrun at S - 1 (functional specification,
+section 13.7), is not checked in the model tests.

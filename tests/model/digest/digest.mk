@@ -56,9 +56,9 @@ SWITCH_DIGEST_SOURCE  := tests/model/digest/switch_digest.cpp
 SWITCH_DIGEST_BUILD   := $(DIGEST_BUILD)/switch
 SWITCH_DIGEST_RELEASE := 3c9e7e4
 
-.PHONY: model-switch-digest
+.PHONY: model-switches
 
-model-switch-digest:
+model-switches:
 	rm -rf $(SWITCH_DIGEST_BUILD) && mkdir -p $(SWITCH_DIGEST_BUILD)/release/tables
 	git show $(SWITCH_DIGEST_RELEASE):model/fce_model.h > $(SWITCH_DIGEST_BUILD)/release/fce_model.h
 	git show $(SWITCH_DIGEST_RELEASE):model/fce_model.cpp > $(SWITCH_DIGEST_BUILD)/release/fce_model.cpp
@@ -74,4 +74,4 @@ model-switch-digest:
 	! cmp -s $(SWITCH_DIGEST_BUILD)/release.txt $(SWITCH_DIGEST_BUILD)/changed.txt
 	$(SWITCH_DIGEST_BUILD)/switch_digest --tables rtl/tables > $(SWITCH_DIGEST_BUILD)/current.txt
 	diff $(SWITCH_DIGEST_BUILD)/release.txt $(SWITCH_DIGEST_BUILD)/current.txt
-	@echo "model-switch-digest: $$(wc -l < $(SWITCH_DIGEST_BUILD)/current.txt) streams equal to release $(SWITCH_DIGEST_RELEASE)"
+	@echo "model-switches: $$(wc -l < $(SWITCH_DIGEST_BUILD)/current.txt) streams equal to release $(SWITCH_DIGEST_RELEASE)"
