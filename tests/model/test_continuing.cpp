@@ -361,6 +361,40 @@ TEST(1, continuing_switch_lockstep) {
   CHECK_EQ(again.engine().step(), uint32_t(35 + 2 - 8)) << "steps counted from the power-up start";
 }
 
+// Each switch accepted at the other's S
+TEST(1, continuing_and_plain_switches_back_to_back) {
+  const Bank first = full_profile(365);
+  const Bank second = full_profile(366);
+  const Bank third = full_profile(367);
+  const auto inputs = scenario::random_inputs(365, 20000);
+
+  fce::ChannelModel plain_first(check::table_dir());
+  plain_first.write_bank(0, first);
+  plain_first.write_bank(1, second);
+  ref::Channel plain_then_kept({{first, 8, 0}, {second, 20, 20}, {third, 23, 23, true}});
+  scenario::lockstep(plain_first, plain_then_kept, 250 * 12, inputs);
+  plain_first.accept_switch(12);
+  scenario::lockstep(plain_first, plain_then_kept, 250 * 20, inputs);
+  plain_first.write_bank(0, third);
+  plain_first.accept_continuing(20);
+  scenario::lockstep(plain_first, plain_then_kept, 250 * 30, inputs);
+  CHECK_EQ(plain_first.active_bank(), 0);
+  CHECK_EQ(plain_first.engine().step(), uint32_t(29 + 2 - 20)) << "steps counted from the plain switch";
+
+  fce::ChannelModel kept_first(check::table_dir());
+  kept_first.write_bank(0, first);
+  kept_first.write_bank(1, second);
+  ref::Channel kept_then_plain({{first, 8, 0}, {second, kStart, kStart, true}, {third, 28, 28}});
+  scenario::lockstep(kept_first, kept_then_plain, 250 * 12, inputs);
+  kept_first.accept_continuing(kAccept);
+  scenario::lockstep(kept_first, kept_then_plain, 250 * kStart, inputs);
+  kept_first.write_bank(0, third);
+  kept_first.accept_switch(kStart);
+  scenario::lockstep(kept_first, kept_then_plain, 250 * 34, inputs);
+  CHECK_EQ(kept_first.active_bank(), 0);
+  CHECK_EQ(kept_first.profile_start(), 28u);
+}
+
 // ----------------------------------------------------------------------------
 // Restart, overrun and datapath reset
 // ----------------------------------------------------------------------------
