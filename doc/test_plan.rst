@@ -2253,7 +2253,8 @@ through a continuation with every field changed, a second continuation 13
 updates later, an overrun 6 updates after a continuation (the restart
 starts the new bank from step 0 with its own oscillators), an overrun at
 S - 2 and at S - 1 with the switch accepted again at the restart's profile
-start, and a datapath reset after the acceptance. Set S - 1 must hold
+start, a datapath reset after the acceptance, and a plain and a continuing
+switch each accepted at the other's S. Set S - 1 must hold
 H_old[S - 1] with the slope toward H_new[S]. The request rules (S = k + 3,
 a plain switch accepted at a continuing switch's S and the converse, and
 the refusal of a switch while one is outstanding) have their own test. A
@@ -2294,13 +2295,13 @@ that failed on them are listed below.
 =======================================  ===============================================  ============
 Fault                                    Change                                           Tests failed
 =======================================  ===============================================  ============
-reseed_at_continuing_start               noise generators reseeded at S                   7 of 9
-oscillators_restart_at_continuing_start  engines prepared from the new bank at S - 2      7 of 9
-step_index_restarts                      oscillators set to step 0 at S - 2               7 of 9
-fields_one_update_late                   new a_l, Rrx, Rtx and L taken in update S - 1    4 of 9
-los_matrix_not_taken                     L of the old bank kept                           4 of 9
-los_increment_taken                      Phi_l of the new bank taken                      4 of 9
-delays_kept_at_continuing_start          delays of the old bank kept after S              4 of 9
+reseed_at_continuing_start               noise generators reseeded at S                   8 of 10
+oscillators_restart_at_continuing_start  engines prepared from the new bank at S - 2      8 of 10
+step_index_restarts                      oscillators set to step 0 at S - 2               8 of 10
+fields_one_update_late                   new a_l, Rrx, Rtx and L taken in update S - 1    5 of 10
+los_matrix_not_taken                     L of the old bank kept                           5 of 10
+los_increment_taken                      Phi_l of the new bank taken                      5 of 10
+delays_kept_at_continuing_start          delays of the old bank kept after S              5 of 10
 =======================================  ===============================================  ============
 
 8.4 Not checked
