@@ -2259,8 +2259,8 @@ H_old[S - 1] with the slope toward H_new[S]. The request rules (S = k + 3,
 a plain switch accepted at a continuing switch's S and the converse, and
 the refusal of a switch while one is outstanding) have their own test. A
 timed switch is the same call at k = S - P, so the model has no test of
-its own for it. ``make model-test`` at commit 79c381c gave ``73 passed, 0
-failed``, nine of the tests being new.
+its own for it. ``make model-test`` at commit 517319a gave ``74 passed, 0
+failed``, ten of the tests being new, in 15 s with three jobs.
 
 8.2 Plain switches against release 1.2
 --------------------------------------
@@ -2274,8 +2274,8 @@ switch, a datapath reset that cancels a switch) and compares the 64-bit
 FNV-1a digests of the outputs, the noise values and the matrices of every
 update, with the output saturation, interpolator clamp and coefficient
 saturation counts. The current model is first run with another stimulus,
-whose digests must differ. At commit 79c381c all 24 streams were equal, in
-about 11 s. With the slope of a plain switch's set S - 1 set to zero in the
+whose digests must differ. At commit 517319a all 24 streams were equal, in
+10 s. With the slope of a plain switch's set S - 1 set to zero in the
 model, the target failed on 12 of the 24 streams (the outputs of the first
 three scenarios). It runs outside CI, because it needs the repository's
 history. The Rayleigh digests of release 1.0 stay in CI (section 4.6).
@@ -2288,8 +2288,8 @@ in a copy of the model, links the suite against it and fails unless the
 suite fails in every test that the fault's row names. A row whose line is
 not found in the model fails the run. A first run that read the lines one
 to four columns off failed so on all seven rows (``0 passed, 7 failed``).
-At commit 79c381c the target gave
-``7 passed, 0 failed`` in 15 s with three jobs. The faults and the new tests
+At commit 517319a the target gave
+``7 passed, 0 failed`` in 16 s with three jobs. The faults and the new tests
 that failed on them are listed below.
 
 =======================================  ===============================================  ============
