@@ -136,7 +136,7 @@ sdf: pnr
 # clean clone, so that each stage starts from the committed files. The
 # sign-off place and route and the simulation runs are also targets of their
 # own, so that each can run in a clean clone of the commit that it signs.
-RELEASE_RUNS := top-rates top-rates-switch coverage netlist-smoke fourstate build-agreement link-unit \
+RELEASE_RUNS := top-rates top-rates-switch coverage netlist-smoke fourstate build-agreement link-unit model-switches \
                 host-guide host-anchor top-lanes host-stats host-bringup
 
 release:
@@ -153,7 +153,7 @@ release-runs:
 # ----------------------------------------------------------------------------
 # CI
 # ----------------------------------------------------------------------------
-ci: check-pins check-flow check-tables check-tools check-regmap check-docs lint link-unit model-test model-digest check-profiles \
+ci: check-pins check-flow check-tables check-tools check-regmap check-docs lint link-unit model-test model-digest model-faults check-profiles \
     host-test host-builder tb host-sim host-procedures mutants pack
 
 clean:

@@ -1652,8 +1652,8 @@ Target                      Runs
 ``make top-rates-switch``   the rates_switch set, outside CI
 ``make model-digest``       the model's Rayleigh digests against release 1.0, in CI
 ``make model-test``         the model's unit tests, in CI (section 8)
-``make model-switches``     the model's plain switches against release 1.2, outside CI (section 8.2)
-``make model-faults``       the model's planted faults, outside CI (section 8.3)
+``make model-switches``     the model's plain switches against release 1.2, in the release target (section 8.2)
+``make model-faults``       the model's planted faults, in CI (section 8.3)
 ``make coverage``           line coverage over every set but selftest, outside CI
 ``make fourstate``          the four-state Icarus run of the whole top level, outside CI
 ``make netlist-smoke``      the short case on the synthesized netlist, outside CI
@@ -2277,8 +2277,8 @@ saturation counts. The current model is first run with another stimulus,
 whose digests must differ. At commit 517319a all 24 streams were equal, in
 10 s. With the slope of a plain switch's set S - 1 set to zero in the
 model, the target failed on 12 of the 24 streams (the outputs of the first
-three scenarios). It runs outside CI, because it needs the repository's
-history. The Rayleigh digests of release 1.0 stay in CI (section 4.6).
+three scenarios). It needs the repository's history, so it runs in the
+release target, which starts from a full clone, and not in CI. The Rayleigh digests of release 1.0 stay in CI (section 4.6).
 
 8.3 Planted faults
 ------------------
