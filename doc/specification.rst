@@ -820,7 +820,7 @@ Quantity                           Limit                 Condition
 Data to frame skew                 -100 ps to +800 ps    RX_TRIM zero, RX_SKEW not valid
 Data to frame skew, trimmed        -700 ps to +800 ps    data trim round(-skew / 25 ps) when skew < 0,
                                                          RX_SKEW not valid
-Data to frame skew, trained        -2.4 ns to +4.9 ns    RX_SKEW valid from a pattern training
+Data to frame skew, trained        -2.35 ns to +4.85 ns  RX_SKEW valid from a pattern training
 Jitter                             100 ps peak to peak
 Clock duty-cycle error             +-100 ps              ports 0 and 1 (2 and 3 regenerate the clock)
 Clock to frame phase               any                   found by training
@@ -837,9 +837,14 @@ The trained limit follows from the bit offsets of section 15.7. A stored
 skew S from -400 to +200 half steps is placed at every training, whatever
 the frame lane's transition, and the skew at the pins is -S / 2 steps, so
 the range is 100 steps early to 200 steps late (-2.5 ns to +5.0 ns at the
-nominal 25 ps step). The table keeps four steps at each end of that range
-for the error of the measured transitions. The limit is set in delay steps,
-so it scales with the device's step. With valid skews the data trims are not used
+nominal 25 ps step). The table keeps six steps at each end of that range
+for the error of a stored skew, which is the difference between a data
+lane's transition and the frame lane's, measured in scans up to 200 us
+apart (section 15.6). Jitter at its limit can move the clock against the
+data by 100 ps (four steps) between the two scans, and each transition is
+located to within a step, so the error is at most 12 half steps. The limit
+is set in delay steps, so it scales with the device's step, but jitter
+takes more of the six steps when the step is shorter than 25 ps. With valid skews the data trims are not used
 and no data lane is clamped at either end of the delay range, which removes
 the clamp of negative trims at small frame settings.
 

@@ -13,11 +13,10 @@ module tb_link;
   localparam int     TX_READ     = 2;           // the top level's TX_READ_CYCLE
   localparam int     DATA_LEAD   = 14;          // data lanes below the frame lane, steps
   localparam int     CALIBRATION_CYCLES = 3750; // 30 us of dp_clk, one wander period
-  // The source's clock wanders by 60 ps against its data (+wander), so the
-  // frame lane's sampling point is held to the wander plus two delay steps of
-  // the centre, one for the scan's resolution and one for the wander during
-  // the scan of the region
-  localparam int     CENTRE_PS   = 110;
+  // The frame lane's sampling point is held to the source's wander against
+  // its data plus two delay steps of the centre, one for the scan's
+  // resolution and one for the wander during the scan of the region
+  localparam int     CENTRE_STEPS_PS = 50;
 
   // A stopped clock also stops the port's own gearing, framing and ring
   // write, so the bits received in the last word cycles before the stop never
@@ -31,18 +30,37 @@ module tb_link;
   localparam int     SET_WORDS       = 8;
   localparam longint SCAN_PLACE_PS   = 1000;
 
+  // Lock and enable
+  // A port locks within 79 us of the end of its reset or of a fault, and
+  // the clock monitor holds a port whose clock stopped in reset for 256
+  // checks of four datapath cycles (functional specification, sections 15.1
+  // and 15.2). The enable follows the 16th good entry. The first entry is
+  // the sample after the lock, written, crossed and checked in cycle R
+  // within three samples of the lock, and the 16th entry's enable reaches
+  // the tick after its check, so 3 + 15 + 1 = 19 samples, and one more
+  // covers the word cycles of the gearing and the ring.
+  localparam longint LOCK_PS      = 79000000;
+  localparam longint MONITOR_PS   = 8300000;          // 8.192 us and the reset synchronizer
+  localparam longint ENABLE_PS    = 20 * SAMPLE_PS;
+  localparam longint SETTING_PS   = 100000;           // a host setting reaches the port
+  localparam longint DP_RESET_PS  = 24000;            // the datapath reset's synchronizer
+
   // Data-lane training
   // Skews of data_i and data_q after the frame lane, one row per port,
   // rotated by the clock phase. They hold whole bits of -1, 0, +1 and +2
-  // with a fraction, inside the trained limit of -2.4 ns to +4.9 ns.
+  // with a fraction, inside the trained limit of -2.35 ns to +4.85 ns.
   localparam longint LANE_SKEW_PS [4][2] = '{'{-2200, 2650}, '{4650, -1900},
                                              '{3400, 4700}, '{-2300, 1200}};
   localparam logic [31:0] REFUSED_WORD  = 32'h5678_AAAA;
-  localparam int     SKEW_MARGIN    = 8;               // half steps, four delay steps
+  // The trained limit keeps six delay steps at each end of the placement
+  // range for the error of a stored skew: four for a jitter of 100 ps peak
+  // to peak between the frame lane's scan and the data lane's, and two for
+  // locating the two transitions to a step each
+  localparam int     SKEW_MARGIN    = 12;              // half steps
   // The RX_SKEW write of the procedure starts a frame training (79 us), and
   // the data-lane training (230 us) may follow it, each setting taken
   // within 100 ns
-  localparam longint TRAIN_LIMIT_PS = 309100000;
+  localparam longint TRAIN_LIMIT_PS = LOCK_PS + 230000000 + SETTING_PS;
   localparam longint OWN_RESULT_PS  = 12000000;        // past the 10.24 us load window
 
   // ==========================================================================
@@ -184,6 +202,7 @@ module tb_link;
   logic [3:0][1:0]   pattern_events;
   logic [3:0][31:0]  place_failures;
   int                result_loads [4] = '{default: 0};
+  longint            result_load_ps [4] = '{default: 0};
 
   for (genvar p = 0; p < PORTS_USED; p++) begin : port
 
@@ -216,6 +235,7 @@ module tb_link;
         rx_skew[p]            = {1'b1, skew_result[p]};
         setting_toggles[p][2] = !setting_toggles[p][2];
         result_loads[p]++;
+        result_load_ps[p]     = $time;
       end
       if (!$isunknown(result_toggle[p])) seen_toggle = result_toggle[p];
     end
@@ -275,6 +295,19 @@ module tb_link;
 
     always @(posedge word_clk[p]) if (receive.clock_move) clock_moves++;
 
+    // End of the receive reset, start of the latest lock and the first
+    // enable after it, which a later change of the release cycle would hide
+    longint reset_end_ps   = 0;
+    longint lock_ps        = -1;
+    longint lock_enable_ps = -1;
+
+    always @(negedge receive.rst) reset_end_ps = $time;
+
+    always @(posedge locked[p]) begin
+      lock_ps        = $time;
+      lock_enable_ps = -1;
+    end
+
     // Frame-lane scan steps
     // A scan moves the frame lane's delay once per step, and each step must
     // last a whole number of samples (52 word cycles), so that every scan
@@ -332,6 +365,7 @@ module tb_link;
                        count[p], last_i, last_count, $time);
           end
           if (!was_enabled) enable_ps = $time;
+          if (lock_enable_ps < 0) lock_enable_ps = $time;
           if (latency < 0) latency = int'(16'(wire_index[p]) - value_i);
           else if (latency != int'(16'(wire_index[p]) - value_i)) begin
             latency_errors++;
@@ -495,6 +529,42 @@ module tb_link;
     endcase
   endfunction
 
+  function automatic longint reset_end_of(input int p);
+    case (p)
+      0: return port[0].reset_end_ps;
+      1: return port[1].reset_end_ps;
+      2: return port[2].reset_end_ps;
+      default: return port[3].reset_end_ps;
+    endcase
+  endfunction
+
+  function automatic bit in_reset_of(input int p);
+    case (p)
+      0: return port[0].receive.rst;
+      1: return port[1].receive.rst;
+      2: return port[2].receive.rst;
+      default: return port[3].receive.rst;
+    endcase
+  endfunction
+
+  function automatic longint lock_ps_of(input int p);
+    case (p)
+      0: return port[0].lock_ps;
+      1: return port[1].lock_ps;
+      2: return port[2].lock_ps;
+      default: return port[3].lock_ps;
+    endcase
+  endfunction
+
+  function automatic longint lock_enable_of(input int p);
+    case (p)
+      0: return port[0].lock_enable_ps;
+      1: return port[1].lock_enable_ps;
+      2: return port[2].lock_enable_ps;
+      default: return port[3].lock_enable_ps;
+    endcase
+  endfunction
+
   function automatic longint mute_ps_of(input int p);
     case (p)
       0: return port[0].mute_ps;
@@ -513,22 +583,59 @@ module tb_link;
     endcase
   endtask
 
-  // Waits for every port to be enabled, up to limit_us
-  task automatic wait_enabled(input logic [3:0] ports, input int limit_us, output bit ok);
-    longint deadline;
-    deadline = $time + longint'(limit_us) * 1000000;
+  // Waits for every port to be enabled, up to the deadline
+  task automatic wait_enabled(input logic [3:0] ports, input longint deadline_ps, output bit ok);
     ok = 1'b0;
-    while (!ok && $time < deadline) begin
+    while (!ok && $time <= deadline_ps) begin
       @(posedge dp_clk);
       ok = ((enabled & ports) == ports);
     end
     $display("ports %b enabled %b at %0t ps", ports, enabled, $time);
   endtask
 
-  // Waits for every port to be locked with TRAINED, up to limit_ps
-  task automatic wait_trained(input longint limit_ps, output bit ok);
-    longint deadline;
-    deadline = $time + limit_ps;
+  // Relock after a fault or reset that ended at from_ps
+  // Each port counts from the later of from_ps and the end of its own
+  // reset, and must lock within LOCK_PS and be enabled within ENABLE_PS of
+  // its lock. A port still held in reset has no deadline yet, so a reset
+  // that never ends is left to the bench's time-out.
+  task automatic wait_relock(input logic [3:0] ports, input longint from_ps, input string what);
+    longint start_ps;
+    bit     done;
+    bit     late;
+    done = 1'b0;
+    late = 1'b0;
+    while (!done && !late) begin
+      @(posedge dp_clk);
+      done = ((enabled & ports) == ports);
+      for (int p = 0; p < PORTS_USED; p++)
+        if (ports[p] && !enabled[p] && !in_reset_of(p)) begin
+          start_ps = (reset_end_of(p) > from_ps) ? reset_end_of(p) : from_ps;
+          if ($time > start_ps + LOCK_PS + ENABLE_PS) late = 1'b1;
+        end
+    end
+    $display("ports %b enabled %b at %0t ps", ports, enabled, $time);
+    @(negedge dp_clk);
+
+    for (int p = 0; p < PORTS_USED; p++)
+      if (ports[p]) begin
+        start_ps = (reset_end_of(p) > from_ps) ? reset_end_of(p) : from_ps;
+        if (lock_ps_of(p) < start_ps)
+          $display("%s: rx%0d not locked %0d ns after the fault", what, p, ($time - from_ps) / 1000);
+        else
+          $display("%s: rx%0d locked %0d ns after %s, enabled %0d ns after the lock", what, p,
+                   (lock_ps_of(p) - start_ps) / 1000,
+                   (reset_end_of(p) > from_ps) ? $sformatf("its reset ended, %0d ns after the fault",
+                                                           (reset_end_of(p) - from_ps) / 1000) : "the fault",
+                   (lock_enable_of(p) - lock_ps_of(p)) / 1000);
+        check(locked[p] && lock_ps_of(p) >= start_ps && lock_ps_of(p) - start_ps <= LOCK_PS,
+              $sformatf("%s: rx%0d locks within %0d us", what, p, LOCK_PS / 1000000));
+        check(enabled[p] && lock_enable_of(p) >= lock_ps_of(p) && lock_enable_of(p) - lock_ps_of(p) <= ENABLE_PS,
+              $sformatf("%s: rx%0d enabled within %0d ns of its lock", what, p, ENABLE_PS / 1000));
+      end
+  endtask
+
+  // Waits for every port to be locked with TRAINED, up to the deadline
+  task automatic wait_trained(input longint deadline, output bit ok);
     ok = 1'b0;
     while (!ok && $time < deadline) begin
       @(posedge dp_clk);
@@ -646,6 +753,11 @@ module tb_link;
   logic [3:0] lost_lock;
   int     measured;
   int     expected;
+  int     error;
+  int     largest_error = 0;
+  int     centre_limit;
+  longint restart_ps;
+  longint last_load_ps;
 
   initial begin
     void'($value$plusargs("phase=%d", base_phase_ps));
@@ -664,13 +776,12 @@ module tb_link;
     start = '1;
 
     // Lock from power-up
-    wait_enabled(4'hF, 800, ok);
-    check(ok, "all ports trained and enabled after power-up");
-    // A new release cycle can mute its input for up to 16 samples
+    wait_relock(4'hF, 0, "power-up");
+    // A new release cycle fails one check, and 16 good entries follow
     wait (port[0].calibrated && port[1].calibrated && port[2].calibrated && port[3].calibrated);
-    #(20 * SAMPLE_PS);
-    wait_enabled(4'hF, 100, ok);
-    check(ok, "all ports enabled with their calibrated release cycles");
+    #(ENABLE_PS);
+    check(enabled == 4'hF, $sformatf("all ports enabled %0d ns after their calibrated release cycles",
+                                     ENABLE_PS / 1000));
     report_ports("locked");
     for (int p = 0; p < PORTS_USED; p++) begin
       check(!margin_fault[p], $sformatf("rx%0d release margin", p));
@@ -712,8 +823,7 @@ module tb_link;
     frame_break[1] = 1'b0;
     fault_check(1, "frame loss", first_bad, fault_ps, 1);
     check(frame_errors[1] == 32'd4, "four bad frames in 256 drop the rx1 lock");
-    wait_enabled(4'b0010, 800, ok);
-    check(ok, "rx1 relocks after frame loss");
+    wait_relock(4'b0010, $time, "frame loss");
 
     // Clock loss on rx2 (PLL-clocked) and rx0 (divider-clocked)
     for (int p = 0; p < 4; p++) mutes_before[p] = mutes_of(p);
@@ -724,9 +834,9 @@ module tb_link;
     #(10000000);
     check(clock_lost[2] && !pll_locked[2], "rx2 clock loss seen by the monitor and the PLL");
     clock_stop[2] = 1'b0;
+    restart_ps    = $time;
     fault_check(2, "clock loss", first_bad, fault_ps, CLOCK_LOSS_SAMPLES);
-    wait_enabled(4'b0100, 800, ok);
-    check(ok, "rx2 relocks after clock loss");
+    wait_relock(4'b0100, restart_ps, "clock loss");
 
     for (int p = 0; p < 4; p++) mutes_before[p] = mutes_of(p);
     @(negedge pin_clk[0]);
@@ -736,9 +846,11 @@ module tb_link;
     #(10000000);
     check(clock_lost[0], "rx0 clock loss seen by the monitor");
     clock_stop[0] = 1'b0;
+    restart_ps    = $time;
     fault_check(0, "clock loss", first_bad, fault_ps, CLOCK_LOSS_SAMPLES);
-    wait_enabled(4'b0001, 800, ok);
-    check(ok, "rx0 relocks after clock loss");
+    wait_relock(4'b0001, restart_ps, "clock loss");
+    check(reset_end_of(0) - restart_ps <= MONITOR_PS,
+          $sformatf("rx0 receive reset ends within %0d ns of its clock's return", MONITOR_PS / 1000));
 
     // Soft reset of rx3 alone, with new trims that take effect at the
     // training that follows
@@ -750,8 +862,7 @@ module tb_link;
     check(mutes_of(3) > mutes_before[3], "rx3 soft reset mutes rx3");
     for (int q = 0; q < 3; q++)
       check(mutes_of(q) == mutes_before[q], $sformatf("rx3 soft reset leaves rx%0d running", q));
-    wait_enabled(4'b1000, 800, ok);
-    check(ok, "rx3 relocks after its reset");
+    wait_relock(4'b1000, $time, "soft reset");
     frame_setting  = port[3].receive.lanes[0].delay.setting;
     data_i_setting = port[3].receive.lanes[1].delay.setting;
     data_q_setting = port[3].receive.lanes[2].delay.setting;
@@ -774,8 +885,9 @@ module tb_link;
     dp_soft_reset    = 1'b1;
     #(1000000);
     dp_soft_reset    = 1'b0;
-    wait_enabled(4'hF, 100, ok);
-    check(ok, "inputs enabled again after a datapath reset");
+    wait_enabled(4'hF, $time + DP_RESET_PS + ENABLE_PS, ok);
+    check(ok, $sformatf("inputs enabled again within %0d ns of a datapath reset",
+                        (DP_RESET_PS + ENABLE_PS) / 1000));
     for (int p = 0; p < PORTS_USED; p++)
       check(int'(lock_count[p]) == lock_before[p] && locked[p],
             $sformatf("rx%0d keeps its lock through a datapath reset", p));
@@ -817,9 +929,10 @@ module tb_link;
                       SCAN_STEP_WORDS));
       $display("%s", sampling_of(p));
       frame_offset = centre_of(p) + 25.0 * real'($signed(trim[p][6:0]));
-      check(frame_offset <= CENTRE_PS && frame_offset >= -CENTRE_PS,
+      centre_limit = int'(port[0].source.wander_ps) + CENTRE_STEPS_PS;
+      check(frame_offset <= centre_limit && frame_offset >= -centre_limit,
             $sformatf("rx%0d frame lane sampled within %0d ps of the eye centre and its trim", p,
-                      CENTRE_PS));
+                      centre_limit));
     end
 
     // Transmit format and alignment
@@ -915,9 +1028,11 @@ module tb_link;
         for (int lane = 0; lane < 2; lane++) begin
           measured = int'($signed(lane ? rx_skew[p][27:14] : rx_skew[p][13:0]));
           expected = int'(-2 * expect_sign * lane_skew_ps[p][lane] / 25);
-          $display("rx%0d %s skew %0d half steps, %0d expected", p, lane ? "data_q" : "data_i",
-                   measured, expected);
-          check(measured - expected <= SKEW_MARGIN && expected - measured <= SKEW_MARGIN,
+          error = (measured > expected) ? measured - expected : expected - measured;
+          if (error > largest_error) largest_error = error;
+          $display("rx%0d %s skew %0d half steps, %0d expected, %0d off", p, lane ? "data_q" : "data_i",
+                   measured, expected, error);
+          check(error <= SKEW_MARGIN,
                 $sformatf("rx%0d %s skew within %0d half steps of %0d ps", p,
                           lane ? "data_q" : "data_i", SKEW_MARGIN, lane_skew_ps[p][lane]));
         end
@@ -934,9 +1049,13 @@ module tb_link;
       end
 
       // A port that trained again from its stored skews has to finish
-      // before the traffic check
-      wait_trained(train_limit_ps, ok);
-      check(ok, "all ports locked and TRAINED again from their stored skews");
+      // before the traffic check, as a frame training from the load
+      last_load_ps = 0;
+      for (int p = 0; p < PORTS_USED; p++)
+        if (result_load_ps[p] > last_load_ps) last_load_ps = result_load_ps[p];
+      wait_trained(last_load_ps + SETTING_PS + LOCK_PS, ok);
+      check(ok, $sformatf("all ports locked and TRAINED within %0d us of the last result load",
+                          (SETTING_PS + LOCK_PS) / 1000000));
 
       // Traffic on the skewed lanes, bit-exact against the source
       for (int p = 0; p < PORTS_USED; p++)
@@ -948,8 +1067,9 @@ module tb_link;
         lock_before[p]    = int'(lock_count[p]);
         write_rx_pattern(p, 2'd0);
       end
-      wait_enabled(4'hF, 20, ok);
-      check(ok, "all ports enabled in traffic after training");
+      wait_enabled(4'hF, $time + SETTING_PS + ENABLE_PS, ok);
+      check(ok, $sformatf("all ports enabled in traffic within %0d ns of RX_PATTERN 0",
+                          (SETTING_PS + ENABLE_PS) / 1000));
       #(400 * SAMPLE_PS);
       for (int p = 0; p < PORTS_USED; p++) begin
         check(enabled[p] && stream_errors_of(p) == errors_before[p] && latency_errors_of(p) == latency_before[p],
@@ -960,6 +1080,9 @@ module tb_link;
       end
     end
 
+    if (training)
+      $display("largest stored-skew error %0d half steps, %0d of the %0d that the trained limit keeps in hand",
+               largest_error, SKEW_MARGIN - largest_error, SKEW_MARGIN);
     $display("%0d listed misses", missed);
     $display("%0d passed, %0d failed", passed, failed);
     $finish;

@@ -22,11 +22,12 @@ module tb_link_tx #(
 
   // Timing
   // Data sits on the reference grid. The forwarded clock follows each data
-  // edge by clock_phase_ps plus a slow sinusoidal wander. The bench sets
+  // edge by clock_phase_ps plus a slow sinusoidal wander, by default 100 ps
+  // peak to peak, the jitter limit of the receive tolerance. The bench sets
   // these before start.
   longint clock_phase_ps   = 0;
   longint arrival_ps       = 0;
-  real    wander_ps        = 60.0;
+  real    wander_ps        = 50.0;
   real    wander_period_ps = 30.0e6;
 
   function automatic logic [15:0] q_of(input logic [15:0] i_value);
@@ -40,6 +41,7 @@ module tb_link_tx #(
     data_q       = 1'b0;
     sample_index = -1;
     void'($value$plusargs("wander=%f", wander_ps));
+    void'($value$plusargs("wander_period=%f", wander_period_ps));
   end
 
   // Data-lane content and skew
