@@ -232,15 +232,16 @@ def line_sites(kind, path):
 # ============================================================================
 
 class Row:
-    def __init__(self, ident, kind, file, line, operator, check, status, original, mutated):
+    def __init__(self, ident, kind, file, line, operator, check, status, original, mutated, anchor=None):
         self.ident, self.kind, self.file, self.line = ident, kind, file, line
         self.operator, self.check, self.status = operator, check, status
-        self.original, self.mutated = original, mutated
+        self.original, self.mutated, self.anchor = original, mutated, anchor
 
     def text(self):
         head = (f"{self.ident:<6}{self.kind:<13}{self.file:<30}{self.line:>5}  {self.operator:<18}"
                 f"{self.check:<11} {self.status}")
-        return f"{head}\n  - {self.original}\n  + {self.mutated}\n"
+        anchor = f"  @ {self.anchor}\n" if self.anchor else ""
+        return f"{head}\n  - {self.original}\n  + {self.mutated}\n{anchor}"
 
     def where(self):
         return f"{self.file}:{self.line}"
@@ -253,7 +254,9 @@ TABLE_HEAD = """\
 #
 # Each row names the line and operator, the check that must catch the fault
 # and its status, followed by the line before (-) and after (+) the change,
-# indentation dropped. Rows are never rewritten or reordered by the script.
+# indentation dropped, and for a line whose text occurs more than once, the
+# line (@) after which its occurrence comes first. Rows are never rewritten
+# or reordered by the script.
 #
 """
 
@@ -279,8 +282,12 @@ def read_table(path):
             errors.append(f"{path}:{index}: not a row: {line}")
             continue
         index += 2
+        anchor = None
+        if index < len(lines) and lines[index].startswith("  @ "):
+            anchor = lines[index][4:]
+            index += 1
         ident, kind, file, number, operator, check, status = match.groups()
-        row = Row(ident, kind, file, int(number), operator, check, status, before[4:], after[4:])
+        row = Row(ident, kind, file, int(number), operator, check, status, before[4:], after[4:], anchor)
         if kind not in KINDS or operator not in OPERATORS[kind]:
             errors.append(f"{path}:{index - 2}: {ident}: unknown kind or operator")
         if status not in STATUSES:
@@ -374,6 +381,21 @@ def draw(args):
 # Add
 # ============================================================================
 
+def occurrences(lines, original, anchor=None):
+    """Indexes of the lines equal to original, or with an anchor, of the first
+    such line after each line equal to the anchor."""
+    matches = [index for index, line in enumerate(lines) if line.strip() == original]
+    if anchor is None:
+        return matches
+    found = set()
+    for start, line in enumerate(lines):
+        if line.strip() == anchor:
+            following = next((index for index in matches if index > start), None)
+            if following is not None:
+                found.add(following)
+    return sorted(found)
+
+
 def add(args):
     """Appends one row for a fault named by its line, operator and site."""
     path = Path(args.table)
@@ -389,6 +411,13 @@ def add(args):
         print(f"mutate: {args.operator} has no site on {args.file}:{args.line}")
         return 1
     number, line, sites = found
+    lines = (ROOT / args.file).read_text().split("\n")
+    if args.anchor is not None and number - 1 not in occurrences(lines, line.strip(), args.anchor):
+        print(f"mutate: {args.file}:{number} is not the first '{line.strip()}' after a line '{args.anchor}'")
+        return 1
+    if args.anchor is None and len(occurrences(lines, line.strip())) > 1:
+        print(f"mutate: '{line.strip()}' occurs more than once in {args.file}; name an --anchor")
+        return 1
     if args.site >= len(sites[args.operator]):
         print(f"mutate: {args.file}:{args.line} has {len(sites[args.operator])} sites of {args.operator}")
         return 1
@@ -401,11 +430,12 @@ def add(args):
     indent = len(line) - len(line.lstrip())
     mutated = (line[:start] + replacement + line[end:])[indent:].rstrip()
     row = Row(f"m{max(used, default=0) + 1:03d}", args.kind, args.file, number, args.operator,
-              args.check or DEFAULT_CHECK[args.kind], "active", line.strip(), mutated)
+              args.check or DEFAULT_CHECK[args.kind], "active", line.strip(), mutated, args.anchor)
 
     text = "" if path.read_text().endswith("\n") else "\n"
+    anchor = f" --anchor '{args.anchor}'" if args.anchor else ""
     text += (f"\n# add --kind {args.kind} --file {args.file} --line {number} --operator {args.operator}"
-             f" --site {args.site}: {row.ident}\n")
+             f" --site {args.site}{anchor}: {row.ident}\n")
     text += row.text() + f"  # named: {args.reason}\n"
     with path.open("a") as handle:
         handle.write(text)
@@ -548,7 +578,7 @@ class Runner:
         if not path.is_file():
             return None
         lines = path.read_text().split("\n")
-        matches = [index for index, line in enumerate(lines) if line.strip() == row.original]
+        matches = occurrences(lines, row.original, row.anchor)
         if not matches:
             return None
         index = min(matches, key=lambda index: (abs(index + 1 - row.line), index))
@@ -721,6 +751,7 @@ def main():
     adding.add_argument("--operator", required=True)
     adding.add_argument("--site", type=int, default=0, help="site of the operator on the line, from 0")
     adding.add_argument("--check", help="check named in the row (default by kind)")
+    adding.add_argument("--anchor", help="text of a line before it, for a line whose text occurs more than once")
     adding.add_argument("--reason", required=True, help="why this fault is named rather than drawn")
     adding.add_argument("--table", default=str(TABLE))
 
