@@ -1279,12 +1279,22 @@ Plusarg                      Effect
 
 Every data lane takes -1 and +1 bit time (-2.5 and +2.5 ns) in one of two
 cases, a and b, from the ramp and from a fixed word, and +2 bit times
-(+5.0 ns) in the plus2 cases. The skews of -1 and +2 bit times lie 0.1 ns
-beyond the trained limits of -2.4 and +4.9 ns of the functional
-specification, section 15.4, at the ends of the stored skew range (S of
-+200 and -400 half steps), which the table keeps four steps inside. The
-ends cases put every lane at -2.4 or +4.9 ns. The behavioural DELAYF steps
-by 25.0 ps, so half steps and skews at the pins convert exactly. With no wander on port 0, a forwarded clock 1,600
+(+5.0 ns) in the plus2 cases. The skews of -1 and +2 bit times lie at the
+ends of the stored skew range (S of +200 and -400 half steps), 0.15 ns
+beyond the trained limits of -2.35 and +4.85 ns of the functional
+specification, section 15.4, which keeps six steps inside the range for
+the error of a stored skew. The specification promises nothing for them. A
+lane there trains, and a later placement fails when its stored skew lies
+beyond the range and the frame lane's centre lies near the matching end of
+its own range. Their cases pass and are expected to, because the top-level
+source wanders its clock and data together and the behavioural DELAYF
+steps by exactly 25.0 ps, so each stored skew stays within the bench's 4
+half steps of its injected value, and no placement in these cases met such
+a centre. They show the offset search at -1 and +2 and placements at the
+ends of the range, not the trained limit. The ends cases put every lane at
+-2.4 or +4.9 ns, the limits while section 15.4 kept four steps, which are
+now 50 ps beyond the limits. The behavioural DELAYF steps by 25.0 ps, so
+half steps and skews at the pins convert exactly. With no wander on port 0, a forwarded clock 1,600
 ps after the data edge puts the frame transition at e = 64.0 (point 14,
 sampled 0 ps from the eye centre), and 1,595 ps at e = 63.5 (point 113), so
 a move of 5 ps carries the frame point across step 64.
@@ -1316,7 +1326,7 @@ a move of 5 ps carries the frame point across step 64.
      - lanes
      - run
    * - lanes_ends_ramp, lanes_ends_word
-     - every data lane at -2.4 or +4.9 ns, the trained limits
+     - every data lane at -2.4 or +4.9 ns, the former trained limits
      - specification section 15.4
      - lanes
      - run
@@ -1380,7 +1390,7 @@ a move of 5 ps carries the frame point across step 64.
        RX_PLACE_FAILURES counting; then RX_SKEW restored, TRAINED never
        read with PLACE_FAILED, and bit-exact
      - R14, specification section 15.7
-     - lanes
+     - ci
      - run
    * - lanes_place_count
      - lanes_place_failed on ports 0 and 2, with data_i at +500 and data_q
@@ -1671,10 +1681,18 @@ builds side by side (about 45 s), and fails unless the trained delays, bit
 slips, arrivals and sampling points of the two logs are identical.
 ``make check-agreement-tool``, in CI, shows that the comparison rejects two
 logs that trained the ports differently. ``make link-unit`` runs in CI and
-in the release (about 125 s with four jobs). It holds the link lint, the
-primitive model checks in Verilator and Icarus, the link unit bench at ten
-clock phases, two of them with the data-lane training, and the planted
-faults of the lint and the bench.
+in the release. It holds the link lint, the primitive model checks in
+Verilator and Icarus, the link unit bench at ten clock phases, each with
+the data-lane training, and the planted faults of the lint and the bench.
+``LINK_PHASES`` names the phases and ``LINK_TRAINING_PHASES`` those of them
+that also train, both all ten by default, and CI keeps the defaults. From
+an empty build folder with three jobs the target took 3 min 50 s on a
+machine shared with other work (load average 13 on 15 cores), against
+about 125 s with four jobs when two phases trained. The eight added
+trainings and the slowed-scan self-test below add about 3 min of CPU time
+to a CI run of about 650 s on 15 cores, in a target that runs in the
+background, so CI keeps every phase. A phase left out of
+``LINK_TRAINING_PHASES`` saves about 8 s of simulation.
 
 The link unit bench also times every step of each port's frame-lane
 training scan at the frame lane's DELAYF. A step must last 52 word cycles
@@ -1686,15 +1704,49 @@ check the bench makes 930 checks over its ten phases, all passed. On the
 first version of the registered pattern match, whose steps were 53 word
 cycles, the check failed on all four ports at all ten phases (``890 passed,
 40 failed``). That version still trained every port, but took 110 to 200 us
-to the first lock against 51 to 63 us, and the bench allows 800 us, so it
-had passed the bench before. Planted fault m017 keeps the fault with the
-bench as its check.
+to the first lock against 51 to 63 us, and the bench then allowed 800 us,
+so it had passed the bench before. Planted fault m017 keeps the fault with
+the bench as its check.
 
-The link unit bench trains the data lanes of every port at two of its ten
-phases, 500 and 1,750 ps on port 0 (``LINK_TRAINING_PHASES``), because a
-training run lasts 520 to 560 us of simulated time against 330 us. Those two
-runs start first, so that the other eight fill the remaining jobs. The
-bench's source sends the ramp or a fixed word on the data lanes, each lane
+Every wait of the bench for a lock, an enable or a training ends at the
+limit listed below, from the functional specification, sections 15.1 to
+15.6. A port counts from the later of the end of the fault and the end of
+its own receive reset, which the bench probes in ``rx_port``, so the PLL
+lock of ports 2 and 3, a device figure, does not count against its 79 us.
+The wait ends when a port has passed its limit, and every check names its
+limit.
+
+=====================================  ============  ==================================================
+Wait                                   Limit         Derivation
+=====================================  ============  ==================================================
+lock after power-up, a frame loss, a   79 us         section 15.1, from the end of the port's reset or
+clock loss or a receive reset                        of the fault
+enable after that lock                 800 ns        16 good entries (section 15.3) over 15 samples,
+                                                     up to 3 samples for the first entry to be
+                                                     written, cross the ring and meet cycle R, and 1
+                                                     for the tick that releases the 16th, 19 samples,
+                                                     and one more for the word cycles of the gearing
+                                                     and the ring
+receive reset of port 0 after its      8.3 us        256 checks of four datapath cycles (8.192 us,
+clock returns                                        section 15.2) and the reset synchronizer
+enable after a calibrated release      800 ns        the new cycle fails one check, then as above
+cycle
+enable after a datapath reset          824 ns        three cycles of its synchronizer, then as above
+TRAINED after the RX_SKEW write        309.1 us      a frame training (79 us), the data-lane training
+                                                     (230 us, section 15.6) and the setting (100 ns,
+                                                     section 15.5)
+locked with TRAINED after the last     79.1 us       a training from stored skews is a frame training
+result load
+enable after RX_PATTERN 0              900 ns        the setting (100 ns), then as after a lock
+=====================================  ============  ==================================================
+
+Section 15.1 of the functional specification gives the enable as 16
+samples (0.64 us) after the lock, which counts the good entries alone. In
+every run the ports were enabled 726 to 759 ns after their lock.
+
+The link unit bench trains the data lanes of every port at each of its ten
+phases after the checks above, which makes a run last about 520 us of
+simulated time against 330 us without them. The bench's source sends the ramp or a fixed word on the data lanes, each lane
 skewed after the frame lane by whole bits and a fraction, and the bench
 drives each port's RX_PATTERN, RX_PATTERN_WORD and RX_SKEW inputs and their
 three toggles as the host registers do. The host's load of RX_SKEW with
@@ -1720,15 +1772,13 @@ Step                               Check
 =================================  ===================================================================
 RX_PATTERN_WORD 0x5678AAAA, then   input muted; for 20 us the port keeps its lock count, TRAINING and
 RX_PATTERN 1, RX_SKEW not valid    TRAINED stay clear and no result is sent
-RX_SKEW 0, then RX_PATTERN 2       TRAINED within 309.1 us of the RX_SKEW write (its frame training of
-1 us later, ramp on skewed lanes   79 us, the data-lane training of 230 us and the 100 ns handover);
-                                   one result loaded with VALID; TRAINING and PLACE_FAILED clear; each
-                                   lane's stored skew within 8 half steps (four delay steps) of the
-                                   injected skew
+RX_SKEW 0, then RX_PATTERN 2       TRAINED within 309.1 us of the RX_SKEW write; one result loaded
+1 us later, ramp on skewed lanes   with VALID; TRAINING and PLACE_FAILED clear; each lane's stored
+                                   skew within 12 half steps (six delay steps) of the injected skew
 12 us after TRAINED                the port keeps its lock and TRAINED through the load of its own
                                    result
-after the load                     every port locked with TRAINED, within 309.1 us
-source back to traffic, then       every port enabled within 20 us; over 400 samples no stream or
+after the load                     every port locked with TRAINED, within 79.1 us of the last load
+source back to traffic, then       every port enabled within 900 ns; over 400 samples no stream or
 RX_PATTERN 0                       latency error, so every sample matches the source's index and its
                                    data_q value bit for bit; lock count unchanged and TRAINED set
 =================================  ===================================================================
@@ -1759,10 +1809,36 @@ release run in a clean clone of ``3c9e7e4``; the own-result check, a listed miss
 again (its 8 failures on the earlier RTL are its seen failure). The bench
 keeps its wait for every port locked with TRAINED before the traffic check.
 
+With the limits above and the lane training at every phase, ``make
+link-unit`` passed in the working tree of commit ``1db3534`` with ``1470
+passed, 0 failed, 0 listed misses`` (147 checks a phase). The ports locked
+10.6 to 61.1 us after the end of their reset at power-up, 13.4 to 61.2 us
+after it after a clock loss, 10.2 to 55.6 us after it after a receive
+reset, and 9.6 to 56.0 us after the end of a frame loss. Port 0's receive
+reset ended 8.21 to 8.24 us after its clock returned, and port 2's 8.38 to
+8.41 us after, its PLL lock included. The ports set TRAINED 46.7 to 209.9
+us after the RX_PATTERN write.
+
+The two corrections of ``rx_train`` in ``3c9e7e4`` each have a planted
+fault. Fault m024, which sets PLACE_FAILED at every placement from stored
+skews, is caught by lanes_place_failed, the only case that checks that
+such a placement clears it. That case now runs in the ci set. It took
+28 s in ``make top-ci TOP_RUN_JOBS=3``, which gave ``27 passed, 0 failed``
+in 5 min 37 s on a shared machine. Fault m025, which ends the wait after a
+port's own result in its first cycle, is caught by the own-result check of
+the link unit bench on every port (``tests/mutants/README.rst``, section
+6).
+
 Each new check was seen to fail once on a bad input on commit f2130c4.
 The planted fault that expects the skews with the wrong sign runs in
 ``make link-selftest`` at 600 ps, and the others were run once by hand at
-500 ps. Each planted fault of the bench must now fail on its own check,
+500 ps. The lock limits were added on commit ``1db3534``, and
+``make link-selftest`` runs a copy of ``rx_train`` whose scan waits 48
+word cycles instead of 16 before each capture (84 word cycles a step) at
+600 ps, where port 3 had not locked 79 us after its power-up reset or after
+its receive reset. The 53-cycle step of m017, run by hand at 0, 1,250 and
+2,250 ps, failed the lock limit on one to three ports at power-up and
+after a clock loss. Each planted fault of the bench must now fail on its own check,
 so a crash or a time-out of a faulted run fails the self-test. They are
 listed below.
 
@@ -1777,18 +1853,43 @@ Plusarg                     Check that failed                                Res
 ``+late_bit=1``             traffic intact (data_i one bit late), every      127 passed, 4 failed
                             port
 ``+refused_in_traffic``     muted in pattern mode, every port                127 passed, 4 failed
+slowed scan (84 word        lock within 79 us and enable within 800 ns,      94 passed, 11 failed
+cycles a step) in a copy    port 3 at power-up and after its receive reset
+``+wander=100``             stored skew within 12 half steps, 11 lanes of    1,459 passed, 11
+                            the ten phases                                   failed
 ==========================  ===============================================  ====================
 
-The margin of 8 half steps is not assured by the bench's source. Its
-clock wanders by up to 120 ps peak to peak against the data over 30 us,
-and the frame scan and the two data-lane scans that follow it take up to
-200 us, so the frame and data transitions can be measured at wander
-offsets up to 4.8 delay steps apart. In the ``+refused_word`` run, where the ramp training follows
-an earlier training, port 3 stored data_q at +139 against +152, and a run
-at 1,750 ps with a wander of 50 ps (100 ps peak to peak, the jitter limit
-of the functional specification, section 15.4) stored port 1's data_i at
-+185 against +176. Both are off by more than the four delay steps that the
-trained skew limit keeps for the error of the measured transitions.
+A stored skew is the difference between two transitions measured in scans
+up to 200 us apart, so a slow wander of the clock against the data enters
+it whole, while faster jitter widens the uncertain region about its
+middle. The bench's source moves its clock against the data by a sinusoid
+of 100 ps peak to peak over 30 us (``+wander=50``, its default), the jitter
+limit of the functional specification, section 15.4. That can move the two
+transitions by four delay steps against each other (8 half steps), and
+locating each transition to within a step adds up to 4 half steps more,
+so the stored-skew check allows 12 half steps. Section 15.4 of the
+functional specification keeps the same six steps at each end of the
+placement range, so its trained limit is now -2.35 ns to +4.85 ns. It kept
+four steps (-2.4 ns to +4.9 ns) before, which the runs below exceed at the
+jitter limit. Each row below covers the 80 lanes of the ten phases.
+
+=======================  ==========  ============  ===========  ============  ==========================
+Wander, peak to peak     Period      Largest       Lanes above  Lanes above   Run
+                                     error         8            12
+=======================  ==========  ============  ===========  ============  ==========================
+0                                    3             0            0             bench of ``34f584f``
+100 ps                   30 us       10            3            0             ``make link-unit``
+100 ps                   60 us       9             4            0             ``+wander_period=60.0e6``
+120 ps                   30 us       10            4            0             ``+wander=60``
+200 ps                   30 us       15            26           11            ``+wander=100``
+=======================  ==========  ============  ===========  ============  ==========================
+
+The errors are in half steps. At the jitter limit the largest error was 10
+half steps, so 2 half steps (one delay step) of the 12 remain between the
+measured skew and the trained limit. The 200 ps run is beyond the jitter
+limit and is the bad input on which the check was seen to fail. Apart from
+the bench of ``34f584f`` for the run without wander, which differs only in
+its waits, every run used the bench of ``1db3534``.
 
 ``tests/top/run_top.py`` reads the cases from ``tests/top/top_cases.txt``,
 writes one log per case into ``build/tb/logs/``, prints the latency and
