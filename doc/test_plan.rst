@@ -1685,7 +1685,9 @@ in the release. It holds the link lint, the primitive model checks in
 Verilator and Icarus, the link unit bench at ten clock phases, each with
 the data-lane training, and the planted faults of the lint and the bench.
 ``LINK_PHASES`` names the phases and ``LINK_TRAINING_PHASES`` those of them
-that also train, both all ten by default, and CI keeps the defaults. From
+that also train, both all ten by default, and CI keeps the defaults. The
+release runs ``make link-unit-full``, which sets both to all ten whatever
+the environment gives. From
 an empty build folder with three jobs the target took 3 min 50 s on a
 machine shared with other work (load average 13 on 15 cores), against
 about 125 s with four jobs when two phases trained. The eight added

@@ -4,9 +4,15 @@
 
 LINK_BUILD := $(BUILD)/link
 
-.PHONY: link-unit link-lint link-prims link-sim link-selftest link-place link-ooc
+.PHONY: link-unit link-unit-full link-lint link-prims link-sim link-selftest link-place link-ooc
 
 link-unit: link-lint link-prims link-sim link-selftest
+
+# Every phase with the lane training, whatever subset the environment names
+LINK_ALL_PHASES := 0 250 500 750 1000 1250 1500 1750 2000 2250
+
+link-unit-full:
+	$(MAKE) --no-print-directory link-unit LINK_PHASES="$(LINK_ALL_PHASES)" LINK_TRAINING_PHASES="$(LINK_ALL_PHASES)"
 
 link-lint:
 	bash tests/unit/link/lint.sh
