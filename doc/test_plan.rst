@@ -1687,13 +1687,12 @@ the data-lane training, and the planted faults of the lint and the bench.
 ``LINK_PHASES`` names the phases and ``LINK_TRAINING_PHASES`` those of them
 that also train, both all ten by default, and CI keeps the defaults. The
 release runs ``make link-unit-full``, which sets both to all ten whatever
-the environment gives. From
-an empty build folder with three jobs the target took 3 min 50 s on a
-machine shared with other work (load average 13 on 15 cores), against
-about 125 s with four jobs when two phases trained. The eight added
-trainings and the slowed-scan self-test below add about 3 min of CPU time
-to a CI run of about 650 s on 15 cores, in a target that runs in the
-background, so CI keeps every phase. A phase left out of
+the environment gives. From an empty build folder with three jobs the
+target took 3 min 50 s on a machine shared with other work (load average 13
+on 15 cores), against about 125 s with four jobs when two phases trained.
+The eight added trainings and the slowed-scan self-test below add about 3
+min of CPU time to a CI run of about 650 s on 15 cores, in a target that
+runs in the background, so CI keeps every phase. A phase left out of
 ``LINK_TRAINING_PHASES`` saves about 8 s of simulation.
 
 The link unit bench also times every step of each port's frame-lane
@@ -1748,14 +1747,14 @@ every run the ports were enabled 726 to 759 ns after their lock.
 
 The link unit bench trains the data lanes of every port at each of its ten
 phases after the checks above, which makes a run last about 520 us of
-simulated time against 330 us without them. The bench's source sends the ramp or a fixed word on the data lanes, each lane
-skewed after the frame lane by whole bits and a fraction, and the bench
-drives each port's RX_PATTERN, RX_PATTERN_WORD and RX_SKEW inputs and their
-three toggles as the host registers do. The host's load of RX_SKEW with
-VALID follows every change of the port's result toggle within 200 ns. The
-skews of each port are one row of the table below, rotated by the phase
-(row (i + phase / 250) mod 4 for port i). A skew of k ps is stored as
--2k / 25 half steps.
+simulated time against 330 us without them. The bench's source sends the
+ramp or a fixed word on the data lanes, each lane skewed after the frame
+lane by whole bits and a fraction, and the bench drives each port's
+RX_PATTERN, RX_PATTERN_WORD and RX_SKEW inputs and their three toggles as
+the host registers do. The host's load of RX_SKEW with VALID follows every
+change of the port's result toggle within 200 ns. The skews of each port
+are one row of the table below, rotated by the phase (row (i + phase / 250)
+mod 4 for port i). A skew of k ps is stored as -2k / 25 half steps.
 
 =====  ============  ============  ===================
 Row    data_i (ps)   data_q (ps)   stored (half steps)
@@ -1813,7 +1812,9 @@ keeps its wait for every port locked with TRAINED before the traffic check.
 
 With the limits above and the lane training at every phase, ``make
 link-unit`` passed in the working tree of commit ``1db3534`` with ``1470
-passed, 0 failed, 0 listed misses`` (147 checks a phase). The ports locked
+passed, 0 failed, 0 listed misses`` (147 checks a phase), and again with
+the same figures from an empty build folder in 4 min 3 s after the planted
+faults and ``link-unit-full`` were added. The ports locked
 10.6 to 61.1 us after the end of their reset at power-up, 13.4 to 61.2 us
 after it after a clock loss, 10.2 to 55.6 us after it after a receive
 reset, and 9.6 to 56.0 us after the end of a frame loss. Port 0's receive
@@ -1834,15 +1835,15 @@ the link unit bench on every port (``tests/mutants/README.rst``, section
 Each new check was seen to fail once on a bad input on commit f2130c4.
 The planted fault that expects the skews with the wrong sign runs in
 ``make link-selftest`` at 600 ps, and the others were run once by hand at
-500 ps. The lock limits were added on commit ``1db3534``, and
-``make link-selftest`` runs a copy of ``rx_train`` whose scan waits 48
-word cycles instead of 16 before each capture (84 word cycles a step) at
-600 ps, where port 3 had not locked 79 us after its power-up reset or after
-its receive reset. The 53-cycle step of m017, run by hand at 0, 1,250 and
-2,250 ps, failed the lock limit on one to three ports at power-up and
-after a clock loss. Each planted fault of the bench must now fail on its own check,
-so a crash or a time-out of a faulted run fails the self-test. They are
-listed below.
+500 ps. The lock limits were added on commit ``1db3534``, and ``make link-
+selftest`` runs a copy of ``rx_train`` whose scan waits 48 word cycles
+instead of 16 before each capture (84 word cycles a step) at 600 ps, where
+port 3 had not locked 79 us after its power-up reset or after its receive
+reset. The 53-cycle step of m017, run by hand at 0, 1,250 and 2,250 ps,
+failed the lock limit on one to three ports at power-up and after a clock
+loss. Each planted fault of the bench must now fail on its own check, so a
+crash or a time-out of a faulted run fails the self-test. They are listed
+below.
 
 ==========================  ===============================================  ====================
 Plusarg                     Check that failed                                Result
