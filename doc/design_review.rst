@@ -497,7 +497,9 @@ findings are below.
        change); ``lanes_ramp_a``, ``lanes_ramp_b``, ``lanes_word_a``,
        ``lanes_word_b``, ``lanes_ramp_plus2`` and ``lanes_word_plus2``
        (each data lane at -1, +1 and +2 bit times, trained from the ramp and
-       from a trainable word, bit-exact after training)
+       from a trainable word, bit-exact after training; -1 and +2 bit times
+       lie 0.15 ns beyond the trained limit of the functional
+       specification, section 15.4)
    * - R18
      - The bring-up waits 4 us before reading an anchor fault bit and
        watches TX_SLIPS for one second. The simulated top level runs about

@@ -1292,8 +1292,7 @@ steps by exactly 25.0 ps, so each stored skew stays within the bench's 4
 half steps of its injected value, and no placement in these cases met such
 a centre. They show the offset search at -1 and +2 and placements at the
 ends of the range, not the trained limit. The ends cases put every lane at
--2.4 or +4.9 ns, the limits while section 15.4 kept four steps, which are
-now 50 ps beyond the limits. The behavioural DELAYF steps by 25.0 ps, so
+-2.35 or +4.85 ns, the trained limits of section 15.4. The behavioural DELAYF steps by 25.0 ps, so
 half steps and skews at the pins convert exactly. With no wander on port 0, a forwarded clock 1,600
 ps after the data edge puts the frame transition at e = 64.0 (point 14,
 sampled 0 ps from the eye centre), and 1,595 ps at e = 63.5 (point 113), so
@@ -1326,7 +1325,7 @@ a move of 5 ps carries the frame point across step 64.
      - lanes
      - run
    * - lanes_ends_ramp, lanes_ends_word
-     - every data lane at -2.4 or +4.9 ns, the former trained limits
+     - every data lane at -2.35 or +4.85 ns, the trained limits
      - specification section 15.4
      - lanes
      - run
@@ -1351,8 +1350,8 @@ a move of 5 ps carries the frame point across step 64.
      - lanes
      - run
    * - lanes_frame_move_down, lanes_frame_move_up, lanes_frame_move_short
-     - port 0 trained at e = 64.0 (or 63.5) with data_i and data_q at -2.4
-       and +4.9 ns, the clock moved by 5 ps and 200 samples of framing
+     - port 0 trained at e = 64.0 (or 63.5) with data_i and data_q at
+       -2.35 and +4.85 ns, the clock moved by 5 ps and 200 samples of framing
        loss; the relock must move the frame point by at least 90 steps and
        every output must stay bit-exact with no host action
      - R14, specification section 15.7
