@@ -53,6 +53,44 @@ BRINGUP = [
      "+skew_i0=800 +skew_q0=2300 +skew_i1=-1600 +skew_q1=600 +skew_i2=1900 +skew_q2=-1000 +skew_i3=0 +skew_q3=2600"),
 ]
 
+# Untrained bring-up cases: the insertion delays and arrivals of the trained
+# cases, with lane skews inside the tolerance without pattern training
+# (functional specification section 15.4, -100 to +800 ps), both ends on
+# every case
+UNTRAINED_SKEWS = {
+    "bringup_0000": "+skew_i0=-100 +skew_q0=800 +skew_i1=350 +skew_q1=0 +skew_i2=600 +skew_q2=-50 "
+                    "+skew_i3=200 +skew_q3=700",
+    "bringup_2100": "+skew_i0=800 +skew_q0=-100 +skew_i1=100 +skew_q1=500 +skew_i2=-100 +skew_q2=800 "
+                    "+skew_i3=450 +skew_q3=250",
+    "bringup_4000": "+skew_i0=0 +skew_q0=400 +skew_i1=800 +skew_q1=-100 +skew_i2=300 +skew_q2=650 "
+                    "+skew_i3=-100 +skew_q3=800",
+}
+
+# Trained skew against the stimulus, in half delay steps of 12.5 ps. A scan
+# step is unclean while a transition lies in the capture window of the
+# input register models (50 ps either side of the clock edge, 4 steps). The
+# frame lane's region is seen whole, so its middle lies within half a step
+# (1 half step) of the transition. The ramp's clean test can pass a step
+# inside the window, which restarts or ends the data lane's region, so its
+# middle lies from half a step before the window's first step to its last
+# step, -5 to +4 half steps. The centre rule's 100 half steps cancel against
+# the bit offset. Jitter of J ps peak to peak widens the window by J / 2 on
+# each side (J / 25 half steps on the data lane) and can shift the frame
+# lane's middle by J / 4 (J / 50 half steps).
+HALF_STEP_PS = 12.5
+BIT_HALF_STEPS = 200
+
+
+def skew_figure(jitter_ps):
+    """Open interval of the trained skew error, in half steps"""
+    spread = 3 * jitter_ps / 50
+    return -6 - spread, 5 + spread
+
+
+# Harness word check after a trained bring-up (interface example words)
+CHECK_WORD = 0x5678_1234
+CHECK_WINDOW = 20e-6
+
 # Transmit anchor best at -1 step and datapath anchor best at 0 steps
 # (anchor calibration results of the top-level test plan), so that a search
 # that sees no fault at all steps to the middle of the period, where the
@@ -383,10 +421,6 @@ def case_registers(binary, work, host_time=False):
     return problems, "read ID, status, fields written and read back, 100 us wait is 10 updates"
 
 
-def lane_errors(device):
-    return [device.read(f"RX_LANE_ERRORS[{k}]") for k in range(8)]
-
-
 class WaitAudit:
     """Device time that each wait of a procedure covers, up to the reply of
     the next command, against the time it asked for"""
@@ -500,11 +534,120 @@ def case_pattern(binary, work, inject=None, planted_extra=0):
     return problems, found.group(0)
 
 
-def case_bringup(binary, work, plusargs, host_time=False, training=True, transmitter=None):
+# ============================================================================
+# Trained skews and the harness's word check
+# ============================================================================
+
+def stimulus(plusargs):
+    """Lane skews (ps) and jitter (ps peak to peak) of every port's link source"""
+    values = {}
+    for argument in plusargs:
+        found = re.fullmatch(r"\+(skew_[iq]|jitter)(\d)=(-?\d+)", argument)
+        if found:
+            values[(found.group(1), int(found.group(2)))] = int(found.group(3))
+    skews = {(port, lane): values.get((f"skew_{lane[-1]}", port), 0)
+             for port in range(4) for lane in ("data_i", "data_q")}
+    return skews, {port: values.get(("jitter", port), 0) for port in range(4)}
+
+
+def signed14(value):
+    return value - (1 << 14) if value & 1 << 13 else value
+
+
+def skew_problems(words, plusargs):
+    """RX_SKEW as read back by the bring-up against -skew / 12.5 ps of the stimulus"""
+    skews, jitter = stimulus(plusargs)
+    problems, errors = [], []
+    for port, word in enumerate(words):
+        for lane, shift in (("data_i", 0), ("data_q", 16)):
+            measured = signed14(word >> shift & 0x3FFF)
+            wanted = -skews[(port, lane)] / HALF_STEP_PS
+            low, high = skew_figure(jitter[port])
+            errors.append(measured - wanted)
+            if not low < measured - wanted < high:
+                problems.append(f"port {port} {lane} trained skew {measured} half steps, {wanted:g} from "
+                                f"{skews[(port, lane)]} ps at the pins, {measured - wanted:+g} outside "
+                                f"{low:+g} to {high:+g}")
+    return problems, " ".join(f"{e:+g}" for e in errors)
+
+
+def word_check(device, transport, word=CHECK_WORD, window=CHECK_WINDOW):
+    """Every port on a fixed word with its trained skews, through the side
+    channel and the registers alone. Unlike PRBS-15, a fixed word shows a
+    lane placed a whole bit off."""
+    problems = []
+    fields = regmap.BY_NAME["RX_PATTERN"].fields
+    for port in range(4):
+        transport.set_pattern(port, "fixed", word)
+    for port in range(4):
+        device.write(f"RX_PATTERN_WORD[{port}]", word)
+        device.write(f"RX_PATTERN[{port}]", regmap.PATTERNS["fixed"])
+    device.wait(window)
+    errors = device.read_addresses([regmap.BY_NAME["RX_LANE_ERRORS"].address + k for k in range(8)])
+    for port in range(4):
+        value = device.read(f"RX_PATTERN[{port}]")
+        for name in ("TRAINING", "REFUSED", "PLACE_FAILED"):
+            if fields[name].extract(value):
+                problems.append(f"word check: port {port} RX_PATTERN 0x{value:08x} with {name}")
+        if not device.read(f"RX_STATE[{port}].LOCKED"):
+            problems.append(f"word check: port {port} not locked")
+        for lane, count in zip(("data_i", "data_q"), errors[2 * port:2 * port + 2]):
+            if count:
+                problems.append(f"word check: port {port} {lane} {count} bit errors over {window * 1e6:g} us")
+    for port in range(4):
+        transport.set_pattern(port, "traffic")
+    for port in range(4):
+        device.write(f"RX_PATTERN[{port}]", regmap.PATTERNS["traffic"])
+    return problems + ready(device, "the word check")
+
+
+def ready(device, what, limit=400e-6):
+    waited = 0.0
+    while True:
+        status = device.read("STATUS")
+        if regmap.STATUS_FIELDS["LOCKED"].extract(status) == 0xF and \
+                regmap.STATUS_FIELDS["ENABLED"].extract(status) == 0xF:
+            return []
+        if waited >= limit:
+            return [f"STATUS 0x{status:08x}, not every port locked and enabled {limit * 1e6:g} us after {what}"]
+        device.wait(5e-6)
+        waited += 5e-6
+
+
+def bit_off(device, port, lane):
+    """Planted fault: one lane's stored skew a bit later than trained, so
+    that the port places that lane one bit off at its next training"""
+    word = device.read(f"RX_SKEW[{port}]")
+    shift = 0 if lane == "data_i" else 16
+    moved = (signed14(word >> shift & 0x3FFF) - BIT_HALF_STEPS) & 0x3FFF
+    device.write(f"RX_SKEW[{port}]", word & ~(0x3FFF << shift) | moved << shift)
+    device.note(f"planted: RX_SKEW[{port}] {lane} moved by a bit")
+    return ready(device, "the planted RX_SKEW write")
+
+
+def injected_lane_errors(device, transport, port, lane, count, lead=5e-6):
+    """Planted fault: bit errors from the link source inside the bring-up's
+    lane error window, after the checkers have locked"""
+    real_observe = device.observe
+
+    def observe(seconds, what):
+        if what == "lane error check":
+            transport.wait(lead)
+            transport.inject_errors(port, lane, count, procedures.INJECT_SPACING)
+        return real_observe(seconds, what)
+
+    device.observe = observe
+
+
+def case_bringup(binary, work, plusargs, host_time=False, training=True, transmitter=None, inject=None,
+                 plant_bit_off=None, trained=None):
     """Full bring-up, then the independent checks and a profile compared
     with the model at equal latency. With host_time every wait of the package
     is a sleep of the host, the planted fault of a transport that does not
-    wait in device time."""
+    wait in device time. inject (port, lane, count) sends bit errors in the
+    bring-up's lane error window, plant_bit_off (port, lane) moves one stored
+    skew by a bit before the word check, and trained, a future, receives the
+    RX_SKEW words that the bring-up read."""
     work.mkdir(parents=True, exist_ok=True)
     log = work / "sim.log"
     profile, _ = build(work, "host_rician_k1")
@@ -513,8 +656,10 @@ def case_bringup(binary, work, plusargs, host_time=False, training=True, transmi
     real_wait, real_receive = transport.wait, transport.receive
     if host_time:
         transport.wait = time.sleep
+    if inject:
+        injected_lane_errors(device, transport, *inject)
     audit = WaitAudit(transport)
-    problems, constants, readings = [], None, None
+    problems, constants, readings, offsets = [], None, None, None
     try:
         try:
             constants = procedures.bringup(device, board="testbench", image="1.2", training=training,
@@ -522,11 +667,17 @@ def case_bringup(binary, work, plusargs, host_time=False, training=True, transmi
         finally:
             problems += audit.problems()
             transport.wait, transport.receive = real_wait, real_receive
+            if trained is not None:
+                trained.set_result(constants.skew if constants else None)
         (work / "constants.txt").write_text(constants.text())
-        errors = lane_errors(device)
+        if constants.skew is not None:
+            found, offsets = skew_problems(constants.skew, plusargs)
+            problems += found
         problems += settled(device, stored_constants(constants.text()))
-        after = lane_errors(device)
-        problems += [f"RX_LANE_ERRORS[{k}] {errors[k]} then {after[k]}" for k in range(8) if errors[k] or after[k]]
+        if plant_bit_off:
+            problems += bit_off(device, *plant_bit_off)
+        if training:
+            problems += word_check(device, transport)
 
         # Equal latency by the specification's rule on readings taken afresh
         readings = relock_readings(device)
@@ -547,8 +698,18 @@ def case_bringup(binary, work, plusargs, host_time=False, training=True, transmi
         problems.append(f"{type(error).__name__}: {error}")
         transport.close()
     offset = constants.phase_offset if constants else 0
+    skews = "" if offsets is None else f", trained skews off by {offsets} half steps"
     return problems, (f"PLL A {procedures.signed16(offset & 0xFFFF)}, PLL B {procedures.signed16(offset >> 16)} "
-                      f"steps, releases {constants.release if constants else None}, readings {readings}")
+                      f"steps, releases {constants.release if constants else None}, readings {readings}{skews}")
+
+
+def case_skew_figure(trained, plusargs):
+    """A trained case's RX_SKEW words judged against a changed stimulus"""
+    words = trained.result()
+    if words is None:
+        return ["the trained case read no RX_SKEW"], ""
+    problems, errors = skew_problems(words, plusargs)
+    return problems, f"trained skews off the changed stimulus by {errors} half steps"
 
 
 # ============================================================================
@@ -628,22 +789,41 @@ def cases(binary, work, selected):
         ("planted", "planted_restore_late", "fail:input 2: latency",
          lambda: case_restore(binary, work / "planted_restore_late", wanted=arrival_set, late_port=2)),
     ]
-    for name, insertion, arrivals, skews in BRINGUP:
+    trained = {name: concurrent.futures.Future() for name, _, _, _ in BRINGUP}
+
+    def trained_case(name, plusargs):
+        try:
+            return case_bringup(binary, work / name, plusargs, trained=trained[name])
+        finally:
+            if not trained[name].done():
+                trained[name].set_result(None)
+
+    def bringup_plusargs(insertion, arrivals, skews):
         plusargs = KEEPOUT + [f"+tx_insertion_ps={insertion}", f"+dp_insertion_ps={insertion}"]
-        plusargs += [f"+arrival{i}={a}" for i, a in enumerate(arrivals)] + skews.split()
-        table.append(("bringup", name, "pass",
-                      lambda p=plusargs, n=name: case_bringup(binary, work / n, p)))
+        return plusargs + [f"+arrival{i}={a}" for i, a in enumerate(arrivals)] + skews.split()
+
+    for name, insertion, arrivals, skews in BRINGUP:
+        plusargs = bringup_plusargs(insertion, arrivals, skews)
+        table.append(("bringup", name, "pass", lambda p=plusargs, n=name: trained_case(n, p)))
         # Without the lane training the skewed lanes are read a bit off, so
         # the outputs must differ from the model (interface section 8.5)
         table.append(("bringup", name + "_untrained", "fail:0 offsets match",
                       lambda p=plusargs, n=name: case_bringup(binary, work / (n + "_untrained"), p, training=False)))
+        plusargs = bringup_plusargs(insertion, arrivals, UNTRAINED_SKEWS[name])
+        table.append(("bringup", name + "_untrained_within", "pass",
+                      lambda p=plusargs, n=name: case_bringup(binary, work / (n + "_untrained_within"), p,
+                                                             training=False)))
     name, insertion, arrivals, skews = BRINGUP[1]
-    plusargs = KEEPOUT + [f"+tx_insertion_ps={insertion}", f"+dp_insertion_ps={insertion}"]
-    plusargs += [f"+arrival{i}={a}" for i, a in enumerate(arrivals)] + skews.split()
+    plusargs = bringup_plusargs(insertion, arrivals, skews)
+    moved = [re.sub(r"^\+skew_q3=(-?\d+)$", lambda m: f"+skew_q3={int(m.group(1)) - 75}", a) for a in plusargs]
     table += [
         ("bringup", "planted_silent_transmitter", "fail:bringup: training: port 0 not trained within",
          lambda: case_bringup(binary, work / "planted_silent_transmitter", plusargs,
                               transmitter=SilentTransmitter())),
+        ("bringup", "planted_lane_errors", "fail:bringup: lane errors: port 1 data_q 24 lane errors",
+         lambda: case_bringup(binary, work / "planted_lane_errors", plusargs, inject=(1, "data_q", 24))),
+        ("bringup", "planted_bit_off", "fail:word check: port 2 data_i",
+         lambda: case_bringup(binary, work / "planted_bit_off", plusargs, plant_bit_off=(2, "data_i"))),
         ("bringup", "cli_pattern_prbs", "pass", lambda: case_pattern(binary, work / "cli_pattern_prbs")),
         ("bringup", "cli_pattern_injected", "pass",
          lambda: case_pattern(binary, work / "cli_pattern_injected", ("data_q", 24))),
@@ -653,10 +833,15 @@ def cases(binary, work, selected):
     table.append(("bringup", "planted_host_time", "fail:ANCHOR_FAULT",
                   lambda: case_bringup(binary, work / "planted_host_time", PLANTED_HOST_TIME, host_time=True,
                                        training=False)))
+    # Last, so that it waits on a finished case and holds no job slot long
+    table.append(("bringup", "planted_skew_figure", "fail:port 3 data_q trained skew",
+                  lambda: case_skew_figure(trained[name], moved)))
     chosen = [row for row in table if row[0] in selected or row[1] in selected]
     if any(row[1] in ("restore_arrival_35", "planted_restore_late") for row in chosen) and \
             not any(row[1] == "reference_arrival_35" for row in chosen):
         chosen.insert(0, table[0])
+    if any(row[1] == "planted_skew_figure" for row in chosen) and not any(row[1] == name for row in chosen):
+        chosen.insert(0, next(row for row in table if row[1] == name))
     return chosen
 
 
