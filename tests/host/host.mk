@@ -92,9 +92,11 @@ host-procedures: $(TOP_BINARY)
 	$(HOST_SIM) --work $(HOST_TEST_BUILD)/sim --set ci --set planted
 
 # Full bring-up at insertion delays of 0, 2.1 and 4 ns with staggered
-# arrivals and lane skews, the pattern error test with and without injected
-# errors, and the planted silent transmitter, miscounted injection and wait
-# in host time, outside CI
+# arrivals and lane skews, trained and untrained, the untrained bring-up
+# with lane skews within its tolerance, the pattern error test with and
+# without injected errors, and the planted silent transmitter, lane errors,
+# bit-off skew, moved stimulus, miscounted injection and wait in host time,
+# outside CI
 .PHONY: host-bringup
 
 host-bringup: $(TOP_BINARY)
