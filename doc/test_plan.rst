@@ -2048,20 +2048,88 @@ bringup_2100  2.1 ns     12, 12, 5, 5                 2600, -1300, 0, 1800, -700
 bringup_4000  4.0 ns     30, 37, 30, 37               800, 2300, -1600, 600, 1900, -1000, 0, 2600
 ============  =========  ===========================  ================================================
 
-After the bring-up the harness audits every wait of the procedure, checks
-as after the restore over 20 us, requires the eight RX_LANE_ERRORS counters
-to read zero before and after that window, relocks every port 16 times
-itself and requires the R and d of ``tools/release_rule.py`` on those
-readings to equal the constants, which is the equal-latency rule of the
-interface specification, section 8.3, and checks again. Last, the K = 1
-profile is loaded and switched and compared with the model over 2,000
-samples under ``+equal_latency``. Every output must be bit-exact and the
-four input latencies may differ by at most half a sample, which with the
-stagger of up to 7 ns holds only when all four inputs join the datapath at
-the same tick (section 3). Each case also
-runs without the lane training (``_untrained``). The planted case runs the
-untrained bring-up at insertion delays of 0.5 ns (transmit) and 1.0 ns
-(datapath) with the transport's wait replaced by a sleep of the host.
+After the bring-up the harness audits every wait of the procedure,
+compares every trained skew with the stimulus by the figure derived below,
+and checks as after the restore over 20 us. After a trained bring-up it
+then runs a word check of its own. Every link source sends the fixed word
+0x56781234 through the side channel, every port's RX_PATTERN_WORD and then
+RX_PATTERN are written with that word and 1, and after 20 us every port
+must be locked with TRAINING, REFUSED and PLACE_FAILED clear and all eight
+RX_LANE_ERRORS counters must read zero. The sources then return to
+traffic, RX_PATTERN is written with 0, and every port must be locked and
+enabled within 400 us. RX_SKEW is valid, so the fixed word starts no
+training. The PRBS-15 checker locks to the received sequence at any bit
+offset, so the bring-up's own error test cannot show a lane placed a whole
+bit off, and the fixed word can. Until this check was added the harness
+read the eight counters before and after its 20 us window, a check that
+could not fail, because the bring-up's last write of RX_PATTERN clears
+both counters of every port and a port in traffic counts nothing.
+
+The harness then relocks every port 16 times itself, requires the R and d
+of ``tools/release_rule.py`` on those readings to equal the constants,
+which is the equal-latency rule of the interface specification, section
+8.3, and checks again. Last, the K = 1 profile is loaded and switched and
+compared with the model over 2,000 samples under ``+equal_latency``. Every
+output must be bit-exact and the four input latencies may differ by at
+most half a sample, which with the stagger of up to 7 ns holds only when
+all four inputs join the datapath at the same tick (section 3).
+
+Each case also runs without the lane training (``_untrained``), with the
+same lane skews, which lie beyond the receive tolerance without pattern
+training, so its outputs must differ from the model (README known issue
+47). Each runs a third time untrained with every data lane within that
+tolerance, -100 to +800 ps after the frame lane with RX_TRIM zero
+(functional specification, section 15.4), and must pass as the trained
+case does, bit-exact at equal latency. These ``_untrained_within`` cases
+keep the insertion delay and arrivals of their trained case and put both
+ends of the tolerance on some lane, with the skews below.
+
+==============================  ================================================
+Case                            Lane skews (ps), I and Q of ports 0 to 3
+==============================  ================================================
+bringup_0000_untrained_within   -100, 800, 350, 0, 600, -50, 200, 700
+bringup_2100_untrained_within   800, -100, 100, 500, -100, 800, 450, 250
+bringup_4000_untrained_within   0, 400, 800, -100, 300, 650, -100, 800
+==============================  ================================================
+
+The planted host-time case runs the untrained bring-up at insertion delays
+of 0.5 ns (transmit) and 1.0 ns (datapath) with the transport's wait
+replaced by a sleep of the host.
+
+A trained skew S is read from RX_SKEW in half delay steps and compared
+with ``S_pins = -s / 12.5 ps`` for a data lane s ps after the frame lane at
+the pins. A lane fails when ``S - S_pins`` lies outside the open interval
+from -6 to +5 half steps. The figure follows from the training's rules of
+the functional specification, sections 15.1 and 15.6, on the behavioural
+models. The input register models take a random bit when their input
+moves within 50 ps before or after the clock edge, so a scan step is
+unclean while a transition lies in that 100 ps window. A frame-lane step
+inside the window passes as clean only if all 16 of its random transitions
+agree, about once in 32,768, so the frame region is the whole window and
+its middle lies within half a step of the transition. The ramp's clean
+test reads few bits of each block, and a step inside the window can pass
+it with the reference rotation, which restarts the region, or with the
+next rotation, which ends it. The data lane's middle can then lie anywhere
+from half a step before the window's first step to its last step. The
+terms are listed in the table below.
+
+=====================================  ==========================  ==============================================
+Term                                   Half steps of 12.5 ps       Source
+=====================================  ==========================  ==============================================
+Delay step                             2 (25 ps)                   behavioural DELAYF
+Capture window                         8 (4 steps)                 behavioural IDDRX2F and IDDRX1F, 50 ps each side
+Frame lane, middle less transition     above -1, below +1          the whole window seen, held in half steps
+Data lane, middle less transition      -5 to +4                    half a step before the window to its last step
+Centre rule                            0                           the 100 half steps of each lane taken up by o
+Stimulus jitter J (ps peak to peak)    0 in every case             J / 25 on each end for the data lane and
+                                                                   J / 50 for the frame lane
+S - S_pins                             above -6, below +5          data lane less frame lane
+=====================================  ==========================  ==============================================
+
+The cases' skews are multiples of 12.5 ps, so ``S - S_pins`` may take the
+whole values from -5 to +4. The testbench's own tolerance of 4 half steps
+(section 4.9) is tighter on the early side than these rules allow. The
+harness takes J from each port's ``+jitterP`` plusarg.
 
 The trained cases set the link sources through the simulation transport's
 side channel (user guide, section 12), which the bring-up takes when no
@@ -2071,9 +2139,18 @@ RX_PATTERN are written, TRAINED is awaited for at most 1 ms, RX_SKEW is
 read, every source sends PRBS-15, RX_PATTERN is written with 3, and after
 the lane error window I_LOCKED and Q_LOCKED must be set and all eight
 RX_LANE_ERRORS counters must read zero. The sources then return to
-traffic before the ports leave pattern mode. Four further cases run in the same
-target. planted_silent_transmitter runs the bring-up of bringup_2100 with
-a transmitter control that accepts every request and changes nothing.
+traffic before the ports leave pattern mode. Seven further cases run in
+the same target. planted_silent_transmitter runs the bring-up of
+bringup_2100 with a transmitter control that accepts every request and
+changes nothing. planted_lane_errors runs the same bring-up and has the
+link source of input 1 send 24 bit errors on data_q, one every 8 samples,
+5 us into the bring-up's lane error window, after every checker has
+locked. planted_bit_off runs it to the end and then writes RX_SKEW[2] with
+data_i 200 half steps lower than trained, so that the port's retraining
+places that lane one bit late, before the word check. planted_skew_figure
+runs no simulation. It waits for bringup_2100 and judges that case's
+RX_SKEW words against its stimulus with data_q of port 3 moved from
+-2,000 to -2,075 ps, 6 half steps, just outside the figure.
 cli_pattern_prbs runs ``wobbegong --sim ... pattern-test --port 2 --pattern
 prbs --seconds 20e-6``, which must count no error, and cli_pattern_injected
 the same with ``--inject-lane data_q --inject-errors 24``, which must count
@@ -2141,7 +2218,7 @@ waits failed it.
 Every check of the host tests was run on a bad input and failed. The first
 five rows run in every ``make host-builder``, the next six in every ``make
 host-procedures``, the statistics row in every ``make host-stats`` and the
-last four in every ``make host-bringup``.
+last seven in every ``make host-bringup``.
 
 ================================  ===========================================  =================================================
 Check                             Bad input                                    Failure seen
@@ -2179,19 +2256,39 @@ lane training                     bringup_2100 with a transmitter control      `
                                   that changes nothing                         1000 us``
 injected error count              one error more sent than the package asked   ``pattern-test: count: 24 errors injected on
                                   for                                          data_i, counted data_i 25, data_q 0``
+bring-up lane errors              24 bit errors sent on data_q of input 1 in   ``bringup: lane errors: port 1 data_q 24 lane
+                                  the bring-up's lane error window             errors``
+                                  (planted_lane_errors)
+harness word check                RX_SKEW[2] data_i moved by 200 half steps    ``word check: port 2 data_i 4802 bit errors over
+                                  after the bring-up (planted_bit_off)         20 us``, then the model comparison's ``input 2:
+                                                                               0 offsets match``
+trained skew figure               bringup_2100's RX_SKEW words against data_q  ``port 3 data_q trained skew 160 half steps, 166
+                                  of port 3 at -2,075 ps in place of -2,000    from -2075 ps at the pins, -6 outside -6 to +5``
+                                  ps (planted_skew_figure)
 ================================  ===========================================  =================================================
 
-The release-rule check of the bring-up, its lane-error check and the
-arrival check of the restore were not seen failing. The first needs a
-bring-up that writes other R or d than the rule gives, the second a lane
-placed off its bit after training, and the third a restore with another
-PLL B offset than the arrival set's.
+The release-rule check of the bring-up and the arrival check of the
+restore were not seen failing. The first needs a bring-up that writes
+other R or d than the rule gives, and the second a restore with another
+PLL B offset than the arrival set's. The skew figure was seen failing at
+its early end only.
 
 7.7 Not checked
 ---------------
 
-The trained RX_SKEW values are not compared with the stimulus skews by the
-harness, only by the testbench's own lanes set (section 4.9). The latency
+The figure for the trained skews holds for the models' capture window of
+100 ps and a sampling point that no wander moves against the data. The
+data lane's part of it grows with the window, because the ramp's clean
+test can end or restart the region at any step inside it. With the 0.64 ns
+window that the LVDS timing note assumes for the device, about 26 steps,
+the same rules would let a data lane's middle lie up to about 13 steps
+early, beyond the four steps that the trained limit of the functional
+specification, section 15.4, keeps for the error of the measured
+transitions. No case runs a wider window or jitter on the sources. The
+bring-up's own PRBS-15 test cannot see a lane placed a whole bit off, and
+only the harness's word check and the model comparison show one. The
+untrained cases within tolerance have no jitter and no trims, and the
+trimmed tolerance of -700 ps is not run. The latency
 after a bring-up is checked for equality between the inputs, not against
 a testbench case of the same arrivals. A profile with a noiseless output
 cannot be compared (section 2). The ``--ftdi`` transport, the one-second
