@@ -2212,6 +2212,46 @@ between the release and the fault read, the same planted run had found
 PLL A at -1 and PLL B at 0, the right offsets, and only the audit of the
 waits failed it.
 
+With the skew figure, the word check and the new cases (harness of commit
+``762d4fd``, RTL of ``3c9e7e4``, testbench built at -O2), ``make
+host-bringup`` gave ``17 passed, 0 failed`` in 28 min 47 s with three
+cases at a time in the working tree of commit ``b494561``. Every trained
+and untrained case gave the offsets, readings and R and d of the table
+above. The trained cases took 391 to 596 s, compared 126,761 to 128,260
+samples on every output with no mismatch and passed the word check. The
+untrained cases within tolerance took 354 to 463 s and compared 118,510 to
+119,011 samples on every output with no mismatch. All six gave a latency
+spread of 7.000 ns, the stagger of the arrivals. The untrained cases beyond
+tolerance failed with ``0 offsets match`` as expected, and every planted
+row failed with the message of section 7.6. The trained skews differed
+from the stimulus by the half steps below.
+
+============  ==========================================================
+Case          S - S_pins, data_i and data_q of ports 0 to 3
+============  ==========================================================
+bringup_0000  0, 0, -1, -3, 0, -4, +1, -1
+bringup_2100  0, 0, 0, -3, +2, +1, 0, 0
+bringup_4000  0, 0, 0, 0, -4, -1, 0, 0
+============  ==========================================================
+
+The first run of the harness used a figure of 2 half steps, the
+quantization of the two transitions alone, and failed every trained case
+on these skews. A copy of the RTL that printed every scan step (not
+committed) gave the same skews for bringup_0000 and showed the cause. On
+port 2 the frame region ran from step 95 to 97 (e = 96), and data_q, at 0
+ps, was unclean at step 94 only before step 95 passed the ramp's test at
+the next rotation, so e_d = 94 and S = -4. Data_q of port 1, at -400 ps,
+passed at the next rotation at step 65 with no unclean step before it, so
+e_d = 64.5 against a transition at 66 (S = 29 against 32). The figure
+above takes that in.
+
+A second copy of the harness (not committed) wrote RX_SKEW[2] of
+bringup_2100 as trained and with data_i 200 half steps lower on a
+simulated top level without a bring-up and ran ``procedures.pattern_test``
+on port 2 for 20 us after each. PRBS-15 counted 0 errors on both lanes
+both times, while the fixed word 0x56781234 counted 0 and then 4,226
+errors on data_i.
+
 7.6 Checks seen failing
 -----------------------
 
@@ -2285,9 +2325,9 @@ the same rules would let a data lane's middle lie up to about 13 steps
 early, beyond the four steps that the trained limit of the functional
 specification, section 15.4, keeps for the error of the measured
 transitions. No case runs a wider window or jitter on the sources. The
-bring-up's own PRBS-15 test cannot see a lane placed a whole bit off, and
-only the harness's word check and the model comparison show one. The
-untrained cases within tolerance have no jitter and no trims, and the
+bring-up's own PRBS-15 test cannot see a lane placed a whole bit off (the
+hand run of section 7.5), and only the harness's word check and the model
+comparison show one. The untrained cases within tolerance have no jitter and no trims, and the
 trimmed tolerance of -700 ps is not run. The latency
 after a bring-up is checked for equality between the inputs, not against
 a testbench case of the same arrivals. A profile with a noiseless output
