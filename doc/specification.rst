@@ -838,8 +838,9 @@ A scan step takes 52 word cycles (0.52 us), so the longest scan, 128 steps,
 takes 66.6 us. Setting the lanes takes at most 508 word cycles, and the bit
 slip with a word-clock move, the sample boundary and the 64 lock samples
 take under 7 us more, so a port whose frame lane meets section 15.4 locks
-within 79 us of the end of its reset. It is enabled 16 samples (0.64 us)
-later. A port that loses its clock also waits for the clock monitor's 256
+within 79 us of the end of its reset. It is enabled within 20 samples
+(0.8 us) of the lock: 16 good entries, and the ring, release and gearing
+delays of up to 4 samples before the first of them is checked. A port that loses its clock also waits for the clock monitor's 256
 checks (8.2 us) of section 15.2. Every case stays within the 300 us in
 which the trim bring-up of the Wobbegong FCE LVDS Interface Timing, section
 4, expects LOCKED and ENABLED after a retrain.

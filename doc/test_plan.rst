@@ -1743,9 +1743,10 @@ result load
 enable after RX_PATTERN 0              900 ns        the setting (100 ns), then as after a lock
 =====================================  ============  ==================================================
 
-Section 15.1 of the functional specification gives the enable as 16
-samples (0.64 us) after the lock, which counts the good entries alone. In
-every run the ports were enabled 726 to 759 ns after their lock.
+Section 15.1 of the functional specification gave the enable as 16
+samples (0.64 us) after the lock, which counts the good entries alone, and
+now gives 20 samples (0.8 us), the figure this bench checks. In every run
+the ports were enabled 726 to 759 ns after their lock.
 
 The link unit bench trains the data lanes of every port at each of its ten
 phases after the checks above, which makes a run last about 520 us of
