@@ -177,9 +177,19 @@ module rx_release
   // entry load on the same edge, so they equal the checks of those registers.
   logic good_entry;
 
+  // The clock-lost flag is taken through a flop of its own, because the
+  // flag itself is placed beside the receive port whose reset it drives. A
+  // stopped clock also stops the ring pointer, which fails a check some 25
+  // cycles before the flag rises, and the port stays unlocked for its whole
+  // training after the flag falls, so the extra cycle moves no mute or
+  // enable.
+  logic lost_seen = 1'b0;
+
+  always_ff @(posedge clk) lost_seen <= clock_lost;
+
   // A new age is a new stream, so the first check after a change fails and
   // the input passes through its enable run again
-  assign good = good_entry && locked_sync && !clock_lost && age_used == age_checked;
+  assign good = good_entry && locked_sync && !lost_seen && age_used == age_checked;
 
   always_ff @(posedge clk) begin
     check_early <= check_next;
