@@ -298,11 +298,16 @@ module rx_train (
   // which hold still) must not have changed either.
   assign lane_bits  = (scan_lane == 2'd2) ? word[2] : word[1];
   assign lane_block = {lane_history, lane_bits[0], lane_bits[1], lane_bits[2], lane_bits[3]};
-  assign lane_clean = (pattern == 2'd1) ? lane_consistent && lane_block_q == lane_signature : lane_single;
 
+  // The lane's verdict is registered from lane_block, a cycle ahead of the
+  // lane_block_q that it stands for, to keep the pattern setting and the
+  // block comparison off the path into the training state. It is read only
+  // at the end of the scan, and the pattern, the signature and the flags
+  // hold still from the last check before it.
   always_ff @(posedge clk) begin
     lane_history <= lane_block[11:0];
     lane_block_q <= lane_block;
+    lane_clean   <= (pattern == 2'd1) ? lane_consistent && lane_block == lane_signature : lane_single;
     lane_single  <= single_bit(lane_signature) &&
                     (({lane_signature[0], lane_signature[15:1]} | {lane_signature[1:0], lane_signature[15:2]}) &
                      lane_changed) == '0;
