@@ -363,6 +363,106 @@ through the consistency check and the next-step decision into the edge sum
 ``synth_ecp5`` with wide multiplexers and is not comparable with the
 ``-nowidelut`` counts above.
 
+2.8 Register stages on the closest control paths
+-------------------------------------------------
+
+The sign-off run of release 1.2 (Full Place and Route Record, Run 10,
+section 2) ended with two control paths closest to their clocks. In the
+datapath, a receive release's clock-lost flag reached the released sample
+in 7.00 ns of 8.0 ns, 2.10 ns of it on one route from the flag, which the
+placer keeps beside the receive port whose reset it drives, to the release
+logic. In the receive word clock of port 2, the registered pattern setting
+reached the training state through the data-lane scan's verdict in
+9.27 ns of 10 ns, 7.61 ns of it routing. Commit ``de18cb5`` takes the flag
+into the release check through a flop of its own (``lost_seen``), and
+commit ``48f296f`` registers the data-lane verdict (``lane_clean``) a cycle
+ahead, from the block before its register. Neither stage moves a cycle at
+the ports. A stopped clock fails the release check on its stalled ring
+pointer some 25 datapath cycles before the flag rises, and the port stays
+unlocked through its whole training after the flag falls, so the flag's
+extra cycle never decides a check. The verdict is read only at the end of
+a scan, and its pattern, signature and flags hold still from the last check
+before it, so the registered value equals the one that it replaces.
+
+``run.sh`` now also writes a delay file per top and seed, and ``paths.py``
+reads from it the worst path between two groups of flops, named by regular
+expressions on their instances. On the RTL of ``34f584f``, seed 2, it gave
+the 6.12 ns of the word clock's critical path and the 4.23 ns of the
+datapath's exactly as nextpnr printed them. It fails when a group matches
+no flop or no path joins a pair. On the new RTL the old datapath pair
+printed ``paths: no path from release_ring\.clock_lost to
+release_ring\.sample_`` and exited with status 1. The commands were the
+following, with the setting group ``train\.(setting_used|skew_valid)_``,
+because synthesis names the flop of bit 62 after ``skew_valid``.
+
+.. code-block:: sh
+
+   SEEDS=N bash runs/ooc_link/run.sh OUT
+   python3 runs/ooc_link/paths.py OUT/ooc_rx.seedN.sdf 'release_ring\.clock_lost' 'release_ring\.lost_seen' \
+       'release_ring\.lost_seen' 'release_ring\.sample_' ...
+
+``run.sh`` was run on seeds 1 to 4 on the RTL of ``34f584f`` (before) and
+of ``48f296f`` (after), two runs at a time. Every seed meets both clocks on
+both tops. The table below gives the delay of each path and, in
+parentheses, its slack against the out-of-context periods of 5.99 ns
+(167 MHz) and 7.52 ns (133 MHz). After the change each path is two stages,
+and the later figure is the worse stage's.
+
+=====  ==================  ==================  ==================  ==================
+Seed   Flag to sample,     Flag path, after    Setting to state,   Setting path,
+       before                                  before              after
+=====  ==================  ==================  ==================  ==================
+1      3.25 ns (2.74)      3.72 ns (2.27)      4.56 ns (2.96)      4.21 ns (3.31)
+2      4.16 ns (1.83)      4.04 ns (1.95)      4.63 ns (2.89)      4.10 ns (3.42)
+3      3.77 ns (2.22)      3.49 ns (2.50)      4.60 ns (2.92)      4.54 ns (2.98)
+4      3.39 ns (2.60)      3.76 ns (2.23)      4.66 ns (2.86)      4.39 ns (3.13)
+=====  ==================  ==================  ==================  ==================
+
+The stages after the change are listed below with their range over the four
+seeds.
+
+==============================================  ==================
+Stage                                           Delay, seeds 1 to 4
+==============================================  ==================
+``clock_lost`` to ``lost_seen``                 1.38 to 2.17 ns
+``lost_seen`` to ``sample``                     3.49 to 4.04 ns
+``setting_used`` to ``lane_clean``              4.02 to 4.54 ns
+``lane_clean`` to ``state``                     3.89 to 4.39 ns
+``skew_valid`` to ``state``                     1.60 to 2.28 ns
+``lane_clean`` to ``edge_sum``                  3.94 to 4.67 ns
+==============================================  ==================
+
+Out of context the flag path gains nothing, because ``ooc_rx`` has no
+receive port reset to pull the flag away, so its stage after the flag is
+the same release logic as before (3.49 to 4.04 ns against 3.25 to
+4.16 ns). The setting path gains 0.06 to 0.53 ns. The data-lane scan's
+paths into the edge sum (``lane_signature`` or ``lane_block_q`` to
+``edge_sum``, 5.27 to 6.12 ns), which set the word clock on seed 2 before,
+now start at ``lane_clean`` (3.94 to 4.67 ns). After the change the word
+clock's worst path runs on seeds 1 and 4 from the frame lane's registered
+rotation through the frame scan's verdict into the edge sum (5.79 and
+5.53 ns), which is the next path of this kind, and on seeds 2 and 3 through
+the frame lane's history into the rotation register and through the lane
+counters into the step (5.64 and 5.71 ns). The figures per seed are below.
+
+=====  ==================  ==================  ==================  ==================
+Seed   ooc_rx word_clk,    ooc_rx dp_clk,      ooc_rx word_clk,    ooc_rx dp_clk,
+       before              before              after               after
+=====  ==================  ==================  ==================  ==================
+1      177.24 MHz          259.20 MHz          172.83 MHz          250.50 MHz
+2      163.32 MHz          236.35 MHz          177.15 MHz          247.65 MHz
+3      175.13 MHz          256.94 MHz          175.04 MHz          260.08 MHz
+4      171.50 MHz          250.44 MHz          180.96 MHz          256.94 MHz
+=====  ==================  ==================  ==================  ==================
+
+The new verdict flop takes the data lane's newest word straight from the
+port's input register, through a 16-bit comparison, which is the same kind
+of path as the frame lane's registered rotation match from the same
+register. ``ooc_rx`` takes its words from pins and does not time it. The
+transmit figures equal those of section 2.7, because the transmit logic did
+not change.
+
+
 3 Not checked
 =============
 
@@ -379,6 +479,10 @@ through the consistency check and the next-step decision into the edge sum
 * The PLL's dynamic phase step: step size, active edge and direction are
   assumed and only modelled.
 * The gearbox and hard-cell control paths are not in the out-of-context runs.
+* The flag's long route of section 2.8 exists only in the full design, and
+  ``ooc_rx`` takes its words from pins, so the out-of-context runs show
+  neither the gain on the flag path nor the path from a port's input
+  register into ``lane_clean``.
 * The pattern logic has not been placed with the pin plan (section 2), and
   the registered checkers of section 2.6 have not been placed in the full
   design, so their figures are out of context only.

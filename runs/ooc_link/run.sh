@@ -27,7 +27,8 @@ for top in ooc_rx ooc_tx; do
     status=met
     nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --seed "$seed" \
       --json "$out/$top.json" --pre-pack runs/ooc_link/clocks.py \
-      --report "$out/$top.seed$seed.json" > "$out/$top.seed$seed.log" 2>&1 || status=failed
+      --report "$out/$top.seed$seed.json" --sdf "$out/$top.seed$seed.sdf" \
+      > "$out/$top.seed$seed.log" 2>&1 || status=failed
     echo "$top seed $seed: $status"
     grep -E "^Info: Max frequency|^Info: Max delay" "$out/$top.seed$seed.log" | tail -n 4
   done
