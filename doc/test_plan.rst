@@ -1664,6 +1664,24 @@ Target                      Runs
 ``make host-bringup``       the trained bring-up at three insertion delays, pattern tests and planted faults, in the release
 ==========================  ==================================================================================
 
+The testbench build is a stage of ``tools/stage.py``. It runs again when a
+source file or its command changes, so a change of ``TOP_OPT`` alone
+rebuilds the testbench, and it clears the object folder first. The job
+count (``TOP_JOBS``) is kept out of the command and rebuilds nothing. After
+a build at -O1, ``make top-build TOP_OPT=-O1`` with another job count
+printed ``stage.py: build/tb/stamp up to date, skipped``, and ``make
+top-build TOP_OPT=-O2`` rebuilt the testbench with -O2 in its flags
+(274 s with two jobs).
+
+``tests/top/compile.sh`` compiles at -O0, without the precompiled header,
+the one output file that holds the testbench's main process. That is the
+coroutine of an initial block that holds the inlined locals of
+``run_switch``, found by its content, whatever the file's size or number.
+After the build the script checks that exactly one output file holds it,
+and the build fails otherwise. On a copy of the output in which those
+locals were renamed, the check failed with ``compile.sh: 0 output files in
+/tmp/tb_obj_renamed hold the testbench's main process, one expected``.
+
 ``make build-agreement`` runs in the release, outside CI, because the
 line-coverage build takes about 6 minutes. It runs one receive reset case
 with 100 ps of jitter on every input on the plain and the line-coverage

@@ -9,8 +9,8 @@ TOP_VERILATOR  ?= verilator
 TOP_JOBS       ?= 8
 TOP_PYTHON     ?= python3
 TOP_RUN_JOBS   ?= 4
-# C++ optimization of the testbench build. CI builds at -O1, which compiles
-# the testbench's main coroutine in about 250 s against 420 s at -O2.
+# C++ optimization of the testbench build, all but the main process, which
+# compile.sh builds at -O0. CI builds at -O1.
 TOP_OPT        ?= -O2
 
 # Sources
@@ -26,7 +26,6 @@ TOP_EXTRA_CPP  ?=
 
 TOP_FLAGS      := --binary --timing --timescale 1ps/1ps --top-module tb_top \
                   -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN +define+TB_RTL_PROBES \
-                  --build-jobs $(TOP_JOBS) \
                   -CFLAGS "-std=c++17 $(TOP_OPT) -I$(abspath model)" \
                   --Mdir $(TOP_OBJ) -o tb_top
 
@@ -36,13 +35,26 @@ tb: top-ci
 
 top-build: $(TOP_BINARY)
 
-# The source list is read afresh, so a new RTL file forces a rebuild
-$(TOP_BINARY): $(TOP_RTL) $(TOP_PRIMS) $(TOP_BENCH) $(TOP_INCLUDES) $(TOP_CPP) model/fce_model.h $(TOP_EXTRA_CPP) \
-               tests/top/top.mk tests/top/compile.sh
+# The build is a stage of tools/stage.py, so it reruns when a source or an
+# option changes (TOP_OPT among them), whatever the file dates. The source
+# list is read afresh, so a new RTL file forces a rebuild. The object folder
+# is cleared first, so that no object built with earlier flags survives. The
+# job count reaches the command through the environment, because it does not
+# change the build.
+TOP_INPUTS     := $(TOP_RTL) $(TOP_PRIMS) $(TOP_BENCH) $(TOP_INCLUDES) $(TOP_CPP) model/fce_model.h $(TOP_EXTRA_CPP) \
+                  tests/top/top.mk tests/top/compile.sh
+
+.PHONY: top-stage
+top-stage:
+
+$(TOP_BINARY): top-stage
 	mkdir -p $(TOP_OBJ)
-	OBJCACHE=$(abspath tests/top/compile.sh) $(TOP_VERILATOR) $(TOP_FLAGS) $(TOP_RTL) $(TOP_PRIMS) $(TOP_BENCH) \
-	    $(abspath $(TOP_CPP) $(TOP_EXTRA_CPP)) > $(TOP_BUILD)/verilator.log 2>&1 || \
-	    (tail -40 $(TOP_BUILD)/verilator.log; exit 1)
+	TOP_JOBS=$(TOP_JOBS) $(TOP_PYTHON) tools/stage.py $(TOP_BUILD)/stamp --in $(TOP_INPUTS) --out $@ -- \
+	    bash -c 'rm -rf "$$0" && mkdir -p "$$0" && OBJCACHE=$(abspath tests/top/compile.sh) exec "$$@" --build-jobs "$$TOP_JOBS"' \
+	    $(TOP_OBJ) \
+	    $(TOP_VERILATOR) $(TOP_FLAGS) $(TOP_RTL) $(TOP_PRIMS) $(TOP_BENCH) $(abspath $(TOP_CPP) $(TOP_EXTRA_CPP)) \
+	    > $(TOP_BUILD)/verilator.log 2>&1 || (tail -40 $(TOP_BUILD)/verilator.log; exit 1)
+	bash tests/top/compile.sh --main-process $(TOP_OBJ)
 
 # CI cases and the planted faults they must report, a few minutes
 top-ci: $(TOP_BINARY)
