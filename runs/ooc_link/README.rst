@@ -463,6 +463,74 @@ transmit figures equal those of section 2.7, because the transmit logic did
 not change.
 
 
+2.9 Full-device diagnosis run of the two stages
+-----------------------------------------------
+
+``make pnr SEED=1`` and ``make sdf SEED=1`` were run once on the RTL of
+commit ``48f296f``, which differs from that of run 10 (commit ``3c9e7e4``) by
+the two stages of section 2.8 alone. It is a diagnosis run on seed 1, not
+a sign-off run, and seeds 2 to 4 were not run. Every clock and every
+bounded crossing was met, with no hold violation reported, and router1
+took 1,252 s. The receive word clocks reached 126.5, 143.1, 116.3 and
+135.9 MHz (run 10, seed 1: 110.9, 114.3, 107.9 and 118.0 MHz), the
+datapath 143.6 MHz (142.9 MHz) and the coefficient clock 91.3 MHz
+(93.6 MHz).
+
+``paths.py`` read the same pairs from this run's delay file and from the
+delay file of run 10, seed 1. On the latter it gave the two paths of run
+10's report, 7.00 ns on port 1 and 9.27 ns on port 2. The table gives, per
+port, the old path on run 10 and its two stages on this run.
+
+====  ================  ===================  ================  ======================  ====================
+Port  Flag to sample,   Flag to lost_seen,   Setting to        Setting to lane_clean,  Input word to
+      run 10            lost_seen to sample  state, run 10     lane_clean to state     lane_clean
+====  ================  ===================  ================  ======================  ====================
+0     6.95 ns           3.13, 5.95 ns        8.61 ns           6.00, 5.50 ns           not a flop
+1     7.00 ns           3.71, 5.69 ns        8.17 ns           5.12, 5.88 ns           not a flop
+2     6.13 ns           3.02, 5.85 ns        9.27 ns           6.94, 5.06 ns           4.55 ns
+3     5.20 ns           0.98, 5.55 ns        7.32 ns           5.15, 4.53 ns           5.11 ns
+====  ================  ===================  ================  ======================  ====================
+
+The worst stage leaves 2.05 ns of the datapath's 8 ns (1.00 ns on run 10)
+and 3.06 ns of the word clock's 10 ns (0.73 ns on run 10). The input word
+of ports 0 and 1 comes from the IDDRX2F, whose output register is not a
+flop cell of the delay file, so their path into ``lane_clean`` was not
+read. Run 10 took that word into ``lane_block_q`` in 2.91 and 3.13 ns on
+ports 2 and 3.
+
+The closest paths of this run are elsewhere. On the datapath a receive
+release's quasi-static release cycle reaches the mute event through the
+release check (6.96 ns, 5.85 ns of it routing, port 0):
+
+.. code-block:: text
+
+   Info:   clk-to-q  0.40  0.40 Source receive_release[0].release_port.release_used_TRELLIS_FF_Q.Q
+   Info:    routing  3.02  4.26 Net receive_release[0].release_port.margin_fault_LUT4_Z_B[1] (55,79) -> (32,41)
+   Info:      setup  0.00  6.96 Source receive_release[0].release_port.mute_event_TRELLIS_FF_Q.DI
+
+On the word clock of port 2 the input word reaches the frame error count
+through the frame check and the error window (8.60 ns, 7.30 ns of it
+routing), a path from the input word register like the one of section 2.6:
+
+.. code-block:: text
+
+   Info:   clk-to-q  0.40  0.40 Source rx_port2.lane_word_TRELLIS_FF_Q_3.Q
+   Info:    routing  2.69  3.09 Net rx_port2.lane_word[0] (5,19) -> (37,41)
+   Info:      setup  0.00  8.60 Source rx_port2.train.error_count_TRELLIS_FF_Q.CE
+
+The commands for the full design, which a sign-off run can repeat on each
+seed, name each port's stages as below (port 2 shown).
+
+.. code-block:: sh
+
+   python3 runs/ooc_link/paths.py build/pnr/seedN/routed.sdf \
+       'receive_release\[2\]\.release_port\.clock_lost_' 'receive_release\[2\]\.release_port\.lost_seen_' \
+       'receive_release\[2\]\.release_port\.lost_seen_' 'receive_release\[2\]\.release_port\.sample_' \
+       'rx_port2\.train\.(setting_used|skew_valid)_' 'rx_port2\.train\.lane_clean_' \
+       'rx_port2\.train\.lane_clean_' 'rx_port2\.train\.state_' \
+       'rx_port2\.lane_word_' 'rx_port2\.train\.lane_clean_'
+
+
 3 Not checked
 =============
 
