@@ -384,6 +384,20 @@ extra cycle never decides a check. The verdict is read only at the end of
 a scan, and its pattern, signature and flags hold still from the last check
 before it, so the registered value equals the one that it replaces.
 
+On the new RTL ``make top-ci`` gave ``26 passed, 0 failed``, ``make
+top-lanes`` gave ``39 passed, 0 failed`` (ten of them with their expected
+failure) and ``make link-unit`` gave ``1014 passed, 0 failed, 0 listed
+misses`` with its planted faults caught. Twelve top-level cases that stop a
+clock, lose a link or train the data lanes (link_loss,
+clock_loss_pll_port, lanes_clock_loss, age_link_loss_35, lanes_ramp_short,
+lanes_frame_move_short, resets, link_centre, age_rx_reset_35_short,
+lanes_word_a, lanes_ramp_a and lanes_resets) were also run on a testbench
+built from ``34f584f``. Each log gives every enable, training end and
+trained skew with its time in ns, and each equals its log on the new RTL
+line for line except for Verilator's closing lines of run time. The mute
+and training figures of the functional specification therefore stand
+unchanged.
+
 ``run.sh`` now also writes a delay file per top and seed, and ``paths.py``
 reads from it the worst path between two groups of flops, named by regular
 expressions on their instances. On the RTL of ``34f584f``, seed 2, it gave
