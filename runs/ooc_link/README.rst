@@ -363,6 +363,188 @@ through the consistency check and the next-step decision into the edge sum
 ``synth_ecp5`` with wide multiplexers and is not comparable with the
 ``-nowidelut`` counts above.
 
+2.8 Register stages on the closest control paths
+-------------------------------------------------
+
+The sign-off run of release 1.2 (Full Place and Route Record, Run 10,
+section 2) ended with two control paths closest to their clocks. In the
+datapath, a receive release's clock-lost flag reached the released sample
+in 7.00 ns of 8.0 ns, 2.10 ns of it on one route from the flag, which the
+placer keeps beside the receive port whose reset it drives, to the release
+logic. In the receive word clock of port 2, the registered pattern setting
+reached the training state through the data-lane scan's verdict in
+9.27 ns of 10 ns, 7.61 ns of it routing. Commit ``de18cb5`` takes the flag
+into the release check through a flop of its own (``lost_seen``), and
+commit ``48f296f`` registers the data-lane verdict (``lane_clean``) a cycle
+ahead, from the block before its register. Neither stage moves a cycle at
+the ports. A stopped clock fails the release check on its stalled ring
+pointer some 25 datapath cycles before the flag rises, and the port stays
+unlocked through its whole training after the flag falls, so the flag's
+extra cycle never decides a check. The verdict is read only at the end of
+a scan, and its pattern, signature and flags hold still from the last check
+before it, so the registered value equals the one that it replaces.
+
+On the new RTL ``make top-ci`` gave ``26 passed, 0 failed``, ``make
+top-lanes`` gave ``39 passed, 0 failed`` (ten of them with their expected
+failure) and ``make link-unit`` gave ``1014 passed, 0 failed, 0 listed
+misses`` with its planted faults caught. Twelve top-level cases that stop a
+clock, lose a link or train the data lanes (link_loss,
+clock_loss_pll_port, lanes_clock_loss, age_link_loss_35, lanes_ramp_short,
+lanes_frame_move_short, resets, link_centre, age_rx_reset_35_short,
+lanes_word_a, lanes_ramp_a and lanes_resets) were also run on a testbench
+built from ``34f584f``. Each log gives every enable, training end and
+trained skew with its time in ns, and each equals its log on the new RTL
+line for line except for Verilator's closing lines of run time. The mute
+and training figures of the functional specification therefore stand
+unchanged.
+
+``run.sh`` now also writes a delay file per top and seed, and ``paths.py``
+reads from it the worst path between two groups of flops, named by regular
+expressions on their instances. On the RTL of ``34f584f``, seed 2, it gave
+the 6.12 ns of the word clock's critical path and the 4.23 ns of the
+datapath's exactly as nextpnr printed them. It fails when a group matches
+no flop or no path joins a pair. On the new RTL the old datapath pair
+printed ``paths: no path from release_ring\.clock_lost to
+release_ring\.sample_`` and exited with status 1. The commands were the
+following, with the setting group ``train\.(setting_used|skew_valid)_``,
+because synthesis names the flop of bit 62 after ``skew_valid``.
+
+.. code-block:: sh
+
+   SEEDS=N bash runs/ooc_link/run.sh OUT
+   python3 runs/ooc_link/paths.py OUT/ooc_rx.seedN.sdf 'release_ring\.clock_lost' 'release_ring\.lost_seen' \
+       'release_ring\.lost_seen' 'release_ring\.sample_' ...
+
+``run.sh`` was run on seeds 1 to 4 on the RTL of ``34f584f`` (before) and
+of ``48f296f`` (after), two runs at a time. Every seed meets both clocks on
+both tops. The table below gives the delay of each path and, in
+parentheses, its slack against the out-of-context periods of 5.99 ns
+(167 MHz) and 7.52 ns (133 MHz). After the change each path is two stages,
+and the later figure is the worse stage's.
+
+=====  ==================  ==================  ==================  ==================
+Seed   Flag to sample,     Flag path, after    Setting to state,   Setting path,
+       before                                  before              after
+=====  ==================  ==================  ==================  ==================
+1      3.25 ns (2.74)      3.72 ns (2.27)      4.56 ns (2.96)      4.21 ns (3.31)
+2      4.16 ns (1.83)      4.04 ns (1.95)      4.63 ns (2.89)      4.10 ns (3.42)
+3      3.77 ns (2.22)      3.49 ns (2.50)      4.60 ns (2.92)      4.54 ns (2.98)
+4      3.39 ns (2.60)      3.76 ns (2.23)      4.66 ns (2.86)      4.39 ns (3.13)
+=====  ==================  ==================  ==================  ==================
+
+The stages after the change are listed below with their range over the four
+seeds.
+
+==============================================  ==================
+Stage                                           Delay, seeds 1 to 4
+==============================================  ==================
+``clock_lost`` to ``lost_seen``                 1.38 to 2.17 ns
+``lost_seen`` to ``sample``                     3.49 to 4.04 ns
+``setting_used`` to ``lane_clean``              4.02 to 4.54 ns
+``lane_clean`` to ``state``                     3.89 to 4.39 ns
+``skew_valid`` to ``state``                     1.60 to 2.28 ns
+``lane_clean`` to ``edge_sum``                  3.94 to 4.67 ns
+==============================================  ==================
+
+Out of context the flag path gains nothing, because ``ooc_rx`` has no
+receive port reset to pull the flag away, so its stage after the flag is
+the same release logic as before (3.49 to 4.04 ns against 3.25 to
+4.16 ns). The setting path gains 0.06 to 0.53 ns. The data-lane scan's
+paths into the edge sum (``lane_signature`` or ``lane_block_q`` to
+``edge_sum``, 5.27 to 6.12 ns), which set the word clock on seed 2 before,
+now start at ``lane_clean`` (3.94 to 4.67 ns). After the change the word
+clock's worst path runs on seeds 1 and 4 from the frame lane's registered
+rotation through the frame scan's verdict into the edge sum (5.79 and
+5.53 ns), which is the next path of this kind, and on seeds 2 and 3 through
+the frame lane's history into the rotation register and through the lane
+counters into the step (5.64 and 5.71 ns). The figures per seed are below.
+
+=====  ==================  ==================  ==================  ==================
+Seed   ooc_rx word_clk,    ooc_rx dp_clk,      ooc_rx word_clk,    ooc_rx dp_clk,
+       before              before              after               after
+=====  ==================  ==================  ==================  ==================
+1      177.24 MHz          259.20 MHz          172.83 MHz          250.50 MHz
+2      163.32 MHz          236.35 MHz          177.15 MHz          247.65 MHz
+3      175.13 MHz          256.94 MHz          175.04 MHz          260.08 MHz
+4      171.50 MHz          250.44 MHz          180.96 MHz          256.94 MHz
+=====  ==================  ==================  ==================  ==================
+
+The new verdict flop takes the data lane's newest word straight from the
+port's input register, through a 16-bit comparison, which is the same kind
+of path as the frame lane's registered rotation match from the same
+register. ``ooc_rx`` takes its words from pins and does not time it. The
+transmit figures equal those of section 2.7, because the transmit logic did
+not change.
+
+
+2.9 Full-device diagnosis run of the two stages
+-----------------------------------------------
+
+``make pnr SEED=1`` and ``make sdf SEED=1`` were run once on the RTL of
+commit ``48f296f``, which differs from that of run 10 (commit ``3c9e7e4``) by
+the two stages of section 2.8 alone. It is a diagnosis run on seed 1, not
+a sign-off run, and seeds 2 to 4 were not run. Every clock and every
+bounded crossing was met, with no hold violation reported, and router1
+took 1,252 s. The receive word clocks reached 126.5, 143.1, 116.3 and
+135.9 MHz (run 10, seed 1: 110.9, 114.3, 107.9 and 118.0 MHz), the
+datapath 143.6 MHz (142.9 MHz) and the coefficient clock 91.3 MHz
+(93.6 MHz).
+
+``paths.py`` read the same pairs from this run's delay file and from the
+delay file of run 10, seed 1. On the latter it gave the two paths of run
+10's report, 7.00 ns on port 1 and 9.27 ns on port 2. The table gives, per
+port, the old path on run 10 and its two stages on this run.
+
+====  ================  ===================  ================  ======================  ====================
+Port  Flag to sample,   Flag to lost_seen,   Setting to        Setting to lane_clean,  Input word to
+      run 10            lost_seen to sample  state, run 10     lane_clean to state     lane_clean
+====  ================  ===================  ================  ======================  ====================
+0     6.95 ns           3.13, 5.95 ns        8.61 ns           6.00, 5.50 ns           not a flop
+1     7.00 ns           3.71, 5.69 ns        8.17 ns           5.12, 5.88 ns           not a flop
+2     6.13 ns           3.02, 5.85 ns        9.27 ns           6.94, 5.06 ns           4.55 ns
+3     5.20 ns           0.98, 5.55 ns        7.32 ns           5.15, 4.53 ns           5.11 ns
+====  ================  ===================  ================  ======================  ====================
+
+The worst stage leaves 2.05 ns of the datapath's 8 ns (1.00 ns on run 10)
+and 3.06 ns of the word clock's 10 ns (0.73 ns on run 10). The input word
+of ports 0 and 1 comes from the IDDRX2F, whose output register is not a
+flop cell of the delay file, so their path into ``lane_clean`` was not
+read. Run 10 took that word into ``lane_block_q`` in 2.91 and 3.13 ns on
+ports 2 and 3.
+
+The closest paths of this run are elsewhere. On the datapath a receive
+release's quasi-static release cycle reaches the mute event through the
+release check (6.96 ns, 5.85 ns of it routing, port 0):
+
+.. code-block:: text
+
+   Info:   clk-to-q  0.40  0.40 Source receive_release[0].release_port.release_used_TRELLIS_FF_Q.Q
+   Info:    routing  3.02  4.26 Net receive_release[0].release_port.margin_fault_LUT4_Z_B[1] (55,79) -> (32,41)
+   Info:      setup  0.00  6.96 Source receive_release[0].release_port.mute_event_TRELLIS_FF_Q.DI
+
+On the word clock of port 2 the input word reaches the frame error count
+through the frame check and the error window (8.60 ns, 7.30 ns of it
+routing), a path from the input word register like the one of section 2.6:
+
+.. code-block:: text
+
+   Info:   clk-to-q  0.40  0.40 Source rx_port2.lane_word_TRELLIS_FF_Q_3.Q
+   Info:    routing  2.69  3.09 Net rx_port2.lane_word[0] (5,19) -> (37,41)
+   Info:      setup  0.00  8.60 Source rx_port2.train.error_count_TRELLIS_FF_Q.CE
+
+The commands for the full design, which a sign-off run can repeat on each
+seed, name each port's stages as below (port 2 shown).
+
+.. code-block:: sh
+
+   python3 runs/ooc_link/paths.py build/pnr/seedN/routed.sdf \
+       'receive_release\[2\]\.release_port\.clock_lost_' 'receive_release\[2\]\.release_port\.lost_seen_' \
+       'receive_release\[2\]\.release_port\.lost_seen_' 'receive_release\[2\]\.release_port\.sample_' \
+       'rx_port2\.train\.(setting_used|skew_valid)_' 'rx_port2\.train\.lane_clean_' \
+       'rx_port2\.train\.lane_clean_' 'rx_port2\.train\.state_' \
+       'rx_port2\.lane_word_' 'rx_port2\.train\.lane_clean_'
+
+
 3 Not checked
 =============
 
@@ -379,6 +561,10 @@ through the consistency check and the next-step decision into the edge sum
 * The PLL's dynamic phase step: step size, active edge and direction are
   assumed and only modelled.
 * The gearbox and hard-cell control paths are not in the out-of-context runs.
+* The flag's long route of section 2.8 exists only in the full design, and
+  ``ooc_rx`` takes its words from pins, so the out-of-context runs show
+  neither the gain on the flag path nor the path from a port's input
+  register into ``lane_clean``.
 * The pattern logic has not been placed with the pin plan (section 2), and
   the registered checkers of section 2.6 have not been placed in the full
   design, so their figures are out of context only.
