@@ -83,13 +83,15 @@ module fce_top
   logic [3:0]       release_age;
   logic [3:0][20:0] trim;
   logic             switch_toggle, ack_toggle, active_bank;
+  logic [31:0]      switch_at;
+  logic             switch_timed, switch_keep, cancel_toggle;
 
   logic [8:0]       coef_pm_addr, dp_pm_addr;
   logic [31:0]      coef_pm_data, dp_pm_data;
   logic [8:0]       coef_lm_addr;
   logic [17:0]      coef_lm_data;
 
-  logic [131:0]     dp_status;
+  logic [132:0]     dp_status;
   logic [48:0]      coef_status;
   logic [33:0]      tx_status;
   logic [3:0][189:0] rx_status;
@@ -126,6 +128,10 @@ module fce_top
     .phase_step_n    (phase_step_n),
     .phase_load_n    (phase_load_n),
     .switch_toggle (switch_toggle),
+    .switch_at     (switch_at),
+    .switch_timed  (switch_timed),
+    .switch_keep   (switch_keep),
+    .cancel_toggle (cancel_toggle),
     .ack_toggle    (ack_toggle),
     .active_bank   (active_bank),
     .coef_clk      (coef_clk),
@@ -294,7 +300,7 @@ module fce_top
   // Coefficient handshake and memory
   logic        req_toggle, req_bank, done_toggle;
   logic [31:0] req_index, done_index;
-  logic [1:0]  req_cmd;
+  logic [2:0]  req_cmd;
   logic        cm_wr_en;
   logic [7:0]  cm_wr_addr;
   logic [75:0] cm_wr_data;
@@ -307,7 +313,7 @@ module fce_top
   logic [63:0]       seed;
 
   logic [31:0] update_count, overrun_count, profile_start;
-  logic        restarting, dp_anchor_fault, switch_cancelled_event;
+  logic        restarting, dp_anchor_fault, switch_cancelled_event, switch_late_event;
 
   dp_control control (
     .clk                   (dp_clk),
@@ -316,6 +322,10 @@ module fce_top
     .phase                 (phase),
     .tick                  (tick),
     .switch_toggle         (switch_toggle),
+    .switch_at             (switch_at),
+    .switch_timed          (switch_timed),
+    .switch_keep           (switch_keep),
+    .cancel_toggle         (cancel_toggle),
     .ack_toggle            (ack_toggle),
     .active_bank           (active_bank),
     .req_toggle            (req_toggle),
@@ -342,7 +352,8 @@ module fce_top
     .profile_start         (profile_start),
     .restarting            (restarting),
     .anchor_fault          (dp_anchor_fault),
-    .switch_cancelled_event(switch_cancelled_event)
+    .switch_cancelled_event(switch_cancelled_event),
+    .switch_late_event     (switch_late_event)
   );
 
   logic [3:0][31:0] out_sample;
@@ -383,6 +394,7 @@ module fce_top
     dp_status[115:112]    = arrival_valid;
     dp_status[127:116]    = arrival;
     dp_status[131:128]    = mute_event;
+    dp_status[132]        = switch_late_event;
   end
 
   // ==========================================================================

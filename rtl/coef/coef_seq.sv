@@ -10,12 +10,13 @@ module coef_seq
 
   input  logic         req_toggle,
   input  logic [31:0]  req_index,
-  input  logic [1:0]   req_cmd,
+  input  logic [2:0]   req_cmd,
   input  logic         req_bank,
   output logic         done_toggle,
   output logic [31:0]  done_index,
 
   output logic         prepare_start,
+  output logic         load_start,
   output logic         prepare_bank,
   output logic         shadow_half,
   input  logic         prepare_finished,
@@ -47,7 +48,7 @@ module coef_seq
   logic        request_event;
   logic        pending;
   logic [31:0] pending_index;
-  logic [1:0]  pending_cmd;
+  logic [2:0]  pending_cmd;
   logic        pending_bank;
   logic [15:0] pending_stamp;
   logic [15:0] now;
@@ -116,6 +117,7 @@ module coef_seq
 
   always_ff @(posedge clk) begin
     prepare_start <= 1'b0;
+    load_start    <= 1'b0;
     matrix_load   <= 1'b0;
     product_start <= 1'b0;
     issue         <= 1'b0;
@@ -172,11 +174,19 @@ module coef_seq
                 prepared         <= 1'b0;
                 awaiting_prepare <= 1'b0;
               end
+              // A continuing switch reads the new bank's amplitudes and
+              // matrices in update k and takes them, with its L matrices, at
+              // the start of update S - 2. The oscillators step on.
+              if (pending_cmd == CMD_LOAD) begin
+                load_start   <= 1'b1;
+                prepare_bank <= pending_bank;
+              end
               if (running) begin
                 state         <= ENGINES;
                 step          <= step + 4'd1;
                 step_zero     <= 1'b0;
                 switch_mode   <= 1'b0;
+                matrix_load   <= (pending_cmd == CMD_KEEP);
                 product_start <= 1'b1;
               end else begin
                 state <= ZERO;

@@ -9,7 +9,7 @@ module coef_top #(
   input  logic         rst,
   input  logic         req_toggle,
   input  logic [31:0]  req_index,
-  input  logic [1:0]   req_cmd,
+  input  logic [2:0]   req_cmd,
   input  logic         req_bank,
   output logic         done_toggle,
   output logic [31:0]  done_index,
@@ -29,7 +29,7 @@ module coef_top #(
   // Sequence
   // ==========================================================================
 
-  logic       prepare_start, prepare_bank, shadow_half, prepare_finished;
+  logic       prepare_start, load_start, prepare_bank, shadow_half, prepare_finished;
   logic       issue, step_zero, anchor, active_half;
   logic [8:0] oscillator;
   logic       product_start, switch_mode, kept_valid, set_half, matrix_load, product_finished;
@@ -41,8 +41,8 @@ module coef_top #(
     .clk(clk), .rst(rst),
     .req_toggle(req_toggle), .req_index(req_index), .req_cmd(req_cmd), .req_bank(req_bank),
     .done_toggle(done_toggle), .done_index(done_index),
-    .prepare_start(prepare_start), .prepare_bank(prepare_bank), .shadow_half(shadow_half),
-    .prepare_finished(prepare_finished),
+    .prepare_start(prepare_start), .load_start(load_start), .prepare_bank(prepare_bank),
+    .shadow_half(shadow_half), .prepare_finished(prepare_finished),
     .issue(issue), .oscillator(oscillator), .step_zero(step_zero), .anchor(anchor),
     .active_half(active_half),
     .product_start(product_start), .switch_mode(switch_mode), .kept_valid(kept_valid),
@@ -63,7 +63,7 @@ module coef_top #(
 
   osc_prep #(.TABLE_FILE(TABLE_FILE)) preparation (
     .clk(clk), .rst(rst),
-    .start(prepare_start), .bank(prepare_bank), .shadow_half(shadow_half),
+    .start(prepare_start), .load(load_start), .bank(prepare_bank), .shadow_half(shadow_half),
     .busy(preparing), .finished(prepare_finished),
     .pm_rd_addr(pm_rd_addr), .pm_rd_data(pm_rd_data),
     .param_wr_en(param_wr_en), .param_wr_addr(param_wr_addr), .param_wr_data(param_wr_data),
@@ -144,7 +144,7 @@ module coef_top #(
 
   los_unit line_of_sight (
     .clk(clk), .rst(rst || product_abort),
-    .prepare_start(prepare_start), .prepare_bank(prepare_bank), .switch_load(matrix_load),
+    .shadow_load(prepare_start || load_start), .shadow_bank_in(prepare_bank), .switch_load(matrix_load),
     .fill_begin(los_fill), .fill_tap(los_fill_tap),
     .lm_addr(lm_rd_addr), .lm_data(lm_rd_data),
     .word_addr(los_word_addr), .word_data(los_word_data)

@@ -7,8 +7,8 @@ module los_unit (
   input  logic              rst,
 
   // Profile banks
-  input  logic              prepare_start,
-  input  logic              prepare_bank,
+  input  logic              shadow_load,
+  input  logic              shadow_bank_in,
   input  logic              switch_load,
 
   // Fill of one tap, started with its A segment
@@ -28,7 +28,7 @@ module los_unit (
   logic shadow_bank, running_bank;
 
   always_ff @(posedge clk) begin
-    if (prepare_start) shadow_bank  <= prepare_bank;
+    if (shadow_load)   shadow_bank  <= shadow_bank_in;
     if (switch_load)   running_bank <= shadow_bank;
   end
 

@@ -11,6 +11,7 @@ module osc_prep
   input  logic               rst,
 
   input  logic               start,
+  input  logic               load,
   input  logic               bank,
   input  logic               shadow_half,
   output logic               busy,
@@ -37,7 +38,7 @@ module osc_prep
 
   state_t      state;
   logic        bank_held, half_held;
-  logic        reading;
+  logic        reading, load_only;
   logic [6:0]  position;
   logic [10:0] count;
   logic        odd;
@@ -53,6 +54,7 @@ module osc_prep
       finished  <= 1'b0;
       bank_held <= 1'b0;
       reading   <= 1'b0;
+      load_only <= 1'b0;
       position  <= 7'd0;
     end else begin
       finished <= 1'b0;
@@ -62,7 +64,14 @@ module osc_prep
         bank_held <= bank;
         half_held <= shadow_half;
         reading   <= 1'b1;
+        load_only <= 1'b0;
         position  <= 7'd0;
+      end else if (load) begin
+        // Amplitudes and matrices only, with no oscillator run
+        bank_held <= bank;
+        reading   <= 1'b1;
+        load_only <= 1'b1;
+        position  <= 7'd8;
       end else begin
         if (reading) begin
           position <= position + 7'd1;
@@ -120,7 +129,7 @@ module osc_prep
   assign pm_rd_addr = {bank_held, word};
 
   always_ff @(posedge clk) begin
-    capture       <= reading && !start && !rst;
+    capture       <= reading && !start && !load && !rst;
     captured_word <= word;
   end
 
@@ -130,7 +139,7 @@ module osc_prep
     if (capture) begin
       for (int l = 0; l < 6; l++) begin
         if (captured_word == PW_AMPLITUDE + 8'(l)) amplitude[l] <= pm_rd_data[17:0];
-        if (captured_word == PW_DOPPLER + 8'(l))   doppler[l]   <= pm_rd_data[25:0];
+        if (captured_word == PW_DOPPLER + 8'(l) && !load_only) doppler[l] <= pm_rd_data[25:0];
       end
       for (int w = 0; w < 32; w++) begin
         if (captured_word == PW_RRX + 8'(w)) rrx_part[w] <= pm_rd_data[17:0];

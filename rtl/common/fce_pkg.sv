@@ -16,6 +16,7 @@ package fce_pkg;
   localparam int DELAY_MAX        = 2048;
   localparam int COUNT_MAX        = 2049;
   localparam int SWITCH_LEAD      = 8;       // P, updates
+  localparam int KEEP_LEAD        = 3;       // P of a continuing switch
   localparam int OSCILLATORS      = 1536;
   localparam int REANCHOR_PERIOD  = 16;      // K
   localparam int SLOPE_CONSTANT   = 67109;   // 2^24 / 250
@@ -24,9 +25,11 @@ package fce_pkg;
   localparam logic [63:0] SEED_C0 = 64'h9E3779B97F4A7C15;
 
   // Coefficient request commands
-  localparam logic [1:0] CMD_NORMAL  = 2'd0;
-  localparam logic [1:0] CMD_PREPARE = 2'd1;
-  localparam logic [1:0] CMD_SWITCH  = 2'd2;
+  localparam logic [2:0] CMD_NORMAL  = 3'd0;
+  localparam logic [2:0] CMD_PREPARE = 3'd1;
+  localparam logic [2:0] CMD_SWITCH  = 3'd2;
+  localparam logic [2:0] CMD_LOAD    = 3'd3;
+  localparam logic [2:0] CMD_KEEP    = 3'd4;
 
   // Profile word addresses
   localparam logic [7:0] PW_AMPLITUDE = 8'h00;

@@ -12,12 +12,16 @@ module dp_control
   output logic              tick,
 
   input  logic              switch_toggle,
+  input  logic [31:0]       switch_at,
+  input  logic              switch_timed,
+  input  logic              switch_keep,
+  input  logic              cancel_toggle,
   output logic              ack_toggle,
   output logic              active_bank,
 
   output logic              req_toggle,
   output logic [31:0]       req_index,
-  output logic [1:0]        req_cmd,
+  output logic [2:0]        req_cmd,
   output logic              req_bank,
   input  logic              done_toggle,
   input  logic [31:0]       done_index,
@@ -43,7 +47,8 @@ module dp_control
   output logic [31:0]       profile_start,
   output logic              restarting,
   output logic              anchor_fault,
-  output logic              switch_cancelled_event
+  output logic              switch_cancelled_event,
+  output logic              switch_late_event
 );
 
   // Reset resampled so that every flop below, including the power-up-only
@@ -81,14 +86,16 @@ module dp_control
     .clk(clk), .reset(sync_reset),
     .boundary_early(boundary_early), .prefetch_start(prefetch_start),
     .update_index(update_index),
-    .switch_toggle(switch_toggle), .ack_toggle(ack_toggle), .active_bank(active_bank),
+    .switch_toggle(switch_toggle), .switch_at(switch_at), .switch_timed(switch_timed),
+    .switch_keep(switch_keep), .cancel_toggle(cancel_toggle),
+    .ack_toggle(ack_toggle), .active_bank(active_bank),
     .req_toggle(req_toggle), .req_index(req_index), .req_cmd(req_cmd), .req_bank(req_bank),
     .done_toggle(done_toggle), .done_index(done_index),
     .set_ready(set_ready), .prefetch_go(prefetch_go),
     .load_start(load_start), .load_bank(load_bank), .profile_starting_early(profile_starting_early),
     .noise_reseed(noise_reseed), .restarting(restarting),
     .profile_start(profile_start), .overrun_count(overrun_count),
-    .switch_cancelled_event(switch_cancelled_event)
+    .switch_cancelled_event(switch_cancelled_event), .switch_late_event(switch_late_event)
   );
 
   assign output_zero = restarting;

@@ -39,6 +39,10 @@ module host_regs #(
 
   // Profile switch
   output logic             switch_toggle,
+  output logic [31:0]      switch_at,
+  output logic             switch_timed,
+  output logic             switch_keep,
+  output logic             cancel_toggle,
   input  logic             dp_ack_toggle,     // from the datapath snapshot
   input  logic             dp_active_bank,    // from the datapath snapshot
 
@@ -71,7 +75,7 @@ module host_regs #(
   input  logic [31:0]      coef_saturations,
   input  logic [31:0]      tx_slips,
   input  logic [15:0]      coef_max_cycles,
-  input  logic [27:0]      sticky_set,        // events from the snapshots
+  input  logic [28:0]      sticky_set,        // events from the snapshots
 
   // Test patterns
   output logic [3:0][62:0] rx_pattern_setting,  // {skew, word, pattern}
@@ -92,6 +96,7 @@ module host_regs #(
   localparam logic [15:0] A_SOFT_RESET       = 16'h0002;
   localparam logic [15:0] A_STATUS           = 16'h0003;
   localparam logic [15:0] A_STICKY           = 16'h0004;
+  localparam logic [15:0] A_SWITCH_AT        = 16'h0005;
   localparam logic [15:0] A_COEF_OVERRUNS    = 16'h001C;
   localparam logic [15:0] A_UPDATE_COUNT     = 16'h001D;
   localparam logic [15:0] A_PROFILE_START    = 16'h001E;
@@ -141,7 +146,7 @@ module host_regs #(
 
   logic [1:0] port;
   logic       profile_window;
-  logic       write_control, write_soft_reset, write_sticky, write_idle_limit;
+  logic       write_control, write_soft_reset, write_sticky, write_idle_limit, write_switch_at;
   logic       write_release, write_trim, write_profile;
   logic       write_rx_pattern, write_rx_word, write_rx_skew, write_tx_pattern, write_tx_word;
   logic       write_phase_step, phase_refused;
@@ -152,6 +157,7 @@ module host_regs #(
   assign write_soft_reset = bus_write && (bus_address == A_SOFT_RESET);
   assign write_sticky     = bus_write && (bus_address == A_STICKY);
   assign write_idle_limit = bus_write && (bus_address == A_COMMAND_IDLE);
+  assign write_switch_at  = bus_write && (bus_address == A_SWITCH_AT);
   assign write_release    = bus_write && (bus_address[15:2] == A_RX_RELEASE);
   assign write_trim       = bus_write && (bus_address[15:2] == A_RX_TRIM);
   assign write_profile    = bus_write && profile_window;
@@ -167,13 +173,19 @@ module host_regs #(
 
   // Power-up-only state, so that a host reset neither cancels an outstanding
   // switch nor reopens the shadow bank before the acknowledge
-  logic toggle_q  = 1'b0;
-  logic bank_held = 1'b0;
-  logic switch_busy, active_bank;
-  logic switch_request, switch_refused;
+  logic        toggle_q      = 1'b0;
+  logic        bank_held     = 1'b0;
+  logic [31:0] switch_at_q   = '0;
+  logic        timed_q       = 1'b0;
+  logic        keep_q        = 1'b0;
+  logic        cancel_q      = 1'b0;
+  logic        switch_busy, active_bank;
+  logic        switch_request, switch_refused, cancel_request;
 
-  assign switch_request = write_control && bus_write_data[0];
+  // A write with CANCEL set requests no switch
+  assign switch_request = write_control && bus_write_data[0] && !bus_write_data[4];
   assign switch_refused = switch_request && (switch_busy || soft_reset[SOFT_RESET_DP]);
+  assign cancel_request = write_control && bus_write_data[4] && switch_busy && timed_q;
 
   // The acknowledge and the bank are read from the datapath snapshot that
   // also carries UPDATE_COUNT and PROFILE_START, so SWITCH_BUSY clears in the
@@ -182,14 +194,24 @@ module host_regs #(
   assign switch_busy = (dp_ack_toggle != toggle_q);
   assign active_bank = switch_busy ? bank_held : dp_active_bank;
 
+  // TIMED and KEEP change with the toggle and SWITCH_AT only while idle, so
+  // all three hold from the request to the acknowledge
   always_ff @(posedge clk) begin
     if (switch_request && !switch_refused) begin
       toggle_q <= ~toggle_q;
+      timed_q  <= bus_write_data[2];
+      keep_q   <= bus_write_data[3];
     end
+    if (write_switch_at && !switch_busy) switch_at_q <= bus_write_data;
+    if (cancel_request) cancel_q <= ~cancel_q;
     bank_held <= active_bank;
   end
 
   assign switch_toggle = toggle_q;
+  assign switch_at     = switch_at_q;
+  assign switch_timed  = timed_q;
+  assign switch_keep   = keep_q;
+  assign cancel_toggle = cancel_q;
 
   // ==========================================================================
   // Profile memory port
@@ -200,7 +222,7 @@ module host_regs #(
   logic write_refused, los_word;
 
   assign los_word      = bus_address[8] && (bus_address[7:6] != 2'b11);
-  assign write_refused = write_profile && switch_busy;
+  assign write_refused = (write_profile || write_switch_at) && switch_busy;
   assign pm_write      = write_profile && !switch_busy && !bus_address[8];
   assign los_write     = write_profile && !switch_busy && los_word;
   assign pm_address    = {~active_bank, bus_address[8:0]};
@@ -211,7 +233,7 @@ module host_regs #(
   // ==========================================================================
 
   logic [6:0]  soft_reset_q = '0;
-  logic [27:0] sticky;
+  logic [28:0] sticky;
   logic [3:0]  refused;
   logic [3:0]  refused_last;
   logic [31:0] refused_writes;
@@ -249,14 +271,14 @@ module host_regs #(
       if (command_timeout) timeout_count    <= timeout_count + 1'b1;
 
       // A set in the same cycle as the clear wins
-      sticky <= (sticky & ~(write_sticky ? bus_write_data[27:0] : 28'h0))
+      sticky <= (sticky & ~(write_sticky ? bus_write_data[28:0] : 29'h0))
               | sticky_set
-              | (28'(write_refused)  << S_WRITE_REFUSED)
-              | (28'(switch_refused) << S_SWITCH_REFUSED)
-              | (28'(protocol_error) << S_PROTOCOL_ERROR)
-              | (28'(command_timeout) << S_COMMAND_TIMEOUT)
-              | (28'(phase_refused)   << S_PHASE_REFUSED)
-              | ({24'd0, refused & ~refused_last} << S_PATTERN_REFUSED);
+              | (29'(write_refused)   << S_WRITE_REFUSED)
+              | (29'(switch_refused)  << S_SWITCH_REFUSED)
+              | (29'(protocol_error)  << S_PROTOCOL_ERROR)
+              | (29'(command_timeout) << S_COMMAND_TIMEOUT)
+              | (29'(phase_refused)   << S_PHASE_REFUSED)
+              | ({25'd0, refused & ~refused_last} << S_PATTERN_REFUSED);
     end
   end
 
@@ -441,7 +463,8 @@ module host_regs #(
             A_ID:               read_value = ID_VALUE;
             A_SOFT_RESET:       read_value = {25'd0, soft_reset_q};
             A_STATUS:           read_value = status_word;
-            A_STICKY:           read_value = {4'd0, sticky};
+            A_STICKY:           read_value = {3'd0, sticky};
+            A_SWITCH_AT:        read_value = switch_at_q;
             A_COEF_OVERRUNS:    read_value = coef_overruns;
             A_UPDATE_COUNT:     read_value = update_count;
             A_PROFILE_START:    read_value = profile_start;

@@ -37,6 +37,10 @@ module host_top #(
 
   // Profile switch
   output logic             switch_toggle,   // power-up-only flop
+  output logic [31:0]      switch_at,       // held while the switch is busy
+  output logic             switch_timed,
+  output logic             switch_keep,
+  output logic             cancel_toggle,   // power-up-only flop
   input  logic             ack_toggle,
   input  logic             active_bank,
 
@@ -68,6 +72,7 @@ module host_top #(
   //                                  115:112  arrival_valid[3:0]
   //                                  127:116  arrival[i] at 116 + 3i
   //                                  131:128  mute_event[3:0] (events)
+  //                                  132      switch_late_event (event)
   //   coef_status        coef_clk    31:0     saturation_count
   //                                  47:32    max_cycles
   //                                  48       preparing
@@ -89,7 +94,7 @@ module host_top #(
   //                                  189:126  lane errors {data_q, data_i}
   //   pll_lock           none        3:0      core A, core B, upper left, lower left
 
-  input  logic [131:0]     dp_status,
+  input  logic [132:0]     dp_status,
   input  logic [48:0]      coef_status,
   input  logic             tx_clk,
   input  logic [33:0]      tx_status,
@@ -116,6 +121,7 @@ module host_top #(
     logic             restarting;
     logic             anchor_fault;
     logic             switch_cancelled;
+    logic             switch_late;
     logic [3:0]       mute_event;
   } dp_word_t;
 
@@ -146,7 +152,7 @@ module host_top #(
     logic        lane_error;
   } rx_word_t;
 
-  localparam int DP_EVENTS = 6;
+  localparam int DP_EVENTS = 7;
   localparam int TX_EVENTS = 1;
   localparam int RX_EVENTS = 2;
 
@@ -291,6 +297,7 @@ module host_top #(
     dp_source.restarting       = dp_status[96];
     dp_source.anchor_fault     = dp_status[97];
     dp_source.switch_cancelled = dp_status[98];
+    dp_source.switch_late      = dp_status[132];
     dp_source.mute_event       = dp_status[131:128];
   end
 
@@ -350,7 +357,7 @@ module host_top #(
   // Sticky events
   // ==========================================================================
 
-  logic [27:0] sticky_set;
+  logic [28:0] sticky_set;
   logic [3:0]  result_load;
 
   always_comb begin
@@ -363,6 +370,7 @@ module host_top #(
     sticky_set[7]     = dp_load && dp_incoming.anchor_fault;
     sticky_set[8]     = tx_load && tx_incoming.anchor_fault;
     sticky_set[15:12] = dp_load ? dp_incoming.mute_event : 4'd0;
+    sticky_set[28]    = dp_load && dp_incoming.switch_late;
     for (int i = 0; i < 4; i++) begin
       sticky_set[20+i] = rx_load[i] && rx_incoming[i].place_failure;
       sticky_set[24+i] = rx_load[i] && rx_incoming[i].lane_error;
@@ -427,7 +435,9 @@ module host_top #(
     .phase_step_start(phase_step_start), .phase_step_pll(phase_step_pll),
     .phase_step_direction(phase_step_direction), .phase_step_count(phase_step_count),
     .phase_step_busy(phase_step_busy), .phase_offset(phase_offset),
-    .switch_toggle(switch_toggle), .dp_ack_toggle(dp_now.ack_toggle), .dp_active_bank(dp_now.active_bank),
+    .switch_toggle(switch_toggle), .switch_at(switch_at), .switch_timed(switch_timed),
+    .switch_keep(switch_keep), .cancel_toggle(cancel_toggle),
+    .dp_ack_toggle(dp_now.ack_toggle), .dp_active_bank(dp_now.active_bank),
     .pm_write(pm_write), .pm_address(pm_address), .pm_write_data(pm_write_data),
     .pm_read_data(pm_read_data), .los_write(los_write), .los_read_data(los_read_data),
     .locked(locked_shown), .enabled(dp_now.enabled), .margin_fault(dp_now.margin_fault),
