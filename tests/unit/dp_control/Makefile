@@ -18,9 +18,9 @@ DP     := $(ROOT)/rtl/dp/dp_timing.sv \
 # Power-up-only flops carry declaration initial values by convention
 LINT_FLAGS := -Wall -Wno-PROCASSINIT
 
-.PHONY: all lint sim four_state mutants clean
+.PHONY: all lint sim sim_timed four_state mutants clean
 
-all: lint sim four_state
+all: lint sim sim_timed four_state
 
 lint:
 	verilator --lint-only $(LINT_FLAGS) --top-module dp_control $(COMMON) $(DP)
@@ -33,6 +33,14 @@ $(BUILD)/sim/Vtb_dp_control: tb_dp_control.sv $(COMMON) $(DP)
 	  --top-module tb_dp_control -Mdir $(BUILD)/sim -o Vtb_dp_control \
 	  $(COMMON) $(DP) tb_dp_control.sv
 
+sim_timed: $(BUILD)/timed/Vtb_switch_timed
+	$(BUILD)/timed/Vtb_switch_timed
+
+$(BUILD)/timed/Vtb_switch_timed: tb_switch_timed.sv $(COMMON) $(DP)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-PROCASSINIT -O2 \
+	  --top-module tb_switch_timed -Mdir $(BUILD)/timed -o Vtb_switch_timed \
+	  $(COMMON) $(DP) tb_switch_timed.sv
+
 four_state: $(BUILD)/four_state/tb.vvp
 	vvp -n $(BUILD)/four_state/tb.vvp
 
@@ -44,4 +52,4 @@ mutants:
 	./mutants.sh
 
 clean:
-	rm -rf $(BUILD)/sim $(BUILD)/four_state $(BUILD)/mutants
+	rm -rf $(BUILD)/sim $(BUILD)/timed $(BUILD)/four_state $(BUILD)/mutants

@@ -58,7 +58,7 @@ module tb_dp_control;
   logic              ack_toggle, active_bank;
   logic              req_toggle;
   logic [31:0]       req_index;
-  logic [1:0]        req_cmd;
+  logic [2:0]        req_cmd;
   logic              req_bank;
   logic [8:0]        pm_rd_addr;
   logic [95:0][11:0] delay;
@@ -67,11 +67,12 @@ module tb_dp_control;
   logic              noise_reseed, output_zero;
   logic [63:0]       seed;
   logic [31:0]       update_count, overrun_count, profile_start;
-  logic              restarting, anchor_fault, switch_cancelled_event;
+  logic              restarting, anchor_fault, switch_cancelled_event, switch_late_event;
 
   dp_control dut (
     .clk(clk), .rst(rst), .anchor(anchor), .phase(phase), .tick(tick),
-    .switch_toggle(switch_toggle), .ack_toggle(ack_toggle), .active_bank(active_bank),
+    .switch_toggle(switch_toggle), .switch_at(32'd0), .switch_timed(1'b0), .switch_keep(1'b0),
+    .cancel_toggle(1'b0), .ack_toggle(ack_toggle), .active_bank(active_bank),
     .req_toggle(req_toggle), .req_index(req_index), .req_cmd(req_cmd), .req_bank(req_bank),
     .done_toggle(done_toggle), .done_index(done_index),
     .cm_wr_clk(cm_clk), .cm_wr_en(cm_wr_en), .cm_wr_addr(cm_wr_addr), .cm_wr_data(cm_wr_data),
@@ -80,7 +81,7 @@ module tb_dp_control;
     .noise_reseed(noise_reseed), .seed(seed), .output_zero(output_zero),
     .update_count(update_count), .overrun_count(overrun_count), .profile_start(profile_start),
     .restarting(restarting), .anchor_fault(anchor_fault),
-    .switch_cancelled_event(switch_cancelled_event)
+    .switch_cancelled_event(switch_cancelled_event), .switch_late_event(switch_late_event)
   );
 
   // ==========================================================================
@@ -201,7 +202,7 @@ module tb_dp_control;
 
   initial begin : coefficient_model
     int k, ep, tag;
-    logic [1:0] command;
+    logic [2:0] command;
     logic bank;
     forever begin
       @(posedge cm_clk);
@@ -307,7 +308,7 @@ module tb_dp_control;
     return 3;
   endfunction
 
-  task automatic expected_request(input int ep, input int k, output logic [1:0] command, output int bank);
+  task automatic expected_request(input int ep, input int k, output logic [2:0] command, output int bank);
     command = CMD_NORMAL;
     bank    = 1;
     case (ep)
@@ -407,7 +408,7 @@ module tb_dp_control;
   realtime        bank_time [$];
   logic           last_bank      = 1'b0;
   logic [31:0]    last_index;
-  logic [1:0]     last_cmd;
+  logic [2:0]     last_cmd;
   logic           last_req_bank;
   logic           last_req_toggle = 1'b0;
   logic [2:0]     last_phase;
@@ -562,7 +563,7 @@ module tb_dp_control;
 
     // Request protocol, fields settle a cycle before the toggle
     if (req_toggle != last_req_toggle && !rst) begin
-      logic [1:0] command;
+      logic [2:0] command;
       int bank;
       if (req_index != last_index || req_cmd != last_cmd || req_bank != last_req_bank)
         fail("request fields changed with the toggle");

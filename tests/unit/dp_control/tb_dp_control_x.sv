@@ -32,18 +32,20 @@ module tb_dp_control_x;
   logic [2:0]        phase;
   logic              tick, ack_toggle, active_bank, req_toggle, req_bank;
   logic [31:0]       req_index;
-  logic [1:0]        req_cmd;
+  logic [2:0]        req_cmd;
   logic [8:0]        pm_rd_addr;
   logic [95:0][11:0] delay;
   logic [19:0][33:0] coef_stream;
   logic [3:0][17:0]  gain, noise_level;
   logic              noise_reseed, output_zero, restarting, anchor_fault, switch_cancelled_event;
+  logic              switch_late_event;
   logic [63:0]       seed;
   logic [31:0]       update_count, overrun_count, profile_start;
 
   dp_control dut (
     .clk(clk), .rst(rst), .anchor(anchor), .phase(phase), .tick(tick),
-    .switch_toggle(1'b0), .ack_toggle(ack_toggle), .active_bank(active_bank),
+    .switch_toggle(1'b0), .switch_at(32'd0), .switch_timed(1'b0), .switch_keep(1'b0),
+    .cancel_toggle(1'b0), .ack_toggle(ack_toggle), .active_bank(active_bank),
     .req_toggle(req_toggle), .req_index(req_index), .req_cmd(req_cmd), .req_bank(req_bank),
     .done_toggle(1'b0), .done_index(32'd0),
     .cm_wr_clk(cm_clk), .cm_wr_en(1'b0), .cm_wr_addr(8'd0), .cm_wr_data(76'd0),
@@ -52,7 +54,7 @@ module tb_dp_control_x;
     .noise_reseed(noise_reseed), .seed(seed), .output_zero(output_zero),
     .update_count(update_count), .overrun_count(overrun_count), .profile_start(profile_start),
     .restarting(restarting), .anchor_fault(anchor_fault),
-    .switch_cancelled_event(switch_cancelled_event)
+    .switch_cancelled_event(switch_cancelled_event), .switch_late_event(switch_late_event)
   );
 
   int unknown = 0;
