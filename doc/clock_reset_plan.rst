@@ -449,8 +449,10 @@ resumes on the first sample written after the reset.
 --------------------------------
 
 A coefficient reset loses the oscillator state, which the datapath sees as an
-overrun at the next boundary and answers with a restart. A host reset never
-cancels a requested switch. It returns RX_RELEASE to the board constant and
+overrun at the next boundary and answers with a restart, which refuses a
+timed switch that was accepted before it. A host reset never cancels a
+requested switch. SWITCH_AT, the TIMED and KEEP bits of the request and
+the cancel toggle are power-up-only flops, so a host reset keeps them too. It returns RX_RELEASE to the board constant and
 RX_TRIM to zero. A new release cycle takes effect at the next sample, and a
 new trim at the next training.
 
@@ -610,6 +612,22 @@ and section 4.1 checks them against the keep-out.
      - toggle receiver
      - max delay 8 ns
      - 1.61 ns
+   * - host, dp
+     - SWITCH_AT, TIMED and KEEP, 34 bits
+     - held from the request toggle to the acknowledge, taken with the
+       toggle's second synchronizer flop
+     - field to toggle skew 8 ns
+     - not yet routed
+   * - host, dp
+     - cancel toggle
+     - toggle receiver
+     - max delay 8 ns
+     - not yet routed
+   * - dp, host
+     - timed switch refused (SWITCH_LATE)
+     - event bit of the datapath status snapshot
+     - bus skew 16.7 ns
+     - not yet routed
    * - dp, host
      - acknowledge toggle, active bank
      - fields of the datapath status snapshot
@@ -667,6 +685,23 @@ when the clock runs again. The value is taken two word cycles after the
 toggle is seen, when every bit launched with the toggle has arrived. Each
 toggle flips at most once per 67 ns (one BURST word), which the two
 synchronizer flops and the taking cycle resolve one by one.
+
+The fields of a switch request follow the same rule in a shorter form.
+TIMED and KEEP change in the host cycle of the request, with the toggle,
+and SWITCH_AT changes only while no switch is outstanding, because a write
+to it while SWITCH_BUSY is set is refused. The datapath registers all 34
+bits every cycle and uses them only while the synchronized toggle differs
+from its acknowledge. The first use is at the edge at which the toggle
+passes the second synchronizer flop, one datapath period after the first
+flop took it, so a field may arrive up to 8 ns after the toggle. A timed
+request is judged two registers later still (Wobbegong FCE Functional
+Specification, section 13.5). The
+cancel toggle is power-up-only like the request toggle and is flipped only
+while a timed switch is outstanding. The datapath keeps a cancel only while
+a timed request waits and drops it at the acknowledge, so a cancel whose
+switch was acknowledged before it arrived reaches no later request. The
+refusal of a timed switch travels to the host as an event bit of the
+datapath snapshot, as the cancel event does.
 
 The bounds follow from the receiver's period and synchronizer depth. A Gray
 pointer changes once per 40 ns sample, so its bits may spread by far more

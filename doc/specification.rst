@@ -57,7 +57,8 @@ Link word clock (rx, tx)                      100 MHz       4 cycles per sample
 Lane rate                                     400 Mb/s      16 bits x 25 Msps
 Update rate                                   100 kHz       250 samples per update
 Delay line depth                              2,048         81.92 us at 25 Msps
-Profile switch lead P                         8 updates     section 13
+Profile switch lead P                         8 updates     section 13.2
+Continuing switch lead P                      3 updates     section 13.2
 ============================================  ============  ===============================
 
 The datapath counts samples n from its first reference-anchored tick after a
@@ -583,6 +584,21 @@ boundary k and the SWITCH request at boundary S-2 there are P-2 updates of
 750 cycles less two crossings, so P-2 >= 5 and P = 7 would suffice. P = 8
 leaves 1,200 cycles of margin.
 
+A continuing switch (CONTROL.KEEP) prepares nothing and lands at S = k + 3.
+Request k carries LOAD with the new bank. It runs as a normal update, and
+the coefficient domain also reads profile words 0x00 to 0x57 of the new
+bank on the idle preparation port, keeping a_l, Rrx and Rtx in the shadow
+matrices and discarding the Doppler words among them. Request S - 2 carries
+KEEP, a normal update that first takes the shadow matrices and moves the
+LOS memory to the new bank, so H[S] is formed from the new a_l, Rrx, Rtx and
+L with the oscillators and LOS phasors stepping on. Set S - 1 is then formed
+from H[S-1] and H[S] as usual (section 13.6). At boundary S the datapath
+takes the new bank's delays, gains and noise levels and does not reseed the
+noise generators. The new bank's D_l, Phi_l, psi_l and seed are never read.
+The 88 reads end within 100 coefficient cycles of request k and must
+precede the start of update S - 2, so P = 3 is the least lead. They run on their own
+port beside update k, so the busy cycles of section 12.3 do not grow.
+
 13.3 Restart
 ------------
 
@@ -593,7 +609,8 @@ samples of updates b to S - 1. A restart follows every datapath reset (with
 b = 0) and every overrun. A switch request that arrives during a restart, or
 whose accepted switch an overrun interrupts, stays pending and is accepted at
 the first boundary at or after the restart's profile start. A datapath reset
-cancels a pending switch instead (section 13.4).
+cancels a pending switch instead (section 13.4). A timed switch follows the
+rules of section 13.5 instead.
 
 13.4 Irrevocable switch and resets
 ----------------------------------
@@ -614,6 +631,74 @@ before the reset is still running. That update is dropped without a
 completion, and the coefficient domain then waits for the PREPARE as after
 its own reset, so the request is never held behind it and the 600-cycle
 limit holds for every update.
+
+13.5 Timed switch
+-----------------
+
+A timed switch lands at the boundary S written to SWITCH_AT. The datapath
+forms k = S - P, with P = 8 for a plain and P = 3 for a continuing switch,
+and judges an outstanding timed request at every boundary decision, not on
+its arrival. The decision of boundary b is taken three datapath cycles
+before UPDATE_COUNT changes from b to b + 1 and is applied at that change.
+It compares the two boundaries over half the range through d = (k - b) mod
+2^32, as the interface specification (section 6) defines, and its outcome
+is given in the table below. A restart runs from the boundary of its
+PREPARE up to the one before its profile start, and an overrun found at a
+decision starts a restart there. The rows below are taken in order.
+
+===========================================  =========================================
+Decision of boundary b                       Outcome
+===========================================  =========================================
+CANCEL outstanding, d from 0 to 2^31 - 1     cancelled
+d from 1 to 2^31 - 1                         the request waits
+d = 0, no overrun and no restart running     accepted, the schedule of section 13.2
+                                             starts at b and the bank goes live at S
+d = 0, an overrun or a restart running       refused
+d from 2^31 to 2^32 - 1                      refused
+===========================================  =========================================
+
+A refused switch is acknowledged at the change with the active bank
+unchanged and sets STICKY.SWITCH_LATE. A cancelled one is acknowledged the
+same way and sets STICKY.SWITCH_CANCELLED. Neither sends a coefficient
+request of its own, so PROFILE_START is not touched.
+
+An overrun found at any decision after the acceptance of a timed switch, up
+to and including the decision of S, restarts the active profile at that
+boundary (section 13.3) and refuses the timed switch in the same decision.
+A coefficient reset reaches the datapath as such an overrun. A plain switch
+in the same place stays pending and is accepted again at the restart's
+profile start. An overrun before k leaves a timed request waiting, and it is
+judged at k as usual. A datapath reset cancels a timed request, accepted or
+not, as it cancels a plain one.
+
+The decision reads a timed request two registers later than a plain one, so
+that the boundary offset has settled after SWITCH_AT, TIMED and KEEP arrive.
+The deadlines below count datapath edges back from the edge at which
+UPDATE_COUNT changes to the edge at which the first flop of the request's
+synchronizer takes its toggle. The host columns add one datapath period for
+that flop and the 8 ns bound on the crossing's routed delay (Wobbegong FCE
+Clock and Reset Plan, section 6) to the time from the host edge that takes
+the CONTROL write.
+
+=============  ==================  ===================  ====================
+Request        First flop, at      Host write, in time  Host write, too late
+               least               at least             under
+=============  ==================  ===================  ====================
+timed SWITCH   7 edges (56 ns)     64 ns                56 ns
+CANCEL         5 edges (40 ns)     48 ns                40 ns
+plain SWITCH   5 edges (40 ns)     48 ns                40 ns
+=============  ==================  ===================  ====================
+
+Between the two host figures the outcome depends on the routed delay and on
+how the first flop resolves. A timed request that misses its deadline is
+judged at the next decision, after k, and refused. A cancel that misses it
+finds the switch accepted and has no effect, and at a decision after k a
+late request is refused with SWITCH_LATE even when a cancel is outstanding.
+A cancel counts only while a timed request waits and is forgotten at the
+acknowledge, so it never reaches a later request. In simulation the
+decision cycle is the one in which ``boundary_early`` of ``switch_ctrl`` is
+high, and UPDATE_COUNT changes at the second edge after the edge that ends
+it.
 
 14 Latency and Receive Release
 ==============================

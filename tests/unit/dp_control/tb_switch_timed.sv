@@ -125,16 +125,20 @@ module tb_switch_timed;
   // at which UPDATE_COUNT takes each value, both seen one edge later
   longint cycle        = 0;
   longint toggle_taken = -1;
+  longint cancel_taken = -1;
   longint count_taken [int];
   logic   first_stage  = 1'b0;
+  logic   cancel_stage = 1'b0;
   logic [31:0] count_seen = '0;
 
   always @(posedge clk) begin
     cycle++;
     if (dut.control.switch_rx.sync_toggle.stage[0] != first_stage) toggle_taken = cycle - 1;
+    if (dut.control.cancel_rx.sync_toggle.stage[0] != cancel_stage) cancel_taken = cycle - 1;
     if (update_count != count_seen) count_taken[int'(update_count)] = cycle - 1;
-    first_stage = dut.control.switch_rx.sync_toggle.stage[0];
-    count_seen  = update_count;
+    first_stage  = dut.control.switch_rx.sync_toggle.stage[0];
+    cancel_stage = dut.control.cancel_rx.sync_toggle.stage[0];
+    count_seen   = update_count;
   end
 
   int errors = 0;
@@ -171,6 +175,18 @@ module tb_switch_timed;
     check(count_taken[boundary + 1] - toggle_taken == longint'(lead),
           $sformatf("request taken %0d edges before the change, placed for %0d",
                     count_taken[boundary + 1] - toggle_taken, lead));
+  endtask
+
+  task automatic cancel_before(input int boundary, input int lead);
+    wait_count(boundary);
+    repeat (DP_CYCLES * SAMPLES_PER_UPD - lead - 2) @(posedge clk);
+    #1;
+    cancel_toggle = ~cancel_toggle;
+    wait_count(boundary + 1);
+    repeat (2) @(posedge clk);
+    check(count_taken[boundary + 1] - cancel_taken == longint'(lead),
+          $sformatf("cancel taken %0d edges before the change, placed for %0d",
+                    count_taken[boundary + 1] - cancel_taken, lead));
   endtask
 
   task automatic request_now(input int at, input bit timed, input bit keep);
@@ -298,13 +314,26 @@ module tb_switch_timed;
     bank = !bank;
     expect_landed(now + 12, 1'b0, bank, 3, 1);
 
+    // Cancel deadline: five edges before the change of boundary k cancels,
+    // four is after the acceptance
+    now = int'(update_count);
+    request_now(now + 4 + SWITCH_LEAD, 1'b1, 1'b0);
+    cancel_before(now + 4, 5);
+    expect_dropped(bank, 3, 1, 1'b0);
+
+    now = int'(update_count);
+    request_now(now + 4 + SWITCH_LEAD, 1'b1, 1'b0);
+    cancel_before(now + 4, 4);
+    bank = !bank;
+    expect_landed(now + 4 + SWITCH_LEAD, 1'b0, bank, 3, 2);
+
     // Cancel after acceptance has no effect
     now = int'(update_count);
     request_now(now + 10, 1'b1, 1'b0);
     wait_count(now + 3);
     cancel_toggle = ~cancel_toggle;
     bank = !bank;
-    expect_landed(now + 10, 1'b0, bank, 3, 1);
+    expect_landed(now + 10, 1'b0, bank, 3, 2);
 
     // Overrun between acceptance and S drops a timed switch
     late_count   = late_events;
@@ -324,15 +353,14 @@ module tb_switch_timed;
     expect_dropped(bank, late_count + 1, cancel_count, 1'b1);
     wait_count(now + 12);
 
-    if (errors == 0) $display("PASS tb_switch_timed");
-    else             $display("FAIL tb_switch_timed: %0d errors", errors);
+    if (errors != 0) $fatal(1, "FAIL tb_switch_timed: %0d errors", errors);
+    $display("PASS tb_switch_timed");
     $finish;
   end
 
   initial begin
     #20ms;
-    $display("FAIL tb_switch_timed: time-out");
-    $finish;
+    $fatal(1, "FAIL tb_switch_timed: time-out");
   end
 
 endmodule
