@@ -13,7 +13,8 @@ export TMPDIR=/tmp
 
 RTL=""
 for file in common/cdc_sync common/reset_sync common/toggle_rx common/status_snapshot \
-            host/usb_bridge host/cmd_parser host/host_regs host/profile_mem host/host_top; do
+            host/usb_bridge host/cmd_parser host/host_regs host/profile_mem host/los_mem \
+            clocking/phase_step host/host_top; do
   RTL="$RTL $ROOT/rtl/$file.sv"
 done
 CELLS=$(yosys-config --datdir)/ecp5/cells_bb.v

@@ -23,9 +23,9 @@ MODEL  := $(ROOT)/model/fce_model.cpp
 # Power-up-only flops carry declaration initial values by convention
 LINT_FLAGS := -Wall -Wno-PROCASSINIT
 
-.PHONY: all lint sim cs clean
+.PHONY: all lint sim keep cs clean
 
-all: lint cs sim
+all: lint cs sim keep
 
 lint:
 	verilator --lint-only $(LINT_FLAGS) --top-module coef_top $(COMMON) $(COEF)
@@ -40,6 +40,15 @@ $(BUILD)/tb/Vcoef_top: tb_coef_top.cpp $(COMMON) $(COEF) $(MODEL) $(ROOT)/model/
 	  -CFLAGS "-std=c++17 -O2 -I$(ROOT)/model" -Mdir $(BUILD)/tb -o Vcoef_top \
 	  $(COMMON) $(COEF) $(abspath tb_coef_top.cpp) $(MODEL)
 
+keep: $(BUILD)/keep/Vcoef_top
+	cd $(ROOT) && $(BUILD)/keep/Vcoef_top
+
+$(BUILD)/keep/Vcoef_top: tb_coef_keep.cpp $(COMMON) $(COEF) $(MODEL) $(ROOT)/model/fce_model.h
+	mkdir -p $(BUILD)/keep
+	verilator --cc --exe --build -j 8 -O2 -Wno-PROCASSINIT --top-module coef_top \
+	  -CFLAGS "-std=c++17 -O2 -I$(ROOT)/model" -Mdir $(BUILD)/keep -o Vcoef_top \
+	  $(COMMON) $(COEF) $(abspath tb_coef_keep.cpp) $(MODEL)
+
 cs: $(BUILD)/cs/Vcs_unit
 	cd $(ROOT) && $(BUILD)/cs/Vcs_unit --tables=rtl/tables
 
@@ -50,4 +59,4 @@ $(BUILD)/cs/Vcs_unit: tb_cs_unit.cpp $(ROOT)/rtl/coef/cs_unit.sv $(MODEL) $(ROOT
 	  $(ROOT)/rtl/coef/cs_unit.sv $(abspath tb_cs_unit.cpp) $(MODEL)
 
 clean:
-	rm -rf $(BUILD)/tb $(BUILD)/cs
+	rm -rf $(BUILD)/tb $(BUILD)/keep $(BUILD)/cs
