@@ -233,9 +233,12 @@ module tb_switch_timed;
     $display("switch landed at %0d (keep %0d), accepted at %0d", start, keep, k);
   endtask
 
+  // A count above zero is the UPDATE_COUNT that the acknowledge must meet
   task automatic expect_dropped(input bit bank, input int late_before, input int cancelled_before,
-                                input bit late);
+                                input bit late, input int count = 0);
     wait_ack();
+    if (count > 0) check(int'(update_count) == count,
+                         $sformatf("dropped with UPDATE_COUNT %0d, expected %0d", update_count, count));
     check(active_bank == bank, "bank changed by a dropped switch");
     if (late) check(late_events == late_before + 1 && cancelled_events == cancelled_before,
                     "no SWITCH_LATE event");
@@ -341,7 +344,7 @@ module tb_switch_timed;
     now = int'(update_count);
     withhold = now + 5;
     request_now(now + 10, 1'b1, 1'b0);
-    expect_dropped(bank, late_count, cancel_count, 1'b1);
+    expect_dropped(bank, late_count, cancel_count, 1'b1, now + 7);
     check(overrun_count == 1, "no overrun");
     wait_count(now + 16);
     check(!restarting && int'(profile_start) == now + 6 + SWITCH_LEAD, "restart after the overrun");
