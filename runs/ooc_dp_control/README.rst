@@ -184,3 +184,56 @@ read at the reload, 21 samples after the decision, and the protocol keeps it
 unwritten until the boundary after that reload. Out of context the outputs
 to dp_core and the parameter-memory port have no location, so those routes
 are not represented here.
+
+6 Release 1.3 Timed and Continuing Switch
+=========================================
+
+The switch control gained the fields of a timed or continuing request, the
+cancel toggle, the half-range judgement of the timed boundary, the drop of
+a refused or cancelled request and the LOAD and KEEP commands. The offset
+k - b is formed in two registered steps, and the boundary flags are
+registered a cycle ahead of the decision like the waiting and missing
+flags, so the decision itself gained only a few terms. ``run.sh 1 2`` was
+run on the sources before the change (commit ``61b6c61``) and after it
+(commit ``a353651``), seeds 1 and 2 side by side,
+each from its own netlist.
+
+=====================  ==================  ==================
+Figure                 Before (61b6c61)    After (a353651)
+=====================  ==================  ==================
+LUT4                   2,945               3,074
+CCU2C                  657                 705
+TRELLIS_FF             7,206               7,322
+Fmax seed 1 (MHz)      166.97 (fail)       174.95
+Fmax seed 2 (MHz)      171.79              173.22
+=====================  ==================  ==================
+
+The critical path is the interpolators' slot flop into a lane's value RAM
+in every run, so the change did not reach the worst path. The netlist
+before missed 167 MHz on seed 1 by 0.03 MHz on that path, which shows how
+little the seed-to-seed spread leaves of the third held in hand. The 48
+carry cells are the two 32-bit subtractions of the offset, and most of the
+116 flip-flops are the offset, the boundary and the held fields.
+
+.. code-block:: text
+
+   ERROR: Max frequency for clock 'clk': 166.97 MHz (FAIL at 167.00 MHz)   (before, seed 1)
+   Info: Max frequency for clock 'clk': 174.95 MHz (PASS at 167.00 MHz)    (after, seed 1)
+   Info:   clk-to-q  0.40  0.40 Source interpolators.unit[2].slot_TRELLIS_FF_Q_1.Q
+   Info: 2.02 ns logic, 3.70 ns routing
+
+The unit bench ``tb_switch_timed`` (``make -C tests/unit/dp_control
+sim_timed``) lands a timed plain, a timed continuing and a plain continuing
+switch, refuses a request taken by the synchronizer 6 edges before the
+UPDATE_COUNT change and accepts one taken 7 edges before, refuses a
+boundary in the past, one half the range ahead, one inside a restart and
+an accepted switch at an overrun, and cancels a request with a CANCEL taken
+5 edges before its decision but not 4. It passes, and it failed on each of
+the six planted faults that ``mutants.txt`` lists for it (judging one stage
+early, reseeding at a continuing switch, no refusal at the overrun, a
+cancel kept after its acknowledge, no half-range refusal and SWITCH in
+place of KEEP). The existing bench ``tb_dp_control`` and the four-state
+check pass unchanged except for the new ports.
+
+The crossings of the new fields are not timed here, and the full design
+was not placed and routed with the change.
