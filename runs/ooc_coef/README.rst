@@ -374,3 +374,50 @@ The run is out of context with one clock, so the crossings to the datapath
 (request, completion and the coefficient memory write port) are not timed
 here. No second corner or derated analysis was run, and no run of the
 synthesized netlist in simulation was made.
+
+9 Release 1.3 Continuing Switch
+===============================
+
+A continuing switch adds two requests to the sequence. LOAD runs a normal
+update and starts a read of the new bank's amplitudes and matrices on the
+preparation unit's profile port, and KEEP runs a normal update that first
+takes those shadow matrices and moves the LOS memory to the new bank. The
+request command grew to three bits. ``flow/ooc_coef.sh`` was run on the
+sources before the change (commit ``61b6c61``) and after it (commit
+``a353651``), seeds 1 and 2 side by side, each netlist placed on both.
+
+=====================  ==================  ==================
+Figure                 Before (61b6c61)    After (a353651)
+=====================  ==================  ==================
+LUT4                   9,388               9,399
+CCU2C                  1,654               1,654
+TRELLIS_FF             14,506              14,509
+DP16KD, MULT18X18D     33, 28              33, 28
+Fmax seed 1 (MHz)      114.47              117.16
+Fmax seed 2 (MHz)      117.70              111.82
+=====================  ==================  ==================
+
+The netlist before gives the figures of section 7.3 again on both seeds.
+Every run meets 100 MHz, and no critical path passes through the changed
+logic. After the change seed 1 ends on the correlation operand control into
+a multiplier operand register, as seed 2 did before, and seed 2 on the gain
+clamp flags of the engines into the registered clamp sum, the path of
+section 5. The change of up to 6 MHz on one seed is placement, since the
+netlist grew by 11 LUTs and 3 flip-flops.
+
+.. code-block:: text
+
+   Info: Max frequency for clock 'clk': 111.82 MHz (PASS at 100.00 MHz)    (after, seed 2)
+   Info:   clk-to-q  0.40  0.40 Source engines[0].engine.lanes[1].row.gain_clamps_TRELLIS_FF_Q_1.Q
+   Info: 2.34 ns logic, 6.61 ns routing
+
+The coefficient unit bench gives 580 busy cycles as before. The new bench
+``tb_coef_keep`` (``make -C tests/unit/coef keep``) runs four copies of the
+unit. A continuing switch to a bank that differs only in D_l, Phi_l and the
+seed leaves every set unchanged, and one to a bank with new a_l, matrices
+and L gives the sets of an unswitched run of those fields from S on, with
+set S - 1 holding the old H and the slope toward the new H[S]. It passes
+with 580 busy cycles in every run, and it failed with KEEP not taking the
+shadow matrices and with the LOS memory left on the old bank (2,785 and
+2,759 mismatches), each planted by hand in a copy of the sources. The model
+does not yet take a continuing switch, so no set was compared with it.
