@@ -146,3 +146,47 @@ not run again.
 The tool does not time paths through the pins and reports no hold figures,
 so the bridge budget of the USB bridge timing document is not checked by
 any tool. The crossing delays above are reported but not constrained.
+
+6 Release 1.3 Switch Registers
+==============================
+
+SWITCH_AT, the TIMED, KEEP and CANCEL bits of CONTROL, the cancel toggle
+and STICKY.SWITCH_LATE were added to the registers, and the datapath
+snapshot gained the SWITCH_LATE event bit. ``run.sh`` had not been updated
+since the LOS memory and the phase-step sequencer joined ``host_top`` and
+failed to read the sources, so both now appear in its file list. It was run
+on the sources before the change (commit ``61b6c61``) and after it (commit
+``a353651``), seeds 1 and 2 each, as ``SEED=n runs/ooc_host/run.sh
+<folder>``.
+
+================================  ==================  ==================
+Figure                            Before (61b6c61)    After (a353651)
+================================  ==================  ==================
+LUT4 (synthesis)                  2,991               3,231
+TRELLIS_FF (synthesis)            3,335               3,373
+usb_clk seed 1 (MHz)              109.81              112.63
+usb_clk seed 2 (MHz)              115.14              108.40
+usb_clk on the pins, seed 1       115.55              117.86
+usb_clk on the pins, seed 2       119.01              114.03
+dp_clk seed 1, seed 2 (MHz)       287.19, 307.60      279.10, 302.39
+================================  ==================  ==================
+
+Every clock passes on both seeds, and every bridge pin keeps its I/O
+register and input delay (``13 pins checked, 0 errors``). The critical
+path of seeds 1 (before and after) and 2 (after) runs from the LOS
+memory's read port through the register read multiplexer, and of seed 2
+before from the command parser's idle counter. The added flip-flops are
+SWITCH_AT, the held TIMED and KEEP bits, the cancel toggle and the wider
+sticky register, and most of the 240 LUTs are the read multiplexer of
+SWITCH_AT and the wider sticky and snapshot words.
+
+.. code-block:: text
+
+   Info: Max frequency for clock   'usb_clk': 108.40 MHz (PASS at 80.00 MHz)    (after, seed 2)
+   Info:   clk-to-q  4.10  4.10 Source los_matrices.words.0.0.DOA4
+   Info: 5.64 ns logic, 3.59 ns routing
+
+The host unit bench (``make -C tests/unit/host sim``) fails on the sources
+before the change as after it, with the same 43,053 errors on seed 1, most
+of them torn receive snapshots. Its receive status model predates the
+release 1.2 snapshot fields, so it gives no result for this change.
