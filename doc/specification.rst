@@ -638,8 +638,9 @@ limit holds for every update.
 A timed switch lands at the boundary S written to SWITCH_AT. The datapath
 forms k = S - P, with P = 8 for a plain and P = 3 for a continuing switch,
 and judges an outstanding timed request at every boundary decision, not on
-its arrival. The decision of boundary b is taken three datapath cycles
-before UPDATE_COUNT changes from b to b + 1 and is applied at that change.
+its arrival. The decision of boundary b is registered two datapath edges
+before the edge at which UPDATE_COUNT changes from b to b + 1, and is
+applied at that change.
 It compares the two boundaries over half the range through d = (k - b) mod
 2^32, as the interface specification (section 6) defines, and its outcome
 is given in the table below. A restart runs from the boundary of its
