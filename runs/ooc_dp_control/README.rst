@@ -224,16 +224,19 @@ carry cells are the two 32-bit subtractions of the offset, and most of the
 
 The unit bench ``tb_switch_timed`` (``make -C tests/unit/dp_control
 sim_timed``) lands a timed plain, a timed continuing and a plain continuing
-switch, refuses a request taken by the synchronizer 6 edges before the
-UPDATE_COUNT change and accepts one taken 7 edges before, refuses a
+switch, refuses a request taken by the synchronizer 6 or 5 edges before
+the UPDATE_COUNT change and accepts one taken 7 edges before, refuses a
 boundary in the past, one half the range ahead, one inside a restart and
 an accepted switch at an overrun, and cancels a request with a CANCEL taken
 5 edges before its decision but not 4. It passes, and it failed on each of
 the six planted faults that ``mutants.txt`` lists for it (judging one stage
 early, reseeding at a continuing switch, no refusal at the overrun, a
 cancel kept after its acknowledge, no half-range refusal and SWITCH in
-place of KEEP). The existing bench ``tb_dp_control`` and the four-state
-check pass unchanged except for the new ports.
+place of KEEP). It also binds the decision checks of the top-level
+testbench, whose new check of the timed boundary flags stopped the run
+when the timed request was judged straight from the synchronizer, planted
+by hand in a copy of the sources. The existing bench ``tb_dp_control`` and
+the four-state check pass unchanged except for the new ports.
 
 The crossings of the new fields are not timed here, and the full design
 was not placed and routed with the change.

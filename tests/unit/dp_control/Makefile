@@ -36,10 +36,11 @@ $(BUILD)/sim/Vtb_dp_control: tb_dp_control.sv $(COMMON) $(DP)
 sim_timed: $(BUILD)/timed/Vtb_switch_timed
 	$(BUILD)/timed/Vtb_switch_timed
 
-$(BUILD)/timed/Vtb_switch_timed: tb_switch_timed.sv $(COMMON) $(DP)
-	verilator --binary --timing --timescale 1ns/1ps -Wno-PROCASSINIT -O2 \
+# The decision checks of the top-level testbench are bound in as well
+$(BUILD)/timed/Vtb_switch_timed: tb_switch_timed.sv $(COMMON) $(DP) $(ROOT)/tests/top/tb_switch_check.sv
+	verilator --binary --timing --timescale 1ns/1ps -Wno-PROCASSINIT -O2 +define+TB_RTL_PROBES \
 	  --top-module tb_switch_timed -Mdir $(BUILD)/timed -o Vtb_switch_timed \
-	  $(COMMON) $(DP) tb_switch_timed.sv
+	  $(COMMON) $(DP) $(ROOT)/tests/top/tb_switch_check.sv tb_switch_timed.sv
 
 four_state: $(BUILD)/four_state/tb.vvp
 	vvp -n $(BUILD)/four_state/tb.vvp

@@ -278,7 +278,8 @@ module tb_switch_timed;
     bank = !bank;
     expect_landed(now + 1 + KEEP_LEAD, 1'b1, bank, 0, 0);
 
-    // Deadline: taken seven edges before the change is in time, six is late
+    // Deadline: taken seven edges before the change is in time, six and five
+    // are late
     now = int'(update_count) + 2;
     request_before(now, 7, now + SWITCH_LEAD, 1'b1, 1'b0);
     bank = !bank;
@@ -293,14 +294,18 @@ module tb_switch_timed;
     request_before(now, 6, now + SWITCH_LEAD, 1'b1, 1'b0);
     expect_dropped(bank, 0, 0, 1'b1);
 
+    now = int'(update_count) + 2;
+    request_before(now, 5, now + KEEP_LEAD, 1'b1, 1'b1);
+    expect_dropped(bank, 1, 0, 1'b1);
+
     // A boundary already passed, and one half the range away
     now = int'(update_count);
     request_now(now - 5, 1'b1, 1'b0);
-    expect_dropped(bank, 1, 0, 1'b1);
+    expect_dropped(bank, 2, 0, 1'b1);
 
     now = int'(update_count);
     request_now(now + SWITCH_LEAD + 32'h8000_0001, 1'b1, 1'b0);
-    expect_dropped(bank, 2, 0, 1'b1);
+    expect_dropped(bank, 3, 0, 1'b1);
 
     // Cancel before k, then a cancel with nothing outstanding, which a
     // following timed switch must not see
@@ -308,27 +313,27 @@ module tb_switch_timed;
     request_now(now + 30, 1'b1, 1'b0);
     repeat (3000) @(posedge clk);
     cancel_toggle = ~cancel_toggle;
-    expect_dropped(bank, 3, 0, 1'b0);
+    expect_dropped(bank, 4, 0, 1'b0);
 
     cancel_toggle = ~cancel_toggle;
     repeat (100) @(posedge clk);
     now = int'(update_count);
     request_now(now + 12, 1'b1, 1'b0);
     bank = !bank;
-    expect_landed(now + 12, 1'b0, bank, 3, 1);
+    expect_landed(now + 12, 1'b0, bank, 4, 1);
 
     // Cancel deadline: five edges before the change of boundary k cancels,
     // four is after the acceptance
     now = int'(update_count);
     request_now(now + 4 + SWITCH_LEAD, 1'b1, 1'b0);
     cancel_before(now + 4, 5);
-    expect_dropped(bank, 3, 1, 1'b0);
+    expect_dropped(bank, 4, 1, 1'b0);
 
     now = int'(update_count);
     request_now(now + 4 + SWITCH_LEAD, 1'b1, 1'b0);
     cancel_before(now + 4, 4);
     bank = !bank;
-    expect_landed(now + 4 + SWITCH_LEAD, 1'b0, bank, 3, 2);
+    expect_landed(now + 4 + SWITCH_LEAD, 1'b0, bank, 4, 2);
 
     // Cancel after acceptance has no effect
     now = int'(update_count);
@@ -336,7 +341,7 @@ module tb_switch_timed;
     wait_count(now + 3);
     cancel_toggle = ~cancel_toggle;
     bank = !bank;
-    expect_landed(now + 10, 1'b0, bank, 3, 2);
+    expect_landed(now + 10, 1'b0, bank, 4, 2);
 
     // Overrun between acceptance and S drops a timed switch
     late_count   = late_events;
