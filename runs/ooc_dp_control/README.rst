@@ -232,7 +232,9 @@ an accepted switch at an overrun, and cancels a request with a CANCEL taken
 the six planted faults that ``mutants.txt`` lists for it (judging one stage
 early, reseeding at a continuing switch, no refusal at the overrun, a
 cancel kept after its acknowledge, no half-range refusal and SWITCH in
-place of KEEP). It also binds the decision checks of the top-level
+place of KEEP). ``mutants.sh`` now takes the bench of a row from an
+optional fifth field, and its whole list gave ``33 of 33 planted faults
+caught``. The bench also binds the decision checks of the top-level
 testbench, whose new check of the timed boundary flags stopped the run
 when the timed request was judged straight from the synchronizer, planted
 by hand in a copy of the sources. The existing bench ``tb_dp_control`` and
