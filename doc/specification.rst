@@ -596,8 +596,9 @@ from H[S-1] and H[S] as usual (section 13.6). At boundary S the datapath
 takes the new bank's delays, gains and noise levels and does not reseed the
 noise generators. The new bank's D_l, Phi_l, psi_l and seed are never read.
 The 88 reads end within 100 coefficient cycles of request k and must
-precede the start of update S - 2, so P = 3 is the least lead. They run on their own
-port beside update k, so the busy cycles of section 12.3 do not grow.
+precede the start of update S - 2, so P = 3 is the least lead. They run on
+their own port beside update k, so the busy cycles of section 12.3 do not
+grow.
 
 13.3 Restart
 ------------
@@ -609,8 +610,8 @@ samples of updates b to S - 1. A restart follows every datapath reset (with
 b = 0) and every overrun. A switch request that arrives during a restart, or
 whose accepted switch an overrun interrupts, stays pending and is accepted at
 the first boundary at or after the restart's profile start. A datapath reset
-cancels a pending switch instead (section 13.4). A timed switch follows the
-rules of section 13.5 instead.
+cancels a pending switch instead (section 13.4). Section 13.5 gives the
+rules of a timed switch.
 
 13.4 Irrevocable switch and resets
 ----------------------------------
@@ -640,10 +641,9 @@ forms k = S - P, with P = 8 for a plain and P = 3 for a continuing switch,
 and judges an outstanding timed request at every boundary decision, not on
 its arrival. The decision of boundary b is registered two datapath edges
 before the edge at which UPDATE_COUNT changes from b to b + 1, and is
-applied at that change.
-It compares the two boundaries over half the range through d = (k - b) mod
-2^32, as the interface specification (section 6) defines, and its outcome
-is given in the table below. A restart runs from the boundary of its
+applied at that change. It compares the two boundaries over half the range
+through d = (k - b) mod 2^32, as the interface specification (section 6)
+defines, and its outcome is given in the table below. A restart runs from the boundary of its
 PREPARE up to the one before its profile start, and an overrun found at a
 decision starts a restart there. The rows below are taken in order.
 
@@ -676,10 +676,9 @@ The decision reads a timed request two registers later than a plain one, so
 that the boundary offset has settled after SWITCH_AT, TIMED and KEEP arrive.
 The deadlines below count datapath edges back from the edge at which
 UPDATE_COUNT changes to the edge at which the first flop of the request's
-synchronizer takes its toggle. The host columns add one datapath period for
-that flop and the 8 ns bound on the crossing's routed delay (Wobbegong FCE
-Clock and Reset Plan, section 6) to the time from the host edge that takes
-the CONTROL write.
+synchronizer takes its toggle. The host columns count from the host edge
+that takes the CONTROL write and add the 8 ns bound on the crossing's
+routed delay (Wobbegong FCE Clock and Reset Plan, section 6).
 
 =============  ==================  ===================  ====================
 Request        First flop, at      Host write, in time  Host write, too late
