@@ -52,6 +52,7 @@ module tb_link_source #(
   // Bit errors on the data lanes (1 data_i, 2 data_q), by lane bit index
   longint      error_next [3] = '{default: -1};
   longint      error_step [3] = '{default: 0};
+  int          error_width [3] = '{default: 1};
   int          errors_left [3] = '{default: 0};
   int          errors_sent [3] = '{default: 0};
 
@@ -137,15 +138,18 @@ module tb_link_source #(
   endfunction
 
   // Errors start at bit position (0 the first bit of a sample) of a sample
-  // a few samples ahead of the lanes, one every spacing samples
-  task automatic inject_errors(input int lane, input int count, input int spacing, input int position);
+  // a few samples ahead of the lanes, one every spacing samples. Each error
+  // inverts width bits in a row.
+  task automatic inject_errors(input int lane, input int count, input int spacing, input int position,
+                               input int width = 1);
     longint first;
     first                    = (fetched + 2) * 16 + position;
     error_next[lane]         = first;
     error_step[lane]         = longint'(spacing) * 16;
+    error_width[lane]        = width;
     errors_left[lane]        = count;
-    $display("%0d ns: link source %0d: %0d bit errors on %s from sample %0d, bit %0d, every %0d samples",
-             $time / 1000, PORT, count, lane == 1 ? "data_i" : "data_q", fetched + 2, position, spacing);
+    $display("%0d ns: link source %0d: %0d errors of %0d bits on %s from sample %0d, bit %0d, every %0d samples",
+             $time / 1000, PORT, count, width, lane == 1 ? "data_i" : "data_q", fetched + 2, position, spacing);
   endtask
 
   initial begin : fetch
@@ -153,8 +157,8 @@ module tb_link_source #(
     longint lead;
 
     wait (start);
-    lead = fetch_lead();
     forever begin
+      lead    = fetch_lead();
       nominal = edge_time(fetched * 16);
       if (nominal - lead > $time) #(nominal - lead - $time);
       if (corrupt) tb_source_corrupt(PORT, fetched);
@@ -211,19 +215,24 @@ module tb_link_source #(
       longint unsigned state;
       logic            level;
 
+      // The skews are read at every edge, so that a case can move a lane
+      // while it runs
       wait (start);
-      skew  = (lane == 1) ? skew_i_ps : (lane == 2) ? skew_q_ps : 0;
       state = longint'(jitter_seed) * 64'h9E3779B97F4A7C15 + longint'(16 * PORT + lane + 1);
       forever begin
-        due = edge_time(index) + skew + jitter_draw(state);
+        skew = (lane == 1) ? skew_i_ps : (lane == 2) ? skew_q_ps : 0;
+        due  = edge_time(index) + skew + jitter_draw(state);
         wait (fetched > index / 16);
         if (due > $time) #(due - $time);
         level = lane_bit(lane, index);
-        if (lane != 0 && errors_left[lane] > 0 && index == error_next[lane]) begin
+        if (lane != 0 && errors_left[lane] > 0 && index >= error_next[lane] &&
+            index < error_next[lane] + error_width[lane]) begin
           level = !level;
-          errors_left[lane]--;
-          errors_sent[lane]++;
-          error_next[lane] += error_step[lane];
+          if (index == error_next[lane] + error_width[lane] - 1) begin
+            errors_left[lane]--;
+            errors_sent[lane]++;
+            error_next[lane] += error_step[lane];
+          end
         end
         case (lane)
           0:       frame  = level;

@@ -2672,12 +2672,30 @@ module tb_top;
   // data-lane trainings and the last pattern or skew setting that reached
   // the port. The fields are zero in a build without TB_RTL_PROBES.
   localparam logic [3:0] TRAIN_CLEAR       = 4'd0;
+  localparam logic [3:0] TRAIN_SETTLE      = 4'd1;
+  localparam logic [3:0] TRAIN_SCAN        = 4'd2;
+  localparam logic [3:0] TRAIN_STEP        = 4'd3;
+  localparam logic [3:0] TRAIN_LOAD        = 4'd4;
   localparam logic [3:0] TRAIN_SET         = 4'd5;
   localparam logic [3:0] TRAIN_SLIP_SETTLE = 4'd6;
   localparam logic [3:0] TRAIN_SLIP_SCAN   = 4'd7;
   localparam logic [3:0] TRAIN_MOVE_CLOCK  = 4'd8;
   localparam logic [3:0] TRAIN_FRAMING     = 4'd9;
   localparam logic [3:0] TRAIN_PLACE       = 4'd11;
+  localparam logic [3:0] TRAIN_LANE_DONE   = 4'd10;
+
+  // Step of the data-lane training (D1 to D6 of the functional
+  // specification, section 15.6), 0 outside one
+  function automatic int lane_step(input logic [3:0] state, input bit training, input bit reload, input bit locked,
+                                   input bit searching, input bit computing);
+    if (!training)  return 0;
+    if (computing)  return 6;
+    if (searching || (state == TRAIN_FRAMING && locked)) return 5;
+    if (state inside {TRAIN_SLIP_SETTLE, TRAIN_SLIP_SCAN, TRAIN_MOVE_CLOCK, TRAIN_FRAMING}) return 4;
+    if (reload)     return 3;
+    if (state inside {TRAIN_SETTLE, TRAIN_SCAN, TRAIN_STEP, TRAIN_LANE_DONE}) return 2;
+    return 1;
+  endfunction
 
   logic [3:0] train_state          [4] = '{default: '0};
   int         train_clears         [4] = '{default: 0};
@@ -2694,13 +2712,35 @@ module tb_top;
   logic [3:0] train_write_state    [4] = '{default: '0};
   bit         train_write_training [4] = '{default: 1'b0};
   bit         train_write_locked   [4] = '{default: 1'b0};
+  int         train_write_step     [4] = '{default: 0};
   int         train_restart_cycles [4] = '{default: -1};
+  int         train_step           [4] = '{default: 0};
+  int         train_scan_lane      [4] = '{default: 0};
+  int         train_scan_step      [4] = '{default: 0};
+  int         train_steps_taken    [4] = '{default: 0};   // STEP entries of a data-lane scan
+  int         train_unlocks        [4] = '{default: 0};
+  int         train_result_clears  [4] = '{default: 0};
+  int         train_result_unlocks [4] = '{default: 0};
+  longint     train_result_ps      [4] = '{default: -1};
+  int         train_loads          [4] = '{default: 0};   // results taken back from RX_SKEW
+  longint     train_load_ps        [4] = '{default: -1};
+  int         train_slip_restarts  [4] = '{default: 0};
+  int         train_search_restarts [4] = '{default: 0};
+  int         train_eye_restarts   [4] = '{default: 0};   // data-lane scan at step 127 in the eye
+  int         train_range_ends     [4] = '{default: 0};   // data-lane region still open at step 127
+  int         train_range_starts   [4] = '{default: 0};   // data-lane region first seen at step 127
+  int         train_moves          [4] = '{default: 0};
+  int         checker_unlocks      [8] = '{default: 0};
+  int         checker_relocks      [8] = '{default: 0};
 
 `ifdef TB_RTL_PROBES
   localparam bit TRAIN_PROBED = 1'b1;
 
   logic [3:0]      probe_clk, probe_training, probe_trained, probe_locked, probe_pattern_written, probe_skew_written;
+  logic [3:0]      probe_reload, probe_searching, probe_computing, probe_result_taken;
   logic [3:0][3:0] probe_state;
+  logic [3:0][1:0] probe_scan_lane, probe_lane_locked, probe_search;
+  logic [3:0][6:0] probe_step;
 
   assign probe_clk   = {dut.rx_port3.train.clk, dut.rx_port2.train.clk, dut.rx_port1.train.clk, dut.rx_port0.train.clk};
   assign probe_state = {4'(dut.rx_port3.train.state), 4'(dut.rx_port2.train.state), 4'(dut.rx_port1.train.state),
@@ -2715,30 +2755,79 @@ module tb_top;
                                   dut.rx_port1.train.pattern_written, dut.rx_port0.train.pattern_written};
   assign probe_skew_written    = {dut.rx_port3.train.skew_written, dut.rx_port2.train.skew_written,
                                   dut.rx_port1.train.skew_written, dut.rx_port0.train.skew_written};
+  assign probe_result_taken    = {dut.rx_port3.train.result_taken, dut.rx_port2.train.result_taken,
+                                  dut.rx_port1.train.result_taken, dut.rx_port0.train.result_taken};
+  assign probe_reload    = {dut.rx_port3.train.reload, dut.rx_port2.train.reload, dut.rx_port1.train.reload,
+                            dut.rx_port0.train.reload};
+  assign probe_searching = {dut.rx_port3.train.searching, dut.rx_port2.train.searching,
+                            dut.rx_port1.train.searching, dut.rx_port0.train.searching};
+  assign probe_computing = {dut.rx_port3.train.computing, dut.rx_port2.train.computing,
+                            dut.rx_port1.train.computing, dut.rx_port0.train.computing};
+  assign probe_scan_lane = {dut.rx_port3.train.scan_lane, dut.rx_port2.train.scan_lane,
+                            dut.rx_port1.train.scan_lane, dut.rx_port0.train.scan_lane};
+  assign probe_search    = {dut.rx_port3.train.search, dut.rx_port2.train.search, dut.rx_port1.train.search,
+                            dut.rx_port0.train.search};
+  assign probe_step      = {dut.rx_port3.train.step, dut.rx_port2.train.step, dut.rx_port1.train.step,
+                            dut.rx_port0.train.step};
+  assign probe_lane_locked = {dut.rx_port3.train.lane_locked, dut.rx_port2.train.lane_locked,
+                              dut.rx_port1.train.lane_locked, dut.rx_port0.train.lane_locked};
 
   for (genvar i = 0; i < 4; i++) begin : train_watch
-    logic [3:0] state_last    = TRAIN_CLEAR;
-    logic       training_last = 1'b0;
-    int         since_write   = 0;
+    logic [3:0] state_last     = TRAIN_CLEAR;
+    logic       training_last  = 1'b0;
+    logic       locked_last    = 1'b0;
+    logic       searching_last = 1'b0;
+    logic [1:0] scan_lane_last = '0;
+    logic [1:0] search_last    = '0;
+    logic [6:0] step_last      = '0;
+    logic [1:0] checkers_last  = '0;
+    int         since_write    = 0;
 
     always @(posedge probe_clk[i]) begin
-      train_state[i] = probe_state[i];
+      train_state[i]     = probe_state[i];
+      train_scan_lane[i] = int'(probe_scan_lane[i]);
+      train_scan_step[i] = int'(probe_step[i]);
+      train_step[i]      = lane_step(probe_state[i], probe_training[i], probe_reload[i], probe_locked[i],
+                                     probe_searching[i], probe_computing[i]);
       if (probe_state[i] == TRAIN_CLEAR && state_last != TRAIN_CLEAR) begin
         train_clears[i]++;
         train_clear_ps[i] = $time;
         if (train_write_kind[i] != 0 && train_restart_cycles[i] < 0) train_restart_cycles[i] = since_write;
+        if (state_last == TRAIN_SLIP_SCAN) train_slip_restarts[i]++;
+        if (state_last == TRAIN_FRAMING && searching_last) train_search_restarts[i]++;
+        if (state_last == TRAIN_SCAN && scan_lane_last != 0 && step_last == 7'd127 && search_last == 2'd1)
+          train_eye_restarts[i]++;
       end
+      if (probe_state[i] == TRAIN_LANE_DONE && state_last == TRAIN_SCAN && step_last == 7'd127) begin
+        if (search_last == 2'd2) train_range_ends[i]++;
+        else                     train_range_starts[i]++;
+      end
+      if (probe_state[i] == TRAIN_STEP && state_last != TRAIN_STEP && probe_scan_lane[i] != 0) train_steps_taken[i]++;
+      if (probe_state[i] == TRAIN_MOVE_CLOCK && state_last != TRAIN_MOVE_CLOCK) train_moves[i]++;
       if (probe_state[i] == TRAIN_PLACE && state_last != TRAIN_PLACE) train_places[i]++;
       if (probe_state[i] == TRAIN_CLEAR && state_last == TRAIN_PLACE) begin
         train_place_restarts[i]++;
         train_place_ps[i] = $time;
       end
+      if (!probe_locked[i] && locked_last) train_unlocks[i]++;
 
       if (probe_training[i] && !training_last) train_lane_rise_ps[i] = $time;
       if (!probe_training[i] && training_last && probe_trained[i]) begin
         train_results[i]++;
-        train_lane_ps[i]  = $time - train_lane_rise_ps[i];
-        train_total_ps[i] = $time - train_clear_ps[i];
+        train_lane_ps[i]        = $time - train_lane_rise_ps[i];
+        train_total_ps[i]       = $time - train_clear_ps[i];
+        train_result_ps[i]      = $time;
+        train_result_clears[i]  = train_clears[i];
+        train_result_unlocks[i] = train_unlocks[i];
+      end
+      if (probe_result_taken[i]) begin
+        train_loads[i]++;
+        train_load_ps[i] = $time;
+      end
+
+      for (int lane = 0; lane < 2; lane++) begin
+        if (!probe_lane_locked[i][lane] && checkers_last[lane]) checker_unlocks[2 * i + lane]++;
+        if (probe_lane_locked[i][lane] && !checkers_last[lane]) checker_relocks[2 * i + lane]++;
       end
 
       since_write++;
@@ -2748,12 +2837,19 @@ module tb_top;
         train_write_state[i]    = probe_state[i];
         train_write_training[i] = probe_training[i];
         train_write_locked[i]   = probe_locked[i];
+        train_write_step[i]     = train_step[i];
         train_restart_cycles[i] = -1;
         since_write             = 0;
       end
 
-      state_last    = probe_state[i];
-      training_last = probe_training[i];
+      state_last     = probe_state[i];
+      training_last  = probe_training[i];
+      locked_last    = probe_locked[i];
+      searching_last = probe_searching[i];
+      scan_lane_last = probe_scan_lane[i];
+      search_last    = probe_search[i];
+      step_last      = probe_step[i];
+      checkers_last  = probe_lane_locked[i];
     end
   end
 `else
@@ -2768,6 +2864,107 @@ module tb_top;
 `ifdef TB_RTL_PROBES
   always @(posedge dut.host.registers.clk)
     if (dut.host.registers.write_tx_word) tx_word_bus_ps[dut.host.registers.bus_address[1:0]] = $time;
+`endif
+
+  // A host reset driven at the moment a training result is on its way to
+  // the host, as SOFT_RESET bit 7 makes it (one bridge cycle at the
+  // synchronizer input), so that the snapshot that carries the result
+  // arrives while the host domain is held. The load must then come with the
+  // first snapshot after the reset.
+  logic [3:0] result_reset_armed  = '0;
+  int         result_resets       [4] = '{default: 0};
+  int         result_masked       [4] = '{default: 0};
+  int         result_first_loads  [4] = '{default: 0};
+  int         result_later_loads  [4] = '{default: 0};
+  bit         result_after_reset  [4] = '{default: 1'b0};
+
+`ifdef TB_RTL_PROBES
+  logic [3:0] result_incoming, result_now, snapshot_event;
+
+  assign result_incoming = {dut.host.rx_incoming[3].result_toggle, dut.host.rx_incoming[2].result_toggle,
+                            dut.host.rx_incoming[1].result_toggle, dut.host.rx_incoming[0].result_toggle};
+  assign result_now      = {dut.host.rx_now[3].result_toggle, dut.host.rx_now[2].result_toggle,
+                            dut.host.rx_now[1].result_toggle, dut.host.rx_now[0].result_toggle};
+  assign snapshot_event  = {dut.host.g_rx[3].rx_snapshot.receive.synced != dut.host.g_rx[3].rx_snapshot.receive.last_seen,
+                            dut.host.g_rx[2].rx_snapshot.receive.synced != dut.host.g_rx[2].rx_snapshot.receive.last_seen,
+                            dut.host.g_rx[1].rx_snapshot.receive.synced != dut.host.g_rx[1].rx_snapshot.receive.last_seen,
+                            dut.host.g_rx[0].rx_snapshot.receive.synced != dut.host.g_rx[0].rx_snapshot.receive.last_seen};
+
+  always @(posedge usb_clk) begin
+    for (int i = 0; i < 4; i++) begin
+      if (dut.host.host_rst && snapshot_event[i] && result_incoming[i] != result_now[i]) result_masked[i]++;
+      if (!dut.host.host_rst && result_after_reset[i] && dut.host.rx_load[i]) begin
+        result_after_reset[i] = 1'b0;
+        if (dut.host.result_load[i]) result_first_loads[i]++;
+      end else if (dut.host.result_load[i]) result_later_loads[i]++;
+
+      if (result_reset_armed[i] && result_incoming[i] != result_now[i] && !dut.host.host_rst) begin
+        result_reset_armed[i] = 1'b0;
+        result_resets[i]++;
+        result_after_reset[i] = 1'b1;
+        force dut.host.host_reset_pulse = 1'b1;
+        fork
+          begin
+            @(posedge usb_clk);
+            release dut.host.host_reset_pulse;
+          end
+        join_none
+      end
+    end
+  end
+`endif
+
+  // Transmit pins from a transmit reset to the first frame after it. While
+  // the domain is held every lane, the clock included, must be low (clock
+  // and reset plan, section 5.2), and from the release to the first frame
+  // the frame and data lanes must stay low. The pins settle within one edge
+  // clock of the reset, so the first 3 ns are not checked.
+  bit     tx_gap_armed                = 1'b0;
+  int     tx_gap_held_high        [4] = '{default: 0};
+  int     tx_gap_data_high        [4] = '{default: 0};
+  int     tx_gap_clock_edges      [4] = '{default: 0};
+  longint tx_gap_reset_ps             = -1;
+  longint tx_gap_release_ps           = -1;
+  longint tx_gap_frame_ps         [4] = '{default: -1};
+
+`ifdef TB_RTL_PROBES
+  initial begin : tx_gap_watch
+    logic [3:0] clock_last = '0;
+    bit         open [4];
+    forever begin
+      wait (tx_gap_armed);
+      @(posedge dut.transmit.rst);
+      tx_gap_reset_ps   = $time;
+      tx_gap_release_ps = -1;
+      for (int j = 0; j < 4; j++) begin
+        open[j]               = 1'b1;
+        tx_gap_held_high[j]   = 0;
+        tx_gap_data_high[j]   = 0;
+        tx_gap_clock_edges[j] = 0;
+        tx_gap_frame_ps[j]    = -1;
+      end
+      #(3000);
+      clock_last = tx_clk;
+      while (open[0] || open[1] || open[2] || open[3]) begin
+        #(250);
+        if (!dut.transmit.rst && tx_gap_release_ps < 0) tx_gap_release_ps = $time;
+        for (int j = 0; j < 4; j++)
+          if (open[j]) begin
+            if (dut.transmit.rst) begin
+              if (tx_clk[j] || tx_frame[j] || tx_data_i[j] || tx_data_q[j]) tx_gap_held_high[j]++;
+            end else if (tx_frame[j]) begin
+              open[j]            = 1'b0;
+              tx_gap_frame_ps[j] = $time;
+            end else begin
+              if (tx_data_i[j] || tx_data_q[j]) tx_gap_data_high[j]++;
+              if (tx_clk[j] != clock_last[j]) tx_gap_clock_edges[j]++;
+            end
+          end
+        clock_last = tx_clk;
+      end
+      tx_gap_armed = 1'b0;
+    end
+  end
 `endif
 
   // A setting must restart the training at step 1 within two word cycles of
@@ -2892,6 +3089,8 @@ module tb_top;
   // and notes when each was first seen to end. PLACE_FAILED stays set from
   // an earlier training until a training places the lanes, so it does not
   // end the wait.
+  logic [31:0] ended_state [4];
+
   task automatic wait_patterns(input logic [3:0] ports, input longint limit_us, output logic [31:0] value [4],
                                output longint took_us [4]);
     longint     start = $time;
@@ -2902,6 +3101,7 @@ module tb_top;
         if (open[i]) begin
           reg_read(REG_RX_PATTERN + 16'(i), value[i]);
           if (!value[i][PATTERN_TRAINING] && (value[i][PATTERN_TRAINED] || value[i][PATTERN_REFUSED])) begin
+            reg_read(REG_RX_STATE + 16'(i), ended_state[i]);
             open[i]    = 1'b0;
             took_us[i] = ($time - start) / US;
             note($sformatf("rx%0d training ended after %0d us, RX_PATTERN %08h", i, took_us[i], value[i]));
@@ -2969,15 +3169,29 @@ module tb_top;
     logic [31:0] results [4];
     longint      took_us [4];
     int          lane_results [4];
-    bit          rewritten = 1'b0;
+    bit          rewritten     = 1'b0;
+    int          rewrite_step  = 2;
+    int          sent_mode     = mode;
+    logic [31:0] sent_word     = word;
+    bit          wrong_sender;
+    string       drift;
+
+    // A sender on another pattern or word than the one chosen
+    wrong_sender = $value$plusargs("sender_pattern=%d", sent_mode) | $value$plusargs("sender_word=%h", sent_word);
 
     wait_locked(ports, 300);
     for (int i = 0; i < 4; i++)
       if (ports[i] && sender_first) begin
-        source_word[i]    = word;
-        source_pattern[i] = mode;
+        source_word[i]    = sent_word;
+        source_pattern[i] = sent_mode;
       end
     if (sender_first) #(16 * SAMPLE_PS);
+    if (mode == PATTERN_RAMP && $value$plusargs("repattern_word=%h", second))
+      for (int i = 0; i < 4; i++)
+        if (ports[i]) begin
+          reg_write(REG_RX_PATTERN_WORD + 16'(i), second);
+          expect_register(REG_RX_PATTERN_WORD + 16'(i), second, $sformatf("RX_PATTERN_WORD[%0d]", i));
+        end
     for (int i = 0; i < 4; i++)
       if (ports[i]) begin
         if (mode == PATTERN_WORD) reg_write(REG_RX_PATTERN_WORD + 16'(i), word);
@@ -2997,13 +3211,21 @@ module tb_top;
     if (!sender_first) wait_muted(ports);
     for (int i = 0; i < 4; i++)
       if (ports[i] && !sender_first) begin
-        source_word[i]    = word;
-        source_pattern[i] = mode;
+        source_word[i]    = sent_word;
+        source_pattern[i] = sent_mode;
       end
 
     for (int i = 0; i < 4; i++) lane_results[i] = train_results[i];
+    if (wrong_sender) wrong_pattern_sent(ports, mode, word, sent_mode, sent_word);
+    if ($test$plusargs("result_host_reset")) result_during_host_reset(ports);
+    if ($value$plusargs("scan_drift=%s", drift)) scan_drift(drift);
+    void'($value$plusargs("rewrite_step=%d", rewrite_step));
     if (mode == PATTERN_WORD && $value$plusargs("rewrite_word=%h", second)) begin
-      rewrite_word(ports, second);
+      change_setting(ports, second, 1'b0, rewrite_step);
+      rewritten = 1'b1;
+    end
+    if (mode == PATTERN_RAMP && $value$plusargs("repattern_word=%h", second)) begin
+      change_setting(ports, second, 1'b1, 2);
       rewritten = 1'b1;
     end
 
@@ -3022,8 +3244,47 @@ module tb_top;
         trained_skew[i]  = value;
         trained_ports[i] = 1'b1;
       end
+    own_result_kept(ports);
     if (rewritten) check_clean(ports, PATTERN_WORD, sender_first);
     check_clean(ports, PATTERN_PRBS, sender_first);
+  endtask
+
+  // A port keeps its lock through the load of its own result into RX_SKEW
+  // (functional specification, section 15.7). From D6 to 12 us after it the
+  // RTL shows no restart and no unlock, and the load reaches the port within
+  // 10.24 us. RX_STATE must show the port locked with one lock count when
+  // TRAINED is first read and 12 us after D6.
+  localparam longint RESULT_WAIT_PS = 10_240_000;
+
+  task automatic own_result_kept(input logic [3:0] ports);
+    logic [31:0] first [4];
+    logic [31:0] second, value;
+    longint      latest = 0;
+    longint      load_ns;
+    if (!rtl_probes("lock through the load of the own result")) return;
+    for (int i = 0; i < 4; i++)
+      if (ports[i]) begin
+        first[i] = ended_state[i];
+        if (train_result_ps[i] > latest) latest = train_result_ps[i];
+      end
+    if ($time < latest + 12 * US) #(latest + 12 * US - $time);
+    for (int i = 0; i < 4; i++)
+      if (ports[i]) begin
+        reg_read(REG_RX_STATE + 16'(i), second);
+        reg_read(REG_RX_PATTERN + 16'(i), value);
+        load_ns = (train_load_ps[i] - train_result_ps[i]) / 1000;
+        note($sformatf("rx%0d own result taken back %0d ns after D6, lock count %0d and %0d, %0d restarts and %0d unlocks since",
+                       i, load_ns, first[i][31:16], second[31:16], train_clears[i] - train_result_clears[i],
+                       train_unlocks[i] - train_result_unlocks[i]));
+        if (train_load_ps[i] < train_result_ps[i] || train_load_ps[i] - train_result_ps[i] > RESULT_WAIT_PS)
+          fail($sformatf("rx%0d: own result not taken back within 10.24 us of D6", i));
+        if (train_clears[i] != train_result_clears[i] || train_unlocks[i] != train_result_unlocks[i])
+          fail($sformatf("rx%0d dropped its lock after its own result: %0d restarts, %0d unlocks", i,
+                         train_clears[i] - train_result_clears[i], train_unlocks[i] - train_result_unlocks[i]));
+        if (!first[i][12] || !second[12] || first[i][31:16] != second[31:16] || !value[PATTERN_TRAINED])
+          fail($sformatf("rx%0d RX_STATE %08h when TRAINED was read and %08h 12 us after D6, RX_PATTERN %08h", i,
+                         first[i], second, value));
+      end
   endtask
 
   // Data-lane training time of the functional specification, section 15.6,
@@ -3057,10 +3318,15 @@ module tb_top;
                      lane_limit / 1000));
   endtask
 
-  // While every port trains its data lanes from the first word, the sources
-  // and then RX_PATTERN_WORD change to a second trainable word. Each port
-  // must take the write with TRAINING set and restart at step 1.
-  task automatic rewrite_word(input logic [3:0] ports, input logic [31:0] second);
+  // While every port trains its data lanes, a new setting: RX_PATTERN_WORD
+  // with a second trainable word, or RX_PATTERN with the fixed word in
+  // place of the ramp (to_word). In D2 the sources change 16 samples before
+  // the write, 5 us after the port reads TRAINING. For D3 to D5 the RTL's
+  // training step triggers the write, which comes first, and the sources
+  // follow at once, because the restart goes back to the frame scan. Each
+  // port must take the write in that step and restart at step 1.
+  task automatic change_setting(input logic [3:0] ports, input logic [31:0] second, input bit to_word,
+                                input int lane_step_due);
     logic [31:0] value;
     logic [3:0]  open     = ports;
     longint      deadline = $time + 400 * US;
@@ -3068,53 +3334,352 @@ module tb_top;
     longint      moved_ps [4] = '{default: -1};
     bit          moved    [4] = '{default: 1'b0};
     int          restart_limit = corrupted("rewrite") ? -1 : RESTART_CYCLES;
+    logic [15:0] address  = to_word ? REG_RX_PATTERN : REG_RX_PATTERN_WORD;
+    string       what     = to_word ? "RX_PATTERN" : "RX_PATTERN_WORD";
+    int          step_expected = lane_step_due + int'(corrupted("rewrite_step"));
 
     if (!trainable(second[15:0]) || !trainable(second[31:16]))
       fail($sformatf("second training word %08h equals one of its rotations", second));
 
-    // Each port 5 us into its data-lane steps, the new word on its pins 16
-    // samples before the register write
-    while (open != '0) begin
-      #(1 * US);
-      for (int i = 0; i < 4; i++)
-        if (open[i] && seen_ps[i] < 0) begin
-          reg_read(REG_RX_PATTERN + 16'(i), value);
-          if (value[PATTERN_TRAINING]) seen_ps[i] = $time;
+    if (lane_step_due > 2) begin
+      if (!rtl_probes($sformatf("%s write in D%0d", what, lane_step_due))) return;
+      while (open != '0) begin
+        #(10_000);
+        for (int i = 0; i < 4; i++)
+          if (open[i] && train_step[i] == lane_step_due) begin
+            reg_write(address + 16'(i), to_word ? 32'(PATTERN_WORD) : second);
+            source_word[i] = second;
+            if (to_word) source_pattern[i] = PATTERN_WORD;
+            open[i] = 1'b0;
+          end
+        if (open != '0 && $time > deadline) begin
+          fail($sformatf("ports %04b never reached D%0d before the setting was to change", open, lane_step_due));
+          return;
         end
-      for (int i = 0; i < 4; i++)
-        if (open[i] && seen_ps[i] >= 0 && $time - seen_ps[i] >= 5 * US - 16 * SAMPLE_PS && !moved[i]) begin
-          source_word[i] = second;
-          moved[i]       = 1'b1;
-          moved_ps[i]    = $time;
+      end
+    end else begin
+      while (open != '0) begin
+        #(1 * US);
+        for (int i = 0; i < 4; i++)
+          if (open[i] && seen_ps[i] < 0) begin
+            reg_read(REG_RX_PATTERN + 16'(i), value);
+            if (value[PATTERN_TRAINING]) seen_ps[i] = $time;
+          end
+        for (int i = 0; i < 4; i++)
+          if (open[i] && seen_ps[i] >= 0 && $time - seen_ps[i] >= 5 * US - 16 * SAMPLE_PS && !moved[i]) begin
+            source_word[i] = second;
+            if (to_word) source_pattern[i] = PATTERN_WORD;
+            moved[i]       = 1'b1;
+            moved_ps[i]    = $time;
+          end
+        for (int i = 0; i < 4; i++)
+          if (open[i] && moved[i] && $time - moved_ps[i] >= 16 * SAMPLE_PS) begin
+            reg_write(address + 16'(i), to_word ? 32'(PATTERN_WORD) : second);
+            open[i] = 1'b0;
+          end
+        if (open != '0 && $time > deadline) begin
+          fail($sformatf("ports %04b never read TRAINING before the setting was to change", open));
+          return;
         end
-      for (int i = 0; i < 4; i++)
-        if (open[i] && moved[i] && $time - moved_ps[i] >= 16 * SAMPLE_PS) begin
-          reg_write(REG_RX_PATTERN_WORD + 16'(i), second);
-          open[i] = 1'b0;
-        end
-      if (open != '0 && $time > deadline) begin
-        fail($sformatf("ports %04b never read TRAINING before the word was to change", open));
-        return;
       end
     end
     for (int i = 0; i < 4; i++)
       if (ports[i]) begin
-        reg_read(REG_RX_PATTERN_WORD + 16'(i), value);
-        if (value != second) fail($sformatf("RX_PATTERN_WORD[%0d] reads %08h after writing %08h", i, value, second));
+        reg_read(address + 16'(i), value);
+        if (to_word ? value[1:0] != 2'(PATTERN_WORD) : value != second)
+          fail($sformatf("%s[%0d] reads %08h after the change", what, i, value));
       end
     #(1 * US);
 
-    if (!rtl_probes("restart after RX_PATTERN_WORD")) return;
+    if (!rtl_probes($sformatf("restart after %s", what))) return;
     for (int i = 0; i < 4; i++)
       if (ports[i]) begin
-        note($sformatf("rx%0d word %08h taken at %0d ns in state %0d, TRAINING %0d, restart %0d cycles later", i,
-                       second, train_write_ps[i] / 1000, train_write_state[i], train_write_training[i],
-                       train_restart_cycles[i]));
+        note($sformatf("rx%0d %s taken at %0d ns in state %0d (D%0d), TRAINING %0d, restart %0d cycles later", i,
+                       what, train_write_ps[i] / 1000, train_write_state[i], train_write_step[i],
+                       train_write_training[i], train_restart_cycles[i]));
         if (train_write_kind[i] != 1 || !train_write_training[i])
-          fail($sformatf("rx%0d: the word write did not reach the port while it trained its data lanes", i));
+          fail($sformatf("rx%0d: the %s write did not reach the port while it trained its data lanes", i, what));
+        else if (lane_step_due > 2 && train_write_step[i] != step_expected)
+          fail($sformatf("rx%0d: the %s write reached the port in D%0d, not D%0d", i, what, train_write_step[i],
+                         step_expected));
         else if (train_restart_cycles[i] < 0 || train_restart_cycles[i] > restart_limit)
-          fail($sformatf("rx%0d: no restart at step 1 within %0d word cycles of the new word, %0d cycles", i,
+          fail($sformatf("rx%0d: no restart at step 1 within %0d word cycles of the new setting, %0d cycles", i,
                          restart_limit, train_restart_cycles[i]));
+      end
+  endtask
+
+  // The sources send another pattern or word than the one chosen
+  // (+sender_pattern, +sender_word). D5 must reject every training: over
+  // 400 us TRAINED never reads set, TRAINING does, RX_SKEW stays not valid
+  // and the RTL restarts at step 1 without a result. The sources then send
+  // the chosen pattern, and the training that follows must succeed.
+  localparam longint WRONG_SENDER_US = 400;
+
+  task automatic wrong_pattern_sent(input logic [3:0] ports, input int mode, input logic [31:0] word,
+                                    input int sent_mode, input logic [31:0] sent_word);
+    logic [31:0] value;
+    longint      start = $time;
+    bit          training_seen [4] = '{default: 1'b0};
+    bit          unlocked_seen [4] = '{default: 1'b0};
+    int          clears [4], searches [4], scans [4], results [4];
+
+    if (!rtl_probes("training with another pattern sent")) return;
+    for (int i = 0; i < 4; i++) begin
+      clears[i]   = train_clears[i];
+      searches[i] = train_search_restarts[i];
+      scans[i]    = train_eye_restarts[i];
+      results[i]  = train_results[i];
+    end
+    while ($time - start < WRONG_SENDER_US * US) begin
+      #(2 * US);
+      reg_read(REG_STATUS, status);
+      for (int i = 0; i < 4; i++)
+        if (ports[i]) begin
+          reg_read(REG_RX_PATTERN + 16'(i), value);
+          if (value[PATTERN_TRAINING]) training_seen[i] = 1'b1;
+          if (!status[4 + i]) unlocked_seen[i] = 1'b1;
+          if (value[PATTERN_TRAINED]) begin
+            fail($sformatf("rx%0d RX_PATTERN %08h with pattern %0d (word %08h) sent for pattern %0d (word %08h)", i,
+                           value, sent_mode, sent_word, mode, word));
+            ports[i] = 1'b0;
+          end
+        end
+    end
+    for (int i = 0; i < 4; i++)
+      if (ports[i]) begin
+        reg_read(REG_RX_SKEW + 16'(i), value);
+        note($sformatf("rx%0d with pattern %0d sent for %0d: %0d restarts in %0d us, %0d after D5, %0d after a lane scan, TRAINING seen %0d, LOCKED clear seen %0d, RX_SKEW %08h",
+                       i, sent_mode, mode, train_clears[i] - clears[i], WRONG_SENDER_US, train_search_restarts[i] - searches[i],
+                       train_eye_restarts[i] - scans[i], training_seen[i], unlocked_seen[i], value));
+        if (value[SKEW_VALID] || train_results[i] != results[i] || train_clears[i] == clears[i] || !training_seen[i] ||
+            !unlocked_seen[i])
+          fail($sformatf("rx%0d not rejecting the wrong sender: RX_SKEW %08h, %0d results, %0d restarts", i, value,
+                         train_results[i] - results[i], train_clears[i] - clears[i]));
+        source_word[i]    = word;
+        source_pattern[i] = mode;
+      end
+  endtask
+
+  // A host reset that holds the host domain while the snapshot with a
+  // training result arrives (see result_reset_armed). The load must come
+  // with the first snapshot after the reset, so RX_SKEW still takes the
+  // result within the 10.24 us in which the port waits for it.
+  task automatic result_during_host_reset(input logic [3:0] ports);
+    longint deadline = $time + 400 * US;
+    int     resets [4], masked [4], firsts [4];
+    int     releases = host_monitor.releases;
+    if (!rtl_probes("training result during a host reset")) return;
+    for (int i = 0; i < 4; i++) begin
+      resets[i] = result_resets[i];
+      masked[i] = result_masked[i];
+      firsts[i] = result_first_loads[i];
+    end
+    result_reset_armed = ports;
+    while (result_reset_armed != '0) begin
+      #(1 * US);
+      if ($time > deadline) begin
+        fail($sformatf("ports %04b sent no training result within 400 us", result_reset_armed));
+        result_reset_armed = '0;
+        return;
+      end
+    end
+    #(3 * US);
+    for (int i = 0; i < 4; i++)
+      if (ports[i]) begin
+        note($sformatf("rx%0d result during a host reset: %0d snapshots held off, %0d loaded with the first snapshot after it",
+                       i, result_masked[i] - masked[i], result_first_loads[i] - firsts[i]));
+        if (result_resets[i] != resets[i] + 1 || result_masked[i] == masked[i])
+          fail($sformatf("rx%0d: the training result did not arrive during the host reset", i));
+        else if (result_first_loads[i] != firsts[i] + 1)
+          fail($sformatf("rx%0d: the training result was not loaded with the first snapshot after the host reset", i));
+      end
+    if (host_monitor.releases == releases) fail("no host reset seen around the training result");
+  endtask
+
+  // A data-lane scan that reaches step 127 of the delay range inside the
+  // eye (+scan_drift=eye) or inside a transition (edge, edge_start). The
+  // source moves data_i of port +drift_port 25 ps earlier at every step of
+  // its scan, so that the lane holds still against the sampling point. With
+  // eye the lane stays in the eye to step 127, which restarts the training
+  // at step 1 (functional specification, section 15.6, D2). With edge the
+  // lane stops after +drift_steps steps (75), so that its next region
+  // starts before step 127 and still runs there, and with edge_start (76)
+  // the region starts at step 127. Either region ends at step 127 (section
+  // 15.1, step 3), and the port must train to the skew at which the lane
+  // stopped. The steps were found by trial on the behavioural DELAYF.
+  task automatic scan_drift(input string kind);
+    int     port_index  = 0;
+    int     moves       = 0;
+    int     drift_steps = kind == "eye" ? 128 : kind == "edge" ? 75 : 76;
+    int     taken, eye_before, range_before, start_before;
+    longint deadline    = $time + 400 * US;
+    bit     eye         = kind == "eye";
+
+    void'($value$plusargs("drift_port=%d", port_index));
+    void'($value$plusargs("drift_steps=%d", drift_steps));
+    if (kind != "eye" && kind != "edge" && kind != "edge_start") begin
+      fail($sformatf("+scan_drift=%s is not eye, edge or edge_start", kind));
+      return;
+    end
+    if (!rtl_probes("data-lane scan to the end of the range")) return;
+    eye_before   = train_eye_restarts[port_index];
+    range_before = train_range_ends[port_index];
+    start_before = train_range_starts[port_index];
+    while (!(train_scan_lane[port_index] == 1 && train_scan_step[port_index] == 0 &&
+             train_state[port_index] inside {TRAIN_SETTLE, TRAIN_SCAN})) begin
+      #(10_000);
+      if ($time > deadline) begin
+        fail($sformatf("rx%0d never started its data_i scan", port_index));
+        return;
+      end
+    end
+    taken = train_steps_taken[port_index];
+    note($sformatf("rx%0d data_i scan started, data_i at %0d ps", port_index, lane_skew_ps(port_index, 1)));
+    while (train_scan_lane[port_index] == 1) begin
+      #(10_000);
+      if (train_steps_taken[port_index] != taken) begin
+        taken = train_steps_taken[port_index];
+        if (moves < drift_steps) begin
+          case (port_index)
+            0:       port[0].source.skew_i_ps -= 25;
+            1:       port[1].source.skew_i_ps -= 25;
+            2:       port[2].source.skew_i_ps -= 25;
+            default: port[3].source.skew_i_ps -= 25;
+          endcase
+          moves++;
+        end
+      end
+      if ($time > deadline) begin
+        fail($sformatf("rx%0d data_i scan did not end", port_index));
+        return;
+      end
+    end
+    note($sformatf("rx%0d data_i scan ended in state %0d after %0d moves, data_i at %0d ps, %0d restarts in the eye, %0d regions still open and %0d starting at step 127",
+                   port_index, train_state[port_index], moves, lane_skew_ps(port_index, 1),
+                   train_eye_restarts[port_index] - eye_before, train_range_ends[port_index] - range_before,
+                   train_range_starts[port_index] - start_before));
+    if (eye && train_eye_restarts[port_index] != eye_before + 1)
+      fail($sformatf("rx%0d: no restart at step 1 from a data_i scan in the eye at step 127", port_index));
+    if (kind == "edge" && train_range_ends[port_index] != range_before + 1)
+      fail($sformatf("rx%0d: the data_i region did not run on to step 127", port_index));
+    if (kind == "edge_start" && train_range_starts[port_index] != start_before + 1)
+      fail($sformatf("rx%0d: the data_i region did not start at step 127", port_index));
+  endtask
+
+  // Bit errors on lane +unlock_lane in every sample for 8 us of PRBS-15. The
+  // checker must count the first 16 errored samples, unlock after them
+  // (functional specification, section 15.8), show I_LOCKED or Q_LOCKED
+  // clear while the errors go on, and lock again once they stop, while the
+  // other lane of the port stays locked.
+  localparam int UNLOCK_SAMPLES = 16;
+
+  task automatic prbs_unlock(input int lane_index);
+    int          port_index = lane_index / 2;
+    int          lane       = lane_index % 2;
+    int          expected   = corrupted("prbs_unlock") ? UNLOCK_SAMPLES - 1 : UNLOCK_SAMPLES;
+    int          unlocks, relocks, other_unlocks;
+    logic [31:0] value, errors, other;
+
+    if (!rtl_probes("PRBS-15 checker unlock")) return;
+    reg_write(REG_RX_PATTERN + 16'(port_index), 32'(PATTERN_PRBS));
+    #(2 * US);
+    unlocks       = checker_unlocks[lane_index];
+    relocks       = checker_relocks[lane_index];
+    other_unlocks = checker_unlocks[lane_index ^ 1];
+    inject_lane_errors(port_index, lane + 1, 200, 1, 5);
+    #(4 * US);
+    reg_read(REG_RX_PATTERN + 16'(port_index), value);
+    if (value[12 + lane] || !value[13 - lane])
+      fail($sformatf("rx%0d RX_PATTERN %08h with bit errors in every sample on %s", port_index, value,
+                     lane == 0 ? "data_i" : "data_q"));
+    #(6 * US);
+    reg_read(REG_RX_PATTERN + 16'(port_index), value);
+    reg_read(REG_RX_LANE_ERRORS + 16'(lane_index), errors);
+    reg_read(REG_RX_LANE_ERRORS + 16'(lane_index ^ 1), other);
+    note($sformatf("rx%0d %s: 200 errored samples, RX_LANE_ERRORS %0d, checker unlocked %0d and relocked %0d times, RX_PATTERN %08h",
+                   port_index, lane == 0 ? "data_i" : "data_q", errors, checker_unlocks[lane_index] - unlocks,
+                   checker_relocks[lane_index] - relocks, value));
+    if (!value[12] || !value[13]) fail($sformatf("rx%0d RX_PATTERN %08h after the errored samples", port_index, value));
+    if (errors != 32'(expected))
+      fail($sformatf("RX_LANE_ERRORS[%0d] reads %0d after the checker unlocked, %0d expected", lane_index, errors,
+                     expected));
+    if (other != 0) fail($sformatf("RX_LANE_ERRORS[%0d] reads %0d, 0 expected", lane_index ^ 1, other));
+    if (checker_unlocks[lane_index] != unlocks + 1 || checker_relocks[lane_index] != relocks + 1 ||
+        checker_unlocks[lane_index ^ 1] != other_unlocks)
+      fail($sformatf("rx%0d checkers unlocked %0d and relocked %0d times, the other %0d times", port_index,
+                     checker_unlocks[lane_index] - unlocks, checker_relocks[lane_index] - relocks,
+                     checker_unlocks[lane_index ^ 1] - other_unlocks));
+  endtask
+
+  // RX_LANE_ERRORS of lane +saturate_lane brought to 0xFFFFFFF0 in the RTL,
+  // then six errors of four bits and six of one bit. An addition that would
+  // pass 0xFFFFFFFF must be dropped (functional specification, section
+  // 15.8): the four-bit errors stop the count at 0xFFFFFFFC and the single
+  // ones at 0xFFFFFFFF.
+  task automatic deposit_lane_errors(input int lane_index, input logic [31:0] value);
+`ifdef TB_RTL_PROBES
+    case (lane_index)
+      0: begin @(negedge dut.rx_port0.train.clk); force dut.rx_port0.train.checkers[1].lane_checker.total = value;
+               @(negedge dut.rx_port0.train.clk); release dut.rx_port0.train.checkers[1].lane_checker.total; end
+      1: begin @(negedge dut.rx_port0.train.clk); force dut.rx_port0.train.checkers[2].lane_checker.total = value;
+               @(negedge dut.rx_port0.train.clk); release dut.rx_port0.train.checkers[2].lane_checker.total; end
+      2: begin @(negedge dut.rx_port1.train.clk); force dut.rx_port1.train.checkers[1].lane_checker.total = value;
+               @(negedge dut.rx_port1.train.clk); release dut.rx_port1.train.checkers[1].lane_checker.total; end
+      3: begin @(negedge dut.rx_port1.train.clk); force dut.rx_port1.train.checkers[2].lane_checker.total = value;
+               @(negedge dut.rx_port1.train.clk); release dut.rx_port1.train.checkers[2].lane_checker.total; end
+      4: begin @(negedge dut.rx_port2.train.clk); force dut.rx_port2.train.checkers[1].lane_checker.total = value;
+               @(negedge dut.rx_port2.train.clk); release dut.rx_port2.train.checkers[1].lane_checker.total; end
+      5: begin @(negedge dut.rx_port2.train.clk); force dut.rx_port2.train.checkers[2].lane_checker.total = value;
+               @(negedge dut.rx_port2.train.clk); release dut.rx_port2.train.checkers[2].lane_checker.total; end
+      6: begin @(negedge dut.rx_port3.train.clk); force dut.rx_port3.train.checkers[1].lane_checker.total = value;
+               @(negedge dut.rx_port3.train.clk); release dut.rx_port3.train.checkers[1].lane_checker.total; end
+      default: begin @(negedge dut.rx_port3.train.clk); force dut.rx_port3.train.checkers[2].lane_checker.total = value;
+                     @(negedge dut.rx_port3.train.clk); release dut.rx_port3.train.checkers[2].lane_checker.total; end
+    endcase
+`else
+    fail("lane error counter not reachable, TB_RTL_PROBES undefined");
+`endif
+  endtask
+
+  task automatic lane_error_saturation(input int lane_index);
+    int          port_index = lane_index / 2;
+    int          lane       = lane_index % 2 + 1;
+    logic [31:0] top_four   = corrupted("saturation") ? 32'h0000_0000 : 32'hFFFF_FFFC;
+    logic [31:0] value;
+    logic [31:0] earlier [8];
+
+    for (int k = 0; k < 8; k++) reg_read(REG_RX_LANE_ERRORS + 16'(k), earlier[k]);
+    deposit_lane_errors(lane_index, 32'hFFFF_FFF0);
+    #(1 * US);
+    expect_register(REG_RX_LANE_ERRORS + 16'(lane_index), 32'hFFFF_FFF0,
+                    $sformatf("RX_LANE_ERRORS[%0d] brought near its top", lane_index));
+
+    case (port_index)
+      0:       port[0].source.inject_errors(lane, 6, 7, 4, 4);
+      1:       port[1].source.inject_errors(lane, 6, 7, 4, 4);
+      2:       port[2].source.inject_errors(lane, 6, 7, 4, 4);
+      default: port[3].source.inject_errors(lane, 6, 7, 4, 4);
+    endcase
+    #((6 * 7 + 32) * SAMPLE_PS + 4 * US);
+    reg_read(REG_RX_LANE_ERRORS + 16'(lane_index), value);
+    note($sformatf("RX_LANE_ERRORS[%0d] %08h after six errors of four bits from fffffff0", lane_index, value));
+    if (value != top_four)
+      fail($sformatf("RX_LANE_ERRORS[%0d] reads %08h after six errors of four bits, %08h expected", lane_index, value,
+                     top_four));
+
+    inject_lane_errors(port_index, lane, 6, 7, 5);
+    #((6 * 7 + 32) * SAMPLE_PS + 4 * US);
+    reg_read(REG_RX_LANE_ERRORS + 16'(lane_index), value);
+    note($sformatf("RX_LANE_ERRORS[%0d] %08h after six single errors more", lane_index, value));
+    if (value != 32'hFFFF_FFFF)
+      fail($sformatf("RX_LANE_ERRORS[%0d] reads %08h after six single errors more, ffffffff expected", lane_index,
+                     value));
+    for (int k = 0; k < 8; k++)
+      if (k != lane_index) begin
+        reg_read(REG_RX_LANE_ERRORS + 16'(k), value);
+        if (value != earlier[k])
+          fail($sformatf("RX_LANE_ERRORS[%0d] reads %0d, %0d before the errors on lane %0d", k, value, earlier[k],
+                         lane_index));
       end
   endtask
 
@@ -3287,6 +3852,8 @@ module tb_top;
     if ($test$plusargs("refuse")) refuse_words(ports);
     train_ports(ports, mode, word, 1'b1);
     if ($value$plusargs("prbs_errors=%d", count)) prbs_errors(ports, count, 1'b1);
+    if ($value$plusargs("unlock_lane=%d", count)) prbs_unlock(count);
+    if ($value$plusargs("saturate_lane=%d", count)) lane_error_saturation(count);
     leave_patterns(ports, left_ps);
 
     reg_read(REG_STICKY, sticky);
@@ -3450,15 +4017,23 @@ module tb_top;
   // soon as that training enters the state +late_state (9, framing, unless
   // given) of rx_train after step 4. The port must restart at
   // step 1 and place its lanes from the second value, whose skews must match
-  // those at the pins.
+  // those at the pins. The port is +late_port (0 unless given). With
+  // +late_move_ps=N the training is started instead by moving the port's
+  // forwarded clock by N ps, two bits, so that it needs a word-clock move
+  // (state 8). With +late_training it is a data-lane training from the
+  // ramp, and the write comes in D2. Either must be taken in that state.
   task automatic skew_before_lock(input int port_index);
     logic [31:0] skew, value;
     logic [31:0] results [4];
     longint      took_us [4];
-    longint      deadline;
+    longint      deadline, left_ps;
+    longint      move_ps = 0;
     int          clears, places;
     int          restart_limit = corrupted("skew_restart") ? -1 : RESTART_CYCLES;
     int          late_state    = TRAIN_FRAMING;
+    bit          moved         = $value$plusargs("late_move_ps=%d", move_ps);
+    bit          lane_training = $test$plusargs("late_training");
+    int          places_due    = (moved || lane_training) ? 1 : 2;
 
     if (!$value$plusargs($sformatf("late_skew%0d=%%h", port_index), skew)) begin
       fail($sformatf("+late_skew%0d not given", port_index));
@@ -3468,28 +4043,46 @@ module tb_top;
     wait_locked(4'(1 << port_index), 300);
     clears = train_clears[port_index];
     places = train_places[port_index];
-    reg_write(REG_RX_SKEW + 16'(port_index), 32'h8000_0000);
+    void'($value$plusargs("late_state=%d", late_state));
+    if (moved) begin
+      late_state = TRAIN_MOVE_CLOCK;
+      move_clock(port_index, move_ps);
+      note($sformatf("rx%0d forwarded clock moved by %0d ps", port_index, move_ps));
+    end else if (lane_training) begin
+      source_pattern[port_index] = PATTERN_RAMP;
+      #(16 * SAMPLE_PS);
+      reg_write(REG_RX_SKEW + 16'(port_index), 32'h0);
+      reg_write(REG_RX_PATTERN + 16'(port_index), 32'(PATTERN_RAMP));
+    end else
+      reg_write(REG_RX_SKEW + 16'(port_index), 32'h8000_0000);
 
     deadline = $time + 200 * US;
-    void'($value$plusargs("late_state=%d", late_state));
-    while (!(train_clears[port_index] > clears && train_state[port_index] == 4'(late_state))) begin
+    while (!(train_clears[port_index] > clears &&
+             (lane_training ? train_step[port_index] == 2 : train_state[port_index] == 4'(late_state)))) begin
       #(10_000);
       if ($time > deadline) begin
-        fail($sformatf("rx%0d never reached state %0d after the first RX_SKEW write", port_index, late_state));
+        fail($sformatf("rx%0d never reached %s after the start of the training", port_index,
+                       lane_training ? "D2" : $sformatf("state %0d", late_state)));
         return;
       end
     end
-    note($sformatf("rx%0d in state %0d after RX_SKEW 80000000 at %0d ns, writing %08h", port_index, late_state,
-                   $time / 1000, skew));
+    note($sformatf("rx%0d in state %0d (D%0d) of the training at %0d ns, writing %08h", port_index,
+                   train_state[port_index], train_step[port_index], $time / 1000, skew));
     reg_write(REG_RX_SKEW + 16'(port_index), skew);
     expect_register(REG_RX_SKEW + 16'(port_index), skew, $sformatf("RX_SKEW[%0d]", port_index));
-    note($sformatf("rx%0d RX_SKEW taken at %0d ns in state %0d, locked %0d, restart %0d cycles later", port_index,
-                   train_write_ps[port_index] / 1000, train_write_state[port_index], train_write_locked[port_index],
-                   train_restart_cycles[port_index]));
+    note($sformatf("rx%0d RX_SKEW taken at %0d ns in state %0d (D%0d), locked %0d, restart %0d cycles later",
+                   port_index, train_write_ps[port_index] / 1000, train_write_state[port_index],
+                   train_write_step[port_index], train_write_locked[port_index], train_restart_cycles[port_index]));
     if (train_write_kind[port_index] != 2 || train_write_locked[port_index] ||
         !(train_write_state[port_index] inside {TRAIN_PLACE, TRAIN_SET, TRAIN_SLIP_SETTLE, TRAIN_SLIP_SCAN,
-                                                TRAIN_MOVE_CLOCK, TRAIN_FRAMING}))
+                                                TRAIN_MOVE_CLOCK, TRAIN_FRAMING} || lane_training))
       fail($sformatf("rx%0d: the second RX_SKEW write did not reach the port between step 4 and lock", port_index));
+    else if (moved && train_write_state[port_index] != TRAIN_MOVE_CLOCK)
+      fail($sformatf("rx%0d: the second RX_SKEW write reached the port in state %0d, not during the word-clock move",
+                     port_index, train_write_state[port_index]));
+    else if (lane_training && (train_write_step[port_index] != 2 || !train_write_training[port_index]))
+      fail($sformatf("rx%0d: the second RX_SKEW write reached the port in D%0d, not in the data-lane scan",
+                     port_index, train_write_step[port_index]));
     else if (train_restart_cycles[port_index] < 0 || train_restart_cycles[port_index] > restart_limit)
       fail($sformatf("rx%0d: no restart at step 1 within %0d word cycles of the RX_SKEW write, %0d cycles",
                      port_index, restart_limit, train_restart_cycles[port_index]));
@@ -3497,11 +4090,60 @@ module tb_top;
     wait_patterns(4'(1 << port_index), 300, results, took_us);
     if (!results[port_index][PATTERN_TRAINED] || results[port_index][PATTERN_PLACE_FAILED])
       fail($sformatf("rx%0d not placed from the late RX_SKEW, RX_PATTERN %08h", port_index, results[port_index]));
-    if (train_places[port_index] != places + 2)
-      fail($sformatf("rx%0d placed its lanes %0d times after the first write, 2 expected", port_index,
-                     train_places[port_index] - places));
+    if (train_places[port_index] != places + places_due)
+      fail($sformatf("rx%0d placed its lanes %0d times after the first write, %0d expected", port_index,
+                     train_places[port_index] - places, places_due));
+    if (moved) note($sformatf("rx%0d word-clock moves %0d", port_index, train_moves[port_index]));
     check_skews(port_index, value);
     trained_skew[port_index]  = skew;
+    trained_ports[port_index] = 1'b1;
+    if (lane_training) leave_patterns(4'(1 << port_index), left_ps);
+  endtask
+
+  // The frame lane moved half a bit (+slip_move_ps, 1,250 ps) at the start
+  // of step 5 of a training, so that it is sampled in its transition and no
+  // bit slip gives whole frame words. The training must restart at step 1
+  // from the slip scan (functional specification, section 15.1, step 5),
+  // and after the move back it must place its lanes from RX_SKEW and lock.
+  task automatic slip_unusable(input int port_index);
+    logic [31:0] value;
+    logic [31:0] results [4];
+    longint      took_us [4];
+    longint      deadline;
+    longint      move_ps = 1250;
+    int          clears, slips;
+
+    void'($value$plusargs("slip_move_ps=%d", move_ps));
+    if (!rtl_probes("restart for an unusable bit slip")) return;
+    wait_locked(4'(1 << port_index), 300);
+    clears = train_clears[port_index];
+    slips  = train_slip_restarts[port_index];
+    reg_write(REG_RX_SKEW + 16'(port_index), 32'h8000_0000);
+
+    deadline = $time + 200 * US;
+    while (!(train_clears[port_index] > clears && train_state[port_index] == TRAIN_SLIP_SETTLE)) begin
+      #(10_000);
+      if ($time > deadline) begin
+        fail($sformatf("rx%0d never reached the bit slip after the RX_SKEW write", port_index));
+        return;
+      end
+    end
+    move_clock(port_index, move_ps);
+    note($sformatf("rx%0d forwarded clock moved by %0d ps at the bit slip, %0d ns", port_index, move_ps, $time / 1000));
+    deadline = $time + 2 * US;
+    while (train_slip_restarts[port_index] == slips && $time < deadline) #(10_000);
+    move_clock(port_index, -move_ps);
+    note($sformatf("rx%0d clock moved back at %0d ns in state %0d, %0d restarts from the slip scan", port_index,
+                   $time / 1000, train_state[port_index], train_slip_restarts[port_index] - slips));
+    if (train_slip_restarts[port_index] != slips + 1)
+      fail($sformatf("rx%0d: %0d restarts at step 1 from the slip scan with the frame lane in its transition, 1 expected",
+                     port_index, train_slip_restarts[port_index] - slips));
+
+    wait_patterns(4'(1 << port_index), 300, results, took_us);
+    if (!results[port_index][PATTERN_TRAINED] || results[port_index][PATTERN_PLACE_FAILED])
+      fail($sformatf("rx%0d not placed after the unusable slip, RX_PATTERN %08h", port_index, results[port_index]));
+    check_skews(port_index, value);
+    trained_skew[port_index]  = value;
     trained_ports[port_index] = 1'b1;
   endtask
 
@@ -3678,6 +4320,7 @@ module tb_top;
       if (sink_shown(j) != modes[j]) fail($sformatf("tx%0d: pattern %0d not on the pins 4 us after TX_PATTERN", j, modes[j]));
     #(100 * SAMPLE_PS);
     for (int j = 0; j < 4; j++) if (!(j == 0 && corrupted("tx_restart"))) sink_expect_restart(j);
+    tx_gap_armed = 1'b1;
     reset_ps = $time;
     reg_write(REG_SOFT_RESET, 32'(RESET_TX));
     #(2 * US);
@@ -3689,6 +4332,7 @@ module tb_top;
         fail($sformatf("tx%0d: pattern %0d not started again after the transmit reset: %0d framing gaps, %0d restarts, %0d wrong first samples",
                        j, modes[j], gaps, restarts, errors));
     end
+    check_tx_gap();
     note($sformatf("transmit reset at %0d ns inside the ramp and PRBS-15", reset_ps / 1000));
     #(100 * SAMPLE_PS);
     expect_sticky(32'h1 << STICKY_TX_SLIP, "the transmit reset");
@@ -3697,6 +4341,30 @@ module tb_top;
     set_tx_patterns(PATTERN_TRAFFIC);
     tb_blank(from_ps, $time);
     note($sformatf("transmit patterns from %0d to %0d ns", from_ps / 1000, $time / 1000));
+  endtask
+
+  // Pins from the transmit reset to the first frame after it, from the
+  // watch above. +corrupt_check=tx_quiet also requires the clock lane to
+  // stay low after the release, which it does not.
+  task automatic check_tx_gap();
+    if (!rtl_probes("transmit pins in the framing gap")) return;
+    if (tx_gap_reset_ps < 0 || tx_gap_release_ps < 0) begin
+      fail("transmit reset not seen by the pin watch");
+      return;
+    end
+    for (int j = 0; j < 4; j++) begin
+      note($sformatf("tx%0d: reset at %0d ns, released at %0d ns, first frame at %0d ns, %0d lane samples high in reset, %0d data samples high and %0d clock edges before the first frame",
+                     j, tx_gap_reset_ps / 1000, tx_gap_release_ps / 1000, tx_gap_frame_ps[j] / 1000,
+                     tx_gap_held_high[j], tx_gap_data_high[j], tx_gap_clock_edges[j]));
+      if (tx_gap_frame_ps[j] < 0)
+        fail($sformatf("tx%0d: no frame after the transmit reset", j));
+      else if (tx_gap_held_high[j] != 0)
+        fail($sformatf("tx%0d: a lane high while the transmit domain was held in reset", j));
+      else if (tx_gap_data_high[j] != 0)
+        fail($sformatf("tx%0d: a data lane not low between the release and the first frame", j));
+      else if (corrupted("tx_quiet") && tx_gap_clock_edges[j] != 0)
+        fail($sformatf("tx%0d: the clock lane not low between the release and the first frame", j));
+    end
   endtask
 
   task automatic tx_patterns();
@@ -3761,6 +4429,7 @@ module tb_top;
     int          tail        = 3;
     int          run_samples = -1;
     int          data_samples = 1000;
+    int          late_port;
 
     void'($value$plusargs("stagger=%d", stagger));
     void'($value$plusargs("tail_updates=%d", tail));
@@ -3778,7 +4447,12 @@ module tb_top;
     unplaceable_skews();
     restore_skews();
     train_patterns();
-    if (test_name == "skew_before_lock") skew_before_lock(0);
+    if (test_name == "skew_before_lock") begin
+      late_port = 0;
+      void'($value$plusargs("late_port=%d", late_port));
+      skew_before_lock(late_port);
+    end
+    if (test_name == "slip_unusable") slip_unusable(0);
 
     burst_write(0, 0, 1);
     burst_write(0, 1, 37);
@@ -3840,7 +4514,7 @@ module tb_top;
       "frame_move": frame_move(0);
       "tx_patterns": tx_patterns();
       "tx_word_change": tx_word_change();
-      "skew_before_lock": ;
+      "skew_before_lock", "slip_unusable": ;
       "resets": begin
         host_reset();
         monitor(250 * SAMPLE_PS);
