@@ -2737,7 +2737,7 @@ module tb_top;
   localparam bit TRAIN_PROBED = 1'b1;
 
   logic [3:0]      probe_clk, probe_training, probe_trained, probe_locked, probe_pattern_written, probe_skew_written;
-  logic [3:0]      probe_reload, probe_searching, probe_computing, probe_result_taken;
+  logic [3:0]      probe_reload, probe_searching, probe_computing, probe_result_taken, probe_found_clean;
   logic [3:0][3:0] probe_state;
   logic [3:0][1:0] probe_scan_lane, probe_lane_locked, probe_search;
   logic [3:0][6:0] probe_step;
@@ -2757,6 +2757,8 @@ module tb_top;
                                   dut.rx_port1.train.skew_written, dut.rx_port0.train.skew_written};
   assign probe_result_taken    = {dut.rx_port3.train.result_taken, dut.rx_port2.train.result_taken,
                                   dut.rx_port1.train.result_taken, dut.rx_port0.train.result_taken};
+  assign probe_found_clean = {dut.rx_port3.train.found_clean, dut.rx_port2.train.found_clean,
+                              dut.rx_port1.train.found_clean, dut.rx_port0.train.found_clean};
   assign probe_reload    = {dut.rx_port3.train.reload, dut.rx_port2.train.reload, dut.rx_port1.train.reload,
                             dut.rx_port0.train.reload};
   assign probe_searching = {dut.rx_port3.train.searching, dut.rx_port2.train.searching,
@@ -2779,6 +2781,7 @@ module tb_top;
     logic       searching_last = 1'b0;
     logic [1:0] scan_lane_last = '0;
     logic [1:0] search_last    = '0;
+    logic       clean_last     = 1'b0;
     logic [6:0] step_last      = '0;
     logic [1:0] checkers_last  = '0;
     int         since_write    = 0;
@@ -2799,8 +2802,8 @@ module tb_top;
           train_eye_restarts[i]++;
       end
       if (probe_state[i] == TRAIN_LANE_DONE && state_last == TRAIN_SCAN && step_last == 7'd127) begin
-        if (search_last == 2'd2) train_range_ends[i]++;
-        else                     train_range_starts[i]++;
+        if (search_last == 2'd2 && !clean_last)      train_range_ends[i]++;
+        else if (search_last == 2'd1 && !clean_last) train_range_starts[i]++;
       end
       if (probe_state[i] == TRAIN_STEP && state_last != TRAIN_STEP && probe_scan_lane[i] != 0) train_steps_taken[i]++;
       if (probe_state[i] == TRAIN_MOVE_CLOCK && state_last != TRAIN_MOVE_CLOCK) train_moves[i]++;
@@ -2848,6 +2851,7 @@ module tb_top;
       searching_last = probe_searching[i];
       scan_lane_last = probe_scan_lane[i];
       search_last    = probe_search[i];
+      clean_last     = probe_found_clean[i];
       step_last      = probe_step[i];
       checkers_last  = probe_lane_locked[i];
     end
@@ -3501,16 +3505,18 @@ module tb_top;
   // source moves data_i of port +drift_port 25 ps earlier at every step of
   // its scan, so that the lane holds still against the sampling point. With
   // eye the lane stays in the eye to step 127, which restarts the training
-  // at step 1 (functional specification, section 15.6, D2). With edge the
-  // lane stops after +drift_steps steps (75), so that its next region
-  // starts before step 127 and still runs there, and with edge_start (76)
-  // the region starts at step 127. Either region ends at step 127 (section
-  // 15.1, step 3), and the port must train to the skew at which the lane
-  // stopped. The steps were found by trial on the behavioural DELAYF.
+  // at step 1 (functional specification, section 15.6, D2). With edge or
+  // edge_start the lane stops after +drift_steps steps (76), which puts its
+  // next transition just past step 127. With 100 ps of jitter on the port
+  // (edge) the region starts before step 127 and still runs there, and
+  // without (edge_start) it starts at step 127. Either region ends at step
+  // 127 (section 15.1, step 3), and the port must train to the skew at
+  // which the lane stopped. The steps were found by trial on the
+  // behavioural capture models.
   task automatic scan_drift(input string kind);
     int     port_index  = 0;
     int     moves       = 0;
-    int     drift_steps = kind == "eye" ? 128 : kind == "edge" ? 75 : 76;
+    int     drift_steps = kind == "eye" ? 128 : 76;
     int     taken, eye_before, range_before, start_before;
     longint deadline    = $time + 400 * US;
     bit     eye         = kind == "eye";
@@ -3561,7 +3567,7 @@ module tb_top;
     if (eye && train_eye_restarts[port_index] != eye_before + 1)
       fail($sformatf("rx%0d: no restart at step 1 from a data_i scan in the eye at step 127", port_index));
     if (kind == "edge" && train_range_ends[port_index] != range_before + 1)
-      fail($sformatf("rx%0d: the data_i region did not run on to step 127", port_index));
+      fail($sformatf("rx%0d: the data_i region did not run on past step 127", port_index));
     if (kind == "edge_start" && train_range_starts[port_index] != start_before + 1)
       fail($sformatf("rx%0d: the data_i region did not start at step 127", port_index));
   endtask
