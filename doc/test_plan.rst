@@ -1241,8 +1241,18 @@ total                                           152.92
 ==============================================  ==========
 
 A setting that reaches a port, which is the cycle in which its toggle is
-taken, is recorded with the training state of that cycle, and the restart
-that it causes must follow within two word cycles.
+taken, is recorded with the training state of that cycle and the step of
+the data-lane training (D1 to D6) that it falls in, and the restart that it
+causes must follow within two word cycles.
+
+After every pattern training the port must keep its lock through the load
+of its own result into RX_SKEW (functional specification, section 15.7).
+The probes must show the result taken back by the port within 10.24 us of
+D6 and no restart and no unlock from D6 until 12 us after it, and RX_STATE
+must read locked with the same lock count when TRAINED is first read and
+12 us after D6. The link unit bench makes the same check at two of its
+phases, and this one runs in every pattern training of the lanes and ci
+sets.
 
 The plusargs of these cases are listed below.
 
@@ -1266,13 +1276,35 @@ Plusarg                      Effect
 ``+tx_wrong_word=J``         the sink of output J expects a word one bit off
 ``+rewrite_word=H``          with ``+train=word``, the sources and then RX_PATTERN_WORD
                              of each port changed to H 5 us after the port reads
-                             TRAINING
-``+late_skewP=H``            RX_SKEW of port P written with H while the training that a
-                             first write (0x80000000) started is in ``rx_train`` state
-                             ``+late_state`` (9, framing, unless given)
+                             TRAINING, or with ``+rewrite_step=N`` (3 to 5) the register
+                             written as the RTL enters step DN, and the sources after it
+``+repattern_word=H``        with ``+train=ramp``, RX_PATTERN_WORD set to H before the
+                             training, then the sources and RX_PATTERN changed to the
+                             fixed word 5 us after the port reads TRAINING
+``+late_skewP=H``            RX_SKEW of port ``+late_port`` (0) written with H while the
+                             training that a first write (0x80000000) started is in
+                             ``rx_train`` state ``+late_state`` (9, framing, unless given)
+``+late_move_ps=N``          the training above started by moving the forwarded clock by
+                             N ps instead, and H written in the word-clock move (state 8)
+``+late_training``           the training above a data-lane training from the ramp, and H
+                             written in D2
+``+result_host_reset``       a one-cycle host reset at the synchronizer input, as
+                             SOFT_RESET bit 7 makes it, as soon as the snapshot with a
+                             training result leaves the receive domain
+``+sender_pattern=N``,       the sources send pattern N or word H in place of the chosen
+``+sender_word=H``           one for 400 us, then the chosen one
+``+scan_drift=KIND``         data_i of port ``+drift_port`` (0) moved 25 ps earlier at each
+                             of the first ``+drift_steps`` steps of its scan: ``eye``
+                             (every step), ``edge`` or ``edge_start`` (76 each)
+``+unlock_lane=K``           after the error test, 200 errored samples in a row on lane K
+``+saturate_lane=K``         after the error test, RX_LANE_ERRORS[K] set to 0xFFFFFFF0 in
+                             the RTL, then six errors of four bits and six of one bit
+``+slip_move_ps=N``          the forwarded clock move of lanes_slip_unusable (1,250)
 ``+corrupt_check=NAME``      the expectation of one new check made wrong (``rewrite``,
                              ``skew_restart``, ``place_count``, ``tx_word``,
-                             ``tx_latency``, ``tx_restart``, ``lane_time``)
+                             ``tx_latency``, ``tx_restart``, ``lane_time``,
+                             ``rewrite_step``, ``saturation``, ``prbs_unlock``,
+                             ``tx_quiet``)
 ``+loopback``                every output cabled to the input of the same number, with
                              ``+loop_skew_iP`` and ``+loop_skew_qP`` (ps)
 ===========================  ===========================================================
@@ -1418,9 +1450,10 @@ a move of 5 ps carries the frame point across step 64.
        the host register write (seen in the RTL), TX_SLIPS unchanged; then
        the ramp on outputs 0 and 1 and PRBS-15 on 2 and 3 through a
        transmit reset, after which each sink sees exactly one framing gap
-       and a first sample that starts the pattern again; bit-exact after
-       the return to traffic
-     - specification section 16
+       and a first sample that starts the pattern again, every lane low
+       while the domain is held and the frame and data lanes low from the
+       release to the first frame; bit-exact after the return to traffic
+     - specification section 16, clock and reset plan section 5.2
      - lanes
      - run
    * - lanes_word_rewrite_bad, lanes_skew_lock_restart_bad,
@@ -1470,6 +1503,87 @@ a move of 5 ps carries the frame point across step 64.
      - 5 bit errors with 6 expected; the case must fail on the count
      - the lane error check
      - selftest
+     - run (expected failure)
+   * - lanes_error_limits
+     - lanes_ramp_short with 200 errored samples in a row on data_i of port
+       2, exactly 16 counted, Q_LOCKED set and I_LOCKED clear during them,
+       one unlock and one relock in the RTL; then RX_LANE_ERRORS[3] set to
+       0xFFFFFFF0 in the RTL, 0xFFFFFFFC after six errors of four bits,
+       0xFFFFFFFF after six single errors, every other counter unchanged
+     - specification section 15.8
+     - ci
+     - run
+   * - lanes_pattern_rewrite
+     - ramp training with RX_PATTERN changed to the fixed word 0x3A5C0F1D in
+       D2; restart at step 1 within two word cycles, trained from the word,
+       skews matching the pins, bit-exact
+     - interface section 7, specification section 15.6
+     - lanes
+     - run
+   * - lanes_word_rewrite_d3, lanes_word_rewrite_d4, lanes_word_rewrite_d5
+     - lanes_word_rewrite with the new word written as each port enters D3,
+       D4 or D5; taken in that step, restart at step 1 within two word
+       cycles, trained from the second word, bit-exact
+     - interface section 7, specification section 15.6
+     - lanes
+     - run
+   * - lanes_result_host_reset
+     - ramp training of port 0 with a host reset while the snapshot carrying
+       its result arrives; the snapshot held off, the result loaded with the
+       first snapshot after the reset, the lock kept, RX_SKEW matching the
+       pins, bit-exact
+     - interface section 7
+     - lanes
+     - run
+   * - lanes_skew_move, lanes_skew_lane_training
+     - lanes_skew_before_lock on port 2 with the training started by a
+       clock move of two bits and RX_SKEW written during the word-clock move
+       (state 8), and on port 0 with RX_SKEW written in D2 of a ramp
+       training; taken in that state, restart at step 1 within two word
+       cycles, one placement, skews matching the pins, bit-exact
+     - interface section 7, specification sections 15.6 and 15.7
+     - lanes
+     - run
+   * - lanes_scan_eye, lanes_scan_edge
+     - data_i of port 0 moved with its scan so that the scan reaches step
+       127 in the eye (restart at step 1, then trained) or, with 100 ps of
+       jitter on the port, in a region that started earlier and still runs
+       there (t_c = 128); skew at the pins where the lane stopped,
+       bit-exact
+     - specification sections 15.1 and 15.6
+     - lanes
+     - run
+   * - lanes_scan_edge_start
+     - the same without jitter, meant to start the region at step 127; the
+       region ends at step 127 instead, with no unclean step, so the case
+       fails its check
+     - specification section 15.1
+     - lanes
+     - listed miss (stimulus)
+   * - lanes_slip_unusable
+     - port 0 retrained from RX_SKEW 0x80000000 with its clock moved half a
+       bit at step 5, so that the frame lane is sampled in its transition;
+       one restart at step 1 from the slip scan, then placed and bit-exact
+     - specification section 15.1
+     - lanes
+     - run
+   * - lanes_wrong_sender_word, lanes_wrong_sender_prbs
+     - the fixed word 0x3A5C0F1D chosen with 0x56781234 sent, and the ramp
+       chosen with PRBS-15 sent, for 400 us; TRAINED never read, TRAINING
+       and LOCKED clear both read, restarts at step 1 and no result in the
+       RTL, RX_SKEW not valid; then the chosen pattern sent and trained
+     - specification section 15.6
+     - lanes
+     - run
+   * - lanes_pattern_rewrite_bad, lanes_word_rewrite_step_bad,
+       lanes_skew_move_bad, lanes_skew_lane_training_bad,
+       lanes_tx_quiet_bad, lanes_scan_eye_bad, lanes_slip_unusable_bad,
+       lanes_wrong_sender_bad, lanes_saturation_bad, lanes_unlock_bad
+     - each check above given a wrong expectation or a wrong input (no
+       clock move, a drift that starts in a transition, no slip move, the
+       chosen word sent); each case must fail on that check
+     - the checks above
+     - lanes
      - run (expected failure)
 
 The cases were run on the RTL of commit ``698473f``, which trains
@@ -1613,20 +1727,155 @@ wrong first samples`` on every output. Without the restart for the word,
 lanes_word_rewrite still trained to the right skews and stayed bit-exact,
 so only the probe shows a missing restart there.
 
+The own-result check, the remaining rows of the concurrent-request table,
+the checker limits, the scans that end at step 127, the unusable bit slip,
+the wrong sender and the transmit pins in the framing gap were added later
+and run on the same RTL of ``3c9e7e4``. ``make top-lanes
+TOP_RUN_JOBS=3`` on commit ``0979869`` gave ``62 passed, 0 failed`` in
+12 min 44 s on a shared machine, 21 of them with their expected failure,
+one of which is the listed miss lanes_scan_edge_start. The new passing
+cases took 28 to 51 s each in that run. ``make top-ci TOP_RUN_JOBS=3`` on
+the same commit gave ``27 passed, 0 failed`` in 4 min 24 s, and
+lanes_error_limits, the case added to the ci set, took 32 s. The results
+are below.
+
+* Training time. The 146 data-lane trainings of the run set TRAINED 17.0
+  to 118.3 us after TRAINING and 22.2 to 172.4 us after step 1, within
+  152.9 and 230 us. The longest are still those of lanes_ramp_plus2 and
+  lanes_word_plus2.
+* Own result. After each of these 146 trainings the port took its result
+  back from RX_SKEW 79 to 150 ns after D6, with no restart, no unlock and
+  an unchanged lock count 12 us later.
+* Checker limits. With 200 errored samples in a row on data_i of port 2,
+  RX_LANE_ERRORS[4] counted exactly 16, RX_PATTERN showed I_LOCKED clear
+  and Q_LOCKED set during the errors and both set after them, and the RTL
+  showed one unlock and one relock. RX_LANE_ERRORS[3], set to 0xFFFFFFF0,
+  read 0xFFFFFFFC after six errors of four bits and 0xFFFFFFFF after six
+  single errors, so three additions of each kind were dropped.
+* Settings in a data-lane training. Every port took RX_PATTERN in D2 and
+  RX_PATTERN_WORD in D3 (state 5), D4 (state 7) or D5 (state 9), as
+  intended, and was at step 1 in the same word cycle. It trained again from
+  the new word 4 to 169 us later, with every skew within 2 half steps of
+  the pins.
+* RX_SKEW in a move or a scan. After its clock moved by two bits, port 2
+  needed a word-clock move in its next training and took the new RX_SKEW
+  in state 8. Port 0 took it in D2 of a ramp training. Both restarted in
+  the same word cycle, placed their lanes once and read 200 and -200 half
+  steps, the skews at the pins.
+* Result during a host reset. The snapshot with the result of port 0
+  arrived while the host domain was held and was not taken. The next
+  snapshot loaded the result, 149 ns after D6 against 79 to 150 ns in the
+  other trainings, and the port kept its lock.
+* Scans to step 127. Held in the eye, data_i of port 0 reached step 127
+  with its reference rotation and the training restarted at step 1, then
+  trained to +26 half steps with the lane at -325 ps. Stopped after 76
+  steps with 100 ps of jitter on the port, the region was still unclean at
+  step 127 and ended there (t_c = 128), and the lane trained to -77 half
+  steps at 950 ps (-76 expected); 77 steps gave the same branch. Without
+  jitter, 75 and 76 steps ended the region at step 127 with a clean step,
+  77 steps left it open there and 78 ended it earlier, so no stimulus
+  started a region exactly at step 127, and lanes_scan_edge_start stays a
+  listed miss of the stimulus. The branch of section 15.1, step 3, for a
+  region that starts at step 127 is not run. The numbers of steps were
+  found by trial, because they depend on where the behavioural capture
+  models place the transition.
+* Unusable slip. With the frame lane sampled in its transition, the slip
+  scan found no slip and the training restarted at step 1 once. After the
+  clock moved back, port 0 placed its lanes from 0x80000000 and stayed
+  bit-exact.
+* Wrong sender. With 0x56781234 sent for 0x3A5C0F1D, the scans found
+  regions on the sent word and D5 rejected every training (2 to 16
+  restarts per port in 400 us, each after D5). With PRBS-15 sent for the
+  ramp, the scans themselves failed (3 to 5 restarts, none after D5).
+  TRAINED was never read, RX_SKEW stayed not valid, and each port trained
+  once the sources sent the chosen pattern.
+* Transmit pins. From the transmit reset to its release (1.79 us) every
+  lane of every output, the clock included, was low. The frame and data
+  lanes stayed low until the first frame, 50 ns after the release, while
+  the clock lane ran (20 edges). The interface specification does not
+  state what the pins carry there; the check follows the clock and reset
+  plan, section 5.2, and the functional specification, section 16.
+
+Each new check was seen to fail. The expected-failure rows reported
+``rx0: no restart at step 1 within -1 word cycles of the new setting``
+(lanes_pattern_rewrite_bad), ``the RX_PATTERN_WORD write reached the port
+in D5, not D6``, ``rx2 never reached state 8 after the start of the
+training`` (no clock move), ``no restart at step 1 within -1 word cycles
+of the RX_SKEW write`` (in D2), ``tx0: the clock lane not low between the
+release and the first frame``, ``rx0: no restart at step 1 from a data_i
+scan in the eye at step 127`` (a drift that holds the lane at a
+transition), ``rx0: 0 restarts at step 1 from the slip scan`` (no clock
+move), ``rx3 RX_PATTERN 00003201 with pattern 1 (word 3a5c0f1d) sent for
+pattern 1`` (the chosen word sent), ``RX_LANE_ERRORS[3] reads fffffffc
+after six errors of four bits, 00000000 expected`` and ``RX_LANE_ERRORS[4]
+reads 16 after the checker unlocked, 15 expected``.
+
+A copy of the RTL with eleven planted faults was also built outside the
+repository with the testbench of commit ``0979869``. In it ``rx_train``
+ended its wait for the own result with the load itself, the fault of
+release 1.2's first sign-off image (run 9), went on to framing with slip 0
+when no slip fitted, took a data lane still in the eye at step 127 as an
+edge there, restarted for a region still open at step 127, accepted lanes
+that had no offset after +2, restarted for a pattern or word write only in
+D2, and did not restart for an RX_SKEW write during a word-clock move or a
+data-lane training. ``rx_checker`` added past 0xFFFFFFFF and unlocked after
+15 errored samples, ``status_snapshot`` took snapshots while the host
+domain was held, and ``tx_core`` drove data_i high until its frame was
+aligned. Each fault was caught by the case written for it, which reported
+the messages below, and the own-result fault also by every pattern
+training.
+                                              
+============================================  =================================================================
+Case                                          First failure on the faulted copy
+============================================  =================================================================
+lanes_error_limits                            ``rx0 dropped its lock after its own result: 1 restarts, 1
+                                              unlocks``, ``RX_LANE_ERRORS[4] reads 15 after the checker
+                                              unlocked, 16 expected``, ``RX_LANE_ERRORS[3] reads 00000008 after
+                                              six errors of four bits, fffffffc expected``
+lanes_result_host_reset                       ``rx0: the training result was not loaded with the first snapshot
+                                              after the host reset``
+lanes_tx_word_change                          ``tx0: a data lane not low between the release and the first
+                                              frame``, on every output
+lanes_slip_unusable                           ``rx0: 0 restarts at step 1 from the slip scan with the frame lane
+                                              in its transition, 1 expected``
+lanes_scan_eye                                ``rx0: no restart at step 1 from a data_i scan in the eye at step
+                                              127``
+lanes_scan_edge                               ``rx0: the data_i region did not run on past step 127``
+lanes_wrong_sender_word                       ``rx3 RX_PATTERN 00003201 with pattern 1 (word 56781234) sent for
+                                              pattern 1 (word 3a5c0f1d)``, on every port
+lanes_word_rewrite_d3, _d4, _d5               ``rx0: no restart at step 1 within 2 word cycles of the new
+                                              setting``, on every port
+lanes_skew_move, lanes_skew_lane_training     ``no restart at step 1 within 2 word cycles of the RX_SKEW
+                                              write``
+============================================  =================================================================
+
+On a first copy with the testbench of ``8c6047a``, whose probes did not
+yet tell a region still open at step 127 from one that ends there with a
+clean step, lanes_scan_edge missed the fault of the open region: without
+jitter its region ended at step 127 with a clean step and never reached
+the faulted branch. The case now adds 100 ps of jitter to widen the
+region.
+
 The cases leave the following untested. The sources leave pattern mode
 before the port does, and the interface specification, section 8.5 step
 7, has the opposite order, in which the pattern reaches the datapath
-until the sender changes; that order was not run. Neither the saturation
-of RX_LANE_ERRORS or RX_PLACE_FAILURES, nor the unlock of a PRBS-15
-checker after 16 errored samples, nor a training result that reaches the
-host during a host reset is run. The word rewrite comes only during the
-scan of data_i, not during D3 to D5, and an RX_PATTERN write during a
-training is not run. The late RX_SKEW write is run on port 0 only, never
-while a word-clock move runs (state 8) and never inside a data-lane
-training. That the pins carry nothing during the framing gap of a
-transmit reset is not checked, only the gap and the sample after it.
-I_LOCKED and Q_LOCKED read 1 in traffic after a restore, which the
-specification does not cover.
+until the sender changes; that order was not run. RX_LANE_ERRORS reaches
+its top only from a value set in the RTL, never by counting, and
+RX_PLACE_FAILURES, which wraps, is not run near its top. The host reset
+around a result is one bridge cycle at the synchronizer input, as
+SOFT_RESET bit 7 makes it, not a write through the bridge, and a host
+reset longer than the 10.24 us wait, after which the port trains again,
+is not run. RX_PATTERN is changed only in D2 and RX_PATTERN_WORD in D2 to
+D5. The RX_SKEW write during a word-clock move is run on port 2, whose
+move takes about 2.5 us; on ports 0 and 1 the move takes 15 word cycles
+and no write was placed in it. The scans that reach step 127 are those of
+data_i of port 0, moved with its scan, which is a stimulus outside the
+receive tolerance of the functional specification, section 15.4. A frame
+lane cannot reach step 127 without a region with the nominal 25 ps step,
+because 128 steps span more than a bit, so that part of step 3 is not
+run. The unusable slip comes only from a half-bit clock move. I_LOCKED
+and Q_LOCKED read 1 in traffic after a restore, which the specification
+does not cover.
 
 5 Running
 =========
