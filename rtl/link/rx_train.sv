@@ -925,11 +925,16 @@ module rx_train (
   logic [31:0] error_count = '0;
   logic [15:0] lock_events = '0;
   logic        locked_last = 1'b0;
+  logic        frame_error = 1'b0;
 
+  // The frame error is counted a word cycle after its sample, so the frame
+  // check and the counter's enable, which sits beside the host registers,
+  // do not share one path
   always_ff @(posedge clk) begin
     locked_last <= locked;
+    frame_error <= sample_done && locked && !sample_good;
     if (locked && !locked_last) lock_events <= lock_events + 16'd1;
-    if (sample_done && locked && !sample_good) error_count <= error_count + 32'd1;
+    if (frame_error) error_count <= error_count + 32'd1;
   end
 
   assign frame_errors = error_count;
