@@ -545,6 +545,38 @@ seed, name each port's stages as below (port 2 shown).
        'rx_port2\.lane_word_' 'rx_port2\.train\.lane_clean_'
 
 
+2.10 Frame-error count a word cycle later
+-----------------------------------------
+
+A trial place and route of the full design on the RTL of the section 2.8
+stages and the release 1.3 switch (all four seeds, not a sign-off run) put
+the worst path of the receive word clock of every port into the enable of
+the frame-error counter, whose 32 flops the placer keeps beside the host
+registers that read it. On seed 4 the path ran from ``rx_port2.lane_word``
+through the frame check and ``sample_good`` into
+``rx_port2.train.error_count`` in 9.58 ns of 10 ns (8.29 ns routing,
+104.34 MHz), and on seed 1 port 2 reached 105.13 MHz. Commit ``668b347``
+registers the error event (``frame_error``) before the count, so the count
+moves a word cycle after its sample. RX_FRAME_ERRORS is read through the
+status snapshot, at most 200 ns old, and no other logic reads the count, so
+no figure of the specifications moves. ``make link-unit`` on the new RTL
+gave ``1470 passed, 0 failed, 0 listed misses``.
+
+Out of context (``SEEDS="1 2" bash runs/ooc_link/run.sh``) both tops meet
+both clocks on both seeds, as the table below gives against section 2.8's
+figures after its stages.
+
+=====  ==================  ==================  ==================  ==================
+Seed   ooc_rx word_clk,    ooc_rx dp_clk,      ooc_rx word_clk,    ooc_rx dp_clk,
+       section 2.8         section 2.8         after               after
+=====  ==================  ==================  ==================  ==================
+1      172.83 MHz          250.50 MHz          181.59 MHz          269.03 MHz
+2      177.15 MHz          247.65 MHz          182.38 MHz          267.59 MHz
+=====  ==================  ==================  ==================  ==================
+
+The counter's far placement exists only in the full design, so the
+full-device figures of the sign-off run are the ones that show the stage.
+
 3 Not checked
 =============
 
