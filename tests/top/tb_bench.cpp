@@ -50,6 +50,7 @@ struct Switch {
   uint32_t start;
   int bank;
   fce::ProfileBank contents;
+  bool keep;
 };
 
 struct Overrun {
@@ -101,6 +102,7 @@ struct Bench {
   uint64_t model_coef_saturations = 0;
   std::vector<uint64_t> model_coef_counts;                    // by boundary of the last epoch
   std::array<int64_t, kPorts> compared_with_data{};
+  bool step_check_plain = false;                               // continuity check on plain switches too
 };
 
 Bench bench;
@@ -271,11 +273,14 @@ class Run {
     std::array<bool, kPorts> valid{};
     while (sample() < n_end) {
       const int64_t n = sample();
-      for (const Switch& s : bench.switches)
-        if (s.epoch == epoch_ && int64_t(s.start - fce::kSwitchLead) * fce::kSamplesPerUpdate == n) {
+      for (const Switch& s : bench.switches) {
+        const uint32_t k = s.start - uint32_t(fce::switch_lead(s.keep));
+        if (s.epoch == epoch_ && int64_t(k) * fce::kSamplesPerUpdate == n) {
           model_.write_bank(s.bank, s.contents);
-          model_.accept_switch(s.start - fce::kSwitchLead);
+          if (s.keep) model_.accept_continuing(k);
+          else        model_.accept_switch(k);
         }
+      }
       for (const Overrun& o : bench.overruns)
         if (o.epoch == epoch_ && int64_t(o.boundary) * fce::kSamplesPerUpdate == n) model_.overrun(o.boundary);
 
@@ -775,6 +780,64 @@ void check_reset_gap(const Epoch& first, Run run, const Grid& grid, int64_t slot
 }
 
 // ----------------------------------------------------------------------------
+// Coefficient step at a continuing switch
+// ----------------------------------------------------------------------------
+
+// Largest change of any coefficient part from sample n - 1 to n
+int64_t coefficient_step(const std::array<fce::Coef, fce::kCoefficients>& before,
+                         const std::array<fce::Coef, fce::kCoefficients>& after) {
+  int64_t step = 0;
+  for (int e = 0; e < fce::kCoefficients; ++e)
+    step = std::max({step, int64_t(std::llabs(int64_t(after[size_t(e)].re) - before[size_t(e)].re)),
+                     int64_t(std::llabs(int64_t(after[size_t(e)].im) - before[size_t(e)].im))});
+  return step;
+}
+
+// The fading goes on across S: the step into sample 250 S is no larger than
+// the interpolation steps inside updates S - 1 and S, which carry the move to
+// the new fields. A plain switch restarts the oscillators and jumps at S.
+void check_continuity(const Epoch& e, Result* result) {
+  const int64_t n_end = e.slot_end - e.pin0;
+  for (const Switch& s : bench.switches) {
+    if (s.epoch != e.index || &s == &bench.switches.front() || !(s.keep || bench.step_check_plain)) continue;
+    const uint32_t k = s.start - uint32_t(fce::switch_lead(s.keep));
+    bool restarted = false;
+    for (const Overrun& o : bench.overruns)
+      restarted |= o.epoch == e.index && o.boundary > k && o.boundary <= s.start;
+    const int64_t at = int64_t(s.start) * fce::kSamplesPerUpdate;
+    const int64_t from = at - 3 * fce::kSamplesPerUpdate;
+    if (restarted || (e.index == 0 && !bench.datapath_resets.empty() && at >= n_end)) {
+      std::printf("switch at %u: cancelled by an overrun or a datapath reset before S\n", s.start);
+      continue;
+    }
+    if (from < 1 || at + fce::kSamplesPerUpdate > n_end) {
+      result->fail("switch at %u: updates S - 3 to S not all compared", s.start);
+      continue;
+    }
+    Run run = e.base;
+    run.mutes() = e.index == 0 ? bench.mutes : std::vector<Mute>{};
+    run.step_to(from, e.offset, e.known, nullptr);
+    auto last = run.model().coefficients();
+    int64_t ordinary = 0, inside = 0, step_at = 0;
+    for (int64_t n = from + 1; n < at + fce::kSamplesPerUpdate; ++n) {
+      run.step_to(n + 1, e.offset, e.known, nullptr);
+      const auto& now = run.model().coefficients();
+      const int64_t step = coefficient_step(last, now);
+      last = now;
+      if (n == at)                                     step_at = step;
+      else if (n > at - fce::kSamplesPerUpdate)        inside = std::max(inside, step);
+      else                                             ordinary = std::max(ordinary, step);
+    }
+    std::printf("%s switch at %u: coefficient step %" PRId64 " into sample 250 S, at most %" PRId64
+                " inside updates S - 1 and S, at most %" PRId64 " in updates S - 3 and S - 2\n",
+                s.keep ? "continuing" : "plain", s.start, step_at, inside, ordinary);
+    if (step_at > inside + 1)
+      result->fail("coefficient step %" PRId64 " at S = %u above the %" PRId64 " of the interpolation around it",
+                   step_at, s.start, inside);
+  }
+}
+
+// ----------------------------------------------------------------------------
 // All checks
 // ----------------------------------------------------------------------------
 
@@ -831,6 +894,7 @@ int check(int equal_arrival) {
   if (!align_inputs(&first, grid, profile_sample, &result)) return result.failures;
   find_mutes(&first, grid, &result);
   compare(&first, grid, &result);
+  check_continuity(first, &result);
   report_latency(first, grid, equal_arrival, &result);
   if (bench.datapath_resets.empty()) return result.failures;
 
@@ -855,6 +919,7 @@ int check(int equal_arrival) {
                   i, expected - second.offset[i]);
   }
   compare(&second, grid, &result);
+  check_continuity(second, &result);
   report_latency(second, grid, equal_arrival, &result);
   return result.failures;
 }
@@ -913,7 +978,15 @@ void tb_bank_loaded(int bank, int id) {
 }
 
 void tb_switch_started(int start, int bank, long long time_ps) {
-  bench.switches.push_back(Switch{epoch_at(time_ps), uint32_t(start), bank, bench.banks[size_t(bank)]});
+  bench.switches.push_back(Switch{epoch_at(time_ps), uint32_t(start), bank, bench.banks[size_t(bank)], false});
+}
+
+void tb_keep_switch_started(int start, int bank, long long time_ps) {
+  bench.switches.push_back(Switch{epoch_at(time_ps), uint32_t(start), bank, bench.banks[size_t(bank)], true});
+}
+
+void tb_step_check_plain() {
+  bench.step_check_plain = true;
 }
 
 void tb_overrun(int boundary, long long time_ps) {

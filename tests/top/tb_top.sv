@@ -26,6 +26,8 @@ module tb_top;
   import "DPI-C" function longint tb_model_coef_saturations();
   import "DPI-C" function longint tb_model_coef_saturations_at(input int boundary);
   import "DPI-C" function longint tb_compared_with_data(input int port);
+  import "DPI-C" function void tb_keep_switch_started(input int start, input int bank, input longint time_ps);
+  import "DPI-C" function void tb_step_check_plain();
 
   // ==========================================================================
   // Register map
@@ -867,7 +869,7 @@ module tb_top;
       #(8500000);
       reg_read(REG_COEF_SATURATIONS, count);
       reg_read(REG_UPDATE_COUNT, last);
-      if (last == seen) boundary = int'(seen) - 1;
+      if (last == seen) boundary = int'(seen - count_shift) - 1;
     end
     if (boundary < 0) fail("COEF_SATURATIONS not read within one update interval");
   endtask
@@ -1118,7 +1120,7 @@ module tb_top;
   // After an odd number of switches a datapath reset must not show a switch.
   // The inputs send zeros around it, so the alignment after the restart is
   // found afresh and compared with the latency before it.
-  task automatic datapath_reset(input int stagger);
+  task automatic datapath_reset(input int stagger, input int bank = 1);
     logic [31:0] count;
     longint      asserted, released, deadline;
     int          shift_ns = 0;
@@ -1143,7 +1145,7 @@ module tb_top;
     if (count > 1) fail($sformatf("UPDATE_COUNT %0d right after the datapath reset", count));
 
     reg_read(REG_STATUS, status);
-    if (status[STATUS_ACTIVE_BANK] != 1'b1 || status[STATUS_SWITCH_BUSY])
+    if (status[STATUS_ACTIVE_BANK] != bank[0] || status[STATUS_SWITCH_BUSY])
       fail($sformatf("STATUS %08h after the datapath reset", status));
     deadline = $time + 150 * US;
     do begin
@@ -1154,7 +1156,7 @@ module tb_top;
         finish_test();
       end
     end while (status[STATUS_RESTARTING] || status[11:8] != 4'hF);
-    if (status[STATUS_ACTIVE_BANK] != 1'b1) fail("active bank changed by the datapath reset");
+    if (status[STATUS_ACTIVE_BANK] != bank[0]) fail("active bank changed by the datapath reset");
     expect_register(REG_PROFILE_START, 32'd8, "PROFILE_START after the datapath reset");
     expect_sticky(32'h0000_F040, "the datapath reset");
     reg_read(REG_TX_SLIPS, tx_slips);
@@ -1959,7 +1961,7 @@ module tb_top;
   // Bytes the parser must skip, unlisted and read-only addresses, then a
   // SWITCH while the second switch is outstanding, which must be refused
   task automatic host_protocol();
-    logic [15:0] unlisted [7] = '{16'h0005, 16'h0007, 16'h002F, 16'h00FF, 16'h0FFF, 16'h1200, 16'hFFFF};
+    logic [15:0] unlisted [7] = '{16'h0006, 16'h0007, 16'h002F, 16'h00FF, 16'h0FFF, 16'h1200, 16'hFFFF};
     logic [15:0] read_only [4] = '{REG_ID, REG_PROFILE_START, REG_REFUSED_WRITES, REG_COEF_OVERRUNS};
     logic [31:0] value, previous, start;
     longint      deadline;
@@ -2005,28 +2007,7 @@ module tb_top;
     expect_register(REG_STICKY, 32'h1 << STICKY_SWITCH_REFUSED, "STICKY after a SWITCH while busy");
     reg_write(REG_STICKY, 32'h1 << STICKY_SWITCH_REFUSED);
 
-    // The acceptance boundary is taken only from reads between two equal
-    // UPDATE_COUNT values, so no boundary falls between the reads.
-    deadline = $time + 40 * US;
-    forever begin
-      logic [31:0] count_before, count_after;
-      reg_read(REG_UPDATE_COUNT, count_before);
-      reg_read(REG_PROFILE_START, value);
-      reg_read(REG_STATUS, status);
-      reg_read(REG_UPDATE_COUNT, count_after);
-      if (count_before == count_after && value != previous) begin
-        start = value;
-        break;
-      end
-      if (count_before == count_after && status[STATUS_PREPARING]) begin
-        start = count_before - 1 + SWITCH_LEAD;
-        break;
-      end
-      if ($time > deadline) begin
-        fail("second switch not accepted within 40 us");
-        finish_test();
-      end
-    end
+    await_acceptance(previous, SWITCH_LEAD, "second switch", start);
     note($sformatf("second switch accepted, profile start %0d expected", start));
 
     deadline = $time + 120 * US;
@@ -2207,18 +2188,760 @@ module tb_top;
   endtask
 
   // ==========================================================================
+  // Timed and continuing switches
+  // ==========================================================================
+
+  localparam logic [15:0] REG_SWITCH_AT        = 16'h0005;
+  localparam logic [31:0] CONTROL_TIMED        = 32'h4;
+  localparam logic [31:0] CONTROL_KEEP         = 32'h8;
+  localparam logic [31:0] CONTROL_CANCEL       = 32'h10;
+  localparam int          STICKY_SWITCH_LATE   = 28;
+  localparam int          KEEP_LEAD            = 3;
+  localparam int          DP_CYCLES_PER_UPDATE = 1250;
+
+  localparam int          LANDED               = 0;
+  localparam int          LATE                 = 1;
+  localparam int          CANCELLED            = 2;
+
+  // UPDATE_COUNT less the model's boundary number, changed only by the probe
+  // that moves the count towards its wrap
+  logic [31:0] count_shift   = '0;
+  int          timed_landed  = 0;
+  int          keep_landed   = 0;
+
+  // String literals of unequal length in a conditional are padded to the
+  // longer one, so names are chosen here
+  function automatic string pick(input bit condition, input string chosen, input string other);
+    if (condition) return chosen;
+    return other;
+  endfunction
+
+  function automatic string outcome_name(input int outcome);
+    if (outcome == LANDED)    return "landed at S";
+    if (outcome == LATE)      return "refused with SWITCH_LATE";
+    if (outcome == CANCELLED) return "cancelled";
+    return "neither landed nor refused";
+  endfunction
+
+  // The model takes S from the case
+  function automatic void model_switch(input logic [31:0] start, input int bank, input bit keep);
+    if (keep) tb_keep_switch_started(int'(start - count_shift), bank, $time);
+    else      tb_switch_started(int'(start - count_shift), bank, $time);
+  endfunction
+
+  task automatic load_shadow(input string path, output int bank);
+    int id = tb_load_profile(path);
+    if (id < 0) begin
+      fail($sformatf("profile %s did not load", path));
+      finish_test();
+    end
+    reg_read(REG_STATUS, status);
+    bank = 1 - int'(status[STATUS_ACTIVE_BANK]);
+    burst_write(id, 0, 0);
+    write_los(id, bank);
+    tb_bank_loaded(bank, id);
+    expect_register(REG_PROFILE + 16'(GAIN_WORD_2), tb_profile_word(id, GAIN_WORD_2), "shadow bank word");
+  endtask
+
+  task automatic request_timed(input logic [31:0] start, input bit keep);
+    reg_write(REG_SWITCH_AT, start);
+    send_write(REG_CONTROL, CONTROL_SWITCH | CONTROL_TIMED | (keep ? CONTROL_KEEP : 32'h0));
+  endtask
+
+  // +corrupt_check=outcome expects the other outcome of the first switch
+  // judged, so that the outcome check can be seen to fail
+  bit outcome_corrupted = 1'b0;
+
+  // Waits for SWITCH_BUSY to clear and checks the outcome. A switch that
+  // did not land leaves the bank and PROFILE_START (previous) as they were.
+  task automatic expect_outcome(input int expected, input logic [31:0] start, input int bank, input bit keep,
+                                input bit timed, input logic [31:0] previous, input string what);
+    logic [31:0] sticky, value, count;
+    longint      deadline = $time + 600 * US;
+    int          outcome;
+
+    if (!outcome_corrupted && corrupted("outcome")) begin
+      outcome_corrupted = 1'b1;
+      expected = expected == LANDED ? LATE : LANDED;
+    end
+    reg_read(REG_STATUS, status);
+    while (status[STATUS_SWITCH_BUSY]) begin
+      if ($time > deadline) begin
+        fail($sformatf("%s: SWITCH_BUSY still set 600 us after the request, STATUS %08h", what, status));
+        finish_test();
+      end
+      #(1 * US);
+      reg_read(REG_STATUS, status);
+    end
+    reg_read(REG_STICKY, sticky);
+    reg_read(REG_PROFILE_START, value);
+    reg_read(REG_UPDATE_COUNT, count);
+    outcome = status[STATUS_ACTIVE_BANK] == bank[0] ? LANDED : sticky[STICKY_SWITCH_LATE] ? LATE :
+              sticky[STICKY_SWITCH_CANCELLED] ? CANCELLED : -1;
+    note($sformatf("%s: %s, PROFILE_START %0d, UPDATE_COUNT %0d, STICKY %08h", what, outcome_name(outcome),
+                   value, count, sticky));
+
+    if (outcome != expected)
+      fail($sformatf("%s %s, %s expected (S %0d)", what, outcome_name(outcome), outcome_name(expected), start));
+    else if (expected == LANDED && (value != start || sticky[STICKY_SWITCH_LATE] || sticky[STICKY_SWITCH_CANCELLED] ||
+                                    count - start == 0 || (count - start) >> 31 != 0))
+      fail($sformatf("%s landed with PROFILE_START %0d, UPDATE_COUNT %0d, STICKY %08h, S %0d expected", what,
+                     value, count, sticky, start));
+    else if (expected != LANDED && (value != previous ||
+                                    sticky[expected == LATE ? STICKY_SWITCH_CANCELLED : STICKY_SWITCH_LATE]))
+      fail($sformatf("%s %s with PROFILE_START %0d and STICKY %08h, PROFILE_START %0d expected", what,
+                     outcome_name(outcome), value, sticky, previous));
+
+    if (outcome == LANDED) begin
+      model_switch(start, bank, keep);
+      keep_landed  += keep;
+      timed_landed += timed;
+    end
+    reg_write(REG_STICKY, (32'h1 << STICKY_SWITCH_LATE) | (32'h1 << STICKY_SWITCH_CANCELLED));
+  endtask
+
+  // ==========================================================================
+  // Switch crossing probes
+  // ==========================================================================
+
+  // The switch and cancel toggles are held at the first flop of their
+  // datapath synchronizer and let through at a chosen edge. Each offset is
+  // counted in dp_clk edges from the edge at which that flop takes the
+  // toggle to the edge at which UPDATE_COUNT leaves the boundary judged.
+`ifdef TB_RTL_PROBES
+  longint      probe_cycle    = 0;
+  longint      switch_taken   = -1;
+  longint      cancel_taken   = -1;
+  longint      count_changed  = -1;
+  logic        switch_last    = 1'b0;
+  logic        cancel_last    = 1'b0;
+  logic [31:0] count_last     = '0;
+  logic [1:0]  switch_held    = '0;
+  logic [1:0]  cancel_held    = '0;
+  logic [1:0]  done_held      = '0;
+
+  always @(posedge dut.dp_clk) begin
+    probe_cycle++;
+    if (dut.control.control.switch_rx.sync_toggle.stage[0] != switch_last) switch_taken = probe_cycle;
+    if (dut.control.control.cancel_rx.sync_toggle.stage[0] != cancel_last) cancel_taken = probe_cycle;
+    if (dut.control.update_index != count_last) count_changed = probe_cycle;
+    switch_last = dut.control.control.switch_rx.sync_toggle.stage[0];
+    cancel_last = dut.control.control.cancel_rx.sync_toggle.stage[0];
+    count_last  = dut.control.update_index;
+  end
+
+  task automatic hold_toggle(input bit cancel);
+    if (cancel) begin
+      cancel_held = dut.control.control.cancel_rx.sync_toggle.stage;
+      force dut.control.control.cancel_rx.sync_toggle.stage = cancel_held;
+    end else begin
+      switch_held = dut.control.control.switch_rx.sync_toggle.stage;
+      force dut.control.control.switch_rx.sync_toggle.stage = switch_held;
+    end
+  endtask
+
+  // The held toggle reaches the first flop "edges" edges before UPDATE_COUNT
+  // changes from "boundary" to boundary + 1, then the placement is measured
+  task automatic release_toggle(input bit cancel, input logic [31:0] boundary, input int edges);
+    longint change, target;
+    int     shift = corrupted("placement") ? 1 : 0;
+    string  name  = pick(cancel, "cancel", "request");
+
+    if (count_last - boundary == 0 || (count_last - boundary) >> 31 == 0) begin
+      fail($sformatf("%s placed at boundary %0d with UPDATE_COUNT already %0d", name, boundary, count_last));
+      finish_test();
+    end
+    change = count_changed + longint'(boundary + 1 - count_last) * DP_CYCLES_PER_UPDATE;
+    target = change - edges - 2 + shift;
+    wait (probe_cycle == target);
+    #1000;
+    if (cancel) release dut.control.control.cancel_rx.sync_toggle.stage;
+    else        release dut.control.control.switch_rx.sync_toggle.stage;
+    wait (count_last == boundary + 1);
+    #1000;
+    if (count_changed - (cancel ? cancel_taken : switch_taken) != edges)
+      fail($sformatf("%s taken %0d edges before UPDATE_COUNT left %0d, placed for %0d", name,
+                     count_changed - (cancel ? cancel_taken : switch_taken), boundary, edges));
+    else
+      note($sformatf("%s taken %0d edges before UPDATE_COUNT left %0d", name, edges, boundary));
+  endtask
+
+  // The completion of the update under way is held from the datapath until
+  // after the prefetch sample, so the next boundary overruns although the
+  // coefficient domain has finished. Returns that boundary.
+  task automatic force_overrun(output logic [31:0] boundary);
+    @(posedge dut.dp_clk iff dut.control.control.request_flip);
+    #1000;
+    done_held = dut.control.control.done_rx.sync_toggle.stage;
+    force dut.control.control.done_rx.sync_toggle.stage = done_held;
+    @(posedge dut.dp_clk iff dut.control.prefetch_start);
+    repeat (2) @(posedge dut.dp_clk);
+    #1000;
+    release dut.control.control.done_rx.sync_toggle.stage;
+    boundary = dut.control.update_index;
+    note($sformatf("update completion held past the prefetch, overrun at boundary %0d", boundary));
+  endtask
+
+  // UPDATE_COUNT and PROFILE_START move together by a multiple of 16, just
+  // after a boundary, so that the count is within "remaining" of the wrap and
+  // the coefficient halves keep their parity
+  task automatic move_count(input int remaining);
+    logic [31:0] count, shift;
+    @(posedge dut.dp_clk iff dut.control.control.request_flip);
+    #1000;
+    count = dut.control.update_index;
+    shift = (32'(-remaining) & ~32'hF) + (count & 32'hF) - count;
+    dut.control.timing.update_index   = count + shift;
+    dut.control.control.profile_start = dut.control.control.profile_start + shift;
+    count_shift += shift;
+    note($sformatf("UPDATE_COUNT moved from %0d to %0d", count, count + shift));
+  endtask
+`else
+  task automatic hold_toggle(input bit cancel);
+    fail("switch crossing not probed, TB_RTL_PROBES undefined");
+    finish_test();
+  endtask
+
+  task automatic release_toggle(input bit cancel, input logic [31:0] boundary, input int edges);
+  endtask
+
+  task automatic force_overrun(output logic [31:0] boundary);
+    fail("overrun not forced, TB_RTL_PROBES undefined");
+    finish_test();
+  endtask
+
+  task automatic move_count(input int remaining);
+    fail("UPDATE_COUNT not moved, TB_RTL_PROBES undefined");
+    finish_test();
+  endtask
+`endif
+
+  // Comma-separated integers of a plusarg
+  function automatic void plusarg_list(input string name, ref int values [$]);
+    string text, item;
+    values.delete();
+    if (!$value$plusargs({name, "=%s"}, text)) return;
+    while (text != "") begin
+      int comma = -1;
+      for (int c = 0; c < text.len() && comma < 0; c++) if (text[c] == ",") comma = c;
+      item = comma < 0 ? text : text.substr(0, comma - 1);
+      text = comma < 0 ? "" : text.substr(comma + 1, text.len() - 1);
+      values.push_back(item.atoi());
+    end
+  endfunction
+
+  // ==========================================================================
+  // Timed switch cases
+  // ==========================================================================
+
+  // One timed switch to the shadow bank whose request reaches the datapath
+  // "edges" edges before the change of boundary k = S - P. It must land
+  // exactly at S from the deadline of the functional specification on, and
+  // be refused with SWITCH_LATE from one edge later.
+  task automatic timed_at_edge(input int edges, input bit keep, input int deadline);
+    logic [31:0] count, start, previous;
+    int          bank;
+    int          lead = keep ? KEEP_LEAD : SWITCH_LEAD;
+
+    reg_read(REG_STATUS, status);
+    bank = 1 - int'(status[STATUS_ACTIVE_BANK]);
+    reg_read(REG_PROFILE_START, previous);
+    reg_read(REG_UPDATE_COUNT, count);
+    start = count + 2 + 32'(lead);
+    hold_toggle(1'b0);
+    request_timed(start, keep);
+    reg_read(REG_STATUS, status);
+    if (!status[STATUS_SWITCH_BUSY]) fail("SWITCH_BUSY clear after a timed request");
+    release_toggle(1'b0, start - 32'(lead), edges);
+    expect_outcome(edges >= deadline ? LANDED : LATE, start, bank, keep, 1'b1, previous,
+                   $sformatf("%s timed switch to bank %0d taken %0d edges before k",
+                             pick(keep, "continuing", "plain"), bank, edges));
+  endtask
+
+  // A timed switch armed 20 updates ahead, then the request placed at each
+  // edge of +plain_edges and +keep_edges
+  task automatic timed_switches();
+    int          plain_edges [$], keep_edges [$];
+    int          deadline = 7;
+    int          bank;
+    logic [31:0] count, start, previous;
+
+    void'($value$plusargs("deadline=%d", deadline));
+    plusarg_list("plain_edges", plain_edges);
+    plusarg_list("keep_edges", keep_edges);
+    #(100 * SAMPLE_PS);
+    load_shadow(alternate_path(), bank);
+
+    reg_read(REG_PROFILE_START, previous);
+    reg_read(REG_UPDATE_COUNT, count);
+    start = count + 20;
+    request_timed(start, 1'b0);
+    expect_register(REG_SWITCH_AT, start, "SWITCH_AT after the timed request");
+    expect_outcome(LANDED, start, bank, 1'b0, 1'b1, previous, "timed switch armed 20 updates ahead");
+
+    foreach (plain_edges[n]) timed_at_edge(plain_edges[n], 1'b0, deadline);
+    foreach (keep_edges[n])  timed_at_edge(keep_edges[n], 1'b1, deadline);
+    reg_read(REG_TX_SLIPS, tx_slips);
+  endtask
+
+  function automatic string alternate_path();
+    string path = "tests/cases/profile_alt.txt";
+    void'($value$plusargs("alternate=%s", path));
+    return path;
+  endfunction
+
+  // A coefficient reset through SOFT_RESET, returning the restart's profile
+  // start once PROFILE_START shows it
+  task automatic coef_restart(input logic [31:0] previous, output logic [31:0] restart_start);
+    longint deadline = $time + 60 * US;
+    send_write(REG_SOFT_RESET, 32'(RESET_COEF));
+    #(2 * US);
+    send_write(REG_SOFT_RESET, 32'h0);
+    do begin
+      #(500000);
+      reg_read(REG_PROFILE_START, restart_start);
+      if ($time > deadline) begin
+        fail("no restart within 60 us of the coefficient reset");
+        finish_test();
+      end
+    end while (restart_start == previous);
+    record_restart(restart_start, "coefficient reset");
+  endtask
+
+  // The restart's PROFILE_START after a forced overrun
+  task automatic overrun_restart(input logic [31:0] previous, output logic [31:0] boundary,
+                                 output logic [31:0] restart_start);
+    longint deadline;
+    force_overrun(boundary);
+    deadline = $time + 30 * US;
+    do begin
+      #(500000);
+      reg_read(REG_PROFILE_START, restart_start);
+      if ($time > deadline) begin
+        fail($sformatf("no restart within 20 us of the overrun at %0d", boundary));
+        finish_test();
+      end
+    end while (restart_start == previous);
+    if (restart_start != boundary + SWITCH_LEAD)
+      fail($sformatf("restart after the overrun at %0d starts at %0d", boundary, restart_start));
+    record_restart(restart_start, "overrun");
+  endtask
+
+  function automatic void record_restart(input logic [31:0] restart_start, input string cause);
+    coef_overruns++;
+    tb_overrun(int'(restart_start - count_shift) - SWITCH_LEAD, $time);
+    note($sformatf("restart after the %s from boundary %0d, profile start %0d", cause,
+                   restart_start - SWITCH_LEAD, restart_start));
+  endfunction
+
+  task automatic wait_restarted();
+    longint deadline = $time + 120 * US;
+    do begin
+      #(1 * US);
+      reg_read(REG_STATUS, status);
+      if ($time > deadline) begin
+        fail($sformatf("restart not finished within 120 us, STATUS %08h", status));
+        finish_test();
+      end
+    end while (status[STATUS_RESTARTING]);
+  endtask
+
+  // Restarts around a timed switch: k one boundary before the restart's
+  // profile start R, k at R, and timed switches armed before a restart that
+  // ends before their k, which are judged at k as usual
+  task automatic timed_restart();
+    logic [31:0] previous, restart_start, start, count;
+    int          bank;
+
+    #(100 * SAMPLE_PS);
+    load_shadow(alternate_path(), bank);
+
+    reg_read(REG_PROFILE_START, previous);
+    coef_restart(previous, restart_start);
+    start = restart_start - 1 + SWITCH_LEAD;
+    request_timed(start, 1'b0);
+    expect_outcome(LATE, start, bank, 1'b0, 1'b1, restart_start, "timed switch with k = R - 1");
+    wait_restarted();
+
+    previous = restart_start;
+    coef_restart(previous, restart_start);
+    start = restart_start + SWITCH_LEAD;
+    request_timed(start, 1'b0);
+    expect_outcome(LANDED, start, bank, 1'b0, 1'b1, restart_start, "timed switch with k = R");
+    bank = 1 - bank;
+
+    for (int keep = 0; keep < 2; keep++) begin
+      reg_read(REG_UPDATE_COUNT, count);
+      previous = start;
+      start    = count + 12 + (keep ? KEEP_LEAD : SWITCH_LEAD);
+      request_timed(start, keep[0]);
+      coef_restart(previous, restart_start);
+      expect_outcome(((start - (keep ? KEEP_LEAD : SWITCH_LEAD)) - restart_start) >> 31 == 0 ? LANDED : LATE, start, bank,
+                     keep[0], 1'b1, restart_start,
+                     $sformatf("%s timed switch armed before a restart to %0d", pick(keep, "continuing", "plain"),
+                               restart_start));
+      reg_read(REG_STATUS, status);
+      if (status[STATUS_ACTIVE_BANK] == bank[0]) bank = 1 - bank;
+      wait_restarted();
+    end
+    expect_sticky(32'h1 << STICKY_COEF_OVERRUN, "the restarts");
+    reg_read(REG_TX_SLIPS, tx_slips);
+  endtask
+
+  // Switches accepted and then met by an overrun (+disturbance=overrun) or a
+  // coefficient reset before S. A timed switch is refused with SWITCH_LATE,
+  // and a plain continuing switch is accepted again at the restart's
+  // profile start.
+  task automatic accepted_then_restart(input bit timed, input bit keep, input bit by_reset, inout int bank);
+    logic [31:0] previous, count, start, accepted, boundary, restart_start;
+    int          lead = keep ? KEEP_LEAD : SWITCH_LEAD;
+    string       what = $sformatf("%s %s switch", pick(timed, "timed", "plain"), pick(keep, "continuing", "plain"));
+
+    reg_read(REG_PROFILE_START, previous);
+    reg_read(REG_UPDATE_COUNT, count);
+    start = count + 3 + 32'(lead);
+    if (timed) request_timed(start, keep);
+    else       send_write(REG_CONTROL, CONTROL_SWITCH | (keep ? CONTROL_KEEP : 32'h0));
+    await_acceptance(previous, lead, what, accepted);
+    if (timed && accepted != start) fail($sformatf("%s accepted for %0d, S %0d", what, accepted, start));
+    start = accepted;
+    model_switch(start, bank, keep);
+
+    if (by_reset) begin
+      coef_restart(start, restart_start);
+      boundary = restart_start - SWITCH_LEAD;
+    end else begin
+      overrun_restart(start, boundary, restart_start);
+    end
+    if ((boundary - (start - 32'(lead))) - 1 >> 31 != 0 || (start - boundary) >> 31 != 0 || boundary == start)
+      fail($sformatf("%s: overrun at %0d, not between the acceptance at %0d and S %0d", what, boundary,
+                     start - lead, start));
+    if (timed)
+      expect_outcome(LATE, start, bank, keep, 1'b1, restart_start, $sformatf("%s met by an %s", what,
+                     pick(by_reset, "coefficient reset", "overrun")));
+    else begin
+      expect_outcome(LANDED, restart_start + 32'(lead), bank, keep, 1'b0, restart_start,
+                     $sformatf("%s met by an %s", what, pick(by_reset, "coefficient reset", "overrun")));
+      bank = 1 - bank;
+    end
+    wait_restarted();
+  endtask
+
+  task automatic timed_overrun();
+    string disturbance = "overrun";
+    bit    by_reset;
+    int    bank;
+
+    void'($value$plusargs("disturbance=%s", disturbance));
+    by_reset = disturbance == "coef_reset";
+    #(100 * SAMPLE_PS);
+    load_shadow(alternate_path(), bank);
+    accepted_then_restart(1'b1, 1'b0, by_reset, bank);
+    accepted_then_restart(1'b1, 1'b1, by_reset, bank);
+    accepted_then_restart(1'b0, 1'b1, by_reset, bank);
+    expect_sticky(32'h1 << STICKY_COEF_OVERRUN, $sformatf("the %ss", disturbance));
+    reg_read(REG_TX_SLIPS, tx_slips);
+  endtask
+
+  // CANCEL well before k, with nothing or a plain switch outstanding, in a
+  // write that also sets SWITCH, and placed at each edge of +cancel_edges
+  // around the decision of k; SWITCH_AT written while busy, and a SWITCH
+  // while a timed switch is outstanding
+  task automatic timed_cancel();
+    int          cancel_edges [$];
+    int          deadline = 5;
+    int          bank;
+    logic [31:0] previous, count, start, refused, value;
+
+    void'($value$plusargs("cancel_deadline=%d", deadline));
+    plusarg_list("cancel_edges", cancel_edges);
+    #(100 * SAMPLE_PS);
+    load_shadow(alternate_path(), bank);
+
+    reg_read(REG_PROFILE_START, previous);
+    reg_read(REG_UPDATE_COUNT, count);
+    start = count + 20;
+    request_timed(start, 1'b0);
+    #(20 * US);
+    send_write(REG_CONTROL, CONTROL_CANCEL);
+    expect_outcome(CANCELLED, start, bank, 1'b0, 1'b1, previous, "timed switch cancelled 18 updates ahead");
+
+    send_write(REG_CONTROL, CONTROL_CANCEL);
+    send_write(REG_CONTROL, CONTROL_SWITCH | CONTROL_TIMED | CONTROL_CANCEL);
+    send_write(REG_CONTROL, CONTROL_SWITCH | CONTROL_CANCEL);
+    reg_read(REG_STATUS, status);
+    if (status[STATUS_SWITCH_BUSY]) fail($sformatf("STATUS %08h after writes with CANCEL set", status));
+    #(30 * US);
+    reg_read(REG_STATUS, status);
+    if (status[STATUS_SWITCH_BUSY] || status[STATUS_ACTIVE_BANK] == bank[0])
+      fail($sformatf("STATUS %08h 30 us after writes with CANCEL set", status));
+    expect_register(REG_PROFILE_START, previous, "PROFILE_START after writes with CANCEL set");
+    expect_sticky_clear("STICKY after writes with CANCEL set");
+
+    send_write(REG_CONTROL, CONTROL_SWITCH);
+    send_write(REG_CONTROL, CONTROL_CANCEL);
+    await_acceptance(previous, SWITCH_LEAD, "plain switch with a CANCEL", start);
+    expect_outcome(LANDED, start, bank, 1'b0, 1'b0, previous, "plain switch with a CANCEL after it");
+    bank = 1 - bank;
+
+    reg_read(REG_REFUSED_WRITES, refused);
+    reg_read(REG_UPDATE_COUNT, count);
+    previous = start;
+    start    = count + 16;
+    reg_write(REG_SWITCH_AT, start);
+    send_write(REG_CONTROL, CONTROL_SWITCH | CONTROL_TIMED);
+    send_write(REG_SWITCH_AT, start + 2);
+    reg_write(REG_SWITCH_AT, start + 3);
+    send_write(REG_CONTROL, CONTROL_SWITCH | CONTROL_TIMED);
+    expect_register(REG_SWITCH_AT, start, "SWITCH_AT after writes while busy");
+    expect_register(REG_REFUSED_WRITES, refused + 2, "REFUSED_WRITES after two SWITCH_AT writes while busy");
+    reg_read(REG_STICKY, value);
+    if (value[STICKY_WRITE_REFUSED] != 1'b1 || value[STICKY_SWITCH_REFUSED] != 1'b1)
+      fail($sformatf("STICKY %08h after SWITCH_AT and SWITCH written while a timed switch is outstanding", value));
+    reg_write(REG_STICKY, (32'h1 << STICKY_WRITE_REFUSED) | (32'h1 << STICKY_SWITCH_REFUSED));
+    expect_outcome(LANDED, start, bank, 1'b0, 1'b1, previous, "timed switch with writes refused while busy");
+    bank = 1 - bank;
+
+    foreach (cancel_edges[n]) begin
+      reg_read(REG_PROFILE_START, previous);
+      reg_read(REG_UPDATE_COUNT, count);
+      start = count + 2 + SWITCH_LEAD;
+      request_timed(start, 1'b0);
+      hold_toggle(1'b1);
+      send_write(REG_CONTROL, CONTROL_CANCEL);
+      reg_read(REG_STATUS, status);
+      release_toggle(1'b1, start - SWITCH_LEAD, cancel_edges[n]);
+      expect_outcome(cancel_edges[n] >= deadline ? CANCELLED : LANDED, start, bank, 1'b0, 1'b1, previous,
+                     $sformatf("timed switch with CANCEL taken %0d edges before k", cancel_edges[n]));
+      if (cancel_edges[n] < deadline) bank = 1 - bank;
+    end
+    expect_sticky(32'h0, "the cancelled switches");
+    reg_read(REG_TX_SLIPS, tx_slips);
+  endtask
+
+  // A host reset with a timed and a continuing switch, each pending and
+  // accepted. Every switch goes ahead, SWITCH_AT holds, the shadow bank
+  // stays closed.
+  task automatic host_reset_switches();
+    logic [31:0] previous, count, start, value, switch_at;
+    int          bank;
+    bit          keep, accepted, timed;
+    string       what;
+
+    #(100 * SAMPLE_PS);
+    load_shadow(alternate_path(), bank);
+    reg_read(REG_SWITCH_AT, switch_at);
+
+    for (int n = 0; n < 4; n++) begin
+      keep     = n >= 2;
+      accepted = n % 2;
+      timed    = !(keep && accepted);
+      what     = $sformatf("%s %s switch %s", pick(timed, "timed", "plain"), pick(keep, "continuing", "plain"),
+                           pick(accepted, "accepted", "pending"));
+      reg_read(REG_PROFILE_START, previous);
+      reg_read(REG_UPDATE_COUNT, count);
+      start = count + (accepted ? 3 : 16) + (keep ? KEEP_LEAD : SWITCH_LEAD);
+      if (timed) begin
+        request_timed(start, keep);
+        switch_at = start;
+      end else begin
+        send_write(REG_CONTROL, CONTROL_SWITCH | CONTROL_KEEP);
+      end
+      if (accepted) begin
+        await_acceptance(previous, keep ? KEEP_LEAD : SWITCH_LEAD, what, value);
+        if (timed && value != start) fail($sformatf("%s for %0d, S %0d", what, value, start));
+        start = value;
+      end
+
+      send_write(REG_SOFT_RESET, 32'(RESET_HOST));
+      send_read(REG_ID);
+      take_reply(value);
+      if (value != ID_VALUE) fail($sformatf("first READ after the host reset returns %08h", value));
+      note($sformatf("host reset with the %s", what));
+      expect_register(REG_SWITCH_AT, switch_at, "SWITCH_AT after the host reset");
+      reg_read(REG_STATUS, status);
+      if (!status[STATUS_SWITCH_BUSY]) fail($sformatf("SWITCH_BUSY clear after the host reset with the %s", what));
+      send_write(REG_PROFILE + 16'(GAIN_WORD_2), 32'h0000_1234);
+      reg_read(REG_STICKY, value);
+      if (!value[STICKY_WRITE_REFUSED]) fail($sformatf("profile write not refused after the host reset with the %s", what));
+      reg_write(REG_STICKY, 32'h1 << STICKY_WRITE_REFUSED);
+      expect_outcome(LANDED, start, bank, keep, timed, previous, what);
+      bank = 1 - bank;
+    end
+    expect_sticky(32'h0, "the host resets");
+    reg_read(REG_TX_SLIPS, tx_slips);
+  endtask
+
+  // A datapath reset with one switch outstanding, given by +switch_timed,
+  // +switch_keep and +switch_accepted: cancelled, bank unchanged, restart
+  // of bank 1 at boundary 0
+  task automatic datapath_reset_with_switch(input int stagger);
+    bit          timed    = $test$plusargs("switch_timed");
+    bit          keep     = $test$plusargs("switch_keep");
+    bit          accepted = $test$plusargs("switch_accepted");
+    int          lead     = keep ? KEEP_LEAD : SWITCH_LEAD;
+    int          bank;
+    logic [31:0] previous, count, start, value;
+    longint      asserted, released, deadline;
+    string       what = $sformatf("%s %s switch %s", pick(timed, "timed", "plain"), pick(keep, "continuing", "plain"),
+                                  pick(accepted, "accepted", "pending"));
+
+    #(100 * SAMPLE_PS);
+    load_shadow(alternate_path(), bank);
+    for (int i = 0; i < 4; i++) tb_source_zero(i);
+    reg_read(REG_PROFILE_START, previous);
+    reg_read(REG_UPDATE_COUNT, count);
+    start = count + (accepted ? 2 : 20) + lead;
+    if (timed) request_timed(start, keep);
+    else       send_write(REG_CONTROL, CONTROL_SWITCH | (keep ? CONTROL_KEEP : 32'h0));
+    if (accepted) begin
+      await_acceptance(previous, lead, what, value);
+      if (timed && value != start) fail($sformatf("%s for %0d, S %0d", what, value, start));
+      start = value;
+      model_switch(start, bank, keep);
+    end
+    #(100 * SAMPLE_PS);
+
+    reg_read(REG_UPDATE_COUNT, count);
+    asserted = $time;
+    send_write(REG_SOFT_RESET, 32'(RESET_DP));
+    #(2 * US);
+    send_write(REG_SOFT_RESET, 32'h0);
+    send_read(REG_STATUS);
+    take_reply(status);
+    released = $time;
+    tb_datapath_reset(asserted, released + 2 * US);
+    note($sformatf("datapath reset with the %s (S %0d), UPDATE_COUNT %0d before it", what, start, count));
+    if (accepted && (start - count) >> 31 != 0) fail($sformatf("datapath reset after S %0d", start));
+
+    deadline = $time + 5 * US;
+    while (status[STATUS_SWITCH_BUSY] && $time < deadline) begin
+      #(200000);
+      reg_read(REG_STATUS, status);
+    end
+    if (status[STATUS_SWITCH_BUSY] || status[STATUS_ACTIVE_BANK] == bank[0])
+      fail($sformatf("STATUS %08h 5 us after the datapath reset cancelled the %s", status, what));
+    wait_restart(1'b0);
+    expect_register(REG_PROFILE_START, SWITCH_LEAD, "PROFILE_START after the datapath reset");
+    if (timed) expect_register(REG_SWITCH_AT, start, "SWITCH_AT after the datapath reset");
+    reg_read(REG_STICKY, value);
+    if (!value[STICKY_SWITCH_CANCELLED] || value[STICKY_SWITCH_LATE])
+      fail($sformatf("STICKY %08h after the datapath reset cancelled the %s", value, what));
+    expect_sticky(STICKY_POWER_UP | (32'h1 << STICKY_SWITCH_CANCELLED), "the cancelled switch");
+    reg_read(REG_TX_SLIPS, tx_slips);
+    start_data(stagger);
+  endtask
+
+  // UPDATE_COUNT moved close to 2^32, then a scenario of timed steps: one
+  // before the wrap, one at the previous S plus 20 updates whose k and S lie
+  // on either side of the wrap, a continuing one after it, and one whose
+  // boundary has just passed across the wrap
+  task automatic timed_wrap();
+    logic [31:0] previous, start, count;
+    int          bank;
+
+    #(100 * SAMPLE_PS);
+    load_shadow(alternate_path(), bank);
+    move_count(40);
+    reg_read(REG_PROFILE_START, previous);
+    reg_read(REG_UPDATE_COUNT, count);
+    note($sformatf("UPDATE_COUNT %0d, PROFILE_START %0d after the move", count, previous));
+
+    start = 32'hFFFF_FFF2;
+    request_timed(start, 1'b0);
+    expect_outcome(LANDED, start, bank, 1'b0, 1'b1, previous, "timed step before the wrap");
+    bank = 1 - bank;
+
+    previous = start;
+    start    = previous + 20;
+    request_timed(start, 1'b0);
+    expect_outcome(LANDED, start, bank, 1'b0, 1'b1, previous, "timed step across the wrap");
+    bank = 1 - bank;
+
+    previous = start;
+    start    = previous + 10;
+    request_timed(start, 1'b1);
+    expect_outcome(LANDED, start, bank, 1'b1, 1'b1, previous, "continuing timed step after the wrap");
+    bank = 1 - bank;
+
+    reg_read(REG_UPDATE_COUNT, count);
+    if (count > 32'd1000) fail($sformatf("UPDATE_COUNT %0d, no wrap seen", count));
+    previous = start;
+    start    = 32'hFFFF_FFFD;
+    request_timed(start, 1'b0);
+    expect_outcome(LATE, start, bank, 1'b0, 1'b1, previous, "timed step whose k passed before the wrap");
+    reg_read(REG_TX_SLIPS, tx_slips);
+  endtask
+
+  // ==========================================================================
+  // Continuing switch cases
+  // ==========================================================================
+
+  // +keep_switches continuing switches between the case profile and
+  // +alternate, plain and timed in turn, +keep_gap updates apart; then
+  // +keep_after=overrun, coef_reset or dp_reset restarts the active bank
+  task automatic keep_switches(input int stagger);
+    int          switches = 4;
+    int          gap      = 3;
+    string       after    = "";
+    int          bank;
+    logic [31:0] previous, count, start, boundary, restart_start;
+
+    void'($value$plusargs("keep_switches=%d", switches));
+    void'($value$plusargs("keep_gap=%d", gap));
+    void'($value$plusargs("keep_after=%s", after));
+    #(100 * SAMPLE_PS);
+    load_shadow(alternate_path(), bank);
+
+    for (int n = 0; n < switches; n++) begin
+      monitor(longint'(gap) * 250 * SAMPLE_PS);
+      reg_read(REG_PROFILE_START, previous);
+      reg_read(REG_UPDATE_COUNT, count);
+      if (n % 2 == 0) begin
+        send_write(REG_CONTROL, CONTROL_SWITCH | CONTROL_KEEP);
+        await_acceptance(previous, KEEP_LEAD, "continuing switch", start);
+        if (start - count > 32'(KEEP_LEAD) + 2 || start - count < 32'(KEEP_LEAD))
+          fail($sformatf("continuing switch requested at count %0d lands at %0d", count, start));
+        expect_outcome(LANDED, start, bank, 1'b1, 1'b0, previous, "plain continuing switch");
+      end else begin
+        start = count + 2 + KEEP_LEAD;
+        request_timed(start, 1'b1);
+        expect_outcome(LANDED, start, bank, 1'b1, 1'b1, previous, "timed continuing switch");
+      end
+      bank = 1 - bank;
+    end
+
+    monitor(longint'(gap) * 250 * SAMPLE_PS);
+    case (after)
+      "overrun": begin
+        overrun_restart(start, boundary, restart_start);
+        wait_restarted();
+        expect_sticky(32'h1 << STICKY_COEF_OVERRUN, "the overrun");
+      end
+      "coef_reset": begin
+        coef_restart(start, restart_start);
+        wait_restarted();
+        expect_sticky(32'h1 << STICKY_COEF_OVERRUN, "the coefficient reset");
+      end
+      "dp_reset": datapath_reset(stagger, 1 - bank);
+      "": ;
+      default: fail($sformatf("+keep_after=%s unknown", after));
+    endcase
+    reg_read(REG_TX_SLIPS, tx_slips);
+  endtask
+
+  // ==========================================================================
   // Switch sequence
   // ==========================================================================
 
-  // Acceptance as in host_protocol, from reads between two equal
-  // UPDATE_COUNT values, then the acknowledge
-  task automatic request_switch(input int bank, output logic [31:0] start);
-    logic [31:0] previous, value, count_before, count_after;
-    longint      deadline;
-
-    reg_read(REG_PROFILE_START, previous);
-    send_write(REG_CONTROL, 32'h1);
-    deadline = $time + 40 * US;
+  // The profile start of an accepted switch is taken only from reads between
+  // two equal UPDATE_COUNT values, so that no boundary falls between them. A
+  // switch whose S equals the previous start shows as PREPARING instead,
+  // which a continuing switch never sets.
+  task automatic await_acceptance(input logic [31:0] previous, input int lead, input string what,
+                                  output logic [31:0] start);
+    logic [31:0] value, count_before, count_after;
+    longint      deadline = $time + 40 * US;
     forever begin
       reg_read(REG_UPDATE_COUNT, count_before);
       reg_read(REG_PROFILE_START, value);
@@ -2229,14 +2952,24 @@ module tb_top;
         break;
       end
       if (count_before == count_after && status[STATUS_PREPARING]) begin
-        start = count_before - 1 + SWITCH_LEAD;
+        start = count_before - 1 + 32'(lead);
         break;
       end
       if ($time > deadline) begin
-        fail($sformatf("switch to bank %0d not accepted within 40 us", bank));
+        fail($sformatf("%s not accepted within 40 us", what));
         finish_test();
       end
     end
+  endtask
+
+  // Acceptance, then the acknowledge
+  task automatic request_switch(input int bank, output logic [31:0] start);
+    logic [31:0] previous;
+    longint      deadline;
+
+    reg_read(REG_PROFILE_START, previous);
+    send_write(REG_CONTROL, 32'h1);
+    await_acceptance(previous, SWITCH_LEAD, $sformatf("switch to bank %0d", bank), start);
 
     deadline = $time + 150 * US;
     while (status[STATUS_SWITCH_BUSY]) begin
@@ -2254,17 +2987,21 @@ module tb_top;
   endtask
 
   // Each profile of +switch_profiles (comma-separated) goes into the shadow
-  // bank and is switched in +switch_gap_updates updates after the last one
+  // bank and is switched in +switch_gap_updates updates after the last one.
+  // +switch_kinds gives each switch as p (plain), t (timed), k (continuing)
+  // or tk (timed continuing), plain where it gives none.
   int switches_done = 0;
 
   task automatic switch_sequence();
     string       list = "";
-    string       path;
+    string       kinds = "";
+    string       path, kind;
     int          gap_updates = 4;
     int          comma, id, bank;
-    logic [31:0] start;
+    logic [31:0] start, previous, count;
 
     void'($value$plusargs("switch_profiles=%s", list));
+    void'($value$plusargs("switch_kinds=%s", kinds));
     void'($value$plusargs("switch_gap_updates=%d", gap_updates));
     if (list == "") begin
       fail("+switch_profiles names no profile");
@@ -2290,9 +3027,33 @@ module tb_top;
       tb_bank_loaded(bank, id);
       expect_register(REG_PROFILE + 16'(GAIN_WORD_2), tb_profile_word(id, GAIN_WORD_2), "shadow bank word");
 
-      request_switch(bank, start);
+      comma = -1;
+      for (int c = 0; c < kinds.len() && comma < 0; c++) if (kinds[c] == ",") comma = c;
+      kind  = comma < 0 ? kinds : kinds.substr(0, comma - 1);
+      kinds = comma < 0 ? "" : kinds.substr(comma + 1, kinds.len() - 1);
+
+      reg_read(REG_PROFILE_START, previous);
+      reg_read(REG_UPDATE_COUNT, count);
+      case (kind)
+        "", "p": request_switch(bank, start);
+        "t", "tk": begin
+          start = count + 3 + (kind == "tk" ? KEEP_LEAD : SWITCH_LEAD);
+          request_timed(start, kind == "tk");
+          expect_outcome(LANDED, start, bank, kind == "tk", 1'b1, previous, $sformatf("switch %0d", switches_done + 1));
+        end
+        "k": begin
+          send_write(REG_CONTROL, CONTROL_SWITCH | CONTROL_KEEP);
+          await_acceptance(previous, KEEP_LEAD, "continuing switch", start);
+          expect_outcome(LANDED, start, bank, 1'b1, 1'b0, previous, $sformatf("switch %0d", switches_done + 1));
+        end
+        default: begin
+          fail($sformatf("switch kind %s unknown", kind));
+          finish_test();
+        end
+      endcase
       switches_done++;
-      note($sformatf("switch %0d: %s in bank %0d from boundary %0d", switches_done, path, bank, start));
+      note($sformatf("switch %0d (%s): %s in bank %0d from boundary %0d", switches_done, kind == "" ? "p" : kind,
+                     path, bank, start));
     end
     reg_read(REG_TX_SLIPS, tx_slips);
   endtask
@@ -3840,6 +4601,14 @@ module tb_top;
       "frame_move": frame_move(0);
       "tx_patterns": tx_patterns();
       "tx_word_change": tx_word_change();
+      "timed":      timed_switches();
+      "timed_restart": timed_restart();
+      "timed_overrun": timed_overrun();
+      "timed_cancel": timed_cancel();
+      "timed_wrap": timed_wrap();
+      "host_reset_switches": host_reset_switches();
+      "dp_reset_switch": datapath_reset_with_switch(stagger);
+      "keep":       keep_switches(stagger);
       "skew_before_lock": ;
       "resets": begin
         host_reset();
@@ -4011,11 +4780,11 @@ module tb_top;
   longint  busy_total        = 0;
   int      busy_max          = 0;
   longint  late_requests     = 0;
-  logic [1:0]  busy_command      = '0;
+  logic [2:0]  busy_command      = '0;
   logic [31:0] busy_index        = '0;
-  int          busy_max_by_command [3] = '{0, 0, 0};
-  int          commands_seen [3]       = '{0, 0, 0};
-  int          busy_worst_index [3]    = '{-1, -1, -1};
+  int          busy_max_by_command [5] = '{0, 0, 0, 0, 0};
+  int          commands_seen [5]       = '{0, 0, 0, 0, 0};
+  int          busy_worst_index [5]    = '{-1, -1, -1, -1, -1};
 
   always @(posedge dut.coef_clk) begin
     if (rates_armed) begin
@@ -4043,7 +4812,7 @@ module tb_top;
         completions++;
         busy_total += coef_cycle - last_request;
         if (int'(coef_cycle - last_request) > busy_max) busy_max = int'(coef_cycle - last_request);
-        if (busy_command <= 2'd2) begin
+        if (busy_command <= 3'd4) begin
           commands_seen[busy_command]++;
           if (int'(coef_cycle - last_request) > busy_max_by_command[busy_command]) begin
             busy_max_by_command[busy_command] = int'(coef_cycle - last_request);
@@ -4062,6 +4831,8 @@ module tb_top;
     int          updates_required = 0;
     int          busy_limit       = COEF_CYCLE_LIMIT;
     int          switches_required;
+    int          timed_required   = 0;
+    int          keep_required    = 0;
     longint      samples_required;
     longint      compared_min     = -1;
     real         update_mean, sample_ps, dp_ps, coef_ps;
@@ -4101,6 +4872,18 @@ module tb_top;
              busy_max_by_command[0], commands_seen[0], busy_worst_index[0],
              busy_max_by_command[1], commands_seen[1], busy_worst_index[1],
              busy_max_by_command[2], commands_seen[2], busy_worst_index[2]);
+    $display("rates: coef busy cycles worst by command: load %0d over %0d (boundary %0d), keep %0d over %0d (boundary %0d); %0d timed and %0d continuing switches landed",
+             busy_max_by_command[3], commands_seen[3], busy_worst_index[3],
+             busy_max_by_command[4], commands_seen[4], busy_worst_index[4], timed_landed, keep_landed);
+
+    // Timed and continuing switches as required, each continuing one with
+    // its LOAD and KEEP updates measured
+    void'($value$plusargs("rate_timed=%d", timed_required));
+    void'($value$plusargs("rate_keep=%d", keep_required));
+    if (timed_landed < timed_required || keep_landed < keep_required ||
+        commands_seen[3] < keep_required || commands_seen[4] < keep_required)
+      fail($sformatf("%0d timed and %0d continuing switches (%0d LOAD and %0d KEEP updates) measured, %0d and %0d required",
+                     timed_landed, keep_landed, commands_seen[3], commands_seen[4], timed_required, keep_required));
 
     // A run with switches must have measured the updates around each of them
     if ($value$plusargs("rate_switches=%d", switches_required) &&
@@ -4255,6 +5038,7 @@ module tb_top;
       finish_test();
     end
     tb_set_corruption(corrupt_word, corrupt_value, corrupt_expected);
+    if ($test$plusargs("step_check_plain")) tb_step_check_plain();
     if (corrupt_word >= 0)
       note($sformatf("profile word %02h sent as %08h", corrupt_word, corrupt_value));
 

@@ -77,7 +77,8 @@ top-arrival: $(TOP_BINARY)
 
 top-all: $(TOP_BINARY)
 	$(TOP_PYTHON) tests/top/run_top.py --jobs $(TOP_RUN_JOBS) --binary $(TOP_BINARY) --logs $(TOP_BUILD)/logs \
-	    --set ci --set selftest --set long --set power_up --set sweep --set anchor_cal --set arrival --set lanes
+	    --set ci --set selftest --set long --set power_up --set sweep --set anchor_cal --set arrival --set lanes \
+	    --set switch
 
 # Full-length rate run over 1,000 updates and its planted busy limit, about
 # 10 minutes, outside CI
@@ -92,8 +93,8 @@ top-rates: $(TOP_BINARY)
 top-los: $(TOP_BINARY)
 	$(TOP_PYTHON) tests/top/run_top.py --jobs $(TOP_RUN_JOBS) --binary $(TOP_BINARY) --logs $(TOP_BUILD)/logs --set los
 
-# Full-length rate run with seven profile switches and its planted switch
-# count, outside CI
+# Full-length rate run with twelve profile switches, timed and continuing
+# ones among them, and its planted switch counts, outside CI
 .PHONY: top-rates-switch
 top-rates-switch: $(TOP_BINARY)
 	$(TOP_PYTHON) tests/top/run_top.py --jobs $(TOP_RUN_JOBS) --limit 3600 --binary $(TOP_BINARY) \
@@ -111,3 +112,9 @@ top-host-recovery: $(TOP_BINARY)
 .PHONY: top-lanes
 top-lanes: $(TOP_BINARY)
 	$(TOP_PYTHON) tests/top/run_top.py --jobs $(TOP_RUN_JOBS) --binary $(TOP_BINARY) --logs $(TOP_BUILD)/logs --set lanes
+
+# Timed and continuing switches, their restarts, resets and cancels, about
+# 8 minutes with three cases at a time, outside CI
+.PHONY: top-switch
+top-switch: $(TOP_BINARY)
+	$(TOP_PYTHON) tests/top/run_top.py --jobs $(TOP_RUN_JOBS) --binary $(TOP_BINARY) --logs $(TOP_BUILD)/logs --set switch
