@@ -2353,6 +2353,10 @@ module tb_top;
     end
     change = count_changed + longint'(boundary + 1 - count_last) * DP_CYCLES_PER_UPDATE;
     target = change - edges - 2 + shift;
+    if (probe_cycle >= target) begin
+      fail($sformatf("%s for boundary %0d written too late to be placed", name, boundary));
+      finish_test();
+    end
     wait (probe_cycle == target);
     #1000;
     if (cancel) release dut.control.control.cancel_rx.sync_toggle.stage;
@@ -2606,6 +2610,7 @@ module tb_top;
     if (timed && accepted != start) fail($sformatf("%s accepted for %0d, S %0d", what, accepted, start));
     start = accepted;
     model_switch(start, bank, keep);
+    note($sformatf("%s accepted at boundary %0d, S %0d", what, start - lead, start));
 
     if (by_reset) begin
       coef_restart(start, restart_start);
