@@ -516,7 +516,89 @@ findings are below.
        caught; ``make host-procedures`` in CI: a 100 us wait must advance
        UPDATE_COUNT by 10
 
-5 Budgets Found to Hold
+5 Release 1.3 Findings
+======================
+
+The change for release 1.3 (timed and continuing switches, scenario
+playback and closure hardening) was reviewed in the same way before its RTL
+was written. Its findings are below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R19
+     - The decision of boundary k is latched a few datapath cycles before
+       UPDATE_COUNT leaves k. A timed request that reaches the datapath in
+       those cycles still sees UPDATE_COUNT = k, so a test on arrival finds
+       it in time, but no decision accepts it. SWITCH_BUSY stays set and
+       the switch lands 11.93 hours later.
+     - serious
+     - A timed request is judged at every boundary decision. The decision
+       of k accepts it, and the first later decision that finds it pending
+       refuses it with SWITCH_LATE. The deadline is stated in cycles
+       (functional specification, section 13.5).
+     - top-level ``timed_deadline`` (switch set): the request taken by
+       the first synchronizer flop 10 to 4 edges before UPDATE_COUNT
+       leaves k (plain) and 9 to 5 (continuing), landing at S from 7 edges
+       on and refused with SWITCH_LATE and SWITCH_BUSY clear below, never
+       later; ``timed_short`` in CI with 7 and 6 edges
+   * - R20
+     - SWITCH_AT = 1000 is accepted at 992. A coefficient reset at 995
+       starts a restart from 996 to 1004, and the release 1.2 rule accepts
+       the switch again at 1004, so it lands at 1012 with no flag.
+     - medium
+     - An overrun or a coefficient reset between the acceptance of a timed
+       switch and its S restarts the active profile and refuses the switch
+       with SWITCH_LATE, bank unchanged.
+     - top-level ``timed_overrun`` (an overrun forced by holding the
+       update's completion) and ``timed_coef_reset``, each on a plain and
+       a continuing timed switch, both refused, and on a plain continuing
+       switch, accepted again at the restart's profile start;
+       ``timed_restart`` for k inside a restart and at its profile start
+   * - R21
+     - An overrun at k = 992 starts a restart whose profile start is 1000,
+       so the timed request is refused, yet every later snapshot shows
+       PROFILE_START = 1000 with RESTARTING and SWITCH_BUSY clear, and a
+       scenario takes the step as played.
+     - medium
+     - Acceptance is confirmed from a snapshot with SWITCH_BUSY set,
+       RESTARTING clear and PROFILE_START = S, completion from ACTIVE_BANK
+       changed with SWITCH_LATE and SWITCH_CANCELLED clear and
+       COEF_OVERRUNS unchanged (interface specification, section 6.3).
+     - host scenario case ``overrun_at_k`` and its planted naive
+       confirmation (test plan, section 7.8)
+   * - R22
+     - A scenario whose first step continues the fading inherits the
+       oscillator and noise state of however long the previous profile
+       ran, so two runs differ from the first S on.
+     - medium
+     - The first step, and the first step of every repeat, is a plain
+       switch. The host package refuses a continuing one there.
+     - the scenario file refusals of the host package's unit tests and
+       the host scenario case ``replay`` (test plan, section 7.8)
+   * - R23
+     - A previous S of 4,294,967,000 plus 1,000 updates gives a value that
+       does not fit SWITCH_AT, while PROFILE_START reads 704, so a
+       scenario stops on a false refusal, and the snapshot rule of
+       PROFILE_START above UPDATE_COUNT fails the same way.
+     - medium
+     - Every boundary in the RTL, the interface rules and the host package
+       is compared modulo 2^32 over half the range (interface
+       specification, section 6).
+     - top-level ``timed_wrap`` (switch set): UPDATE_COUNT moved by a
+       testbench probe to 42 before the wrap, timed steps landing at
+       4,294,967,282, at that S plus 20 (k before the wrap, S = 6) and a
+       continuing one at 16, and a request whose k passed before the wrap
+       refused; the host scenario case ``wrap`` and the package's unit
+       tests of the boundary arithmetic (test plan, section 7.8)
+
+6 Budgets Found to Hold
 =======================
 
 The budgets below were recomputed and hold with the fixes above.
