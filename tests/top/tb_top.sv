@@ -2622,11 +2622,11 @@ module tb_top;
       fail($sformatf("%s: overrun at %0d, not between the acceptance at %0d and S %0d", what, boundary,
                      start - lead, start));
     if (timed)
-      expect_outcome(LATE, start, bank, keep, 1'b1, restart_start, $sformatf("%s met by an %s", what,
-                     pick(by_reset, "coefficient reset", "overrun")));
+      expect_outcome(LATE, start, bank, keep, 1'b1, restart_start, $sformatf("%s met by %s", what,
+                     pick(by_reset, "a coefficient reset", "an overrun")));
     else begin
       expect_outcome(LANDED, restart_start + 32'(lead), bank, keep, 1'b0, restart_start,
-                     $sformatf("%s met by an %s", what, pick(by_reset, "coefficient reset", "overrun")));
+                     $sformatf("%s met by %s", what, pick(by_reset, "a coefficient reset", "an overrun")));
       bank = 1 - bank;
     end
     wait_restarted();
