@@ -2252,27 +2252,47 @@ module tb_top;
   // judged, so that the outcome check can be seen to fail
   bit outcome_corrupted = 1'b0;
 
+  // Boundary whose decision must refuse or cancel the next switch judged,
+  // where the case knows it
+  logic [31:0] dropped_at    = '0;
+  bit          dropped_known = 1'b0;
+
+  task automatic expect_dropped_at(input logic [31:0] boundary);
+    dropped_at    = boundary;
+    dropped_known = 1'b1;
+  endtask
+
   // Waits for SWITCH_BUSY to clear and checks the outcome. A switch that
   // did not land leaves the bank and PROFILE_START (previous) as they were.
+  // The first snapshot with SWITCH_BUSY clear, a few microseconds after the
+  // acknowledge, gives the decision that acknowledged it: S for a switch
+  // that landed.
   task automatic expect_outcome(input int expected, input logic [31:0] start, input int bank, input bit keep,
                                 input bit timed, input logic [31:0] previous, input string what);
-    logic [31:0] sticky, value, count;
+    logic [31:0] sticky, value, count, snap_start;
     longint      deadline = $time + 600 * US;
     int          outcome;
+    bit          known = dropped_known;
 
+    dropped_known = 1'b0;
     if (!outcome_corrupted && corrupted("outcome")) begin
       outcome_corrupted = 1'b1;
       expected = expected == LANDED ? LATE : LANDED;
     end
-    reg_read(REG_STATUS, status);
+    take_snapshot(status, count, snap_start);
     while (status[STATUS_SWITCH_BUSY]) begin
       if ($time > deadline) begin
         fail($sformatf("%s: SWITCH_BUSY still set 600 us after the request, STATUS %08h", what, status));
         finish_test();
       end
       #(1 * US);
-      reg_read(REG_STATUS, status);
+      take_snapshot(status, count, snap_start);
     end
+    if (expected == LANDED && count != start + 1)
+      fail($sformatf("%s acknowledged in the snapshot of UPDATE_COUNT %0d, S + 1 = %0d expected", what, count,
+                     start + 1));
+    if (expected != LANDED && known && count != dropped_at + 1)
+      fail($sformatf("%s acknowledged by the decision of %0d, of %0d expected", what, count - 1, dropped_at));
     reg_read(REG_STICKY, sticky);
     reg_read(REG_PROFILE_START, value);
     reg_read(REG_UPDATE_COUNT, count);
@@ -2457,6 +2477,7 @@ module tb_top;
     reg_read(REG_STATUS, status);
     if (!status[STATUS_SWITCH_BUSY]) fail("SWITCH_BUSY clear after a timed request");
     release_toggle(1'b0, start - 32'(lead), edges);
+    expect_dropped_at(start - 32'(lead) + 1);
     expect_outcome(edges >= deadline ? LANDED : LATE, start, bank, keep, 1'b1, previous,
                    $sformatf("%s timed switch to bank %0d taken %0d edges before k",
                              pick(keep, "continuing", "plain"), bank, edges));
@@ -2564,6 +2585,7 @@ module tb_top;
     coef_restart(previous, restart_start);
     start = restart_start - 1 + SWITCH_LEAD;
     request_timed(start, 1'b0);
+    expect_dropped_at(restart_start - 1);
     expect_outcome(LATE, start, bank, 1'b0, 1'b1, restart_start, "timed switch with k = R - 1");
     wait_restarted();
 
@@ -2621,6 +2643,7 @@ module tb_top;
     if ((boundary - (start - 32'(lead))) - 1 >> 31 != 0 || (start - boundary) >> 31 != 0 || boundary == start)
       fail($sformatf("%s: overrun at %0d, not between the acceptance at %0d and S %0d", what, boundary,
                      start - lead, start));
+    expect_dropped_at(boundary);
     if (timed)
       expect_outcome(LATE, start, bank, keep, 1'b1, restart_start, $sformatf("%s met by %s", what,
                      pick(by_reset, "a coefficient reset", "an overrun")));
@@ -2716,6 +2739,7 @@ module tb_top;
       send_write(REG_CONTROL, CONTROL_CANCEL);
       reg_read(REG_STATUS, status);
       release_toggle(1'b1, start - SWITCH_LEAD, cancel_edges[n]);
+      expect_dropped_at(start - SWITCH_LEAD);
       expect_outcome(cancel_edges[n] >= deadline ? CANCELLED : LANDED, start, bank, 1'b0, 1'b1, previous,
                      $sformatf("timed switch with CANCEL taken %0d edges before k", cancel_edges[n]));
       if (cancel_edges[n] < deadline) bank = 1 - bank;
