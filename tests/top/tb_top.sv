@@ -2288,9 +2288,9 @@ module tb_top;
       #(1 * US);
       take_snapshot(status, count, snap_start);
     end
-    if (expected == LANDED && count != start + 1)
+    if (expected == LANDED && count != start + 1 + 32'(corrupted("ack")))
       fail($sformatf("%s acknowledged in the snapshot of UPDATE_COUNT %0d, S + 1 = %0d expected", what, count,
-                     start + 1));
+                     start + 1 + 32'(corrupted("ack"))));
     if (expected != LANDED && known && count != dropped_at + 1)
       fail($sformatf("%s acknowledged by the decision of %0d, of %0d expected", what, count - 1, dropped_at));
     reg_read(REG_STICKY, sticky);
