@@ -546,8 +546,9 @@ was written. Its findings are below.
      - top-level ``timed_deadline`` (switch set): the request taken by
        the first synchronizer flop 10 to 4 edges before UPDATE_COUNT
        leaves k (plain) and 9 to 5 (continuing), landing at S from 7 edges
-       on and refused with SWITCH_LATE and SWITCH_BUSY clear below, never
-       later; ``timed_short`` in CI with 7 and 6 edges
+       on and refused with SWITCH_LATE and SWITCH_BUSY clear by the
+       decision of k + 1 below, never later; ``timed_short`` in CI with 7
+       and 6 edges
    * - R20
      - SWITCH_AT = 1000 is accepted at 992. A coefficient reset at 995
        starts a restart from 996 to 1004, and the release 1.2 rule accepts
@@ -558,8 +559,9 @@ was written. Its findings are below.
        with SWITCH_LATE, bank unchanged.
      - top-level ``timed_overrun`` (an overrun forced by holding the
        update's completion) and ``timed_coef_reset``, each on a plain and
-       a continuing timed switch, both refused, and on a plain continuing
-       switch, accepted again at the restart's profile start;
+       a continuing timed switch, both refused by the overrun's own
+       decision, and on a plain continuing switch, accepted again at the
+       restart's profile start;
        ``timed_restart`` for k inside a restart and at its profile start
    * - R21
      - An overrun at k = 992 starts a restart whose profile start is 1000,

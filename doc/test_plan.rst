@@ -947,10 +947,11 @@ reads between two equal UPDATE_COUNT values.
      - los
      - run (expected failure)
    * - rates_switch
-     - rate run of at least 1,000 updates with seven switches (Rayleigh,
-       two Rician profiles), the coefficient busy cycles of every update
-       against 600, worst by command (normal, PREPARE, SWITCH), no overrun,
-       bit-exact
+     - rate run of at least 1,000 updates with twelve switches (Rayleigh,
+       two Rician profiles and a continuation), five of them timed and five
+       continuing (section 4.10), the coefficient busy cycles of every
+       update against 600, worst by command (normal, PREPARE, SWITCH, LOAD,
+       KEEP), no overrun, bit-exact
      - R10
      - rates_switch
      - run
@@ -1628,6 +1629,338 @@ transmit reset is not checked, only the gap and the sample after it.
 I_LOCKED and Q_LOCKED read 1 in traffic after a restore, which the
 specification does not cover.
 
+4.10 Timed and continuing switch cases
+--------------------------------------
+
+The cases below cover the timed and continuing switches of the interface
+specification, sections 6.1 to 6.3, and the rows of section 7 in which a
+timed or continuing switch meets a restart, an overrun, a cancel, a
+register write or a reset. Every output sample is compared with the model,
+which takes each switch's S from the case: SWITCH_AT for a timed switch,
+and for a plain one the PROFILE_START read between two equal UPDATE_COUNT
+values (section 4.6). A continuing switch goes to the model's
+``accept_continuing()``, every other one to ``accept_switch()``, and a
+switch that the RTL lands on another boundary or with other fields shows as
+mismatches.
+
+After each request the testbench takes snapshots (CONTROL.SNAPSHOT) until
+SWITCH_BUSY is clear and classifies the outcome, which must be the one that
+the case expects. The snapshots come a few microseconds apart, so the first
+one with SWITCH_BUSY clear shows the update after the decision that
+acknowledged the switch. A switch that landed must be acknowledged in
+update S (SNAP_UPDATE_COUNT = S + 1). Where the functional specification,
+section 13.5, names the deciding boundary, a refusal or cancel must come
+from it: k + 1 for a request that missed its deadline, k for a cancel or
+for k inside a restart, and the overrun's own boundary after an
+acceptance.
+
+==========  ===================================================================
+Outcome     Registers when SWITCH_BUSY has cleared
+==========  ===================================================================
+landed      ACTIVE_BANK changed, PROFILE_START equal to S, UPDATE_COUNT after
+            S, SWITCH_LATE and SWITCH_CANCELLED clear
+refused     ACTIVE_BANK unchanged, SWITCH_LATE set, SWITCH_CANCELLED clear,
+            PROFILE_START that of the last switch or of the restart
+cancelled   ACTIVE_BANK unchanged, SWITCH_CANCELLED set, SWITCH_LATE clear,
+            PROFILE_START unchanged
+==========  ===================================================================
+
+The cases use the RTL probes below (``TB_RTL_PROBES``). A placement is
+counted in dp_clk edges from the edge at which the first synchronizer flop
+takes the toggle to the edge at which UPDATE_COUNT leaves the boundary k
+judged, as the functional specification, section 13.5, counts the
+deadline. Every placed arrival is measured after the boundary and fails
+unless it equals the one chosen.
+
+=====================  ============================================================================
+Probe                  Use
+=====================  ============================================================================
+request placement      the first two flops of ``switch_rx`` in ``switch_ctrl`` are forced to
+                       their value before the CONTROL write and released one cycle before the
+                       chosen edge
+cancel placement       the same on ``cancel_rx``, for CONTROL.CANCEL
+forced overrun         ``done_rx`` is held from the request of an update until two cycles after
+                       the prefetch sample, so the next boundary overruns although the
+                       coefficient domain has finished, with no coefficient reset
+count move             ``update_index`` and ``profile_start`` move by the same multiple of 16
+                       just after a boundary, so the coefficient halves keep their parity, and
+                       the model's boundaries are the RTL's less the move
+=====================  ============================================================================
+
+The functional specification, section 13.5, gives the deadlines that the
+cases expect. A timed request taken 7 or more edges before UPDATE_COUNT
+leaves k is judged at k, and a CANCEL taken 5 or more edges before it
+withdraws the switch.
+
+At every continuing switch the testbench also checks that the fading goes
+on across S. It steps the model of the case over updates S - 3 to S and
+takes the largest change of any coefficient part from one sample to the
+next. The change into sample 250 S must not exceed the largest change
+inside updates S - 1 and S by more than 1, because a continuing switch
+moves the coefficients to the new fields by interpolation over update
+S - 1 (functional specification, section 13.6), while a plain switch
+restarts the oscillators and jumps at S. The check reads the model's
+coefficients, which the RTL is not probed for, and relies on the
+comparison of every output sample for the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 22 9 9
+
+   * - Case
+     - Checks
+     - Covers
+     - Set
+     - Status
+   * - timed_deadline
+     - a plain timed switch armed 20 updates ahead lands at S; requests
+       taken 10 to 4 edges before UPDATE_COUNT leaves k (plain) and 9 to
+       5 (continuing), each landing at S from 7 edges on and refused below
+     - R19, interface sections 6.1 and 6.2
+     - switch
+     - run
+   * - timed_short
+     - timed_deadline with 7 and 6 edges only
+     - R19
+     - ci
+     - run
+   * - timed_restart
+     - a coefficient reset, then a timed switch with k one boundary
+       before the restart's profile start R (refused) and, after a second
+       reset, with k = R (lands at S); plain and continuing timed switches
+       armed before a restart that ends before their k (judged at k)
+     - interface section 7
+     - switch
+     - run
+   * - timed_overrun, timed_coef_reset
+     - a plain and a continuing timed switch, each accepted and then met by
+       a forced overrun or a coefficient reset before S, refused; a plain
+       continuing switch met the same way, accepted again at the restart's
+       profile start and landing 3 updates later
+     - R20, interface section 7
+     - switch
+     - run
+   * - timed_cancel
+     - CANCEL 18 updates before k; CANCEL alone, with SWITCH and TIMED and
+       with SWITCH, none of which requests a switch; CANCEL behind a plain
+       switch, which lands; SWITCH_AT written in the request's transfer and
+       after it, both refused and counted, and a second timed SWITCH,
+       refused, while the switch still lands at S; CANCEL taken 7 to 2
+       edges before UPDATE_COUNT leaves k
+     - interface sections 4.1, 6.1 and 7
+     - switch
+     - run
+   * - timed_wrap
+     - UPDATE_COUNT moved to 42 before the wrap; timed steps at
+       4,294,967,282, 20 updates later (k before the wrap, S = 6) and 10
+       updates after that (continuing); a request whose k passed before
+       the wrap refused
+     - R23, interface section 6
+     - switch
+     - run
+   * - host_reset_switches
+     - a host reset with a timed switch pending and accepted, a timed
+       continuing switch pending and a plain continuing switch accepted;
+       SWITCH_AT reads back, SWITCH_BUSY stays set, a profile write is
+       refused, and each switch lands at S
+     - interface sections 4.1 and 7
+     - switch
+     - run
+   * - dp_reset_timed_pending, dp_reset_timed_accepted,
+       dp_reset_keep_pending, dp_reset_keep_accepted
+     - a datapath reset with a timed switch pending or accepted, a timed
+       continuing switch pending or a plain continuing switch accepted;
+       cancelled, bank unchanged, restart at boundary 0, SWITCH_AT kept,
+       bit-exact before and after the reset
+     - interface section 7
+     - switch
+     - run
+   * - keep_switches
+     - four continuing switches, plain and timed in turn, between
+       ``profile_rician_a.txt`` and its continuation
+       ``profile_rician_keep.txt``, in which a_l, Rrx, Rtx, L, the gains,
+       noise levels and delays differ; the continuity at each S
+     - interface section 6.2
+     - switch
+     - run
+   * - keep_switches_alt
+     - three continuing switches to ``profile_rician_keep_alt.txt``,
+       whose seed, D_l and Phi_l also differ and must not be read
+     - interface section 6.2
+     - switch
+     - run
+   * - keep_overrun, keep_dp_reset
+     - a continuing switch to ``profile_rician_keep_alt.txt``, then a
+       forced overrun or a datapath reset, which restart the active bank
+       with every one of its fields
+     - interface sections 6.2 and 7
+     - switch
+     - run
+   * - keep_overrun_short
+     - keep_overrun
+     - interface section 6.2
+     - ci
+     - run
+   * - timed_deadline_bad
+     - timed_deadline with the expected outcome of the first switch turned
+       (``+corrupt_check=outcome``)
+     - the outcome check
+     - switch
+     - run (expected failure)
+   * - timed_placement_bad
+     - a request released one edge late (``+corrupt_check=placement``)
+     - the placement check
+     - switch
+     - run (expected failure)
+   * - timed_ack_bad
+     - the acknowledge of a landed switch expected one update late
+       (``+corrupt_check=ack``)
+     - the acknowledge check
+     - switch
+     - run (expected failure)
+   * - keep_step_bad
+     - the continuity check applied to a plain timed switch between the
+       same two profiles (``+step_check_plain``)
+     - the continuity check
+     - switch
+     - run (expected failure)
+   * - rates_switch
+     - see section 4.6, now eleven switches of which five are timed and
+       five continuing
+     - interface sections 6.1 and 6.2
+     - rates_switch
+     - run
+   * - rates_keep_too_few
+     - a rate run with one plain switch that requires four timed and four
+       continuing ones
+     - the rate check
+     - rates_switch
+     - run (expected failure)
+
+The profiles ``profile_rician_keep.txt`` and
+``profile_rician_keep_alt.txt`` are written by ``tools/rician_profile.py``
+from ``profile_keep_base.txt`` and ``profile_alt.txt`` and checked by
+``make check-profiles``.
+
+The switch set passed on commit ``d33dee2`` (``19 passed, 0 failed``,
+two cases at a time, the four expected failures with their messages), and
+as 18 cases on ``f6b2f90``, before the acknowledge checks were added. ``make top-ci`` gave ``28 passed, 0 failed`` on ``d33dee2``, and
+the long, coverage and line-of-sight sets, whose shared tasks the change
+touched, ``17 passed, 0 failed`` on ``cb8a6be``. The figures below are
+those of the switch set.
+
+* Deadline. Plain requests taken 10, 9, 8 and 7 edges before UPDATE_COUNT
+  left k landed at 84, 95, 106 and 117, and those taken 6, 5 and 4 edges
+  before were refused with SWITCH_LATE at the next decision, PROFILE_START
+  unchanged. Continuing requests landed from 9, 8 and 7 edges and were
+  refused from 6 and 5. The deadline is therefore exactly 7 edges for both.
+* Cancel. Taken 7, 6 and 5 edges before UPDATE_COUNT left k, CANCEL
+  withdrew the switch. Taken 4, 3 and 2 edges before, it had no effect and
+  the switch landed at S.
+* Restarts. After a coefficient reset with its restart from boundary 36
+  (R = 44), a timed switch with k = 43 was refused. With R = 53, one with
+  k = 53 landed at 61. Timed switches armed before restarts ending at 71
+  and 92 were judged at k = 74 and 95 and landed.
+* Overruns. A plain timed switch accepted at 56 for S = 64 and a
+  continuing one accepted at 70 for S = 73 were refused by the decisions
+  of the forced overruns at 58 and 72. A plain continuing switch accepted at 81 and
+  interrupted at 83 was accepted again at the restart's profile start 91
+  and landed at 94. With coefficient resets the overruns fell at 57, 70
+  and 80 with the same outcomes.
+* Wrap. UPDATE_COUNT moved from 54 to 4,294,967,254. Timed steps landed at
+  4,294,967,282, at 6 (k = 4,294,967,294) and at 16 (continuing), and a
+  request for 4,294,967,293 was refused at the next decision.
+* Resets. The host reset kept each of the four switches, SWITCH_AT read
+  back and every switch landed at S. The datapath reset cancelled each of
+  the four switches with SWITCH_CANCELLED and restarted bank 1 at boundary
+  0, bit-exact over 4,113 to 4,891 samples per output before the reset and
+  6,193 to 7,195 after it.
+* Continuity. At 17 of the 18 continuing switches that landed, the
+  coefficient step into sample 250 S was 7 or 8 LSB against 7 to 9 inside
+  updates S - 1 and S, and at the one of timed_restart 1 against 2. Updates
+  S - 3 and S - 2 stepped at most 1 LSB, except where they held a
+  restart's profile start (686 and 2,338). The plain switch of
+  keep_step_bad stepped 2,238 LSB at S against 1 around it.
+
+The rate run on ``29056a8`` (698 s) measured 1,305 update requests with
+eleven switches after the bring-up, five timed and five continuing. Every
+command took 582 busy cycles at worst (normal, PREPARE, SWITCH, LOAD and
+KEEP), against 600, COEF_MAX_CYCLES read 580, COEF_OVERRUNS 0, and 323,886
+samples per output were compared with data on every input, bit-exact.
+rates_switch_too_few and rates_keep_too_few failed as required.
+
+Every new check was seen to fail. The expected failures of the set report
+``timed switch armed 20 updates ahead landed at S, refused with SWITCH_LATE
+expected``, ``request taken 6 edges before UPDATE_COUNT left 59, placed for
+7``, ``timed switch armed 20 updates ahead acknowledged in the snapshot of
+UPDATE_COUNT 57, S + 1 = 58 expected`` and ``coefficient step 2238 at S = 73 above the 1 of the interpolation
+around it``, and rates_keep_too_few ``0 timed and 0 continuing switches (0
+LOAD and 0 KEEP updates) measured, 4 and 4 required``. Copies of the RTL
+with planted faults were built outside the repository with the testbench
+of ``506d2e4``, for all but the R20 fault without its check for a request
+written too late, which no case reached, and again with that of
+``29056a8`` for the last fault below. The results are below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 18 48
+
+   * - Planted fault
+     - Case
+     - Result
+   * - no refusal after k (R19)
+     - timed_deadline
+     - ``plain timed switch to bank 1 taken 6 edges before k: SWITCH_BUSY
+       still set 600 us after the request``
+   * - an accepted timed switch accepted again after a restart, the
+       release 1.2 rule (R20)
+     - timed_overrun, timed_coef_reset
+     - ``timed plain switch met by an overrun landed at S, refused with
+       SWITCH_LATE expected``, and the same with the coefficient reset
+   * - unsigned boundary compare (R23)
+     - timed_wrap
+     - ``timed step whose k passed before the wrap: SWITCH_BUSY still set
+       600 us after the request``
+   * - noise reseeded at a continuing switch
+     - keep_switches
+     - 10,997 mismatches on every output
+   * - SWITCH_AT cleared by a host reset
+     - host_reset_switches
+     - ``SWITCH_AT after the host reset reads 00000000, expected 0000004d``
+   * - a CONTROL write with SWITCH and CANCEL requests a switch
+     - timed_cancel
+     - ``STATUS 0f000ff3 after writes with CANCEL set``
+   * - no refusal term for an overrun after the acceptance, so that the
+       next decision refuses the switch instead
+     - timed_overrun, timed_coef_reset
+     - passed with the testbench of ``506d2e4``; with that of ``29056a8``
+       ``timed plain switch met by an overrun acknowledged by the decision
+       of 59, of 58 expected``, and the same with the coefficient reset
+
+For the unsigned compare the testbench's assertion on the timed boundary
+flags was taken out of the copy, because it stops the case first. Without
+the overrun term the decision after the overrun still refuses the switch,
+because k has passed, so the outcome alone does not show the fault. The
+functional specification, section 13.5, requires the refusal in the
+overrun's own decision, which the acknowledge check now takes from the
+snapshots.
+
+The cases leave the following untested. Requests and cancels are placed
+by holding the synchronizer of ``switch_ctrl``, so the host path and the
+crossing of SWITCH_AT, TIMED and KEEP as data beside the toggle always see
+the data long settled. CANCEL is placed only around a plain timed switch,
+never around a continuing one or a refusal inside a restart, and never
+during a restart. A boundary k inside a restart and at its profile start
+is run only for plain timed switches. The overruns fall one or two updates
+after the acceptance, never at S - 2 after the SWITCH request of a plain
+timed switch, nor at S. A datapath reset with a plain continuing switch
+pending and a host reset with a CANCEL in flight are not run. UPDATE_COUNT
+reaches the wrap only by the probe, and the snapshot rules are not checked
+across it in these cases. The testbench's own checks that an overrun falls
+between the acceptance and S, that a forced overrun restarts at its
+boundary plus 8, that a request is not written too late for its edge and
+that the count wrapped did not fail in any run.
+
 5 Running
 =========
 
@@ -1650,6 +1983,7 @@ Target                      Runs
 ``make top-build``          the Verilator build into ``build/tb/obj``
 ``make top-rates``          the rates set, about 10 minutes, outside CI
 ``make top-rates-switch``   the rates_switch set, outside CI
+``make top-switch``         the switch set, about 8 minutes with three cases at a time, in the release
 ``make model-digest``       the model's Rayleigh digests against release 1.0, in CI
 ``make coverage``           line coverage over every set but selftest, outside CI
 ``make fourstate``          the four-state Icarus run of the whole top level, outside CI
