@@ -1846,7 +1846,7 @@ The switch set passed on commit ``d33dee2`` (``19 passed, 0 failed``,
 two cases at a time, the four expected failures with their messages), and
 as 18 cases on ``f6b2f90``, before the acknowledge checks were added. ``make top-ci`` gave ``28 passed, 0 failed`` on ``d33dee2``, and
 the long, coverage and line-of-sight sets, whose shared tasks the change
-touched, ``17 passed, 0 failed`` on ``cb8a6be``. The figures below are
+touched, ``17 passed, 0 failed`` on ``cb8a6be`` and on ``d33dee2``. The figures below are
 those of the switch set.
 
 * Deadline. Plain requests taken 10, 9, 8 and 7 edges before UPDATE_COUNT
