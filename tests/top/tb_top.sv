@@ -2596,6 +2596,20 @@ module tb_top;
     expect_outcome(LANDED, start, bank, 1'b0, 1'b1, restart_start, "timed switch with k = R");
     bank = 1 - bank;
 
+    coef_restart(start, restart_start);
+    start = restart_start - 1 + KEEP_LEAD;
+    request_timed(start, 1'b1);
+    expect_dropped_at(restart_start - 1);
+    expect_outcome(LATE, start, bank, 1'b1, 1'b1, restart_start, "timed continuing switch with k = R - 1");
+    wait_restarted();
+
+    previous = restart_start;
+    coef_restart(previous, restart_start);
+    start = restart_start + KEEP_LEAD;
+    request_timed(start, 1'b1);
+    expect_outcome(LANDED, start, bank, 1'b1, 1'b1, restart_start, "timed continuing switch with k = R");
+    bank = 1 - bank;
+
     for (int keep = 0; keep < 2; keep++) begin
       reg_read(REG_UPDATE_COUNT, count);
       previous = start;
@@ -2676,13 +2690,14 @@ module tb_top;
   // around the decision of k; SWITCH_AT written while busy, and a SWITCH
   // while a timed switch is outstanding
   task automatic timed_cancel();
-    int          cancel_edges [$];
+    int          cancel_edges [$], keep_edges [$];
     int          deadline = 5;
     int          bank;
     logic [31:0] previous, count, start, refused, value;
 
     void'($value$plusargs("cancel_deadline=%d", deadline));
     plusarg_list("cancel_edges", cancel_edges);
+    plusarg_list("cancel_keep_edges", keep_edges);
     #(100 * SAMPLE_PS);
     load_shadow(alternate_path(), bank);
 
@@ -2730,19 +2745,23 @@ module tb_top;
     expect_outcome(LANDED, start, bank, 1'b0, 1'b1, previous, "timed switch with writes refused while busy");
     bank = 1 - bank;
 
-    foreach (cancel_edges[n]) begin
+    for (int n = 0; n < cancel_edges.size() + keep_edges.size(); n++) begin
+      bit keep  = n >= cancel_edges.size();
+      int edges = keep ? keep_edges[n - cancel_edges.size()] : cancel_edges[n];
+      int lead  = keep ? KEEP_LEAD : SWITCH_LEAD;
       reg_read(REG_PROFILE_START, previous);
       reg_read(REG_UPDATE_COUNT, count);
-      start = count + 2 + SWITCH_LEAD;
-      request_timed(start, 1'b0);
+      start = count + 2 + 32'(lead);
+      request_timed(start, keep);
       hold_toggle(1'b1);
       send_write(REG_CONTROL, CONTROL_CANCEL);
       reg_read(REG_STATUS, status);
-      release_toggle(1'b1, start - SWITCH_LEAD, cancel_edges[n]);
-      expect_dropped_at(start - SWITCH_LEAD);
-      expect_outcome(cancel_edges[n] >= deadline ? CANCELLED : LANDED, start, bank, 1'b0, 1'b1, previous,
-                     $sformatf("timed switch with CANCEL taken %0d edges before k", cancel_edges[n]));
-      if (cancel_edges[n] < deadline) bank = 1 - bank;
+      release_toggle(1'b1, start - 32'(lead), edges);
+      expect_dropped_at(start - 32'(lead));
+      expect_outcome(edges >= deadline ? CANCELLED : LANDED, start, bank, keep, 1'b1, previous,
+                     $sformatf("%s timed switch with CANCEL taken %0d edges before k", pick(keep, "continuing", "plain"),
+                               edges));
+      if (edges < deadline) bank = 1 - bank;
     end
     expect_sticky(32'h0, "the cancelled switches");
     reg_read(REG_TX_SLIPS, tx_slips);
