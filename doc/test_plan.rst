@@ -1725,10 +1725,11 @@ comparison of every output sample for the RTL.
      - ci
      - run
    * - timed_restart
-     - a coefficient reset, then a timed switch with k one boundary
-       before the restart's profile start R (refused) and, after a second
-       reset, with k = R (lands at S); plain and continuing timed switches
-       armed before a restart that ends before their k (judged at k)
+     - coefficient resets, each followed by a plain or a continuing timed
+       switch with k one boundary before the restart's profile start R
+       (refused) or with k = R (lands at S); plain and continuing timed
+       switches armed before a restart that ends before their k (judged at
+       k)
      - interface section 7
      - switch
      - run
@@ -1746,7 +1747,8 @@ comparison of every output sample for the RTL.
        switch, which lands; SWITCH_AT written in the request's transfer and
        after it, both refused and counted, and a second timed SWITCH,
        refused, while the switch still lands at S; CANCEL taken 7 to 2
-       edges before UPDATE_COUNT leaves k
+       edges before UPDATE_COUNT leaves k of a plain timed switch and 6 to
+       4 edges before that of a continuing one
      - interface sections 4.1, 6.1 and 7
      - switch
      - run
@@ -1842,12 +1844,14 @@ The profiles ``profile_rician_keep.txt`` and
 from ``profile_keep_base.txt`` and ``profile_alt.txt`` and checked by
 ``make check-profiles``.
 
-The switch set passed on commit ``d33dee2`` (``19 passed, 0 failed``,
-two cases at a time, the four expected failures with their messages), and
-as 18 cases on ``f6b2f90``, before the acknowledge checks were added. ``make top-ci`` gave ``28 passed, 0 failed`` on ``d33dee2``, and
-the long, coverage and line-of-sight sets, whose shared tasks the change
-touched, ``17 passed, 0 failed`` on ``cb8a6be`` and on ``d33dee2``. The figures below are
-those of the switch set.
+The switch set passed on commit ``626b402`` (``19 passed, 0 failed`` in
+about 6 minutes, three cases at a time, the four expected failures with
+their messages), and on ``d33dee2`` and, as 18 cases before the acknowledge
+checks were added, on ``f6b2f90``. ``make top-ci`` gave ``28 passed, 0
+failed`` on ``d33dee2``, and the long, coverage and line-of-sight sets,
+whose shared tasks the change touched, ``17 passed, 0 failed`` on
+``cb8a6be`` and on ``d33dee2``. The figures below are those of the switch
+set.
 
 * Deadline. Plain requests taken 10, 9, 8 and 7 edges before UPDATE_COUNT
   left k landed at 84, 95, 106 and 117, and those taken 6, 5 and 4 edges
@@ -1855,12 +1859,15 @@ those of the switch set.
   unchanged. Continuing requests landed from 9, 8 and 7 edges and were
   refused from 6 and 5. The deadline is therefore exactly 7 edges for both.
 * Cancel. Taken 7, 6 and 5 edges before UPDATE_COUNT left k, CANCEL
-  withdrew the switch. Taken 4, 3 and 2 edges before, it had no effect and
-  the switch landed at S.
+  withdrew the plain timed switch. Taken 4, 3 and 2 edges before, it had no
+  effect and the switch landed at S. For a continuing timed switch it
+  withdrew the switch from 6 and 5 edges and had no effect from 4.
 * Restarts. After a coefficient reset with its restart from boundary 36
   (R = 44), a timed switch with k = 43 was refused. With R = 53, one with
-  k = 53 landed at 61. Timed switches armed before restarts ending at 71
-  and 92 were judged at k = 74 and 95 and landed.
+  k = 53 landed at 61. A continuing one with k = 69 was refused inside the
+  restart to R = 70, and one with k = R = 79 landed at 82. Timed switches
+  armed before restarts ending at 91 and 113 were judged at k = 95 and 116
+  and landed.
 * Overruns. A plain timed switch accepted at 56 for S = 64 and a
   continuing one accepted at 70 for S = 73 were refused by the decisions
   of the forced overruns at 58 and 72. A plain continuing switch accepted at 81 and
@@ -1875,12 +1882,13 @@ those of the switch set.
   the four switches with SWITCH_CANCELLED and restarted bank 1 at boundary
   0, bit-exact over 4,113 to 4,891 samples per output before the reset and
   6,193 to 7,195 after it.
-* Continuity. At 17 of the 18 continuing switches that landed, the
-  coefficient step into sample 250 S was 7 or 8 LSB against 7 to 9 inside
-  updates S - 1 and S, and at the one of timed_restart 1 against 2. Updates
-  S - 3 and S - 2 stepped at most 1 LSB, except where they held a
-  restart's profile start (686 and 2,338). The plain switch of
-  keep_step_bad stepped 2,238 LSB at S against 1 around it.
+* Continuity. At the 17 continuing switches between
+  ``profile_rician_a.txt`` and its continuations, the coefficient step into
+  sample 250 S was 7 or 8 LSB against 7 to 9 inside updates S - 1 and S,
+  and at the three between ``profile_short.txt`` and ``profile_alt.txt`` 1
+  against 2. Updates S - 3 and S - 2 stepped at most 1 LSB, except where
+  they held a restart's profile start (482, 686 and 2,338). The plain
+  switch of keep_step_bad stepped 2,238 LSB at S against 1 around it.
 
 The rate run on ``29056a8`` (698 s) measured 1,305 update requests with
 eleven switches after the bring-up, five timed and five continuing. Every
@@ -1948,10 +1956,8 @@ snapshots.
 The cases leave the following untested. Requests and cancels are placed
 by holding the synchronizer of ``switch_ctrl``, so the host path and the
 crossing of SWITCH_AT, TIMED and KEEP as data beside the toggle always see
-the data long settled. CANCEL is placed only around a plain timed switch,
-never around a continuing one or a refusal inside a restart, and never
-during a restart. A boundary k inside a restart and at its profile start
-is run only for plain timed switches. The overruns fall one or two updates
+the data long settled. CANCEL is never placed around a refusal inside a
+restart, and never sent during a restart. The overruns fall one or two updates
 after the acceptance, never at S - 2 after the SWITCH request of a plain
 timed switch, nor at S. A datapath reset with a plain continuing switch
 pending and a host reset with a CANCEL in flight are not run. UPDATE_COUNT
