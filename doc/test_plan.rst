@@ -1848,7 +1848,7 @@ The switch set passed on commit ``626b402`` (``19 passed, 0 failed`` in
 about 6 minutes, three cases at a time, the four expected failures with
 their messages), and on ``d33dee2`` and, as 18 cases before the acknowledge
 checks were added, on ``f6b2f90``. ``make top-ci`` gave ``28 passed, 0
-failed`` on ``d33dee2``, and the long, coverage and line-of-sight sets,
+failed`` on ``d33dee2`` and ``626b402``, and the long, coverage and line-of-sight sets,
 whose shared tasks the change touched, ``17 passed, 0 failed`` on
 ``cb8a6be`` and on ``d33dee2``. The figures below are those of the switch
 set.
