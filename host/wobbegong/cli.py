@@ -11,6 +11,7 @@ from . import regmap
 from .device import Device, DeviceError
 from .procedures import ProcedureError, bringup, pattern_test, read_constants, restore
 from .profile import DescriptionError, ProfileTextError, build, write_words
+from .scenario import ScenarioError, plan_lines, play, read_scenario
 from .transmitter import CommandTransmitter, PromptTransmitter
 from .transport import FtdiTransport, SimTransport, TransportError
 
@@ -55,6 +56,10 @@ def parser() -> argparse.ArgumentParser:
     command = commands.add_parser("write", help="register or field by name")
     command.add_argument("name")
     command.add_argument("value")
+
+    command = commands.add_parser("scenario", help="play a scenario of timed switches")
+    command.add_argument("file")
+    command.add_argument("--check", action="store_true", help="read and plan the scenario, without a device")
 
     command = commands.add_parser("bringup", help="board bring-up")
     command.add_argument("-o", "--output", required=True, metavar="CONSTANTS")
@@ -131,6 +136,8 @@ def run_device(args, device: Device) -> None:
     elif args.command == "write":
         device.connect()
         device.write(args.name, regmap.parse_integer(args.value))
+    elif args.command == "scenario":
+        play(device, args.scenario)
     elif args.command == "bringup":
         constants = bringup(device, args.board, args.image, args.pattern, regmap.parse_integer(args.word),
                             training=not args.no_training, relocks=args.relocks,
@@ -153,6 +160,11 @@ def main(argv=None) -> int:
         if args.command == "build":
             run_build(args)
             return 0
+        if args.command == "scenario":
+            args.scenario = read_scenario(args.file)
+            if args.check:
+                print("\n".join(plan_lines(args.scenario)))
+                return 0
         transport = open_transport(args)
         try:
             run_device(args, Device(transport))
@@ -166,7 +178,7 @@ def main(argv=None) -> int:
         else:
             transport.close()
         return 0
-    except (DescriptionError, ProfileTextError, ProcedureError, DeviceError, TransportError,
+    except (DescriptionError, ProfileTextError, ProcedureError, ScenarioError, DeviceError, TransportError,
             KeyError, ValueError, OSError) as error:
         text = error.args[0] if isinstance(error, KeyError) and error.args else str(error)
         print(f"wobbegong: {text}", file=sys.stderr)

@@ -58,20 +58,42 @@ class Device:
         return values
 
     def write_address(self, address: int, value: int, check: bool = True) -> None:
-        if not 0 <= value < 1 << 32:
-            raise DeviceError(f"WRITE {_label(address)}: value {value} does not fit 32 bits")
-        self.transport.send(bytes([OP_WRITE, address >> 8, address & 0xFF]) + value.to_bytes(4, "big"))
+        self.transport.send(self.write_bytes(address, value))
         if check:
             self.check_protocol(f"WRITE {_label(address)}")
 
     def burst(self, address: int, words: Sequence[int]) -> None:
+        self.transport.send(self.burst_bytes(address, words))
+        self.check_protocol(f"BURST {_label(address)} of {len(words)} words")
+
+    def write_bytes(self, address: int, value: int) -> bytes:
+        if not 0 <= value < 1 << 32:
+            raise DeviceError(f"WRITE {_label(address)}: value {value} does not fit 32 bits")
+        return bytes([OP_WRITE, address >> 8, address & 0xFF]) + value.to_bytes(4, "big")
+
+    def burst_bytes(self, address: int, words: Sequence[int]) -> bytes:
         if not 1 <= len(words) <= 256:
             raise DeviceError(f"BURST {_label(address)}: {len(words)} words, 1 to 256 allowed")
         data = bytearray([OP_BURST, address >> 8, address & 0xFF, len(words) & 0xFF])
         for word in words:
             data += word.to_bytes(4, "big")
-        self.transport.send(bytes(data))
-        self.check_protocol(f"BURST {_label(address)} of {len(words)} words")
+        return bytes(data)
+
+    def exchange(self, writes: Sequence[Tuple[int, int]], reads: Sequence[int]) -> List[int]:
+        """Writes and then reads in one transfer, so that they follow each
+        other at the bridge without a host round trip between them"""
+        if len(reads) > READS_PER_TRANSFER:
+            raise DeviceError(f"{len(reads)} reads in one exchange, {READS_PER_TRANSFER} allowed")
+        data = b"".join(self.write_bytes(address, value) for address, value in writes)
+        data += b"".join(bytes([OP_READ, a >> 8, a & 0xFF]) for a in reads)
+        self.transport.send(data)
+        if not reads:
+            return []
+        try:
+            reply = self.transport.receive(4 * len(reads), f"READ {_label(reads[0])} and {len(reads) - 1} more")
+        except TransportError as error:
+            raise DeviceError(str(error)) from None
+        return [int.from_bytes(reply[4 * k:4 * k + 4], "big") for k in range(len(reads))]
 
     # A dropped or unknown command leaves only a sticky bit, so every write is
     # followed by a read of STICKY unless the caller checks a STICKY that it
@@ -238,7 +260,7 @@ class Device:
         bank = status_fields["ACTIVE_BANK"].extract(status)
         if bank == old_bank:
             raise DeviceError(f"switch: ACTIVE_BANK still {bank} after the acknowledge")
-        if count < start:
+        if not regmap.boundary_at_or_after(count, start):
             raise DeviceError(f"switch: SNAP_UPDATE_COUNT {count} below the profile start {start}")
         self.note(f"switch: bank {bank} active from update boundary {start}")
         return start

@@ -59,7 +59,7 @@ STICKY_FIELDS = _fields(
     WRITE_REFUSED=0, SWITCH_REFUSED=1, SWITCH_CANCELLED=2, COEF_OVERRUN=3, COEF_SATURATION=4,
     OUT_SATURATION=5, TX_SLIP=6, DP_ANCHOR_FAULT=7, TX_ANCHOR_FAULT=8, PROTOCOL_ERROR=9,
     COMMAND_TIMEOUT=10, PHASE_STEP_REFUSED=11, MUTE_EVENT=(15, 12), PATTERN_REFUSED=(19, 16),
-    PLACE_FAILED=(23, 20), LANE_ERROR=(27, 24))
+    PLACE_FAILED=(23, 20), LANE_ERROR=(27, 24), SWITCH_LATE=28)
 
 PATTERNS = {"traffic": 0, "fixed": 1, "ramp": 2, "prbs": 3}
 
@@ -68,10 +68,11 @@ PATTERNS = {"traffic": 0, "fixed": 1, "ramp": 2, "prbs": 3}
 # ----------------------------------------------------------------------------
 REGISTERS = [
     Register("ID", 0x0000, 1, "RO"),
-    Register("CONTROL", 0x0001, 1, "WO", _fields(SWITCH=0, SNAPSHOT=1)),
+    Register("CONTROL", 0x0001, 1, "WO", _fields(SWITCH=0, SNAPSHOT=1, TIMED=2, KEEP=3, CANCEL=4)),
     Register("SOFT_RESET", 0x0002, 1, "RW", _fields(RX=(3, 0), TX=4, DP=5, COEF=6, HOST=7)),
     Register("STATUS", 0x0003, 1, "RO", STATUS_FIELDS),
     Register("STICKY", 0x0004, 1, "R/W1C", STICKY_FIELDS),
+    Register("SWITCH_AT", 0x0005, 1, "RW"),
     Register("RX_RELEASE", 0x0008, 4, "RW",
              _fields(R=(2, 0), D=4, ARRIVAL=(10, 8), MARGIN_FAULT=16, MEASURED=17)),
     Register("RX_TRIM", 0x000C, 4, "RW", _fields(FRAME=(6, 0), DATA_I=(14, 8), DATA_Q=(22, 16))),
@@ -110,6 +111,33 @@ BY_NAME = {register.name: register for register in REGISTERS}
 COUNTERS = ["RX_FRAME_ERRORS", "OUT_SATURATIONS", "COEF_OVERRUNS", "UPDATE_COUNT", "PROFILE_START",
             "REFUSED_WRITES", "COEF_SATURATIONS", "TX_SLIPS", "COEF_MAX_CYCLES", "COMMAND_TIMEOUTS",
             "RX_LANE_ERRORS", "RX_PLACE_FAILURES"]
+
+
+# ----------------------------------------------------------------------------
+# Boundaries
+# ----------------------------------------------------------------------------
+# UPDATE_COUNT, PROFILE_START and SWITCH_AT wrap after 2^32 boundaries, so
+# boundaries are compared over half the range
+BOUNDARY_MODULUS = 1 << 32
+HALF_RANGE = 1 << 31
+
+
+def boundary_add(boundary: int, updates: int) -> int:
+    return (boundary + updates) % BOUNDARY_MODULUS
+
+
+def boundary_distance(later: int, earlier: int) -> int:
+    """(later - earlier) mod 2^32"""
+    return (later - earlier) % BOUNDARY_MODULUS
+
+
+def boundary_after(a: int, b: int) -> bool:
+    """a is after b"""
+    return 1 <= boundary_distance(a, b) < HALF_RANGE
+
+
+def boundary_at_or_after(a: int, b: int) -> bool:
+    return boundary_distance(a, b) < HALF_RANGE
 
 
 # ----------------------------------------------------------------------------

@@ -35,6 +35,10 @@ class Transport:
     def wait(self, seconds: float) -> None:
         raise NotImplementedError
 
+    def now(self) -> float:
+        """Seconds on the clock of the transport's waits"""
+        return time.monotonic()
+
     def note(self, text: str) -> None:
         pass
 
@@ -190,6 +194,10 @@ class SimTransport(Transport):
     def wait(self, seconds: float) -> None:
         cycles = max(0, round(seconds * REFERENCE_HZ))
         self._request(f"W {cycles}", f"waiting {cycles} reference cycles")
+
+    def now(self) -> float:
+        """Device time of the last answer from the testbench"""
+        return self.device_time_ns * 1e-9
 
     # Transmitter side channel, outside the bridge's byte stream
     def set_pattern(self, port: int, pattern: str, word: int = 0) -> None:
