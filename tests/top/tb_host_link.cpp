@@ -32,7 +32,9 @@ constexpr uint8_t  kOpWrite      = 0xA1;
 constexpr uint8_t  kOpRead       = 0xA2;
 constexpr uint8_t  kOpBurst      = 0xA3;
 
-enum Kind { kClosed = 0, kSend = 1, kReceive = 2, kWait = 3, kFinish = 4, kTimeout = 5, kPattern = 6, kErrors = 7 };
+enum Kind {
+  kClosed = 0, kSend = 1, kReceive = 2, kWait = 3, kFinish = 4, kTimeout = 5, kPattern = 6, kErrors = 7, kCount = 8
+};
 enum Reply { kDone = 0, kData = 1, kShort = 2 };
 
 using Bank = std::array<uint32_t, kProfileWords>;
@@ -133,8 +135,8 @@ int tb_link_open(int from_host, int to_host) {
 }
 
 // One request line: "S hex", "R count", "W cycles", "L cycles",
-// "F samples", "P port pattern word" or "E port lane count spacing". A
-// malformed line closes the link.
+// "F samples", "P port pattern word", "E port lane count spacing" or
+// "U update_count". A malformed line closes the link.
 int tb_link_next(long long* argument) {
   *argument = 0;
   char buffer[65536];
@@ -207,6 +209,7 @@ int tb_link_next(long long* argument) {
     case 'W': return value >= 0 ? kWait : kClosed;
     case 'L': return value > 0 ? kTimeout : kClosed;
     case 'F': return kFinish;
+    case 'U': return value >= 0 && value <= 0xFFFFFFFFLL ? kCount : kClosed;
     default:
       protocol_error("unknown request", line);
       return kClosed;

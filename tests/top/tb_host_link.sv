@@ -19,6 +19,7 @@
   localparam int LINK_TIMEOUT = 5;
   localparam int LINK_PATTERN = 6;
   localparam int LINK_ERRORS  = 7;
+  localparam int LINK_COUNT   = 8;
 
   localparam int REPLY_DONE   = 0;
   localparam int REPLY_DATA   = 1;
@@ -164,6 +165,52 @@
                               port[0].source.arrival_ps == port[3].source.arrival_ps));
   endtask
 
+  // ==========================================================================
+  // Scenario probes
+  // ==========================================================================
+`ifndef NETLIST
+  // "U count" moves the datapath's update counter, so that a scenario can
+  // cross the wrap of UPDATE_COUNT. Bit 0 is kept, because the coefficient
+  // sets alternate halves by it. The counter is a variable, so it keeps the
+  // forced value after the release until its next increment.
+  task automatic link_count(input longint count);
+    logic [31:0] value;
+    value = (32'(count) & ~32'd1) | 32'(dut.control.timing.update_index[0]);
+    force dut.control.timing.update_index = value;
+    @(posedge dut.dp_clk);
+    release dut.control.timing.update_index;
+    note($sformatf("host: update counter moved to %0d", value));
+    tb_link_reply(REPLY_DONE, $time / 1000);
+  endtask
+
+  // +link_dump=FILE writes every output sample with the update count at
+  // which it leaves the datapath, for the comparison of two runs
+  task automatic link_dump_outputs();
+    string path;
+    int    file;
+    if (!$value$plusargs("link_dump=%s", path)) return;
+    file = $fopen(path, "w");
+    if (file == 0) begin
+      fail($sformatf("cannot open %s", path));
+      return;
+    end
+    fork
+      forever begin
+        @(posedge dut.dp_clk);
+        if (dut.ring_write)
+          $fwrite(file, "%0d %08h %08h %08h %08h\n", dut.update_count, dut.ring_sample[0], dut.ring_sample[1],
+                  dut.ring_sample[2], dut.ring_sample[3]);
+      end
+    join_none
+  endtask
+`else
+  task automatic link_count(input longint count);
+    fail("+test=host_link needs the RTL build");
+  endtask
+  task automatic link_dump_outputs();
+  endtask
+`endif
+
   task automatic host_link();
     int     from_host = -1, to_host = -1;
     int     kind;
@@ -176,6 +223,7 @@
       return;
     end
     link_observe();
+    link_dump_outputs();
 
     // $finish ends the run only at the end of the time step, so the loop
     // returns once a check has finished the test instead of reading on
@@ -193,6 +241,7 @@
         LINK_PATTERN: link_pattern(int'(tb_link_field(0)), int'(tb_link_field(1)), 32'(tb_link_field(2)));
         LINK_ERRORS: link_errors(int'(tb_link_field(0)), int'(tb_link_field(1)), int'(tb_link_field(2)),
                                  int'(tb_link_field(3)));
+        LINK_COUNT: link_count(argument);
         LINK_WAIT: begin
           repeat (argument) @(posedge ref_clk);
           tb_link_reply(REPLY_DONE, $time / 1000);
