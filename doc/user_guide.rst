@@ -26,6 +26,7 @@ Module                      Content
                             ``wait(seconds)``, profile loading and switching
 ``wobbegong.profile``       ``build(description_text)``: channel description to profile
 ``wobbegong.procedures``    bring-up, restore, pattern error test
+``wobbegong.scenario``      scenario files and their playback through timed switches
 ``wobbegong.cli``           the ``wobbegong`` command
 ==========================  ==================================================================
 
@@ -106,6 +107,8 @@ Command                                                         Action
 ``wobbegong T restore CONSTANTS``                               board constants after a power-up (section 5.6)
 ``wobbegong T pattern-test --port N --pattern P --seconds T``   bit errors of one receive port against a pattern
                                                                 over a time in device time (section 11)
+``wobbegong T scenario FILE``                                   a scenario of timed switches (section 13), or with
+                                                                ``--check`` and no transport its plan
 ==============================================================  ====================================================
 
 Here ``T`` stands for the transport options of section 3. A register name is
@@ -570,7 +573,196 @@ over N samples of traffic after the inputs' data start, and raises
 ``TransportError`` with the first failure of the log. ``close()`` ends it
 without a comparison.
 
-13 Limits
+13 Scenarios
+============
+
+A scenario plays a sequence of channel states, each for an exact number of
+updates, such as a level staircase for an AGC test, an SNR staircase for a
+bit-error waterfall or a handover between two channels. Every step goes
+live through a timed switch (Wobbegong FCE Interface Specification, section
+6.1) at the boundary that the step before it planned, so the steps keep
+their durations whatever the latency of the host, and two runs of one
+scenario give the same outputs from the first step's boundary on.
+
+13.1 Scenario Files
+-------------------
+
+A scenario file is text, one item per line, with ``#`` starting a comment.
+The lines are listed below, and file names are taken relative to the
+scenario file's folder.
+
+======================================  ================================================================
+Line                                    Content
+======================================  ================================================================
+``start now``                           the first step as soon as it is loaded and armed (the default)
+``start at S``                          the first step at update boundary S, 0 to 2^32 - 1
+``repeat N``                            the steps played N times in turn (1 by default)
+``step KIND FILE updates N [keep]``     a step of N updates (10 us each) from FILE, a channel
+                                        description (KIND ``channel``, section 6) that the package
+                                        builds, or profile text (KIND ``profile``, section 7)
+``step KIND FILE ms T [keep]``          a step of T milliseconds, a whole number of updates
+======================================  ================================================================
+
+A step with ``keep`` continues the fading of the step before it
+(interface specification, section 6.2), and any other step is a plain
+switch, which starts its profile from step 0 with a fresh noise seed. The
+file ``tests/cases/scenario_staircase.txt`` below lowers every output gain
+by 6 dB in its second step, adds a line-of-sight component on tap 2,
+lowers the receive correlation, moves three delays and doubles the noise
+in its third, and then hands over to a channel with its own seed before it
+returns to the first channel.
+
+.. code-block:: text
+
+   start   now
+   step    channel  scenario_level_a.txt  updates 40
+   step    channel  scenario_level_b.txt  updates 16  keep
+   step    channel  scenario_level_c.txt  ms 0.16     keep
+   step    channel  scenario_other.txt    updates 16
+   step    channel  scenario_level_a.txt  updates 16
+
+``--check`` reads and plans a scenario without a device. It lists each
+step's boundary after the first step's S, its duration and the number of
+words that its load writes at most:
+
+.. code-block:: text
+
+   $ wobbegong scenario --check tests/cases/scenario_staircase.txt
+   scenario tests/cases/scenario_staircase.txt: 5 steps, 104 updates, start now
+   step 1 (repeat 1, plain, scenario_level_a.txt): S + 0, 40 updates, 448 words at most
+   step 2 (repeat 1, continuing, scenario_level_b.txt): S + 40, 16 updates, 448 words at most
+   step 3 (repeat 1, continuing, scenario_level_c.txt): S + 56, 16 updates, 67 words at most
+   step 4 (repeat 1, plain, scenario_other.txt): S + 72, 16 updates, 8 words at most
+   step 5 (repeat 1, plain, scenario_level_a.txt): S + 88, 16 updates, 67 words at most
+
+13.2 Continuing Steps
+---------------------
+
+A continuing switch does not read the new bank's Doppler increments D_l,
+LOS increments Phi_l and seed, nor therefore the LOS phases psi_l drawn
+from the seed. The package refuses a ``keep`` step whose profile differs
+from the step before it in any of these fields and names the field, so
+that a later restart (an overrun or a datapath reset), which starts the
+active bank's own fields at step 0, restarts the channel that the host
+sees in the active bank. A tap without power in a ``keep`` step (a_l of 0
+and every L_l entry 0) takes D_l and Phi_l from the step before it
+instead, and ``--check`` lists them as copied.
+
+The first step, which also begins every repeat, must be a plain switch. A
+continuing first step would carry on the fading of whatever ran before the
+scenario, so two runs would differ from the first step on.
+
+13.3 Playback
+-------------
+
+The ``scenario`` command plays the file and prints each step's boundary:
+
+.. code-block:: text
+
+   $ wobbegong --ftdi ftdi://ftdi:232h/1 scenario tests/cases/scenario_staircase.txt
+   scenario tests/cases/scenario_staircase.txt: 5 steps from boundary 112 to 216
+   step 1 (repeat 1, plain, scenario_level_a.txt): 448 words, bank 1 active from boundary 112
+   step 2 (repeat 1, continuing, scenario_level_b.txt): 448 words, bank 0 active from boundary 152
+   step 3 (repeat 1, continuing, scenario_level_c.txt): 67 words, bank 1 active from boundary 168
+   step 4 (repeat 1, plain, scenario_other.txt): 8 words, bank 0 active from boundary 184
+   step 5 (repeat 1, plain, scenario_level_a.txt): 67 words, bank 1 active from boundary 200
+   scenario ended at boundary 216, the last step still running
+
+The package keeps its own copy of both banks. The profile window reaches
+only the shadow bank, so before the first step the package reads the
+shadow bank, and the copy of the active bank is the read-back of its words
+before it went live. The second step therefore writes all 448 words. Each
+step is then played as follows.
+
+1. The words in which the step differs from the copy of the shadow bank are
+   written in bursts of consecutive words, STICKY.WRITE_REFUSED must stay
+   clear and every written word must read back as written.
+2. SWITCH_AT is written with the step's boundary S and read back, and
+   CONTROL is written with SWITCH, TIMED and, for a continuing step, KEEP.
+   STICKY.WRITE_REFUSED and SWITCH_REFUSED must stay clear.
+3. The switch is followed by snapshots as the interface specification,
+   section 6.3, states. A snapshot with SWITCH_BUSY set, RESTARTING clear
+   and SNAP_PROFILE_START equal to S confirms the acceptance, and a later
+   one with SWITCH_BUSY clear, ACTIVE_BANK changed and SNAP_PROFILE_START
+   equal to S confirms the completion. STICKY.SWITCH_LATE and
+   SWITCH_CANCELLED must stay clear and COEF_OVERRUNS must keep the value
+   that it had when the first step was loaded.
+4. The next step's S is this S plus this step's duration, modulo 2^32.
+
+After the last step the package waits until UPDATE_COUNT reaches the end
+of the scenario, and the last step's bank stays active. With ``start now``
+the first S is UPDATE_COUNT after the first load plus the arm time of
+section 13.4. ``start at S`` is refused unless S lies that far ahead and
+less than 2^31 boundaries ahead. Every boundary is compared over half the
+range modulo 2^32 (interface specification, section 6), so a scenario runs
+across the wrap of UPDATE_COUNT after 11.93 hours.
+
+``--compare`` with ``--sim`` compares the outputs of the whole scenario
+with the model (section 12). From Python, ``scenario.read_scenario(path)``
+reads a file and ``scenario.play(device, scenario)`` plays it and returns
+the boundary and bank of every step.
+
+13.4 Timing
+-----------
+
+Before the start the package times one READ and a group of 16 READs on its
+transport, which give a round-trip time and a time per byte. From them it
+takes the time t of one snapshot and of the next step's load, read-back
+and arm, and requires every step to last at least
+
+.. code-block:: text
+
+   N = 1 + P + 1 + ceil(2 t / 10 us)   updates
+
+where P is the lead of the next step, 8 updates for a plain and 3 for a
+continuing switch. The first update covers the acknowledge of the step,
+which is seen at S + 1, the second the deadline before the decision of the
+next k and the age of a snapshot, and the factor 2 leaves room for the
+host's own delays. A step that is shorter is refused before the start,
+naming the step and the load after it. The first step needs N updates
+after the first load without the load itself.
+
+A switch can be seen accepted only in the P updates between its decision
+and its acknowledge, so every snapshot, doubled as above, must take less
+than P updates (30 us for a continuing and 80 us for a plain switch). On
+a slower transport the scenario is refused before the start, naming the
+first step that it concerns.
+
+13.5 Stops
+----------
+
+A scenario never goes on with a step that did not land at its S. The
+package stops at the first failed step and names it, its planned S and the
+UPDATE_COUNT of the last snapshot, for example ``scenario: step 3 (repeat
+1, scenario_level_c.txt): planned S 168, UPDATE_COUNT 167:
+STICKY.SWITCH_LATE set, the timed switch was refused without a bank
+change``. Before it stops, it withdraws a timed switch that the datapath
+has not accepted (CONTROL.CANCEL), waits until SWITCH_BUSY is clear, and
+reads ACTIVE_BANK and the shadow bank back into its copy. The message ends
+with the state of both banks. The causes are listed below.
+
+=================================================  ============================================
+Message                                            Cause
+=================================================  ============================================
+``STICKY.SWITCH_LATE set``                         the request reached the datapath after the
+                                                   decision of k, k fell inside a restart, or
+                                                   an overrun came between acceptance and S
+``COEF_OVERRUNS changed``                          an overrun restarted the active profile
+``not accepted at boundary k``                     no snapshot showed the acceptance or a
+                                                   refusal within two updates of k
+``SWITCH_BUSY clear without a snapshot``           the acknowledge came before any snapshot
+                                                   showed the acceptance
+``STICKY.WRITE_REFUSED set``                       a switch was outstanding during the load
+``STICKY.SWITCH_REFUSED set``                      a switch was outstanding at the request
+``profile word 0x... reads``                       a word did not read back as written
+=================================================  ============================================
+
+A stopped scenario is run again from its start. The refusals before the
+start name the line and the field, as the builder's do, for example
+``staircase.txt:3: step 2: keep: seed 0x5EED0123456789AC differs from
+0x5EED0123456789AB of step 1``.
+
+14 Limits
 =========
 
 The emulator checks the frame lane of every input continuously, but a data
