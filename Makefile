@@ -137,7 +137,7 @@ sdf: pnr
 # sign-off place and route and the simulation runs are also targets of their
 # own, so that each can run in a clean clone of the commit that it signs.
 RELEASE_RUNS := top-rates top-rates-switch coverage netlist-smoke fourstate build-agreement link-unit \
-                host-guide host-anchor top-lanes host-stats host-bringup
+                host-guide host-anchor top-lanes host-stats host-bringup host-scenario-release
 
 release:
 	$(MAKE) --no-print-directory -k -j 7 pnr-seeds $(RELEASE_RUNS) COVERAGE_RUN_JOBS=4; \
@@ -154,7 +154,7 @@ release-runs:
 # CI
 # ----------------------------------------------------------------------------
 ci: check-pins check-flow check-tables check-tools check-regmap check-docs lint link-unit model-test model-digest check-profiles \
-    host-test host-builder tb host-sim host-procedures mutants pack
+    host-test host-builder tb host-sim host-procedures host-scenario mutants pack
 
 clean:
 	rm -rf $(BUILD)/*

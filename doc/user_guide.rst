@@ -615,11 +615,11 @@ returns to the first channel.
 .. code-block:: text
 
    start   now
-   step    channel  scenario_level_a.txt  updates 40
-   step    channel  scenario_level_b.txt  updates 16  keep
-   step    channel  scenario_level_c.txt  ms 0.16     keep
-   step    channel  scenario_other.txt    updates 16
-   step    channel  scenario_level_a.txt  updates 16
+   step    channel  scenario_level_a.txt  updates 80
+   step    channel  scenario_level_b.txt  updates 24  keep
+   step    channel  scenario_level_c.txt  ms 0.24     keep
+   step    channel  scenario_other.txt    updates 24
+   step    channel  scenario_level_a.txt  updates 24
 
 ``--check`` reads and plans a scenario without a device. It lists each
 step's boundary after the first step's S, its duration and the number of
@@ -628,12 +628,12 @@ words that its load writes at most:
 .. code-block:: text
 
    $ wobbegong scenario --check tests/cases/scenario_staircase.txt
-   scenario tests/cases/scenario_staircase.txt: 5 steps, 104 updates, start now
-   step 1 (repeat 1, plain, scenario_level_a.txt): S + 0, 40 updates, 448 words at most
-   step 2 (repeat 1, continuing, scenario_level_b.txt): S + 40, 16 updates, 448 words at most
-   step 3 (repeat 1, continuing, scenario_level_c.txt): S + 56, 16 updates, 67 words at most
-   step 4 (repeat 1, plain, scenario_other.txt): S + 72, 16 updates, 8 words at most
-   step 5 (repeat 1, plain, scenario_level_a.txt): S + 88, 16 updates, 67 words at most
+   scenario tests/cases/scenario_staircase.txt: 5 steps, 176 updates, start now
+   step 1 (repeat 1, plain, scenario_level_a.txt): S + 0, 80 updates, 448 words at most
+   step 2 (repeat 1, continuing, scenario_level_b.txt): S + 80, 24 updates, 448 words at most
+   step 3 (repeat 1, continuing, scenario_level_c.txt): S + 104, 24 updates, 67 words at most
+   step 4 (repeat 1, plain, scenario_other.txt): S + 128, 24 updates, 8 words at most
+   step 5 (repeat 1, plain, scenario_level_a.txt): S + 152, 24 updates, 67 words at most
 
 13.2 Continuing Steps
 ---------------------
@@ -660,13 +660,13 @@ The ``scenario`` command plays the file and prints each step's boundary:
 .. code-block:: text
 
    $ wobbegong --ftdi ftdi://ftdi:232h/1 scenario tests/cases/scenario_staircase.txt
-   scenario tests/cases/scenario_staircase.txt: 5 steps from boundary 112 to 216
-   step 1 (repeat 1, plain, scenario_level_a.txt): 448 words, bank 1 active from boundary 112
-   step 2 (repeat 1, continuing, scenario_level_b.txt): 448 words, bank 0 active from boundary 152
-   step 3 (repeat 1, continuing, scenario_level_c.txt): 67 words, bank 1 active from boundary 168
-   step 4 (repeat 1, plain, scenario_other.txt): 8 words, bank 0 active from boundary 184
-   step 5 (repeat 1, plain, scenario_level_a.txt): 67 words, bank 1 active from boundary 200
-   scenario ended at boundary 216, the last step still running
+   scenario tests/cases/scenario_staircase.txt: 5 steps from boundary 49 to 225
+   step 1 (repeat 1, plain, scenario_level_a.txt): 171 words, bank 1 active from boundary 49
+   step 2 (repeat 1, continuing, scenario_level_b.txt): 448 words, bank 0 active from boundary 129
+   step 3 (repeat 1, continuing, scenario_level_c.txt): 67 words, bank 1 active from boundary 153
+   step 4 (repeat 1, plain, scenario_other.txt): 8 words, bank 0 active from boundary 177
+   step 5 (repeat 1, plain, scenario_level_a.txt): 67 words, bank 1 active from boundary 201
+   scenario ended at boundary 225, the last step still running
 
 The package keeps its own copy of both banks. The profile window reaches
 only the shadow bank, so before the first step the package reads the
@@ -734,7 +734,7 @@ first step that it concerns.
 A scenario never goes on with a step that did not land at its S. The
 package stops at the first failed step and names it, its planned S and the
 UPDATE_COUNT of the last snapshot, for example ``scenario: step 3 (repeat
-1, scenario_level_c.txt): planned S 168, UPDATE_COUNT 167:
+1, scenario_level_c.txt): planned S 153, UPDATE_COUNT 154:
 STICKY.SWITCH_LATE set, the timed switch was refused without a bank
 change``. Before it stops, it withdraws a timed switch that the datapath
 has not accepted (CONTROL.CANCEL), waits until SWITCH_BUSY is clear, and

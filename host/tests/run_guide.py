@@ -22,6 +22,13 @@ BOARD = re.compile(r"--ftdi \S+")
 RELEASE_ONLY = ("bringup", "restore", "pattern-test")
 
 
+def release_only(text):
+    """A trained link's command, or a scenario played on a device, which
+    make host-scenario plays with the model comparison in CI"""
+    words = f" {text} "
+    return any(f" {word} " in words for word in RELEASE_ONLY) or (" scenario " in words and "--check" not in words)
+
+
 def blocks(text):
     """Code blocks of the guide as (language, first line number, lines)"""
     lines = text.splitlines()
@@ -122,7 +129,7 @@ def main():
     guide = pathlib.Path(args.guide)
     steps = steps_of(guide.read_text())
     if args.set == "ci":
-        steps = [s for s in steps if not any(f" {word} " in f" {s[2]} " for word in RELEASE_ONLY)]
+        steps = [s for s in steps if not release_only(s[2])]
     if not binary.is_file():
         print(f"FAIL  testbench binary {binary} missing")
         return 1

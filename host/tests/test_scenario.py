@@ -369,7 +369,7 @@ class PlayTest(unittest.TestCase):
         emulator.overrun_at = {495}
         with self.assertRaises(ScenarioError) as caught:
             self.play(["start at 400"] + STAIRCASE[1:], emulator)
-        self.assertIn("step 5 (repeat 1, scenario_level_a.txt): planned S not planned", str(caught.exception))
+        self.assertIn("step 5 (repeat 1, scenario_level_a.txt): planned S 488", str(caught.exception))
         self.assertIn("while the last step ran", str(caught.exception))
 
     def test_late_arm(self):

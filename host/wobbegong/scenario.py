@@ -432,7 +432,7 @@ class Player:
     # ------------------------------------------------------------------------
     def stop(self, index: int, start: Optional[int], text: str) -> None:
         repeat, step = self.sequence[index]
-        planned = "not planned" if start is None else str(start)
+        planned = "not yet chosen" if start is None else str(start)
         message = (f"scenario: step {index + 1} (repeat {repeat}, {step.name}): planned S {planned}, "
                    f"{self.seen()}: {text}")
         try:
@@ -464,7 +464,7 @@ class Player:
             [regmap.PROFILE_BASE + w for w in range(LOADED_WORDS)])
         self.banks.holds[shadow] = "read back after the stop"
 
-    def load(self, index: int) -> int:
+    def load(self, index: int, start: Optional[int]) -> int:
         """Writes the words in which the step differs from the shadow bank's copy"""
         repeat, step = self.sequence[index]
         device = self.device
@@ -478,12 +478,12 @@ class Player:
         value = device.read_address(sticky)
         device.check_protocol(f"load of step {index + 1}", value)
         if regmap.STICKY_FIELDS["WRITE_REFUSED"].extract(value):
-            self.stop(index, None, "STICKY.WRITE_REFUSED set, the shadow bank refused the step's words")
+            self.stop(index, start, "STICKY.WRITE_REFUSED set, the shadow bank refused the step's words")
 
         values = device.read_addresses([regmap.PROFILE_BASE + w for w in addresses])
         for address, value in zip(addresses, values):
             if value != step.words[address]:
-                self.stop(index, None, f"profile word 0x{address:03X} reads 0x{value:08X}, "
+                self.stop(index, start, f"profile word 0x{address:03X} reads 0x{value:08X}, "
                                        f"0x{step.words[address]:08X} written")
         self.banks.words[shadow] = list(step.words)
         self.banks.holds[shadow] = f"step {index + 1}"
@@ -553,11 +553,11 @@ class Player:
             if regmap.boundary_after(target, snapshot.count) and ahead > 2:
                 self.device.wait((ahead - 2) * UPDATE_SECONDS)
 
-    def wait_until(self, index: int, boundary: int) -> Snapshot:
+    def wait_until(self, index: int, start: int, boundary: int) -> Snapshot:
         while True:
             snapshot = self.poll()
             if snapshot.overruns != self.overruns:
-                self.stop(index, None, f"COEF_OVERRUNS changed from {self.overruns} to {snapshot.overruns} "
+                self.stop(index, start, f"COEF_OVERRUNS changed from {self.overruns} to {snapshot.overruns} "
                                        f"while the last step ran")
             if regmap.boundary_at_or_after(snapshot.count, boundary):
                 return snapshot
@@ -586,11 +586,9 @@ class Player:
         loads = planned_loads(self.sequence, self.banks)
         minimum = self.check_timing(loads)
 
-        written = self.load(0)
+        written = self.load(0, self.scenario.start)
         snapshot = self.poll()
         self.overruns = snapshot.overruns
-        if snapshot.sticky_bit("COEF_OVERRUN"):
-            device.write("STICKY.COEF_OVERRUN", 1)
         lead = minimum[0]
         if self.scenario.start is None:
             start = regmap.boundary_add(snapshot.count, lead)
@@ -605,7 +603,7 @@ class Player:
         played = []
         for index, (repeat, step) in enumerate(self.sequence):
             if index > 0:
-                written = self.load(index)
+                written = self.load(index, start)
             old_bank = self.banks.active
             self.arm(index, start)
             self.follow(index, start, old_bank)
@@ -613,7 +611,7 @@ class Player:
             played.append(Played(index + 1, repeat, step, start, self.banks.active, written))
             device.note(f"scenario: step {index + 1} active from boundary {start}")
             start = regmap.boundary_add(start, step.updates)
-        self.wait_until(len(self.sequence) - 1, start)
+        self.wait_until(len(self.sequence) - 1, played[-1].start, start)
         return Outcome(self.scenario, played, start, self.banks, self.timing, minimum)
 
 

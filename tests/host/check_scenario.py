@@ -134,7 +134,7 @@ class OverrunAt:
 
 def naive_follow(player):
     """The confirmation that R21 broke: PROFILE_START at S once SWITCH_BUSY
-    clears, nothing else"""
+    clears, and no overrun check"""
 
     def follow(index, start, old_bank):
         while True:
@@ -143,7 +143,12 @@ def naive_follow(player):
                 return snapshot
             player.device.wait(UPDATE_SECONDS)
 
+    def wait_until(index, start, boundary):
+        while not regmap.boundary_at_or_after(player.poll().count, boundary):
+            player.device.wait(UPDATE_SECONDS)
+
     player.follow = follow
+    player.wait_until = wait_until
 
 
 def linear_boundaries():
@@ -153,6 +158,10 @@ def linear_boundaries():
     regmap.boundary_distance = lambda a, b: a - b
     regmap.boundary_add = lambda a, n: a + n
     scenario.regmap = regmap
+
+
+# PROFILE_START, UPDATE_COUNT and STATUS read after a stop
+state = {}
 
 
 def play(binary, work, path, compare=False, latency=0.0, dump=False, count=None, plant=None, hook=None):
@@ -165,6 +174,7 @@ def play(binary, work, path, compare=False, latency=0.0, dump=False, count=None,
     problems, outcome, stopped = [], None, None
     try:
         device = Device(transport)
+        state.clear()
         if latency:
             send = transport.send
 
@@ -188,6 +198,8 @@ def play(binary, work, path, compare=False, latency=0.0, dump=False, count=None,
             outcome = player.run()
         except ScenarioError as error:
             stopped = str(error)
+            state.update(start=device.read("PROFILE_START"), count=device.read("UPDATE_COUNT"),
+                         status=device.read("STATUS"))
         transport.finish(compare_samples=COMPARE_SAMPLES if compare else None)
     except Exception as error:
         problems.append(f"{type(error).__name__}: {error}")
@@ -273,15 +285,18 @@ def case_overrun(binary, work, naive=False):
 
     outcome, stopped, problems, log = play(binary, work, STAIRCASE, plant=plant)
     seen = switches_seen(log)
+    planned = re.search(r"step 4 \(repeat 1, scenario_other\.txt\): planned S (\d+)", stopped or "")
     if stopped is None:
         problems.append(f"the scenario went on after the overrun at step 4's k, {len(seen)} switches seen")
-    elif not re.search(r"step 4 \(repeat 1, scenario_other\.txt\): planned S \d+", stopped):
+    elif not planned:
         problems.append(f"stop does not name step 4: {stopped}")
-    if len(seen) != 3 and not naive:
+    elif state.get("start") != int(planned.group(1)):
+        problems.append(f"PROFILE_START {state.get('start')} after the stop, the restart of R21 starts at the "
+                        f"planned S {planned.group(1)}")
+    if len(seen) != 3:
         problems.append(f"testbench saw {len(seen)} switches, 3 wanted")
-    text = log.read_text(errors="replace")
-    return problems, (stopped or "").split(". Banks")[0] + f"; {len(seen)} switches, " \
-        f"{len(re.findall('overrun', text, re.I))} overrun notes"
+    return problems, (stopped or "").split(". Banks")[0] + f"; PROFILE_START {state.get('start')} after it, " \
+        f"{len(seen)} switches"
 
 
 def case_late(binary, work):

@@ -100,3 +100,23 @@ host-procedures: $(TOP_BINARY)
 host-bringup: $(TOP_BINARY)
 	rm -rf $(HOST_TEST_BUILD)/bringup
 	$(HOST_SIM) --work $(HOST_TEST_BUILD)/bringup --set bringup
+
+# ----------------------------------------------------------------------------
+# Scenarios against the simulated top level
+# ----------------------------------------------------------------------------
+# The staircase through the command, bit-exact, in CI (about 3 minutes on
+# one job). The release runs the replay at two host latencies, the overrun
+# at a step's k, the late request and the wrap, each beside its planted
+# fault, about 10 minutes on three jobs.
+HOST_SCENARIO := $(HOST_ENV) $(PYTHON) tests/host/check_scenario.py --binary $(TOP_BINARY) --cli "$(HOST_CLI)" \
+                 --jobs $(HOST_SIM_JOBS)
+
+.PHONY: host-scenario host-scenario-release
+
+host-scenario: $(TOP_BINARY)
+	rm -rf $(HOST_TEST_BUILD)/scenario
+	$(HOST_SCENARIO) --work $(HOST_TEST_BUILD)/scenario --set ci
+
+host-scenario-release: $(TOP_BINARY)
+	rm -rf $(HOST_TEST_BUILD)/scenario_release
+	$(HOST_SCENARIO) --work $(HOST_TEST_BUILD)/scenario_release --set release

@@ -30,6 +30,8 @@
   int  link_early    = 0;
   bit  link_data     = 1'b0;
   bit  link_sending  = 1'b0;
+  logic [31:0] link_shift = '0;
+  int  link_dump_file = 0;
 
   // Reply bytes, at most `count`, waiting `limit` usb_clk cycles once every
   // queued byte has been taken, as take_reply does
@@ -65,7 +67,8 @@
       forever begin
         @(dut.control.control.active_bank);
         link_switches++;
-        tb_link_switch(int'(dut.control.control.profile_start), int'(dut.control.control.active_bank), $time);
+        tb_link_switch(int'(dut.control.control.profile_start - link_shift), int'(dut.control.control.active_bank),
+                       $time);
         note($sformatf("switch %0d: bank %0d from boundary %0d", link_switches,
                        dut.control.control.active_bank, dut.control.control.profile_start));
         if (!link_data) begin
@@ -169,17 +172,20 @@
   // Scenario probes
   // ==========================================================================
 `ifndef NETLIST
-  // "U count" moves the datapath's update counter, so that a scenario can
-  // cross the wrap of UPDATE_COUNT. Bit 0 is kept, because the coefficient
-  // sets alternate halves by it. The counter is a variable, so it keeps the
-  // forced value after the release until its next increment.
+  // "U count" moves UPDATE_COUNT and PROFILE_START together by a multiple of
+  // 16, just after a boundary, so that a scenario can cross the wrap of
+  // UPDATE_COUNT while the coefficient halves and the re-anchoring keep their
+  // phase. The model is given every later start less the shift.
   task automatic link_count(input longint count);
-    logic [31:0] value;
-    value = (32'(count) & ~32'd1) | 32'(dut.control.timing.update_index[0]);
-    force dut.control.timing.update_index = value;
-    @(posedge dut.dp_clk);
-    release dut.control.timing.update_index;
-    note($sformatf("host: update counter moved to %0d", value));
+    logic [31:0] now, shift;
+    @(posedge dut.dp_clk iff dut.control.control.request_flip);
+    #1000;
+    now   = dut.control.update_index;
+    shift = (32'(count) & ~32'hF) + (now & 32'hF) - now;
+    dut.control.timing.update_index   = now + shift;
+    dut.control.control.profile_start = dut.control.control.profile_start + shift;
+    link_shift += shift;
+    note($sformatf("host: UPDATE_COUNT moved from %0d to %0d", now, now + shift));
     tb_link_reply(REPLY_DONE, $time / 1000);
   endtask
 
@@ -187,10 +193,9 @@
   // which it leaves the datapath, for the comparison of two runs
   task automatic link_dump_outputs();
     string path;
-    int    file;
     if (!$value$plusargs("link_dump=%s", path)) return;
-    file = $fopen(path, "w");
-    if (file == 0) begin
+    link_dump_file = $fopen(path, "w");
+    if (link_dump_file == 0) begin
       fail($sformatf("cannot open %s", path));
       return;
     end
@@ -198,7 +203,7 @@
       forever begin
         @(posedge dut.dp_clk);
         if (dut.ring_write)
-          $fwrite(file, "%0d %08h %08h %08h %08h\n", dut.update_count, dut.ring_sample[0], dut.ring_sample[1],
+          $fwrite(link_dump_file, "%0d %08h %08h %08h %08h\n", dut.update_count, dut.ring_sample[0], dut.ring_sample[1],
                   dut.ring_sample[2], dut.ring_sample[3]);
       end
     join_none
@@ -206,6 +211,7 @@
 `else
   task automatic link_count(input longint count);
     fail("+test=host_link needs the RTL build");
+    finish_test();
   endtask
   task automatic link_dump_outputs();
   endtask
@@ -248,6 +254,7 @@
         end
         LINK_FINISH: begin
           if (argument >= 0) link_compare(argument);
+          if (link_dump_file != 0) $fclose(link_dump_file);
           note($sformatf("host link closed, %0d switches, %0d bytes to the emulator, %0d from it",
                          link_switches, fifo.bytes_in, fifo.bytes_out));
           finish_test();
