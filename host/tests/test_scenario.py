@@ -49,6 +49,7 @@ class Emulator(Transport):
         self.delay_before = {}
         self.transfers = 0
         self.switches = []
+        self.early = False
 
     @property
     def count(self):
@@ -95,6 +96,11 @@ class Emulator(Transport):
         self.accepted = ((k + lead) & MASK, self.request[1], timed)
         self.profile_start = self.accepted[0]
         self.request = None
+        if self.early:
+            self.active ^= 1
+            self.busy = False
+            self.switches.append((k, self.active, self.accepted[1]))
+            self.accepted = None
 
     def refuse(self):
         self.request = None
@@ -364,6 +370,15 @@ class PlayTest(unittest.TestCase):
         self.assertIn("step 4 (repeat 1, scenario_other.txt): planned S 472", str(caught.exception))
         self.assertEqual(len(emulator.switches), 3)
 
+    def test_overrun_while_waiting(self):
+        # The restart ends before step 2's k, which lands, but step 1 restarted
+        emulator = Emulator(count=100)
+        emulator.overrun_at = {410}
+        with self.assertRaises(ScenarioError) as caught:
+            self.play(["start at 400"] + STAIRCASE[1:], emulator)
+        self.assertIn("step 2 (repeat 1, scenario_level_b.txt): planned S 440, UPDATE_COUNT", str(caught.exception))
+        self.assertIn("COEF_OVERRUNS changed from 0 to 1", str(caught.exception))
+
     def test_overrun_while_running(self):
         emulator = Emulator(count=100)
         emulator.overrun_at = {495}
@@ -394,6 +409,15 @@ class PlayTest(unittest.TestCase):
         self.assertIn("step 3 (repeat 1, scenario_level_c.txt): planned S 456", text)
         self.assertIn("STICKY.SWITCH_LATE set", text)
         self.assertEqual(len(emulator.switches), 2)
+
+    def test_landed_at_k(self):
+        # A bank that goes live at its decision shows no acceptance
+        emulator = Emulator(count=100)
+        emulator.early = True
+        with self.assertRaises(ScenarioError) as caught:
+            self.play(["start at 400"] + STAIRCASE[1:], emulator)
+        self.assertIn("step 1 (repeat 1, scenario_level_a.txt): planned S 400", str(caught.exception))
+        self.assertIn("SWITCH_BUSY clear without a snapshot of the acceptance", str(caught.exception))
 
     def test_slow_link_refused(self):
         with self.assertRaises(ScenarioError) as caught:
