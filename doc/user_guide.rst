@@ -723,10 +723,14 @@ naming the step and the load after it. The first step needs N updates
 after the first load without the load itself.
 
 A switch can be seen accepted only in the P updates between its decision
-and its acknowledge, so every snapshot, doubled as above, must take less
-than P updates (30 us for a continuing and 80 us for a plain switch). On
-a slower transport the scenario is refused before the start, naming the
-first step that it concerns.
+and its acknowledge, which can be shorter than a round trip of the
+transport. From a few updates before the decision the package therefore
+sends its snapshots back to back, with a train of them always queued
+behind the one that it reads, so that the bridge takes each snapshot right
+after the one before. One snapshot's bytes, doubled as above, must then
+take less than P updates (30 us for a continuing and 80 us for a plain
+switch). On a slower transport the scenario is refused before the start,
+naming the first step that it concerns.
 
 13.5 Stops
 ----------

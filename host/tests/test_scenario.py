@@ -28,7 +28,8 @@ class Emulator(Transport):
     transfer the given latency, and a boundary k is decided just before
     UPDATE_COUNT leaves k."""
 
-    def __init__(self, count=100, latency_ns=500):
+    def __init__(self, count=100, latency_ns=500, byte_ns=BYTE_NS):
+        self.byte = byte_ns
         self.time = 0
         self.base = count
         self.decided = count
@@ -125,17 +126,17 @@ class Emulator(Transport):
         while k < len(data):
             opcode, address = data[k], int.from_bytes(data[k + 1:k + 3], "big")
             if opcode == 0xA1:
-                self.advance(7 * BYTE_NS)
+                self.advance(7 * self.byte)
                 self.write(address, int.from_bytes(data[k + 3:k + 7], "big"))
                 k += 7
             elif opcode == 0xA2:
-                self.advance(7 * BYTE_NS)
+                self.advance(7 * self.byte)
                 self.replies += self.read(address).to_bytes(4, "big")
                 k += 3
             elif opcode == 0xA3:
                 count = data[k + 3] or 256
                 for n in range(count):
-                    self.advance(4 * BYTE_NS)
+                    self.advance(4 * self.byte)
                     self.write(address + n, int.from_bytes(data[k + 4 + 4 * n:k + 8 + 4 * n], "big"))
                 k += 4 + 4 * count
             else:
@@ -419,11 +420,22 @@ class PlayTest(unittest.TestCase):
         self.assertIn("step 1 (repeat 1, scenario_level_a.txt): planned S 400", str(caught.exception))
         self.assertIn("SWITCH_BUSY clear without a snapshot of the acceptance", str(caught.exception))
 
+    def test_long_round_trip(self):
+        # A round trip of 60 us is longer than a continuing switch's 30 us
+        # of acceptance, which only the snapshots back to back can show
+        lines = ["start now", "step channel scenario_level_a.txt updates 600",
+                 "step channel scenario_level_b.txt updates 200 keep",
+                 "step channel scenario_level_c.txt updates 200 keep",
+                 "step channel scenario_other.txt updates 200"]
+        emulator = Emulator(latency_ns=60_000)
+        outcome = self.play(lines, emulator)
+        self.assertEqual([item.step.keep for item in outcome.played], [False, True, True, False])
+        self.assertEqual(len(emulator.switches), 4)
+
     def test_slow_link_refused(self):
         with self.assertRaises(ScenarioError) as caught:
-            self.play(STAIRCASE, Emulator(latency_ns=12_000))
-        self.assertIn("a snapshot takes", str(caught.exception))
-        self.assertIn("step 2: a snapshot takes", str(caught.exception))
+            self.play(STAIRCASE, Emulator(byte_ns=400))
+        self.assertIn("step 2: a snapshot takes 16.8 us on this transport", str(caught.exception))
         with self.assertRaises(ScenarioError) as caught:
             self.play(STAIRCASE[:2] + ["step channel scenario_other.txt updates 10"], Emulator(latency_ns=4_000))
         self.assertIn("step 1: 40 updates are shorter than the load and arm of step 2 (448 words)",

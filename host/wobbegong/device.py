@@ -71,6 +71,9 @@ class Device:
             raise DeviceError(f"WRITE {_label(address)}: value {value} does not fit 32 bits")
         return bytes([OP_WRITE, address >> 8, address & 0xFF]) + value.to_bytes(4, "big")
 
+    def read_bytes(self, address: int) -> bytes:
+        return bytes([OP_READ, address >> 8, address & 0xFF])
+
     def burst_bytes(self, address: int, words: Sequence[int]) -> bytes:
         if not 1 <= len(words) <= 256:
             raise DeviceError(f"BURST {_label(address)}: {len(words)} words, 1 to 256 allowed")
@@ -85,7 +88,7 @@ class Device:
         if len(reads) > READS_PER_TRANSFER:
             raise DeviceError(f"{len(reads)} reads in one exchange, {READS_PER_TRANSFER} allowed")
         data = b"".join(self.write_bytes(address, value) for address, value in writes)
-        data += b"".join(bytes([OP_READ, a >> 8, a & 0xFF]) for a in reads)
+        data += b"".join(self.read_bytes(a) for a in reads)
         self.transport.send(data)
         if not reads:
             return []

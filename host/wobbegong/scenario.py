@@ -371,6 +371,64 @@ class Snapshot:
         return regmap.STICKY_FIELDS[name].extract(self.sticky)
 
 
+@dataclass
+class Following:
+    start: int
+    old_bank: int
+    decision: int
+    accepted: bool = False
+    done: bool = False
+    refusal: Optional[int] = None
+
+
+SNAPSHOT_NAMES = ("SNAP_STATUS", "SNAP_UPDATE_COUNT", "SNAP_PROFILE_START", "STICKY", "COEF_OVERRUNS")
+
+
+def snapshot_bytes(device: Device) -> bytes:
+    control = regmap.BY_NAME["CONTROL"]
+    return device.write_bytes(control.address, control.fields["SNAPSHOT"].mask) + \
+        b"".join(device.read_bytes(regmap.BY_NAME[name].address) for name in SNAPSHOT_NAMES)
+
+
+class SnapshotStream:
+    """Snapshots back to back. A train of them is always queued behind the
+    one being read, so the bridge takes the next snapshot without waiting
+    for the host, and the gap between two is one snapshot's bytes."""
+
+    def __init__(self, device: Device, timing: LinkTiming):
+        self.device = device
+        each = max(timing.seconds(0, POLL_BYTES), 1e-9)
+        self.length = min(4096, max(4, math.ceil(timing.round_trip / each) + 2))
+        self.train = snapshot_bytes(device) * self.length
+        self.queued = 0
+        self.pending: List[Snapshot] = []
+
+    def receive(self) -> List[Snapshot]:
+        count = 4 * len(SNAPSHOT_NAMES)
+        try:
+            reply = self.device.transport.receive(count * self.length, f"{self.length} snapshots")
+        except TransportError as error:
+            raise DeviceError(str(error)) from None
+        self.queued -= 1
+        values = [int.from_bytes(reply[4 * k:4 * k + 4], "big") for k in range(len(reply) // 4)]
+        snapshots = [Snapshot(*values[k:k + len(SNAPSHOT_NAMES)]) for k in range(0, len(values), len(SNAPSHOT_NAMES))]
+        for snapshot in snapshots:
+            self.device.check_protocol("snapshot", snapshot.sticky)
+        return snapshots
+
+    def next(self) -> Snapshot:
+        if not self.pending:
+            while self.queued < 2:
+                self.device.transport.send(self.train)
+                self.queued += 1
+            self.pending = self.receive()
+        return self.pending.pop(0)
+
+    def close(self) -> None:
+        while self.queued:
+            self.receive()
+
+
 STICKY_SWITCH = sum(regmap.STICKY_FIELDS[name].mask for name in
                     ("WRITE_REFUSED", "SWITCH_REFUSED", "SWITCH_CANCELLED", "SWITCH_LATE"))
 
@@ -393,10 +451,9 @@ class Player:
     # ------------------------------------------------------------------------
     def poll(self) -> Snapshot:
         """One snapshot with STICKY and COEF_OVERRUNS in one transfer"""
-        names = ("SNAP_STATUS", "SNAP_UPDATE_COUNT", "SNAP_PROFILE_START", "STICKY", "COEF_OVERRUNS")
         values = self.device.exchange([(regmap.BY_NAME["CONTROL"].address,
                                         regmap.BY_NAME["CONTROL"].fields["SNAPSHOT"].mask)],
-                                      [regmap.BY_NAME[name].address for name in names])
+                                      [regmap.BY_NAME[name].address for name in SNAPSHOT_NAMES])
         self.device.check_protocol("snapshot", values[3])
         self.last = Snapshot(*values)
         return self.last
@@ -409,13 +466,13 @@ class Player:
     # ------------------------------------------------------------------------
     def check_timing(self, loads: List[List[int]]) -> List[int]:
         minimum = minimum_updates(self.sequence, loads, self.timing)
-        poll = self.timing.seconds(1, POLL_BYTES)
+        each = self.timing.seconds(0, POLL_BYTES)
         for (_, step) in self.sequence:
-            if self.timing.updates(poll) >= step.lead:
+            if self.timing.updates(each) >= step.lead:
                 kind = "continuing" if step.keep else "plain"
                 raise ScenarioError(
                     f"{self.scenario.title}:{step.line}: step {step.number}: a snapshot takes "
-                    f"{poll * 1e6:.1f} us on this transport, and a {kind} switch is seen accepted only "
+                    f"{each * 1e6:.1f} us on this transport, and a {kind} switch is seen accepted only "
                     f"for {step.lead} updates ({step.lead * UPDATE_SECONDS * 1e6:g} us), so its acceptance "
                     f"cannot be confirmed")
         for k in range(1, len(self.sequence)):
@@ -509,49 +566,73 @@ class Player:
         if regmap.STICKY_FIELDS["SWITCH_REFUSED"].extract(values[0]):
             self.stop(index, start, "STICKY.SWITCH_REFUSED set, the request was refused")
 
+    def judge(self, state: "Following", snapshot: Snapshot) -> Optional[str]:
+        """The failure that a snapshot shows, if any. Sets state.done at the
+        completion."""
+        busy = snapshot.field("SWITCH_BUSY")
+        start = state.start
+        if snapshot.overruns != self.overruns:
+            return (f"COEF_OVERRUNS changed from {self.overruns} to {snapshot.overruns}, an overrun restarted "
+                    f"the active profile")
+        if snapshot.sticky_bit("SWITCH_LATE"):
+            return "STICKY.SWITCH_LATE set, the timed switch was refused without a bank change"
+        if snapshot.sticky_bit("SWITCH_CANCELLED"):
+            return "STICKY.SWITCH_CANCELLED set, the switch was cancelled"
+        if busy and not snapshot.field("RESTARTING") and snapshot.start == start:
+            state.accepted = True
+        if not busy:
+            if not state.accepted:
+                return f"SWITCH_BUSY clear without a snapshot of the acceptance (SNAP_PROFILE_START {snapshot.start})"
+            if snapshot.field("ACTIVE_BANK") == state.old_bank:
+                return f"ACTIVE_BANK still {state.old_bank} after the acknowledge"
+            if snapshot.start != start:
+                return f"SNAP_PROFILE_START {snapshot.start} after the acknowledge"
+            state.done = True
+            return None
+
+        # A late request is refused at the first decision that it meets,
+        # so the refusal is awaited for two updates before the stop
+        if state.refusal is None:
+            late = regmap.boundary_after(snapshot.count, state.decision)
+            state.refusal = snapshot.count if late else state.decision
+        if not state.accepted and regmap.boundary_after(snapshot.count, regmap.boundary_add(state.refusal, 2)):
+            return f"not accepted at boundary {state.decision} and not refused either"
+        if state.accepted and regmap.boundary_after(snapshot.count, regmap.boundary_add(start, 2)):
+            return "SWITCH_BUSY still set two updates after S"
+        return None
+
     def follow(self, index: int, start: int, old_bank: int) -> Snapshot:
         """Acceptance and completion, interface specification section 6.3"""
         _, step = self.sequence[index]
-        decision = regmap.boundary_add(start, -step.lead)
-        accepted = False
-        refusal = None
+        state = Following(start, old_bank, regmap.boundary_add(start, -step.lead))
+        margin = 2 + self.timing.updates(self.timing.seconds(1, POLL_BYTES) + self.timing.round_trip)
+
+        # Round trips until the decision is near
         while True:
             snapshot = self.poll()
-            busy = snapshot.field("SWITCH_BUSY")
-            if snapshot.overruns != self.overruns:
-                self.stop(index, start, f"COEF_OVERRUNS changed from {self.overruns} to {snapshot.overruns}, "
-                                        f"an overrun restarted the active profile")
-            if snapshot.sticky_bit("SWITCH_LATE"):
-                self.stop(index, start, "STICKY.SWITCH_LATE set, the timed switch was refused without a "
-                                        "bank change")
-            if snapshot.sticky_bit("SWITCH_CANCELLED"):
-                self.stop(index, start, "STICKY.SWITCH_CANCELLED set, the switch was cancelled")
-            if busy and not snapshot.field("RESTARTING") and snapshot.start == start:
-                accepted = True
-            if not busy:
-                if not accepted:
-                    self.stop(index, start, f"SWITCH_BUSY clear without a snapshot of the acceptance "
-                                            f"(SNAP_PROFILE_START {snapshot.start})")
-                if snapshot.field("ACTIVE_BANK") == old_bank:
-                    self.stop(index, start, f"ACTIVE_BANK still {old_bank} after the acknowledge")
-                if snapshot.start != start:
-                    self.stop(index, start, f"SNAP_PROFILE_START {snapshot.start} after the acknowledge")
+            failure = self.judge(state, snapshot)
+            if failure:
+                self.stop(index, start, failure)
+            if state.done:
                 return snapshot
+            ahead = regmap.boundary_distance(state.decision, snapshot.count)
+            if not regmap.boundary_after(state.decision, snapshot.count) or ahead <= margin:
+                break
+            self.device.wait((ahead - margin) * UPDATE_SECONDS)
 
-            # A late request is refused at the first decision that it meets,
-            # so the refusal is awaited for two updates before the stop
-            if refusal is None:
-                refusal = snapshot.count if regmap.boundary_after(snapshot.count, decision) else decision
-            if not accepted and regmap.boundary_after(snapshot.count, regmap.boundary_add(refusal, 2)):
-                self.stop(index, start, f"not accepted at boundary {decision} and not refused either")
-            if accepted and regmap.boundary_after(snapshot.count, regmap.boundary_add(start, 2)):
-                self.stop(index, start, "SWITCH_BUSY still set two updates after S")
-
-            # Waits end a little before each event, so no snapshot of it is missed
-            target = start if accepted else decision
-            ahead = regmap.boundary_distance(target, snapshot.count)
-            if regmap.boundary_after(target, snapshot.count) and ahead > 2:
-                self.device.wait((ahead - 2) * UPDATE_SECONDS)
+        # Then snapshots back to back, so that the acceptance is seen
+        # however short it is against a round trip
+        stream = SnapshotStream(self.device, self.timing)
+        try:
+            while not (failure or state.done):
+                snapshot = stream.next()
+                self.last = snapshot
+                failure = self.judge(state, snapshot)
+        finally:
+            stream.close()
+        if failure:
+            self.stop(index, start, failure)
+        return snapshot
 
     def wait_until(self, index: int, start: int, boundary: int) -> Snapshot:
         while True:

@@ -110,10 +110,11 @@ class LateRequest:
 
 
 class OverrunAt:
-    """A coefficient reset in update k - 1 of one step, so that the set for
-    boundary k is missing and the overrun restarts the active profile there"""
+    """A coefficient reset early in update k of one step, which the decision
+    of boundary k finds as an overrun, so that the restart's profile start
+    is k + 8"""
 
-    def __init__(self, player, index, before=1):
+    def __init__(self, player, index, before=0):
         self.player, self.index, self.before = player, index, before
         self.arm = player.arm
         player.arm = self.armed
@@ -140,6 +141,8 @@ def naive_follow(player):
         while True:
             snapshot = player.poll()
             if not snapshot.field("SWITCH_BUSY") and snapshot.start == start:
+                return snapshot
+            if regmap.boundary_after(snapshot.count, regmap.boundary_add(start, 10)):
                 return snapshot
             player.device.wait(UPDATE_SECONDS)
 
