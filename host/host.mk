@@ -14,8 +14,8 @@ host-install:
 	$(PYTHON) -c "import wobbegong, pyftdi"
 
 # The RTL's addresses, the interface tables and the package's map must
-# agree, and the check must report an address moved in the RTL and one
-# moved in the interface
+# agree, and the check must report an address moved in the RTL, one moved
+# in the interface and a CONTROL bit moved in the interface
 check-regmap:
 	mkdir -p $(HOST_BUILD)
 	$(PYTHON) tools/check_regmap.py --complete
@@ -24,6 +24,9 @@ check-regmap:
 	sed 's/^0x0021         TX_SLIPS/0x002B         TX_SLIPS/' doc/interface.rst > $(HOST_BUILD)/interface_moved.rst
 	! $(PYTHON) tools/check_regmap.py --interface $(HOST_BUILD)/interface_moved.rst > $(HOST_BUILD)/regmap_moved_interface.txt
 	grep -q "TX_SLIPS: interface 0x002B RO, package 0x0021 RO" $(HOST_BUILD)/regmap_moved_interface.txt
+	sed 's/SWITCH_AT. Bit 3 KEEP:/SWITCH_AT. Bit 5 KEEP:/' doc/interface.rst > $(HOST_BUILD)/interface_keep.rst
+	! $(PYTHON) tools/check_regmap.py --interface $(HOST_BUILD)/interface_keep.rst > $(HOST_BUILD)/regmap_keep.txt
+	grep -q "CONTROL.KEEP: interface bit 5, package bits 3:3" $(HOST_BUILD)/regmap_keep.txt
 
 host-test:
 	PYTHONPATH=host $(PYTHON) -m unittest discover -s host/tests

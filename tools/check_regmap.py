@@ -23,6 +23,11 @@ RTL_NAMES = {
 }
 
 
+# Registers whose interface row names each bit as "bit N NAME:", filled by
+# interface_registers
+BIT_ROWS = {"CONTROL": {}}
+
+
 class CheckError(Exception):
     pass
 
@@ -57,6 +62,11 @@ def table_after(lines, heading, path):
             rows.append((number + 1, cells))
         elif not rows:
             raise CheckError(f"{path}:{number + 1}: continuation line before the first row")
+        else:
+            last = rows[-1][1]
+            for k, text in enumerate(cells):
+                if text:
+                    last[k] = f"{last[k]} {text}".strip()
     return rows
 
 
@@ -73,6 +83,11 @@ def interface_registers(path):
         if last < first:
             raise CheckError(f"{path}:{number}: address range {cells[0]} runs backwards")
         registers[name.group(1)] = (first, last - first + 1, cells[2], number)
+        if name.group(1) in BIT_ROWS:
+            bits = {field: int(bit) for bit, field in re.findall(r"\b[Bb]it (\d+) ([A-Z][A-Z_]+):", cells[3])}
+            if not bits:
+                raise CheckError(f"{path}:{number}: no 'bit N NAME:' in the row of {name.group(1)}")
+            BIT_ROWS[name.group(1)] = bits
     return registers
 
 
@@ -146,6 +161,19 @@ def compare(interface_path, rtl_path, complete):
     for name, (first, count, _) in package.items():
         if name not in interface:
             findings.append(f"{name} {span_text(first, count)}: in the package, missing in the interface")
+
+    for name, bits in BIT_ROWS.items():
+        fields = regmap.BY_NAME[name].fields
+        for field, bit in bits.items():
+            item = fields.get(field)
+            if item is None:
+                findings.append(f"{name}.{field}: in the interface, missing in the package")
+            elif (item.low, item.width) != (bit, 1):
+                findings.append(f"{name}.{field}: interface bit {bit}, package bits "
+                                f"{item.low + item.width - 1}:{item.low}")
+        for field in fields:
+            if field not in bits:
+                findings.append(f"{name}.{field}: in the package, missing in the interface")
 
     for heading, fields, label in (("4.2 Status", regmap.STATUS_FIELDS, "STATUS"),
                                    ("4.3 Sticky bits", regmap.STICKY_FIELDS, "STICKY")):
