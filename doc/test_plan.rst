@@ -1665,6 +1665,7 @@ Target                      Runs
 ``make host-procedures``    load, switch, registers and restore in host link mode with planted faults, in CI
 ``make host-stats``         Rice statistics of the built K = 1 and K = 10 profiles, in the release
 ``make host-bringup``       the trained bring-up at three insertion delays, pattern tests and planted faults, in the release
+``make host-scenario``      the scenario staircase, bit-exact, in CI, and with ``-release`` the other scenario cases
 ==========================  ==================================================================================
 
 ``make build-agreement`` runs in the release, outside CI, because the
@@ -2204,6 +2205,152 @@ description, and mixing an exponential correlation with entries written
 after it is left out, because the user guide does not say whether the
 mirror of such an entry keeps its exponential value (the builder keeps it
 and refuses the matrix as not Hermitian).
+
+7.8 Scenarios
+-------------
+
+The scenario playback of the user guide, section 13, is tested at two
+levels. ``make host-test`` runs ``host/tests/test_scenario.py`` on a
+register model of the emulator in Python, in CI, and ``make host-scenario``
+(CI) and ``make host-scenario-release`` (release) play scenario files on the
+simulated top level through ``tests/host/check_scenario.py``.
+
+The register model holds the registers of the interface specification,
+section 4, both banks and the timed switch of section 6.1 in device time.
+Each byte takes 20 ns and each transfer 500 ns, a boundary k is decided
+just before UPDATE_COUNT leaves k, and an overrun can be placed at any
+decision. Its 20 cases cover the items below.
+
+==================  ============================================================================
+Group               Cases
+==================  ============================================================================
+boundaries          addition and distance modulo 2^32 across the wrap, the half-range compare
+                    at 2^31 - 1 and 2^31, at and after
+scenario file       each refusal names its line and field: a continuing first step, D_0,
+                    Phi_2 and the seed against the step continued, 0.125 ms, 0 updates, an
+                    unknown unit, kind and line, a missing file, a repeated ``repeat``, no
+                    step, a start outside 2^32 and a description that the builder refuses;
+                    a tap without power has its D_0 copied
+playback            the five steps of the staircase land 40, 16, 16 and 16 updates apart
+                    with the package's bank copies equal to the model's banks, a fixed
+                    start, a start too close, a scenario across the wrap from 2^32 - 60
+timing              a link whose snapshot does not fit a continuing switch's acceptance and
+                    one on which the 448-word load does not fit the first step
+stops               an overrun at the decision of step 3's k, after the acceptance of step 4
+                    and while step 2 waits for its k, and during the last step; step 3's
+                    request held back by 20 updates; a bank that goes live at its decision
+==================  ============================================================================
+
+Every step on the simulated top level is compared with the bank change
+that the testbench sees in the RTL. The testbench's host link mode
+(section 4.8) gives the model a continuing switch wherever the host's last
+request had KEEP set, so the model follows the host's request and not the
+RTL's reading of it. The cases are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 56 22
+
+   * - Case
+     - Checks
+     - Expectation
+   * - cli_staircase (CI)
+     - ``wobbegong --sim ... --compare scenario scenario_staircase.txt``
+       exits with status 0 and prints five steps 80, 24, 24 and 24
+       updates apart; each step's boundary and bank equal the testbench's
+       bank change, and every output is bit-exact against the model over
+       the whole scenario and 2,000 samples after it
+     - pass
+   * - replay
+     - ``scenario_replay.txt`` from boundary 160, once without added host
+       latency and once with 5 us before every transfer; both land every
+       step at the same boundaries and are bit-exact against the model, and
+       the output samples that leave the datapath from boundary 160 on
+       (``+link_dump``) are identical, at least 25,000 of them
+     - pass
+   * - planted_replay_shifted
+     - replay with step 2 of the second run one update longer
+     - ``fail:outputs differ from sample``
+   * - overrun_at_k
+     - the staircase with a coefficient reset early in update k of step 4,
+       a plain switch, so that the overrun of the decision of k restarts
+       the active profile with its profile start at the planned S (the
+       case of R21); the package must stop naming step 4 and its S, the
+       testbench must see three bank changes, and PROFILE_START must read
+       the planned S after the stop
+     - pass
+   * - planted_overrun_naive
+     - overrun_at_k with the confirmation that R21 broke: a step counts as
+       played once SWITCH_BUSY is clear and PROFILE_START reads S, without
+       the overrun check
+     - ``fail:the scenario went on``
+   * - late_arm_stops
+     - the staircase with step 3's timed request held back until
+       UPDATE_COUNT has passed its k; the package must stop naming step 3
+       and STICKY.SWITCH_LATE, the testbench must see two bank changes, and
+       the outputs must be bit-exact against the model
+     - pass
+   * - wrap
+     - the staircase after the testbench probe ``U`` has moved
+       UPDATE_COUNT and PROFILE_START to 60 updates before the wrap; every
+       step lands at its planned boundary modulo 2^32, equal to the
+       testbench's bank change, and one step crosses the wrap
+     - pass
+   * - planted_wrap_linear
+     - wrap with every boundary of the package compared as a plain integer
+     - ``fail:``
+
+The wrap probe moves UPDATE_COUNT and PROFILE_START by a multiple of 16
+just after a boundary, so the coefficient halves and the re-anchoring keep
+their phase, and the testbench gives the model every later start less the
+shift. The replay uses a fixed start, because the testbench's input data
+are indexed from power-up, so two runs that started their first step at
+different boundaries would feed different samples. ``make host-sim`` runs
+the guide's ``scenario --check``, and ``make host-guide`` also the guide's
+playback, which is the CI case without the comparison.
+
+RESULTS_PLACEHOLDER
+
+The checks below were seen failing on a bad input.
+
+============================  =============================================  =================================================
+Check                         Bad input                                      Failure seen
+============================  =============================================  =================================================
+half-range compare            ``boundary_after`` as ``a > b``                test_wrap and test_half_range of the boundaries,
+                                                                             and the playback across the wrap
+acceptance snapshot           every snapshot taken as the acceptance         test_landed_at_k and test_late_arm
+overrun while following       the check left out                             test_overrun_while_waiting
+overrun in the last step      the check left out                             test_overrun_while_running
+snapshots back to back        round-trip snapshots alone                     test_long_round_trip
+SWITCH_LATE check             the check left out                             test_late_arm (stopped as not accepted instead)
+continuing first step         the refusal left out                           test_first_step_keep
+unread fields                 the comparison with the step continued left    test_continuing_fields and
+                              out                                            test_unpowered_tap_copied
+step duration                 the duration check left out                    test_slow_link_refused
+words written                 no word found to differ                        test_staircase_lands and test_start_at
+CONTROL bits in the map       KEEP moved to bit 5 in the interface row       ``CONTROL.KEEP: interface bit 5, package bits
+                                                                             3:3``, in every ``make check-regmap``
+step boundaries and           every printed boundary one update later and    planted_cli_boundaries: PLANTED_CLI
+durations                     the replay's durations
+replay comparison             step 2 of the second run one update longer     planted_replay_shifted: PLANTED_REPLAY
+stop on an overrun at k       the confirmation that R21 broke                planted_overrun_naive: ``the scenario went on
+                                                                             after the overrun at step 4's k, 4 switches
+                                                                             seen``
+boundaries across the wrap    every compare of the package as a plain        planted_wrap_linear: ``WRITE 0x0005
+                              integer                                        (SWITCH_AT): value 4294967373 does not fit 32
+                                                                             bits``
+============================  =============================================  =================================================
+
+The completion checks for an unchanged ACTIVE_BANK and for another
+SNAP_PROFILE_START after the acknowledge, the SWITCH_CANCELLED check and the
+read-back of the written words and of SWITCH_AT were not seen failing,
+because neither the register model nor the simulated top level gives them
+a bad input. A scenario with ``repeat`` above 1 and steps from profile text
+run only on the register model. The board transport was not run. A round
+trip through a USB 2.0 bridge takes at least a 125 us microframe, longer
+than the 30 us and 80 us in which a continuing and a plain switch can be
+seen accepted, so the timing check of the user guide, section 13.4, is
+expected to refuse every scenario on the board.
 
 8 Channel Model
 ===============

@@ -8,7 +8,7 @@ from dataclasses import dataclass, field
 from typing import Callable, Dict, List, Optional, Sequence, Tuple
 
 from . import regmap
-from .device import Device, DeviceError
+from .device import READS_PER_TRANSFER, Device, DeviceError
 from .procedures import ProcedureError
 from .profile import DescriptionError, ProfileTextError, build, read_profile_text
 from .transport import TransportError
@@ -269,10 +269,10 @@ class LinkTiming:
     def seconds(self, round_trips: int, count: int) -> float:
         return round_trips * self.round_trip + count * self.byte
 
-    def load_bytes(self, addresses: Sequence[int]) -> Tuple[int, int]:
+    def load_cost(self, addresses: Sequence[int]) -> Tuple[int, int]:
         """Round trips and bytes of a load, its read-back and the arm"""
         runs = runs_of(addresses)
-        groups = -(-len(addresses) // 16)
+        groups = -(-len(addresses) // READS_PER_TRANSFER)
         count = 7 + sum(4 + 4 * n for _, n in runs) + 7 + 7 * len(addresses) + ARM_BYTES
         return 1 + groups + 2, count
 
@@ -351,7 +351,7 @@ def minimum_updates(sequence: Sequence[Tuple[int, Step]], loads: Sequence[Sequen
     poll = timing.seconds(1, POLL_BYTES)
     minimum = []
     for index, ((_, step), addresses) in enumerate(zip(sequence, loads)):
-        round_trips, count = timing.load_bytes(addresses if index > 0 else [])
+        round_trips, count = timing.load_cost(addresses if index > 0 else [])
         minimum.append(1 + step.lead + GUARD_UPDATES + timing.updates(poll + timing.seconds(round_trips, count)))
     return minimum
 

@@ -214,9 +214,11 @@ def play(binary, work, path, compare=False, latency=0.0, dump=False, count=None,
 # Cases
 # ============================================================================
 
-def case_cli(binary, work, path=STAIRCASE):
+def case_cli(binary, work, path=STAIRCASE, planted=False):
     """wobbegong --compare scenario as a user runs it, every step at its S
-    in the RTL and the outputs bit-exact"""
+    in the RTL and the outputs bit-exact. planted moves every boundary
+    that the command printed by one update and takes the durations of the
+    replay scenario, the bad input of the two checks."""
     work.mkdir(parents=True, exist_ok=True)
     log = work / "sim.log"
     done = subprocess.run(CLI + ["--sim", str(binary), "--sim-log", str(log), "--compare", "scenario", str(path)],
@@ -225,8 +227,10 @@ def case_cli(binary, work, path=STAIRCASE):
     problems = [] if done.returncode == 0 else [f"exit {done.returncode}: {output[-400:]}"]
     steps = [(int(start), int(bank)) for bank, start in
              re.findall(r"^step \d+ \(.*\): \d+ words, bank (\d) active from boundary (\d+)$", output, re.M)]
-    parsed = scenario.read_scenario(path)
+    parsed = scenario.read_scenario(REPLAY if planted else path)
     durations = [step.updates for _, step in parsed.sequence()]
+    if planted:
+        steps = [(regmap.boundary_add(start, 1), bank) for start, bank in steps]
     if len(steps) != len(durations):
         problems.append(f"{len(steps)} step lines printed, {len(durations)} steps in the scenario")
     problems += intervals([s for s, _ in steps], durations)
@@ -320,7 +324,7 @@ def case_late(binary, work):
 
 def case_wrap(binary, work, planted=False):
     """The staircase with UPDATE_COUNT moved 60 updates before the wrap"""
-    outcome, stopped, problems, log = play(binary, work, STAIRCASE, count=WRAP_COUNT,
+    outcome, stopped, problems, log = play(binary, work, STAIRCASE, count=WRAP_COUNT, compare=True,
                                            plant=(lambda player: linear_boundaries()) if planted else None)
     if stopped:
         problems.append(stopped)
@@ -332,7 +336,8 @@ def case_wrap(binary, work, planted=False):
     problems += intervals(starts, [item.step.updates for item in outcome.played])
     if not any(b < a for a, b in zip(starts, starts[1:])):
         problems.append(f"no step crosses the wrap: {starts}")
-    return problems, f"steps at {starts}, end {outcome.end}"
+    problems += comparison(log, COMPARE_SAMPLES)[0]
+    return problems, f"steps at {starts}, end {outcome.end}, outputs bit-exact"
 
 
 # ============================================================================
@@ -342,6 +347,8 @@ def case_wrap(binary, work, planted=False):
 def cases(binary, work):
     return [
         ("ci", "cli_staircase", "pass", lambda: case_cli(binary, work / "cli_staircase")),
+        ("release", "planted_cli_boundaries", "fail:the package reports bank",
+         lambda: case_cli(binary, work / "planted_cli_boundaries", planted=True)),
         ("release", "replay", "pass", lambda: case_replay(binary, work / "replay")),
         ("release", "planted_replay_shifted", "fail:outputs differ from sample",
          lambda: case_replay(binary, work / "planted_replay_shifted", shifted=True)),
