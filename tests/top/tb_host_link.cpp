@@ -14,6 +14,7 @@ extern "C" {
 int tb_add_profile_words(const unsigned* words, int count);
 void tb_bank_loaded(int bank, int id);
 void tb_switch_started(int start, int bank, long long time_ps);
+void tb_keep_switch_started(int start, int bank, long long time_ps);
 }
 
 namespace {
@@ -26,6 +27,10 @@ constexpr int      kProfileWords = 512;
 constexpr int      kLosFirst     = 0x100;
 constexpr uint32_t kLosMask      = 0x3FFFF;
 constexpr uint16_t kWindow       = 0x1000;
+constexpr uint16_t kControl      = 0x0001;
+constexpr uint32_t kSwitch       = 1u << 0;
+constexpr uint32_t kKeep         = 1u << 3;
+constexpr uint32_t kCancel       = 1u << 4;
 
 constexpr uint8_t  kOpNop        = 0x00;
 constexpr uint8_t  kOpWrite      = 0xA1;
@@ -46,9 +51,12 @@ using Bank = std::array<uint32_t, kProfileWords>;
 // Follows the host's byte stream as the command parser does, so that every
 // word written to the profile window lands in the model's copy of the
 // shadow bank. The host sends whole commands, so no idle drop is modelled.
+// The model continues the fading at a bank change when the last switch
+// that the host requested had KEEP set, whatever the RTL did with it.
 struct Decoder {
   std::array<Bank, 2> banks{};
   int active = 0;
+  bool keep = false;
 
   uint8_t opcode = kOpNop;
   int position = 0;          // bytes taken of the present command
@@ -57,6 +65,7 @@ struct Decoder {
   uint32_t word = 0;
 
   void store(uint16_t target, uint32_t value) {
+    if (target == kControl && (value & kSwitch) && !(value & kCancel)) keep = (value & kKeep) != 0;
     if (target < kWindow || target >= kWindow + kProfileWords) return;
     const int index = target - kWindow;
     banks[size_t(1 - active)][size_t(index)] = index >= kLosFirst ? value & kLosMask : value;
@@ -248,7 +257,10 @@ void tb_link_switch(int start, int bank, long long time_ps) {
   Decoder& d = link.decoder;
   const int id = tb_add_profile_words(d.banks[size_t(bank)].data(), kProfileWords);
   tb_bank_loaded(bank, id);
-  tb_switch_started(start, bank, time_ps);
+  if (d.keep)
+    tb_keep_switch_started(start, bank, time_ps);
+  else
+    tb_switch_started(start, bank, time_ps);
   d.active = bank;
 }
 
