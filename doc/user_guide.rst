@@ -738,7 +738,7 @@ naming the first step that it concerns.
 A scenario never goes on with a step that did not land at its S. The
 package stops at the first failed step and names it, its planned S and the
 UPDATE_COUNT of the last snapshot, for example ``scenario: step 3 (repeat
-1, scenario_level_c.txt): planned S 153, UPDATE_COUNT 154:
+1, scenario_level_c.txt): planned S 153, UPDATE_COUNT 151:
 STICKY.SWITCH_LATE set, the timed switch was refused without a bank
 change``. Before it stops, it withdraws a timed switch that the datapath
 has not accepted (CONTROL.CANCEL), waits until SWITCH_BUSY is clear, and
