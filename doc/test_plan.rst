@@ -2219,7 +2219,7 @@ The register model holds the registers of the interface specification,
 section 4, both banks and the timed switch of section 6.1 in device time.
 Each byte takes 20 ns and each transfer 500 ns, a boundary k is decided
 just before UPDATE_COUNT leaves k, and an overrun can be placed at any
-decision. Its 20 cases cover the items below.
+decision. Its 22 cases cover the items below.
 
 ==================  ============================================================================
 Group               Cases
@@ -2233,9 +2233,11 @@ scenario file       each refusal names its line and field: a continuing first st
                     a tap without power has its D_0 copied
 playback            the five steps of the staircase land 40, 16, 16 and 16 updates apart
                     with the package's bank copies equal to the model's banks, a fixed
-                    start, a start too close, a scenario across the wrap from 2^32 - 60
-timing              a link whose snapshot does not fit a continuing switch's acceptance and
-                    one on which the 448-word load does not fit the first step
+                    start, a start too close, a scenario across the wrap from 2^32 - 60,
+                    two repeats of three steps with one from profile text
+timing              a link whose snapshot does not fit a continuing switch's acceptance,
+                    one on which the 448-word load does not fit the first step, and a 60 us
+                    round trip, longer than a continuing switch's acceptance
 stops               an overrun at the decision of step 3's k, after the acceptance of step 4
                     and while step 2 waits for its k, and during the last step; step 3's
                     request held back by 20 updates; a bank that goes live at its decision
@@ -2309,7 +2311,30 @@ different boundaries would feed different samples. ``make host-sim`` runs
 the guide's ``scenario --check``, and ``make host-guide`` also the guide's
 playback, which is the CI case without the comparison.
 
-RESULTS_PLACEHOLDER
+On commit ``e31e411`` (testbench built at -O1), ``make host-test`` ran the
+22 cases of the register model with the others of the package, 48 of 48,
+in 1.4 s. ``make host-scenario`` gave ``1 passed, 0 failed`` in 2 min 41 s on
+one job. The staircase landed at boundaries 49, 129, 153, 177 and 201,
+each equal to the testbench's bank change, and 59,224 samples of every
+output were bit-exact against the model with 46,462 of them carrying input
+data. The testbench's continuity check of the two continuing switches gave
+a coefficient step into sample 250 S of 0 and 4 against at most 1 and 4
+inside updates S - 1 and S. ``make host-scenario-release`` gave ``8
+passed, 0 failed`` in 10 min 18 s on two jobs. Both replay runs landed at
+160, 280, 316, 352 and 388, compared 107,840 and 108,218 samples per
+output with no mismatch, and gave 68,100 identical output samples from
+boundary 160. overrun_at_k stopped with ``scenario: step 4 (repeat 1,
+scenario_other.txt): planned S 177, UPDATE_COUNT 169: COEF_OVERRUNS
+changed from 0 to 1``, and PROFILE_START read 177 after the stop, so the
+restart started exactly at the planned S, with three bank changes seen.
+late_arm_stops stopped with ``planned S 153, UPDATE_COUNT 151:
+STICKY.SWITCH_LATE set`` after two bank changes, bit-exact over 45,705
+samples per output. The wrap case moved UPDATE_COUNT from 2 to 4,294,967,234
+and landed at 4,294,967,293, 77, 101, 125 and 149, bit-exact over 61,053
+samples per output. A simulated scenario runs at about 15 us of device
+time per second, and the simulated bridge took about 70 ns per byte, so
+the second step's load of 448 words and its read-back need 76 updates and
+the first step of the staircase lasts 80.
 
 The checks below were seen failing on a bad input.
 
@@ -2330,9 +2355,11 @@ step duration                 the duration check left out                    tes
 words written                 no word found to differ                        test_staircase_lands and test_start_at
 CONTROL bits in the map       KEEP moved to bit 5 in the interface row       ``CONTROL.KEEP: interface bit 5, package bits
                                                                              3:3``, in every ``make check-regmap``
-step boundaries and           every printed boundary one update later and    planted_cli_boundaries: PLANTED_CLI
-durations                     the replay's durations
-replay comparison             step 2 of the second run one update longer     planted_replay_shifted: PLANTED_REPLAY
+step boundaries               every printed boundary one update later, and   planted_cli_boundaries: ``testbench saw bank 1
+                              the replay's durations                         from 49, the package reports bank 1 from 50``
+                                                                             and four intervals unlike the replay's
+replay comparison             step 2 of the second run one update longer     planted_replay_shifted: ``outputs differ from
+                                                                             sample 39008 after boundary 160 (update 316)``
 stop on an overrun at k       the confirmation that R21 broke                planted_overrun_naive: ``the scenario went on
                                                                              after the overrun at step 4's k, 4 switches
                                                                              seen``
@@ -2345,12 +2372,14 @@ The completion checks for an unchanged ACTIVE_BANK and for another
 SNAP_PROFILE_START after the acknowledge, the SWITCH_CANCELLED check and the
 read-back of the written words and of SWITCH_AT were not seen failing,
 because neither the register model nor the simulated top level gives them
-a bad input. A scenario with ``repeat`` above 1 and steps from profile text
-run only on the register model. The board transport was not run. A round
-trip through a USB 2.0 bridge takes at least a 125 us microframe, longer
-than the 30 us and 80 us in which a continuing and a plain switch can be
-seen accepted, so the timing check of the user guide, section 13.4, is
-expected to refuse every scenario on the board.
+a bad input. A scenario with ``repeat`` above 1 and a step from profile
+text run only on the register model. The board transport was not run. A
+round trip through a USB 2.0 bridge takes at least a 125 us microframe,
+longer than the 30 us and 80 us in which a continuing and a plain switch
+can be seen accepted, so on the board the acceptance is seen only through
+the snapshots back to back. They were shown with a 60 us round trip on
+the register model, not on a board, and the minimum step of a board with
+its measured round trip is not known.
 
 8 Channel Model
 ===============

@@ -8,6 +8,7 @@ import unittest
 
 from wobbegong import regmap, scenario
 from wobbegong.device import Device
+from wobbegong.profile import build
 from wobbegong.scenario import ScenarioError
 from wobbegong.transport import Transport
 
@@ -332,6 +333,18 @@ class PlayTest(unittest.TestCase):
         self.assertEqual(outcome.banks.words[shadow], emulator.banks[shadow][:scenario.LOADED_WORDS])
         self.assertEqual(outcome.banks.words[emulator.active], emulator.banks[emulator.active][:scenario.LOADED_WORDS])
         self.assertEqual([item.written for item in outcome.played][2:], [67, 8, 67])
+
+    def test_repeat_and_profile_text(self):
+        text = build((CASES / "scenario_level_b.txt").read_text()).text("scenario_level_b.txt")
+        (pathlib.Path(self.folder.name) / "level_b.profile").write_text(text)
+        lines = ["repeat 2", "step channel scenario_level_a.txt updates 40",
+                 "step profile level_b.profile updates 16 keep", "step channel scenario_other.txt updates 16"]
+        emulator = Emulator()
+        outcome = self.play(lines, emulator)
+        starts = [item.start for item in outcome.played]
+        self.assertEqual([b - a for a, b in zip(starts, starts[1:])], [40, 16, 16, 40, 16])
+        self.assertEqual([item.repeat for item in outcome.played], [1, 1, 1, 2, 2, 2])
+        self.assertEqual([keep for _, _, keep in emulator.switches], [False, True, False] * 2)
 
     def test_start_at(self):
         emulator = Emulator(count=100)
