@@ -2311,9 +2311,9 @@ different boundaries would feed different samples. ``make host-sim`` runs
 the guide's ``scenario --check``, and ``make host-guide`` also the guide's
 playback, which is the CI case without the comparison.
 
-On commit ``e31e411`` (testbench built at -O1), ``make host-test`` ran the
-22 cases of the register model with the others of the package, 48 of 48,
-in 1.4 s. ``make host-scenario`` gave ``1 passed, 0 failed`` in 2 min 41 s on
+``make host-test`` ran the 22 cases of the register model with the other
+tests of the package, 48 of 48, in 1.1 s on commit ``6cee1f1``. On commit
+``e31e411`` (testbench built at -O1), ``make host-scenario`` gave ``1 passed, 0 failed`` in 2 min 41 s on
 one job. The staircase landed at boundaries 49, 129, 153, 177 and 201,
 each equal to the testbench's bank change, and 59,224 samples of every
 output were bit-exact against the model with 46,462 of them carrying input
