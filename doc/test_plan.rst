@@ -2434,7 +2434,12 @@ late_arm_stops stopped with ``planned S 153, UPDATE_COUNT 151:
 STICKY.SWITCH_LATE set`` after two bank changes, bit-exact over 45,705
 samples per output. The wrap case moved UPDATE_COUNT from 2 to 4,294,967,234
 and landed at 4,294,967,293, 77, 101, 125 and 149, bit-exact over 61,053
-samples per output. A simulated scenario runs at about 15 us of device
+samples per output. After the merge of commit ``35182d1`` the testbench was built again, and
+``make host-scenario`` passed in 139 s, ``make host-sim`` gave ``15
+passed, 0 failed`` with the guide's ``scenario --check`` among them, the
+guide's playback command passed in 121 s through ``run_guide.py``, and
+``make host-procedures`` gave ``14 passed, 0 failed``. The release set was
+not run again there. A simulated scenario runs at about 15 us of device
 time per second, and the simulated bridge took about 70 ns per byte, so
 the second step's load of 448 words and its read-back need 76 updates and
 the first step of the staircase lasts 80.
