@@ -604,8 +604,9 @@ from H[S-1] and H[S] as usual (section 13.6). At boundary S the datapath
 takes the new bank's delays, gains and noise levels and does not reseed the
 noise generators. The new bank's D_l, Phi_l, psi_l and seed are never read.
 The 88 reads end within 100 coefficient cycles of request k and must
-precede the start of update S - 2, so P = 3 is the least lead. They run on their own
-port beside update k, so the busy cycles of section 12.3 do not grow.
+precede the start of update S - 2, so P = 3 is the least lead. They run on
+their own port beside update k, so the busy cycles of section 12.3 do not
+grow.
 
 13.3 Restart
 ------------
@@ -617,8 +618,8 @@ samples of updates b to S - 1. A restart follows every datapath reset (with
 b = 0) and every overrun. A switch request that arrives during a restart, or
 whose accepted switch an overrun interrupts, stays pending and is accepted at
 the first boundary at or after the restart's profile start. A datapath reset
-cancels a pending switch instead (section 13.4). A timed switch follows the
-rules of section 13.5 instead.
+cancels a pending switch instead (section 13.4). Section 13.5 gives the
+rules of a timed switch.
 
 13.4 Irrevocable switch and resets
 ----------------------------------
@@ -646,11 +647,11 @@ limit holds for every update.
 A timed switch lands at the boundary S written to SWITCH_AT. The datapath
 forms k = S - P, with P = 8 for a plain and P = 3 for a continuing switch,
 and judges an outstanding timed request at every boundary decision, not on
-its arrival. The decision of boundary b is taken three datapath cycles
-before UPDATE_COUNT changes from b to b + 1 and is applied at that change.
-It compares the two boundaries over half the range through d = (k - b) mod
-2^32, as the interface specification (section 6) defines, and its outcome
-is given in the table below. A restart runs from the boundary of its
+its arrival. The decision of boundary b is registered two datapath edges
+before the edge at which UPDATE_COUNT changes from b to b + 1, and is
+applied at that change. It compares the two boundaries over half the range
+through d = (k - b) mod 2^32, as the interface specification (section 6)
+defines, and its outcome is given in the table below. A restart runs from the boundary of its
 PREPARE up to the one before its profile start, and an overrun found at a
 decision starts a restart there. The rows below are taken in order.
 
@@ -683,10 +684,9 @@ The decision reads a timed request two registers later than a plain one, so
 that the boundary offset has settled after SWITCH_AT, TIMED and KEEP arrive.
 The deadlines below count datapath edges back from the edge at which
 UPDATE_COUNT changes to the edge at which the first flop of the request's
-synchronizer takes its toggle. The host columns add one datapath period for
-that flop and the 8 ns bound on the crossing's routed delay (Wobbegong FCE
-Clock and Reset Plan, section 6) to the time from the host edge that takes
-the CONTROL write.
+synchronizer takes its toggle. The host columns count from the host edge
+that takes the CONTROL write and add the 8 ns bound on the crossing's
+routed delay (Wobbegong FCE Clock and Reset Plan, section 6).
 
 =============  ==================  ===================  ====================
 Request        First flop, at      Host write, in time  Host write, too late
@@ -741,12 +741,14 @@ delays change together on one sample for every port, ACTIVE_BANK changes
 and PROFILE_START reads S. A continuation profile equal to the active one
 therefore gives every output sample of the run without the switch.
 
-The lead follows from the load. The coefficient domain reads the 70 words
-of a_l (6), Rrx (32) and Rtx (32) on the profile read port of its
-preparation unit, which is idle, because a preparation runs only in a
-restart or a plain switch and neither is outstanding when a continuing
-switch is accepted. The 70 reads, one a cycle, run beside the engines in
-update S - 3 and end long before update S - 2 starts. L needs no load, because the L words of a tap are read from the LOS memory
+The lead follows from the load. The coefficient domain reads profile words
+0x00 to 0x57 of the new bank on the profile read port of its preparation
+unit, one a cycle, and keeps the 70 words of a_l (6), Rrx (32) and Rtx (32)
+among them. The port is idle, because a preparation runs only in a restart
+or a plain switch and neither is outstanding when a continuing switch is
+accepted. The 88 reads run beside the engines in update S - 3 and end within
+100 coefficient cycles of its request, long before update S - 2 starts. L
+needs no load, because the L words of a tap are read from the LOS memory
 in the tap's A segment of every update (section 12.4). H[S] is computed in
 update S - 2 (section 12.1), and the load must end before that update
 starts, so update S - 3 is the last that can hold it and P = 3. The load
@@ -923,8 +925,9 @@ A scan step takes 52 word cycles (0.52 us), so the longest scan, 128 steps,
 takes 66.6 us. Setting the lanes takes at most 508 word cycles, and the bit
 slip with a word-clock move, the sample boundary and the 64 lock samples
 take under 7 us more, so a port whose frame lane meets section 15.4 locks
-within 79 us of the end of its reset. It is enabled 16 samples (0.64 us)
-later. A port that loses its clock also waits for the clock monitor's 256
+within 79 us of the end of its reset. It is enabled within 20 samples
+(0.8 us) of the lock: 16 good entries, and the ring, release and gearing
+delays of up to 4 samples before the first of them is checked. A port that loses its clock also waits for the clock monitor's 256
 checks (8.2 us) of section 15.2. Every case stays within the 300 us in
 which the trim bring-up of the Wobbegong FCE LVDS Interface Timing, section
 4, expects LOCKED and ENABLED after a retrain.
