@@ -2596,7 +2596,10 @@ passed, 0 failed`` with the guide's ``scenario --check`` among them, the
 guide's playback command passed in 121 s through ``run_guide.py``, and
 ``make host-procedures`` gave ``14 passed, 0 failed``. ``make
 host-scenario-release`` gave ``8 passed, 0 failed`` again in 9 min 19 s on
-two jobs, with the boundaries, stops and planted failures above. A simulated scenario runs at about 15 us of device
+two jobs, with the boundaries, stops and planted failures above. On
+commit ``226c05b``, with the register stages of the receive release and
+training merged and the testbench built at -O2, ``make host-scenario``
+passed again in 173 s. The release set was not run on that commit. A simulated scenario runs at about 15 us of device
 time per second, and the simulated bridge took about 70 ns per byte, so
 the second step's load of 448 words and its read-back need 76 updates and
 the first step of the staircase lasts 80.
