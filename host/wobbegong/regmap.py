@@ -114,6 +114,33 @@ COUNTERS = ["RX_FRAME_ERRORS", "OUT_SATURATIONS", "COEF_OVERRUNS", "UPDATE_COUNT
 
 
 # ----------------------------------------------------------------------------
+# Boundaries
+# ----------------------------------------------------------------------------
+# UPDATE_COUNT, PROFILE_START and SWITCH_AT wrap after 2^32 boundaries, so
+# boundaries are compared over half the range
+BOUNDARY_MODULUS = 1 << 32
+HALF_RANGE = 1 << 31
+
+
+def boundary_add(boundary: int, updates: int) -> int:
+    return (boundary + updates) % BOUNDARY_MODULUS
+
+
+def boundary_distance(later: int, earlier: int) -> int:
+    """(later - earlier) mod 2^32"""
+    return (later - earlier) % BOUNDARY_MODULUS
+
+
+def boundary_after(a: int, b: int) -> bool:
+    """a is after b"""
+    return 1 <= boundary_distance(a, b) < HALF_RANGE
+
+
+def boundary_at_or_after(a: int, b: int) -> bool:
+    return boundary_distance(a, b) < HALF_RANGE
+
+
+# ----------------------------------------------------------------------------
 # Names
 # ----------------------------------------------------------------------------
 _NAME = re.compile(r"^([A-Z_]+)(?:\[(\w+)\])?(?:\.([A-Z_]+))?$")

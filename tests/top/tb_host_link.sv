@@ -19,6 +19,7 @@
   localparam int LINK_TIMEOUT = 5;
   localparam int LINK_PATTERN = 6;
   localparam int LINK_ERRORS  = 7;
+  localparam int LINK_COUNT   = 8;
 
   localparam int REPLY_DONE   = 0;
   localparam int REPLY_DATA   = 1;
@@ -29,6 +30,8 @@
   int  link_early    = 0;
   bit  link_data     = 1'b0;
   bit  link_sending  = 1'b0;
+  logic [31:0] link_shift = '0;
+  int  link_dump_file = 0;
 
   // Reply bytes, at most `count`, waiting `limit` usb_clk cycles once every
   // queued byte has been taken, as take_reply does
@@ -64,7 +67,8 @@
       forever begin
         @(dut.control.control.active_bank);
         link_switches++;
-        tb_link_switch(int'(dut.control.control.profile_start), int'(dut.control.control.active_bank), $time);
+        tb_link_switch(int'(dut.control.control.profile_start - link_shift), int'(dut.control.control.active_bank),
+                       $time);
         note($sformatf("switch %0d: bank %0d from boundary %0d", link_switches,
                        dut.control.control.active_bank, dut.control.control.profile_start));
         if (!link_data) begin
@@ -164,6 +168,55 @@
                               port[0].source.arrival_ps == port[3].source.arrival_ps));
   endtask
 
+  // ==========================================================================
+  // Scenario probes
+  // ==========================================================================
+`ifndef NETLIST
+  // "U count" moves UPDATE_COUNT and PROFILE_START together by a multiple of
+  // 16, just after a boundary, so that a scenario can cross the wrap of
+  // UPDATE_COUNT while the coefficient halves and the re-anchoring keep their
+  // phase. The model is given every later start less the shift.
+  task automatic link_count(input longint count);
+    logic [31:0] now, shift;
+    @(posedge dut.dp_clk iff dut.control.control.request_flip);
+    #1000;
+    now   = dut.control.update_index;
+    shift = (32'(count) & ~32'hF) + (now & 32'hF) - now;
+    dut.control.timing.update_index   = now + shift;
+    dut.control.control.profile_start = dut.control.control.profile_start + shift;
+    link_shift += shift;
+    note($sformatf("host: UPDATE_COUNT moved from %0d to %0d", now, now + shift));
+    tb_link_reply(REPLY_DONE, $time / 1000);
+  endtask
+
+  // +link_dump=FILE writes every output sample with the update count at
+  // which it leaves the datapath, for the comparison of two runs
+  task automatic link_dump_outputs();
+    string path;
+    if (!$value$plusargs("link_dump=%s", path)) return;
+    link_dump_file = $fopen(path, "w");
+    if (link_dump_file == 0) begin
+      fail($sformatf("cannot open %s", path));
+      return;
+    end
+    fork
+      forever begin
+        @(posedge dut.dp_clk);
+        if (dut.ring_write)
+          $fwrite(link_dump_file, "%0d %08h %08h %08h %08h\n", dut.update_count, dut.ring_sample[0], dut.ring_sample[1],
+                  dut.ring_sample[2], dut.ring_sample[3]);
+      end
+    join_none
+  endtask
+`else
+  task automatic link_count(input longint count);
+    fail("+test=host_link needs the RTL build");
+    finish_test();
+  endtask
+  task automatic link_dump_outputs();
+  endtask
+`endif
+
   task automatic host_link();
     int     from_host = -1, to_host = -1;
     int     kind;
@@ -176,6 +229,7 @@
       return;
     end
     link_observe();
+    link_dump_outputs();
 
     // $finish ends the run only at the end of the time step, so the loop
     // returns once a check has finished the test instead of reading on
@@ -193,12 +247,14 @@
         LINK_PATTERN: link_pattern(int'(tb_link_field(0)), int'(tb_link_field(1)), 32'(tb_link_field(2)));
         LINK_ERRORS: link_errors(int'(tb_link_field(0)), int'(tb_link_field(1)), int'(tb_link_field(2)),
                                  int'(tb_link_field(3)));
+        LINK_COUNT: link_count(argument);
         LINK_WAIT: begin
           repeat (argument) @(posedge ref_clk);
           tb_link_reply(REPLY_DONE, $time / 1000);
         end
         LINK_FINISH: begin
           if (argument >= 0) link_compare(argument);
+          if (link_dump_file != 0) $fclose(link_dump_file);
           note($sformatf("host link closed, %0d switches, %0d bytes to the emulator, %0d from it",
                          link_switches, fifo.bytes_in, fifo.bytes_out));
           finish_test();
