@@ -889,10 +889,29 @@ together.
    which also clears both RX_LANE_ERRORS of the port. After the chosen test
    time, I_LOCKED and Q_LOCKED must read 1 and both RX_LANE_ERRORS of the
    port must read 0. The ramp is not counted.
-7. Return the transmitter board to traffic, then write RX_PATTERN[i] with
+7. Set the transmitter board to the fixed word, 0x1234 on data_i and 0x5678
+   on data_q after a ramp training, or the training word after a fixed-word
+   training. Read the lock count in RX_STATE[i], then write
+   RX_PATTERN_WORD[i] with the word (0x56781234) and RX_PATTERN[i] with 1.
+   RX_SKEW is valid, so the word starts no training. After 1 ms,
+   RX_STATE[i] must show LOCKED with the same lock count, and both
+   RX_LANE_ERRORS of the port must read 0.
+8. Return the transmitter board to traffic, then write RX_PATTERN[i] with
    0 and wait until STATUS.ENABLED shows the port. In the other order the
    port would take pattern samples as traffic and pass them to the outputs
    once the input is enabled.
+
+Step 6 measures bit errors but cannot show a lane whose bits are taken a
+whole bit early or late, because the PRBS-15 checker locks to the sequence
+at any bit offset and then counts nothing. Step 7 shows it. Every sample
+of such a lane carries the word rotated by one bit or more, which differs
+from the word in 6 to 10 of its 16 bits for the words above, so 1 ms gives
+at least 150,000 errors on that lane. Errors in step 7 mean that the port
+does not take that lane's bits on the bit that the frame marks, and its
+stored skew must not be used. The host checks that the transmitter board
+sends the word and repeats steps 2 to 7 for the port. A lane that fails
+again lies beyond the trained skew of the functional specification,
+section 15.4.
 
 The stored skews are board constants like the release settings. After every
 power-up section 8.4 step 6 writes them back, and no pattern is needed

@@ -1624,7 +1624,7 @@ so only the probe shows a missing restart there.
 
 The cases leave the following untested. The sources leave pattern mode
 before the port does, and the interface specification, section 8.5 step
-7, has the opposite order, in which the pattern reaches the datapath
+8, has the opposite order, in which the pattern reaches the datapath
 until the sender changes; that order was not run. Neither the saturation
 of RX_LANE_ERRORS or RX_PLACE_FAILURES, nor the unlock of a PRBS-15
 checker after 16 errored samples, nor a training result that reaches the

@@ -144,6 +144,8 @@ training      every transmitter on the training pattern, every port in pattern m
               and its data lanes trained, RX_SKEW read with VALID set
 lane errors   every transmitter on PRBS-15, both lane checkers locked and no lane
               error over the check window (interface section 8.5, step 6)
+word errors   every transmitter on a fixed word, every port locked throughout and
+              no lane error over the word window (interface section 8.5, step 7)
 traffic       every transmitter and then every port back to traffic, every port
               enabled
 constants     PHASE_OFFSET, R and d and RX_SKEW of every port written to the file
@@ -153,10 +155,14 @@ The training follows the Wobbegong FCE Interface Specification, section
 8.5. Every input first sends the pattern that ``--pattern`` names, ``ramp``
 (the default) or ``fixed`` with ``--word``, and every port is trained from
 it with RX_SKEW cleared beforehand. Every input then sends PRBS-15 for the
-lane error check, and last returns to traffic before the ports leave
-pattern mode, so that no pattern sample is taken as traffic. ``--no-training`` leaves the step out, and the constants file
-then holds no RX_SKEW lines. ``--relocks N`` sets the number of relocks of
-the release step (16 by default).
+lane error check and a fixed word for the word check, and last returns to
+traffic before the ports leave pattern mode, so that no pattern sample is
+taken as traffic. The word is 0x56781234 (0x1234 on data_i) after a ramp
+training and the ``--word`` value after a fixed-word training. PRBS-15
+finds bit errors but passes a lane that is taken a whole bit off, and the
+word check fails it. ``--no-training`` leaves the training and both checks
+out, and the constants file then holds no RX_SKEW lines. ``--relocks N``
+sets the number of relocks of the release step (16 by default).
 
 5.2 Transmitter Control
 -----------------------
@@ -208,7 +214,10 @@ Message                                                              Cause
 ``bringup: training: port 3 REFUSED``                                the pattern cannot train a data lane
 ``bringup: training: port 1 not trained within 1000 us``             the input does not send the pattern, or
                                                                      sends it beyond the trained skew
-``bringup: lane errors: port 0 data_q 12 lane errors``               a lane is not placed on its bit
+``bringup: lane errors: port 0 data_q 12 lane errors``               a lane has bit errors on PRBS-15
+``bringup: word errors: port 2 data_i 4226 bit errors on ...``       a lane is not placed on its bit, most
+                                                                     often a whole bit off, and the training
+                                                                     is repeated
 ``bringup: traffic: transmitter command '...' exited with 2``        the transmitter control failed
 ===================================================================  ============================================
 
@@ -228,6 +237,7 @@ anchor trial after release      4 us            4 us
 anchor faults after restore     10 us           10 us
 TX_SLIPS watch                  1 s             50 us
 lane error check of training    10 ms           50 us
+word check of training          1 ms            50 us
 pattern error test              as chosen       at most 50 us
 ==============================  ==============  ==============
 

@@ -28,6 +28,9 @@ ANCHORS = (
 LANE_BITS_PER_SECOND = 400e6
 COUNTER_SATURATED = 0xFFFFFFFF
 
+# Word check after a ramp training, 0x1234 on data_i and 0x5678 on data_q
+CHECK_WORD = 0x5678_1234
+
 
 class ProcedureError(Exception):
     """A procedure step that failed, named by the procedure and the step"""
@@ -376,7 +379,7 @@ def set_transmitters(steps: Steps, transmitter: Transmitter, ports: Sequence[int
 
 
 def train_lanes(steps: Steps, transmitter: Transmitter, pattern: str = "ramp", word: int = 0,
-                error_window: float = 10e-3, limit: float = 1e-3) -> List[int]:
+                error_window: float = 10e-3, word_window: float = 1e-3, limit: float = 1e-3) -> List[int]:
     """Pattern training of every data lane (interface section 8.5), returns RX_SKEW of every port"""
     device = steps.device
     steps.begin("training")
@@ -433,6 +436,30 @@ def train_lanes(steps: Steps, transmitter: Transmitter, pattern: str = "ramp", w
                     steps.fail(f"port {port} {name} clear on PRBS-15 (RX_PATTERN 0x{value:08X})")
                 if errors[2 * port + lane]:
                     steps.fail(f"port {port} {('data_i', 'data_q')[lane]} {errors[2 * port + lane]} lane errors")
+
+        # The PRBS-15 checker locks to the sequence at any bit offset, so a
+        # lane taken a whole bit off counts nothing there. A word that differs
+        # from each of its rotations shows it.
+        steps.begin("word errors")
+        check = word if pattern == "fixed" else CHECK_WORD
+        state = regmap.BY_NAME["RX_STATE"].fields
+        set_transmitters(steps, transmitter, ports, "fixed", check)
+        locks = [state["LOCK_COUNT"].extract(device.read(f"RX_STATE[{port}]")) for port in ports]
+        for port in ports:
+            device.write(f"RX_PATTERN_WORD[{port}]", check)
+            device.write(f"RX_PATTERN[{port}]", regmap.PATTERNS["fixed"])
+        window = device.observe(word_window, "word error check")
+        errors = device.read_addresses([regmap.BY_NAME["RX_LANE_ERRORS"].address + k for k in range(2 * PORTS)])
+        for port in ports:
+            value = device.read(f"RX_STATE[{port}]")
+            if not state["LOCKED"].extract(value) or state["LOCK_COUNT"].extract(value) != locks[port]:
+                steps.fail(f"port {port} lost its lock on the fixed word (RX_STATE 0x{value:08X})")
+            for lane, name in enumerate(("data_i", "data_q")):
+                if errors[2 * port + lane]:
+                    steps.fail(f"port {port} {name} {errors[2 * port + lane]} bit errors on the fixed word "
+                               f"0x{check:08X} over {window * 1e6:g} us, the lane is not on the bit that "
+                               f"the frame marks")
+
         # The senders return to traffic first, so that no pattern sample is
         # taken as traffic once the port leaves pattern mode
         steps.begin("traffic")
