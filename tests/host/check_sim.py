@@ -25,6 +25,7 @@ sys.path.insert(0, str(ROOT / "tools"))
 import release_rule                                       # noqa: E402
 from wobbegong import procedures, regmap                  # noqa: E402
 from wobbegong.device import Device                       # noqa: E402
+from wobbegong.transmitter import SimTransmitter          # noqa: E402
 from wobbegong.transport import SimTransport              # noqa: E402
 
 PROFILE_WINDOW = 0x1000
@@ -494,6 +495,46 @@ class SilentTransmitter(procedures.Transmitter):
         pass
 
 
+class BitOffTransmitter(SimTransmitter):
+    """The link sources, with one lane's stored skew moved a bit later than
+    trained before the bring-up's PRBS-15 request, so that the port places
+    that lane one bit off for the bring-up's own error tests"""
+
+    def __init__(self, transport, device, port, lane, limit=400e-6):
+        super().__init__(transport)
+        self.device, self.port, self.lane, self.limit = device, port, lane, limit
+        self.planted = False
+
+    def set_all(self, ports, pattern, word=0):
+        if pattern == "prbs" and not self.planted:
+            self.planted = True
+            self.plant()
+        super().set_all(ports, pattern, word)
+
+    def plant(self):
+        device, port = self.device, self.port
+        state = regmap.BY_NAME["RX_STATE"].fields
+        locks = state["LOCK_COUNT"].extract(device.read(f"RX_STATE[{port}]"))
+        word = device.read(f"RX_SKEW[{port}]")
+        shift = 0 if self.lane == "data_i" else 16
+        moved = (signed14(word >> shift & 0x3FFF) - BIT_HALF_STEPS) & 0x3FFF
+        device.write(f"RX_SKEW[{port}]", word & ~(0x3FFF << shift) | moved << shift)
+        device.note(f"planted: RX_SKEW[{port}] {self.lane} moved by a bit before the lane error test")
+
+        # The port retrains in pattern mode and places its lanes from the skews
+        waited = 0.0
+        while True:
+            value = device.read(f"RX_STATE[{port}]")
+            trained = device.read(f"RX_PATTERN[{port}].TRAINED")
+            if trained and state["LOCKED"].extract(value) and state["LOCK_COUNT"].extract(value) != locks:
+                return
+            if waited >= self.limit:
+                raise RuntimeError(f"port {port} not relocked {self.limit * 1e6:g} us after the planted "
+                                   f"RX_SKEW write (RX_STATE 0x{value:08x})")
+            device.wait(10e-6)
+            waited += 10e-6
+
+
 def case_pattern(binary, work, inject=None, planted_extra=0):
     """pattern-test on PRBS-15 as a user runs it, or through the Python
     interface with the injection changed by planted_extra errors"""
@@ -640,14 +681,15 @@ def injected_lane_errors(device, transport, port, lane, count, lead=5e-6):
 
 
 def case_bringup(binary, work, plusargs, host_time=False, training=True, transmitter=None, inject=None,
-                 plant_bit_off=None, trained=None):
+                 plant_bit_off=None, plant_early_bit_off=None, trained=None):
     """Full bring-up, then the independent checks and a profile compared
     with the model at equal latency. With host_time every wait of the package
     is a sleep of the host, the planted fault of a transport that does not
     wait in device time. inject (port, lane, count) sends bit errors in the
     bring-up's lane error window, plant_bit_off (port, lane) moves one stored
-    skew by a bit before the word check, and trained, a future, receives the
-    RX_SKEW words that the bring-up read."""
+    skew by a bit before the word check, plant_early_bit_off (port, lane) the
+    same before the bring-up's own lane error tests, and trained, a future,
+    receives the RX_SKEW words that the bring-up read."""
     work.mkdir(parents=True, exist_ok=True)
     log = work / "sim.log"
     profile, _ = build(work, "host_rician_k1")
@@ -658,6 +700,8 @@ def case_bringup(binary, work, plusargs, host_time=False, training=True, transmi
         transport.wait = time.sleep
     if inject:
         injected_lane_errors(device, transport, *inject)
+    if plant_early_bit_off:
+        transmitter = BitOffTransmitter(transport, device, *plant_early_bit_off)
     audit = WaitAudit(transport)
     problems, constants, readings, offsets = [], None, None, None
     try:
@@ -824,6 +868,8 @@ def cases(binary, work, selected):
          lambda: case_bringup(binary, work / "planted_lane_errors", plusargs, inject=(1, "data_q", 24))),
         ("bringup", "planted_bit_off", "fail:word check: port 2 data_i",
          lambda: case_bringup(binary, work / "planted_bit_off", plusargs, plant_bit_off=(2, "data_i"))),
+        ("bringup", "planted_bit_off_prbs", "fail:bringup: word errors: port 2 data_i",
+         lambda: case_bringup(binary, work / "planted_bit_off_prbs", plusargs, plant_early_bit_off=(2, "data_i"))),
         ("bringup", "cli_pattern_prbs", "pass", lambda: case_pattern(binary, work / "cli_pattern_prbs")),
         ("bringup", "cli_pattern_injected", "pass",
          lambda: case_pattern(binary, work / "cli_pattern_injected", ("data_q", 24))),
