@@ -2165,12 +2165,12 @@ must be locked with TRAINING, REFUSED and PLACE_FAILED clear and all eight
 RX_LANE_ERRORS counters must read zero. The sources then return to
 traffic, RX_PATTERN is written with 0, and every port must be locked and
 enabled within 400 us. RX_SKEW is valid, so the fixed word starts no
-training. The PRBS-15 checker locks to the received sequence at any bit
-offset, so the bring-up's own error test cannot show a lane placed a whole
-bit off, and the fixed word can. Until this check was added the harness
-read the eight counters before and after its 20 us window, a check that
-could not fail, because the bring-up's last write of RX_PATTERN clears
-both counters of every port and a port in traffic counts nothing.
+training. The bring-up makes the same check itself (interface
+specification, section 8.5, step 7), and the harness repeats it so that a
+lane moved after the bring-up is still seen. Until this check was added
+the harness read the eight counters before and after its 20 us window, a
+check that could not fail, because the bring-up's last write of RX_PATTERN
+clears both counters of every port and a port in traffic counts nothing.
 
 The harness then relocks every port 16 times itself, requires the R and d
 of ``tools/release_rule.py`` on those readings to equal the constants,
@@ -2245,19 +2245,26 @@ specification, section 8.5: every source sends the ramp, RX_SKEW and
 RX_PATTERN are written, TRAINED is awaited for at most 1 ms, RX_SKEW is
 read, every source sends PRBS-15, RX_PATTERN is written with 3, and after
 the lane error window I_LOCKED and Q_LOCKED must be set and all eight
-RX_LANE_ERRORS counters must read zero. The sources then return to
-traffic before the ports leave pattern mode. Seven further cases run in
-the same target. planted_silent_transmitter runs the bring-up of
-bringup_2100 with a transmitter control that accepts every request and
-changes nothing. planted_lane_errors runs the same bring-up and has the
-link source of input 1 send 24 bit errors on data_q, one every 8 samples,
-5 us into the bring-up's lane error window, after every checker has
-locked. planted_bit_off runs it to the end and then writes RX_SKEW[2] with
-data_i 200 half steps lower than trained, so that the port's retraining
-places that lane one bit late, before the word check. planted_skew_figure
-runs no simulation. It waits for bringup_2100 and judges that case's
-RX_SKEW words against its stimulus with data_q of port 3 moved from
--2,000 to -2,075 ps, 6 half steps, just outside the figure.
+RX_LANE_ERRORS counters must read zero. Every source then sends the fixed
+word 0x56781234, the lock count of every port is read, RX_PATTERN_WORD and
+RX_PATTERN are written with the word and 1, and after the word window every
+port must be locked with the same lock count and all eight counters must
+read zero. The sources then return to traffic before the ports leave pattern
+mode. Eight further cases run in the same target. planted_silent_transmitter
+runs the bring-up of bringup_2100 with a transmitter control that accepts
+every request and changes nothing. planted_lane_errors runs the same
+bring-up and has the link source of input 1 send 24 bit errors on data_q,
+one every 8 samples, 5 us into the bring-up's lane error window, after every
+checker has locked. planted_bit_off runs it to the end and then writes
+RX_SKEW[2] with data_i 200 half steps lower than trained, so that the port's
+retraining places that lane one bit late, before the word check.
+planted_bit_off_prbs makes the same move inside the bring-up, after it has
+read RX_SKEW and before it sets the sources to PRBS-15, and waits until port
+2 has relocked in pattern mode with TRAINED set, so that the bring-up's own
+PRBS-15 test and word check meet the lane one bit late. planted_skew_figure
+runs no simulation. It waits for bringup_2100 and judges that case's RX_SKEW
+words against its stimulus with data_q of port 3 moved from -2,000 to -2,075
+ps, 6 half steps, just outside the figure.
 cli_pattern_prbs runs ``wobbegong --sim ... pattern-test --port 2 --pattern
 prbs --seconds 20e-6``, which must count no error, and cli_pattern_injected
 the same with ``--inject-lane data_q --inject-errors 24``, which must count
@@ -2359,13 +2366,31 @@ on port 2 for 20 us after each. PRBS-15 counted 0 errors on both lanes
 both times, while the fixed word 0x56781234 counted 0 and then 4,226
 errors on data_i.
 
+The bring-up has made the word check itself since commit ``9d6a507``. On
+commit ``f0bd17e`` (RTL of ``3c9e7e4``, testbench built at -O2), ``make
+host-bringup`` gave ``18 passed, 0 failed`` in 20 min 20 s with three cases
+at a time, and ``make host-procedures`` gave ``14 passed, 0 failed``.
+Every trained and untrained case gave the offsets, readings and R and d of
+the first table above, and the trained skews the half steps of the second.
+The trained cases passed both word checks, took 289 to 358 s and compared
+128,511 to 129,760 samples on every output with no mismatch. The untrained
+cases within tolerance compared 118,510 to 119,011. All six gave a latency
+spread of 7.000 ns. The word check added about 67 us of device time to
+each trained bring-up. In planted_bit_off_prbs the bring-up's PRBS-15 test
+counted no error on the lane one bit late, and the word check then stopped
+the bring-up with 10,830 errors on that lane over its 50 us window, about
+8 a sample, the distance of 0x1234 from its rotation by one bit. Every
+other row failed or passed as in the run before, and planted_bit_off
+counted 4,796 errors in the harness's word check, against the 4,802 of
+section 7.6.
+
 7.6 Checks seen failing
 -----------------------
 
 Every check of the host tests was run on a bad input and failed. The first
 five rows run in every ``make host-builder``, the next six in every ``make
 host-procedures``, the statistics row in every ``make host-stats`` and the
-last seven in every ``make host-bringup``.
+last eight in every ``make host-bringup``.
 
 ================================  ===========================================  =================================================
 Check                             Bad input                                    Failure seen
@@ -2409,6 +2434,9 @@ bring-up lane errors              24 bit errors sent on data_q of input 1 in   `
 harness word check                RX_SKEW[2] data_i moved by 200 half steps    ``word check: port 2 data_i 4802 bit errors over
                                   after the bring-up (planted_bit_off)         20 us``, then the model comparison's ``input 2:
                                                                                0 offsets match``
+bring-up word check               the same move inside the bring-up, before    ``bringup: word errors: port 2 data_i 10830 bit
+                                  its PRBS-15 test (planted_bit_off_prbs)      errors on the fixed word 0x56781234 over 50 us``,
+                                                                               after PRBS-15 had counted no error on the lane
 trained skew figure               bringup_2100's RX_SKEW words against data_q  ``port 3 data_q trained skew 160 half steps, 166
                                   of port 3 at -2,075 ps in place of -2,000    from -2075 ps at the pins, -6 outside -6 to +5``
                                   ps (planted_skew_figure)
@@ -2432,14 +2460,18 @@ the same rules would let a data lane's middle lie up to about 13 steps
 early, beyond the four steps that the trained limit of the functional
 specification, section 15.4, keeps for the error of the measured
 transitions. No case runs a wider window or jitter on the sources. The
-bring-up's own PRBS-15 test cannot see a lane placed a whole bit off (the
-hand run of section 7.5), and only the harness's word check and the model
-comparison show one. The untrained cases within tolerance have no jitter and no trims, and the
-trimmed tolerance of -700 ps is not run. The latency
-after a bring-up is checked for equality between the inputs, not against
-a testbench case of the same arrivals. A profile with a noiseless output
-cannot be compared (section 2). The ``--ftdi`` transport, the one-second
-TX_SLIPS watch and the 10 ms lane-error window on the board were not run.
+bring-up's word check was seen failing on one lane placed one bit late
+(data_i of port 2), not on a lane placed early or two bits off and not on
+data_q. No bring-up case trains from a fixed word, after which the check
+takes the training word, and none has a transmitter that sends another
+word than the one asked for. The untrained cases within tolerance have no
+jitter and no trims, and the trimmed tolerance of -700 ps is not run. The
+latency after a bring-up is checked for equality between the inputs, not
+against a testbench case of the same arrivals. A profile with a noiseless
+output cannot be compared (section 2). The ``--ftdi`` transport, the
+one-second TX_SLIPS watch, the 10 ms lane-error window and the 1 ms word
+window on the board were not run, and the simulation cuts the last two to
+50 us.
 The builder's refusals are checked one field at a time on one base
 description, and mixing an exponential correlation with entries written
 after it is left out, because the user guide does not say whether the

@@ -586,9 +586,10 @@ without a comparison.
 The emulator checks the frame lane of every input continuously, but a data
 lane carries no redundancy in traffic. A data lane that is sampled a bit off
 after its training gives wrong I or Q samples on every output while the port
-stays locked and raises no flag. Only the pattern training of the bring-up
-and a pattern error test find it, so both are repeated after any change of
-cables or converter boards, and a pattern error test is run before a long
+stays locked and raises no flag. Only the word check of the bring-up and a
+pattern error test on a trainable fixed word find it, because the PRBS-15
+checker locks at any bit offset. Both are repeated after any change of
+cables or converter boards, and a fixed-word test is run before a long
 measurement.
 
 The builder's headroom rule bounds the tap sum and the output by their
