@@ -215,7 +215,7 @@ Message                                                              Cause
 ``bringup: training: port 1 not trained within 1000 us``             the input does not send the pattern, or
                                                                      sends it beyond the trained skew
 ``bringup: lane errors: port 0 data_q 12 lane errors``               a lane has bit errors on PRBS-15
-``bringup: word errors: port 2 data_i 4226 bit errors on ...``       a lane is not placed on its bit, most
+``bringup: word errors: port 2 data_i 10830 bit errors on ...``      a lane is not placed on its bit, most
                                                                      often a whole bit off, and the training
                                                                      is repeated
 ``bringup: traffic: transmitter command '...' exited with 2``        the transmitter control failed

@@ -95,8 +95,8 @@ host-procedures: $(TOP_BINARY)
 # arrivals and lane skews, trained and untrained, the untrained bring-up
 # with lane skews within its tolerance, the pattern error test with and
 # without injected errors, and the planted silent transmitter, lane errors,
-# bit-off skew, moved stimulus, miscounted injection and wait in host time,
-# outside CI
+# bit-off skew after the bring-up and before its lane error tests, moved
+# stimulus, miscounted injection and wait in host time, outside CI
 .PHONY: host-bringup
 
 host-bringup: $(TOP_BINARY)
