@@ -681,15 +681,16 @@ def injected_lane_errors(device, transport, port, lane, count, lead=5e-6):
 
 
 def case_bringup(binary, work, plusargs, host_time=False, training=True, transmitter=None, inject=None,
-                 plant_bit_off=None, plant_early_bit_off=None, trained=None):
+                 plant_bit_off=None, plant_early_bit_off=None, trained=None, pattern="ramp", word=0):
     """Full bring-up, then the independent checks and a profile compared
     with the model at equal latency. With host_time every wait of the package
     is a sleep of the host, the planted fault of a transport that does not
     wait in device time. inject (port, lane, count) sends bit errors in the
     bring-up's lane error window, plant_bit_off (port, lane) moves one stored
     skew by a bit before the word check, plant_early_bit_off (port, lane) the
-    same before the bring-up's own lane error tests, and trained, a future,
-    receives the RX_SKEW words that the bring-up read."""
+    same before the bring-up's own lane error tests, trained, a future,
+    receives the RX_SKEW words that the bring-up read, and pattern and word
+    choose the training pattern."""
     work.mkdir(parents=True, exist_ok=True)
     log = work / "sim.log"
     profile, _ = build(work, "host_rician_k1")
@@ -706,8 +707,8 @@ def case_bringup(binary, work, plusargs, host_time=False, training=True, transmi
     problems, constants, readings, offsets = [], None, None, None
     try:
         try:
-            constants = procedures.bringup(device, board="testbench", image="1.2", training=training,
-                                           transmitter=transmitter, report=lambda line: None)
+            constants = procedures.bringup(device, board="testbench", image="1.2", pattern=pattern, word=word,
+                                           training=training, transmitter=transmitter, report=lambda line: None)
         finally:
             problems += audit.problems()
             transport.wait, transport.receive = real_wait, real_receive
@@ -861,6 +862,8 @@ def cases(binary, work, selected):
     plusargs = bringup_plusargs(insertion, arrivals, skews)
     moved = [re.sub(r"^\+skew_q3=(-?\d+)$", lambda m: f"+skew_q3={int(m.group(1)) - 75}", a) for a in plusargs]
     table += [
+        ("bringup", "bringup_2100_fixed", "pass",
+         lambda: case_bringup(binary, work / "bringup_2100_fixed", plusargs, pattern="fixed", word=CHECK_WORD)),
         ("bringup", "planted_silent_transmitter", "fail:bringup: training: port 0 not trained within",
          lambda: case_bringup(binary, work / "planted_silent_transmitter", plusargs,
                               transmitter=SilentTransmitter())),
