@@ -2250,27 +2250,30 @@ word 0x56781234, the lock count of every port is read, RX_PATTERN_WORD and
 RX_PATTERN are written with the word and 1, and after the word window every
 port must be locked with the same lock count and all eight counters must
 read zero. The sources then return to traffic before the ports leave pattern
-mode. Eight further cases run in the same target. planted_silent_transmitter
-runs the bring-up of bringup_2100 with a transmitter control that accepts
-every request and changes nothing. planted_lane_errors runs the same
-bring-up and has the link source of input 1 send 24 bit errors on data_q,
-one every 8 samples, 5 us into the bring-up's lane error window, after every
-checker has locked. planted_bit_off runs it to the end and then writes
-RX_SKEW[2] with data_i 200 half steps lower than trained, so that the port's
-retraining places that lane one bit late, before the word check.
-planted_bit_off_prbs makes the same move inside the bring-up, after it has
-read RX_SKEW and before it sets the sources to PRBS-15, and waits until port
-2 has relocked in pattern mode with TRAINED set, so that the bring-up's own
-PRBS-15 test and word check meet the lane one bit late. planted_skew_figure
-runs no simulation. It waits for bringup_2100 and judges that case's RX_SKEW
-words against its stimulus with data_q of port 3 moved from -2,000 to -2,075
-ps, 6 half steps, just outside the figure.
-cli_pattern_prbs runs ``wobbegong --sim ... pattern-test --port 2 --pattern
-prbs --seconds 20e-6``, which must count no error, and cli_pattern_injected
-the same with ``--inject-lane data_q --inject-errors 24``, which must count
-24 errors on data_q and none on data_i, with the testbench log showing
-exactly that injection. planted_pattern_count sends one error more than the
-package asked for, which the package's count check must report.
+mode. bringup_2100_fixed runs the bring-up of bringup_2100 trained from the
+fixed word 0x56781234 in place of the ramp, so the word check uses the
+training word. Eight further cases run in the same target.
+planted_silent_transmitter runs the bring-up of bringup_2100 with a
+transmitter control that accepts every request and changes nothing.
+planted_lane_errors runs the same bring-up and has the link source of input
+1 send 24 bit errors on data_q, one every 8 samples, 5 us into the
+bring-up's lane error window, after every checker has locked.
+planted_bit_off runs it to the end and then writes RX_SKEW[2] with data_i
+200 half steps lower than trained, so that the port's retraining places that
+lane one bit late, before the word check. planted_bit_off_prbs makes the
+same move inside the bring-up, after it has read RX_SKEW and before it sets
+the sources to PRBS-15, and waits until port 2 has relocked in pattern mode
+with TRAINED set, so that the bring-up's own PRBS-15 test and word check
+meet the lane one bit late. planted_skew_figure runs no simulation. It waits
+for bringup_2100 and judges that case's RX_SKEW words against its stimulus
+with data_q of port 3 moved from -2,000 to -2,075 ps, 6 half steps, just
+outside the figure. cli_pattern_prbs runs ``wobbegong --sim ... pattern-test
+--port 2 --pattern prbs --seconds 20e-6``, which must count no error, and
+cli_pattern_injected the same with ``--inject-lane data_q --inject-errors
+24``, which must count 24 errors on data_q and none on data_i, with the
+testbench log showing exactly that injection. planted_pattern_count sends
+one error more than the package asked for, which the package's count check
+must report.
 
 On commit ``388ffde`` (testbench built at -O1), ``make host-bringup`` gave
 ``11 passed, 0 failed`` in 15 min 46 s with three cases at a time. Every
@@ -2369,20 +2372,24 @@ errors on data_i.
 The bring-up has made the word check itself since commit ``9d6a507``. On
 commit ``f0bd17e`` (RTL of ``3c9e7e4``, testbench built at -O2), ``make
 host-bringup`` gave ``18 passed, 0 failed`` in 20 min 20 s with three cases
-at a time, and ``make host-procedures`` gave ``14 passed, 0 failed``.
-Every trained and untrained case gave the offsets, readings and R and d of
-the first table above, and the trained skews the half steps of the second.
-The trained cases passed both word checks, took 289 to 358 s and compared
+at a time, and ``make host-procedures`` gave ``14 passed, 0 failed``. Every
+trained and untrained case gave the offsets, readings and R and d of the
+first table above, and the trained skews the half steps of the second. The
+trained cases passed both word checks, took 289 to 358 s and compared
 128,511 to 129,760 samples on every output with no mismatch. The untrained
 cases within tolerance compared 118,510 to 119,011. All six gave a latency
-spread of 7.000 ns. The word check added about 67 us of device time to
-each trained bring-up. In planted_bit_off_prbs the bring-up's PRBS-15 test
+spread of 7.000 ns. The word check added about 67 us of device time to each
+trained bring-up. In planted_bit_off_prbs the bring-up's PRBS-15 test
 counted no error on the lane one bit late, and the word check then stopped
-the bring-up with 10,830 errors on that lane over its 50 us window, about
-8 a sample, the distance of 0x1234 from its rotation by one bit. Every
-other row failed or passed as in the run before, and planted_bit_off
-counted 4,796 errors in the harness's word check, against the 4,802 of
-section 7.6.
+the bring-up with 10,830 errors on that lane over its 50 us window, about 8
+a sample, the distance of 0x1234 from its rotation by one bit. Every other
+row failed or passed as in the run before, and planted_bit_off counted 4,796
+errors in the harness's word check, against the 4,802 of section 7.6.
+bringup_2100_fixed was added after that run and run alone on commit
+``ba57dbd``. It passed in 350 s with the offsets, readings and R and d of
+bringup_2100, skews off the stimulus by +2, +1, 0, 0, +1, +1, 0 and 0 half
+steps, 129,270 samples compared on every output with no mismatch and a
+latency spread of 7.000 ns.
 
 7.6 Checks seen failing
 -----------------------
@@ -2451,32 +2458,30 @@ its early end only.
 7.7 Not checked
 ---------------
 
-The figure for the trained skews holds for the models' capture window of
-100 ps and a sampling point that no wander moves against the data. The
-data lane's part of it grows with the window, because the ramp's clean
-test can end or restart the region at any step inside it. With the 0.64 ns
-window that the LVDS timing note assumes for the device, about 26 steps,
-the same rules would let a data lane's middle lie up to about 13 steps
-early, beyond the four steps that the trained limit of the functional
-specification, section 15.4, keeps for the error of the measured
-transitions. No case runs a wider window or jitter on the sources. The
-bring-up's word check was seen failing on one lane placed one bit late
-(data_i of port 2), not on a lane placed early or two bits off and not on
-data_q. No bring-up case trains from a fixed word, after which the check
-takes the training word, and none has a transmitter that sends another
-word than the one asked for. The untrained cases within tolerance have no
-jitter and no trims, and the trimmed tolerance of -700 ps is not run. The
-latency after a bring-up is checked for equality between the inputs, not
-against a testbench case of the same arrivals. A profile with a noiseless
-output cannot be compared (section 2). The ``--ftdi`` transport, the
-one-second TX_SLIPS watch, the 10 ms lane-error window and the 1 ms word
-window on the board were not run, and the simulation cuts the last two to
-50 us.
-The builder's refusals are checked one field at a time on one base
-description, and mixing an exponential correlation with entries written
-after it is left out, because the user guide does not say whether the
-mirror of such an entry keeps its exponential value (the builder keeps it
-and refuses the matrix as not Hermitian).
+The figure for the trained skews holds for the models' capture window of 100
+ps and a sampling point that no wander moves against the data. The data
+lane's part of it grows with the window, because the ramp's clean test can
+end or restart the region at any step inside it. With the 0.64 ns window
+that the LVDS timing note assumes for the device, about 26 steps, the same
+rules would let a data lane's middle lie up to about 13 steps early, beyond
+the four steps that the trained limit of the functional specification,
+section 15.4, keeps for the error of the measured transitions. No case runs
+a wider window or jitter on the sources. The bring-up's word check was seen
+failing on one lane placed one bit late (data_i of port 2), not on a lane
+placed early or two bits off and not on data_q. No bring-up case has a
+transmitter that sends another word than the one asked for. The untrained
+cases within tolerance have no jitter and no trims, and the trimmed
+tolerance of -700 ps is not run. The latency after a bring-up is checked for
+equality between the inputs, not against a testbench case of the same
+arrivals. A profile with a noiseless output cannot be compared (section 2).
+The ``--ftdi`` transport, the one-second TX_SLIPS watch, the 10 ms
+lane-error window and the 1 ms word window on the board were not run, and
+the simulation cuts the last two to 50 us. The builder's refusals are
+checked one field at a time on one base description, and mixing an
+exponential correlation with entries written after it is left out, because
+the user guide does not say whether the mirror of such an entry keeps its
+exponential value (the builder keeps it and refuses the matrix as not
+Hermitian).
 
 8 Channel Model
 ===============
