@@ -44,6 +44,11 @@ edge at a data transition, and the clock high during the first bit time of
 each sample. All four transmit ports leave the same 200 MHz edge clock, so
 they are sample-aligned at the pins.
 
+While the transmit domain is held in reset, every lane of every output is
+low, the clock lane included. From the release the clock lane runs, and
+the frame and data lanes stay low until the first frame, about 50 ns
+later.
+
 2.3 Received clock
 ------------------
 
