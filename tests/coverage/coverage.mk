@@ -25,12 +25,13 @@ COVERAGE_FLAGS     := $(TOP_FLAGS) --coverage-line --Mdir $(COVERAGE_OBJ) --buil
 coverage-build: $(COVERAGE_BINARY)
 
 $(COVERAGE_BINARY): $(TOP_RTL) $(TOP_PRIMS) $(TOP_BENCH) $(TOP_INCLUDES) $(TOP_CPP) $(TOP_HEADERS) model/fce_model.h \
-                    tests/top/top.mk tests/coverage/coverage.mk
+                    tests/top/top.mk tests/top/compile.sh tests/coverage/coverage.mk
 	mkdir -p $(COVERAGE_OBJ)
 	sha256sum $(TOP_RTL) > $(COVERAGE_BUILD)/sources.sha256
-	$(TOP_VERILATOR) $(COVERAGE_FLAGS) $(TOP_RTL) $(TOP_PRIMS) $(TOP_BENCH) \
+	OBJCACHE=$(abspath tests/top/compile.sh) $(TOP_VERILATOR) $(COVERAGE_FLAGS) $(TOP_RTL) $(TOP_PRIMS) $(TOP_BENCH) \
 	    $(abspath $(TOP_CPP)) > $(COVERAGE_BUILD)/verilator.log 2>&1 || \
 	    (tail -40 $(COVERAGE_BUILD)/verilator.log; exit 1)
+	bash tests/top/compile.sh --main-process $(COVERAGE_OBJ)
 
 # Cases, then the merge and the table. A failed case leaves no data, and the
 # target fails on it after the table is written. The case list is kept as

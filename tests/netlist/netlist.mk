@@ -48,17 +48,21 @@ $(NETLIST_VERILOG): $(NETLIST_JSON) tests/netlist/netlist.mk
 # Testbench build
 # ----------------------------------------------------------------------------
 
+# The testbench's switch check reads the design's constants
+NETLIST_PACKAGES := rtl/common/fce_pkg.sv
+
 # Cell models are read from the yosys install. cells_sim.v itself is not
 # read, because its DP16KD is a stub without contents, so the files that it
 # includes are named instead.
-$(NETLIST_BINARY): $(NETLIST_VERILOG) $(NETLIST_CELLS) $(TOP_PRIMS) $(TOP_BENCH) $(TOP_INCLUDES) $(TOP_CPP) $(TOP_HEADERS) \
-                   model/fce_model.h tests/netlist/netlist.mk
+$(NETLIST_BINARY): $(NETLIST_VERILOG) $(NETLIST_CELLS) $(TOP_PRIMS) $(NETLIST_PACKAGES) $(TOP_BENCH) $(TOP_INCLUDES) $(TOP_CPP) \
+                   $(TOP_HEADERS) model/fce_model.h tests/top/compile.sh tests/netlist/netlist.mk
 	mkdir -p $(NETLIST_OBJ)
 	library=$$(yosys-config --datdir)/ecp5 && \
 	  test -f $$library/common_sim.vh && test -f $$library/ccu2c_sim.vh && \
-	  verilator $(NETLIST_FLAGS) +incdir+$$library $$library/common_sim.vh $$library/ccu2c_sim.vh \
-	    $(NETLIST_CELLS) $(TOP_PRIMS) $(NETLIST_VERILOG) $(TOP_BENCH) $(abspath $(TOP_CPP)) \
+	  OBJCACHE=$(abspath tests/top/compile.sh) verilator $(NETLIST_FLAGS) +incdir+$$library $$library/common_sim.vh $$library/ccu2c_sim.vh \
+	    $(NETLIST_CELLS) $(TOP_PRIMS) $(NETLIST_VERILOG) $(NETLIST_PACKAGES) $(TOP_BENCH) $(abspath $(TOP_CPP)) \
 	    > $(NETLIST_BUILD)/verilator.log 2>&1 || (tail -40 $(NETLIST_BUILD)/verilator.log; exit 1)
+	bash tests/top/compile.sh --main-process $(NETLIST_OBJ)
 
 netlist-build: $(NETLIST_BINARY)
 

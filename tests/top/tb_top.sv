@@ -4280,8 +4280,11 @@ module tb_top;
   task automatic result_during_host_reset(input logic [3:0] ports);
     longint deadline = $time + 400 * US;
     int     resets [4], masked [4], firsts [4];
-    int     releases = host_monitor.releases;
+    int     releases;
     if (!rtl_probes("training result during a host reset")) return;
+`ifdef TB_RTL_PROBES
+    releases = host_monitor.releases;
+`endif
     for (int i = 0; i < 4; i++) begin
       resets[i] = result_resets[i];
       masked[i] = result_masked[i];
@@ -4306,7 +4309,9 @@ module tb_top;
         else if (result_first_loads[i] != firsts[i] + 1)
           fail($sformatf("rx%0d: the training result was not loaded with the first snapshot after the host reset", i));
       end
+`ifdef TB_RTL_PROBES
     if (host_monitor.releases == releases) fail("no host reset seen around the training result");
+`endif
   endtask
 
   // A data-lane scan that reaches step 127 of the delay range inside the
