@@ -569,7 +569,7 @@ def case_pattern(binary, work, inject=None, planted_extra=0):
     if counted != wanted:
         problems.append(f"counted data_i {counted[0]}, data_q {counted[1]}, {wanted[0]} and {wanted[1]} wanted")
     text = log.read_text(errors="replace")
-    sent = re.findall(r"link source 2: (\d+) bit errors on (data_[iq])", text)
+    sent = re.findall(r"link source 2: (\d+) errors of 1 bits on (data_[iq])", text)
     if inject and [(str(inject[1] + planted_extra), inject[0])] != sent:
         problems.append(f"testbench log shows injections {sent}")
     return problems, found.group(0)

@@ -45,12 +45,12 @@ The test command that `.ci/run` calls is
 It checks the pin plan against the Trellis database, the flow's device
 settings and the report tools on their bad inputs, regenerates the ROM
 tables and compares them, lints all RTL with Verilator, runs the link unit
-bench, builds and runs the model unit tests, compares the model's Rayleigh
-outputs with release 1.0's digests and the generated Rician profiles with
-their generator, checks the register map of the RTL, the interface
+bench at ten clock phases, builds and runs the model unit tests and its
+planted model faults, compares the model's Rayleigh outputs with release
+1.0's digests and the generated Rician profiles with their generator, checks the register map of the RTL, the interface
 specification and the host package against each other, installs the host
 package and runs its unit and acceptance tests, runs the top-level testbench on its CI
-cases and the user guide's commands against it, checks that every planted
+cases, the user guide's commands and a four-step scenario against it, checks that every planted
 fault is caught, and synthesizes the whole design and packs it for the
 device.
 
@@ -59,28 +59,31 @@ runs them all.
 
 | Target | What it does |
 |---|---|
-| `make release` | `pnr-seeds` beside `top-rates`, `top-rates-switch`, `coverage` (which runs every case set), `netlist-smoke`, `fourstate`, `build-agreement`, `link-unit`, `host-guide`, `host-anchor`, `top-lanes`, `host-stats` and `host-bringup`, then `make sdf` of the committed seed |
+| `make release` | `pnr-seeds` beside `top-rates`, `top-rates-switch`, `top-switch`, `coverage` (which runs every case set), `netlist-smoke`, `fourstate`, `build-agreement`, `link-unit-full`, `model-switches`, `host-guide`, `host-anchor`, `top-lanes`, `host-stats`, `host-bringup` and `host-scenario-release`, then `make sdf` of the committed seed |
 | `make release-pnr`, `make release-runs` | the place-and-route half (`pnr-seeds`, then `sdf`) and the simulation half of `make release`, each for a clean clone of the commit that it signs |
 | `make pnr SEED=n` | place and route of one seed with the block regions, report check and bitstream |
 | `make pnr-seeds` | the committed seed 1 and seeds 2 to 4 side by side; fails unless seed 1 and one other pass |
 | `make sdf SEED=n` | delay file of a routed seed, the reference and anchor routes and the memory crossings |
 | `make top-rates` | all four ports at 25 Msps for 1,000 coefficient updates, rates measured |
-| `make top-rates-switch` | the same over 1,139 updates with seven profile switches between Rayleigh and Rician profiles |
+| `make top-rates-switch` | the same over 1,305 updates with plain, timed and continuing switches between Rayleigh and Rician profiles |
+| `make top-switch` | timed, cancelled and continuing switch cases against the model, deadlines, restarts, overruns, resets and the UPDATE_COUNT wrap |
 | `make coverage` | line coverage of the RTL by the top-level testbench over every case set |
 | `make netlist-smoke` | the synthesized netlist under the top-level testbench's short case |
 | `make fourstate` | four-state Icarus run of the whole top level from its configuration state |
 | `make build-agreement` | one case on the plain and the coverage build, trained link state compared |
-| `make link-unit` | the link unit bench over ten phases, lane training at two of them, and its planted faults |
+| `make link-unit`, `make link-unit-full` | the link unit bench with lane training and its planted faults at the phases that the environment names (all ten by default), and at all ten whatever the environment names |
 | `make top-los`, `make top-arrival`, `make top-anchor-cal`, `make top-host-recovery` | the line-of-sight, arrival-phase, anchor calibration and command recovery case sets |
 | `make top-long`, `make top-sweep` | the long, power-up and arrival-sweep case sets |
 | `make top-lanes` | data-lane pattern training, transmit pattern and loopback cases |
 | `make model-digest` | the model's Rayleigh outputs against release 1.0's digests |
+| `make model-switches`, `make model-faults` | the model's plain switches against release 1.2's model, and the model's planted faults |
 | `make host-install` | `pip install ./host`, the host package with pyftdi |
 | `make check-regmap` | register addresses of the RTL, the interface specification and the host package compared, and a moved address reported |
 | `make host-test`, `make host-sim` | the host package's unit tests, and the user guide's commands against the simulated top level |
 | `make host-guide` | every command of the user guide against the simulated top level, bring-up and restore included |
 | `make host-builder`, `make host-procedures` | acceptance tests of the host package: builder refusals and profile words against an independent reading of the user guide, load, switch, registers and restore against the simulated top level |
-| `make host-stats`, `make host-bringup` | Rice statistics of built K = 1 and K = 10 profiles, and the full bring-up at insertion delays of 0, 2.1 and 4 ns with its planted host-time wait |
+| `make host-stats`, `make host-bringup` | Rice statistics of built K = 1 and K = 10 profiles, and the full bring-up at insertion delays of 0, 2.1 and 4 ns, trained and untrained, with its planted faults |
+| `make host-scenario`, `make host-scenario-release` | a four-step scenario bit-exact against the model, and the replay, forced overrun, late arm and wrap scenarios |
 | `make stats` | long-run statistics of the model, Rayleigh and Rician |
 
 `build/` is scratch space. Each flow stage reruns only when the content of
@@ -196,20 +199,26 @@ change saves the release 1.1 multiplier and most of its memories.
 32. Release 1.1's line-of-sight logic missed its growth limit (993 LUTs against 407), because one multiplier finished an entry every four cycles while the H stage took a row a cycle, so every sum of a tap was stored. Release 1.2 runs the products on the correlation product's multipliers, interleaved with the H rows, and forms the phasors as oscillators of lane 0: 349 LUTs, 203 flip-flops, one DP16KD and no multiplier out of context (`runs/ooc_coef/`, section 7). E is now rounded to 2^-16 before H's single rounding, so the LOS error bound is 1.02 LSB for |L| up to 1 (0.89 before), and the statistics program's H-error check was raised from 0.5 to 0.625 LSB with it. Phasor writes can hold a column's gain writes back by up to six cycles, which is safe only because the correlation product has about 16 cycles of slack on tap 1's gains; no assertion checks it, and the bit-exact cases would show a violation. The schedule leaves 18 of the 600 busy cycles (582).
 33. A bring-up trial in the anchor keep-out can miss TX_ANCHOR_FAULT. After each divider move the transmit frame logic ignores rises for 15 word cycles, which favours another move, so the first fault can come after the trial's 4 us wait (one trial in about 220 in release 1.1's anchor_cal run). The search lands in the keep-out only if every keep-out trial misses, and `anchor_cal_tx_1500_trial_1us` shows the result landing clear with 1 us trials that missed 4 of 10. The keep-out sides come from the simulator's shared random stream, so the trial map differs between builds. The testbench runs steps 1 to 5, 7 (without the one-second TX_SLIPS watch) and 8 of the bring-up, not the 16 resets of step 6, and no case steps a PLL while its domain carries traffic.
 34. The line-of-sight cases compare every output with the model, which shares its specification with the RTL. The model's Rician statistics (`runs/model_stats_los/`) check the model against the Rice and Clarke distributions, and the RTL only through the bit-exact cases.
-35. The link unit bench times each frame-lane scan step and fails release 1.1's 53-cycle first version on every port (planted fault m017). Its lock waits are still 800 us against the 300 us of the functional specification, section 15.1, and it checks the lane training at two of its ten clock phases.
+35. Fixed in this release: the link unit bench waited 800 us for lock against the 300 us of the functional specification, section 15.1, and trained the data lanes at two of its ten phases. Every lock and relock wait is now the specification's figure (79 us from a port's reset or fault, 8.3 us for the clock monitor, the enable within 0.8 us of the lock, now stated in section 15.1, where it read 0.64 us), and the lanes train at all ten phases in CI and in `make link-unit-full` (1,470 checks, none failed, no listed miss). A copy with a slowed scan fails the lock check (`make link-selftest`), and release 1.1's 53-cycle step (m017) fails it on one to three ports per phase. Port 2's reset end after a clock loss (8.38 to 8.41 us with its PLL) is printed but not checked against a figure.
 36. Fixed in `3c9e7e4`: on release 1.2's first image (run 9, `7adfe49`) a training that placed both lanes from restored skews left RX_PATTERN.PLACE_FAILED set after an earlier failed placement, against the functional specification, section 15.7, so the restore of the interface specification, section 8.4, which waits for PLACE_FAILED clear, did not finish on such a port. A placement from stored skews now clears it, and `lanes_place_failed`, a listed miss before, passes. No case shows RX_PLACE_FAILURES counting exactly once per training (known issue 39).
-37. Fixed in `3c9e7e4`: on run 9's RTL a port dropped its lock about 70 ns after the host loaded its own training result into RX_SKEW and retrained from the stored skews, instead of keeping its lock (functional specification, section 15.7), because the wait for the result ended with the load, one cycle before the registered restart request had taken the new setting. The wait now ends a cycle after the load, and the link unit bench's own-result check, a listed miss on every port before, passes (1,014 checks, no listed miss). The top-level cases do not check this lock; only the link unit bench does, at two of its ten clock phases.
-38. The stored-skew check of the link unit bench allows 8 half steps (the four delay steps of the trained limit's margin), and a slow wander of 100 to 120 ps peak to peak already used 9 to 13 half steps in trial runs, so the margin between the measured skew and the trained limit is not shown to hold at the jitter limit. Lanes at -1 and +2 bit times (-2.5 and +5.0 ns) lie 0.1 ns outside the trained limit and pass only because the simulated delay step is exactly 25 ps.
-39. The ramp trains alignment but counts no errors; its checker follows only its least significant bit. Error counting is for the fixed word and PRBS-15. I_LOCKED and Q_LOCKED read 1 in traffic, which the specification does not state. The lane error count and the restart see a new pattern setting one word cycle later than LOAD does. The lanes set now also runs an RX_PATTERN_WORD write during a data-lane scan, an RX_SKEW write between step 4 and lock (on port 0, at framing, the lane loads and the placement), a new TX_PATTERN_WORD and a transmit reset while patterns run, and RX_PLACE_FAILURES against the failed placements seen in the RTL, exactly (`lanes_word_rewrite`, `lanes_skew_before_lock` and two variants, `lanes_tx_word_change`, `lanes_place_count`; test plan, section 4.9). With the restart on a word write removed from a copy of the RTL, `lanes_word_rewrite` still trained and stayed bit-exact, so only its RTL probe catches that fault. Not tested: counter saturation, a PRBS checker unlocking after 16 errored samples, a training result arriving during a host reset, an RX_PATTERN write during a training, a word rewrite in D3 to D5, an RX_SKEW write during a word-clock move or a data-lane training, and whether the transmit pins carry nothing during the framing gap after a transmit reset.
+37. Fixed in `3c9e7e4`: on run 9's RTL a port dropped its lock about 70 ns after the host loaded its own training result into RX_SKEW. Every pattern training of the lanes and ci sets now checks that the port takes its result back and keeps its lock for 12 us with an unchanged lock count (146 trainings, result taken 79 to 150 ns after D6), the link unit bench checks it at all ten phases, and planted fault m025, which ends the wait in its first cycle, is caught by the link unit bench on every port.
+38. The trained skew limit of the functional specification, section 15.4, is restated from the wander arithmetic as -2.35 to +4.85 ns (it was -2.4 to +4.9 ns): 100 ps of slow wander is four delay steps, and locating each of the two transitions to a step adds two more. At the jitter limit the link unit bench measured up to 10 half steps between the stored and the injected skew against 12 allowed, so one delay step of margin remains, and 200 ps of wander fails 11 lanes. The lane cases at the limit now sit at -2.35 and +4.85 ns. Lanes at -1 and +2 bit times (-2.5 and +5.0 ns) lie 0.15 ns beyond the limit, so nothing is promised there; they pass because the simulated delay step is exactly 25 ps. Two weaknesses remain. The ramp's clean test can pass a capture inside the capture window, so on a device with the 0.64 ns window of the LVDS timing note a data lane's measured transition could land early by up to about half the window (about 13 steps), where the limit keeps four; this follows from the rules and was not run. The testbench's own skew tolerance of 4 half steps is tighter than the -5 the same rules allow in simulation, and -4 was seen, so a lanes case could fail on a correct training.
+39. The ramp trains alignment but counts no errors; its checker follows only its least significant bit. Error counting is for the fixed word and PRBS-15. I_LOCKED and Q_LOCKED read 1 in traffic, which the specification does not state. The lanes set now runs every row that release 1.2 left untested: RX_LANE_ERRORS saturation from a probe-set 0xFFFFFFF0, a PRBS-15 checker unlocking after exactly 16 errored samples and relocking, a result reaching the host during a host reset, RX_PATTERN and RX_PATTERN_WORD writes during a training (D2 to D5), RX_SKEW writes during a word-clock move and a data-lane training, scans that reach step 127 inside the eye and inside a transition, an unusable bit slip, a sender of another pattern and the transmit pins around a transmit reset (test plan, section 4.9; 61 of 61 on the merged RTL). `lanes_scan_edge_start` stays a listed miss of the stimulus: no drift found puts a region's start exactly at step 127, so that branch of section 15.1, step 3, is not run. The step counts of the step-127 cases were found by trial on the behavioural models. The host reset around a result is a one-cycle pulse forced at the synchronizer, saturation is reached only from a probe-set value, RX_PLACE_FAILURES is not run near its top, and a host reset longer than 10.24 us, RX_PATTERN writes outside D2 and an RX_SKEW write inside the short clock move of ports 0 and 1 are not run.
 40. The coverage run of `3c9e7e4` (97.7 %, the lanes set included) leaves these pattern lines uncovered (`runs/coverage/`, run 7): a scan that reaches the end of the delay range inside a transition or inside the eye, a frame lane with no usable bit slip, a data-lane training whose sender sends another pattern than the one chosen (shown only by the host bring-up's planted silent transmitter), and the host's read-back of RX_PATTERN_WORD and TX_PATTERN_WORD, which no top-level case read. The testbench now reads every fixed word back after writing it (lanes set, 25 of 25 in the working tree on the RTL of `3c9e7e4`, each new check seen failing on a planted read-back fault; test plan, section 4.9), but that came after the release run and is not in its coverage figure.
 41. The pattern logic (four receive ports at about 700 LUTs each, the transmit patterns and the host registers' read multiplexer) adds about 4,100 LUTs, twice what was budgeted for it, so the receive units exceed their line of the requirements' table (3,600 LUTs for four ports). The device stays at 55 %.
 42. The training time is checked from RTL probes in every pattern training of the lanes set and of CI: TRAINED within 230 us of step 1 (functional specification, section 15.6) and within 152.9 us of TRAINING, the sum of the specification's limits for the steps after TRAINING rises. The 113 trainings of the lanes and CI runs on the RTL of `3c9e7e4` took 17.0 to 118.3 us from TRAINING and 22.2 to 172.4 us from step 1. The probes read names inside `rx_train`, so a renamed training signal breaks the testbench build.
 43. The host package's builder bounds output levels by their root-mean-square times a crest factor (4 by default), because fading has no hard peak, so rare peaks can still clamp; they are counted in OUT_SATURATIONS. A refusal caused by the noise level names GAIN, the crest refusal names the `rxcorr` line, `txcorr exp` with a coefficient above 1 is refused by a rule that the user guide's table does not list, and the guide does not say what explicit entries after an `exp` line do to their mirrors.
-44. In host link mode the testbench refuses the model comparison in a run with a transmit, datapath or coefficient reset asserted after the data start. The latency after a restore is measured against the arrival set (`restore_arrival_35`), and the latency after a bring-up only for equality between the inputs. A K = 10 profile with no noise on output 0 leaves that output uncompared (`api_load_switch_k10`). Windows longer than 50 us (the one-second TX_SLIPS watch, the 10 ms lane error check and the pattern test time) are cut to 50 us in simulation, and the log names each cut. The trained skews of the host bring-up are compared with the stimulus only by the testbench's own tolerance, and its lane-error check has not been seen failing. Transmit pins recorded before the last transmit or datapath reset that precedes the data start are not checked in host link mode, because a board with a large insertion delay sends wrong frames until its restore.
+44. In host link mode the testbench refuses the model comparison in a run with a transmit, datapath or coefficient reset asserted after the data start. The latency after a restore is measured against the arrival set (`restore_arrival_35`), and the latency after a bring-up only for equality between the inputs. A K = 10 profile with no noise on output 0 leaves that output uncompared (`api_load_switch_k10`). Windows longer than 50 us (the one-second TX_SLIPS watch, the 10 ms lane error check and the pattern test time) are cut to 50 us in simulation, and the log names each cut. The bring-up's trained skews are compared with the injected ones within -6 to +5 half steps (test plan, section 7.5), a figure seen failing only at its early end. The bring-up now ends with a 1 ms error count on a trainable fixed word, because its PRBS-15 checker locks at any bit offset and counted no error on a lane placed a whole bit late (interface specification, section 8.5); `planted_bit_off_prbs` and `planted_lane_errors` show both error checks failing. The release-rule check of the bring-up and the arrival check of the restore have not been seen failing, and no bring-up case runs with jitter or trims. Transmit pins recorded before the last transmit or datapath reset that precedes the data start are not checked in host link mode, because a board with a large insertion delay sends wrong frames until its restore.
 45. The FT232H transport and the prompt and command transmitter controls of the host package have not been run on a board. A training that stops part-way can leave the transmitters in test mode.
-46. The top-level testbench's main process, one Verilator coroutine of about 137,000 lines with every task inlined, is compiled at -O0 by `tests/top/compile.sh`, which picks it as the one output file above 4 MB. A Verilator version that splits its output differently would move the choice. Test sequences that poll registers in tight loops run a little slower than at -O1 (in one trial `lanes_frame_move_short` took 73 s against 45 s on a busy machine).
-47. The untrained bring-up cases of `make host-bringup` inject the same lane skews as the trained ones, beyond the untrained tolerance, so their outputs cannot match the model; their comparison, added last, failed in the clean-clone run of `dae1d1d` (`bringup_0000_untrained`, `0 offsets match`) and now expects that failure. In the release run of `3c9e7e4` all three untrained cases failed that way, as expected, and the target gave 11 of 11. The untrained cases therefore check the untrained bring-up up to its output comparison, not its outputs.
-48. The out-of-context figures of the link record (`runs/ooc_link/`) up to its section 2.6 came from nextpnr runs given `--lpf-allow-unconstrained`, which waived only the missing pin locations of those pinless tops; the script now gives its clocks in a pre-pack script without the option, and its four seeds on the RTL of `3c9e7e4` give 163.3 MHz at worst on the receive word clock against 133 (section 2.7). `make check-flow` read only `flow/` and the Makefile until then, and now also reads the run scripts in `runs/` and the unit benches' scripts. The fix of known issue 36 is checked only by `lanes_place_failed`, which runs in the lanes set and the coverage run, not in CI; the fix of known issue 37 is checked by the link unit bench, which runs in CI. Neither has a planted-fault row.
+46. Fixed in this release: the testbench build chose its -O0 file as the one output file above 4 MB. It now finds the file that holds the main process's coroutine by its content and fails the build unless exactly one file holds it, which a renamed copy showed (test plan, section 5). The build is a content stage that includes its options, so a change of TOP_OPT alone rebuilds the testbench. Neither that stage nor the others hash the Verilator version, so a new Verilator alone rebuilds nothing.
+47. The three untrained bring-up cases of `make host-bringup` inject lane skews beyond the untrained tolerance, so their output comparison fails as expected. Three further untrained cases at 0, 2.1 and 4 ns keep every lane skew inside the untrained tolerance (-100 to +800 ps, both ends used in each) and end bit-exact at equal latency.
+48. The out-of-context figures of the link record (`runs/ooc_link/`) up to its section 2.6 came from nextpnr runs given `--lpf-allow-unconstrained`, which waived only the missing pin locations of those pinless tops; the script now gives its clocks in a pre-pack script without the option. `make check-flow` also reads the run scripts in `runs/` and the unit benches' scripts. The fixes of known issues 36 and 37 now have planted faults: m024 (PLACE_FAILED set by every placement from stored skews) is caught by `lanes_place_failed`, which now runs in CI, and m025 by the link unit bench. Their table rows are anchored to a preceding line, because m024's line also stands 16 lines earlier in `rx_train.sv`.
+49. The timed switch's deadline (functional specification, section 13.5) counts datapath edges to the first synchronizer flop of the request; the host-side figures (in time from 64 ns before the UPDATE_COUNT change, too late under 56 ns) add the 8 ns bound on the crossing's routed delay. The top-level cases place the request and the cancel on exact edges at those flops, so SWITCH_AT, TIMED and KEEP, which cross beside the toggle as held data, are never tested arriving late against it. A timed request needs two more edges than a plain one. Without its overrun term the switch control still refuses an accepted timed switch at the next decision, so the outcome alone hides that fault, and only the check of the deciding boundary (`timed_overrun`) catches it. Not run: a cancel around a refusal inside a restart, an overrun at S - 2 after the SWITCH request or at S, a datapath reset with a plain continuing switch pending, a host reset with a CANCEL in flight, and the snapshot rules across the wrap. The testbench's own checks of its stimulus (the overrun falls between acceptance and S, the restart follows at b + 8, the count wrapped, a request not written too late) never failed.
+50. The continuing switch is checked against the model, whose independent reference in the model tests follows the same reading of the functional specification, section 13.6, so a misreading common to both would show only as a mismatch with the RTL, which follows it too. The continuity check at S reads the model's coefficients, not the RTL's. The model tests do not compare COEF_SATURATIONS across a continuing switch, and the model compares boundaries as plain numbers, so it models no run past 2^32 updates (the top-level wrap cases shift the model's boundaries instead). The statistics programs were not rerun across continuing switches.
+51. The scenario procedure has not been run on a board, so its shortest step on the FT232H transport is unknown; it measures the load and arm time on its transport and refuses shorter steps. In simulation the bridge takes about 70 ns a byte, so a scenario's first step must last 80 updates to cover the next step's load. The replay case starts at a fixed boundary, because the testbench indexes its input data from power-up. The RTL writes the CONTROL bits and STICKY bit 28 as literals, so `make check-regmap` compares them between the interface specification and the package only. Six checks of the procedure have no bad input that reaches them (test plan, section 7.8).
+52. The bring-up's word check was seen failing only with one lane one bit late (port 2 data_i); a lane early, two bits off or on data_q was not planted, and its lock-loss branch has never failed. It runs 1 ms on a board and 50 us in simulation, and, like the PRBS test, it covers the moment of the bring-up only, so a lane that drifts in traffic is still not seen (known issue 18). After a ramp training it always uses 0x56781234.
+53. The host unit bench (`tests/unit/host`) fails with 43,053 errors before and after this release's host register change; it has been out of date since release 1.2 and is not run by any target. The host domain is checked by the top-level testbench and `make check-regmap`.
+54. The dp_control unit's unchanged interpolator path missed its out-of-context target of 167 MHz by 0.03 MHz on seed 1 before the switch change (`runs/ooc_dp_control/`), so that unit has the least out-of-context margin; the full design meets 125 MHz on every seed of run 11.
 
 ## Tools
 
