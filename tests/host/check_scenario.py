@@ -3,16 +3,14 @@
 # check_scenario.py  Scenario playback against the simulated top level
 # ============================================================================
 
-import argparse
 import concurrent.futures
 import multiprocessing
 import pathlib
 import re
-import shlex
 import subprocess
 import sys
 
-from check_sim import comparison, run_case
+from check_sim import comparison, parse_arguments, run_case
 
 ROOT = pathlib.Path(__file__).resolve().parents[2]
 CASES = ROOT / "tests" / "cases"
@@ -372,18 +370,7 @@ def run_named(binary, work, name):
 
 def main():
     global CLI
-    parser = argparse.ArgumentParser()
-    parser.add_argument("--binary", required=True)
-    parser.add_argument("--cli", required=True, help="command that runs wobbegong")
-    parser.add_argument("--work", required=True)
-    parser.add_argument("--set", action="append", required=True, dest="sets", help="set or case name")
-    parser.add_argument("--jobs", type=int, default=3)
-    args = parser.parse_args()
-
-    CLI = shlex.split(args.cli)
-    binary = pathlib.Path(args.binary).resolve()
-    work = pathlib.Path(args.work).resolve()
-    work.mkdir(parents=True, exist_ok=True)
+    args, CLI, binary, work = parse_arguments()
     selected = [row[1] for row in cases(binary, work) if row[0] in args.sets or row[1] in args.sets]
     if not binary.is_file():
         print(f"FAIL  testbench binary {binary} missing")

@@ -894,8 +894,10 @@ def cases(binary, work, selected):
     return chosen
 
 
-def main():
-    global CLI
+def parse_arguments():
+    """Arguments of the runners against the simulated top level: the parsed
+    arguments, the command that runs wobbegong, the testbench and the work
+    folder, created"""
     parser = argparse.ArgumentParser()
     parser.add_argument("--binary", required=True)
     parser.add_argument("--cli", required=True, help="command that runs wobbegong")
@@ -903,11 +905,14 @@ def main():
     parser.add_argument("--set", action="append", required=True, dest="sets", help="set or case name")
     parser.add_argument("--jobs", type=int, default=3)
     args = parser.parse_args()
-
-    CLI = shlex.split(args.cli)
-    binary = pathlib.Path(args.binary).resolve()
     work = pathlib.Path(args.work).resolve()
     work.mkdir(parents=True, exist_ok=True)
+    return args, shlex.split(args.cli), pathlib.Path(args.binary).resolve(), work
+
+
+def main():
+    global CLI
+    args, CLI, binary, work = parse_arguments()
     selected = cases(binary, work, set(args.sets))
     failed = 0
     if not binary.is_file():
