@@ -102,17 +102,18 @@ pictures show them there.
 4 Placement
 ===========
 
-The placement picture of the release 1.2 sign-off seed is in the Full
-Place and Route Record, Run 10, section 5 (that of release 1.2's first
-image in Run 9, section 6, release 1.1's in that of Run 8, section 5, and
-release 1.0's in that of Run 6, section 6), drawn by
-``tools/placement_png.py`` from the routed netlist of seed 1. The floorplan
-is that of releases 1.0 and 1.1, unchanged for release 1.2 (``git diff
-c4b2bfd 3c9e7e4 -- flow/floorplan.py`` prints nothing). The coefficient
+The placement picture of the release 1.3 sign-off seed is in the Full
+Place and Route Record, Run 11, section 5 (that of release 1.2's sign-off
+image in Run 10, section 5, of its first image in Run 9, section 6,
+release 1.1's in that of Run 8, section 5, and release 1.0's in that of
+Run 6, section 6), drawn by ``tools/placement_png.py`` from the routed
+netlist of seed 1. The floorplan is that of releases 1.0 and 1.1, unchanged
+for releases 1.2 and 1.3 (``git diff c4b2bfd b959052 -- flow/floorplan.py``
+prints nothing). The coefficient
 domain fills the upper band, the tap trees and their interpolators the rows
 between Y30 and Y80, the host sits left of the middle and the transmit path
 right of the middle, towards the right edge. The receive ports start at the
-left edge, and on runs 9 and 10 their pattern logic spreads them into the
+left edge, and on runs 9 to 11 their pattern logic spreads them into the
 lower left quarter of the die. Against the earlier floorplan of run 4 the general
 routing wires of seed 1 fell from 318,828 to 293,379 on run 6 and the tiles
 using 90 % or more of their wires from 27 to 6 (Run 6 record, section 3).
