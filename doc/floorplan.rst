@@ -103,7 +103,7 @@ pictures show them there.
 ===========
 
 The placement picture of the release 1.3 sign-off seed is in the Full
-Place and Route Record, Run 11, section 5 (that of release 1.2's sign-off
+Place and Route Record, Run 11, section 6 (that of release 1.2's sign-off
 image in Run 10, section 5, of its first image in Run 9, section 6,
 release 1.1's in that of Run 8, section 5, and release 1.0's in that of
 Run 6, section 6), drawn by ``tools/placement_png.py`` from the routed
