@@ -74,6 +74,7 @@ Run    Tree                                       Cases  With data    Total
 5      ``c4b2bfd``, clean clone, release 1.1       230    222          97.5 %
 6      ``cf404b3``, clean clone                   231    223          92.2 %
 7      ``3c9e7e4``, clean clone, release 1.2       257    249          97.7 %
+8      ``324d690``, clean clone, release 1.3       293    285          98.1 %
 =====  =========================================  =====  ===========  ======
 
 In runs 1 and 2 the cases with a coefficient reset and a later datapath
@@ -104,6 +105,32 @@ of the lines were covered (2,431 of 2,487):
 
    Line coverage 97.7 % (2431 of 2487 lines), threshold 90 %
    FAIL  8 of 257 cases left no coverage data: one_reading_equal_arrival_14, ...
+
+Run 8 covers the RTL of the release 1.3 sign-off image (run 11, commit
+``b959052``). The coverage build of ``make release`` on ``b959052`` spent
+over 50 minutes compiling the testbench's main process at -O2, whose file
+had grown to 26 MB, and was stopped by hand. Commit ``324d690`` builds that
+file at -O0 through ``tests/top/compile.sh``, as the plain testbench
+already was, and changes no RTL. ``make coverage`` then ran in a clean clone
+of ``324d690`` with an empty ``HOME``, six cases at a time, from 06:24 to
+07:31 UTC. The case runner ended with ``338 passed, 8 failed``: the eight
+failures are the one_reading cases again, and the passes include the
+expected failures, which write no data. Of the 293 cases that expect to
+pass, 285 wrote data, and 98.1 % of the lines were covered (2,518 of
+2,567):
+
+.. code-block:: text
+
+   Line coverage 98.1 % (2518 of 2567 lines), threshold 90 %
+   FAIL  8 of 293 cases left no coverage data: one_reading_equal_arrival_14, ...
+
+The lanes cases of release 1.3 reach every pattern line that run 7 left,
+except ``rx_train.sv`` 465-466, the start of a region at step 127, for
+which no stimulus was found (``lanes_scan_edge_start``, a listed miss). The
+new switch logic adds no uncovered line. ``switch_ctrl.sv`` 317 is the line
+that run 7 listed as 226, and ``coef_seq.sv`` 243 the one it listed as 221,
+moved by the new code, and ``rx_train.sv`` 680 is the default branch of its
+state machine.
 
 The uncovered lines of run 7 that run 5 did not have were read in the
 sources of ``3c9e7e4``. No case of the run reaches them, for the reasons

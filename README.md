@@ -89,73 +89,79 @@ runs them all.
 `build/` is scratch space. Each flow stage reruns only when the content of
 its inputs changes.
 
-## Status: release 1.2
+## Status: release 1.3
 
-Release 1.2 brings the line-of-sight logic within a tenth of the Doppler
-engines, trains the bit alignment of every data lane from a test pattern
-and keeps the result as a skew that survives every retrain, adds test
-patterns on the transmit ports, and adds the host package `wobbegong` with
-its user guide. The pins, clocks and domains are those of release 1.1.
+Release 1.3 adds scenario playback. A switch can land on a boundary chosen
+by the host (SWITCH_AT with CONTROL.TIMED), or continue the fading process
+across its boundary (CONTROL.KEEP), and a timed switch that has not been
+accepted can be withdrawn (CONTROL.CANCEL); a timed switch that cannot land
+exactly at its boundary is refused with STICKY.SWITCH_LATE. The host
+package plays a scenario file of such steps and replays it bit for bit. A
+plain CONTROL.SWITCH keeps its release 1.2 behaviour. Three control paths
+that came closest to their clocks got a register stage. The pins, clocks and
+domains are those of release 1.2.
 
-Every full-size run of this release ran as one `make release` in a clean
-clone of commit `3c9e7e4` with an empty `HOME`, from 22:03 to 23:12 UTC on
-2026-12-21: the sign-off place and route (run 10, `runs/pnr_full_10/`)
-beside every simulation run of the Targets table below. It ended with
-status 2, and the only target that failed was `coverage`, whose eight
-one_reading cases are listed misses (known issue 21) that leave no coverage
-data. Commit `3c9e7e4` fixes the two lane-training faults that were found
-after release 1.2's first sign-off image (run 9, commit `7adfe49`, known
-issues 36 and 37). The commits after `3c9e7e4` change the documents and run
-records, the top-level testbench (a read-back of every fixed pattern word,
-known issue 40, and the lanes cases and training probes of known issues 39
-and 42), the clock targets of the link's out-of-context script and
-the files that `make check-flow` reads; they do not change the RTL, the
-constraints or the flow (`git diff 3c9e7e4 HEAD -- rtl constraints flow/*.sh
-flow/floorplan.py` prints nothing). `.ci/run` passed on a clean clone of
-`4ee4dd7` with an empty `HOME` in 649 s (10 min 49 s), with `ci: 20 passed, 0 failed`.
+The sign-off place and route and the simulation runs ran as one `make
+release` in a clean clone of commit `b959052` with an empty `HOME`, from
+05:23 UTC on 2026-12-22 (run 11, `runs/pnr_full_11/`). Two of its targets
+failed for reasons in the testbench's build files, not in the design, and
+were run again on the fixed commit in a clean clone with an empty `HOME`:
+the coverage build took over 50 minutes on the testbench's main process,
+which had doubled in size, and was stopped by hand (so `build-agreement`,
+which needs it, did not run), and the netlist smoke test's build lacked the
+design package that the new switch check imports. Commit `324d690` builds
+both with the main process at -O0, as the plain testbench already was, and
+`make coverage netlist-smoke build-agreement` ran on it from 06:24 to 07:42 UTC: coverage 98.1 % with the eight one_reading listed misses as its only failures, the netlist smoke test and the build agreement passed. In
+`host-bringup` one row failed, `cli_pattern_injected`, because the lanes
+cases had changed the wording of the link source's injection note; commit
+`b9d3fa7` reads the new wording, and that row and its neighbours passed on
+the release run's testbench. The RTL, constraints and flow of the commits
+after `b959052` are unchanged (`git diff b959052 HEAD -- rtl constraints
+flow` prints nothing). @CILINE
 
 ### Targets
 
-Every target of the requirements and of the release 1.2 change is listed
+Every target of the requirements and of the release 1.3 change is listed
 below beside its figure and the run that gave it.
 
 | Target | Figure | Run, commit | Result |
 |---|---|---|---|
-| Every clock met on the committed seed and one other, all four reported, no waiver | all four seeds meet every clock: datapath 142.9, 144.1, 142.5 and 142.6 MHz against 125, coefficient 83.7 to 93.6 MHz against 75, receive word clocks 107.9 to 127.1 MHz and transmit 158.9 to 172.5 MHz against 100, gearbox clocks 289.2 MHz or more against 200, bridge 85.2 MHz or more against 60; router1 2,548, 950, 863 and 734 s | `runs/pnr_full_10/`, `3c9e7e4` | met |
-| Hold on the same seeds | no violation reported on any routed seed (nextpnr prints hold only for violations) | `runs/pnr_full_10/`, `3c9e7e4` | met within nextpnr's analysis (known issue 3) |
-| Closure on the same pins | `git diff eca607e 3c9e7e4 -- constraints/pins.lpf` is empty; 48 pins checked against the Trellis database | `runs/pnr_full_10/`, `make check-pins` in CI | met |
-| Every clock crossing listed, synchronized and bounded in the routed delays | every bounded crossing met on seed 1, the pattern, skew and line-of-sight registers and memories included (the line-of-sight words by parity 5.12 ns against 13.3 ns, the fixed pattern word copy 4.95 ns against 16.7 ns); resets, hard-cell controls and the PLL phase controls unbounded or unread with their reason | `doc/clock_reset_plan.rst` section 6, run 10 seed 1 | met |
-| Anchor delays from the new delay file, anchor arithmetic redone | transmit anchor 2.19 to 2.75 ns, 0.81 ns clear of its keep-out, holding for insertion delays of -0.62 to 1.81 ns; datapath anchor 2.90 to 3.24 ns, 1.89 ns clear | `doc/clock_reset_plan.rst` section 4.1, run 10 seed 1 | met at the assumed 1.0 ns insertion delay; other boards by calibration |
-| External interface timing budgets, assumed figures marked | LVDS receive and transmit, 25 MHz reference, USB bridge; the trained skew limit of -2.4 to +4.9 ns in the functional specification, section 15.4 | `doc/lvds_timing.rst`, `doc/usb_timing.rst` | written; every device and board figure is assumed |
-| LOS growth under a tenth of the Doppler engines (R12, R15, R16) | 349 LUTs with distributed RAM against 407, 203 flip-flops against 503, one DP16KD against 2.8, no MULT18X18D against 1.6; estimate table written before the RTL; release 1.1 took 993 LUTs | `runs/ooc_coef/` section 7, out of context, `f12d3b9` | met |
-| Cycle budget with switches (R10, R15) | 1,139 updates with seven prepare and seven switch updates between Rayleigh and Rician profiles, 582 busy cycles at worst against 600, no overrun, bit-exact | `make top-rates-switch`, `3c9e7e4` | met |
-| Full-length rates in Verilator | 1,019 completed updates, 252,641 samples per output with data on every input, bit-exact; 750 coefficient cycles per update, 582 busy at worst against 600; 5 datapath cycles per sample; no overrun | `make top-rates`, `3c9e7e4` | met |
+| Every clock met on the committed seed and one other, all four reported, no waiver | all four seeds meet every clock: datapath 145.8, 146.4, 155.4 and 139.9 MHz against 125, coefficient 90.7 to 93.6 MHz against 75, receive word clocks 112.7 to 143.3 MHz and transmit 158.7 to 177.2 MHz against 100, gearbox clocks 358.7 MHz or more against 200, bridge 91.6 MHz or more against 60; router1 1,880, 1,692, 1,987 and 4,157 s | `runs/pnr_full_11/`, `b959052` | met |
+| Hold on the same seeds | no violation reported on any routed seed (nextpnr prints hold only for violations) | `runs/pnr_full_11/`, `b959052` | met within nextpnr's analysis (known issue 3) |
+| Closure on the same pins | `git diff eca607e b959052 -- constraints/pins.lpf` is empty; 48 pins checked against the Trellis database | `runs/pnr_full_11/`, `make check-pins` in CI | met |
+| Closure hardening (architecture plan, section 16.4) | a register stage on the receive release's clock-lost flag, on the data-lane scan's verdict and on the frame-error event; over the four seeds of run 11 the worst stage is 5.81 to 6.98 ns on the flag path against 8 ns (6.94 to 7.00 ns on run 10), 7.19 to 7.90 ns on the setting path against 10 ns (7.86 to 9.27 ns) and 6.36 to 7.91 ns on the count path (8.11 to 8.47 ns); on seed 4 the flag path's stage after the new flop, the release check itself, still takes 6.98 ns (known issue 6); no mute, enable or training figure moves | `runs/pnr_full_11/` section 3, `runs/ooc_link/` sections 2.8 to 2.10 | met |
+| Every clock crossing listed, synchronized and bounded in the routed delays | every bounded crossing met on seed 1, the new SWITCH_AT, TIMED, KEEP, cancel and SWITCH_LATE crossings included (host to dp 1.68 ns against 8 ns, dp to host 6.20 ns against 16.7 ns); memories within their separations; resets, hard-cell controls and the PLL phase controls unbounded or unread with their reason | `doc/clock_reset_plan.rst` section 6, run 11 seed 1 | met |
+| Anchor delays from the new delay file, anchor arithmetic redone | transmit anchor 2.87 to 3.32 ns, 1.05 ns clear of its keep-out, holding for insertion delays of -0.05 to 2.49 ns; datapath anchor 3.02 to 3.32 ns, 2.02 ns clear | `doc/clock_reset_plan.rst` section 4.1, run 11 seed 1 | met at the assumed 1.0 ns insertion delay; other boards by calibration |
+| Timed switch lands exactly at S or is refused (R19, R20, R23) | the switch set, bit-exact against the model: requests well ahead and placed on each edge around the decision (landing from 7 edges before the UPDATE_COUNT change, refused with SWITCH_LATE below, SWITCH_BUSY clear and the bank unchanged), k inside a restart, an overrun and a coefficient reset between acceptance and S, CANCEL around the decision, a SWITCH_AT write while busy, every domain's reset with a timed and a continuing switch pending and accepted, and timed steps across the UPDATE_COUNT wrap: 19 of 19, four of them expected failures; `timed_short` in CI | `make top-switch`, `b959052` | met |
+| Continuing switch bit-exact, fading continuous | continuing switches that change the amplitudes, both correlation matrices, L, gains, noise levels and delays, bit-exact, with the coefficient step at S within the interpolation's own; followed by an overrun and by a datapath reset, restarting from the active bank; the model's oscillators and noise equal an unswitched run's across a continuing switch (74 model tests, seven planted model faults caught); plain switches equal release 1.2's model on 24 of 24 streams | `make top-switch`, `make model-test`, `make model-faults` (CI), `make model-switches`, `b959052` | met |
+| Switch rate with timed and continuing switches | 1,305 updates with 7 plain, 5 timed and 5 continuing switches, 582 busy cycles at worst against 600 for every command (normal, prepare, switch, load, keep), no overrun, bit-exact | `make top-rates-switch`, `b959052` | met |
+| Full-length rates in Verilator | 1,019 completed updates, 252,641 samples per output with data on every input, bit-exact; 750 coefficient cycles per update, 582 busy at worst against 600; 5 datapath cycles per sample; no overrun | `make top-rates`, `b959052` | met |
+| Scenario playback (R21, R22, R23) | scenario file and `wobbegong scenario`; refusals with the field named (continuing first step, changed D, Phi or seed, a step too short for the transport); a four-step scenario with continuing steps bit-exact in CI; in the release, two runs at 0 and 5 us of added latency identical over 68,100 samples from the first S, an overrun forced at a step's k stopped naming the step, a late arm stopped with SWITCH_LATE, steps across the wrap bit-exact, each planted fault failing: 8 of 8 | `make host-scenario` (CI), `make host-scenario-release`, `b959052` | met in simulation; not run on a board (known issue 51) |
 | Rayleigh profiles unchanged from release 1.0 | the model's output digests for the Rayleigh case profiles equal release 1.0's | `make model-digest` in CI | met |
-| Rician profiles bit-exact at the top level | the los set (8 of 8) with the clamp profile's COEF_SATURATIONS equal to the model (60); `los_rician_short` in CI | coverage run, `3c9e7e4`; CI | met |
-| Long-run statistics against Rayleigh, Rice, Clarke and the loaded matrices | no miss, rerun with E rounded before H (largest H error 0.864 LSB against the restated bound); the host-built K = 1 and K = 10 profiles against Rice, largest KS distance 0.0023 against 0.010 | `runs/model_stats/`, `runs/model_stats_los/` (`80c3ffb`), `runs/host_stats/` | met |
-| Planted faults in the new LOS logic caught by the bit-exact comparison alone (known issue 31) | m018 to m023 drawn in the changed lines: m020, m021 and m022 pass lint and are caught by the output comparison (m021 and m022 only by `los_rician_short`) | `make mutants` in CI | met |
-| Data-lane pattern training (R14, R17) | each data lane at -1, +1 and +2 bit times, at the trained limits and at fractions, trained from the ramp and from a fixed word, bit-exact afterwards with no host action; `link_skew_beyond` and `link_trim_wrong_sign` pass after training; 0xAAAA and 0x0000 refused and flagged; a relock across step 64 both ways with lanes at both skew limits; receive reset, clock loss, every domain reset; pattern mode entered and left in traffic; PRBS-15 errors counted exactly; stored skews restored at power-up; PLACE_FAILED cleared by a later placement from restored skews: 25 of 25 cases give their expected result, two of them (`lanes_tx_wrong_word` and `lanes_frame_move_64_5`, which check the bench itself) by failing as they must; with the later cases and probes of known issues 39 and 42, 39 of 39 on the same RTL at `15f0b43` | `make top-lanes`, release run of `3c9e7e4`, working tree at `15f0b43`; three lanes cases in CI | met |
-| Link unit bench covers lane training and the 53-cycle step (known issue 35) | 1,014 checks pass with no listed miss, the port keeping its lock through the load of its own result included; the scan-step check fails release 1.1's 53-cycle version on every port (planted fault m017) | `make link-unit`, `3c9e7e4`; CI | met |
-| Transmit test patterns | traffic, fixed word, ramp and PRBS-15 on all four outputs checked by the testbench's link sink; a loopback of every output into every input trains from the emulator's own ramp with zero PRBS errors, then 30 injected errors counted on one lane and none on the others | lanes set and `lanes_loopback` in CI | met |
-| RTL bit-exact against the model on every port | CI: 26 cases of the ci and selftest sets; in the coverage run 249 of the 257 cases of every set but selftest pass, the eight failures being the one_reading cases (known issue 21) | `make tb`; `runs/coverage/`, `3c9e7e4` | met |
-| 90 % line coverage by the top-level testbench | 97.7 % (2,431 of 2,487 lines) over every set of `3c9e7e4`, the lanes set included | `make coverage`, `3c9e7e4` | met |
-| Netlist smoke test on the synthesized netlist | `switch_short` bit-exact on all four outputs, planted fault caught | `make netlist-smoke`, `3c9e7e4` | met |
-| Four-state run shows no unknown control output after reset | no unknown pin event, status sample or register word | `make fourstate`, `3c9e7e4` | met (the bare start is known issue 23) |
-| Build agreement | 12 link lines of the plain and coverage builds agree | `make build-agreement`, `3c9e7e4` | met |
-| Latency fixed, equal on all outputs, identical after every reset and profile load, at every arrival phase | 80 of the 88 arrival cases pass with the enable-after-lock check, the misses being the eight one_reading cases; every latency group over resets and power-ups passes | arrival, long and power_up sets in the coverage run, `3c9e7e4` | met with the calibration procedure (known issue 21) |
-| Anchor calibration without a new image (R11) | 29 of 29 anchor_cal cases, including a keep-out run with 1 us trials; the host package's search at 0, 2.1 and 4 ns finds the testbench's offsets | anchor_cal set, `make host-anchor` and `make host-bringup`, `3c9e7e4` | met in simulation; not run on hardware (known issue 2) |
-| Host package (R18) | profile builder refuses 29 out-of-range descriptions with the field named and builds Rayleigh, K = 1 and K = 10 profiles word for word; load and switch through the package bit-exact against the model; restore after power-up; full bring-up at 0, 2.1 and 4 ns with staggered arrivals and lane skews ending with no anchor fault and zero lane errors; the planted host-time wait fails; after a restore the latency equals the arrival set's (580.150 against 579.930 ns) and a restore one sample late fails; `make host-bringup` 11 of 11: `bringup_0000`, `bringup_2100` and `bringup_4000` bit-exact at equal latency after their trained bring-up, the three untrained cases failing their output comparison as expected (known issue 47) and the three planted cases caught; the user guide's 19 commands and the anchor search (4 of 4) pass | `make host-builder`, `make host-procedures` and `make host-sim` in CI; `make host-bringup`, `make host-guide`, `make host-anchor`, `3c9e7e4` | met in simulation; not run on a board (known issue 45) |
-| Register map from one source | RTL, interface specification and package agree on 32 registers; a moved address fails the check in the RTL and in the interface | `make check-regmap` in CI | met |
-| Consistent status read, command recovery, mute within 100 samples and relock without host action | as release 1.1 | CI and the coverage run, `3c9e7e4` | met |
-| Bitstream packs | every routed seed, and `make pack` in CI | `runs/pnr_full_10/` | met |
-| CI plants faults, one in constraints or flow settings, each caught | 17 active rows caught, 2 equivalent | `make mutants` in CI, `tests/mutants/table.txt` | met |
-| CI within twenty minutes | 649 s (10 min 49 s) on a clean clone with an empty `HOME` | `.ci/run`, `4ee4dd7` | met |
+| Rician profiles bit-exact at the top level | the los set with the clamp profile's COEF_SATURATIONS equal to the model; `los_rician_short` in CI | coverage run, `324d690`; CI | met |
+| Long-run statistics against Rayleigh, Rice, Clarke and the loaded matrices | no miss; the host-built K = 1 and K = 10 profiles against Rice, largest KS distance 0.0023 against 0.010 | `runs/model_stats/`, `runs/model_stats_los/` (`80c3ffb`), `make host-stats`, `b959052` | met |
+| Data-lane pattern training (R14, R17) | the lanes set: 61 of 61 give their expected result, every training row of the interface and functional specifications run (known issue 39), `lanes_scan_edge_start` a listed miss of the stimulus; lanes at the restated trained limit of -2.35 to +4.85 ns; every training checked against its time limits and for keeping its lock through the load of its own result | `make top-lanes`, `b959052`; five lanes cases in CI | met |
+| Link unit bench at the specification's figures (known issue 35) | every lock wait at the functional specification's figure, lane training at all ten phases, wander at the jitter limit: 1,470 checks, none failed, no listed miss; planted m017, m025 and a slowed scan caught | `make link-unit-full`, `b959052`; CI | met |
+| Transmit test patterns | traffic, fixed word, ramp and PRBS-15 on all four outputs; the pins low during a transmit reset and the frame and data lanes until the first frame; a loopback trains from the emulator's own ramp | lanes set and `lanes_loopback` in CI | met |
+| RTL bit-exact against the model on every port | CI: 30 cases of the ci and selftest sets; in the coverage run the case runner ended with 338 passed and 8 failed (the one_reading cases, known issue 21), and 285 of the 293 cases that expect to pass wrote coverage data | `make tb`; `runs/coverage/`, `324d690` | met |
+| 90 % line coverage by the top-level testbench | 98.1 % (2,518 of 2,567 lines) over every set but selftest, the switch set included | `make coverage`, `324d690` (`runs/coverage/`, run 8) | met |
+| Netlist smoke test on the synthesized netlist | the switch case on the netlist, bit-exact on all four outputs (7,172 samples each), the planted fault caught | `make netlist-smoke`, `324d690` | met |
+| Four-state run shows no unknown control output after reset | no unknown pin event, status sample or register word | `make fourstate`, `b959052` | met (the bare start is known issue 23) |
+| Build agreement | 12 link lines of the plain and coverage builds agree | `make build-agreement`, `324d690` | met |
+| Latency fixed, equal on all outputs, identical after every reset and profile load, at every arrival phase | the arrival, long and power_up sets in the coverage run, the eight one_reading cases the listed misses | coverage run, `324d690` | met with the calibration procedure (known issue 21) |
+| Anchor calibration without a new image (R11) | the anchor_cal set; the host package's search at 0, 2.1 and 4 ns finds the testbench's offsets (4 of 4) | coverage run, `make host-anchor`, `b959052` | met in simulation; not run on hardware (known issue 2) |
+| Host package (R18) | the user guide's 21 commands pass; `make host-bringup` 18 of 19 on `b959052` (trained, untrained and untrained-within-tolerance bring-ups at 0, 2.1 and 4 ns, bit-exact where expected, the skew figure, the word check and every planted fault), the failing row `cli_pattern_injected` passing with `b9d3fa7` | `make host-guide`, `make host-bringup`, `b959052`; `b9d3fa7` for the one row; `make host-builder`, `make host-procedures` and `make host-sim` in CI | met in simulation; not run on a board (known issue 45) |
+| Register map from one source | RTL, interface specification and package agree, SWITCH_AT and the CONTROL bits included; a moved address and a moved CONTROL bit fail the check | `make check-regmap` in CI | met |
+| Consistent status read, command recovery, mute within 100 samples and relock without host action | as release 1.1 | CI and the coverage run, `324d690` | met |
+| Bitstream packs | every routed seed, and `make pack` in CI | `runs/pnr_full_11/` | met |
+| CI plants faults, one in constraints or flow settings, each caught | every active row caught, m024 and m025 on the lane fixes among them, two equivalent | `make mutants` in CI, `tests/mutants/table.txt` | met |
+| CI within twenty minutes | @CITIME | `.ci/run`, @CICOMMIT | @CIRESULT |
 
-Seed 1 of run 10 uses 45,862 TRELLIS_COMB (55 %), 46,990 flip-flops,
+Seed 1 of run 11 uses 46,284 TRELLIS_COMB (55 %), 47,159 flip-flops,
 1,036 TRELLIS_RAMW, 103 DP16KD (50 %) and 96 MULT18X18D (62 %), against
-release 1.1's 42,503, 43,035, 1,123, 103 and 97 (run 8, seed 1). The
-pattern logic adds about 4,100 LUTs (known issue 41) and the line-of-sight
-change saves the release 1.1 multiplier and most of its memories.
+release 1.2's 45,862, 46,990, 1,036, 103 and 96 (run 10, seed 1). The
+switch logic and the three register stages add 422 TRELLIS_COMB and 169
+flip-flops.
 
 ### Open
 
@@ -166,12 +172,12 @@ change saves the release 1.1 multiplier and most of its memories.
 ### Known issues
 
 1. Receive ports 2 and 3 use the plan's fallback gearing (IDDRX1F on the receive PLL's 200 MHz output and a two-to-one fabric gearbox), because the transfer between a PLL output used as the IDDRX2F system clock and its edge clock is neither documented nor timed by nextpnr.
-2. The static anchor phases (`TX_EDGE_PHASE` 21, `DP_EDGE_PHASE` 35), the transmit read cycle (2) and the power-up release settings (R of 0, 0, 1, 1 and d of 0) were set from the routes of run 4 with a clock insertion delay of 1.0 ns assumed, because nextpnr gives clock trees no delay. On the sign-off routes of run 10, seed 1 the transmit anchor stays 0.81 ns clear of its keep-out, and only while the insertion delay stays between -0.62 and 1.81 ns (clock and reset plan, section 4.1); on run 9 the window was -0.27 to 2.13 ns, so the window moves by a few tenths of a nanosecond from one routed image to the next without any change to the anchor logic. A board whose insertion delay puts an anchor in its keep-out is calibrated with the PLL phase steps and the release settings of the interface specification, section 8, which the host package stores and restores after every power-up. The testbench and the host package show the procedure over 0 to 5 ns of insertion delay. None of it has been run on hardware. Run 8's transmit window was written as -0.34 to 2.09 ns, rounded wider by 5 ps than its routes give (-0.33 to 2.08 ns); the figures of runs 9 and 10 are rounded narrower.
+2. The static anchor phases (`TX_EDGE_PHASE` 21, `DP_EDGE_PHASE` 35), the transmit read cycle (2) and the power-up release settings (R of 0, 0, 1, 1 and d of 0) were set from the routes of run 4 with a clock insertion delay of 1.0 ns assumed, because nextpnr gives clock trees no delay. On the sign-off routes of run 11, seed 1 the transmit anchor stays 1.05 ns clear of its keep-out, and only while the insertion delay stays between -0.05 and 2.49 ns (clock and reset plan, section 4.1); on run 10 the window was -0.62 to 1.81 ns and on run 9 -0.27 to 2.13 ns, so the window moves by up to 0.6 ns from one routed image to the next without any change to the anchor logic. A board whose insertion delay puts an anchor in its keep-out is calibrated with the PLL phase steps and the release settings of the interface specification, section 8, which the host package stores and restores after every power-up. The testbench and the host package show the procedure over 0 to 5 ns of insertion delay. None of it has been run on hardware. Run 8's transmit window was written as -0.34 to 2.09 ns, rounded wider by 5 ps than its routes give (-0.33 to 2.08 ns); the figures of runs 9 and 10 are rounded narrower.
 3. nextpnr models clock insertion delay as zero, does not check the IDDRX2F and ODDRX2F edge-clock to system-clock transfer, and checks hold only within one clock and between related clocks. Paths between unrelated clocks and between the two edges of one clock are not hold-checked; the crossings rest on their synchronizers and publication rules.
 4. The USB pin timing budget (`doc/usb_timing.rst`) is hand arithmetic with assumed ECP5 and board figures; the input hold margin is 0.75 ns.
 5. The LVDS receive budget rests on assumed figures (DELAYF step 25 ps with 10 % error, a 0.32/0.32 ns capture window, 100 ps drift, PLL jitter). With the centred training its smallest margin is 42.5 ps, on the late side of a data lane at the early skew limit, on every port (LVDS timing note, section 3.3). Of the late side, 162.5 ps is the assumed step variation over 65 steps, so a measured DELAYF step moves the skew limits more than any other figure. The DELAYF and PLL phase-step models in `sim/prims/` come from a partial reading of the Lattice documents; what the sysCLOCK document leaves unsettled is listed in the clock and reset plan, section 4.5.
-6. The datapath's worst paths are routing-dominated (run 10, seed 1: the receive release's clock-lost flag into the released sample, 7.00 ns, 5.52 ns of it routing), so its margin over 125 MHz depends on placement: 142.5 to 144.1 MHz on the four seeds of run 10 and 136.3 to 144.1 MHz on run 9, and a diagnosis run before run 9 failed 125 MHz on one seed at 119.9 MHz on the same path. The receive word clocks are the closest clocks, 107.9 MHz at worst on run 10 (port 2, seed 1), with 7.61 ns of a 9.27 ns path in routing from the registered pattern setting through the data-lane scan's consistency check into the training state.
-7. Router1 spends most of its time on its last few hundred arcs on some seeds. On run 10 it took 2,548, 950, 863 and 734 s (seed 1 spent 1,411 s on its last 146 arcs), on run 9 1,426, 760, 844 and 860 s, on run 8 867 to 5,838 s (seed 3 spent 3,397 s on its last 380 arcs), on run 7 779 to 2,068 s and on run 6 957 to 3,970 s. Routing run 5's seed-3 placement again with another router random state finished in 1,098 s against 3,312 s, so the tail depends on the router's random order more than on the placement. Where its last arcs are was not found. Logic-cell regions stop the static placer in strict legalisation, so only blocks and the gearbox flops carry regions.
+6. The datapath's worst paths are routing-dominated, so its margin over 125 MHz depends on placement: 139.9 to 155.4 MHz on the four seeds of run 11, 142.5 to 144.1 MHz on run 10 and 136.3 to 144.1 MHz on run 9, and a diagnosis run before run 9 failed 125 MHz on one seed at 119.9 MHz. Release 1.3 registered the paths that came closest on run 10 (the clock-lost flag into the released sample, and in the receive word clock the pattern setting into the training state), and the frame-error count that the trial of this release showed next (runs/pnr_full_11/, section 3). On run 11, seed 1 the datapath's worst path is in the new switch control (the lead counter into the registered command, 6.86 ns) and the receive word clocks' in the training's request logic (port 2, 8.07 ns, 6.06 ns of it routing). On seed 4 the stage after the new flag flop, which is the release check itself, still takes 6.98 ns, as long as run 10's whole flag path, and the datapath's worst path there runs from a release's sample-age setting into the released sample (7.15 ns); the receive word clock of port 2 there runs from the input register through the frame rotation match (8.88 ns, 6.76 ns of it routing). The receive word clocks are still the closest clocks, 112.7 MHz (port 2, seed 4) at worst on run 11.
+7. Router1 spends most of its time on its last few hundred arcs on some seeds. On run 11 it took 1,880, 1,692, 1,987 and 4,157 s (seed 4 spent about 1,500 s on its last 185 arcs), on run 10 2,548, 950, 863 and 734 s (seed 1 spent 1,411 s on its last 146 arcs), on run 9 1,426, 760, 844 and 860 s, on run 8 867 to 5,838 s (seed 3 spent 3,397 s on its last 380 arcs), on run 7 779 to 2,068 s and on run 6 957 to 3,970 s. Routing run 5's seed-3 placement again with another router random state finished in 1,098 s against 3,312 s, so the tail depends on the router's random order more than on the placement. Where its last arcs are was not found. Logic-cell regions stop the static placer in strict legalisation, so only blocks and the gearbox flops carry regions.
 8. If the datapath clock stops without a reset, SWITCH_BUSY stays set.
 9. A domain reset that clears a counter also sets that counter's sticky bit, and events during a host reset are dropped. A host reset clears REFUSED_WRITES; the interface specification does not say which counters survive a host reset.
 10. On an overrun the interpolators freeze rather than reload set k-1; outputs are zero in that interval, so the difference is not visible.
@@ -193,7 +199,7 @@ change saves the release 1.1 multiplier and most of its memories.
 26. Line coverage counts no continuous assignment, and Verilator 5.046 does not count a function branch that ends in `return`, so the clamp functions' branches stay uncovered. A failing case adds no coverage data.
 27. Memory crossings are bounded with assumed write-to-read times (distributed RAM 0.72 ns from the Trellis database, block RAM 3.68 ns), against separations derived by reading the RTL. The delay-file sums on adders exceed nextpnr's by up to 1 ns, because the carry delay is counted twice per slice.
 28. The link unit bench allows two lost samples at a clock loss against one at a framing loss, because a stopped clock also stops the port's own gearing, framing and ring write, so the bits of the last word cycles before the stop never reach the ring. The functional specification bounds the mute time, not the samples lost before it.
-29. A switch request that reaches the datapath while PLL B lock loss holds it in reset, with `SOFT_RESET.dp` clear, is cancelled (SWITCH_CANCELLED), not refused; the interface table names only the `SOFT_RESET.dp` case. A switch request that reaches the datapath's synchronizer in the cycle before a boundary is seen at the next boundary.
+29. A switch request that reaches the datapath while PLL B lock loss holds it in reset, with `SOFT_RESET.dp` clear, is cancelled (SWITCH_CANCELLED), not refused; the interface table names only the `SOFT_RESET.dp` case. A plain switch request whose toggle reaches the datapath's first synchronizer flop less than 5 datapath edges before the UPDATE_COUNT change is seen at the next boundary, and a timed one less than 7 edges before it is refused (functional specification, section 13.5).
 30. The command recovery cases always cut a command on an idle bridge, so none of its bytes waits in the receive buffer, and a gap that is shorter at the parser than at the pins is not shown. The bridge model's stalls are off for every spaced byte, limit 0 runs with gaps of 3,000 cycles only, and the interface specification's section 7 rows on a BURST dropped after a word that requests a host reset and on a host reset written inside a transfer are not tested. The snapshot case has no restart, so a snapshot with RESTARTING set is exercised only by the request in `dp_reset_at_switch`.
 31. Planted faults m006 and m011 are equivalent (m006 widens a loop past its four-entry arrays; m011 is listed with its reason in `tests/mutants/table.txt`). m002, m007, m008, m018, m019 and m023 are caught by lint before the testbench runs. Release 1.1's line-of-sight rows m012 to m015 left the table when release 1.2 removed their lines, as the table's rules require; all four had been caught by lint. Of the rows drawn in the new line-of-sight code, m020, m021 and m022 pass lint and are caught by the bit-exact comparison.
 32. Release 1.1's line-of-sight logic missed its growth limit (993 LUTs against 407), because one multiplier finished an entry every four cycles while the H stage took a row a cycle, so every sum of a tap was stored. Release 1.2 runs the products on the correlation product's multipliers, interleaved with the H rows, and forms the phasors as oscillators of lane 0: 349 LUTs, 203 flip-flops, one DP16KD and no multiplier out of context (`runs/ooc_coef/`, section 7). E is now rounded to 2^-16 before H's single rounding, so the LOS error bound is 1.02 LSB for |L| up to 1 (0.89 before), and the statistics program's H-error check was raised from 0.5 to 0.625 LSB with it. Phasor writes can hold a column's gain writes back by up to six cycles, which is safe only because the correlation product has about 16 cycles of slack on tap 1's gains; no assertion checks it, and the bit-exact cases would show a violation. The schedule leaves 18 of the 600 busy cycles (582).
@@ -204,9 +210,9 @@ change saves the release 1.1 multiplier and most of its memories.
 37. Fixed in `3c9e7e4`: on run 9's RTL a port dropped its lock about 70 ns after the host loaded its own training result into RX_SKEW. Every pattern training of the lanes and ci sets now checks that the port takes its result back and keeps its lock for 12 us with an unchanged lock count (146 trainings, result taken 79 to 150 ns after D6), the link unit bench checks it at all ten phases, and planted fault m025, which ends the wait in its first cycle, is caught by the link unit bench on every port.
 38. The trained skew limit of the functional specification, section 15.4, is restated from the wander arithmetic as -2.35 to +4.85 ns (it was -2.4 to +4.9 ns): 100 ps of slow wander is four delay steps, and locating each of the two transitions to a step adds two more. At the jitter limit the link unit bench measured up to 10 half steps between the stored and the injected skew against 12 allowed, so one delay step of margin remains, and 200 ps of wander fails 11 lanes. The lane cases at the limit now sit at -2.35 and +4.85 ns. Lanes at -1 and +2 bit times (-2.5 and +5.0 ns) lie 0.15 ns beyond the limit, so nothing is promised there; they pass because the simulated delay step is exactly 25 ps. Two weaknesses remain. The ramp's clean test can pass a capture inside the capture window, so on a device with the 0.64 ns window of the LVDS timing note a data lane's measured transition could land early by up to about half the window (about 13 steps), where the limit keeps four; this follows from the rules and was not run. The testbench's own skew tolerance of 4 half steps is tighter than the -5 the same rules allow in simulation, and -4 was seen, so a lanes case could fail on a correct training.
 39. The ramp trains alignment but counts no errors; its checker follows only its least significant bit. Error counting is for the fixed word and PRBS-15. I_LOCKED and Q_LOCKED read 1 in traffic, which the specification does not state. The lanes set now runs every row that release 1.2 left untested: RX_LANE_ERRORS saturation from a probe-set 0xFFFFFFF0, a PRBS-15 checker unlocking after exactly 16 errored samples and relocking, a result reaching the host during a host reset, RX_PATTERN and RX_PATTERN_WORD writes during a training (D2 to D5), RX_SKEW writes during a word-clock move and a data-lane training, scans that reach step 127 inside the eye and inside a transition, an unusable bit slip, a sender of another pattern and the transmit pins around a transmit reset (test plan, section 4.9; 61 of 61 on the merged RTL). `lanes_scan_edge_start` stays a listed miss of the stimulus: no drift found puts a region's start exactly at step 127, so that branch of section 15.1, step 3, is not run. The step counts of the step-127 cases were found by trial on the behavioural models. The host reset around a result is a one-cycle pulse forced at the synchronizer, saturation is reached only from a probe-set value, RX_PLACE_FAILURES is not run near its top, and a host reset longer than 10.24 us, RX_PATTERN writes outside D2 and an RX_SKEW write inside the short clock move of ports 0 and 1 are not run.
-40. The coverage run of `3c9e7e4` (97.7 %, the lanes set included) leaves these pattern lines uncovered (`runs/coverage/`, run 7): a scan that reaches the end of the delay range inside a transition or inside the eye, a frame lane with no usable bit slip, a data-lane training whose sender sends another pattern than the one chosen (shown only by the host bring-up's planted silent transmitter), and the host's read-back of RX_PATTERN_WORD and TX_PATTERN_WORD, which no top-level case read. The testbench now reads every fixed word back after writing it (lanes set, 25 of 25 in the working tree on the RTL of `3c9e7e4`, each new check seen failing on a planted read-back fault; test plan, section 4.9), but that came after the release run and is not in its coverage figure.
+40. The coverage run of `324d690` (98.1 %, `runs/coverage/`, run 8) reaches every pattern line that release 1.2's run left uncovered except the start of a data-lane region at step 127 (`rx_train.sv` 465-466), for which no stimulus was found (`lanes_scan_edge_start`, known issue 39). The coverage target fails by design on the eight one_reading listed misses, which write no data (known issue 21).
 41. The pattern logic (four receive ports at about 700 LUTs each, the transmit patterns and the host registers' read multiplexer) adds about 4,100 LUTs, twice what was budgeted for it, so the receive units exceed their line of the requirements' table (3,600 LUTs for four ports). The device stays at 55 %.
-42. The training time is checked from RTL probes in every pattern training of the lanes set and of CI: TRAINED within 230 us of step 1 (functional specification, section 15.6) and within 152.9 us of TRAINING, the sum of the specification's limits for the steps after TRAINING rises. The 113 trainings of the lanes and CI runs on the RTL of `3c9e7e4` took 17.0 to 118.3 us from TRAINING and 22.2 to 172.4 us from step 1. The probes read names inside `rx_train`, so a renamed training signal breaks the testbench build.
+42. The training time is checked from RTL probes in every pattern training of the lanes set and of CI: TRAINED within 230 us of step 1 (functional specification, section 15.6) and within 152.9 us of TRAINING, the sum of the specification's limits for the steps after TRAINING rises. The 146 trainings of the lanes and CI sets took 17.0 to 118.3 us from TRAINING and 22.2 to 172.4 us from step 1 (test plan, section 4.9). The probes read names inside `rx_train`, so a renamed training signal breaks the testbench build.
 43. The host package's builder bounds output levels by their root-mean-square times a crest factor (4 by default), because fading has no hard peak, so rare peaks can still clamp; they are counted in OUT_SATURATIONS. A refusal caused by the noise level names GAIN, the crest refusal names the `rxcorr` line, `txcorr exp` with a coefficient above 1 is refused by a rule that the user guide's table does not list, and the guide does not say what explicit entries after an `exp` line do to their mirrors.
 44. In host link mode the testbench refuses the model comparison in a run with a transmit, datapath or coefficient reset asserted after the data start. The latency after a restore is measured against the arrival set (`restore_arrival_35`), and the latency after a bring-up only for equality between the inputs. A K = 10 profile with no noise on output 0 leaves that output uncompared (`api_load_switch_k10`). Windows longer than 50 us (the one-second TX_SLIPS watch, the 10 ms lane error check and the pattern test time) are cut to 50 us in simulation, and the log names each cut. The bring-up's trained skews are compared with the injected ones within -6 to +5 half steps (test plan, section 7.5), a figure seen failing only at its early end. The bring-up now ends with a 1 ms error count on a trainable fixed word, because its PRBS-15 checker locks at any bit offset and counted no error on a lane placed a whole bit late (interface specification, section 8.5); `planted_bit_off_prbs` and `planted_lane_errors` show both error checks failing. The release-rule check of the bring-up and the arrival check of the restore have not been seen failing, and no bring-up case runs with jitter or trims. Transmit pins recorded before the last transmit or datapath reset that precedes the data start are not checked in host link mode, because a board with a large insertion delay sends wrong frames until its restore.
 45. The FT232H transport and the prompt and command transmitter controls of the host package have not been run on a board. A training that stops part-way can leave the transmitters in test mode.
