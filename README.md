@@ -117,7 +117,7 @@ cases had changed the wording of the link source's injection note; commit
 `b9d3fa7` reads the new wording, and that row and its neighbours passed on
 the release run's testbench. The RTL, constraints and flow of the commits
 after `b959052` are unchanged (`git diff b959052 HEAD -- rtl constraints
-flow` prints nothing). @CILINE
+flow` prints nothing). `.ci/run` passed on a clean clone of `8e53f90` with an empty `HOME` on an idle machine in 968 s (16 min 8 s), with `ci: 22 passed, 0 failed`; the commit after it changes only this README.
 
 ### Targets
 
@@ -155,7 +155,7 @@ below beside its figure and the run that gave it.
 | Consistent status read, command recovery, mute within 100 samples and relock without host action | as release 1.1 | CI and the coverage run, `324d690` | met |
 | Bitstream packs | every routed seed, and `make pack` in CI | `runs/pnr_full_11/` | met |
 | CI plants faults, one in constraints or flow settings, each caught | every active row caught, m024 and m025 on the lane fixes among them, two equivalent | `make mutants` in CI, `tests/mutants/table.txt` | met |
-| CI within twenty minutes | @CITIME | `.ci/run`, @CICOMMIT | @CIRESULT |
+| CI within twenty minutes | 968 s (16 min 8 s) on a clean clone with an empty `HOME` on an idle machine; 1,212 s beside the coverage run on a busy one | `.ci/run`, `8e53f90` | met, with less margin than release 1.2 (649 s) |
 
 Seed 1 of run 11 uses 46,284 TRELLIS_COMB (55 %), 47,159 flip-flops,
 1,036 TRELLIS_RAMW, 103 DP16KD (50 %) and 96 MULT18X18D (62 %), against
