@@ -33,6 +33,7 @@ constexpr int     kLatencyRange   = 64;      // candidate input offsets, samples
 constexpr int     kWindowTail     = 48;      // samples compared after the latest arrival
 constexpr int     kWindowMinimum  = 16;
 constexpr int     kMuteSearch     = 110;     // mute candidates after the first faulty sample
+constexpr int     kChangeSearch   = 8;       // mute starts either side of a release change
 constexpr int64_t kSkewLimitPs    = 100;
 constexpr int64_t kPeriodLimitPs  = 100;
 constexpr int     kReportLimit    = 8;
@@ -72,6 +73,17 @@ struct Fault {
 struct Mute {
   int port;
   int64_t from, to;        // samples n, to is the first enabled sample
+  int64_t shift = 0;       // source samples added to the offset from sample moved on
+  int64_t moved = kNever;
+};
+
+// A new R or d written by the host, with the mute length and the latency
+// change in source samples that its settings give
+struct ReleaseChange {
+  int port;
+  int64_t time_ps;
+  int shift;
+  int length;
 };
 
 struct Bench {
@@ -93,6 +105,7 @@ struct Bench {
 
   std::vector<std::pair<int64_t, int64_t>> blanks;
   std::vector<Fault> faults;
+  std::vector<ReleaseChange> release_changes;
   std::vector<Mute> mutes;                                     // epoch 0, found by the search
 
   int corrupt_index = -1;
@@ -263,6 +276,13 @@ class Run {
     return true;
   }
 
+  int64_t shift(int port, int64_t n) const {
+    int64_t total = 0;
+    for (const Mute& m : mutes_)
+      if (m.port == port && n >= m.moved) total += m.shift;
+    return total;
+  }
+
   void step_to(int64_t n_end, const Offsets& offset, uint32_t ports, std::vector<Words>* out) {
     std::array<bool, kPorts> valid{};
     while (sample() < n_end) {
@@ -281,7 +301,7 @@ class Run {
       std::array<fce::Sample, kPorts> x{};
       for (int i = 0; i < kPorts; ++i) {
         valid[i] = enabled(i, n);
-        if (ports & (1u << i)) x[i] = to_sample(source_word(i, n + offset[i]));
+        if (ports & (1u << i)) x[i] = to_sample(source_word(i, n + offset[i] + shift(i, n)));
       }
       const auto y = model_.step(x, valid);
       if (n % fce::kSamplesPerUpdate == 0) coef_counts_.push_back(model_.coef_saturations());
@@ -532,6 +552,9 @@ bool align_inputs(Epoch* e, const Grid& grid, int64_t reference_n, Result* resul
     for (const Fault& f : bench.faults)
       if (epoch_at(f.from_ps) == e->index)
         end = std::min(end, source_index_before(f.port, f.from_ps) - highest[f.port]);
+    for (const ReleaseChange& r : bench.release_changes)
+      if (epoch_at(r.time_ps) == e->index)
+        end = std::min(end, source_index_before(r.port, r.time_ps) - highest[r.port]);
     if (end - (start[i] - lowest[i]) < kWindowMinimum) {
       result->fail("input %d: window of %" PRId64 " samples too short to find its offset",
                    i, end - earliest);
@@ -629,6 +652,90 @@ void find_mutes(Epoch* e, const Grid& grid, Result* result) {
     if (enable_at == kNever)
       result->fail(reach < n_end ? "input %d: no enable point after the %s matches"
                                  : "input %d: not enabled again after the %s", i, f.kind.c_str());
+  }
+}
+
+// ----------------------------------------------------------------------------
+// Mute and latency change of each receive release change
+// ----------------------------------------------------------------------------
+
+// The outputs must match the model with the input muted for exactly the
+// change's length and its offset moved by exactly the change's shift, from a
+// start searched near the write. The testbench's tick monitor pins the start
+// itself. Where no such mute matches, the mute, move and start that the
+// outputs follow furthest are reported.
+void find_release_changes(Epoch* e, const Grid& grid, Result* result) {
+  const int64_t n_end = e->slot_end - e->pin0;
+  std::vector<ReleaseChange> changes;
+  for (const ReleaseChange& r : bench.release_changes)
+    if (epoch_at(r.time_ps) == e->index) changes.push_back(r);
+  std::sort(changes.begin(), changes.end(),
+            [](const ReleaseChange& a, const ReleaseChange& b) { return a.time_ps < b.time_ps; });
+
+  for (size_t c = 0; c < changes.size(); ++c) {
+    const ReleaseChange& r = changes[c];
+    const int i = r.port;
+    const int64_t n_write = source_index_before(i, r.time_ps) - e->offset[i];
+    int64_t limit = n_end;
+    if (c + 1 < changes.size()) {
+      const ReleaseChange& next = changes[c + 1];
+      limit = std::min(limit, source_index_before(next.port, next.time_ps) - e->offset[next.port] - kChangeSearch);
+    }
+    if (n_write - kChangeSearch < 8 || n_write + kChangeSearch >= limit) {
+      result->fail("input %d: release change at %" PRId64 " ns outside the record", i, r.time_ps / 1000);
+      continue;
+    }
+
+    const int64_t from = n_write - kChangeSearch - 8;
+    Run base = e->base;
+    base.mutes() = bench.mutes;
+    base.step_to(from, e->offset, e->known, nullptr);
+    auto reach_of = [&](const Mute& m) {
+      Run run = base;
+      run.mutes().push_back(m);
+      return first_mismatch(run, from, limit, grid, *e, e->offset, e->known);
+    };
+
+    Mute best{i, 0, 0};
+    int64_t reach = -1;
+    for (int64_t start = n_write - kChangeSearch; start <= n_write + kChangeSearch; ++start) {
+      const Mute m{i, start, start + r.length, r.shift, start};
+      const int64_t m_reach = reach_of(m);
+      if (m_reach > reach) {
+        reach = m_reach;
+        best = m;
+      }
+    }
+    bench.mutes.push_back(best);
+    if (reach >= limit) {
+      std::printf("input %d: release change at %" PRId64 " ns (n = %" PRId64 "), muted from n = %" PRId64
+                  " for %d samples, offset change %+d samples\n",
+                  i, r.time_ps / 1000, n_write, best.from, r.length, r.shift);
+      continue;
+    }
+    result->fail("input %d: no mute of %d samples with an offset change of %+d samples matches the outputs"
+                 " after the release change at %" PRId64 " ns (best from n = %" PRId64 ", first mismatch at n = %"
+                 PRId64 ")", i, r.length, r.shift, r.time_ps / 1000, best.from, reach);
+
+    // Any mute of up to 20 samples, a move of one sample either way, at the
+    // mute's start or one sample before it
+    Mute seen{i, 0, 0};
+    int64_t seen_reach = -1;
+    for (int64_t start = n_write - kChangeSearch; start <= n_write + kChangeSearch; ++start)
+      for (int length = 0; length <= 20; ++length)
+        for (int shift = -1; shift <= 1; ++shift)
+          for (int lead = 0; lead <= (length ? 1 : 0); ++lead) {
+            const Mute m{i, start, start + length, shift, start - lead};
+            const int64_t m_reach = reach_of(m);
+            if (m_reach > seen_reach) {
+              seen_reach = m_reach;
+              seen = m;
+            }
+          }
+    std::printf("input %d: the outputs follow a mute of %" PRId64 " samples from n = %" PRId64
+                " with an offset change of %+" PRId64 " samples from n = %" PRId64 " %s n = %" PRId64 "\n",
+                i, seen.to - seen.from, seen.from, seen.shift, seen.moved,
+                seen_reach >= limit ? "to the end of the stretch," : "up to", seen_reach);
   }
 }
 
@@ -876,6 +983,8 @@ int check(int equal_arrival) {
     result.fail("more than one datapath reset in a run");
     return result.failures;
   }
+  for (const ReleaseChange& r : bench.release_changes)
+    if (epoch_at(r.time_ps) != 0) result.fail("release change after a datapath reset, which the bench does not model");
   check_pins(grid, &result);
 
   // Epoch 0 ends where the datapath reset is asserted
@@ -887,6 +996,7 @@ int check(int equal_arrival) {
   const int64_t profile_sample = int64_t(bench.switches.front().start) * fce::kSamplesPerUpdate;
   if (!align_inputs(&first, grid, profile_sample, &result)) return result.failures;
   find_mutes(&first, grid, &result);
+  find_release_changes(&first, grid, &result);
   compare(&first, grid, &result);
   check_continuity(first, &result);
   report_latency(first, grid, equal_arrival, &result);
@@ -999,6 +1109,21 @@ void tb_blank(long long from_ps, long long to_ps) {
 
 void tb_fault(int port, long long from_ps, long long to_ps, const char* kind) {
   bench.faults.push_back(Fault{port, from_ps, to_ps, kind});
+}
+
+void tb_release_change(int port, long long time_ps, int shift, int length) {
+  bench.release_changes.push_back(ReleaseChange{port, time_ps, shift, length});
+}
+
+// Index of the sample sent with this word, the one nearest to hint (the
+// last one sent for a negative hint) among those sent so far, or -1
+long long tb_source_index(int port, unsigned word, long long hint) {
+  const int64_t sent = int64_t(bench.source_time[size_t(port)].size());
+  if (hint < 0) hint = sent - 1;
+  for (int64_t distance = 0; distance <= kLatencyRange; ++distance)
+    for (const int64_t k : {hint - distance, hint + distance})
+      if (k >= 0 && k < sent && source_word(port, k) == word) return k;
+  return -1;
 }
 
 unsigned tb_source_word(int port, long long index, long long time_ps) {

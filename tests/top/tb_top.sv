@@ -20,6 +20,9 @@ module tb_top;
   import "DPI-C" function void tb_source_zero(input int port);
   import "DPI-C" function void tb_fault(input int port, input longint from_ps, input longint to_ps,
                                         input string kind);
+  import "DPI-C" function void tb_release_change(input int port, input longint time_ps, input int shift,
+                                                 input int length);
+  import "DPI-C" function longint tb_source_index(input int port, input int unsigned word, input longint hint);
   import "DPI-C" function longint tb_first_nonzero_ps();
   import "DPI-C" function int tb_check(input int equal_arrival);
   import "DPI-C" function longint tb_model_output_saturations(input int port);
@@ -121,7 +124,20 @@ module tb_top;
   logic ref_clk = 1'b0;
   logic usb_clk = 1'b0;
   always #20000 ref_clk = ~ref_clk;
-  always #8333  usb_clk = ~usb_clk;
+
+  // The host clock can be held low once for usb_stretch_ps, which moves
+  // every later host edge against the reference
+  localparam longint USB_HALF_PS = 8333;
+  longint usb_stretch_ps = 0;
+
+  always begin
+    #(USB_HALF_PS) usb_clk = 1'b1;
+    #(USB_HALF_PS) usb_clk = 1'b0;
+    if (usb_stretch_ps > 0) begin
+      #(usb_stretch_ps);
+      usb_stretch_ps = 0;
+    end
+  end
 
   // Reference and anchor routes of the routed image, midway in the delay
   // file's range (run 4, seed 1). The core PLL models take them before lock.
@@ -5239,6 +5255,340 @@ module tb_top;
   endtask
 
   // ==========================================================================
+  // Receive release change
+  // ==========================================================================
+
+  // Board constants other than the image's, +release=R:d,R:d,R:d,R:d with
+  // port 0 first, are written at bring-up as a board's host restores them
+  task automatic write_board_release();
+    string text;
+    int    cycle [4], age [4];
+
+    if (!$value$plusargs("release=%s", text) || text == "default" || text == "calibrate") return;
+    if ($sscanf(text, "%d:%d,%d:%d,%d:%d,%d:%d", cycle[0], age[0], cycle[1], age[1], cycle[2], age[2],
+                cycle[3], age[3]) != 8) begin
+      fail($sformatf("+release=%s is not four R:d pairs", text));
+      finish_test();
+    end
+    for (int i = 0; i < 4; i++) begin
+      if (cycle[i] < 0 || cycle[i] > 4 || age[i] < 0 || age[i] > 1) begin
+        fail($sformatf("+release=%s: R %0d, d %0d for port %0d", text, cycle[i], age[i], i));
+        finish_test();
+      end
+      reg_write(REG_RX_RELEASE + 16'(i), {27'd0, 1'(age[i]), 1'b0, 3'(cycle[i])});
+    end
+    note($sformatf("board release settings written: R %0d %0d %0d %0d, d %0d %0d %0d %0d",
+                   cycle[0], cycle[1], cycle[2], cycle[3], age[0], age[1], age[2], age[3]));
+    #(2 * US);
+  endtask
+
+  // Ticks from a sample's arrival cycle a to its delay-line write: the check
+  // falls in the same sample when R comes after a and in the next one
+  // otherwise, and d adds one
+  function automatic int release_ticks(input int cycle, input int age, input int arrival);
+    return (cycle > arrival ? 1 : 2) + age;
+  endfunction
+
+`ifdef TB_RTL_PROBES
+  localparam int MUTE_SAMPLES = 16;
+  localparam int COUNT_LIMIT  = 2049;
+
+  typedef struct {
+    longint      time_ps;
+    logic        enabled;
+    logic [11:0] count;
+    logic [31:0] word;
+    longint      sample;        // source sample that sent word, -1 for none
+  } tick_entry_t;
+
+  // Input state at every tick, read at the falling edge of the tick cycle.
+  // Data words are distinct, so an enabled tick's word names the source
+  // sample that it carries, which is looked up among the latest ones sent.
+  tick_entry_t tick_log [4][$];
+  bit          tick_logging     = 1'b0;
+  longint      dp_rise_ps       = 0;
+  longint      tick_rise_ps     = -1;
+
+  always @(posedge dut.dp_clk) dp_rise_ps = $time;
+
+  always @(negedge dut.dp_clk)
+    if (dut.tick) begin
+      tick_rise_ps = dp_rise_ps;
+      if (tick_logging)
+        for (int i = 0; i < 4; i++)
+          tick_log[i].push_back('{dp_rise_ps, dut.enabled[i], dut.in_count[i], dut.in_sample[i],
+                                  dut.enabled[i] ? tb_source_index(i, dut.in_sample[i], -1) : -1});
+    end
+
+  // Host register writes, as they leave the host domain
+  int     release_writes   = 0;
+  longint release_write_ps = -1;
+  int     switch_at_writes = 0;
+  longint switch_at_ps     = -1;
+
+  always @(dut.release_cycle or dut.release_age) begin
+    release_writes++;
+    release_write_ps = $time;
+  end
+
+  always @(dut.switch_at) begin
+    switch_at_writes++;
+    switch_at_ps = $time;
+  end
+
+  // ------------------------------------------------------------------------
+  // Write placement
+  // ------------------------------------------------------------------------
+
+  // All bytes of a write but the last are taken first, with the bridge's
+  // stalls off, so that the last byte's hand-over on a host edge fixes the
+  // cycle in which the register changes. With phase_ps given, the host clock
+  // is held low first so that the register changes phase_ps after a tick.
+  // The caller turns the stalls on again once the write has landed.
+  longint bridge_delay_ps = -1;
+
+  task automatic hand_over(input logic [15:0] address, input logic [31:0] value, input longint phase_ps,
+                           output longint handed_ps);
+    byte unsigned bytes [7];
+    longint       landing_ps;
+
+    bytes = '{OP_WRITE, address[15:8], address[7:0], value[31:24], value[23:16], value[15:8], value[7:0]};
+    fifo.rxf_stall_percent = 0;
+    do @(posedge usb_clk); while (fifo.to_device.size() != 0 || fifo.rxf_stall != 0);
+    for (int b = 0; b < 6; b++) fifo.send(bytes[b]);
+    do @(posedge usb_clk); while (fifo.to_device.size() != 0);
+    repeat (4) @(posedge usb_clk);
+
+    if (phase_ps >= 0) begin
+      landing_ps     = $time + 2 * USB_HALF_PS + bridge_delay_ps;
+      usb_stretch_ps = ((tick_rise_ps + phase_ps - landing_ps) % SAMPLE_PS + SAMPLE_PS) % SAMPLE_PS;
+    end
+    @(posedge usb_clk);
+    handed_ps = $time;
+    fifo.send(bytes[6]);
+  endtask
+
+  // The bridge's delay from the last byte to the register, measured on
+  // SWITCH_AT, which nothing reads while no timed switch is outstanding
+  task automatic measure_bridge_delay();
+    logic [31:0] value;
+    longint      handed_ps;
+    int          writes;
+    int unsigned stalls = fifo.rxf_stall_percent;
+
+    reg_read(REG_SWITCH_AT, value);
+    writes = switch_at_writes;
+    hand_over(REG_SWITCH_AT, value + 1, -1, handed_ps);
+    for (int waited = 0; switch_at_writes == writes && waited < 5000; waited++) #1000;
+    fifo.rxf_stall_percent = stalls;
+    if (switch_at_writes == writes) begin
+      fail("SWITCH_AT write not seen within 5 us");
+      finish_test();
+    end
+    bridge_delay_ps = switch_at_ps - handed_ps;
+    note($sformatf("a write lands %0d ps after its last byte is handed over", bridge_delay_ps));
+    reg_write(REG_SWITCH_AT, value);
+  endtask
+
+  // ------------------------------------------------------------------------
+  // Change and checks
+  // ------------------------------------------------------------------------
+
+  // +release_write=P:WORD writes RX_RELEASE[P] once every input has sent data
+  // for 100 samples, +write_phase_ps places it in the sample and
+  // +arrival_cycle gives the arrival that the case needs on port P
+  task automatic release_change();
+    string       text;
+    int          changed, arrival, wanted, shift, length, writes;
+    int          old_cycle, old_age, new_cycle, new_age;
+    logic [31:0] word, setting, sticky;
+    longint      phase_ps = -1;
+    longint      handed_ps, landed_ps, landed_phase;
+    int unsigned stalls = fifo.rxf_stall_percent;
+
+    if (!$value$plusargs("release_write=%s", text) || $sscanf(text, "%d:%h", changed, word) != 2 ||
+        changed < 0 || changed > 3) begin
+      fail("+release_write=P:WORD missing or malformed");
+      return;
+    end
+    void'($value$plusargs("write_phase_ps=%d", phase_ps));
+    if (phase_ps >= SAMPLE_PS) begin
+      fail($sformatf("+write_phase_ps=%0d outside the sample", phase_ps));
+      return;
+    end
+
+    #(100 * SAMPLE_PS);
+    expect_sticky_clear("STICKY before the release write");
+    reg_read(REG_RX_RELEASE + 16'(changed), setting);
+    arrival   = int'(setting[10:8]);
+    old_cycle = int'(setting[2:0]);
+    old_age   = int'(setting[4]);
+    new_cycle = int'(word[2:0]);
+    new_age   = int'(word[4]);
+    if ($value$plusargs("arrival_cycle=%d", wanted) && wanted != arrival)
+      fail($sformatf("rx%0d arrives in cycle %0d, the case needs %0d", changed, arrival, wanted));
+
+    // A failed check and then 16 good ones, one sample more with d = 1
+    shift  = release_ticks(old_cycle, old_age, arrival) - release_ticks(new_cycle, new_age, arrival);
+    length = MUTE_SAMPLES + new_age;
+    if (corrupted("change_shift")) shift++;
+    if (corrupted("mute_length"))  length--;
+    note($sformatf("rx%0d: arrival %0d, R %0d -> %0d, d %0d -> %0d: mute of %0d samples, latency change %0d samples (offset change %0d)",
+                   changed, arrival, old_cycle, new_cycle, old_age, new_age, length, -shift, shift));
+
+    if (phase_ps >= 0) measure_bridge_delay();
+    foreach (tick_log[i]) tick_log[i].delete();
+    tick_logging = 1'b1;
+    #(8 * SAMPLE_PS);
+
+    writes = release_writes;
+    if (phase_ps >= 0) hand_over(REG_RX_RELEASE + 16'(changed), word, phase_ps, handed_ps);
+    else reg_write(REG_RX_RELEASE + 16'(changed), word);
+    for (int waited = 0; release_writes == writes && waited < 5000; waited++) #1000;
+    fifo.rxf_stall_percent = stalls;
+    if (release_writes == writes) begin
+      fail($sformatf("RX_RELEASE[%0d] write not seen within 5 us", changed));
+      finish_test();
+    end
+    landed_ps    = release_write_ps;
+    landed_phase = ((landed_ps - tick_rise_ps) % SAMPLE_PS + SAMPLE_PS) % SAMPLE_PS;
+    note($sformatf("RX_RELEASE[%0d] = %08h landed %0d.%03d ns after a tick", changed, word,
+                   landed_phase / 1000, landed_phase % 1000));
+    if (phase_ps >= 0 && (landed_phase - phase_ps > 250 || phase_ps - landed_phase > 250))
+      fail($sformatf("write landed %0d ps after a tick, %0d ps wanted", landed_phase, phase_ps));
+
+    #(60 * SAMPLE_PS);
+    tick_logging = 1'b0;
+    check_change_ticks(changed, landed_ps, shift, length);
+
+    // MUTE_EVENT of the changed input alone, which the host then clears
+    reg_read(REG_STICKY, sticky);
+    note($sformatf("STICKY after the release write %08h", sticky));
+    if ((sticky & ~sticky_allowed) != 32'h1 << (STICKY_MUTE_EVENT + changed))
+      fail($sformatf("STICKY %08h after the release write, only MUTE_EVENT of rx%0d expected", sticky, changed));
+    reg_write(REG_STICKY, 32'h1 << (STICKY_MUTE_EVENT + changed));
+    expect_sticky_clear("STICKY after clearing MUTE_EVENT");
+
+    reg_read(REG_RX_RELEASE + 16'(changed), setting);
+    if (int'(setting[2:0]) != new_cycle || int'(setting[4]) != new_age || int'(setting[10:8]) != arrival ||
+        setting[16] || !setting[17])
+      fail($sformatf("RX_RELEASE[%0d] reads %08h after writing %08h", changed, setting, word));
+    reg_read(REG_STATUS, status);
+    if (status[11:8] != 4'hF || (status[15:12] & margin_mask) != 0)
+      fail($sformatf("STATUS %08h after the release write", status));
+    tb_release_change(changed, landed_ps, shift, length);
+  endtask
+
+  // x_i[n] tick by tick around the write. The changed input must be muted
+  // for exactly its enable run from the tick after the first check made with
+  // the new setting, and come back with its latency moved by the change,
+  // while every other input runs on.
+  task automatic check_change_ticks(input int changed, input longint landed_ps, input int shift,
+                                    input int length);
+    longint      next_ps = -1;
+    longint      first_ps, last_ps;
+    tick_entry_t entry;
+    string       trace;
+
+    foreach (tick_log[changed][t])
+      if (next_ps < 0 && tick_log[changed][t].time_ps > landed_ps) next_ps = tick_log[changed][t].time_ps;
+    if (next_ps < 0) begin
+      fail("no tick recorded after the release write");
+      return;
+    end
+
+    // The setting crosses from the host through two flops and a comparison
+    // of two samples, within four datapath cycles and its 8 ns skew, so its
+    // first check falls in the sample that begins at the first tick after
+    // the write or in the next one, and the mute starts a tick later
+    first_ps = next_ps + SAMPLE_PS;
+    last_ps  = next_ps + 2 * SAMPLE_PS;
+
+    for (int i = 0; i < 4; i++) begin
+      longint sample      = -1;
+      longint found;
+      longint before_mute = -1;
+      longint muted_ps    = -1;
+      int     count       = -1;
+      int     muted       = 0;
+      int     state       = 0;      // 0 before the mute, 1 muted, 2 enabled again
+
+      trace = "";
+      for (int t = 0; t < tick_log[i].size(); t++) begin
+        entry = tick_log[i][t];
+        if (!entry.enabled) begin
+          if (entry.word != '0 || entry.count != '0)
+            fail($sformatf("rx%0d muted at the tick at %0d ns with sample %08h, count %0d", i,
+                           entry.time_ps / 1000, entry.word, entry.count));
+          if (state != 1 && (i != changed || state == 2))
+            fail($sformatf("rx%0d muted at the tick at %0d ns", i, entry.time_ps / 1000));
+          if (state == 0) begin
+            muted_ps    = entry.time_ps;
+            before_mute = sample;
+          end
+          state = 1;
+          muted++;
+          count = 0;
+          if (i == changed) trace = {trace, " -"};
+          continue;
+        end
+
+        found = entry.sample;
+        if (i == changed) trace = {trace, $sformatf(" %0d", found)};
+        if (found < 0) begin
+          fail($sformatf("rx%0d: the tick at %0d ns carries %08h, which no source sent", i, entry.time_ps / 1000,
+                         entry.word));
+        end else if (state == 1) begin
+          state = 2;
+          if (before_mute >= 0 && found != before_mute + muted + 1 + (i == changed ? shift : 0))
+            fail($sformatf("rx%0d: the first tick after the mute carries source sample %0d, %0d expected", i,
+                           found, before_mute + muted + 1 + (i == changed ? shift : 0)));
+          if (entry.count != 12'd1)
+            fail($sformatf("rx%0d: count %0d at the first tick after the mute, 1 expected", i, entry.count));
+        end else if (sample >= 0) begin
+          if (found == sample)
+            fail($sformatf("rx%0d: source sample %0d written twice, again at the tick at %0d ns", i, found,
+                           entry.time_ps / 1000));
+          else if (found > sample + 1)
+            fail($sformatf("rx%0d: source samples %0d to %0d skipped before the tick at %0d ns", i, sample + 1,
+                           found - 1, entry.time_ps / 1000));
+          else if (found < sample)
+            fail($sformatf("rx%0d: the tick at %0d ns carries source sample %0d after %0d", i,
+                           entry.time_ps / 1000, found, sample));
+          if (count >= 0 && int'(entry.count) != (count + 1 < COUNT_LIMIT ? count + 1 : COUNT_LIMIT))
+            fail($sformatf("rx%0d: count %0d at the tick at %0d ns after %0d", i, entry.count,
+                           entry.time_ps / 1000, count));
+        end
+        sample = found;
+        count  = int'(entry.count);
+      end
+
+      if (i != changed) continue;
+      note($sformatf("rx%0d source samples by tick from %0d ns (- muted):%s", i, tick_log[i][0].time_ps / 1000,
+                     trace));
+      if (state == 0) begin
+        fail($sformatf("rx%0d not muted after the release write, %0d samples from the tick at %0d or %0d ns expected",
+                       i, length, first_ps / 1000, last_ps / 1000));
+        continue;
+      end
+      note($sformatf("rx%0d muted for %0d samples from the tick at %0d ns, %0d ns after the write", i, muted,
+                     muted_ps / 1000, (muted_ps - landed_ps) / 1000));
+      if (muted_ps != first_ps && muted_ps != last_ps)
+        fail($sformatf("rx%0d muted from the tick at %0d ns, the sample after the write gives %0d or %0d ns", i,
+                       muted_ps / 1000, first_ps / 1000, last_ps / 1000));
+      if (state == 1)
+        fail($sformatf("rx%0d not enabled again within %0d samples", i, muted));
+      else if (muted != length)
+        fail($sformatf("rx%0d muted for %0d samples, %0d expected", i, muted, length));
+    end
+  endtask
+`else
+  task automatic release_change();
+    fail("release change cases need the tick monitor, TB_RTL_PROBES undefined");
+  endtask
+`endif
+
+  // ==========================================================================
   // Profile switch against the model
   // ==========================================================================
 
@@ -5285,6 +5635,7 @@ module tb_top;
 
     wait_ready(400);
     anchor_calibration();
+    write_board_release();
     // The board constants may break the margin rule until the procedure has
     // written its settings, so margin faults before that are only noted
     if (procedure_calibration()) begin
@@ -5342,6 +5693,7 @@ module tb_top;
       "host_reset_switches": host_reset_switches();
       "dp_reset_switch": datapath_reset_with_switch(stagger);
       "keep":       keep_switches(stagger);
+      "release_change": release_change();
       "skew_before_lock", "slip_unusable": ;
       "resets": begin
         host_reset();
@@ -5761,7 +6113,7 @@ module tb_top;
     void'($value$plusargs("corrupt_expected=%d", corrupt_expected));
     void'($value$plusargs("release=%s", release_mode));
     void'($value$plusargs("margin=%s", margin_mode));
-    calibrate = release_mode != "default";
+    calibrate = release_mode == "calibrate";
     if (margin_mode == "note") margin_mask = 4'h0;
     if ($value$plusargs("rxf_stall=%d", stall)) fifo.rxf_stall_percent = stall;
     if ($value$plusargs("txe_stall=%d", stall)) fifo.txe_stall_percent = stall;

@@ -91,7 +91,7 @@ top-arrival: $(TOP_BINARY)
 top-all: $(TOP_BINARY)
 	$(TOP_PYTHON) tests/top/run_top.py --jobs $(TOP_RUN_JOBS) --binary $(TOP_BINARY) --logs $(TOP_BUILD)/logs \
 	    --set ci --set selftest --set long --set power_up --set sweep --set anchor_cal --set arrival --set lanes \
-	    --set switch
+	    --set switch --set release_change
 
 # Full-length rate run over 1,000 updates and its planted busy limit, about
 # 10 minutes, outside CI
@@ -131,3 +131,11 @@ top-lanes: $(TOP_BINARY)
 .PHONY: top-switch
 top-switch: $(TOP_BINARY)
 	$(TOP_PYTHON) tests/top/run_top.py --jobs $(TOP_RUN_JOBS) --binary $(TOP_BINARY) --logs $(TOP_BUILD)/logs --set switch
+
+# Receive release settings written while every input runs, the change of R
+# and d together at 14 write phases, and two planted expectations, in the
+# release
+.PHONY: top-release-change
+top-release-change: $(TOP_BINARY)
+	$(TOP_PYTHON) tests/top/run_top.py --jobs $(TOP_RUN_JOBS) --binary $(TOP_BINARY) --logs $(TOP_BUILD)/logs \
+	    --set release_change
