@@ -1202,6 +1202,145 @@ module tb_top;
     reg_read(REG_TX_SLIPS, tx_slips);
   endtask
 
+  // Domains that SOFT_RESET holds, watched edge by edge while a hold is
+  // armed: receive port 2, transmit and datapath resets, then the transmit
+  // lanes, which must stay low. The first loss of each is kept.
+  bit     hold_armed       = 1'b0;
+  longint hold_lost_ps [4] = '{default: -1};
+
+  function automatic string hold_name(input int item);
+    case (item)
+      0:       return "receive port 2 left its reset";
+      1:       return "transmit domain left its reset";
+      2:       return "datapath left its reset";
+      default: return "a transmit lane went high";
+    endcase
+  endfunction
+
+  function automatic void hold_lost(input int item);
+    if (hold_armed && hold_lost_ps[item] < 0) hold_lost_ps[item] = $time;
+  endfunction
+
+  function automatic logic [3:0] hold_levels();
+    logic [3:0] levels;
+`ifdef TB_RTL_PROBES
+    levels[0] = dut.rx_port2.rst;
+    levels[1] = dut.transmit.rst;
+    levels[2] = dut.dp_rst && dut.control.sync_reset;
+`else
+    levels[2:0] = 3'b111;
+`endif
+    levels[3] = (tx_clk | tx_frame | tx_data_i | tx_data_q) == '0;
+    return levels;
+  endfunction
+
+`ifdef TB_RTL_PROBES
+  always @(dut.rx_port2.rst) if (!dut.rx_port2.rst) hold_lost(0);
+  always @(dut.transmit.rst) if (!dut.transmit.rst) hold_lost(1);
+  always @(dut.dp_rst or dut.control.sync_reset) if (!dut.dp_rst || !dut.control.sync_reset) hold_lost(2);
+`endif
+  always @(tx_clk or tx_frame or tx_data_i or tx_data_q)
+    if ((tx_clk | tx_frame | tx_data_i | tx_data_q) != '0) hold_lost(3);
+
+  task automatic arm_hold();
+    logic [3:0] levels = hold_levels();
+    hold_armed = 1'b1;
+    for (int item = 0; item < 4; item++) if (!levels[item]) hold_lost(item);
+  endtask
+
+  task automatic end_hold(input longint host_reset_ps);
+    hold_armed = 1'b0;
+`ifndef TB_RTL_PROBES
+    fail("held domain resets are not watched without TB_RTL_PROBES");
+`endif
+    for (int item = 0; item < 4; item++)
+      if (hold_lost_ps[item] >= 0)
+        fail($sformatf("%s at %0d ns while SOFT_RESET held it, %0d ns after the host reset", hold_name(item),
+                       hold_lost_ps[item] / 1000, (hold_lost_ps[item] - host_reset_ps) / 1000));
+  endtask
+
+  // SOFT_RESET = 0x34 holds receive port 2, the transmit domain and the
+  // datapath while core PLL A takes 31 steps, and a host reset written with
+  // the held bits while the steps run. The holds must last until the host
+  // clears them and the request must complete. The inputs send zeros around
+  // the hold, as around a datapath reset.
+  task automatic host_reset_held(input int stagger);
+    logic [31:0] value, offset_before, count;
+    longint      asserted, released, host_reset_ps, quiet_from, deadline;
+
+    #(400 * SAMPLE_PS);
+    for (int i = 0; i < 4; i++) tb_source_zero(i);
+    #(100 * SAMPLE_PS);
+    reg_read(REG_STATUS, status);
+    if (status[7:4] != 4'hF || status[11:8] != 4'hF)
+      fail($sformatf("STATUS %08h before the hold, every port locked and enabled expected", status));
+    reg_read(REG_PHASE_OFFSET, offset_before);
+
+    // Hold
+    sinks_armed = 1'b0;
+    quiet_from  = $time;
+    asserted    = $time;
+    reg_write(REG_SOFT_RESET, 32'h0000_0034);
+    expect_register(REG_SOFT_RESET, 32'h0000_0034, "SOFT_RESET after the hold write");
+    arm_hold();
+
+    // Host reset while PLL A steps
+    reg_write(REG_PHASE_STEP, 32'h0000_1F00);
+    reg_read(REG_STATUS, status);
+    if (!status[STATUS_PHASE_BUSY]) fail($sformatf("STATUS %08h after the PHASE_STEP write, busy expected", status));
+    host_reset_ps = $time;
+    send_write(REG_SOFT_RESET, 32'h0000_00B4);
+    send_read(REG_STATUS);
+    take_reply(status);
+    if (!status[STATUS_PHASE_BUSY])
+      fail($sformatf("STATUS %08h in the first read after the host reset, PHASE_STEP_BUSY expected", status));
+    expect_register(REG_SOFT_RESET, 32'h0000_0034, "SOFT_RESET after the host reset");
+    note($sformatf("host reset written with SOFT_RESET bits 0x34 while PLL A steps, STATUS %08h", status));
+
+    // Request completes and is counted
+    deadline = $time + 20 * US;
+    do begin
+      reg_read(REG_STATUS, status);
+      if ($time > deadline) begin
+        fail($sformatf("PHASE_STEP_BUSY still set 20 us after the request, STATUS %08h", status));
+        finish_test();
+      end
+    end while (status[STATUS_PHASE_BUSY]);
+    expect_register(REG_PHASE_STEP, 32'h0000_1F00, "PHASE_STEP after the request");
+    expect_register(REG_PHASE_OFFSET, {offset_before[31:16], offset_before[15:0] + 16'd31},
+                    "PHASE_OFFSET after 31 steps of PLL A through the host reset");
+    reg_read(REG_STICKY, value);
+    if (value[STICKY_PHASE_REFUSED]) fail($sformatf("STICKY %08h after the request", value));
+
+    #(2 * US);
+    expect_register(REG_SOFT_RESET, 32'h0000_0034, "SOFT_RESET at the end of the hold");
+    reg_read(REG_RX_STATE + 16'd2, value);
+    if (value[12] || value[13]) fail($sformatf("rx2 reads RX_STATE %08h while SOFT_RESET holds it", value));
+    end_hold(host_reset_ps);
+    note($sformatf("holds watched from %0d to %0d ns, host reset at %0d ns", asserted / 1000, $time / 1000,
+                   host_reset_ps / 1000));
+
+    // Release, then the restart as after a datapath reset
+    send_write(REG_SOFT_RESET, 32'h0);
+    send_read(REG_UPDATE_COUNT);
+    take_reply(count);
+    released = $time;
+    tb_datapath_reset(asserted, released + 2 * US);
+    if (count > 1) fail($sformatf("UPDATE_COUNT %0d right after the release", count));
+    #(5 * US);
+    sinks_armed = 1'b1;
+    tb_blank(quiet_from, $time);
+    note($sformatf("held domains released, transmit pins ignored from %0d to %0d ns", quiet_from / 1000,
+                   $time / 1000));
+
+    wait_restart(1'b0);
+    wait_enabled(2, 300, "the held receive reset");
+    expect_register(REG_PROFILE_START, 32'd8, "PROFILE_START after the release");
+    expect_sticky(32'h0000_F040, "the held resets");
+    reg_read(REG_TX_SLIPS, tx_slips);
+    start_data(stagger);
+  endtask
+
   // With +corrupt_loss an input sends every sample inverted from 16 samples
   // before a loss until the loss ends, and the model takes the same words.
   // The last entry written before the loss is then corrupt, so an entry from
@@ -5310,6 +5449,7 @@ module tb_top;
       "anchor_cal", "anchor_restore": ;
       "host_reset": host_reset();
       "tx_reset":   tx_reset();
+      "host_reset_held": host_reset_held(stagger);
       "link_loss":  link_loss(1);
       "clock_loss": clock_loss(2);
       "host_reset_at_switch": host_reset_at_switch();
