@@ -45,10 +45,11 @@ LINT_FLAGS  := -Wall -Wno-PROCASSINIT -Wno-SYNCASYNCNET --timing --timescale 1ps
 
 # The report tools must reject a report with a missed clock, an exceeded and
 # an unlisted crossing and no edge-clock promotion, a log with a hold
-# violation or cut short, a delay file with a malformed and a missing route,
-# and a memory crossing over its separation or unparsed, and pass the clean
-# cases. The receive release rule must hold for every arrival combination,
-# and fail without the gearing offsets and on arrivals beyond the skew.
+# violation or cut short, a delay file with a malformed and a missing route
+# or with anchor routes and a reference lag outside their windows, and a
+# memory crossing over its separation or unparsed, and pass the clean cases.
+# The receive release rule must hold for every arrival combination, and fail
+# without the gearing offsets and on arrivals beyond the skew.
 MEMORY_CASES := --expect "receive ring 0" --expect "profile copy, datapath"
 check-tools: check-coverage-table check-agreement-tool
 	! $(PYTHON) tools/pnr_report.py tests/cases/pnr_report_bad.json tests/cases/pnr_report_bad.log > $(BUILD)/pnr_report_bad.txt
@@ -62,6 +63,11 @@ check-tools: check-coverage-table check-agreement-tool
 	! $(PYTHON) tools/sdf_routes.py tests/cases/sdf_routes_bad.sdf > $(BUILD)/sdf_routes_bad.txt 2>&1
 	grep -q "cannot parse" $(BUILD)/sdf_routes_bad.txt
 	grep -q "route missing: PLL B CLKOS" $(BUILD)/sdf_routes_bad.txt
+	! $(PYTHON) tools/sdf_routes.py tests/cases/sdf_routes_outside.sdf > $(BUILD)/sdf_routes_outside.txt 2>&1
+	grep -q "sdf_routes: error: PLL A CLKOS2 to the transmit anchor flops: 4.50 to 4.70 ns outside its window of 1.38 to 4.37 ns" $(BUILD)/sdf_routes_outside.txt
+	grep -q "sdf_routes: error: PLL B CLKOS to the datapath anchor flop: 7.80 to 8.00 ns outside its window of 1.00 to 7.00 ns" $(BUILD)/sdf_routes_outside.txt
+	grep -q "sdf_routes: error: reference lag of core PLL B behind core PLL A: 12.35 to 12.75 ns outside its window of 1.50 to 9.75 ns" $(BUILD)/sdf_routes_outside.txt
+	$(PYTHON) tools/sdf_routes.py tests/cases/sdf_routes_inside.sdf > $(BUILD)/sdf_routes_inside.txt 2>&1
 	$(PYTHON) tools/memory_crossings.py tests/cases/memory_crossings_good.sdf $(MEMORY_CASES) > $(BUILD)/memory_crossings_good.txt 2>&1
 	! $(PYTHON) tools/memory_crossings.py tests/cases/memory_crossings_good.sdf > $(BUILD)/memory_crossings_missing.txt 2>&1
 	grep -q "output ring: listed crossing not found" $(BUILD)/memory_crossings_missing.txt
