@@ -51,10 +51,12 @@ module rx_release
                                                     .q(release_sync));
 
   // The release cycle and age cross raw from the host, so a new pair is
-  // taken only once two synchronized samples agree
+  // taken only once two synchronized samples agree. It is taken in cycle 2
+  // alone, because the check is decoded two cycles ahead: every sample from
+  // cycle 0 to the tick in cycle 4 then holds exactly one check, of one R.
   always_ff @(posedge clk) begin
     release_last <= release_sync;
-    if (release_sync == release_last) {age_used, release_used} <= release_sync;
+    if (release_sync == release_last && phase == 3'd2) {age_used, release_used} <= release_sync;
   end
 
   // ==========================================================================
@@ -157,7 +159,6 @@ module rx_release
   logic        held_enabled;
   logic [11:0] held_count;
   logic [31:0] held_sample;
-  logic        age_checked;
   logic        taken_enabled;
   logic [11:0] taken_count;
   logic [31:0] taken_sample;
@@ -187,9 +188,25 @@ module rx_release
 
   always_ff @(posedge clk) lost_seen <= clock_lost;
 
-  // A new age is a new stream, so the first check after a change fails and
-  // the input passes through its enable run again
-  assign good = good_entry && locked_sync && !lost_seen && age_used == age_checked;
+  // Pair of each sample, from cycle 0 to the tick. A new R or d gives a new
+  // stream, so the first check after a change fails and the input passes
+  // through its enable run again.
+  logic [2:0] release_sample = '0;
+  logic       age_sample     = 1'b0;
+  logic       valid_sample;
+  logic       changed_sample = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (phase == 3'(DP_CYCLES - 1)) begin
+      changed_sample <= {age_used, release_used} != {age_sample, release_sample};
+      release_sample <= release_used;
+      age_sample     <= age_used;
+    end
+  end
+
+  assign valid_sample = (release_sample < 3'(DP_CYCLES));
+
+  assign good = good_entry && locked_sync && !lost_seen && !changed_sample;
 
   always_ff @(posedge clk) begin
     check_early <= check_next;
@@ -211,16 +228,15 @@ module rx_release
   // there. An entry from before a relock therefore never passes, because its
   // own enable run did not complete. A failed check still mutes at once.
   always_comb begin
-    taken_enabled = age_used ? good && held_enabled : enabled_next;
-    taken_count   = !taken_enabled ? '0 : age_used ? held_count  : count_next;
-    taken_sample  = !taken_enabled ? '0 : age_used ? held_sample : sample_next;
+    taken_enabled = age_sample ? good && held_enabled : enabled_next;
+    taken_count   = !taken_enabled ? '0 : age_sample ? held_count  : count_next;
+    taken_sample  = !taken_enabled ? '0 : age_sample ? held_sample : sample_next;
   end
 
   always_ff @(posedge clk) begin
     mute_event <= 1'b0;
     if (rst) begin
       checked      <= pointer_used;
-      age_checked  <= age_used;
       good_run     <= '0;
       held_enabled <= 1'b0;
       held_count   <= '0;
@@ -230,7 +246,6 @@ module rx_release
       kept_sample  <= '0;
     end else if (check) begin
       checked      <= pointer_used;
-      age_checked  <= age_used;
       good_run     <= run_next;
       held_enabled <= enabled_next;
       held_count   <= count_next;
@@ -239,7 +254,7 @@ module rx_release
       kept_count   <= taken_count;
       kept_sample  <= taken_sample;
       if (kept_enabled && !taken_enabled) mute_event <= 1'b1;
-    end else if (!release_valid && phase == 3'(DP_CYCLES - 1)) begin
+    end else if (!valid_sample && phase == 3'(DP_CYCLES - 1)) begin
       good_run     <= '0;
       held_enabled <= 1'b0;
       held_count   <= '0;
@@ -258,9 +273,9 @@ module rx_release
       count   <= '0;
       sample  <= '0;
     end else if (phase == 3'(DP_CYCLES - 1)) begin
-      enabled <= check ? taken_enabled : (release_valid && kept_enabled);
-      count   <= check ? taken_count   : (release_valid ? kept_count  : '0);
-      sample  <= check ? taken_sample  : (release_valid ? kept_sample : '0);
+      enabled <= check ? taken_enabled : (valid_sample && kept_enabled);
+      count   <= check ? taken_count   : (valid_sample ? kept_count  : '0);
+      sample  <= check ? taken_sample  : (valid_sample ? kept_sample : '0);
     end
   end
 
