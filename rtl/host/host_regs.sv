@@ -251,7 +251,6 @@ module host_regs #(
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      soft_reset_q   <= '0;
       sticky         <= '0;
       refused_writes <= '0;
       timeout_count  <= '0;
@@ -261,7 +260,6 @@ module host_regs #(
     end else begin
       refused_last <= refused;
 
-      if (write_soft_reset) soft_reset_q <= bus_write_data[6:0];
       if (write_idle_limit) idle_limit_q <= bus_write_data[23:0];
 
       if (command_done)        reset_pending <= 1'b0;
@@ -283,13 +281,16 @@ module host_regs #(
   end
 
   // Receive settings hold from power-up through every later reset, because
-  // the input latency depends on them
+  // the input latency depends on them. The domain resets hold too, because a
+  // held domain must stay held while a phase step moves its clock.
   always_ff @(posedge clk or posedge por_rst) begin
     if (por_rst) begin
       release_cycle <= RELEASE_DEFAULT;
       release_age   <= AGE_DEFAULT;
       trim          <= '0;
+      soft_reset_q  <= '0;
     end else begin
+      if (write_soft_reset) soft_reset_q <= bus_write_data[6:0];
       if (write_release) release_cycle[port] <= bus_write_data[2:0];
       if (write_release) release_age[port]   <= bus_write_data[RELEASE_AGE_BIT];
       if (write_trim)    trim[port] <= {bus_write_data[22:16], bus_write_data[14:8], bus_write_data[6:0]};
