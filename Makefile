@@ -139,13 +139,21 @@ sdf: pnr
 RELEASE_RUNS := top-rates top-rates-switch top-switch coverage netlist-smoke fourstate build-agreement link-unit-full model-switches \
                 host-guide host-anchor top-lanes host-stats host-bringup host-scenario-release
 
+# The delay-file checks run on every seed that routed. The committed seed's
+# result decides the status, and every seed's is listed in sdf-seeds.txt.
+SDF_SEEDS = for s in $(SEEDS); do \
+	  if [ -f $(BUILD)/pnr/seed$$s/routed.json ] && $(MAKE) --no-print-directory sdf SEED=$$s > $(BUILD)/pnr/sdf$$s.out 2>&1; \
+	  then echo "seed $$s: routes and memory crossings inside their windows"; \
+	  else echo "seed $$s: delay-file check failed, see sdf$$s.out"; fi; \
+	done | tee $(BUILD)/pnr/sdf-seeds.txt; grep -q "seed $(SEED): routes and memory" $(BUILD)/pnr/sdf-seeds.txt
+
 release:
 	$(MAKE) --no-print-directory -k -j 7 pnr-seeds $(RELEASE_RUNS) COVERAGE_RUN_JOBS=4; \
-	  status=$$?; $(MAKE) --no-print-directory sdf SEED=$(SEED) || status=1; exit $$status
+	  status=$$?; $(SDF_SEEDS) || status=1; exit $$status
 
 release-pnr:
 	$(MAKE) --no-print-directory pnr-seeds; \
-	  status=$$?; $(MAKE) --no-print-directory sdf SEED=$(SEED) || status=1; exit $$status
+	  status=$$?; $(SDF_SEEDS) || status=1; exit $$status
 
 release-runs:
 	$(MAKE) --no-print-directory -k -j 7 $(RELEASE_RUNS) COVERAGE_RUN_JOBS=4

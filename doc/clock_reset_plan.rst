@@ -232,7 +232,9 @@ on the board, and the host then moves the sampling clock with dynamic phase
 steps (section 4.5), so a board outside the window needs no new image.
 Every routed image must have its anchor delays read from its own delay file
 and checked against the t_A window of the table (t_W 1.0 ns), because the
-static values remain the power-up defaults.
+static values remain the power-up defaults. ``make sdf`` reads them with
+``tools/sdf_routes.py``, which fails on a route outside its window, and the
+release runs it on every seed.
 
 The behavioural PLL models take the reference and anchor routes of run 4,
 seed 1, midway in each range, and the insertion delays (zero by default)
@@ -308,6 +310,10 @@ Route to core PLL B  Transmit margin   Arrivals, ports 0-3  Receive margin
 12.00 ns             fault             1, 1, 3, 3           fault, ports 0, 1
 12.50 ns             fault             1, 1, 3, 2           fault, ports 0, 1, 3
 ===================  ================  ===================  ==================
+
+The flow checks the lag of core PLL B's reference route behind core PLL
+A's against 1.50 to 9.75 ns, the rows above that are met with core PLL A's
+route at 0.25 ns, and fails outside it (``tools/sdf_routes.py``).
 
 READ_CYCLE = 2 holds for the routed range of run 4 with at least 3.0 ns to
 spare below it and 6.0 ns above it, for those of run 6, run 9 and the
