@@ -236,9 +236,10 @@ static values remain the power-up defaults. ``make sdf`` reads them with
 ``tools/sdf_routes.py``, which fails on a route outside its window, and the
 release runs it on every seed.
 
-The behavioural PLL models take the reference and anchor routes of run 4,
-seed 1, midway in each range, and the insertion delays (zero by default)
-from the top-level testbench. For any anchor route inside the table's t_A
+The behavioural PLL models give every route zero. The top-level testbench
+sets the reference and anchor routes of run 4, seed 1, midway in each range,
+and the insertion delays (zero by default). With no routes set the transmit
+read margin faults (section 4.4). For any anchor route inside the table's t_A
 window they capture the anchor on the same edge as with no route at all,
 so the anchor set of the testbench runs both ends of the range and the
 assumed insertion delay, and expects the same latency. A testbench flop
@@ -467,8 +468,8 @@ A coefficient reset loses the oscillator state, which the datapath sees as an
 overrun at the next boundary and answers with a restart, which refuses a
 timed switch that was accepted before it. A host reset never cancels a
 requested switch. SWITCH_AT, the TIMED and KEEP bits of the request and
-the cancel toggle are power-up-only flops, so a host reset keeps them too. It returns RX_RELEASE to the board constant and
-RX_TRIM to zero. A new release cycle takes effect at the next sample, and a
+the cancel toggle are power-up-only flops, so a host reset keeps them too.
+It keeps RX_RELEASE and RX_TRIM. A new release cycle takes effect at the next sample, and a
 new trim at the next training.
 
 5.5 Transfers across a reset

@@ -254,7 +254,9 @@ Address        Name                Access  Content
 0x1000-0x11FF  PROFILE             RW      the shadow bank, word by word (section 5)
 =============  ==================  ======  ================================================
 
-Every counter is 32 bits and wraps. Unlisted addresses read as zero and
+Every counter is 32 bits and wraps. A coefficient reset clears
+COEF_SATURATIONS and COEF_MAX_CYCLES, and a datapath reset clears
+UPDATE_COUNT. No other domain reset clears a counter. Unlisted addresses read as zero and
 ignore writes. A step moves CLKOP by an eighth of the VCO period (208.3 ps
 for core PLL A, 200 ps for core PLL B), later for direction 0, as the clock
 and reset plan assumes (Wobbegong FCE Clock and Reset Plan, section 4.5). A
@@ -263,8 +265,10 @@ PHASE_STEP_BUSY is set is ignored and sets PHASE_STEP_REFUSED. PHASE_STEP
 and PHASE_OFFSET hold through every reset but power-up, as the PLL phases
 do. RX_RELEASE bits 2:0 and bit 4 take the board constants of the port at
 power-up only (R of 0, 0, 1 and 1 and d of 0 for ports 0 to 3, section 8.3),
-and RX_TRIM is zero. A host reset sets COMMAND_IDLE_LIMIT to 1,048,576
-(17.5 ms) and clears COMMAND_TIMEOUTS and the three SNAP registers.
+and RX_TRIM is zero; both hold through every later reset, the host reset
+included. A host reset sets COMMAND_IDLE_LIMIT to 1,048,576 (17.5 ms) and
+clears STICKY, REFUSED_WRITES, COMMAND_TIMEOUTS and the three SNAP
+registers.
 
 SWITCH_AT is zero at power-up. It, and the TIMED and KEEP bits of an
 outstanding switch, hold through every later reset, the host reset
@@ -282,7 +286,8 @@ the port's pattern is the fixed word and either half of RX_PATTERN_WORD
 equals its own rotation by eight bits (bits 15:8 equal to bits 7:0, or
 bits 31:24 equal to bits 23:16). TRAINING, TRAINED, PLACE_FAILED,
 I_LOCKED and Q_LOCKED come from the port's status snapshot, read as clear
-while the port's clock is stopped, and are cleared by a receive reset.
+while the port's clock is stopped, and are cleared by a receive reset. In
+traffic I_LOCKED and Q_LOCKED have no defined value.
 RX_SKEW also takes each result of a data-lane training with VALID set, when
 the result reaches the host domain (Wobbegong FCE Functional Specification,
 sections 15.6 and 15.7).

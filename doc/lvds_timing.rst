@@ -220,9 +220,6 @@ the port carries traffic.
    to end with known input data and an output compared with the bit-exact
    model, as the top-level testbench does.
 
-A host reset returns every trim to zero, so the host writes the trims again
-after each host reset and retrains the ports.
-
 5 Transmit Budget
 =================
 

@@ -179,7 +179,7 @@ flip-flops.
 6. The datapath's worst paths are routing-dominated, so its margin over 125 MHz depends on placement: 139.9 to 155.4 MHz on the four seeds of run 11, 142.5 to 144.1 MHz on run 10 and 136.3 to 144.1 MHz on run 9, and a diagnosis run before run 9 failed 125 MHz on one seed at 119.9 MHz. Release 1.3 registered the paths that came closest on run 10 (the clock-lost flag into the released sample, and in the receive word clock the pattern setting into the training state), and the frame-error count that the trial of this release showed next (runs/pnr_full_11/, section 3). On run 11, seed 1 the datapath's worst path is in the new switch control (the lead counter into the registered command, 6.86 ns) and the receive word clocks' in the training's request logic (port 2, 8.07 ns, 6.06 ns of it routing). On seed 4 the stage after the new flag flop, which is the release check itself, still takes 6.98 ns, as long as run 10's whole flag path, and the datapath's worst path there runs from a release's sample-age setting into the released sample (7.15 ns); the receive word clock of port 2 there runs from the input register through the frame rotation match (8.88 ns, 6.76 ns of it routing). The receive word clocks are still the closest clocks, 112.7 MHz (port 2, seed 4) at worst on run 11.
 7. Router1 spends most of its time on its last few hundred arcs on some seeds. On run 11 it took 1,880, 1,692, 1,987 and 4,157 s (seed 4 spent about 1,500 s on its last 185 arcs), on run 10 2,548, 950, 863 and 734 s (seed 1 spent 1,411 s on its last 146 arcs), on run 9 1,426, 760, 844 and 860 s, on run 8 867 to 5,838 s (seed 3 spent 3,397 s on its last 380 arcs), on run 7 779 to 2,068 s and on run 6 957 to 3,970 s. Routing run 5's seed-3 placement again with another router random state finished in 1,098 s against 3,312 s, so the tail depends on the router's random order more than on the placement. Where its last arcs are was not found. Logic-cell regions stop the static placer in strict legalisation, so only blocks and the gearbox flops carry regions.
 8. If the datapath clock stops without a reset, SWITCH_BUSY stays set.
-9. A domain reset that clears a counter also sets that counter's sticky bit, and events during a host reset are dropped. A host reset clears REFUSED_WRITES; the interface specification does not say which counters survive a host reset.
+9. A domain reset that clears a counter also sets that counter's sticky bit, and events during a host reset are dropped.
 10. On an overrun the interpolators freeze rather than reload set k-1; outputs are zero in that interval, so the difference is not visible.
 11. A coefficient reset that falls between a completion and the next request is seen one boundary later than one during an update.
 12. COEF_SATURATIONS is cleared by a coefficient reset while the model's count runs on, so the testbench compares it only in cases without a coefficient reset or without clamps.
@@ -189,7 +189,7 @@ flip-flops.
 16. A new receive release setting written by the host takes effect one cycle later in the check decode than in the mute logic, because the decode is registered twice. The difference lasts one cycle after a change.
 17. The dp_control unit bench and its planted faults take the stream mapping and timing from the same interface description as the RTL; a misreading common to both would show only in the top-level bit-exact test.
 18. In traffic only the frame lane is checked. Without pattern training a data lane outside its window, or given a wrong trim, is sampled one bit off with the port locked, no frame error and no mute, so that input's I or Q is wrong on every output with no flag (`link_skew_beyond`, `link_trim_wrong_sign`). The pattern training of the interface specification, section 8.5, finds and stores each lane's skew, and both cases pass after it (`link_skew_beyond_trained`, `link_trim_wrong_sign_trained`); a lane that drifts after training is still not seen in traffic.
-19. Without valid skews, negative data trims clamp at delay step 0 when the frame lane's trained setting is small, so late lanes are not trimmed, and a host reset clears every trim. With valid skews from pattern training the trims are not used.
+19. Without valid skews, negative data trims clamp at delay step 0 when the frame lane's trained setting is small, so late lanes are not trimmed. With valid skews from pattern training the trims are not used.
 20. The 25 MHz reference jitter budget is assumed throughout; the PLL input jitter tolerance was not found in the documents that could be read.
 21. Equal latency at every arrival phase needs the calibration procedure of the interface specification, section 8.3, which reads each port's arrival several times. With one reading per port a port on a cycle border can be given a release cycle that then faults, and the eight one_reading cases of the arrival set, kept from the first run, fail with margin faults for that reason (listed misses). The accepted skew between inputs at the pins is 7 ns (functional specification, section 14.2).
 22. A planted copy of `rx_release` that takes the previous check's raw entry (`tests/cases/rx_release_r9.patch`, review finding R9) cannot release an entry from before a relock at the design's 16-entry run, but it enables the input one check early, with the 15th entry. The testbench's enable-after-lock check fails it in `age_rx_reset_35_short`. While the inputs send zeros (power-up) that check matches samples by value and is lenient. The design's own `rx_release` with a one-entry run was not run.
@@ -209,7 +209,7 @@ flip-flops.
 36. Fixed in `3c9e7e4`: on release 1.2's first image (run 9, `7adfe49`) a training that placed both lanes from restored skews left RX_PATTERN.PLACE_FAILED set after an earlier failed placement, against the functional specification, section 15.7, so the restore of the interface specification, section 8.4, which waits for PLACE_FAILED clear, did not finish on such a port. A placement from stored skews now clears it, and `lanes_place_failed`, a listed miss before, passes. No case shows RX_PLACE_FAILURES counting exactly once per training (known issue 39).
 37. Fixed in `3c9e7e4`: on run 9's RTL a port dropped its lock about 70 ns after the host loaded its own training result into RX_SKEW. Every pattern training of the lanes and ci sets now checks that the port takes its result back and keeps its lock for 12 us with an unchanged lock count (146 trainings, result taken 79 to 150 ns after D6), the link unit bench checks it at all ten phases, and planted fault m025, which ends the wait in its first cycle, is caught by the link unit bench on every port.
 38. The trained skew limit of the functional specification, section 15.4, is restated from the wander arithmetic as -2.35 to +4.85 ns (it was -2.4 to +4.9 ns): 100 ps of slow wander is four delay steps, and locating each of the two transitions to a step adds two more. At the jitter limit the link unit bench measured up to 10 half steps between the stored and the injected skew against 12 allowed, so one delay step of margin remains, and 200 ps of wander fails 11 lanes. The lane cases at the limit now sit at -2.35 and +4.85 ns. Lanes at -1 and +2 bit times (-2.5 and +5.0 ns) lie 0.15 ns beyond the limit, so nothing is promised there; they pass because the simulated delay step is exactly 25 ps. Two weaknesses remain. The ramp's clean test can pass a capture inside the capture window, so on a device with the 0.64 ns window of the LVDS timing note a data lane's measured transition could land early by up to about half the window (about 13 steps), where the limit keeps four; this follows from the rules and was not run. The testbench's own skew tolerance of 4 half steps is tighter than the -5 the same rules allow in simulation, and -4 was seen, so a lanes case could fail on a correct training.
-39. The ramp trains alignment but counts no errors; its checker follows only its least significant bit. Error counting is for the fixed word and PRBS-15. I_LOCKED and Q_LOCKED read 1 in traffic, which the specification does not state. The lanes set now runs every row that release 1.2 left untested: RX_LANE_ERRORS saturation from a probe-set 0xFFFFFFF0, a PRBS-15 checker unlocking after exactly 16 errored samples and relocking, a result reaching the host during a host reset, RX_PATTERN and RX_PATTERN_WORD writes during a training (D2 to D5), RX_SKEW writes during a word-clock move and a data-lane training, scans that reach step 127 inside the eye and inside a transition, an unusable bit slip, a sender of another pattern and the transmit pins around a transmit reset (test plan, section 4.9; 61 of 61 on the merged RTL). `lanes_scan_edge_start` stays a listed miss of the stimulus: no drift found puts a region's start exactly at step 127, so that branch of section 15.1, step 3, is not run. The step counts of the step-127 cases were found by trial on the behavioural models. The host reset around a result is a one-cycle pulse forced at the synchronizer, saturation is reached only from a probe-set value, RX_PLACE_FAILURES is not run near its top, and a host reset longer than 10.24 us, RX_PATTERN writes outside D2 and an RX_SKEW write inside the short clock move of ports 0 and 1 are not run.
+39. The ramp trains alignment but counts no errors; its checker follows only its least significant bit. Error counting is for the fixed word and PRBS-15. The lanes set now runs every row that release 1.2 left untested: RX_LANE_ERRORS saturation from a probe-set 0xFFFFFFF0, a PRBS-15 checker unlocking after exactly 16 errored samples and relocking, a result reaching the host during a host reset, RX_PATTERN and RX_PATTERN_WORD writes during a training (D2 to D5), RX_SKEW writes during a word-clock move and a data-lane training, scans that reach step 127 inside the eye and inside a transition, an unusable bit slip, a sender of another pattern and the transmit pins around a transmit reset (test plan, section 4.9; 61 of 61 on the merged RTL). `lanes_scan_edge_start` stays a listed miss of the stimulus: no drift found puts a region's start exactly at step 127, so that branch of section 15.1, step 3, is not run. The step counts of the step-127 cases were found by trial on the behavioural models. The host reset around a result is a one-cycle pulse forced at the synchronizer, saturation is reached only from a probe-set value, RX_PLACE_FAILURES is not run near its top, and a host reset longer than 10.24 us, RX_PATTERN writes outside D2 and an RX_SKEW write inside the short clock move of ports 0 and 1 are not run.
 40. The coverage run of `324d690` (98.1 %, `runs/coverage/`, run 8) reaches every pattern line that release 1.2's run left uncovered except the start of a data-lane region at step 127 (`rx_train.sv` 465-466), for which no stimulus was found (`lanes_scan_edge_start`, known issue 39). The coverage target fails by design on the eight one_reading listed misses, which write no data (known issue 21).
 41. The pattern logic (four receive ports at about 700 LUTs each, the transmit patterns and the host registers' read multiplexer) adds about 4,100 LUTs, twice what was budgeted for it, so the receive units exceed their line of the requirements' table (3,600 LUTs for four ports). The device stays at 55 %.
 42. The training time is checked from RTL probes in every pattern training of the lanes set and of CI: TRAINED within 230 us of step 1 (functional specification, section 15.6) and within 152.9 us of TRAINING, the sum of the specification's limits for the steps after TRAINING rises. The 146 trainings of the lanes and CI sets took 17.0 to 118.3 us from TRAINING and 22.2 to 172.4 us from step 1 (test plan, section 4.9). The probes read names inside `rx_train`, so a renamed training signal breaks the testbench build.
