@@ -266,7 +266,9 @@ and PHASE_OFFSET hold through every reset but power-up, as the PLL phases
 do. RX_RELEASE bits 2:0 and bit 4 take the board constants of the port at
 power-up only (R of 0, 0, 1 and 1 and d of 0 for ports 0 to 3, section 8.3),
 and RX_TRIM is zero; both hold through every later reset, the host reset
-included. A host reset sets COMMAND_IDLE_LIMIT to 1,048,576 (17.5 ms) and
+included. SOFT_RESET bits 0 to 6 are zero at power-up and hold through a
+host reset, so a domain held in reset stays held until the host writes its
+bit to 0. A host reset sets COMMAND_IDLE_LIMIT to 1,048,576 (17.5 ms) and
 clears STICKY, REFUSED_WRITES, COMMAND_TIMEOUTS and the three SNAP
 registers.
 

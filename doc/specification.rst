@@ -946,8 +946,8 @@ is out of lock.
 
 In cycle R of every sample the datapath checks the ring. The newest entry is
 good if exactly one entry arrived since the previous check, its frame-good
-flag is set, the port is locked and d has not changed since the previous
-check. An entry that is not good mutes the input at once: zero is written
+flag is set, the port is locked and neither R nor d has changed since the
+previous check. An entry that is not good mutes the input at once: zero is written
 into its delay lines, its count is cleared and a MUTE_EVENT is raised. A
 muted input is enabled again after 16 consecutive good entries, and its
 count starts from there. A stopped clock, a lost frame or a ring slip are
@@ -963,9 +963,11 @@ later good entry since the relock, and the count counts the entries written
 after the relock up to the one released. No entry written before a relock
 or a receive reset reaches an output after it, whatever its frame flag,
 because the failed checks of the loss restart the run. A failed check mutes with either age, so with d = 1 the good entry
-from the previous check is dropped as well. A change of d fails one check,
-so that the input runs through its 16 good entries again and no sample is
-written twice or skipped.
+from the previous check is dropped as well. A new R or d is taken in
+cycle 2 of a sample and applies from cycle 0 of the next, so every sample
+holds exactly one check, of one R. The first check with the new R or d
+fails, so that the input runs through its 16 good entries again and no
+sample is written twice or skipped.
 
 15.4 Receive tolerance
 ----------------------

@@ -186,7 +186,7 @@ flip-flops.
 13. The link impairments of the testbench are static skew, per-transition jitter and clock duty-cycle error, but the forwarded clock has no jitter and the behavioural capture models have a 50 ps aperture and an ideal DELAYF. The link cases show that training, trims and bit slip cover the stated tolerance and that the trained sampling point lies near the eye centre, not the budget's margins.
 14. `make tb` takes the RTL's lint warnings off in its Verilator build; `make lint` checks them separately.
 15. The coefficient set memory half is read at the reload, 21 samples after the set was declared complete. The protocol keeps that half unwritten until then, and a testbench guard checks it in every case, but nothing in the RTL enforces it.
-16. A new receive release setting written by the host takes effect one cycle later in the check decode than in the mute logic, because the decode is registered twice. The difference lasts one cycle after a change.
+16. A new R or d is taken in cycle 2 of a sample once two synchronized readings agree, and applies from the next sample, so the host cannot choose the sample in which a release write lands. Every write that changes R or d mutes the input for 16 samples (17 with d = 1).
 17. The dp_control unit bench and its planted faults take the stream mapping and timing from the same interface description as the RTL; a misreading common to both would show only in the top-level bit-exact test.
 18. In traffic only the frame lane is checked. Without pattern training a data lane outside its window, or given a wrong trim, is sampled one bit off with the port locked, no frame error and no mute, so that input's I or Q is wrong on every output with no flag (`link_skew_beyond`, `link_trim_wrong_sign`). The pattern training of the interface specification, section 8.5, finds and stores each lane's skew, and both cases pass after it (`link_skew_beyond_trained`, `link_trim_wrong_sign_trained`); a lane that drifts after training is still not seen in traffic.
 19. Without valid skews, negative data trims clamp at delay step 0 when the frame lane's trained setting is small, so late lanes are not trimmed. With valid skews from pattern training the trims are not used.
