@@ -190,3 +190,12 @@ The host unit bench (``make -C tests/unit/host sim``) fails on the sources
 before the change as after it, with the same 43,053 errors on seed 1, most
 of them torn receive snapshots. Its receive status model predates the
 release 1.2 snapshot fields, so it gives no result for this change.
+
+7 SOFT_RESET Across a Host Reset
+================================
+
+SOFT_RESET bits 0 to 6 moved from the host reset to the power-up reset
+(commit ``a3bdf17``). ``runs/ooc_host/run.sh`` was run on that commit with
+seed 1 only. Every clock passes, with usb_clk at 109.84 MHz out of context
+(112.63 MHz in section 6) and 105.20 MHz on the pins (117.86 MHz), and the
+pin check gave ``13 pins checked, 0 errors``. Seed 2 was not run.

@@ -577,6 +577,30 @@ Seed   ooc_rx word_clk,    ooc_rx dp_clk,      ooc_rx word_clk,    ooc_rx dp_clk
 The counter's far placement exists only in the full design, so the
 full-device figures of the sign-off run are the ones that show the stage.
 
+2.11 Release change rule
+------------------------
+
+The receive release now takes a new R and d in cycle 2 of a sample only,
+registers the pair of each sample at the tick together with a flag for a
+changed pair, and fails the first check with a changed pair (commit
+``2d677cd``). Out of context (``SEEDS="1 2" bash runs/ooc_link/run.sh``)
+both tops meet both clocks on both seeds. The table below compares
+``ooc_rx`` with section 2.10.
+
+=====  ==================  ==================  ==================  ==================
+Seed   ooc_rx word_clk,    ooc_rx dp_clk,      ooc_rx word_clk,    ooc_rx dp_clk,
+       section 2.10        section 2.10        after               after
+=====  ==================  ==================  ==================  ==================
+1      181.59 MHz          269.03 MHz          177.18 MHz          237.70 MHz
+2      182.38 MHz          267.59 MHz          187.23 MHz          239.23 MHz
+=====  ==================  ==================  ==================  ==================
+
+The datapath clock keeps 70 MHz over its 167 MHz target. Its worst path on
+seed 1 runs from the check flop through the good-entry, enable-run and
+count logic into the presented count (4.21 ns), the path that the release
+had before the change. ``ooc_tx`` gave 187.34 and 198.89 MHz (word clock)
+and 474.83 and 462.32 MHz (datapath), as in section 2.7.
+
 3 Not checked
 =============
 
