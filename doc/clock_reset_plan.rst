@@ -232,11 +232,14 @@ on the board, and the host then moves the sampling clock with dynamic phase
 steps (section 4.5), so a board outside the window needs no new image.
 Every routed image must have its anchor delays read from its own delay file
 and checked against the t_A window of the table (t_W 1.0 ns), because the
-static values remain the power-up defaults.
+static values remain the power-up defaults. ``make sdf`` reads them with
+``tools/sdf_routes.py``, which fails on a route outside its window, and the
+release runs it on every seed.
 
-The behavioural PLL models take the reference and anchor routes of run 4,
-seed 1, midway in each range, and the insertion delays (zero by default)
-from the top-level testbench. For any anchor route inside the table's t_A
+The behavioural PLL models give every route zero. The top-level testbench
+sets the reference and anchor routes of run 4, seed 1, midway in each range,
+and the insertion delays (zero by default). With no routes set the transmit
+read margin faults (section 4.4). For any anchor route inside the table's t_A
 window they capture the anchor on the same edge as with no route at all,
 so the anchor set of the testbench runs both ends of the range and the
 assumed insertion delay, and expects the same latency. A testbench flop
@@ -308,6 +311,10 @@ Route to core PLL B  Transmit margin   Arrivals, ports 0-3  Receive margin
 12.00 ns             fault             1, 1, 3, 3           fault, ports 0, 1
 12.50 ns             fault             1, 1, 3, 2           fault, ports 0, 1, 3
 ===================  ================  ===================  ==================
+
+The flow checks the lag of core PLL B's reference route behind core PLL
+A's against 1.50 to 9.75 ns, the rows above that are met with core PLL A's
+route at 0.25 ns, and fails outside it (``tools/sdf_routes.py``).
 
 READ_CYCLE = 2 holds for the routed range of run 4 with at least 3.0 ns to
 spare below it and 6.0 ns above it, for those of run 6, run 9 and the
@@ -461,8 +468,8 @@ A coefficient reset loses the oscillator state, which the datapath sees as an
 overrun at the next boundary and answers with a restart, which refuses a
 timed switch that was accepted before it. A host reset never cancels a
 requested switch. SWITCH_AT, the TIMED and KEEP bits of the request and
-the cancel toggle are power-up-only flops, so a host reset keeps them too. It returns RX_RELEASE to the board constant and
-RX_TRIM to zero. A new release cycle takes effect at the next sample, and a
+the cancel toggle are power-up-only flops, so a host reset keeps them too.
+It keeps RX_RELEASE and RX_TRIM. A new release cycle takes effect at the next sample, and a
 new trim at the next training.
 
 5.5 Transfers across a reset
