@@ -142,7 +142,7 @@ sdf: pnr
 # clean clone, so that each stage starts from the committed files. The
 # sign-off place and route and the simulation runs are also targets of their
 # own, so that each can run in a clean clone of the commit that it signs.
-RELEASE_RUNS := top-rates top-rates-switch top-switch coverage netlist-smoke fourstate build-agreement link-unit-full model-switches \
+RELEASE_RUNS := top-rates top-rates-switch top-switch top-long coverage netlist-smoke fourstate build-agreement link-unit-full model-switches \
                 host-guide host-anchor top-lanes host-stats host-bringup host-scenario-release
 
 # The delay-file checks run on every seed that routed. The committed seed's

@@ -220,7 +220,10 @@ They are held to the same table.
      - Phases 21 and 35 and read cycle 2 from the routed routes (clock and
        reset plan, section 4), PLL models that take the routed routes by
        default.
-     - top-level ``anchor_max_short`` (ci) and the anchor set
+     - top-level ``anchor_max_short`` (ci) and the anchor set; ``make sdf``
+       on every routed seed against the anchor and reference-lag windows,
+       with the ``make check-tools`` cases ``sdf_routes_outside.sdf`` and
+       ``sdf_routes_inside.sdf``
    * - S7
      - The calibration rule R = a + 2 per port released inputs whose
        arrivals span a tick border into different ticks, one sample apart.

@@ -396,6 +396,18 @@ switches. Status "run" means the case has been executed against
      - R5, C2
      - long
      - run
+   * - host_reset_held
+     - SOFT_RESET = 0x34 (receive port 2, transmit and datapath held), then
+       PHASE_STEP = 0x00001F00 (31 steps of core PLL A, later), then
+       SOFT_RESET = 0xB4 while PHASE_STEP_BUSY is set; SOFT_RESET reads
+       0x34 after the host reset, the three domain resets and the transmit
+       lanes low are watched edge by edge until the host writes 0,
+       PHASE_OFFSET counts 31, then the restart, the relock of port 2 and
+       every sample against the model with the latency in samples found
+       before
+     - interface sections 4.1, 7 and 8.2; clock and reset plan section 4.5
+     - long
+     - run
    * - power_up (16 runs)
      - two power-ups with different transmitter start times at each of eight
        arrival phases 1 ns apart (one dp cycle), with the board's release
@@ -2237,7 +2249,7 @@ Target                      Runs
 ``make tb``                 the ci and selftest sets, as called by ``make ci``
 ``make top-ci``             the ci and selftest sets, about 3 minutes
 ``make top-selftest``       the selftest set, which passes only when each case fails with its expected message
-``make top-long``           the long set, outside CI
+``make top-long``           the long set, about 3 minutes with four cases at a time, in the release
 ``make top-sweep``          the power_up and sweep sets, about 25 minutes, outside CI
 ``make top-arrival``        the arrival set, about 12 minutes with four cases at a time, outside CI
 ``make top-anchor-cal``     the anchor_cal set, about 10 minutes, outside CI

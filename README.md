@@ -59,7 +59,7 @@ runs them all.
 
 | Target | What it does |
 |---|---|
-| `make release` | `pnr-seeds` beside `top-rates`, `top-rates-switch`, `top-switch`, `coverage` (which runs every case set), `netlist-smoke`, `fourstate`, `build-agreement`, `link-unit-full`, `model-switches`, `host-guide`, `host-anchor`, `top-lanes`, `host-stats`, `host-bringup` and `host-scenario-release`, then `make sdf` of the committed seed |
+| `make release` | `pnr-seeds` beside `top-rates`, `top-rates-switch`, `top-switch`, `top-long`, `coverage` (which runs every case set), `netlist-smoke`, `fourstate`, `build-agreement`, `link-unit-full`, `model-switches`, `host-guide`, `host-anchor`, `top-lanes`, `host-stats`, `host-bringup` and `host-scenario-release`, then `make sdf` of the committed seed |
 | `make release-pnr`, `make release-runs` | the place-and-route half (`pnr-seeds`, then `sdf`) and the simulation half of `make release`, each for a clean clone of the commit that it signs |
 | `make pnr SEED=n` | place and route of one seed with the block regions, report check and bitstream |
 | `make pnr-seeds` | the committed seed 1 and seeds 2 to 4 side by side; fails unless seed 1 and one other pass |
