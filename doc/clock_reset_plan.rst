@@ -454,10 +454,24 @@ beginning at the first whole frame after the alignment.
 
 A datapath reset restarts the active profile and cancels an outstanding
 switch, as the functional specification describes. The tick returns on the
-same reference edge. All receive inputs are muted until 16 good samples have
-been seen, the clock monitors restart (a port whose clock is still missing
-is held in reset again after 32 cycles), and the receive domains keep their
-lock. While the datapath is in reset it writes nothing into the output ring,
+same reference edge. The clock monitors restart (a port whose clock is still
+missing is held in reset again after 32 cycles), and the receive domains
+keep their lock.
+
+Every receive input is muted by the reset and enabled again with its 16th
+good entry, the first good one being the first entry that arrives after the
+reset. With samples counted from n = 0 at the first tick after the release,
+an input's first enabled sample is 15 + w + d - e. Here w is 1 when R is
+less than the arrival cycle a and 0 otherwise, and e is 1 when the release
+logic's first cycle out of reset falls in cycles 1 to a of its sample
+(cycles counted from the tick, as for a and R) and 0 otherwise. The release
+settings of the interface specification, section 8.3, give sample 14, 15 or
+16. The input's count is 1 there, so a tap of delay D carries the input
+from sample n + D, and taps of 1,984 samples or more show it in the first
+samples of the restarted profile. The cycle in which the reset is released
+follows the host's write, so e is not known to the host.
+
+While the datapath is in reset it writes nothing into the output ring,
 so the transmit path sends zeros and counts a slip in every frame, and it
 resumes on the first sample written after the reset.
 

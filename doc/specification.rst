@@ -809,8 +809,30 @@ ring at a fixed pipeline depth after tick n. The transmit domain, whose frame
 counter is anchored to the reference, takes the newest complete entry at a
 fixed cycle of its frame, with the same two-cycle margin rule, so the outputs
 are sample-aligned by construction and their latency does not depend on
-either side's reset history. The input-to-output latency and the inter-port
-skew are measured by the top-level testbench.
+either side's reset history.
+
+The latency runs from the first bit of a sample at an input's pins to the
+first bit of its frame at the output pins. For a delay-0 tap with d = 0,
+after the calibration of the interface specification, section 8.2, it is
+
+.. code-block:: text
+
+   L = 40 ns x M + phi_O - phi_I
+
+phi_I is the time of the input's first bit after a rising reference edge at
+the pins, and phi_O = r_A + t_A + 32.5 ns + t_CO (modulo 40 ns, within
+0.42 ns) that of the output frame's first bit, with r_A the reference route
+to core PLL A, t_A the transmit anchor's route and t_CO the output delay of
+the transmit pins. The calibration removes both clock insertion delays. The
+whole number M follows from the board's receive delay rho of the latest
+port (first bit at the pins to the change of the ring's write pointer) and
+the transmit delay T_O (tick to the first bit of its frame), because the
+release settings of the interface specification, section 8.3, place L above
+rho + T_O + 48 ns and at most rho + T_O + 88 ns. On the top-level
+testbench's models (rho 90.0 to 102.4 ns by port, T_O 390.8 ns, t_CO 0.3 ns
+and the routes of run 4) L is 572.3 ns at phi_I = 23 ns and lies between
+541.2 and 581.2 ns. A sample age of d = 1 and each sample of tap delay add
+40 ns. The inter-port skew is measured by the top-level testbench.
 
 14.2 Equal latency and inter-port skew
 --------------------------------------
