@@ -2237,46 +2237,168 @@ between the acceptance and S, that a forced overrun restarts at its
 boundary plus 8, that a request is not written too late for its edge and
 that the count wrapped did not fail in any run.
 
+4.11 Receive release change cases
+---------------------------------
+
+The cases write RX_RELEASE of one port while all four inputs send data,
+every port is locked and enabled and ``profile_short.txt`` runs, whose
+pairs (0, 0) to (3, 3) each have a delay-0 tap. The board constants are
+given as ``+release=R:d,R:d,R:d,R:d`` (port 0 first) and written at
+bring-up, as a board's host restores them (Wobbegong FCE Interface
+Specification, section 8.4). The sources keep their arrival of 3 ns, which
+gives arrival cycles 2, 2, 4 and 3 with the testbench's routes, and
+``+arrival_cycle`` fails a case whose changed port arrives in another
+cycle. The write comes 100 samples after the last input started its data.
+
+A new R or d takes effect at the next sample, and the first check with it
+fails (interface specification, sections 7 and 8.3, and Wobbegong FCE
+Functional Specification, section 15.3). The input is then muted for 16
+samples, 17 when the new d is 1, because the released entry must be the
+16th good one and with d = 1 it is released a check later. The documents
+do not give the tick at which the mute begins. The setting crosses to the
+datapath through two flops and a comparison of two samples, within four
+datapath cycles and its 8 ns skew (Wobbegong FCE Clock and Reset Plan,
+section 5.5), so the cases take the first check with the new setting to lie
+in the sample that begins at the first tick after the write or in the next
+one. The mute must therefore begin at the second or third tick after the
+write. The latency change follows from the arrival cycle a: a sample
+arriving in cycle a reaches the delay lines one tick after its arrival
+sample when R lies after a, two ticks after it otherwise, and d adds one
+tick.
+
+Each case is checked as below.
+
+=================  ============================================================================
+Check              Requirement
+=================  ============================================================================
+tick monitor       at every tick from 8 samples before the write to 60 after it, the enable,
+                   count and sample of each input (``TB_RTL_PROBES``); the sample is named by
+                   the source sample that sent it, because every data word is distinct. The
+                   changed input is muted from the second or third tick after the write for
+                   exactly 16 or 17 ticks with zero and a count of 0, comes back with count 1
+                   and the sample that the latency change gives, and every other tick carries
+                   the next source sample with the count one higher (at most 2,049). The other
+                   inputs run on without a gap
+model              every output sample bit-exact against the model with the input muted for
+                   the case's length and its offset moved by the latency change, from a start
+                   searched over 8 samples either side of the write. Where no start matches,
+                   the mute of up to 20 samples and the move of one sample either way, at the
+                   mute's start or one sample before it, that the outputs follow furthest are
+                   printed
+registers          STICKY holds MUTE_EVENT of the changed port alone and reads zero after the
+                   host clears it. RX_RELEASE reads the new R and d with the arrival unchanged,
+                   measured and without a margin fault. STATUS.ENABLED reads 0xF and no margin
+                   fault is set
+=================  ============================================================================
+
+Case c places the write in the sample. All bytes of the write but the last
+are taken with the bridge's stalls off, and the host clock is held low once
+so that the last byte is handed over on an edge from which the register
+changes the wanted time after a tick. The delay from that edge to the
+register, 4 host cycles (66.664 ns), is measured first on SWITCH_AT, which
+nothing reads while no timed switch is outstanding. The phase reached is
+read from the register change and must lie within 250 ps of the one asked
+for. The writes of cases a and b are not placed and landed 31.4 ns after
+a tick.
+
+The cases of the release_change set are listed below.
+
+=============================  ===========  ===============  =====================================
+Case                           Board R:d    Write            Expected
+=============================  ===========  ===============  =====================================
+release_change_a               0:0 on all   RX_RELEASE[1] =  R 0 to 4 with a = 2, muted 16
+                               ports        0x00000004       samples, latency one sample shorter
+release_change_b               4:1, 4:1,    RX_RELEASE[1] =  R 4 to 0 with a = 2 and d = 1, muted
+                               1:0, 1:0     0x00000010       17 samples, one sample longer
+release_change_c_PPPPP         0:0, 0:0,    RX_RELEASE[3] =  R 1 to 0 and d 0 to 1 with a = 3,
+                               1:0, 1:0     0x00000010       muted 17 samples, one sample longer,
+                                                             write 0.5 to 39.5 ns after a tick in
+                                                             steps of 3 ns (PPPPP in ps)
+release_change_length_bad      as a         as a             mute length expected one short
+                                                             (``+corrupt_check=mute_length``),
+                                                             must fail
+release_change_offset_bad      as a         as a             offset change expected one sample
+                                                             more (``+corrupt_check=change_shift``),
+                                                             must fail
+release_change_a_short (ci)    as a         as a             release_change_a over 300 samples
+=============================  ===========  ===============  =====================================
+
+The results on the RTL before and after the receive release change rule of
+the functional specification, section 15.3 (commit ``2d677cd``), are below.
+The set ran with six cases at a time, and the times are those of the
+case itself.
+
+=======================  ==========================================================  ============
+Case                     ``eadc62d``                                                 ``751f482``
+=======================  ==========================================================  ============
+release_change_a         failed, 46 s: no mute, source sample 8024 skipped at the    passed, 56 s
+                         second tick after the write, STICKY 00000000, the outputs
+                         follow no mute with an offset change of +1
+release_change_b         failed, 46 s: no mute, source sample 8023 written twice,    passed, 61 s
+                         STICKY 00000000, the outputs follow no mute with an offset
+                         change of -1
+release_change_c, 0.5,   failed, 44 s each: source sample 8055 written twice at the  passed, 51 to
+3.5 and 6.5 ns           second tick after the write, then a 17-sample mute from     72 s
+                         the third; 7 mismatches per output
+release_change_c, 9.5    passed, 44 to 71 s                                          passed, 49 to
+to 39.5 ns                                                                           56 s
+release_change_a_short   failed, 36 s, as release_change_a                           passed, 39 s
+=======================  ==========================================================  ============
+
+On ``751f482`` every change muted the input from the third tick after the
+write, 80 to 119 ns after it, and release_change_length_bad and
+release_change_offset_bad failed with ``rx1 muted for 16 samples, 15
+expected`` and ``no mute of 16 samples with an offset change of +2``. The
+set took 2 min 47 s, and ``make top-ci`` gave ``31 passed, 0 failed``.
+
+The cases leave the following untested. The simulated crossing has no
+skew, so a board on which the write reaches the datapath up to 8 ns later
+is not run. Each case writes once, on port 1 or 3, with every input
+enabled, so a write while the port is muted or relocking, two writes within
+one mute, a change of d alone and a write that keeps R and d are not run.
+The phase of cases a and b is not swept.
+
 5 Running
 =========
 
 The targets below are defined in ``tests/top/top.mk`` and run from the
 repository root.
 
-==========================  ==================================================================================
-Target                      Runs
-==========================  ==================================================================================
-``make tb``                 the ci and selftest sets, as called by ``make ci``
-``make top-ci``             the ci and selftest sets, about 3 minutes
-``make top-selftest``       the selftest set, which passes only when each case fails with its expected message
-``make top-long``           the long set, about 3 minutes with four cases at a time, in the release
-``make top-sweep``          the power_up and sweep sets, about 25 minutes, outside CI
-``make top-arrival``        the arrival set, about 12 minutes with four cases at a time, outside CI
-``make top-anchor-cal``     the anchor_cal set, about 10 minutes, outside CI
-``make top-los``            the line-of-sight set, outside CI
-``make top-host-recovery``  the host_recovery set, under a minute with four cases at a time, outside CI
-``make top-lanes``          the lanes set, in the release, outside CI
-``make top-build``          the Verilator build into ``build/tb/obj``
-``make top-rates``          the rates set, about 10 minutes, outside CI
-``make top-rates-switch``   the rates_switch set, outside CI
-``make top-switch``         the switch set, about 8 minutes with three cases at a time, in the release
-``make model-digest``       the model's Rayleigh digests against release 1.0, in CI
-``make model-test``         the model's unit tests, in CI (section 8)
-``make model-switches``     the model's plain switches against release 1.2, in the release target (section 8.2)
-``make model-faults``       the model's planted faults, in CI (section 8.3)
-``make coverage``           line coverage over every set but selftest, outside CI
-``make fourstate``          the four-state Icarus run of the whole top level, outside CI
-``make netlist-smoke``      the short case on the synthesized netlist, outside CI
-``make mutants``            the planted faults, in CI
-``make host-sim``           the user guide's commands that need no trained link, in host link mode, in CI
-``make host-guide``         every command of the user guide in host link mode, in the release
-``make host-anchor``        bring-up and restore with the anchor in the keep-out, about 3 minutes, in the release
-``make host-builder``       the host package's builder and profile load against the reference words, in CI
-``make host-procedures``    load, switch, registers and restore in host link mode with planted faults, in CI
-``make host-stats``         Rice statistics of the built K = 1 and K = 10 profiles, in the release
-``make host-bringup``       the trained bring-up at three insertion delays, pattern tests and planted faults, in the release
-``make host-scenario``      the scenario staircase, bit-exact, in CI, and with ``-release`` the other scenario cases
-==========================  ==================================================================================
+===========================  ==================================================================================
+Target                       Runs
+===========================  ==================================================================================
+``make tb``                  the ci and selftest sets, as called by ``make ci``
+``make top-ci``              the ci and selftest sets, about 3 minutes
+``make top-selftest``        the selftest set, which passes only when each case fails with its expected message
+``make top-long``            the long set, about 3 minutes with four cases at a time, in the release
+``make top-sweep``           the power_up and sweep sets, about 25 minutes, outside CI
+``make top-arrival``         the arrival set, about 12 minutes with four cases at a time, outside CI
+``make top-anchor-cal``      the anchor_cal set, about 10 minutes, outside CI
+``make top-los``             the line-of-sight set, outside CI
+``make top-host-recovery``   the host_recovery set, under a minute with four cases at a time, outside CI
+``make top-lanes``           the lanes set, in the release, outside CI
+``make top-build``           the Verilator build into ``build/tb/obj``
+``make top-rates``           the rates set, about 10 minutes, outside CI
+``make top-rates-switch``    the rates_switch set, outside CI
+``make top-switch``          the switch set, about 8 minutes with three cases at a time, in the release
+``make top-release-change``  the release_change set, about 3 minutes with six cases at a time, in the release
+``make model-digest``        the model's Rayleigh digests against release 1.0, in CI
+``make model-test``          the model's unit tests, in CI (section 8)
+``make model-switches``      the model's plain switches against release 1.2, in the release target (section 8.2)
+``make model-faults``        the model's planted faults, in CI (section 8.3)
+``make coverage``            line coverage over every set but selftest, outside CI
+``make fourstate``           the four-state Icarus run of the whole top level, outside CI
+``make netlist-smoke``       the short case on the synthesized netlist, outside CI
+``make mutants``             the planted faults, in CI
+``make host-sim``            the user guide's commands that need no trained link, in host link mode, in CI
+``make host-guide``          every command of the user guide in host link mode, in the release
+``make host-anchor``         bring-up and restore with the anchor in the keep-out, about 3 minutes, in the release
+``make host-builder``        the host package's builder and profile load against the reference words, in CI
+``make host-procedures``     load, switch, registers and restore in host link mode with planted faults, in CI
+``make host-stats``          Rice statistics of the built K = 1 and K = 10 profiles, in the release
+``make host-bringup``        the trained bring-up at three insertion delays, pattern tests and planted faults, in the release
+``make host-scenario``       the scenario staircase, bit-exact, in CI, and with ``-release`` the other scenario cases
+===========================  ==================================================================================
 
 The testbench build is a stage of ``tools/stage.py``. It runs again when a
 source file or its command changes, so a change of ``TOP_OPT`` alone
