@@ -2254,17 +2254,18 @@ A new R or d takes effect at the next sample, and the first check with it
 fails (interface specification, sections 7 and 8.3, and Wobbegong FCE
 Functional Specification, section 15.3). The input is then muted for 16
 samples, 17 when the new d is 1, because the released entry must be the
-16th good one and with d = 1 it is released a check later. The documents
-do not give the tick at which the mute begins. The setting crosses to the
-datapath through two flops and a comparison of two samples, within four
-datapath cycles and its 8 ns skew (Wobbegong FCE Clock and Reset Plan,
-section 5.5), so the cases take the first check with the new setting to lie
-in the sample that begins at the first tick after the write or in the next
-one. The mute must therefore begin at the second or third tick after the
-write. The latency change follows from the arrival cycle a: a sample
-arriving in cycle a reaches the delay lines one tick after its arrival
-sample when R lies after a, two ticks after it otherwise, and d adds one
-tick.
+16th good one and with d = 1 it is released a check later. The documents do
+not give the tick at which the mute begins as a time after the write. The
+setting crosses to the datapath through two flops and a comparison of two
+samples (Wobbegong FCE Clock and Reset Plan, section 5.5), within three
+datapath cycles in the simulation, which has no skew, and a new pair is
+taken in cycle 2 of a sample for the next one (functional specification,
+section 15.3). The first check with the new setting therefore lies in the
+sample that begins at the first tick after the write or in the next one,
+and the mute must begin at the second or third tick after the write. The
+latency change follows from the arrival cycle a. A sample arriving in cycle
+a reaches the delay lines one tick after its arrival sample when R lies
+after a, two ticks after it otherwise, and d adds one tick.
 
 Each case is checked as below.
 
@@ -2352,8 +2353,9 @@ expected`` and ``no mute of 16 samples with an offset change of +2``. The
 set took 2 min 47 s, and ``make top-ci`` gave ``31 passed, 0 failed``.
 
 The cases leave the following untested. The simulated crossing has no
-skew, so a board on which the write reaches the datapath up to 8 ns later
-is not run. Each case writes once, on port 1 or 3, with every input
+skew. With the 8 ns of the clock and reset plan a write that lands late in
+a sample can be taken a sample later, so that the mute begins at the fourth
+tick, which the cases would report as a fault. Each case writes once, on port 1 or 3, with every input
 enabled, so a write while the port is muted or relocking, two writes within
 one mute, a change of d alone and a write that keeps R and d are not run.
 The phase of cases a and b is not swept.

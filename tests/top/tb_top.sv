@@ -5637,9 +5637,11 @@ module tb_top;
     end
 
     // The setting crosses from the host through two flops and a comparison
-    // of two samples, within four datapath cycles and its 8 ns skew, so its
-    // first check falls in the sample that begins at the first tick after
-    // the write or in the next one, and the mute starts a tick later
+    // of two samples, within three datapath cycles here because the
+    // simulation has no skew, and is taken in cycle 2 of a sample for the
+    // next one. Its first check therefore falls in the sample that begins at
+    // the first tick after the write or in the next one, and the mute starts
+    // a tick later.
     first_ps = next_ps + SAMPLE_PS;
     last_ps  = next_ps + 2 * SAMPLE_PS;
 
