@@ -208,28 +208,28 @@ t_W for which the keep-out holds, run 10, seed 1    -0.62 to 1.81 ns     -2.76 t
 Routed t_A, sign-off run 11, seed 1                 2.87 to 3.32 ns      3.02 to 3.32 ns
 Margin over the keep-out, run 11, seed 1            1.05 ns              2.02 ns
 t_W for which the keep-out holds, run 11, seed 1    -0.05 to 2.49 ns     -2.68 to 3.02 ns
+Routed t_A, sign-off run 12, seed 1                 2.24 to 2.76 ns      2.84 to 3.13 ns
+Margin over the keep-out, run 12, seed 1            0.86 ns              1.84 ns
+t_W for which the keep-out holds, run 12, seed 1    -0.61 to 1.86 ns     -2.87 to 2.84 ns
 ==================================================  ===================  ===================
 
-The phase values were set from run 4 and kept for runs 5, 6, 8, 9, 10 and
-11, whose routes fall inside the windows of the table, so the keep-out holds
-on the sign-off image of release 1.3 (run 11, commit ``b959052``, read from
-its delay file by ``make sdf SEED=1``) with the assumed insertion delay. The
-delay file gives the transmit anchor's two sinks as 2.870 to 3.319 ns and
-the datapath anchor's as 3.024 to 3.319 ns; the table rounds each window
-and margin towards the narrower side. The transmit anchor is the tighter of
+The phase values were set from run 4 and kept for runs 5, 6 and 8 to 12,
+whose routes fall inside the windows of the table, so the keep-out holds on
+the sign-off image of release 1.3.1 (run 12, commit ``a3bdf17``, read from
+its delay file by ``make sdf``) with the assumed insertion delay. The delay
+file gives the transmit anchor's two sinks as 2.242 to 2.763 ns and the
+datapath anchor's as 2.842 to 3.128 ns; the table rounds each window and
+margin towards the narrower side. The transmit anchor is the tighter of
 the two. Its word clock passes through the edge-clock synchronizer and
 CLKDIVF before the primary network, so its insertion delay can exceed the
-datapath clock's, and on run 11, seed 1 the value holds while that delay
-lies between -0.05 and 2.49 ns (-0.62 to 1.81 ns on run 10, -0.27 to
-2.13 ns on run 9). The transmit anchor's routes are about 0.6 ns longer
-than on run 10. The change comes from the new placement alone, because no
-anchor logic, placement region or constraint changed between the two
-commits. The longer routes move the anchor away from the sampling edge
-before it and towards the one after it, so a board with an insertion delay
-below -0.05 ns (not expected) or above 2.49 ns is calibrated with the phase
-steps. The anchor fault bits show an anchor that crosses a sampling edge
-on the board, and the host then moves the sampling clock with dynamic phase
-steps (section 4.5), so a board outside the window needs no new image.
+datapath clock's, and on run 12, seed 1 the value holds while that delay
+lies between -0.61 and 1.86 ns. The window moves by up to 0.6 ns from one
+placement to the next with no change to the anchor logic (-0.05 to 2.49 ns
+on run 11, -0.62 to 1.81 ns on run 10), so a board with an insertion delay
+outside it is calibrated with the phase steps. The anchor fault bits show
+an anchor that crosses a sampling edge on the board, and the host then
+moves the sampling clock with dynamic phase steps (section 4.5), so a board
+outside the window needs no new image.
 Every routed image must have its anchor delays read from its own delay file
 and checked against the t_A window of the table (t_W 1.0 ns), because the
 static values remain the power-up defaults. ``make sdf`` reads them with
@@ -286,8 +286,9 @@ TX_READ_CYCLE).
 The reference reaches core PLL A after 0.25 ns and core PLL B after 4.77 to
 5.48 ns on run 4, seed 1 (4.47 to 5.09 ns on run 6, 4.46 to 5.04 ns on
 seed 1 of run 9, as on run 8, 4.46 to 5.08 ns on seed 1 of the release
-1.2 sign-off run 10 and 4.58 to 5.15 ns on seed 1 of the release 1.3
-sign-off run 11), so every clock of
+1.2 sign-off run 10, 4.58 to 5.15 ns on seed 1 of the release 1.3
+sign-off run 11 and 4.47 to 5.09 ns on seed 1 of the release 1.3.1
+sign-off run 12), so every clock of
 core PLL B lags core PLL A by the difference. That lag sets the cycle in
 which the output ring pointer reaches the transmit domain, and with the
 board it sets each receive arrival. The top-level testbench was run on the
@@ -318,8 +319,10 @@ route at 0.25 ns, and fails outside it (``tools/sdf_routes.py``).
 
 READ_CYCLE = 2 holds for the routed range of run 4 with at least 3.0 ns to
 spare below it and 6.0 ns above it, for those of run 6, run 9 and the
-release 1.2 sign-off run 10 with 2.7 ns below and 6.4 ns above, and for that
-of the release 1.3 sign-off run 11 with 2.8 ns below and 6.3 ns above. A
+release 1.2 sign-off run 10 with 2.7 ns below and 6.4 ns above, for that
+of the release 1.3 sign-off run 11 with 2.8 ns below and 6.3 ns above, and
+for that of the release 1.3.1 sign-off run 12 with 2.7 ns below and 6.4 ns
+above. A
 difference between the two PLLs' clock insertion delays moves this window
 by the same amount, and the simulation has no synchronizer uncertainty, so the spare
 time is the margin for both. The anchor set of the top-level testbench runs
@@ -508,9 +511,9 @@ every signal of the pair, so one figure stands for all rows of a pair.
 nextpnr has no timing arc from a memory's write clock to its read data, so
 the memory rows are summed from the delay file by
 ``tools/memory_crossings.py`` (section 6.1). The
-present figures are from seed 1 of the release 1.3 sign-off run, the full
-place and route record of run 11 on commit ``b959052`` (``make sdf
-SEED=1``). The anchor routes have clocks
+present figures are from seed 1 of the release 1.3.1 sign-off run, the full
+place and route record of run 12 on commit ``a3bdf17`` (delay file written
+by ``make release-pnr``). The anchor routes have clocks
 as their sources and come from its delay file (``tools/sdf_routes.py``),
 and section 4.1 checks them against the keep-out.
 
@@ -527,22 +530,22 @@ and section 4.1 checks them against the keep-out.
      - ring write pointer, 5 bits
      - Gray code, two flops, then registered
      - max delay 8 ns, bit skew 4 ns
-     - 2.12 ns
+     - 1.97 ns
    * - rx_i, dp
      - ring entries, 33 bits
      - published two word cycles after the write, read after the pointer
      - write to capture 44 ns
-     - 3.81 to 4.00 ns (delay file)
+     - 2.13 to 3.86 ns (delay file)
    * - rx_i, dp
      - locked level, word-clock toggle
      - two flops
      - max delay 8 ns
-     - 2.12 ns
+     - 1.97 ns
    * - dp, rx_i
      - clock lost
      - asynchronous reset assert, synchronized release
      - none (reset, see below)
-     - 3.39 ns, not bounded
+     - 3.61 ns, not bounded
    * - dp, rx_i
      - ring read address
      - a datapath path through the ring's read port
@@ -552,12 +555,12 @@ and section 4.1 checks them against the keep-out.
      - trims, 21 bits
      - two flops, used once two samples agree
      - bit skew 10 ns
-     - 4.15 ns
+     - 3.35 ns
    * - host, dp
      - release cycles, 3 bits per port
      - two flops, used once two samples agree
      - bit skew 8 ns
-     - 1.68 ns
+     - 3.18 ns
    * - host, all
      - soft resets, PLL lock
      - asynchronous assert, synchronized release
@@ -569,49 +572,49 @@ and section 4.1 checks them against the keep-out.
        step edge and after each rising one, step 133.3 ns low and high
      - skew between the three nets under 128 ns, against an assumed 5 ns
        (section 4.5)
-     - routed in run 11, not read from the delay file
+     - routed in run 12, not read from the delay file
    * - rx_i, host
      - frame errors, lock count, delay, slip, lock
      - handshake snapshot
      - bus skew 16.7 ns
-     - 3.34 ns
+     - 3.36 ns
    * - host, rx_i
      - pattern write, skew write, result load and lane error clear toggles
      - two flops each
      - max delay 10 ns
-     - 4.15 ns
+     - 3.35 ns
    * - host, rx_i
      - pattern, fixed words and stored skews, 63 bits
      - taken two word cycles after a toggle is seen through its two flops,
        a write at most every 67 ns per toggle
      - bus skew and delay 20 ns
-     - 4.15 ns
+     - 3.35 ns
    * - rx_i, host
      - pattern status, trained skews, result toggle, lane errors, place
        failures, and two event bits
      - fields of the receive status snapshot
      - bus skew 16.7 ns
-     - 3.34 ns, the worst receive to host path
+     - 3.36 ns, the worst receive to host path
    * - host, tx
      - test pattern toggle, patterns and fixed words, 136 bits
      - toggle through two flops, fields taken one word cycle after it is seen
      - bus skew and delay 10 ns
-     - 1.39 ns
+     - 1.84 ns
    * - rx2, rx3 200 MHz, word clock
      - gearbox words
      - updated midway between word edges, held 10 ns
      - delay plus clock skew 4.5 ns, clock skew 4.5 ns
-     - 1.37 ns
+     - 1.12 ns
    * - rx2, rx3 word clock, 200 MHz
      - word-clock toggle to the falling-edge detector
      - one flop, 2.5 ns from the change
      - delay plus clock skew 2.0 ns
-     - 1.36 ns
+     - 1.25 ns
    * - rx_i word clock, hard cells
      - ALIGNWD, PHASESTEP, LOADN, MOVE, IDDR reset
      - asynchronous controls, results ignored for 15 word cycles or more
      - none (see below)
-     - 3.62 ns, not bounded
+     - 4.10 ns, not bounded
    * - edge clock, word clock
      - IDDRX2F and ODDRX2F transfer (rx0, rx1, tx)
      - CLKDIVF system clock, device configuration
@@ -621,58 +624,58 @@ and section 4.1 checks them against the keep-out.
      - output ring pointer, 5 bits
      - Gray code, two flops, then registered
      - max delay 10 ns, bit skew 5 ns
-     - 0.94 ns
+     - 1.12 ns
    * - dp, tx
      - output ring entries, 128 bits
      - published two datapath cycles after the write
      - write to capture 46 ns
-     - 2.27 ns (delay file)
+     - 2.28 ns (delay file)
    * - PLL A, tx
      - transmit anchor
      - sampled on both word-clock edges
      - 1 ns from every word-clock edge at the flops
-     - route 2.87 to 3.32 ns, 1.05 ns beyond the keep-out (section 4.1)
+     - route 2.24 to 2.76 ns, 0.86 ns beyond the keep-out (section 4.1)
    * - PLL B, dp
      - datapath anchor
      - sampled by the tick logic
      - 1 ns from every datapath edge at the flop
-     - route 3.02 to 3.32 ns, 2.02 ns beyond the keep-out (section 4.1)
+     - route 2.84 to 3.13 ns, 1.84 ns beyond the keep-out (section 4.1)
    * - host, dp
      - switch request toggle
      - toggle receiver
      - max delay 8 ns
-     - 1.68 ns
+     - 3.18 ns
    * - host, dp
      - SWITCH_AT, TIMED and KEEP, 34 bits
      - held from the request toggle to the acknowledge, taken with the
        toggle's second synchronizer flop
      - field to toggle skew 8 ns
-     - 1.68 ns
+     - 3.18 ns
    * - host, dp
      - cancel toggle
      - toggle receiver
      - max delay 8 ns
-     - 1.68 ns
+     - 3.18 ns
    * - dp, host
      - timed switch refused (SWITCH_LATE)
      - event bit of the datapath status snapshot
      - bus skew 16.7 ns
-     - 6.20 ns
+     - 5.76 ns
    * - dp, host
      - acknowledge toggle, active bank
      - fields of the datapath status snapshot
      - bus skew 16.7 ns
-     - 6.20 ns, the worst datapath to host path
+     - 5.76 ns, the worst datapath to host path
    * - dp, coef
      - update request toggle, index, command, bank
      - toggle receiver, fields stable before the toggle flips
      - field to toggle skew 13.3 ns
-     - 1.62 ns
+     - 1.86 ns
    * - coef, dp
      - completion toggle and index
      - toggle receiver, index stable before the toggle flips
      - field to toggle skew 8 ns
-     - 5.86 ns
+     - 5.54 ns
    * - coef, dp
      - coefficient memory
      - inactive half written before the completion toggle, complete 21 samples before the reload
@@ -687,14 +690,14 @@ and section 4.1 checks them against the keep-out.
      - status and counters
      - handshake snapshots
      - bus skew 16.7 ns
-     - 6.20 ns
+     - 5.76 ns
 
 The PLL phase controls have no clock at the PLL. Each of their edges is 8
 host cycles (133.3 ns) from the nearest edge of the others, so the nets may
 differ in routed delay by up to 128 ns before the assumed 5 ns setup and
 pulse width are lost. A net across the die is a few nanoseconds long, so
 the bound is expected to hold by a wide margin. The nets are routed in the
-images of releases 1.1 to 1.3, but ``tools/sdf_routes.py`` does not read them, so
+images of releases 1.1 to 1.3.1, but ``tools/sdf_routes.py`` does not read them, so
 the bound is not checked from a delay file.
 
 The rows without a bound are resets and asynchronous controls. A reset is
@@ -798,27 +801,27 @@ memory crossing that has no bound, a listed crossing that is missing, a
 write leg longer than its clock period and a line it cannot parse. A
 distributed RAM read in its own write clock has the same untimed arc, so it
 is checked against one period, the least separation possible. The table
-below gives its result for seed 1 of the release 1.3 sign-off run 11
-(commit ``b959052``, delay file written by ``flow/sdf.sh`` through ``make
-sdf SEED=1``). All figures are in ns.
+below gives its result for seed 1 of the release 1.3.1 sign-off run 12
+(commit ``a3bdf17``, delay file written by ``flow/sdf.sh`` through ``make
+release-pnr``). All figures are in ns.
 
 =================================  ============  =========  ======  ========  =====  =====
 Memory                             Clocks        Write leg  Memory  Read leg  Total  Bound
 =================================  ============  =========  ======  ========  =====  =====
-receive ring 0                     rx0 to dp     3.49       0.72    3.10      3.82   44.0
-receive ring 1                     rx1 to dp     2.72       0.72    3.21      3.93   44.0
-receive ring 2                     rx2 to dp     2.45       0.72    3.28      4.00   44.0
-receive ring 3                     rx3 to dp     1.94       0.72    3.09      3.81   44.0
-output ring                        dp to tx      4.78       0.72    1.55      2.27   46.0
-coefficient sets                   coef to dp    10.90      0.72    0.12      0.84   840.0
-profile copy, datapath             host to dp    5.89       3.68    in block  3.68   48.0
-profile copy, coefficients         host to coef  5.82       3.68    in block  3.68   48.0
-line-of-sight matrices             host to coef  5.99       3.68    in block  3.68   48.0
-interpolator slopes                dp to dp      4.28       0.72    5.34      6.06   8.0
-interpolator values                dp to dp      6.79       0.72    4.97      5.69   8.0
-bridge receive store               host to host  4.40       0.72    3.31      4.03   16.7
-line-of-sight words by parity      coef to coef  7.40       0.72    4.39      5.11   13.3
-fixed pattern word copy            host to host  7.72       0.72    4.87      5.59   16.7
+receive ring 0                     rx0 to dp     2.71       0.72    2.69      3.41   44.0
+receive ring 1                     rx1 to dp     2.20       0.72    1.41      2.13   44.0
+receive ring 2                     rx2 to dp     2.18       0.72    3.13      3.85   44.0
+receive ring 3                     rx3 to dp     2.22       0.72    3.14      3.86   44.0
+output ring                        dp to tx      4.89       0.72    1.56      2.28   46.0
+coefficient sets                   coef to dp    10.73      0.72    0.12      0.84   840.0
+profile copy, datapath             host to dp    4.82       3.68    in block  3.68   48.0
+profile copy, coefficients         host to coef  5.52       3.68    in block  3.68   48.0
+line-of-sight matrices             host to coef  5.25       3.68    in block  3.68   48.0
+interpolator slopes                dp to dp      4.48       0.72    5.13      5.85   8.0
+interpolator values                dp to dp      7.59       0.72    5.17      5.89   8.0
+bridge receive store               host to host  4.82       0.72    3.87      4.59   16.7
+line-of-sight words by parity      coef to coef  7.27       0.72    3.94      4.66   13.3
+fixed pattern word copy            host to host  8.18       0.72    3.84      4.56   16.7
 =================================  ============  =========  ======  ========  =====  =====
 
 Run 5 on commit ``3abde35`` gave totals of 3.80 to 4.12 ns for the receive
@@ -830,7 +833,9 @@ on commit ``7adfe49``, the first sign-off image of release 1.2, gave 3.90
 to 4.65 ns, 2.25 ns and 0.84 ns on seed 1, with the interpolator slopes at
 5.93 ns against 8 ns. Run 10 on commit ``3c9e7e4``, the sign-off image of
 release 1.2, gave 3.62 to 4.40 ns, 2.21 ns and 0.84 ns on seed 1, with the
-interpolator slopes at 6.04 ns and values at 6.01 ns.
+interpolator slopes at 6.04 ns and values at 6.01 ns. Run 11 on commit
+``b959052``, the sign-off image of release 1.3, gave 3.81 to 4.00 ns,
+2.27 ns and 0.84 ns on seed 1, with the interpolator slopes at 6.06 ns.
 
 6.2 Hold Across Clocks
 ----------------------
