@@ -127,6 +127,13 @@ on seed 4 ran from the sample-age setting into the released sample
 (7.15 ns). Both now stay under 5.9 ns, but each seed is a new placement,
 so the gain is not shown to come from the change.
 
+The two receive word clock stages of release 1.3 were read in the same way
+(10 ns period). The setting path's worse stage, from the pattern setting
+into the scan verdict, takes 6.84, 6.77, 7.09 and 6.97 ns on seeds 1 to 4
+(7.19 to 7.90 ns on run 11). The count path's worse stage, from a port's
+input register into the frame-error event, takes 6.88, 7.48, 7.37 and
+6.91 ns (6.36 to 7.91 ns on run 11).
+
 4 Crossings and Delay File
 ==========================
 

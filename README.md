@@ -172,12 +172,12 @@ flip-flops.
 ### Known issues
 
 1. Receive ports 2 and 3 use the plan's fallback gearing (IDDRX1F on the receive PLL's 200 MHz output and a two-to-one fabric gearbox), because the transfer between a PLL output used as the IDDRX2F system clock and its edge clock is neither documented nor timed by nextpnr.
-2. The static anchor phases (`TX_EDGE_PHASE` 21, `DP_EDGE_PHASE` 35), the transmit read cycle (2) and the power-up release settings (R of 0, 0, 1, 1 and d of 0) were set from the routes of run 4 with a clock insertion delay of 1.0 ns assumed, because nextpnr gives clock trees no delay. On the sign-off routes of run 11, seed 1 the transmit anchor stays 1.05 ns clear of its keep-out, and only while the insertion delay stays between -0.05 and 2.49 ns (clock and reset plan, section 4.1); on run 10 the window was -0.62 to 1.81 ns and on run 9 -0.27 to 2.13 ns, so the window moves by up to 0.6 ns from one routed image to the next without any change to the anchor logic. A board whose insertion delay puts an anchor in its keep-out is calibrated with the PLL phase steps and the release settings of the interface specification, section 8, which the host package stores and restores after every power-up. The testbench and the host package show the procedure over 0 to 5 ns of insertion delay. None of it has been run on hardware. Run 8's transmit window was written as -0.34 to 2.09 ns, rounded wider by 5 ps than its routes give (-0.33 to 2.08 ns); the figures of runs 9 and 10 are rounded narrower.
+2. The static anchor phases (`TX_EDGE_PHASE` 21, `DP_EDGE_PHASE` 35), the transmit read cycle (2) and the power-up release settings (R of 0, 0, 1, 1 and d of 0) were set from the routes of run 4 with a clock insertion delay of 1.0 ns assumed, because nextpnr gives clock trees no delay. On the sign-off routes of run 12, seed 1 the transmit anchor stays 0.86 ns clear of its keep-out, and only while the insertion delay stays between -0.61 and 1.86 ns (clock and reset plan, section 4.1); on run 11 the window was -0.05 to 2.49 ns and on run 10 -0.62 to 1.81 ns, so the window moves by up to 0.6 ns from one routed image to the next without any change to the anchor logic. `make sdf` checks the routes against the windows at the assumed 1.0 ns insertion delay only. A board whose insertion delay puts an anchor in its keep-out is calibrated with the PLL phase steps and the release settings of the interface specification, section 8, which the host package stores and restores after every power-up. The testbench and the host package show the procedure over 0 to 5 ns of insertion delay. None of it has been run on hardware. Run 8's transmit window was written as -0.34 to 2.09 ns, rounded wider by 5 ps than its routes give (-0.33 to 2.08 ns); the figures of runs 9 and 10 are rounded narrower.
 3. nextpnr models clock insertion delay as zero, does not check the IDDRX2F and ODDRX2F edge-clock to system-clock transfer, and checks hold only within one clock and between related clocks. Paths between unrelated clocks and between the two edges of one clock are not hold-checked; the crossings rest on their synchronizers and publication rules.
 4. The USB pin timing budget (`doc/usb_timing.rst`) is hand arithmetic with assumed ECP5 and board figures; the input hold margin is 0.75 ns.
 5. The LVDS receive budget rests on assumed figures (DELAYF step 25 ps with 10 % error, a 0.32/0.32 ns capture window, 100 ps drift, PLL jitter). With the centred training its smallest margin is 42.5 ps, on the late side of a data lane at the early skew limit, on every port (LVDS timing note, section 3.3). Of the late side, 162.5 ps is the assumed step variation over 65 steps, so a measured DELAYF step moves the skew limits more than any other figure. The DELAYF and PLL phase-step models in `sim/prims/` come from a partial reading of the Lattice documents; what the sysCLOCK document leaves unsettled is listed in the clock and reset plan, section 4.5.
-6. The datapath's worst paths are routing-dominated, so its margin over 125 MHz depends on placement: 139.9 to 155.4 MHz on the four seeds of run 11, 142.5 to 144.1 MHz on run 10 and 136.3 to 144.1 MHz on run 9, and a diagnosis run before run 9 failed 125 MHz on one seed at 119.9 MHz. Release 1.3 registered the paths that came closest on run 10 (the clock-lost flag into the released sample, and in the receive word clock the pattern setting into the training state), and the frame-error count that the trial of this release showed next (runs/pnr_full_11/, section 3). On run 11, seed 1 the datapath's worst path is in the new switch control (the lead counter into the registered command, 6.86 ns) and the receive word clocks' in the training's request logic (port 2, 8.07 ns, 6.06 ns of it routing). On seed 4 the stage after the new flag flop, which is the release check itself, still takes 6.98 ns, as long as run 10's whole flag path, and the datapath's worst path there runs from a release's sample-age setting into the released sample (7.15 ns); the receive word clock of port 2 there runs from the input register through the frame rotation match (8.88 ns, 6.76 ns of it routing). The receive word clocks are still the closest clocks, 112.7 MHz (port 2, seed 4) at worst on run 11.
-7. Router1 spends most of its time on its last few hundred arcs on some seeds. On run 11 it took 1,880, 1,692, 1,987 and 4,157 s (seed 4 spent about 1,500 s on its last 185 arcs), on run 10 2,548, 950, 863 and 734 s (seed 1 spent 1,411 s on its last 146 arcs), on run 9 1,426, 760, 844 and 860 s, on run 8 867 to 5,838 s (seed 3 spent 3,397 s on its last 380 arcs), on run 7 779 to 2,068 s and on run 6 957 to 3,970 s. Routing run 5's seed-3 placement again with another router random state finished in 1,098 s against 3,312 s, so the tail depends on the router's random order more than on the placement. Where its last arcs are was not found. Logic-cell regions stop the static placer in strict legalisation, so only blocks and the gearbox flops carry regions.
+6. The datapath's worst paths are routing-dominated, so its margin over 125 MHz depends on placement: 145.6 to 153.4 MHz on the four seeds of run 12, 139.9 to 155.4 MHz on run 11, 142.5 to 144.1 MHz on run 10 and 136.3 to 144.1 MHz on run 9, and a diagnosis run before run 9 failed 125 MHz on one seed at 119.9 MHz. Release 1.3 registered the paths that came closest on run 10 (the clock-lost flag into the released sample, and in the receive word clock the pattern setting into the training state), and the frame-error count that the trial of this release showed next (runs/pnr_full_11/, section 3). On run 12 the datapath's worst path runs from an interpolator's slot counter into its value memory on seeds 1 and 4 (6.87 and 6.66 ns) and lies in the switch control on seed 3 (6.52 ns); the release check's stages take 5.22 to 5.89 ns on every seed (runs/pnr_full_12/, section 3), against 6.98 ns for the flag stage and 7.15 ns from the sample-age setting on seed 4 of run 11, but each seed is a new placement. The receive word clocks are still the closest clocks, 111.5 MHz at worst on run 12 (port 1, seed 1, from the training's point flag into its step counter, 8.97 ns, 7.13 ns of it routing) and 112.7 MHz on run 11.
+7. Router1 spends most of its time on its last few hundred arcs on some seeds. On run 12 it took 1,143, 1,330, 991 and 1,618 s, on run 11 1,880, 1,692, 1,987 and 4,157 s (seed 4 spent about 1,500 s on its last 185 arcs), on run 10 2,548, 950, 863 and 734 s (seed 1 spent 1,411 s on its last 146 arcs), on run 9 1,426, 760, 844 and 860 s, on run 8 867 to 5,838 s (seed 3 spent 3,397 s on its last 380 arcs), on run 7 779 to 2,068 s and on run 6 957 to 3,970 s. Routing run 5's seed-3 placement again with another router random state finished in 1,098 s against 3,312 s, so the tail depends on the router's random order more than on the placement. Where its last arcs are was not found. Logic-cell regions stop the static placer in strict legalisation, so only blocks and the gearbox flops carry regions.
 8. If the datapath clock stops without a reset, SWITCH_BUSY stays set.
 9. A domain reset that clears a counter also sets that counter's sticky bit, and events during a host reset are dropped.
 10. On an overrun the interpolators freeze rather than reload set k-1; outputs are zero in that interval, so the difference is not visible.
@@ -223,8 +223,14 @@ flip-flops.
 50. The continuing switch is checked against the model, whose independent reference in the model tests follows the same reading of the functional specification, section 13.6, so a misreading common to both would show only as a mismatch with the RTL, which follows it too. The continuity check at S reads the model's coefficients, not the RTL's. The model tests do not compare COEF_SATURATIONS across a continuing switch, and the model compares boundaries as plain numbers, so it models no run past 2^32 updates (the top-level wrap cases shift the model's boundaries instead). The statistics programs were not rerun across continuing switches.
 51. The scenario procedure has not been run on a board, so its shortest step on the FT232H transport is unknown; it measures the load and arm time on its transport and refuses shorter steps. In simulation the bridge takes about 70 ns a byte, so a scenario's first step must last 80 updates to cover the next step's load. The replay case starts at a fixed boundary, because the testbench indexes its input data from power-up. The RTL writes the CONTROL bits and STICKY bit 28 as literals, so `make check-regmap` compares them between the interface specification and the package only. Six checks of the procedure have no bad input that reaches them (test plan, section 7.8).
 52. The bring-up's word check was seen failing only with one lane one bit late (port 2 data_i); a lane early, two bits off or on data_q was not planted, and its lock-loss branch has never failed. It runs 1 ms on a board and 50 us in simulation, and, like the PRBS test, it covers the moment of the bring-up only, so a lane that drifts in traffic is still not seen (known issue 18). After a ramp training it always uses 0x56781234.
-53. The host unit bench (`tests/unit/host`) fails with 43,053 errors before and after this release's host register change; it has been out of date since release 1.2 and is not run by any target. The host domain is checked by the top-level testbench and `make check-regmap`.
-54. The dp_control unit's unchanged interpolator path missed its out-of-context target of 167 MHz by 0.03 MHz on seed 1 before the switch change (`runs/ooc_dp_control/`), so that unit has the least out-of-context margin; the full design meets 125 MHz on every seed of run 11.
+53. The host unit bench (`tests/unit/host`) fails with 43,053 errors before and after release 1.3's host register change and was not run on release 1.3.1; it has been out of date since release 1.2 and is not run by any target. The host domain is checked by the top-level testbench and `make check-regmap`.
+54. The dp_control unit's unchanged interpolator path missed its out-of-context target of 167 MHz by 0.03 MHz on seed 1 before the switch change (`runs/ooc_dp_control/`), so that unit has the least out-of-context margin; the full design meets 125 MHz on every seed of run 12.
+55. The first enabled sample of an input after a datapath reset is 15 + w + d - e (clock and reset plan, section 5.3), where e depends on the cycle of the sample in which the reset is released. That cycle follows the host's write and no register shows it, so on taps of 1,984 samples or more the first samples of a restarted profile can differ from one datapath reset to the next. The rule was read from the RTL and seen in 92 port resets of 23 top-level runs with a probe that is not part of the repository; a release in cycle 0 (sample 17) was not seen.
+56. After a datapath reset the testbench's model enables every input from the first sample, while the RTL enables each at sample 14 to 16. Every datapath-reset case sends zeros around the reset, so the enable point after a datapath reset is never compared with the model.
+57. The latency figure of the functional specification, section 14.1 (572.3 ns at an input phase of 23 ns), comes from the behavioural primitive models and the routes of run 4, and the testbench measures it against output 0 only. It has not been measured on a board. The test plan's input phases count from a falling reference edge and do not say so.
+58. In `host_reset_held`, releasing the transmit reset after 31 steps of core PLL A needs a realignment of the word clock divider, and the output gearing model then reports that no system clock edge is aligned to the edge clock for about 40 ns, with undefined bits on the lanes for one edge-clock period before the first frame. The testbench's transmit pin checks are off in that interval, and the clock and reset plan, section 5.2, does not say what the lanes carry between the release and the frame load. The same case compares latency in whole samples, so the 1.46 ns that the 31 steps move it is not checked, and it needs the testbench's RTL probes, so it is not in the netlist smoke test.
+59. The delay-file window check's self-test uses one file with every route outside its window and one well inside; routes at a window's edge (inclusive, to 1 ps) are not tested.
+
 
 ## Tools
 
