@@ -2257,7 +2257,7 @@ samples, 17 when the new d is 1, because the released entry must be the
 16th good one and with d = 1 it is released a check later. The documents do
 not give the tick at which the mute begins as a time after the write. The
 setting crosses to the datapath through two flops and a comparison of two
-samples (Wobbegong FCE Clock and Reset Plan, section 5.5), within three
+samples (Wobbegong FCE Clock and Reset Plan, section 6), within three
 datapath cycles in the simulation, which has no skew, and a new pair is
 taken in cycle 2 of a sample for the next one (functional specification,
 section 15.3). The first check with the new setting therefore lies in the
