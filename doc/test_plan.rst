@@ -2343,11 +2343,13 @@ release_change_c, 0.5,   failed, 44 s each: source sample 8055 written twice at 
                          the third; 7 mismatches per output
 release_change_c, 9.5    passed, 44 to 71 s                                          passed, 49 to
 to 39.5 ns                                                                           56 s
-release_change_a_short   failed, 36 s, as release_change_a                           passed, 39 s
+release_change_a_short   failed, 41 s, as release_change_a                           passed, 39 s
 =======================  ==========================================================  ============
 
-On ``751f482`` every change muted the input from the third tick after the
-write, 80 to 119 ns after it, and release_change_length_bad and
+The same failures, each with the same first line, were seen with the
+testbench of ``b49e527`` built on ``rx_release.sv`` of ``eadc62d``, which
+also gave the ``eadc62d`` figure of release_change_a_short. On ``751f482``
+every change muted the input from the third tick after the write, 80 to 119 ns after it, and release_change_length_bad and
 release_change_offset_bad failed with ``rx1 muted for 16 samples, 15
 expected`` and ``no mute of 16 samples with an offset change of +2``. The
 set took 2 min 47 s, and ``make top-ci`` gave ``31 passed, 0 failed``.
