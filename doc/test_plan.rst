@@ -2346,1205 +2346,22 @@ to 39.5 ns                                                                      
 release_change_a_short   failed, 41 s, as release_change_a                           passed, 39 s
 =======================  ==========================================================  ============
 
-
-
-The cases leave the following untested. A cut command always starts on an
-idle bridge, so none of its bytes waits in the receive buffer, and a gap
-that is shorter at the parser than at the pins is not shown. The bridge
-model's stalls on usb_rxf_n are off for every spaced byte. Limit 0 is run
-with gaps of 3,000 cycles only. The rows of section 7 on a BURST dropped
-after a word that requests a host reset and on a host reset written inside
-a transfer are not tested. The snapshot case has no restart, so the rules
-for a snapshot with RESTARTING set are exercised only by the request in
-dp_reset_at_switch, and a snapshot whose fields come from cycles a few
-cycles apart is caught only where one of the rules changes between them.
-
-4.8 Host link mode
-------------------
-
-In host link mode the testbench runs no sequence of its own. The host
-package sends its commands through a pipe, which the testbench gives to its
-bridge model byte for byte, and asks for waits in reference-clock cycles.
-The testbench decodes every WRITE and BURST to the profile window into its
-copy of the shadow bank, takes each switch from the datapath's active bank
-and profile start, and starts the inputs' data after the first switch as in
-the other cases. When the package ends the run with a comparison, the
-outputs are compared with the model as in section 2. A transmit, datapath
-or coefficient reset asserted at or after the first switch fails the run.
-The data start at that switch and the model at the profile switch, so a
-reset released before it, as in a restore or a bring-up, reaches no
-compared sample.
-
-Two more request lines of the pipe act on the link sources, the
-transmitters of the converter boards, which lie outside the bridge on the
-board as well. ``P port pattern word`` sets the pattern of one source
-(0 traffic, 1 fixed word, 2 ramp, 3 PRBS-15) and is answered once 16
-samples have gone out in it, and ``E port lane count spacing`` starts bit
-errors on one data lane (1 data_i, 2 data_q) of PRBS-15, as the lanes
-cases inject them. Lane skews of the sources come from the plusargs of
-section 1. A malformed line of either kind closes the link and fails the
-run.
-
-``make host-sim`` runs the user guide's commands that need no trained link,
-the load with ``--compare`` among them, and ``make host-anchor`` runs the
-bring-up and restore with the transmit anchor in the keep-out. The Host
-Package Simulation Record in ``runs/host_sim/`` gives their results. The
-bring-up with data-lane training and the pattern error test run in ``make
-host-bringup`` (section 7.5).
-
-4.9 Data-lane training, transmit pattern and loopback cases
------------------------------------------------------------
-
-The cases below cover the pattern mode, the data-lane training, the
-placement from stored skews and the bit-error checkers of the functional
-specification, sections 15.4 to 15.8, and the transmit test patterns of
-section 16. With ``+train=ramp`` or ``+train=word`` the main sequence runs
-the pattern training of the interface specification, section 8.5, on every
-port before the profile load. It waits for LOCKED, lets the sources send
-the pattern, writes RX_SKEW with 0 and then RX_PATTERN, and waits for
-TRAINED. The RX_SKEW write starts a frame training of its own (79 us,
-section 15.1), which the data-lane training follows (230 us, section 15.6),
-so TRAINED must come within 309 us of the writes. RX_SKEW must then be
-valid and hold -s / 12.5 ps half steps, within 4, for a data lane s ps
-after the frame lane at the pins. The error test of step 6 follows on
-PRBS-15, with both checkers of every port locked and both RX_LANE_ERRORS at
-zero over 20 us. The sources return to traffic 16 samples before the ports
-do, so that no pattern sample is taken as traffic. From then on no link
-register is written, and every output sample is compared with the model, so
-a data lane taken one bit off fails the input alignment as link_skew_beyond
-does. At the end RX_SKEW must read as trained, RX_PATTERN must show traffic
-with TRAINED set and PLACE_FAILED clear, and RX_PLACE_FAILURES must not
-have counted since the training.
-
-The testbench also follows the training state of each port's ``rx_train``
-in the RTL (``TB_RTL_PROBES``), one word cycle (10 ns) at a time. It counts
-every restart at step 1, every placement from stored skews and every
-restart straight from a placement, which is a failed one, and it times each
-data-lane training that ends in D6. Every pattern training must set TRAINED
-within 230 us of its step 1 (functional specification, section 15.6) and
-within 152.9 us of TRAINING, which rises in step 4. The second figure is
-the sum of the limits that the specification gives for the steps after
-TRAINING rises, as the table below shows.
-
-==============================================  ==========
-Steps after TRAINING rises                      Limit (us)
-==============================================  ==========
-frame lane load of step 4 (508 word cycles)     5.08
-two data-lane scans of D2 (2 x 66.6 us)         133.2
-data-lane loads of D3 (508 word cycles)         5.08
-steps 5 and 6 in D4                             7.0
-bit-offset search of D5 (64 samples)            2.56
-total                                           152.92
-==============================================  ==========
-
-A setting that reaches a port, which is the cycle in which its toggle is
-taken, is recorded with the training state of that cycle and the step of
-the data-lane training (D1 to D6) that it falls in, and the restart that it
-causes must follow within two word cycles.
-
-After every pattern training the port must keep its lock through the load
-of its own result into RX_SKEW (functional specification, section 15.7).
-The probes must show the result taken back by the port within 10.24 us of
-D6 and no restart and no unlock from D6 until 12 us after it, and RX_STATE
-must read locked with the same lock count when TRAINED is first read and
-12 us after D6. The link unit bench makes the same check at two of its
-phases, and this one runs in every pattern training of the lanes and ci
-sets.
-
-The plusargs of these cases are listed below.
-
-===========================  ===========================================================
-Plusarg                      Effect
-===========================  ===========================================================
-``+train=ramp|word``         pattern training of ``+train_ports`` (default 1111) before
-                             the profile load, with the fixed word ``+train_word``
-                             (data_i in bits 15:0, default 0x3A5C0F1D)
-``+refuse``                  0xAAAAAAAA and 0x00000000 set before the training, each of
-                             which must be refused
-``+prbs_errors=N``           after the training, N bit errors on RX_LANE_ERRORS lane
-                             ``+error_lane``, one every ``+error_spacing`` samples (7)
-                             at bit ``+error_position`` (5), counted on PRBS-15
-``+expect_offset=N``         N added to the count expected on that lane
-``+rx_skewP=H``              RX_SKEW restored by section 8.4 step 6 before the profile
-                             load
-``+bad_skewP=H``             an RX_SKEW that no training can place, written first
-``+frame_move_ps=N``         the forwarded clock of port 0 moved by N ps, then 200
-                             samples of framing loss
-``+tx_wrong_word=J``         the sink of output J expects a word one bit off
-``+rewrite_word=H``          with ``+train=word``, the sources and then RX_PATTERN_WORD
-                             of each port changed to H 5 us after the port reads
-                             TRAINING, or with ``+rewrite_step=N`` (3 to 5) the register
-                             written as the RTL enters step DN, and the sources after it
-``+repattern_word=H``        with ``+train=ramp``, RX_PATTERN_WORD set to H before the
-                             training, then the sources and RX_PATTERN changed to the
-                             fixed word 5 us after the port reads TRAINING
-``+late_skewP=H``            RX_SKEW of port ``+late_port`` (0) written with H while the
-                             training that a first write (0x80000000) started is in
-                             ``rx_train`` state ``+late_state`` (9, framing, unless given)
-``+late_move_ps=N``          the training above started by moving the forwarded clock by
-                             N ps instead, and H written in the word-clock move (state 8)
-``+late_training``           the training above a data-lane training from the ramp, and H
-                             written in D2
-``+result_host_reset``       a one-cycle host reset at the synchronizer input, as
-                             SOFT_RESET bit 7 makes it, as soon as the snapshot with a
-                             training result leaves the receive domain
-``+sender_pattern=N``,       the sources send pattern N or word H in place of the chosen
-``+sender_word=H``           one for 400 us, then the chosen one
-``+scan_drift=KIND``         data_i of port ``+drift_port`` (0) moved 25 ps earlier at each
-                             of the first ``+drift_steps`` steps of its scan: ``eye``
-                             (every step), ``edge`` or ``edge_start`` (76 each)
-``+unlock_lane=K``           after the error test, 200 errored samples in a row on lane K
-``+saturate_lane=K``         after the error test, RX_LANE_ERRORS[K] set to 0xFFFFFFF0 in
-                             the RTL, then six errors of four bits and six of one bit
-``+slip_move_ps=N``          the forwarded clock move of lanes_slip_unusable (1,250)
-``+corrupt_check=NAME``      the expectation of one new check made wrong (``rewrite``,
-                             ``skew_restart``, ``place_count``, ``tx_word``,
-                             ``tx_latency``, ``tx_restart``, ``lane_time``,
-                             ``rewrite_step``, ``saturation``, ``prbs_unlock``,
-                             ``tx_quiet``)
-``+loopback``                every output cabled to the input of the same number, with
-                             ``+loop_skew_iP`` and ``+loop_skew_qP`` (ps)
-===========================  ===========================================================
-
-Every data lane takes -1 and +1 bit time (-2.5 and +2.5 ns) in one of two
-cases, a and b, from the ramp and from a fixed word, and +2 bit times
-(+5.0 ns) in the plus2 cases. The skews of -1 and +2 bit times lie at the
-ends of the stored skew range (S of +200 and -400 half steps), 0.15 ns
-beyond the trained limits of -2.35 and +4.85 ns of the functional
-specification, section 15.4, which keeps six steps inside the range for
-the error of a stored skew. The specification promises nothing for them. A
-lane there trains, and a later placement fails when its stored skew lies
-beyond the range and the frame lane's centre lies near the matching end of
-its own range. Their cases pass and are expected to, because the top-level
-source wanders its clock and data together and the behavioural DELAYF
-steps by exactly 25.0 ps, so each stored skew stays within the bench's 4
-half steps of its injected value, and no placement in these cases met such
-a centre. They show the offset search at -1 and +2 and placements at the
-ends of the range, not the trained limit. The ends cases put every lane at
--2.35 or +4.85 ns, the trained limits of section 15.4. The behavioural DELAYF steps by 25.0 ps, so
-half steps and skews at the pins convert exactly. With no wander on port 0, a forwarded clock 1,600
-ps after the data edge puts the frame transition at e = 64.0 (point 14,
-sampled 0 ps from the eye centre), and 1,595 ps at e = 63.5 (point 113), so
-a move of 5 ps carries the frame point across step 64.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 18 42 22 9 9
-
-   * - Case
-     - Checks
-     - Covers
-     - Set
-     - Status
-   * - lanes_ramp_a, lanes_ramp_b
-     - training from the ramp, data lanes at -2.5 and +2.5 ns, alternating
-       by lane and port, then the main sequence bit-exact
-     - R17, specification sections 15.6 and 15.7
-     - lanes
-     - run
-   * - lanes_word_a, lanes_word_b
-     - the same from the fixed words 0x3A5C0F1D and 0x56781234, each
-       read back from RX_PATTERN_WORD after the write
-     - R17, specification section 15.6
-     - lanes
-     - run
-   * - lanes_ramp_plus2, lanes_word_plus2
-     - every data lane at +5.0 ns, from the ramp and from 0x3A5C0F1D
-     - R17
-     - lanes
-     - run
-   * - lanes_ends_ramp, lanes_ends_word
-     - every data lane at -2.35 or +4.85 ns, the trained limits
-     - specification section 15.4
-     - lanes
-     - run
-   * - lanes_fraction_ramp
-     - data lanes at fractions of a bit from -0.75 to +1.75 bit times
-     - specification section 15.6
-     - lanes
-     - run
-   * - link_skew_beyond_trained, link_trim_wrong_sign_trained
-     - link_skew_beyond and link_trim_wrong_sign with the ramp training
-       first; both must pass, because valid skews replace the trims
-     - V3, specification section 15.4
-     - lanes
-     - run
-   * - lanes_refused
-     - data_i of every port one bit late, 0xAAAAAAAA and then 0x00000000
-       set; each refused with REFUSED and PATTERN_REFUSED, no lock change
-       over 40 us, the port muted and left in pattern mode, RX_SKEW not
-       valid, errors counted on data_i with 0xAAAA only; then trained from
-       0x3A5C0F1D and bit-exact; every word read back from RX_PATTERN_WORD
-     - R17, specification section 15.5
-     - lanes
-     - run
-   * - lanes_frame_move_down, lanes_frame_move_up, lanes_frame_move_short
-     - port 0 trained at e = 64.0 (or 63.5) with data_i and data_q at
-       -2.35 and +4.85 ns, the clock moved by 5 ps and 200 samples of framing
-       loss; the relock must move the frame point by at least 90 steps and
-       every output must stay bit-exact with no host action
-     - R14, specification section 15.7
-     - lanes, ci
-     - run
-   * - lanes_frame_move_64_5
-     - a move from 1,605 to 1,600 ps, which leaves the frame point at 14;
-       the case must fail on its crossing check
-     - the crossing check
-     - lanes
-     - run (expected failure)
-   * - lanes_rx_reset, lanes_clock_loss, lanes_resets
-     - a receive reset of every port, a clock loss on port 2, and every
-       domain's reset in turn, after training; RX_SKEW kept, each
-       relock placed from it, bit-exact
-     - specification section 15.7, interface section 4.1
-     - lanes
-     - run
-   * - lanes_pattern_mid
-     - the training procedure on port 1 in mid-traffic, with RX_SKEW
-       cleared and RX_PATTERN set before the source sends the ramp; the
-       port muted, trained, enabled again and bit-exact
-     - specification section 15.5
-     - lanes
-     - run
-   * - lanes_prbs_errors
-     - PRBS-15 after the training, 25 bit errors on data_q of port 2;
-       that counter 25, the other seven 0, LANE_ERROR of port 2 alone
-     - specification section 15.8
-     - lanes
-     - run
-   * - lanes_place_failed
-     - RX_SKEW of port 0 with data_i at +500 half steps, which no training
-       can place; no lock, PLACE_FAILED, STICKY.PLACE_FAILED and
-       RX_PLACE_FAILURES counting; then RX_SKEW restored, TRAINED never
-       read with PLACE_FAILED, and bit-exact
-     - R14, specification section 15.7
-     - ci
-     - run
-   * - lanes_place_count
-     - lanes_place_failed on ports 0 and 2, with data_i at +500 and data_q
-       at -700 half steps; RX_PLACE_FAILURES equal to the failed
-       placements seen in the RTL after 200 us (at least 2, every
-       placement failed), after the restore and at the end
-     - specification section 15.7
-     - lanes
-     - run
-   * - lanes_word_rewrite
-     - lanes_word_a with the sources and RX_PATTERN_WORD changed to
-       0x56781234 while each port trains its data lanes; the write taken
-       with TRAINING set and a restart at step 1 within two word cycles,
-       TRAINED within 309 us, RX_SKEW valid and matching the pins, both
-       checkers locked with no bit error over 20 us of the second word,
-       then bit-exact
-     - interface section 7, specification section 15.6
-     - lanes
-     - run
-   * - lanes_skew_before_lock, lanes_skew_before_lock_set,
-       lanes_skew_before_lock_place
-     - port 0 with lanes at -2.5 and +2.5 ns and no pattern; RX_SKEW
-       0x80000000 starts a training, and 0xBF3800C8 is written when that
-       training enters framing (state 9), the lane loads (5) or the
-       placement (11); taken before lock, a restart at step 1 within two
-       word cycles, two placements in all, TRAINED, RX_SKEW matching the
-       pins, bit-exact
-     - interface section 7, specification section 15.7
-     - lanes
-     - run
-   * - lanes_tx_word_change
-     - in mid-traffic every output on its fixed word, then a new
-       TX_PATTERN_WORD; each sink sees the old word up to one sample and
-       the new word from the next, within 4 us of the write and 150 ns of
-       the host register write (seen in the RTL), TX_SLIPS unchanged; then
-       the ramp on outputs 0 and 1 and PRBS-15 on 2 and 3 through a
-       transmit reset, after which each sink sees exactly one framing gap
-       and a first sample that starts the pattern again, every lane low
-       while the domain is held and the frame and data lanes low from the
-       release to the first frame; bit-exact after the return to traffic
-     - specification section 16, clock and reset plan section 5.2
-     - lanes
-     - run
-   * - lanes_word_rewrite_bad, lanes_skew_lock_restart_bad,
-       lanes_skew_lock_value_bad, lanes_place_count_bad,
-       lanes_tx_word_bad, lanes_tx_latency_bad, lanes_tx_restart_bad,
-       lanes_lane_time_bad
-     - each new check given a wrong expectation or a wrong input (a late
-       RX_SKEW with data_i at 0); each case must fail on that check
-     - the new checks
-     - lanes
-     - run (expected failure)
-   * - lanes_restore
-     - the skews of lanes_ramp_a written with VALID after power-up by the
-       restore step, no pattern at all, bit-exact
-     - specification section 15.7, interface section 8.4
-     - lanes
-     - run
-   * - lanes_tx_patterns
-     - in mid-traffic every output switched to its fixed word, the ramp,
-       PRBS-15 and back to traffic, each checked by the sink from its first
-       sample and within 4 us of the write, the fixed word read back from
-       TX_PATTERN_WORD; sample period unchanged, TX_SLIPS unchanged,
-       bit-exact after the return
-     - specification section 16
-     - lanes
-     - run
-   * - lanes_tx_wrong_word
-     - the sink of output 2 expects a word one bit off; the case must fail
-       on the pattern check
-     - the sink's pattern check
-     - lanes
-     - run (expected failure)
-   * - lanes_loopback, lanes_loopback_b
-     - each output cabled to its input with data lanes from -2.5 to
-       +5.0 ns, every input trained from the outputs' ramp, PRBS-15 with
-       no error over 20 us, then 30 (60) bit errors on one lane counted
-       exactly, every other counter 0
-     - specification sections 15.8 and 16
-     - ci, lanes
-     - run
-   * - lanes_ramp_short
-     - lanes_ramp_a over 300 samples
-     - R17
-     - ci
-     - run
-   * - lanes_bad_error_count
-     - 5 bit errors with 6 expected; the case must fail on the count
-     - the lane error check
-     - selftest
-     - run (expected failure)
-   * - lanes_error_limits
-     - lanes_ramp_short with 200 errored samples in a row on data_i of port
-       2, exactly 16 counted, Q_LOCKED set and I_LOCKED clear during them,
-       one unlock and one relock in the RTL; then RX_LANE_ERRORS[3] set to
-       0xFFFFFFF0 in the RTL, 0xFFFFFFFC after six errors of four bits,
-       0xFFFFFFFF after six single errors, every other counter unchanged
-     - specification section 15.8
-     - ci
-     - run
-   * - lanes_pattern_rewrite
-     - ramp training with RX_PATTERN changed to the fixed word 0x3A5C0F1D in
-       D2; restart at step 1 within two word cycles, trained from the word,
-       skews matching the pins, bit-exact
-     - interface section 7, specification section 15.6
-     - lanes
-     - run
-   * - lanes_word_rewrite_d3, lanes_word_rewrite_d4, lanes_word_rewrite_d5
-     - lanes_word_rewrite with the new word written as each port enters D3,
-       D4 or D5; taken in that step, restart at step 1 within two word
-       cycles, trained from the second word, bit-exact
-     - interface section 7, specification section 15.6
-     - lanes
-     - run
-   * - lanes_result_host_reset
-     - ramp training of port 0 with a host reset while the snapshot carrying
-       its result arrives; the snapshot held off, the result loaded with the
-       first snapshot after the reset, the lock kept, RX_SKEW matching the
-       pins, bit-exact
-     - interface section 7
-     - lanes
-     - run
-   * - lanes_skew_move, lanes_skew_lane_training
-     - lanes_skew_before_lock on port 2 with the training started by a
-       clock move of two bits and RX_SKEW written during the word-clock move
-       (state 8), and on port 0 with RX_SKEW written in D2 of a ramp
-       training; taken in that state, restart at step 1 within two word
-       cycles, one placement, skews matching the pins, bit-exact
-     - interface section 7, specification sections 15.6 and 15.7
-     - lanes
-     - run
-   * - lanes_scan_eye, lanes_scan_edge
-     - data_i of port 0 moved with its scan so that the scan reaches step
-       127 in the eye (restart at step 1, then trained) or, with 100 ps of
-       jitter on the port, in a region that started earlier and still runs
-       there (t_c = 128); skew at the pins where the lane stopped,
-       bit-exact
-     - specification sections 15.1 and 15.6
-     - lanes
-     - run
-   * - lanes_scan_edge_start
-     - the same without jitter, meant to start the region at step 127; the
-       region ends at step 127 instead, with no unclean step, so the case
-       fails its check
-     - specification section 15.1
-     - lanes
-     - listed miss (stimulus)
-   * - lanes_slip_unusable
-     - port 0 retrained from RX_SKEW 0x80000000 with its clock moved half a
-       bit at step 5, so that the frame lane is sampled in its transition;
-       one restart at step 1 from the slip scan, then placed and bit-exact
-     - specification section 15.1
-     - lanes
-     - run
-   * - lanes_wrong_sender_word, lanes_wrong_sender_prbs
-     - the fixed word 0x3A5C0F1D chosen with 0x56781234 sent, and the ramp
-       chosen with PRBS-15 sent, for 400 us; TRAINED never read, TRAINING
-       and LOCKED clear both read, restarts at step 1 and no result in the
-       RTL, RX_SKEW not valid; then the chosen pattern sent and trained
-     - specification section 15.6
-     - lanes
-     - run
-   * - lanes_pattern_rewrite_bad, lanes_word_rewrite_step_bad,
-       lanes_skew_move_bad, lanes_skew_lane_training_bad,
-       lanes_tx_quiet_bad, lanes_scan_eye_bad, lanes_slip_unusable_bad,
-       lanes_wrong_sender_bad, lanes_saturation_bad, lanes_unlock_bad
-     - each check above given a wrong expectation or a wrong input (no
-       clock move, a drift that starts in a transition, no slip move, the
-       chosen word sent); each case must fail on that check
-     - the checks above
-     - lanes
-     - run (expected failure)
-
-The cases were run on the RTL of commit ``698473f``, which trains
-bit offsets of -1 to +2, merged with main as ``b078180``. The lanes set ran
-with four cases at a time in 4 min 4 s and gave ``25 passed, 0 failed``,
-three of them with their expected failure, and the ci and selftest sets
-gave ``26 passed, 0 failed`` in 2 min 56 s. The four cases added to CI took
-15 s (lanes_loopback), 27 s (lanes_ramp_short), 34 s
-(lanes_frame_move_short) and 32 s (lanes_bad_error_count) in that run,
-built at -O2 beside other jobs on the machine. Every training ended
-between 12 and 265 us after RX_PATTERN was written, the longest on port 0
-of lanes_frame_move_up, within the 309 us above. Every trained skew was
-within 4 half steps of the skew at the pins, the worst being 196 half
-steps for data_i of port 0, 2.5 ns early, in lanes_ramp_short. In
-lanes_frame_move_down the frame point moved from 14 to 113 at the relock,
-input 0 was muted one sample after the first faulty one and enabled again
-898 samples after the loss ended, and 8,421 samples per output matched the
-model. lanes_frame_move_up moved the point from 113 to 14 with the same
-result. The PRBS-15 cases counted 25, 30 and 60 errors on the lane that
-carried them and 0 on every other lane. With 0xAAAAAAAA and data_i one bit
-late, lanes_refused counted 16,872 to 19,868 errors on data_i and none on
-data_q, and none on either lane with 0x00000000, with the lock counts
-unchanged.
-
-In lanes_place_failed every training with the unplaceable skew failed as
-required (RX_PLACE_FAILURES 3 after 200 us, no lock, STICKY.PLACE_FAILED).
-On the RTL of release 1.2's first sign-off image (run 9), after the valid
-skew was restored and the port had trained from it, RX_PATTERN read
-0x00003A00, TRAINED with PLACE_FAILED still set, and 0x00000A00 at the end
-of the run: a training that placed the lanes from stored skews did not
-clear PLACE_FAILED, against section 15.7 of the functional specification,
-so the restore of the interface specification, section 8.4 step 6, which
-waits for PLACE_FAILED clear, never ended on a port that had once failed a
-placement. The case was a listed miss there. ``rx_train`` now clears
-PLACE_FAILED when a placement from stored skews ends (commit ``3c9e7e4``,
-the RTL of sign-off run 10). In ``make top-lanes`` on that RTL the port
-read RX_PATTERN 0x00000800 with the unplaceable skew and 0x00003200
-(TRAINED, PLACE_FAILED clear) 20 us after the restore, and the case passed
-bit-exact; the lanes set gave ``25 passed, 0 failed`` there and again in
-the release run in a clean clone of ``3c9e7e4``.
-
-The coverage run of ``3c9e7e4`` showed that no case read RX_PATTERN_WORD
-or TX_PATTERN_WORD back. The testbench now reads every fixed word back
-after writing it, in the training task, in the refused-word steps and in
-the transmit pattern task, and fails on a word that differs. With that
-testbench the lanes set gave ``25 passed, 0 failed`` on the RTL of
-``3c9e7e4`` in the working tree. A copy of that RTL whose host registers
-returned RX_PATTERN_WORD with bit 0 inverted and TX_PATTERN_WORD with
-bit 8 inverted was built outside CI, and lanes_word_a, lanes_refused and
-lanes_tx_patterns failed on it with ``RX_PATTERN_WORD[0] reads 3a5c0f1c
-after writing 3a5c0f1d``, ``RX_PATTERN_WORD[0] reads aaaaaaab after
-writing aaaaaaaa`` and ``TX_PATTERN_WORD[0] reads 5a3c1f87 after writing
-5a3c1e87``. The checks were added after the release run, so the coverage
-figure of that run does not count them.
-
-The checks were each seen to fail once. Built against the RTL of release
-1.1, which has none of the pattern registers, every new case failed on them
-(for instance ``TX_PATTERN[0] reads 00000000 after writing 1``). On the
-pattern RTL, lanes_bad_error_count failed with ``RX_LANE_ERRORS[2] reads 5,
-6 expected``, lanes_tx_wrong_word with ``tx2: pattern 1 not on the pins``
-and lanes_frame_move_64_5 with ``rx0 frame lane point moved from 14 to 14,
-not across step 64``. Two copies of the RTL with a planted fault were built
-outside CI. In the first, ``rx_train`` placed every lane from stored skews
-at bit offset 0; lanes_ramp_short and lanes_frame_move_down failed at the
-input alignment (``input 0: 0 offsets match``). In the second it kept the
-frame lane's centre of the data-lane training for every later placement,
-which is the fault of review finding R14; lanes_ramp_short passed, and
-lanes_frame_move_down failed after the relock with ``input 0: no enable
-point after the framing loss matches`` and about 3,800 mismatches on each
-output.
-
-The training probes, the exact placement count, the word rewrite, the late
-RX_SKEW write and the transmit word change and reset were added later and
-run on the RTL of ``3c9e7e4``, which no later commit changes. After they
-were merged (commit ``15f0b43``), ``make top-lanes`` gave ``39 passed, 0
-failed`` and ``make top-ci`` ``26 passed, 0 failed`` again in the working
-tree. Before that,
-``make top-lanes TOP_RUN_JOBS=6`` gave ``39 passed, 0 failed`` in 4 min
-28 s, ten of them with their expected failure, and ``make top-ci
-TOP_RUN_JOBS=6`` gave ``26 passed, 0 failed`` in 2 min 33 s, both six cases
-at a time on a shared machine. The new passing cases took 47 s
-(lanes_word_rewrite), 35 s, 35 s and 36 s (lanes_skew_before_lock and its
-set and place variants), 33 s (lanes_place_count) and 33 s
-(lanes_tx_word_change) in that run. The training time check also runs in
-the two pattern cases of CI, lanes_loopback and lanes_ramp_short, which
-passed. The results are below.
-
-* Training time. The 113 data-lane trainings of the two runs set TRAINED
-  17.0 to 118.3 us after TRAINING and 22.2 to 172.4 us after step 1, the
-  longest on port 0 of lanes_ramp_plus2, within 152.9 and 230 us.
-* Word rewrite. Every port took 0x56781234 with TRAINING set, inside a
-  data-lane scan of D2, and was at step 1 in the next word cycle. It
-  trained again 4 to 169 us after the writes, with every skew within 1
-  half step of the pins, and counted no bit error on the second word over
-  20 us.
-* Late RX_SKEW. The second write reached port 0 0.27 to 0.38 us after the
-  training entered framing, the lane loads or the placement, before lock,
-  and the port was at step 1 in the next word cycle. It placed its lanes
-  twice in all, trained in 60 to 61 us and read 200 and -200 half steps,
-  the skews at the pins.
-* Placement failures. In lanes_place_failed and on both ports of
-  lanes_place_count, RX_PLACE_FAILURES read 3 after 200 us, and the RTL
-  showed three placements, all failed, in the four trainings since the
-  write, the fourth still scanning. The counter read 3 again after the restore, whose placement
-  was the fourth and succeeded, and at the end.
-* Transmit word. Each sink saw 8 to 22 samples of the old word, then only
-  the new one, from a sample that began at the pins 76 to 90 ns after the
-  host register write (150 ns allowed, functional specification, section
-  16) and 316 to 876 ns after the write task returned, which includes the
-  bridge transfer. TX_SLIPS and the sample period did not change.
-* Transmit reset. Section 16 requires that a transmit reset sends nothing
-  until the frame is aligned and then starts the pattern from its
-  beginning (n = 0 for the ramp, fifteen ones for PRBS-15). Each sink saw
-  exactly one framing gap, after which the first sample read 0000 FFFF on
-  the ramp outputs and FFFE 0001 on the PRBS-15 outputs, and the pattern
-  ran on unbroken.
-
-Every new check was seen to fail. With ``+corrupt_check`` or a wrong input
-the cases of the expected failures reported ``rx0: no restart at step 1
-within -1 word cycles`` (rewrite and skew_restart), ``rx0 data_i trained skew 0 half
-steps, 200 expected`` (a late RX_SKEW with data_i at 0), ``rx0
-RX_PLACE_FAILURES reads 3 200 us after the unplaceable skews, 4 trainings
-failed their placement``, ``tx0: word 553322ba not on the pins 4 us after
-TX_PATTERN_WORD``, ``tx0: new word at the pins 83 ns after the register
-write, limit 50 ns``, ``tx0: pattern 2 not started again after the transmit
-reset`` and ``rx0 TRAINED 169360 ns after step 1, limit 10000 ns``. A copy
-of the RTL with four planted faults was built outside the repository
-with the testbench of ``dcd3689``:
-``rx_train`` counted each failed placement twice, restarted for a new
-skew only while locked and never for a pattern or word write, and
-``tx_pattern`` kept its pattern through the transmit reset. On it
-lanes_place_count failed with ``rx0 RX_PLACE_FAILURES reads 6 200 us after
-the unplaceable skews, 3 trainings failed their placement``,
-lanes_word_rewrite with ``no restart at step 1 within 2 word cycles of the
-new word`` on every port, lanes_skew_before_lock and its set variant with
-``no restart at step 1 within 2 word cycles of the RX_SKEW write``,
-followed by ``placed its lanes 1 times after the first write`` and ``input
-0: 0 offsets match``, and lanes_tx_word_change with ``tx0: pattern 2 not
-started again after the transmit reset: 1 framing gaps, 0 restarts, 1
-wrong first samples`` on every output. Without the restart for the word,
-lanes_word_rewrite still trained to the right skews and stayed bit-exact,
-so only the probe shows a missing restart there.
-
-The own-result check, the remaining rows of the concurrent-request table,
-the checker limits, the scans that end at step 127, the unusable bit slip,
-the wrong sender and the transmit pins in the framing gap were added later
-and run on the same RTL of ``3c9e7e4``. ``make top-lanes
-TOP_RUN_JOBS=3`` on commit ``0979869`` gave ``62 passed, 0 failed`` in
-12 min 44 s on a shared machine, 21 of them with their expected failure,
-one of which is the listed miss lanes_scan_edge_start. The new passing
-cases took 28 to 51 s each in that run. ``make top-ci TOP_RUN_JOBS=3`` on
-the same commit gave ``27 passed, 0 failed`` in 4 min 24 s, and
-lanes_error_limits, the case added to the ci set, took 32 s. The results
-are below.
-
-* Training time. The 146 data-lane trainings of the run set TRAINED 17.0
-  to 118.3 us after TRAINING and 22.2 to 172.4 us after step 1, within
-  152.9 and 230 us. The longest are still those of lanes_ramp_plus2 and
-  lanes_word_plus2.
-* Own result. After each of these 146 trainings the port took its result
-  back from RX_SKEW 79 to 150 ns after D6, with no restart, no unlock and
-  an unchanged lock count 12 us later.
-* Checker limits. With 200 errored samples in a row on data_i of port 2,
-  RX_LANE_ERRORS[4] counted exactly 16, RX_PATTERN showed I_LOCKED clear
-  and Q_LOCKED set during the errors and both set after them, and the RTL
-  showed one unlock and one relock. RX_LANE_ERRORS[3], set to 0xFFFFFFF0,
-  read 0xFFFFFFFC after six errors of four bits and 0xFFFFFFFF after six
-  single errors, so three additions of each kind were dropped.
-* Settings in a data-lane training. Every port took RX_PATTERN in D2 and
-  RX_PATTERN_WORD in D3 (state 5), D4 (state 7) or D5 (state 9), as
-  intended, and was at step 1 in the same word cycle. It trained again from
-  the new word 4 to 169 us later, with every skew within 2 half steps of
-  the pins.
-* RX_SKEW in a move or a scan. After its clock moved by two bits, port 2
-  needed a word-clock move in its next training and took the new RX_SKEW
-  in state 8. Port 0 took it in D2 of a ramp training. Both restarted in
-  the same word cycle, placed their lanes once and read 200 and -200 half
-  steps, the skews at the pins.
-* Result during a host reset. The snapshot with the result of port 0
-  arrived while the host domain was held and was not taken. The next
-  snapshot loaded the result, 149 ns after D6 against 79 to 150 ns in the
-  other trainings, and the port kept its lock.
-* Scans to step 127. Held in the eye, data_i of port 0 reached step 127
-  with its reference rotation and the training restarted at step 1, then
-  trained to +26 half steps with the lane at -325 ps. Stopped after 76
-  steps with 100 ps of jitter on the port, the region was still unclean at
-  step 127 and ended there (t_c = 128), and the lane trained to -77 half
-  steps at 950 ps (-76 expected); 77 steps gave the same branch. Without
-  jitter, 75 and 76 steps ended the region at step 127 with a clean step,
-  77 steps left it open there and 78 ended it earlier, so no stimulus
-  started a region exactly at step 127, and lanes_scan_edge_start stays a
-  listed miss of the stimulus. The branch of section 15.1, step 3, for a
-  region that starts at step 127 is not run. The numbers of steps were
-  found by trial, because they depend on where the behavioural capture
-  models place the transition.
-* Unusable slip. With the frame lane sampled in its transition, the slip
-  scan found no slip and the training restarted at step 1 once. After the
-  clock moved back, port 0 placed its lanes from 0x80000000 and stayed
-  bit-exact.
-* Wrong sender. With 0x56781234 sent for 0x3A5C0F1D, the scans found
-  regions on the sent word and D5 rejected every training (2 to 16
-  restarts per port in 400 us, each after D5). With PRBS-15 sent for the
-  ramp, the scans themselves failed (3 to 5 restarts, none after D5).
-  TRAINED was never read, RX_SKEW stayed not valid, and each port trained
-  once the sources sent the chosen pattern.
-* Transmit pins. From the transmit reset to its release (1.79 us) every
-  lane of every output, the clock included, was low. The frame and data
-  lanes stayed low until the first frame, 50 ns after the release, while
-  the clock lane ran (20 edges). The interface specification does not
-  state what the pins carry there; the check follows the clock and reset
-  plan, section 5.2, and the functional specification, section 16.
-
-Each new check was seen to fail. The expected-failure rows reported
-``rx0: no restart at step 1 within -1 word cycles of the new setting``
-(lanes_pattern_rewrite_bad), ``the RX_PATTERN_WORD write reached the port
-in D5, not D6``, ``rx2 never reached state 8 after the start of the
-training`` (no clock move), ``no restart at step 1 within -1 word cycles
-of the RX_SKEW write`` (in D2), ``tx0: the clock lane not low between the
-release and the first frame``, ``rx0: no restart at step 1 from a data_i
-scan in the eye at step 127`` (a drift that holds the lane at a
-transition), ``rx0: 0 restarts at step 1 from the slip scan`` (no clock
-move), ``rx3 RX_PATTERN 00003201 with pattern 1 (word 3a5c0f1d) sent for
-pattern 1`` (the chosen word sent), ``RX_LANE_ERRORS[3] reads fffffffc
-after six errors of four bits, 00000000 expected`` and ``RX_LANE_ERRORS[4]
-reads 16 after the checker unlocked, 15 expected``.
-
-A copy of the RTL with eleven planted faults was also built outside the
-repository with the testbench of commit ``0979869``. In it ``rx_train``
-ended its wait for the own result with the load itself, the fault of
-release 1.2's first sign-off image (run 9), went on to framing with slip 0
-when no slip fitted, took a data lane still in the eye at step 127 as an
-edge there, restarted for a region still open at step 127, accepted lanes
-that had no offset after +2, restarted for a pattern or word write only in
-D2, and did not restart for an RX_SKEW write during a word-clock move or a
-data-lane training. ``rx_checker`` added past 0xFFFFFFFF and unlocked after
-15 errored samples, ``status_snapshot`` took snapshots while the host
-domain was held, and ``tx_core`` drove data_i high until its frame was
-aligned. Each fault was caught by the case written for it, which reported
-the messages below, and the own-result fault also by every pattern
-training.
-                                              
-============================================  =================================================================
-Case                                          First failure on the faulted copy
-============================================  =================================================================
-lanes_error_limits                            ``rx0 dropped its lock after its own result: 1 restarts, 1
-                                              unlocks``, ``RX_LANE_ERRORS[4] reads 15 after the checker
-                                              unlocked, 16 expected``, ``RX_LANE_ERRORS[3] reads 00000008 after
-                                              six errors of four bits, fffffffc expected``
-lanes_result_host_reset                       ``rx0: the training result was not loaded with the first snapshot
-                                              after the host reset``
-lanes_tx_word_change                          ``tx0: a data lane not low between the release and the first
-                                              frame``, on every output
-lanes_slip_unusable                           ``rx0: 0 restarts at step 1 from the slip scan with the frame lane
-                                              in its transition, 1 expected``
-lanes_scan_eye                                ``rx0: no restart at step 1 from a data_i scan in the eye at step
-                                              127``
-lanes_scan_edge                               ``rx0: the data_i region did not run on past step 127``
-lanes_wrong_sender_word                       ``rx3 RX_PATTERN 00003201 with pattern 1 (word 56781234) sent for
-                                              pattern 1 (word 3a5c0f1d)``, on every port
-lanes_word_rewrite_d3, _d4, _d5               ``rx0: no restart at step 1 within 2 word cycles of the new
-                                              setting``, on every port
-lanes_skew_move, lanes_skew_lane_training     ``no restart at step 1 within 2 word cycles of the RX_SKEW
-                                              write``
-============================================  =================================================================
-
-On a first copy with the testbench of ``8c6047a``, whose probes did not
-yet tell a region still open at step 127 from one that ends there with a
-clean step, lanes_scan_edge missed the fault of the open region: without
-jitter its region ended at step 127 with a clean step and never reached
-the faulted branch. The case now adds 100 ps of jitter to widen the
-region.
-
-The cases leave the following untested. The sources leave pattern mode
-before the port does, and the interface specification, section 8.5 step
-8, has the opposite order, in which the pattern reaches the datapath
-until the sender changes; that order was not run. RX_LANE_ERRORS reaches
-its top only from a value set in the RTL, never by counting, and
-RX_PLACE_FAILURES, which wraps, is not run near its top. The host reset
-around a result is one bridge cycle at the synchronizer input, as
-SOFT_RESET bit 7 makes it, not a write through the bridge, and a host
-reset longer than the 10.24 us wait, after which the port trains again,
-is not run. RX_PATTERN is changed only in D2 and RX_PATTERN_WORD in D2 to
-D5. The RX_SKEW write during a word-clock move is run on port 2, whose
-move takes about 2.5 us; on ports 0 and 1 the move takes 15 word cycles
-and no write was placed in it. The scans that reach step 127 are those of
-data_i of port 0, moved with its scan, which is a stimulus outside the
-receive tolerance of the functional specification, section 15.4. A frame
-lane cannot reach step 127 without a region with the nominal 25 ps step,
-because 128 steps span more than a bit, so that part of step 3 is not
-run. The unusable slip comes only from a half-bit clock move. I_LOCKED
-and Q_LOCKED read 1 in traffic after a restore, which the specification
-does not cover.
-
-4.10 Timed and continuing switch cases
---------------------------------------
-
-The cases below cover the timed and continuing switches of the interface
-specification, sections 6.1 to 6.3, and the rows of section 7 in which a
-timed or continuing switch meets a restart, an overrun, a cancel, a
-register write or a reset. Every output sample is compared with the model,
-which takes each switch's S from the case: SWITCH_AT for a timed switch,
-and for a plain one the PROFILE_START read between two equal UPDATE_COUNT
-values (section 4.6). A continuing switch goes to the model's
-``accept_continuing()``, every other one to ``accept_switch()``, and a
-switch that the RTL lands on another boundary or with other fields shows as
-mismatches.
-
-After each request the testbench takes snapshots (CONTROL.SNAPSHOT) until
-SWITCH_BUSY is clear and classifies the outcome, which must be the one that
-the case expects. The snapshots come a few microseconds apart, so the first
-one with SWITCH_BUSY clear shows the update after the decision that
-acknowledged the switch. A switch that landed must be acknowledged in
-update S (SNAP_UPDATE_COUNT = S + 1). Where the functional specification,
-section 13.5, names the deciding boundary, a refusal or cancel must come
-from it: k + 1 for a request that missed its deadline, k for a cancel or
-for k inside a restart, and the overrun's own boundary after an
-acceptance.
-
-==========  ===================================================================
-Outcome     Registers when SWITCH_BUSY has cleared
-==========  ===================================================================
-landed      ACTIVE_BANK changed, PROFILE_START equal to S, UPDATE_COUNT after
-            S, SWITCH_LATE and SWITCH_CANCELLED clear
-refused     ACTIVE_BANK unchanged, SWITCH_LATE set, SWITCH_CANCELLED clear,
-            PROFILE_START that of the last switch or of the restart
-cancelled   ACTIVE_BANK unchanged, SWITCH_CANCELLED set, SWITCH_LATE clear,
-            PROFILE_START unchanged
-==========  ===================================================================
-
-The cases use the RTL probes below (``TB_RTL_PROBES``). A placement is
-counted in dp_clk edges from the edge at which the first synchronizer flop
-takes the toggle to the edge at which UPDATE_COUNT leaves the boundary k
-judged, as the functional specification, section 13.5, counts the
-deadline. Every placed arrival is measured after the boundary and fails
-unless it equals the one chosen.
-
-=====================  ============================================================================
-Probe                  Use
-=====================  ============================================================================
-request placement      the first two flops of ``switch_rx`` in ``switch_ctrl`` are forced to
-                       their value before the CONTROL write and released one cycle before the
-                       chosen edge
-cancel placement       the same on ``cancel_rx``, for CONTROL.CANCEL
-forced overrun         ``done_rx`` is held from the request of an update until two cycles after
-                       the prefetch sample, so the next boundary overruns although the
-                       coefficient domain has finished, with no coefficient reset
-count move             ``update_index`` and ``profile_start`` move by the same multiple of 16
-                       just after a boundary, so the coefficient halves keep their parity, and
-                       the model's boundaries are the RTL's less the move
-=====================  ============================================================================
-
-The functional specification, section 13.5, gives the deadlines that the
-cases expect. A timed request taken 7 or more edges before UPDATE_COUNT
-leaves k is judged at k, and a CANCEL taken 5 or more edges before it
-withdraws the switch.
-
-At every continuing switch the testbench also checks that the fading goes
-on across S. It steps the model of the case over updates S - 3 to S and
-takes the largest change of any coefficient part from one sample to the
-next. The change into sample 250 S must not exceed the largest change
-inside updates S - 1 and S by more than 1, because a continuing switch
-moves the coefficients to the new fields by interpolation over update
-S - 1 (functional specification, section 13.6), while a plain switch
-restarts the oscillators and jumps at S. The check reads the model's
-coefficients, which the RTL is not probed for, and relies on the
-comparison of every output sample for the RTL.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 18 42 22 9 9
-
-   * - Case
-     - Checks
-     - Covers
-     - Set
-     - Status
-   * - timed_deadline
-     - a plain timed switch armed 20 updates ahead lands at S; requests
-       taken 10 to 4 edges before UPDATE_COUNT leaves k (plain) and 9 to
-       5 (continuing), each landing at S from 7 edges on and refused below
-     - R19, interface sections 6.1 and 6.2
-     - switch
-     - run
-   * - timed_short
-     - timed_deadline with 7 and 6 edges only
-     - R19
-     - ci
-     - run
-   * - timed_restart
-     - coefficient resets, each followed by a plain or a continuing timed
-       switch with k one boundary before the restart's profile start R
-       (refused) or with k = R (lands at S); plain and continuing timed
-       switches armed before a restart that ends before their k (judged at
-       k)
-     - interface section 7
-     - switch
-     - run
-   * - timed_overrun, timed_coef_reset
-     - a plain and a continuing timed switch, each accepted and then met by
-       a forced overrun or a coefficient reset before S, refused; a plain
-       continuing switch met the same way, accepted again at the restart's
-       profile start and landing 3 updates later
-     - R20, interface section 7
-     - switch
-     - run
-   * - timed_cancel
-     - CANCEL 18 updates before k; CANCEL alone, with SWITCH and TIMED and
-       with SWITCH, none of which requests a switch; CANCEL behind a plain
-       switch, which lands; SWITCH_AT written in the request's transfer and
-       after it, both refused and counted, and a second timed SWITCH,
-       refused, while the switch still lands at S; CANCEL taken 7 to 2
-       edges before UPDATE_COUNT leaves k of a plain timed switch and 6 to
-       4 edges before that of a continuing one
-     - interface sections 4.1, 6.1 and 7
-     - switch
-     - run
-   * - timed_wrap
-     - UPDATE_COUNT moved to 42 before the wrap; timed steps at
-       4,294,967,282, 20 updates later (k before the wrap, S = 6) and 10
-       updates after that (continuing); a request whose k passed before
-       the wrap refused
-     - R23, interface section 6
-     - switch
-     - run
-   * - host_reset_switches
-     - a host reset with a timed switch pending and accepted, a timed
-       continuing switch pending and a plain continuing switch accepted;
-       SWITCH_AT reads back, SWITCH_BUSY stays set, a profile write is
-       refused, and each switch lands at S
-     - interface sections 4.1 and 7
-     - switch
-     - run
-   * - dp_reset_timed_pending, dp_reset_timed_accepted,
-       dp_reset_keep_pending, dp_reset_keep_accepted
-     - a datapath reset with a timed switch pending or accepted, a timed
-       continuing switch pending or a plain continuing switch accepted;
-       cancelled, bank unchanged, restart at boundary 0, SWITCH_AT kept,
-       bit-exact before and after the reset
-     - interface section 7
-     - switch
-     - run
-   * - keep_switches
-     - four continuing switches, plain and timed in turn, between
-       ``profile_rician_a.txt`` and its continuation
-       ``profile_rician_keep.txt``, in which a_l, Rrx, Rtx, L, the gains,
-       noise levels and delays differ; the continuity at each S
-     - interface section 6.2
-     - switch
-     - run
-   * - keep_switches_alt
-     - three continuing switches to ``profile_rician_keep_alt.txt``,
-       whose seed, D_l and Phi_l also differ and must not be read
-     - interface section 6.2
-     - switch
-     - run
-   * - keep_overrun, keep_dp_reset
-     - a continuing switch to ``profile_rician_keep_alt.txt``, then a
-       forced overrun or a datapath reset, which restart the active bank
-       with every one of its fields
-     - interface sections 6.2 and 7
-     - switch
-     - run
-   * - keep_overrun_short
-     - keep_overrun
-     - interface section 6.2
-     - ci
-     - run
-   * - timed_deadline_bad
-     - timed_deadline with the expected outcome of the first switch turned
-       (``+corrupt_check=outcome``)
-     - the outcome check
-     - switch
-     - run (expected failure)
-   * - timed_placement_bad
-     - a request released one edge late (``+corrupt_check=placement``)
-     - the placement check
-     - switch
-     - run (expected failure)
-   * - timed_ack_bad
-     - the acknowledge of a landed switch expected one update late
-       (``+corrupt_check=ack``)
-     - the acknowledge check
-     - switch
-     - run (expected failure)
-   * - keep_step_bad
-     - the continuity check applied to a plain timed switch between the
-       same two profiles (``+step_check_plain``)
-     - the continuity check
-     - switch
-     - run (expected failure)
-   * - rates_switch
-     - see section 4.6, now eleven switches of which five are timed and
-       five continuing
-     - interface sections 6.1 and 6.2
-     - rates_switch
-     - run
-   * - rates_keep_too_few
-     - a rate run with one plain switch that requires four timed and four
-       continuing ones
-     - the rate check
-     - rates_switch
-     - run (expected failure)
-
-The profiles ``profile_rician_keep.txt`` and
-``profile_rician_keep_alt.txt`` are written by ``tools/rician_profile.py``
-from ``profile_keep_base.txt`` and ``profile_alt.txt`` and checked by
-``make check-profiles``.
-
-The switch set passed on commit ``626b402`` (``19 passed, 0 failed`` in
-about 6 minutes, three cases at a time, the four expected failures with
-their messages), and on ``d33dee2`` and, as 18 cases before the acknowledge
-checks were added, on ``f6b2f90``. ``make top-ci`` gave ``28 passed, 0
-failed`` on ``d33dee2`` and ``626b402``, and the long, coverage and line-of-sight sets,
-whose shared tasks the change touched, ``17 passed, 0 failed`` on
-``cb8a6be`` and on ``d33dee2``. The figures below are those of the switch
-set.
-
-* Deadline. Plain requests taken 10, 9, 8 and 7 edges before UPDATE_COUNT
-  left k landed at 84, 95, 106 and 117, and those taken 6, 5 and 4 edges
-  before were refused with SWITCH_LATE at the next decision, PROFILE_START
-  unchanged. Continuing requests landed from 9, 8 and 7 edges and were
-  refused from 6 and 5. The deadline is therefore exactly 7 edges for both.
-* Cancel. Taken 7, 6 and 5 edges before UPDATE_COUNT left k, CANCEL
-  withdrew the plain timed switch. Taken 4, 3 and 2 edges before, it had no
-  effect and the switch landed at S. For a continuing timed switch it
-  withdrew the switch from 6 and 5 edges and had no effect from 4.
-* Restarts. After a coefficient reset with its restart from boundary 36
-  (R = 44), a timed switch with k = 43 was refused. With R = 53, one with
-  k = 53 landed at 61. A continuing one with k = 69 was refused inside the
-  restart to R = 70, and one with k = R = 79 landed at 82. Timed switches
-  armed before restarts ending at 91 and 113 were judged at k = 95 and 116
-  and landed.
-* Overruns. A plain timed switch accepted at 56 for S = 64 and a
-  continuing one accepted at 70 for S = 73 were refused by the decisions
-  of the forced overruns at 58 and 72. A plain continuing switch accepted at 81 and
-  interrupted at 83 was accepted again at the restart's profile start 91
-  and landed at 94. With coefficient resets the overruns fell at 57, 70
-  and 80 with the same outcomes.
-* Wrap. UPDATE_COUNT moved from 54 to 4,294,967,254. Timed steps landed at
-  4,294,967,282, at 6 (k = 4,294,967,294) and at 16 (continuing), and a
-  request for 4,294,967,293 was refused at the next decision.
-* Resets. The host reset kept each of the four switches, SWITCH_AT read
-  back and every switch landed at S. The datapath reset cancelled each of
-  the four switches with SWITCH_CANCELLED and restarted bank 1 at boundary
-  0, bit-exact over 4,113 to 4,891 samples per output before the reset and
-  6,193 to 7,195 after it.
-* Continuity. At the 17 continuing switches between
-  ``profile_rician_a.txt`` and its continuations, the coefficient step into
-  sample 250 S was 7 or 8 LSB against 7 to 9 inside updates S - 1 and S,
-  and at the three between ``profile_short.txt`` and ``profile_alt.txt`` 1
-  against 2. Updates S - 3 and S - 2 stepped at most 1 LSB, except where
-  they held a restart's profile start (482, 686 and 2,338). The plain
-  switch of keep_step_bad stepped 2,238 LSB at S against 1 around it.
-
-The rate run on ``29056a8`` (698 s) measured 1,305 update requests with
-eleven switches after the bring-up, five timed and five continuing. Every
-command took 582 busy cycles at worst (normal, PREPARE, SWITCH, LOAD and
-KEEP), against 600, COEF_MAX_CYCLES read 580, COEF_OVERRUNS 0, and 323,886
-samples per output were compared with data on every input, bit-exact.
-rates_switch_too_few and rates_keep_too_few failed as required.
-
-Every new check was seen to fail. The expected failures of the set report
-``timed switch armed 20 updates ahead landed at S, refused with SWITCH_LATE
-expected``, ``request taken 6 edges before UPDATE_COUNT left 59, placed for
-7``, ``timed switch armed 20 updates ahead acknowledged in the snapshot of
-UPDATE_COUNT 57, S + 1 = 58 expected`` and ``coefficient step 2238 at S = 73 above the 1 of the interpolation
-around it``, and rates_keep_too_few ``0 timed and 0 continuing switches (0
-LOAD and 0 KEEP updates) measured, 4 and 4 required``. Copies of the RTL
-with planted faults were built outside the repository with the testbench
-of ``506d2e4``, for all but the R20 fault without its check for a request
-written too late, which no case reached, and again with that of
-``29056a8`` for the last fault below. The results are below.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 34 18 48
-
-   * - Planted fault
-     - Case
-     - Result
-   * - no refusal after k (R19)
-     - timed_deadline
-     - ``plain timed switch to bank 1 taken 6 edges before k: SWITCH_BUSY
-       still set 600 us after the request``
-   * - an accepted timed switch accepted again after a restart, the
-       release 1.2 rule (R20)
-     - timed_overrun, timed_coef_reset
-     - ``timed plain switch met by an overrun landed at S, refused with
-       SWITCH_LATE expected``, and the same with the coefficient reset
-   * - unsigned boundary compare (R23)
-     - timed_wrap
-     - ``timed step whose k passed before the wrap: SWITCH_BUSY still set
-       600 us after the request``
-   * - noise reseeded at a continuing switch
-     - keep_switches
-     - 10,997 mismatches on every output
-   * - SWITCH_AT cleared by a host reset
-     - host_reset_switches
-     - ``SWITCH_AT after the host reset reads 00000000, expected 0000004d``
-   * - a CONTROL write with SWITCH and CANCEL requests a switch
-     - timed_cancel
-     - ``STATUS 0f000ff3 after writes with CANCEL set``
-   * - no refusal term for an overrun after the acceptance, so that the
-       next decision refuses the switch instead
-     - timed_overrun, timed_coef_reset
-     - passed with the testbench of ``506d2e4``; with that of ``29056a8``
-       ``timed plain switch met by an overrun acknowledged by the decision
-       of 59, of 58 expected``, and the same with the coefficient reset
-
-For the unsigned compare the testbench's assertion on the timed boundary
-flags was taken out of the copy, because it stops the case first. Without
-the overrun term the decision after the overrun still refuses the switch,
-because k has passed, so the outcome alone does not show the fault. The
-functional specification, section 13.5, requires the refusal in the
-overrun's own decision, which the acknowledge check now takes from the
-snapshots.
-
-The cases leave the following untested. Requests and cancels are placed
-by holding the synchronizer of ``switch_ctrl``, so the host path and the
-crossing of SWITCH_AT, TIMED and KEEP as data beside the toggle always see
-the data long settled. CANCEL is never placed around a refusal inside a
-restart, and never sent during a restart. The overruns fall one or two updates
-after the acceptance, never at S - 2 after the SWITCH request of a plain
-timed switch, nor at S. A datapath reset with a plain continuing switch
-pending and a host reset with a CANCEL in flight are not run. UPDATE_COUNT
-reaches the wrap only by the probe, and the snapshot rules are not checked
-across it in these cases. The testbench's own checks that an overrun falls
-between the acceptance and S, that a forced overrun restarts at its
-boundary plus 8, that a request is not written too late for its edge and
-that the count wrapped did not fail in any run.
-
-4.11 Receive release change cases
----------------------------------
-
-The cases write RX_RELEASE of one port while all four inputs send data,
-every port is locked and enabled and ``profile_short.txt`` runs, whose
-pairs (0, 0) to (3, 3) each have a delay-0 tap. The board constants are
-given as ``+release=R:d,R:d,R:d,R:d`` (port 0 first) and written at
-bring-up, as a board's host restores them (Wobbegong FCE Interface
-Specification, section 8.4). The sources keep their arrival of 3 ns, which
-gives arrival cycles 2, 2, 4 and 3 with the testbench's routes, and
-``+arrival_cycle`` fails a case whose changed port arrives in another
-cycle. The write comes 100 samples after the last input started its data.
-
-A new R or d takes effect at the next sample, and the first check with it
-fails (interface specification, sections 7 and 8.3, and Wobbegong FCE
-Functional Specification, section 15.3). The input is then muted for 16
-samples, 17 when the new d is 1, because the released entry must be the
-16th good one and with d = 1 it is released a check later. The documents do
-not give the tick at which the mute begins as a time after the write. The
-setting crosses to the datapath through two flops and a comparison of two
-samples (Wobbegong FCE Clock and Reset Plan, section 6), within three
-datapath cycles in the simulation, which has no skew, and a new pair is
-taken in cycle 2 of a sample for the next one (functional specification,
-section 15.3). The first check with the new setting therefore lies in the
-sample that begins at the first tick after the write or in the next one,
-and the mute must begin at the second or third tick after the write. The
-latency change follows from the arrival cycle a. A sample arriving in cycle
-a reaches the delay lines one tick after its arrival sample when R lies
-after a, two ticks after it otherwise, and d adds one tick.
-
-Each case is checked as below.
-
-=================  ============================================================================
-Check              Requirement
-=================  ============================================================================
-tick monitor       at every tick from 8 samples before the write to 60 after it, the enable,
-                   count and sample of each input (``TB_RTL_PROBES``); the sample is named by
-                   the source sample that sent it, because every data word is distinct. The
-                   changed input is muted from the second or third tick after the write for
-                   exactly 16 or 17 ticks with zero and a count of 0, comes back with count 1
-                   and the sample that the latency change gives, and every other tick carries
-                   the next source sample with the count one higher (at most 2,049). The other
-                   inputs run on without a gap
-model              every output sample bit-exact against the model with the input muted for
-                   the case's length and its offset moved by the latency change, from a start
-                   searched over 8 samples either side of the write. Where no start matches,
-                   the mute of up to 20 samples and the move of one sample either way, at the
-                   mute's start or one sample before it, that the outputs follow furthest are
-                   printed
-registers          STICKY holds MUTE_EVENT of the changed port alone and reads zero after the
-                   host clears it. RX_RELEASE reads the new R and d with the arrival unchanged,
-                   measured and without a margin fault. STATUS.ENABLED reads 0xF and no margin
-                   fault is set
-=================  ============================================================================
-
-Case c places the write in the sample. All bytes of the write but the last
-are taken with the bridge's stalls off, and the host clock is held low once
-so that the last byte is handed over on an edge from which the register
-changes the wanted time after a tick. The delay from that edge to the
-register, 4 host cycles (66.664 ns), is measured first on SWITCH_AT, which
-nothing reads while no timed switch is outstanding. The phase reached is
-read from the register change and must lie within 250 ps of the one asked
-for. The writes of cases a and b are not placed and landed 31.4 ns after
-a tick.
-
-The cases of the release_change set are listed below.
-
-=============================  ===========  ===============  =====================================
-Case                           Board R:d    Write            Expected
-=============================  ===========  ===============  =====================================
-release_change_a               0:0 on all   RX_RELEASE[1] =  R 0 to 4 with a = 2, muted 16
-                               ports        0x00000004       samples, latency one sample shorter
-release_change_b               4:1, 4:1,    RX_RELEASE[1] =  R 4 to 0 with a = 2 and d = 1, muted
-                               1:0, 1:0     0x00000010       17 samples, one sample longer
-release_change_c_PPPPP         0:0, 0:0,    RX_RELEASE[3] =  R 1 to 0 and d 0 to 1 with a = 3,
-                               1:0, 1:0     0x00000010       muted 17 samples, one sample longer,
-                                                             write 0.5 to 39.5 ns after a tick in
-                                                             steps of 3 ns (PPPPP in ps)
-release_change_length_bad      as a         as a             mute length expected one short
-                                                             (``+corrupt_check=mute_length``),
-                                                             must fail
-release_change_offset_bad      as a         as a             offset change expected one sample
-                                                             more (``+corrupt_check=change_shift``),
-                                                             must fail
-release_change_a_short (ci)    as a         as a             release_change_a over 300 samples
-=============================  ===========  ===============  =====================================
-
-The results on the RTL before and after the receive release change rule of
-the functional specification, section 15.3 (commit ``2d677cd``), are below.
-The set ran with six cases at a time, and the times are those of the
-case itself.
-
-=======================  ==========================================================  ============
-Case                     ``eadc62d``                                                 ``751f482``
-=======================  ==========================================================  ============
-release_change_a         failed, 46 s: no mute, source sample 8024 skipped at the    passed, 56 s
-                         second tick after the write, STICKY 00000000, the outputs
-                         follow no mute with an offset change of +1
-release_change_b         failed, 46 s: no mute, source sample 8023 written twice,    passed, 61 s
-                         STICKY 00000000, the outputs follow no mute with an offset
-                         change of -1
-release_change_c, 0.5,   failed, 44 s each: source sample 8055 written twice at the  passed, 51 to
-3.5 and 6.5 ns           second tick after the write, then a 17-sample mute from     72 s
-                         the third; 7 mismatches per output
-release_change_c, 9.5    passed, 44 to 71 s                                          passed, 49 to
-to 39.5 ns                                                                           56 s
-release_change_a_short   failed, 41 s, as release_change_a                           passed, 39 s
-=======================  ==========================================================  ============
-
 The same failures, each with the same first line, were seen with the
 testbench of ``b49e527`` built on ``rx_release.sv`` of ``eadc62d``, which
 also gave the ``eadc62d`` figure of release_change_a_short. On ``751f482``
-every change muted the input from the third tick after the write, 80 to 119 ns after it, and release_change_length_bad and
-release_change_offset_bad failed with ``rx1 muted for 16 samples, 15
-expected`` and ``no mute of 16 samples with an offset change of +2``. The
-set took 2 min 47 s, and ``make top-ci`` gave ``31 passed, 0 failed``.
+every change muted the input from the third tick after the write, 80 to 119
+ns after it, and release_change_length_bad and release_change_offset_bad
+failed with ``rx1 muted for 16 samples, 15 expected`` and ``no mute of 16
+samples with an offset change of +2``. The set took 2 min 47 s, and ``make
+top-ci`` gave ``31 passed, 0 failed``.
 
-The cases leave the following untested. The simulated crossing has no
-skew. With the 8 ns of the clock and reset plan a write that lands late in
-a sample can be taken a sample later, so that the mute begins at the fourth
-tick, which the cases would report as a fault. Each case writes once, on port 1 or 3, with every input
-enabled, so a write while the port is muted or relocking, two writes within
-one mute, a change of d alone and a write that keeps R and d are not run.
-The phase of cases a and b is not swept.
+The cases leave the following untested. The simulated crossing has no skew.
+With the 8 ns of the clock and reset plan a write that lands late in a
+sample can be taken a sample later, so that the mute begins at the fourth
+tick, which the cases would report as a fault. Each case writes once, on
+port 1 or 3, with every input enabled, so a write while the port is muted or
+relocking, two writes within one mute, a change of d alone and a write that
+keeps R and d are not run. The phase of cases a and b is not swept.
 
 5 Running
 =========
