@@ -2307,8 +2307,8 @@ The cases of the release_change set are listed below.
 =============================  ===========  ===============  =====================================
 Case                           Board R:d    Write            Expected
 =============================  ===========  ===============  =====================================
-release_change_a               0:0 on all   RX_RELEASE[1] =  R 0 to 4 with a = 2, muted 16
-                               ports        0x00000004       samples, latency one sample shorter
+release_change_a               0:0, 0:0,    RX_RELEASE[1] =  R 0 to 4 with a = 2, muted 16
+                               1:0, 1:0     0x00000004       samples, latency one sample shorter
 release_change_b               4:1, 4:1,    RX_RELEASE[1] =  R 4 to 0 with a = 2 and d = 1, muted
                                1:0, 1:0     0x00000010       17 samples, one sample longer
 release_change_c_PPPPP         0:0, 0:0,    RX_RELEASE[3] =  R 1 to 0 and d 0 to 1 with a = 3,
