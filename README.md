@@ -59,13 +59,14 @@ runs them all.
 
 | Target | What it does |
 |---|---|
-| `make release` | `pnr-seeds` beside `top-rates`, `top-rates-switch`, `top-switch`, `top-long`, `coverage` (which runs every case set), `netlist-smoke`, `fourstate`, `build-agreement`, `link-unit-full`, `model-switches`, `host-guide`, `host-anchor`, `top-lanes`, `host-stats`, `host-bringup` and `host-scenario-release`, then `make sdf` of the committed seed |
-| `make release-pnr`, `make release-runs` | the place-and-route half (`pnr-seeds`, then `sdf`) and the simulation half of `make release`, each for a clean clone of the commit that it signs |
+| `make release` | `pnr-seeds` beside `top-rates`, `top-rates-switch`, `top-switch`, `top-release-change`, `top-long`, `coverage` (which runs every case set), `netlist-smoke`, `fourstate`, `build-agreement`, `link-unit-full`, `model-switches`, `host-guide`, `host-anchor`, `top-lanes`, `host-stats`, `host-bringup` and `host-scenario-release`, then `make sdf` of every routed seed, the committed seed's result deciding |
+| `make release-pnr`, `make release-runs` | the place-and-route half (`pnr-seeds`, then `sdf` of every routed seed) and the simulation half of `make release`, each for a clean clone of the commit that it signs |
 | `make pnr SEED=n` | place and route of one seed with the block regions, report check and bitstream |
 | `make pnr-seeds` | the committed seed 1 and seeds 2 to 4 side by side; fails unless seed 1 and one other pass |
-| `make sdf SEED=n` | delay file of a routed seed, the reference and anchor routes and the memory crossings |
+| `make sdf SEED=n` | delay file of a routed seed, the anchor routes and the reference lag against their windows and the memory crossings against their separations |
 | `make top-rates` | all four ports at 25 Msps for 1,000 coefficient updates, rates measured |
 | `make top-rates-switch` | the same over 1,305 updates with plain, timed and continuing switches between Rayleigh and Rician profiles |
+| `make top-release-change` | RX_RELEASE written while every input runs, R and d changes at 14 write phases, mute and latency change against the model |
 | `make top-switch` | timed, cancelled and continuing switch cases against the model, deadlines, restarts, overruns, resets and the UPDATE_COUNT wrap |
 | `make coverage` | line coverage of the RTL by the top-level testbench over every case set |
 | `make netlist-smoke` | the synthesized netlist under the top-level testbench's short case |
