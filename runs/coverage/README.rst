@@ -75,6 +75,7 @@ Run    Tree                                       Cases  With data    Total
 6      ``cf404b3``, clean clone                   231    223          92.2 %
 7      ``3c9e7e4``, clean clone, release 1.2       257    249          97.7 %
 8      ``324d690``, clean clone, release 1.3       293    285          98.1 %
+9      ``0d0a87a``, clean clone, release 1.3.1     311    303          98.1 %
 =====  =========================================  =====  ===========  ======
 
 In runs 1 and 2 the cases with a coefficient reset and a later datapath
@@ -131,6 +132,25 @@ new switch logic adds no uncovered line. ``switch_ctrl.sv`` 317 is the line
 that run 7 listed as 226, and ``coef_seq.sv`` 243 the one it listed as 221,
 moved by the new code, and ``rx_train.sv`` 680 is the default branch of its
 state machine.
+
+Run 9 covers the RTL of the release 1.3.1 sign-off image (run 12, commit
+``a3bdf17``). ``make release-runs`` ran in a clean clone of ``0d0a87a``,
+which has that RTL, with an empty ``HOME``, four cases at a time, from
+23:48 UTC on 2026-12-22 to 01:23 UTC. The case runner ended with ``358
+passed, 8 failed``, the eight one_reading cases again, so 303 of the 311
+cases that expect to pass wrote data. 98.1 % of the lines were covered
+(2,524 of 2,573):
+
+.. code-block:: text
+
+   Line coverage 98.1 % (2524 of 2573 lines), threshold 90 %
+   FAIL  8 of 311 cases left no coverage data: one_reading_equal_arrival_14, ...
+
+The new release_change set and the held-reset case add no uncovered line.
+The release's uncovered lines 258-265 are the mute of a port whose release
+cycle is 5 to 7, which section 4 lists at its earlier place. The run
+leaves 49 lines uncovered, as many as run 8, and the release's file has 8
+of them in both runs.
 
 The uncovered lines of run 7 that run 5 did not have were read in the
 sources of ``3c9e7e4``. No case of the run reaches them, for the reasons

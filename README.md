@@ -90,78 +90,81 @@ runs them all.
 `build/` is scratch space. Each flow stage reruns only when the content of
 its inputs changes.
 
-## Status: release 1.3
+## Status: release 1.3.1
 
-Release 1.3 adds scenario playback. A switch can land on a boundary chosen
-by the host (SWITCH_AT with CONTROL.TIMED), or continue the fading process
-across its boundary (CONTROL.KEEP), and a timed switch that has not been
-accepted can be withdrawn (CONTROL.CANCEL); a timed switch that cannot land
-exactly at its boundary is refused with STICKY.SWITCH_LATE. The host
-package plays a scenario file of such steps and replays it bit for bit. A
-plain CONTROL.SWITCH keeps its release 1.2 behaviour. Three control paths
-that came closest to their clocks got a register stage. The pins, clocks and
-domains are those of release 1.2.
+Release 1.3.1 corrects two faults of release 1.3 and checks the routed
+clock windows in the flow. A new RX_RELEASE value is taken between the
+checks of two samples, so every sample holds exactly one check, and the
+first check with a new R or d fails and mutes the input (functional
+specification, section 15.3); release 1.3 could skip or repeat a pin sample
+when R changed. SOFT_RESET bits 0 to 6 hold through a host reset
+(interface specification, section 4.1), so a held domain stays held while a
+phase step moves its clock. `make sdf` fails on an anchor route or a
+reference lag outside the windows of the clock and reset plan, sections 4.1
+and 4.4, and the release runs it on every seed. The documents now give the
+latency from pins to pins (functional specification, section 14.1), the
+first enabled sample after a datapath reset (clock and reset plan, section
+5.3) and what each reset clears. The pins, clocks, domains and register
+map are those of release 1.3.
 
-The sign-off place and route and the simulation runs ran as one `make
-release` in a clean clone of commit `b959052` with an empty `HOME`, from
-05:23 UTC on 2026-12-22 (run 11, `runs/pnr_full_11/`). Two of its targets
-failed for reasons in the testbench's build files, not in the design, and
-were run again on the fixed commit in a clean clone with an empty `HOME`:
-the coverage build took over 50 minutes on the testbench's main process,
-which had doubled in size, and was stopped by hand (so `build-agreement`,
-which needs it, did not run), and the netlist smoke test's build lacked the
-design package that the new switch check imports. Commit `324d690` builds
-both with the main process at -O0, as the plain testbench already was, and
-`make coverage netlist-smoke build-agreement` ran on it from 06:24 to 07:42 UTC: coverage 98.1 % with the eight one_reading listed misses as its only failures, the netlist smoke test and the build agreement passed. In
-`host-bringup` one row failed, `cli_pattern_injected`, because the lanes
-cases had changed the wording of the link source's injection note; commit
-`b9d3fa7` reads the new wording, and that row and its neighbours passed on
-the release run's testbench. The RTL, constraints and flow of the commits
-after `b959052` are unchanged (`git diff b959052 HEAD -- rtl constraints
-flow` prints nothing). `.ci/run` passed on a clean clone of `8e53f90` with an empty `HOME` on an idle machine in 968 s (16 min 8 s), with `ci: 22 passed, 0 failed`; the commit after it changes only this README.
+The sign-off place and route ran as `make release-pnr` in a clean clone of
+commit `a3bdf17`, from 21:59 to 22:56 UTC on 2026-12-22 (run 12,
+`runs/pnr_full_12/`). The same clone, moved to `949f6cb`, which changes no
+RTL, constraint or flow script, skipped synthesis and place and route by
+content and ran the new delay-file checks of all four seeds. The
+simulation half ran as `make release-runs` in a clean clone of `0d0a87a`
+with an empty `HOME`, from 23:48 UTC on 2026-12-22 to 01:23 UTC on
+2026-12-23. It exited with status 2 for one reason: the coverage report
+fails while cases leave no data, and the eight one_reading cases, listed
+misses since release 1.1 (known issue 21), left none. Every other target
+of the run passed. The RTL, constraints and flow of the commits after
+`a3bdf17` are unchanged (`git diff a3bdf17 HEAD -- rtl constraints flow`
+prints nothing).
 
 ### Targets
 
-Every target of the requirements and of the release 1.3 change is listed
+Every target of the requirements and of the release 1.3 and 1.3.1 changes is listed
 below beside its figure and the run that gave it.
 
 | Target | Figure | Run, commit | Result |
 |---|---|---|---|
-| Every clock met on the committed seed and one other, all four reported, no waiver | all four seeds meet every clock: datapath 145.8, 146.4, 155.4 and 139.9 MHz against 125, coefficient 90.7 to 93.6 MHz against 75, receive word clocks 112.7 to 143.3 MHz and transmit 158.7 to 177.2 MHz against 100, gearbox clocks 358.7 MHz or more against 200, bridge 91.6 MHz or more against 60; router1 1,880, 1,692, 1,987 and 4,157 s | `runs/pnr_full_11/`, `b959052` | met |
-| Hold on the same seeds | no violation reported on any routed seed (nextpnr prints hold only for violations) | `runs/pnr_full_11/`, `b959052` | met within nextpnr's analysis (known issue 3) |
-| Closure on the same pins | `git diff eca607e b959052 -- constraints/pins.lpf` is empty; 48 pins checked against the Trellis database | `runs/pnr_full_11/`, `make check-pins` in CI | met |
-| Closure hardening (architecture plan, section 16.4) | a register stage on the receive release's clock-lost flag, on the data-lane scan's verdict and on the frame-error event; over the four seeds of run 11 the worst stage is 5.81 to 6.98 ns on the flag path against 8 ns (6.94 to 7.00 ns on run 10), 7.19 to 7.90 ns on the setting path against 10 ns (7.86 to 9.27 ns) and 6.36 to 7.91 ns on the count path (8.11 to 8.47 ns); on seed 4 the flag path's stage after the new flop, the release check itself, still takes 6.98 ns (known issue 6); no mute, enable or training figure moves | `runs/pnr_full_11/` section 3, `runs/ooc_link/` sections 2.8 to 2.10 | met |
-| Every clock crossing listed, synchronized and bounded in the routed delays | every bounded crossing met on seed 1, the new SWITCH_AT, TIMED, KEEP, cancel and SWITCH_LATE crossings included (host to dp 1.68 ns against 8 ns, dp to host 6.20 ns against 16.7 ns); memories within their separations; resets, hard-cell controls and the PLL phase controls unbounded or unread with their reason | `doc/clock_reset_plan.rst` section 6, run 11 seed 1 | met |
-| Anchor delays from the new delay file, anchor arithmetic redone | transmit anchor 2.87 to 3.32 ns, 1.05 ns clear of its keep-out, holding for insertion delays of -0.05 to 2.49 ns; datapath anchor 3.02 to 3.32 ns, 2.02 ns clear | `doc/clock_reset_plan.rst` section 4.1, run 11 seed 1 | met at the assumed 1.0 ns insertion delay; other boards by calibration |
-| Timed switch lands exactly at S or is refused (R19, R20, R23) | the switch set, bit-exact against the model: requests well ahead and placed on each edge around the decision (landing from 7 edges before the UPDATE_COUNT change, refused with SWITCH_LATE below, SWITCH_BUSY clear and the bank unchanged), k inside a restart, an overrun and a coefficient reset between acceptance and S, CANCEL around the decision, a SWITCH_AT write while busy, every domain's reset with a timed and a continuing switch pending and accepted, and timed steps across the UPDATE_COUNT wrap: 19 of 19, four of them expected failures; `timed_short` in CI | `make top-switch`, `b959052` | met |
-| Continuing switch bit-exact, fading continuous | continuing switches that change the amplitudes, both correlation matrices, L, gains, noise levels and delays, bit-exact, with the coefficient step at S within the interpolation's own; followed by an overrun and by a datapath reset, restarting from the active bank; the model's oscillators and noise equal an unswitched run's across a continuing switch (74 model tests, seven planted model faults caught); plain switches equal release 1.2's model on 24 of 24 streams | `make top-switch`, `make model-test`, `make model-faults` (CI), `make model-switches`, `b959052` | met |
-| Switch rate with timed and continuing switches | 1,305 updates with 7 plain, 5 timed and 5 continuing switches, 582 busy cycles at worst against 600 for every command (normal, prepare, switch, load, keep), no overrun, bit-exact | `make top-rates-switch`, `b959052` | met |
-| Full-length rates in Verilator | 1,019 completed updates, 252,641 samples per output with data on every input, bit-exact; 750 coefficient cycles per update, 582 busy at worst against 600; 5 datapath cycles per sample; no overrun | `make top-rates`, `b959052` | met |
-| Scenario playback (R21, R22, R23) | scenario file and `wobbegong scenario`; refusals with the field named (continuing first step, changed D, Phi or seed, a step too short for the transport); a four-step scenario with continuing steps bit-exact in CI; in the release, two runs at 0 and 5 us of added latency identical over 68,100 samples from the first S, an overrun forced at a step's k stopped naming the step, a late arm stopped with SWITCH_LATE, steps across the wrap bit-exact, each planted fault failing: 8 of 8 | `make host-scenario` (CI), `make host-scenario-release`, `b959052` | met in simulation; not run on a board (known issue 51) |
+| Every clock met on the committed seed and one other, all four reported, no waiver | all four seeds meet every clock: datapath 145.6, 152.2, 153.4 and 150.2 MHz against 125, coefficient 86.9 to 93.2 MHz against 75, receive word clocks 111.5 to 134.2 MHz and transmit 175.5 to 182.9 MHz against 100, gearbox clocks 332.2 MHz or more against 200, bridge 94.1 MHz or more against 60; router1 1,143, 1,330, 991 and 1,618 s | `runs/pnr_full_12/`, `a3bdf17` | met |
+| Hold on the same seeds | no violation reported on any routed seed (nextpnr prints hold only for violations) | `runs/pnr_full_12/`, `a3bdf17` | met within nextpnr's analysis (known issue 3) |
+| Closure on the same pins | `git diff eca607e a3bdf17 -- constraints/pins.lpf` is empty; 48 pins checked against the Trellis database | `runs/pnr_full_12/`, `make check-pins` in CI | met |
+| Closure hardening (architecture plan, section 16.4) | the register stages of release 1.3 on the receive release's clock-lost flag, the data-lane scan's verdict and the frame-error event; over the four seeds of run 12 the release check's stages take 5.22 to 5.89 ns against 8 ns (5.81 to 6.98 ns and 7.15 ns on run 11), the setting path 6.77 to 7.09 ns and the count path 6.88 to 7.48 ns against 10 ns; each seed is a new placement | `runs/pnr_full_12/` section 3, `runs/ooc_link/` sections 2.8 to 2.11 | met |
+| Every clock crossing listed, synchronized and bounded in the routed delays | every bounded crossing met on all four seeds (seed 1: coef to dp 5.54 ns against 8 ns, dp to host 5.76 ns against 16.7 ns); memories within their separations on all four seeds; resets, hard-cell controls and the PLL phase controls unbounded or unread with their reason | `doc/clock_reset_plan.rst` section 6, run 12 | met |
+| Anchor delays from the new delay file, anchor arithmetic redone | checked by `make sdf` on every seed against the windows of the clock and reset plan (transmit 1.38 to 4.37 ns, datapath 1.00 to 7.00 ns, reference lag 1.50 to 9.75 ns), all inside; seed 1: transmit anchor 2.24 to 2.76 ns, 0.86 ns clear of its keep-out, holding for insertion delays of -0.61 to 1.86 ns; datapath anchor 2.84 to 3.13 ns, 1.84 ns clear; lag 4.22 to 4.84 ns; the check fails on a file outside every window (`make check-tools` in CI) | `doc/clock_reset_plan.rst` section 4.1, run 12, `949f6cb` | met at the assumed 1.0 ns insertion delay; other boards by calibration |
+| A new R or d mutes the input, no pin sample written twice or skipped (interface specification 8.3, functional specification 15.3) | the release_change set with every input running: R 0 to 4, R 4 to 0 with d = 1, and R 1 to 0 with d 0 to 1 at 14 write phases 3 ns apart; each muted for 16 (17) samples from the third tick after the write, count cleared, MUTE_EVENT set, bit-exact against the model, no sample repeated or skipped: 18 of 18, two of them expected failures; on release 1.3's RTL cases a and b and three phases of c fail (a sample skipped or repeated, no mute); `release_change_a_short` in CI | `make top-release-change`, `0d0a87a`; test plan, section 4.11 | met |
+| SOFT_RESET holds its domains through a host reset (interface specification 4.1 and 7) | `host_reset_held`: receive port 2, the transmit domain and the datapath held with SOFT_RESET = 0x34 through a host reset written while 31 steps of core PLL A run; the bits read 0x34, every held reset and the transmit lanes stay put until the host clears them, PHASE_OFFSET counts 31, and the restart is bit-exact; on release 1.3's RTL the domains were released 370 ns after the host reset (11 failures) | `make top-long` (9 of 9), `0d0a87a` | met |
+| Timed switch lands exactly at S or is refused (R19, R20, R23) | the switch set, bit-exact against the model: requests well ahead and placed on each edge around the decision (landing from 7 edges before the UPDATE_COUNT change, refused with SWITCH_LATE below, SWITCH_BUSY clear and the bank unchanged), k inside a restart, an overrun and a coefficient reset between acceptance and S, CANCEL around the decision, a SWITCH_AT write while busy, every domain's reset with a timed and a continuing switch pending and accepted, and timed steps across the UPDATE_COUNT wrap: 19 of 19, four of them expected failures; `timed_short` in CI | `make top-switch`, `0d0a87a` | met |
+| Continuing switch bit-exact, fading continuous | continuing switches that change the amplitudes, both correlation matrices, L, gains, noise levels and delays, bit-exact, with the coefficient step at S within the interpolation's own; followed by an overrun and by a datapath reset, restarting from the active bank; the model's oscillators and noise equal an unswitched run's across a continuing switch (74 model tests, seven planted model faults caught); plain switches equal release 1.2's model on 24 of 24 streams | `make top-switch`, `make model-test`, `make model-faults` (CI), `make model-switches`, `0d0a87a` | met |
+| Switch rate with timed and continuing switches | 1,305 updates with 7 plain, 5 timed and 5 continuing switches, 582 busy cycles at worst against 600 for every command (normal, prepare, switch, load, keep), no overrun, bit-exact | `make top-rates-switch`, `0d0a87a` | met |
+| Full-length rates in Verilator | 1,019 completed updates, 252,641 samples per output with data on every input, bit-exact; 750 coefficient cycles per update, 582 busy at worst against 600; 5 datapath cycles per sample; no overrun | `make top-rates`, `0d0a87a` | met |
+| Scenario playback (R21, R22, R23) | scenario file and `wobbegong scenario`; refusals with the field named (continuing first step, changed D, Phi or seed, a step too short for the transport); a four-step scenario with continuing steps bit-exact in CI; in the release, two runs at 0 and 5 us of added latency identical over 68,100 samples from the first S, an overrun forced at a step's k stopped naming the step, a late arm stopped with SWITCH_LATE, steps across the wrap bit-exact, each planted fault failing: 8 of 8 | `make host-scenario` (CI), `make host-scenario-release`, `0d0a87a` | met in simulation; not run on a board (known issue 51) |
 | Rayleigh profiles unchanged from release 1.0 | the model's output digests for the Rayleigh case profiles equal release 1.0's | `make model-digest` in CI | met |
-| Rician profiles bit-exact at the top level | the los set with the clamp profile's COEF_SATURATIONS equal to the model; `los_rician_short` in CI | coverage run, `324d690`; CI | met |
-| Long-run statistics against Rayleigh, Rice, Clarke and the loaded matrices | no miss; the host-built K = 1 and K = 10 profiles against Rice, largest KS distance 0.0023 against 0.010 | `runs/model_stats/`, `runs/model_stats_los/` (`80c3ffb`), `make host-stats`, `b959052` | met |
-| Data-lane pattern training (R14, R17) | the lanes set: 61 of 61 give their expected result, every training row of the interface and functional specifications run (known issue 39), `lanes_scan_edge_start` a listed miss of the stimulus; lanes at the restated trained limit of -2.35 to +4.85 ns; every training checked against its time limits and for keeping its lock through the load of its own result | `make top-lanes`, `b959052`; five lanes cases in CI | met |
-| Link unit bench at the specification's figures (known issue 35) | every lock wait at the functional specification's figure, lane training at all ten phases, wander at the jitter limit: 1,470 checks, none failed, no listed miss; planted m017, m025 and a slowed scan caught | `make link-unit-full`, `b959052`; CI | met |
+| Rician profiles bit-exact at the top level | the los set with the clamp profile's COEF_SATURATIONS equal to the model; `los_rician_short` in CI | coverage run, `0d0a87a`; CI | met |
+| Long-run statistics against Rayleigh, Rice, Clarke and the loaded matrices | no miss; the host-built K = 1 and K = 10 profiles against Rice, largest KS distance 0.0023 against 0.010 | `runs/model_stats/`, `runs/model_stats_los/` (`80c3ffb`), `make host-stats`, `0d0a87a` | met |
+| Data-lane pattern training (R14, R17) | the lanes set: 61 of 61 give their expected result, every training row of the interface and functional specifications run (known issue 39), `lanes_scan_edge_start` a listed miss of the stimulus; lanes at the restated trained limit of -2.35 to +4.85 ns; every training checked against its time limits and for keeping its lock through the load of its own result | `make top-lanes`, `0d0a87a`; five lanes cases in CI | met |
+| Link unit bench at the specification's figures (known issue 35) | every lock wait at the functional specification's figure, lane training at all ten phases, wander at the jitter limit: 1,470 checks, none failed, no listed miss; planted m017, m025 and a slowed scan caught | `make link-unit-full`, `0d0a87a`; CI | met |
 | Transmit test patterns | traffic, fixed word, ramp and PRBS-15 on all four outputs; the pins low during a transmit reset and the frame and data lanes until the first frame; a loopback trains from the emulator's own ramp | lanes set and `lanes_loopback` in CI | met |
-| RTL bit-exact against the model on every port | CI: 30 cases of the ci and selftest sets; in the coverage run the case runner ended with 338 passed and 8 failed (the one_reading cases, known issue 21), and 285 of the 293 cases that expect to pass wrote coverage data | `make tb`; `runs/coverage/`, `324d690` | met |
-| 90 % line coverage by the top-level testbench | 98.1 % (2,518 of 2,567 lines) over every set but selftest, the switch set included | `make coverage`, `324d690` (`runs/coverage/`, run 8) | met |
-| Netlist smoke test on the synthesized netlist | the switch case on the netlist, bit-exact on all four outputs (7,172 samples each), the planted fault caught | `make netlist-smoke`, `324d690` | met |
-| Four-state run shows no unknown control output after reset | no unknown pin event, status sample or register word | `make fourstate`, `b959052` | met (the bare start is known issue 23) |
-| Build agreement | 12 link lines of the plain and coverage builds agree | `make build-agreement`, `324d690` | met |
-| Latency fixed, equal on all outputs, identical after every reset and profile load, at every arrival phase | the arrival, long and power_up sets in the coverage run, the eight one_reading cases the listed misses | coverage run, `324d690` | met with the calibration procedure (known issue 21) |
-| Anchor calibration without a new image (R11) | the anchor_cal set; the host package's search at 0, 2.1 and 4 ns finds the testbench's offsets (4 of 4) | coverage run, `make host-anchor`, `b959052` | met in simulation; not run on hardware (known issue 2) |
-| Host package (R18) | the user guide's 21 commands pass; `make host-bringup` 18 of 19 on `b959052` (trained, untrained and untrained-within-tolerance bring-ups at 0, 2.1 and 4 ns, bit-exact where expected, the skew figure, the word check and every planted fault), the failing row `cli_pattern_injected` passing with `b9d3fa7` | `make host-guide`, `make host-bringup`, `b959052`; `b9d3fa7` for the one row; `make host-builder`, `make host-procedures` and `make host-sim` in CI | met in simulation; not run on a board (known issue 45) |
+| RTL bit-exact against the model on every port | CI: 31 cases of the ci and selftest sets; in the coverage run the case runner ended with 358 passed and 8 failed (the one_reading cases, known issue 21), and 303 of the 311 cases that expect to pass wrote coverage data | `make tb`; `runs/coverage/`, `0d0a87a` | met |
+| 90 % line coverage by the top-level testbench | 98.1 % (2,524 of 2,573 lines) over every set but selftest, the switch and release_change sets included | `make coverage`, `0d0a87a` (`runs/coverage/`, run 9) | met |
+| Netlist smoke test on the synthesized netlist | the switch case on the netlist, bit-exact on all four outputs (7,421 samples each), the planted fault caught | `make netlist-smoke`, `0d0a87a` | met |
+| Four-state run shows no unknown control output after reset | no unknown pin event, status sample or register word | `make fourstate`, `0d0a87a` | met (the bare start is known issue 23) |
+| Build agreement | 12 link lines of the plain and coverage builds agree | `make build-agreement`, `0d0a87a` | met |
+| Latency fixed, equal on all outputs, identical after every reset and profile load, at every arrival phase | the arrival, long and power_up sets in the coverage run, the eight one_reading cases the listed misses | coverage run, `0d0a87a` | met with the calibration procedure (known issue 21) |
+| Anchor calibration without a new image (R11) | the anchor_cal set; the host package's search at 0, 2.1 and 4 ns finds the testbench's offsets (4 of 4) | coverage run, `make host-anchor`, `0d0a87a` | met in simulation; not run on hardware (known issue 2) |
+| Host package (R18) | the user guide's 21 commands pass; `make host-bringup` 19 of 19 (trained, untrained and untrained-within-tolerance bring-ups at 0, 2.1 and 4 ns, bit-exact where expected, the skew figure, the word check and every planted fault) | `make host-guide`, `make host-bringup`, `0d0a87a`; `make host-builder`, `make host-procedures` and `make host-sim` in CI | met in simulation; not run on a board (known issue 45) |
 | Register map from one source | RTL, interface specification and package agree, SWITCH_AT and the CONTROL bits included; a moved address and a moved CONTROL bit fail the check | `make check-regmap` in CI | met |
-| Consistent status read, command recovery, mute within 100 samples and relock without host action | as release 1.1 | CI and the coverage run, `324d690` | met |
-| Bitstream packs | every routed seed, and `make pack` in CI | `runs/pnr_full_11/` | met |
+| Consistent status read, command recovery, mute within 100 samples and relock without host action | as release 1.1 | CI and the coverage run, `0d0a87a` | met |
+| Bitstream packs | every routed seed, and `make pack` in CI | `runs/pnr_full_12/` | met |
 | CI plants faults, one in constraints or flow settings, each caught | every active row caught, m024 and m025 on the lane fixes among them, two equivalent | `make mutants` in CI, `tests/mutants/table.txt` | met |
 | CI within twenty minutes | 968 s (16 min 8 s) on a clean clone with an empty `HOME` on an idle machine; 1,212 s beside the coverage run on a busy one | `.ci/run`, `8e53f90` | met, with less margin than release 1.2 (649 s) |
 
-Seed 1 of run 11 uses 46,284 TRELLIS_COMB (55 %), 47,159 flip-flops,
+Seed 1 of run 12 uses 46,327 TRELLIS_COMB (55 %), 47,175 flip-flops,
 1,036 TRELLIS_RAMW, 103 DP16KD (50 %) and 96 MULT18X18D (62 %), against
-release 1.2's 45,862, 46,990, 1,036, 103 and 96 (run 10, seed 1). The
-switch logic and the three register stages add 422 TRELLIS_COMB and 169
+release 1.3's 46,284, 47,159, 1,036, 103 and 96 (run 11, seed 1). The
+release pair registers and the moved reset bits add 43 TRELLIS_COMB and 16
 flip-flops.
 
 ### Open
@@ -211,7 +214,7 @@ flip-flops.
 37. Fixed in `3c9e7e4`: on run 9's RTL a port dropped its lock about 70 ns after the host loaded its own training result into RX_SKEW. Every pattern training of the lanes and ci sets now checks that the port takes its result back and keeps its lock for 12 us with an unchanged lock count (146 trainings, result taken 79 to 150 ns after D6), the link unit bench checks it at all ten phases, and planted fault m025, which ends the wait in its first cycle, is caught by the link unit bench on every port.
 38. The trained skew limit of the functional specification, section 15.4, is restated from the wander arithmetic as -2.35 to +4.85 ns (it was -2.4 to +4.9 ns): 100 ps of slow wander is four delay steps, and locating each of the two transitions to a step adds two more. At the jitter limit the link unit bench measured up to 10 half steps between the stored and the injected skew against 12 allowed, so one delay step of margin remains, and 200 ps of wander fails 11 lanes. The lane cases at the limit now sit at -2.35 and +4.85 ns. Lanes at -1 and +2 bit times (-2.5 and +5.0 ns) lie 0.15 ns beyond the limit, so nothing is promised there; they pass because the simulated delay step is exactly 25 ps. Two weaknesses remain. The ramp's clean test can pass a capture inside the capture window, so on a device with the 0.64 ns window of the LVDS timing note a data lane's measured transition could land early by up to about half the window (about 13 steps), where the limit keeps four; this follows from the rules and was not run. The testbench's own skew tolerance of 4 half steps is tighter than the -5 the same rules allow in simulation, and -4 was seen, so a lanes case could fail on a correct training.
 39. The ramp trains alignment but counts no errors; its checker follows only its least significant bit. Error counting is for the fixed word and PRBS-15. The lanes set now runs every row that release 1.2 left untested: RX_LANE_ERRORS saturation from a probe-set 0xFFFFFFF0, a PRBS-15 checker unlocking after exactly 16 errored samples and relocking, a result reaching the host during a host reset, RX_PATTERN and RX_PATTERN_WORD writes during a training (D2 to D5), RX_SKEW writes during a word-clock move and a data-lane training, scans that reach step 127 inside the eye and inside a transition, an unusable bit slip, a sender of another pattern and the transmit pins around a transmit reset (test plan, section 4.9; 61 of 61 on the merged RTL). `lanes_scan_edge_start` stays a listed miss of the stimulus: no drift found puts a region's start exactly at step 127, so that branch of section 15.1, step 3, is not run. The step counts of the step-127 cases were found by trial on the behavioural models. The host reset around a result is a one-cycle pulse forced at the synchronizer, saturation is reached only from a probe-set value, RX_PLACE_FAILURES is not run near its top, and a host reset longer than 10.24 us, RX_PATTERN writes outside D2 and an RX_SKEW write inside the short clock move of ports 0 and 1 are not run.
-40. The coverage run of `324d690` (98.1 %, `runs/coverage/`, run 8) reaches every pattern line that release 1.2's run left uncovered except the start of a data-lane region at step 127 (`rx_train.sv` 465-466), for which no stimulus was found (`lanes_scan_edge_start`, known issue 39). The coverage target fails by design on the eight one_reading listed misses, which write no data (known issue 21).
+40. The coverage runs of `324d690` and `0d0a87a` (98.1 % each, `runs/coverage/`, runs 8 and 9) reach every pattern line that release 1.2's run left uncovered except the start of a data-lane region at step 127 (`rx_train.sv` 465-466), for which no stimulus was found (`lanes_scan_edge_start`, known issue 39). The coverage target fails by design on the eight one_reading listed misses, which write no data (known issue 21).
 41. The pattern logic (four receive ports at about 700 LUTs each, the transmit patterns and the host registers' read multiplexer) adds about 4,100 LUTs, twice what was budgeted for it, so the receive units exceed their line of the requirements' table (3,600 LUTs for four ports). The device stays at 55 %.
 42. The training time is checked from RTL probes in every pattern training of the lanes set and of CI: TRAINED within 230 us of step 1 (functional specification, section 15.6) and within 152.9 us of TRAINING, the sum of the specification's limits for the steps after TRAINING rises. The 146 trainings of the lanes and CI sets took 17.0 to 118.3 us from TRAINING and 22.2 to 172.4 us from step 1 (test plan, section 4.9). The probes read names inside `rx_train`, so a renamed training signal breaks the testbench build.
 43. The host package's builder bounds output levels by their root-mean-square times a crest factor (4 by default), because fading has no hard peak, so rare peaks can still clamp; they are counted in OUT_SATURATIONS. A refusal caused by the noise level names GAIN, the crest refusal names the `rxcorr` line, `txcorr exp` with a coefficient above 1 is refused by a rule that the user guide's table does not list, and the guide does not say what explicit entries after an `exp` line do to their mirrors.
