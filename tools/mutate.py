@@ -550,7 +550,11 @@ class Runner:
 
     def base_binary(self):
         if self.args.baseline_binary:
+            # CI builds the unchanged testbench beside the planted faults
             binary = Path(self.args.baseline_binary).resolve()
+            deadline = time.monotonic() + self.args.baseline_wait
+            while not binary.is_file() and time.monotonic() < deadline:
+                time.sleep(5)
             return (binary, "") if binary.is_file() else (None, f"{binary} missing")
         return self.build(self.once("tree", self.base_tree))
 
@@ -613,12 +617,15 @@ class Runner:
         runs = case_runs(cases, check.split(":", 1)[1] if ":" in check else None)
         if runs is None:
             return "error", f"no case {check.split(':', 1)[1]} in the ci set"
-        # Cases run in batches of case_jobs, in list order. The first failing
-        # case of the first batch with a failure catches the fault, so the
-        # outcome does not depend on which case of a batch ends first.
+        # Cases run in batches of case_jobs, in list order, after the short
+        # case alone. The first failing case of the first batch with a
+        # failure catches the fault, so the outcome does not depend on which
+        # case of a batch ends first.
         step = max(1, self.args.case_jobs)
-        for first in range(0, len(runs), step):
-            batch = runs[first:first + step]
+        lead = 1 if runs[0][1] == FAST_CASE + ".fast" else 0
+        batches = [runs[:lead]] if lead else []
+        batches += [runs[first:first + step] for first in range(lead, len(runs), step)]
+        for batch in batches:
             with concurrent.futures.ThreadPoolExecutor(max_workers=len(batch)) as pool:
                 results = list(pool.map(
                     lambda run: self.run_case(binary, tree, run[0], run[2], tree / "logs" / f"{run[1]}.log"),
@@ -763,6 +770,8 @@ def main():
     running.add_argument("--case-jobs", type=int, default=1,
                          help="testbench cases of one fault run at once, in batches in list order")
     running.add_argument("--baseline-binary", help="testbench binary of the unchanged tree")
+    running.add_argument("--baseline-wait", type=int, default=0,
+                         help="seconds to wait for the baseline binary to appear")
     running.add_argument("--only", action="append", help="run this row only (repeatable)")
     running.add_argument("--allow-uncommitted", action="store_true",
                          help="trial run on a table that is not committed")

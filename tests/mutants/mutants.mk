@@ -21,3 +21,12 @@ mutants: $(TOP_BINARY)
 	$(PYTHON) tools/mutate.py run --table $(MUTANT_TABLE) --jobs $(MUTANT_JOBS) \
 	  --build-jobs $(MUTANT_BUILD_JOBS) --case-jobs $(MUTANT_CASE_JOBS) --baseline-binary $(TOP_BINARY) \
 	  $(MUTANT_FLAGS)
+
+# The same beside a build of the unchanged testbench that another make runs.
+# Each planted-fault build generates its sources at once and compiles once
+# the unchanged binary exists, and the baseline cases wait for it.
+.PHONY: mutants-beside
+mutants-beside:
+	TOP_WAIT_FOR=$(abspath $(TOP_BINARY)) $(PYTHON) tools/mutate.py run --table $(MUTANT_TABLE) --jobs $(MUTANT_JOBS) \
+	  --build-jobs $(MUTANT_BUILD_JOBS) --case-jobs $(MUTANT_CASE_JOBS) --baseline-binary $(TOP_BINARY) \
+	  --baseline-wait 3600 $(MUTANT_FLAGS)

@@ -35,6 +35,20 @@ if [[ "${1:-}" == --main-process ]]; then
   exit 0
 fi
 
+# A planted-fault build started beside the unchanged one compiles only once
+# that one is built, so that the compiler cache holds its unchanged objects
+if [[ -n "${TOP_WAIT_FOR:-}" ]]; then
+  waited=0
+  until [[ -e "$TOP_WAIT_FOR" ]]; do
+    if ((waited >= 3600)); then
+      echo "compile.sh: $TOP_WAIT_FOR not built within 3600 s" >&2
+      exit 1
+    fi
+    sleep 5
+    waited=$((waited + 5))
+  done
+fi
+
 arguments=("$@")
 source_file="${arguments[-1]}"
 

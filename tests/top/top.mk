@@ -28,7 +28,7 @@ TOP_EXTRA_CPP  ?=
 TOP_FLAGS      := --binary --timing --timescale 1ps/1ps --top-module tb_top \
                   -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN +define+TB_RTL_PROBES \
                   -CFLAGS "-std=c++17 $(TOP_OPT) -I$(abspath model) -I$(abspath tests/common)" \
-                  --Mdir $(TOP_OBJ) -o tb_top
+                  --output-groups 0 --Mdir $(TOP_OBJ) -o tb_top
 
 .PHONY: tb top-build top-ci top-long top-selftest top-sweep top-all top-arrival
 
