@@ -119,7 +119,9 @@ fails while cases leave no data, and the eight one_reading cases, listed
 misses since release 1.1 (known issue 21), left none. Every other target
 of the run passed. The RTL, constraints and flow of the commits after
 `a3bdf17` are unchanged (`git diff a3bdf17 HEAD -- rtl constraints flow`
-prints nothing).
+prints nothing). `.ci/run` passed on a clean clone of `6713eac` with an
+empty `HOME` on an idle machine in 983 s, with `ci: 22 passed, 0 failed`;
+the commits after it change only documents.
 
 ### Targets
 
@@ -158,8 +160,8 @@ below beside its figure and the run that gave it.
 | Register map from one source | RTL, interface specification and package agree, SWITCH_AT and the CONTROL bits included; a moved address and a moved CONTROL bit fail the check | `make check-regmap` in CI | met |
 | Consistent status read, command recovery, mute within 100 samples and relock without host action | as release 1.1 | CI and the coverage run, `0d0a87a` | met |
 | Bitstream packs | every routed seed, and `make pack` in CI | `runs/pnr_full_12/` | met |
-| CI plants faults, one in constraints or flow settings, each caught | every active row caught, m024 and m025 on the lane fixes among them, two equivalent | `make mutants` in CI, `tests/mutants/table.txt` | met |
-| CI within twenty minutes | 968 s (16 min 8 s) on a clean clone with an empty `HOME` on an idle machine; 1,212 s beside the coverage run on a busy one | `.ci/run`, `8e53f90` | met, with less margin than release 1.2 (649 s) |
+| CI plants faults, one in constraints or flow settings, each caught | all 19 active rows caught, m024 and m025 on the lane fixes among them, two equivalent; m009, m021 and m022 now run the case that catches them | `make mutants-beside` in CI (849 s on `6713eac`), `tests/mutants/table.txt` | met |
+| CI within twenty minutes | 983 s (16 min 23 s) on a clean clone with an empty `HOME` on an idle machine, `ci: 22 passed, 0 failed`; before the planted faults were built beside the testbench, `0d0a87a` took 1,605 s on the same machine | `.ci/run`, `6713eac` | met |
 
 Seed 1 of run 12 uses 46,327 TRELLIS_COMB (55 %), 47,175 flip-flops,
 1,036 TRELLIS_RAMW, 103 DP16KD (50 %) and 96 MULT18X18D (62 %), against
