@@ -218,8 +218,8 @@ They are held to the same table.
        reference route to core PLL B made read cycle 1 a margin fault.
      - serious
      - Phases 21 and 35 and read cycle 2 from the routed routes (clock and
-       reset plan, section 4), PLL models that take the routed routes by
-       default.
+       reset plan, section 4), PLL models whose routes the top-level
+       testbench sets to the routed ones.
      - top-level ``anchor_max_short`` (ci) and the anchor set; ``make sdf``
        on every routed seed against the anchor and reference-lag windows,
        with the ``make check-tools`` cases ``sdf_routes_outside.sdf`` and

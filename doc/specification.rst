@@ -830,7 +830,7 @@ the transmit delay T_O (tick to the first bit of its frame), because the
 release settings of the interface specification, section 8.3, place L above
 rho + T_O + 48 ns and at most rho + T_O + 88 ns. On the top-level
 testbench's models (rho 90.0 to 102.4 ns by port, T_O 390.8 ns, t_CO 0.3 ns
-and the routes of run 4) L is 572.3 ns at phi_I = 23 ns and lies between
+and the routes of run 4) L is 573.0 ns at phi_I = 23 ns and lies between
 541.2 and 581.2 ns. A sample age of d = 1 and each sample of tap delay add
 40 ns. The inter-port skew is measured by the top-level testbench.
 

@@ -233,7 +233,7 @@ flip-flops.
 54. The dp_control unit's unchanged interpolator path missed its out-of-context target of 167 MHz by 0.03 MHz on seed 1 before the switch change (`runs/ooc_dp_control/`), so that unit has the least out-of-context margin; the full design meets 125 MHz on every seed of run 12.
 55. The first enabled sample of an input after a datapath reset is 15 + w + d - e (clock and reset plan, section 5.3), where e depends on the cycle of the sample in which the reset is released. That cycle follows the host's write and no register shows it, so on taps of 1,984 samples or more the first samples of a restarted profile can differ from one datapath reset to the next. The rule was read from the RTL and seen in 92 port resets of 23 top-level runs with a probe that is not part of the repository; a release in cycle 0 (sample 17) was not seen.
 56. After a datapath reset the testbench's model enables every input from the first sample, while the RTL enables each at sample 14 to 16. Every datapath-reset case sends zeros around the reset, so the enable point after a datapath reset is never compared with the model.
-57. The latency figure of the functional specification, section 14.1 (572.3 ns at an input phase of 23 ns), comes from the behavioural primitive models and the routes of run 4, and the testbench measures it against output 0 only. It has not been measured on a board. The test plan's input phases count from a falling reference edge and do not say so.
+57. The latency figure of the functional specification, section 14.1, comes from the behavioural primitive models and the routes of run 4, and the testbench measures it against output 0 only. It has not been measured on a board. The test plan's input phases count from a falling reference edge and do not say so.
 58. In `host_reset_held`, releasing the transmit reset after 31 steps of core PLL A needs a realignment of the word clock divider, and the output gearing model then reports that no system clock edge is aligned to the edge clock for about 40 ns, with undefined bits on the lanes for one edge-clock period before the first frame. The testbench's transmit pin checks are off in that interval, and the clock and reset plan, section 5.2, does not say what the lanes carry between the release and the frame load. The same case compares latency in whole samples, so the 1.46 ns that the 31 steps move it is not checked, and it needs the testbench's RTL probes, so it is not in the netlist smoke test.
 59. The delay-file window check's self-test uses one file with every route outside its window and one well inside; routes at a window's edge (inclusive, to 1 ps) are not tested.
 60. The release_change cases expect the mute to begin at the second or third tick after the RX_RELEASE write, because the simulated crossing has no skew; with the 8 ns that the clock and reset plan allows, a write landing late in a sample can be taken a sample later and would be reported as a fault. A write while the port is muted or relocking, two writes within one mute, a change of d alone, a write that keeps R and d and a phase sweep of cases a and b are not run.
